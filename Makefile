@@ -14,6 +14,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include scripts/checks.mk
 -include model/model.mk
+-include flow/views.mk
 
 -include flow/ci.mk
 
