@@ -1,0 +1,330 @@
+#!/usr/bin/env python3
+
+import argparse
+import hashlib
+import re
+import subprocess
+import sys
+import textwrap
+from pathlib import Path
+
+
+class Failure(Exception):
+    pass
+
+
+# PORT GROUPS
+# The bank's ports by edge and function. scan_en is held by case analysis in both modes and has no budget.
+GROUPS = [
+    ("reset", "west", r"rst_n"),
+    ("lookup", "west", r"lk_\w+"),
+    ("fill", "west", r"fill_\w+"),
+    ("configuration", "west", r"cfg_\w+"),
+    ("scan", "west", r"scan_(in|out)"),
+    ("descriptor", "east", r"hit_(valid|data)"),
+    ("backend", "east", r"miss_(valid|data)"),
+    ("credits", "east", r"(hit|miss)_credit"),
+    ("done", "east", r"miss_done_\w+"),
+]
+UNBUDGETED = {"scan_en"}
+
+# Setup at the slow corner, hold at the slow and the fast one, in each mode.
+CHECKS = [("func", "setup", "SS"), ("func", "hold", "SS"), ("func", "hold", "FF"),
+          ("shift", "setup", "SS"), ("shift", "hold", "SS"), ("shift", "hold", "FF")]
+
+BEGIN = ".. budgets begin"
+END = ".. budgets end"
+
+
+def group_of(pin):
+    port = re.sub(r"\[\d+\]$", "", pin)
+    for name, _, pattern in GROUPS:
+        if re.fullmatch(pattern, port):
+            return name
+    return None
+
+
+def number(text, path, line):
+    try:
+        return float(text)
+    except ValueError:
+        raise Failure(f"{path}: unparsed line: {line}")
+
+
+def times(fields, path, line):
+    if len(fields) != 2:
+        raise Failure(f"{path}: unparsed line: {line}")
+    return {edge: (None if value == "-" else number(value, path, line)) for edge, value in zip(("rise", "fall"), fields)}
+
+
+def complete(pins, path):
+    for name, pin in pins.items():
+        if "max" not in pin or "min" not in pin:
+            raise Failure(f"{path}: {name} lacks its max or min line")
+
+
+def read_partition(path):
+    """Budget (max, min) and, per port, its direction and the times of each side at each edge."""
+    budget = None
+    ports = {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    for line in lines:
+        fields = line.split()
+        if not fields or fields[0] == "#":
+            continue
+        if fields[0] == "budget" and len(fields) == 3:
+            budget = (number(fields[1], path, line), number(fields[2], path, line))
+        elif fields[0] in ("in", "out") and len(fields) == 5 and fields[2] in ("max", "min"):
+            ports.setdefault(fields[1], {"direction": fields[0]})[fields[2]] = times(fields[3:], path, line)
+        else:
+            raise Failure(f"{path}: unparsed line: {line}")
+    if budget is None or not ports:
+        raise Failure(f"{path} has no budget or no ports, so its session did not finish")
+    complete(ports, path)
+    return budget, ports
+
+
+def read_top(path):
+    """Clock arrival (early, late) at each instance, and the times at each of its pins."""
+    instances = {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    for line in lines:
+        fields = line.split()
+        if not fields or fields[0] == "#":
+            continue
+        if fields[0] == "instance" and len(fields) == 4:
+            clock = (number(fields[2], path, line), number(fields[3], path, line))
+            instances[fields[1]] = {"clock": clock, "pins": {}}
+        elif fields[0] in ("in", "out") and len(fields) == 6 and fields[3] in ("max", "min"):
+            if fields[1] not in instances:
+                raise Failure(f"{path}: pin before its instance: {line}")
+            pin = instances[fields[1]]["pins"].setdefault(fields[2], {"direction": fields[0]})
+            pin[fields[3]] = times(fields[4:], path, line)
+        else:
+            raise Failure(f"{path}: unparsed line: {line}")
+    if not instances:
+        raise Failure(f"{path} names no instance, so its session did not finish")
+    for instance in instances.values():
+        complete(instance["pins"], path)
+    return instances
+
+
+# The partition's times are in its own frame, with an ideal edge at its clock pin. They move into the top's frame by
+# the clock arrival at that pin, early where the partition captures and late where it launches, with no credit for
+# the clock path that the two levels share, because the partition's own analysis gives none at its ports either.
+def figure(check, direction, clock, own, top):
+    early, late = clock
+    if check == "setup" and direction == "in":
+        return top - early - own
+    if check == "hold" and direction == "in":
+        return top - late - own
+    if check == "setup":
+        return own + late - top
+    return own + early - top
+
+
+def evaluate(partition, top, budget):
+    """Rows of (instance, group, pin, figure, margin) for one mode and check, and the problems found."""
+    check = partition["check"]
+    side = "max" if check == "setup" else "min"
+    limit = budget[0] if check == "setup" else budget[1]
+    own_budget = partition["budget"][0] if check == "setup" else partition["budget"][1]
+    rows = []
+    problems = []
+    for instance, data in sorted(top.items()):
+        names = set(data["pins"]) | set(partition["ports"])
+        for pin in sorted(names):
+            group = group_of(pin)
+            port = re.sub(r"\[\d+\]$", "", pin)
+            if pin not in partition["ports"] or pin not in data["pins"]:
+                problems.append(f"{instance}/{pin} is on one level only")
+                continue
+            if group is None:
+                if port not in UNBUDGETED:
+                    problems.append(f"{instance}/{pin} belongs to no port group")
+                continue
+            own = partition["ports"][pin]
+            mine = data["pins"][pin]
+            if own["direction"] != mine["direction"]:
+                problems.append(f"{instance}/{pin} is an {own['direction']}put of the partition and an "
+                                f"{mine['direction']}put of its view")
+                continue
+            worst = None
+            for edge in ("rise", "fall"):
+                own_time = own[side][edge]
+                top_time = mine[side][edge]
+                if own_time is None:
+                    problems.append(f"{instance}/{pin} {edge}: the partition's constraints give it no budget")
+                    continue
+                if top_time is None:
+                    problems.append(f"{instance}/{pin} {edge}: no constrained path of the top reaches it")
+                    continue
+                # The partition's times carry its own budget, which the reference leaves out.
+                if own["direction"] == "in":
+                    reference = own_time - own_budget
+                else:
+                    reference = own_time + own_budget
+                value = figure(check, own["direction"], data["clock"], reference, top_time)
+                margin = limit - value if check == "setup" else value - limit
+                if worst is None or margin < worst[1]:
+                    worst = (value, margin)
+            if worst is not None:
+                rows.append((instance, group, pin, worst[0], worst[1]))
+    return rows, problems
+
+
+def file_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()[:12]
+
+
+def run_line(layouts):
+    try:
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
+                                check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
+                                 text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        raise Failure("cannot read the commit from git")
+    state = " with local changes" if changed else ""
+    named = ", ".join(f"``{Path(path).parent.name}/{Path(path).name}`` {file_hash(path)}" for path in layouts)
+    return (f"Written by ``make budgets`` at commit ``{commit}``{state}, from the files (first 12 digits of "
+            f"their SHA-256): {named}.")
+
+
+def table(rows, instances, budgets):
+    header = ["Group", "Edge", "Check", "Budget"] + instances
+    body = []
+    for mode, check, corner in CHECKS:
+        budget = budgets[mode]
+        for name, edge, _ in GROUPS:
+            cells = [name, edge, f"{mode} {check} {corner}",
+                     f"{budget[0]:g} max" if check == "setup" else f"{budget[1]:g} min"]
+            for instance in instances:
+                found = [row for row in rows[(mode, check, corner)] if row[0] == instance and row[1] == name]
+                if not found:
+                    cells.append("no pin")
+                    continue
+                _, _, _, value, margin = min(found, key=lambda row: row[4])
+                cells.append(f"{value:.1f} ({margin:+.1f})")
+            body.append(cells)
+    widths = [max(len(line[column]) for line in [header] + body) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() for line in body]
+    lines.append(rule)
+    return lines
+
+
+def verdict(results, failed, problems):
+    worst = {}
+    for (mode, check, corner), rows in results.items():
+        row = min(rows, key=lambda row: row[4])
+        if check not in worst or row[4] < worst[check][0][4]:
+            worst[check] = (row, f"{mode} {corner}")
+    text = "; ".join(f"worst {check} margin {row[4]:+.1f} ps at ``{row[0]}/{row[2]}`` ({where})"
+                     for check, (row, where) in worst.items())
+    if failed or problems:
+        return (f"Result: FAIL, {len(failed)} of {sum(len(rows) for rows in results.values())} pin checks over "
+                f"budget and {len(problems)} problems; {text}.")
+    return f"Result: PASS; {text}."
+
+
+def write_doc(path, text_lines):
+    document = Path(path)
+    lines = document.read_text().splitlines()
+    if lines.count(BEGIN) != 1 or lines.count(END) != 1 or lines.index(BEGIN) > lines.index(END):
+        raise Failure(f"{path} needs exactly one '{BEGIN}' line before one '{END}' line")
+    start, end = lines.index(BEGIN), lines.index(END)
+    document.write_text("\n".join(lines[:start + 1] + [""] + text_lines + [""] + lines[end:]) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Judges the partition's port budgets in every position of the top.")
+    parser.add_argument("folder", help="folder of the session files partition.MODE.CORNER.txt and top.MODE.CORNER.txt")
+    parser.add_argument("--report", required=True, help="file for every pin's figures")
+    parser.add_argument("--tighten", type=float, default=0.0,
+                        help="ps taken off every budget: the setup budgets shrink and the hold budgets grow")
+    parser.add_argument("--doc", help="document whose table between the markers is rewritten")
+    parser.add_argument("--layouts", nargs="*", default=[], help="files named in the line above the table")
+    arguments = parser.parse_args()
+
+    try:
+        folder = Path(arguments.folder)
+        results = {}
+        problems = []
+        budgets = set()
+        instances = set()
+        for mode, check, corner in CHECKS:
+            own_budget, ports = read_partition(folder / f"partition.{mode}.{corner}.txt")
+            top = read_top(folder / f"top.{mode}.{corner}.txt")
+            budget = (own_budget[0] - arguments.tighten, own_budget[1] + arguments.tighten)
+            budgets.add((mode, budget))
+            instances |= set(top)
+            partition = {"check": check, "budget": own_budget, "ports": ports}
+            rows, found = evaluate(partition, top, budget)
+            results[(mode, check, corner)] = rows
+            problems += [f"{mode} {check} {corner}: {problem}" for problem in found]
+            if not rows:
+                problems.append(f"{mode} {check} {corner}: no pin was judged")
+        instances = sorted(instances)
+    except Failure as failure:
+        print(f"FAIL budgets: {failure}")
+        return 1
+
+    # REPORT
+    failed = []
+    with open(arguments.report, "w") as report:
+        report.write("mode check corner instance group pin figure_ps budget_ps margin_ps\n")
+        for (mode, check, corner), rows in results.items():
+            budget = dict(budgets)[mode]
+            limit = budget[0] if check == "setup" else budget[1]
+            for instance, group, pin, value, margin in sorted(rows, key=lambda row: row[4]):
+                report.write(f"{mode} {check} {corner} {instance} {group} {pin} {value:.1f} {limit:g} {margin:.1f}\n")
+                if margin < 0:
+                    failed.append((mode, check, corner, instance, group, pin, value, margin))
+        for problem in problems:
+            report.write(f"PROBLEM {problem}\n")
+
+    # SUMMARY
+    for (mode, check, corner), rows in results.items():
+        instance, group, pin, value, margin = min(rows, key=lambda row: row[4])
+        print(f"{mode} {check} {corner}: worst margin {margin:+.1f} ps at {instance}/{pin} ({group}), "
+              f"{len(rows)} pins")
+    for mode, check, corner, instance, group, pin, value, margin in sorted(failed, key=lambda row: row[7])[:20]:
+        print(f"over budget: {mode} {check} {corner} {instance}/{pin} ({group}) {value:.1f} ps, margin {margin:+.1f}")
+    for problem in problems[:20]:
+        print(f"problem: {problem}")
+
+    if arguments.doc:
+        if arguments.tighten:
+            print("FAIL budgets: the document is written only with the partition's own budget")
+            return 1
+        try:
+            lines = textwrap.wrap(run_line(arguments.layouts), 118) + [""]
+            lines += table(results, instances, dict(budgets))
+            lines += [""] + textwrap.wrap(verdict(results, failed, problems), 118)
+            write_doc(arguments.doc, lines)
+        except (Failure, OSError) as failure:
+            print(f"FAIL budgets: {failure}")
+            return 1
+
+    if failed or problems:
+        print(f"FAIL budgets: {len(failed)} pin checks over budget, {len(problems)} problems; see {arguments.report}")
+        return 1
+    print(f"PASS budgets: {sum(len(rows) for rows in results.values())} pin checks in {len(instances)} positions "
+          f"within budget")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
