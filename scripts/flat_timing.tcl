@@ -66,7 +66,88 @@ report_checks -path_delay min -group_path_count 10 -format end >> $::env(REPORT)
 report_checks -path_delay min -group_path_count 3 >> $::env(REPORT)
 report_clock_skew >> $::env(REPORT)
 
+# PATHS BY CLASS
+# Each class is its own search from the startpoints of one side to the endpoints of the other, so the worst path of a
+# class is found even where a path of another class is worse at the same endpoint. A class counts the endpoints that
+# its paths reach, one path each. Every endpoint of the design must fall into some class.
+set sides [dict create top [concat [all_inputs] [all_outputs]]]
+foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical]} continue
+    set side top
+    foreach instance $instances {
+        if {[string first $instance/ [get_full_name $cell]] == 0} {
+            set side $instance
+            break
+        }
+    }
+    dict lappend sides $side $cell
+}
+set banks [concat {*}[lmap instance $instances { dict get $sides $instance }]]
+
+# Slack in ps, startpoint and endpoint of each path. The path objects are read at once, because a later search
+# makes them stale.
+proc class_paths {delay {from {}} {to {}}} {
+    set range [concat [expr {[llength $from] ? [list -from $from] : {}}] [expr {[llength $to] ? [list -to $to] : {}}]]
+    lmap end [find_timing_paths -path_delay $delay {*}$range -group_path_count 1000000 -endpoint_path_count 1] {
+        list [sta::time_sta_ui [$end slack]] [get_full_name [$end startpoint]] [get_full_name [$end pin]]
+    }
+}
+
+proc write_classes {delay file} {
+    global sides banks instances
+    set classes {}
+    foreach instance $instances {
+        set own [dict get $sides $instance]
+        set others [concat {*}[lmap other $instances { expr {$other eq $instance ? "" : [dict get $sides $other]} }]]
+        dict lappend classes "inside a bank" {*}[class_paths $delay $own $own]
+        if {[llength $others]} {
+            dict lappend classes "bank to bank" {*}[class_paths $delay $own $others]
+        }
+    }
+    dict set classes "top to bank" [class_paths $delay [dict get $sides top] $banks]
+    dict set classes "bank to top" [class_paths $delay $banks [dict get $sides top]]
+    dict set classes "top only" [class_paths $delay [dict get $sides top] [dict get $sides top]]
+
+    set check [expr {$delay eq "max" ? "setup" : "hold"}]
+    set reached {}
+    set channel [open $file a]
+    puts $channel "\npaths by class, $check"
+    puts $channel [format "%-14s %10s %10s %10s" class worst_ps endpoints failing]
+    foreach class {"inside a bank" "bank to bank" "top to bank" "bank to top" "top only"} {
+        set paths [lsort -real -index 0 [expr {[dict exists $classes $class] ? [dict get $classes $class] : {}}]]
+        dict set classes $class $paths
+        foreach path $paths { dict set reached [lindex $path 2] 1 }
+        set failing [llength [lmap path $paths { expr {[lindex $path 0] < 0 ? 1 : [continue]} }]]
+        puts $channel [format "%-14s %10s %10d %10d" $class \
+            [expr {[llength $paths] ? [format %.1f [lindex $paths 0 0]] : "none"}] [llength $paths] $failing]
+    }
+    foreach class {"inside a bank" "bank to bank" "top to bank" "bank to top" "top only"} {
+        puts $channel "\nworst $class paths, $check"
+        foreach path [lrange [dict get $classes $class] 0 9] {
+            puts $channel [format "%9.1f  %s -> %s" {*}$path]
+        }
+    }
+
+    # Every endpoint of the design, one path each, against those that the classes reached.
+    set missed [lmap path [class_paths $delay] {
+        expr {[dict exists $reached [lindex $path 2]] ? [continue] : [lindex $path 2]}
+    }]
+    puts $channel "\nendpoints in no class, $check: [llength $missed] [lrange $missed 0 9]"
+    close $channel
+    return [llength $missed]
+}
+
+set unclassed 0
+if {$setup ne ""} {
+    incr unclassed [write_classes max $::env(REPORT)]
+}
+incr unclassed [write_classes min $::env(REPORT)]
+
 set failed 0
+if {$unclassed} {
+    puts "FAIL flat timing $mode $corner: $unclassed endpoints fall into no class of path"
+    set failed 1
+}
 if {$setup ne "" && $setup < 0} {
     puts [format "FAIL flat timing %s %s: setup %.1f ps" $mode $corner $setup]
     set failed 1
