@@ -23,6 +23,9 @@ synth_reference = $(SYNTH) ref --top $(1) $(foreach lib,$(3),--lib $(lib)) $(for
 # $(call pnr_run,SCRIPT,LOG,THREADS): one stage script in one session, which exits at its end.
 pnr_run = $(PNR) -exit -no_init -no_splash -threads $(3) -log $(2) $(1) > /dev/null || { tail -n 40 $(2); false; }
 
+# Repair of a routed layout on extracted wires, sourced by a level's ECO stage with ROUTED_REPAIR_HOLD_MARGIN set.
+ROUTED_REPAIR_TCL := tools/hooks/routed_repair.tcl
+
 # SIMULATION
 # $(call sim_run,FILELIST,TOP,SEED)
 sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3)
