@@ -61,6 +61,9 @@ global_connect
 set_dont_touch [get_cells sram_clock_buffer_*]
 set_propagated_clock [all_clocks]
 
+# SCAN ORDER BY CLOCK LEAF
+source $::env(SCAN_REORDER_TCL)
+
 # PORT BUDGETS AFTER THE TREE
 # The port delays count from the mean arrival of the clock at the registers, which is known only now.
 set ::clock_tree_built 1

@@ -23,7 +23,9 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUTPUT_SPEF)
 write_verilog -remove_cells [get_lib_cells -quiet {*/FILLER* */DECAP* */TAPCELL*}] $::env(OUTPUT_NETLIST)
-read_spef $::env(OUTPUT_SPEF)
+foreach corner $corners {
+    read_spef -corner $corner $::env(OUTPUT_SPEF)
+}
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 

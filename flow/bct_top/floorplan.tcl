@@ -26,20 +26,6 @@ proc top_area {{pattern *}} {
     return $area
 }
 
-# Area of the same cells without the macros.
-proc top_cells_only {} {
-    set area 0.0
-    foreach inst [$::block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock]} continue
-        if {[regexp {^DFFHQNx\d_ASAP7_75t_(\w+)$} [$master getName] -> vt]} {
-            set master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$vt]
-        }
-        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    }
-    return $area
-}
-
 # BANK SLICES
 set banks [instances_of bct_bank]
 if {[llength $banks] != 4} {
@@ -56,42 +42,22 @@ set site_width 0.054
 set bank_gap $row_height
 
 # OUTLINE
-# The die is 1.3 wide to 1 tall and the banks stack north to south, so the top gains area only by a taller north
-# channel and the wider strips that come with it. The die is sized so that the top's cells and macros fill 53 % of the
-# core less the banks on the routed layout. Placement, the clock tree and hold repair add about a fifth to the cell
-# area of the scan netlist, so that growth is counted in before the outline is set. The west strip is never under
-# 15 um (a table macro, its halo and a row piece) and the east strip never under 12 um (the FIFO macro, its halo and
-# a row piece).
-set utilization 0.53
-set growth 1.20
-
-# The north channel carries the nets from strip to strip and those of the repeaters and clock buffers that stand in
-# it, and the router finds about 50 tracks across each micron of it on M2, M4 and M6. Where the channel meets the
-# east strip, 232 nets had to cross 227 tracks at 4.6 um, so the channel is never under 5 um, which leaves about a
-# tenth of its tracks spare.
-set least_north 5.0
-set least_west 15.0
-set least_east 12.0
-set top_cells [top_area]
-set top_macros [expr {$top_cells - [top_cells_only]}]
-set top_final [expr {$top_macros + $growth * ($top_cells - $top_macros)}]
-set bank_area [expr {4 * $bank_width * $bank_height}]
-set die_height [expr {sqrt(($bank_area + $top_final / $utilization) / 1.3)}]
-set die_height [expr {max($die_height, 4 * $bank_height + 3 * $bank_gap + $least_north)}]
-set die_height [expr {max($die_height, ($bank_width + $least_west + $least_east) / 1.3)}]
-set die_height [expr {ceil($die_height / $row_height) * $row_height}]
-set die_width [expr {round(1.3 * $die_height / $site_width) * $site_width}]
+# The outline was fixed at RTL freeze and is derived in the specification (section Floorplan): the die is 1.3 wide to
+# 1 tall and holds the four bank slices, the west and east strips beside them and the north channel above them. The
+# numbers are given here, so that no netlist change can move the die, the strips or the channel. The east strip is
+# wider than its share of the top's cells, because the egress had spread into the channel's east end.
+set die_width 332.046
+set die_height 255.42
+set west_strip 24.192
+set east_strip [expr {$die_width - $west_strip - $bank_width}]
 set north_channel [expr {$die_height - 4 * $bank_height - 3 * $bank_gap}]
-
-# The strips share the width beside the banks in proportion to the units that they hold: the ingress and the ring
-# interface in the west, the egress in the east.
-set west_units [expr {[top_area u_ingress*] + [top_area u_ring_if*]}]
-set east_units [top_area u_egress*]
-set strips [expr {$die_width - $bank_width}]
-set west_strip [expr {$strips * $west_units / ($west_units + $east_units)}]
-set west_strip [expr {min(max($west_strip, $least_west), $strips - $least_east)}]
-set west_strip [expr {round($west_strip / $site_width) * $site_width}]
-set east_strip [expr {$strips - $west_strip}]
+if {abs($bank_width - 291.33) > 0.001 || abs($bank_height - 62.37) > 0.001} {
+    error "floorplan: the bank is [format %.3f $bank_width] x [format %.3f $bank_height] um, not the frozen 291.33 x 62.37 um"
+}
+if {$north_channel > 12.0 || $east_strip < 12.0} {
+    error "floorplan: north channel [format %.3f $north_channel] um, east strip [format %.3f $east_strip] um"
+}
+set top_cells [top_area]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height]
@@ -102,7 +68,6 @@ puts [format "figure west_strip_um %.3f" $west_strip]
 puts [format "figure east_strip_um %.3f" $east_strip]
 puts [format "figure north_channel_um %.3f" $north_channel]
 puts [format "figure top_area_scan_um2 %.1f" $top_cells]
-puts [format "figure top_area_final_estimate_um2 %.1f" $top_final]
 
 # BANKS
 # u_bank0 lies under the north channel and u_bank3 on the south edge. Every bank keeps R0, so its west-edge pins face

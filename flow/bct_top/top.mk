@@ -27,9 +27,10 @@ TOP_SCAN_CHAINS := 16 17 18 19
 TOP_SCAN_STRIPS := bct_bank
 TOP_SCAN_SWAP := scripts/scan_swap.tcl
 TOP_SCAN_STITCH := scripts/scan_stitch.tcl
+TOP_SCAN_REORDER := scripts/scan_reorder.tcl
 
 TOP_ENV = PLATFORM_DIR=$(KIT) FLOW_THREADS=$(TOP_THREADS) BANK_DIR=$(TOP_VIEWS) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
-	DONT_USE='$(TOP_DONT_USE)' SCAN_SWAP_TCL=$(TOP_SCAN_SWAP) SCAN_STITCH_TCL=$(TOP_SCAN_STITCH) \
+	DONT_USE='$(TOP_DONT_USE)' SCAN_SWAP_TCL=$(TOP_SCAN_SWAP) SCAN_STITCH_TCL=$(TOP_SCAN_STITCH) SCAN_REORDER_TCL=$(TOP_SCAN_REORDER) \
 	SCAN_CHAINS='$(TOP_SCAN_CHAINS)' SCAN_STRIPS=$(TOP_SCAN_STRIPS)
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-final top-gds top-clean
@@ -103,7 +104,7 @@ $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/3_place.odb
 # From the clock tree on, hold is repaired at the fast corner too.
 TOP_LATE_CORNERS := SS FF
 
-$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp $(TOP_FLOW)/cts.tcl FORCE
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp $(TOP_FLOW)/cts.tcl $(TOP_SCAN_REORDER) FORCE
 	$(call top_stamp,$(TOP_LATE_CORNERS))
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp $(TOP_BUILD)/3_place.odb
@@ -119,11 +120,15 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp $(TOP_BUILD)/4_cts.odb
 $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/5_route.odb
 
 # ECO
-$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.stamp $(TOP_FLOW)/eco.tcl FORCE
-	$(call top_stamp,$(TOP_LATE_CORNERS))
+# Hold is repaired to 5 ps over sign-off's limit, for the fill and the last extraction still to come.
+TOP_ECO_HOLD_MARGIN := 5
+
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.stamp $(TOP_FLOW)/eco.tcl $(ROUTED_REPAIR_TCL) FORCE
+	$(call top_stamp,$(TOP_LATE_CORNERS) $(TOP_ECO_HOLD_MARGIN))
 
 $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/eco.stamp $(TOP_BUILD)/5_route.odb
-	$(call top_stage,eco,CORNERS='$(TOP_LATE_CORNERS)' INPUT_DB=$(TOP_BUILD)/5_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(TOP_BUILD)/6_eco.def)
+	$(call top_stage,eco,CORNERS='$(TOP_LATE_CORNERS)' INPUT_DB=$(TOP_BUILD)/5_route.odb OUTPUT_DB=$@ OUTPUT_DEF=$(TOP_BUILD)/6_eco.def \
+		ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) ROUTED_REPAIR_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
 
 $(TOP_BUILD)/6_eco.def: $(TOP_BUILD)/6_eco.odb
 
