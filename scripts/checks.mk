@@ -287,11 +287,16 @@ own-checks-bad: $(CHECK_DIR)/cells.v $(CHECK_BAD_FILES)
 	  EXTRA_LEF='$(CHECK_BANK_LEF)' $(CHECK_OPENROAD_RUN) scripts/check_clock_tree.tcl); } || failed=1; \
 	[ $$failed -eq 0 ]
 
-# LAYOUT PICTURE
-# Written from the top's assembled GDS into doc/images/ for the README. It reads the layout as it stands and never
-# rebuilds it.
-LAYOUT_IMAGE := doc/images/bct_top.png
+# LAYOUT PICTURES
+# Floorplan pictures of both final layouts, drawn from the DEF with the masters' sizes from their LEF into doc/images/
+# for the documents. They read the layouts as they stand and never rebuild them.
+LAYOUT_PICTURE_PYTHON = $(or $(PYTHON_EXE),python3)
+LAYOUT_PICTURE_LEF = $(foreach vt,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
+.PHONY: layout-image
 layout-image:
-	test -f $(BUILD)/bct_top/6_final.gds
-	$(PYTHON_EXE) scripts/layout_image.py $(BUILD)/bct_top/6_final.gds $(LAYOUT_IMAGE) 600
+	$(LAYOUT_PICTURE_PYTHON) scripts/layout_pictures.py $(CHECK_BANK_DEF) doc/images/bct_bank.png \
+	  $(foreach lef,$(LAYOUT_PICTURE_LEF) $(CHECK_BANK_LEF),--lef $(lef))
+	$(LAYOUT_PICTURE_PYTHON) scripts/layout_pictures.py $(CHECK_TOP_DEF) doc/images/bct_top.png \
+	  --partition bct_bank=$(CHECK_BANK_DEF) \
+	  $(foreach lef,$(LAYOUT_PICTURE_LEF) $(CHECK_TOP_LEF) $(CHECK_BANK_LEF),--lef $(lef))
