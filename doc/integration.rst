@@ -14,37 +14,56 @@ what the chip team needs to place and connect the macro.
 Hand-off views
 --------------
 
-The views are built from a clean checkout by the project's make flow. The bank's views are built (``make bank-gds``
-and ``make bank-views``, written to ``build/bct_bank``) from the routed bank of the bank sign-off run at commit
-``1090f49``, in which every check passed except the run record. None of the top's views is delivered yet.
+``make views`` gathers the views of both levels in ``build/views``, with a ``SHA256SUMS`` file over them. It depends
+on each level's final layout through that layout's own make target, so it first brings the layouts up to date. The
+top's LEF abstract and Liberty views are written there from the top's final database, and the other files are copied
+from the two levels' builds and from the constraints. None of these files is kept in the repository.
 
-===========================  ===================================================================  ====================
-View                         Content                                                              Status
-===========================  ===================================================================  ====================
-GDS of ``bct_top``           the assembled layout, with the four banks merged in                  not yet delivered
-LEF of ``bct_top``           outline, pins, routing blockages to M7, power pins                   not yet delivered
-Liberty of ``bct_top``       timing model at SS 0.63 V 100 C and FF 0.77 V 0 C                    not yet delivered
-gate netlist                 routed netlist of ``bct_top``                                        not yet delivered
-SPEF                         extracted parasitics of ``bct_top``, per corner                      not yet delivered
-SDC                          constraints of the modes ``func`` and ``shift``, both levels         written, top not
-                                                                                                  signed off
-bank GDS                     routed ``bct_bank``, the kit's cells streamed in, the SRAMs left     built
-                             as black boxes
-bank LEF                     abstract of ``bct_bank``: outline, M4 signal pins, power pins and    built
-                             blockages
-bank Liberty                 one view per corner (SS, TT, FF), from the functional constraints    built
-                             without driving cells
-bank netlist                 routed gate netlist of ``bct_bank``                                  built
-bank SPEF                    extracted parasitics of ``bct_bank``, one file per corner (SS, TT,   built
-                             FF)
-bank port budgets            647 ps outside on every bank port (specification, section Bank port  written
-                             budgets)
-flat timing and IR results   sign-off reports of both levels                                      not yet delivered
-===========================  ===================================================================  ====================
+=============================================  ===================================================  ===================
+File                                           Use                                                  Made by
+=============================================  ===================================================  ===================
+``bct_top.gds``                                assembled layout for the chip's GDS merge, with the  ``make top-gds``
+                                               four banks merged in and the SRAMs left as empty
+                                               cells
+``bct_top.lef``                                abstract for the chip's floorplan and routing:       ``make views``
+                                               outline, signal pins on M5 (north) and M6 (west and
+                                               east), ``VDD`` and ``VSS`` on M7, M1 to M7 blocked
+``bct_top_SS.lib``, ``_TT.lib``, ``_FF.lib``   timing model of the macro at each corner, clock      ``make views``
+                                               insertion delay included, for the chip's synthesis
+                                               and timing
+``bct_top.v``                                  routed gate netlist without fill, decap and tap      ``make top-final``
+                                               cells, the banks as instances of ``bct_bank``, for
+                                               flat timing
+``bct_top.spef``                               parasitics of the top's own nets, for flat timing    ``make top-final``
+``bct_top.func.sdc``, ``bct_top.shift.sdc``    constraints of the two modes, with the port budgets  the repository
+``bct_bank.gds``                               routed bank, as merged into ``bct_top.gds``          ``make bank-gds``
+``bct_bank.lef``                               abstract of the bank: outline, M4 signal pins,       ``make bank-views``
+                                               power pins and blockages
+``bct_bank_SS.lib``, ``_TT.lib``, ``_FF.lib``  timing model of the bank at each corner              ``make bank-views``
+``bct_bank.v``                                 routed gate netlist of the bank, for flat timing     ``make bank-views``
+``bct_bank_SS.spef``, ``_TT``, ``_FF``         parasitics of the bank, for flat timing              ``make bank-views``
+``bct_bank.func.sdc``, ``bct_bank.shift.sdc``  constraints of the bank alone in the two modes       the repository
+=============================================  ===================================================  ===================
 
-The SRAM models have a typical view only, and are derated by 10% at the slow and fast corners. Timing figures on
-paths through an SRAM are therefore estimates, in the bank's Liberty views as well. The three bank SPEF files come
-from one set of RC rules, which serves the slow and the fast corner alike.
+Each Liberty view is written in a session that has only its own corner loaded, because with several corners loaded
+every view takes the slow corner's clock-to-output. It is written from the functional SDC without its
+``set_driving_cell`` lines, because a driving cell on the clock port would be counted into every arc. The chip gives
+the real drivers.
+
+The SRAM models have a typical view only and carry a 10% derate at every corner, so every arc through an SRAM, at
+either level, is an estimate. The top's Liberty views say so in their library comment. The bank's views carry no such
+comment.
+
+The timing model leaves out the exceptions of the SDC that name an end point. These are the bounds of the ring
+interface's crossing between ``clk`` and ``ring_clk``, on paths inside the interface, so we expect no arc at the pins
+to change. Without them the model may be tighter than the design, and this has not been checked against flat timing.
+
+The kit has one set of extraction rules, so the top has one SPEF for every corner and the bank's three SPEF files hold
+the same extraction. The SDC files take the clock arrival for their port budgets from ``at_mean_arrival``, a procedure
+of the sign-off command's SDC helper, which a chip-level tool must load as well.
+
+The top's views come from a layout that has not yet passed a whole sign-off run, so they serve early integration
+only.
 
 Port budgets
 ------------
@@ -101,10 +120,16 @@ File                           Content
 ``bct_bank.east.txt``          descriptor, backend, credit and ``miss_done`` pins of the bank
 =============================  ============================================================================
 
-Each line gives the edge, the layer, the position in the order, the pin and its x and y in micrometres. The files in
-the repository were written from an earlier bank layout (290.2 um wide) and an earlier top placement. The order has
-not changed since, but the positions must be written again from the final layouts before hand-off. The north pins of
-the top have no file yet.
+Each line gives the edge, the layer, the position in the order, the pin and the x and y of its centre in
+micrometres, from the macro's origin. The first line names the script and the layout by its DEF and the first 12 hex
+digits of the DEF's SHA-256, which is how a sign-off run records the layout that it judged. The files in the
+repository come from the signed bank (``05d0c8ba0d64``) and from the top rebuilt on it (``5b41be88cbce``), which has
+not yet passed a whole sign-off run. The north pins of the top have no file yet.
+
+A neighbour reads the files to place its own facing pins in the same order and at the same y, offset by where the chip
+places the macro, on the same layer or one next to it. Each bus then crosses the gap between the blocks straight and
+in order, and no two buses cross. A macro placed mirrored about the x axis reverses the order from north to south.
+The bank's files give the points on each bank's edges that the top's wires reach.
 
 Neighbours
 ----------
