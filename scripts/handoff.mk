@@ -47,3 +47,34 @@ budgets:
 	$(HANDOFF_PYTHON) scripts/check_budgets.py $(BUDGET_DIR) --report $(BUDGET_DIR)/report.txt \
 		$(if $(BUDGET_TIGHTEN_PS),--tighten $(BUDGET_TIGHTEN_PS),--doc $(HANDOFF_DOC) --layouts $(BUDGET_LAYOUTS)) || failed=1; \
 	exit $$failed
+
+# IR DROP OF BOTH LEVELS
+# The bank's drop is its own sign-off run's. The top's is its sign-off run's where that run drew every bank's own
+# power. Where it did not, the top's grid is analysed again on that run's layout and powers, once with each bank at
+# its own run's power and once without, and check_ir_sum.py says which figure it took and how.
+IR_LEVELS = $(BUILD)/signoff/bct_bank $(BUILD)/signoff/bct_top
+IR_TOP_RUN = $(lastword $(IR_LEVELS))
+IR_DIR = $(HANDOFF_DIR)/ir
+IR_LIBERTY = $(firstword $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_INVBUF_RVT_TT_nldm_2*.lib*)))
+IR_MACRO_POWER := signoff/bct_top.toml signoff/bct_top.limits.toml
+IR_INPUTS = $(foreach level,$(IR_LEVELS),$(level)/report.json) $(IR_TOP_RUN)/layout/final.def \
+	$(IR_TOP_RUN)/power/instances.tsv $(BANK_VIEWS)/bct_bank.lef $(IR_LIBERTY)
+IR_ENV = PLATFORM_DIR=$(KIT) DEF=$(IR_TOP_RUN)/layout/final.def MACROS='$(TOP_MACROS)' \
+	BLOCK_LEF=$(BANK_VIEWS)/bct_bank.lef LIBERTY=$(IR_LIBERTY)
+
+.PHONY: flat-ir
+flat-ir:
+	@$(call handoff_inputs,$(IR_INPUTS))
+	@rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
+	@failed=0; \
+	for blocks in with without; do \
+		$(HANDOFF_PYTHON) scripts/check_ir_sum.py $(IR_LEVELS) --write-power $(IR_DIR)/power_$$blocks.txt \
+			--macro-power $(IR_MACRO_POWER) $$([ $$blocks = with ] || echo --without-blocks) || failed=1; \
+		$(IR_ENV) POWER_FILE=$(IR_DIR)/power_$$blocks.txt OUTPUT_DIR=$(IR_DIR)/$$blocks \
+			$(call pnr_run,scripts/flat_ir.tcl,$(IR_DIR)/$$blocks.log,$(HANDOFF_THREADS)) || failed=1; \
+		grep -h "^FAIL\|^flat ir" $(IR_DIR)/$$blocks.log; \
+	done; \
+	$(HANDOFF_PYTHON) scripts/check_ir_sum.py $(IR_LEVELS) --liberty $(IR_LIBERTY) \
+		--own-top $(IR_DIR)/with --own-top-bare $(IR_DIR)/without | tee $(IR_DIR)/report.txt; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
+	exit $$failed
