@@ -80,22 +80,20 @@ proc reorder_next {net} {
     return ""
 }
 
-# The pin that takes a net's value towards a load pin, one step up through plain buffers: the load pin itself, or
-# the input of the buffer nearest the net.
-proc reorder_entry_pin {load net} {
-    set pin $load
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set current [$pin getNet]
-        if {$current eq $net} {
-            return $pin
-        }
-        set driver [reorder_driver $current]
-        if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
-            return ""
-        }
-        set pin [[$driver getInst] findITerm A]
+# The pin at the end of a run that takes the last flop's bit: the lockup latch's D pin, or at the chain's end the
+# input of the scan output's port buffer, or the port itself where it has no buffer of its own.
+proc reorder_tail_pin {chain lockup} {
+    if {$lockup ne ""} {
+        return [$lockup findITerm D]
     }
-    return ""
+    set port [$::reorder_block findBTerm "scan_out\[$chain\]"]
+    set net [$port getNet]
+    set driver [reorder_driver $net]
+    if {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] &&
+        [llength [$net getITerms]] == 1} {
+        return [[$driver getInst] findITerm A]
+    }
+    return $port
 }
 
 # Removes buffers that drive nothing any more, and those that fed only them.
@@ -245,15 +243,8 @@ foreach chain $::env(SCAN_CHAINS) {
         # Each SI pin is connected straight to the QN net of its new predecessor, and buffers left driving nothing
         # go. The run's tail (a lockup latch or the scan output) moves to the new last flop.
         set old_last [lindex $flops end]
-        set old_last_net [[$old_last findITerm QN] getNet]
-        if {$lockup ne ""} {
-            set tail_pin [reorder_entry_pin [$lockup findITerm D] $old_last_net]
-        } else {
-            set tail_pin [reorder_entry_pin [$reorder_block findBTerm "scan_out\[$chain\]"] $old_last_net]
-        }
-        if {$tail_pin eq ""} {
-            error "scan_reorder: the end of a run of chain $chain is not reached from [$old_last getName]"
-        }
+        set tail_pin [reorder_tail_pin $chain $lockup]
+
         set previous $first
         foreach inst [lrange $order 1 end] {
             set si [$inst findITerm SI]
@@ -270,8 +261,12 @@ foreach chain $::env(SCAN_CHAINS) {
         set last [lindex $order end]
         set last_net [[$last findITerm QN] getNet]
         if {$last ne $old_last} {
+            # Only the tail pin moves. A buffer on the way to it may also feed logic, so it stays where it is, and
+            # goes only if the tail was its last load.
+            set old_tail_net [$tail_pin getNet]
             $tail_pin disconnect
             $tail_pin connect $last_net
+            reorder_sweep $old_tail_net
             if {$lockup ne ""} {
                 set clock [$lockup findITerm CLK]
                 $clock disconnect
