@@ -64,9 +64,12 @@ def complete(pins, path):
 
 
 def read_partition(path):
-    """Budget (max, min) and, per port, its direction and the times of each side at each edge."""
-    budget = None
+    """Per port: its direction, its budget (max, min), the times of each side at each edge, its setup slack over the
+    sweep of output loads or input transitions, and for an input its slack behind the constraints' driving cell."""
     ports = {}
+    budgets = {}
+    sweeps = {}
+    drives = {}
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
@@ -75,16 +78,33 @@ def read_partition(path):
         fields = line.split()
         if not fields or fields[0] == "#":
             continue
-        if fields[0] == "budget" and len(fields) == 3:
-            budget = (number(fields[1], path, line), number(fields[2], path, line))
+        if fields[0] == "budget" and len(fields) == 4:
+            budgets[fields[1]] = (number(fields[2], path, line), number(fields[3], path, line))
         elif fields[0] in ("in", "out") and len(fields) == 5 and fields[2] in ("max", "min"):
             ports.setdefault(fields[1], {"direction": fields[0]})[fields[2]] = times(fields[3:], path, line)
+        elif fields[0] == "slack" and len(fields) == 3:
+            sweeps.setdefault(fields[1], {"points": []})["base"] = number(fields[2], path, line)
+        elif fields[0] == "drive" and len(fields) == 3:
+            drives[fields[1]] = number(fields[2], path, line)
+        elif fields[0] == "sweep" and len(fields) == 5 and fields[1] in ("load", "slew"):
+            sweeps.setdefault(fields[3], {"points": []})["points"].append((number(fields[2], path, line), number(fields[4], path, line)))
         else:
             raise Failure(f"{path}: unparsed line: {line}")
-    if budget is None or not ports:
-        raise Failure(f"{path} has no budget or no ports, so its session did not finish")
+    if not ports:
+        raise Failure(f"{path} has no ports, so its session did not finish")
     complete(ports, path)
-    return budget, ports
+    for name, port in ports.items():
+        if name in budgets:
+            port["budget"] = budgets[name]
+        if name in sweeps:
+            if "base" not in sweeps[name] or len(sweeps[name]["points"]) < 2:
+                raise Failure(f"{path}: {name} lacks its slack or its sweep")
+            port["sweep"] = sweeps[name]
+        if port["direction"] == "in" and name in budgets:
+            if name not in drives:
+                raise Failure(f"{path}: {name} lacks its slack behind the constraints' driving cell")
+            port["driven"] = drives[name]
+    return ports
 
 
 def read_top(path):
@@ -106,6 +126,10 @@ def read_top(path):
                 raise Failure(f"{path}: pin before its instance: {line}")
             pin = instances[fields[1]]["pins"].setdefault(fields[2], {"direction": fields[0]})
             pin[fields[3]] = times(fields[4:], path, line)
+        elif fields[0] in ("load", "slew") and len(fields) == 4:
+            if fields[1] not in instances:
+                raise Failure(f"{path}: pin before its instance: {line}")
+            instances[fields[1]]["pins"].setdefault(fields[2], {})[fields[0]] = number(fields[3], path, line)
         else:
             raise Failure(f"{path}: unparsed line: {line}")
     if not instances:
@@ -129,12 +153,33 @@ def figure(check, direction, clock, own, top):
     return own + early - top
 
 
-def evaluate(partition, top, budget):
-    """Rows of (instance, group, pin, figure, margin) for one mode and check, and the problems found."""
+def interpolate(points, x):
+    points = sorted(points)
+    x = max(x, points[0][0])
+    for (x0, y0), (x1, y1) in zip(points, points[1:]):
+        if x0 <= x <= x1:
+            return y0 + (y1 - y0) * (x - x0) / (x1 - x0)
+    return None
+
+
+def charge(own, mine):
+    """Setup slack that the partition's own paths lose at the top's load or input transition, against the
+    constraints' own load or driving cell; negative where the top's is lighter or faster. None where the top's
+    value is missing or beyond the sweep."""
+    kind = "load" if own["direction"] == "out" else "slew"
+    if kind not in mine:
+        return None
+    lost = interpolate(own["sweep"]["points"], mine[kind])
+    if lost is None:
+        return None
+    return (own["sweep"]["base"] if kind == "load" else own["driven"]) - lost
+
+
+def evaluate(partition, top, tighten):
+    """Rows of (instance, group, pin, figure, margin, budget, charge) for one mode and check, and the problems found.
+    The setup figure includes the charge for the top's load or input transition."""
     check = partition["check"]
     side = "max" if check == "setup" else "min"
-    limit = budget[0] if check == "setup" else budget[1]
-    own_budget = partition["budget"][0] if check == "setup" else partition["budget"][1]
     rows = []
     problems = []
     for instance, data in sorted(top.items()):
@@ -155,6 +200,18 @@ def evaluate(partition, top, budget):
                 problems.append(f"{instance}/{pin} is an {own['direction']}put of the partition and an "
                                 f"{mine['direction']}put of its view")
                 continue
+            if "budget" not in own:
+                problems.append(f"{instance}/{pin}: the partition's constraints give it no budget")
+                continue
+            own_budget = own["budget"][0] if check == "setup" else own["budget"][1]
+            limit = own_budget - tighten if check == "setup" else own_budget + tighten
+            cost = 0.0
+            if check == "setup":
+                cost = charge(own, mine)
+                if cost is None:
+                    kind = "load" if own["direction"] == "out" else "input transition"
+                    problems.append(f"{instance}/{pin}: the top's {kind} is missing or beyond the partition's sweep")
+                    continue
             worst = None
             for edge in ("rise", "fall"):
                 own_time = own[side][edge]
@@ -170,12 +227,12 @@ def evaluate(partition, top, budget):
                     reference = own_time - own_budget
                 else:
                     reference = own_time + own_budget
-                value = figure(check, own["direction"], data["clock"], reference, top_time)
+                value = figure(check, own["direction"], data["clock"], reference, top_time) + cost
                 margin = limit - value if check == "setup" else value - limit
                 if worst is None or margin < worst[1]:
                     worst = (value, margin)
             if worst is not None:
-                rows.append((instance, group, pin, worst[0], worst[1]))
+                rows.append((instance, group, pin, worst[0], worst[1], limit, cost))
     return rows, problems
 
 
@@ -201,21 +258,28 @@ def run_line(layouts):
             f"their SHA-256): {named}.")
 
 
-def table(rows, instances, budgets):
+def budget_cell(rows, check):
+    limits = sorted({row[5] for row in rows})
+    if not limits:
+        return "no pin"
+    text = f"{limits[0]:g}" if len(limits) == 1 else f"{limits[0]:g} to {limits[-1]:g}"
+    return f"{text} {'max' if check == 'setup' else 'min'}"
+
+
+def table(rows, instances):
     header = ["Group", "Edge", "Check", "Budget"] + instances
     body = []
     for mode, check, corner in CHECKS:
-        budget = budgets[mode]
         for name, edge, _ in GROUPS:
-            cells = [name, edge, f"{mode} {check} {corner}",
-                     f"{budget[0]:g} max" if check == "setup" else f"{budget[1]:g} min"]
+            group_rows = [row for row in rows[(mode, check, corner)] if row[1] == name]
+            cells = [name, edge, f"{mode} {check} {corner}", budget_cell(group_rows, check)]
             for instance in instances:
-                found = [row for row in rows[(mode, check, corner)] if row[0] == instance and row[1] == name]
+                found = [row for row in group_rows if row[0] == instance]
                 if not found:
                     cells.append("no pin")
                     continue
-                _, _, _, value, margin = min(found, key=lambda row: row[4])
-                cells.append(f"{value:.1f} ({margin:+.1f})")
+                row = min(found, key=lambda row: row[4])
+                cells.append(f"{row[3]:.1f} ({row[4]:+.1f})")
             body.append(cells)
     widths = [max(len(line[column]) for line in [header] + body) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -262,16 +326,12 @@ def main():
         folder = Path(arguments.folder)
         results = {}
         problems = []
-        budgets = set()
         instances = set()
         for mode, check, corner in CHECKS:
-            own_budget, ports = read_partition(folder / f"partition.{mode}.{corner}.txt")
+            ports = read_partition(folder / f"partition.{mode}.{corner}.txt")
             top = read_top(folder / f"top.{mode}.{corner}.txt")
-            budget = (own_budget[0] - arguments.tighten, own_budget[1] + arguments.tighten)
-            budgets.add((mode, budget))
             instances |= set(top)
-            partition = {"check": check, "budget": own_budget, "ports": ports}
-            rows, found = evaluate(partition, top, budget)
+            rows, found = evaluate({"check": check, "ports": ports}, top, arguments.tighten)
             results[(mode, check, corner)] = rows
             problems += [f"{mode} {check} {corner}: {problem}" for problem in found]
             if not rows:
@@ -284,12 +344,11 @@ def main():
     # REPORT
     failed = []
     with open(arguments.report, "w") as report:
-        report.write("mode check corner instance group pin figure_ps budget_ps margin_ps\n")
+        report.write("mode check corner instance group pin figure_ps budget_ps margin_ps charge_ps\n")
         for (mode, check, corner), rows in results.items():
-            budget = dict(budgets)[mode]
-            limit = budget[0] if check == "setup" else budget[1]
-            for instance, group, pin, value, margin in sorted(rows, key=lambda row: row[4]):
-                report.write(f"{mode} {check} {corner} {instance} {group} {pin} {value:.1f} {limit:g} {margin:.1f}\n")
+            for instance, group, pin, value, margin, limit, cost in sorted(rows, key=lambda row: row[4]):
+                report.write(f"{mode} {check} {corner} {instance} {group} {pin} {value:.1f} {limit:g} {margin:.1f} "
+                             f"{cost:.1f}\n")
                 if margin < 0:
                     failed.append((mode, check, corner, instance, group, pin, value, margin))
         for problem in problems:
@@ -297,7 +356,7 @@ def main():
 
     # SUMMARY
     for (mode, check, corner), rows in results.items():
-        instance, group, pin, value, margin = min(rows, key=lambda row: row[4])
+        instance, group, pin, value, margin = min(rows, key=lambda row: row[4])[:5]
         print(f"{mode} {check} {corner}: worst margin {margin:+.1f} ps at {instance}/{pin} ({group}), "
               f"{len(rows)} pins")
     for mode, check, corner, instance, group, pin, value, margin in sorted(failed, key=lambda row: row[7])[:20]:
@@ -311,7 +370,7 @@ def main():
             return 1
         try:
             lines = textwrap.wrap(run_line(arguments.layouts), 118) + [""]
-            lines += table(results, instances, dict(budgets))
+            lines += table(results, instances)
             lines += [""] + textwrap.wrap(verdict(results, failed, problems), 118)
             write_doc(arguments.doc, lines)
         except (Failure, OSError) as failure:

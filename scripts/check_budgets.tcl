@@ -2,7 +2,7 @@ source flow/lib/kit.tcl
 
 # INPUTS
 # SIDE=partition times the partition alone against its own constraints, SIDE=top times the top against the
-# partition's Liberty view. Both write one line a pin into OUTPUT for scripts/check_budgets.py.
+# partition's Liberty view. Both write their figures for each pin into OUTPUT for scripts/check_budgets.py.
 set side $::env(SIDE)
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -110,16 +110,38 @@ if {$side eq "partition"} {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
 
-    # The budget is the constraints' own variable, unless the make call names another.
-    if {![info exists ::outside]} {
-        puts "FAIL budgets: $::env(PARTITION_SDC) sets no variable outside, so its budget is unknown"
-        exit 1
+    # BUDGETS
+    # Each port's own input or output delay, as the constraints set it, from the timer's own copy of them.
+    set written [file rootname $::env(OUTPUT)].written.sdc
+    write_sdc -no_timestamp $written
+    set source [open $written]
+    set budgets {}
+    foreach line [split [read $source] \n] {
+        if {![regexp {^set_(input|output)_delay\s} $line]} continue
+        if {![regexp {^set_\w+_delay\s+(\S+)\s.*\s-(min|max)\s.*\[get_ports \{([^\}]+)\}\]\s*$} $line -> value side names]
+            || [regexp {\s-(rise|fall)\s} $line]} {
+            puts "FAIL budgets: unparsed line of the written constraints: $line"
+            exit 1
+        }
+        foreach name $names {
+            dict set budgets $name $side $value
+        }
     }
-    puts $output "budget $::outside 0"
+    close $source
+
     foreach port [get_ports *] {
         set name [get_full_name $port]
         if {$name eq $clock_name} continue
         set port [sta::get_port_pin $port]
+        if {[dict exists $budgets $name]} {
+            foreach side {max min} {
+                if {![dict exists $budgets $name $side]} {
+                    puts "FAIL budgets: $name has no -$side delay in $::env(PARTITION_SDC)"
+                    exit 1
+                }
+            }
+            puts $output "budget $name [dict get $budgets $name max] [dict get $budgets $name min]"
+        }
         if {[get_property $port direction] eq "input"} {
             puts $output "in $name max [format_times [data_times $port max arrival]]"
             puts $output "in $name min [format_times [data_times $port min arrival]]"
@@ -127,6 +149,52 @@ if {$side eq "partition"} {
             puts $output "out $name max [format_times [data_times $port max required]]"
             puts $output "out $name min [format_times [data_times $port min required]]"
         }
+    }
+
+    # DRIVE AND LOAD
+    # The constraints promise the partition's times at their own output load, and at each input behind their own
+    # driving cell. Where the top's load on an output or its edge at an input is slower, the partition's own paths
+    # lose slack, and the top is charged with that loss. It is read as each port's setup slack over a sweep of loads
+    # and of input transitions. The parasitics are read again after each change, because the timer otherwise
+    # keeps the old load.
+    set outputs [get_ports -filter "direction == output" *]
+    set inputs [lsearch -all -inline -not -exact [get_ports -filter "direction == input" *] [get_ports $clock_name]]
+    foreach port [concat $outputs $inputs] {
+        puts $output "slack [get_full_name $port] [format %.2f [get_property [sta::get_port_pin $port] slack_max]]"
+    }
+    foreach load {2 4 8 12 16 24 32 48 64} {
+        set_load -pin_load $load $outputs
+        read_spef $::env(PARTITION_SPEF)
+        foreach port $outputs {
+            puts $output "sweep load $load [get_full_name $port] [format %.2f [get_property [sta::get_port_pin $port] slack_max]]"
+        }
+    }
+    foreach transition {0 25 50 75 100 150 200 300 400} {
+        set_input_transition $transition $inputs
+        read_spef $::env(PARTITION_SPEF)
+        foreach port $inputs {
+            puts $output "sweep slew $transition [get_full_name $port] [format %.2f [get_property [sta::get_port_pin $port] slack_max]]"
+        }
+    }
+
+    # The driving cell that the constraints name, put back on the data inputs alone, gives each input's slack as the
+    # partition was timed. The top is charged with the slack lost beyond that, or credited where its edge is faster.
+    set drivers [lsearch -all -inline -regexp $lines {^\s*set_driving_cell\M}]
+    if {[llength $drivers] > 1} {
+        puts "FAIL budgets: $::env(PARTITION_SDC) has more than one set_driving_cell line"
+        exit 1
+    }
+    set_input_transition 0 $inputs
+    if {[llength $drivers]} {
+        if {![regexp {^\s*set_driving_cell\s+-lib_cell\s+(\S+)\s+-pin\s+(\S+)\s+\[all_inputs\]\s*$} [lindex $drivers 0] -> cell pin]} {
+            puts "FAIL budgets: unparsed driving cell in $::env(PARTITION_SDC): [lindex $drivers 0]"
+            exit 1
+        }
+        set_driving_cell -lib_cell $cell -pin $pin $inputs
+    }
+    read_spef $::env(PARTITION_SPEF)
+    foreach port $inputs {
+        puts $output "drive [get_full_name $port] [format %.2f [get_property [sta::get_port_pin $port] slack_max]]"
     }
     close $output
     exit 0
@@ -144,6 +212,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
+set scene [lindex [sta::scenes] 0]
 set instances [get_cells -filter "ref_name == $partition" *]
 if {![llength $instances]} {
     puts "FAIL budgets: no instance of $partition in $::env(TOP)"
@@ -164,9 +233,14 @@ foreach instance [lsort -command {apply {{a b} {string compare [get_full_name $a
         if {[get_property $pin direction] eq "input"} {
             puts $output "in $name $port max [format_times [data_times $pin max arrival]]"
             puts $output "in $name $port min [format_times [data_times $pin min arrival]]"
+            puts $output "slew $name $port [format %.2f [get_property $pin slew_max]]"
         } else {
             puts $output "out $name $port max [format_times [data_times $pin max required]]"
             puts $output "out $name $port min [format_times [data_times $pin min required]]"
+            # Wire and the pins that the output drives, without its own pin.
+            set net [get_nets -of_objects $pin]
+            set load [expr {[$net capacitance $scene max] - [[$pin liberty_port] capacitance $scene max]}]
+            puts $output "load $name $port [format %.2f [sta::capacitance_sta_ui $load]]"
         }
     }
 }
