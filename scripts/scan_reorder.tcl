@@ -1,8 +1,9 @@
 # SCAN CHAIN REORDER BY CLOCK LEAF
 # Runs after the clock tree is built. A shift path from QN to SI has no logic, so any skew between two neighbours of
 # a chain becomes hold repair: at the top, two thirds of the hold buffers stood on SI pins. Each chain keeps its
-# flops, its ends and its lockup latches, and only the order inside each run between two lockups changes: the
-# flops of one clock leaf follow each other, and the leaves follow the nearest one from the run's first flop.
+# flops, its ends and its lockup latches, which keep their places and clock nets. Only the order inside each run
+# between two lockups changes: the flops of one clock leaf follow each other, and the leaves follow the nearest one
+# from the run's first flop.
 set reorder_block [ord::get_db_block]
 set reorder_dbu [$reorder_block getDbUnitsPerMicron]
 
@@ -267,11 +268,6 @@ foreach chain $::env(SCAN_CHAINS) {
             $tail_pin disconnect
             $tail_pin connect $last_net
             reorder_sweep $old_tail_net
-            if {$lockup ne ""} {
-                set clock [$lockup findITerm CLK]
-                $clock disconnect
-                $clock connect [[$last findITerm CLK] getNet]
-            }
         }
     }
     incr reorder_chains
