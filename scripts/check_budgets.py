@@ -51,10 +51,10 @@ def number(text, path, line):
         raise Failure(f"{path}: unparsed line: {line}")
 
 
-def times(fields, path, line):
+def times(fields, path, line, keys=("rise", "fall")):
     if len(fields) != 2:
         raise Failure(f"{path}: unparsed line: {line}")
-    return {edge: (None if value == "-" else number(value, path, line)) for edge, value in zip(("rise", "fall"), fields)}
+    return {key: (None if value == "-" else number(value, path, line)) for key, value in zip(keys, fields)}
 
 
 def complete(pins, path):
@@ -65,11 +65,10 @@ def complete(pins, path):
 
 def read_partition(path):
     """Per port: its direction, its budget (max, min), the times of each side at each edge, its setup slack over the
-    sweep of output loads or input transitions, and for an input its slack behind the constraints' driving cell."""
+    sweep of output loads or input transitions, with the slacks as the constraints time it."""
     ports = {}
     budgets = {}
     sweeps = {}
-    drives = {}
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
@@ -82,12 +81,11 @@ def read_partition(path):
             budgets[fields[1]] = (number(fields[2], path, line), number(fields[3], path, line))
         elif fields[0] in ("in", "out") and len(fields) == 5 and fields[2] in ("max", "min"):
             ports.setdefault(fields[1], {"direction": fields[0]})[fields[2]] = times(fields[3:], path, line)
-        elif fields[0] == "slack" and len(fields) == 3:
-            sweeps.setdefault(fields[1], {"points": []})["base"] = number(fields[2], path, line)
-        elif fields[0] == "drive" and len(fields) == 3:
-            drives[fields[1]] = number(fields[2], path, line)
-        elif fields[0] == "sweep" and len(fields) == 5 and fields[1] in ("load", "slew"):
-            sweeps.setdefault(fields[3], {"points": []})["points"].append((number(fields[2], path, line), number(fields[4], path, line)))
+        elif fields[0] == "slack" and len(fields) == 4:
+            sweeps.setdefault(fields[1], {"points": []})["base"] = times(fields[2:], path, line, ("max", "min"))
+        elif fields[0] == "sweep" and len(fields) == 6 and fields[1] in ("load", "slew"):
+            sweeps.setdefault(fields[3], {"points": []})["points"].append(
+                (number(fields[2], path, line), times(fields[4:], path, line, ("max", "min"))))
         else:
             raise Failure(f"{path}: unparsed line: {line}")
     if not ports:
@@ -96,14 +94,10 @@ def read_partition(path):
     for name, port in ports.items():
         if name in budgets:
             port["budget"] = budgets[name]
-        if name in sweeps:
-            if "base" not in sweeps[name] or len(sweeps[name]["points"]) < 2:
+        if name in budgets:
+            if name not in sweeps or "base" not in sweeps[name] or len(sweeps[name]["points"]) < 2:
                 raise Failure(f"{path}: {name} lacks its slack or its sweep")
             port["sweep"] = sweeps[name]
-        if port["direction"] == "in" and name in budgets:
-            if name not in drives:
-                raise Failure(f"{path}: {name} lacks its slack behind the constraints' driving cell")
-            port["driven"] = drives[name]
     return ports
 
 
@@ -153,8 +147,8 @@ def figure(check, direction, clock, own, top):
     return own + early - top
 
 
-def interpolate(points, x):
-    points = sorted(points)
+def interpolate(points, x, side):
+    points = sorted((at, slack[side]) for at, slack in points)
     x = max(x, points[0][0])
     for (x0, y0), (x1, y1) in zip(points, points[1:]):
         if x0 <= x <= x1:
@@ -162,22 +156,19 @@ def interpolate(points, x):
     return None
 
 
-def charge(own, mine):
-    """Setup slack that the partition's own paths lose at the top's load or input transition, against the
-    constraints' own load or driving cell; negative where the top's is lighter or faster. None where the top's
-    value is missing or beyond the sweep."""
+def charge(own, mine, side):
+    """Slack that the partition's own paths lose at the top's load or input transition, against the constraints' own
+    load or driving cell; negative where they gain. None where the top's value is missing or beyond the sweep."""
     kind = "load" if own["direction"] == "out" else "slew"
     if kind not in mine:
         return None
-    lost = interpolate(own["sweep"]["points"], mine[kind])
-    if lost is None:
-        return None
-    return (own["sweep"]["base"] if kind == "load" else own["driven"]) - lost
+    there = interpolate(own["sweep"]["points"], mine[kind], side)
+    return None if there is None else own["sweep"]["base"][side] - there
 
 
 def evaluate(partition, top, tighten):
     """Rows of (instance, group, pin, figure, margin, budget, charge) for one mode and check, and the problems found.
-    The setup figure includes the charge for the top's load or input transition."""
+    The figure includes the charge for the top's load or input transition."""
     check = partition["check"]
     side = "max" if check == "setup" else "min"
     rows = []
@@ -205,13 +196,11 @@ def evaluate(partition, top, tighten):
                 continue
             own_budget = own["budget"][0] if check == "setup" else own["budget"][1]
             limit = own_budget - tighten if check == "setup" else own_budget + tighten
-            cost = 0.0
-            if check == "setup":
-                cost = charge(own, mine)
-                if cost is None:
-                    kind = "load" if own["direction"] == "out" else "input transition"
-                    problems.append(f"{instance}/{pin}: the top's {kind} is missing or beyond the partition's sweep")
-                    continue
+            cost = charge(own, mine, side)
+            if cost is None:
+                kind = "load" if own["direction"] == "out" else "input transition"
+                problems.append(f"{instance}/{pin}: the top's {kind} is missing or beyond the partition's sweep")
+                continue
             worst = None
             for edge in ("rise", "fall"):
                 own_time = own[side][edge]
@@ -227,7 +216,8 @@ def evaluate(partition, top, tighten):
                     reference = own_time - own_budget
                 else:
                     reference = own_time + own_budget
-                value = figure(check, own["direction"], data["clock"], reference, top_time) + cost
+                value = figure(check, own["direction"], data["clock"], reference, top_time)
+                value = value + cost if check == "setup" else value - cost
                 margin = limit - value if check == "setup" else value - limit
                 if worst is None or margin < worst[1]:
                     worst = (value, margin)

@@ -116,6 +116,7 @@ if {$side eq "partition"} {
     write_sdc -no_timestamp $written
     set source [open $written]
     set budgets {}
+    set references {}
     foreach line [split [read $source] \n] {
         if {![regexp {^set_(input|output)_delay\s} $line]} continue
         if {![regexp {^set_\w+_delay\s+(\S+)\s.*\s-(min|max)\s.*\[get_ports \{([^\}]+)\}\]\s*$} $line -> value side names]
@@ -123,11 +124,22 @@ if {$side eq "partition"} {
             puts "FAIL budgets: unparsed line of the written constraints: $line"
             exit 1
         }
+        set reference ""
+        if {[regexp {\s-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> reference_name]} {
+            set reference [get_pins $reference_name]
+        }
         foreach name $names {
             dict set budgets $name $side $value
+            dict set references $name $reference
         }
     }
     close $source
+
+    # The sign-off's timer counts an output delay from the late clock arrival at its reference register for setup
+    # and from the early one for hold, with no reconvergence credit, where this timer takes the capture side with
+    # credit. The outputs' times are read without credit and moved to the sign-off's side, so that the budget is
+    # judged against what the partition was signed off to.
+    sta::set_crpr_enabled 0
 
     foreach port [get_ports *] {
         set name [get_full_name $port]
@@ -146,39 +158,52 @@ if {$side eq "partition"} {
             puts $output "in $name max [format_times [data_times $port max arrival]]"
             puts $output "in $name min [format_times [data_times $port min arrival]]"
         } else {
-            puts $output "out $name max [format_times [data_times $port max required]]"
-            puts $output "out $name min [format_times [data_times $port min required]]"
+            set shift 0.0
+            if {[dict exists $references $name] && [dict get $references $name] ne ""} {
+                lassign [clock_times [dict get $references $name]] early late
+                set shift [expr {$late - $early}]
+            }
+            foreach side {max min} sign {1 -1} {
+                set times [data_times $port $side required]
+                dict for {edge time} $times { dict set times $edge [expr {$time + $sign * $shift}] }
+                puts $output "out $name $side [format_times $times]"
+            }
         }
     }
+    sta::set_crpr_enabled 1
 
     # DRIVE AND LOAD
     # The constraints promise the partition's times at their own output load, and at each input behind their own
-    # driving cell. Where the top's load on an output or its edge at an input is slower, the partition's own paths
-    # lose slack, and the top is charged with that loss. It is read as each port's setup slack over a sweep of loads
-    # and of input transitions. The parasitics are read again after each change, because the timer otherwise
-    # keeps the old load.
+    # driving cell. A different load or edge at the top changes the slack of the partition's own paths, and the top
+    # is charged with the slack lost, or credited with the slack gained. It is read as each port's setup and hold
+    # slack over a sweep of loads and of input transitions. The parasitics are read again after each change, because
+    # the timer otherwise keeps the old load.
     set outputs [get_ports -filter "direction == output" *]
     set inputs [lsearch -all -inline -not -exact [get_ports -filter "direction == input" *] [get_ports $clock_name]]
-    foreach port [concat $outputs $inputs] {
-        puts $output "slack [get_full_name $port] [format %.2f [get_property [sta::get_port_pin $port] slack_max]]"
+    proc slacks {port} {
+        set pin [sta::get_port_pin $port]
+        format "%.2f %.2f" [get_property $pin slack_max] [get_property $pin slack_min]
     }
-    foreach load {2 4 8 12 16 24 32 48 64} {
+    foreach port $outputs {
+        puts $output "slack [get_full_name $port] [slacks $port]"
+    }
+    foreach load {0.5 1 2 4 8 12 16 24 32 48 64} {
         set_load -pin_load $load $outputs
         read_spef $::env(PARTITION_SPEF)
         foreach port $outputs {
-            puts $output "sweep load $load [get_full_name $port] [format %.2f [get_property [sta::get_port_pin $port] slack_max]]"
+            puts $output "sweep load $load [get_full_name $port] [slacks $port]"
         }
     }
     foreach transition {0 25 50 75 100 150 200 300 400} {
         set_input_transition $transition $inputs
         read_spef $::env(PARTITION_SPEF)
         foreach port $inputs {
-            puts $output "sweep slew $transition [get_full_name $port] [format %.2f [get_property [sta::get_port_pin $port] slack_max]]"
+            puts $output "sweep slew $transition [get_full_name $port] [slacks $port]"
         }
     }
 
-    # The driving cell that the constraints name, put back on the data inputs alone, gives each input's slack as the
-    # partition was timed. The top is charged with the slack lost beyond that, or credited where its edge is faster.
+    # The driving cell that the constraints name, put back on the data inputs alone, gives each input's slacks as the
+    # partition was timed.
     set drivers [lsearch -all -inline -regexp $lines {^\s*set_driving_cell\M}]
     if {[llength $drivers] > 1} {
         puts "FAIL budgets: $::env(PARTITION_SDC) has more than one set_driving_cell line"
@@ -194,7 +219,7 @@ if {$side eq "partition"} {
     }
     read_spef $::env(PARTITION_SPEF)
     foreach port $inputs {
-        puts $output "drive [get_full_name $port] [format %.2f [get_property [sta::get_port_pin $port] slack_max]]"
+        puts $output "slack [get_full_name $port] [slacks $port]"
     }
     close $output
     exit 0
