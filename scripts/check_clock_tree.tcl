@@ -29,7 +29,8 @@ set rest [string range $view [lindex $pin_at 1] end]
 set next_pin [regexp -inline -indices {\n\s*pin\s*\(} $rest]
 set pin_text [expr {[llength $next_pin] ? [string range $rest 0 [lindex $next_pin 0 0]] : $rest}]
 set arc_at [string first max_clock_tree_path $pin_text]
-if {$arc_at < 0 || ![regexp {cell_rise[^\{]*\{\s*values\s*\(\s*"([-0-9.eE]+)"} \
+# A table gives the insertion for each input transition; the first entry, at the sharpest edge, is taken.
+if {$arc_at < 0 || ![regexp {cell_rise[^\{]*\{\s*values\s*\(\s*"([-0-9.eE]+)[,"]} \
         [string range $pin_text $arc_at end] -> insertion]} {
     fail "$::env(BLOCK_LIB) states no max_clock_tree_path on $clock_name"
 }

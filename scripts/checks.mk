@@ -17,10 +17,10 @@ CHECK_TOP_LEF = $(CHECK_KIT)/lef/fakeram7_256x32.lef $(CHECK_KIT)/lef/fakeregfil
 CHECK_LATENCY_LOG ?= $(BUILD)/tb/latency.log
 CHECK_IR_LEVELS ?= $(BUILD)/signoff/bct_bank $(BUILD)/signoff/bct_top
 CHECK_TYPICAL_LIB = $(firstword $(sort $(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_2*.lib*)))
-# Parasitics for the clock check. Without them the check estimates them from placement, as the bank's views do. A
-# sign-off run's SS.spef serves only with the DEF that the same run read.
-CHECK_BANK_SPEF ?=
-CHECK_TOP_SPEF ?=
+# Parasitics for the clock check, extracted from the same final layouts as the DEFs. Estimates from placement put the
+# top's latest register 185 ps late.
+CHECK_BANK_SPEF ?= $(CHECK_BANK_VIEWS)/bct_bank_SS.spef
+CHECK_TOP_SPEF ?= $(BUILD)/bct_top/6_final.spef
 
 # The specification gives no bound on the clock skew between the levels. The setup uncertainty is used until it
 # does.
@@ -154,7 +154,7 @@ check-clock-tree:
 	@failed=0; \
 	{ $(call check_run,clock_bct_bank,PASS,CLOCK=clk LIMIT_PS=$(CHECK_CLOCK_LIMIT_PS) CORNER=SS \
 	  MACROS='fakeram_256x64 fakeram7_64x28' BLOCK_LIB=$(CHECK_BANK_VIEWS)/bct_bank_SS.lib \
-	  SDC=$(CHECK_BANK_VIEWS)/bct_bank_views.sdc SPEF=$(CHECK_BANK_SPEF) DEF=$(CHECK_BANK_DEF) \
+	  SDC=$(CHECK_BANK_VIEWS)/bct_bank_SS.sdc SPEF=$(CHECK_BANK_SPEF) DEF=$(CHECK_BANK_DEF) \
 	  EXTRA_LEF='$(CHECK_BANK_LEF)' $(CHECK_OPENROAD_RUN) scripts/check_clock_tree.tcl); } || failed=1; \
 	{ $(call check_run,clock_bct_top,PASS,CLOCK=clk LIMIT_PS=$(CHECK_CLOCK_LIMIT_PS) CORNER=SS \
 	  MACROS='fakeram7_256x32 fakeregfile_64x64' HARD_BLOCK=bct_bank BLOCK_LIB=$(CHECK_BANK_VIEWS)/bct_bank_SS.lib \
@@ -283,7 +283,7 @@ own-checks-bad: $(CHECK_DIR)/cells.v $(CHECK_BAD_FILES)
 	  $(call scan_shift,$(CHECK_BAD)/scan,$(CHECK_BAD)/scan/netlist.v)); } || failed=1; \
 	{ $(call check_bad,clock_tree,$(CHECK_BAD_VIEW) && \
 	  CLOCK=clk LIMIT_PS=$(CHECK_CLOCK_LIMIT_PS) CORNER=SS MACROS='fakeram_256x64 fakeram7_64x28' \
-	  BLOCK_LIB=$(CHECK_BAD)/bct_bank_SS.lib SDC=$(CHECK_BANK_VIEWS)/bct_bank_views.sdc SPEF= DEF=$(CHECK_BANK_DEF) \
+	  BLOCK_LIB=$(CHECK_BAD)/bct_bank_SS.lib SDC=$(CHECK_BANK_VIEWS)/bct_bank_SS.sdc SPEF= DEF=$(CHECK_BANK_DEF) \
 	  EXTRA_LEF='$(CHECK_BANK_LEF)' $(CHECK_OPENROAD_RUN) scripts/check_clock_tree.tcl); } || failed=1; \
 	[ $$failed -eq 0 ]
 

@@ -308,6 +308,9 @@ def write_bench(path, module, traced, extra_cycles):
     lines += [f"      {name} = 1'b1;" for name in clocks]
     lines.append("      #5;")
     lines += [f"      {name} = 1'b0;" for name in clocks]
+    # A chain that ends on a lockup latch changes its scan output when the clock falls, so the output is strobed
+    # late in the low phase, as a tester does, and not in the time step of the falling edge.
+    lines.append("      #4;")
     lines += [
         "      for (chain = 0; chain < CHAINS; chain = chain + 1) begin",
         "        if (cycle >= length[chain] - 1) begin",
