@@ -1,13 +1,13 @@
 source flow/bct_bank/setup.tcl
 
 # OUTLINE
-# The bank is a slice of 231 rows. Its width gives 53 % utilization on the placed design: the netlist's cells are
-# counted at their scan flop sizes, and taps, port buffers and repair add the growth allowance below.
+# The bank is a slice of 231 rows, 291.33 um wide. The width was set at RTL freeze for 53 % utilization on the placed
+# design (the derivation is in the specification) and is given here as a number, so that a netlist change cannot
+# move it.
 set site_width 0.054
 set row_height 0.27
 set core_height [expr {231 * $row_height}]
-set target_utilization 0.53
-set growth 1.08
+set core_width 291.33
 
 set cell_area 0.0
 set macro_area 0.0
@@ -23,8 +23,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set needed [expr {($macro_area + $growth * $cell_area) / $target_utilization}]
-set core_width [expr {ceil($needed / $core_height / $site_width) * $site_width}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
 
 initialize_floorplan -site asap7sc7p5t \
