@@ -97,20 +97,39 @@ nearest the mean arrival of all its registers. A session of the bank alone, on i
 reference. For an input the figure is the top's latest (setup) or earliest (hold) arrival at the pin after the
 reference. For an output it is the outside delay that the top uses up to its required time at the pin (setup), or the
 outside minimum delay that the top leaves (hold). A setup figure must not exceed the budget, and a hold figure must not
-be negative.
+be negative. Each port's budget is read from the timer's own copy of the bank's constraints, and the bank's output
+times are read as sign-off reads them (from the late arrival at the reference register for setup, the early one for
+hold).
 
 We count conservatively at the boundary:
 
 * The bank's times move into the top's frame by the top's clock arrival at the bank's ``clk`` pin, early where the
   bank captures and late where it launches. The clock path that the two levels share gets no reconvergence credit,
   because the bank's own analysis gives none at its input ports. Flat timing gives that credit back.
+* The bank's constraints time its outputs into 2 fF and its inputs behind a BUFx2. The check sweeps the bank's slack
+  over load and input edge and charges the top for the load and edge that it really puts on each pin (up to 23.7 fF
+  and 132 ps).
 * The bank's reference is measured with an ideal edge at its clock pin. The slew of the top's clock at the pin adds a
   few ps inside the bank, which the check does not count.
 
 Each cell gives the worst figure of the group and, in parentheses, its margin to the budget, both in ps. The report
 beside the run lists every pin. ``make budgets BUDGET_TIGHTEN_PS=N`` takes N ps off every budget and leaves this
-table alone. On the layout of the table it passed with every budget loosened by 150 ps (N = -150) and failed with 140
-(N = -140) on ``u_bank0/miss_valid`` alone, by 2.3 ps, so the check is seen to judge each pin.
+table alone. On the layout of the table it passes at N = -218 and fails at N = -217, on ``u_bank0/miss_valid``
+alone, so the check is seen to judge each pin.
+
+The top does not keep to the bank's budget. The worst setup figure is 217 ps over at ``miss_valid`` and the worst
+hold figure 56 ps short at ``hit_data``, in every position. Flat timing of both levels passes, because the bank's
+own paths to and from its pins are far shorter than its 431 ps inside share. The top's side of the east ports runs
+through the queues, the pair merges and the FIFO's write port (620 to 760 ps, 7 to 18 cells, up to 6 hold buffers).
+The 5% derate on about 500 ps of clock path that the two levels do not share takes another 52 to 57 ps at SS and
+27 to 29 ps at FF, always from the outside share, and the specification's first estimate had neither term.
+
+A split by port group was derived from these figures (outside from 712 to 887 ps, and minimum output delays down to
+-70 ps), and it met both the bank's own timing and this check on three top layouts, with margins of 4 to 6 ps. With
+it the bank was rebuilt (its own flow met setup with 21.7 ps and hold with 5.7 ps), and the top was resynthesized on
+the new views. That top's global route then overflowed (GRT-0116: 2% of the die over 115% near the FIFO, and two
+gcells at ``u_bank3/lk_data[81]``), so the split was set aside and the signed bank's constraints stand. The check
+fails on them, and the partition budgets are open.
 
 .. budgets begin
 
