@@ -546,28 +546,29 @@ is the top's cells and macros over the core less the banks. Both must be 53% wit
 Outlines as built
 ~~~~~~~~~~~~~~~~~
 
-The synthesized design replaced the first sizes. The bank keeps 231 rows (62.37 um). The bank floorplan script sets
-its width for 53% utilization from the synthesized netlist, with every flop counted at the size of its scan flop and
-8% added to the cell area for taps, port buffers and repair. The top flow reads the bank outline from the bank's
-abstract and derives the die at 1.3:1 from the area of the four banks and the top's own synthesized area, with the
-strips shared in proportion to the units that they hold and kept at least 15 um (west) and 12 um (east) wide.
+The synthesized design replaced the first sizes, and the outline was frozen with the RTL at ``16c4bb0``. The bank
+keeps 231 rows (62.37 um); its width was set for 53% utilization from the synthesized netlist, with every flop
+counted at the size of its scan flop and 8% added to the cell area for taps, port buffers and repair. The top's die
+came from the area of the four banks and the top's own synthesized area at 1.3:1, with 20% added for placement, the
+clock tree and hold repair. Both floorplan scripts now take these figures as given numbers, so that a netlist change
+cannot move the die, the strips or the channel.
 
 ==========================  ==============================================  ==============================
 Figure                      Value                                           Run
 ==========================  ==============================================  ==============================
-bank outline                291.492 x 62.37 um (231 rows), 18,180 um2       bank sign-off run, commit
-                                                                            ``1090f49``
-bank utilization            (4,020 + 5,705.7) / 18,180 = 54.05%             same run, routed layout
-top die                     332.046 x 255.42 um (aspect 1.300)              top floorplan run on the views
-                                                                            of that bank, not yet recorded
-west strip, east strip      25.596 um, 14.958 um                            same top run
-north channel               255.42 - 4 x 62.37 - 3 x 0.27 = 5.13 um         same top run
+bank outline                291.33 x 62.37 um (231 rows), 18,170 um2        bank sign-off run at
+                                                                            ``16c4bb0``
+top die                     332.046 x 255.42 um (aspect 1.300), 84,811 um2  frozen at ``16c4bb0``
+west strip, east strip      24.192 um, 16.524 um                            top closure (runs, *Top
+                                                                            closure on the signed bank*)
+north channel               255.42 - 4 x 62.37 - 3 x 0.27 = 5.13 um         same
 ==========================  ==============================================  ==============================
 
-The bank figures come from a routed layout whose sign-off run passed every check except the run record. The top
-figures come from a floorplan run that has no run record yet, so the top outline is not final. The first top
-placement, on the wider bank of 16 MSHR entries, did not route (run record *Top first placement: the outline does not
-route*).
+The strips first shared their width in proportion to the units that they hold (25.704 and 15.012 um). The egress
+then filled its strip to 63% and spread along the channel's east end, which ran short of tracks, so 1.512 um went
+from the west strip, whose rows were 48% full, to the east strip. The hold buffers that the old scan order needed
+were part of the 20% growth, and with them gone the top's utilization came out under its target (run record *Top
+closure on the signed bank*, section Utilization).
 
 Bank floorplan
 ~~~~~~~~~~~~~~
