@@ -700,6 +700,12 @@ total, with the 5% derate                               385 ps
 This leaves about 260 ps of the 647 ps outside budget unused. The west side has no merge and is shorter. Inside the
 bank, a path from a pin to its first flop within 20 um takes well under 431 ps.
 
+The final layouts do not bear this estimate out. The top's side of the east ports uses up to 864 ps, because the
+pair merges feed the FIFO's write port through the queues and hold buffers, and because the 5% derate on the clock
+paths that the two levels do not share falls on the outside share. The split therefore does not hold in any
+position, while flat timing of both levels passes. The measured figures, and a split by port group that was tried
+and set aside, are in *Strathspey-BCT integration notes*, section Partition budgets in place.
+
 Sizing of MSHR_ENTRIES
 ----------------------
 
