@@ -77,6 +77,7 @@ module bct_top_tb;
 
   // RUN SETTINGS
   string       test_name = "";
+  string       flush_rule = "";
   int unsigned seed = 1;
   real         period_ns = 1.111;
   int unsigned watchdog_cycles = 60000;
@@ -249,6 +250,7 @@ module bct_top_tb;
     logic [2:0]  kind;
     logic [6:0]  id;
     logic [15:0] epoch;
+    logic [31:0] due;
   } fill_message_t;
 
   localparam logic [2:0] FILL_NORMAL = 3'd0;
@@ -267,8 +269,12 @@ module bct_top_tb;
   int unsigned   fill_delay_max = 30;
   int unsigned   fill_gap_percent = 0;
   int unsigned   flush_complete_percent = 100;
-  int unsigned   flush_done_due = 0;
-  bit            flush_done_pending = 1'b0;
+  fill_message_t flush_owed [$];            // answers to accepted FLUSHes, oldest first
+  int unsigned   flush_dones_owed = 0;      // FLUSH_DONEs owed and not yet transferred
+  int unsigned   flush_done_delay = 20;
+  bit            flush_hold = 1'b0;
+  bit            flush_rule_relaxed = 1'b0; // a READ may be accepted while a FLUSH_DONE is owed
+  bit            align_flush_done = 1'b0;   // be_ready only as a FLUSH_DONE is offered
   int unsigned   read_messages [bit [46:0]];
   int unsigned   read_hits [bit [46:0]];
   int unsigned   answer_wait_hits [bit [46:0]];
@@ -294,6 +300,14 @@ module bct_top_tb;
   logic [15:0] epoch = 16'd0;
   bit          flush_expected = 1'b0;
   realtime     core_down_ns = 0.0;
+  int unsigned flush_accept_cycle = 0;
+  int unsigned flush_taken_cycle = 0;
+  realtime     flush_taken_ns = 0.0;
+  int unsigned flush_dones_taken = 0;
+  int unsigned flush_dones_dropped = 0;
+  int unsigned old_fills_dropped = 0;
+  bit          first_lookup_pending = 1'b0;
+  int unsigned first_lookup_cycle = 0;
 
   // COUNTER MODEL
   int unsigned lookups_total = 0;
@@ -503,6 +517,10 @@ module bct_top_tb;
       end else lookup.allowed = (volume.write_around || !volume.enable) ? 6'b011010 : 6'b001010;
     end
 
+    if (first_lookup_pending) begin
+      first_lookup_cycle = cycle;
+      first_lookup_pending = 1'b0;
+    end
     if (presented.opcode == 3'd1) last_write_accept[address] = cycle;
     if (presented.opcode == 3'd0 && volume.enable && !filling_until.exists(address)) filling_until[address] = 0;
     inflight[presented_tag] = lookup;
@@ -834,6 +852,8 @@ module bct_top_tb;
         for (int sector = 0; sector < 8; sector++) read_buffer[id][sector] = token(message[61:15], sector);
       end else if (message[63:62] == BE_FILL_ANSWER) begin
         reads[id].busy = 1'b0;
+      end else if (message[63:62] == BE_FLUSH) begin
+        start_flush();
       end else fail($sformatf("backend message 0x%016h in the first cycles of the core reset", message));
       return;
     end
@@ -853,6 +873,7 @@ module bct_top_tb;
                                                             cycle - release_cycle));
         flush_expected = 1'b0;
         core_state = CORE_FLUSH_SENT;
+        flush_accept_cycle = cycle;
         start_flush();
       end
       default: fail($sformatf("backend message of type 3: 0x%016h", message));
@@ -860,22 +881,35 @@ module bct_top_tb;
   endfunction
 
   // BACKEND BEHAVIOUR
+  // A FLUSH is answered in order: the completions of the READs before it, then its FLUSH_DONE.
+  // The backend does not see the core reset, so what it owes survives one.
   function automatic void start_flush();
+    fill_message_t message;
     for (int id = 0; id < 128; id++) begin
       if (reads[id].busy && reads[id].epoch != epoch) begin
         if (!reads[id].done_queued && chance(flush_complete_percent)) begin
-          fill_message_t message;
           message.data = {FILL_READ_DONE, reads[id].address, id[6:0], reads[id].sectors};
           message.kind = FILL_STALE;
           message.id = id[6:0];
           message.epoch = reads[id].epoch;
-          fill_queue.push_back(message);
+          message.due = cycle;
+          flush_owed.push_back(message);
         end
         reads[id].busy = 1'b0;
       end
     end
-    flush_done_pending = 1'b1;
-    flush_done_due = cycle + 3 + random_below(20);
+    message.data = {FILL_FLUSH_DONE, 62'd0};
+    message.kind = FILL_DONE;
+    message.id = '0;
+    message.epoch = epoch;
+    message.due = cycle + 3 + random_below(flush_done_delay);
+    flush_owed.push_back(message);
+    flush_dones_owed++;
+  endfunction
+
+  // Offers the next owed answers at once, whatever their due cycle.
+  function automatic void release_owed(int count);
+    for (int item = 0; item < count && flush_owed.size() != 0; item++) fill_queue.push_back(flush_owed.pop_front());
   endfunction
 
   function automatic void schedule_completions();
@@ -897,47 +931,76 @@ module bct_top_tb;
         end
       end
     end
-    if (flush_done_pending && cycle >= flush_done_due) begin
-      fill_message_t message;
-      message.data = {FILL_FLUSH_DONE, 62'd0};
-      message.kind = FILL_DONE;
-      message.id = '0;
-      message.epoch = epoch;
-      fill_queue.push_back(message);
-      flush_done_pending = 1'b0;
-    end
+    while (!flush_hold && flush_owed.size() != 0 && cycle >= flush_owed[0].due) fill_queue.push_back(flush_owed.pop_front());
   endfunction
 
   function automatic void take_fill_accept(fill_message_t message);
+    if (message.kind == FILL_DONE) flush_dones_owed--;
     if (core_state == CORE_RESET) begin
       if (reset_edges > 3) fail("fill completion accepted during the core reset");
       fill_drops_slack++;
       return;
     end
-    if (core_state == CORE_SWEEP && cycle < release_cycle + 256)
+    if (core_state == CORE_SWEEP && cycle < release_cycle + 260)
       fail($sformatf("fill completion accepted %0d cycles after the reset, during the sweep", cycle - release_cycle));
+
+    // The block takes the first FLUSH_DONE from the edge at which its FLUSH was accepted, and
+    // drops every other one.
     if (message.kind == FILL_DONE) begin
-      if (core_state != CORE_FLUSH_SENT) fail("FLUSH_DONE accepted with no FLUSH open");
-      core_state = CORE_READY;
-      ever_ready = 1'b1;
+      if (core_state == CORE_FLUSH_SENT) begin
+        core_state = CORE_READY;
+        ever_ready = 1'b1;
+        flush_taken_cycle = cycle;
+        flush_taken_ns = $realtime;
+        flush_dones_taken++;
+        first_lookup_pending = 1'b1;
+      end else begin
+        fill_drops++;
+        flush_dones_dropped++;
+      end
       return;
     end
     if (core_state != CORE_READY) begin
+      if (message.epoch != epoch) old_fills_dropped++;
       fill_drops++;
+      return;
+    end
+    if (message.epoch != epoch && (message.kind == FILL_NORMAL || message.kind == FILL_STALE)) begin
+      take_old_fill(message);
       return;
     end
     case (message.kind)
       FILL_NORMAL: begin
-        if (message.epoch == epoch && reads[message.id].busy) begin
+        if (reads[message.id].busy) begin
           reads[message.id].done_accepted = 1'b1;
           reads[message.id].done_hits = hit_accepts;
         end
-        else fail("READ_DONE of an earlier reset accepted after FLUSH_DONE (bench fault)");
+        else fail("READ_DONE for an id with no READ outstanding (bench fault)");
       end
       FILL_BOGUS: bank_stale[message.id[6:5]]++;
       FILL_JUNK: fill_drops++;
       default: ;
     endcase
+  endfunction
+
+  // A completion of a READ from before the core reset that arrives after the FLUSH_DONE the block
+  // took. Only a backend that broke the flush rule sends one. The bank compares id, address, sectors
+  // and entry state, so it takes the completion when a new READ matches all of them.
+  function automatic void take_old_fill(fill_message_t message);
+    logic [6:0] id;
+    id = message.id;
+    if (!flush_rule_relaxed) begin
+      fail($sformatf("READ_DONE 0x%016h of a READ from before the core reset came after the FLUSH_DONE (bench fault)",
+                     message.data));
+      return;
+    end
+    if (reads[id].busy && reads[id].epoch == epoch && !reads[id].done_accepted && reads[id].address == message.data[61:15] &&
+        reads[id].sectors == message.data[7:0]) begin
+      fail($sformatf("old fill accepted: READ_DONE of %s id 0x%0h, from a READ accepted before the core reset, reaches the block after the FLUSH_DONE it took and matches the new READ of that id accepted at cycle %0d",
+                     block_name(message.data[61:15]), id, reads[id].accept_cycle));
+      reads[id].done_accepted = 1'b1;
+      reads[id].done_hits = hit_accepts;
+    end else bank_stale[id[6:5]]++;
   endfunction
 
   function automatic bit waiting_for_answer();
@@ -953,7 +1016,6 @@ module bct_top_tb;
     inflight.delete();
     core_state = CORE_RESET;
     flush_expected = 1'b0;
-    flush_done_pending = 1'b0;
   endfunction
 
   function automatic void core_reset_settled();
@@ -1021,9 +1083,27 @@ module bct_top_tb;
         if (be_valid === 1'b1 && $isunknown(be_data)) fail("be_data is unknown while be_valid is high");
       end
       if (core_state != CORE_READY && lk_ready === 1'b1) fail("lk_ready is high before FLUSH_DONE was taken");
-      if (core_state == CORE_SWEEP && cycle < release_cycle + 256 && fill_ready === 1'b1)
-        fail($sformatf("fill_ready is high %0d cycles after the reset, inside the sweep", cycle - release_cycle));
       if (core_state != CORE_READY && hit_valid === 1'b1) fail("hit_valid is high before FLUSH_DONE was taken");
+
+      // EXACT EDGES AFTER THE RELEASE
+      // Edge 0 is the first rising edge with rst_n high. The sweep ends so that fill_ready and the
+      // FLUSH are both up for edge 260, and lk_ready for the third edge after the FLUSH_DONE taken.
+      if (cycle - release_cycle < 260) begin
+        if (fill_ready === 1'b1) fail($sformatf("fill_ready is high at edge %0d after the release, before edge 260",
+                                                cycle - release_cycle));
+        if (be_valid === 1'b1) fail($sformatf("be_valid is high at edge %0d after the release, before edge 260",
+                                              cycle - release_cycle));
+      end else if (cycle - release_cycle == 260) begin
+        if (fill_ready !== 1'b1) fail("fill_ready is not high at edge 260 after the release");
+        if (!(be_valid === 1'b1 && be_data[63:62] == BE_FLUSH)) fail("the FLUSH is not offered at edge 260 after the release");
+      end
+      if (core_state == CORE_READY && cycle <= flush_taken_cycle + 3) begin
+        if (cycle < flush_taken_cycle + 3 && lk_ready === 1'b1)
+          fail($sformatf("lk_ready is high %0d edges after the FLUSH_DONE that was taken, before the third",
+                         cycle - flush_taken_cycle));
+        if (cycle == flush_taken_cycle + 3 && lk_ready !== 1'b1)
+          fail("lk_ready is not high at the third edge after the FLUSH_DONE that was taken");
+      end
     end
 
     if (lk_ready === 1'b1 && !lk_ready_last) lk_ready_rise = cycle;
@@ -1112,12 +1192,13 @@ module bct_top_tb;
     fill_data = fill_data_next;
     hit_ready = hit_ready_next;
     be_ready = be_ready_next;
+    if (flush_dones_owed != 0 && !flush_rule_relaxed && be_valid === 1'b1 && be_data[63:62] == BE_READ) be_ready = 1'b0;
+    if (align_flush_done) be_ready = fill_valid_next && fill_current.kind == FILL_DONE;
   end
 
   // RING MASTER
   typedef struct packed {
     logic [31:0] due;
-    logic        may_be_lost;
     logic [55:0] frame;
   } ring_expect_t;
 
@@ -1161,19 +1242,23 @@ module bct_top_tb;
                  ring_out_data);
       if (ring_out_valid === 1'b1) ring_take(ring_out_data);
       while (ring_expected.size() != 0 && ring_expected[0].due <= ring_cycle) begin
-        if (!ring_expected[0].may_be_lost)
-          fail($sformatf("ring frame 0x%014h did not leave one cycle after it entered", ring_expected[0].frame));
+        fail($sformatf("ring frame 0x%014h did not leave one cycle after it entered", ring_expected[0].frame));
         void'(ring_expected.pop_front());
       end
 
-      // The monitor names what each entering frame must give one cycle later.
-      if (ring_in_valid) begin
+      // The monitor names what each entering frame must give one cycle later. Edge 0 is the first
+      // rising edge with ring_rst_n high. Frames at edges 0 and 1 are lost, and at edge 2 the ring
+      // side still drains its handshake, so a request for a station other than 0 is answered busy.
+      if (ring_in_valid && ring_cycle >= ring_release_cycle + 2) begin
         ring_expect_t expect_entry;
         expect_entry.due = ring_cycle + 1;
-        expect_entry.may_be_lost = ring_cycle <= ring_release_cycle + 2;
         expect_entry.frame = ring_in_data;
         if (!(ring_in_data[53:48] == 6'd1 && ring_in_data[55:54] < 2'd2)) ring_expected.push_back(expect_entry);
-        else if (ring_busy_address_armed && ring_in_data[47:32] == ring_busy_address) begin
+        else if (ring_cycle == ring_release_cycle + 2 && ring_in_data[47:44] != 4'd0) begin
+          expect_entry.frame = {2'd3, 6'd1, ring_in_data[47:32], 32'd2};
+          ring_expected.push_back(expect_entry);
+          if (ring_busy_address_armed && ring_in_data[47:32] == ring_busy_address) ring_busy_address_armed = 1'b0;
+        end else if (ring_busy_address_armed && ring_in_data[47:32] == ring_busy_address) begin
           expect_entry.frame = {2'd3, 6'd1, ring_busy_address, 32'd2};
           ring_expected.push_back(expect_entry);
           ring_busy_address_armed = 1'b0;
@@ -1219,8 +1304,18 @@ module bct_top_tb;
     else fail($sformatf("unexpected ring frame 0x%014h", frame));
   endfunction
 
-  task automatic ring_frame(input logic [55:0] frame);
-    @(negedge ring_clk);
+  // Returns in the low half of ring_clk before the rising edge that reads ring_cycle as at_edge.
+  task automatic ring_wait_edge(input int unsigned at_edge);
+    if (!(ring_clk === 1'b0 && ring_cycle == at_edge)) begin
+      do @(negedge ring_clk); while (ring_cycle < at_edge);
+    end
+    if (ring_cycle != at_edge) fail($sformatf("ring access for edge %0d driven at edge %0d (bench fault)", at_edge, ring_cycle));
+  endtask
+
+  // A frame for the next edge, or for the given one.
+  task automatic ring_frame(input logic [55:0] frame, input int unsigned at_edge = 0);
+    if (at_edge == 0) @(negedge ring_clk);
+    else ring_wait_edge(at_edge);
     ring_in_valid = 1'b1;
     ring_in_data = frame;
     @(negedge ring_clk);
@@ -1228,11 +1323,12 @@ module bct_top_tb;
   endtask
 
   task automatic ring_request(input bit write, input logic [15:0] address, input logic [31:0] data, output int status,
-                              output logic [31:0] read_data);
+                              output logic [31:0] read_data, input int unsigned at_edge = 0);
     int waited;
     waited = 0;
     while (ring_open) @(posedge ring_clk);
-    @(negedge ring_clk);
+    if (at_edge == 0) @(negedge ring_clk);
+    else ring_wait_edge(at_edge);
     // The core-ready flag crosses in at most three ring cycles, so a core that
     // has been down for longer must be answered busy in the request's place.
     if (address[15:12] != 4'd0 && core_state != CORE_READY && $realtime - core_down_ns > 40.0) begin
@@ -1275,9 +1371,9 @@ module bct_top_tb;
   endfunction
 
   task automatic ring_expect(input bit write, input logic [15:0] address, input logic [31:0] data, input int expected,
-                             output logic [31:0] read_data);
+                             output logic [31:0] read_data, input int unsigned at_edge = 0);
     int status;
-    ring_request(write, address, data, status, read_data);
+    ring_request(write, address, data, status, read_data, at_edge);
     if (status != expected)
       fail($sformatf("ring %s of station %0d register 0x%03h: %s, expected %s", write ? "write" : "read", address[15:12],
                      address[11:0], status_name(status), status_name(expected)));
@@ -1357,7 +1453,7 @@ module bct_top_tb;
   endtask
 
   function automatic bit backend_idle();
-    if (fill_queue.size() != 0 || fill_valid || flush_done_pending) return 1'b0;
+    if (fill_queue.size() != 0 || fill_valid || flush_owed.size() != 0 || flush_dones_owed != 0) return 1'b0;
     for (int id = 0; id < 128; id++) if (reads[id].busy && reads[id].epoch == epoch) return 1'b0;
     return 1'b1;
   endfunction
@@ -2413,6 +2509,7 @@ module bct_top_tb;
   task automatic run_reset_ring();
     logic [31:0] value;
     logic [31:0] scratch;
+    int unsigned base;
     int status;
     configure_volumes();
     build_pool(8, 10, 64);
@@ -2430,15 +2527,15 @@ module bct_top_tb;
         end
       join
       if (status == RING_OK) scratch = written;
-      if (offset % 2 == 0) ring_frame({2'd0, 6'd9, 16'h1234, 24'd0, offset[7:0]});
+
+      // The join leaves us in the low half before edge 0. A frame for another device is passed
+      // from edge 2 and a request for the core is taken from edge 3.
+      base = ring_cycle;
+      if (offset % 2 == 0) ring_frame({2'd0, 6'd9, 16'h1234, 24'd0, offset[7:0]}, base + 2);
       else begin
-        ring_timeout = 100;
-        ring_request(1'b0, 16'h1005, 32'd0, status, value);
-        ring_timeout = 400;
-        if (status == RING_OK && value[11:0] != {volumes[5].salt, 2'b01})
-          fail($sformatf("VOLUME[5] read in the first cycle after a ring reset gives 0x%0h", value));
-        if (status != RING_OK && status != RING_TIMEOUT)
-          fail($sformatf("read in the first cycle after a ring reset: %s", status_name(status)));
+        ring_expect(1'b0, 16'h1005, 32'd0, RING_OK, value, base + 3);
+        if (value[11:0] != {volumes[5].salt, 2'b01})
+          fail($sformatf("VOLUME[5] read at the third edge after a ring reset gives 0x%0h", value));
       end
       repeat (40) @(posedge ring_clk);
       read_register(1, 30, value);
@@ -2486,6 +2583,472 @@ module bct_top_tb;
     traffic_on = 1'b0;
     wait_idle(4000, "traffic after the resets");
   endtask
+
+  // Completions of every READ from before the core reset, offered now as a slow backend would.
+  function automatic int answer_old_reads();
+    int count = 0;
+    for (int id = 0; id < 128; id++) begin
+      if (reads[id].busy && reads[id].epoch != epoch && !reads[id].done_queued) begin
+        fill_message_t message;
+        message.data = {FILL_READ_DONE, reads[id].address, id[6:0], reads[id].sectors};
+        message.kind = FILL_STALE;
+        message.id = id[6:0];
+        message.epoch = reads[id].epoch;
+        message.due = cycle;
+        fill_queue.push_back(message);
+        reads[id].busy = 1'b0;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Offers the owed answers up to and including the next FLUSH_DONE.
+  function automatic void release_through_flush_done();
+    fill_message_t message;
+    do begin
+      message = flush_owed.pop_front();
+      fill_queue.push_back(message);
+    end while (message.kind != FILL_DONE && flush_owed.size() != 0);
+  endfunction
+
+  function automatic int owed_read_dones();
+    int count = 0;
+    foreach (flush_owed[item]) if (flush_owed[item].kind != FILL_DONE) count++;
+    return count;
+  endfunction
+
+  task automatic wait_flush_accepted(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!(core_state == CORE_FLUSH_SENT || core_state == CORE_READY) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!(core_state == CORE_FLUSH_SENT || core_state == CORE_READY))
+      fail($sformatf("%s: no FLUSH accepted after %0d cycles", what, limit));
+  endtask
+
+  task automatic wait_ready(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (core_state != CORE_READY && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (core_state != CORE_READY) fail($sformatf("%s: no FLUSH_DONE taken after %0d cycles", what, limit));
+  endtask
+
+  // Random traffic with every completion held, so READs are outstanding at the reset.
+  task automatic traffic_with_reads(input int cycles);
+    hold_all = 1'b1;
+    hit_ready_percent = 80;
+    traffic_on = 1'b1;
+    fork traffic_background(6); join_none
+    wait_cycles(cycles);
+    for (int waited = 0; waited < 2000 && reads_outstanding_now() < 4; waited++) @(posedge clk);
+    if (reads_outstanding_now() < 4) fail("fewer than four READs outstanding before the reset (bench fault)");
+  endtask
+
+  function automatic int reads_outstanding_now();
+    int count = 0;
+    for (int id = 0; id < 128; id++) if (reads[id].busy && reads[id].epoch == epoch) count++;
+    return count;
+  endfunction
+
+  // SECOND CORE RESET BETWEEN A FLUSH AND ITS FLUSH_DONE
+  // Each round takes READs outstanding into a core reset, lets the FLUSH out and resets the core
+  // again before its FLUSH_DONE. The backend then answers the old READs late, with the old
+  // FLUSH_DONE placed against the new FLUSH as the variant says:
+  //   0  before the new FLUSH is accepted, so it is dropped and the new FLUSH_DONE is taken
+  //   1  at the edge at which the new FLUSH is accepted, so it is taken
+  //   2  some edges after the new FLUSH, so it is taken and the new FLUSH_DONE is dropped
+  //   3  the first FLUSH is never accepted, so the backend owes nothing for it
+  volume_t saved_volumes [4];
+  int      saved_numbers [4] = '{5, 6, 7, 9};
+  logic [46:0] old_blocks [$];
+
+  task automatic save_volumes();
+    foreach (saved_numbers[item]) saved_volumes[item] = volumes[saved_numbers[item]];
+  endtask
+
+  task automatic restore_volumes();
+    foreach (saved_numbers[item])
+      set_volume(saved_numbers[item], saved_volumes[item].enable, saved_volumes[item].write_around,
+                 saved_volumes[item].salt, RING_OK);
+  endtask
+
+  task automatic note_old_blocks();
+    old_blocks.delete();
+    for (int id = 0; id < 128; id++) if (reads[id].busy && reads[id].epoch == epoch) old_blocks.push_back(reads[id].address);
+  endtask
+
+  // The blocks of the old READs are read again in id order under the same salts, so that a new
+  // READ can take the id, address and sectors of an old one.
+  task automatic reread_old_blocks(input string what);
+    foreach (old_blocks[item]) begin
+      void'(offer(old_blocks[item][46:37], old_blocks[item][36:0], 8'hFF, 3'd0));
+      wait_cycles(30);
+    end
+    wait_idle(4000, what);
+  endtask
+
+  task automatic run_flush_reset();
+    int variant;
+    int dropped_before;
+    int old_before;
+    int old_sent;
+    int unsigned label;
+    configure_volumes();
+    build_pool(8, 10, 64);
+    for (int round = 0; round < 8; round++) begin
+      variant = (round + seed) % 4;
+      note($sformatf("flush round %0d, variant %0d", round, variant));
+      save_volumes();
+      old_before = old_fills_dropped;
+      old_sent = 0;
+
+      // RANDOM START STATE, FIRST RESET
+      traffic_with_reads(150 + random_below(250));
+      note_old_blocks();
+      flush_hold = 1'b1;
+      fork core_reset_pulse(); join_none
+      wait_cycles(2);
+      traffic_on = 1'b0;
+      hit_ready_percent = 100;
+      label = offer(5, block_at(5, random_below(4), random_below(256)), 8'hFF, 3'd0);
+
+      // Released only once the reset has settled, so that the held READs are owed to the FLUSH.
+      wait_cycles(6);
+      hold_all = 1'b0;
+
+      // FIRST FLUSH, THEN THE SECOND RESET BEFORE ITS FLUSH_DONE
+      if (variant == 3) begin
+        be_force_low = 1'b1;
+        while (!(be_valid === 1'b1 && be_data[63:62] == BE_FLUSH)) @(posedge clk);
+      end else wait_flush_accepted(2000, "first FLUSH");
+      wait_cycles(random_below(30));
+      if (variant == 0 || variant == 2) old_sent = answer_late(owed_read_dones() / 2);
+      dropped_before = flush_dones_dropped;
+      fork core_reset_pulse(); join_none
+      wait_cycles(8);
+      if (core_state != CORE_SWEEP) fail("second reset: the core is not sweeping (bench fault)");
+      be_force_low = 1'b0;
+
+      // LATE ANSWERS
+      case (variant)
+        0: begin
+          // The backend takes the new FLUSH only after the old FLUSH_DONE has gone.
+          be_force_low = 1'b1;
+          release_owed(flush_owed.size());
+          while (flush_dones_dropped == dropped_before) @(posedge clk);
+          be_force_low = 1'b0;
+          flush_hold = 1'b0;
+        end
+        1: begin
+          align_flush_done = 1'b1;
+          release_through_flush_done();
+          wait_flush_accepted(2000, "second FLUSH");
+          align_flush_done = 1'b0;
+          if (flush_taken_cycle != flush_accept_cycle || core_state != CORE_READY)
+            fail("variant 1: the old FLUSH_DONE did not meet the new FLUSH at one edge (bench fault)");
+          flush_hold = flush_rule_relaxed;
+        end
+        2: begin
+          release_owed(owed_read_dones() / 2);
+          wait_flush_accepted(2000, "second FLUSH");
+          wait_cycles(1 + random_below(10));
+          release_through_flush_done();
+          flush_hold = flush_rule_relaxed;
+        end
+        default: begin
+          void'(answer_old_reads());
+          flush_hold = 1'b0;
+        end
+      endcase
+      wait_ready(4000, "second reset");
+      if (variant == 0 && flush_dones_dropped != dropped_before + 1)
+        fail("variant 0: the old FLUSH_DONE was not dropped before the new FLUSH");
+      if ((variant == 1 || variant == 2) && flush_taken_cycle < flush_accept_cycle)
+        fail("the FLUSH_DONE taken came before the new FLUSH (bench fault)");
+      if (flush_rule_relaxed && (variant == 1 || variant == 2)) third_reset_probe();
+      wait_idle(4000, "after the second reset");
+      expect_kind(label, BYPASS, "lookup held through both resets, to a swept volume");
+      note($sformatf("variant %0d: %0d old completions dropped, %0d of them before the second reset; %0d FLUSH_DONE dropped; FLUSH_DONE taken %0d edges after the FLUSH",
+                     variant, old_fills_dropped - old_before, old_sent, flush_dones_dropped - dropped_before,
+                     flush_taken_cycle - flush_accept_cycle));
+      check_register(1, 12'h401, fill_drops, "FILL_DROPS after the second reset");
+
+      // SAME BLOCKS AGAIN
+      restore_volumes();
+      reread_old_blocks("old blocks read again");
+      traffic(200, 8);
+      wait_idle(4000, "traffic after the second reset");
+      check_counters($sformatf("after flush round %0d", round));
+    end
+  endtask
+
+  // FIRST ACCESS AFTER EACH RESET
+  // Every port gets its first access on the first edge at which the interface says it is taken.
+  task automatic run_reset_release();
+    logic [31:0] value;
+    int unsigned label;
+    int unsigned base;
+    int status;
+    realtime rise_ns;
+    configure_volumes();
+    build_pool(8, 10, 64);
+    for (int round = 0; round < 4; round++) begin
+      // CORE RESET
+      // Old completions wait on fill_* through the sweep and must go at edge 260, with the FLUSH.
+      // A lookup held through the reset must go at the third edge after the FLUSH_DONE taken.
+      traffic_with_reads(100 + random_below(200));
+      fork core_reset_pulse(); join_none
+      wait_cycles(2);
+      traffic_on = 1'b0;
+      hit_ready_percent = 100;
+      label = offer(5, block_at(5, round, 9), 8'hFF, 3'd0);
+      wait_cycles(6);
+      if (answer_old_reads() == 0) fail("no old READ to answer during the sweep (bench fault)");
+      hold_all = 1'b0;
+      wait_ready(2000, "core reset");
+      if (flush_accept_cycle != release_cycle + 260)
+        fail($sformatf("the FLUSH was accepted at edge %0d after the release, be_ready was high from edge 260",
+                       flush_accept_cycle - release_cycle));
+      if (old_fills_dropped == 0) fail("no old completion waited on fill_* through the sweep (bench fault)");
+
+      // RING REQUESTS AS THE CORE BECOMES READY
+      // The core-ready flag rises with lk_ready, two edges after the FLUSH_DONE. Counting ring edges
+      // after it, a request at the second is answered busy and one at the fourth is taken.
+      rise_ns = flush_taken_ns + 2.0 * period_ns;
+      @(posedge ring_clk);
+      while ($realtime <= rise_ns) @(posedge ring_clk);
+      base = ring_cycle;
+      ring_busy_address = 16'h1005;
+      ring_busy_address_armed = 1'b1;
+      ring_frame({2'd0, 6'd1, 16'h1005, 32'd0}, base + 1);
+      if (ring_busy_address_armed) fail("bench fault: the busy expectation was not used");
+      ring_expect(1'b0, 16'h1006, 32'd0, RING_OK, value, base + 3);
+      if (first_lookup_pending || first_lookup_cycle != flush_taken_cycle + 3)
+        fail($sformatf("the first lookup after the reset was accepted %0d edges after the FLUSH_DONE, not 3",
+                       first_lookup_cycle - flush_taken_cycle));
+      wait_idle(2000, "lookups held through the reset");
+      expect_kind(label, BYPASS, "lookup held through the reset, to a swept volume");
+      configure_volumes();
+
+      // RING RESET
+      // Edge 0 is the first ring_clk edge with ring_rst_n high. Frames at edges 0 and 1 are lost,
+      // at edge 2 frames pass, station 0 answers and other stations answer busy, and from edge 3 a
+      // request for the core is taken. Round 3 cuts an open VOLUME write with the reset.
+      if (round == 3) begin
+        fork
+          ring_request(1'b1, {4'd1, 12'd30}, 32'h1, status, value);
+          begin
+            repeat (2) @(posedge ring_clk);
+            ring_reset_pulse();
+          end
+        join
+        if (status != RING_LOST) fail($sformatf("VOLUME write cut by the ring reset: %s", status_name(status)));
+      end else ring_reset_pulse();
+      base = ring_cycle;
+      case (round)
+        0: begin
+          ring_frame({2'd0, 6'd9, 16'h2000, 32'h0}, base);
+          ring_frame({2'd0, 6'd9, 16'h2001, 32'h0}, base + 1);
+          ring_frame({2'd0, 6'd9, 16'h2002, 32'h0}, base + 2);
+          ring_expect(1'b0, 16'h1005, 32'd0, RING_OK, value, base + 3);
+        end
+        1: begin
+          ring_frame({2'd0, 6'd1, 16'h1005, 32'h0}, base);
+          ring_frame({2'd0, 6'd1, 16'h0000, 32'h0}, base + 1);
+          ring_expect(1'b0, 16'h0000, 32'd0, RING_OK, value, base + 2);
+          if (value != 32'd1) fail($sformatf("STATUS at edge 2 after the ring reset reads %0d", value));
+          ring_expect(1'b0, 16'h1005, 32'd0, RING_OK, value, base + 5);
+        end
+        2: begin
+          ring_frame({2'd0, 6'd1, 16'h1007, 32'h0}, base + 2);
+          ring_expect(1'b0, 16'h1005, 32'd0, RING_OK, value, base + 3);
+        end
+        default: begin
+          ring_frame({2'd0, 6'd9, 16'h2003, 32'h0}, base + 2);
+          ring_expect(1'b0, 16'h1005, 32'd0, RING_OK, value, base + 3);
+        end
+      endcase
+      if (value[11:0] != {volumes[5].salt, 2'b01})
+        fail($sformatf("VOLUME[5] read first after the ring reset gives 0x%0h", value));
+      check_register(0, 1, round == 2 ? 32'd1 : 32'd0, "BUSY_COUNT after the ring reset");
+      traffic(100, 8);
+      wait_idle(4000, "traffic after the resets");
+      check_counters($sformatf("after release round %0d", round));
+    end
+  endtask
+
+  // VOLUME DISABLED WITH CACHED BLOCKS
+  // A disabled volume keeps its blocks. Reads get BYPASS and writes are looked up as write-around
+  // writes, so every cached copy takes the write and hits with current data once enabled again.
+  task automatic volume_step(input int volume, input logic [36:0] block, input logic [7:0] sectors, input logic [2:0] opcode,
+                             input logic [2:0] kind, input string what);
+    int unsigned label;
+    label = offer(volume, block, sectors, opcode);
+    wait_answered(label, 3000, what);
+    expect_kind(label, kind, what);
+  endtask
+
+  task automatic run_volume_disable();
+    logic [36:0] full_block;
+    logic [36:0] part_block;
+    logic [36:0] filling_block;
+    logic [36:0] absent_block;
+    logic [46:0] filling_address;
+    logic [9:0]  salt;
+    int unsigned fill_label;
+    int unsigned label;
+    int volume;
+    bit around;
+    configure_volumes();
+    for (int round = 0; round < 8; round++) begin
+      volume = (round % 2 == 0) ? 5 : 6;
+      around = volume == 6;
+      salt = volumes[volume].salt;
+      full_block = block_at(volume, round % 4, 20 + round);
+      part_block = block_at(volume, round % 4, 60 + round);
+      filling_block = block_at(volume, round % 4, 100 + round);
+      absent_block = block_at(volume, round % 4, 140 + round);
+      filling_address = {volume[9:0], filling_block};
+
+      // CACHED STATE
+      volume_step(volume, full_block, 8'hFF, 3'd0, RELEASED, "read of an absent block");
+      if (around) volume_step(volume, part_block, 8'hFF, 3'd0, RELEASED, "read of an absent block");
+      else volume_step(volume, part_block, 8'h0F, 3'd1, WRITE, "write-allocate miss");
+      hold_block[filling_address] = 1'b1;
+      fill_label = offer(volume, filling_block, 8'hFF, 3'd0);
+      while (reads_outstanding(filling_address) == 0) @(posedge clk);
+      wait_cycles(5);
+
+      // DISABLED
+      set_volume(volume, 1'b0, around, salt, RING_OK);
+      volume_step(volume, full_block, 8'hFF, 3'd0, BYPASS, "read of a cached block, volume disabled");
+      volume_step(volume, absent_block, 8'hFF, 3'd0, BYPASS, "read of an absent block, volume disabled");
+      volume_step(volume, filling_block, 8'hFF, 3'd0, BYPASS, "read of a filling block, volume disabled");
+      volume_step(volume, full_block, random_sectors(), 3'd1, WRITE, "write of a cached block, volume disabled");
+      volume_step(volume, part_block, 8'h30, 3'd1, WRITE, "write of a cached block, volume disabled");
+      volume_step(volume, filling_block, 8'h03, 3'd1, WRITE, "write of a filling block, volume disabled");
+      volume_step(volume, absent_block, 8'h0F, 3'd1, BYPASS, "write of an absent block, volume disabled");
+      volume_step(volume, full_block, 8'hFF, 3'd0, BYPASS, "read of a written block, volume disabled");
+      release_block(filling_address);
+      wait_answered(fill_label, 3000, "read of the filling block");
+      expect_kind(fill_label, RELEASED, "read of a block filled while its volume was disabled");
+      wait_idle(3000, "fill while the volume is disabled");
+      if (last_answer_mask[block_slot[filling_address]] != 8'hFC)
+        fail($sformatf("fill answer while disabled copies 0x%02h, expected 0xFC after a write of 0x03",
+                       last_answer_mask[block_slot[filling_address]]));
+
+      // ENABLED AGAIN
+      set_volume(volume, 1'b1, around, salt, RING_OK);
+      volume_step(volume, full_block, 8'hFF, 3'd0, HIT, "read after the volume is enabled again");
+      if (around) volume_step(volume, part_block, 8'hFF, 3'd0, HIT, "read after the volume is enabled again");
+      else begin
+        volume_step(volume, part_block, 8'hFF, 3'd0, RELEASED, "read of a partly valid block after the enable");
+        if (last_answer_mask[block_slot[{volume[9:0], part_block}]] != 8'hC0)
+          fail($sformatf("fill of the partly valid block copies 0x%02h, expected 0xC0",
+                         last_answer_mask[block_slot[{volume[9:0], part_block}]]));
+        volume_step(volume, part_block, 8'hFF, 3'd0, HIT, "second read of the partly valid block");
+      end
+      volume_step(volume, filling_block, 8'hFF, 3'd0, HIT, "read of the block filled while disabled");
+      volume_step(volume, absent_block, 8'hFF, 3'd0, RELEASED, "read of a block written while disabled");
+      volume_step(volume, absent_block, 8'hFF, 3'd0, HIT, "second read of a block written while disabled");
+    end
+
+    // ANSWER FORMED BUT NOT ACCEPTED
+    // be_ready is held low with the fill answer waiting, which breaks the backend rule on purpose,
+    // so that the write to the disabled volume meets a formed answer and must get RETRY.
+    volume = 5;
+    salt = volumes[5].salt;
+    filling_block = block_at(5, 2, 200);
+    filling_address = {10'd5, filling_block};
+    hold_block[filling_address] = 1'b1;
+    fill_label = offer(5, filling_block, 8'hFF, 3'd0);
+    while (reads_outstanding(filling_address) == 0) @(posedge clk);
+    be_force_low = 1'b1;
+    set_volume(5, 1'b0, 1'b0, salt, RING_OK);
+    release_block(filling_address);
+    wait_cycles(60);
+    label = offer(5, filling_block, 8'h81, 3'd1);
+    wait_cycles(80);
+    if (!results.exists(label) || results[label].first_kind != RETRY)
+      fail("write to a disabled volume while the fill answer waits: the first answer is not RETRY");
+    be_force_low = 1'b0;
+    wait_answered(label, 3000, "retried write");
+    expect_kind(label, WRITE, "write to a disabled volume once the fill answer is accepted");
+    expect_kind(fill_label, RELEASED, "read whose fill answer was held");
+    set_volume(5, 1'b1, 1'b0, salt, RING_OK);
+    volume_step(5, filling_block, 8'hFF, 3'd0, HIT, "read after the retried write and the enable");
+    check_counters("after the disabled volumes");
+  endtask
+
+  // THIRD RESET PROBE
+  // Only with +flush_rule=relaxed, where the backend accepts READs while it still owes the
+  // FLUSH_DONE of the second FLUSH. Those READs are outstanding at a third reset, and the owed
+  // FLUSH_DONE is then taken for the third FLUSH, ahead of their completions.
+  task automatic third_reset_probe();
+    int matched;
+    note("third reset probe: READs accepted while the second FLUSH_DONE is owed");
+    wait_core_ready();
+    restore_volumes();
+    hold_all = 1'b1;
+    foreach (old_blocks[item]) begin
+      void'(offer(old_blocks[item][46:37], old_blocks[item][36:0], 8'hFF, 3'd0));
+      wait_cycles(30);
+    end
+    wait_cycles(100);
+    note_old_blocks();
+    note($sformatf("%0d READs outstanding, %0d FLUSH_DONE owed", old_blocks.size(), flush_dones_owed));
+    fork core_reset_pulse(); join_none
+    wait_cycles(8);
+    hold_all = 1'b0;
+    wait_flush_accepted(2000, "third FLUSH");
+    release_owed(1);
+    wait_ready(2000, "third reset");
+    note($sformatf("FLUSH_DONE taken %0d edges after the third FLUSH", flush_taken_cycle - flush_accept_cycle));
+    wait_core_ready();
+    restore_volumes();
+    hold_all = 1'b1;
+    foreach (old_blocks[item]) begin
+      void'(offer(old_blocks[item][46:37], old_blocks[item][36:0], 8'hFF, 3'd0));
+      wait_cycles(30);
+    end
+    wait_cycles(100);
+    matched = 0;
+    foreach (flush_owed[item]) begin
+      logic [6:0] id;
+      id = flush_owed[item].id;
+      if (flush_owed[item].kind != FILL_DONE && reads[id].busy && reads[id].epoch == epoch &&
+          reads[id].address == flush_owed[item].data[61:15] && reads[id].sectors == flush_owed[item].data[7:0]) matched++;
+    end
+    note($sformatf("%0d owed completions name the id, block and sectors of a new READ", matched));
+    flush_hold = 1'b0;
+    release_owed(flush_owed.size());
+    wait_cycles(100);
+    hold_all = 1'b0;
+    wait_idle(4000, "third reset probe");
+  endtask
+
+  // Offers now the completions of up to count old READs owed to the held FLUSH, as a backend
+  // that answers some old READs before the second reset.
+  function automatic int answer_late(int count);
+    int sent = 0;
+    fill_message_t kept [$];
+    while (flush_owed.size() != 0) begin
+      fill_message_t message;
+      message = flush_owed.pop_front();
+      if (message.kind != FILL_DONE && sent < count) begin
+        fill_queue.push_back(message);
+        sent++;
+      end else kept.push_back(message);
+    end
+    flush_owed = kept;
+    return sent;
+  endfunction
 
   logic [15:0] counter_address [24] = '{16'h1400, 16'h1401, 16'h2000, 16'h2001, 16'h2002, 16'h2003, 16'h2004,
                                           16'h3000, 16'h3001, 16'h3002, 16'h3003, 16'h3004, 16'h4000, 16'h4001,
@@ -2770,6 +3333,7 @@ module bct_top_tb;
     ring_trace = $test$plusargs("ring_trace");
     trace = $test$plusargs("trace");
     void'($value$plusargs("max_errors=%d", max_errors));
+    if ($value$plusargs("flush_rule=%s", flush_rule) && flush_rule == "relaxed") flush_rule_relaxed = 1'b1;
     random_state = random_state ^ ({32'd0, seed} * 64'h2545_F491_4F6C_DD1D);
     for (int warm = 0; warm < 8; warm++) void'(random32());
     $display("NOTE test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
@@ -2785,6 +3349,9 @@ module bct_top_tb;
       "reset_core": run_reset_core();
       "reset_ring": run_reset_ring();
       "reset_both": run_reset_both();
+      "flush_reset": run_flush_reset();
+      "reset_release": run_reset_release();
+      "volume_disable": run_volume_disable();
       "ring": run_ring();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -7,7 +7,8 @@ BENCH_FILES     := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard models/*.v)) $(
                    tb/bct_top_tb.sv
 
 # One entry a run: the test name, then a seed after a colon where the run takes one.
-BENCH_RUNS := latency workload mixed:1 mixed:2 review full backpressure review2 reset_core reset_ring reset_both ring
+BENCH_RUNS := latency workload mixed:1 mixed:2 review full backpressure review2 reset_core reset_ring reset_both ring \
+              flush_reset:1 flush_reset:2 flush_reset:3 flush_reset:4 reset_release volume_disable
 
 VERILATOR ?= verilator
 
