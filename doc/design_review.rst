@@ -254,3 +254,64 @@ by the models and runs named here.
      - None. No limit applies to the rate with misses. The specification's rate of one lookup per cycle is for hits
        spread across the banks, and ``workload`` measures 1.000.
      - ``mixed`` prints the rate. Open.
+
+Third review
+------------
+
+Three cases were still open after the second review and the faults found since. Each now has a rule in the
+interface note and a run of the bench. The results come from ``make bench`` with the bench of the commit that adds
+this section, on the frozen RTL (``16c4bb0``, unchanged at ``2e893a2``). All eighteen runs pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R3-1
+     - high
+     - A second core reset comes between a FLUSH and its FLUSH_DONE, with READs outstanding from before the first
+       reset. A FLUSH_DONE names no FLUSH, so the block can take the FLUSH_DONE of the interrupted flush for the new
+       one. The interface said neither which FLUSH_DONE is taken nor what the backend must do so that no old
+       READ_DONE follows it. A third reset makes this worse: READs sent after the early FLUSH_DONE can still be
+       outstanding when the FLUSH_DONE owed for the second FLUSH is taken for the third, and their late completions
+       then match new READs of the same id, block and sectors and are accepted as fills.
+     - The interface gives the take rule at exact edges (the first FLUSH_DONE transferred from the edge at which the
+       latest FLUSH is accepted) and two backend rules. Every READ before a FLUSH is completed or cancelled ahead
+       of its FLUSH_DONE, and no READ is accepted while a FLUSH_DONE is owed. The second rule closes the third-reset
+       case. The RTL is unchanged.
+     - ``flush_reset``, seeds 1 to 4, eight rounds each from random traffic. The old FLUSH_DONE arrives before, at
+       and after the edge of the new FLUSH, or the first FLUSH is never accepted; the old completions come late,
+       partly after the second reset. No old fill reaches a bank, and FILL_DROPS, STALE, the descriptor kinds and
+       the data agree with the model. Passes. The probe with ``+flush_rule=relaxed``, whose backend breaks the
+       second rule, fails as expected (*Strathspey-BCT verification*, section Probe of a third reset). Open until
+       the specification and the integration notes give the backend the second rule, or the design tells
+       FLUSH_DONEs apart.
+   * - R3-2
+     - medium
+     - The interface said that ring frames in the first two or three ``ring_clk`` cycles after ``ring_rst_n``
+       rises may be lost, and gave no first cycle for the core ports, so no access after a release had a
+       required outcome. The bench accepted a lost frame.
+     - Each reset is released by a register on its own clock, and the interface counts edges from the first rising
+       edge with the pin high: ``fill_*`` and the FLUSH from edge 260, ``lk_*`` from the third edge after the
+       FLUSH_DONE taken, ring frames from edge 2, and ring requests for the core from edge 3 (busy at edge 2). Ring
+       requests after a core reset are taken from the fourth ``ring_clk`` edge after the core-ready flag rises.
+     - ``reset_release`` sends the first access on every port at exactly that edge and demands that it is taken,
+       and frames at edges 0 and 1 must be lost. ``reset_ring`` sends its frame at edge 2 or its read at edge 3
+       after each of 24 ring resets. Every run checks the edges of ``fill_ready``, the FLUSH and ``lk_ready`` after
+       each core reset. The bench accepts no lost frame any more. Passes.
+   * - R3-3
+     - high
+     - A volume is disabled while it has cached blocks, written, enabled again and read. Before the LF-3 fix the
+       write got BYPASS and the read hit the old slot data. The interface gave only the lookup row for the
+       write and no outcome for the read after the enable.
+     - The interface states the sequence: the blocks stay, reads get BYPASS, writes are looked up as write-around
+       writes (WRITE on a present or filling block, RETRY while a formed fill answer waits, BYPASS on an absent
+       block), and after the enable every block hits or is fetched with current data.
+     - ``volume_disable``: eight rounds over both write policies and all four banks, with blocks full, filling and
+       absent at the disable, and one partly valid on the write-allocate volume. The kind of every step is demanded and the data of every HIT and
+       RELEASED is checked against the model. A write that meets a formed fill answer gets RETRY and then WRITE.
+       Passes.

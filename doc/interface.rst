@@ -100,7 +100,7 @@ Type       Name           Fields
 The id is bank (14:13) and MSHR entry (12:8). A READ fetches the named sectors of the block into a backend buffer
 that the id names. A FILL_ANSWER copies the named sectors from that buffer into the slot and frees the buffer; it
 is sent for every fill completion that the block accepts. FLUSH asks the backend to complete or cancel every
-earlier READ and then to send a FLUSH_DONE completion.
+earlier READ and then to send one FLUSH_DONE completion. FLUSH_DONE carries no field that names its FLUSH.
 
 Fill completion (``fill_data``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -125,7 +125,13 @@ These rules bind the NVMe front end, the fabric and the DMA engines. The testben
 * The backend holds a buffer for every READ that can be outstanding (four times ``MSHR_ENTRIES``). It never holds
   ``be_ready`` low while it waits for a fill answer or for ``fill_ready``, so fill answers can never be blocked
   behind reads.
-* After a FLUSH, the backend sends no READ_DONE for a READ accepted before the FLUSH once it has sent FLUSH_DONE.
+* The backend answers every FLUSH that it accepts with exactly one FLUSH_DONE and sends no other FLUSH_DONE. It
+  sends the READ_DONE of every READ accepted before the FLUSH ahead of that FLUSH_DONE, or cancels the READ, so no
+  such READ_DONE ever follows it on ``fill_*``.
+* From the edge at which it accepts a FLUSH until its FLUSH_DONE has been transferred, the backend accepts no READ:
+  it holds ``be_ready`` low while a READ is offered. The block can take the FLUSH_DONE of an earlier FLUSH in place
+  of its own (see Resets), and this rule keeps every READ that it sends afterwards behind the FLUSH_DONE still
+  owed. No fill answer can be waiting in that time, so the hold never blocks one.
 * Request tags that are in flight are distinct. The block does not check this.
 * Writes are written through: the DMA engine writes the sectors of a WRITE or BYPASS write to the remote volume as
   well. The block never holds data that the remote volume lacks, so an eviction needs no write-back.
@@ -247,6 +253,15 @@ the entry is unchanged, because blocks cached under the old salt would otherwise
 the first write that enables the volume and cleared only by the sweep. All entries are 0 after the sweep, so every
 volume starts disabled.
 
+Disabling a volume keeps its cached blocks. While the volume is disabled, reads and reserved opcodes get BYPASS and
+change nothing. Writes are looked up as on a write-around volume, so a write to a present block gets WRITE and
+updates the slot, a write to a filling block gets WRITE and sets the skip mask, or RETRY once the fill answer is
+formed and until it is accepted, and a write to an absent block gets BYPASS. A fill that is outstanding completes
+as usual and releases the reads that wait for it. Every cached block therefore holds the current data when the
+volume is enabled again, and bit 12 keeps the salt unchanged across the disable. A read after the enable hits a
+block written while the volume was disabled, with the written sectors, and fetches a block that was absent from the
+remote volume, which holds the BYPASS writes.
+
 Behaviour at the ports
 ----------------------
 
@@ -351,22 +366,60 @@ Resets
 Reset                 Minimum low time       Effect
 ====================  =====================  ====================================================================
 ``rst_n``             4 ``clk`` cycles       Clears every ``clk`` register. The tag macros and the volume table
-                                             are then swept to 0 in 256 cycles. ``lk_ready`` and ``fill_ready``
-                                             are low from the reset until the sweep ends, and ``hit_valid`` and
-                                             ``be_valid`` are low in reset. A FLUSH is sent on ``be_*`` after the
-                                             sweep. Fill completions before FLUSH_DONE are dropped and counted in
-                                             FILL_DROPS, and ``lk_ready`` rises only after FLUSH_DONE. Only the
-                                             first FLUSH_DONE after that FLUSH was accepted is taken. One that
-                                             comes earlier, or a second one, is dropped and counted in FILL_DROPS.
+                                             are then swept to 0 in 256 cycles, and a FLUSH is sent on ``be_*``.
+                                             ``lk_ready``, ``fill_ready``, ``hit_valid`` and ``be_valid`` fall
+                                             at the first ``clk`` edge after ``rst_n`` falls. A transfer at that
+                                             edge still takes place, and the reset then clears what it started
+                                             in the block. Fill completions before the FLUSH_DONE that is taken
+                                             are dropped and counted in FILL_DROPS.
 ``ring_rst_n``        4 ``ring_clk``         Clears the ring interface's ``ring_clk`` side. ``ring_out_valid`` is
-                      cycles                 low in reset and frames that enter are lost, and so are frames
-                                             that enter in the first two ``ring_clk`` cycles after ``ring_rst_n``
-                                             rises (three when the release falls close to a clock edge). A
-                                             response from the core for a request opened before the reset is
-                                             dropped.
+                      cycles                 low in reset and frames that enter are lost. A response from the core
+                                             for a request opened before the reset is dropped.
 ====================  =====================  ====================================================================
 
 Both resets assert asynchronously at the pin and are released through a two-flop synchronizer in their own domain.
+Each must be released by a register clocked by its own clock, so that the release meets the synchronizer's recovery
+time before the next rising edge. That edge, the first rising edge at which the pin is high, is edge 0 of the count
+below. A release that misses the recovery time moves every count of its reset one edge later. The
+testbench releases each reset at a falling edge of its clock.
+
+==============  ===============================  ===================================================================
+Reset           Port                             First transfer after the release
+==============  ===============================  ===================================================================
+``rst_n``       ``fill_*``                       Edge 260. ``fill_ready`` is low at every earlier edge and high at
+                                                 edge 260.
+``rst_n``       ``be_*``                         The FLUSH is offered from edge 260 and is the first message. It is
+                                                 accepted at the first edge from 260 at which ``be_ready`` is high
+                                                 (edge A).
+``rst_n``       FLUSH_DONE on ``fill_*``         The first FLUSH_DONE transferred at edge A or later is taken
+                                                 (edge F). FLUSH_DONEs at earlier edges, and every later one, are
+                                                 dropped and counted in FILL_DROPS.
+``rst_n``       ``lk_*``                         Edge F+3. ``lk_ready`` is low at every earlier edge and high at
+                                                 edge F+3.
+``rst_n``       ``hit_*``                        ``hit_valid`` stays low until the descriptor of the first lookup.
+``rst_n``       ``ring_in``, stations 1 to 6     The core-ready flag rises with ``lk_ready`` (``clk`` edge F+2) and
+                                                 crosses to ``ring_clk``. Counting ``ring_clk`` edges after that
+                                                 ``clk`` edge, a request up to edge 2 is answered busy and one
+                                                 from edge 4 on is taken. At edge 3 either can happen, because the
+                                                 two clocks are asynchronous.
+``ring_rst_n``  ``ring_in``                      Frames that enter at edges 0 and 1 are lost. From edge 2 frames for
+                                                 other devices are passed and requests for station 0 are answered. A
+                                                 request for another station is answered busy in its own place at
+                                                 edge 2, while the ring side drains its handshake, and is taken from
+                                                 edge 3.
+==============  ===============================  ===================================================================
+
+The block cannot tell which FLUSH a FLUSH_DONE answers. After a second core reset between a FLUSH and its
+FLUSH_DONE, the FLUSH_DONE of the interrupted flush is therefore taken if it arrives at the new FLUSH's edge A or
+later, and the new FLUSH's own FLUSH_DONE is then dropped when it follows. This is safe because the block sends no
+READ between a core reset and the FLUSH_DONE that it takes, so every READ before the new FLUSH was also before the
+interrupted one and its completion came ahead of either FLUSH_DONE. READs that the block sends after taking the
+interrupted flush's FLUSH_DONE are newer than the new FLUSH. Should a third core reset follow while the new
+FLUSH's FLUSH_DONE is still owed, that FLUSH_DONE is taken for the third FLUSH, and the completions of those READs
+must not come after it. The backend rule that no READ is accepted while a FLUSH_DONE is owed ensures this. Without
+that rule an old completion that matches a new READ in id, address and sectors is accepted as its fill
+(*Strathspey-BCT design review*, R3-1).
+
 While the core is in reset or sweeping, or has not had FLUSH_DONE, the ring interface answers busy to every request
 for stations 1 to 6 and passes other frames on. STATUS and BUSY_COUNT live on the ``ring_clk`` side, are answered
 at any time and are cleared by the ring reset. A request that was open when the core reset began is answered busy;

@@ -7,7 +7,7 @@ on every port is checked against a transaction-level reference model as it happe
 interface note and the *Strathspey-BCT specification*, not from the RTL. It does not reach inside the design, override
 a parameter, use DPI or write files.
 
-The bench runs twelve times, each with ``+test=NAME`` and sometimes ``+seed=N``. The period of ``clk`` comes from
+The bench runs eighteen times, each with ``+test=NAME`` and sometimes ``+seed=N``. The period of ``clk`` comes from
 ``+period_ns`` (1.111 ns), ``ring_clk`` runs at 10 ns, and every run starts with ``rst_n`` and ``ring_rst_n`` low at
 their minimum lengths. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` after the first 30 errors, at the end of
 the run or at the watchdog (60,000 ``clk`` cycles).
@@ -25,9 +25,11 @@ Neighbour models
   written through to it when the DMA engine carries them out.
 * **Backend.** It takes every READ and captures the remote data of the named sectors at that edge. It answers with
   READ_DONE after a random delay (4 to 30 cycles unless a run changes it), holds completions where a case asks it to,
-  and answers FLUSH by completing or cancelling every earlier READ and then sending FLUSH_DONE. It keeps a buffer for
-  every READ that can be outstanding and holds ``be_ready`` high whenever it waits for a fill answer or for
-  ``fill_ready``. Only the case in which a fill answer is held breaks that rule, on purpose.
+  and answers FLUSH by completing or cancelling every earlier READ and then sending FLUSH_DONE. It does not see the
+  core reset, so a FLUSH_DONE that it owes is still sent after one. While it owes a FLUSH_DONE it holds
+  ``be_ready`` low whenever a READ is offered. A run can hold the answers to a FLUSH and offer them at chosen
+  edges. It keeps a buffer for every READ that can be outstanding and holds ``be_ready`` high whenever it waits for
+  a fill answer or for ``fill_ready``. Only the cases in which a fill answer is held break that rule, on purpose.
 * **Ring master.** On ``ring_clk`` it sends one request for device 1 at a time and frames for other devices at any
   time, and checks every frame that leaves.
 
@@ -85,15 +87,23 @@ every slot as the ports have shown them, every outstanding READ, and the counter
      - Rules for the neighbours
    * - Valid held with data unchanged until the transfer on ``hit_*`` and ``be_*``
      - Port handshake
-   * - Core reset: outputs low in reset, ``fill_ready`` low through the 256-cycle sweep, one FLUSH after it,
-       ``lk_ready`` low until FLUSH_DONE, no READ before it
-     - Resets; specification section Core reset
+   * - Core reset: outputs low in reset; ``fill_ready`` and the FLUSH first up at exactly edge 260 after the
+       release; the first FLUSH_DONE from the FLUSH's edge taken, every other one dropped and counted; ``lk_ready``
+       first up at exactly the third edge after the FLUSH_DONE taken; no READ before it
+     - Resets (first transfer after the release); specification section Core reset
+   * - Every completion before the FLUSH_DONE taken is dropped (FILL_DROPS and STALE at idle); the bench's backend
+       sends no READ_DONE of a READ from before a core reset after that FLUSH_DONE (a bench fault if it does); with
+       ``+flush_rule=relaxed`` one that matches a new READ in id, block and sectors fails as an old fill accepted
+     - Rules for the neighbours (FLUSH); Resets
    * - No control output unknown after either reset
      - Sign-off four-state check
    * - Ring: frames for other devices leave one cycle after entering, requests for device 1 are taken off, station 0
        and busy answers come in the request's own place, other answers only in an empty slot, no answer without an
        open request
      - Ring frame
+   * - Ring after ``ring_rst_n``: frames at edges 0 and 1 lost, requests for stations other than 0 answered busy at
+       edge 2, everything else as above from edge 2
+     - Resets (first transfer after the release)
    * - Counters equal the model at idle
      - Registers
 
@@ -179,13 +189,33 @@ Runs
        second copy of every completion and a reserved type after FLUSH_DONE, counted in STALE and FILL_DROPS
      - DR-7, DR-8, R2-5
    * - ``reset_ring``
-     - ring reset in mid-traffic in each of 24 cycles of a VOLUME write, then a frame or a read in the first cycle
-       after it; the entry must read old or new, never another value
-     - DR-7
+     - ring reset in mid-traffic in each of 24 cycles of a VOLUME write, then a frame at edge 2 or a read at edge 3
+       after the release, which must pass or be answered OK; the entry must read old or new, never another value
+     - DR-7, R3-2
    * - ``reset_both``
      - core reset alone and both resets together in each of 16 cycles of a ring write, with READs outstanding; the
        write must be answered once and its effect cleared by the sweep
      - DR-7, R2-5
+   * - ``flush_reset`` (seeds 1 to 4)
+     - eight rounds, each from random traffic with READs held: a core reset, the FLUSH, a second core reset 0 to 29
+       cycles later and before the FLUSH_DONE, then the old completions late, partly before the second reset; the
+       old FLUSH_DONE arrives before the new FLUSH's edge, at it, or after it, or the first FLUSH is never accepted
+       (the variant turns with the round and the seed); a lookup held through both resets; FILL_DROPS after each
+       round, then the old blocks read again under the same salts and random traffic, and all counters
+     - R3-1
+   * - ``reset_release``
+     - four rounds: old completions waiting through the sweep and a lookup held through a core reset, which must go
+       at edge 260 and at the third edge after the FLUSH_DONE; ring requests at the second and fourth
+       ``ring_clk`` edges after the core-ready flag rises (busy, then taken); a ring reset, then frames and requests
+       at edges 0 to 3 (lost, lost, passed or busy, taken), once with an open VOLUME write cut by the reset;
+       BUSY_COUNT and all counters
+     - R3-2
+   * - ``volume_disable``
+     - eight rounds over both write policies and the four banks: blocks full, filling and absent (and one partly
+       valid on the write-allocate volume) when the volume is disabled; reads, writes and the fill while it is
+       disabled; reads after it is enabled again, each step with its kind demanded; then a write that meets a
+       formed fill answer while disabled (RETRY, then WRITE)
+     - R3-3, LF-3
    * - ``ring``
      - STATUS, refused writes to read-only registers, missing registers, VOLUME entries and bit 12, one volume in
        each quarter of the table written with complementary entries and used for a write miss and a HIT, a salt
@@ -199,11 +229,14 @@ Every run also checks, throughout, everything in the table of checks above.
 Results
 -------
 
-All twelve runs pass in Verilator (``make bench``, about 8 s for all) and in the four-state simulator
-(``make bench-sim``), with ``MSHR_SIZE`` reading 8. The ``latency``, ``full`` and ``reset_core`` runs were also run
-in the four-state simulator from a random start state of the design. Each ends with BENCH PASS, but each also fails
-the input assertion of ``bct_bank_input`` at 1.667 ns, in the second ``clk`` cycle, before the reset has reached the
-bank, so these runs count as failed. The figures below come from ``make bench`` on the RTL of this commit.
+All eighteen runs pass in Verilator (``make bench``, about 20 s for all) and in the four-state simulator
+(``make bench-sim``), with ``MSHR_SIZE`` reading 8, on the frozen RTL of ``16c4bb0``. Before the RTL freeze the
+``latency``, ``full`` and ``reset_core`` runs were also run in the four-state simulator from a random start state of
+the design. Each ended with BENCH PASS, but each also failed the input assertion of ``bct_bank_input`` at 1.667 ns,
+in the second ``clk`` cycle, before the reset had reached the bank, so these runs counted as failed. The freeze turned
+that assertion into logic, and those runs have not been repeated since. The six runs added for the third review were
+not run from a random start state of the design either. Their random start is the state that random traffic leaves.
+The figures below come from ``make bench`` on the RTL of this commit.
 
 ===============================  ==========  ================
 Figure                           Value       Run
@@ -226,11 +259,47 @@ the request's own place, and the fault is caught by ``reset_core``. A READ that 
 descriptors is caught by ``review``, both by the READ order check and by the data check of case 5. The steps C to F
 of the sequence file were each seen to fail on a copy of the file with a wrong limit, mask or order.
 
+The checks added for the third review were each seen to fail on a copy of the RTL with one fault, built with the
+bench of this commit. The table gives the runs that were made on each copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Fault
+     - Caught by
+     - Not caught by
+   * - FLUSH_DONE taken without its FLUSH accepted
+     - ``flush_reset`` seeds 1 and 2 (``lk_ready`` before the FLUSH_DONE that the bench expects)
+     - ``reset_core``, ``reset_release``
+   * - FLUSH_DONE taken only after the edge of its FLUSH
+     - ``flush_reset`` seeds 1 to 4 (``lk_ready`` not up at the third edge)
+     - ``reset_core``
+   * - ``lk_ready`` one edge late after the FLUSH_DONE
+     - ``reset_release``, ``flush_reset`` seed 1, ``reset_core``, ``latency``
+     -
+   * - Ring side leaves reset idle, without the drain cycle
+     - ``reset_release`` (no busy answer at edge 2)
+     - ``reset_ring``, ``reset_both``, ``ring``
+   * - Reset synchronizers of one stage, so every count is one edge early
+     - ``reset_release`` (``fill_ready`` and the FLUSH at edge 259, a frame passed and a STATUS read answered at
+       ring edge 1, no busy answer at ring edge 2), ``reset_ring`` and ``latency`` (edge 259)
+     -
+   * - READ_DONEs routed to the banks before the FLUSH_DONE is taken
+     - ``flush_reset`` seeds 1 and 2, ``reset_release``, ``reset_core`` (FILL_DROPS short, STALE counts)
+     -
+   * - Writes to a disabled volume get BYPASS, the behaviour before LF-3
+     - ``volume_disable`` (kind of the write, and stale data on the reads after the enable), ``review2``,
+       ``mixed`` seed 1
+     -
+
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 The figures come from the sign-off's function checks (``--only coverage`` and ``--only mutants``) on the bench and
-RTL of this commit. The bank's configuration runs the same bench and judges ``dut.u_bank0``.
+RTL of commit ``6a1c613``, with the twelve runs of that time. They were not run again with the six runs added for
+the third review, whose checks of the release edges and of the flush may kill more mutants. The bank's
+configuration runs the same bench and judges ``dut.u_bank0``.
 
 =========  ==============  ================  ==================  =======================
 Level      Lines           Branches          Mutants, all        Mutants, control logic
@@ -347,6 +416,43 @@ The interface note asks for a READ to leave only after every write descriptor of
 READ's allocation has been accepted. The allocation is not seen at the ports, so the bench checks the writes of
 the bank whose lookups were accepted before the first read of the block in flight, which are older than it.
 
+Probe of a third reset
+----------------------
+
+``flush_reset`` takes ``+flush_rule=relaxed``, which no entry of the run list uses. Its backend then accepts READs
+while it owes a FLUSH_DONE, against the interface's rule, and each round of variant 1 or 2 goes on with a third
+reset. At that point the block has taken the interrupted flush's FLUSH_DONE for the second FLUSH, and the backend
+still owes the second FLUSH's own. The old blocks are read again with their completions held, the core is reset a
+third time, and the owed FLUSH_DONE is offered after the third FLUSH, which takes it. The old blocks are read once
+more, and only then are the completions of the READs from before the third reset let go, as the backend's rule for
+the third FLUSH allows.
+
+With seed 1 (``flush_reset +seed=1 +flush_rule=relaxed +trace``) the first round fails as expected. 26 READs were
+outstanding at the third reset, all 26 of their completions matched a new READ in id, block and sectors, and each
+was accepted as that READ's fill. The transfers of id 0 (block 0x146e709 of volume 5, bank 0, entry 0):
+
+=====  ==========================================================================================
+Cycle  Transfer
+=====  ==========================================================================================
+1184   READ 0x005000a3738480ff, before the first reset
+1584   FLUSH after the first reset
+1850   its READ_DONE, the first completion after the second reset, dropped
+1876   FLUSH after the second reset, and the first FLUSH's FLUSH_DONE at the same edge, taken
+2386   READ 0x005000a3738480ff again, while the second FLUSH's FLUSH_DONE is owed
+3517   FLUSH after the third reset
+3519   the second FLUSH's FLUSH_DONE, taken for the third
+4024   READ 0x005000a3738480ff a third time
+4891   READ_DONE 0x005000a3738480ff of the READ at cycle 2386
+4898   FILL_ANSWER 0x40000000000c00ff for id 0, slot 0x18, with the completion of cycle 4024 still held
+4905   RELEASED for slot 0x18
+=====  ==========================================================================================
+
+The run fails on the check for an old fill. The new READ had not completed when the answer was formed, so the
+backend's buffer for id 0 could still hold the data fetched at cycle 2386, which misses every write accepted after
+it. The bench keeps one buffer per id and does not model that, and the remote data did not change in this round, so
+the data checks pass. Under the interface's rule the READ at cycle 2386 waits until the owed FLUSH_DONE has been
+transferred, and the case cannot arise.
+
 Known limits of the bench
 -------------------------
 
@@ -360,16 +466,20 @@ Known limits of the bench
   a lookup can reach the set-full RETRY. The ``full`` run then checks the stall, and no run reaches that RETRY.
 * A reserved opcode on a disabled volume is accepted as BYPASS or ERROR, because the lookup table lists both rows
   without an order between them.
-* A frame or request in the first cycle after ``ring_rst_n`` rises may be lost, because the ring side stays in reset
-  for two more cycles. The bench accepts the loss but no other outcome.
 * The backend captures the remote data when a READ is accepted, so the data checks demand that every BYPASS or
   WRITE of the block answered before the allocating read is accepted on ``hit_*`` before the READ leaves. This
   follows from the interface's rule for READs after older write descriptors, which the bench also checks
   directly, and a directed case in ``review2`` holds the BYPASS at the hit port.
-* The bench never disables a volume that has cached blocks, writes it, and enables it again. BYPASS writes would
-  then leave the cached copies stale, and the interface does not say what the block does.
-* A second core reset between a FLUSH and its FLUSH_DONE is not run, because the interface does not say how a
-  FLUSH_DONE of the interrupted flush is taken.
+* The bench releases both resets at a falling edge of their clocks, so every release meets the recovery time. A
+  release close to a rising edge, which the interface allows to move the counts by one edge, is not run.
+* A ring request at the third ``ring_clk`` edge after the core-ready flag rises may be answered busy or taken
+  (interface note, Resets), so the bench sends none there. It sends one at the second edge, which must be busy,
+  and one at the fourth, which must be taken.
+* The bench's backend always keeps the rule that no READ is accepted while a FLUSH_DONE is owed, except in the
+  probe below. Every run therefore shows that the design is safe under that rule, not that the rule is needed.
+  The probe shows that.
+* The victim way of ``volume_disable`` is not predicted, and the blocks it uses sit in sets that no other block
+  of the run touches, so eviction while a volume is disabled is not run.
 * ``scan_en`` is held low, so scan shift is not exercised by this bench.
 
 Running the bench
