@@ -287,9 +287,9 @@ this section, on the frozen RTL (``16c4bb0``, unchanged at ``2e893a2``). All eig
        and after the edge of the new FLUSH, or the first FLUSH is never accepted; the old completions come late,
        partly after the second reset. No old fill reaches a bank, and FILL_DROPS, STALE, the descriptor kinds and
        the data agree with the model. Passes. The probe with ``+flush_rule=relaxed``, whose backend breaks the
-       second rule, fails as expected (*Strathspey-BCT verification*, section Probe of a third reset). Open until
-       the specification and the integration notes give the backend the second rule, or the design tells
-       FLUSH_DONEs apart.
+       second rule, fails as expected (*Strathspey-BCT verification*, section Probe of a third reset). The
+       specification and the integration notes give the backend the second rule. The design still cannot tell
+       FLUSH_DONEs apart, so a backend that breaks the rule can have an old fill accepted.
    * - R3-2
      - medium
      - The interface said that ring frames in the first two or three ``ring_clk`` cycles after ``ring_rst_n``

@@ -322,8 +322,10 @@ for the neighbours. The testbench models them, and a neighbour that breaks one c
   of this design), and does not hold ``be_ready`` low while it waits for a fill answer or for ``fill_ready``.
 * The backend fetches, for each READ, remote data that includes every write whose descriptor was accepted on
   ``hit_*`` before the READ was accepted.
-* The backend answers each FLUSH with FLUSH_DONE, after which it sends no READ_DONE for a READ accepted before the
-  FLUSH.
+* The backend answers each FLUSH with exactly one FLUSH_DONE, in order, after which it sends no READ_DONE for a READ
+  accepted before the FLUSH.
+* From accepting a FLUSH until it has sent that FLUSH's FLUSH_DONE, the backend accepts no READ (it holds
+  ``be_ready`` low while a READ is offered). No fill answer can wait in that window, so this never holds one back.
 * The DMA engines write the sectors of each WRITE, and of each BYPASS write, to the remote volume as well.
 * Request tags in flight are distinct.
 * A valid, once raised, stays high with its data unchanged until the transfer.

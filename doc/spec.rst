@@ -138,8 +138,12 @@ once. A FLUSH_DONE that comes before that FLUSH, or a second one, is dropped and
 completion before FLUSH_DONE. Dropping it is safe, because no READ is sent between a core reset and the FLUSH_DONE
 that ends it (``lk_ready`` is low and every MSHR entry is free), so a stray FLUSH_DONE can never stand for a READ that
 is still outstanding. A second core reset during a flush sends a new FLUSH, and the first FLUSH_DONE that arrives
-after that FLUSH was accepted is taken, even when the backend sent it for the earlier FLUSH. This is safe for the same
-reason, because no READ was sent between the two resets.
+after that FLUSH was accepted is taken, even when the backend sent it for the earlier FLUSH. A FLUSH_DONE carries no
+identity, so the core may then take lookups while the backend still owes the FLUSH_DONE of the later FLUSH. READs
+sent in that window could still be outstanding at a third reset, whose FLUSH the owed FLUSH_DONE would answer, and
+their late completions would match new READs of the same entry, block and sectors. The backend therefore accepts no
+READ from the time it accepts a FLUSH until it has sent that FLUSH's FLUSH_DONE. A FLUSH_DONE that echoed a sequence
+number of its FLUSH would make that rule unnecessary; it is not in this design.
 
 Ring reset
 ~~~~~~~~~~
