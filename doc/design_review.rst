@@ -9,7 +9,8 @@ covers it. A row is closed when its test or run exists and passes, and stays ope
 Tests are runs of the top testbench (``+test=NAME``), described in *Strathspey-BCT verification*, section Runs. The
 results below come from these runs:
 
-* ``make bench`` at commit ``49a8bf9``, in which all twelve runs pass,
+* ``make bench`` at commit ``49a8bf9``, in which all twelve runs of that time pass, and at commit ``cf3e058``, in
+  which all eighteen runs pass (the third review's rows),
 * the bench and gate-level checks of the bank sign-off run at commit ``1090f49``, which pass all twelve runs on the
   same RTL, and the runs again on the synthesized and on the routed netlist from four start states each,
 * ``make model`` at commit ``49a8bf9``, in which both protocol models pass,

@@ -339,8 +339,10 @@ insertion delay comes with the Liberty views.
 
 ``rst_n`` and ``ring_rst_n`` are low active and may be asserted asynchronously. Each is released through a
 synchronizer inside the macro. Each must stay low for the minimum time that the interface note gives, in cycles of a
-running clock, so both clocks must run during reset. Either reset can be given alone or both together. Ring frames
-that enter in the first two ``ring_clk`` cycles after ``ring_rst_n`` rises may be lost.
+running clock, so both clocks must run during reset. Either reset can be given alone or both together. Each must be
+released by a register on its own clock. Counted from the first rising edge with the pin high, ring frames are passed
+from edge 2 and taken from edge 3, and ``fill_*`` is taken from ``clk`` edge 260 (*Strathspey-BCT interface*,
+section Resets, gives every port).
 
 After ``rst_n`` the macro sweeps its tables for 256 cycles and then sends a FLUSH on ``be_*``. ``lk_ready`` stays low
 until the backend has answered with FLUSH_DONE, so the front end sees the block ready a little over 256 ``clk``
