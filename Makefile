@@ -20,14 +20,31 @@ include tools/tools.mk
 -include flow/ci.mk
 
 # FULL SIGN-OFF
-# Every level from its RTL to GDS, the bank first, then a whole sign-off run of each level one after the other
-# (the top's levels check reads the bank's run), the flat timing across both levels and the own checks.
-.PHONY: signoff
+# Every level from its RTL to GDS, the bank first, then a whole sign-off run of each level one after the other (the
+# top's levels check reads the bank's run), the flat timing across both levels, the partition budgets, the own checks
+# and the hand-off views. Each later step runs even after a failure, and the last line counts them.
+SIGNOFF_STEPS := signoff-run-bank signoff-run-top top-flat-timing budgets own-checks views
+
+.PHONY: signoff signoff-run-bank signoff-run-top
 signoff:
 	$(MAKE) bank-gds bank-views
 	$(MAKE) top-gds
 	$(MAKE) bench
+	@passed=0; failed=0; summary=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); summary="$$summary\n  pass $$step"; \
+		else \
+			failed=$$((failed + 1)); summary="$$summary\n  FAIL $$step"; \
+		fi; \
+	done; \
+	echo -e "=== summary$$summary"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run-bank:
 	$(SIGNOFF) run signoff/bct_bank.toml --out $(BUILD)/signoff/bct_bank
+
+signoff-run-top:
 	$(SIGNOFF) run signoff/bct_top.toml --out $(BUILD)/signoff/bct_top
-	$(MAKE) top-flat-timing
-	$(MAKE) own-checks
