@@ -66,13 +66,7 @@
    "+test=reset_core",
    "+test=reset_ring",
    "+test=reset_both",
-   "+test=ring",
-   "+test=flush_reset +seed=1",
-   "+test=flush_reset +seed=2",
-   "+test=flush_reset +seed=3",
-   "+test=flush_reset +seed=4",
-   "+test=reset_release",
-   "+test=volume_disable"
+   "+test=ring"
   ],
   "timescale": "1ns/1ps"
  },

@@ -7,7 +7,11 @@ on every port is checked against a transaction-level reference model as it happe
 interface note and the *Strathspey-BCT specification*, not from the RTL. It does not reach inside the design, override
 a parameter, use DPI or write files.
 
-The bench runs eighteen times, each with ``+test=NAME`` and sometimes ``+seed=N``. The period of ``clk`` comes from
+The bench runs eighteen times, each with ``+test=NAME`` and sometimes ``+seed=N``. ``make bench`` and CI run all
+eighteen. The sign-off command takes at most twelve runs, so its list (the bench plusargs of both levels'
+configurations) holds the twelve runs that came before the third review, and the six runs of that review (four
+seeds of ``flush_reset``, ``reset_release`` and ``volume_disable``) do not enter its coverage, mutants or
+gate-level runs. The period of ``clk`` comes from
 ``+period_ns`` (1.111 ns), ``ring_clk`` runs at 10 ns, and every run starts with ``rst_n`` and ``ring_rst_n`` low at
 their minimum lengths. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` after the first 30 errors, at the end of
 the run or at the watchdog (60,000 ``clk`` cycles).
@@ -297,8 +301,7 @@ Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 The figures come from the sign-off's function checks (``--only coverage`` and ``--only mutants``) on the bench and
-RTL of commit ``6a1c613``, with the twelve runs of that time. They were not run again with the six runs added for
-the third review, whose checks of the release edges and of the flush may kill more mutants. The bank's
+RTL of commit ``6a1c613``, with the twelve runs of that time, which are still the sign-off's list. The bank's
 configuration runs the same bench and judges ``dut.u_bank0``.
 
 =========  ==============  ================  ==================  =======================
