@@ -301,8 +301,9 @@ Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
 The figures come from the sign-off's function checks (``--only coverage`` and ``--only mutants``) on the bench and
-RTL of commit ``6a1c613``, with the twelve runs of that time, which are still the sign-off's list. The bank's
-configuration runs the same bench and judges ``dut.u_bank0``.
+RTL of commit ``6a1c613``, with the twelve runs of that time, which are still the sign-off's list. The whole
+sign-off runs of the top closure gave the same figures and the same survivors (run record *Top closure on the
+signed bank*). The bank's configuration runs the same bench and judges ``dut.u_bank0``.
 
 =========  ==============  ================  ==================  =======================
 Level      Lines           Branches          Mutants, all        Mutants, control logic

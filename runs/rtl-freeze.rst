@@ -14,13 +14,14 @@ in the bank, and a bank that passes sign-off on this RTL (bank-signoff.rst). Cov
 Level                Synthesized     Placed (final)        Source
 ===================  ==============  ====================  ==========================================
 bct_bank             23,167          27,189                bank sign-off run at ``16c4bb0``
-bct_top (own)        16,233          26,883                top run R16 (top-route.rst), previous bank
-whole, 4 banks       108,901         135,639               sum
+bct_top (own)        16,233          21,412                top closure run (top-closure.rst)
+whole, 4 banks       108,901         130,168               sum
 ===================  ==============  ====================  ==========================================
 
-The whole design is 14% over the statement of work's estimate of 119,000 placed cells at the smallest legal MSHR
-file. Most of the excess is in the top: its queues hold most of its registers, and clock-tree and hold repair
-added about 1,400 buffers. Nothing was padded or cut.
+The whole design is 9.4% over the statement of work's estimate of 119,000 placed cells at the smallest legal MSHR
+file. Most of the excess is in the top, whose queues hold most of its registers. On R16 the top had 26,883 placed
+cells and the whole design 135,639 (14% over); the scan reorder of the top closure took out about 4,500 hold
+buffers. Nothing was padded or cut.
 
 The outline that 53% utilization gives, as the flows derive it from the frozen netlists (the derivation is in the
 specification, section Floorplan):
@@ -30,11 +31,15 @@ Item                     Size                Run
 =======================  ==================  ==========================================
 bank                     291.33 x 62.37 um   bank sign-off run (231 rows of 0.27 um)
 top die                  332.05 x 255.42 um  top run R16 (1.300:1)
-west strip               25.60 um            top run R16
-east strip               14.96 um            top run R16
+west strip               24.192 um           top closure (25.60 um on R16)
+east strip               16.524 um           top closure (14.96 um on R16)
 north channel            5.13 um             top run R16
 gap between banks        0.27 um             top run R16 (one row, closed to routing)
 =======================  ==================  ==========================================
 
-Utilization on these outlines: bank 54.03%, top 53.46% (own check, cells, taps and macros over the core, less
-the banks at the top), both within 53% plus or minus 2 points.
+Utilization on these outlines: bank 54.03%, top 53.46% on R16 and 50.19% after the top closure (own check, cells,
+taps and macros over the core, less the banks at the top). The top is now under 53% minus 2 points
+(top-closure.rst, section Utilization). Both floorplan scripts take these outlines as given numbers.
+
+No RTL change was made after the freeze. The third review (doc/design_review.rst, rows R3-1 to R3-3) was closed with
+interface rules and bench runs only.

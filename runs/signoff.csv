@@ -31,16 +31,16 @@ bct_top,bench_lookups_per_cycle,1
 bct_top,bench_mixed_lookups_per_cycle,0.903
 bct_top,bench_workload_end_ns,3866
 bct_top,bench_workload_start_ns,1590
-bct_top,cell_area_um2,4720.67
+bct_top,cell_area_um2,4343.18
 bct_top,core_area_um2,84811.2
 bct_top,die_area_um2,84811.2
 bct_top,excepted_endpoints,383
 bct_top,exceptions,14
-bct_top,hold_slack_ns,0.008728
+bct_top,hold_slack_ns,0.010997
 bct_top,max_delays_ns,11.111
 bct_top,period_ns,1.111
-bct_top,power_mw,23.7133
-bct_top,setup_slack_ns,0.052771
-bct_top,synth_cells,16214
+bct_top,power_mw,240.869
+bct_top,setup_slack_ns,0.075364
+bct_top,synth_cells,16224
 bct_top,timed_endpoints,34048
-bct_top,wire_length_um,291478
+bct_top,wire_length_um,269891

@@ -152,3 +152,47 @@ What failed on the way
   ``scan_lockup_16_0/CLK`` (limit 60). The latches keep their clock nets now.
 * The first layout of the new floorplan ended with hold -31.2 ps at sign-off (``be_ready`` to
   ``u_egress.be_valid``), and one port without its buffer; both came from the old ECO stage (above).
+
+Whole sign-off runs
+-------------------
+
+Both levels were run whole, one after the other, with ``--record`` (the bank's figures did not move; the top's
+went into runs/signoff.csv). The bank gave SIGNOFF PASS with 28 checks in 440 s, on its DEF of ``16c4bb0``.
+The top passed 28 checks in 710 s and failed gatesim only on its pending row, whose case (the bank's input
+assertion) had gone at the RTL freeze; with the row removed, gatesim passed alone (24 of 24). The levels check
+passed, so the pending list is empty.
+
+==================================  ==================  ==================================
+Figure (top)                        R16, older bank     Top closure
+==================================  ==================  ==================================
+setup slack at SS                   +52.8 ps            +75.4 ps
+hold slack (worst of SS, TT, FF)    +8.7 ps             +11.0 ps
+cells (own, placed)                 26,883              21,412
+cell area                           4,720.7 um2         4,343.2 um2
+wire length                         291,478 um          269,891 um
+power (the banks' included)         23.7 mW (without)   240.9 mW
+IR drop, worst rail                 0.78% (without      0.79%
+                                    the banks' power)
+DRC windows run by the deck         177 of 884          177 of 884
+==================================  ==================  ==================================
+
+Some sign-off lines of the top run::
+
+    PASS  slack        42 of 42 items passed, 127 s
+    PASS  clocks       16 of 16 items passed, 278 s
+    PASS  ir           2 of 2 items passed, 386 s
+    PASS  mutants      2 of 2 items passed, 698 s
+    PASS  drc          3 of 3 items passed, 708 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... setup_slack_ns=0.075364 hold_slack_ns=0.010997 ... power_mw=240.87
+
+Flat timing of these layouts (``make top-flat-timing``) passes in both modes: setup +38.1 ps at SS (inside a
+bank), hold +34.3 ps at SS and +11.2 ps at FF. The IR sum (``make check-ir-sum``) is 1.311% on VDD and 1.339% on
+VSS, of which the bank's own run gives 0.549% and 0.553%.
+
+Own checks on these layouts: utilization fails for the top (50.19%, above), the clock-tree check fails for the top
+by 5.8 ps (``u_bank0``'s latest register 38.8 ps before the top's latest, against 33 ps), and the rest pass
+(SLVT, scan shift of all 20 chains, reset X, hit latency, pin orders, IR sum). Two own checks needed repair on the
+way: the scan shift bench had strobed the scan outputs in the time step of the falling clock and read chain 16,
+which ends on a lockup latch, one cycle late; and the clock-tree check named a views SDC that no longer existed,
+read only scalar insertion arcs and estimated the routed top's clock wires from placement.
