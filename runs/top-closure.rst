@@ -191,7 +191,7 @@ bank), hold +34.3 ps at SS and +11.2 ps at FF. The IR sum (``make check-ir-sum``
 VSS, of which the bank's own run gives 0.549% and 0.553%.
 
 Own checks on these layouts: utilization fails for the top (50.19%, above), the clock-tree check fails for the top
-by 5.8 ps (``u_bank0``'s latest register 38.8 ps before the top's latest, against 33 ps), and the rest pass
+by 0.9 ps (``u_bank0``'s latest register 33.9 ps before the top's latest, against 33 ps), and the rest pass
 (SLVT, scan shift of all 20 chains, reset X, hit latency, pin orders, IR sum). Two own checks needed repair on the
 way: the scan shift bench had strobed the scan outputs in the time step of the falling clock and read chain 16,
 which ends on a lockup latch, one cycle late; and the clock-tree check named a views SDC that no longer existed,
