@@ -19,6 +19,12 @@ Run    Level   Stage (commit)                        WNS ps    TNS ps    Hold ps
 9      top     sign-off, 27 of 29 (R16, 6a1c613)     +52.8     0         +8.7      0            0       26.9k   4,825      top-route.rst
 10     both    flat timing, R16 on bank 1090f49      +28.0     0         +9.2      n/a          n/a     n/a     n/a        top-route.rst
 11     top     route on bank 16c4bb0 (9ae2a3a)       n/a       n/a       n/a       0            1       n/a     n/a        top-route.rst
+12     top     final, scan reorder (456f2bb)         +26.9     0         -24.5     0            0       21.1k   4,372      top-closure.rst
+13     top     final, repair on extraction (456f2bb) +75.2     0         +10.5     0            0       21.3k   4,432      top-closure.rst
+14     top     final, reorder fixed (b1564a8)        +60.4     0         +11.3     0            0       21.4k   4,343      top-closure.rst
+15     bank    sign-off PASS again (6e6400c)         +23.6     0         +12.0     0            0       27.2k   4,011      top-closure.rst
+16     top     sign-off, 28 + gatesim (6e6400c)      +75.4     0         +11.0     0            0       21.4k   4,343      top-closure.rst
+17     both    flat timing, run 14 on bank 16c4bb0   +38.1     0         +11.2     n/a          n/a     n/a     n/a        top-closure.rst
 =====  ======  ====================================  ========  ========  ========  ===========  ======  ======  =========  ========================
 
 Cells count placed standard cells without taps and fill; area is their area. Macros (5,706 um2 in a bank, 1,639 um2
