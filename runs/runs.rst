@@ -28,4 +28,4 @@ Run    Level   Stage (commit)                        WNS ps    TNS ps    Hold ps
 =====  ======  ====================================  ========  ========  ========  ===========  ======  ======  =========  ========================
 
 Cells count placed standard cells without taps and fill; area is their area. Macros (5,706 um2 in a bank, 1,639 um2
-in the top) come on top. DRC is the router's count; the kit's deck ran clean in the sign-off runs 7 to 9.
+in the top) come on top. DRC is the router's count; the kit's deck ran clean in the sign-off runs 7 to 9, 15 and 16.
