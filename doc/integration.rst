@@ -62,8 +62,8 @@ The kit has one set of extraction rules, so the top has one SPEF for every corne
 the same extraction. The SDC files take the clock arrival for their port budgets from ``at_mean_arrival``, a procedure
 of the sign-off command's SDC helper, which a chip-level tool must load as well.
 
-The top's views come from a layout that has not yet passed a whole sign-off run, so they serve early integration
-only.
+The top's views come from the layout of the top closure (DEF ``bf0f882a0a37``), which passed the whole sign-off run
+(run record *Top closure on the signed bank*).
 
 Port budgets
 ------------
@@ -302,8 +302,8 @@ File                           Content
 Each line gives the edge, the layer, the position in the order, the pin and the x and y of its centre in
 micrometres, from the macro's origin. The first line names the script and the layout by its DEF and the first 12 hex
 digits of the DEF's SHA-256, which is how a sign-off run records the layout that it judged. The files in the
-repository come from the signed bank (``05d0c8ba0d64``) and from the top rebuilt on it (``5b41be88cbce``), which has
-not yet passed a whole sign-off run. The north pins of the top have no file yet.
+repository come from the signed bank (``05d0c8ba0d64``) and from the top routed on it (``bf0f882a0a37``), both of
+which passed their whole sign-off runs. The north pins of the top have no file yet.
 
 A neighbour reads the files to place its own facing pins in the same order and at the same y, offset by where the chip
 places the macro, on the same layer or one next to it. Each bus then crosses the gap between the blocks straight and
@@ -355,7 +355,9 @@ Scan
 The macro has full scan, with 20 chains of at most 2,000 flops each. ``scan_in[4b+3:4b]`` and ``scan_out[4b+3:4b]``
 pass through bank b, and bits 19 to 16 are the top's chains. ``scan_en`` is 1 in shift and must be 0 in function,
 and it is also the test enable of the clock gates. Shift runs at 100 MHz on both clocks. Each bank has four chains of
-about 1,240 flops. The top's chain lengths and order are not yet delivered.
+1,246 or 1,247 flops. The top's own chains 16 to 19 have 2,000, 2,000, 1,917 and 1,918 flops; chain 16 ends on 177
+flops of the ring interface's own clock trees, with a lockup latch where it passes to them and one at its end, and chain 18 inverts (the own scan check flushes
+all 20). The order within each chain is not delivered, because it is redrawn by the clock-tree stage of each build.
 
 Power
 -----
@@ -367,5 +369,6 @@ Static IR drop inside the macro is at most 3% of the supply on each rail, 1% ins
 grid. It is measured from the macro's M7 pins, so the drop in the chip's grid down to those pins is outside this
 budget. The macro power used for the analysis is 105 mW in SRAMs (3 mW for each of the 32 tag macros and 1 mW for each
 of the 9 others). In the bank sign-off run the bank's static drop was 0.55% on each rail, at 54.3 mW for one bank from
-the workload's activity (an estimate, because the SRAM power rests on the stated macro figures). The top's figures
-are not yet delivered.
+the workload's activity (an estimate, because the SRAM power rests on the stated macro figures). The top's sign-off run, with each
+bank drawing its own 54.3 mW through the top's grid and 240.9 mW in all, gave 0.76% (VDD) and 0.79% (VSS), so the
+sum of both levels is 1.31% and 1.34% (``make check-ir-sum``).
