@@ -133,71 +133,71 @@ fails on them, and the partition budgets are open.
 
 .. budgets begin
 
-Written by ``make budgets`` at commit ``5349143`` with local changes, from the files (first 12 digits of their
-SHA-256): ``bct_top/6_final.def`` 5b41be88cbce, ``bct_top/6_final.spef`` 877d7ee0307a, ``bct_bank/6_final.def``
-05d0c8ba0d64, ``views/bct_bank_SS.lib`` a390d7c71775.
+Written by ``make budgets`` at commit ``b395098``, from the files (first 12 digits of their SHA-256):
+``bct_top/6_final.def`` bf0f882a0a37, ``bct_top/6_final.spef`` 66ff30409f7c, ``bct_bank/6_final.def`` 05d0c8ba0d64,
+``views/bct_bank_SS.lib`` a390d7c71775.
 
 =============  ====  ==============  ========  ================  ================  ================  ================
 Group          Edge  Check           Budget    u_bank0           u_bank1           u_bank2           u_bank3
 =============  ====  ==============  ========  ================  ================  ================  ================
-reset          west  func setup SS   647 max   537.3 (+109.7)    436.4 (+210.6)    367.6 (+279.4)    503.2 (+143.8)
-lookup         west  func setup SS   647 max   639.6 (+7.4)      621.6 (+25.4)     711.1 (-64.1)     681.3 (-34.3)
-fill           west  func setup SS   647 max   641.0 (+6.0)      660.0 (-13.0)     610.3 (+36.7)     599.2 (+47.8)
-configuration  west  func setup SS   647 max   316.5 (+330.5)    330.6 (+316.4)    325.7 (+321.3)    779.2 (-132.2)
-scan           west  func setup SS   647 max   658.3 (-11.3)     635.4 (+11.6)     658.0 (-11.0)     708.9 (-61.9)
-descriptor     east  func setup SS   647 max   652.0 (-5.0)      688.2 (-41.2)     702.0 (-55.0)     713.8 (-66.8)
-backend        east  func setup SS   647 max   789.3 (-142.3)    782.8 (-135.8)    767.4 (-120.4)    773.0 (-126.0)
-credits        east  func setup SS   647 max   302.2 (+344.8)    241.1 (+405.9)    317.7 (+329.3)    356.8 (+290.2)
-done           east  func setup SS   647 max   391.2 (+255.8)    386.9 (+260.1)    275.2 (+371.8)    185.6 (+461.4)
-reset          west  func hold SS    0 min     395.7 (+395.7)    311.0 (+311.0)    250.8 (+250.8)    362.6 (+362.6)
-lookup         west  func hold SS    0 min     98.4 (+98.4)      -9.1 (-9.1)       1.8 (+1.8)        10.8 (+10.8)
-fill           west  func hold SS    0 min     91.5 (+91.5)      27.0 (+27.0)      20.9 (+20.9)      2.9 (+2.9)
-configuration  west  func hold SS    0 min     68.8 (+68.8)      84.4 (+84.4)      100.0 (+100.0)    10.6 (+10.6)
-scan           west  func hold SS    0 min     3.7 (+3.7)        17.4 (+17.4)      75.7 (+75.7)      105.4 (+105.4)
-descriptor     east  func hold SS    0 min     -50.7 (-50.7)     -30.6 (-30.6)     -45.5 (-45.5)     -46.5 (-46.5)
-backend        east  func hold SS    0 min     77.0 (+77.0)      -9.1 (-9.1)       -38.4 (-38.4)     -31.2 (-31.2)
-credits        east  func hold SS    0 min     68.9 (+68.9)      95.7 (+95.7)      75.5 (+75.5)      75.9 (+75.9)
-done           east  func hold SS    0 min     208.3 (+208.3)    159.1 (+159.1)    102.4 (+102.4)    63.6 (+63.6)
-reset          west  func hold FF    0 min     233.7 (+233.7)    186.9 (+186.9)    145.3 (+145.3)    213.2 (+213.2)
-lookup         west  func hold FF    0 min     37.8 (+37.8)      -5.3 (-5.3)       8.2 (+8.2)        8.5 (+8.5)
-fill           west  func hold FF    0 min     47.4 (+47.4)      21.9 (+21.9)      12.2 (+12.2)      3.9 (+3.9)
-configuration  west  func hold FF    0 min     34.4 (+34.4)      31.3 (+31.3)      40.5 (+40.5)      11.9 (+11.9)
-scan           west  func hold FF    0 min     2.2 (+2.2)        12.7 (+12.7)      39.5 (+39.5)      56.5 (+56.5)
-descriptor     east  func hold FF    0 min     -33.9 (-33.9)     -14.8 (-14.8)     -20.5 (-20.5)     -22.4 (-22.4)
-backend        east  func hold FF    0 min     28.7 (+28.7)      -1.9 (-1.9)       -16.6 (-16.6)     -11.8 (-11.8)
-credits        east  func hold FF    0 min     37.4 (+37.4)      51.2 (+51.2)      33.7 (+33.7)      32.8 (+32.8)
-done           east  func hold FF    0 min     115.4 (+115.4)    76.7 (+76.7)      44.4 (+44.4)      29.8 (+29.8)
-reset          west  shift setup SS  6000 max  537.3 (+5462.7)   436.4 (+5563.6)   367.6 (+5632.4)   503.2 (+5496.8)
-lookup         west  shift setup SS  6000 max  639.6 (+5360.4)   621.6 (+5378.4)   711.1 (+5288.9)   681.3 (+5318.7)
-fill           west  shift setup SS  6000 max  641.0 (+5359.0)   660.0 (+5340.0)   610.3 (+5389.7)   599.2 (+5400.8)
-configuration  west  shift setup SS  6000 max  316.5 (+5683.5)   330.6 (+5669.4)   325.7 (+5674.3)   779.2 (+5220.8)
-scan           west  shift setup SS  6000 max  4214.3 (+1785.7)  4191.4 (+1808.6)  4214.0 (+1786.0)  4264.9 (+1735.1)
-descriptor     east  shift setup SS  6000 max  651.9 (+5348.1)   688.2 (+5311.8)   702.0 (+5298.0)   713.8 (+5286.2)
-backend        east  shift setup SS  6000 max  789.3 (+5210.7)   782.8 (+5217.2)   767.4 (+5232.6)   773.0 (+5227.0)
-credits        east  shift setup SS  6000 max  302.2 (+5697.8)   241.1 (+5758.9)   317.7 (+5682.3)   356.8 (+5643.2)
-done           east  shift setup SS  6000 max  391.2 (+5608.8)   386.9 (+5613.1)   275.2 (+5724.8)   185.6 (+5814.4)
-reset          west  shift hold SS   0 min     395.7 (+395.7)    311.0 (+311.0)    250.8 (+250.8)    362.6 (+362.6)
-lookup         west  shift hold SS   0 min     98.4 (+98.4)      -9.1 (-9.1)       1.8 (+1.8)        10.8 (+10.8)
-fill           west  shift hold SS   0 min     91.5 (+91.5)      27.0 (+27.0)      20.9 (+20.9)      2.9 (+2.9)
-configuration  west  shift hold SS   0 min     68.8 (+68.8)      84.4 (+84.4)      100.0 (+100.0)    10.6 (+10.6)
-scan           west  shift hold SS   0 min     3.7 (+3.7)        17.4 (+17.4)      75.7 (+75.7)      105.4 (+105.4)
-descriptor     east  shift hold SS   0 min     -50.7 (-50.7)     -30.6 (-30.6)     -45.5 (-45.5)     -46.5 (-46.5)
-backend        east  shift hold SS   0 min     77.0 (+77.0)      -9.1 (-9.1)       -38.4 (-38.4)     -31.2 (-31.2)
-credits        east  shift hold SS   0 min     68.9 (+68.9)      95.7 (+95.7)      75.5 (+75.5)      75.9 (+75.9)
-done           east  shift hold SS   0 min     208.3 (+208.3)    159.1 (+159.1)    102.4 (+102.4)    63.6 (+63.6)
-reset          west  shift hold FF   0 min     233.7 (+233.7)    186.9 (+186.9)    145.3 (+145.3)    213.2 (+213.2)
-lookup         west  shift hold FF   0 min     37.8 (+37.8)      -5.3 (-5.3)       8.2 (+8.2)        8.5 (+8.5)
-fill           west  shift hold FF   0 min     47.4 (+47.4)      21.9 (+21.9)      12.2 (+12.2)      3.9 (+3.9)
-configuration  west  shift hold FF   0 min     34.4 (+34.4)      31.3 (+31.3)      40.5 (+40.5)      11.9 (+11.9)
-scan           west  shift hold FF   0 min     2.2 (+2.2)        12.7 (+12.7)      39.5 (+39.5)      56.5 (+56.5)
-descriptor     east  shift hold FF   0 min     -33.9 (-33.9)     -14.8 (-14.8)     -20.5 (-20.5)     -22.4 (-22.4)
-backend        east  shift hold FF   0 min     28.7 (+28.7)      -1.9 (-1.9)       -16.6 (-16.6)     -11.8 (-11.8)
-credits        east  shift hold FF   0 min     37.4 (+37.4)      51.2 (+51.2)      33.7 (+33.7)      32.8 (+32.8)
-done           east  shift hold FF   0 min     115.4 (+115.4)    76.7 (+76.7)      44.4 (+44.4)      29.8 (+29.8)
+reset          west  func setup SS   647 max   549.9 (+97.1)     451.6 (+195.4)    366.0 (+281.0)    513.0 (+134.0)
+lookup         west  func setup SS   647 max   635.5 (+11.5)     614.6 (+32.4)     722.6 (-75.6)     661.5 (-14.5)
+fill           west  func setup SS   647 max   627.9 (+19.1)     687.7 (-40.7)     628.1 (+18.9)     601.9 (+45.1)
+configuration  west  func setup SS   647 max   346.3 (+300.7)    357.3 (+289.7)    358.3 (+288.7)    766.1 (-119.1)
+scan           west  func setup SS   647 max   706.6 (-59.6)     689.4 (-42.4)     756.4 (-109.4)    767.5 (-120.5)
+descriptor     east  func setup SS   647 max   687.2 (-40.2)     704.2 (-57.2)     732.4 (-85.4)     758.2 (-111.2)
+backend        east  func setup SS   647 max   864.2 (-217.2)    818.2 (-171.2)    819.5 (-172.5)    839.3 (-192.3)
+credits        east  func setup SS   647 max   311.6 (+335.4)    251.1 (+395.9)    341.1 (+305.9)    389.3 (+257.7)
+done           east  func setup SS   647 max   464.3 (+182.7)    392.2 (+254.8)    283.1 (+363.9)    196.7 (+450.3)
+reset          west  func hold SS    0 min     403.8 (+403.8)    322.2 (+322.2)    247.8 (+247.8)    371.9 (+371.9)
+lookup         west  func hold SS    0 min     69.0 (+69.0)      -39.2 (-39.2)     -27.4 (-27.4)     -19.5 (-19.5)
+fill           west  func hold SS    0 min     67.0 (+67.0)      22.0 (+22.0)      3.4 (+3.4)        -21.6 (-21.6)
+configuration  west  func hold SS    0 min     70.9 (+70.9)      54.2 (+54.2)      73.4 (+73.4)      5.0 (+5.0)
+scan           west  func hold SS    0 min     2.4 (+2.4)        40.0 (+40.0)      100.3 (+100.3)    119.2 (+119.2)
+descriptor     east  func hold SS    0 min     -55.7 (-55.7)     -33.2 (-33.2)     -34.9 (-34.9)     -43.8 (-43.8)
+backend        east  func hold SS    0 min     75.4 (+75.4)      9.6 (+9.6)        -41.7 (-41.7)     -31.4 (-31.4)
+credits        east  func hold SS    0 min     79.6 (+79.6)      108.2 (+108.2)    78.7 (+78.7)      75.6 (+75.6)
+done           east  func hold SS    0 min     238.4 (+238.4)    167.9 (+167.9)    114.0 (+114.0)    60.8 (+60.8)
+reset          west  func hold FF    0 min     234.5 (+234.5)    188.2 (+188.2)    142.1 (+142.1)    221.0 (+221.0)
+lookup         west  func hold FF    0 min     22.4 (+22.4)      -20.7 (-20.7)     -7.1 (-7.1)       -7.4 (-7.4)
+fill           west  func hold FF    0 min     38.3 (+38.3)      14.2 (+14.2)      3.2 (+3.2)        -8.7 (-8.7)
+configuration  west  func hold FF    0 min     30.3 (+30.3)      16.3 (+16.3)      28.6 (+28.6)      9.5 (+9.5)
+scan           west  func hold FF    0 min     -6.2 (-6.2)       24.9 (+24.9)      46.4 (+46.4)      60.8 (+60.8)
+descriptor     east  func hold FF    0 min     -31.1 (-31.1)     -19.6 (-19.6)     -14.4 (-14.4)     -27.1 (-27.1)
+backend        east  func hold FF    0 min     33.9 (+33.9)      6.6 (+6.6)        -20.2 (-20.2)     -13.9 (-13.9)
+credits        east  func hold FF    0 min     40.5 (+40.5)      55.8 (+55.8)      33.3 (+33.3)      30.7 (+30.7)
+done           east  func hold FF    0 min     130.0 (+130.0)    78.7 (+78.7)      47.4 (+47.4)      26.0 (+26.0)
+reset          west  shift setup SS  6000 max  549.9 (+5450.1)   451.6 (+5548.4)   366.0 (+5634.0)   513.0 (+5487.0)
+lookup         west  shift setup SS  6000 max  635.5 (+5364.5)   614.6 (+5385.4)   722.6 (+5277.4)   661.5 (+5338.5)
+fill           west  shift setup SS  6000 max  627.9 (+5372.1)   687.7 (+5312.3)   628.1 (+5371.9)   601.9 (+5398.1)
+configuration  west  shift setup SS  6000 max  346.3 (+5653.7)   357.3 (+5642.7)   358.3 (+5641.7)   766.1 (+5233.9)
+scan           west  shift setup SS  6000 max  4262.6 (+1737.4)  4245.4 (+1754.6)  4312.4 (+1687.6)  4323.5 (+1676.5)
+descriptor     east  shift setup SS  6000 max  687.2 (+5312.8)   704.2 (+5295.8)   732.4 (+5267.6)   758.2 (+5241.8)
+backend        east  shift setup SS  6000 max  864.2 (+5135.8)   818.2 (+5181.8)   819.5 (+5180.5)   839.3 (+5160.7)
+credits        east  shift setup SS  6000 max  311.6 (+5688.4)   251.1 (+5748.9)   341.1 (+5658.9)   389.3 (+5610.7)
+done           east  shift setup SS  6000 max  464.3 (+5535.7)   392.2 (+5607.8)   283.1 (+5716.9)   196.7 (+5803.3)
+reset          west  shift hold SS   0 min     403.8 (+403.8)    322.2 (+322.2)    247.8 (+247.8)    371.9 (+371.9)
+lookup         west  shift hold SS   0 min     69.0 (+69.0)      -39.2 (-39.2)     -27.4 (-27.4)     -19.5 (-19.5)
+fill           west  shift hold SS   0 min     67.0 (+67.0)      22.0 (+22.0)      3.4 (+3.4)        -21.6 (-21.6)
+configuration  west  shift hold SS   0 min     70.9 (+70.9)      54.2 (+54.2)      73.4 (+73.4)      5.0 (+5.0)
+scan           west  shift hold SS   0 min     2.4 (+2.4)        40.0 (+40.0)      100.3 (+100.3)    119.2 (+119.2)
+descriptor     east  shift hold SS   0 min     -55.7 (-55.7)     -33.2 (-33.2)     -34.9 (-34.9)     -43.8 (-43.8)
+backend        east  shift hold SS   0 min     75.4 (+75.4)      9.6 (+9.6)        -41.7 (-41.7)     -31.4 (-31.4)
+credits        east  shift hold SS   0 min     79.6 (+79.6)      108.2 (+108.2)    78.7 (+78.7)      75.6 (+75.6)
+done           east  shift hold SS   0 min     238.4 (+238.4)    167.9 (+167.9)    114.0 (+114.0)    60.8 (+60.8)
+reset          west  shift hold FF   0 min     234.5 (+234.5)    188.2 (+188.2)    142.1 (+142.1)    221.0 (+221.0)
+lookup         west  shift hold FF   0 min     22.4 (+22.4)      -20.7 (-20.7)     -7.1 (-7.1)       -7.4 (-7.4)
+fill           west  shift hold FF   0 min     38.3 (+38.3)      14.2 (+14.2)      3.2 (+3.2)        -8.7 (-8.7)
+configuration  west  shift hold FF   0 min     30.3 (+30.3)      16.3 (+16.3)      28.6 (+28.6)      9.5 (+9.5)
+scan           west  shift hold FF   0 min     -6.2 (-6.2)       24.9 (+24.9)      46.4 (+46.4)      60.8 (+60.8)
+descriptor     east  shift hold FF   0 min     -31.1 (-31.1)     -19.6 (-19.6)     -14.4 (-14.4)     -27.1 (-27.1)
+backend        east  shift hold FF   0 min     33.9 (+33.9)      6.6 (+6.6)        -20.2 (-20.2)     -13.9 (-13.9)
+credits        east  shift hold FF   0 min     40.5 (+40.5)      55.8 (+55.8)      33.3 (+33.3)      30.7 (+30.7)
+done           east  shift hold FF   0 min     130.0 (+130.0)    78.7 (+78.7)      47.4 (+47.4)      26.0 (+26.0)
 =============  ====  ==============  ========  ================  ================  ================  ================
 
-Result: FAIL, 964 of 9936 pin checks over budget and 0 problems; worst setup margin -142.3 ps at
-``u_bank0/miss_valid`` (func SS); worst hold margin -50.7 ps at ``u_bank0/hit_data[73]`` (func SS).
+Result: FAIL, 695 of 9936 pin checks over budget and 0 problems; worst setup margin -217.2 ps at
+``u_bank0/miss_valid`` (func SS); worst hold margin -55.7 ps at ``u_bank0/hit_data[60]`` (func SS).
 
 .. budgets end
 
@@ -213,55 +213,41 @@ class is worse at the same endpoint. A class counts the endpoints that its paths
 fails if an endpoint falls into no class.
 
 The table gives the worst slack in ps of each class, and the endpoints of the func setup session. It comes from
-``scripts/flat_timing.tcl``, run as ``top-flat-timing`` runs it but with 4 threads, at commit ``5349143`` on the same
-layout as the budget table above (top final SPEF 877d7ee0307a, bank views a390d7c71775). All four sessions passed.
+``make top-flat-timing`` in the run of ``make signoff`` from a clean checkout at commit ``b395098``, on the layouts
+that passed sign-off (top DEF ``bf0f882a0a37``, bank DEF ``05d0c8ba0d64``). All four sessions passed.
 
 =============  =========  ==============  =============  =============  ===============  ==============
 Class          Endpoints  func setup SS   func hold SS   func hold FF   shift setup SS   shift hold FF
 =============  =========  ==============  =============  =============  ===============  ==============
 inside a bank  42,828     +38.1           +38.3          +12.4          +8,927.1         +12.4
-bank to bank   153        +553.8          +187.7         +73.3          +9,442.8         +73.3
-top to bank    1,659      +131.2          +93.7          +37.7          +5,498.4         +37.7
-bank to top    3,879      +85.6           +99.5          +49.8          +5,494.7         +49.8
-top only       12,790     +71.2           +34.7          +10.7          +1,185.8         +10.7
+bank to bank   153        +560.0          +182.2         +71.1          +9,449.0         +71.1
+top to bank    1,659      +145.4          +91.9          +38.1          +5,504.9         +38.1
+bank to top    3,879      +61.7           +107.7         +55.5          +5,469.7         +55.5
+top only       12,790     +58.4           +31.2          +11.2          +1,181.0         +11.2
 =============  =========  ==============  =============  =============  ===============  ==============
 
-The worst setup path is inside the bank (``u_waiter.free_map``), and the worst hold path at FF is a top-only path from
-``ring_in_data``. The budget check fails on the same layout while flat timing passes. The top takes more than 647 ps
-outside on pins of the lookup, fill, configuration, scan, descriptor and backend groups, up to 789 ps on
-``miss_valid`` (to the backend FIFO). The bank's own paths to and from those pins are much shorter than its 431 ps
-inside share, so the period is met across the boundary but the split is not. On hold, the clock of the top's
-descriptor and backend queue registers arrives after the bank's reference, so they need the bank's outputs up to
-51 ps later than its 0 ps minimum promises, and rely on the bank's real output delay.
+The worst setup path is inside a bank, and the worst hold path at FF is a top-only path. The budget check fails on
+the same layout while flat timing passes (section Partition budgets in place).
 
 The static IR drop of each rail is the bank's drop, from its sign-off run and fed at its own M6 pins, plus the top's
-drop with every bank drawing its own power through the top's grid. ``make flat-ir`` forms the sum, and
-``scripts/check_ir_sum.py`` judges it against 3% on each rail and states how each part was formed. The top's sign-off
-run takes a bank's power from the bank's own run only when that run has judged the GDS that the top placed. The last
-whole top run (R16) placed an earlier bank, so it drew no current at the bank pins, and its 0.78% counts the top's
-own 23.7 mW alone. For that case ``make flat-ir`` analyses the top's grid again in the router, on that run's layout
-and instance powers, once with each bank at 54.28 mW and once without the banks. The 54.28 mW is the power of the
-bank's sign-off run, which the workload gives ``u_bank0``; the other three banks are taken to draw the same. Without
-the banks the router reads 7% (VDD) and 13% (VSS) less drop than the sign-off on the same input, so the drop with
-the banks is raised by that ratio.
+drop with every bank drawing its own power through the top's grid. The top's sign-off run takes each bank's power
+from the bank's own run once that run has judged the GDS that the top placed, which the runs of the top closure do:
+the top drew 240.9 mW, of which each bank 54.28 mW (the power that the workload gives ``u_bank0`` in the bank's
+run). ``make check-ir-sum`` reads both sign-off runs and judges each rail's sum against 3%, stating how each part
+was formed.
 
 ====  ==================  ==================================  =========  =====
 Rail  Bank (sign-off)     Top with the banks' current          Sum        Limit
 ====  ==================  ==================================  =========  =====
-VDD   0.549%              0.762% (0.169% at the bank pins)    1.311%     3%
-VSS   0.553%              0.782% (0.180% at the bank pins)    1.335%     3%
+VDD   0.549%              0.762%                              1.311%     3%
+VSS   0.553%              0.785%                              1.339%     3%
 ====  ==================  ==================================  =========  =====
 
-The banks' current enters the top's M7 straps, which are the macro's supply pins, through short via stacks. It adds
-0.17% to 0.18% at the bank pins and leaves the top's worst point, at the backend FIFO, where it was. The sum adds the
-worst points of the two levels, which lie apart, so it is an upper bound. The following was not checked:
-
-* The top's layout of R16 was built on a bank 291.492 um wide, and the analysis reads the present bank abstract
-  (291.33 um), whose M6 supply straps lie at the same heights. The bank's drop is that of the signed bank
-  (``16c4bb0``), not of the bank that R16 placed.
-* Each bank's own share of the workload is not measured. All four are taken to draw the power of ``u_bank0``.
-* ``make check-ir-sum`` reads the sign-off runs alone, so it reports the sum as not checked until a top run draws the
-  banks' power.
+The top's worst point is at the backend FIFO. The sum adds the worst points of the two levels, which lie apart, so it
+is an upper bound. Each bank's own share of the workload is not measured: all four are taken to draw the power of
+``u_bank0``. ``make flat-ir`` forms the same sum by analysing the top's grid again in the router with each bank as a
+current source at its pins; it served while the top's run had no bank power, and gave 1.311% and 1.335% on the
+older top layout R16.
 
 Pin orders
 ----------
