@@ -186,9 +186,9 @@ Some sign-off lines of the top run::
     PASS  levels       1 of 1 items passed, 0 s
     figures: ... setup_slack_ns=0.075364 hold_slack_ns=0.010997 ... power_mw=240.87
 
-Flat timing of these layouts (``make top-flat-timing``) passes in both modes: setup +38.1 ps at SS (inside a
-bank), hold +34.3 ps at SS and +11.2 ps at FF. The IR sum (``make check-ir-sum``) is 1.311% on VDD and 1.339% on
-VSS, of which the bank's own run gives 0.549% and 0.553%.
+Flat timing of these layouts (``make top-flat-timing``, in the clean-checkout run of the release record) passes in
+both modes: setup +38.1 ps at SS (inside a bank), hold +31.2 ps at SS and +11.2 ps at FF. The IR sum
+(``make check-ir-sum``) is 1.311% on VDD and 1.339% on VSS, of which the bank's own run gives 0.549% and 0.553%.
 
 Own checks on these layouts: utilization fails for the top (50.19%, above), the clock-tree check fails for the top
 by 0.9 ps (``u_bank0``'s latest register 33.9 ps before the top's latest, against 33 ps), and the rest pass

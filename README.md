@@ -11,15 +11,16 @@ and come back as fill completions on the west edge. The top `bct_top` places one
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of both levels at commit `COMMIT` (runs/top-closure.rst), on the bank
-layout `05d0c8ba0d64` and the top layout `bf0f882a0a37`; the bench figures from `make bench` at the same commit.
+Figures come from `make signoff` run from a clean checkout of commit `b395098` (runs/release-1.0.rst), which
+rebuilt the bank layout `05d0c8ba0d64` and the top layout `bf0f882a0a37` and gave SIGNOFF PASS at both levels; the
+commits after it change documents only.
 
 | Target (statement of work) | Limit | Bank | Top | Source |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | sign-off runs |
 | Core clock 900 MHz, setup at SS with 33 ps uncertainty and 5% OCV | slack >= 0 | +23.6 ps | +75.4 ps | sign-off slack |
 | Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +12.0 ps | +11.0 ps | sign-off slack |
-| Flat timing across both levels, both modes | slack >= 0 | setup +38.1 ps (inside a bank), hold +34.3 ps at SS, +11.2 ps at FF | | `make top-flat-timing` |
+| Flat timing across both levels, both modes | slack >= 0 | setup +38.1 ps (inside a bank), hold +31.2 ps at SS, +11.2 ps at FF | | `make top-flat-timing` |
 | Partition budgets in all four positions | within the bank's budget | | misses by up to 217 ps (setup) and 56 ps (hold) | `make budgets`, doc/integration.rst |
 | Scan shift at 100 MHz | timed, chains flushed | 4 chains of 1,246 or 1,247 flops | 20 chains, 4 own of at most 2,000 | own check, sign-off shift mode |
 | Hit latency, west to east, every bank | <= 11 cycles | 10 in each bank | 10 in each bank on the final netlist | bench latency, sign-off gatesim |
