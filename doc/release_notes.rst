@@ -4,9 +4,11 @@ Strathspey-BCT release notes
 Release 1.0
 -----------
 
-Release 1.0 is commit ``COMMIT``. It holds the RTL frozen at ``16c4bb0``, the bank layout that passed sign-off at
-that commit (DEF ``05d0c8ba0d64``), and the top routed on that bank (DEF ``bf0f882a0a37``). Both levels give
-SIGNOFF PASS in whole runs, and ``signoff run --release`` was run on each level (run record *Release 1.0*).
+Release 1.0 is built from the sources of commit ``b395098``; the commits after it, up to the tag ``v1.0``, change
+documents only. It holds the RTL frozen at ``16c4bb0``, the bank layout that passed sign-off at that commit (DEF
+``05d0c8ba0d64``), and the top routed on that bank (DEF ``bf0f882a0a37``). ``make signoff`` from a clean checkout
+gives SIGNOFF PASS at both levels, and ``signoff run --release`` passes on each level (run record *Release 1.0*).
+The partition budgets and two of the own checks fail, as listed below.
 
 Contents
 ~~~~~~~~
@@ -38,8 +40,8 @@ Partition budgets                 the top uses up to 217 ps more than the bank's
                                   up to 56 ps short (``hit_data``)
 Clock tree between the levels     u_bank0's latest register 33.9 ps before the     ``make own-checks``
                                   top's, against a 33 ps bound (own check fails)
-DRC                               the deck samples 177 of the top's 884 windows       top sign-off run
-                                  and a share of the bank's
+DRC                               the deck samples 177 of the top's 884 windows       release runs
+                                  and 42 of the bank's 210
 FLUSH_DONE                        names no FLUSH; the backend must accept no READ     ``flush_reset`` and its probe
                                   while one is owed (review row R3-1)
 Liberty views                     estimates where paths touch the typical-only SRAM   sign-off slack notes
