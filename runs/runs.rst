@@ -25,7 +25,9 @@ Run    Level   Stage (commit)                        WNS ps    TNS ps    Hold ps
 15     bank    sign-off PASS again (6e6400c)         +23.6     0         +12.0     0            0       27.2k   4,011      top-closure.rst
 16     top     sign-off, 28 + gatesim (6e6400c)      +75.4     0         +11.0     0            0       21.4k   4,343      top-closure.rst
 17     both    flat timing, run 14 on bank 16c4bb0   +38.1     0         +11.2     n/a          n/a     n/a     n/a        top-closure.rst
+18     both    make signoff, clean (b395098), PASS   +75.4     0         +11.0     0            0       21.4k   4,343      release-1.0.rst
+19     both    signoff --release, both PASS          +75.4     0         +11.0     0            0       21.4k   4,343      release-1.0.rst
 =====  ======  ====================================  ========  ========  ========  ===========  ======  ======  =========  ========================
 
 Cells count placed standard cells without taps and fill; area is their area. Macros (5,706 um2 in a bank, 1,639 um2
-in the top) come on top. DRC is the router's count; the kit's deck ran clean in the sign-off runs 7 to 9, 15 and 16.
+in the top) come on top. DRC is the router's count; the kit's deck ran clean in the sign-off runs 7 to 9 and 15 to 19. Rows 18 and 19 give the top's figures; the bank's are those of row 15.
