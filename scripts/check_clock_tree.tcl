@@ -29,16 +29,48 @@ set rest [string range $view [lindex $pin_at 1] end]
 set next_pin [regexp -inline -indices {\n\s*pin\s*\(} $rest]
 set pin_text [expr {[llength $next_pin] ? [string range $rest 0 [lindex $next_pin 0 0]] : $rest}]
 set arc_at [string first max_clock_tree_path $pin_text]
-# A table gives the insertion for each input transition; the first entry, at the sharpest edge, is taken.
-if {$arc_at < 0 || ![regexp {cell_rise[^\{]*\{\s*values\s*\(\s*"([-0-9.eE]+)[,"]} \
-        [string range $pin_text $arc_at end] -> insertion]} {
+# A table gives the insertion for each input transition at the clock pin. The block's own layout is timed with an
+# ideal edge, so its check takes the first entry; the top takes the entry at the slew that its tree gives each pin.
+if {$arc_at < 0 || ![regexp {cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE, ]+)"} \
+        [string range $pin_text $arc_at end] -> arc_template arc_values]} {
     fail "$::env(BLOCK_LIB) states no max_clock_tree_path on $clock_name"
 }
+set arc_values [lmap value [split $arc_values ,] {string trim $value}]
+if {[llength $arc_values] == 1} {
+    set arc_slews {0}
+} elseif {![regexp "lu_table_template\\(\\s*$arc_template\\s*\\)\\s*\\{\[^\\}\]*index_1\\s*\\(\\s*\"(\[-0-9.eE, \]+)\"" \
+        $view -> arc_slews]} {
+    fail "$::env(BLOCK_LIB) has no index of the table $arc_template"
+} else {
+    set arc_slews [lmap value [split $arc_slews ,] {string trim $value}]
+}
+if {[llength $arc_slews] != [llength $arc_values]} {
+    fail "$::env(BLOCK_LIB): the insertion table has [llength $arc_values] values for [llength $arc_slews] slews"
+}
+set insertion [lindex $arc_values 0]
 if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $view -> unit]} {
     fail "$::env(BLOCK_LIB) states its time unit in neither ps nor ns"
 }
-if {$unit eq "ns"} {
-    set insertion [expr {$insertion * 1000.0}]
+set scale [expr {$unit eq "ns" ? 1000.0 : 1.0}]
+set insertion [expr {$insertion * $scale}]
+
+# The insertion at a clock slew in ps, linear between the table's entries and held at its ends.
+proc insertion_at {slew} {
+    set slews [lmap value $::arc_slews {expr {$value * $::scale}}]
+    set values [lmap value $::arc_values {expr {$value * $::scale}}]
+    if {$slew <= [lindex $slews 0]} {
+        return [lindex $values 0]
+    }
+    for {set index 1} {$index < [llength $slews]} {incr index} {
+        set high [lindex $slews $index]
+        if {$slew <= $high} {
+            set low [lindex $slews [expr {$index - 1}]]
+            set share [expr {($slew - $low) / ($high - $low)}]
+            set below [lindex $values [expr {$index - 1}]]
+            return [expr {$below + $share * ([lindex $values $index] - $below)}]
+        }
+    }
+    return [lindex $values end]
 }
 puts [format "view insertion delay: %.1f ps (%s)" $insertion $::env(BLOCK_LIB)]
 
@@ -106,24 +138,26 @@ foreach inst [get_cells -quiet -filter "ref_name == $hard_block" *] {
         fail "$name has no pin $clock_name"
     }
     set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-        fail "no clock arrival at $name/$clock_name"
+    set slew [get_property $pin slew_max_rise]
+    if {![string is double -strict $arrival] || ![string is double -strict $slew]} {
+        fail "no clock arrival or slew at $name/$clock_name"
     }
-    lappend arrivals [list $name $arrival]
+    lappend arrivals [list $name $arrival $slew]
 }
 if {![llength $arrivals]} {
     fail "no instance of $hard_block"
 }
 set failed 0
 foreach entry $arrivals {
-    lassign $entry name arrival
-    set difference [expr {$arrival + $insertion - $maximum}]
+    lassign $entry name arrival slew
+    set pin_insertion [insertion_at $slew]
+    set difference [expr {$arrival + $pin_insertion - $maximum}]
     set verdict [expr {abs($difference) <= $limit ? "pass" : "FAIL"}]
     if {$verdict ne "pass"} {
         incr failed
     }
-    puts [format "%s %s: pin %.1f ps, with the view's insertion %.1f ps, %.1f ps off the top's registers" \
-        $verdict $name $arrival [expr {$arrival + $insertion}] $difference]
+    puts [format "%s %s: pin %.1f ps at a slew of %.1f ps, with the view's insertion %.1f ps, %.1f ps off the top's\
+registers" $verdict $name $arrival $slew [expr {$arrival + $pin_insertion}] $difference]
 }
 set pin_arrivals [lmap entry $arrivals {lindex $entry 1}]
 set spread [expr {[tcl::mathfunc::max {*}$pin_arrivals] - [tcl::mathfunc::min {*}$pin_arrivals]}]
