@@ -38,8 +38,6 @@ Top utilization                   50.19%, under the 53% +- 2 target (own check  
 Partition budgets                 the top uses up to 217 ps more than the bank's      ``make budgets``
                                   outside budget (``miss_valid``), and leaves hold
                                   up to 56 ps short (``hit_data``)
-Clock tree between the levels     u_bank0's latest register 33.9 ps before the     ``make own-checks``
-                                  top's, against a 33 ps bound (own check fails)
 DRC                               the deck samples 177 of the top's 884 windows       release runs
                                   and 42 of the bank's 210
 FLUSH_DONE                        names no FLUSH; the backend must accept no READ     ``flush_reset`` and its probe

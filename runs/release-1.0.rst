@@ -26,9 +26,11 @@ steps fail, and both stay open:
 * ``budgets``: 695 of 9,936 pin checks over the bank's budget, worst setup margin -217.2 ps at
   ``u_bank0/miss_valid`` and worst hold margin -55.7 ps at ``u_bank0/hit_data[60]`` (*Strathspey-BCT integration
   notes*, section Partition budgets in place).
-* ``own-checks``: 6 passed, 2 failed. The top's utilization is 50.19% against 51 to 55%, and the clock-tree check
-  finds ``u_bank0``'s latest register 33.9 ps before the top's latest, against 33 ps (run record *Top closure on the
-  signed bank*).
+* ``own-checks``: 6 passed, 2 failed. The top's utilization is 50.19% against 51 to 55% (run record *Top closure on
+  the signed bank*), and the clock-tree check found ``u_bank0``'s latest register 33.9 ps before the top's latest,
+  against 33 ps. That check read the view's insertion at a 0 ps clock edge; corrected after this run to read it at
+  the pin's slew (10.4 ps), it passes on the same layouts with 30.2 ps, and ``make own-checks`` in the working
+  checkout then gives 7 passed, 1 failed (utilization).
 
 The lock check is not applicable in the clone, which has no locked limits beside it to compare with; it passed in
 the working checkout's runs (2 of 2).

@@ -190,9 +190,11 @@ Flat timing of these layouts (``make top-flat-timing``, in the clean-checkout ru
 both modes: setup +38.1 ps at SS (inside a bank), hold +31.2 ps at SS and +11.2 ps at FF. The IR sum
 (``make check-ir-sum``) is 1.311% on VDD and 1.339% on VSS, of which the bank's own run gives 0.549% and 0.553%.
 
-Own checks on these layouts: utilization fails for the top (50.19%, above), the clock-tree check fails for the top
-by 0.9 ps (``u_bank0``'s latest register 33.9 ps before the top's latest, against 33 ps), and the rest pass
+Own checks on these layouts: utilization fails for the top (50.19%, above), and the rest pass
 (SLVT, scan shift of all 20 chains, reset X, hit latency, pin orders, IR sum). Two own checks needed repair on the
 way: the scan shift bench had strobed the scan outputs in the time step of the falling clock and read chain 16,
 which ends on a lockup latch, one cycle late; and the clock-tree check named a views SDC that no longer existed,
-read only scalar insertion arcs and estimated the routed top's clock wires from placement.
+read only scalar insertion arcs and estimated the routed top's clock wires from placement. It then failed the top by
+0.9 ps (``u_bank0`` 33.9 ps against 33), because it read the view's insertion at a 0 ps clock edge; at the 10.4 ps
+that the top's tree gives the pin, the view's table gives 3.6 ps more, and the top passes with 30.2 ps. With a bound
+of 25 ps it fails, so the top's branch of the check judges.

@@ -47,8 +47,6 @@ commits after it change documents only.
     over on `miss_valid` and 56 ps short of hold on `hit_data`, although flat timing passes. A split by port group
     was derived and set aside when the top built on it did not route (doc/integration.rst, Partition budgets in
     place).
-  - The own clock-tree check fails by 0.9 ps: `u_bank0`'s latest register is clocked 33.9 ps before the top's
-    latest one, against the setup uncertainty of 33 ps that the check uses as its bound.
   - The design is 9.4% over the cell estimate at the smallest legal MSHR file. With 10% misses the mixed runs give
     0.90 lookups per cycle (no limit applies, review row LF-6). The backend must accept no READ while a FLUSH_DONE
     is owed, because a FLUSH_DONE names no FLUSH (review row R3-1).
