@@ -17,7 +17,7 @@ commits after it change documents only.
 
 | Target (statement of work) | Limit | Bank | Top | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | sign-off runs |
+| Sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | sign-off runs, and `--release` on each level |
 | Core clock 900 MHz, setup at SS with 33 ps uncertainty and 5% OCV | slack >= 0 | +23.6 ps | +75.4 ps | sign-off slack |
 | Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +12.0 ps | +11.0 ps | sign-off slack |
 | Flat timing across both levels, both modes | slack >= 0 | setup +38.1 ps (inside a bank), hold +31.2 ps at SS, +11.2 ps at FF | | `make top-flat-timing` |
@@ -39,7 +39,8 @@ commits after it change documents only.
   and the bank pipeline (`make model`); the RTL at `MSHR_ENTRIES` = 8, frozen at `16c4bb0` and unchanged since;
   the testbench (eighteen runs, all passing); both levels routed and run whole through sign-off; flat timing of
   both levels; the IR sum with every bank drawing its own power through the top's grid; pin orders, pictures and
-  the hand-off views (`make views`); CI.
+  the hand-off views (`make views`); CI; release 1.0 (doc/release_notes.rst), whose release runs pass at both
+  levels.
 - **Open:**
   - The top's utilization is 50.19%, under its 53% +- 2 target, because the outline is frozen and the scan reorder
     removed 4,500 hold buffers that its growth allowance had counted (runs/top-closure.rst). The own check fails.
@@ -65,7 +66,7 @@ the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a 
 | `make model` | the two Murphi models (needs the Debian package rumur; outside CI) |
 | `make bank-gds bank-views` | the bank from RTL to GDS and its views for the top |
 | `make top-gds` | the top from RTL to the assembled GDS |
-| `make signoff` | both levels from a clean checkout to GDS, then sign-off of each level, flat timing, budgets, own checks and views |
+| `make signoff` | both levels from a clean checkout to GDS, then sign-off of each level, flat timing, budgets, own checks and views; at release 1.0 it ends with the budgets and the top's utilization failing (see Status) |
 | `make views` | the hand-off views of both levels in `build/views` |
 | `make own-checks` | the project's own checks that sign-off does not make |
 
