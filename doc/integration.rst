@@ -127,11 +127,11 @@ The 5% derate on about 500 ps of clock path that the two levels do not share tak
 A split by port group was derived from these figures (outside from 712 to 887 ps, and minimum output delays down to
 -70 ps), and it met both the bank's own timing and this check on three top layouts, with margins of 4 to 6 ps. With
 it the bank was rebuilt (its own flow met setup with 21.7 ps and hold with 5.7 ps), and the top was resynthesized on
-the new views. That top's global route then overflowed (GRT-0116: 2% of the die over 115% near the FIFO, and two
-gcells at ``u_bank3/lk_data[81]``), A second try with the global router's
-rounds raised from its early end to 100 ended the same way: the overflow is one net into ``u_bank3/lk_data[81]``,
-whose pin lies in a gcell that the bank's west edge cuts (24.192 um lies inside the gcell from 23.94 to 24.51 um), so
-that gcell has no free horizontal track. The split was therefore set aside and the signed bank's constraints stand.
+the new views. That top's global route then overflowed (GRT-0116) on two gcell edges of one net into
+``u_bank3/lk_data[81]``, whose driver the placement had put 42 um north of the pin. A second try, with the global
+router's rounds raised from its early end to 100, ended the same way. The pin lies in a gcell that the bank's west
+edge cuts (24.192 um lies inside the gcell from 23.94 to 24.51 um), so that gcell has no free horizontal track, and
+the route reached it along the column of such gcells. The split was therefore set aside and the signed bank's constraints stand.
 The check fails on them, and the partition budgets are open.
 
 .. budgets begin
