@@ -167,7 +167,7 @@ Pipeline and hit latency
 
 Hit latency is counted from the edge at which ``lk_valid`` and ``lk_ready`` are sampled high (t) to the edge at which
 ``hit_valid`` and ``hit_ready`` are sampled high for the descriptor of that lookup, with ``hit_ready`` held high and
-no other traffic. The specification's bound is 11 cycles for each bank, and the pipeline gives 10.
+no other traffic. The specification's bound is 11 cycles for each bank, and the pipeline gives 11.
 
 =======  ========  ==================================================================================
 Edge     Unit      Stage
@@ -181,12 +181,16 @@ t+5      bank      512 read bits registered beside the macros
 t+6      bank      eight-way compare, hit vector and victim registered
 t+7      bank      MSHR allocate-or-merge (one cycle), descriptor formed
 t+8      bank      bank output register
-t+9      egress    east port register, loaded through the pair merges and the final 2:1 merge
-t+10               sampled by the DMA engine
+t+9      egress    hit queue register of the bank, written straight from the bank's pins
+t+10     egress    east port register, loaded through the pair merges and the final 2:1 merge
+t+11               sampled by the DMA engine
 =======  ========  ==================================================================================
 
-The ingress queues, the bank skid buffer and the egress queues are bypassed when empty, so they add no cycle without
-contention. The MSHR decision is fixed to one cycle, so that back-to-back writes to a filling block see each other.
+The ingress queues and the bank skid buffer are bypassed when empty, so they add no cycle without contention. The
+egress queues have no bypass. Every ``hit_*`` and ``miss_*`` output of a bank is written into a queue register of the
+top in the cycle after the bank's output register, and the merges start from the queue heads, so that the top's side
+of each bank output is a wire into a register (see `Bank port budgets`_). This costs the one cycle of the bound that
+release 1.0 left unused. The MSHR decision is fixed to one cycle, so that back-to-back writes to a filling block see each other.
 The latency is fixed because the DMA engines reserve DRAM slots on this schedule. It must hold for ``u_bank0`` and
 ``u_bank3``, which are farthest from the middle of both strips.
 
@@ -338,8 +342,8 @@ Credits
 The egress gives each bank ``HIT_CREDITS`` (8) credits for ``hit_*`` and ``MISS_CREDITS`` (4) for ``miss_*``, and
 holds a queue of that depth for each stream of each bank. A hit credit comes back when a descriptor of the bank is
 accepted on ``hit_*``, and a miss credit when a message of the bank enters the backend FIFO. A lookup holds its hit
-credit from admission at t+3 until the credit comes back, about nine cycles with ``hit_ready`` high (estimate). With
-eight credits one bank can then take about eight lookups in nine cycles, well above the one lookup in four cycles of
+credit from admission at t+3 until the credit comes back, about ten cycles with ``hit_ready`` high (estimate). With
+eight credits one bank can then take about eight lookups in ten cycles, well above the one lookup in four cycles of
 evenly spread traffic. A longer burst to one bank is slowed by its credits, which is intended.
 
 Fill completions and stale fills

@@ -35,7 +35,8 @@ module bct_egress (
     localparam [63:0] FLUSH_MESSAGE = {2'b10, 62'd0};
 
     // PER-BANK QUEUES
-    // Each queue holds exactly the credits of its stream, so a bank never sends into a full one.
+    // Each queue holds exactly the credits of its stream, so a bank never sends into a full one. The queues have no
+    // bypass, so every bank output goes straight into a queue register and the merges start from registers.
     wire [3:0]   hit_head_valid;
     wire [311:0] hit_head_data;
     wire [3:0]   hit_take;
@@ -53,7 +54,8 @@ module bct_egress (
                 .WIDTH        (78),
                 .DEPTH        (HIT_CREDITS),
                 .POINTER_BITS (3),
-                .COUNT_BITS   (4)
+                .COUNT_BITS   (4),
+                .BYPASS       (0)
             ) u_hit_queue (
                 .clk       (clk),
                 .reset_n   (reset_n),
@@ -70,7 +72,8 @@ module bct_egress (
                 .WIDTH        (61),
                 .DEPTH        (MISS_CREDITS),
                 .POINTER_BITS (2),
-                .COUNT_BITS   (3)
+                .COUNT_BITS   (3),
+                .BYPASS       (0)
             ) u_miss_queue (
                 .clk       (clk),
                 .reset_n   (reset_n),

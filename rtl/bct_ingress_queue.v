@@ -1,9 +1,10 @@
-// Per-bank queue that is bypassed when empty.
+// Per-bank queue, bypassed when empty unless built without the bypass.
 module bct_ingress_queue #(
     parameter WIDTH = 90,
     parameter DEPTH = 6,
     parameter POINTER_BITS = 3,
-    parameter COUNT_BITS = 3
+    parameter COUNT_BITS = 3,
+    parameter BYPASS = 1
 ) (
     input  wire                  clk,
     input  wire                  reset_n,
@@ -25,7 +26,8 @@ module bct_ingress_queue #(
     localparam [POINTER_BITS-1:0] LAST = LAST_INDEX[POINTER_BITS-1:0];
 
     wire empty = (count == {COUNT_BITS{1'b0}});
-    wire push = in_valid && !(out_take && empty);
+    wire bypass_taken = (BYPASS != 0) && out_take && empty;
+    wire push = in_valid && !bypass_taken;
     wire pop = out_take && !empty;
 
     // ENTRIES
@@ -64,8 +66,15 @@ module bct_ingress_queue #(
         end
     end
 
-    assign out_valid = in_valid || !empty;
-    assign out_data = empty ? in_data : head;
+    generate
+        if (BYPASS != 0) begin : g_bypass
+            assign out_valid = in_valid || !empty;
+            assign out_data = empty ? in_data : head;
+        end else begin : g_registered
+            assign out_valid = !empty;
+            assign out_data = head;
+        end
+    endgenerate
 
     // POINTERS
     always @(posedge clk) begin
