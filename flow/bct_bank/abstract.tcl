@@ -5,7 +5,8 @@ set_thread_count $::env(FLOW_THREADS)
 # LIBRARIES
 # One corner a session. With several loaded, every view takes the slow corner's clock-to-output.
 set corner $::env(CORNER)
-read_kit_liberty $corner {fakeram_256x64 fakeram7_64x28}
+set macros {fakeram_256x64 fakeram7_64x28}
+read_kit_liberty $corner $macros
 
 read_db $::env(INPUT_DB)
 
@@ -62,8 +63,61 @@ if {$routed} {
     estimate_parasitics -placement
 }
 
+# ESTIMATES
+# The SRAMs have typical views only, with a 10% derate, so an arc whose worst path passes through one is an
+# estimate. Each port's worst paths are traced, and the clock pin's minimum period is that of the worst path between
+# registers.
+proc through_macro {end macros} {
+    foreach pin [[$end path] pins] {
+        if {![$pin is_top_level_port] && [get_property [$pin instance] ref_name] in $macros} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set estimates {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    foreach delay {max min} {
+        foreach end [find_timing_paths $direction $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+            if {![$end is_unconstrained] && [through_macro $end $macros]} {
+                dict lappend estimates $name [expr {[$end is_output_delay] ? "clock to output $delay" : [$end check_role]}]
+            }
+        }
+    }
+}
+foreach clock [all_clocks] {
+    set registers [all_registers -clock [get_name $clock]]
+    set end [lindex [find_timing_paths -from $registers -to $registers -path_delay max -group_path_count 1 \
+        -endpoint_path_count 1] 0]
+    if {$end ne "" && [through_macro $end $macros]} {
+        foreach pin [get_property $clock sources] {
+            dict lappend estimates [get_full_name $pin] "minimum period"
+        }
+    }
+}
+set marked [lmap {name arcs} $estimates { format "%s (%s)" $name [join [lsort -unique $arcs] ", "] }]
+set marked [expr {[llength $marked] ? [join $marked {; }] : "none"}]
+puts "abstract: pins with an arc through an SRAM: $marked"
+
 # VIEWS
-write_timing_model -library_name bct_bank_$corner -cell_name bct_bank [file join $output_dir bct_bank_$corner.lib]
+# The library comment names the pins with an estimate, as the top's views say that theirs have some.
+set liberty [file join $output_dir bct_bank_$corner.lib]
+write_timing_model -library_name bct_bank_$corner -cell_name bct_bank $liberty.part
+set source [open $liberty.part]
+set text [read $source]
+close $source
+set note "Estimates: arcs through the SRAMs, which rest on their typical-only views with a 10% derate. Pins with\
+    such an arc: $marked."
+if {![regsub {\n  comment : "[^"]*";} $text "\n  comment : \"[string map {\\ \\\\ & \\&} $note]\";" text]} {
+    error "abstract: no library comment in $liberty.part"
+}
+set sink [open $liberty w]
+puts -nonewline $sink $text
+close $sink
+file delete $liberty.part
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers [file join $output_dir bct_bank.lef]
     # Fillers, decaps and taps have no Liberty view and no logic, so the netlist leaves them out.
