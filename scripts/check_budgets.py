@@ -102,7 +102,8 @@ def read_partition(path):
 
 
 def read_top(path):
-    """Clock arrival (early, late) at each instance, and the times at each of its pins."""
+    """Clock arrival (early, late) at each instance, and the times at each of its pins with their reconvergence
+    credit."""
     instances = {}
     try:
         lines = Path(path).read_text().splitlines()
@@ -124,6 +125,15 @@ def read_top(path):
             if fields[1] not in instances:
                 raise Failure(f"{path}: pin before its instance: {line}")
             instances[fields[1]]["pins"].setdefault(fields[2], {})[fields[0]] = number(fields[3], path, line)
+        elif fields[0] == "credit" and len(fields) == 8 and fields[3] in ("max", "min") \
+                and fields[4] in ("rise", "fall"):
+            if fields[1] not in instances:
+                raise Failure(f"{path}: pin before its instance: {line}")
+            credit = number(fields[5], path, line)
+            if credit < -0.01:
+                raise Failure(f"{path}: negative credit: {line}")
+            pin = instances[fields[1]]["pins"].setdefault(fields[2], {})
+            pin.setdefault("credit", {}).setdefault(fields[3], {})[fields[4]] = credit if credit > 0 else 0.0
         else:
             raise Failure(f"{path}: unparsed line: {line}")
     if not instances:
@@ -134,8 +144,9 @@ def read_top(path):
 
 
 # The partition's times are in its own frame, with an ideal edge at its clock pin. They move into the top's frame by
-# the clock arrival at that pin, early where the partition captures and late where it launches, with no credit for
-# the clock path that the two levels share, because the partition's own analysis gives none at its ports either.
+# the clock arrival at that pin, early where the partition captures and late where it launches. The top's clock path
+# from its root to the branch towards that pin is derated late on one side and early on the other, and the credit
+# that the top's timer gives for it is taken off afterwards.
 def figure(check, direction, clock, own, top):
     early, late = clock
     if check == "setup" and direction == "in":
@@ -167,8 +178,8 @@ def charge(own, mine, side):
 
 
 def evaluate(partition, top, tighten):
-    """Rows of (instance, group, pin, figure, margin, budget, charge) for one mode and check, and the problems found.
-    The figure includes the charge for the top's load or input transition."""
+    """Rows of (instance, group, pin, figure, margin, budget, charge, credit) for one mode and check, and the problems
+    found. The figure includes the charge for the top's load or input transition and the reconvergence credit."""
     check = partition["check"]
     side = "max" if check == "setup" else "min"
     rows = []
@@ -211,18 +222,22 @@ def evaluate(partition, top, tighten):
                 if top_time is None:
                     problems.append(f"{instance}/{pin} {edge}: no constrained path of the top reaches it")
                     continue
+                credit = mine.get("credit", {}).get(side, {}).get(edge)
+                if credit is None:
+                    problems.append(f"{instance}/{pin} {edge}: the top gives no reconvergence credit for its {check}")
+                    continue
                 # The partition's times carry its own budget, which the reference leaves out.
                 if own["direction"] == "in":
                     reference = own_time - own_budget
                 else:
                     reference = own_time + own_budget
                 value = figure(check, own["direction"], data["clock"], reference, top_time)
-                value = value + cost if check == "setup" else value - cost
+                value = value + cost - credit if check == "setup" else value - cost + credit
                 margin = limit - value if check == "setup" else value - limit
                 if worst is None or margin < worst[1]:
-                    worst = (value, margin)
+                    worst = (value, margin, credit)
             if worst is not None:
-                rows.append((instance, group, pin, worst[0], worst[1], limit, cost))
+                rows.append((instance, group, pin, worst[0], worst[1], limit, cost, worst[2]))
     return rows, problems
 
 
@@ -271,6 +286,31 @@ def table(rows, instances):
                 row = min(found, key=lambda row: row[4])
                 cells.append(f"{row[3]:.1f} ({row[4]:+.1f})")
             body.append(cells)
+    return grid(header, body)
+
+
+def credit_range(rows):
+    credits = sorted(row[7] for row in rows)
+    if not credits:
+        return "no pin"
+    if credits[-1] - credits[0] < 0.05:
+        return f"{credits[0]:.1f}"
+    return f"{credits[0]:.1f} to {credits[-1]:.1f}"
+
+
+def credit_table(rows, instances):
+    """Least and most reconvergence credit of each group's pins, in ps, over both modes and checks of a corner."""
+    header = ["Group", "Corner"] + instances
+    body = []
+    for corner in sorted({corner for _, _, corner in CHECKS}, reverse=True):
+        for name, _, _ in GROUPS:
+            group_rows = [row for key in CHECKS if key[2] == corner for row in rows[key] if row[1] == name]
+            body.append([name, corner]
+                        + [credit_range([row for row in group_rows if row[0] == instance]) for instance in instances])
+    return grid(header, body)
+
+
+def grid(header, body):
     widths = [max(len(line[column]) for line in [header] + body) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
@@ -334,21 +374,23 @@ def main():
     # REPORT
     failed = []
     with open(arguments.report, "w") as report:
-        report.write("mode check corner instance group pin figure_ps budget_ps margin_ps charge_ps\n")
+        report.write("mode check corner instance group pin figure_ps budget_ps margin_ps charge_ps credit_ps\n")
         for (mode, check, corner), rows in results.items():
-            for instance, group, pin, value, margin, limit, cost in sorted(rows, key=lambda row: row[4]):
+            for instance, group, pin, value, margin, limit, cost, credit in sorted(rows, key=lambda row: row[4]):
                 report.write(f"{mode} {check} {corner} {instance} {group} {pin} {value:.1f} {limit:g} {margin:.1f} "
-                             f"{cost:.1f}\n")
+                             f"{cost:.1f} {credit:.1f}\n")
                 if margin < 0:
                     failed.append((mode, check, corner, instance, group, pin, value, margin))
         for problem in problems:
             report.write(f"PROBLEM {problem}\n")
+        report.write("\nReconvergence credit of each group's pins, least and most, in ps\n")
+        report.write("\n".join(credit_table(results, instances)) + "\n")
 
     # SUMMARY
     for (mode, check, corner), rows in results.items():
-        instance, group, pin, value, margin = min(rows, key=lambda row: row[4])[:5]
-        print(f"{mode} {check} {corner}: worst margin {margin:+.1f} ps at {instance}/{pin} ({group}), "
-              f"{len(rows)} pins")
+        instance, group, pin, value, margin, _, _, credit = min(rows, key=lambda row: row[4])
+        print(f"{mode} {check} {corner}: worst margin {margin:+.1f} ps at {instance}/{pin} ({group}) with "
+              f"{credit:.1f} ps credit, {len(rows)} pins, credit {credit_range(rows)} ps")
     for mode, check, corner, instance, group, pin, value, margin in sorted(failed, key=lambda row: row[7])[:20]:
         print(f"over budget: {mode} {check} {corner} {instance}/{pin} ({group}) {value:.1f} ps, margin {margin:+.1f}")
     for problem in problems[:20]:
@@ -361,6 +403,9 @@ def main():
         try:
             lines = textwrap.wrap(run_line(arguments.layouts), 118) + [""]
             lines += table(results, instances)
+            lines += ["", "The figures above include the reconvergence credit of each pin's worst path. The least "
+                      "and the most credit of", "each group, in ps, over both modes and both checks of a corner:", ""]
+            lines += credit_table(results, instances)
             lines += [""] + textwrap.wrap(verdict(results, failed, problems), 118)
             write_doc(arguments.doc, lines)
         except (Failure, OSError) as failure:

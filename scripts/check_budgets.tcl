@@ -243,7 +243,13 @@ if {![llength $instances]} {
     puts "FAIL budgets: no instance of $partition in $::env(TOP)"
     exit 1
 }
-foreach instance [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $instances] {
+set instances [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $instances]
+
+# The times at the pins are read without reconvergence credit. With credit, the required time at a bank output
+# would carry the credit of whichever path arrives last at each top register, which need not start at that bank.
+sta::set_crpr_enabled 0
+set plain {}
+foreach instance $instances {
     set name [get_full_name $instance]
     set clock_pin [get_pins $name/$clock_name]
     set times [clock_times $clock_pin]
@@ -256,12 +262,18 @@ foreach instance [lsort -command {apply {{a b} {string compare [get_full_name $a
         set port [get_property $pin lib_pin_name]
         if {$port eq $clock_name} continue
         if {[get_property $pin direction] eq "input"} {
-            puts $output "in $name $port max [format_times [data_times $pin max arrival]]"
-            puts $output "in $name $port min [format_times [data_times $pin min arrival]]"
+            foreach side {max min} {
+                set times [data_times $pin $side arrival]
+                dict set plain $name $port $side $times
+                puts $output "in $name $port $side [format_times $times]"
+            }
             puts $output "slew $name $port [format %.2f [get_property $pin slew_max]]"
         } else {
-            puts $output "out $name $port max [format_times [data_times $pin max required]]"
-            puts $output "out $name $port min [format_times [data_times $pin min required]]"
+            foreach side {max min} {
+                set times [data_times $pin $side required]
+                dict set plain $name $port $side $times
+                puts $output "out $name $port $side [format_times $times]"
+            }
             # Wire and the pins that the output drives, without its own pin.
             set net [get_nets -of_objects $pin]
             set load [expr {[$net capacitance $scene max] - [[$pin liberty_port] capacitance $scene max]}]
@@ -269,5 +281,90 @@ foreach instance [lsort -command {apply {{a b} {string compare [get_full_name $a
         }
     }
 }
+sta::set_crpr_enabled 1
+
+# RECONVERGENCE CREDIT
+# The top's clock path from the root to the branch towards the bank's clock pin is timed late on one side of the
+# crossing and early on the other. The timer's credit for it comes from the worst path of each pin, side and edge,
+# timed with credit: into an input the path ends at the view's check against the bank's clock pin, and out of an
+# output it starts at that pin. The credit written is the distance from that path's time to the worst time without
+# credit. It is the path's own credit where one path is worst both ways, and lies between the two paths' credits
+# otherwise, so that the figure less the credit is always the timer's worst figure with credit.
+proc credited_path {clock_pin pin direction side edge} {
+    global clock_name
+    if {$direction eq "input"} {
+        set path_ends [find_timing_paths -path_delay $side -${edge}_to $pin -group_path_count 1 \
+            -endpoint_path_count 1]
+    } else {
+        set path_ends [find_timing_paths -path_delay $side -from $clock_pin -${edge}_through $pin \
+            -group_path_count 1 -endpoint_path_count 1]
+    }
+    set worst ""
+    foreach path_end $path_ends {
+        if {[$path_end is_unconstrained]} continue
+        if {[get_name [$path_end source_clk]] ne $clock_name} continue
+        if {$direction eq "input"} {
+            set target [$path_end target_clk_path]
+            if {$target eq "NULL"} continue
+            if {[get_full_name [lindex [$target pins] 0]] ne [get_full_name $clock_pin]} continue
+        }
+        if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+            set worst $path_end
+        }
+    }
+    if {$worst eq ""} { return {} }
+
+    set crpr [sta::time_sta_ui [$worst check_crpr]]
+    if {$direction eq "input"} {
+        set time [expr {[sta::time_sta_ui [$worst data_arrival_time]] - $crpr}]
+        set far [get_full_name [$worst startpoint]]
+    } else {
+        set at_pin ""
+        foreach point [$worst points] {
+            if {[get_full_name [$point pin]] eq [get_full_name $pin]} {
+                set at_pin [sta::time_sta_ui [$point arrival]]
+            }
+        }
+        if {$at_pin eq ""} { return {} }
+        set time [expr {[sta::time_sta_ui [$worst data_required_time]]
+            - [sta::time_sta_ui [$worst data_arrival_time]] + $at_pin}]
+        set far [get_full_name [$worst endpoint]]
+    }
+    list $time [expr {abs($crpr)}] $far
+}
+
+set missing 0
+foreach instance $instances {
+    set name [get_full_name $instance]
+    set clock_pin [get_pins $name/$clock_name]
+    foreach pin [get_pins -of_objects $instance] {
+        set port [get_property $pin lib_pin_name]
+        if {$port eq $clock_name} continue
+        set direction [get_property $pin direction]
+        foreach side {max min} {
+            # With credit an input's latest arrival comes earlier and its earliest later, an output's earliest
+            # required time later and its latest earlier.
+            set sign [expr {($direction eq "input") == ($side eq "max") ? 1 : -1}]
+            dict for {edge time} [dict get $plain $name $port $side] {
+                set found [credited_path $clock_pin $pin $direction $side $edge]
+                if {![llength $found]} {
+                    puts "FAIL budgets: no credited $side path at $name/$port ($edge)"
+                    incr missing
+                    continue
+                }
+                lassign $found credited path_credit far
+                set credit [expr {$sign * ($time - $credited)}]
+                if {$credit < $path_credit - 0.01 || $credit < -0.01} {
+                    puts "FAIL budgets: credit of $name/$port $side $edge is [format %.2f $credit] ps, below its\
+                        path's [format %.2f $path_credit] ps from $far"
+                    incr missing
+                    continue
+                }
+                puts $output [format "credit %s %s %s %s %.2f %.2f %s" $name $port $side $edge $credit \
+                    $path_credit $far]
+            }
+        }
+    }
+}
 close $output
-exit 0
+exit [expr {$missing ? 1 : 0}]
