@@ -43,7 +43,7 @@ fi
 endef
 
 .PHONY: own-checks own-checks-bad check-utilization check-slvt check-scan check-reset-x check-hit-latency \
-	pin-orders pin-orders-doc check-ir-sum check-clock-tree
+	pin-orders pin-orders-doc check-ir-sum check-clock-tree check-bank-gcells
 
 OWN_CHECKS := check-utilization check-slvt check-scan check-reset-x check-hit-latency pin-orders check-ir-sum \
 	check-clock-tree
@@ -162,6 +162,19 @@ check-clock-tree:
 	  EXTRA_LEF='$(CHECK_TOP_LEF)' $(CHECK_OPENROAD_RUN) scripts/check_clock_tree.tcl); } || failed=1; \
 	[ $$failed -eq 0 ]
 
+# BANK PINS IN CUT GCELLS
+# Every signal pin of the banks must lie in a gcell of the top's global route that no bank edge cuts. Only the
+# router reads its own database, so the check runs in the router's shell. GCELL_GRID=stored demands the grid that the
+# router saved, and the default also takes a floorplan, whose grid it forms by the router's rule.
+CHECK_GCELL_DB ?= $(BUILD)/bct_top/5_route.odb
+CHECK_GCELL_GRID ?= auto
+CHECK_GCELL_THREADS := 2
+
+check-bank-gcells:
+	@$(call check_run,bank_gcells,PASS,DB=$(CHECK_GCELL_DB) GCELL_GRID=$(CHECK_GCELL_GRID) \
+	  $(call pnr_run,scripts/check_bank_gcells.tcl,$(CHECK_DIR)/bank_gcells.run.log,$(CHECK_GCELL_THREADS)) && \
+	  cat $(CHECK_DIR)/bank_gcells.run.log)
+
 # BAD INPUTS
 # Each check is run once on an input that it must reject. The inputs are made here, in CHECK_BAD, and this target
 # passes only when every check fails on its input.
@@ -269,6 +282,9 @@ own-checks-bad: $(CHECK_DIR)/cells.v $(CHECK_BAD_FILES)
 	  $(CHECK_OPENROAD_RUN) scripts/check_utilization.tcl); } || failed=1; \
 	{ $(call check_bad,slvt,DEF=$(CHECK_BAD)/crowded.def EXTRA_LEF= \
 	  $(CHECK_OPENROAD_RUN) scripts/check_slvt.tcl); } || failed=1; \
+	{ $(call check_bad,bank_gcells,DEF=$(CHECK_BAD)/crowded.def EXTRA_LEF= PLATFORM_DIR=$(CHECK_KIT) \
+	  $(call pnr_run,scripts/check_bank_gcells.tcl,$(CHECK_BAD)/bank_gcells.run.log,$(CHECK_GCELL_THREADS))); } \
+	  || failed=1; \
 	{ $(call check_bad,pins,LEVEL=crowded OUTPUT_DIR=$(CHECK_BAD)/pins DEF=$(CHECK_BAD)/crowded.def EXTRA_LEF= \
 	  $(CHECK_OPENROAD_RUN) scripts/write_pin_orders.tcl); } || failed=1; \
 	{ $(call check_bad,hit_latency,$(CHECK_PYTHON) scripts/check_hit_latency.py $(CHECK_BAD)/latency.log); } \
