@@ -43,6 +43,38 @@ foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells
 set_clock_latency $insertion $top_sinks
 puts [format "place: ideal latency %.1f ps on %d clock pins of the top" $insertion [llength $top_sinks]]
 
+# PORT DRIVER GUIDES
+# The cells that drive a bank's lookup and fill pins stand in a band along that bank's west edge, in its slice of the
+# strip, so that no pin is reached along the bank's edge from a driver in another slice. The placer keeps other cells
+# out of a region, so the band is 3 um wide, most of it in the bank's halo, where only such small cells fit. A band
+# that also held registers had to leave the halo, and the ingress it displaced then crowded the north channel.
+set guide_density 0.5
+set site [expr {round(0.054 * $dbu)}]
+foreach bank [lsort -dictionary [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] eq "bct_bank" ? [$inst getName] : [continue]} }]] {
+    set box [[$block findInst $bank] getBBox]
+    set cells [get_cells -of_objects [get_pins -of_objects \
+        [get_nets -of_objects [get_pins [list $bank/lk_* $bank/fill_*] -filter "direction == input"]] \
+        -filter "direction == output"]]
+    set members {}
+    set area 0.0
+    foreach cell $cells {
+        set inst [$block findInst [get_full_name $cell]]
+        if {[lsearch -exact $members $inst] >= 0 || [[$inst getMaster] isBlock]} continue
+        lappend members $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    }
+    set width [expr {max(round(3.0 * $dbu / $site), int(ceil($area / $guide_density / [$box dy] / $site))) * $site}]
+    set region [odb::dbRegion_create $block guide_$bank]
+    odb::dbBox_create $region [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]
+    foreach inst $members {
+        $region addInst $inst
+    }
+    puts [format "place: %d drivers of %s in a %.2f um band on its west edge" [llength $members] $bank \
+        [expr {$width / double($dbu)}]]
+}
+
 # FIRST GLOBAL PLACEMENT
 # Only to give the scan flops their places for stitching. The rows left beside the macros and their halos start about
 # 60 % full, and a target of 72 % keeps each unit close to its pins with room for the repair buffers. At 65 % the
