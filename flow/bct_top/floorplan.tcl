@@ -138,6 +138,10 @@ proc spread_pins {ports edge from to} {
     set index 0
     foreach port $ports {
         set along [expr {$from + ($index + 0.5) * $step}]
+        if {$port eq "-"} {
+            incr index
+            continue
+        }
         switch $edge {
             west  { place_pin -pin_name $port -layer M6 -location [list 0 $along] -force_to_die_boundary }
             east  { place_pin -pin_name $port -layer M6 -location [list $::die_width $along] -force_to_die_boundary }
@@ -152,12 +156,26 @@ proc bus {pattern} {
     return [lsort -dictionary -decreasing $names]
 }
 
-# West edge, north to south: lookups beside u_bank0 and u_bank1, fill completions beside u_bank2 and u_bank3.
+# West edge, north to south: lookups beside u_bank0 and u_bank1, fill completions beside u_bank2 and u_bank3. The
+# scan chains that pass through a bank enter and leave at the north end of its slice, level with the bank's own scan
+# pins, so that no chain runs the height of the die to the north edge.
 set half [expr {2 * ($bank_height + $bank_gap)}]
 set lookup [concat lk_valid lk_ready [bus lk_data*]]
 set fill [concat fill_valid fill_ready [bus fill_data*]]
-spread_pins [lreverse $lookup] west $half [expr {$die_height - $north_channel}]
-spread_pins [lreverse $fill] west 0 [expr {$half - $bank_gap}]
+set scan_window 6.0
+set slice_top [expr {$die_height - $north_channel}]
+set lookup_split [expr {[llength $lookup] / 2}]
+set fill_split [expr {[llength $fill] / 2}]
+set west_data [list [lrange $lookup 0 [expr {$lookup_split - 1}]] [lrange $lookup $lookup_split end] \
+    [lrange $fill 0 [expr {$fill_split - 1}]] [lrange $fill $fill_split end]]
+for {set index 0} {$index < 4} {incr index} {
+    set top_edge [expr {$slice_top - $index * ($bank_height + $bank_gap)}]
+    set bottom_edge [expr {$top_edge - $bank_height}]
+    set chains [lmap chain {3 2 1 0} {expr {4 * $index + $chain}}]
+    set scan [concat [lmap chain $chains {string cat "scan_in\[$chain\]"}] [lmap chain $chains {string cat "scan_out\[$chain\]"}]]
+    spread_pins [lreverse $scan] west [expr {$top_edge - $scan_window}] $top_edge
+    spread_pins [lreverse [lindex $west_data $index]] west $bottom_edge [expr {$top_edge - $scan_window}]
+}
 
 # East edge, north to south: descriptors beside u_bank0 and u_bank1, backend messages beside u_bank2 and u_bank3. The
 # FIFO stands against the east edge, so no pin faces its back and the halo beside it.
@@ -169,9 +187,13 @@ spread_pins [lreverse $descriptor] east [expr {$middle_y + $fifo_height / 2 + $f
 spread_pins [lreverse $backend] east 0 [expr {$middle_y - $fifo_height / 2 - $fifo_clear}]
 
 # North edge, west to east, over the west strip and the start of the north channel, where the clock root, the reset
-# synchronizers, the ring interface and the heads of the scan chains are placed.
+# synchronizers, the ring interface and the heads of the top's own scan chains are placed.
+# The bank chains' old places stay empty, so that the top's own chains keep theirs.
+set bank_chain_ports [lmap port [concat [bus scan_in*] [bus scan_out*]] {
+    expr {[regexp {\[(\d+)\]$} $port -> chain] && $chain < 16 ? "-" : $port}
+}]
 set north [concat clk rst_n scan_en ring_clk ring_rst_n ring_in_valid [bus ring_in_data*] \
-    ring_out_valid [bus ring_out_data*] [bus scan_in*] [bus scan_out*]]
+    ring_out_valid [bus ring_out_data*] $bank_chain_ports]
 spread_pins $north north 1.0 [expr {$west_strip + 20.0}]
 
 # ROWS AND TAPS
