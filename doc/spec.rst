@@ -462,15 +462,18 @@ field: ingress 1, banks 2 to 5, egress 6. The frame and the station rules are in
 interface sends one frame at a time, so a station may hold the frame for the cycles its access takes.
 
 Between the banks the hops run in the west strip. ``cfg_in_*`` and ``cfg_out_*`` are both on the bank's west edge.
-The hop from ``u_bank3`` to the egress runs north through the west strip and east through the north channel.
+The chain leaves ``u_bank3`` at the south end of the west strip into a hop register of the egress, which stands
+beside that bank, and runs from there north through the west strip and east through the north channel to the egress
+station. The hop register costs a cycle a frame, which the ring interface waits out.
 
 Scan and clock gating
 ---------------------
 
 The design has full scan. Every flop except those of the two reset synchronizers is a scan flop.
 Chains hold at most 2,000 flops and are stitched by location after a first global placement. Each bank has four
-chains, which pass through the top's scan ports (bits 4b+3 to 4b for bank b). The top has four chains on
-bits 19 to 16.
+chains, which pass through the top's scan ports (bits 4b+3 to 4b for bank b). These ports are on the top's west
+edge at the north end of their bank's slice, beside the bank's own scan pins. The top has four chains on bits 19 to
+16, whose ports are on the north edge.
 
 The first estimate was about 6,150 flops a bank and 3,080 at the top. At 8 MSHR entries a bank has 4,985 registers
 (bank sign-off run, commit ``1090f49``), about 1,240 a chain. The top has 7,835 scan flops of its own in the top
@@ -611,14 +614,15 @@ merges of the miss streams meet. It is placed R0 so that its pins face west. The
 ``u_bank0`` and ``u_bank1`` and the backend pins beside ``u_bank2`` and ``u_bank3``. The pair merges sit in
 the east strip beside the boundary between ``u_bank0`` and ``u_bank1`` and beside the boundary between ``u_bank2`` and
 ``u_bank3``, so the middle of the strip carries two buses and not four. Vertical M7 over the banks' east edges adds
-capacity there. The clock root, the reset synchronizers, the ring interface and the heads of the scan chains sit at
-the north end of the west strip, below the north pins.
+capacity there. The clock root, the reset synchronizers, the ring interface and the heads of the top's own scan
+chains sit at the north end of the west strip, below the north pins.
 
 Pins
 ~~~~
 
-The top has the lookup and fill ports on its west edge, the descriptor and backend ports on its east edge, and the
-ring, clock, reset and scan pins on its north edge. The pin orders of the top are written for the neighbours in the
+The top has the lookup and fill ports and the scan ports of the bank chains on its west edge, the descriptor and
+backend ports on its east edge, and the ring, clock and reset pins and the scan ports of its own chains on its north
+edge. The pin orders of the top are written for the neighbours in the
 *Strathspey-BCT integration notes*, section Pin orders. The bank pins are:
 
 ==========  ===================================================================================================

@@ -272,12 +272,29 @@ module bct_egress (
         bank_miss_done_id <= be_data[12:8];
     end
 
+    // CHAIN HOP
+    // The chain leaves the last bank at the south end of the west strip, far from the station's neighbours, so it is
+    // registered once beside that bank. The ring interface waits for each frame, so the cycle costs nothing else.
+    reg        hop_valid;
+    reg [49:0] hop_data;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            hop_valid <= 1'b0;
+        else
+            hop_valid <= cfg_in_valid;
+    end
+
+    always @(posedge clk) begin
+        hop_data <= cfg_in_data;
+    end
+
     // CONFIGURATION STATION 6
     bct_egress_station u_station (
         .clk             (clk),
         .reset_n         (reset_n),
-        .cfg_in_valid    (cfg_in_valid),
-        .cfg_in_data     (cfg_in_data),
+        .cfg_in_valid    (hop_valid),
+        .cfg_in_data     (hop_data),
         .cfg_out_valid   (cfg_out_valid),
         .cfg_out_data    (cfg_out_data),
         .read_accepted   (read_accepted),

@@ -25,7 +25,7 @@ module bct_ingress_queue #(
     localparam integer LAST_INDEX = DEPTH - 1;
     localparam [POINTER_BITS-1:0] LAST = LAST_INDEX[POINTER_BITS-1:0];
 
-    wire empty = (count == {COUNT_BITS{1'b0}});
+    reg  empty;                  // count is zero, held in a register of its own for the bypass select
     wire bypass_taken = (BYPASS != 0) && out_take && empty;
     wire push = in_valid && !bypass_taken;
     wire pop = out_take && !empty;
@@ -82,15 +82,19 @@ module bct_ingress_queue #(
             write_pointer <= {POINTER_BITS{1'b0}};
             read_pointer <= {POINTER_BITS{1'b0}};
             count <= {COUNT_BITS{1'b0}};
+            empty <= 1'b1;
         end else begin
             if (push)
                 write_pointer <= (write_pointer == LAST) ? {POINTER_BITS{1'b0}} : write_pointer + 1'b1;
             if (pop)
                 read_pointer <= (read_pointer == LAST) ? {POINTER_BITS{1'b0}} : read_pointer + 1'b1;
-            if (push && !pop)
+            if (push && !pop) begin
                 count <= count + 1'b1;
-            else if (pop && !push)
+                empty <= 1'b0;
+            end else if (pop && !push) begin
                 count <= count - 1'b1;
+                empty <= (count == {{(COUNT_BITS - 1){1'b0}}, 1'b1});
+            end
         end
     end
 
