@@ -68,8 +68,52 @@ module bct_ingress_queue #(
 
     generate
         if (BYPASS != 0) begin : g_bypass
+            // A queue that feeds a bank drives the bank's pins from its entries through one AND-OR and the bypass
+            // mux. Its read position and its empty flag are kept one-hot and once for each half of the data, so
+            // that no select fans out to the whole bus or needs a decode.
+            localparam integer LOW = WIDTH / 2;
+            localparam integer HIGH = WIDTH - LOW;
+
+            (* keep *) reg [DEPTH-1:0] low_select;
+            (* keep *) reg [DEPTH-1:0] high_select;
+            (* keep *) reg             low_empty;
+            (* keep *) reg             high_empty;
+            reg [LOW-1:0]              low_head;
+            reg [HIGH-1:0]             high_head;
+
+            always @(posedge clk) begin
+                if (!reset_n) begin
+                    low_select <= {{(DEPTH - 1){1'b0}}, 1'b1};
+                    high_select <= {{(DEPTH - 1){1'b0}}, 1'b1};
+                    low_empty <= 1'b1;
+                    high_empty <= 1'b1;
+                end else begin
+                    if (pop) begin
+                        low_select <= {low_select[DEPTH-2:0], low_select[DEPTH-1]};
+                        high_select <= {high_select[DEPTH-2:0], high_select[DEPTH-1]};
+                    end
+                    if (push && !pop) begin
+                        low_empty <= 1'b0;
+                        high_empty <= 1'b0;
+                    end else if (pop && !push) begin
+                        low_empty <= (count == {{(COUNT_BITS - 1){1'b0}}, 1'b1});
+                        high_empty <= (count == {{(COUNT_BITS - 1){1'b0}}, 1'b1});
+                    end
+                end
+            end
+
+            integer k;
+            always @* begin
+                low_head = {LOW{1'b0}};
+                high_head = {HIGH{1'b0}};
+                for (k = 0; k < DEPTH; k = k + 1) begin
+                    low_head = low_head | ({LOW{low_select[k]}} & entries[k*WIDTH +: LOW]);
+                    high_head = high_head | ({HIGH{high_select[k]}} & entries[k*WIDTH + LOW +: HIGH]);
+                end
+            end
+
             assign out_valid = in_valid || !empty;
-            assign out_data = empty ? in_data : head;
+            assign out_data = {high_empty ? in_data[WIDTH-1:LOW] : high_head, low_empty ? in_data[LOW-1:0] : low_head};
         end else begin : g_registered
             assign out_valid = !empty;
             assign out_data = head;
