@@ -32,37 +32,37 @@ set_input_delay {*}$core -max $outside [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # LOOKUP PORT (west)
-set_input_delay {*}$core -max $outside [get_ports {lk_valid lk_data[*]}]
+set_input_delay {*}$core -max 705 [get_ports {lk_valid lk_data[*]}]
 set_input_delay {*}$core -min 0 [get_ports {lk_valid lk_data[*]}]
 set_output_delay {*}$core -max $outside [get_ports lk_ready]
-set_output_delay {*}$core -min 0 [get_ports lk_ready]
+set_output_delay {*}$core -min -80 [get_ports lk_ready]
 
 # FILL COMPLETION PORT (west)
-set_input_delay {*}$core -max $outside [get_ports {fill_valid fill_data[*]}]
+set_input_delay {*}$core -max 695 [get_ports {fill_valid fill_data[*]}]
 set_input_delay {*}$core -min 0 [get_ports {fill_valid fill_data[*]}]
 set_output_delay {*}$core -max $outside [get_ports fill_ready]
-set_output_delay {*}$core -min 0 [get_ports fill_ready]
+set_output_delay {*}$core -min -80 [get_ports fill_ready]
 
 # CONFIGURATION CHAIN (west)
 set_input_delay {*}$core -max $outside [get_ports {cfg_in_valid cfg_in_data[*]}]
 set_input_delay {*}$core -min 0 [get_ports {cfg_in_valid cfg_in_data[*]}]
 set_output_delay {*}$core -max $outside [get_ports {cfg_out_valid cfg_out_data[*]}]
-set_output_delay {*}$core -min 0 [get_ports {cfg_out_valid cfg_out_data[*]}]
+set_output_delay {*}$core -min -95 [get_ports {cfg_out_valid cfg_out_data[*]}]
 
 # SCAN CHAINS (west)
 set_input_delay {*}$core -max $outside [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min -30 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max $outside [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min -40 [get_ports {scan_out[*]}]
 
 # DESCRIPTOR PORT (east)
-set_output_delay {*}$core -max $outside [get_ports {hit_valid hit_data[*]}]
-set_output_delay {*}$core -min 0 [get_ports {hit_valid hit_data[*]}]
+set_output_delay {*}$core -max 665 [get_ports {hit_valid hit_data[*]}]
+set_output_delay {*}$core -min -95 [get_ports {hit_valid hit_data[*]}]
 set_input_delay {*}$core -max $outside [get_ports hit_credit]
 set_input_delay {*}$core -min 0 [get_ports hit_credit]
 
 # BACKEND PORT (east)
 set_output_delay {*}$core -max $outside [get_ports {miss_valid miss_data[*]}]
-set_output_delay {*}$core -min 0 [get_ports {miss_valid miss_data[*]}]
+set_output_delay {*}$core -min -95 [get_ports {miss_valid miss_data[*]}]
 set_input_delay {*}$core -max $outside [get_ports {miss_credit miss_done_valid miss_done_id[*]}]
 set_input_delay {*}$core -min 0 [get_ports {miss_credit miss_done_valid miss_done_id[*]}]

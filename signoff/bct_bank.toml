@@ -37,6 +37,51 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after the floorplan and stitched by location after placement"
 
+# PORT BUDGETS
+# The specification's split by port group (section Bank port budgets): 647 ps outside and a minimum of 0 ps, except
+# where the top needs more outside time or the bank must hold its output longer.
+[[timing.port]]
+name = "lk_*"
+input_ns = [0.0, 0.705]
+output_ns = [-0.080, 0.647]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "fill_*"
+input_ns = [0.0, 0.695]
+output_ns = [-0.080, 0.647]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.647]
+output_ns = [-0.095, 0.647]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [-0.030, 0.647]
+output_ns = [-0.040, 0.647]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "hit_*"
+input_ns = [0.0, 0.647]
+output_ns = [-0.095, 0.665]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "miss_*"
+input_ns = [0.0, 0.647]
+output_ns = [-0.095, 0.647]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.647]
