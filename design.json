@@ -70,13 +70,13 @@
    "+test=workload",
    "+test=mixed +seed=1",
    "+test=mixed +seed=2",
-   "+test=review",
+   "+test=review,flush_reset:1",
    "+test=full",
-   "+test=backpressure",
-   "+test=review2",
-   "+test=reset_core",
-   "+test=reset_ring",
-   "+test=reset_both",
+   "+test=backpressure,queue_full,flush_reset:2",
+   "+test=review2,flush_reset:3",
+   "+test=reset_core,flush_reset:4",
+   "+test=reset_ring,volume_disable",
+   "+test=reset_both,reset_release",
    "+test=ring"
   ],
   "timescale": "1ns/1ps"

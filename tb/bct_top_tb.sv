@@ -76,6 +76,7 @@ module bct_top_tb;
   );
 
   // RUN SETTINGS
+  string       test_list = "";
   string       test_name = "";
   string       flush_rule = "";
   int unsigned seed = 1;
@@ -85,28 +86,46 @@ module bct_top_tb;
   int unsigned max_errors = 30;
   bit          trace = 1'b0;
   bit          ring_trace = 1'b0;
-  int unsigned cycle = 0;
-  int unsigned ring_cycle = 0;
+
+  // Cycles are counted from the start of the present scenario.
+  int unsigned clk_edges = 0;
+  int unsigned ring_edges = 0;
+  int unsigned clk_edges_before = 0;
+  int unsigned ring_edges_before = 0;
+  int unsigned cycle;
+  int unsigned ring_cycle;
+  realtime     scenario_start_ns = 0.0;
+
+  assign cycle = clk_edges - clk_edges_before;
+  assign ring_cycle = ring_edges - ring_edges_before;
 
   // CLOCKS
+  // Both clocks stop between the scenarios of a run and start again in the phase that they have at time 0.
   int unsigned clk_high_ps = 556;
   int unsigned clk_low_ps = 555;
+  bit          clocks_running = 1'b1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
     clk_high_ps = $rtoi(period_ns * 1000.0 + 0.5) / 2;
     clk_low_ps = $rtoi(period_ns * 1000.0 + 0.5) - clk_high_ps;
     forever begin
-      #(clk_low_ps / 1000.0) clk = 1'b1;
-      #(clk_high_ps / 1000.0) clk = 1'b0;
+      wait (clocks_running);
+      while (clocks_running) begin
+        #(clk_low_ps / 1000.0) clk = 1'b1;
+        #(clk_high_ps / 1000.0) clk = 1'b0;
+      end
     end
   end
 
   initial begin
-    #1.3;
     forever begin
-      #5.0 ring_clk = 1'b1;
-      #5.0 ring_clk = 1'b0;
+      wait (clocks_running);
+      #1.3;
+      while (clocks_running) begin
+        #5.0 ring_clk = 1'b1;
+        #5.0 ring_clk = 1'b0;
+      end
     end
   end
 
@@ -280,7 +299,11 @@ module bct_top_tb;
   int unsigned   answer_wait_hits [bit [46:0]];
   int unsigned   hit_accepts = 0;
   logic [1:0]    hit_bank_log [$];
+  int unsigned   hit_cycle_log [$];
   bit            hit_bank_logging = 1'b0;
+  logic [63:0]   be_log [$];
+  int unsigned   be_cycle_log [$];
+  bit            be_logging = 1'b0;
   bit            duplicate_completions = 1'b0;
 
   // PORT MODES
@@ -339,32 +362,6 @@ module bct_top_tb;
   logic [79:0] hit_held = '0;
   bit          be_waiting = 1'b0;
   logic [63:0] be_held = '0;
-
-  initial begin
-    for (int slot = 0; slot < 8192; slot++) begin
-      for (int sector = 0; sector < 8; sector++) dram[slot][sector] = '1;
-      slot_owner[slot] = '0;
-      slot_owned[slot] = 1'b0;
-      slot_valid[slot] = '0;
-      last_answer_cycle[slot] = 0;
-      last_answer_block[slot] = '0;
-      last_answer_mask[slot] = '0;
-      last_answer_known[slot] = 1'b0;
-    end
-    for (int id = 0; id < 128; id++) begin
-      reads[id] = '0;
-      for (int sector = 0; sector < 8; sector++) read_buffer[id][sector] = '0;
-    end
-    for (int volume = 0; volume < 1024; volume++) volumes[volume] = '0;
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_lookups[bank] = 0;
-      bank_hits[bank] = 0;
-      bank_misses[bank] = 0;
-      bank_retries[bank] = 0;
-      bank_stale[bank] = 0;
-    end
-    for (int kind = 0; kind < 6; kind++) kind_count[kind] = 0;
-  end
 
   // DATA TOKENS
   function automatic logic [63:0] token(logic [46:0] address, int sector);
@@ -561,7 +558,10 @@ module bct_top_tb;
     logic [46:0] address;
     string       where;
     hit_accepts++;
-    if (hit_bank_logging) hit_bank_log.push_back(data[51:50]);
+    if (hit_bank_logging) begin
+      hit_bank_log.push_back(data[51:50]);
+      hit_cycle_log.push_back(cycle);
+    end
     kind = data[79:77];
     opcode = data[76:74];
     tag = data[73:52];
@@ -1052,7 +1052,7 @@ module bct_top_tb;
 
   // CLOCK EDGE: CHECKS, THEN DRIVERS
   always @(posedge clk) begin
-    cycle <= cycle + 1;
+    clk_edges <= clk_edges + 1;
 
     // RESET
     if (rst_n !== 1'b1) begin
@@ -1138,6 +1138,10 @@ module bct_top_tb;
                                                     presented.sectors, presented.opcode);
       end
       if (hit_taken) take_descriptor(hit_data);
+      if (be_taken && be_logging) begin
+        be_log.push_back(be_data);
+        be_cycle_log.push_back(cycle);
+      end
       if (be_taken) take_backend(be_data);
       if (fill_valid && fill_ready === 1'b1) take_fill_accept(fill_current);
       if (lk_valid && lk_ready === 1'b1) begin
@@ -1219,7 +1223,7 @@ module bct_top_tb;
   int unsigned ring_release_cycle = 0;
 
   always @(posedge ring_clk) begin
-    ring_cycle <= ring_cycle + 1;
+    ring_edges <= ring_edges + 1;
     if (ring_rst_n !== 1'b1) begin
       ring_reset_edges++;
       if (ring_reset_edges >= 2 && ring_out_valid !== 1'b0) fail("ring_out_valid is not low in the ring reset");
@@ -1637,6 +1641,10 @@ module bct_top_tb;
   end
 
   // RUNS
+  // The pipeline of the specification gives every HIT this latency, and the DMA engines reserve DRAM slots on it.
+  localparam int unsigned HIT_LATENCY_CYCLES = 11;
+  localparam int unsigned HIT_LATENCY_LIMIT = 11;
+
   task automatic run_latency();
     int unsigned worst;
     int unsigned bank_worst [4];
@@ -1655,12 +1663,18 @@ module bct_top_tb;
         measure_label = offer(5, block, random_sectors(), 3'd0);
         wait_idle(2000, "latency lookup");
         if (!measure_done) fail($sformatf("latency lookup of bank %0d was not measured", bank));
-        else if (measured_latency > bank_worst[bank]) bank_worst[bank] = measured_latency;
+        else begin
+          if (measured_latency != HIT_LATENCY_CYCLES)
+            fail($sformatf("hit latency of bank %0d is %0d cycles in sample %0d, the pipeline gives %0d", bank,
+                           measured_latency, sample, HIT_LATENCY_CYCLES));
+          if (measured_latency > bank_worst[bank]) bank_worst[bank] = measured_latency;
+        end
         measure_armed = 1'b0;
       end
       $display("FIGURE hit_latency_bank%0d_cycles %0d", bank, bank_worst[bank]);
       if (bank_worst[bank] > worst) worst = bank_worst[bank];
-      if (bank_worst[bank] > 11) fail($sformatf("hit latency of bank %0d is %0d cycles, above 11", bank, bank_worst[bank]));
+      if (bank_worst[bank] > HIT_LATENCY_LIMIT)
+        fail($sformatf("hit latency of bank %0d is %0d cycles, above %0d", bank, bank_worst[bank], HIT_LATENCY_LIMIT));
     end
     $display("FIGURE hit_latency_cycles %0d", worst);
   endtask
@@ -1682,7 +1696,7 @@ module bct_top_tb;
     window_accepted = 0;
     window_started = 1'b0;
     window_open = 1'b1;
-    $display("FIGURE workload_start_ns %0d", $rtoi($realtime));
+    $display("FIGURE workload_start_ns %0d", $rtoi($realtime - scenario_start_ns));
     for (int item = 0; item < 2048; item++) begin
       logic [46:0] address;
       address = warm[(item % 4) + 4 * ((item / 4 * 37) % 64)];
@@ -1690,7 +1704,7 @@ module bct_top_tb;
     end
     while (offer_queue.size() != 0 || lk_valid) @(posedge clk);
     window_open = 1'b0;
-    $display("FIGURE workload_end_ns %0d", $rtoi($realtime));
+    $display("FIGURE workload_end_ns %0d", $rtoi($realtime - scenario_start_ns));
     wait_idle(2000, "workload drain");
     rate = window_accepted * 1.0 / (window_last - window_first + 1);
     $display("FIGURE lookups_per_cycle %0.3f", rate);
@@ -3326,18 +3340,430 @@ module bct_top_tb;
     wait_idle(4000, "sequence file");
   endtask
 
-  // MAIN
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "mixed";
-    void'($value$plusargs("seed=%d", seed));
-    ring_trace = $test$plusargs("ring_trace");
-    trace = $test$plusargs("trace");
-    void'($value$plusargs("max_errors=%d", max_errors));
-    if ($value$plusargs("flush_rule=%s", flush_rule) && flush_rule == "relaxed") flush_rule_relaxed = 1'b1;
-    random_state = random_state ^ ({32'd0, seed} * 64'h2545_F491_4F6C_DD1D);
-    for (int warm = 0; warm < 8; warm++) void'(random32());
-    $display("NOTE test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
-    start_run();
+  // QUEUE FULL
+  // The egress holds for each bank a hit queue of HIT_CREDITS entries and a miss queue of MISS_CREDITS. The bench
+  // sees only the ports. With another bank's descriptor held in the east port register by hit_ready, a bank's
+  // whole stock of hit credits waits in its queue, and must leave one a cycle from the edge after that descriptor
+  // once hit_ready rises. Fewer would mean a lost credit or a bubble, more a queue holding more than its credits.
+  // The next descriptor is made with a returned credit and comes one credit round trip after the first.
+  localparam int unsigned HIT_CREDITS = 8;
+  localparam int unsigned MISS_CREDITS = 4;
+  localparam int unsigned RATE_LOOKUPS = 160;
+  localparam int unsigned RATE_SKIPPED = 32;
+
+  int unsigned probe_backlog = 0;
+  int unsigned probe_round_trip = 0;
+  real         probe_rate = 1.0;
+  real         probe_bound = 1.0;
+  int unsigned probe_miss_burst = 0;
+  int unsigned probe_miss_round_trip = 0;
+
+  // Backlog of one bank behind hit_ready, then its drain.
+  task automatic hit_queue_round(input int bank, input int other, input logic [46:0] warm [$], input logic [46:0] held);
+    int unsigned first;
+    int unsigned backlog;
+    int unsigned round_trip;
+    int waited;
+    hit_force_low = 1'b1;
+    wait_cycles(2);
+    void'(offer(held[46:37], held[36:0], 8'hFF, 3'd0));
+    waited = 0;
+    while (!(hit_valid === 1'b1 && hit_data[51:50] == other[1:0]) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 200) fail($sformatf("queue full: the descriptor of bank %0d did not reach the hit port (bench fault)", other));
+    for (int item = 0; item < 3 * HIT_CREDITS; item++) void'(offer(warm[item % warm.size()][46:37], warm[item % warm.size()][36:0], 8'hFF, 3'd0));
+    wait_cycles(100);
+    hit_bank_log.delete();
+    hit_cycle_log.delete();
+    hit_bank_logging = 1'b1;
+    hit_force_low = 1'b0;
+    wait_idle(2000, "queue full drain");
+    hit_bank_logging = 1'b0;
+
+    if (hit_bank_log.size() != 3 * HIT_CREDITS + 1 || hit_bank_log[0] != other[1:0]) begin
+      fail($sformatf("queue full: %0d descriptors after hit_ready rose, expected %0d with the first from bank %0d", hit_bank_log.size(),
+                     3 * HIT_CREDITS + 1, other));
+      return;
+    end
+    first = hit_cycle_log[0] + 1;
+    backlog = 0;
+    while (1 + backlog < hit_bank_log.size() && hit_cycle_log[1 + backlog] == first + backlog) backlog++;
+    round_trip = (1 + backlog < hit_bank_log.size()) ? hit_cycle_log[1 + backlog] - first : 0;
+    note($sformatf("queue full: bank %0d left %0d descriptors back to back after hit_ready rose, the next %0d cycles after the first",
+                   bank, backlog, round_trip));
+    if (backlog != HIT_CREDITS)
+      fail($sformatf("queue full: %0d descriptors of bank %0d left back to back from the edge after the other bank's, it has %0d hit credits",
+                     backlog, bank, HIT_CREDITS));
+    if (probe_backlog == 0 || backlog < probe_backlog) probe_backlog = backlog;
+    if (round_trip > probe_round_trip) probe_round_trip = round_trip;
+  endtask
+
+  // A long stream of HITs to one bank with the other banks idle. Its credits bound the rate from above.
+  task automatic hit_queue_rate(input int bank, input logic [46:0] warm [$]);
+    real rate;
+    real bound;
+    hit_bank_log.delete();
+    hit_cycle_log.delete();
+    hit_bank_logging = 1'b1;
+    for (int item = 0; item < RATE_LOOKUPS; item++)
+      void'(offer(warm[item % warm.size()][46:37], warm[item % warm.size()][36:0], random_sectors(), 3'd0));
+    wait_idle(4000, "queue full rate");
+    hit_bank_logging = 1'b0;
+    if (hit_bank_log.size() != RATE_LOOKUPS) begin
+      fail($sformatf("queue full rate: %0d descriptors for %0d lookups", hit_bank_log.size(), RATE_LOOKUPS));
+      return;
+    end
+    rate = (RATE_LOOKUPS - 1 - RATE_SKIPPED) * 1.0 / (hit_cycle_log[RATE_LOOKUPS - 1] - hit_cycle_log[RATE_SKIPPED]);
+    bound = (probe_round_trip > HIT_CREDITS) ? HIT_CREDITS * 1.0 / probe_round_trip : 1.0;
+    note($sformatf("queue full: bank %0d alone takes %0.3f lookups a cycle, its credits allow %0.3f", bank, rate, bound));
+    if (rate > bound + 0.0005)
+      fail($sformatf("queue full: bank %0d alone takes %0.3f lookups a cycle, more than its credits allow (%0.3f)", bank, rate, bound));
+    if (rate < probe_rate) probe_rate = rate;
+    probe_bound = bound;
+  endtask
+
+  // READs of one bank that wait behind be_ready must leave one a cycle. The backend answers them only once they
+  // have gone, so no fill answer waits behind be_ready.
+  task automatic miss_queue_held(input int bank);
+    int unsigned labels [$];
+    int unsigned burst;
+    hold_all = 1'b1;
+    be_force_low = 1'b1;
+    for (int item = 0; item < mshr_entries; item++) labels.push_back(offer(5, block_at(5, bank, 100 + item), 8'hFF, 3'd0));
+    wait_cycles(100);
+    be_log.delete();
+    be_cycle_log.delete();
+    be_logging = 1'b1;
+    be_force_low = 1'b0;
+    wait_cycles(40);
+    be_logging = 1'b0;
+    hold_all = 1'b0;
+    wait_idle(2000, "queue full, READs behind be_ready");
+    foreach (labels[item]) expect_kind(labels[item], RELEASED, "queue full, READs behind be_ready");
+    burst = 0;
+    while (burst < be_log.size() && be_log[burst][63:62] == BE_READ && be_cycle_log[burst] == be_cycle_log[0] + burst) burst++;
+    note($sformatf("queue full: %0d READs of bank %0d left back to back after be_ready rose, %0d messages in all", burst, bank,
+                   be_log.size()));
+    if (burst != mshr_entries || be_log.size() != mshr_entries)
+      fail($sformatf("queue full: %0d of the %0d READs of bank %0d waiting behind be_ready left back to back, and %0d messages in all",
+                     burst, mshr_entries, bank, be_log.size()));
+  endtask
+
+  // READs of one bank that meet the fill answers of the other three banks at the miss merge.
+  task automatic miss_queue_contention(input int bank);
+    int unsigned labels [$];
+    logic [36:0] blocks [$];
+    bit waiting;
+    int waited;
+    for (int item = 0; item < 3 * mshr_entries; item++) begin
+      blocks.push_back(block_at(5, (bank + 1 + item % 3) % 4, 140 + item / 3));
+      hold_block[{10'd5, blocks[item]}] = 1'b1;
+      labels.push_back(offer(5, blocks[item], 8'hFF, 3'd0));
+    end
+    waiting = 1'b1;
+    waited = 0;
+    while (waiting && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+      waiting = 1'b0;
+      for (int other = 1; other < 4; other++) if (reads_outstanding_in_bank((bank + other) % 4) != mshr_entries) waiting = 1'b1;
+    end
+    if (waiting) fail($sformatf("queue full: the banks beside bank %0d did not fill their MSHR entries (bench fault)", bank));
+    wait_cycles(20);
+    fill_delay_min = 0;
+    fill_delay_max = 0;
+    foreach (blocks[item]) release_block({10'd5, blocks[item]});
+    for (int item = 0; item < mshr_entries; item++) labels.push_back(offer(5, block_at(5, bank, 180 + item), 8'hFF, 3'd0));
+    wait_idle(3000, "queue full, miss merge");
+    fill_delay_min = 4;
+    fill_delay_max = 30;
+    foreach (labels[item]) expect_kind(labels[item], RELEASED, "queue full, miss merge");
+  endtask
+
+  // Misses to one bank back to back, with be_ready high. The READs leave as the bank's miss credits allow: as
+  // many back to back as it has credits, then one each time a credit comes back.
+  task automatic miss_queue_burst(input int bank);
+    int unsigned labels [$];
+    int unsigned burst;
+    int unsigned round_trip;
+    be_log.delete();
+    be_cycle_log.delete();
+    be_logging = 1'b1;
+    for (int item = 0; item < mshr_entries; item++) labels.push_back(offer(5, block_at(5, bank, 220 + item), 8'hFF, 3'd0));
+    wait_idle(2000, "queue full, miss burst");
+    be_logging = 1'b0;
+    foreach (labels[item]) expect_kind(labels[item], RELEASED, "queue full, miss burst");
+    for (int item = 0; item < be_log.size(); item++) begin
+      if (be_log[item][63:62] != BE_READ) begin
+        be_log.delete(item);
+        be_cycle_log.delete(item);
+        item--;
+      end
+    end
+    burst = (be_log.size() != 0) ? 1 : 0;
+    while (burst < be_log.size() && be_cycle_log[burst] == be_cycle_log[0] + burst) burst++;
+    round_trip = (burst < be_log.size()) ? be_cycle_log[burst] - be_cycle_log[0] : 0;
+    note($sformatf("queue full: bank %0d sent %0d READs back to back, the next %0d cycles after the first", bank, burst, round_trip));
+    if (burst < MISS_CREDITS)
+      fail($sformatf("queue full: bank %0d sent only %0d READs back to back, it has %0d miss credits", bank, burst, MISS_CREDITS));
+    if (probe_miss_burst == 0 || burst < probe_miss_burst) probe_miss_burst = burst;
+    if (round_trip > probe_miss_round_trip) probe_miss_round_trip = round_trip;
+  endtask
+
+  task automatic run_queue_full();
+    logic [46:0] warm [4][$];
+    logic [46:0] held [4];
+    set_volume(5, 1'b1, 1'b0, random32()[9:0], RING_OK);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int item = 0; item < 2 * HIT_CREDITS; item++) begin
+        warm[bank].push_back({10'd5, block_at(5, bank, 10 + item)});
+        void'(offer(5, warm[bank][item][36:0], 8'hFF, 3'd0));
+      end
+      held[bank] = {10'd5, block_at(5, bank, 40)};
+      void'(offer(5, held[bank][36:0], 8'hFF, 3'd0));
+    end
+    wait_idle(4000, "queue full warm-up");
+
+    // HIT QUEUES
+    // Each bank twice, so that the second backlog shows every credit of the first back.
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int round = 0; round < 2; round++) hit_queue_round(bank, (bank + 2) % 4, warm[bank], held[(bank + 2) % 4]);
+      hit_queue_rate(bank, warm[bank]);
+    end
+    $display("FIGURE queue_full_hit_backlog %0d", probe_backlog);
+    $display("FIGURE queue_full_hit_round_trip_cycles %0d", probe_round_trip);
+    $display("FIGURE queue_full_bank_lookups_per_cycle %0.3f", probe_rate);
+    $display("FIGURE queue_full_credit_bound_per_cycle %0.3f", probe_bound);
+
+    // MISS QUEUES
+    // The backend FIFO takes every message that can wait, one for each MSHR entry, so be_ready alone never backs
+    // up a miss queue. The merge backs one up when fill answers and READs of several banks meet, but it serves each
+    // bank at least once in four cycles and a miss credit takes five to come back, so a miss queue never fills.
+    for (int bank = 0; bank < 4; bank++) begin
+      miss_queue_held(bank);
+      miss_queue_contention(bank);
+      miss_queue_burst(bank);
+    end
+    $display("FIGURE queue_full_miss_burst %0d", probe_miss_burst);
+    if (probe_miss_round_trip != 0) $display("FIGURE queue_full_miss_round_trip_cycles %0d", probe_miss_round_trip);
+    else note("queue full: every burst of READs left back to back, so no miss credit came back within a burst");
+    check_counters("after the full queues");
+  endtask
+
+  // BENCH STATE
+  // Every variable that a scenario reads or changes starts as at time 0, so that a scenario behaves the same
+  // alone and after others.
+  function automatic void reset_bench();
+    clk_edges_before = clk_edges;
+    ring_edges_before = ring_edges;
+    scenario_start_ns = $realtime;
+    errors = 0;
+    random_state = 64'h9E37_79B9_7F4A_7C15;
+
+    // PORTS
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    lk_valid = 1'b0;
+    lk_data = '0;
+    fill_valid = 1'b0;
+    fill_data = '0;
+    hit_ready = 1'b0;
+    be_ready = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    lk_valid_next = 1'b0;
+    lk_data_next = '0;
+    fill_valid_next = 1'b0;
+    fill_data_next = '0;
+    hit_ready_next = 1'b0;
+    be_ready_next = 1'b0;
+
+    // LOOKUPS AND BLOCKS
+    for (int volume = 0; volume < 1024; volume++) volumes[volume] = '0;
+    offer_queue.delete();
+    inflight.delete();
+    orphans.delete();
+    results.delete();
+    presented = '0;
+    presented_tag = '0;
+    next_tag = 22'd1;
+    sequence_counter = 0;
+    lk_gap_percent = 0;
+    front_pause = 1'b0;
+    remote_version.delete();
+    block_slot.delete();
+    filling_until.delete();
+    last_write_accept.delete();
+    for (int slot = 0; slot < 8192; slot++) begin
+      for (int sector = 0; sector < 8; sector++) dram[slot][sector] = '1;
+      slot_owner[slot] = '0;
+      slot_owned[slot] = 1'b0;
+      slot_valid[slot] = '0;
+      last_answer_cycle[slot] = 0;
+      last_answer_block[slot] = '0;
+      last_answer_mask[slot] = '0;
+      last_answer_known[slot] = 1'b0;
+    end
+
+    // BACKEND
+    for (int id = 0; id < 128; id++) begin
+      reads[id] = '0;
+      for (int sector = 0; sector < 8; sector++) read_buffer[id][sector] = '0;
+    end
+    fill_queue.delete();
+    fill_current = '0;
+    hold_all = 1'b0;
+    hold_block.delete();
+    fill_delay_min = 4;
+    fill_delay_max = 30;
+    fill_gap_percent = 0;
+    flush_complete_percent = 100;
+    flush_owed.delete();
+    flush_dones_owed = 0;
+    flush_done_delay = 20;
+    flush_hold = 1'b0;
+    align_flush_done = 1'b0;
+    read_messages.delete();
+    read_hits.delete();
+    answer_wait_hits.delete();
+    hit_accepts = 0;
+    hit_bank_log.delete();
+    hit_cycle_log.delete();
+    hit_bank_logging = 1'b0;
+    be_log.delete();
+    be_cycle_log.delete();
+    be_logging = 1'b0;
+    duplicate_completions = 1'b0;
+    hit_ready_percent = 100;
+    be_ready_percent = 100;
+    be_force_low = 1'b0;
+    hit_force_low = 1'b0;
+
+    // CORE STATE
+    core_state = CORE_RESET;
+    reset_edges = 0;
+    ever_ready = 1'b0;
+    lk_ready_last = 1'b0;
+    lk_ready_rise = 0;
+    release_cycle = 0;
+    epoch = 16'd0;
+    flush_expected = 1'b0;
+    core_down_ns = $realtime;
+    flush_accept_cycle = 0;
+    flush_taken_cycle = 0;
+    flush_taken_ns = $realtime;
+    flush_dones_taken = 0;
+    flush_dones_dropped = 0;
+    old_fills_dropped = 0;
+    first_lookup_pending = 1'b0;
+    first_lookup_cycle = 0;
+
+    // COUNTERS AND MEASUREMENT
+    lookups_total = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_lookups[bank] = 0;
+      bank_hits[bank] = 0;
+      bank_misses[bank] = 0;
+      bank_retries[bank] = 0;
+      bank_stale[bank] = 0;
+    end
+    reads_total = 0;
+    answers_total = 0;
+    fill_drops = 0;
+    fill_drops_slack = 0;
+    for (int kind = 0; kind < 6; kind++) kind_count[kind] = 0;
+    mshr_entries = 0;
+    window_open = 1'b0;
+    window_first = 0;
+    window_last = 0;
+    window_accepted = 0;
+    window_started = 1'b0;
+    measure_label = 0;
+    measure_armed = 1'b0;
+    measured_latency = 0;
+    measure_done = 1'b0;
+    hit_waiting = 1'b0;
+    hit_held = '0;
+    be_waiting = 1'b0;
+    be_held = '0;
+
+    // RING MASTER
+    ring_expected.delete();
+    ring_open = 1'b0;
+    ring_open_address = '0;
+    ring_got = 1'b0;
+    ring_lost = 1'b0;
+    ring_response = '0;
+    ring_stale = 1'b0;
+    ring_stale_address = '0;
+    ring_last_in_valid = 1'b0;
+    ring_last_in_data = '0;
+    ring_reset_edges = 0;
+    ring_timeout = 400;
+    ring_busy_address_armed = 1'b0;
+    ring_busy_address = '0;
+    ring_release_cycle = 0;
+
+    // STIMULUS
+    block_serial = 1;
+    label_serial = 1;
+    pool.delete();
+    traffic_on = 1'b0;
+    traffic_fresh_percent = 5;
+    traffic_write_percent = 35;
+    traffic_odd_percent = 5;
+    for (int index = 0; index < 1024; index++) for (int node = 0; node < 7; node++) tree_side[index][node] = 1'b0;
+    for (int item = 0; item < 4; item++) saved_volumes[item] = '0;
+    old_blocks.delete();
+    for (int step = 0; step < 1024; step++) steps[step] = '0;
+    sequence_bank_shift = 2'd0;
+    probe_backlog = 0;
+    probe_round_trip = 0;
+    probe_rate = 1.0;
+    probe_bound = 1.0;
+    probe_miss_burst = 0;
+    probe_miss_round_trip = 0;
+  endfunction
+
+  // SCENARIO LIST
+  // +test= names one scenario or several separated by commas, each with its own seed after a colon
+  // (flush_reset:3). A scenario without one takes +seed=, else 1.
+  string       scenario_names [$];
+  int unsigned scenario_seeds [$];
+
+  function automatic void parse_tests(string list, int unsigned default_seed);
+    string item;
+    int first;
+    int colon;
+    first = 0;
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position == list.len() || list.getc(position) == ",") begin
+        item = (position > first) ? list.substr(first, position - 1) : "";
+        first = position + 1;
+        colon = -1;
+        for (int place = 0; place < item.len(); place++) if (item.getc(place) == ":") colon = place;
+        if (item.len() == 0 || colon == 0) fail($sformatf("the list %s has a scenario without a name", list));
+        if (colon < 0) begin
+          scenario_names.push_back(item);
+          scenario_seeds.push_back(default_seed);
+        end else begin
+          string digits;
+          digits = (colon + 1 < item.len()) ? item.substr(colon + 1, item.len() - 1) : "";
+          if (digits.len() == 0) fail($sformatf("scenario %s has no seed after the colon", item));
+          for (int place = 0; place < digits.len(); place++)
+            if (digits.getc(place) < "0" || digits.getc(place) > "9") fail($sformatf("scenario %s has a seed that is not a number", item));
+          scenario_names.push_back(colon > 0 ? item.substr(0, colon - 1) : "");
+          scenario_seeds.push_back(digits.atoi());
+        end
+      end
+    end
+  endfunction
+
+  task automatic run_scenario();
     case (test_name)
       "latency": run_latency();
       "workload": run_workload();
@@ -3353,13 +3779,54 @@ module bct_top_tb;
       "reset_release": run_reset_release();
       "volume_disable": run_volume_disable();
       "ring": run_ring();
+      "queue_full": run_queue_full();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    wait_idle(6000, "end of run");
-    $display("NOTE %0d lookups: %0d HIT, %0d WRITE, %0d RELEASED, %0d RETRY, %0d BYPASS, %0d ERROR; %0d READs, %0d fill answers",
-             sequence_counter, kind_count[0], kind_count[1], kind_count[2], kind_count[3], kind_count[4], kind_count[5],
-             reads_total, answers_total);
-    if (errors != 0) $display("BENCH FAIL test=%s: %0d errors", test_name, errors);
+  endtask
+
+  // MAIN
+  initial begin
+    int unsigned default_seed;
+    int unsigned failed;
+    if (!$value$plusargs("test=%s", test_list)) test_list = "mixed";
+    default_seed = 1;
+    void'($value$plusargs("seed=%d", default_seed));
+    ring_trace = $test$plusargs("ring_trace");
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("max_errors=%d", max_errors));
+    if ($value$plusargs("flush_rule=%s", flush_rule) && flush_rule == "relaxed") flush_rule_relaxed = 1'b1;
+    test_name = test_list;
+    parse_tests(test_list, default_seed);
+    if (errors != 0) begin
+      $display("BENCH FAIL test=%s: the list of scenarios cannot be read", test_list);
+      $finish;
+    end
+    failed = 0;
+    foreach (scenario_names[index]) begin
+      // Both clocks stop for two ring periods, so that each generator ends its period low.
+      if (index != 0) begin
+        clocks_running = 1'b0;
+        #20;
+      end
+      reset_bench();
+      test_name = scenario_names[index];
+      seed = scenario_seeds[index];
+      random_state = random_state ^ ({32'd0, seed} * 64'h2545_F491_4F6C_DD1D);
+      for (int warm = 0; warm < 8; warm++) void'(random32());
+      clocks_running = 1'b1;
+      $display("NOTE test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
+      start_run();
+      run_scenario();
+      wait_idle(6000, "end of run");
+      $display("NOTE %0d lookups: %0d HIT, %0d WRITE, %0d RELEASED, %0d RETRY, %0d BYPASS, %0d ERROR; %0d READs, %0d fill answers",
+               sequence_counter, kind_count[0], kind_count[1], kind_count[2], kind_count[3], kind_count[4], kind_count[5],
+               reads_total, answers_total);
+      if (errors != 0) begin
+        failed++;
+        $display("BENCH FAIL test=%s seed=%0d: %0d errors", test_name, seed, errors);
+      end else $display("SCENARIO PASS test=%s seed=%0d", test_name, seed);
+    end
+    if (failed != 0) $display("BENCH FAIL test=%s: %0d of %0d scenarios failed", test_list, failed, scenario_names.size());
     else $display("BENCH PASS");
     $finish;
   end

@@ -6,9 +6,10 @@ BENCH_THREADS   ?= 2
 BENCH_FILES     := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard models/*.v)) $(sort $(wildcard tb/cells/*.v)) \
                    tb/bct_top_tb.sv
 
-# One entry a run: the test name, then a seed after a colon where the run takes one.
-BENCH_RUNS := latency workload mixed:1 mixed:2 review full backpressure review2 reset_core reset_ring reset_both ring \
-              flush_reset:1 flush_reset:2 flush_reset:3 flush_reset:4 reset_release volume_disable
+# One entry a run, as it is given to +test=: the run's scenarios in order, separated by commas, each with its seed
+# after a colon where it takes one. These are the sign-off's runs in design.json.
+BENCH_RUNS := latency workload mixed:1 mixed:2 review,flush_reset:1 full backpressure,queue_full,flush_reset:2 \
+              review2,flush_reset:3 reset_core,flush_reset:4 reset_ring,volume_disable reset_both,reset_release ring
 
 VERILATOR ?= verilator
 
@@ -21,15 +22,13 @@ $(BENCH_DIR)/obj/bench: $(BENCH_FILES)
 
 bench-build: $(BENCH_DIR)/obj/bench
 
-# Each run passes only when its last line is BENCH PASS.
+# Each run passes only when its last line is BENCH PASS. A run of several scenarios prints a verdict for each.
 bench: $(BENCH_DIR)/obj/bench
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  name=$$(echo $$run | tr ':' '_'); \
-	  plusargs="+test=$${run%%:*}"; \
-	  case $$run in *:*) plusargs="$$plusargs +seed=$${run##*:}";; esac; \
 	  start=$$(date +%s%N); \
-	  $(BENCH_DIR)/obj/bench $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  $(BENCH_DIR)/obj/bench +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && \
 	     ! grep -q 'BENCH ERROR' $(BENCH_DIR)/$$name.log; then \
@@ -37,7 +36,7 @@ bench: $(BENCH_DIR)/obj/bench
 	  else \
 	    failed=$$((failed + 1)); echo "FAIL $$run ($$milliseconds ms), see $(BENCH_DIR)/$$name.log"; \
 	  fi; \
-	  grep '^FIGURE' $(BENCH_DIR)/$$name.log || true; \
+	  grep -E '^(FIGURE|SCENARIO PASS|BENCH FAIL test=.* seed=)' $(BENCH_DIR)/$$name.log || true; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -51,9 +50,7 @@ bench-sim: $(BENCH_DIR)/bench.f
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  name=sim_$$(echo $$run | tr ':' '_'); \
-	  seed=1; plusargs="+test=$${run%%:*}"; \
-	  case $$run in *:*) seed=$${run##*:}; plusargs="$$plusargs +seed=$$seed";; esac; \
-	  $(call sim_run,$(BENCH_DIR)/bench.f,$(BENCH_TOP),$$seed) $$plusargs +period_ns=$(BENCH_PERIOD_NS) \
+	  $(call sim_run,$(BENCH_DIR)/bench.f,$(BENCH_TOP),1) +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
 	    > $(BENCH_DIR)/$$name.log 2>&1; \
 	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && \
 	     ! grep -q 'BENCH ERROR' $(BENCH_DIR)/$$name.log; then \
