@@ -12,6 +12,7 @@ BUILD ?= build
 include tools/tools.mk
 -include flow/flow.mk
 -include tb/tb.mk
+-include tests/queue/queue.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
 -include model/model.mk
