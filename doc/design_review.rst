@@ -316,3 +316,151 @@ this section, on the frozen RTL (``16c4bb0``, unchanged at ``2e893a2``). All eig
        absent at the disable, and one partly valid on the write-allocate volume. The kind of every step is demanded and the data of every HIT and
        RELEASED is checked against the model. A write that meets a formed fill answer gets RETRY and then WRITE.
        Passes.
+
+Fourth review
+-------------
+
+The egress queues lost their bypass, so that every bank output is taken by a register of the top, and the hit
+latency grew from 10 to 11 cycles. The change was reviewed before it was built, from the statement of work and the
+changed sections of the specification (Pipeline and hit latency, Credits, with Fill answers and ordering and Core
+reset for context). The results below come from ``make bench`` at commit ``9d69937``, in which all twelve runs pass,
+and from ``make budgets`` on the layouts of the release 1.1 runs (*Strathspey-BCT integration notes*, section
+Partition budgets in place).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R4-1
+     - medium
+     - A ``hit_data`` bit launched by the bank's output register is taken by a hit queue entry with only wire
+       between. The two clock trees are built apart and the 5% derate falls on about 450 ps a side of unshared clock
+       path, so the entry, clocked about 40 ps after the bank's launch at the early side, misses hold against a
+       minimum of 0 ps.
+     - The budgets give the bank outputs negative minimum delays (-95 ps on ``hit_*``, ``miss_*`` and
+       ``cfg_out_*``, -80 ps on the readies, -40 ps on ``scan_out``), which the bank's hold repair meets once for
+       all four positions. Clocking the entries earlier in the top was tried and moved the misses to the registers
+       after them (2,661 hold buffers), and was set aside.
+     - ``make budgets`` (every hold check of the four positions passes), the bank's sign-off run (hold on its
+       outputs against the budgets) and flat timing of both levels. Closed.
+   * - R4-2
+     - medium
+     - ``hit_valid`` and ``miss_valid`` go through the write-pointer decode into the entries' clock gates and into
+       the count and pointer, so the sentence that every bank output is a wire into a register was wrong.
+     - The specification says so, and these ports are budgeted in their groups with the rest, which the check
+       judges pin by pin, the gates' enable checks included.
+     - ``make budgets`` (descriptor and backend setup pass, ``hit_valid`` and ``miss_valid`` among the pins).
+       Closed.
+   * - R4-3
+     - low
+     - The latency section quoted 10 cycles and the rates of a run before the change.
+     - The section quotes ``make bench`` at ``90402fe``: 11 cycles in every bank, workload 1.000, mixed 0.898 and
+       0.907. ``latency`` now demands exactly 11.
+     - ``latency`` and ``workload``. Closed.
+   * - R4-4
+     - low
+     - The Credits section gave estimates and did not say that a queue is safe only because the bank sends nothing
+       without a credit.
+     - The section states it and gives the measured round trips (hit 11 cycles, miss 5 cycles) and rates (one
+       bank alone 0.694 lookups per cycle against the 0.727 that its credits allow).
+     - ``queue_full``: eight descriptors wait behind ``hit_ready`` in each bank and leave on eight edges in a row,
+       twice, and a bank with 7 or 9 credits fails it. Closed.
+   * - R4-5
+     - low
+     - The reason given, registers on both sides of every port, is not what the statement of work asks, and the
+       bank inputs still pass a bypass mux.
+     - The specification's section Bank port budgets now derives the budgets from the measured figures of both
+       sides and describes each side of a crossing as built.
+     - ``make budgets``. Closed.
+   * - R4-6
+     - low
+     - The queue entries have no reset, so the sentence that the core reset clears every ``clk`` register was false.
+     - Section Core reset says that data entries and the chain's hop register are not cleared and are masked by a
+       cleared count or valid.
+     - The twelve runs in the four-state simulator (``make bench-sim``) pass on the RTL of ``02ce2d2``. Closed.
+   * - R4-7
+     - low
+     - At 11 cycles the hit latency has no margin left to its bound.
+     - The specification says so.
+     - ``latency``. Closed.
+
+Fifth review
+------------
+
+Four later changes to the top were reviewed in the same way, from the statement of work and the changed sections
+(Bank port budgets, Configuration chain, Scan and clock gating, Pins and the ingress queue paragraph): the chain's
+hop register beside ``u_bank3``, the scan ports of the bank chains moved beside their banks, the ingress queues'
+one-hot and duplicated selects, and the budget split.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R5-1
+     - high (no fault)
+     - The ingress sends on a registered copy of ``lk_ready``. If the bank dropped its ready in the cycle after
+       taking a lookup, the copy would still be high and the next lookup would be lost.
+     - No change: the bank already drops its ready while its skid buffer is empty, and the second skid entry takes
+       the one lookup or fill sent after the ready has fallen (specification, section Admission and reservation).
+       The reviewer did not have that section.
+     - The assertion in the bank input that no lookup arrives while both the ready and its copy are low, in every
+       run, and the scoreboard's one reply for every lookup. Closed.
+   * - R5-2
+     - medium
+     - ``scan_en``, which also drives every clock gate's test enable, had no row in the budget table.
+     - The section says that each mode holds it by case analysis, so it has no budget.
+     - The constraints of both modes and the sign-off's constraint checks. Closed.
+   * - R5-3
+     - low
+     - The chain's hops from one bank to the next use an output budget and an input budget in one cycle, 1,294 ps,
+       against the section's own rule.
+     - The section states the exception and why it fits. The budget check times those hops with both banks' views,
+       so it fails if either bank's chain path grows.
+     - ``make budgets`` (configuration group). Closed.
+   * - R5-4
+     - low
+     - The configuration outputs' window is 34.6 ps wide, so -95 ps leaves the bank 14.7 ps, under the 15 ps rule,
+       and the rounding of the minimums was not stated.
+     - The section states the rounding (outside to the nearest 5 ps, minimums down to 5 ps) and accepts the
+       14.7 ps.
+     - The bank's sign-off run and ``make budgets``. Closed.
+   * - R5-5
+     - low
+     - The section gave second-round figures for six groups only.
+     - It gives all thirteen, with the budgets kept from the first round marked.
+     - None needed. Closed.
+   * - R5-6
+     - low
+     - Synthesis could merge the duplicated selects, which are equal registers, and the equivalence check would not
+       notice.
+     - They carry a keep attribute. The top's synthesized netlist holds both copies of every select and empty flag,
+       96 flops across the eight queues.
+     - ``make queue-unit``: the queue in all four configurations against a reference FIFO, with the copies compared
+       to the binary pointer and count every cycle; ``make queue-unit-fault`` fails on a copy not rotated and on a
+       copy not cleared. The top testbench may not reach inside the design, so the copies are not compared there.
+       Closed.
+   * - R5-7
+     - low
+     - The section called the scan ports registers of the top and the AND-OR and bypass one mux. The west pin order
+       for the neighbours must mark the scan ports, which come from the chip's test network.
+     - The wording is corrected, and the integration notes' pin orders list the scan ports on the west edge apart
+       from the lookup and fill ports.
+     - ``make pin-orders`` (own check against the layout). Closed.
+   * - R5-8
+     - low
+     - A ring reset alone while a frame of the configuration chain is in flight, now also in the hop register. The
+       changed sections do not say what becomes of the frame.
+     - No change in this release. The chain and the ring interface's core side are on ``clk`` and are not reset by
+       ``ring_rst_n``; the hop register adds a place for the frame but no new case.
+     - ``reset_ring`` (24 ring resets with traffic). The case of a reset in each cycle of the frame's trip is not
+       run. Open.

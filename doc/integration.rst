@@ -34,15 +34,19 @@ File                                           Use                              
 ``bct_top.v``                                  routed gate netlist without fill, decap and tap      ``make top-final``
                                                cells, the banks as instances of ``bct_bank``, for
                                                flat timing
-``bct_top.spef``                               parasitics of the top's own nets, for flat timing    ``make top-final``
-``bct_top.func.sdc``, ``bct_top.shift.sdc``    constraints of the two modes, with the port budgets  the repository
+``bct_top_SS.spef``, ``_TT``, ``_FF``          parasitics of the top's own nets, for flat timing,   the sign-off run
+                                               the sign-off run's extraction
+``bct_top.func.SS.sdc`` and the rest           plain constraints of each mode and corner, with the  ``make views``
+                                               port budgets (below)
 ``bct_bank.gds``                               routed bank, as merged into ``bct_top.gds``          ``make bank-gds``
 ``bct_bank.lef``                               abstract of the bank: outline, M4 signal pins,       ``make bank-views``
                                                power pins and blockages
 ``bct_bank_SS.lib``, ``_TT.lib``, ``_FF.lib``  timing model of the bank at each corner              ``make bank-views``
 ``bct_bank.v``                                 routed gate netlist of the bank, for flat timing     ``make bank-views``
-``bct_bank_SS.spef``, ``_TT``, ``_FF``         parasitics of the bank, for flat timing              ``make bank-views``
-``bct_bank.func.sdc``, ``bct_bank.shift.sdc``  constraints of the bank alone in the two modes       the repository
+``bct_bank_SS.spef``, ``_TT``, ``_FF``         parasitics of the bank, for flat timing, the         the sign-off run
+                                               sign-off run's extraction
+``bct_bank.func.SS.sdc`` and the rest          plain constraints of the bank alone in each mode     ``make views``
+                                               and corner
 =============================================  ===================================================  ===================
 
 Each Liberty view is written in a session that has only its own corner loaded, because with several corners loaded
@@ -50,20 +54,377 @@ every view takes the slow corner's clock-to-output. It is written from the funct
 ``set_driving_cell`` lines, because a driving cell on the clock port would be counted into every arc. The chip gives
 the real drivers.
 
-The SRAM models have a typical view only and carry a 10% derate at every corner, so every arc through an SRAM, at
-either level, is an estimate. The top's Liberty views say so in their library comment. The bank's views carry no such
-comment.
+The kit has one set of extraction rules, so the three SPEF files of a level hold the same extraction.
 
-The timing model leaves out the exceptions of the SDC that name an end point. These are the bounds of the ring
-interface's crossing between ``clk`` and ``ring_clk``, on paths inside the interface, so we expect no arc at the pins
-to change. Without them the model may be tighter than the design, and this has not been checked against flat timing.
+The views of release 1.1 come from the layouts of its sign-off runs (*Release 1.1*, in the runs).
 
-The kit has one set of extraction rules, so the top has one SPEF for every corner and the bank's three SPEF files hold
-the same extraction. The SDC files take the clock arrival for their port budgets from ``at_mean_arrival``, a procedure
-of the sign-off command's SDC helper, which a chip-level tool must load as well.
+Plain SDC
+~~~~~~~~~
 
-The top's views come from the layout of the top closure (DEF ``bf0f882a0a37``), which passed the whole sign-off run
-(run record *Top closure on the signed bank*).
+The constraints in ``constraints/`` take the clock reference of their port budgets from ``at_mean_arrival``, a
+procedure of the sign-off command's SDC helper. A chip-level timer does not have it, so the hand-off SDC files are
+written as plain SDC by ``scripts/write_plain_sdc.tcl``, one file for each level, mode and corner
+(``bct_bank.func.SS.sdc``, ``bct_top.shift.FF.sdc`` and so on, twelve in all). The flow itself keeps reading
+``constraints/``.
+
+Each file comes from an OpenROAD session that holds one corner only, as the sign-off run resolves the reference
+register of each corner in a session of its own. The session reads the level's final DEF, the cell and macro Liberty of
+that corner as ``flow/lib/kit.tcl`` reads them, for the top the bank's LEF and Liberty view of that corner, and the
+view SPEF of that corner. The script then goes through the constraints command by command:
+
+* comments and blank lines are kept, the helper's ``source`` line and the Tcl variables are left out;
+* every variable and every call of the helper is replaced by its value, with numbers as they stand and objects as
+  ``get_ports``, ``get_pins``, ``get_clocks`` or ``get_lib_cells`` of their full names, each query read back and
+  compared with the objects it stands for;
+* the plain command is read in the same session, so that a later call of the helper sees the plain constraints;
+* the helper marks the clocks propagated when it measures the tree, and the file gets a ``set_propagated_clock`` at
+  that place.
+
+The written file starts with one line that names the script, the constraints, the DEF, the SPEF and the corner, then
+``set_units -time ps -capacitance fF``, and holds only SDC commands and queries. The script fails on any variable,
+expansion or helper call that is left, on a command that is not SDC, and on a name that does not read back. The
+router's own shell runs another branch of the helper, which chose a different register on the same inputs in our
+earlier sessions, so the script runs in OpenROAD only.
+
+Parasitics
+~~~~~~~~~~
+
+The view SPEF of each level and corner (``bct_bank_SS.spef`` to ``bct_top_FF.spef``) is a copy of the sign-off run's
+own extraction, from ``parasitics/<corner>.spef`` of the run in ``build/signoff/<level>``. The kit has one set of
+extraction rules, so the three files of a level are the same. The views rule depends on those files. It stops with a
+``FAIL views`` line when one is missing, and when the run's report does not list the level's final DEF, as it stands,
+among its inputs. The views never fall back on the router's extraction.
+
+The Liberty views are not written from these files:
+
+* the bank's Liberty views are written in the bank's view session from the router's extraction of that session
+  (``build/bct_bank/views/bct_bank_<corner>.spef``, ``c7547121dd7c`` for this layout);
+* the top's Liberty views are written from the final stage's extraction (``build/bct_top/6_final.spef``,
+  ``19812df72617``).
+
+Shift mode and the clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the shift mode our session counted 3194 of the bank's 4986 registers as sinks of the tree, where the sign-off
+run counted all of them. The 1792 registers left out are the ``u_plru.g_set[*].tree[*]`` flops, which are clocked
+through the clock gates ``u_plru.g_set[*].u_gate.u_cell`` (``ICGx1_ASAP7_75t_R``). The order of ``read_spef``, case
+analysis and ``set_propagated_clock`` is the same in both sessions and is not the cause.
+
+The cause is the kit's sequential Liberty. Each ``ICGx*`` cell has a plain CLK to GCLK arc and, beside it, a fall arc
+with ``when : "(ENA) + (!ENA * SE)"``. The shift mode holds ``scan_en``, and so every gate's SE, at 1, which makes
+that condition true. The timer then disables the plain arc of the same pins, so only the falling clock edge passes
+the gate. ``report_arrival`` at ``u_plru.g_set[3].tree[1]$_SDFF_PP0_/CLK`` shows ``(clk v)`` arrivals only, and
+the helper, which counts rising-edge registers, leaves these flops out. The sign-off run reads its own copy of the
+sequential Liberty in which that one ``when`` line of each clock gate's fall arc is blank.
+
+The writer and the check now read the kit through ``build/views/work/kit``, in which the sequential Liberty has that
+condition taken out of the fall arcs (ten lines a file, pulse-width and power conditions kept) and every other file
+is a link to the kit. The edited files equal the sign-off run's copies, blank lines aside. On the current bank layout
+at SS:
+
+=================  =====  ==============  ========  ==================================================
+Liberty            Mode   Sinks of clk    Mean, ps  Reference pin
+=================  =====  ==============  ========  ==================================================
+kit as shipped     func   4986            306.826   ``u_input.stage_data[42]$_DFFE_PP_/CLK``
+kit as shipped     shift  3194            306.172   ``u_tag_pipe.compare_words[129]$_DFFE_PP_/CLK``
+condition removed  shift  4986            306.826   ``u_input.stage_data[42]$_DFFE_PP_/CLK``
+sign-off run       shift  4986            306.826   ``u_input.stage_data[42]$_DFFE_PP_/CLK``
+=================  =====  ==============  ========  ==================================================
+
+The top has clock gates of its own and shows the same. With the kit as shipped its shift file takes
+``u_ingress.g_bank[1].u_lookup_queue.g_bypass.low_select[1]$_DFF_P_/CLK`` for ``clk`` at SS, and the sign-off run
+takes ``u_egress.g_bank[3].u_hit_queue.g_entry[5].data[1]$_DFF_P_/CLK``, as the file now does.
+
+Reference registers
+~~~~~~~~~~~~~~~~~~~
+
+Every reference register of the twelve files equals the sign-off run's of the same mode and corner. The two modes of a
+level give the same registers.
+
+=========  ======  ====================================================================================
+Level      Corner  Reference pins
+=========  ======  ====================================================================================
+bct_bank   SS      ``clk``: ``u_input.stage_data[42]$_DFFE_PP_/CLK``
+bct_bank   TT      ``clk``: ``u_mshr.head[1][1]$_DFFE_PP_/CLK``
+bct_bank   FF      ``clk``: ``u_tag_pipe.compare_words[53]$_DFFE_PP_/CLK``
+bct_top    SS      ``clk``: ``u_egress.g_bank[3].u_hit_queue.g_entry[5].data[1]$_DFF_P_/CLK``,
+                   ``ring_clk``: ``u_ring_if.u_ring_side.busy_count[14]$_DFF_P_/CLK``
+bct_top    TT      ``clk``: ``u_ingress.g_bank[0].u_fill_queue.g_entry[2].data[41]$_DFF_P_/CLK``,
+                   ``ring_clk``: ``u_ring_if.u_ring_side.request$_DFFE_PP_/CLK``
+bct_top    FF      ``clk``: ``u_egress.g_bank[3].u_hit_queue.g_entry[2].data[21]$_DFF_P_/CLK``,
+                   ``ring_clk``: ``u_ring_if.u_ring_side.response_data[23]$_DFFE_PP_/CLK``
+=========  ======  ====================================================================================
+
+Check against the sign-off run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views-sdc`` runs ``scripts/check_plain_sdc.tcl`` in OpenSTA on the views alone, once for each level,
+mode and corner: Liberty of the cells and macros (through ``build/views/work/kit``), the view netlist, the view SPEF
+and plain SDC of that corner, and for the top the bank's view Liberty. No file of the sign-off command is read, and
+the check fails if the helper is loaded or if any object named in the SDC is missing. The check fails when a clock's
+reference register differs from the one that the sign-off run chose. It takes one path to every endpoint, setup and
+hold, as the sign-off run's timing facts list them, and gives each path to the port group of its startpoint and of its
+endpoint. A port group is a section of the level's constraints, named by its heading, split into inputs and outputs.
+
+The tolerance is 1 ps. A group fails when it differs by more than 1 ps, when it is found in one source only or in
+neither, or when it is timed although the constraints untime it (the hold of the top's resets).
+
+The figures below come from ``make check-views-sdc`` on the current layouts, bank DEF ``8151aa584417`` and top DEF
+``4c2e0daebeed``, against the sign-off runs in ``build/signoff/bct_bank`` and ``build/signoff/bct_top`` of those
+layouts (bank SPEF ``ea248069b442``, top SPEF ``88e48ef94758``; view netlists ``a96d9198d4e7`` and
+``2fc1bbb82c94``). Both runs finished their timing sections. Their verdicts are FAIL, on the ``record`` check for
+both and on ``levels`` for the top, which do not touch the timing facts read here.
+
+==========  =====  ===========================  =========================  =============
+Level       Mode   Figures a corner (untimed)   Worst difference, ps       Result
+==========  =====  ===========================  =========================  =============
+bct_bank    func   26                           0.000 at SS, TT and FF     pass
+bct_bank    shift  26                           0.000 at SS, TT and FF     pass
+bct_top     func   26 (1)                       0.000 at SS, TT and FF     pass
+bct_top     shift  10 (1)                       0.000 at SS, TT and FF     pass
+==========  =====  ===========================  =========================  =============
+
+Every figure of the views-only session equals the sign-off run's to the femtosecond, so each table gives one worst
+slack in ps for both.
+
+``bct_bank``, func mode
+
+==============================  =====  ========  ========  ========  ========  ========  ========
+Port group                      Ports  Setup SS  Hold SS   Setup TT  Hold TT   Setup FF  Hold FF
+==============================  =====  ========  ========  ========  ========  ========  ========
+reset inputs                    1      204.1     77.7      281.1     48.8      319.3     30.7
+lookup port inputs              91     36.7      22.2      130.0     24.6      171.7     20.9
+lookup port outputs             1      59.5      223.8     180.2     120.1     251.1     64.8
+fill completion port inputs     61     70.5      59.1      162.5     45.9      205.8     28.5
+fill completion port outputs    1      61.3      225.7     178.6     123.1     247.7     67.8
+configuration chain inputs      51     54.8      70.5      177.9     44.0      239.5     25.4
+configuration chain outputs     51     59.6      185.6     184.3     85.4      256.0     31.5
+scan chains inputs              4      97.4      107.6     213.5     64.6      272.2     30.7
+scan chains outputs             4      184.1     144.8     263.4     77.3      302.2     41.5
+descriptor port outputs         79     43.6      171.7     162.0     85.5      229.5     37.3
+descriptor port inputs          1      143.0     127.4     248.9     76.3      296.6     45.4
+backend port outputs            62     51.5      186.9     173.5     93.3      242.2     43.3
+backend port inputs             7      39.1      128.1     175.8     78.3      244.8     45.9
+==============================  =====  ========  ========  ========  ========  ========  ========
+
+``bct_bank``, shift mode
+
+==============================  =====  ========  ========  ========  ========  ========  ========
+Port group                      Ports  Setup SS  Hold SS   Setup TT  Hold TT   Setup FF  Hold FF
+==============================  =====  ========  ========  ========  ========  ========  ========
+reset inputs                    1      3740.1    77.7      3817.1    48.8      3855.3    30.7
+lookup port inputs              91     3630.7    22.2      3724.0    24.6      3765.7    20.9
+lookup port outputs             1      3595.5    223.8     3716.2    120.1     3787.1    64.8
+fill completion port inputs     61     3654.5    59.1      3746.5    45.9      3789.8    28.5
+fill completion port outputs    1      3597.3    225.7     3714.6    123.1     3783.7    67.8
+configuration chain inputs      51     3590.8    70.5      3713.9    44.0      3775.5    25.4
+configuration chain outputs     51     3595.6    185.6     3720.3    85.4      3792.0    31.5
+scan chains inputs              4      3633.4    107.6     3749.5    64.6      3808.2    30.7
+scan chains outputs             4      3720.1    144.8     3799.4    77.3      3838.2    41.5
+descriptor port outputs         79     3597.6    171.7     3716.0    85.5      3783.5    37.3
+descriptor port inputs          1      3679.0    127.4     3784.9    76.3      3832.6    45.4
+backend port outputs            62     3587.5    186.9     3709.5    93.3      3778.2    43.3
+backend port inputs             7      3575.1    128.1     3711.8    78.3      3780.8    45.9
+==============================  =====  ========  ========  ========  ========  ========  ========
+
+``bct_top``, func mode
+
+==============================  =====  ========  ========  ========  ========  ========  ========
+Port group                      Ports  Setup SS  Hold SS   Setup TT  Hold TT   Setup FF  Hold FF
+==============================  =====  ========  ========  ========  ========  ========  ========
+lookup port inputs              81     334.5     73.5      443.2     48.5      498.9     33.5
+lookup port outputs             1      375.1     233.9     465.9     158.4     518.5     115.8
+fill completion port inputs     65     273.5     77.4      380.6     49.9      435.2     35.8
+fill completion port outputs    1      337.5     224.4     426.0     144.8     475.7     100.0
+descriptor port outputs         81     277.0     118.4     367.5     77.8      422.7     54.2
+descriptor port inputs          1      35.1      69.5      204.1     42.6      295.0     27.3
+backend port outputs            65     268.2     123.9     342.5     89.9      385.4     69.2
+backend port inputs             1      9.6       99.4      165.3     61.6      238.1     35.9
+scan ports inputs               20     212.6     76.4      352.9     56.9      422.9     41.7
+scan ports outputs              20     281.2     215.3     392.7     145.1     451.7     98.9
+ring ports inputs               57     3812.3    33.7      4539.1    18.3      4940.4    11.0
+ring ports outputs              57     5708.8    118.4     5801.0    75.9      5851.0    51.4
+resets inputs                   2      1100.8    untimed   1105.3    untimed   1107.0    untimed
+==============================  =====  ========  ========  ========  ========  ========  ========
+
+``bct_top``, shift mode
+
+===========================  =====  ========  ========  ========  ========  ========  ========
+Port group                   Ports  Setup SS  Hold SS   Setup TT  Hold TT   Setup FF  Hold FF
+===========================  =====  ========  ========  ========  ========  ========  ========
+ports on clk inputs          168    5424.1    69.5      5593.1    42.6      5684.0    27.3
+ports on clk outputs         168    1261.1    118.4     1181.1    77.8      1136.7    54.2
+ports on ring_clk inputs     57     3812.3    33.7      4539.1    18.3      4940.4    11.0
+ports on ring_clk outputs    57     5708.8    118.4     5801.0    75.9      5851.0    51.4
+resets inputs                2      9989.8    untimed   9994.3    untimed   9996.0    untimed
+===========================  =====  ========  ========  ========  ========  ========  ========
+
+A check on a bad input
+~~~~~~~~~~~~~~~~~~~~~~
+
+On a copy of ``bct_bank.func.SS.sdc`` with the line for ``lk_ready`` changed from ``-max 647`` to ``-max 650``, the
+check fails on that group alone::
+
+    lookup port outputs                1 setup      56.478     59.478    -3.000  FAIL differs
+    FAIL plain sdc check bct_bank func SS: 1 of the references and groups' figures fail
+
+On a copy with the reference register ``u_input.stage_data[42]`` replaced by ``u_input.stage_data[41]``, whose mean
+arrival is 0.03 ps earlier, every group stays within the tolerance and the reference fails::
+
+    reference clk: u_input.stage_data[41]$_DFFE_PP_/CLK at 306.795 ps; sign-off u_input.stage_data[42]$_DFFE_PP_/CLK at 306.825 ps  FAIL differs
+
+The views rules fail in the same way on their own bad inputs. A sign-off folder without the SPEF stops with
+``FAIL views: .../bct_top/parasitics/SS.spef is missing``. A sign-off report of an earlier top layout (DEF
+``bf0f882a0a37``) stops with ``FAIL views: no finished sign-off run ... of build/bct_top/6_final.def as it stands``.
+A sequential Liberty whose clock gates lack the conditional arc stops the kit folder with ``FAIL views: ... has clock
+gates but no arc on the condition that is removed``.
+
+Open points
+~~~~~~~~~~~
+
+* A chip-level timer that reads the kit's Liberty as shipped, with OpenSTA as installed here, loses the rising clock
+  at every gated register in the shift mode (1792 in each bank, and the top's own). The plain SDC fixes the reference
+  register, so the port groups are not moved. With the kit as shipped the bank's shift check at SS still passes. The
+  paths inside the blocks are moved, and this check does not compare them. The chip team must read the clock gates'
+  Liberty as described above, or use a timer that keeps the plain arc.
+* The Liberty views are written from the router's extraction, while the SPEF views are the sign-off run's. In our
+  earlier comparison on the release 1.0 views (bank, func, SS, with the sign-off run's own SDC) the two extractions
+  moved the port groups by up to 9.7 ps. This check does not compare the Liberty views.
+* The shift mode's hold exception ``-to`` the D pins of the ``clk`` registers includes the lockup latch
+  ``scan_lockup_16_0/D`` (and the ``ring_clk`` one ``scan_lockup_16_1/D``). The constraint's own comment says that
+  the lockup latches keep every check. The plain SDC and the sign-off run both hold the exception as written.
+* The groups are the constraints' sections. The bank's credit and done ports belong to the descriptor and backend
+  sections and are not groups of their own.
+
+Timing model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make model-vs-flat`` compares the top's Liberty views with flat timing of both levels, arc by arc, at SS and FF.
+The flat side loads the routed netlists and parasitics as ``make top-flat-timing`` does and reads the functional SDC
+without its drivers and port delays, so that every exception of the SDC stays in force. Each port then gets no delay
+outside against the clock of the arc, every input (the clock pins included) a fixed slew and every output a fixed
+load. Each flat figure is formed as the model defines its arc:
+
+* setup of an input: data arrival at the register, less the capture clock's latency, plus the setup time
+* hold of an input: the capture clock's latency, less the data arrival, plus the hold time
+* clock to output: data arrival at the pin after the launch edge, for the late and the early path
+
+A path under an exception (``set_max_delay`` and the like) is given the arc that leaves it the same slack under the
+clock's own check, with the clock's uncertainty. The model's tables are read at the same slew and load, between their
+points. We take two points, 20 ps with 4 fF (the load of the SDC) and 80 ps with 20 fF. The port groups are the
+sections of ``bct_top.func.sdc``: lookup, fill completion, descriptor, backend, scan, ring and resets. ``clk``,
+``ring_clk`` and ``scan_en`` (held by case analysis) are not compared.
+
+An arc is a miss when it is looser than flat timing: a setup or hold requirement or a late clock to output below the
+flat figure, or an early clock to output above it. The target fails on any miss over 5 ps, on a flat path with no
+arc in the model and on a group in which no arc is matched. 5 ps is about 0.5% of the ``clk`` period. It lies above
+the largest difference that we see on the setup and hold arcs of the data ports (3.04 ps at ``scan_in[11]``, whose
+path enters a bank, which the model reads as the bank's own view), and far below the 33 ps setup uncertainty.
+
+The figures below come from ``make model-vs-flat`` on the release layouts, top DEF ``bf0f882a0a37`` and bank DEF
+``05d0c8ba0d64``, and the top's views ``bct_top_SS.lib`` ``87ff02786d6d`` and ``bct_top_FF.lib`` ``b4c1ba82444e``
+(first 12 digits of the SHA-256). For each group, arc and corner the table gives the worst difference over the
+group's arcs and both points, with that arc's model and flat figures, in ps. The difference is the model less flat
+timing, and for the early clock to output flat timing less the model, so a negative difference is looser than flat
+timing. The last column is the same difference with the model's clock to output scaled by the SDC's derate (0.95
+early, 1.05 late). It is printed but not judged.
+
+===============  ===================  ========  =======  =======  ========  =======  =======  ==================
+Group            Arc                  SS model  SS flat  SS diff  FF model  FF flat  FF diff  Derated diff SS/FF
+===============  ===================  ========  =======  =======  ========  =======  =======  ==================
+Lookup           setup                -178.4    -178.3   -0.1     -109.9    -109.7   -0.2
+Lookup           hold                 306.5     306.5    +0.0     189.8     189.8    -0.0
+Lookup           clock to output max  885.4     929.0    -43.5    475.1     498.5    -23.4    +0.0 / +0.3
+Lookup           clock to output min  841.8     800.1    -41.8    452.7     430.2    -22.5    +0.3 / +0.2
+Fill completion  setup                -153.3    -153.2   -0.1     -110.8    -110.7   -0.1
+Fill completion  hold                 293.5     293.5    +0.0     181.8     181.8    +0.0
+Fill completion  clock to output max  795.3     834.5    -39.1    418.2     438.7    -20.5    -0.0 / +0.4
+Fill completion  clock to output min  760.5     722.9    -37.6    400.4     380.5    -19.9    +0.3 / +0.1
+Descriptor       setup                -24.9     -24.9    -0.0     -12.8     -12.7    -0.0
+Descriptor       hold                 321.1     321.1    +0.0     193.7     193.7    +0.0
+Descriptor       clock to output max  789.3     828.0    -38.7    414.5     434.8    -20.3    -0.3 / +0.2
+Descriptor       clock to output min  758.1     720.5    -37.6    398.9     379.3    -19.7    +0.2 / +0.1
+Backend          setup                -74.7     -74.6    -0.1     -34.6     -34.5    -0.1
+Backend          hold                 360.4     360.4    +0.0     205.7     205.7    +0.0
+Backend          clock to output max  788.4     827.2    -38.7    418.8     439.3    -20.6    -0.2 / +0.3
+Backend          clock to output min  751.2     714.0    -37.1    397.2     377.6    -19.6    +0.2 / +0.1
+Scan             setup                -144.2    -141.1   -3.0     -91.5     -88.6    -3.0
+Scan             hold                 280.7     280.7    +0.0     176.8     176.8    +0.0
+Scan             clock to output max  965.3     1011.6   -46.3    515.4     540.5    -25.1    -0.1 / -0.8
+Scan             clock to output min  939.9     892.0    -47.9    499.9     474.2    -25.7    -1.5 / -0.7
+Ring             setup                56.1      56.3     -0.1     29.0      29.1     -0.1
+Ring             hold                 19.9      19.9     +0.0     15.0      15.0     +0.0
+Ring             clock to output max  382.0     403.6    -21.7    180.3     190.3    -10.0    -3.2 / -1.3
+Ring             clock to output min  342.5     325.7    -16.7    163.7     155.7    -8.1     +0.1 / +0.1
+Resets           setup                -433.0    -7.3     -425.7   -237.8    -15.8    -222.0
+===============  ===================  ========  =======  =======  ========  =======  =======  ==================
+
+Result: FAIL. Of 7,208 arcs (both corners and both points), 5,299 are looser than flat timing and 3,599 by more
+than 5 ps. Every flat path has an arc, every model arc has a flat path and every group is matched. The report beside
+the run (``build/handoff/model_vs_flat/report.txt``) lists every arc.
+
+* The setup and hold arcs of all data ports agree with flat timing to 3.04 ps. The bounds of the crossing between
+  ``clk`` and ``ring_clk``, which the model leaves out, change no arc at the pins. Apart from ``scan_out[16]``
+  (below), no port is reached from or reaches a register of the other clock, and the ring ports agree to 0.1 ps.
+* Every clock to output arc is looser than flat timing, by up to 47.9 ps at SS and 25.7 ps at FF, the late arcs
+  short and the early ones long. The views carry their clock to output without the SDC's derate, while their setup
+  and hold arcs include it. With 1.05 and 0.95 applied to the model the two agree to 3.2 ps. A chip that derates the
+  macro's arcs by 5%, as it does any cell's, stays close to flat timing. A chip that does not is optimistic by 5% of
+  each clock to output, and for the same reason the 10% derate of the SRAMs named in the library comment is not in
+  these arcs.
+* The reset arcs are looser by 425.7 ps (``rst_n``) and 56.4 ps (``ring_rst_n``) at SS, and by 222.0 ps and 17.0 ps at
+  FF. The model gives each reset the recovery check of its synchronizer against the clock at the pin, with the tree's
+  insertion delay taken off. The SDC bounds the path from the pin to one period without the clock latency, which
+  leaves a requirement near zero. The difference is about the insertion delay less the setup uncertainty. The SDC's
+  ``set_max_delay`` from the reset pins is thus left out of the model too, not only the exceptions that name an end
+  point.
+* ``scan_out[16]`` has one arc only, from the falling edge of ``ring_clk``, because chain 16 ends on a lockup latch of
+  that tree. We compare it with flat timing against ``ring_clk``, where it follows the other clock to output arcs
+  (14.3 ps looser at SS). The functional SDC gives ``scan_out`` a ``clk`` budget, under which this path is a crossing
+  bounded by 1111 ps, and the chip must time it as one.
+
+``make model-vs-flat-fault`` sets one setup table of ``lk_data[5]`` in a copy of the SS view to -500 ps and compares
+again. It failed and named that arc, 312.5 ps looser than flat timing::
+
+    MISS SS lookup port setup: lk_data[5] rise from clk rise (slew 80 ps, load 20 fF) model -500.0 flat -187.5
+    looser by 312.5 ps (u_ingress.west_lookup[5]$_DFFE_PP_/D)
+
+A copy of the SDC with one more section, whose port does not exist, failed with ``no arc matched in the groups
+spare port at SS, spare port at FF``. The comparison was run at SS and FF only, in the functional mode only, and at
+the two points above. The TT views and the shift mode are not compared.
+
+Estimates in the bank's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM models have a typical view only, so an arc whose worst path passes through an SRAM is an estimate. The
+top's views say so for all their arcs in the library comment. The bank's views now name the pins with such an arc in
+theirs. The view's session traces each port's worst late and early path, and for the clock pin the worst path
+between registers, which sets the minimum period, and marks a pin where an instance of ``fakeram_256x64`` or
+``fakeram7_64x28`` lies on the path. At SS, TT and FF no pin is marked, because every port of the bank is registered
+and the worst register path passes through no SRAM. Each view's comment reads:
+
+    Estimates: arcs through the SRAMs, which rest on their typical-only views with a 10% derate. Pins with such an
+    arc: none.
+
+The new views are ``bct_bank_SS.lib`` ``73889042ae88``, ``bct_bank_TT.lib`` ``95bd59be5477`` and ``bct_bank_FF.lib``
+``991704d1bef1``, written from the release bank (DEF ``05d0c8ba0d64``). Beyond the comment they equal the release
+views, and the bank's LEF, netlist and SPEF files are unchanged.
+
+``make bank-estimates`` checks the written views. It writes each view again in a session of its own, then once more
+with every timing arc of the two SRAMs disabled, and an arc changes between the two exactly when its worst path
+passes through an SRAM. The pins whose arcs change must be the marked ones. It passed at all three corners with no
+pin. At TT the insertion delay arc of ``clk`` changes, which we take to mean that an SRAM clock pin, no sink once
+its arcs are disabled, is the latest sink of the tree there. Such arcs end at the SRAM and pass through none of its
+arcs, so they are listed and not judged.
+``make bank-estimates-fault`` failed on a copy of the SS view that marks ``lk_ready``, and with the output buffer
+cell ``BUFx2_ASAP7_75t_R`` disabled in place of the SRAMs (289 pins with an arc through it and no mark).
+
+The marking follows one worst path at the view's own slews, while the check sees a change anywhere in the tables. In
+a probe with ``BUFx2_ASAP7_75t_R`` in place of the SRAMs, the marking found 284 pins and the check 289. The other five
+(the minimum period of ``clk``, ``fill_data[56]``, ``fill_valid``, ``lk_data[4]`` and ``lk_valid``) have paths
+without the buffer that are nearly as slow at other points of their tables. With the SRAMs both find none, but a
+later layout with a near tie through an SRAM would fail the check until the marking follows the tables. The top's
+views keep their general comment, and which of their arcs pass through an SRAM has not been checked.
 
 Port budgets
 ------------
@@ -87,120 +448,257 @@ The minimum delay outside is 0 ps for all ports.
 Partition budgets in place
 --------------------------
 
-The bank is signed off alone, with 647 ps outside on every port and a minimum outside delay of 0 ps (*Strathspey-BCT
-specification*, section Bank port budgets). ``make budgets`` checks that the top keeps to these budgets at each of
-the four positions. It times the top's final netlist and parasitics against the bank's Liberty view of each corner,
-setup at SS and hold at SS and FF, in both modes. The shift mode has 6,000 ps outside on every bank port.
+The bank is signed off alone on one set of port budgets, split by port group (*Strathspey-BCT specification*,
+section Bank port budgets). ``make budgets`` checks that the top keeps to them at each of the four positions. It
+times the top's final netlist and parasitics against the bank's Liberty view of each corner, setup at SS and hold at
+SS and FF, in both modes. The shift mode has 6,000 ps outside on every bank port and the functional minimums.
 
 Each figure is counted as the bank's constraints count the budget, from the clock arrival at the bank register
 nearest the mean arrival of all its registers. A session of the bank alone, on its own constraints, gives that
 reference. For an input the figure is the top's latest (setup) or earliest (hold) arrival at the pin after the
 reference. For an output it is the outside delay that the top uses up to its required time at the pin (setup), or the
 outside minimum delay that the top leaves (hold). A setup figure must not exceed the budget, and a hold figure must not
-be negative. Each port's budget is read from the timer's own copy of the bank's constraints, and the bank's output
+be below it. Each port's budget is read from the timer's own copy of the bank's constraints, and the bank's output
 times are read as sign-off reads them (from the late arrival at the reference register for setup, the early one for
 hold).
 
-We count conservatively at the boundary:
+The boundary is counted as follows:
 
 * The bank's times move into the top's frame by the top's clock arrival at the bank's ``clk`` pin, early where the
-  bank captures and late where it launches. The clock path that the two levels share gets no reconvergence credit,
-  because the bank's own analysis gives none at its input ports. Flat timing gives that credit back.
+  bank captures and late where it launches. The top's clock path from its root to the branch towards the bank is one
+  physical path, derated late on one side of the crossing and early on the other, so each figure gets the
+  reconvergence credit that the top's timer gives for it. The credit is read from the worst path of the pin, timed
+  with credit in the top session: into an input that path ends at the view's check against the ``clk`` pin, and out
+  of an output it starts at the ``clk`` pin. The bank's own analysis starts at its ``clk`` pin and never sees the
+  top's clock path. A pin whose credited path is not found fails the check. On the release 1.0 layouts the outputs
+  already had this credit and the inputs had none. Five credits were compared with ``report_checks`` of the same
+  paths in a flat session of both levels and were equal to 0.01 ps. The scan inputs get no credit, because they come
+  from the top's ``scan_in`` ports, whose input delay counts from a reference register.
 * The bank's constraints time its outputs into 2 fF and its inputs behind a BUFx2. The check sweeps the bank's slack
-  over load and input edge and charges the top for the load and edge that it really puts on each pin (up to 23.7 fF
-  and 132 ps).
+  over load and input edge and charges the top for the load and edge that it really puts on each pin.
 * The bank's reference is measured with an ideal edge at its clock pin. The slew of the top's clock at the pin adds a
   few ps inside the bank, which the check does not count.
 
-Each cell gives the worst figure of the group and, in parentheses, its margin to the budget, both in ps. The report
-beside the run lists every pin. ``make budgets BUDGET_TIGHTEN_PS=N`` takes N ps off every budget and leaves this
-table alone. On the layout of the table it passes at N = -218 and fails at N = -217, on ``u_bank0/miss_valid``
-alone, so the check is seen to judge each pin.
+The table below is the check on the final layouts of release 1.1. Every one of the 9,936 pin checks passes. ``make
+budgets BUDGET_TIGHTEN_PS=N`` takes N ps off every budget and leaves this table alone, so that the check can be seen
+to judge each pin.
 
-The top does not keep to the bank's budget. The worst setup figure is 217 ps over at ``miss_valid`` and the worst
-hold figure 56 ps short at ``hit_data``, in every position. Flat timing of both levels passes, because the bank's
-own paths to and from its pins are far shorter than its 431 ps inside share. The top's side of the east ports runs
-through the queues, the pair merges and the FIFO's write port (620 to 760 ps, 7 to 18 cells, up to 6 hold buffers).
-The 5% derate on about 500 ps of clock path that the two levels do not share takes another 52 to 57 ps at SS and
-27 to 29 ps at FF, always from the outside share, and the specification's first estimate had neither term.
+What was changed
+~~~~~~~~~~~~~~~~
 
-A split by port group was derived from these figures (outside from 712 to 887 ps, and minimum output delays down to
--70 ps), and it met both the bank's own timing and this check on three top layouts, with margins of 4 to 6 ps. With
-it the bank was rebuilt (its own flow met setup with 21.7 ps and hold with 5.7 ps), and the top was resynthesized on
-the new views. That top's global route then overflowed (GRT-0116) on two gcell edges of one net into
-``u_bank3/lk_data[81]``, whose driver the placement had put 42 um north of the pin. A second try, with the global
-router's rounds raised from its early end to 100, ended the same way. The pin lies in a gcell that the bank's west
-edge cuts (24.192 um lies inside the gcell from 23.94 to 24.51 um), so that gcell has no free horizontal track, and
-the route reached it along the column of such gcells. The split was therefore set aside and the signed bank's constraints stand.
-The check fails on them, and the partition budgets are open.
+Release 1.0 failed 695 of the 9,936 pin checks, by up to 217 ps of setup (``u_bank0/miss_valid``) and 56 ps of hold
+(``u_bank0/hit_data[60]``). ``make boundary-report`` gives, for each bank and port group, the worst paths with their
+cells and places, the farthest top register, the clock branch with its derate cost and the skew from the bank's
+launch registers, and it found these causes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Group, 1.0 figure
+     - Cause in the worst path
+     - Fix
+   * - backend setup -217 ps, descriptor setup -111 ps
+     - ``hit_*`` and ``miss_*`` ran through the egress queues' bypass, the pair merges and the FIFO's write port in one cycle (620 to 760 ps, 7 to 18 cells)
+     - egress queues without bypass
+   * - configuration exit -119 ps
+     - the egress station's register stood 207 um north of ``u_bank3``'s ``cfg_out`` pins
+     - hop register beside ``u_bank3``
+   * - scan exit -120 ps
+     - ``u_bank3``'s chains ran 240 to 260 um to the north edge
+     - bank chain ports beside their banks
+   * - lookup setup -76 ps
+     - the queue's read pointer and count fanned out through a decode to the 90-bit mux (9 to 10 cells), from a driver up to 98 um from the pin
+     - one-hot and duplicated selects, drivers in a band by the bank
+   * - descriptor and backend hold -56 ps, lookup and fill hold -39 ps
+     - a top register takes the bank output with only wire, and is clocked about 40 ps after the bank's launch at the early side (derate on unshared clock)
+     - negative minimum delays on the bank outputs
+
+Before and after, the worst figure of each group over the four positions against the budget of its release, in ps
+(``make budgets`` on the release 1.0 layouts with the reconvergence credit, and on the release 1.1 layouts):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 30 25
+
+   * - Group
+     - setup SS, 1.0
+     - setup SS, 1.1
+     - hold SS, 1.0
+   * - reset
+     - 542.2 of 647
+     - 444.9 of 647
+     - 275.8 above 0
+   * - lookup
+     - 694.6 of 647
+     - 623.6 of 705 (inputs)
+     - -39.2 below 0
+   * - fill
+     - 680.0 of 647
+     - 678.0 of 695 (inputs)
+     - -21.5 below 0
+   * - configuration
+     - 766.1 of 647
+     - 409.1 of 647
+     - 5.0 above 0
+   * - scan
+     - 767.5 of 647
+     - 580.3 of 647
+     - 2.5 above 0
+   * - descriptor
+     - 758.2 of 647
+     - 577.4 of 665
+     - -55.7 below 0
+   * - backend
+     - 864.2 of 647
+     - 551.4 of 647
+     - -41.7 below 0
+
+In release 1.1 every hold figure is within its group's minimum (table below).
+
+Further figures of the boundary report, release 1.0 against release 1.1:
+
+* The cell that drives a bank's lookup or fill pin stands at most 44 um from it on the final layout (``u_bank3``
+  ``fill_data``), against up to 98 um on the release 1.0 final layout (``u_bank0`` ``fill_data``), Manhattan from
+  the cell's centre to the pin. The registers behind those drivers stand up to 198 um away, as the shared stage
+  registers did before. The farthest top register on the chain exits fell
+  from 216 to 23 um (configuration) and from 224 to 35 um (scan). The egress queue entries were not guided (see
+  below), and the farthest register behind ``hit_valid`` is 309 um from its pin, against 221 um.
+* The derate cost of the unshared clock path, the greatest over a bank's groups at SS setup, is 41.8, 42.6, 42.1
+  and 42.2 ps for ``u_bank0`` to ``u_bank3``, against 45.5, 45.6, 47.5 and 47.5 ps. At FF hold it is 23.1 to 24.3 ps,
+  against 25.4 to 25.9 ps. The branch to each bank's ``clk`` pin still leaves the tree at or near its root.
+* The skew from the bank's launch registers to the top registers that take the descriptor and backend outputs, at
+  the hold side at SS, runs from -98.7 to -42.1 ps at its least and 64 to 89 ps at its greatest, against -93.5 to
+  -74.9 ps and 68 to 115 ps.
+
+Tried and set aside
+~~~~~~~~~~~~~~~~~~~
+
+* *Clocking the top's capture registers with the bank's launch.* Each bank's twelve egress clock gates were given a
+  buffer of their own, driven from the tree net that brought the entries earliest. Their latest arrival fell from
+  558 to 634 ps to 514 to 540 ps, not to the bank's launch, because a gate and its own net take about 160 ps. The
+  entries then launched early into the merges and the east port register, and the tree stage added 2,661 hold
+  buffers, mostly on the merge logic and ``hit_data``. The hold allowance is carried by the budgets instead.
+* *A late branch for each bank's clock pin.* The bank pins were moved from the tree builder's own branch to the net
+  of the register tree that carries the bank's west registers and comes nearest their arrival. The derate cost of
+  the lookup group fell from 35 to 32 ps at ``u_bank0``, others did not change or grew, and ``u_bank3``'s lookup
+  figures grew by about 90 ps in both setup and hold, because its west registers sit on two subtrees. The tree
+  builder gives no control of where the branches form.
+* *Port registers in regions.* The placer keeps every other cell out of a region. Bands that held the queue entries
+  beside the banks on either strip cost 100 to 800 ps of setup, as the egress or ingress they displaced spread into
+  the north channel. Only the pin drivers, which are small cells and fit in the bank's halo, are guided.
+
+Gcells cut by the banks' edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget split of release 1.0 was set aside because global routing overflowed at ``u_bank3/lk_data[81]``, whose
+gcell is cut by the bank's west edge. The router forms its gcells 0.57 um square from the die's lower left corner: 15
+times the middle of the mean track pitches of M2, M3 and M4, each rounded down to an even number of nm. No command
+or variable sets the size or the origin; a grid written into the database beforehand is overwritten, and
+``global_route -grid_origin`` only moves the guides it writes. The bank is 291.33 um wide, 511 gcells and 0.06 um,
+so its west and east edges cannot both lie on gcell lines within the frozen outline.
+
+``make check-bank-gcells`` (``scripts/check_bank_gcells.tcl``) lists the gcell of every bank pin from the grid that
+the router saved, or formed by the router's rule, and fails on any pin in a gcell that a bank edge cuts. On the 1.0
+layout and on the 1.1 layout all 1,664 bank pins lie in cut gcells (west strip 24.192 um). With the west strip at
+25.65 um the 1,068 west pins passed and the 596 east pins failed, and global routing then overflowed in the cut
+gcells at the east edges (x = 316.35 to 316.92 um), so the strips stay as frozen. The 1.1 layouts route without
+overflow. The check stays open and is not among the own checks, because no placement within the frozen bank width
+can pass it.
 
 .. budgets begin
 
-Written by ``make budgets`` at commit ``b395098``, from the files (first 12 digits of their SHA-256):
-``bct_top/6_final.def`` bf0f882a0a37, ``bct_top/6_final.spef`` 66ff30409f7c, ``bct_bank/6_final.def`` 05d0c8ba0d64,
-``views/bct_bank_SS.lib`` a390d7c71775.
+Written by ``make budgets`` at commit ``9d69937`` with local changes, from the files (first 12 digits of their
+SHA-256): ``bct_top/6_final.def`` 4c2e0daebeed, ``bct_top/6_final.spef`` 19812df72617, ``bct_bank/6_final.def``
+8151aa584417, ``views/bct_bank_SS.lib`` 8c0a9f650321.
 
-=============  ====  ==============  ========  ================  ================  ================  ================
-Group          Edge  Check           Budget    u_bank0           u_bank1           u_bank2           u_bank3
-=============  ====  ==============  ========  ================  ================  ================  ================
-reset          west  func setup SS   647 max   549.9 (+97.1)     451.6 (+195.4)    366.0 (+281.0)    513.0 (+134.0)
-lookup         west  func setup SS   647 max   635.5 (+11.5)     614.6 (+32.4)     722.6 (-75.6)     661.5 (-14.5)
-fill           west  func setup SS   647 max   627.9 (+19.1)     687.7 (-40.7)     628.1 (+18.9)     601.9 (+45.1)
-configuration  west  func setup SS   647 max   346.3 (+300.7)    357.3 (+289.7)    358.3 (+288.7)    766.1 (-119.1)
-scan           west  func setup SS   647 max   706.6 (-59.6)     689.4 (-42.4)     756.4 (-109.4)    767.5 (-120.5)
-descriptor     east  func setup SS   647 max   687.2 (-40.2)     704.2 (-57.2)     732.4 (-85.4)     758.2 (-111.2)
-backend        east  func setup SS   647 max   864.2 (-217.2)    818.2 (-171.2)    819.5 (-172.5)    839.3 (-192.3)
-credits        east  func setup SS   647 max   311.6 (+335.4)    251.1 (+395.9)    341.1 (+305.9)    389.3 (+257.7)
-done           east  func setup SS   647 max   464.3 (+182.7)    392.2 (+254.8)    283.1 (+363.9)    196.7 (+450.3)
-reset          west  func hold SS    0 min     403.8 (+403.8)    322.2 (+322.2)    247.8 (+247.8)    371.9 (+371.9)
-lookup         west  func hold SS    0 min     69.0 (+69.0)      -39.2 (-39.2)     -27.4 (-27.4)     -19.5 (-19.5)
-fill           west  func hold SS    0 min     67.0 (+67.0)      22.0 (+22.0)      3.4 (+3.4)        -21.6 (-21.6)
-configuration  west  func hold SS    0 min     70.9 (+70.9)      54.2 (+54.2)      73.4 (+73.4)      5.0 (+5.0)
-scan           west  func hold SS    0 min     2.4 (+2.4)        40.0 (+40.0)      100.3 (+100.3)    119.2 (+119.2)
-descriptor     east  func hold SS    0 min     -55.7 (-55.7)     -33.2 (-33.2)     -34.9 (-34.9)     -43.8 (-43.8)
-backend        east  func hold SS    0 min     75.4 (+75.4)      9.6 (+9.6)        -41.7 (-41.7)     -31.4 (-31.4)
-credits        east  func hold SS    0 min     79.6 (+79.6)      108.2 (+108.2)    78.7 (+78.7)      75.6 (+75.6)
-done           east  func hold SS    0 min     238.4 (+238.4)    167.9 (+167.9)    114.0 (+114.0)    60.8 (+60.8)
-reset          west  func hold FF    0 min     234.5 (+234.5)    188.2 (+188.2)    142.1 (+142.1)    221.0 (+221.0)
-lookup         west  func hold FF    0 min     22.4 (+22.4)      -20.7 (-20.7)     -7.1 (-7.1)       -7.4 (-7.4)
-fill           west  func hold FF    0 min     38.3 (+38.3)      14.2 (+14.2)      3.2 (+3.2)        -8.7 (-8.7)
-configuration  west  func hold FF    0 min     30.3 (+30.3)      16.3 (+16.3)      28.6 (+28.6)      9.5 (+9.5)
-scan           west  func hold FF    0 min     -6.2 (-6.2)       24.9 (+24.9)      46.4 (+46.4)      60.8 (+60.8)
-descriptor     east  func hold FF    0 min     -31.1 (-31.1)     -19.6 (-19.6)     -14.4 (-14.4)     -27.1 (-27.1)
-backend        east  func hold FF    0 min     33.9 (+33.9)      6.6 (+6.6)        -20.2 (-20.2)     -13.9 (-13.9)
-credits        east  func hold FF    0 min     40.5 (+40.5)      55.8 (+55.8)      33.3 (+33.3)      30.7 (+30.7)
-done           east  func hold FF    0 min     130.0 (+130.0)    78.7 (+78.7)      47.4 (+47.4)      26.0 (+26.0)
-reset          west  shift setup SS  6000 max  549.9 (+5450.1)   451.6 (+5548.4)   366.0 (+5634.0)   513.0 (+5487.0)
-lookup         west  shift setup SS  6000 max  635.5 (+5364.5)   614.6 (+5385.4)   722.6 (+5277.4)   661.5 (+5338.5)
-fill           west  shift setup SS  6000 max  627.9 (+5372.1)   687.7 (+5312.3)   628.1 (+5371.9)   601.9 (+5398.1)
-configuration  west  shift setup SS  6000 max  346.3 (+5653.7)   357.3 (+5642.7)   358.3 (+5641.7)   766.1 (+5233.9)
-scan           west  shift setup SS  6000 max  4262.6 (+1737.4)  4245.4 (+1754.6)  4312.4 (+1687.6)  4323.5 (+1676.5)
-descriptor     east  shift setup SS  6000 max  687.2 (+5312.8)   704.2 (+5295.8)   732.4 (+5267.6)   758.2 (+5241.8)
-backend        east  shift setup SS  6000 max  864.2 (+5135.8)   818.2 (+5181.8)   819.5 (+5180.5)   839.3 (+5160.7)
-credits        east  shift setup SS  6000 max  311.6 (+5688.4)   251.1 (+5748.9)   341.1 (+5658.9)   389.3 (+5610.7)
-done           east  shift setup SS  6000 max  464.3 (+5535.7)   392.2 (+5607.8)   283.1 (+5716.9)   196.7 (+5803.3)
-reset          west  shift hold SS   0 min     403.8 (+403.8)    322.2 (+322.2)    247.8 (+247.8)    371.9 (+371.9)
-lookup         west  shift hold SS   0 min     69.0 (+69.0)      -39.2 (-39.2)     -27.4 (-27.4)     -19.5 (-19.5)
-fill           west  shift hold SS   0 min     67.0 (+67.0)      22.0 (+22.0)      3.4 (+3.4)        -21.6 (-21.6)
-configuration  west  shift hold SS   0 min     70.9 (+70.9)      54.2 (+54.2)      73.4 (+73.4)      5.0 (+5.0)
-scan           west  shift hold SS   0 min     2.4 (+2.4)        40.0 (+40.0)      100.3 (+100.3)    119.2 (+119.2)
-descriptor     east  shift hold SS   0 min     -55.7 (-55.7)     -33.2 (-33.2)     -34.9 (-34.9)     -43.8 (-43.8)
-backend        east  shift hold SS   0 min     75.4 (+75.4)      9.6 (+9.6)        -41.7 (-41.7)     -31.4 (-31.4)
-credits        east  shift hold SS   0 min     79.6 (+79.6)      108.2 (+108.2)    78.7 (+78.7)      75.6 (+75.6)
-done           east  shift hold SS   0 min     238.4 (+238.4)    167.9 (+167.9)    114.0 (+114.0)    60.8 (+60.8)
-reset          west  shift hold FF   0 min     234.5 (+234.5)    188.2 (+188.2)    142.1 (+142.1)    221.0 (+221.0)
-lookup         west  shift hold FF   0 min     22.4 (+22.4)      -20.7 (-20.7)     -7.1 (-7.1)       -7.4 (-7.4)
-fill           west  shift hold FF   0 min     38.3 (+38.3)      14.2 (+14.2)      3.2 (+3.2)        -8.7 (-8.7)
-configuration  west  shift hold FF   0 min     30.3 (+30.3)      16.3 (+16.3)      28.6 (+28.6)      9.5 (+9.5)
-scan           west  shift hold FF   0 min     -6.2 (-6.2)       24.9 (+24.9)      46.4 (+46.4)      60.8 (+60.8)
-descriptor     east  shift hold FF   0 min     -31.1 (-31.1)     -19.6 (-19.6)     -14.4 (-14.4)     -27.1 (-27.1)
-backend        east  shift hold FF   0 min     33.9 (+33.9)      6.6 (+6.6)        -20.2 (-20.2)     -13.9 (-13.9)
-credits        east  shift hold FF   0 min     40.5 (+40.5)      55.8 (+55.8)      33.3 (+33.3)      30.7 (+30.7)
-done           east  shift hold FF   0 min     130.0 (+130.0)    78.7 (+78.7)      47.4 (+47.4)      26.0 (+26.0)
-=============  ====  ==============  ========  ================  ================  ================  ================
+=============  ====  ==============  ==============  ================  ================  ================  ================
+Group          Edge  Check           Budget          u_bank0           u_bank1           u_bank2           u_bank3
+=============  ====  ==============  ==============  ================  ================  ================  ================
+reset          west  func setup SS   647 max         260.3 (+386.7)    302.1 (+344.9)    391.0 (+256.0)    444.9 (+202.1)
+lookup         west  func setup SS   647 to 705 max  575.9 (+129.1)    528.9 (+176.1)    597.6 (+107.4)    623.6 (+81.4)
+fill           west  func setup SS   647 to 695 max  678.0 (+17.0)     649.1 (+45.9)     600.9 (+94.1)     598.9 (+96.1)
+configuration  west  func setup SS   647 max         369.6 (+277.4)    397.6 (+249.4)    409.1 (+237.9)    398.5 (+248.5)
+scan           west  func setup SS   647 max         548.4 (+98.6)     580.3 (+66.7)     570.6 (+76.4)     580.1 (+66.9)
+descriptor     east  func setup SS   665 max         425.6 (+239.4)    497.8 (+167.2)    561.3 (+103.7)    577.4 (+87.6)
+backend        east  func setup SS   647 max         551.4 (+95.6)     456.6 (+190.4)    425.8 (+221.2)    350.9 (+296.1)
+credits        east  func setup SS   647 max         329.8 (+317.2)    222.9 (+424.1)    309.4 (+337.6)    410.3 (+236.7)
+done           east  func setup SS   647 max         477.9 (+169.1)    405.4 (+241.6)    324.1 (+322.9)    321.4 (+325.6)
+reset          west  func hold SS    0 min           197.5 (+197.5)    251.9 (+251.9)    313.2 (+313.2)    360.3 (+360.3)
+lookup         west  func hold SS    -80 to 0 min    -53.3 (+26.7)     -26.7 (+53.3)     -25.9 (+54.1)     -42.4 (+37.6)
+fill           west  func hold SS    -80 to 0 min    -34.8 (+45.2)     -23.8 (+56.2)     -18.6 (+61.4)     -46.2 (+33.8)
+configuration  west  func hold SS    -95 to 0 min    98.7 (+98.7)      81.8 (+176.8)     83.6 (+178.6)     -74.3 (+20.7)
+scan           west  func hold SS    -40 to -30 min  -16.3 (+23.7)     -5.7 (+34.3)      -11.2 (+28.8)     -10.5 (+29.5)
+descriptor     east  func hold SS    -95 min         -55.1 (+39.9)     -49.5 (+45.5)     -50.9 (+44.1)     -32.7 (+62.3)
+backend        east  func hold SS    -95 min         25.7 (+120.7)     -26.4 (+68.6)     -57.5 (+37.5)     -50.3 (+44.7)
+credits        east  func hold SS    0 min           119.7 (+119.7)    150.5 (+150.5)    145.2 (+145.2)    106.7 (+106.7)
+done           east  func hold SS    0 min           259.5 (+259.5)    238.6 (+238.6)    137.5 (+137.5)    104.0 (+104.0)
+reset          west  func hold FF    0 min           108.2 (+108.2)    142.8 (+142.8)    177.5 (+177.5)    204.6 (+204.6)
+lookup         west  func hold FF    -80 to 0 min    -25.5 (+54.5)     65.3 (+65.3)      70.2 (+70.2)      55.0 (+55.0)
+fill           west  func hold FF    -80 to 0 min    -12.5 (+67.5)     -3.8 (+76.2)      41.4 (+41.4)      50.4 (+50.4)
+configuration  west  func hold FF    -95 to 0 min    39.0 (+39.0)      28.6 (+123.6)     33.2 (+128.2)     -24.0 (+71.0)
+scan           west  func hold FF    -40 to -30 min  -14.3 (+25.7)     5.6 (+35.6)       4.0 (+34.0)       1.9 (+31.9)
+descriptor     east  func hold FF    -95 min         -28.4 (+66.6)     -32.1 (+62.9)     -31.9 (+63.1)     -14.4 (+80.6)
+backend        east  func hold FF    -95 min         4.6 (+99.6)       -24.1 (+70.9)     -40.3 (+54.7)     -34.9 (+60.1)
+credits        east  func hold FF    0 min           54.3 (+54.3)      70.9 (+70.9)      73.8 (+73.8)      55.5 (+55.5)
+done           east  func hold FF    0 min           152.7 (+152.7)    125.0 (+125.0)    69.5 (+69.5)      55.7 (+55.7)
+reset          west  shift setup SS  6000 max        260.3 (+5739.7)   302.1 (+5697.9)   391.0 (+5609.0)   444.9 (+5555.1)
+lookup         west  shift setup SS  6000 max        575.9 (+5424.1)   528.9 (+5471.1)   597.6 (+5402.4)   623.6 (+5376.4)
+fill           west  shift setup SS  6000 max        678.0 (+5322.0)   649.1 (+5350.9)   600.9 (+5399.1)   598.9 (+5401.1)
+configuration  west  shift setup SS  6000 max        369.6 (+5630.4)   397.6 (+5602.4)   409.1 (+5590.9)   398.5 (+5601.5)
+scan           west  shift setup SS  6000 max        4104.4 (+1895.6)  4136.3 (+1863.7)  4126.6 (+1873.4)  4136.1 (+1863.9)
+descriptor     east  shift setup SS  6000 max        425.6 (+5574.4)   497.8 (+5502.2)   561.3 (+5438.7)   577.4 (+5422.6)
+backend        east  shift setup SS  6000 max        551.4 (+5448.6)   456.6 (+5543.4)   425.8 (+5574.2)   350.9 (+5649.1)
+credits        east  shift setup SS  6000 max        329.8 (+5670.2)   222.9 (+5777.1)   309.4 (+5690.6)   410.3 (+5589.7)
+done           east  shift setup SS  6000 max        477.9 (+5522.1)   405.4 (+5594.6)   324.1 (+5675.9)   321.4 (+5678.6)
+reset          west  shift hold SS   0 min           197.5 (+197.5)    251.9 (+251.9)    313.2 (+313.2)    360.3 (+360.3)
+lookup         west  shift hold SS   -80 to 0 min    -53.3 (+26.7)     -26.7 (+53.3)     -25.9 (+54.1)     -42.4 (+37.6)
+fill           west  shift hold SS   -80 to 0 min    -34.8 (+45.2)     -23.8 (+56.2)     -18.6 (+61.4)     -46.2 (+33.8)
+configuration  west  shift hold SS   -95 to 0 min    98.7 (+98.7)      81.8 (+176.8)     83.6 (+178.6)     -74.3 (+20.7)
+scan           west  shift hold SS   -40 to -30 min  -16.3 (+23.7)     -5.7 (+34.3)      -11.2 (+28.8)     -10.5 (+29.5)
+descriptor     east  shift hold SS   -95 min         -55.1 (+39.9)     -49.5 (+45.5)     -50.9 (+44.1)     -32.7 (+62.3)
+backend        east  shift hold SS   -95 min         25.7 (+120.7)     -26.4 (+68.6)     -57.5 (+37.5)     -50.3 (+44.7)
+credits        east  shift hold SS   0 min           119.7 (+119.7)    150.5 (+150.5)    145.2 (+145.2)    106.7 (+106.7)
+done           east  shift hold SS   0 min           259.5 (+259.5)    238.6 (+238.6)    137.5 (+137.5)    104.0 (+104.0)
+reset          west  shift hold FF   0 min           108.2 (+108.2)    142.8 (+142.8)    177.5 (+177.5)    204.6 (+204.6)
+lookup         west  shift hold FF   -80 to 0 min    -25.5 (+54.5)     65.3 (+65.3)      70.2 (+70.2)      55.0 (+55.0)
+fill           west  shift hold FF   -80 to 0 min    -12.5 (+67.5)     -3.8 (+76.2)      41.4 (+41.4)      50.4 (+50.4)
+configuration  west  shift hold FF   -95 to 0 min    39.0 (+39.0)      28.6 (+123.6)     33.2 (+128.2)     -24.0 (+71.0)
+scan           west  shift hold FF   -40 to -30 min  -14.3 (+25.7)     5.6 (+35.6)       4.0 (+34.0)       1.9 (+31.9)
+descriptor     east  shift hold FF   -95 min         -28.4 (+66.6)     -32.1 (+62.9)     -31.9 (+63.1)     -14.4 (+80.6)
+backend        east  shift hold FF   -95 min         4.6 (+99.6)       -24.1 (+70.9)     -40.3 (+54.7)     -34.9 (+60.1)
+credits        east  shift hold FF   0 min           54.3 (+54.3)      70.9 (+70.9)      73.8 (+73.8)      55.5 (+55.5)
+done           east  shift hold FF   0 min           152.7 (+152.7)    125.0 (+125.0)    69.5 (+69.5)      55.7 (+55.7)
+=============  ====  ==============  ==============  ================  ================  ================  ================
 
-Result: FAIL, 695 of 9936 pin checks over budget and 0 problems; worst setup margin -217.2 ps at
-``u_bank0/miss_valid`` (func SS); worst hold margin -55.7 ps at ``u_bank0/hit_data[60]`` (func SS).
+The figures above include the reconvergence credit of each pin's worst path. The least and the most credit of
+each group, in ps, over both modes and both checks of a corner:
+
+=============  ======  ===========  ===========  ============  ============
+Group          Corner  u_bank0      u_bank1      u_bank2       u_bank3
+=============  ======  ===========  ===========  ============  ============
+reset          SS      8.0          21.4         13.8          13.8
+lookup         SS      8.0          21.4         13.8          13.8
+fill           SS      8.0          21.4         13.8          13.8
+configuration  SS      8.0          8.0 to 13.8  13.8 to 20.6  13.8 to 20.6
+scan           SS      0.0 to 14.3  0.0 to 8.0   0.0 to 8.0    0.0 to 8.0
+descriptor     SS      14.3         8.0          8.0           8.0
+backend        SS      14.3         8.0          8.0           8.0
+credits        SS      14.3         8.0          8.0           8.0
+done           SS      14.3         8.0          8.0           8.0
+reset          FF      3.6          10.9         6.8           6.8
+lookup         FF      3.6          10.9         6.8           6.8
+fill           FF      3.6          10.9         6.8           6.8
+configuration  FF      3.6          3.6 to 6.8   6.8 to 11.2   6.8 to 11.2
+scan           FF      0.0 to 3.6   0.0 to 10.9  0.0 to 6.8    0.0 to 6.8
+descriptor     FF      7.0          3.6          3.6           3.6
+backend        FF      7.0          3.6          3.6           3.6
+credits        FF      7.0          3.6          3.6           3.6
+done           FF      7.0          3.6          3.6           3.6
+=============  ======  ===========  ===========  ============  ============
+
+Result: PASS; worst setup margin +17.0 ps at ``u_bank0/fill_data[25]`` (func SS); worst hold margin +20.7 ps at
+``u_bank3/cfg_out_data[40]`` (func SS).
 
 .. budgets end
 
@@ -261,9 +759,11 @@ the top are on M6 and its north pins on M5. The bank's pins are all on M4.
 ===========  ==========================================================================================
 Edge         Pins, north to south
 ===========  ==========================================================================================
-west         ``lk_valid``, ``lk_ready``, ``lk_data[79:0]``, spread over the north half of the edge beside
-             ``u_bank0`` and ``u_bank1``, then ``fill_valid``, ``fill_ready``, ``fill_data[63:0]`` over the
-             south half beside ``u_bank2`` and ``u_bank3``
+west         in each bank's slice, from the north: first the scan ports of that bank's four chains
+             (``scan_in[4b+3:4b]``, then ``scan_out[4b+3:4b]`` for ``u_bank`` b) in the top 6 um, from the
+             chip's test network, then the data ports: ``lk_valid``, ``lk_ready``, ``lk_data[79:0]`` over the
+             slices of ``u_bank0`` and ``u_bank1``, and ``fill_valid``, ``fill_ready``, ``fill_data[63:0]``
+             over those of ``u_bank2`` and ``u_bank3``
 east         ``hit_valid``, ``hit_ready``, ``hit_data[79:0]`` over the north half, then ``be_valid``,
              ``be_ready``, ``be_data[63:0]`` over the south half
 ===========  ==========================================================================================
@@ -272,8 +772,9 @@ east         ``hit_valid``, ``hit_ready``, ``hit_data[79:0]`` over the north hal
 Edge       Pins, west to east
 =========  ==========================================================================================
 north      ``clk``, ``rst_n``, ``scan_en``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,
-           ``ring_in_data[55:0]``, ``ring_out_valid``, ``ring_out_data[55:0]``, ``scan_in[19:0]``,
-           ``scan_out[19:0]``, over the west strip and the first 20 um of the north channel
+           ``ring_in_data[55:0]``, ``ring_out_valid``, ``ring_out_data[55:0]``, ``scan_in[19:16]``,
+           ``scan_out[19:16]``, over the west strip and the first 20 um of the north channel, with the old
+           places of the bank chains' scan ports left empty
 =========  ==========================================================================================
 
 The pin orders are written from the layouts into ``doc/pins/`` (``make pin-orders-doc``), one file for each edge and
@@ -342,11 +843,13 @@ Scan
 ----
 
 The macro has full scan, with 20 chains of at most 2,000 flops each. ``scan_in[4b+3:4b]`` and ``scan_out[4b+3:4b]``
-pass through bank b, and bits 19 to 16 are the top's chains. ``scan_en`` is 1 in shift and must be 0 in function,
-and it is also the test enable of the clock gates. Shift runs at 100 MHz on both clocks. Each bank has four chains of
-1,246 or 1,247 flops. The top's own chains 16 to 19 have 2,000, 2,000, 1,917 and 1,918 flops; chain 16 ends on 177
-flops of the ring interface's own clock trees, with a lockup latch where it passes to them and one at its end, and chain 18 inverts (the own scan check flushes
-all 20). The order within each chain is not delivered, because it is redrawn by the clock-tree stage of each build.
+pass through bank b and sit on the west edge beside it, and bits 19 to 16 are the top's chains, whose ports are on the
+north edge. ``scan_en`` is 1 in shift and must be 0 in function, and it is also the test enable of the clock gates.
+Shift runs at 100 MHz on both clocks. Each bank has four chains of 1,246 or 1,247 flops. The top's own chains 16 to 19
+have 2,000, 2,000, 1,989 and 1,989 flops, 7,978 of the 8,000 places. Chain 16 ends on 133 flops of the ring
+interface's own clock trees, and chain 18 passes between the two trees several times, with a lockup latch at every
+change of tree (12 in all); chains 18 and 19 invert (the own scan check flushes all 20). The order within each chain
+is not delivered, because it is redrawn by the clock-tree stage of each build.
 
 Power
 -----

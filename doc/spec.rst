@@ -108,7 +108,8 @@ cycles after the pin is released, the inside reset lasts at least six cycles of 
 Core reset
 ~~~~~~~~~~
 
-The core reset clears all ``clk`` registers. It does not clear the SRAMs, so the tag macros and the volume table are
+The core reset clears all ``clk`` control registers. The data entries of the queues and the hop register of the
+chain are not cleared, because a cleared count or valid masks them. It does not clear the SRAMs, so the tag macros and the volume table are
 then swept to 0, one row per cycle in all macros at once, in 256 cycles. The egress then sends one FLUSH on ``be_*``.
 Fill completions that arrive before the backend answers with FLUSH_DONE are dropped and counted in FILL_DROPS. The
 block is ready once FLUSH_DONE has been taken.
@@ -198,9 +199,10 @@ The latency run of the top testbench measures it at the ports, handshake to hand
 the block has been filled. It prints one figure per bank and ``FIGURE hit_latency_cycles N`` for the worst bank. The
 workload run warms the cache with misses and fills, then offers a hit every cycle spread evenly across the banks with
 ``hit_ready`` high. It prints ``FIGURE lookups_per_cycle X``, the accepted lookups over the cycles of that window,
-which must reach 1.0. The mixed run adds misses and prints its own rate. In the bank sign-off run at commit
-``1090f49`` the latency run measured 10 cycles through each bank, the workload run 1.000 lookups per cycle, and the
-mixed runs 0.903 and 0.909 (seeds 1 and 2). No limit applies to the mixed rate.
+which must reach 1.0. The mixed run adds misses and prints its own rate. In ``make bench`` at commit ``90402fe`` the
+latency run measured 11 cycles through each bank, the workload run 1.000 lookups per cycle, and the mixed runs 0.898
+and 0.907 (seeds 1 and 2). No limit applies to the mixed rate. The latency now equals the bound, so no stage can be
+added anywhere on the hit path.
 
 Bank
 ----
@@ -340,11 +342,18 @@ Credits
 ~~~~~~~
 
 The egress gives each bank ``HIT_CREDITS`` (8) credits for ``hit_*`` and ``MISS_CREDITS`` (4) for ``miss_*``, and
-holds a queue of that depth for each stream of each bank. A hit credit comes back when a descriptor of the bank is
-accepted on ``hit_*``, and a miss credit when a message of the bank enters the backend FIFO. A lookup holds its hit
-credit from admission at t+3 until the credit comes back, about ten cycles with ``hit_ready`` high (estimate). With
-eight credits one bank can then take about eight lookups in ten cycles, well above the one lookup in four cycles of
-evenly spread traffic. A longer burst to one bank is slowed by its credits, which is intended.
+holds a queue of that depth for each stream of each bank. A queue entry is written by every valid message of its
+bank, so the queue cannot overflow only because the bank sends nothing without a credit. A hit credit comes back when
+a descriptor of the bank is accepted on ``hit_*``, and a miss credit when a message of the bank enters the backend
+FIFO. Both return registers are registered once more in the bank.
+
+The ``queue_full`` run of the top testbench measures the loops at the ports (``make bench`` at commit ``90402fe``). A
+hit credit takes 11 cycles from admission to its return with ``hit_ready`` high, so eight credits would allow one bank
+0.727 lookups per cycle. One bank alone takes 0.694, the rest being lost in the handshake between its ingress queue
+and its skid buffer. That is well above the one lookup in four cycles of evenly spread traffic, and the workload run
+reaches 1.000 lookups per cycle. A longer burst to one bank is slowed by its credits, which is intended. A miss
+credit takes 5 cycles, so one bank sends at most four backend messages in five cycles. With ``hit_ready`` held low,
+eight descriptors of a bank wait in its queue and the bank stops admitting, and they drain at one per cycle.
 
 Fill completions and stale fills
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -411,7 +420,8 @@ in the bank is the volume and block 36:10 (37 bits). Block 9:0 is recovered as i
 one volume alias while the salt stays fixed. A salt write to a volume that has been enabled since the last core reset
 is therefore refused.
 
-After the hash, each lookup enters a queue for its bank (six entries, bypassed when empty). A bank that stalls fills
+After the hash, each lookup enters a queue for its bank (six entries, bypassed when empty, see `Bank port
+budgets`_). A bank that stalls fills
 only its own queue, and once that queue is full ``lk_ready`` falls. Fill completions go to the bank that their id
 names through a queue for that bank (four entries). Each queue sends to its bank only while the registered copy of
 that bank's ready is high. Fill completions of another type, all completions before FLUSH_DONE and every FLUSH_DONE
@@ -672,52 +682,107 @@ down both strips. Flat timing across both levels checks the result.
 Bank port budgets
 -----------------
 
-The bank has one set of port budgets for all four positions. Each bank port is registered on both sides, so each
-budget splits the period between the top's wire and the bank's short inside path. The split is 60% outside and 40%
-inside, of the period less the setup uncertainty.
+The bank has one set of port budgets for all four positions. Each budget splits the period less the setup
+uncertainty (1,111 - 33 = 1,078 ps) between the top's side of a crossing and the bank's side, and gives a minimum
+delay for hold. The budgets count from the clock arrival at the bank register nearest the mean arrival of all its
+registers. Release 1.0 gave every port 647 ps outside (60%) and a minimum of 0 ps. The layouts did not bear that
+out, so the budgets are now set by port group from the measured figures of both sides.
 
-==============================  ===================================  =========
-Share                           Arithmetic                           Budget
-==============================  ===================================  =========
-available                       1,111 - 33                           1,078 ps
-outside (input and output       0.60 x 1,078                         647 ps
-delay of every bank port)
-inside                          1,078 - 647                          431 ps
-==============================  ===================================  =========
+==============  =================================  =============  ============  =============
+Group           Ports                              Outside (ps)   Inside (ps)   Minimum (ps)
+==============  =================================  =============  ============  =============
+reset           ``rst_n``                          647            431           0
+lookup          ``lk_valid``, ``lk_data``          705            373           0
+                ``lk_ready``                       647            431           -80
+fill            ``fill_valid``, ``fill_data``      695            383           0
+                ``fill_ready``                     647            431           -80
+configuration   ``cfg_in_*``                       647            431           0
+                ``cfg_out_*``                      647            431           -95
+scan            ``scan_in``                        647            431           -30
+                ``scan_out``                       647            431           -40
+descriptor      ``hit_valid``, ``hit_data``        665            413           -95
+backend         ``miss_valid``, ``miss_data``      647            431           -95
+credits, done   ``hit_credit``, ``miss_credit``,   647            431           0
+                ``miss_done_*``
+==============  =================================  =============  ============  =============
 
-Every bank input has an input delay of 647 ps and every bank output an output delay of 647 ps, against ``clk``.
-This holds for ``rst_n``, the credit inputs, ``miss_done_*``, the configuration chain and the scan ports as well as
-for the data ports and their readies. The minimum delays are 0 ps, and hold across the boundary is closed by flat
-timing.
+``scan_en``, which is also the test enable of every clock gate, has no budget: each mode holds it at its value by
+case analysis (0 in ``func``, 1 in ``shift``). The shift mode keeps 6,000 ps outside on every port and the same
+minimum delays. A negative minimum on a bank output
+means that the bank holds the output that long past its reference edge, which the bank's own hold repair provides. A
+negative minimum on an input means that the top's data may arrive that early.
 
-No path may use two of these budgets in one cycle. The bank's ``lk_ready`` first went through the ingress and back
-into the bank in the same cycle, which would need 2 x 647 ps outside. The ingress therefore registers each bank's
-``lk_ready`` and ``fill_ready`` (see `Admission and reservation`_).
+No path through the top's logic may use two of these budgets in one cycle. The bank's ``lk_ready`` first went
+through the ingress and back into the bank in the same cycle. The ingress therefore registers each bank's
+``lk_ready`` and ``fill_ready``, and the bank keeps a skid entry for the one lookup or fill that the copy lets through
+after the ready has fallen (see `Admission and reservation`_). The configuration chain's three hops from one bank to
+the next are plain wires from the output register of one bank to the input register of the other. Such a hop uses
+the output budget of one bank and the input budget of the other, 1,294 ps between them, and fits only because each
+bank's own path from its chain register to the pin, and from the pin to its chain register, is short. The budget check times these hops with the real views of both banks (each
+bank's figure includes the other's actual inside path), so a bank whose chain path grows fails it.
 
-The budget is set by ``u_bank0`` and ``u_bank3``, whose pins lie farthest from the middle of the strips, up to about
-125 um of wire. A first estimate of their worst outside path, from the slow Liberty tables and the platform's wire
-values, is below. All figures in it are estimates, to be replaced by the first floorplan's timing.
+Top's side of each crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======================================================  ==========
-Part of the path (east side, ``u_bank0``)               Estimate
-======================================================  ==========
-clock to output of the bank output register             95 ps
-queue bypass and pair merge, two gate levels            100 ps
-buffer driving about 125 um of M5 (about 21 fF)         75 ps
-wire delay (about 2.4 kOhm, 21 fF)                      20 ps
-final 2:1 merge                                         50 ps
-setup of the east port register                         25 ps
-total, with the 5% derate                               385 ps
-======================================================  ==========
+Each bank output is taken with only wire between by a register of the top (the egress queues, the ready copies of
+the ingress, the chain's hop register) or by a scan port of the top. Each bank input is driven by a register of the
+top through wire, or through two gate levels at most: the ingress queues drive ``lk_*`` and ``fill_*`` from their
+entries through one AND-OR, selected by a one-hot read position, and the bypass mux, selected by a registered empty
+flag. Both selects are kept once for each
+half of the bus. The drivers of each bank's lookup and fill pins are placed in a band along that bank's west edge.
 
-This leaves about 260 ps of the 647 ps outside budget unused. The west side has no merge and is shorter. Inside the
-bank, a path from a pin to its first flop within 20 um takes well under 431 ps.
+Two terms remain on the top's side, beyond its own logic and wire:
 
-The final layouts do not bear this estimate out. The top's side of the east ports uses up to 864 ps, because the
-pair merges feed the FIFO's write port through the queues and hold buffers, and because the 5% derate on the clock
-paths that the two levels do not share falls on the outside share. The split therefore does not hold in any
-position, while flat timing of both levels passes. The measured figures, and a split by port group that was tried
-and set aside, are in *Strathspey-BCT integration notes*, section Partition budgets in place.
+* The 5% derate on the clock path that the two levels do not share. The top's tree branches near its root to the
+  banks' clock pins and its own registers, so that about 450 ps a side is unshared at SS, which costs 40 to 48 ps.
+  The budget check gives the timer's reconvergence credit for the shared part.
+* The load that the top puts on a bank output, and the edge that it gives a bank input, against the 2 fF and the
+  BUFx2 that the bank's constraints assume.
+
+The derate term falls on hold as well. A top register that takes a bank output with only wire between is clocked
+about 40 ps later than the bank's launch register at the early side of the check, so the top's side cannot leave a
+minimum of 0 ps. Clocking those registers earlier was tried and moved the hold misses to the registers after them.
+
+Arithmetic
+~~~~~~~~~~
+
+``scripts/derive_budgets.py`` forms the budgets from a run of ``make budgets``. For each group and direction it takes
+the top's worst figure over the four positions (T for setup, N for hold) and the bank's capacity on its own layout
+(B, the largest outside delay at which its worst port of the group still meets setup, and R, the hold slack that its
+worst port would have at a minimum of 0 ps). Both sides are timed with the 33 ps and 8 ps uncertainties of the
+constraints, so neither margin below contains them. A budget that leaves at least 15 ps to both sides stays.
+Otherwise the outside delay moves to the middle of the window, (T + B) / 2 rounded to the nearest 5 ps, and the
+minimum to (N - R) / 2 rounded down to 5 ps, so that both sides keep about the same margin. The bank is then
+implemented again on the result.
+
+The split was formed in two rounds. The first, on the top with the registered bank outputs, the chain's hop
+register and the scan ports beside the banks, and on the signed 1.0 bank, kept 20 ps for the top and set the fill and
+descriptor outside delays and the scan minimums. The second, on the layouts of the first, gave the table below (all
+groups; a budget in parentheses stayed from the first round because it left 15 ps to both sides).
+
+==============  ===  ======  ======  ========  ======  ======  ========
+Group           Dir  T       B       Outside   N       R       Minimum
+==============  ===  ======  ======  ========  ======  ======  ========
+reset           in   484.2   826.7   (647)     178.8   45.0    (0)
+lookup          in   688.9   725.6   705       54.3    17.3    (0)
+lookup          out  142.3   683.4   (647)     -38.7   113.5   (-80)
+fill            in   649.9   739.2   (695)     51.8    45.4    (0)
+fill            out  317.0   711.4   (647)     -48.6   105.2   -80
+configuration   in   401.3   682.0   (647)     37.5    40.8    (0)
+configuration   out  406.3   679.6   (647)     -75.1   109.7   -95
+scan            in   543.1   712.9   (647)     2.3     72.0    (-30)
+scan            out  575.6   806.3   (647)     -20.9   68.2    (-40)
+descriptor      out  585.8   683.4   (665)     -71.9   112.0   -95
+backend         out  548.4   680.8   (647)     -69.2   120.1   -95
+credits         in   313.0   737.7   (647)     33.9    67.0    (0)
+done            in   443.9   678.2   (647)     41.8    65.5    (0)
+==============  ===  ======  ======  ========  ======  ======  ========
+
+The configuration outputs' window is 34.6 ps wide, so no minimum on the 5 ps grid leaves 15 ps to both sides. At
+-95 ps the top keeps 19.9 ps and the bank 14.7 ps on that layout, which we accept.
+
+The results of the budgets on the final layouts are in *Strathspey-BCT integration notes*, section Partition budgets
+in place.
 
 Sizing of MSHR_ENTRIES
 ----------------------

@@ -220,6 +220,12 @@ Runs
        disabled; reads after it is enabled again, each step with its kind demanded; then a write that meets a
        formed fill answer while disabled (RETRY, then WRITE)
      - R3-3, LF-3
+   * - ``queue_full``
+     - per bank: eight descriptors held behind ``hit_ready`` must leave on eight edges in a row, twice; 160 HITs to
+       the bank alone, whose rate must not exceed eight per hit credit round trip; ``MSHR_ENTRIES`` READs held
+       behind ``be_ready`` must leave back to back; a burst of misses meeting the other banks' fill answers; prints
+       the backlog, the round trips and the rates
+     - egress queues and credit loops without the bypass (R4-4)
    * - ``ring``
      - STATUS, refused writes to read-only registers, missing registers, VOLUME entries and bit 12, one volume in
        each quarter of the table written with complementary entries and used for a write miss and a HIT, a salt
@@ -229,6 +235,312 @@ Runs
      - DR-9, registers
 
 Every run also checks, throughout, everything in the table of checks above.
+
+Runs of several scenarios
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench has nineteen scenarios, and the sign-off command takes at most twelve runs. A run therefore carries one
+scenario or several in sequence. ``+test=`` names them in order, separated by commas, and each may carry its own seed
+after a colon (``+test=review,flush_reset:1``). A scenario without a seed takes ``+seed=``, else 1, so the older form
+``+test=mixed +seed=1`` still works. A list that cannot be read (an empty name, a seed that is not a number) ends the
+run with ``BENCH FAIL`` before anything is simulated, and an unknown name fails its own scenario.
+
+Each scenario must run exactly as it does alone, so the bench brings everything back to its state at time 0 before
+the next one starts:
+
+* Both clocks are stopped for 20 ns, which lets each generator end its period low, and are started again in the
+  phase they have at time 0 (``clk`` rises 0.555 ns and ``ring_clk`` 6.3 ns after the start). The relation between
+  the two clocks, which sets every ring handshake, is then the same as in a run of the scenario alone.
+* ``cycle`` and the ring cycle count from the start of the scenario, so the watchdog (60,000 ``clk`` cycles) and every
+  cycle number in a message belong to the scenario. ``workload_start_ns`` and ``workload_end_ns`` are also counted
+  from the start of the scenario.
+* Every variable of the bench is set back to its initial value: the reference model, the slot and DRAM model, the
+  backend with its owed answers, the ring master, the stimulus counters (block and label serial numbers, request
+  tags), the port modes and the error count. The random generator is seeded again from the scenario's seed.
+* The scenario then starts as every run does, with ``rst_n`` and ``ring_rst_n`` low at their minimum lengths. The
+  sweep clears the tag macros and the volume table, and no other state of the design survives both resets.
+
+Each scenario ends as a run did before, with ``wait_idle`` and the summary line of its lookups, and prints its own
+verdict: ``SCENARIO PASS test=NAME seed=N``, or ``BENCH FAIL test=NAME seed=N: E errors``. The run ends with
+``BENCH PASS`` only if every scenario passed, and otherwise with ``BENCH FAIL test=LIST: K of N scenarios failed``.
+The sign-off and ``make bench`` read the last line and fail on any ``BENCH FAIL`` or ``BENCH ERROR``, so a failure in
+any scenario fails the run. Thirty errors still end the whole run at once. Each scenario prints its own ``FIGURE``
+lines. No run prints a figure twice, and the runs whose figures the sign-off reads (``latency``, ``workload`` and
+both ``mixed`` runs) carry one scenario each, so their logs and figure names are as before.
+
+We checked that a scenario behaves the same alone and in sequence by running all nineteen alone and in the twelve
+runs, and also all nineteen in one run in the order of the table and in the reverse order, each with ``+trace``. The
+trace prints every transfer on the core ports with its cycle number. For every scenario the lines from its first
+``NOTE`` to its verdict, traces and figures included, were identical alone and in every sequence, in Verilator and
+in the four-state simulator, on the RTL with the egress queues not bypassed and again on the RTL of ``02ce2d2``. A
+copy of the bench that leaves the block serial number and one port mode unreset passed all its scenarios, but the
+comparison found the second and third scenario of ``mixed:1,review,reset_core`` different from their runs alone
+from their first lookup on.
+
+The twelve runs
+~~~~~~~~~~~~~~~
+
+``make bench``, CI and both sign-off configurations run the same twelve runs (``BENCH_RUNS`` in ``tb/tb.mk`` and the
+bench plusargs of ``design.json`` and ``designs/bct_bank.json``). The RTL times are from ``make bench`` on RTL with
+the egress queues not bypassed. The gate-level times are estimates, made in two ways from the last sign-off run of
+the top, which ran the twelve runs of that time. One multiplies the RTL time by the largest ratio of gate-level to RTL
+time of any run (6.35, ``mixed`` seed 1). The other divides the simulated time by the slowest gate-level speed
+(3.06 us of simulated time a second). The table gives the larger.
+
+=========================================  ====================================  =========  =======  ==========
+Run (``+test=``)                           Scenarios                             Simulated  RTL      Gate level
+                                                                                 time       time     (estimate)
+=========================================  ====================================  =========  =======  ==========
+``latency``                                ``latency``                           2 us       0.13 s   0.8 s
+``workload``                               ``workload``                          4 us       0.25 s   1.6 s
+``mixed +seed=1``                          ``mixed`` seed 1                      10 us      0.51 s   3.3 s
+``mixed +seed=2``                          ``mixed`` seed 2                      11 us      0.51 s   3.6 s
+``review,flush_reset:1``                   ``review``, ``flush_reset`` seed 1    58 us      2.59 s   19 s
+``full``                                   ``full``                              44 us      2.15 s   14 s
+``backpressure,queue_full,flush_reset:2``  ``backpressure``, ``queue_full``,     62 us      2.77 s   20 s
+                                           ``flush_reset`` seed 2
+``review2,flush_reset:3``                  ``review2``, ``flush_reset`` seed 3   58 us      2.57 s   19 s
+``reset_core,flush_reset:4``               ``reset_core``, ``flush_reset``       54 us      2.39 s   18 s
+                                           seed 4
+``reset_ring,volume_disable``              ``reset_ring``, ``volume_disable``    29 us      1.44 s   9.5 s
+``reset_both,reset_release``               ``reset_both``, ``reset_release``     39 us      1.72 s   13 s
+``ring``                                   ``ring``                              23 us      1.00 s   7.5 s
+=========================================  ====================================  =========  =======  ==========
+
+The twelve runs take 18.0 s together at RTL in ``make bench``. The sign-off's design and bench checks
+(``--only design,bench``) passed at both levels on the RTL of ``02ce2d2``, the clock periods and the reset among their
+items, and took 13.7 s (top) and 13.4 s (bank) of RTL simulation, against 10.3 s for the twelve runs of the last
+sign-off. That is inside the 40 s of ``design.json``. No run is estimated above 20 s at gate level, but the twelve
+together come to about 130 s a start, where the last sign-off took 42.5 s a start on the final netlist. The
+gate-level check will take about three times as long as before and the mutant check about one and a half times.
+The gate-level times are not measured, because no gate-level run of these runs was made.
+
+Queue-full probe
+~~~~~~~~~~~~~~~~
+
+The egress queues are no longer bypassed when empty, so every bank output is registered in the top and the hit
+latency is 11 cycles, the bound. The ``latency`` scenario now demands exactly 11 cycles in each of its twelve
+samples, because the DMA engines reserve DRAM slots on a fixed schedule, and it keeps the bound of 11 on the worst
+bank. On RTL with the bypass it fails with 10 cycles in every sample.
+
+The ``queue_full`` scenario runs in ``backpressure,queue_full,flush_reset:2``. It sees only the ports. For each bank
+it does the following:
+
+* It holds ``hit_ready`` low, waits until a descriptor of a bank of the other pair stands in the east port register,
+  and offers 24 HITs to the bank. Only the bank's eight credits' worth can leave the bank, and they all wait in its
+  hit queue. Once ``hit_ready`` rises, exactly eight descriptors of the bank must leave on the eight edges after the
+  other bank's. Seven would show a lost credit or a bubble, nine a queue holding more than its credits. This is done
+  twice, so the second backlog shows every credit of the first back.
+* It offers 160 HITs to the bank with the other banks idle and ``hit_ready`` high. The rate from the 33rd descriptor
+  on must not exceed what the credits allow, eight in one credit round trip.
+* It offers ``MSHR_ENTRIES`` misses with ``be_ready`` low and the answers held, so that every READ of the bank waits.
+  Once ``be_ready`` rises, all of them must leave back to back. No fill answer is owed meanwhile, so the backend rule
+  holds.
+* It lets the fill answers of the other three banks meet a burst of misses to the bank at the miss merge, and checks
+  every kind, fill and counter as every scenario does.
+* It offers ``MSHR_ENTRIES`` misses to the bank with ``be_ready`` high. At least as many READs as the bank has miss
+  credits (four) must leave back to back.
+
+A miss queue cannot be filled. The backend FIFO has 64 entries and at most one message waits for each MSHR entry (32
+and the FLUSH), so ``be_ready`` alone never backs up a miss queue. The merge backs one up when several banks send, but
+it serves each bank at least once in four cycles and a miss credit takes five cycles to come back, so at most three of
+the four credits wait in the queue. A monitor bound into the egress in a separate build of the four-state
+simulator, which is not part of the bench, watched every queue through all twelve runs, on the RTL of ``02ce2d2`` and
+on the RTL with only the bypass removed. No queue ever held more than its credits. Every hit queue reached 8 entries
+in ``backpressure,queue_full,flush_reset:2`` (and one in ``mixed`` seed 1), and no miss queue held more than 3.
+
+========================================  =============  ============  ============================================
+Figure                                    ``ea0e627``    ``02ce2d2``   What it is
+========================================  =============  ============  ============================================
+``hit_latency_cycles``, each bank         10             11            ``latency``, limit 11, now exactly 11
+``lookups_per_cycle``                     1.000          1.000         ``workload``, at least 1.0
+``mixed_lookups_per_cycle``               0.903, 0.909   0.898, 0.907  ``mixed`` seeds 1 and 2, no limit
+``queue_full_hit_backlog``                8              8             descriptors that waited behind ``hit_ready``
+``queue_full_hit_round_trip_cycles``      10             11            first descriptor to the one made with its
+                                                                       credit
+``queue_full_credit_bound_per_cycle``     0.800          0.727         eight credits in that round trip
+``queue_full_bank_lookups_per_cycle``     0.751          0.694         one bank alone, the same in all four
+``queue_full_miss_burst``                 8              4             READs of a burst of misses back to back
+``queue_full_miss_round_trip_cycles``     not printed    5             first READ to the one made with its credit
+========================================  =============  ============  ============================================
+
+The figures come from ``make bench`` in Verilator with the bench of this change, on the RTL of ``ea0e627`` and on the
+RTL of ``02ce2d2``, whose egress queues are not bypassed. The same RTL as ``ea0e627`` with only the bypass removed gave
+the same figures as ``02ce2d2``. On ``ea0e627`` every run passed but ``latency``, which fails the new demand of
+exactly 11 cycles. On ``02ce2d2`` all twelve pass in Verilator, in the four-state simulator (``make bench-sim``) and
+in the sign-off's bench check at both levels. The four-state simulator gives 0.901 and 0.908 for the mixed runs on
+``02ce2d2``, the other figures as above.
+
+Two costs of the change show here. A single bank's burst of misses now leaves four READs back to back and then four
+in the next five cycles (0.8 a cycle), where all eight left back to back with the bypass. A single bank's stream of
+HITs falls from 0.751 to 0.694 lookups a cycle.
+
+One finding holds on both RTLs. A bank alone does not reach the rate that its credits allow: 0.694 against 0.727
+(0.751 against 0.800 with the bypass). The descriptors come in a steady pattern of nine in thirteen cycles, five
+back to back and four a cycle apart, so the loss is in the handshake between the ingress queue and the bank's skid
+buffer, not in the credits. The specification's estimate of about eight lookups in nine cycles for one bank does not
+hold either. The bench prints the rate and checks only that it stays under the credit bound, because no limit applies
+to it.
+
+Each check of the probe was seen to fail on a copy of the RTL or of the bench with one fault:
+
+==============================================  ===============================================================
+Fault                                           Caught by
+==============================================  ===============================================================
+bank with 7 hit credits                         backlog of 7 in every bank
+bank with 9 hit credits                         backlog of 9, and one bank alone above its credit bound
+bank with 3 miss credits                        3 READs back to back
+a FIFO read only when no message is held        READs behind ``be_ready`` with gaps, 1 READ back to back
+credit returned when a descriptor enters        9 descriptors after ``hit_ready`` rose instead of 25, watchdog
+the egress
+hit port register that loads only when empty    the other bank's descriptor never reaches the port
+egress queues bypassed (RTL of ``ea0e627``)     latency of 10 in every sample
+bench whose rate stream is one lookup short     159 descriptors for 160 lookups
+bench with a latency bound of 10                latency above 10 in every bank
+==============================================  ===============================================================
+
+Not done
+~~~~~~~~
+
+* No gate-level run of the new list was made, and of the sign-off only the design and bench checks were run. The
+  gate-level times above are estimates.
+* Coverage and mutants were not measured with the new list. The six scenarios that now enter them can only add
+  coverage, but the figures and survivors given earlier in these notes are from the old list and the old RTL.
+* The bench cannot see a queue's occupancy. That the miss queues never fill, and that the hit queues fill to 8 and no
+  further, rests on the monitor build above and on the reasoning about the FIFO and the merge.
+
+
+Ingress queue unit bench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top testbench may not reach inside the design, so the registers that the ingress queues keep once for each half
+of the bus are checked by a unit bench of their own, ``tests/queue/bct_ingress_queue_tb.sv`` (``make queue-unit``,
+a CI step). It places ``bct_ingress_queue`` in the four configurations of the design, side by side on one clock.
+
+=======  =====  =====  ============  ==========  ======
+Queue    WIDTH  DEPTH  POINTER_BITS  COUNT_BITS  BYPASS
+=======  =====  =====  ============  ==========  ======
+lookup   90     6      3             3           1
+fill     60     4      2             3           1
+hit      78     8      3             4           0
+miss     61     4      2             3           0
+=======  =====  =====  ============  ==========  ======
+
+Each queue has its own random stream and a reference FIFO written from the specification (sections Pipeline and
+hit latency, Ingress and Egress). With the bypass, data that arrives while the queue is empty is shown at once and leaves without entering
+when it is taken in the same cycle. Without it, every entry waits at least one cycle. Inputs change at the falling
+edge. Traffic runs in phases of 16 to 2,015 cycles, each with its own chance of arrival and of a take (0 to 100%),
+so the queues spend long stretches both full and empty. A reset of one to three cycles falls about once in 3,000
+cycles, often while entries wait, and ``scan_en`` is held low. As in the design, nothing arrives at a full queue.
+The ingress queues take whatever they hold, as the registered copy of a bank's ready does, while the egress queues
+are taken only when their head is valid, as the merges do.
+
+Every cycle, the bench checks the following. The first mismatch ends the run with ``UNIT FAIL``, the queue, the
+cycle and the seed.
+
+* The internal registers, reached by hierarchical name. The empty flag equals ``count == 0``, both pointers stay
+  below DEPTH, and the write pointer is the read pointer plus the count, modulo DEPTH. With the bypass,
+  ``low_select`` equals ``high_select`` and ``1 << read_pointer``, and ``low_empty`` equals ``high_empty`` and the
+  empty flag. ``+invariants=0`` leaves these out.
+* The ports against the model. ``count`` equals the entries held, ``out_valid`` equals the model's, and
+  ``out_data`` equals the model's head (or ``in_data`` when the model is empty) whenever the model is valid.
+
+A run also fails unless each queue has had a transfer, a push and a pop in one cycle, a take from a full queue and
+a reset while holding entries, and each queue with the bypass a bypassed transfer. The default run is 200,000
+cycles with seed 1.
+
+.. list-table:: ``make queue-unit``, seed 1, 200,000 cycles, on the RTL of ``9d69937``
+   :header-rows: 1
+
+   * - Queue
+     - Transfers
+     - Bypassed
+     - Push and pop
+     - Cycles full
+     - Takes when full
+     - Resets with entries
+   * - lookup
+     - 58,176
+     - 20,969
+     - 19,948
+     - 63,659
+     - 11,000
+     - 42
+   * - fill
+     - 62,044
+     - 26,746
+     - 18,744
+     - 61,644
+     - 10,057
+     - 35
+   * - hit
+     - 64,311
+     - 0
+     - 37,261
+     - 53,849
+     - 9,027
+     - 42
+   * - miss
+     - 55,651
+     - 0
+     - 33,634
+     - 56,650
+     - 8,409
+     - 39
+
+The run ends with ``UNIT PASS cycles=200000 seed=1`` after about 0.4 s, and seeds 2 to 6 also pass.
+
+Faults
+^^^^^^
+
+``make queue-unit-fault`` (a CI step) builds the bench on two broken copies of the queue and expects each to fail
+twice, once with the internal checks and once on the model alone. The first copy leaves ``high_select`` in place
+on a pop, and the second leaves ``low_empty`` set on a push.
+
+.. code-block:: text
+
+   PASS fault high_select_held, invariants 1, expected: UNIT FAIL fill cycle 9 seed=1: low_select 0010 and high_select 0001 differ
+   PASS fault high_select_held, invariants 0, expected: UNIT FAIL fill cycle 9 seed=1: out_data 69b7c69ffd11ccb, model f9ee126ffd11ccb (holds 1, in_valid 1)
+   PASS fault low_empty_held, invariants 1, expected: UNIT FAIL fill cycle 5 seed=1: low_empty 1 and high_empty 0 differ
+   PASS fault low_empty_held, invariants 0, expected: UNIT FAIL fill cycle 5 seed=1: out_data 69b7c69c54f627d, model 69b7c69c987a9d1 (holds 1, in_valid 0)
+
+So that every check is seen to fail once, nine more faults were run by hand on scratch copies of the queue (not in
+CI). Each line below is the first mismatch with the internal checks, and then with the model alone.
+
+========================================  ====================================================  ================================
+Fault                                     With the internal checks                              Model alone
+========================================  ====================================================  ================================
+Both selects held on a pop                fill cycle 9, ``low_select 0001, read_pointer 1``     fill cycle 9, ``out_data``
+Both empty copies held on a push          fill cycle 5, ``low_empty 1, empty 0``                fill cycle 5, ``out_data``
+Empty flag held on a push                 hit cycle 4, ``empty 1 with count 1``                 hit cycle 4, ``out_valid``
+Pointers of the lookup queue run to 6     lookup cycle 155, ``pointer out of range``            lookup cycle 171, ``out_data``
+Read pointer steps by two                 fill cycle 9, ``write_pointer 2, read_pointer 2``     hit cycle 23, ``out_data``
+Count held on a pop                       fill cycle 20, ``write_pointer 3, read_pointer 0``    fill cycle 20, ``count``
+Bypassed data also pushed                 lookup cycle 4, ``count 1, model holds 0``            the same
+Egress head fixed at entry 0              hit cycle 23, ``out_data``                            the same
+Egress valid with arriving data           hit cycle 1, ``out_valid 1, model 0``                 the same
+========================================  ====================================================  ================================
+
+A run of 100 cycles fails with ``UNIT FAIL seed=1: lookup: never taken from a full queue``, which shows the
+stimulus goals at work.
+
+Not checked
+^^^^^^^^^^^
+
+* Data arriving at a full queue, and a take from an empty egress queue. The design never does either, so the bench
+  does not drive them.
+* Scan mode. ``scan_en`` is held low, so the capture of the entries through the clock gates in shift is not run.
+* Unknown values. The bench runs only in Verilator, which has two states. It was not run in the four-state
+  simulator.
+* The ready and credit loops around the queues (the room arithmetic of the ingress, the merges of the egress). These
+  stay with the top testbench.
+* The internal checks follow the register names of ``rtl/bct_ingress_queue.v``, so a renamed register breaks the
+  bench's build rather than passing silently.
+
+A checker of the same copies inside the top testbench was tried and dropped, because the sign-off forbids the bench
+to reach inside the design and its gate-level runs see a flattened netlist. It passed all twelve runs and caught both
+broken copies in eleven of them, and it showed a gap of the top testbench: no run stores an entry in a fill queue,
+so the fill queues' entries and selects are exercised only through the bypass. The unit bench covers them.
 
 Results
 -------

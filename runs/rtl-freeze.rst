@@ -41,5 +41,51 @@ Utilization on these outlines: bank 54.03%, top 53.46% on R16 and 50.19% after t
 taps and macros over the core, less the banks at the top). The top is now under 53% minus 2 points
 (top-closure.rst, section Utilization). Both floorplan scripts take these outlines as given numbers.
 
-No RTL change was made after the freeze. The third review (doc/design_review.rst, rows R3-1 to R3-3) was closed with
-interface rules and bench runs only.
+No RTL change was made after the freeze until release 1.0. The third review (doc/design_review.rst, rows R3-1 to
+R3-3) was closed with interface rules and bench runs only.
+
+Changes for release 1.1
+-----------------------
+
+The partition budget check of release 1.0 failed in every position (run record *Partition budgets at their causes*),
+and its worst paths gave the reasons for three changes to the top's RTL. The bank's RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``7b63db5``
+     - the egress queues lose their bypass, so every bank output goes straight into a top register; hit latency
+       10 -> 11 cycles (bound 11)
+     - ``hit_*`` and ``miss_*`` ran through the bypass, the merges and the FIFO's write port in one cycle, up to
+       217 ps over budget
+   * - ``c14ae6f``
+     - a hop register of the egress takes the configuration chain beside ``u_bank3``; the ingress queues' empty
+       flag is a register
+     - the chain exit from ``u_bank3`` was 119 ps over budget (station 207 um away); the bypass select came from a
+       decode of the count
+   * - ``90402fe``
+     - the ingress queues keep a one-hot read position and an empty flag for each half of the bus
+     - the lookup inputs' worst path was the read pointer's decode and fan-out, 741 ps
+
+The first change was reviewed before it was built (fourth review, rows R4-1 to R4-7), the others with the budget split
+(fifth review, rows R5-1 to R5-8). After the changes the bench's runs pass in both simulators (now twelve runs that
+carry all nineteen scenarios), the unit bench of the queue passes, and the sign-off runs of both levels give 100% of
+lines and branches; the mutant figures are in *Strathspey-BCT verification*, section Coverage and mutants.
+
+===================  ==============  ====================  ==========================================
+Level                Synthesized     Placed (final)        Source
+===================  ==============  ====================  ==========================================
+bct_bank             23,333          28,325                bank sign-off run, release 1.1
+bct_top (own)        16,752          21,752                top sign-off run, release 1.1
+whole, 4 banks       110,084         135,052               sum
+===================  ==============  ====================  ==========================================
+
+The whole design is 13.5% over the statement of work's estimate of 119,000 placed cells, against 9.4% at release
+1.0. The bank grew by 1,136 cells, mostly hold buffers on its outputs for the negative minimum delays of the budget
+split, and the top by 340, mostly the selects and their drivers. Nothing was added to reach a size. The top's
+utilization is limited by its frozen outline: the four banks stacked at their frozen shape and the 1.3:1 outline fix
+the strips, and the top's cells fill 50.4% of them (own check on the final layout, against 51 to 55%).
