@@ -172,8 +172,9 @@ neither, or when it is timed although the constraints untime it (the hold of the
 The figures below come from ``make check-views-sdc`` on the current layouts, bank DEF ``8151aa584417`` and top DEF
 ``4c2e0daebeed``, against the sign-off runs in ``build/signoff/bct_bank`` and ``build/signoff/bct_top`` of those
 layouts (bank SPEF ``ea248069b442``, top SPEF ``88e48ef94758``; view netlists ``a96d9198d4e7`` and
-``2fc1bbb82c94``). Both runs finished their timing sections. Their verdicts are FAIL, on the ``record`` check for
-both and on ``levels`` for the top, which do not touch the timing facts read here.
+``2fc1bbb82c94``). The figures were first taken against runs of the same layouts that failed only their ``record``
+and ``levels`` checks, and were taken again against the recorded runs (both SIGNOFF PASS, row 24 of the runs table),
+with the same result.
 
 ==========  =====  ===========================  =========================  =============
 Level       Mode   Figures a corner (untimed)   Worst difference, ps       Result
@@ -318,11 +319,11 @@ sections of ``bct_top.func.sdc``: lookup, fill completion, descriptor, backend, 
 An arc is a miss when it is looser than flat timing: a setup or hold requirement or a late clock to output below the
 flat figure, or an early clock to output above it. The target fails on any miss over 5 ps, on a flat path with no
 arc in the model and on a group in which no arc is matched. 5 ps is about 0.5% of the ``clk`` period. It lies above
-the largest difference that we see on the setup and hold arcs of the data ports (3.04 ps at ``scan_in[11]``, whose
+the largest difference that we see on the setup and hold arcs of the data ports (3.0 ps at ``scan_in[19]``, whose
 path enters a bank, which the model reads as the bank's own view), and far below the 33 ps setup uncertainty.
 
-The figures below come from ``make model-vs-flat`` on the release layouts, top DEF ``bf0f882a0a37`` and bank DEF
-``05d0c8ba0d64``, and the top's views ``bct_top_SS.lib`` ``87ff02786d6d`` and ``bct_top_FF.lib`` ``b4c1ba82444e``
+The figures below come from ``make model-vs-flat`` on the release 1.1 layouts, top DEF ``4c2e0daebeed`` and bank
+DEF ``8151aa584417``, and the top's views ``bct_top_SS.lib`` ``8ddc2fb34fb4`` and ``bct_top_FF.lib`` ``e75d298438f5``
 (first 12 digits of the SHA-256). For each group, arc and corner the table gives the worst difference over the
 group's arcs and both points, with that arc's model and flat figures, in ps. The difference is the model less flat
 timing, and for the early clock to output flat timing less the model, so a negative difference is looser than flat
@@ -332,55 +333,55 @@ early, 1.05 late). It is printed but not judged.
 ===============  ===================  ========  =======  =======  ========  =======  =======  ==================
 Group            Arc                  SS model  SS flat  SS diff  FF model  FF flat  FF diff  Derated diff SS/FF
 ===============  ===================  ========  =======  =======  ========  =======  =======  ==================
-Lookup           setup                -178.4    -178.3   -0.1     -109.9    -109.7   -0.2
-Lookup           hold                 306.5     306.5    +0.0     189.8     189.8    -0.0
-Lookup           clock to output max  885.4     929.0    -43.5    475.1     498.5    -23.4    +0.0 / +0.3
-Lookup           clock to output min  841.8     800.1    -41.8    452.7     430.2    -22.5    +0.3 / +0.2
-Fill completion  setup                -153.3    -153.2   -0.1     -110.8    -110.7   -0.1
-Fill completion  hold                 293.5     293.5    +0.0     181.8     181.8    +0.0
-Fill completion  clock to output max  795.3     834.5    -39.1    418.2     438.7    -20.5    -0.0 / +0.4
-Fill completion  clock to output min  760.5     722.9    -37.6    400.4     380.5    -19.9    +0.3 / +0.1
-Descriptor       setup                -24.9     -24.9    -0.0     -12.8     -12.7    -0.0
-Descriptor       hold                 321.1     321.1    +0.0     193.7     193.7    +0.0
-Descriptor       clock to output max  789.3     828.0    -38.7    414.5     434.8    -20.3    -0.3 / +0.2
-Descriptor       clock to output min  758.1     720.5    -37.6    398.9     379.3    -19.7    +0.2 / +0.1
-Backend          setup                -74.7     -74.6    -0.1     -34.6     -34.5    -0.1
-Backend          hold                 360.4     360.4    +0.0     205.7     205.7    +0.0
-Backend          clock to output max  788.4     827.2    -38.7    418.8     439.3    -20.6    -0.2 / +0.3
-Backend          clock to output min  751.2     714.0    -37.1    397.2     377.6    -19.6    +0.2 / +0.1
-Scan             setup                -144.2    -141.1   -3.0     -91.5     -88.6    -3.0
-Scan             hold                 280.7     280.7    +0.0     176.8     176.8    +0.0
-Scan             clock to output max  965.3     1011.6   -46.3    515.4     540.5    -25.1    -0.1 / -0.8
-Scan             clock to output min  939.9     892.0    -47.9    499.9     474.2    -25.7    -1.5 / -0.7
-Ring             setup                56.1      56.3     -0.1     29.0      29.1     -0.1
-Ring             hold                 19.9      19.9     +0.0     15.0      15.0     +0.0
-Ring             clock to output max  382.0     403.6    -21.7    180.3     190.3    -10.0    -3.2 / -1.3
-Ring             clock to output min  342.5     325.7    -16.7    163.7     155.7    -8.1     +0.1 / +0.1
-Resets           setup                -433.0    -7.3     -425.7   -237.8    -15.8    -222.0
+Lookup           setup                -203.4    -203.3   -0.1     -121.3    -121.2   -0.2
+Lookup           hold                 317.4     317.4    +0.0     179.2     179.2    +0.0
+Lookup           clock to output max  801.6     841.0    -39.4    417.1     437.5    -20.4    -0.0 / +0.4
+Lookup           clock to output min  768.9     730.9    -38.0    399.8     380.0    -19.8    +0.3 / +0.1
+Fill completion  setup                -186.4    -186.3   -0.1     -115.1    -115.0   -0.1
+Fill completion  hold                 320.0     320.0    +0.0     180.0     180.0    +0.0
+Fill completion  clock to output max  786.1     824.9    -38.8    403.1     422.9    -19.8    -0.2 / +0.3
+Fill completion  clock to output min  755.3     718.1    -37.2    389.5     370.3    -19.2    +0.4 / +0.3
+Descriptor       setup                59.7      59.7     -0.0     17.3      17.3     -0.0
+Descriptor       hold                 323.6     323.6    +0.0     186.6     186.6    +0.0
+Descriptor       clock to output max  821.8     862.1    -40.4    430.8     451.9    -21.1    -0.2 / -0.1
+Descriptor       clock to output min  795.3     756.0    -39.3    414.7     394.1    -20.6    +0.2 / +0.1
+Backend          setup                12.3      12.3     -0.0     -6.7      -6.7     -0.0
+Backend          hold                 308.3     308.3    +0.0     178.3     178.3    +0.0
+Backend          clock to output max  773.6     811.6    -38.0    409.5     429.6    -20.1    -0.2 / -0.1
+Backend          clock to output min  737.7     701.3    -36.4    392.3     372.9    -19.3    +0.2 / +0.1
+Scan             setup                -154.0    -151.1   -2.9     -80.7     -77.7    -3.0
+Scan             hold                 301.4     301.4    +0.0     173.5     173.5    +0.0
+Scan             clock to output max  859.2     901.6    -42.3    451.4     473.6    -22.3    -0.2 / -0.1
+Scan             clock to output min  829.7     788.6    -41.0    435.3     413.7    -21.5    +0.1 / +0.0
+Ring             setup                175.3     175.4    -0.1     80.6      80.7     -0.1
+Ring             hold                 11.7      11.7     +0.0     11.5      11.5     +0.0
+Ring             clock to output max  392.7     414.3    -21.7    195.9     206.0    -10.1    -2.3 / -1.0
+Ring             clock to output min  393.2     374.5    -18.7    188.1     179.1    -9.0     +0.2 / +0.1
+Resets           setup                -399.6    -3.4     -396.2   -214.4    -16.6    -197.8
 ===============  ===================  ========  =======  =======  ========  =======  =======  ==================
 
-Result: FAIL. Of 7,208 arcs (both corners and both points), 5,299 are looser than flat timing and 3,599 by more
-than 5 ps. Every flat path has an arc, every model arc has a flat path and every group is matched. The report beside
+Result: FAIL. 5,286 arcs (both corners and both points) are looser than flat timing, 3,606 by more than 5 ps, and all
+of these are listed as misses. Every flat path has an arc, every model arc has a flat path and every group is matched. The report beside
 the run (``build/handoff/model_vs_flat/report.txt``) lists every arc.
 
-* The setup and hold arcs of all data ports agree with flat timing to 3.04 ps. The bounds of the crossing between
+* The setup and hold arcs of all data ports agree with flat timing to 3.0 ps. The bounds of the crossing between
   ``clk`` and ``ring_clk``, which the model leaves out, change no arc at the pins. Apart from ``scan_out[16]``
   (below), no port is reached from or reaches a register of the other clock, and the ring ports agree to 0.1 ps.
-* Every clock to output arc is looser than flat timing, by up to 47.9 ps at SS and 25.7 ps at FF, the late arcs
+* Every clock to output arc is looser than flat timing, by up to 42.3 ps at SS and 22.3 ps at FF, the late arcs
   short and the early ones long. The views carry their clock to output without the SDC's derate, while their setup
-  and hold arcs include it. With 1.05 and 0.95 applied to the model the two agree to 3.2 ps. A chip that derates the
+  and hold arcs include it. With 1.05 and 0.95 applied to the model the two agree to 2.3 ps. A chip that derates the
   macro's arcs by 5%, as it does any cell's, stays close to flat timing. A chip that does not is optimistic by 5% of
   each clock to output, and for the same reason the 10% derate of the SRAMs named in the library comment is not in
   these arcs.
-* The reset arcs are looser by 425.7 ps (``rst_n``) and 56.4 ps (``ring_rst_n``) at SS, and by 222.0 ps and 17.0 ps at
-  FF. The model gives each reset the recovery check of its synchronizer against the clock at the pin, with the tree's
+* The reset arcs are looser by 396.2 ps (``rst_n``) and 60.2 ps (``ring_rst_n``) at SS, and by 197.8 ps and 18.9 ps
+  at FF. The model gives each reset the recovery check of its synchronizer against the clock at the pin, with the tree's
   insertion delay taken off. The SDC bounds the path from the pin to one period without the clock latency, which
   leaves a requirement near zero. The difference is about the insertion delay less the setup uncertainty. The SDC's
   ``set_max_delay`` from the reset pins is thus left out of the model too, not only the exceptions that name an end
   point.
 * ``scan_out[16]`` has one arc only, from the falling edge of ``ring_clk``, because chain 16 ends on a lockup latch of
   that tree. We compare it with flat timing against ``ring_clk``, where it follows the other clock to output arcs
-  (14.3 ps looser at SS). The functional SDC gives ``scan_out`` a ``clk`` budget, under which this path is a crossing
+  (13.4 ps looser at SS). The functional SDC gives ``scan_out`` a ``clk`` budget, under which this path is a crossing
   bounded by 1111 ps, and the chip must time it as one.
 
 ``make model-vs-flat-fault`` sets one setup table of ``lk_data[5]`` in a copy of the SS view to -500 ps and compares
@@ -406,9 +407,9 @@ and the worst register path passes through no SRAM. Each view's comment reads:
     Estimates: arcs through the SRAMs, which rest on their typical-only views with a 10% derate. Pins with such an
     arc: none.
 
-The new views are ``bct_bank_SS.lib`` ``73889042ae88``, ``bct_bank_TT.lib`` ``95bd59be5477`` and ``bct_bank_FF.lib``
-``991704d1bef1``, written from the release bank (DEF ``05d0c8ba0d64``). Beyond the comment they equal the release
-views, and the bank's LEF, netlist and SPEF files are unchanged.
+The release 1.1 views are ``bct_bank_SS.lib`` ``8c0a9f650321``, ``bct_bank_TT.lib`` ``41f3e2a7e6eb`` and
+``bct_bank_FF.lib`` ``907badc12b5d``, written from the bank of release 1.1 (DEF ``8151aa584417``), and ``make
+bank-estimates`` passed on them at all three corners with no pin marked.
 
 ``make bank-estimates`` checks the written views. It writes each view again in a session of its own, then once more
 with every timing arc of the two SRAMs disabled, and an arc changes between the two exactly when its worst path
@@ -608,9 +609,9 @@ can pass it.
 
 .. budgets begin
 
-Written by ``make budgets`` at commit ``9d69937`` with local changes, from the files (first 12 digits of their
-SHA-256): ``bct_top/6_final.def`` 4c2e0daebeed, ``bct_top/6_final.spef`` 19812df72617, ``bct_bank/6_final.def``
-8151aa584417, ``views/bct_bank_SS.lib`` 8c0a9f650321.
+Written by ``make budgets`` at commit ``f8ed91c``, from the files (first 12 digits of their SHA-256):
+``bct_top/6_final.def`` 4c2e0daebeed, ``bct_top/6_final.spef`` 19812df72617, ``bct_bank/6_final.def`` 8151aa584417,
+``views/bct_bank_SS.lib`` 8c0a9f650321.
 
 =============  ====  ==============  ==============  ================  ================  ================  ================
 Group          Edge  Check           Budget          u_bank0           u_bank1           u_bank2           u_bank3
@@ -714,34 +715,35 @@ class is worse at the same endpoint. A class counts the endpoints that its paths
 fails if an endpoint falls into no class.
 
 The table gives the worst slack in ps of each class, and the endpoints of the func setup session. It comes from
-``make top-flat-timing`` in the run of ``make signoff`` from a clean checkout at commit ``b395098``, on the layouts
-that passed sign-off (top DEF ``bf0f882a0a37``, bank DEF ``05d0c8ba0d64``). All four sessions passed.
+``make top-flat-timing`` in the run of ``make signoff`` from a clean checkout at commit ``f8ed91c``, on the layouts
+that passed sign-off (top DEF ``4c2e0daebeed``, bank DEF ``8151aa584417``). All four sessions passed.
 
 =============  =========  ==============  =============  =============  ===============  ==============
 Class          Endpoints  func setup SS   func hold SS   func hold FF   shift setup SS   shift hold FF
 =============  =========  ==============  =============  =============  ===============  ==============
-inside a bank  42,828     +38.1           +38.3          +12.4          +8,927.1         +12.4
-bank to bank   153        +560.0          +182.2         +71.1          +9,449.0         +71.1
-top to bank    1,659      +145.4          +91.9          +38.1          +5,504.9         +38.1
-bank to top    3,879      +61.7           +107.7         +55.5          +5,469.7         +55.5
-top only       12,790     +58.4           +31.2          +11.2          +1,181.0         +11.2
+inside a bank  42,828     +42.0           +35.3          +12.3          +8,931.0         +12.3
+bank to bank   153        +315.3          +363.6         +155.4         +9,204.3         +155.4
+top to bank    1,659      +150.5          +160.6         +63.3          +5,552.1         +63.3
+bank to top    3,651      +167.6          +165.0         +69.0          +5,581.0         +69.0
+top only       13,036     +7.0            +28.6          +10.9          +1,170.8         +10.9
 =============  =========  ==============  =============  =============  ===============  ==============
 
-The worst setup path is inside a bank, and the worst hold path at FF is a top-only path. The budget check fails on
-the same layout while flat timing passes (section Partition budgets in place).
+The worst setup path and the worst hold path at FF are top-only paths; the worst setup path is the backend port's
+ready into the FIFO's read enable, under the top's own port budget. Every class that crosses a bank boundary keeps
+more than 60 ps.
 
 The static IR drop of each rail is the bank's drop, from its sign-off run and fed at its own M6 pins, plus the top's
 drop with every bank drawing its own power through the top's grid. The top's sign-off run takes each bank's power
 from the bank's own run once that run has judged the GDS that the top placed, which the runs of the top closure do:
-the top drew 240.9 mW, of which each bank 54.28 mW (the power that the workload gives ``u_bank0`` in the bank's
-run). ``make check-ir-sum`` reads both sign-off runs and judges each rail's sum against 3%, stating how each part
+in the release 1.1 runs the top drew 241.4 mW, of which each bank 54.35 mW (the power that the workload gives
+``u_bank0`` in the bank's run). ``make check-ir-sum`` reads both sign-off runs and judges each rail's sum against 3%, stating how each part
 was formed.
 
 ====  ==================  ==================================  =========  =====
 Rail  Bank (sign-off)     Top with the banks' current          Sum        Limit
 ====  ==================  ==================================  =========  =====
 VDD   0.549%              0.762%                              1.311%     3%
-VSS   0.553%              0.785%                              1.339%     3%
+VSS   0.553%              0.786%                              1.339%     3%
 ====  ==================  ==================================  =========  =====
 
 The top's worst point is at the backend FIFO. The sum adds the worst points of the two levels, which lie apart, so it

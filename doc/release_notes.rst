@@ -1,6 +1,93 @@
 Strathspey-BCT release notes
 ============================
 
+Release 1.1
+-----------
+
+Release 1.1 is built from the sources of commit ``f8ed91c``; the commits after it, up to the tag ``v1.1``, change
+documents only. ``make signoff`` from a clean checkout gives SIGNOFF PASS at both levels and passes the partition
+budgets in all four positions, and ``signoff run --release`` passes on each level (run record *Release 1.1*). The
+bank layout is DEF ``8151aa584417`` and the top's ``4c2e0daebeed``. Release 1.0 stays buildable from the tag
+``v1.0``.
+
+What changed
+~~~~~~~~~~~~
+
+* **Bank port budgets by port group.** The bank is signed off on one set of budgets that closes in all four
+  positions: ``make budgets`` passes all 9,936 pin checks, with worst margins of +17.0 ps (setup) and +20.7 ps (hold),
+  against 695 failures in release 1.0. The split and its arithmetic are in the specification, section Bank port
+  budgets, and the causes, fixes and before-and-after figures in the run record *Partition budgets at their causes*.
+* **RTL of the top.** The egress queues have no bypass, so every bank output goes straight into a top register; the
+  hit latency is now 11 cycles in every bank, the bound. The configuration chain enters a hop register beside
+  ``u_bank3``. The ingress queues drive the banks through a one-hot select and a registered empty flag, kept once for
+  each half of the bus. The bank's RTL is unchanged.
+* **Top floorplan and placement.** The scan ports of the bank chains are on the west edge beside their banks; the
+  drivers of each bank's lookup and fill pins are placed in a band by its west edge.
+* **Budget check.** It gives the timer's reconvergence credit for the top's shared clock path at bank inputs, as it
+  already did at outputs. ``make boundary-report`` reports every crossing's worst paths, distances, clock branch and
+  derate cost, and the skew at the bank outputs.
+* **Hand-off views.** The SDC views are plain SDC, one file a level, mode and corner, with the clock references
+  resolved, and a timing session of the views alone matches sign-off's worst slack of every port group to 0.000 ps
+  (``make check-views-sdc``). The view SPEF is the sign-off run's own extraction. ``make model-vs-flat`` compares the
+  top's Liberty arcs with flat timing and lists every looser arc. The bank's views name the pins whose arcs pass
+  through an SRAM (none).
+* **Bench.** A run carries several scenarios in sequence, so the sign-off's twelve runs cover all nineteen scenarios,
+  including the third review's six and a new ``queue_full`` probe of the credit loops; ``latency`` demands 11 cycles.
+  A unit bench checks the ingress queue against a reference model (``make queue-unit``, in CI).
+* **Reviews.** The egress change and the later top changes were reviewed before they were built (rows R4-1 to R4-7
+  and R5-1 to R5-8).
+
+Known limits
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Limit
+     - Figure
+     - Run
+   * - Own checks
+     - the top's utilization is 50.37% against 51 to 55%: the frozen bank shape, the four banks stacked and the
+       1.3:1 outline fix the strips, and nothing was added to reach a size. The top's clock-tree check fails: the
+       banks' registers arrive 36 to 50 ps before the top's latest clock pins (the volume table SRAMs' clock copies,
+       at 529 to 539 ps against 456 to 510 ps for the flops), against 33 ps
+     - ``make own-checks``
+   * - Gcells cut by the banks' edges
+     - all 1,664 bank pins lie in a gcell that a bank edge cuts; the router's gcell of 0.57 um is fixed by the track
+       pitches and the frozen bank width is 511 gcells and 0.06 um, so no position clears both edges
+     - ``make check-bank-gcells``
+   * - Unshared clock path
+     - the top's tree branches to the banks' clock pins at or near its root; 41.8 to 42.6 ps of derate at SS, carried
+       by the budgets (negative minimum delays on the bank outputs)
+     - ``make boundary-report``
+   * - Top's timing model
+     - 3,606 arcs looser than flat timing by more than 5 ps: clock to output written without the 5% derate (up to
+       42.3 ps at SS), and the resets' recovery arcs (up to 396 ps), which leave out the SDC's bound on the reset pins
+     - ``make model-vs-flat``
+   * - Cell count against the estimate
+     - 135,052 placed cells against about 119,000 (+13.5%)
+     - runs/rtl-freeze.rst
+   * - Hit latency
+     - 11 cycles, equal to the bound; no stage can be added on the hit path
+     - ``latency``
+   * - Lookup rate with misses
+     - 0.898 and 0.907 lookups per cycle with 10% misses (no limit applies); one bank alone 0.694 lookups per cycle
+     - ``mixed``, ``queue_full``
+   * - Mutants
+     - top 28 of 30 and 16 of 20, bank 26 of 30 and 19 of 20; the top's two new survivors are in a fill queue, which
+       no run of the top testbench fills (the queue's unit bench kills both)
+     - sign-off mutants
+   * - DRC
+     - the deck samples part of each level's windows
+     - release runs
+   * - FLUSH_DONE
+     - names no FLUSH; the backend must accept no READ while one is owed (review row R3-1)
+     - ``flush_reset``
+   * - Ring reset with a frame in flight
+     - not run in each cycle of a frame's trip round the chain (review row R5-8)
+     - ``reset_ring``
+
 Release 1.0
 -----------
 

@@ -612,16 +612,15 @@ bench of this commit. The table gives the runs that were made on each copy.
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the sign-off's function checks (``--only coverage`` and ``--only mutants``) on the bench and
-RTL of commit ``6a1c613``, with the twelve runs of that time, which are still the sign-off's list. The whole
-sign-off runs of the top closure gave the same figures and the same survivors (run record *Top closure on the
-signed bank*). The bank's configuration runs the same bench and judges ``dut.u_bank0``.
+The figures come from the sign-off runs of both levels on the release 1.1 layouts (``signoff run --record``, commit
+``a6e7c68`` with the bench of ``9d69937``), with the twelve runs that carry all nineteen scenarios. The bank's
+configuration runs the same bench and judges ``dut.u_bank0``. Release 1.0's figures are in parentheses.
 
 =========  ==============  ================  ==================  =======================
 Level      Lines           Branches          Mutants, all        Mutants, control logic
 =========  ==============  ================  ==================  =======================
-top        960 of 960      487 of 487        29 of 30            17 of 20
-bank       572 of 572      268 of 268        27 of 30            19 of 20
+top        100%            100%              28 of 30 (29)       16 of 20 (17)
+bank       100%            100%              26 of 30 (27)       19 of 20 (19)
 =========  ==============  ================  ==================  =======================
 
 Three coverage exclusions stand in the sign-off configurations, each with its reason. The first two are the
@@ -636,10 +635,14 @@ These mutants survive:
 * top 5 and 99. The FLUSH is the first backend message after every core reset and the egress FIFO is empty until
   it leaves, so a FLUSH flag set by any message and a FIFO read while the FLUSH is pending change nothing at the
   ports. The sign-off's proof did not decide them.
-* top 91 and 103 (one step of the free-entry searches of the waiter store, banks 3 and 2). Each acts only when
-  one particular entry is the highest or lowest free one while two entries are taken in one cycle. A probe that
-  disabled the whole upper search in every bank was caught by ``full``, ``mixed`` and ``review2``. No run was
-  found that reaches the single step.
+* top 9 and 97, both in a fill queue of the ingress (an empty copy set on a pop, and ``u_ingress.g_bank[2]``'s empty
+  flag stuck at 1). No run of the top testbench stores an entry in a fill queue, so its fills always take the bypass.
+  Both mutants, made in a copy of the queue, fail the queue's unit bench (``make queue-unit``) on its reference model
+  alone, at cycle 20 and cycle 9. The top testbench still has this gap, which is open.
+* top 91 and 103 (one step of the free-entry searches of the waiter store, banks 3 and 2) and bank 0 (the same
+  search, one bit of the chosen entry). Each acts only when one particular entry is the highest or lowest free one
+  while two entries are taken in one cycle. A probe that disabled the whole upper search in every bank was caught by
+  ``full``, ``mixed`` and ``review2``. No run was found that reaches the single step. Open.
 * bank 3 and 18 (one entry of the tag write queue, in its forwarding compare and in its shift). Admission keeps a
   queue slot for every lookup between the input and the MSHR stage, and drains start as soon as no lookup enters,
   so the deep entries of the queue may never fill. Reads of blocks behind groups of two to eight queued writes did

@@ -5,29 +5,34 @@ One row a run that reached a stage worth recording. Timing is at the slow corner
 uncertainty; hold is the worse of SS and FF; "ideal" means before the clock tree. Records of runs that decided
 something are beside this file.
 
-=====  ======  ====================================  ========  ========  ========  ===========  ======  ======  =========  ========================
-Run    Level   Stage (commit)                        WNS ps    TNS ps    Hold ps   Overflow     DRC     Cells   Area um2   Record
-=====  ======  ====================================  ========  ========  ========  ===========  ======  ======  =========  ========================
-1      bank    synthesis, 3 sizes (db04daa)          -113 est  n/a       n/a       n/a          n/a     22.9k   8,818      sizing.rst
-2      bank    placement, ideal (8049bc8)            +35.5     0         n/a       n/a          n/a     31.2k   4,561      bank-first-pass.rst
-3      bank    route, 16 entries (8049bc8)           +15.5     0         n/a       0            0       32.4k   4,730      bank-first-pass.rst
-4      top     placement, ideal (4445ae6)            -93.7     -1,688    +35.1     GRT failed   n/a     20.8k   4,235      top-first-placement.rst
-5      top     global route, 3.78 um channel         n/a       n/a       n/a       2% of die    n/a     20.2k   n/a        top-route.rst
-6      top     final, 4.59 um channel (R2)           +56.6     0         +8.4      0            0       24.4k   n/a        top-route.rst
-7      bank    sign-off, whole run 2 (1090f49)       +2        0         +12       0            0       27.2k   4,020      bank-signoff.rst
-8      bank    sign-off PASS (16c4bb0)               +23.6     0         +12.0     0            0       27.2k   4,011      bank-signoff.rst
-9      top     sign-off, 27 of 29 (R16, 6a1c613)     +52.8     0         +8.7      0            0       26.9k   4,825      top-route.rst
-10     both    flat timing, R16 on bank 1090f49      +28.0     0         +9.2      n/a          n/a     n/a     n/a        top-route.rst
-11     top     route on bank 16c4bb0 (9ae2a3a)       n/a       n/a       n/a       0            1       n/a     n/a        top-route.rst
-12     top     final, scan reorder (456f2bb)         +26.9     0         -24.5     0            0       21.1k   4,372      top-closure.rst
-13     top     final, repair on extraction (456f2bb) +75.2     0         +10.5     0            0       21.3k   4,432      top-closure.rst
-14     top     final, reorder fixed (b1564a8)        +60.4     0         +11.3     0            0       21.4k   4,343      top-closure.rst
-15     bank    sign-off PASS again (6e6400c)         +23.6     0         +12.0     0            0       27.2k   4,011      top-closure.rst
-16     top     sign-off, 28 + gatesim (6e6400c)      +75.4     0         +11.0     0            0       21.4k   4,343      top-closure.rst
-17     both    flat timing, run 14 on bank 16c4bb0   +38.1     0         +11.2     n/a          n/a     n/a     n/a        top-closure.rst
-18     both    make signoff, clean (b395098), PASS   +75.4     0         +11.0     0            0       21.4k   4,343      release-1.0.rst
-19     both    signoff --release, both PASS          +75.4     0         +11.0     0            0       21.4k   4,343      release-1.0.rst
-=====  ======  ====================================  ========  ========  ========  ===========  ======  ======  =========  ========================
+=====  =====  ============================================  ========  ======  =======  ==========  =====  =====================  ===============  =======================
+Run    Level  Stage (commit)                                WNS ps    TNS ps  Hold ps  Overflow    DRC    Cells                  Area um2         Record
+=====  =====  ============================================  ========  ======  =======  ==========  =====  =====================  ===============  =======================
+1      bank   synthesis, 3 sizes (db04daa)                  -113 est  n/a     n/a      n/a         n/a    22.9k                  8,818            sizing.rst
+2      bank   placement, ideal (8049bc8)                    +35.5     0       n/a      n/a         n/a    31.2k                  4,561            bank-first-pass.rst
+3      bank   route, 16 entries (8049bc8)                   +15.5     0       n/a      0           0      32.4k                  4,730            bank-first-pass.rst
+4      top    placement, ideal (4445ae6)                    -93.7     -1,688  +35.1    GRT failed  n/a    20.8k                  4,235            top-first-placement.rst
+5      top    global route, 3.78 um channel                 n/a       n/a     n/a      2% of die   n/a    20.2k                  n/a              top-route.rst
+6      top    final, 4.59 um channel (R2)                   +56.6     0       +8.4     0           0      24.4k                  n/a              top-route.rst
+7      bank   sign-off, whole run 2 (1090f49)               +2        0       +12      0           0      27.2k                  4,020            bank-signoff.rst
+8      bank   sign-off PASS (16c4bb0)                       +23.6     0       +12.0    0           0      27.2k                  4,011            bank-signoff.rst
+9      top    sign-off, 27 of 29 (R16, 6a1c613)             +52.8     0       +8.7     0           0      26.9k                  4,825            top-route.rst
+10     both   flat timing, R16 on bank 1090f49              +28.0     0       +9.2     n/a         n/a    n/a                    n/a              top-route.rst
+11     top    route on bank 16c4bb0 (9ae2a3a)               n/a       n/a     n/a      0           1      n/a                    n/a              top-route.rst
+12     top    final, scan reorder (456f2bb)                 +26.9     0       -24.5    0           0      21.1k                  4,372            top-closure.rst
+13     top    final, repair on extraction (456f2bb) +75.2   0         +10.5   0        0           21.3k  4,432                  top-closure.rst
+14     top    final, reorder fixed (b1564a8)                +60.4     0       +11.3    0           0      21.4k                  4,343            top-closure.rst
+15     bank   sign-off PASS again (6e6400c)                 +23.6     0       +12.0    0           0      27.2k                  4,011            top-closure.rst
+16     top    sign-off, 28 + gatesim (6e6400c)              +75.4     0       +11.0    0           0      21.4k                  4,343            top-closure.rst
+17     both   flat timing, run 14 on bank 16c4bb0           +38.1     0       +11.2    n/a         n/a    n/a                    n/a              top-closure.rst
+18     both   make signoff, clean (b395098), PASS           +75.4     0       +11.0    0           0      21.4k                  4,343            release-1.0.rst
+19     both   signoff --release, both PASS                  +75.4     0       +11.0    0           0      21.4k                  4,343            release-1.0.rst
+20     top    egress without bypass (7b63db5)               +25.7     0       +10.7    0           0      21.9k                  4,484            partition-budgets.rst
+21     top    + hop, scan ports, drivers (c14ae6f)          +92.6     0       +10.9    0           0      21.6k                  n/a              partition-budgets.rst
+22     bank   budget split, round 2 (02ce2d2)               +22.5     0       +12.3    0           0      28.3k                  4,109            partition-budgets.rst
+23     top    one-hot selects, on bank 22 (02ce2d2) +10.20  +10.9     0       0        21.8k       4,365  partition-budgets.rst
+24     both   signoff --record, both PASS (a6e7c68) +9.60   +10.3     0       0        21.8k       4,365  partition-budgets.rst
+=====  =====  ============================================  ========  ======  =======  ==========  =====  =====================  ===============  =======================
 
 Cells count placed standard cells without taps and fill; area is their area. Macros (5,706 um2 in a bank, 1,639 um2
 in the top) come on top. DRC is the router's count; the kit's deck ran clean in the sign-off runs 7 to 9 and 15 to 19. Rows 18 and 19 give the top's figures; the bank's are those of row 15.
