@@ -20,7 +20,7 @@ Run    Level  Stage (commit)                                WNS ps    TNS ps  Ho
 10     both   flat timing, R16 on bank 1090f49              +28.0     0       +9.2     n/a         n/a    n/a                    n/a              top-route.rst
 11     top    route on bank 16c4bb0 (9ae2a3a)               n/a       n/a     n/a      0           1      n/a                    n/a              top-route.rst
 12     top    final, scan reorder (456f2bb)                 +26.9     0       -24.5    0           0      21.1k                  4,372            top-closure.rst
-13     top    final, repair on extraction (456f2bb) +75.2   0         +10.5   0        0           21.3k  4,432                  top-closure.rst
+13     top    final, repair on extraction (456f2bb)         +75.2     0       +10.5    0           0      21.3k                  4,432            top-closure.rst
 14     top    final, reorder fixed (b1564a8)                +60.4     0       +11.3    0           0      21.4k                  4,343            top-closure.rst
 15     bank   sign-off PASS again (6e6400c)                 +23.6     0       +12.0    0           0      27.2k                  4,011            top-closure.rst
 16     top    sign-off, 28 + gatesim (6e6400c)              +75.4     0       +11.0    0           0      21.4k                  4,343            top-closure.rst
@@ -30,8 +30,10 @@ Run    Level  Stage (commit)                                WNS ps    TNS ps  Ho
 20     top    egress without bypass (7b63db5)               +25.7     0       +10.7    0           0      21.9k                  4,484            partition-budgets.rst
 21     top    + hop, scan ports, drivers (c14ae6f)          +92.6     0       +10.9    0           0      21.6k                  n/a              partition-budgets.rst
 22     bank   budget split, round 2 (02ce2d2)               +22.5     0       +12.3    0           0      28.3k                  4,109            partition-budgets.rst
-23     top    one-hot selects, on bank 22 (02ce2d2) +10.20  +10.9     0       0        21.8k       4,365  partition-budgets.rst
-24     both   signoff --record, both PASS (a6e7c68) +9.60   +10.3     0       0        21.8k       4,365  partition-budgets.rst
+23     top    one-hot selects, on bank 22 (02ce2d2)         +10.2     0       +10.9    0           0      21.8k                  4,365            partition-budgets.rst
+24     both   signoff --record, both PASS (a6e7c68)         +9.6      0       +10.3    0           0      21.8k                  4,365            partition-budgets.rst
+25     both   make signoff, clean (f8ed91c), PASS           +9.6      0       +10.3    0           0      21.8k                  4,365            release-1.1.rst
+26     both   signoff --release, both PASS                  +9.6      0       +10.3    0           0      21.8k                  4,365            release-1.1.rst
 =====  =====  ============================================  ========  ======  =======  ==========  =====  =====================  ===============  =======================
 
 Cells count placed standard cells without taps and fill; area is their area. Macros (5,706 um2 in a bank, 1,639 um2
