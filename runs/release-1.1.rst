@@ -42,7 +42,6 @@ Bank, ``signoff run signoff/bct_bank.toml --release``::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 12 s
     PASS  grid         7 of 7 items passed, 16 s
@@ -80,7 +79,6 @@ Top, ``signoff run signoff/bct_top.toml --release``::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 9 s
     PASS  grid         7 of 7 items passed, 13 s
