@@ -21,9 +21,9 @@ set targets {
         utilization_stage final
         halo 1.0
         sides {
-            west {lk_* fill_*}
+            west {lk_* fill_* scan_*\\\[?\\\] scan_*\\\[1\[0-5\]\\\]}
             east {hit_* be_*}
-            north {clk rst_n ring_* scan_*}
+            north {clk rst_n scan_en ring_* scan_*\\\[1\[6-9\]\\\]}
         }
         paired_macro {}
         chains {16 17 18 19}
