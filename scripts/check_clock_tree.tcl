@@ -18,59 +18,15 @@ if {$hard_block ne ""} {
     read_liberty $::env(BLOCK_LIB)
 }
 
-# The view's insertion delay: the rising max_clock_tree_path arc of its clock pin.
-set source [open $::env(BLOCK_LIB)]
-set view [read $source]
-close $source
-if {![regexp -indices "pin\\s*\\(\\s*\"?$clock_name\"?\\s*\\)" $view pin_at]} {
-    fail "$::env(BLOCK_LIB) has no pin $clock_name"
-}
-set rest [string range $view [lindex $pin_at 1] end]
-set next_pin [regexp -inline -indices {\n\s*pin\s*\(} $rest]
-set pin_text [expr {[llength $next_pin] ? [string range $rest 0 [lindex $next_pin 0 0]] : $rest}]
-set arc_at [string first max_clock_tree_path $pin_text]
-# A table gives the insertion for each input transition at the clock pin. The block's own layout is timed with an
-# ideal edge, so its check takes the first entry; the top takes the entry at the slew that its tree gives each pin.
-if {$arc_at < 0 || ![regexp {cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE, ]+)"} \
-        [string range $pin_text $arc_at end] -> arc_template arc_values]} {
-    fail "$::env(BLOCK_LIB) states no max_clock_tree_path on $clock_name"
-}
-set arc_values [lmap value [split $arc_values ,] {string trim $value}]
-if {[llength $arc_values] == 1} {
-    set arc_slews {0}
-} elseif {![regexp "lu_table_template\\(\\s*$arc_template\\s*\\)\\s*\\{\[^\\}\]*index_1\\s*\\(\\s*\"(\[-0-9.eE, \]+)\"" \
-        $view -> arc_slews]} {
-    fail "$::env(BLOCK_LIB) has no index of the table $arc_template"
-} else {
-    set arc_slews [lmap value [split $arc_slews ,] {string trim $value}]
-}
-if {[llength $arc_slews] != [llength $arc_values]} {
-    fail "$::env(BLOCK_LIB): the insertion table has [llength $arc_values] values for [llength $arc_slews] slews"
-}
-set insertion [lindex $arc_values 0]
-if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $view -> unit]} {
-    fail "$::env(BLOCK_LIB) states its time unit in neither ps nor ns"
-}
-set scale [expr {$unit eq "ns" ? 1000.0 : 1.0}]
-set insertion [expr {$insertion * $scale}]
+# The view's insertion delay: the rising max_clock_tree_path arc of its clock pin. A table gives the insertion for
+# each input transition at the clock pin. The block's own layout is timed with an ideal edge, so its check takes the
+# first entry; the top takes the entry at the slew that its tree gives each pin.
+source scripts/clock_view.tcl
+set view_table [read_clock_view $::env(BLOCK_LIB) $clock_name max_clock_tree_path]
+set insertion [lindex [dict get $view_table values] 0]
 
-# The insertion at a clock slew in ps, linear between the table's entries and held at its ends.
 proc insertion_at {slew} {
-    set slews [lmap value $::arc_slews {expr {$value * $::scale}}]
-    set values [lmap value $::arc_values {expr {$value * $::scale}}]
-    if {$slew <= [lindex $slews 0]} {
-        return [lindex $values 0]
-    }
-    for {set index 1} {$index < [llength $slews]} {incr index} {
-        set high [lindex $slews $index]
-        if {$slew <= $high} {
-            set low [lindex $slews [expr {$index - 1}]]
-            set share [expr {($slew - $low) / ($high - $low)}]
-            set below [lindex $values [expr {$index - 1}]]
-            return [expr {$below + $share * ([lindex $values $index] - $below)}]
-        }
-    }
-    return [lindex $values end]
+    clock_view_at $::view_table $slew
 }
 puts [format "view insertion delay: %.1f ps (%s)" $insertion $::env(BLOCK_LIB)]
 

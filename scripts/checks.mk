@@ -43,7 +43,7 @@ fi
 endef
 
 .PHONY: own-checks own-checks-bad check-utilization check-slvt check-scan check-reset-x check-hit-latency \
-	pin-orders pin-orders-doc check-ir-sum check-clock-tree check-bank-gcells
+	pin-orders pin-orders-doc check-ir-sum check-clock-tree clock-groups check-bank-gcells
 
 OWN_CHECKS := check-utilization check-slvt check-scan check-reset-x check-hit-latency pin-orders check-ir-sum \
 	check-clock-tree
@@ -161,6 +161,18 @@ check-clock-tree:
 	  SDC=constraints/bct_top.func.sdc SPEF=$(CHECK_TOP_SPEF) DEF=$(CHECK_TOP_DEF) \
 	  EXTRA_LEF='$(CHECK_TOP_LEF)' $(CHECK_OPENROAD_RUN) scripts/check_clock_tree.tcl); } || failed=1; \
 	[ $$failed -eq 0 ]
+
+# CLOCK INSERTION BY SINK GROUP
+# The top's clock arrivals at SS for each group of sinks, the banks' registers through their views. A group that
+# finds no clock pin fails the report.
+CHECK_CLOCK_GROUPS ?= volume_table=fakeram7_256x32 fifo=fakeregfile_64x64
+clock_groups = CLOCK=clk CORNER=SS MACROS='fakeram7_256x32 fakeregfile_64x64' HARD_BLOCK=bct_bank \
+	BLOCK_LIB=$(CHECK_BANK_VIEWS)/bct_bank_SS.lib MACRO_GROUPS='$(1)' SDC=constraints/bct_top.func.sdc \
+	SPEF=$(CHECK_TOP_SPEF) DEF=$(CHECK_TOP_DEF) EXTRA_LEF='$(CHECK_TOP_LEF)' \
+	$(CHECK_OPENROAD_RUN) scripts/report_clock_groups.tcl
+
+clock-groups:
+	@$(call check_run,clock_groups,PASS,$(call clock_groups,$(CHECK_CLOCK_GROUPS)))
 
 # BANK PINS IN CUT GCELLS
 # Every signal pin of the banks must lie in a gcell of the top's global route that no bank edge cuts. Only the
@@ -301,6 +313,7 @@ own-checks-bad: $(CHECK_DIR)/cells.v $(CHECK_BAD_FILES)
 	  CLOCK=clk LIMIT_PS=$(CHECK_CLOCK_LIMIT_PS) CORNER=SS MACROS='fakeram_256x64 fakeram7_64x28' \
 	  BLOCK_LIB=$(CHECK_BAD)/bct_bank_SS.lib SDC=$(CHECK_BANK_VIEWS)/bct_bank_SS.sdc SPEF= DEF=$(CHECK_BANK_DEF) \
 	  EXTRA_LEF='$(CHECK_BANK_LEF)' $(CHECK_OPENROAD_RUN) scripts/check_clock_tree.tcl); } || failed=1; \
+	{ $(call check_bad,clock_groups,$(call clock_groups,$(CHECK_CLOCK_GROUPS) absent=fakeram_256x64)); } || failed=1; \
 	[ $$failed -eq 0 ]
 
 # LAYOUT PICTURES
