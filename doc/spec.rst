@@ -677,7 +677,33 @@ Clock trees
 
 Each bank builds its own tree. The top tree drives the banks' ``clk`` pins and the top registers, balanced to the bank
 insertion delay taken from the bank's timing views. The trunk runs from the north pin along the north channel and
-down both strips. Flat timing across both levels checks the result.
+down both strips. The top's SRAMs are kept out of the tree builder's clustering. Each gets one buffer beside its
+clock pin, fed from the net of the nearest leaf buffer (or the net above it), and sized so that the SRAM is clocked
+with that leaf's registers. Flat timing across both levels checks the result.
+
+Skew between the levels
+^^^^^^^^^^^^^^^^^^^^^^^
+
+A crossing between a bank and the top is timed in two halves. The bank's budgets count from its reference register
+and the top's port constraints from the mean arrival at the top's registers, each as an ideal edge, and between them
+they split the period less the setup uncertainty (1,111 - 33 = 1,078 ps). Neither half sees how far the clock at the
+bank's registers lies from the clock at the top's. That difference can only be spent from the term that the split
+leaves to neither side, the 33 ps setup uncertainty, so the skew between the levels is bounded by it:
+
+* every bank's latest register lies within 33 ps of the top's latest clock pin, SRAM clock pins included;
+* the four banks' ``clk`` pins lie within 33 ps of each other, because one set of budgets serves all four positions.
+
+The bank's latest register is the top's arrival at the bank's ``clk`` pin plus the view's ``max_clock_tree_path`` at
+that pin's slew. The view states the earliest and the latest register of the bank but not their mean, so latest is
+compared with latest. Both figures are taken at SS on the extracted layout without derates, because the view's
+clock-tree arcs carry none. The derate on the clock path that the levels do not share is a term of its own on the
+top's side of each crossing (see `Top's side of each crossing`_). Hold across the boundary is carried by the budgets'
+minimum delays, and the budget check and flat timing judge it.
+
+The SRAM clock pins are held to the same bound, because no path needs them later. At release 1.1 the backend FIFO
+was clocked 36 ps after the registers of its leaf, and the path from ``be_ready`` to its read enable was the top's
+worst (+9.6 ps in sign-off). With the FIFO clocked 7 ps before those registers that path keeps +65.8 ps at SS (run
+record *Top clock tree at release 1.2*).
 
 Bank port budgets
 -----------------

@@ -34,7 +34,8 @@ Run    Level  Stage (commit)                                WNS ps    TNS ps  Ho
 24     both   signoff --record, both PASS (a6e7c68)         +9.6      0       +10.3    0           0      21.8k                  4,365            partition-budgets.rst
 25     both   make signoff, clean (f8ed91c), PASS           +9.6      0       +10.3    0           0      21.8k                  4,365            release-1.1.rst
 26     both   signoff --release, both PASS                  +9.6      0       +10.3    0           0      21.8k                  4,365            release-1.1.rst
+27     top    SRAM clock buffers at the pins (9c2e11f)      +51.7     0       +10.0    n/a         0      21.3k                  4,417            clock-tree-1.2.rst
 =====  =====  ============================================  ========  ======  =======  ==========  =====  =====================  ===============  =======================
 
 Cells count placed standard cells without taps and fill; area is their area. Macros (5,706 um2 in a bank, 1,639 um2
-in the top) come on top. DRC is the router's count; the kit's deck ran clean in the sign-off runs 7 to 9 and 15 to 19. Rows 18 and 19 give the top's figures; the bank's are those of row 15.
+in the top) come on top. DRC is the router's count; the kit's deck ran clean in the sign-off runs 7 to 9 and 15 to 19. Rows 18 and 19 give the top's figures; the bank's are those of row 15. Row 27 was timed by sign-off's slack, electrical and clocks checks alone, on the bank of row 25.

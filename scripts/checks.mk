@@ -22,8 +22,8 @@ CHECK_TYPICAL_LIB = $(firstword $(sort $(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7
 CHECK_BANK_SPEF ?= $(CHECK_BANK_VIEWS)/bct_bank_SS.spef
 CHECK_TOP_SPEF ?= $(BUILD)/bct_top/6_final.spef
 
-# The specification gives no bound on the clock skew between the levels. The setup uncertainty is used until it
-# does.
+# Skew between the levels, which the port budgets leave to the setup uncertainty (specification, section Skew between
+# the levels). The bank's own check holds its view's insertion delay to its layout by the same figure.
 CHECK_CLOCK_LIMIT_PS ?= 33
 
 CHECK_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
