@@ -480,7 +480,9 @@ The boundary is counted as follows:
 * The bank's reference is measured with an ideal edge at its clock pin. The slew of the top's clock at the pin adds a
   few ps inside the bank, which the check does not count.
 
-The table below is the check on the final layouts of release 1.1. Every one of the 9,936 pin checks passes. ``make
+The table below is the check on the layouts named in its first line, with the top's clock tree of release 1.2 (run
+record *Top clock tree at release 1.2*). Every one of the 9,936 pin checks passes. The worst margins are +9.5 ps
+(setup) and +19.7 ps (hold), against +17.0 ps and +20.7 ps on the release 1.1 layouts. ``make
 budgets BUDGET_TIGHTEN_PS=N`` takes N ps off every budget and leaves this table alone, so that the check can be seen
 to judge each pin.
 
@@ -555,7 +557,7 @@ Before and after, the worst figure of each group over the four positions against
      - 551.4 of 647
      - -41.7 below 0
 
-In release 1.1 every hold figure is within its group's minimum (table below).
+In release 1.1, and on the layouts of the table below, every hold figure is within its group's minimum.
 
 Further figures of the boundary report, release 1.0 against release 1.1:
 
@@ -609,67 +611,67 @@ can pass it.
 
 .. budgets begin
 
-Written by ``make budgets`` at commit ``f8ed91c``, from the files (first 12 digits of their SHA-256):
-``bct_top/6_final.def`` 4c2e0daebeed, ``bct_top/6_final.spef`` 19812df72617, ``bct_bank/6_final.def`` 8151aa584417,
+Written by ``make budgets`` at commit ``17d5a18``, from the files (first 12 digits of their SHA-256):
+``bct_top/6_final.def`` 44ab22e877d7, ``bct_top/6_final.spef`` 893f21b7b7a9, ``bct_bank/6_final.def`` 8151aa584417,
 ``views/bct_bank_SS.lib`` 8c0a9f650321.
 
 =============  ====  ==============  ==============  ================  ================  ================  ================
 Group          Edge  Check           Budget          u_bank0           u_bank1           u_bank2           u_bank3
 =============  ====  ==============  ==============  ================  ================  ================  ================
-reset          west  func setup SS   647 max         260.3 (+386.7)    302.1 (+344.9)    391.0 (+256.0)    444.9 (+202.1)
-lookup         west  func setup SS   647 to 705 max  575.9 (+129.1)    528.9 (+176.1)    597.6 (+107.4)    623.6 (+81.4)
-fill           west  func setup SS   647 to 695 max  678.0 (+17.0)     649.1 (+45.9)     600.9 (+94.1)     598.9 (+96.1)
-configuration  west  func setup SS   647 max         369.6 (+277.4)    397.6 (+249.4)    409.1 (+237.9)    398.5 (+248.5)
-scan           west  func setup SS   647 max         548.4 (+98.6)     580.3 (+66.7)     570.6 (+76.4)     580.1 (+66.9)
-descriptor     east  func setup SS   665 max         425.6 (+239.4)    497.8 (+167.2)    561.3 (+103.7)    577.4 (+87.6)
-backend        east  func setup SS   647 max         551.4 (+95.6)     456.6 (+190.4)    425.8 (+221.2)    350.9 (+296.1)
-credits        east  func setup SS   647 max         329.8 (+317.2)    222.9 (+424.1)    309.4 (+337.6)    410.3 (+236.7)
-done           east  func setup SS   647 max         477.9 (+169.1)    405.4 (+241.6)    324.1 (+322.9)    321.4 (+325.6)
-reset          west  func hold SS    0 min           197.5 (+197.5)    251.9 (+251.9)    313.2 (+313.2)    360.3 (+360.3)
-lookup         west  func hold SS    -80 to 0 min    -53.3 (+26.7)     -26.7 (+53.3)     -25.9 (+54.1)     -42.4 (+37.6)
-fill           west  func hold SS    -80 to 0 min    -34.8 (+45.2)     -23.8 (+56.2)     -18.6 (+61.4)     -46.2 (+33.8)
-configuration  west  func hold SS    -95 to 0 min    98.7 (+98.7)      81.8 (+176.8)     83.6 (+178.6)     -74.3 (+20.7)
-scan           west  func hold SS    -40 to -30 min  -16.3 (+23.7)     -5.7 (+34.3)      -11.2 (+28.8)     -10.5 (+29.5)
-descriptor     east  func hold SS    -95 min         -55.1 (+39.9)     -49.5 (+45.5)     -50.9 (+44.1)     -32.7 (+62.3)
-backend        east  func hold SS    -95 min         25.7 (+120.7)     -26.4 (+68.6)     -57.5 (+37.5)     -50.3 (+44.7)
-credits        east  func hold SS    0 min           119.7 (+119.7)    150.5 (+150.5)    145.2 (+145.2)    106.7 (+106.7)
-done           east  func hold SS    0 min           259.5 (+259.5)    238.6 (+238.6)    137.5 (+137.5)    104.0 (+104.0)
-reset          west  func hold FF    0 min           108.2 (+108.2)    142.8 (+142.8)    177.5 (+177.5)    204.6 (+204.6)
-lookup         west  func hold FF    -80 to 0 min    -25.5 (+54.5)     65.3 (+65.3)      70.2 (+70.2)      55.0 (+55.0)
-fill           west  func hold FF    -80 to 0 min    -12.5 (+67.5)     -3.8 (+76.2)      41.4 (+41.4)      50.4 (+50.4)
-configuration  west  func hold FF    -95 to 0 min    39.0 (+39.0)      28.6 (+123.6)     33.2 (+128.2)     -24.0 (+71.0)
-scan           west  func hold FF    -40 to -30 min  -14.3 (+25.7)     5.6 (+35.6)       4.0 (+34.0)       1.9 (+31.9)
-descriptor     east  func hold FF    -95 min         -28.4 (+66.6)     -32.1 (+62.9)     -31.9 (+63.1)     -14.4 (+80.6)
-backend        east  func hold FF    -95 min         4.6 (+99.6)       -24.1 (+70.9)     -40.3 (+54.7)     -34.9 (+60.1)
-credits        east  func hold FF    0 min           54.3 (+54.3)      70.9 (+70.9)      73.8 (+73.8)      55.5 (+55.5)
-done           east  func hold FF    0 min           152.7 (+152.7)    125.0 (+125.0)    69.5 (+69.5)      55.7 (+55.7)
-reset          west  shift setup SS  6000 max        260.3 (+5739.7)   302.1 (+5697.9)   391.0 (+5609.0)   444.9 (+5555.1)
-lookup         west  shift setup SS  6000 max        575.9 (+5424.1)   528.9 (+5471.1)   597.6 (+5402.4)   623.6 (+5376.4)
-fill           west  shift setup SS  6000 max        678.0 (+5322.0)   649.1 (+5350.9)   600.9 (+5399.1)   598.9 (+5401.1)
-configuration  west  shift setup SS  6000 max        369.6 (+5630.4)   397.6 (+5602.4)   409.1 (+5590.9)   398.5 (+5601.5)
-scan           west  shift setup SS  6000 max        4104.4 (+1895.6)  4136.3 (+1863.7)  4126.6 (+1873.4)  4136.1 (+1863.9)
-descriptor     east  shift setup SS  6000 max        425.6 (+5574.4)   497.8 (+5502.2)   561.3 (+5438.7)   577.4 (+5422.6)
-backend        east  shift setup SS  6000 max        551.4 (+5448.6)   456.6 (+5543.4)   425.8 (+5574.2)   350.9 (+5649.1)
-credits        east  shift setup SS  6000 max        329.8 (+5670.2)   222.9 (+5777.1)   309.4 (+5690.6)   410.3 (+5589.7)
-done           east  shift setup SS  6000 max        477.9 (+5522.1)   405.4 (+5594.6)   324.1 (+5675.9)   321.4 (+5678.6)
-reset          west  shift hold SS   0 min           197.5 (+197.5)    251.9 (+251.9)    313.2 (+313.2)    360.3 (+360.3)
-lookup         west  shift hold SS   -80 to 0 min    -53.3 (+26.7)     -26.7 (+53.3)     -25.9 (+54.1)     -42.4 (+37.6)
-fill           west  shift hold SS   -80 to 0 min    -34.8 (+45.2)     -23.8 (+56.2)     -18.6 (+61.4)     -46.2 (+33.8)
-configuration  west  shift hold SS   -95 to 0 min    98.7 (+98.7)      81.8 (+176.8)     83.6 (+178.6)     -74.3 (+20.7)
-scan           west  shift hold SS   -40 to -30 min  -16.3 (+23.7)     -5.7 (+34.3)      -11.2 (+28.8)     -10.5 (+29.5)
-descriptor     east  shift hold SS   -95 min         -55.1 (+39.9)     -49.5 (+45.5)     -50.9 (+44.1)     -32.7 (+62.3)
-backend        east  shift hold SS   -95 min         25.7 (+120.7)     -26.4 (+68.6)     -57.5 (+37.5)     -50.3 (+44.7)
-credits        east  shift hold SS   0 min           119.7 (+119.7)    150.5 (+150.5)    145.2 (+145.2)    106.7 (+106.7)
-done           east  shift hold SS   0 min           259.5 (+259.5)    238.6 (+238.6)    137.5 (+137.5)    104.0 (+104.0)
-reset          west  shift hold FF   0 min           108.2 (+108.2)    142.8 (+142.8)    177.5 (+177.5)    204.6 (+204.6)
-lookup         west  shift hold FF   -80 to 0 min    -25.5 (+54.5)     65.3 (+65.3)      70.2 (+70.2)      55.0 (+55.0)
-fill           west  shift hold FF   -80 to 0 min    -12.5 (+67.5)     -3.8 (+76.2)      41.4 (+41.4)      50.4 (+50.4)
-configuration  west  shift hold FF   -95 to 0 min    39.0 (+39.0)      28.6 (+123.6)     33.2 (+128.2)     -24.0 (+71.0)
-scan           west  shift hold FF   -40 to -30 min  -14.3 (+25.7)     5.6 (+35.6)       4.0 (+34.0)       1.9 (+31.9)
-descriptor     east  shift hold FF   -95 min         -28.4 (+66.6)     -32.1 (+62.9)     -31.9 (+63.1)     -14.4 (+80.6)
-backend        east  shift hold FF   -95 min         4.6 (+99.6)       -24.1 (+70.9)     -40.3 (+54.7)     -34.9 (+60.1)
-credits        east  shift hold FF   0 min           54.3 (+54.3)      70.9 (+70.9)      73.8 (+73.8)      55.5 (+55.5)
-done           east  shift hold FF   0 min           152.7 (+152.7)    125.0 (+125.0)    69.5 (+69.5)      55.7 (+55.7)
+reset          west  func setup SS   647 max         279.5 (+367.5)    316.8 (+330.2)    340.5 (+306.5)    539.7 (+107.3)
+lookup         west  func setup SS   647 to 705 max  585.4 (+119.6)    529.3 (+175.7)    602.5 (+102.5)    631.5 (+73.5)
+fill           west  func setup SS   647 to 695 max  685.5 (+9.5)      625.1 (+69.9)     606.2 (+88.8)     600.7 (+94.3)
+configuration  west  func setup SS   647 max         371.3 (+275.7)    397.2 (+249.8)    409.2 (+237.8)    399.2 (+247.8)
+scan           west  func setup SS   647 max         550.3 (+96.7)     579.7 (+67.3)     573.2 (+73.8)     574.0 (+73.0)
+descriptor     east  func setup SS   665 max         427.9 (+237.1)    504.9 (+160.1)    557.8 (+107.2)    617.4 (+47.6)
+backend        east  func setup SS   647 max         514.7 (+132.3)    458.9 (+188.1)    425.4 (+221.6)    350.1 (+296.9)
+credits        east  func setup SS   647 max         329.6 (+317.4)    230.6 (+416.4)    310.1 (+336.9)    418.3 (+228.7)
+done           east  func setup SS   647 max         500.4 (+146.6)    482.9 (+164.1)    333.7 (+313.3)    299.2 (+347.8)
+reset          west  func hold SS    0 min           216.6 (+216.6)    268.0 (+268.0)    275.3 (+275.3)    436.0 (+436.0)
+lookup         west  func hold SS    -80 to 0 min    -53.4 (+26.6)     -28.7 (+51.3)     -29.0 (+51.0)     -45.6 (+34.4)
+fill           west  func hold SS    -80 to 0 min    -30.1 (+49.9)     -32.4 (+47.6)     -24.5 (+55.5)     -49.4 (+30.6)
+configuration  west  func hold SS    -95 to 0 min    97.2 (+97.2)      82.9 (+177.9)     82.7 (+177.7)     -75.3 (+19.7)
+scan           west  func hold SS    -40 to -30 min  -18.5 (+21.5)     -7.8 (+32.2)      -13.9 (+26.1)     -12.8 (+27.2)
+descriptor     east  func hold SS    -95 min         -54.5 (+40.5)     -49.7 (+45.3)     -60.8 (+34.2)     -24.1 (+70.9)
+backend        east  func hold SS    -95 min         31.5 (+126.5)     -26.4 (+68.6)     -51.8 (+43.2)     -44.1 (+50.9)
+credits        east  func hold SS    0 min           119.0 (+119.0)    147.8 (+147.8)    147.2 (+147.2)    109.4 (+109.4)
+done           east  func hold SS    0 min           253.1 (+253.1)    222.6 (+222.6)    118.1 (+118.1)    98.9 (+98.9)
+reset          west  func hold FF    0 min           125.7 (+125.7)    154.6 (+154.6)    158.8 (+158.8)    240.2 (+240.2)
+lookup         west  func hold FF    -80 to 0 min    -26.5 (+53.5)     65.7 (+65.7)      72.3 (+72.3)      55.8 (+55.8)
+fill           west  func hold FF    -80 to 0 min    -10.5 (+69.5)     -7.6 (+72.4)      41.8 (+41.8)      53.2 (+53.2)
+configuration  west  func hold FF    -95 to 0 min    38.9 (+38.9)      29.0 (+124.0)     32.8 (+127.8)     -24.6 (+70.4)
+scan           west  func hold FF    -40 to -30 min  -13.7 (+26.3)     5.3 (+35.3)       3.5 (+33.5)       0.4 (+30.4)
+descriptor     east  func hold FF    -95 min         -28.0 (+67.0)     -29.9 (+65.1)     -30.6 (+64.4)     -7.1 (+87.9)
+backend        east  func hold FF    -95 min         3.6 (+98.6)       -23.0 (+72.0)     -34.5 (+60.5)     -29.0 (+66.0)
+credits        east  func hold FF    0 min           53.9 (+53.9)      74.9 (+74.9)      72.4 (+72.4)      53.9 (+53.9)
+done           east  func hold FF    0 min           148.5 (+148.5)    115.2 (+115.2)    58.6 (+58.6)      50.8 (+50.8)
+reset          west  shift setup SS  6000 max        279.5 (+5720.5)   316.8 (+5683.2)   340.5 (+5659.5)   539.7 (+5460.3)
+lookup         west  shift setup SS  6000 max        585.4 (+5414.6)   529.3 (+5470.7)   602.5 (+5397.5)   631.5 (+5368.5)
+fill           west  shift setup SS  6000 max        685.5 (+5314.5)   625.1 (+5374.9)   606.2 (+5393.8)   600.7 (+5399.3)
+configuration  west  shift setup SS  6000 max        371.3 (+5628.7)   397.2 (+5602.8)   409.2 (+5590.8)   399.2 (+5600.8)
+scan           west  shift setup SS  6000 max        4106.3 (+1893.7)  4135.7 (+1864.3)  4129.2 (+1870.8)  4130.0 (+1870.0)
+descriptor     east  shift setup SS  6000 max        427.9 (+5572.1)   504.9 (+5495.1)   557.8 (+5442.2)   617.4 (+5382.6)
+backend        east  shift setup SS  6000 max        514.7 (+5485.3)   458.9 (+5541.1)   425.4 (+5574.6)   350.1 (+5649.9)
+credits        east  shift setup SS  6000 max        329.6 (+5670.4)   230.6 (+5769.4)   310.1 (+5689.9)   418.3 (+5581.7)
+done           east  shift setup SS  6000 max        500.4 (+5499.6)   482.9 (+5517.1)   333.7 (+5666.3)   299.2 (+5700.8)
+reset          west  shift hold SS   0 min           216.6 (+216.6)    268.0 (+268.0)    275.3 (+275.3)    436.0 (+436.0)
+lookup         west  shift hold SS   -80 to 0 min    -53.4 (+26.6)     -28.7 (+51.3)     -29.0 (+51.0)     -45.6 (+34.4)
+fill           west  shift hold SS   -80 to 0 min    -30.1 (+49.9)     -32.4 (+47.6)     -24.5 (+55.5)     -49.4 (+30.6)
+configuration  west  shift hold SS   -95 to 0 min    97.2 (+97.2)      82.9 (+177.9)     82.7 (+177.7)     -75.3 (+19.7)
+scan           west  shift hold SS   -40 to -30 min  -18.5 (+21.5)     -7.8 (+32.2)      -13.9 (+26.1)     -12.8 (+27.2)
+descriptor     east  shift hold SS   -95 min         -54.5 (+40.5)     -49.7 (+45.3)     -60.8 (+34.2)     -24.1 (+70.9)
+backend        east  shift hold SS   -95 min         31.5 (+126.5)     -26.4 (+68.6)     -51.8 (+43.2)     -44.1 (+50.9)
+credits        east  shift hold SS   0 min           119.0 (+119.0)    147.8 (+147.8)    147.2 (+147.2)    109.4 (+109.4)
+done           east  shift hold SS   0 min           253.1 (+253.1)    222.6 (+222.6)    118.1 (+118.1)    98.9 (+98.9)
+reset          west  shift hold FF   0 min           125.7 (+125.7)    154.6 (+154.6)    158.8 (+158.8)    240.2 (+240.2)
+lookup         west  shift hold FF   -80 to 0 min    -26.5 (+53.5)     65.7 (+65.7)      72.3 (+72.3)      55.8 (+55.8)
+fill           west  shift hold FF   -80 to 0 min    -10.5 (+69.5)     -7.6 (+72.4)      41.8 (+41.8)      53.2 (+53.2)
+configuration  west  shift hold FF   -95 to 0 min    38.9 (+38.9)      29.0 (+124.0)     32.8 (+127.8)     -24.6 (+70.4)
+scan           west  shift hold FF   -40 to -30 min  -13.7 (+26.3)     5.3 (+35.3)       3.5 (+33.5)       0.4 (+30.4)
+descriptor     east  shift hold FF   -95 min         -28.0 (+67.0)     -29.9 (+65.1)     -30.6 (+64.4)     -7.1 (+87.9)
+backend        east  shift hold FF   -95 min         3.6 (+98.6)       -23.0 (+72.0)     -34.5 (+60.5)     -29.0 (+66.0)
+credits        east  shift hold FF   0 min           53.9 (+53.9)      74.9 (+74.9)      72.4 (+72.4)      53.9 (+53.9)
+done           east  shift hold FF   0 min           148.5 (+148.5)    115.2 (+115.2)    58.6 (+58.6)      50.8 (+50.8)
 =============  ====  ==============  ==============  ================  ================  ================  ================
 
 The figures above include the reconvergence credit of each pin's worst path. The least and the most credit of
@@ -678,27 +680,27 @@ each group, in ps, over both modes and both checks of a corner:
 =============  ======  ===========  ===========  ============  ============
 Group          Corner  u_bank0      u_bank1      u_bank2       u_bank3
 =============  ======  ===========  ===========  ============  ============
-reset          SS      8.0          21.4         13.8          13.8
-lookup         SS      8.0          21.4         13.8          13.8
-fill           SS      8.0          21.4         13.8          13.8
-configuration  SS      8.0          8.0 to 13.8  13.8 to 20.6  13.8 to 20.6
-scan           SS      0.0 to 14.3  0.0 to 8.0   0.0 to 8.0    0.0 to 8.0
-descriptor     SS      14.3         8.0          8.0           8.0
-backend        SS      14.3         8.0          8.0           8.0
-credits        SS      14.3         8.0          8.0           8.0
-done           SS      14.3         8.0          8.0           8.0
-reset          FF      3.6          10.9         6.8           6.8
-lookup         FF      3.6          10.9         6.8           6.8
-fill           FF      3.6          10.9         6.8           6.8
-configuration  FF      3.6          3.6 to 6.8   6.8 to 11.2   6.8 to 11.2
-scan           FF      0.0 to 3.6   0.0 to 10.9  0.0 to 6.8    0.0 to 6.8
-descriptor     FF      7.0          3.6          3.6           3.6
-backend        FF      7.0          3.6          3.6           3.6
-credits        FF      7.0          3.6          3.6           3.6
-done           FF      7.0          3.6          3.6           3.6
+reset          SS      8.0          21.5         13.8          13.8
+lookup         SS      8.0          21.5         13.8          13.8
+fill           SS      8.0          21.5         13.8          13.8
+configuration  SS      8.0          8.0 to 13.8  13.8 to 20.7  13.8 to 20.7
+scan           SS      0.0 to 14.2  0.0 to 8.0   0.0 to 8.0    0.0 to 8.0
+descriptor     SS      14.2         8.0          8.0           8.0
+backend        SS      14.2         8.0          8.0           8.0
+credits        SS      14.2         8.0          8.0           8.0
+done           SS      14.2         8.0          8.0           8.0
+reset          FF      3.6          11.0         6.9           6.9
+lookup         FF      3.6          11.0         6.9           6.9
+fill           FF      3.6          11.0         6.9           6.9
+configuration  FF      3.6          3.6 to 6.9   6.9 to 11.2   6.9 to 11.2
+scan           FF      0.0 to 3.6   0.0 to 11.0  0.0 to 6.9    0.0 to 6.9
+descriptor     FF      6.9          3.6          3.6           3.6
+backend        FF      6.9          3.6          3.6           3.6
+credits        FF      6.9          3.6          3.6           3.6
+done           FF      6.9          3.6          3.6           3.6
 =============  ======  ===========  ===========  ============  ============
 
-Result: PASS; worst setup margin +17.0 ps at ``u_bank0/fill_data[25]`` (func SS); worst hold margin +20.7 ps at
+Result: PASS; worst setup margin +9.5 ps at ``u_bank0/fill_data[3]`` (func SS); worst hold margin +19.7 ps at
 ``u_bank3/cfg_out_data[40]`` (func SS).
 
 .. budgets end
