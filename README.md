@@ -77,6 +77,7 @@ the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a 
 | `make views` | the hand-off views of both levels in `build/views`, after the sign-off runs |
 | `make budgets`, `make boundary-report` | the partition budget check and the report of every bank crossing |
 | `make own-checks` | the project's own checks that sign-off does not make |
+| `make clock-groups` | the top's clock insertion delay at SS for each group of sinks: bank clock pins, the banks' registers by their views, top flops, volume table SRAMs and the FIFO |
 
 ## Documents
 
