@@ -678,8 +678,8 @@ Clock trees
 Each bank builds its own tree. The top tree drives the banks' ``clk`` pins and the top registers, balanced to the bank
 insertion delay taken from the bank's timing views. The trunk runs from the north pin along the north channel and
 down both strips. The clock pins of the top's SRAMs are taken off while the tree is built. Each SRAM then gets one
-buffer beside its clock pin, fed from the net of the nearest leaf buffer (or the net above it), and sized so that the SRAM is clocked
-with that leaf's registers. Flat timing across both levels checks the result.
+buffer beside its clock pin, fed from the net of the nearest leaf buffer (or the net above it), and sized so that the
+SRAM is clocked with that leaf's registers. Flat timing across both levels checks the result.
 
 Skew between the levels
 ^^^^^^^^^^^^^^^^^^^^^^^
