@@ -52,7 +52,12 @@ path. The gain is the repair's: once the late clock no longer covered it, the tr
 from the pin to the read enable from 424 to 318 ps.
 
 ``make clock-groups`` (commit ``67e55f1``) reports the insertion delay of each group of sinks and fails on a group
-that has no clock pin; ``make own-checks-bad`` names a missing one and sees it fail.
+that has no clock pin. ``make own-checks-bad`` now names a group of the bank's tag SRAM, which the top lacks. That
+case and the clock-tree check's own case were run alone with the same recipe lines, not the whole target, and both
+were caught::
+
+    caught clock_tree: FAIL clock tree: the view's insertion delay is -415.4 ps off the layout's (at most 33 ps)
+    caught clock_groups: FAIL clock groups: no clock pins in absent
 
 Results
 -------
