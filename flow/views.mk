@@ -7,8 +7,12 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 TOP_VIEW_THREADS := 4
 
-TOP_VIEW_ENV = PLATFORM_DIR=$(KIT) FLOW_THREADS=$(TOP_VIEW_THREADS) BANK_DIR=$(TOP_VIEWS) SDC=$(TOP_SDC) \
-	INPUT_DB=$(TOP_BUILD)/6_final.odb SPEF=$(TOP_BUILD)/6_final.spef OUTPUT_DIR=$(VIEWS) WORK_DIR=$(VIEWS)/work
+TOP_VIEW_ENV = PLATFORM_DIR=$(KIT) FLOW_THREADS=$(TOP_VIEW_THREADS) BANK_DIR=$(TOP_VIEWS) SDC=$(TOP_SDC) MODE=func \
+	INPUT_DB=$(TOP_BUILD)/6_final.odb SPEF=$(TOP_BUILD)/6_final.spef OUTPUT_DIR=$(VIEWS) WORK_DIR=$(VIEWS)/work \
+	VIEW_PYTHON=$(VIEW_PYTHON)
+VIEW_PYTHON ?= python3
+VIEW_KIT = $(VIEWS)/work/kit
+TOP_SHIFT_SDC := constraints/bct_top.shift.sdc
 
 VIEW_SIGNOFF ?= $(BUILD)/signoff
 VIEW_SDC_FILES = $(foreach level,bct_top bct_bank,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
@@ -17,7 +21,7 @@ VIEW_SDC_FILES = $(foreach level,bct_top bct_bank,$(foreach mode,$(VIEW_MODES),$
 VIEW_FILES = $(foreach level,bct_top bct_bank,\
 	$(VIEWS)/$(level).gds $(VIEWS)/$(level).lef $(VIEWS)/$(level).v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(level)_$(corner).lib $(VIEWS)/$(level)_$(corner).spef)) \
-	$(VIEW_SDC_FILES)
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bct_top_shift_$(corner).lib) $(VIEW_SDC_FILES)
 
 .PHONY: views
 views: $(VIEWS)/SHA256SUMS
@@ -28,8 +32,17 @@ define view_copy
 endef
 
 # TOP
+# One view a mode and corner. The shift mode reads the kit through the folder below, as its constraints sessions do.
+TOP_VIEW_SCRIPTS = flow/lib/kit.tcl flow/lib/view_tables.tcl scripts/view_tables.py $(TOP_FLOW)/abstract.tcl
+
+$(VIEWS)/bct_top_shift_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_VIEWS)/bct_bank_%.lib \
+		$(TOP_SHIFT_SDC) $(VIEW_KIT)/kit.stamp $(VIEW_KIT)/setRC.tcl $(TOP_VIEW_SCRIPTS)
+	@mkdir -p $(VIEWS)/logs
+	$(TOP_VIEW_ENV) PLATFORM_DIR=$(VIEW_KIT) SDC=$(TOP_SHIFT_SDC) MODE=shift CORNER=$* \
+		$(call pnr_run,$(TOP_FLOW)/abstract.tcl,$(VIEWS)/logs/abstract_shift_$*.log,$(TOP_VIEW_THREADS))
+
 $(VIEWS)/bct_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_VIEWS)/bct_bank_%.lib $(TOP_SDC) \
-		flow/lib/kit.tcl $(TOP_FLOW)/abstract.tcl
+		$(TOP_VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)/logs
 	$(TOP_VIEW_ENV) CORNER=$* $(call pnr_run,$(TOP_FLOW)/abstract.tcl,$(VIEWS)/logs/abstract_$*.log,$(TOP_VIEW_THREADS))
 
@@ -81,7 +94,6 @@ $(VIEW_SIGNOFF)/%.spef:
 # in the shift mode and the gated registers leave the tree. The sessions below therefore read the kit through a folder
 # whose sequential Liberty has that condition removed from the fall arcs, as the sign-off run reads it. Pulse width
 # and power keep their conditions, and every other file is a link.
-VIEW_KIT = $(VIEWS)/work/kit
 VIEW_KIT_CONDITION = when : "(ENA) + (!ENA * SE)";
 
 $(VIEW_KIT)/kit.stamp:
@@ -102,6 +114,10 @@ $(VIEW_KIT)/kit.stamp:
 		esac; \
 	done
 	touch $@
+
+# The view session reads its constraints with the kit's wire values.
+$(VIEW_KIT)/setRC.tcl: $(VIEW_KIT)/kit.stamp
+	ln -sf $(KIT)/setRC.tcl $@
 
 # CONSTRAINTS
 # Plain SDC for a timer without the sign-off command's SDC helper, one file a mode and corner. Each clock reference of
