@@ -379,8 +379,9 @@ Reset                 Minimum low time       Effect
 
 Both resets assert asynchronously at the pin and are released through a two-flop synchronizer in their own domain.
 Each must be released by a register clocked by its own clock, so that the release meets the synchronizer's recovery
-time before the next rising edge. That edge, the first rising edge at which the pin is high, is edge 0 of the count
-below. A release that misses the recovery time moves every count of its reset one edge later. The
+and removal times at the next rising edge, within the budgets of the *Strathspey-BCT specification*, section Resets.
+That edge, the first rising edge at which the pin is high, is edge 0 of the count below. A release that misses the
+recovery time moves every count of its reset one edge later, and one that misses the removal time one edge earlier. The
 testbench releases each reset at a falling edge of its clock.
 
 ==============  ===============================  ===================================================================

@@ -105,6 +105,26 @@ Reset               Minimum low time       Derivation
 The minimum times are counted in cycles of a running clock. Because the synchronizer holds its output low for two
 cycles after the pin is released, the inside reset lasts at least six cycles of its clock.
 
+The assertion needs no timing, because it clears the synchronizer at once. The release is timed like a data port of
+its own clock: the neighbour releases the reset from a register on that clock, and the release must meet recovery
+and removal at the synchronizer, with the clock's insertion delay inside the macro. The interface counts the first
+transfer after a release from the first rising edge at which the pin is high, and the synchronizer leaves reset at
+that edge only when both checks are met. A release that misses recovery moves every count one edge later, and one
+that misses removal one edge earlier. A bound on the path from the pin alone, without the clock's latency, would
+allow both. The port budgets are:
+
+==================  ==============================  =============================
+Reset               Outside, latest                 Outside, earliest
+==================  ==============================  =============================
+``rst_n``           560 ps (func), 4.0 ns (shift)   100 ps
+``ring_rst_n``      4.0 ns                          100 ps
+==================  ==============================  =============================
+
+The latest release takes the largest outside share of the ``clk`` ports, and of the ring ports for ``ring_rst_n``.
+The earliest is not 0 ps as at the data ports, because both synchronizers are late sinks of their trees. With 100 ps,
+sign-off's slack check on the release 1.1 top layout gives removal slacks of 12.8 ps (``rst_n``) and 63.3 ps
+(``ring_rst_n``) at SS and 56.5 ps and 75.7 ps at FF, so a release 0 ps outside would miss removal by up to 87 ps.
+
 Core reset
 ~~~~~~~~~~
 
