@@ -147,23 +147,27 @@ boundary-report-bad:
 	exit $$failed
 
 # TIMING MODEL AGAINST FLAT TIMING
-# The top's Liberty view of each corner against flat timing of both levels at that corner, arc by arc, with the port
-# groups of the functional SDC. Flat figures are taken at each point of slew (ps) and load (fF) below and the model's
-# tables are read at the same point. An arc looser than flat timing is a miss, and the target fails on a miss over
-# the tolerance, on a flat path with no arc and on a group with no arc matched. The tolerance covers the reading of
-# the tables between their points and the bank's own view, which the model uses in place of the bank's netlist.
+# The top's Liberty view of each mode and corner against flat timing of both levels in that mode and corner, arc by
+# arc, with the port groups of the functional SDC. Flat figures are taken at each point of slew (ps) and load (fF)
+# below and the model's tables are read at the same point. An arc looser than flat timing is a miss, and the target
+# fails on a miss over the tolerance, on a flat path with no arc and on a group with no arc matched. The tolerance
+# covers the reading of the tables between their points and the bank's own view, which the model uses in place of
+# the bank's netlist. The shift mode reads the kit as its view session does.
 MODEL_FLAT_DIR = $(HANDOFF_DIR)/model_vs_flat
-MODEL_FLAT_CORNERS := SS FF
+MODEL_FLAT_RUNS := func/SS func/TT func/FF shift/SS shift/TT shift/FF
 MODEL_FLAT_POINTS := 20:4 80:20
 MODEL_FLAT_TOLERANCE_PS := 5
-MODEL_FLAT_MODELS = $(foreach corner,$(MODEL_FLAT_CORNERS),$(VIEWS)/bct_top_$(corner).lib)
+model_flat_view = $(VIEWS)/bct_top_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+MODEL_FLAT_MODELS = $(foreach run,$(MODEL_FLAT_RUNS),$(call model_flat_view,$(patsubst %/,%,$(dir $(run))),$(notdir $(run))))
+MODEL_FLAT_TABLES = $(foreach run,$(MODEL_FLAT_RUNS),$(MODEL_FLAT_DIR)/flat.$(subst /,.,$(run)).tsv)
+MODEL_FLAT_MODES = $(foreach run,$(MODEL_FLAT_RUNS),$(patsubst %/,%,$(dir $(run))))
 MODEL_FLAT_LAYOUTS = $(TOP_BUILD)/6_final.def $(BANK_BUILD)/6_final.def
 MODEL_FLAT_INPUTS = $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(BANK_VIEWS)/bct_bank.v \
-	$(BANK_VIEWS)/bct_bank_SS.spef $(VIEWS)/bct_top.v $(MODEL_FLAT_MODELS)
+	$(BANK_VIEWS)/bct_bank_SS.spef $(VIEWS)/bct_top.v $(MODEL_FLAT_MODELS) $(VIEW_KIT)/kit.stamp
 
 # $(call model_flat_compare,MODELS,REPORT)
 model_flat_compare = $(HANDOFF_PYTHON) scripts/model_vs_flat.py --cell bct_top --sdc $(TOP_SDC) \
-	--flat $(foreach corner,$(MODEL_FLAT_CORNERS),$(MODEL_FLAT_DIR)/flat.$(corner).tsv) --model $(1) \
+	--flat $(MODEL_FLAT_TABLES) --model $(1) --modes $(MODEL_FLAT_MODES) \
 	--tolerance $(MODEL_FLAT_TOLERANCE_PS) --report $(2) --layouts $(MODEL_FLAT_LAYOUTS)
 
 .PHONY: model-vs-flat model-vs-flat-fault
@@ -173,31 +177,33 @@ model-vs-flat:
 		{ echo "FAIL model vs flat: $(VIEWS) holds the views of another top layout"; exit 1; }
 	@mkdir -p $(MODEL_FLAT_DIR)
 	@rm -f $(MODEL_FLAT_DIR)/flat.*.tsv
-	@failed=0; for corner in $(MODEL_FLAT_CORNERS); do \
-		$(TOP_FLAT_ENV) CORNER=$$corner SDC=$(TOP_SDC) POINTS='$(MODEL_FLAT_POINTS)' \
-			OUTPUT=$(MODEL_FLAT_DIR)/flat.$$corner.tsv \
-			$(call pnr_run,scripts/model_vs_flat.tcl,$(MODEL_FLAT_DIR)/flat.$$corner.log,$(HANDOFF_THREADS)) \
+	@failed=0; for run in $(MODEL_FLAT_RUNS); do \
+		mode=$${run%/*}; corner=$${run#*/}; \
+		kit=$$([ $$mode = func ] && echo $(KIT) || echo $(VIEW_KIT)); \
+		$(TOP_FLAT_ENV) PLATFORM_DIR=$$kit CORNER=$$corner SDC=constraints/bct_top.$$mode.sdc \
+			POINTS='$(MODEL_FLAT_POINTS)' OUTPUT=$(MODEL_FLAT_DIR)/flat.$$mode.$$corner.tsv \
+			$(call pnr_run,scripts/model_vs_flat.tcl,$(MODEL_FLAT_DIR)/flat.$$mode.$$corner.log,$(HANDOFF_THREADS)) \
 			|| failed=1; \
-		grep -h "^PASS\|^FAIL" $(MODEL_FLAT_DIR)/flat.$$corner.log || failed=1; \
+		grep -h "^PASS\|^FAIL" $(MODEL_FLAT_DIR)/flat.$$mode.$$corner.log || failed=1; \
 	done; \
 	[ $$failed -eq 0 ] || exit 1; \
 	$(call model_flat_compare,$(MODEL_FLAT_MODELS),$(MODEL_FLAT_DIR)/report.txt)
 
-# One setup table of lk_data[5] in a copy of the slow model is set to -500 ps, far looser than flat timing. The
-# comparison of the last run's flat figures must fail and name that arc.
+# One setup table of lk_data[5] in a copy of the slow functional model is set to -500 ps, far looser than flat
+# timing. The comparison of the last run's flat figures must fail and name that arc.
 MODEL_FLAT_FAULT = $(MODEL_FLAT_DIR)/fault
 
 model-vs-flat-fault:
-	@$(call handoff_inputs,$(MODEL_FLAT_MODELS) $(foreach corner,$(MODEL_FLAT_CORNERS),$(MODEL_FLAT_DIR)/flat.$(corner).tsv))
+	@$(call handoff_inputs,$(MODEL_FLAT_MODELS) $(MODEL_FLAT_TABLES))
 	@rm -rf $(MODEL_FLAT_FAULT) && mkdir -p $(MODEL_FLAT_FAULT)
 	@sed '/pin("lk_data\[5\]")/,/^    }/{/timing_type : setup_rising/,/}/{/^ \(values(\)\{0,1\}"/s/-\{0,1\}[0-9][0-9.]*/-500/g}}' \
 		$(VIEWS)/bct_top_SS.lib > $(MODEL_FLAT_FAULT)/bct_top_SS.lib
 	@! cmp -s $(VIEWS)/bct_top_SS.lib $(MODEL_FLAT_FAULT)/bct_top_SS.lib || \
 		{ echo "FAIL fault: the copy equals the model"; exit 1; }
-	@$(call model_flat_compare,$(MODEL_FLAT_FAULT)/bct_top_SS.lib $(filter-out %_SS.lib,$(MODEL_FLAT_MODELS)),\
+	@$(call model_flat_compare,$(patsubst $(VIEWS)/bct_top_SS.lib,$(MODEL_FLAT_FAULT)/bct_top_SS.lib,$(MODEL_FLAT_MODELS)),\
 		$(MODEL_FLAT_FAULT)/report.txt) > $(MODEL_FLAT_FAULT)/compare.log; status=$$?; \
-	grep "^MISS SS .* setup: lk_data\[5\] rise" $(MODEL_FLAT_FAULT)/compare.log | sed 's/^/expected: /'; \
-	if [ $$status -eq 1 ] && grep -q "^MISS SS .* setup: lk_data\[5\] rise .* looser by [0-9]\{3\}" \
+	grep "^MISS func SS .* setup: lk_data\[5\] rise" $(MODEL_FLAT_FAULT)/compare.log | sed 's/^/expected: /'; \
+	if [ $$status -eq 1 ] && grep -q "^MISS func SS .* setup: lk_data\[5\] rise .* looser by [0-9]\{3\}" \
 			$(MODEL_FLAT_FAULT)/compare.log && grep -q "^FAIL model vs flat" $(MODEL_FLAT_FAULT)/compare.log; then \
 		echo "PASS fault: the edited arc of lk_data[5] is a miss"; \
 	else \

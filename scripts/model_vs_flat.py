@@ -187,10 +187,11 @@ NOT_COMPARED = {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max
 TABLES = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise", "cell_fall": "fall"}
 
 
-def model_arcs(path, cell_name, corner):
+def model_arcs(path, cell_name, corner, mode):
     library = parse_liberty(path)
-    if not library.args or not library.args[0].endswith(f"_{corner}"):
-        raise Failure(f"{path}: library {' '.join(library.args)} is not of the corner {corner}")
+    name = f"{cell_name}_{corner}" if mode == "func" else f"{cell_name}_{mode}_{corner}"
+    if not library.args or library.args[0] != name:
+        raise Failure(f"{path}: library {' '.join(library.args)} is not {name}, the view of {mode} at {corner}")
     templates = {group.args[0]: group for group in library.children("lu_table_template") if group.args}
     cells = [cell for cell in library.children("cell") if cell.args and cell.args[0] == cell_name]
     if len(cells) != 1:
@@ -260,17 +261,6 @@ def sdc_groups(path):
     if not groups:
         raise Failure(f"{path}: no section gives a port a delay or an exception")
     return groups, clocks, constants
-
-
-# The model's clock to output carries none of the SDC's derates, which a chip applies to the macro's arcs as to any
-# cell's. Their margin is also given with the SDC's own derate for the whole design applied to the model.
-def sdc_derates(path):
-    derates = {"early": 1.0, "late": 1.0}
-    for line in Path(path).read_text().splitlines():
-        found = re.fullmatch(r"\s*set_timing_derate\s+-(early|late)\s+([0-9.]+)\s*", line)
-        if found:
-            derates[found.group(1)] = float(found.group(2))
-    return derates
 
 
 def port_pattern(pattern):
@@ -379,18 +369,10 @@ def run_line(layouts):
     return f"commit {commit}{state}; files (first 12 digits of their SHA-256): {named}"
 
 
-def derated_margin(row, derates):
-    if row["kind"] == "c2o_max":
-        return margin(row["kind"], row["model"] * derates["late"], row["flat"])
-    if row["kind"] == "c2o_min":
-        return margin(row["kind"], row["model"] * derates["early"], row["flat"])
-    return None
-
-
-def summary(rows, groups, corners, derates):
-    """Worst margin of each group, kind and corner, over every point, with the arc that gives it."""
-    lines = [f"{'group':<22} {'arc':<22} {'corner':<6} {'model_ps':>9} {'flat_ps':>9} {'margin_ps':>9} "
-             f"{'derated':>8} {'arcs':>5}  worst arc"]
+def summary(rows, groups, corners):
+    """Worst margin of each group, kind, mode and corner, over every point, with the arc that gives it."""
+    lines = [f"{'group':<22} {'arc':<22} {'run':<9} {'model_ps':>9} {'flat_ps':>9} {'margin_ps':>9} "
+             f"{'arcs':>5}  worst arc"]
     for group in groups:
         for kind in KINDS:
             for corner in corners:
@@ -400,11 +382,8 @@ def summary(rows, groups, corners, derates):
                     continue
                 worst = min(matched, key=lambda row: row["margin"])
                 arcs = len({(row["port"], row["edge"], row["clock_edge"]) for row in matched})
-                derated = [derated_margin(row, derates) for row in matched]
-                derated = "-" if None in derated else f"{min(derated):.1f}"
-                lines.append(f"{group:<22} {KIND_NAMES[kind]:<22} {corner:<6} {worst['model']:9.1f} "
-                             f"{worst['flat']:9.1f} {worst['margin']:9.1f} {derated:>8} {arcs:5d}  "
-                             f"{arc_name(worst)}")
+                lines.append(f"{group:<22} {KIND_NAMES[kind]:<22} {corner:<9} {worst['model']:9.1f} "
+                             f"{worst['flat']:9.1f} {worst['margin']:9.1f} {arcs:5d}  {arc_name(worst)}")
     return lines
 
 
@@ -421,6 +400,7 @@ def main():
     parser = argparse.ArgumentParser(description="Compares the top's Liberty model with flat timing, port by port.")
     parser.add_argument("--flat", nargs="+", required=True, help="flat figures, one file for each corner")
     parser.add_argument("--model", nargs="+", required=True, help="Liberty model of each corner, in the same order")
+    parser.add_argument("--modes", nargs="+", required=True, help="mode of each model, in the same order")
     parser.add_argument("--cell", required=True, help="cell of the model")
     parser.add_argument("--sdc", required=True, help="constraints whose sections give the port groups")
     parser.add_argument("--tolerance", type=float, required=True, help="largest miss in ps that still passes")
@@ -429,17 +409,17 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        if len(arguments.flat) != len(arguments.model):
-            raise Failure("give one model for each file of flat figures")
+        if not len(arguments.flat) == len(arguments.model) == len(arguments.modes):
+            raise Failure("give one model and one mode for each file of flat figures")
         groups, clocks, constants = sdc_groups(arguments.sdc)
-        derates = sdc_derates(arguments.sdc)
         skipped = set()
         rows = []
         problems = []
         corners = []
-        for flat_path, model_path in zip(arguments.flat, arguments.model):
+        for flat_path, model_path, mode in zip(arguments.flat, arguments.model, arguments.modes):
             corner, figures = read_flat(flat_path)
-            arcs, ports = model_arcs(model_path, arguments.cell, corner)
+            arcs, ports = model_arcs(model_path, arguments.cell, corner, mode)
+            corner = f"{mode} {corner}"
             corners.append(corner)
             skipped = {port for port in ports if any(port_pattern(pattern).fullmatch(port)
                                                      for pattern in clocks | constants)}
@@ -470,10 +450,8 @@ def main():
                                                            for name, patterns in groups.items()),
              f"not compared: clock pins {' '.join(sorted(clocks))}, constant {' '.join(sorted(constants))}",
              f"tolerance {arguments.tolerance:g} ps; margin is the model less flat (early clock to output: flat "
-             f"less the model); a negative margin is a miss; derated is the worst margin of the clock to output "
-             f"with the model scaled by the SDC's derate (early {derates['early']:g}, late {derates['late']:g}), "
-             f"not judged", ""]
-    lines += summary(rows, list(groups), corners, derates)
+             f"less the model); a negative margin is a miss", ""]
+    lines += summary(rows, list(groups), corners)
     lines += ["", f"misses: {len(misses)}, of which {len(beyond)} beyond the tolerance"]
     lines += [f"MISS {row['corner']} {row['group']} {KIND_NAMES[row['kind']]}: {arc_name(row)} model "
               f"{row['model']:.1f} flat {row['flat']:.1f} looser by {-row['margin']:.1f} ps ({row['other']})"
@@ -487,7 +465,7 @@ def main():
     lines += ["", f"arcs read outside their table: {len(outside)}"]
     lines += [f"  {row['corner']} {arc_name(row)}" for row in outside]
     lines += ["", f"problems: {len(problems)}"] + [f"  {problem}" for problem in problems]
-    lines += ["", "every arc: corner group kind port edge clock clock_edge slew load model flat margin other"]
+    lines += ["", "every arc: mode corner group kind port edge clock clock_edge slew load model flat margin other"]
     for row in rows:
         text = [row["corner"], row["group"].replace(" ", "_"), row["kind"], row["port"], row["edge"], row["clock"],
                 row["clock_edge"], f"{row['point'][0]:g}", f"{row['point'][1]:g}"]
@@ -495,8 +473,8 @@ def main():
         lines.append(" ".join(text + [row["other"] or "-"]))
     Path(arguments.report).write_text("\n".join(lines) + "\n")
     shown = MISSES_SHOWN
-    for line in lines[:lines.index("every arc: corner group kind port edge clock clock_edge slew load model flat "
-                                   "margin other")]:
+    for line in lines[:lines.index("every arc: mode corner group kind port edge clock clock_edge slew load model "
+                                   "flat margin other")]:
         if line.startswith("MISS") and "no arc" not in line:
             shown -= 1
             if shown == 0:
