@@ -31,6 +31,7 @@ File                                           Use                              
 ``bct_top_SS.lib``, ``_TT.lib``, ``_FF.lib``   timing model of the macro at each corner, clock      ``make views``
                                                insertion delay included, for the chip's synthesis
                                                and timing
+``bct_top_shift_SS.lib`` and the rest          timing model of the macro in the shift mode          ``make views``
 ``bct_top.v``                                  routed gate netlist without fill, decap and tap      ``make top-final``
                                                cells, the banks as instances of ``bct_bank``, for
                                                flat timing
@@ -50,9 +51,23 @@ File                                           Use                              
 =============================================  ===================================================  ===================
 
 Each Liberty view is written in a session that has only its own corner loaded, because with several corners loaded
-every view takes the slow corner's clock-to-output. It is written from the functional SDC without its
+every view takes the slow corner's clock-to-output. It is written from the SDC of its mode without its
 ``set_driving_cell`` lines, because a driving cell on the clock port would be counted into every arc. The chip gives
 the real drivers.
+
+The timing model writer sets the SDC's derates aside while it measures delays, so it writes the setup, hold, pulse
+width and period arcs with the derates and the clock-to-output and insertion delay arcs without them. The top's view
+session therefore measures every point of the clock-to-output tables again after the view is written, in the same
+session with the derates in force, at the table's clock slew and output load, and writes the tables back
+(``flow/lib/view_tables.tcl``, ``scripts/view_tables.py``). Every timing arc of the top's views then carries the
+derates of the constraints, 5% early and late and 10% on the volume table and FIFO macros, and the chip must time
+the macro with a derate of 1 on its arcs. The insertion delay arcs (``min_clock_tree_path``,
+``max_clock_tree_path``) stay as written, without the derate, and the library comment says so.
+
+The bank's views are written by the same writer and have the same gap. They are left as written, because they are
+read only by the top's own sessions (the flow, sign-off, the budgets and the top's views), which apply the top's
+derate to every cell delay, the bank's clock-to-output included, and to no check. A bank view whose clock-to-output
+carried the derate would be derated twice there. The bank's views are not meant for the chip's timing.
 
 The kit has one set of extraction rules, so the three SPEF files of a level hold the same extraction.
 
@@ -300,99 +315,116 @@ Open points
 Timing model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make model-vs-flat`` compares the top's Liberty views with flat timing of both levels, arc by arc, at SS and FF.
-The flat side loads the routed netlists and parasitics as ``make top-flat-timing`` does and reads the functional SDC
-without its drivers and port delays, so that every exception of the SDC stays in force. Each port then gets no delay
-outside against the clock of the arc, every input (the clock pins included) a fixed slew and every output a fixed
-load. Each flat figure is formed as the model defines its arc:
+``make model-vs-flat`` compares the top's Liberty views of both modes with flat timing of both levels, arc by arc,
+at SS, TT and FF, in six sessions. The flat side loads the routed netlists and parasitics as ``make
+top-flat-timing`` does and reads the SDC of the mode without its drivers and port delays, so that every exception
+of the SDC stays in force. The shift mode reads the kit through the same folder as its view session. Each port then
+gets no delay outside against the clock of the arc, every input (the clock pins included) a fixed slew and every
+output a fixed load. Each flat figure is formed as the model defines its arc:
 
-* setup of an input: data arrival at the register, less the capture clock's latency, plus the setup time
-* hold of an input: the capture clock's latency, less the data arrival, plus the hold time
+* setup (recovery at the resets) of an input: data arrival at the register, less the capture clock's latency, plus
+  the setup time
+* hold (removal at the resets) of an input: the capture clock's latency, less the data arrival, plus the hold time
 * clock to output: data arrival at the pin after the launch edge, for the late and the early path
 
 A path under an exception (``set_max_delay`` and the like) is given the arc that leaves it the same slack under the
 clock's own check, with the clock's uncertainty. The model's tables are read at the same slew and load, between their
 points. We take two points, 20 ps with 4 fF (the load of the SDC) and 80 ps with 20 fF. The port groups are the
-sections of ``bct_top.func.sdc``: lookup, fill completion, descriptor, backend, scan, ring and resets. ``clk``,
-``ring_clk`` and ``scan_en`` (held by case analysis) are not compared.
+sections of ``bct_top.func.sdc`` in both modes: lookup, fill completion, descriptor, backend, scan, ring and resets.
+
+Not compared:
+
+* ``clk``, ``ring_clk`` and ``scan_en`` (held by case analysis);
+* the clock pins' own arcs: insertion delay (written without the derate, see `Hand-off views`_), minimum pulse
+  width and minimum period;
+* output transitions and pin capacitances;
+* the tables away from the two points;
+* the bank's views on their own. The model reads them where flat timing reads the bank's netlist, so their
+  difference falls inside the tolerance.
+
+Each view is paired with the flat session of the mode and corner that the target names. The script checks the
+library name of each view against them, but the flat figures carry only their corner.
 
 An arc is a miss when it is looser than flat timing: a setup or hold requirement or a late clock to output below the
 flat figure, or an early clock to output above it. The target fails on any miss over 5 ps, on a flat path with no
 arc in the model and on a group in which no arc is matched. 5 ps is about 0.5% of the ``clk`` period. It lies above
-the largest difference that we see on the setup and hold arcs of the data ports (3.0 ps at ``scan_in[19]``, whose
-path enters a bank, which the model reads as the bank's own view), and far below the 33 ps setup uncertainty.
+the largest difference that we see (3.0 ps at ``scan_in[19]``, whose path enters a bank, which the model reads as the
+bank's own view), and far below the 33 ps setup uncertainty.
 
-The figures below come from ``make model-vs-flat`` on the release 1.1 layouts, top DEF ``4c2e0daebeed`` and bank
-DEF ``8151aa584417``, and the top's views ``bct_top_SS.lib`` ``8ddc2fb34fb4`` and ``bct_top_FF.lib`` ``e75d298438f5``
-(first 12 digits of the SHA-256). For each group, arc and corner the table gives the worst difference over the
-group's arcs and both points, with that arc's model and flat figures, in ps. The difference is the model less flat
-timing, and for the early clock to output flat timing less the model, so a negative difference is looser than flat
-timing. The last column is the same difference with the model's clock to output scaled by the SDC's derate (0.95
-early, 1.05 late). It is printed but not judged.
+The figures below come from ``make model-vs-flat`` at commit ``a1c4e18`` on the release 1.1 layouts, top DEF
+``4c2e0daebeed`` and bank DEF ``8151aa584417``, with the top's views written at that commit and the constraints of
+section Resets of the specification (first 12 digits of the SHA-256): ``bct_top_SS.lib`` ``c6aae3e7f784``,
+``_TT`` ``159e6224e99d``, ``_FF`` ``da0a80e81a50``, ``bct_top_shift_SS.lib`` ``98e3109e77bb``, ``_TT``
+``1b2b4c482717`` and ``_FF`` ``fb8d2612f554``. For each group, arc, mode and corner the table gives the worst
+difference in ps over the group's arcs and both points. The difference is the model less flat timing, and for the
+early clock to output flat timing less the model, so a negative difference is looser than flat timing.
 
-===============  ===================  ========  =======  =======  ========  =======  =======  ==================
-Group            Arc                  SS model  SS flat  SS diff  FF model  FF flat  FF diff  Derated diff SS/FF
-===============  ===================  ========  =======  =======  ========  =======  =======  ==================
-Lookup           setup                -203.4    -203.3   -0.1     -121.3    -121.2   -0.2
-Lookup           hold                 317.4     317.4    +0.0     179.2     179.2    +0.0
-Lookup           clock to output max  801.6     841.0    -39.4    417.1     437.5    -20.4    -0.0 / +0.4
-Lookup           clock to output min  768.9     730.9    -38.0    399.8     380.0    -19.8    +0.3 / +0.1
-Fill completion  setup                -186.4    -186.3   -0.1     -115.1    -115.0   -0.1
-Fill completion  hold                 320.0     320.0    +0.0     180.0     180.0    +0.0
-Fill completion  clock to output max  786.1     824.9    -38.8    403.1     422.9    -19.8    -0.2 / +0.3
-Fill completion  clock to output min  755.3     718.1    -37.2    389.5     370.3    -19.2    +0.4 / +0.3
-Descriptor       setup                59.7      59.7     -0.0     17.3      17.3     -0.0
-Descriptor       hold                 323.6     323.6    +0.0     186.6     186.6    +0.0
-Descriptor       clock to output max  821.8     862.1    -40.4    430.8     451.9    -21.1    -0.2 / -0.1
-Descriptor       clock to output min  795.3     756.0    -39.3    414.7     394.1    -20.6    +0.2 / +0.1
-Backend          setup                12.3      12.3     -0.0     -6.7      -6.7     -0.0
-Backend          hold                 308.3     308.3    +0.0     178.3     178.3    +0.0
-Backend          clock to output max  773.6     811.6    -38.0    409.5     429.6    -20.1    -0.2 / -0.1
-Backend          clock to output min  737.7     701.3    -36.4    392.3     372.9    -19.3    +0.2 / +0.1
-Scan             setup                -154.0    -151.1   -2.9     -80.7     -77.7    -3.0
-Scan             hold                 301.4     301.4    +0.0     173.5     173.5    +0.0
-Scan             clock to output max  859.2     901.6    -42.3    451.4     473.6    -22.3    -0.2 / -0.1
-Scan             clock to output min  829.7     788.6    -41.0    435.3     413.7    -21.5    +0.1 / +0.0
-Ring             setup                175.3     175.4    -0.1     80.6      80.7     -0.1
-Ring             hold                 11.7      11.7     +0.0     11.5      11.5     +0.0
-Ring             clock to output max  392.7     414.3    -21.7    195.9     206.0    -10.1    -2.3 / -1.0
-Ring             clock to output min  393.2     374.5    -18.7    188.1     179.1    -9.0     +0.2 / +0.1
-Resets           setup                -399.6    -3.4     -396.2   -214.4    -16.6    -197.8
-===============  ===================  ========  =======  =======  ========  =======  =======  ==================
+===============  ===================  ========  ========  ========  ========  ========  ========
+Group            Arc                  func SS   func TT   func FF   shift SS  shift TT  shift FF
+===============  ===================  ========  ========  ========  ========  ========  ========
+Lookup           setup                -0.1      -0.2      -0.2      -0.1      -0.1      -0.2
+Lookup           hold                 +0.0      +0.0      +0.0      +0.0      +0.0      +0.0
+Lookup           clock to output max  -0.9      -0.3      -0.2      -0.9      -0.3      -0.2
+Lookup           clock to output min  +0.2      +0.1      +0.0      +0.2      +0.1      +0.0
+Fill completion  setup                -0.1      -0.1      -0.1      -0.1      -0.1      -0.1
+Fill completion  hold                 +0.0      +0.0      +0.0      +0.0      +0.0      +0.0
+Fill completion  clock to output max  -1.0      -0.3      -0.2      -1.0      -0.3      -0.2
+Fill completion  clock to output min  +0.1      +0.1      +0.1      +0.1      +0.1      +0.1
+Descriptor       setup                -0.0      -0.0      -0.0      -0.0      -0.0      -0.0
+Descriptor       hold                 +0.0      +0.0      +0.0      +0.0      +0.0      +0.0
+Descriptor       clock to output max  -1.0      -0.3      -0.5      -1.0      -0.3      -0.5
+Descriptor       clock to output min  +0.1      +0.0      +0.0      +0.1      +0.0      +0.0
+Backend          setup                -0.0      -0.0      -0.0      -0.0      -0.0      -0.0
+Backend          hold                 +0.0      +0.0      +0.0      +0.0      +0.0      +0.0
+Backend          clock to output max  -1.0      -0.3      -0.5      -1.0      -0.3      -0.5
+Backend          clock to output min  +0.1      +0.0      +0.0      +0.1      +0.0      +0.0
+Scan             setup                -2.9      -2.9      -3.0      -2.9      -2.9      -3.0
+Scan             hold                 +0.0      +0.0      +0.0      +0.0      +0.0      +0.0
+Scan             clock to output max  -1.0      -0.5      -0.3      -1.0      -0.5      -0.3
+Scan             clock to output min  -0.1      -0.2      -0.0      -0.1      -0.2      -0.0
+Ring             setup                -0.1      -0.1      -0.1      -0.1      -0.1      -0.1
+Ring             hold                 +0.0      +0.0      +0.0      +0.0      +0.0      +0.0
+Ring             clock to output max  -0.3      -0.2      -0.1      -0.3      -0.2      -0.1
+Ring             clock to output min  -0.0      -0.0      -0.0      -0.0      -0.0      -0.0
+Resets           setup                -0.0      -0.0      -0.0      -0.0      -0.0      -0.0
+Resets           hold                 +0.0      +0.0      +0.0      +0.0      +0.0      +0.0
+===============  ===================  ========  ========  ========  ========  ========  ========
 
-Result: FAIL. 5,286 arcs (both corners and both points) are looser than flat timing, 3,606 by more than 5 ps, and all
-of these are listed as misses. Every flat path has an arc, every model arc has a flat path and every group is matched. The report beside
-the run (``build/handoff/model_vs_flat/report.txt``) lists every arc.
+Result: PASS. Of 21,648 arcs (both points), 10,158 are looser than flat timing, none by more than 5 ps and 50 by more
+than 1 ps: 48 setup arcs of ``scan_in`` (up to 3.0 ps) and the late clock to output of ``hit_data[6]`` at SS in
+both modes (1.0 ps, at 20 ps with 4 fF). Every flat path has an arc, every model arc has a flat path and every group is matched. The report
+beside the run (``build/handoff/model_vs_flat/report.txt``) lists every arc.
 
-* The setup and hold arcs of all data ports agree with flat timing to 3.0 ps. The bounds of the crossing between
-  ``clk`` and ``ring_clk``, which the model leaves out, change no arc at the pins. Apart from ``scan_out[16]``
-  (below), no port is reached from or reaches a register of the other clock, and the ring ports agree to 0.1 ps.
-* Every clock to output arc is looser than flat timing, by up to 42.3 ps at SS and 22.3 ps at FF, the late arcs
-  short and the early ones long. The views carry their clock to output without the SDC's derate, while their setup
-  and hold arcs include it. With 1.05 and 0.95 applied to the model the two agree to 2.3 ps. A chip that derates the
-  macro's arcs by 5%, as it does any cell's, stays close to flat timing. A chip that does not is optimistic by 5% of
-  each clock to output, and for the same reason the 10% derate of the SRAMs named in the library comment is not in
-  these arcs.
-* The reset arcs are looser by 396.2 ps (``rst_n``) and 60.2 ps (``ring_rst_n``) at SS, and by 197.8 ps and 18.9 ps
-  at FF. The model gives each reset the recovery check of its synchronizer against the clock at the pin, with the tree's
-  insertion delay taken off. The SDC bounds the path from the pin to one period without the clock latency, which
-  leaves a requirement near zero. The difference is about the insertion delay less the setup uncertainty. The SDC's
-  ``set_max_delay`` from the reset pins is thus left out of the model too, not only the exceptions that name an end
-  point.
+* The clock to output arcs agree with flat timing to 1.0 ps, the late ones a little short. At release 1.1 they were
+  up to 42.3 ps looser at SS and 22.3 ps at FF, because the views carried them without the derates (see `Hand-off
+  views`_). With the derates set to 1 in the view session, the measurement that rewrites them gives the writer's
+  own tables to within 2.8 ps, so what remains here is the reading of the tables between their points and the
+  bank's view.
+* The reset arcs agree to 0.1 ps. At release 1.1 the views checked recovery at the synchronizer while the SDC bounded
+  the path from the pin to one period without the clock latency, 396.2 ps (``rst_n``) and 60.2 ps (``ring_rst_n``)
+  apart at SS and 197.8 ps and 18.9 ps at FF. Both now state recovery and removal at the synchronizers against the
+  port budgets of the specification, section Resets.
+* The setup and hold arcs of all data ports agree with flat timing to 3.0 ps, as at release 1.1. The bounds of the
+  crossing between ``clk`` and ``ring_clk``, which the model leaves out, change no arc at the pins. Apart from
+  ``scan_out[16]`` (below), no port is reached from or reaches a register of the other clock.
+* The worst differences of the shift mode equal those of the functional mode in every group, which we expect,
+  because no compared arc depends on the period.
 * ``scan_out[16]`` has one arc only, from the falling edge of ``ring_clk``, because chain 16 ends on a lockup latch of
-  that tree. We compare it with flat timing against ``ring_clk``, where it follows the other clock to output arcs
-  (13.4 ps looser at SS). The functional SDC gives ``scan_out`` a ``clk`` budget, under which this path is a crossing
-  bounded by 1111 ps, and the chip must time it as one.
+  that tree. We compare it with flat timing against ``ring_clk``, where it agrees to 0.1 ps. The functional SDC gives
+  ``scan_out`` a ``clk`` budget, under which this path is a crossing bounded by 1111 ps, and the chip must time it as
+  one.
 
-``make model-vs-flat-fault`` sets one setup table of ``lk_data[5]`` in a copy of the SS view to -500 ps and compares
-again. It failed and named that arc, 312.5 ps looser than flat timing::
+``make model-vs-flat-fault`` sets one setup table of ``lk_data[5]`` in a copy of the functional SS view to -500 ps
+and compares again. At the same commit it failed and named that arc, 294.3 ps looser than flat timing::
 
-    MISS SS lookup port setup: lk_data[5] rise from clk rise (slew 80 ps, load 20 fF) model -500.0 flat -187.5
-    looser by 312.5 ps (u_ingress.west_lookup[5]$_DFFE_PP_/D)
+    MISS func SS lookup port setup: lk_data[5] rise from clk rise (slew 20 ps, load 4 fF) model -500.0 flat -205.7
+    looser by 294.3 ps (u_ingress.west_lookup[5]$_DFFE_PP_/D)
 
-A copy of the SDC with one more section, whose port does not exist, failed with ``no arc matched in the groups
-spare port at SS, spare port at FF``. The comparison was run at SS and FF only, in the functional mode only, and at
-the two points above. The TT views and the shift mode are not compared.
+Two probes were run on the flat figures of the same run. A copy of the SDC with one more section, whose port does
+not exist, failed with ``no arc matched in the groups spare port at func SS`` and the five other runs. A copy of the
+shift SS view with the same edit of ``lk_data[5]`` failed and named ``MISS shift SS lookup port setup: lk_data[5]``,
+298.1 ps looser. The views are written by ``make views``, whose ``SHA256SUMS`` now also covers the shift views; for
+this run they were written by their own make targets with the layouts marked old, so that no layout was rebuilt.
 
 Estimates in the bank's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -442,9 +474,13 @@ Ports                                           Clock         Direction         
 ``be_valid``, ``be_data``, ``be_ready``         ``clk``       out (ready in)    560 ps
 ``ring_in_*``, ``ring_out_*``                   ``ring_clk``  in and out        4.0 ns
 ``scan_in``, ``scan_out``                       ``clk``       in and out        444 ps (40% of the period)
+``rst_n``                                       ``clk``       in (release)      560 ps
+``ring_rst_n``                                  ``ring_clk``  in (release)      4.0 ns
 ==============================================  ============  ================  ===================
 
-The minimum delay outside is 0 ps for all ports.
+The minimum delay outside is 0 ps for the data ports and 100 ps for the releases of both resets, whose recovery and
+removal are checked at their synchronizers (*Strathspey-BCT specification*, section Resets). In the shift mode every
+port, the resets included, has 4.0 ns outside.
 
 Partition budgets in place
 --------------------------

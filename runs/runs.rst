@@ -34,6 +34,7 @@ Run    Level  Stage (commit)                                WNS ps    TNS ps  Ho
 24     both   signoff --record, both PASS (a6e7c68)         +9.6      0       +10.3    0           0      21.8k                  4,365            partition-budgets.rst
 25     both   make signoff, clean (f8ed91c), PASS           +9.6      0       +10.3    0           0      21.8k                  4,365            release-1.1.rst
 26     both   signoff --release, both PASS                  +9.6      0       +10.3    0           0      21.8k                  4,365            release-1.1.rst
+27     top    slack check, reset budgets (2d5eff8)          +9.6      0       +10.3    n/a         n/a    21.8k                  4,365            timing-model.rst
 =====  =====  ============================================  ========  ======  =======  ==========  =====  =====================  ===============  =======================
 
 Cells count placed standard cells without taps and fill; area is their area. Macros (5,706 um2 in a bank, 1,639 um2

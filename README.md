@@ -41,7 +41,8 @@ only.
   in the top for the partition budgets (runs/rtl-freeze.rst); the testbench (twelve runs carrying nineteen scenarios,
   all inside sign-off) and the queue's unit bench; both levels routed and signed off; the partition budgets in all
   four positions; flat timing of both levels; the IR sum; pin orders, pictures and the hand-off views with plain SDC
-  that a views-only session matches to sign-off (`make views`, `make check-views-sdc`); CI; release 1.1
+  that a views-only session matches to sign-off (`make views`, `make check-views-sdc`); the top's Liberty views of both
+  modes within 5 ps of flat timing at SS, TT and FF (`make model-vs-flat`); CI; release 1.1
   (doc/release_notes.rst).
 - **Open:**
   - Own checks: the top's utilization is 50.37%, under its 53% +- 2 target, because the frozen bank shape, the four
@@ -51,8 +52,7 @@ only.
     by the track pitches and the frozen bank width is no multiple of it.
   - The top's clock tree branches to the banks near its root, so about 42 ps of derate at SS falls on every crossing;
     the budgets carry it as negative minimum delays on the bank outputs.
-  - The top's Liberty views are looser than flat timing on every clock to output (no derate) and on the resets
-    (`make model-vs-flat` lists them).
+  - The insertion delay arcs of the top's Liberty views carry no derate (integration notes, Hand-off views).
   - The design is 13.5% over the cell estimate. The hit latency equals its bound. With 10% misses the mixed runs give
     0.90 lookups per cycle (no limit applies). Four mutants of the top survive (two in a fill queue that the top
     testbench never fills, killed by the unit bench) and five of the bank. The backend must accept no READ while a
