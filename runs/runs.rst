@@ -35,7 +35,8 @@ Run    Level  Stage (commit)                                WNS ps    TNS ps  Ho
 25     both   make signoff, clean (f8ed91c), PASS           +9.6      0       +10.3    0           0      21.8k                  4,365            release-1.1.rst
 26     both   signoff --release, both PASS                  +9.6      0       +10.3    0           0      21.8k                  4,365            release-1.1.rst
 27     top    SRAM clock buffers at the pins (9c2e11f)      +51.7     0       +10.0    n/a         0      21.3k                  4,417            clock-tree-1.2.rst
+28     top    slack check, reset budgets (2d5eff8)          +9.6      0       +10.3    n/a         n/a    21.8k                  4,365            timing-model.rst
 =====  =====  ============================================  ========  ======  =======  ==========  =====  =====================  ===============  =======================
 
 Cells count placed standard cells without taps and fill; area is their area. Macros (5,706 um2 in a bank, 1,639 um2
-in the top) come on top. DRC is the router's count; the kit's deck ran clean in the sign-off runs 7 to 9 and 15 to 19. Rows 18 and 19 give the top's figures; the bank's are those of row 15. Row 27 was timed by sign-off's slack, electrical and clocks checks alone, on the bank of row 25.
+in the top) come on top. DRC is the router's count; the kit's deck ran clean in the sign-off runs 7 to 9 and 15 to 19. Rows 18 and 19 give the top's figures; the bank's are those of row 15. Row 27 was timed by sign-off's slack, electrical and clocks checks alone, on the bank of row 25, and row 28 by the slack check alone on the layout of release 1.1 with the reset budgets.
