@@ -76,7 +76,7 @@
    "+test=review2,flush_reset:3",
    "+test=reset_core,flush_reset:4",
    "+test=reset_ring,volume_disable",
-   "+test=reset_both,reset_release",
+   "+test=reset_both,reset_release,ring_trip",
    "+test=ring"
   ],
   "timescale": "1ns/1ps"

@@ -118,12 +118,18 @@ module bct_top_tb;
     end
   end
 
+  // A scenario can lengthen the next low phase of ring_clk once, to move its edges against clk.
+  real         ring_slip_ns = 0.0;
+
   initial begin
     forever begin
       wait (clocks_running);
       #1.3;
       while (clocks_running) begin
-        #5.0 ring_clk = 1'b1;
+        real low_ns;
+        low_ns = 5.0 + ring_slip_ns;
+        ring_slip_ns = 0.0;
+        #(low_ns) ring_clk = 1'b1;
         #5.0 ring_clk = 1'b0;
       end
     end
@@ -3552,6 +3558,355 @@ module bct_top_tb;
     check_counters("after the full queues");
   endtask
 
+  // RING RESET IN EACH CYCLE OF A FRAME'S TRIP
+  // A VOLUME write is taken off the ring at edge E0, crosses to clk, runs the chain with its hop register, and its
+  // answer crosses back and is put on ring_out. Each reset kind meets it in every clk cycle from the one in which the
+  // request waits on ring_in to the one after the ring master samples the response. Both clocks are stopped and
+  // started again before every frame, so each trip runs cycle for cycle as the reference trip.
+  localparam int TRIP_RING = 0;
+  localparam int TRIP_CORE = 1;
+  localparam int TRIP_BOTH = 2;
+  localparam int TRIP_LOST = 0;        // lost on entry, no effect
+  localparam int TRIP_DROPPED = 1;     // taken, its response dropped
+  localparam int TRIP_BUSY = 2;        // answered busy
+  localparam int TRIP_COMPLETED = 3;   // answered OK
+  localparam int TRIP_LEAD_EDGES = 2;  // ring edges from the restart to E0
+  localparam int TRIP_FIRST_CYCLE = -4;
+
+  realtime     trip_start_ns = 0.0;
+  int unsigned trip_start_edge = 0;
+  int          trip_take_clk = 0;      // first clk edge after E0, counted from the restart
+  int          trip_sample_edge = 0;   // ring edges from E0 to the one at which the response is sampled
+  int          trip_last_cycle = 0;
+  int          trip_act_edge = 0;      // ring edges from E0 to the one that first saw ring_rst_n low
+  int          trip_stretch = 0;
+  int unsigned trip_ring_release = 0;  // ring_cycle in the low half before edge 0
+  logic [31:0] trip_busy_count = '0;
+  int unsigned trip_counts [3][4];
+  int unsigned trip_stretched = 0;
+  bit          trip_watch = 1'b0;
+  int          trip_got_edge = -1;
+  int unsigned trip_lookup_label = 0;
+  int unsigned trip_lookup_cycle = 0;
+  logic [9:0]  trip_salt = '0;
+
+  function automatic longint trip_clk_ps(int edge_index);
+    return longint'(clk_low_ps) + longint'(edge_index) * longint'(clk_low_ps + clk_high_ps);
+  endfunction
+
+  function automatic longint trip_ring_ps(int edge_index);
+    return 64'd6300 + 64'd10000 * longint'(edge_index);
+  endfunction
+
+  function automatic int trip_clk_after(longint time_ps);
+    int edge_index = 0;
+    while (trip_clk_ps(edge_index) <= time_ps) edge_index++;
+    return edge_index;
+  endfunction
+
+  function automatic string trip_kind_name(int kind);
+    case (kind)
+      TRIP_RING: return "ring_rst_n";
+      TRIP_CORE: return "rst_n";
+      default: return "both resets";
+    endcase
+  endfunction
+
+  function automatic string trip_outcome_name(int outcome);
+    case (outcome)
+      TRIP_LOST: return "lost on entry";
+      TRIP_DROPPED: return "response dropped";
+      TRIP_BUSY: return "busy";
+      default: return "completed";
+    endcase
+  endfunction
+
+  // The response is seen in the ring monitor at a rising edge and read here at the falling edge after it.
+  always @(negedge ring_clk) begin
+    if (trip_watch && trip_got_edge < 0 && ring_got)
+      trip_got_edge = int'(ring_cycle) - 1 - int'(trip_start_edge) - TRIP_LEAD_EDGES;
+  end
+
+  task automatic trip_wait_until(input longint at_ps);
+    realtime delay_ns;
+    delay_ns = at_ps / 1000.0 - ($realtime - trip_start_ns);
+    if (delay_ns < 0.0) fail($sformatf("ring trip: an event %0.3f ns in the past (bench fault)", -delay_ns));
+    else #(delay_ns);
+  endtask
+
+  // Both clocks restart in the phase that they have at time 0.
+  task automatic trip_align_clocks();
+    clocks_running = 1'b0;
+    #20;
+    trip_start_edge = ring_cycle;
+    clocks_running = 1'b1;
+    trip_start_ns = $realtime;
+  endtask
+
+  function automatic logic [31:0] trip_saturated(logic [31:0] count);
+    return (count == 32'hFFFF_FFFF) ? count : count + 32'd1;
+  endfunction
+
+  // The resets of one case. The pins fall 0.1 ns into clk cycle c of the trip, whose closing edge is the first
+  // that sees rst_n low. For ring_rst_n the ring_clk cycle before is lengthened where that moves a ring edge of the
+  // trip into clk cycle c, so the ring side is cleared in that cycle. Each pin is held for exactly four rising
+  // edges of its clock and released at a falling edge.
+  task automatic trip_apply(input int kind, input int trip_cycle, input int volume, input logic [31:0] entry);
+    int target;
+    longint fall_ps;
+    int natural_edge;
+    int acting_edge;
+    realtime release_ns;
+    target = trip_take_clk + trip_cycle - 1;
+    fall_ps = trip_clk_ps(target - 1) + 100;
+    trip_stretch = 0;
+    acting_edge = 0;
+    if (kind != TRIP_CORE) begin
+      natural_edge = 0;
+      while (trip_ring_ps(natural_edge) <= fall_ps) natural_edge++;
+      acting_edge = natural_edge;
+      if (natural_edge - 1 > TRIP_LEAD_EDGES && natural_edge - 1 < TRIP_LEAD_EDGES + trip_sample_edge &&
+          trip_ring_ps(natural_edge) > trip_clk_ps(target)) begin
+        acting_edge = natural_edge - 1;
+        trip_stretch = target - trip_clk_after(trip_ring_ps(acting_edge));
+        trip_wait_until(trip_ring_ps(acting_edge - 1) + 2000);
+        ring_slip_ns = trip_stretch * (clk_low_ps + clk_high_ps) / 1000.0;
+        trip_stretched++;
+      end
+      if (trip_ring_ps(acting_edge) + trip_stretch * (clk_low_ps + clk_high_ps) <= fall_ps)
+        fail("ring trip: the ring reset falls after the edge meant to see it (bench fault)");
+    end
+    trip_act_edge = acting_edge - TRIP_LEAD_EDGES;
+    trip_wait_until(fall_ps);
+
+    traffic_on = 1'b0;
+    offer_queue.delete();
+    hit_ready_percent = 100;
+    if (kind != TRIP_CORE) ring_rst_n = 1'b0;
+    if (kind != TRIP_RING) rst_n = 1'b0;
+    if (kind == TRIP_RING && trip_act_edge > 0) begin
+      volumes[volume].enable = 1'b1;
+      volumes[volume].write_around = entry[1];
+      volumes[volume].salt = entry[11:2];
+      volumes[volume].enabled_since = 1'b1;
+    end
+    if (kind == TRIP_RING) front_pause = 1'b1;
+    trip_lookup_label = offer(volume, block_at(volume, random_below(4), random_below(256)), 8'hFF, 3'd0);
+
+    fork
+      begin
+        if (kind != TRIP_RING) begin
+          repeat (4) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+        end
+      end
+      begin
+        if (kind != TRIP_RING) begin
+          repeat (2) @(posedge clk);
+          hold_all = 1'b0;
+        end
+      end
+      begin
+        if (kind != TRIP_CORE) begin
+          repeat (4) @(posedge ring_clk);
+          release_ns = $realtime + 5.0;
+          // The front end takes the lookup at the last clk edge before the release, so that it is sampled at
+          // the first clk edge after it.
+          if (kind == TRIP_RING) begin
+            do @(negedge clk);
+            while ($realtime + (clk_low_ps + clk_high_ps) / 1000.0 + clk_low_ps / 1000.0 < release_ns);
+            if ($realtime + clk_low_ps / 1000.0 > release_ns) fail("ring trip: missed the clk edge before the ring release (bench fault)");
+            front_pause = 1'b0;
+            trip_lookup_cycle = cycle + 1;
+          end
+          @(negedge ring_clk);
+          ring_rst_n = 1'b1;
+          trip_ring_release = ring_cycle;
+        end
+      end
+    join
+  endtask
+
+  // One frame without a reset. Its response edge fixes the outcome of every case.
+  task automatic trip_reference(input int volume);
+    int status;
+    logic [31:0] value;
+    logic [31:0] entry;
+    entry = {20'd0, 1'b0, random32()[9:0], random32()[0], 1'b1};
+    trip_align_clocks();
+    ring_got = 1'b0;
+    trip_got_edge = -1;
+    trip_watch = 1'b1;
+    ring_request(1'b1, {4'd1, volume[11:0]}, entry, status, value, trip_start_edge + TRIP_LEAD_EDGES);
+    repeat (2) @(negedge ring_clk);
+    trip_watch = 1'b0;
+    if (status != RING_OK || value != {19'd0, 1'b1, entry[11:0]})
+      fail($sformatf("ring trip reference: %s with 0x%0h", status_name(status), value));
+    volumes[volume].enable = 1'b1;
+    volumes[volume].write_around = entry[1];
+    volumes[volume].salt = entry[11:2];
+    volumes[volume].enabled_since = 1'b1;
+    if (trip_sample_edge == 0) trip_sample_edge = trip_got_edge;
+    else if (trip_got_edge != trip_sample_edge)
+      fail($sformatf("ring trip reference: response at edge %0d after the take, the first took %0d", trip_got_edge,
+                     trip_sample_edge));
+  endtask
+
+  task automatic trip_case(input int kind, input int trip_cycle, input int volume);
+    int status;
+    int expected;
+    logic [31:0] value;
+    logic [31:0] entry;
+    logic [31:0] start_count;
+    int unsigned base;
+    int unsigned label;
+    realtime rise_ns;
+    string what;
+
+    // RANDOM START STATE
+    // Random traffic, with READs held for a core reset, and BUSY_COUNT at a random value.
+    start_count = random32();
+    if (chance(10)) start_count = 32'hFFFF_FFFF;
+    ring_expect(1'b1, 16'h0001, start_count, RING_OK, value);
+    trip_busy_count = start_count;
+    hold_all = kind != TRIP_RING;
+    hit_ready_percent = 70 + random_below(31);
+    traffic_on = 1'b1;
+    fork traffic_background(6); join_none
+    wait_cycles(20 + random_below(120));
+
+    // THE FRAME AND THE RESET
+    entry = {20'd0, 1'b0, random32()[9:0], random32()[0], 1'b1};
+    trip_align_clocks();
+    ring_got = 1'b0;
+    trip_got_edge = -1;
+    trip_watch = 1'b1;
+    fork
+      ring_request(1'b1, {4'd1, volume[11:0]}, entry, status, value, trip_start_edge + TRIP_LEAD_EDGES);
+      trip_apply(kind, trip_cycle, volume, entry);
+    join
+    repeat (2) @(negedge ring_clk);
+    trip_watch = 1'b0;
+    label = trip_lookup_label;
+    what = $sformatf("%s in cycle %0d of the trip (ring edge %0d, stretch %0d)", trip_kind_name(kind), trip_cycle,
+                     trip_act_edge, trip_stretch);
+
+    // OUTCOME
+    // The ring side takes the core's answer two edges after it samples the acknowledge, six edges before the
+    // response is sampled, and only while the core-ready flag that it sampled with it is high. That flag falls at
+    // the second clk edge after rst_n falls.
+    if (kind == TRIP_CORE)
+      expected = (trip_clk_ps(trip_take_clk + trip_cycle) < trip_ring_ps(TRIP_LEAD_EDGES + trip_sample_edge - 7)) ?
+                 TRIP_BUSY : TRIP_COMPLETED;
+    else if (trip_act_edge <= 0) expected = TRIP_LOST;
+    else if (trip_act_edge <= trip_sample_edge) expected = TRIP_DROPPED;
+    else expected = TRIP_COMPLETED;
+    trip_counts[kind][expected]++;
+    case (expected)
+      TRIP_LOST, TRIP_DROPPED:
+        if (status != RING_LOST) fail($sformatf("%s: %s, expected %s", what, status_name(status), trip_outcome_name(expected)));
+      TRIP_BUSY:
+        if (status != RING_BUSY) fail($sformatf("%s: %s, expected busy", what, status_name(status)));
+      default: begin
+        if (status != RING_OK || value != {19'd0, 1'b1, entry[11:0]})
+          fail($sformatf("%s: %s with 0x%0h, expected OK", what, status_name(status), value));
+        else if (kind != TRIP_CORE && trip_got_edge != trip_sample_edge)
+          fail($sformatf("%s: response at edge %0d, expected %0d", what, trip_got_edge, trip_sample_edge));
+        else if (kind == TRIP_CORE && (trip_got_edge > trip_sample_edge || trip_got_edge < trip_sample_edge - 2))
+          fail($sformatf("%s: response at edge %0d, expected %0d to %0d", what, trip_got_edge, trip_sample_edge - 2,
+                         trip_sample_edge));
+      end
+    endcase
+    if (kind != TRIP_CORE) trip_busy_count = '0;
+    if (expected == TRIP_BUSY) trip_busy_count = trip_saturated(trip_busy_count);
+
+    // FIRST ACCESSES AFTER THE RELEASE
+    if (kind == TRIP_RING) begin
+      // Edge 3 is the first at which a request for the core is taken. The VOLUME entry then holds the write
+      // unless the frame was lost on entry, and the lookup sampled at the first clk edge after the release sees it.
+      ring_expect(1'b0, 16'h1005, 32'd0, RING_OK, value, trip_ring_release + 3);
+      if (value != {19'd0, volumes[5].enabled_since, volumes[5].salt, volumes[5].write_around, volumes[5].enable})
+        fail($sformatf("%s: VOLUME[5] at edge 3 after the ring release reads 0x%0h", what, value));
+      read_register(1, volume, value);
+      if (value != ((expected == TRIP_LOST) ? 32'd0 : {19'd0, 1'b1, entry[11:0]}))
+        fail($sformatf("%s: VOLUME[%0d] reads 0x%0h after the release", what, volume, value));
+      wait_answered(label, 1000, what);
+      if (results.exists(label) && results[label].accept_cycle != trip_lookup_cycle)
+        fail($sformatf("%s: the lookup was accepted at cycle %0d, the first clk edge after the release is %0d", what,
+                       results[label].accept_cycle, trip_lookup_cycle));
+      expect_kind(label, (expected == TRIP_LOST) ? BYPASS : RELEASED, what);
+    end else begin
+      if (kind == TRIP_BOTH) begin
+        // Station 0 answers from edge 2, and the core is still sweeping.
+        ring_expect(1'b0, 16'h0000, 32'd0, RING_OK, value, trip_ring_release + 2);
+        if (value != 32'd0) fail($sformatf("%s: STATUS at edge 2 after the ring release reads %0d", what, value));
+      end
+      wait_ready(2000, what);
+      wait_cycles(4);
+      if (first_lookup_pending || first_lookup_cycle != flush_taken_cycle + 3)
+        fail($sformatf("%s: the lookup held through the reset went %0d edges after the FLUSH_DONE, not 3", what,
+                       first_lookup_cycle - flush_taken_cycle));
+
+      // The core-ready flag rises with lk_ready. The fourth ring edge after it is the first at which a request
+      // for the core is taken. It enables volume 5 again for the traffic.
+      rise_ns = flush_taken_ns + 2.0 * period_ns;
+      @(posedge ring_clk);
+      while ($realtime <= rise_ns) @(posedge ring_clk);
+      base = ring_cycle;
+      ring_expect(1'b1, 16'h1005, {20'd0, 1'b0, trip_salt, 1'b0, 1'b1}, RING_OK, value, base + 3);
+      volumes[5].enable = 1'b1;
+      volumes[5].write_around = 1'b0;
+      volumes[5].salt = trip_salt;
+      volumes[5].enabled_since = 1'b1;
+      wait_answered(label, 1000, what);
+      expect_kind(label, BYPASS, $sformatf("%s, lookup held through the reset to the swept VOLUME[%0d]", what, volume));
+    end
+    ring_expect(1'b0, 16'h0001, 32'd0, RING_OK, value);
+    if (value != trip_busy_count) fail($sformatf("%s: BUSY_COUNT reads %0d, expected %0d", what, value, trip_busy_count));
+  endtask
+
+  task automatic run_ring_trip();
+    int volume;
+    int cases;
+    // Some 260 cases, each with a sweep of 256 cycles in two of three, so this scenario has five times the watchdog.
+    watchdog_cycles = 5 * watchdog_cycles;
+    for (int kind = 0; kind < 3; kind++) for (int outcome = 0; outcome < 4; outcome++) trip_counts[kind][outcome] = 0;
+    trip_stretched = 0;
+    trip_sample_edge = 0;
+    trip_salt = random32()[9:0];
+    set_volume(5, 1'b1, 1'b0, trip_salt, RING_OK);
+    build_pool(8, 10, 64);
+
+    // REFERENCE TRIP
+    trip_reference(98);
+    trip_reference(99);
+    trip_take_clk = trip_clk_after(trip_ring_ps(TRIP_LEAD_EDGES));
+    trip_last_cycle = trip_clk_after(trip_ring_ps(TRIP_LEAD_EDGES + trip_sample_edge)) - trip_take_clk + 2;
+    note($sformatf("ring trip: response sampled %0d ring edges after the take, clk cycles %0d to %0d of the trip",
+                   trip_sample_edge, TRIP_FIRST_CYCLE, trip_last_cycle));
+    if (trip_sample_edge < 7) fail("ring trip: the reference response came too early for the rule of the acknowledge (bench fault)");
+
+    // SWEEP
+    volume = 100;
+    for (int trip_cycle = TRIP_FIRST_CYCLE; trip_cycle <= trip_last_cycle; trip_cycle++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        trip_case(kind, trip_cycle, volume);
+        volume++;
+      end
+    end
+
+    cases = volume - 100;
+    for (int kind = 0; kind < 3; kind++)
+      note($sformatf("ring trip: %s in %0d cycles: %0d lost on entry, %0d dropped, %0d busy, %0d completed",
+                     trip_kind_name(kind), trip_last_cycle - TRIP_FIRST_CYCLE + 1, trip_counts[kind][TRIP_LOST],
+                     trip_counts[kind][TRIP_DROPPED], trip_counts[kind][TRIP_BUSY], trip_counts[kind][TRIP_COMPLETED]));
+    note($sformatf("ring trip: %0d cases, %0d with a lengthened ring_clk cycle", cases, trip_stretched));
+    traffic_on = 1'b0;
+    wait_idle(4000, "traffic after the trip resets");
+    check_counters("after the trip resets");
+  endtask
+
   // BENCH STATE
   // Every variable that a scenario reads or changes starts as at time 0, so that a scenario behaves the same
   // alone and after others.
@@ -3780,6 +4135,7 @@ module bct_top_tb;
       "volume_disable": run_volume_disable();
       "ring": run_ring();
       "queue_full": run_queue_full();
+      "ring_trip": run_ring_trip();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
