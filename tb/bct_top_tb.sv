@@ -3789,8 +3789,9 @@ module bct_top_tb;
     repeat (2) @(negedge ring_clk);
     trip_watch = 1'b0;
     label = trip_lookup_label;
-    what = $sformatf("%s in cycle %0d of the trip (ring edge %0d, stretch %0d)", trip_kind_name(kind), trip_cycle,
-                     trip_act_edge, trip_stretch);
+    if (kind == TRIP_CORE) what = $sformatf("%s in cycle %0d of the trip", trip_kind_name(kind), trip_cycle);
+    else what = $sformatf("%s in cycle %0d of the trip (seen first at ring edge E0+%0d, after %0d added clk periods)",
+                          trip_kind_name(kind), trip_cycle, trip_act_edge, trip_stretch);
 
     // OUTCOME
     // The ring side takes the core's answer two edges after it samples the acknowledge, six edges before the
