@@ -460,7 +460,14 @@ one-hot and duplicated selects, and the budget split.
      - low
      - A ring reset alone while a frame of the configuration chain is in flight, now also in the hop register. The
        changed sections do not say what becomes of the frame.
-     - No change in this release. The chain and the ring interface's core side are on ``clk`` and are not reset by
-       ``ring_rst_n``; the hop register adds a place for the frame but no new case.
-     - ``reset_ring`` (24 ring resets with traffic). The case of a reset in each cycle of the frame's trip is not
-       run. Open.
+     - The specification gives the outcome of each reset in each part of a frame's trip, with its reasons (section
+       Resets during a configuration frame): lost on entry, done with its response dropped, busy, or completed, and
+       with ``rst_n`` always cleared by the sweep. The interface note's sentence on a request open at a core reset
+       now allows the core's answer when the acknowledge was sampled first. The RTL is unchanged.
+     - ``ring_trip`` (in ``reset_both,reset_release,ring_trip``): ``ring_rst_n`` alone, ``rst_n`` alone and both
+       together, each at its minimum length and from random traffic, in every one of the 88 ``clk`` cycles of a
+       VOLUME write's trip, with a ``ring_clk`` cycle lengthened so that the ring side is also cleared while the
+       frame is in the hop register. The outcome, ``BUSY_COUNT``, the entry and the first lookup and ring access after
+       the release are checked in each of the 264 cases. Passes in ``make bench`` at ``81c436a`` and in the sign-off's
+       bench and coverage checks (*Strathspey-BCT verification*, section Resets in each cycle of a ring trip).
+       Closed.

@@ -422,6 +422,7 @@ that rule an old completion that matches a new READ in id, address and sectors i
 
 While the core is in reset or sweeping, or has not had FLUSH_DONE, the ring interface answers busy to every request
 for stations 1 to 6 and passes other frames on. STATUS and BUSY_COUNT live on the ``ring_clk`` side, are answered
-at any time and are cleared by the ring reset. A request that was open when the core reset began is answered busy;
-it may or may not have taken effect, and the core reset clears its effect. Each reset can be given alone, at any
-time, or both together.
+at any time and are cleared by the ring reset. A request that was open when the core reset began is answered busy,
+unless the ring side had already sampled its acknowledge while the core was ready, and then it gets the core's answer
+(specification, section Resets during a configuration frame). Either way it may have taken effect, and the core reset
+clears its effect. Each reset can be given alone, at any time, or both together.

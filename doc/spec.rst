@@ -163,6 +163,59 @@ Both resets
 
 Both resets together behave as each alone. The order in which they are released is free.
 
+Resets during a configuration frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request for stations 1 to 6 makes one trip across both crossings. The ring side takes it at a ``ring_clk`` edge
+(E0) and raises the request. The ``clk`` side sees it through its synchronizer and launches a chain frame, which
+passes every station and the hop register and comes back done, and then raises the acknowledge. The ring side
+samples the acknowledge and the core-ready flag through their synchronizers at the same edges. Two edges after the
+edge that first samples the acknowledge high (edge A) it takes the answer and drops the request, and four edges after
+that it puts the response on ``ring_out_*``, at the first of them with ``ring_in_valid`` low. With ``ring_in`` idle a
+VOLUME write reaches the acknowledge about 18 ``clk`` cycles after E0, edge A is E0+2, and the ring master samples
+the response at E0+9, about 82 ``clk`` cycles after E0.
+
+A reset during the trip has the outcome below. An edge sees a reset when the pin is low at that edge.
+
+==============  ===========================================================  ========================================
+Reset           When                                                         Outcome
+==============  ===========================================================  ========================================
+``ring_rst_n``  E0 sees it                                                   lost on entry: no response and no access
+``ring_rst_n``  a later ``ring_clk`` edge sees it first, up to the edge at   the access takes place, and its response
+                which the response is sampled                                is dropped
+``ring_rst_n``  after the response was sampled                               completed
+``rst_n``       the core-ready flag falls before edge A                      answered busy, and BUSY_COUNT counts it
+``rst_n``       the core-ready flag falls after edge A                       the core's answer, sampled at most two
+                                                                             ``ring_clk`` edges earlier than without
+                                                                             the reset
+both            any cycle                                                    as ``ring_rst_n`` alone for the response
+                                                                             and as ``rst_n`` for the access
+==============  ===========================================================  ========================================
+
+An access that meets ``rst_n`` leaves nothing behind in any case, because the sweep clears the volume table and the
+counters. The reasons for each row are these:
+
+* Once taken, the request stays high until the next ``ring_clk`` edge at least (10 ns), and the ``clk`` side launches
+  the frame within three cycles. A request that E0 has taken while the core is ready therefore always reaches its
+  station. The chain and the ``clk`` side of the ring interface are not reset by ``ring_rst_n``. When the ``clk``
+  side sees the request fall before its frame is back, or in the cycle in which it comes back, it drops the frame
+  and raises no acknowledge, wherever the frame was, the hop register included. When the frame is already back, it
+  drops the acknowledge as it sees the request fall. The ring side leaves its reset draining the handshake, so an
+  acknowledge of the old request is never taken for a new one.
+* The core-ready flag and the acknowledge are core registers, and both fall at the second ``clk`` edge after
+  ``rst_n`` falls (the synchronizer, then the top's reset register). The ring side takes an answer only with the
+  flag high at the same sample. If the flag is low at edge A, the ring side aborts the request and answers busy. If
+  it is still high, the answer was formed before the reset and is held, because the response data register is
+  outside the core reset. The request was then carried out before the reset, like a request answered just ahead of
+  it, and the sweep clears its effect as it clears theirs. The acknowledge falls with the reset, so the drain ends and
+  the response comes up to two edges sooner.
+* The core-ready flag needs two ``ring_clk`` edges to cross, so with both resets together the ring side is cleared
+  first and drops the response before it could abort the request.
+
+The clocks are asynchronous. When the core-ready flag falls within a synchronizer's resolution window of edge A,
+either ``rst_n`` outcome can happen, and a signal that changes that close to a sampling edge moves the later steps
+of the trip by one edge of the sampling clock.
+
 Pipeline and hit latency
 ------------------------
 

@@ -233,13 +233,19 @@ Runs
        written with 0xAAAAAAAA and 0x55555555, saturation, pass-through frames, a busy answer in place, a response
        waiting for an empty slot and ``BUSY_COUNT`` saturating
      - DR-9, registers
+   * - ``ring_trip``
+     - a VOLUME write met by ``ring_rst_n`` alone, ``rst_n`` alone and both together, each at its minimum length and
+       from random traffic, in every one of the 88 ``clk`` cycles of its trip; the outcome, ``BUSY_COUNT``, the entry
+       and the first lookup and ring access after the release checked each time (section Resets in each cycle of a
+       ring trip)
+     - R5-8
 
 Every run also checks, throughout, everything in the table of checks above.
 
 Runs of several scenarios
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench has nineteen scenarios, and the sign-off command takes at most twelve runs. A run therefore carries one
+The bench has twenty scenarios, and the sign-off command takes at most twelve runs. A run therefore carries one
 scenario or several in sequence. ``+test=`` names them in order, separated by commas, and each may carry its own seed
 after a colon (``+test=review,flush_reset:1``). A scenario without a seed takes ``+seed=``, else 1, so the older form
 ``+test=mixed +seed=1`` still works. A list that cannot be read (an empty name, a seed that is not a number) ends the
@@ -303,16 +309,20 @@ Run (``+test=``)                           Scenarios                            
 ``reset_core,flush_reset:4``               ``reset_core``, ``flush_reset``       54 us      2.39 s   18 s
                                            seed 4
 ``reset_ring,volume_disable``              ``reset_ring``, ``volume_disable``    29 us      1.44 s   9.5 s
-``reset_both,reset_release``               ``reset_both``, ``reset_release``     39 us      1.72 s   13 s
+``reset_both,reset_release,ring_trip``     ``reset_both``, ``reset_release``,    210 us     9.40 s   69 s
+                                           ``ring_trip``
 ``ring``                                   ``ring``                              23 us      1.00 s   7.5 s
 =========================================  ====================================  =========  =======  ==========
 
-The twelve runs take 18.0 s together at RTL in ``make bench``. The sign-off's design and bench checks
+The twelve runs took 18.0 s together at RTL in ``make bench`` before ``ring_trip`` was added, and take 25.6 s with
+it (``make bench`` at ``81c436a``, which gives the row of ``reset_both,reset_release,ring_trip``; section Resets in
+each cycle of a ring trip). The sign-off's design and bench checks
 (``--only design,bench``) passed at both levels on the RTL of ``02ce2d2``, the clock periods and the reset among their
 items, and took 13.7 s (top) and 13.4 s (bank) of RTL simulation, against 10.3 s for the twelve runs of the last
-sign-off. That is inside the 40 s of ``design.json``. No run is estimated above 20 s at gate level, but the twelve
-together come to about 130 s a start, where the last sign-off took 42.5 s a start on the final netlist. The
-gate-level check will take about three times as long as before and the mutant check about one and a half times.
+sign-off. That is inside the 40 s of ``design.json``. Before ``ring_trip`` no run was estimated above 20 s at gate
+level, and the twelve together came to about 130 s a start, where the last sign-off took 42.5 s a start on the final
+netlist. The gate-level check would take about three times as long as before and the mutant check about one and a
+half times. ``ring_trip`` brings its run to about 69 s and the twelve to about 190 s a start.
 The gate-level times are not measured, because no gate-level run of these runs was made.
 
 Queue-full probe
@@ -408,6 +418,163 @@ Not done
   coverage, but the figures and survivors given earlier in these notes are from the old list and the old RTL.
 * The bench cannot see a queue's occupancy. That the miss queues never fill, and that the hit queues fill to 8 and no
   further, rests on the monitor build above and on the reasoning about the FIFO and the merge.
+
+
+Resets in each cycle of a ring trip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``ring_trip`` scenario runs third in ``reset_both,reset_release,ring_trip``. It meets one configuration frame
+with each reset kind in every ``clk`` cycle of the frame's trip, and demands the outcome that the specification gives
+(section Resets during a configuration frame). The frame is a VOLUME write to a volume that no other case uses.
+Station 1 holds a VOLUME access for three cycles while it uses the table port, so such a frame makes the longest
+trip of any.
+
+The trip
+^^^^^^^^
+
+We read the trip from the RTL. Cycle c ends at the c-th ``clk`` edge after E0, the ``ring_clk`` edge that takes the
+request. The ring master drives the request at the falling ``ring_clk`` edge before E0, in cycle -4.
+
+===========  ======================================================================================================
+Cycle        At the end of the cycle
+===========  ======================================================================================================
+-4 to 0      the request waits on ``ring_in``
+1            E0 has taken it and the ring side has raised the request
+2, 3         the request passes the ``clk`` synchronizer, and the ``clk`` side launches the frame (3)
+4 to 7       station 1: table port planned, entry read, entry written, frame out done
+8 to 15      the input and output registers of ``u_bank0`` to ``u_bank3``
+16           the hop register
+17           the egress station
+18           the ``clk`` side has the frame back and raises the acknowledge
+19 to 36     edge A (E0+2, cycle 19) samples the acknowledge, and E0+4 (cycle 37) takes the answer
+37 to 63     the request falls, the ``clk`` side drops the acknowledge (39), and the ring side drains the handshake
+64 to 82     the ring side is idle (E0+7), puts the response on ``ring_out`` at E0+8 (73) and the master samples it
+             at E0+9 (82)
+83           after the sample
+===========  ======================================================================================================
+
+The ``ring_clk`` edges of the trip fall in cycles 1, 10, 19 and so on to 82.
+
+Method
+^^^^^^
+
+* **Cycles and resets.** A case is one reset kind in one cycle c from -4 to 83. Each pin falls 0.1 ns into cycle c.
+  ``rst_n`` is then seen first by edge c, is held for exactly four rising ``clk`` edges and rises at the falling edge
+  after them. ``ring_rst_n`` is held for exactly four rising ``ring_clk`` edges and rises at the falling edge after
+  them. Both together fall at the same instant, and each rises at its own minimum.
+* **Phases within a ring_clk cycle.** Left alone, a ring reset could act only at the ring edges of the trip, nine
+  ``clk`` cycles apart, so the ring side would never be cleared while the frame is in the hop register. For
+  ``ring_rst_n`` alone and for both, the bench therefore lengthens the low phase of the ``ring_clk`` cycle before the
+  reset by whole ``clk`` periods (at most eight, 8.9 ns), so that the ring edge that first sees the reset falls in
+  cycle c. That is a ring clock slower for one cycle, which two asynchronous clocks allow. Only the edges E0+1 to
+  E0+8 are moved. In cycles 2 to 9 the ring side cannot be cleared before E0+1, and all eight act there. Within a
+  ``clk`` cycle the phase stays that of time 0 (each ring edge 0.19 ns after a ``clk`` edge). Every register samples
+  at an edge of its own clock, so another phase inside a ``clk`` cycle can only move a synchronizer's sample by one
+  edge, which the next or previous case covers. We therefore sample nine phases in each ``ring_clk`` cycle, one in
+  each ``clk`` cycle, and no finer.
+* **The same trip every time.** Nine ``clk`` periods are 1 ps short of a ``ring_clk`` period, so the phase between
+  the clocks moves by a whole ``clk`` period every 1,111 ``ring_clk`` cycles, and the trip with it. Before every
+  frame both clocks stop for 20 ns and start again in their phase at time 0, as between scenarios, and E0 is the
+  second ``ring_clk`` edge after the restart. The scenario first makes the trip
+  twice without a reset and takes the edge of the response (E0+9 both times) as the reference. Each case then runs
+  cycle for cycle as the reference until its reset.
+* **Random start state.** The bench may not reach inside the design, so the random state comes in through the ports.
+  Each case writes ``BUSY_COUNT`` with a random value (all ones in one case in ten), then offers random lookups for
+  20 to 139 cycles with ``hit_ready`` high 70 to 100% of the time. Before a core reset every fill completion is held,
+  so that READs are outstanding at the reset, as in ``reset_both``. The lookups continue through the restart of the
+  clocks and stop when the reset falls. Each case therefore starts from what the traffic and all earlier cases left.
+  This is the random start of the third review's runs. In the sign-off's gate-level runs the whole run also starts
+  from random and from all-ones register states.
+
+Checks of each case
+^^^^^^^^^^^^^^^^^^^
+
+* The outcome. Lost on entry and dropped mean no response, and the ring monitor fails any response that comes later
+  as one with no request open. Busy is error code 2. Completed is OK with the written entry, sampled at E0+9, or
+  after ``rst_n`` at E0+7 to E0+9.
+* ``BUSY_COUNT``: 0 after a ring reset, one more after a busy answer, saturating at all ones.
+* After ``ring_rst_n`` alone: VOLUME[5] read at edge 3 after the release, the first edge at which a request for the
+  core is taken; the written volume's entry (the write, or 0 when the request was lost on entry); and a lookup of a
+  new block of that volume, sampled at the first ``clk`` edge after the release, which must be accepted at that
+  edge and be RELEASED (BYPASS when lost on entry).
+* After ``rst_n`` or both: a lookup held through the reset, which must be accepted at edge F+3 and be BYPASS because
+  the sweep cleared the volume; with both, STATUS read at edge 2 after the ring release, reading 0; and the write that
+  enables volume 5 again, sent at the fourth ``ring_clk`` edge after the core-ready flag rises, which must be taken.
+  The bench's standing checks of each core reset apply as well (``fill_ready`` and the FLUSH at edge 260,
+  ``lk_ready`` at F+3, FILL_DROPS and STALE).
+* At the end of the scenario every counter against the model.
+
+The scenario runs about 147,000 ``clk`` cycles, more than the watchdog of 60,000, so it sets its own watchdog to five
+times that.
+
+Results
+^^^^^^^
+
+In ``make bench`` at commit ``81c436a`` all twelve runs pass, and ``ring_trip`` prints:
+
+.. code-block:: text
+
+   NOTE cycle 1125: ring trip: response sampled 9 ring edges after the take, clk cycles -4 to 83 of the trip
+   NOTE cycle 147080: ring trip: ring_rst_n in 88 cycles: 6 lost on entry, 81 dropped, 0 busy, 1 completed
+   NOTE cycle 147080: ring trip: rst_n in 88 cycles: 0 lost on entry, 0 dropped, 22 busy, 66 completed
+   NOTE cycle 147080: ring trip: both resets in 88 cycles: 6 lost on entry, 81 dropped, 0 busy, 1 completed
+   NOTE cycle 147080: ring trip: 264 cases, 128 with a lengthened ring_clk cycle
+
+That is one case of each kind in each cycle, 264 in all:
+
+===========  =================  ==================  =================  ==============================================
+Cycles       ``ring_rst_n``     ``rst_n``           Both               Note
+===========  =================  ==================  =================  ==============================================
+-4 to 1      lost on entry (6)  busy (6)            lost on entry (6)  E0 sees the ring reset
+2 to 9       dropped (8)        busy (8)            dropped (8)        the ring side is cleared at E0+1 in all eight
+10 to 17     dropped (8)        busy (8)            dropped (8)        ring edge moved into cycles 11 to 17; the
+                                                                       request falls while the frame is in the banks
+                                                                       and the hop register
+18 to 82     dropped (65)       completed (65)      dropped (65)       ring edge moved into every cycle but 19, 28,
+                                                                       and so on; ``rst_n`` from 18 lets the core-ready
+                                                                       flag fall after edge A
+83           completed (1)      completed (1)       completed (1)      after the response was sampled
+===========  =================  ==================  =================  ==============================================
+
+The cases that the R5-8 row asks about are reached. The request falls while the frame is in the hop register (cycle
+17), and the ``clk`` side sees it fall before the frame is back (cycles up to 15), in the cycle in which the frame
+comes back (16) and one cycle after it took the frame back (17). A core reset clears the frame from the hop register
+in cycle 16. Without the lengthened cycle no ring reset would reach cycles 15 to 17. In the 66 completed cases of
+``rst_n`` the response came at E0+9 or up to two edges sooner, and the sweep cleared the write in every one.
+
+The scenario adds 171 us of simulated time. With the same binary, ``reset_both,reset_release`` takes 1.76 s and
+``reset_both,reset_release,ring_trip`` 9.35 s, so ``ring_trip`` adds 7.6 s at RTL. The twelve runs take 25.6 s in
+``make bench`` (9.40 s of it in the run with ``ring_trip``), against 18.0 s before. The sign-off's bench and
+coverage checks (``signoff run signoff/bct_top.toml --only bench,coverage --out build/signoff/tb2_top -j 4`` at
+commit ``81c436a``) pass all sixteen bench items with 26.1 s of RTL simulation, 9.33 s of it in the run with
+``ring_trip``, and give 100% of lines and branches, as before. By the estimates above the run with ``ring_trip``
+takes about 69 s a start at gate level, which puts the twelve runs near 190 s a start.
+
+Each check was seen to fail on a bad input, with the bench of ``2229a4a``:
+
+================================================  ==================================================================
+Bad input                                         Result of ``+test=ring_trip``
+================================================  ==================================================================
+RTL copy whose ring side keeps a waiting          fails from ``ring_rst_n`` in cycle 37, the first case in which the
+response through the ring reset                   ring side holds the answer when the reset comes: a response with no
+                                                  request open after the release, VOLUME[5] answered busy at edge 3,
+                                                  ``BUSY_COUNT`` one high; 30 errors
+bench copy whose boundary between busy and        fails at ``rst_n`` in cycle 17 alone, busy where OK was expected,
+completed lies one ``clk`` cycle later            and ``BUSY_COUNT`` one high
+================================================  ==================================================================
+
+Alone and after ``reset_both,reset_release``, with ``+trace`` and ``+ring_trace``, the scenario prints the same
+69,749 lines but one, a ``ring_out_data`` value left by the scenario before while ``ring_out_valid`` is low.
+
+Not covered
+^^^^^^^^^^^
+
+* Only a VOLUME write is swept. A VOLUME read takes the same cycles, and a counter access or a frame for stations 2
+  to 6 passes the same registers three cycles sooner, as no station holds it. None of them is swept.
+* ``ring_in`` is idle during the trip, so the response never waits for an empty slot.
+* The phase inside a ``clk`` cycle is that of time 0 in every case, and the releases fall at falling edges, so a
+  release close to a rising edge is not run (as for every run of the bench).
+* No gate-level run and no mutant run of the new list were made. The gate-level time above is an estimate.
 
 
 Ingress queue unit bench

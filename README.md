@@ -38,7 +38,7 @@ only.
 
 - **Closed:** the specification, interface and review table (five reviews); the Murphi models of the MSHR protocol
   and the bank pipeline (`make model`); the RTL at `MSHR_ENTRIES` = 8, frozen at `16c4bb0` and changed since only
-  in the top for the partition budgets (runs/rtl-freeze.rst); the testbench (twelve runs carrying nineteen scenarios,
+  in the top for the partition budgets (runs/rtl-freeze.rst); the testbench (twelve runs carrying twenty scenarios,
   all inside sign-off) and the queue's unit bench; both levels routed and signed off; the partition budgets in all
   four positions; flat timing of both levels; the IR sum; pin orders, pictures and the hand-off views with plain SDC
   that a views-only session matches to sign-off (`make views`, `make check-views-sdc`); CI; release 1.1
@@ -68,7 +68,7 @@ the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: all bench runs, sign-off function groups at both levels, the bank through placement with its checks, equivalence of the placed netlist, early sign-off of both levels |
-| `make bench` | the twelve testbench runs (nineteen scenarios) on the RTL |
+| `make bench` | the twelve testbench runs (twenty scenarios) on the RTL |
 | `make queue-unit` | the ingress queue's unit bench against its reference model |
 | `make model` | the two Murphi models (needs the Debian package rumur; outside CI) |
 | `make bank-gds bank-views` | the bank from RTL to GDS and its views for the top |
