@@ -547,7 +547,9 @@ The scenario adds 171 us of simulated time. With the same binary, ``reset_both,r
 ``make bench`` (9.40 s of it in the run with ``ring_trip``), against 18.0 s before. The sign-off's bench and
 coverage checks (``signoff run signoff/bct_top.toml --only bench,coverage --out build/signoff/tb2_top -j 4`` at
 commit ``81c436a``) pass all sixteen bench items with 26.1 s of RTL simulation, 9.33 s of it in the run with
-``ring_trip``, and give 100% of lines and branches, as before. By the estimates above the run with ``ring_trip``
+``ring_trip``, and give 100% of lines and branches, as before. The bank's configuration runs the same list, and its
+checks (``signoff run signoff/bct_bank.toml --only bench,coverage --out build/signoff/tb2_bank -j 4`` at the same
+commit) pass all fifteen bench items with 28.3 s of RTL simulation and give 100% of the bank's lines and branches. By the estimates above the run with ``ring_trip``
 takes about 69 s a start at gate level, which puts the twelve runs near 190 s a start.
 
 Each check was seen to fail on a bad input, with the bench of ``2229a4a``:
