@@ -549,8 +549,9 @@ coverage checks (``signoff run signoff/bct_top.toml --only bench,coverage --out 
 commit ``81c436a``) pass all sixteen bench items with 26.1 s of RTL simulation, 9.33 s of it in the run with
 ``ring_trip``, and give 100% of lines and branches, as before. The bank's configuration runs the same list, and its
 checks (``signoff run signoff/bct_bank.toml --only bench,coverage --out build/signoff/tb2_bank -j 4`` at the same
-commit) pass all fifteen bench items with 28.3 s of RTL simulation and give 100% of the bank's lines and branches. By the estimates above the run with ``ring_trip``
-takes about 69 s a start at gate level, which puts the twelve runs near 190 s a start.
+commit) pass all fifteen bench items with 28.3 s of RTL simulation and give 100% of the bank's lines and branches.
+By the estimates above the run with ``ring_trip`` takes about 69 s a start at gate level, which puts the twelve runs
+near 190 s a start.
 
 Each check was seen to fail on a bad input, with the bench of ``2229a4a``:
 
