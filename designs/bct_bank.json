@@ -60,7 +60,7 @@
    "+test=mixed +seed=1",
    "+test=mixed +seed=2",
    "+test=review,flush_reset:1",
-   "+test=full",
+   "+test=full,waiter_edges,write_queue_depth",
    "+test=backpressure,queue_full,flush_reset:2",
    "+test=review2,flush_reset:3",
    "+test=reset_core,flush_reset:4",

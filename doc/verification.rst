@@ -226,6 +226,18 @@ Runs
        behind ``be_ready`` must leave back to back; a burst of misses meeting the other banks' fill answers; prints
        the backlog, the round trips and the rates
      - egress queues and credit loops without the bypass (R4-4)
+   * - ``waiter_edges``
+     - three cases, each in a bank of its own from the store that the reset leaves, with the fills held: a long
+       list fills the waiter store from the bottom up until admission stalls, then short lists end so that the
+       free-entry search meets its edges (entry 62 the only free entry of the map, entry 32 the only one, and
+       every free entry below 35 while two new lists are taken back to back); every read RELEASED or, when it
+       waited for room, HIT
+     - waiter store free pool (see Coverage and mutants)
+   * - ``write_queue_depth``
+     - 81 rounds over the four banks: a write-allocate miss, one to five lookups for another bank, a burst of five
+       to seven write-allocate misses to sets of their own, zero to two lookups for the other bank, sometimes one
+       more miss, then reads of every written block, newest first; every write WRITE, every read HIT
+     - tag write queue at the depth admission allows (see Coverage and mutants)
    * - ``ring``
      - STATUS, refused writes to read-only registers, missing registers, VOLUME entries and bit 12, one volume in
        each quarter of the table written with complementary entries and used for a write miss and a HIT, a salt

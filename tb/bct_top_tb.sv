@@ -3552,6 +3552,159 @@ module bct_top_tb;
     check_counters("after the full queues");
   endtask
 
+  // WAITER STORE EDGES
+  // The free pool of the waiter store hands out its lowest and its highest free entry, and a freed entry
+  // goes back to the two spares before the map. Each case runs in a bank of its own, from the store that the
+  // reset leaves, and with the completions held, so the entries that the pool hands out follow from the order
+  // of the lookups alone. A first list takes entries 0 and 63, and its appends then take the store from the
+  // bottom up until admission stalls. Ending a short list then leaves only chosen entries in the map while the
+  // next entries are taken.
+  function automatic void waiter_reads(int bank, logic [36:0] block, int count, ref int unsigned labels [$]);
+    for (int item = 0; item < count; item++) labels.push_back(offer(5, block, item == 0 ? 8'hFF : random_sectors(), 3'd0));
+  endfunction
+
+  task automatic waiter_release(input logic [36:0] block, input int unsigned label, input string what);
+    release_block({10'd5, block});
+    wait_answered(label, 2000, what);
+    wait_cycles(40);
+  endtask
+
+  task automatic waiter_edge_case(input int bank, input int kind);
+    int unsigned labels [$];
+    logic [36:0] long_list;
+    logic [36:0] first_short;
+    logic [36:0] second_short;
+    logic [36:0] new_lists [2];
+    int unsigned first_label;
+    int unsigned second_label;
+    string what;
+    int accepted;
+
+    what = $sformatf("waiter store edge %0d in bank %0d", kind, bank);
+    long_list = block_at(5, bank, 10);
+    first_short = block_at(5, bank, 11);
+    second_short = block_at(5, bank, 12);
+    hold_block[{10'd5, long_list}] = 1'b1;
+    hold_block[{10'd5, first_short}] = 1'b1;
+    if (kind < 2) hold_block[{10'd5, second_short}] = 1'b1;
+    case (kind)
+      // Entry 62, the first short list's empty tail, is the only free entry of the map once that list ends,
+      // so the lowest free entry is the one below the top of the search.
+      0: begin
+        waiter_reads(bank, long_list, 1, labels);
+        first_label = offer(5, first_short, 8'hFF, 3'd0);
+        second_label = offer(5, second_short, 8'hFF, 3'd0);
+        waiter_reads(bank, long_list, 62, labels);
+      end
+      // The short list takes entries 31 and 32 after 31 appends, and entry 32 is left the only free entry. An
+      // append then takes a spare and a new list waiting behind it takes both spares, the second being entry 32.
+      1: begin
+        waiter_reads(bank, long_list, 32, labels);
+        first_label = offer(5, first_short, 8'hFF, 3'd0);
+        second_label = offer(5, second_short, 8'hFF, 3'd0);
+        waiter_reads(bank, long_list, 27, labels);
+        new_lists[0] = block_at(5, bank, 13);
+        hold_block[{10'd5, new_lists[0]}] = 1'b1;
+        for (int item = 0; item < 2; item++) labels.push_back(offer(5, new_lists[0], 8'hFF, 3'd0));
+        waiter_reads(bank, long_list, 2, labels);
+      end
+      // The short list holds eight low entries. When it ends, every free entry of the map is below 35 and
+      // two new lists follow back to back, so the second takes its entries from both ends of that low range.
+      default: begin
+        waiter_reads(bank, long_list, 5, labels);
+        first_label = offer(5, first_short, 8'hFF, 3'd0);
+        waiter_reads(bank, long_list, 2, labels);
+        for (int item = 0; item < 6; item++) labels.push_back(offer(5, first_short, random_sectors(), 3'd0));
+        waiter_reads(bank, long_list, 47, labels);
+        second_label = 0;
+      end
+    endcase
+    wait_cycles(300);
+    accepted = 0;
+    foreach (labels[item]) if (answered(labels[item])) accepted++;
+    if (accepted != 0 || answered(first_label)) fail($sformatf("%s: reads answered before their fills", what));
+
+    waiter_release(first_short, first_label, what);
+    if (kind < 2) begin
+      waiter_release(second_short, second_label, what);
+    end else begin
+      for (int item = 0; item < 2; item++) new_lists[item] = block_at(5, bank, 13 + item);
+      labels.push_back(offer(5, new_lists[0], 8'hFF, 3'd0));
+      labels.push_back(offer(5, new_lists[1], 8'hFF, 3'd0));
+      for (int item = 0; item < 2; item++) labels.push_back(offer(5, new_lists[1], random_sectors(), 3'd0));
+      wait_cycles(100);
+    end
+    release_block({10'd5, long_list});
+    if (kind == 1) release_block({10'd5, new_lists[0]});
+    wait_idle(4000, what);
+    // A read left waiting for room is admitted after its block is filled and may hit.
+    foreach (labels[item]) begin
+      if (!results.exists(labels[item])) fail($sformatf("%s: read never accepted", what));
+      else if (!(results[labels[item]].kind == RELEASED || results[labels[item]].kind == HIT))
+        fail($sformatf("%s: read got kind %0d", what, results[labels[item]].kind));
+    end
+    expect_kind(first_label, RELEASED, what);
+    if (kind < 2) expect_kind(second_label, RELEASED, what);
+  endtask
+
+  task automatic run_waiter_edges();
+    configure_volumes();
+    waiter_edge_case(0, 0);
+    waiter_edge_case(2, 1);
+    waiter_edge_case(3, 2);
+    check_counters("after the waiter store edges");
+  endtask
+
+  // TAG WRITE QUEUE AT DEPTH
+  // Admission reserves a queue entry for every lookup until its MSHR stage, and the queue drains in every cycle
+  // without a tag read, so the queue is deepest when a burst of tag writes is followed, after one idle cycle, by
+  // the reads of their blocks. Lookups for another bank place the idle cycles. Each round writes a burst of
+  // write-allocate misses to sets of their own, then reads the blocks newest first, and every read must hit. The
+  // shapes are repeated over the same sets, so that the writes of the n-th pass take way n.
+  task automatic write_queue_round(input int bank, input int lead_gap, input int burst, input int gap, input bit extra,
+                                   input int first_set, input int round);
+    logic [36:0] blocks [$];
+    logic [7:0]  sectors [$];
+    logic [36:0] other;
+    int unsigned labels [$];
+    string what;
+
+    what = $sformatf("write queue round %0d in bank %0d", round, bank);
+    other = block_at(5, (bank + 1) % 4, round % 256);
+    for (int item = 0; item <= burst + extra; item++) begin
+      blocks.push_back(block_at(5, bank, first_set + item));
+      sectors.push_back(8'h01 << (item % 8));
+    end
+    labels.push_back(offer(5, blocks[0], sectors[0], 3'd1));
+    for (int item = 0; item < lead_gap; item++) void'(offer(5, other, 8'h01 << item, 3'd1));
+    for (int item = 1; item <= burst; item++) labels.push_back(offer(5, blocks[item], sectors[item], 3'd1));
+    for (int item = 0; item < gap; item++) void'(offer(5, other, 8'h10 << item, 3'd1));
+    if (extra) labels.push_back(offer(5, blocks[burst + 1], sectors[burst + 1], 3'd1));
+    for (int item = blocks.size() - 1; item >= 0; item--) labels.push_back(offer(5, blocks[item], sectors[item], 3'd0));
+    wait_idle(2000, what);
+    for (int item = 0; item < blocks.size(); item++) expect_kind(labels[item], WRITE, what);
+    for (int item = blocks.size(); item < labels.size(); item++) expect_kind(labels[item], HIT, what);
+  endtask
+
+  task automatic run_write_queue_depth();
+    int round;
+    int shape;
+    configure_volumes();
+    round = 0;
+    for (int pass = 0; pass < 8; pass++) begin
+      shape = 0;
+      for (int lead_gap = 1; lead_gap <= 5; lead_gap += 2)
+        for (int burst = 5; burst <= 7; burst++)
+          for (int gap = 0; gap <= 2; gap++) begin
+            if (pass < 2 || lead_gap == 3) write_queue_round(0, lead_gap, burst, gap, 1'b1, 9 * shape, round);
+            if (pass == 0 && lead_gap == 3) for (int bank = 1; bank < 4; bank++) write_queue_round(bank, lead_gap, burst, gap, 1'b1, 9 * shape, round);
+            shape++;
+            round++;
+          end
+    end
+    check_counters("after the write queue rounds");
+  endtask
+
   // BENCH STATE
   // Every variable that a scenario reads or changes starts as at time 0, so that a scenario behaves the same
   // alone and after others.
@@ -3780,6 +3933,8 @@ module bct_top_tb;
       "volume_disable": run_volume_disable();
       "ring": run_ring();
       "queue_full": run_queue_full();
+      "waiter_edges": run_waiter_edges();
+      "write_queue_depth": run_write_queue_depth();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
