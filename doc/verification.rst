@@ -251,7 +251,7 @@ Every run also checks, throughout, everything in the table of checks above.
 Runs of several scenarios
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench has nineteen scenarios, and the sign-off command takes at most twelve runs. A run therefore carries one
+The bench has twenty-one scenarios, and the sign-off command takes at most twelve runs. A run therefore carries one
 scenario or several in sequence. ``+test=`` names them in order, separated by commas, and each may carry its own seed
 after a colon (``+test=review,flush_reset:1``). A scenario without a seed takes ``+seed=``, else 1, so the older form
 ``+test=mixed +seed=1`` still works. A list that cannot be read (an empty name, a seed that is not a number) ends the
@@ -287,7 +287,8 @@ trace prints every transfer on the core ports with its cycle number. For every s
 in the four-state simulator, on the RTL with the egress queues not bypassed and again on the RTL of ``02ce2d2``. A
 copy of the bench that leaves the block serial number and one port mode unreset passed all its scenarios, but the
 comparison found the second and third scenario of ``mixed:1,review,reset_core`` different from their runs alone
-from their first lookup on.
+from their first lookup on. The two scenarios added for the surviving mutants were compared in the same way in
+Verilator, alone, in ``full,waiter_edges,write_queue_depth`` and in the reverse order, and were identical.
 
 The twelve runs
 ~~~~~~~~~~~~~~~
@@ -308,7 +309,8 @@ Run (``+test=``)                           Scenarios                            
 ``mixed +seed=1``                          ``mixed`` seed 1                      10 us      0.51 s   3.3 s
 ``mixed +seed=2``                          ``mixed`` seed 2                      11 us      0.51 s   3.6 s
 ``review,flush_reset:1``                   ``review``, ``flush_reset`` seed 1    58 us      2.59 s   19 s
-``full``                                   ``full``                              44 us      2.15 s   14 s
+``full,waiter_edges,write_queue_depth``    ``full``, ``waiter_edges``,           60 us      2.86 s   20 s
+                                           ``write_queue_depth``
 ``backpressure,queue_full,flush_reset:2``  ``backpressure``, ``queue_full``,     62 us      2.77 s   20 s
                                            ``flush_reset`` seed 2
 ``review2,flush_reset:3``                  ``review2``, ``flush_reset`` seed 3   58 us      2.57 s   19 s
@@ -319,13 +321,16 @@ Run (``+test=``)                           Scenarios                            
 ``ring``                                   ``ring``                              23 us      1.00 s   7.5 s
 =========================================  ====================================  =========  =======  ==========
 
-The twelve runs take 18.0 s together at RTL in ``make bench``. The sign-off's design and bench checks
-(``--only design,bench``) passed at both levels on the RTL of ``02ce2d2``, the clock periods and the reset among their
-items, and took 13.7 s (top) and 13.4 s (bank) of RTL simulation, against 10.3 s for the twelve runs of the last
-sign-off. That is inside the 40 s of ``design.json``. No run is estimated above 20 s at gate level, but the twelve
-together come to about 130 s a start, where the last sign-off took 42.5 s a start on the final netlist. The
-gate-level check will take about three times as long as before and the mutant check about one and a half times.
-The gate-level times are not measured, because no gate-level run of these runs was made.
+The twelve runs take 18.0 s together at RTL in ``make bench``. The ``full`` row is from ``make bench`` at commit
+``fa08099``, which added ``waiter_edges`` and ``write_queue_depth`` to that run (see Coverage and mutants). On the
+same machine the twelve runs took 18.4 s before that commit and 18.7 s after it, the ``full`` run alone 2.30 s and
+then 2.86 s. The sign-off's design and bench checks (``--only design,bench``) passed at both levels on the RTL of
+``02ce2d2``, the clock periods and the reset among their items, and took 13.7 s (top) and 13.4 s (bank) of RTL
+simulation, against 10.3 s for the twelve runs of the last sign-off. That is inside the 40 s of ``design.json``. No
+run is estimated above 20 s at gate level, but the twelve together come to about 130 s a start, where the last
+sign-off took 42.5 s a start on the final netlist. The gate-level check will take about three times as long as before
+and the mutant check about one and a half times. The gate-level times are not measured, because no gate-level run of
+these runs was made.
 
 Queue-full probe
 ~~~~~~~~~~~~~~~~
@@ -552,7 +557,9 @@ Not checked
 A checker of the same copies inside the top testbench was tried and dropped, because the sign-off forbids the bench
 to reach inside the design and its gate-level runs see a flattened netlist. It passed all twelve runs and caught both
 broken copies in eleven of them, and it showed a gap of the top testbench: no run stores an entry in a fill queue,
-so the fill queues' entries and selects are exercised only through the bypass. The unit bench covers them.
+so the fill queues' entries and selects are exercised only through the bypass. The unit bench covers them. No
+run at the ports can close that gap, because a bank's ``fill_ready`` is low only until its sweep ends, before any fill
+can reach its queue (section Coverage and mutants).
 
 Results
 -------
@@ -624,15 +631,18 @@ bench of this commit. The table gives the runs that were made on each copy.
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the sign-off runs of both levels on the release 1.1 layouts (``signoff run --record``, commit
-``a6e7c68`` with the bench of ``9d69937``), with the twelve runs that carry all nineteen scenarios. The bank's
-configuration runs the same bench and judges ``dut.u_bank0``. Release 1.0's figures are in parentheses.
+The figures of release 1.1 come from the sign-off runs of both levels on the release 1.1 layouts (``signoff run
+--record``, commit ``a6e7c68`` with the bench of ``9d69937``), with the twelve runs that carry all nineteen scenarios.
+The bank's configuration runs the same bench and judges ``dut.u_bank0``. After the cases for the survivors below, the
+bench, coverage and mutant checks were run again on commit ``fa08099``, with
+``signoff run signoff/bct_top.toml --only bench,coverage,mutants --out build/signoff/tb1_top -j 4`` and the same for
+``signoff/bct_bank.toml`` (``--out build/signoff/tb1_bank``). The figures of release 1.1 are in parentheses.
 
 =========  ==============  ================  ==================  =======================
 Level      Lines           Branches          Mutants, all        Mutants, control logic
 =========  ==============  ================  ==================  =======================
-top        100%            100%              28 of 30 (29)       16 of 20 (17)
-bank       100%            100%              26 of 30 (27)       19 of 20 (19)
+top        100% (100%)     100% (100%)       28 of 30 (28)       18 of 20 (16)
+bank       100% (100%)     100% (100%)       28 of 30 (26)       19 of 20 (19)
 =========  ==============  ================  ==================  =======================
 
 Three coverage exclusions stand in the sign-off configurations, each with its reason. The first two are the
@@ -642,26 +652,93 @@ That needs eight filling ways beside the entry that the lookup holds, so nine MS
 the ring side answers requests for station 0 and for stations above 6 itself. An exclusion takes the whole line, so
 the arms of those lines that are reached are left out as well.
 
-These mutants survive:
+Cases for the survivors of release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-* top 5 and 99. The FLUSH is the first backend message after every core reset and the egress FIFO is empty until
-  it leaves, so a FLUSH flag set by any message and a FIFO read while the FLUSH is pending change nothing at the
-  ports. The sign-off's proof did not decide them.
-* top 9 and 97, both in a fill queue of the ingress (an empty copy set on a pop, and ``u_ingress.g_bank[2]``'s empty
-  flag stuck at 1). No run of the top testbench stores an entry in a fill queue, so its fills always take the bypass.
-  Both mutants, made in a copy of the queue, fail the queue's unit bench (``make queue-unit``) on its reference model
-  alone, at cycle 20 and cycle 9. The top testbench still has this gap, which is open.
-* top 91 and 103 (one step of the free-entry searches of the waiter store, banks 3 and 2) and bank 0 (the same
-  search, one bit of the chosen entry). Each acts only when one particular entry is the highest or lowest free one
-  while two entries are taken in one cycle. A probe that disabled the whole upper search in every bank was caught by
-  ``full``, ``mixed`` and ``review2``. No run was found that reaches the single step. Open.
-* bank 3 and 18 (one entry of the tag write queue, in its forwarding compare and in its shift). Admission keeps a
-  queue slot for every lookup between the input and the MSHR stage, and drains start as soon as no lookup enters,
-  so the deep entries of the queue may never fill. Reads of blocks behind groups of two to eight queued writes did
-  not catch them. Not proved.
-* bank 28. A write RETRY for a set whose ways are all filling, which needs nine MSHR entries as above.
-* bank 107. The reset of the previous-release flag, which the idle release logic clears in the first cycle of
-  any reset.
+Release 1.1 left four mutants of the top and five of the bank alive. We added ``waiter_edges`` and
+``write_queue_depth`` to the ``full`` run for them, and worked out from the RTL which of the others a test at the
+ports can reach at all. A probe build, which is not part of the bench, placed monitors on the fill queues, the
+waiter free pool and the write queue in a copy of the RTL and showed what the runs reach. Each kill below was shown
+with the sign-off's mutant netlists of release 1.1 (the same draw) built with the bench of ``fa08099``, each mutant
+switched on alone with the run's plusargs and the sign-off's random start. With no mutant on, every run passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Mutant
+     - Change
+     - Result
+   * - top 91
+     - ``u_bank3``'s search for the highest free waiter entry reports none once no entry above 34 is free
+     - killed by ``waiter_edges``: a second new list takes entry 0, which a held list owns, and the bench sees a
+       RELEASED descriptor for a tag with no lookup in flight
+   * - top 103
+     - ``u_bank2``'s search for the lowest free entry ignores entry 32
+     - killed by ``waiter_edges``: with entry 32 the only free entry a new list takes an entry it does not own, and
+       a RELEASED descriptor carries the wrong block
+   * - bank 0
+     - the lowest free entry reads 63 where it is 62
+     - killed by ``waiter_edges``: entry 63, which the held list owns, is handed out again
+   * - bank 3
+     - the forwarding compare of write queue entry 5, for way 2, uses the set of entry 4
+     - killed by ``write_queue_depth``: a read that must hit its block, whose tag write waits in entry 5, misses
+       and fetches the whole block
+   * - bank 18
+     - the set that entry 7 moves into entry 6 has bit 7 set
+     - survives; entry 7 is never valid (below)
+   * - top 9 and 97
+     - a fill queue's empty copy set on a pop, and ``u_ingress.g_bank[2]``'s fill queue empty flag stuck at 1
+     - survive; no fill queue ever stores an entry (below)
+   * - bank 107
+     - no reset of the MSHR file's previous-release flag
+     - survives; the flag is 0 at the end of every reset either way (below)
+   * - top 5 and 99, bank 28
+     - as at release 1.1
+     - survive; no case was tried, and they are left to a proof
+
+The cases and the reasons why the others cannot be reached:
+
+* **Waiter store free pool.** The pool hands out its lowest free entry and, when a new list takes two entries, also
+  its highest. Each of the three mutants changes one step of those searches, so it acts only when the free entries
+  of the map lie at one place while entries are taken. No earlier run filled the store with its free entries in a
+  known place. ``waiter_edges`` builds each state from the ports, in a bank of its own and from the store that the
+  reset leaves, with the completions held. The first list takes entries 0 and 63 and its appends then take the store
+  from the bottom up, so the order of the lookups alone fixes the entries of every list. Short lists placed among the
+  appends leave, when they end, exactly the wanted entries free: entry 62 alone, entry 32 alone, and eight entries
+  below 35 before two new lists arrive back to back.
+* **Tag write queue.** Every lookup holds a queue entry from admission to its MSHR stage, and a freed MSHR entry
+  takes one as it pushes, so the queue and the reservations together never exceed the eight entries. The queue grows
+  only by a push in a cycle without a drain, and a drain is skipped only in a cycle with a tag read, whose lookup
+  still holds its reservation after that cycle. The queue therefore never holds more than seven entries, entry 7 is
+  never valid, and bank 18, which changes only what entry 7 moves into entry 6, cannot change the ports. It needs a
+  proof. Six entries can be reached, and the probe saw six in ``full`` and ``review2`` as well.
+  ``write_queue_depth`` writes a block, places three lookups for another bank, writes a burst of five to seven
+  blocks and, after zero to two lookups for the other bank and one more write, reads every block newest first. Its
+  reads meet six queued writes, and the shapes are repeated over the same sets so that the writes of the n-th pass
+  take way n.
+* **Fill queues.** A bank's ``fill_ready`` is its registered sweep-done flag, so it is low only from a core reset
+  to the end of the bank's sweep, and nothing at the ports holds it low later. The ingress routes a READ_DONE only
+  after it has taken the FLUSH_DONE. Counted from the release of ``rst_n``, the FLUSH and the FLUSH_DONE can be
+  transferred at edge 260 at the earliest, so the first READ_DONE can be transferred at edge 261 and reaches the fill
+  queues at edge 262. The bank registers its reset once more than the ingress, so its sweep ends one edge later, and
+  the ingress's copy of the bank's ``fill_ready`` is high from edge 262. The earliest fill therefore takes the bypass
+  with no edge to spare, and no fill queue ever stores an entry, which the probe confirmed in every run. Both
+  mutants change only what a stored entry does, so no test at the ports can kill them. The queue's unit bench
+  (``make queue-unit``) kills both, and a proof at the ports is needed for the record.
+* **Previous-release flag.** The flag is loaded with the release issue, which needs the bank's sweep-done flag. The
+  core reset clears that flag at its first edge, and every bank reset lasts at least two edges, even from a glitch
+  on ``rst_n``, because the synchronizer holds its output low until the second edge after the release. Without its
+  own reset the flag is therefore cleared at the second edge of the reset, from any start state, and it reads 0 when
+  the reset ends either way. No test can tell the two apart, so the mutant needs a proof.
+* **FLUSH flag and FIFO read (top 5 and 99).** The FLUSH is the first backend message after every core reset and
+  the egress FIFO is empty until it leaves, so a FLUSH flag set by any message and a FIFO read while the FLUSH is
+  pending change nothing at the ports.
+* **Write RETRY (bank 28).** A write RETRY for a set whose ways are all filling needs nine MSHR entries.
+
+With the new runs four mutants of the top survive (5, 9, 97 and 99) and three of the bank (18, 28 and 107). None of
+them can change the ports by the reasons above, so none has a test that kills it. Each stays open until a proof of
+equivalence at the ports, with its depth and time, closes it.
 
 Sequence file
 -------------
