@@ -62,15 +62,14 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
-# RESETS (clk and ring_clk, 560 ps and 4000 ps outside, at least 100 ps)
+# RESETS (clk and ring_clk, 560 ps and 4000 ps outside)
 # rst_n and ring_rst_n assert asynchronously at the pin and reach only the clear inputs of their two-flop reset
 # synchronizers. Each is released by a register on its own clock and must meet recovery and removal at the
 # synchronizer, so that the first rising edge with the pin high is the edge at which the synchronizer leaves reset.
-# The synchronizers' clock arrives after the mean, so the release needs 100 ps outside for removal.
 set_input_delay {*}$core -max 560 [get_ports rst_n]
-set_input_delay {*}$core -min 100 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$ring -max 4000 [get_ports ring_rst_n]
-set_input_delay {*}$ring -min 100 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 
 # CLOCK CROSSINGS
 # The ring interface crosses between ring_clk and clk by a request and acknowledge handshake through two-flop

@@ -40,13 +40,13 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
-# RESETS (4000 ps outside, at least 100 ps)
+# RESETS (4000 ps outside)
 # Released by a register on their own clocks and timed for recovery and removal at the synchronizers, as in the
 # functional mode.
 set_input_delay {*}$core -max 4000 [get_ports rst_n]
-set_input_delay {*}$core -min 100 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$ring -max 4000 [get_ports ring_rst_n]
-set_input_delay {*}$ring -min 100 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 
 # CLOCK CROSSINGS
 # Shift holds every scan flop on its scan input, so the data inputs take no part in it. The functional paths

@@ -478,8 +478,8 @@ Ports                                           Clock         Direction         
 ``ring_rst_n``                                  ``ring_clk``  in (release)      4.0 ns
 ==============================================  ============  ================  ===================
 
-The minimum delay outside is 0 ps for the data ports and 100 ps for the releases of both resets, whose recovery and
-removal are checked at their synchronizers (*Strathspey-BCT specification*, section Resets). In the shift mode every
+The minimum delay outside is 0 ps for every port, the releases of both resets included, whose recovery and removal
+are checked at their synchronizers (*Strathspey-BCT specification*, section Resets). In the shift mode every
 port, the resets included, has 4.0 ns outside.
 
 Partition budgets in place

@@ -116,14 +116,15 @@ allow both. The port budgets are:
 ==================  ==============================  =============================
 Reset               Outside, latest                 Outside, earliest
 ==================  ==============================  =============================
-``rst_n``           560 ps (func), 4.0 ns (shift)   100 ps
-``ring_rst_n``      4.0 ns                          100 ps
+``rst_n``           560 ps (func), 4.0 ns (shift)   0 ps
+``ring_rst_n``      4.0 ns                          0 ps
 ==================  ==============================  =============================
 
 The latest release takes the largest outside share of the ``clk`` ports, and of the ring ports for ``ring_rst_n``.
-The earliest is not 0 ps as at the data ports, because both synchronizers are late sinks of their trees. With 100 ps,
-sign-off's slack check on the release 1.1 top layout gives removal slacks of 12.8 ps (``rst_n``) and 63.3 ps
-(``ring_rst_n``) at SS and 56.5 ps and 75.7 ps at FF, so a release 0 ps outside would miss removal by up to 87 ps.
+The earliest is 0 ps, as at the data ports, and the sign-off configuration states both budgets for the functional
+mode. Both synchronizers are late sinks of their trees, so with the release 0 ps outside the removal check binds. The
+hold repair after the tree delays the path from each pin to its synchronizer until removal is met. Without that delay
+(release 1.1 layout, where the path was bounded from the pin alone) removal would miss by up to 87 ps at SS.
 
 Core reset
 ~~~~~~~~~~

@@ -53,6 +53,25 @@ ring_rst_n  removal   +63.3         +69.8         +75.7
 
 The shift mode gives the same removal slacks and recovery slacks of at least 5,881 ps.
 
+Earliest release at 0 ps
+------------------------
+
+A whole sign-off run of the top with 100 ps as the earliest release failed its ``sdc`` check: no ``[[timing.port]]``
+entry gave the resets a budget in the functional mode, and in the shift mode the minimum of every port must be at
+most 0 ps. The earliest release is therefore 0 ps in both modes, as at the data ports, and the sign-off configuration
+gives ``rst_n`` 560 ps and ``ring_rst_n`` 4.0 ns in the functional mode. The top was built again with these
+constraints (DEF ``d49290d96e7a``). The hold repair after the tree now delays the path from each pin to its
+synchronizer, and ``signoff run signoff/bct_top.toml --only slack,sdc,constrained,exceptions`` passed all four
+checks. Its reset checks, from the hold and setup reports:
+
+==========  ========  ============  ============  ============
+Reset       Check     SS            TT            FF
+==========  ========  ============  ============  ============
+rst_n       recovery  +240.3        +324.4        +372.9
+rst_n       removal   +82.8         +53.1         +39.0
+ring_rst_n  removal   +42.6                       +16.4
+==========  ========  ============  ============  ============
+
 Before and after
 ----------------
 

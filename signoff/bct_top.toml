@@ -50,6 +50,17 @@ modes = ["func"]
 input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.444]
 
+# The resets' release is timed at the synchronizers like a port of its own clock (specification, section Resets).
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
 # In shift every port is timed at 10 ns with the ring's own budget.
 [[timing.port]]
 name = "*"
