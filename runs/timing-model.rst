@@ -69,7 +69,8 @@ Reset       Check     SS            TT            FF
 ==========  ========  ============  ============  ============
 rst_n       recovery  +240.3        +324.4        +372.9
 rst_n       removal   +82.8         +53.1         +39.0
-ring_rst_n  removal   +42.6                       +16.4
+ring_rst_n  recovery  +5,851.5      +5,886.5      +5,907.1
+ring_rst_n  removal   +42.6         +25.7         +16.4
 ==========  ========  ============  ============  ============
 
 Before and after
