@@ -23,8 +23,9 @@ include tools/tools.mk
 # FULL SIGN-OFF
 # Every level from its RTL to GDS, the bank first, then a whole sign-off run of each level one after the other (the
 # top's levels check reads the bank's run), the flat timing across both levels, the partition budgets, the own checks
-# and the hand-off views. Each later step runs even after a failure, and the last line counts them.
-SIGNOFF_STEPS := signoff-run-bank signoff-run-top top-flat-timing budgets own-checks views
+# and the hand-off views, which are then checked against sign-off and against flat timing. Each later step runs even
+# after a failure, and the last line counts them.
+SIGNOFF_STEPS := signoff-run-bank signoff-run-top top-flat-timing budgets own-checks views check-views-sdc model-vs-flat
 
 .PHONY: signoff signoff-run-bank signoff-run-top
 signoff:
