@@ -808,7 +808,8 @@ These mutants survive:
 * top 9 and 97, both in a fill queue of the ingress (an empty copy set on a pop, and ``u_ingress.g_bank[2]``'s empty
   flag stuck at 1). No run of the top testbench stores an entry in a fill queue, so its fills always take the bypass.
   Both mutants, made in a copy of the queue, fail the queue's unit bench (``make queue-unit``) on its reference model
-  alone, at cycle 20 and cycle 9. The top testbench still has this gap, which is open.
+  alone, at cycle 20 and cycle 9. A proof below shows that no fill queue of the top ever holds an entry, so both are
+  equivalent at the top's ports and no top test can kill them.
 * top 91 and 103 (one step of the free-entry searches of the waiter store, banks 3 and 2) and bank 0 (the same
   search, one bit of the chosen entry). Each acts only when one particular entry is the highest or lowest free one
   while two entries are taken in one cycle. A probe that disabled the whole upper search in every bank was caught by
@@ -820,6 +821,53 @@ These mutants survive:
 * bank 28. A write RETRY for a set whose ways are all filling, which needs nine MSHR entries as above.
 * bank 107. The reset of the previous-release flag, which the idle release logic clears in the first cycle of
   any reset.
+
+Fill queues never hold an entry
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Mutants top 9 and 97 act only once a fill queue of the ingress holds an entry. We proved that none ever does. A fill
+is routed to a bank only after the FLUSH done fill has set ``flush_done_seen``, so at the earliest two cycles after
+the ingress raises ``fill_ready``. Each bank's reset register follows the core reset by one edge, its sweep ends one
+cycle after the ingress's, and the ingress registers the bank's ``fill_ready`` once more. ``bank_fill_open`` is
+therefore high in the very cycle of the first routed fill after every core reset, with no cycle to spare, and every
+fill takes the bypass.
+
+``make formal-fill-queue`` runs the proof from ``tests/formal/fill_queue``. The wrapper instantiates ``bct_top`` with
+every input free, so fills may come in any cycle that ``fill_ready`` allows, with any data and any type. From the first
+core reset on it asserts, for each of the four fill queues, that a routed fill finds ``bank_fill_open`` high, that the
+queue never pushes or pops, and that ``count`` is 0 while ``empty``, ``low_empty`` and ``high_empty`` are 1. Mutant 97
+ties bank 2's ``empty`` to 1. Mutant 9 sets bank 0's ``high_empty`` to 1 in every cycle in which it is neither reset nor
+cleared by a push, where the design holds it or loads it on a pop. Under these assertions neither changes a register, so
+both are equivalent at the ports.
+
+The model is cut as follows, and nothing is assumed:
+
+* The outputs of both reset synchronizers are free inputs. They hold the only asynchronous flops, and a free output
+  covers ``rst_n`` and ``ring_rst_n`` of any length, order and timing. The register ``core_reset_n``, the ingress's
+  port reset and each bank's own reset register stay as in the RTL.
+* The egress's ``flush_sent`` is a free input, so the FLUSH done fill may arrive at any time.
+* The clock gate cells are boxes with free outputs. They and the SRAM models drive nothing that reaches an
+  assertion, and Yosys removes all logic outside the cone. The script then checks that what is left holds no
+  asynchronous flop, latch or memory, that every flop is clocked by ``clk`` and that nothing uses ``ring_clk``, so a
+  single clock is exact.
+* The registers start in any state. The assertions begin one edge after ``core_reset_n`` is first low.
+
+The proof needs 24 more assertions, six for each bank, which tie the bank's reset register, ``open``, sweep counter
+and ``fill_ready`` to the ingress's sweep, ``fill_ready``, west fill register and ``flush_done_seen``. They are proved
+with the others. A cover run shows that a routed fill reaches every queue, and a fault run checks the same property
+on a copy of ``bct_bank_mshr.v`` whose ``fill_ready`` is one register late, where bank 0's queue stores an entry.
+
+=========  ================================================  ============================================  =======
+Task       Engine                                            Result                                        Time
+=========  ================================================  ============================================  =======
+proof      smtbmc with Yices, k-induction, depth 4           pass                                          9 s
+pdr        ABC PDR                                           pass                                          11 s
+reach      smtbmc with Yices, cover, depth 270               a routed fill reaches each queue at step 260  250 s
+late       ABC PDR on the late copy                          fails at step 261, bank 0's count is nonzero  25 s
+=========  ================================================  ============================================  =======
+
+The figures are from ``make formal-fill-queue`` at commit ``883daa1``, with the four tasks in parallel on four
+threads (Yosys 0.69). The target fails unless each task ends with the result in the table.
 
 Sequence file
 -------------
