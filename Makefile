@@ -13,6 +13,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include tb/tb.mk
 -include tests/queue/queue.mk
+-include tests/formal/formal.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
 -include model/model.mk

@@ -1,0 +1,409 @@
+#!/usr/bin/env python3
+"""Build and run the mutant proofs: a miter of the RTL and one mutant, proved with SymbiYosys.
+
+    tests/formal/proofs.py --build build/formal [--list] [NAME ...]
+
+Each proof reads the parameter-switched copies that tests/formal/mutants.py writes, builds the design twice (MUTANT
+= 0 as gold, the mutant as gate), flattens both, and cuts the listed instances out of each. A cut instance's outputs
+become one free input shared by both copies, and its inputs are compared wherever they take effect. The generated
+wrapper asserts, in every step, that every output of the two copies is equal and that every cut instance sees the
+same inputs. Every register starts at zero.
+
+A proof passes when its engine proves the assertions (PASS), and a fault proof passes when the engine finds a
+counterexample (FAIL). Anything else, a time-out included, fails. The verdict, time and depth of each run go to
+build/formal/results.txt.
+"""
+
+import argparse
+import json
+import pathlib
+import re
+import subprocess
+import sys
+import time
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+GENERATED = ["rtl/bct_egress.v", "rtl/bct_bank.v", "rtl/bct_bank_mshr.v", "rtl/bct_bank_mshr_stage.v",
+             "rtl/bct_bank_write_queue.v"]
+
+# CUT RULES
+# For each module that a proof cuts out: the inputs to compare and the condition (on the gold copy's inputs of the
+# same instance) under which each one takes effect. The macros do nothing while not enabled and ignore their write
+# data on a read, which is what their models in models/ do.
+CUT_RULES = {
+    "bct_fifo_ram": [("read_enable", None), ("read_address", "read_enable"),
+                     ("write_enable", None), ("write_address", "write_enable"), ("write_data", "write_enable")],
+    "bct_tag_ram": [("enable", None), ("write", "enable"), ("address", "enable"), ("write_data", "enable & write")],
+    "bct_waiter_ram": [("enable", None), ("write", "enable"), ("address", "enable"),
+                       ("write_data", "enable & write")],
+    "bct_volume_ram": [("enable", None), ("write_enable", "enable"), ("address", "enable"),
+                       ("write_data", "enable & write_enable")],
+    "bct_bank_plru": [("rst_n", None), ("scan_en", None), ("read_set", None), ("update", None),
+                      ("update_set", "update"), ("update_way", "update")],
+}
+
+EGRESS_SOURCES = ["build:bct_egress_mutable.v", "rtl/bct_egress_merge.v", "rtl/bct_egress_station.v",
+                  "rtl/bct_ingress_queue.v", "rtl/bct_clock_gate.v", "tests/formal/clock_gate_cell.v",
+                  "tests/formal/egress_env.v"]
+
+BANK_SOURCES = ["build:bct_bank_mutable.v", "build:bct_bank_mshr_mutable.v", "build:bct_bank_mshr_stage_mutable.v",
+                "build:bct_bank_write_queue_mutable.v", "rtl/bct_bank_config.v", "rtl/bct_bank_credits.v",
+                "rtl/bct_bank_input.v", "rtl/bct_bank_output.v", "rtl/bct_bank_tag_pipe.v",
+                "rtl/bct_bank_waiter.v"]
+BANK_CUTS = {"bct_tag_ram": "rtl/bct_tag_ram.v", "bct_waiter_ram": "rtl/bct_waiter_ram.v",
+             "bct_bank_plru": "rtl/bct_bank_plru.v"}
+
+# ENGINES
+# Signal correspondence first merges the registers that the two copies share, proved by induction over the given
+# number of frames, and PDR then proves what is left.
+SCORR_PDR = "abc &get; &scorr -F 2; &put; pdr"
+
+# PROOFS
+# expect: PASS for an equivalence proof, FAIL for a fault that the testbench catches (the same setup must find it).
+PROOFS = {}
+
+
+def proof(name, top, mutant, sources, cuts, engine, depth, expect="PASS", timeout=600, multiclock=True, kind="miter",
+          registers=False, relaxed=None, helpers=(), assumptions=(), expose=(), asserts=(), free=(), attempt=False):
+    PROOFS[name] = dict(top=top, mutant=mutant, sources=sources, cuts=cuts, engine=engine, depth=depth,
+                        expect=expect, timeout=timeout, multiclock=multiclock, kind=kind, registers=registers,
+                        relaxed=relaxed or {}, helpers=helpers, assumptions=assumptions, expose=expose,
+                        asserts=asserts, free=free, attempt=attempt)
+
+
+TOP_EGRESS_SOURCES = EGRESS_SOURCES[:-1] + ["rtl/bct_ingress.v", "rtl/bct_ingress_station.v", "rtl/bct_reset_sync.v",
+                                            "tests/formal/top_egress_env.v"]
+TOP_EGRESS_CUTS = {"bct_fifo_ram": "rtl/bct_fifo_ram.v", "bct_volume_ram": "rtl/bct_volume_ram.v"}
+
+proof("bank_quiet", "bank_quiet", 0, BANK_SOURCES + ["tests/formal/bank_quiet.sv"], BANK_CUTS, "abc pdr", 0,
+      multiclock=False, kind="lemma")
+proof("bank_quiet_fault", "bank_quiet", 94, BANK_SOURCES + ["tests/formal/bank_quiet.sv"], BANK_CUTS, "abc pdr", 0,
+      multiclock=False, kind="lemma", expect="FAIL")
+proof("top99", "top_egress_env", 99, TOP_EGRESS_SOURCES, TOP_EGRESS_CUTS, SCORR_PDR, 0, attempt=True)
+proof("top99_fault", "top_egress_env", 93, TOP_EGRESS_SOURCES, TOP_EGRESS_CUTS, SCORR_PDR, 0, expect="FAIL", attempt=True)
+# Tag write queue occupancy: the deepest entry is never valid, and the reach of entries 5 and 6
+QUEUE_VALID = ("u_write_queue.valid",)
+SWEEP = ("u_tag_pipe.sweep_set",)
+# Every admitted lookup holds a queue slot until the MSHR stage pushes its tag write or gives the slot back, and
+# each queued write holds one until it drains, so the counter, the queue and the lookups in the pipeline add up to
+# the depth. A push without a drain needs a lookup entering the pipeline, which then holds a slot, so the queue can
+# never hold all eight entries.
+QUEUE_SUM = ("({4'd0, gold_u_credits_queue_count} + gold_u_write_queue_valid[0] + gold_u_write_queue_valid[1]"
+             " + gold_u_write_queue_valid[2] + gold_u_write_queue_valid[3] + gold_u_write_queue_valid[4]"
+             " + gold_u_write_queue_valid[5] + gold_u_write_queue_valid[6] + gold_u_write_queue_valid[7]"
+             " + gold_u_input_stage_valid + gold_u_tag_pipe_read_valid + gold_u_tag_pipe_compare_valid"
+             " + gold_u_tag_pipe_out_valid == 8'd8) || ((gold_u_credits_queue_count == 4'd0) && !gold_reset_n"
+             " && (gold_u_write_queue_valid == 8'd0))")
+QUEUE_CLOSED = ("gold_u_tag_pipe_open || ((gold_u_write_queue_valid == 8'd0) && !gold_u_input_stage_valid"
+                " && !gold_u_tag_pipe_read_valid && !gold_u_tag_pipe_compare_valid && !gold_u_tag_pipe_out_valid)")
+QUEUE_PACKED = "(gold_u_write_queue_valid & (gold_u_write_queue_valid + 8'd1)) == 8'd0"
+QUEUE_SIGNALS = ("u_write_queue.valid", "u_credits.queue_count", "u_input.stage_valid", "u_tag_pipe.read_valid",
+                 "u_tag_pipe.compare_valid", "u_tag_pipe.out_valid", "u_tag_pipe.open", "reset_n")
+proof("bank_queue_last", "bct_bank_mutable", 0, BANK_SOURCES, BANK_CUTS, "smtbmc yices", 3, multiclock=False,
+      kind="lemma", expose=QUEUE_SIGNALS, free=SWEEP,
+      asserts=(QUEUE_SUM, QUEUE_CLOSED, QUEUE_PACKED, "!gold_u_write_queue_valid[7]"))
+proof("bank_queue_last_fault", "bct_bank_mutable", 6, BANK_SOURCES, BANK_CUTS, "smtbmc yices", 3, multiclock=False,
+      kind="lemma", expose=QUEUE_SIGNALS, free=SWEEP, expect="REFUTED",
+      asserts=(QUEUE_SUM, QUEUE_CLOSED, QUEUE_PACKED, "!gold_u_write_queue_valid[7]"))
+proof("bank_queue_reach6", "bct_bank_mutable", 0, BANK_SOURCES, BANK_CUTS, "abc pdr", 0, multiclock=False,
+      kind="lemma", expose=QUEUE_VALID, asserts=("!gold_u_write_queue_valid[5]",), expect="FAIL", free=SWEEP)
+proof("bank_queue_reach7", "bct_bank_mutable", 0, BANK_SOURCES, BANK_CUTS, "abc pdr", 0, multiclock=False,
+      kind="lemma", expose=QUEUE_VALID, asserts=("!gold_u_write_queue_valid[6]",), expect="FAIL", free=SWEEP, attempt=True)
+# bank 107: the flag differs only in the cycle after a reset of one cycle, while the sweep runs and no entry is busy,
+# and the head that it rewrites belongs to an idle entry, which an allocation overwrites
+RELEASING_BUSY = "(gold_u_mshr_releasing & ~gold_u_mshr_busy) == 8'd0"
+PREVIOUS_SAME = ("(gold_u_mshr_previous_valid == gate_u_mshr_previous_valid) || ((gold_u_mshr_busy == 8'd0)"
+                 " && !gold_u_tag_pipe_open && !gold_u_waiter_write_held && !gold_u_tag_pipe_out_valid)")
+proof("bank107", "bct_bank_mutable", 107, BANK_SOURCES, BANK_CUTS, "smtbmc yices", 2, multiclock=False,
+      registers=True, free=SWEEP, helpers=(PREVIOUS_SAME, RELEASING_BUSY),
+      relaxed=dict([("u_mshr.previous_valid", None)]
+                   + [(f"u_mshr.head[{entry}]", f"gold_u_mshr_busy[{entry}]") for entry in range(8)]))
+proof("bank107_fault", "bct_bank_mutable", 25, BANK_SOURCES, BANK_CUTS, "smtbmc yices", 2, multiclock=False,
+      registers=True, free=SWEEP, helpers=(PREVIOUS_SAME, RELEASING_BUSY), expect="REFUTED",
+      relaxed=dict([("u_mshr.previous_valid", None)]
+                   + [(f"u_mshr.head[{entry}]", f"gold_u_mshr_busy[{entry}]") for entry in range(8)]))
+# bank 18: entry 7 is never valid (bank_queue_last), so entry 6 takes a shifted set only while it becomes free
+proof("bank18", "bct_bank_mutable", 18, BANK_SOURCES, BANK_CUTS, "smtbmc yices", 2, multiclock=False,
+      registers=True, free=SWEEP, assumptions=("!gold_u_write_queue_valid[7]",),
+      relaxed={f"u_write_queue.set[{entry}]": f"gold_u_write_queue_valid[{entry}]" for entry in range(8)})
+proof("bank18_fault", "bct_bank_mutable", 96, BANK_SOURCES, BANK_CUTS, "smtbmc yices", 2, multiclock=False,
+      registers=True, free=SWEEP, assumptions=("!gold_u_write_queue_valid[7]",),
+      relaxed={f"u_write_queue.set[{entry}]": f"gold_u_write_queue_valid[{entry}]" for entry in range(8)},
+      expect="REFUTED")
+# top 99: the FIFO is empty whenever the FLUSH is pending, in the RTL, and the miter of both copies with that
+# invariant assumed and every register compared
+FLUSH_EMPTY = "!gold_u_egress_flush_pending || (gold_u_egress_fifo_count == 7'd0)"
+proof("top99_site", "top_egress_env", 0, TOP_EGRESS_SOURCES, TOP_EGRESS_CUTS, "abc pdr", 0, kind="lemma",
+      expose=("u_egress.flush_pending", "u_egress.fifo_count"), asserts=(FLUSH_EMPTY,))
+proof("top99_site_fault", "egress_env", 0, EGRESS_SOURCES, {"bct_fifo_ram": "rtl/bct_fifo_ram.v"}, "abc pdr", 0,
+      kind="lemma", expose=("u_egress.flush_pending", "u_egress.fifo_count"), asserts=(FLUSH_EMPTY,), expect="FAIL")
+proof("top99_kind", "top_egress_env", 99, TOP_EGRESS_SOURCES, TOP_EGRESS_CUTS, "smtbmc yices", 2, registers=True,
+      assumptions=(FLUSH_EMPTY,), attempt=True)
+proof("top5", "egress_env", 5, EGRESS_SOURCES, {"bct_fifo_ram": "rtl/bct_fifo_ram.v"}, SCORR_PDR, 0)
+proof("top5_fault", "egress_env", 93, EGRESS_SOURCES, {"bct_fifo_ram": "rtl/bct_fifo_ram.v"}, SCORR_PDR, 0,
+      expect="FAIL")
+
+
+def source_path(build, entry):
+    if entry.startswith("build:"):
+        return build / "gen" / entry[len("build:"):]
+    return ROOT / entry
+
+
+def escaped(name):
+    return "\\" + name + " "
+
+
+def plain(name):
+    return re.sub(r"\W", "_", name).strip("_")
+
+
+def build_copy(build, spec, work, role, mutant):
+    script = work / f"{role}.ys"
+    lines = []
+    for entry in spec["sources"]:
+        lines.append(f"read_verilog -sv -formal {source_path(build, entry)}")
+    for module, path in spec["cuts"].items():
+        lines.append(f"read_verilog -lib {ROOT / path}")
+    lines += [
+        f"hierarchy -check -top {spec['top']} -chparam MUTANT {mutant}",
+        "proc",
+        "flatten",
+        "opt_clean",
+    ]
+    for module in spec["cuts"]:
+        lines.append(f"expose -evert t:{module}")
+    lines += [
+        "memory -nomap",
+        "memory_map",
+        "opt_clean",
+        "setundef -undriven -anyseq",
+        f"write_json {work / (role + '_cut.json')}",
+    ]
+    for signal in spec["free"]:
+        lines.append(f"expose -cut w:{signal}")
+    if spec["registers"]:
+        lines.append("expose -dff")
+    for signal in spec["expose"]:
+        lines.append(f"expose w:{signal}")
+    lines += [
+        f"rename {spec['top']} {role}",
+        "setundef -zero -init",
+        f"write_rtlil {work / (role + '.il')}",
+        f"write_json {work / (role + '.json')}",
+    ]
+    script.write_text("\n".join(lines) + "\n")
+    log = work / f"{role}.log"
+    with open(log, "w") as handle:
+        result = subprocess.run(["yosys", "-q", "-l", str(log) + ".full", "-s", str(script)], stdout=handle,
+                                stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        sys.exit(f"yosys failed on {role}, see {log}")
+    ports = json.loads((work / f"{role}.json").read_text())["modules"][role]["ports"]
+    cut_ports = set(json.loads((work / f"{role}_cut.json").read_text())["modules"][spec["top"]]["ports"])
+    return {name: (port["direction"], len(port["bits"]), name in cut_ports) for name, port in ports.items()}
+
+
+def write_wrapper(spec, ports, work):
+    cut_prefixes = {}
+    for name, (direction, width, original) in ports.items():
+        if "." in name and original:
+            instance, pin = name.rsplit(".", 1)
+            cut_prefixes.setdefault(instance, set()).add(pin)
+
+    declarations = []
+    connections = {"gold": [], "gate": []}
+    checks = []
+    inputs = []
+    registers = 0
+    for name, (direction, width, original) in sorted(ports.items()):
+        vector = f"[{width - 1}:0] " if width > 1 else ""
+        if direction == "input":
+            signal = plain(name)
+            inputs.append(f"    input wire {vector}{signal}")
+            for role in connections:
+                connections[role].append(f"        .{escaped(name)}({signal})")
+        else:
+            for role in connections:
+                signal = f"{role}_{plain(name)}"
+                declarations.append(f"    wire {vector}{signal};")
+                connections[role].append(f"        .{escaped(name)}({signal})")
+            check = f"assert (gold_{plain(name)} == gate_{plain(name)});"
+            if not original and name in spec["relaxed"]:
+                if spec["relaxed"][name]:
+                    checks.append(f"        if ({spec['relaxed'][name]}) {check}")
+            elif not original and name in spec["expose"]:
+                pass
+            elif not original:
+                registers += 1
+                checks.append("        " + check)
+            elif "." not in name:
+                checks.append("        " + check)
+
+    # Cut instances: compare their inputs where they take effect
+    for instance, pins in sorted(cut_prefixes.items()):
+        rules = None
+        for module, module_rules in CUT_RULES.items():
+            if {pin for pin, _ in module_rules} <= pins:
+                rules = module_rules
+        if rules is None:
+            sys.exit(f"no cut rule matches {instance} ({sorted(pins)})")
+        for pin, condition in rules:
+            name = f"{instance}.{pin}"
+            if ports[name][0] != "output":
+                sys.exit(f"{name} is not an input of the cut instance")
+            check = f"assert (gold_{plain(name)} == gate_{plain(name)});"
+            if condition:
+                expression = re.sub(r"\b(\w+)\b", lambda m: f"gold_{plain(instance + '.' + m.group(1))}", condition)
+                check = f"if ({expression}) {check}"
+            checks.append("        " + check)
+
+    unused = set(spec["relaxed"]) - {name for name, port in ports.items() if not port[2]}
+    if unused:
+        sys.exit(f"relaxed registers not found: {sorted(unused)}")
+    text = ["// Generated by tests/formal/proofs.py; do not edit.", "module miter ("]
+    text.append(",\n".join(inputs))
+    text.append(");")
+    text += declarations
+    for role in ("gold", "gate"):
+        text.append(f"    {role} u_{role} (")
+        text.append(",\n".join(connections[role]))
+        text.append("    );")
+    text.append("    always @* begin")
+    text += checks
+    for helper in spec["helpers"]:
+        text.append(f"        assert ({helper});")
+    for assumption in spec["assumptions"]:
+        text.append(f"        assume ({assumption});")
+    text.append("    end")
+    text.append("endmodule")
+    (work / "miter.sv").write_text("\n".join(text) + "\n")
+    return len(checks)
+
+
+def write_lemma(spec, ports, work):
+    inputs = []
+    lines = []
+    connections = []
+    for name, (direction, width, original) in sorted(ports.items()):
+        vector = f"[{width - 1}:0] " if width > 1 else ""
+        signal = plain(name) if direction == "input" else f"gold_{plain(name)}"
+        if direction == "input":
+            inputs.append(f"    input wire {vector}{signal}")
+        else:
+            lines.append(f"    wire {vector}{signal};")
+        connections.append(f"        .{escaped(name)}({signal})")
+    text = ["// Generated by tests/formal/proofs.py; do not edit.", "module lemma ("]
+    text.append(",\n".join(inputs))
+    text.append(");")
+    text += lines
+    text.append("    gold u_gold (")
+    text.append(",\n".join(connections))
+    text.append("    );")
+    text.append("    always @* begin")
+    for expression in spec["asserts"]:
+        text.append(f"        assert ({expression});")
+    for assumption in spec["assumptions"]:
+        text.append(f"        assume ({assumption});")
+    text.append("    end")
+    text.append("endmodule")
+    (work / "lemma.sv").write_text("\n".join(text) + "\n")
+    return len(spec["asserts"])
+
+
+def write_sby(name, spec, work):
+    mode = "prove"
+    options = ["mode prove"]
+    if spec["multiclock"]:
+        options.append("multiclock on")
+    if spec["depth"]:
+        options.append(f"depth {spec['depth']}")
+    options.append(f"timeout {spec['timeout']}")
+    if spec["kind"] == "miter":
+        # The optimizer marks mux inputs that no select can reach as x. They never reach an output, so they are
+        # set to zero before the model is written.
+        script = ["read_rtlil gold.il", "read_rtlil gate.il", "read_verilog -formal miter.sv", "prep -top miter",
+                  "opt -full", "techmap", "opt -fast", "setundef -zero", "opt_clean"]
+        files = [str(work / "gold.il"), str(work / "gate.il"), str(work / "miter.sv")]
+    elif spec["asserts"]:
+        script = ["read_rtlil gold.il", "read_verilog -formal lemma.sv", "prep -top lemma", "flatten", "delete -output",
+                  "opt -full", "techmap", "opt -fast", "setundef -anyseq", "opt_clean"]
+        files = [str(work / "gold.il"), str(work / "lemma.sv")]
+    else:
+        # The lemma asserts inside its wrapper, so the pins of the cut instances are dropped, and a constant x that
+        # the optimizer leaves becomes a free value, which only widens what the lemma covers.
+        script = ["read_rtlil gold.il", "prep -top gold", "delete -output", "opt -full", "techmap", "opt -fast",
+                  "setundef -anyseq", "opt_clean"]
+        files = [str(work / "gold.il")]
+    text = ["[options]"] + options + ["", "[engines]", spec["engine"], "", "[script]"] + script + ["", "[files]"]
+    text += files + [""]
+    (work / f"{name}.sby").write_text("\n".join(text))
+    return mode
+
+
+def run(name, build):
+    spec = PROOFS[name]
+    work = build / name
+    work.mkdir(parents=True, exist_ok=True)
+    gold_ports = build_copy(build, spec, work, "gold", 0 if spec["kind"] == "miter" else spec["mutant"])
+    checks = 0
+    if spec["kind"] == "miter":
+        gate_ports = build_copy(build, spec, work, "gate", spec["mutant"])
+        if gold_ports != gate_ports:
+            sys.exit(f"{name}: the two copies have different ports")
+        checks = write_wrapper(spec, gold_ports, work)
+    elif spec["asserts"]:
+        checks = write_lemma(spec, gold_ports, work)
+    write_sby(name, spec, work)
+    start = time.time()
+    result = subprocess.run(["sby", "-f", f"{name}.sby"], cwd=work, capture_output=True, text=True)
+    seconds = time.time() - start
+    (work / "sby.log").write_text(result.stdout + result.stderr)
+    status = "ERROR"
+    status_file = work / name / "status"
+    if status_file.exists():
+        status = status_file.read_text().split()[0]
+    summary = [line for line in result.stdout.splitlines() if "summary" in line or "DONE" in line]
+    # A fault under k-induction may fail only the induction step, which still means the setup rejects it.
+    refuted = status == "FAIL" or (status == "ERROR" and "counterexample trace [induction]" in result.stdout)
+    if spec["expect"] == "REFUTED":
+        status = "REFUTED" if refuted else status
+    verdict = "ok" if status == spec["expect"] else "FAILED"
+    line = (f"{name}: {status} (expected {spec['expect']}) {verdict}, mutant {spec['mutant']}, engine "
+            f"'{spec['engine']}', {checks} assertions, {seconds:.1f} s")
+    return verdict == "ok", line, summary
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build/formal")
+    parser.add_argument("--list", action="store_true")
+    parser.add_argument("--attempts", action="store_true", help="run the setups that are known not to finish")
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    chosen = args.names or [name for name, spec in PROOFS.items() if spec["attempt"] == args.attempts]
+    if args.list:
+        print(" ".join(chosen))
+        return
+    build = pathlib.Path(args.build).resolve()
+    subprocess.run([sys.executable, str(ROOT / "tests/formal/mutants.py"), "--root", str(ROOT), "--out",
+                    str(build / "gen")] + GENERATED, check=True)
+    failed = 0
+    lines = []
+    for name in chosen:
+        passed, line, summary = run(name, build)
+        print(line)
+        for entry in summary:
+            print("    " + entry)
+        lines.append(line)
+        failed += not passed
+    commit = subprocess.run(["git", "-C", str(ROOT), "describe", "--always", "--dirty"], capture_output=True,
+                            text=True).stdout.strip()
+    lines = [f"{time.strftime('%Y-%m-%d %H:%M')} {commit} {line}" for line in lines]
+    with open(build / "results.txt", "a") as handle:
+        handle.write("\n".join(lines) + "\n")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
