@@ -70,6 +70,7 @@ the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a 
 | `make ci` | the test command: all bench runs, sign-off function groups at both levels, the bank through placement with its checks, equivalence of the placed netlist, early sign-off of both levels |
 | `make bench` | the twelve testbench runs (nineteen scenarios) on the RTL |
 | `make queue-unit` | the ingress queue's unit bench against its reference model |
+| `make formal` | the proofs of surviving mutants and their lemmas, each also run on a fault it must refute (SymbiYosys) |
 | `make model` | the two Murphi models (needs the Debian package rumur; outside CI) |
 | `make bank-gds bank-views` | the bank from RTL to GDS and its views for the top |
 | `make top-gds` | the top from RTL to the assembled GDS |
