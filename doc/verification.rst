@@ -634,7 +634,8 @@ These mutants survive:
 
 * top 5 and 99. The FLUSH is the first backend message after every core reset and the egress FIFO is empty until
   it leaves, so a FLUSH flag set by any message and a FIFO read while the FLUSH is pending change nothing at the
-  ports. The sign-off's proof did not decide them.
+  ports. The sign-off's proof did not decide them. Both are now proved equivalent (see Formal proofs of surviving
+  mutants below).
 * top 9 and 97, both in a fill queue of the ingress (an empty copy set on a pop, and ``u_ingress.g_bank[2]``'s empty
   flag stuck at 1). No run of the top testbench stores an entry in a fill queue, so its fills always take the bypass.
   Both mutants, made in a copy of the queue, fail the queue's unit bench (``make queue-unit``) on its reference model
@@ -643,13 +644,178 @@ These mutants survive:
   search, one bit of the chosen entry). Each acts only when one particular entry is the highest or lowest free one
   while two entries are taken in one cycle. A probe that disabled the whole upper search in every bank was caught by
   ``full``, ``mixed`` and ``review2``. No run was found that reaches the single step. Open.
-* bank 3 and 18 (one entry of the tag write queue, in its forwarding compare and in its shift). Admission keeps a
-  queue slot for every lookup between the input and the MSHR stage, and drains start as soon as no lookup enters,
-  so the deep entries of the queue may never fill. Reads of blocks behind groups of two to eight queued writes did
-  not catch them. Not proved.
-* bank 28. A write RETRY for a set whose ways are all filling, which needs nine MSHR entries as above.
-* bank 107. The reset of the previous-release flag, which the idle release logic clears in the first cycle of
-  any reset.
+* bank 3 and 18 (one entry of the tag write queue, in its forwarding compare and in its shift). Reads of blocks
+  behind groups of two to eight queued writes did not catch them. Entry 7 is proved never valid, which makes bank 18
+  equivalent. Bank 3 is not equivalent at the bank's ports: entry 5 is reached, and a trace that kills the mutant is
+  given below. It needs the hit credits back within two cycles of a descriptor, which the top's egress does not do,
+  so the top testbench does not kill it yet.
+* bank 28. A write RETRY for a set whose ways are all filling, which needs nine MSHR entries as above. Open.
+* bank 107. The reset of the previous-release flag. Proved equivalent at the bank's ports.
+
+Formal proofs of surviving mutants
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make formal`` runs the proofs in ``tests/formal/`` with SymbiYosys, one process at a time. For each mutant a
+script writes a copy of the changed modules from ``rtl/`` with a parameter ``MUTANT`` that switches the mutant in,
+so the RTL itself is not touched. A miter holds two copies, the RTL (``MUTANT`` 0) and the mutant, with shared
+inputs, and asserts in every step that all outputs are equal and that every instance cut out of the two copies sees
+the same inputs wherever they take effect. A lemma holds one copy of the RTL and one assertion. Every register
+starts at zero, as in the sign-off's own proof. The target fails unless each proof ends as listed, and each setup
+is also run once on a fault that the testbench catches and must be refuted there (under k-induction a failed
+induction step counts, since the fault needs a long prefix).
+
+What was cut out, and why it keeps the proofs sound:
+
+* The SRAMs (tag, waiter, FIFO and volume table) and the bank's pseudo-LRU store. Each read output becomes one free
+  input shared by both copies, so any value is allowed in every cycle. The instance's inputs are compared between
+  the copies (enable always, address and write under enable, write data under write), so the real instances of the
+  two copies would hold the same contents and give the same data.
+* The core reset synchronizer output in the egress miter. It is a free input, and only the core reset register
+  behind it is kept, which holds the core in reset at the first edge from the start of zeros, as in the top.
+* The bank's sweep counter, in the write queue lemmas and the bank miters. Its value is a free input, so the sweep may end at any time after a
+  reset, which includes the 256 cycles of the design.
+* The ring interface, in the proofs of top 99. The chain data that it sends into the ingress is a free input.
+* The four banks, in the proofs of top 99. Their outputs are free inputs, except that a bank's backend message
+  valid is held low while the bank is quiet, which is exactly what the lemma ``bank_quiet`` proves of the bank.
+* The queues' clock gate cells are replaced by a model of the cell (a latch open while the clock is low), and the
+  clock is a free input (``multiclock on``), so the gated registers load exactly when the gate was enabled before
+  the edge.
+
+Nothing else is assumed, except where a proof names a lemma that is proved on its own.
+
+.. list-table:: ``make formal`` on a clean checkout of ``0250b8f``, one process at a time, 19.5 minutes in all
+   :header-rows: 1
+   :widths: 16 44 22 10 8
+
+   * - Proof
+     - What it shows
+     - Engine, depth
+     - Result
+     - Time
+   * - ``top5``
+     - top 5 equivalent: miter of the egress behind the core reset register, every other input free
+     - ABC signal correspondence over 2 frames, then PDR
+     - proved
+     - 8.4 s
+   * - ``top5_fault``
+     - the same miter on top 93 (east hit valid stuck at 0)
+     - same
+     - refuted, step 5
+     - 12.0 s
+   * - ``bank_quiet``
+     - a bank sends no backend message from the cycle after its reset register held it in reset until a lookup or
+       fill is offered
+     - PDR
+     - proved
+     - 12.6 s
+   * - ``bank_quiet_fault``
+     - the same on top 94 (a READ picked from every entry not waiting)
+     - PDR
+     - refuted, step 2
+     - 6.8 s
+   * - ``top99_site``
+     - in the RTL of the top's core side (reset synchronizer and register, ingress, egress, banks as in
+       ``bank_quiet``), the FIFO count is zero whenever the FLUSH is pending
+     - PDR
+     - proved
+     - 1.7 s
+   * - ``top99_site_fault``
+     - the same assertion on the egress alone, with the bank outputs free
+     - PDR
+     - refuted, step 5
+     - 0.8 s
+   * - ``bank_queue_last``
+     - entry 7 of the tag write queue is never valid
+     - k-induction, depth 3
+     - proved
+     - 4.7 s
+   * - ``bank_queue_last_fault``
+     - the same on bank 6 (a queue slot given back for a last waiter that was not released)
+     - k-induction, depth 3
+     - induction fails
+     - 5.9 s
+   * - ``bank_queue_reach6``
+     - entry 5 is reached (the assertion that it never is fails)
+     - PDR
+     - refuted, step 15
+     - 92.8 s
+   * - ``bank107``
+     - bank 107 equivalent: miter of the bank with every register compared
+     - k-induction, depth 2
+     - proved
+     - 228.4 s
+   * - ``bank107_fault``
+     - the same on bank 25 (the head update of a chained release ignores the last flag)
+     - k-induction, depth 2
+     - induction fails
+     - 403.0 s
+   * - ``bank18``
+     - bank 18 equivalent, with entry 7 never valid taken from ``bank_queue_last``
+     - k-induction, depth 2
+     - proved
+     - 360.6 s
+   * - ``bank18_fault``
+     - the same on bank 96 (a push lands on an occupied entry)
+     - k-induction, depth 2
+     - induction fails
+     - 23.6 s
+
+Each proof was limited to 600 s. ``make formal-attempts`` keeps the setups that did not finish. Their figures come
+from runs of the same setups while ``tests/formal/`` was written, before ``0250b8f``, and were not repeated:
+
+* ``top99``, the miter of top 99 in the setting of ``top99_site``, by signal correspondence and PDR: time-out at
+  601.9 s. Its fault ``top99_fault`` (top 93) was refuted at step 9 in 22.1 s.
+* ``top99_kind``, the same miter with every register compared and the site lemma assumed, by k-induction: base case
+  passed, induction step time-out at 601.9 s (depth 4) and 601.8 s (depth 2).
+* ``bank_queue_reach7``, whether entry 6 of the tag write queue is reached, by PDR: time-out at 601.5 s.
+
+The results per mutant:
+
+* top 5, proved equivalent. The FLUSH flag is set only by an accepted message, and from every reset the first one
+  is the FLUSH. Signal correspondence merges the registers that the copies share and PDR proves the rest.
+* top 99, proved equivalent. The mutant changes the FIFO read only while the FLUSH is pending and the FIFO count is
+  not zero, and ``top99_site`` proves that this never happens in the RTL, so from every reachable state the mutant
+  takes the same step as the RTL. The proof rests on ``bank_quiet``. A bank's own reset register lags the core reset
+  register by one cycle, so in the first cycle of a core reset a bank can still send a miss. The egress is then in
+  reset itself, because the synchronizer holds the core reset low for at least two cycles. The miter of the two
+  copies in the same setting did not finish: signal correspondence and PDR reached the 600 s limit, and k-induction
+  with every register compared and the site lemma assumed passed its base case but not its induction step in
+  600 s, at depth 2 and 4 (``make formal-attempts``).
+* bank 18, proved equivalent. The mutant changes the set that entry 6 takes from entry 7 on a drain, and entry 7
+  is never valid, so entry 6 is left free by that shift and is written by a push before it is used. The lemma
+  ``bank_queue_last`` proves entry 7 never valid with three helper assertions: the queue counter, the queued writes
+  and the lookups in the four pipeline registers add up to eight; the valid entries are packed from entry 0; and
+  nothing is queued or in the pipeline before the sweep ends. A push without a drain needs a lookup entering the
+  pipeline, which holds a slot, so the eighth entry is never filled. The miter compares every register, the sets of
+  the queue entries only while the entry is valid, and assumes the lemma.
+* bank 107, proved equivalent. The flag differs from the RTL only in the cycle after a reset of exactly one cycle
+  (the bank's ports allow it, the top's core reset lasts at least two). It then rewrites the head pointer of an idle
+  entry, which its next allocation overwrites. The miter compares every register except the flag, and the head
+  pointers only while their entry is busy, with two helper assertions that the induction proves as well: where the
+  flags differ, no entry is busy, the sweep runs and nothing is in the pipeline; and a releasing entry is busy.
+* bank 3, killed at the bank's ports. After reset and the sweep, the following offered on consecutive cycles, each
+  as soon as the registered ready allows, made the RTL answer the read with a HIT descriptor at cycle 277 of the run
+  (reset released at cycle 2), where the mutant misses and allocates an MSHR entry instead. The run simulates the
+  bank RTL and the mutant copy side by side with the SRAM models. The queue then holds six entries, the seventh and eighth writes in entries 4 and 5.
+
+  ====  ======  =========  ======  ===========  =======  =====================
+  Step  Opcode  Tag        Set     Sectors      Enabled  Write-around
+  ====  ======  =========  ======  ===========  =======  =====================
+  1-8   write   0x100 + i  0x10+i  0x01         1        0
+  9     read    0x106      0x16    0x01         1        0
+  ====  ======  =========  ======  ===========  =======  =====================
+
+  Write i (0 to 7) has tag 0x100 + i and set 0x10 + i. ``tests/formal/queue_replay.py --delay N`` repeats the
+  run with Icarus Verilog, returning each hit credit N - 1 cycles after its descriptor. It kills the mutant when each
+  hit credit comes back at most two cycles after its descriptor (N from 1 to 3). With three cycles, as the top's
+  egress returns them (queue, merge, east register, credit register), the read waits for a credit, the queue drains,
+  and RTL and mutant agree. A search over six to nine lookups to different sets, one to three of them writes and the
+  last a read of a written block, at that latency stopped at its 300 s limit without a kill. So this trace cannot be
+  given through the top as it stands, and bank 3 stays a survivor of sign-off. Entry 6 was neither reached nor
+  proved unreachable in 600 s.
+* bank 28, open. It needs an invariant between the MSHR entries and the tag SRAM contents (the way of every busy
+  entry holds its tag, marked filling), which a proof with the SRAMs cut free cannot state. A proof with the SRAM
+  models was not tried.
 
 Sequence file
 -------------
