@@ -43,16 +43,16 @@ bct_top,bench_queue_full_miss_burst,4
 bct_top,bench_queue_full_miss_round_trip_cycles,5
 bct_top,bench_workload_end_ns,3870
 bct_top,bench_workload_start_ns,1593
-bct_top,cell_area_um2,4365.35
+bct_top,cell_area_um2,4343.44
 bct_top,core_area_um2,84811.2
 bct_top,die_area_um2,84811.2
-bct_top,excepted_endpoints,403
-bct_top,exceptions,14
-bct_top,hold_slack_ns,0.010349
-bct_top,max_delays_ns,11.111
+bct_top,excepted_endpoints,387
+bct_top,exceptions,8
+bct_top,hold_slack_ns,0.010657
+bct_top,max_delays_ns,1.111
 bct_top,period_ns,1.111
-bct_top,power_mw,241.438
-bct_top,setup_slack_ns,0.009614
+bct_top,power_mw,241.399
+bct_top,setup_slack_ns,0.08149
 bct_top,synth_cells,16752
 bct_top,timed_endpoints,34640
-bct_top,wire_length_um,258170
+bct_top,wire_length_um,257594
