@@ -348,40 +348,40 @@ library name of each view against them, but the flat figures carry only their co
 An arc is a miss when it is looser than flat timing: a setup or hold requirement or a late clock to output below the
 flat figure, or an early clock to output above it. The target fails on any miss over 5 ps, on a flat path with no
 arc in the model and on a group in which no arc is matched. 5 ps is about 0.5% of the ``clk`` period. It lies above
-the largest difference that we see (3.0 ps at ``scan_in[19]``, whose path enters a bank, which the model reads as the
+the largest difference that we see (3.2 ps at ``scan_in[19]``, whose path enters a bank, which the model reads as the
 bank's own view), and far below the 33 ps setup uncertainty.
 
-The figures below come from ``make model-vs-flat`` at commit ``a1c4e18`` on the release 1.1 layouts, top DEF
-``4c2e0daebeed`` and bank DEF ``8151aa584417``, with the top's views written at that commit and the constraints of
-section Resets of the specification (first 12 digits of the SHA-256): ``bct_top_SS.lib`` ``c6aae3e7f784``,
-``_TT`` ``159e6224e99d``, ``_FF`` ``da0a80e81a50``, ``bct_top_shift_SS.lib`` ``98e3109e77bb``, ``_TT``
-``1b2b4c482717`` and ``_FF`` ``fb8d2612f554``. For each group, arc, mode and corner the table gives the worst
+The figures below come from ``make model-vs-flat`` at commit ``a8ba85a``, the sources of release 1.2, on the top
+DEF ``d49290d96e7a`` and the bank DEF ``8151aa584417``, with the views that ``make views`` wrote at that commit
+(first 12 digits of the SHA-256): ``bct_top_SS.lib`` ``34d978d08196``, ``_TT`` ``310f68c2eb07``, ``_FF``
+``9897f66e2276``, ``bct_top_shift_SS.lib`` ``4ea70cfcb2b7``, ``_TT`` ``5d8b311f1503`` and ``_FF``
+``3693d13802c4``. For each group, arc, mode and corner the table gives the worst
 difference in ps over the group's arcs and both points. The difference is the model less flat timing, and for the
 early clock to output flat timing less the model, so a negative difference is looser than flat timing.
 
 ===============  ===================  ========  ========  ========  ========  ========  ========
 Group            Arc                  func SS   func TT   func FF   shift SS  shift TT  shift FF
 ===============  ===================  ========  ========  ========  ========  ========  ========
-Lookup           setup                -0.1      -0.2      -0.2      -0.1      -0.1      -0.2
-Lookup           hold                 +0.0      +0.0      +0.0      +0.0      +0.0      +0.0
-Lookup           clock to output max  -0.9      -0.3      -0.2      -0.9      -0.3      -0.2
+Lookup           setup                -0.1      -0.1      -0.2      -0.1      -0.1      -0.2
+Lookup           hold                 +0.0      +0.0      -0.0      +0.0      +0.0      -0.0
+Lookup           clock to output max  -1.0      -0.3      -0.2      -1.0      -0.3      -0.2
 Lookup           clock to output min  +0.2      +0.1      +0.0      +0.2      +0.1      +0.0
 Fill completion  setup                -0.1      -0.1      -0.1      -0.1      -0.1      -0.1
 Fill completion  hold                 +0.0      +0.0      +0.0      +0.0      +0.0      +0.0
-Fill completion  clock to output max  -1.0      -0.3      -0.2      -1.0      -0.3      -0.2
-Fill completion  clock to output min  +0.1      +0.1      +0.1      +0.1      +0.1      +0.1
-Descriptor       setup                -0.0      -0.0      -0.0      -0.0      -0.0      -0.0
+Fill completion  clock to output max  -0.9      -0.3      -0.4      -0.9      -0.3      -0.4
+Fill completion  clock to output min  +0.1      +0.0      +0.0      +0.1      +0.0      +0.0
+Descriptor       setup                -0.1      -0.1      -0.1      -0.1      -0.1      -0.1
 Descriptor       hold                 +0.0      +0.0      +0.0      +0.0      +0.0      +0.0
-Descriptor       clock to output max  -1.0      -0.3      -0.5      -1.0      -0.3      -0.5
+Descriptor       clock to output max  -0.9      -0.3      -0.5      -0.9      -0.3      -0.5
 Descriptor       clock to output min  +0.1      +0.0      +0.0      +0.1      +0.0      +0.0
-Backend          setup                -0.0      -0.0      -0.0      -0.0      -0.0      -0.0
+Backend          setup                -0.1      -0.1      -0.1      -0.1      -0.1      -0.1
 Backend          hold                 +0.0      +0.0      +0.0      +0.0      +0.0      +0.0
-Backend          clock to output max  -1.0      -0.3      -0.5      -1.0      -0.3      -0.5
+Backend          clock to output max  -0.9      -0.3      -0.5      -0.9      -0.3      -0.5
 Backend          clock to output min  +0.1      +0.0      +0.0      +0.1      +0.0      +0.0
-Scan             setup                -2.9      -2.9      -3.0      -2.9      -2.9      -3.0
+Scan             setup                -3.2      -3.2      -3.2      -3.2      -3.2      -3.2
 Scan             hold                 +0.0      +0.0      +0.0      +0.0      +0.0      +0.0
-Scan             clock to output max  -1.0      -0.5      -0.3      -1.0      -0.5      -0.3
-Scan             clock to output min  -0.1      -0.2      -0.0      -0.1      -0.2      -0.0
+Scan             clock to output max  -1.0      -0.4      -0.3      -1.0      -0.4      -0.3
+Scan             clock to output min  -0.2      -0.2      -0.0      -0.2      -0.2      -0.0
 Ring             setup                -0.1      -0.1      -0.1      -0.1      -0.1      -0.1
 Ring             hold                 +0.0      +0.0      +0.0      +0.0      +0.0      +0.0
 Ring             clock to output max  -0.3      -0.2      -0.1      -0.3      -0.2      -0.1
@@ -390,9 +390,9 @@ Resets           setup                -0.0      -0.0      -0.0      -0.0      -0
 Resets           hold                 +0.0      +0.0      +0.0      +0.0      +0.0      +0.0
 ===============  ===================  ========  ========  ========  ========  ========  ========
 
-Result: PASS. Of 21,648 arcs (both points), 10,158 are looser than flat timing, none by more than 5 ps and 50 by more
-than 1 ps: 48 setup arcs of ``scan_in`` (up to 3.0 ps) and the late clock to output of ``hit_data[6]`` at SS in
-both modes (1.0 ps, at 20 ps with 4 fF). Every flat path has an arc, every model arc has a flat path and every group is matched. The report
+Result: PASS. Of 21,648 arcs (both points), 10,170 are looser than flat timing, none by more than 5 ps and 24 by more
+than 1 ps, all of them setup arcs of ``scan_in[19]`` (up to 3.2 ps). Every flat path has an arc, every model arc has
+a flat path and every group is matched. The report
 beside the run (``build/handoff/model_vs_flat/report.txt``) lists every arc.
 
 * The clock to output arcs agree with flat timing to 1.0 ps, the late ones a little short. At release 1.1 they were
@@ -404,7 +404,7 @@ beside the run (``build/handoff/model_vs_flat/report.txt``) lists every arc.
   the path from the pin to one period without the clock latency, 396.2 ps (``rst_n``) and 60.2 ps (``ring_rst_n``)
   apart at SS and 197.8 ps and 18.9 ps at FF. Both now state recovery and removal at the synchronizers against the
   port budgets of the specification, section Resets.
-* The setup and hold arcs of all data ports agree with flat timing to 3.0 ps, as at release 1.1. The bounds of the
+* The setup and hold arcs of all data ports agree with flat timing to 3.2 ps (3.0 ps at release 1.1). The bounds of the
   crossing between ``clk`` and ``ring_clk``, which the model leaves out, change no arc at the pins. Apart from
   ``scan_out[16]`` (below), no port is reached from or reaches a register of the other clock.
 * The worst differences of the shift mode equal those of the functional mode in every group, which we expect,
@@ -415,12 +415,12 @@ beside the run (``build/handoff/model_vs_flat/report.txt``) lists every arc.
   one.
 
 ``make model-vs-flat-fault`` sets one setup table of ``lk_data[5]`` in a copy of the functional SS view to -500 ps
-and compares again. At the same commit it failed and named that arc, 294.3 ps looser than flat timing::
+and compares again. At the same commit it failed and named that arc, 306.6 ps looser than flat timing::
 
-    MISS func SS lookup port setup: lk_data[5] rise from clk rise (slew 20 ps, load 4 fF) model -500.0 flat -205.7
-    looser by 294.3 ps (u_ingress.west_lookup[5]$_DFFE_PP_/D)
+    MISS func SS lookup port setup: lk_data[5] rise from clk rise (slew 20 ps, load 4 fF) model -500.0 flat -193.4
+    looser by 306.6 ps (u_ingress.west_lookup[5]$_DFFE_PP_/D)
 
-Two probes were run on the flat figures of the same run. A copy of the SDC with one more section, whose port does
+Two probes were run at commit ``a1c4e18``, on the release 1.1 layouts. A copy of the SDC with one more section, whose port does
 not exist, failed with ``no arc matched in the groups spare port at func SS`` and the five other runs. A copy of the
 shift SS view with the same edit of ``lk_data[5]`` failed and named ``MISS shift SS lookup port setup: lk_data[5]``,
 298.1 ps looser. The views are written by ``make views``, whose ``SHA256SUMS`` now also covers the shift views; for
@@ -647,67 +647,67 @@ can pass it.
 
 .. budgets begin
 
-Written by ``make budgets`` at commit ``17d5a18``, from the files (first 12 digits of their SHA-256):
-``bct_top/6_final.def`` 44ab22e877d7, ``bct_top/6_final.spef`` 893f21b7b7a9, ``bct_bank/6_final.def`` 8151aa584417,
+Written by ``make budgets`` at commit ``a8ba85a``, from the files (first 12 digits of their SHA-256):
+``bct_top/6_final.def`` d49290d96e7a, ``bct_top/6_final.spef`` 2ef04d93fbb2, ``bct_bank/6_final.def`` 8151aa584417,
 ``views/bct_bank_SS.lib`` 8c0a9f650321.
 
 =============  ====  ==============  ==============  ================  ================  ================  ================
 Group          Edge  Check           Budget          u_bank0           u_bank1           u_bank2           u_bank3
 =============  ====  ==============  ==============  ================  ================  ================  ================
-reset          west  func setup SS   647 max         279.5 (+367.5)    316.8 (+330.2)    340.5 (+306.5)    539.7 (+107.3)
-lookup         west  func setup SS   647 to 705 max  585.4 (+119.6)    529.3 (+175.7)    602.5 (+102.5)    631.5 (+73.5)
-fill           west  func setup SS   647 to 695 max  685.5 (+9.5)      625.1 (+69.9)     606.2 (+88.8)     600.7 (+94.3)
-configuration  west  func setup SS   647 max         371.3 (+275.7)    397.2 (+249.8)    409.2 (+237.8)    399.2 (+247.8)
-scan           west  func setup SS   647 max         550.3 (+96.7)     579.7 (+67.3)     573.2 (+73.8)     574.0 (+73.0)
-descriptor     east  func setup SS   665 max         427.9 (+237.1)    504.9 (+160.1)    557.8 (+107.2)    617.4 (+47.6)
-backend        east  func setup SS   647 max         514.7 (+132.3)    458.9 (+188.1)    425.4 (+221.6)    350.1 (+296.9)
-credits        east  func setup SS   647 max         329.6 (+317.4)    230.6 (+416.4)    310.1 (+336.9)    418.3 (+228.7)
-done           east  func setup SS   647 max         500.4 (+146.6)    482.9 (+164.1)    333.7 (+313.3)    299.2 (+347.8)
-reset          west  func hold SS    0 min           216.6 (+216.6)    268.0 (+268.0)    275.3 (+275.3)    436.0 (+436.0)
-lookup         west  func hold SS    -80 to 0 min    -53.4 (+26.6)     -28.7 (+51.3)     -29.0 (+51.0)     -45.6 (+34.4)
-fill           west  func hold SS    -80 to 0 min    -30.1 (+49.9)     -32.4 (+47.6)     -24.5 (+55.5)     -49.4 (+30.6)
-configuration  west  func hold SS    -95 to 0 min    97.2 (+97.2)      82.9 (+177.9)     82.7 (+177.7)     -75.3 (+19.7)
-scan           west  func hold SS    -40 to -30 min  -18.5 (+21.5)     -7.8 (+32.2)      -13.9 (+26.1)     -12.8 (+27.2)
-descriptor     east  func hold SS    -95 min         -54.5 (+40.5)     -49.7 (+45.3)     -60.8 (+34.2)     -24.1 (+70.9)
-backend        east  func hold SS    -95 min         31.5 (+126.5)     -26.4 (+68.6)     -51.8 (+43.2)     -44.1 (+50.9)
-credits        east  func hold SS    0 min           119.0 (+119.0)    147.8 (+147.8)    147.2 (+147.2)    109.4 (+109.4)
-done           east  func hold SS    0 min           253.1 (+253.1)    222.6 (+222.6)    118.1 (+118.1)    98.9 (+98.9)
-reset          west  func hold FF    0 min           125.7 (+125.7)    154.6 (+154.6)    158.8 (+158.8)    240.2 (+240.2)
-lookup         west  func hold FF    -80 to 0 min    -26.5 (+53.5)     65.7 (+65.7)      72.3 (+72.3)      55.8 (+55.8)
-fill           west  func hold FF    -80 to 0 min    -10.5 (+69.5)     -7.6 (+72.4)      41.8 (+41.8)      53.2 (+53.2)
-configuration  west  func hold FF    -95 to 0 min    38.9 (+38.9)      29.0 (+124.0)     32.8 (+127.8)     -24.6 (+70.4)
-scan           west  func hold FF    -40 to -30 min  -13.7 (+26.3)     5.3 (+35.3)       3.5 (+33.5)       0.4 (+30.4)
-descriptor     east  func hold FF    -95 min         -28.0 (+67.0)     -29.9 (+65.1)     -30.6 (+64.4)     -7.1 (+87.9)
-backend        east  func hold FF    -95 min         3.6 (+98.6)       -23.0 (+72.0)     -34.5 (+60.5)     -29.0 (+66.0)
-credits        east  func hold FF    0 min           53.9 (+53.9)      74.9 (+74.9)      72.4 (+72.4)      53.9 (+53.9)
-done           east  func hold FF    0 min           148.5 (+148.5)    115.2 (+115.2)    58.6 (+58.6)      50.8 (+50.8)
-reset          west  shift setup SS  6000 max        279.5 (+5720.5)   316.8 (+5683.2)   340.5 (+5659.5)   539.7 (+5460.3)
-lookup         west  shift setup SS  6000 max        585.4 (+5414.6)   529.3 (+5470.7)   602.5 (+5397.5)   631.5 (+5368.5)
-fill           west  shift setup SS  6000 max        685.5 (+5314.5)   625.1 (+5374.9)   606.2 (+5393.8)   600.7 (+5399.3)
-configuration  west  shift setup SS  6000 max        371.3 (+5628.7)   397.2 (+5602.8)   409.2 (+5590.8)   399.2 (+5600.8)
-scan           west  shift setup SS  6000 max        4106.3 (+1893.7)  4135.7 (+1864.3)  4129.2 (+1870.8)  4130.0 (+1870.0)
-descriptor     east  shift setup SS  6000 max        427.9 (+5572.1)   504.9 (+5495.1)   557.8 (+5442.2)   617.4 (+5382.6)
-backend        east  shift setup SS  6000 max        514.7 (+5485.3)   458.9 (+5541.1)   425.4 (+5574.6)   350.1 (+5649.9)
-credits        east  shift setup SS  6000 max        329.6 (+5670.4)   230.6 (+5769.4)   310.1 (+5689.9)   418.3 (+5581.7)
-done           east  shift setup SS  6000 max        500.4 (+5499.6)   482.9 (+5517.1)   333.7 (+5666.3)   299.2 (+5700.8)
-reset          west  shift hold SS   0 min           216.6 (+216.6)    268.0 (+268.0)    275.3 (+275.3)    436.0 (+436.0)
-lookup         west  shift hold SS   -80 to 0 min    -53.4 (+26.6)     -28.7 (+51.3)     -29.0 (+51.0)     -45.6 (+34.4)
-fill           west  shift hold SS   -80 to 0 min    -30.1 (+49.9)     -32.4 (+47.6)     -24.5 (+55.5)     -49.4 (+30.6)
-configuration  west  shift hold SS   -95 to 0 min    97.2 (+97.2)      82.9 (+177.9)     82.7 (+177.7)     -75.3 (+19.7)
-scan           west  shift hold SS   -40 to -30 min  -18.5 (+21.5)     -7.8 (+32.2)      -13.9 (+26.1)     -12.8 (+27.2)
-descriptor     east  shift hold SS   -95 min         -54.5 (+40.5)     -49.7 (+45.3)     -60.8 (+34.2)     -24.1 (+70.9)
-backend        east  shift hold SS   -95 min         31.5 (+126.5)     -26.4 (+68.6)     -51.8 (+43.2)     -44.1 (+50.9)
-credits        east  shift hold SS   0 min           119.0 (+119.0)    147.8 (+147.8)    147.2 (+147.2)    109.4 (+109.4)
-done           east  shift hold SS   0 min           253.1 (+253.1)    222.6 (+222.6)    118.1 (+118.1)    98.9 (+98.9)
-reset          west  shift hold FF   0 min           125.7 (+125.7)    154.6 (+154.6)    158.8 (+158.8)    240.2 (+240.2)
-lookup         west  shift hold FF   -80 to 0 min    -26.5 (+53.5)     65.7 (+65.7)      72.3 (+72.3)      55.8 (+55.8)
-fill           west  shift hold FF   -80 to 0 min    -10.5 (+69.5)     -7.6 (+72.4)      41.8 (+41.8)      53.2 (+53.2)
-configuration  west  shift hold FF   -95 to 0 min    38.9 (+38.9)      29.0 (+124.0)     32.8 (+127.8)     -24.6 (+70.4)
-scan           west  shift hold FF   -40 to -30 min  -13.7 (+26.3)     5.3 (+35.3)       3.5 (+33.5)       0.4 (+30.4)
-descriptor     east  shift hold FF   -95 min         -28.0 (+67.0)     -29.9 (+65.1)     -30.6 (+64.4)     -7.1 (+87.9)
-backend        east  shift hold FF   -95 min         3.6 (+98.6)       -23.0 (+72.0)     -34.5 (+60.5)     -29.0 (+66.0)
-credits        east  shift hold FF   0 min           53.9 (+53.9)      74.9 (+74.9)      72.4 (+72.4)      53.9 (+53.9)
-done           east  shift hold FF   0 min           148.5 (+148.5)    115.2 (+115.2)    58.6 (+58.6)      50.8 (+50.8)
+reset          west  func setup SS   647 max         535.1 (+111.9)    407.9 (+239.1)    342.4 (+304.6)    348.1 (+298.9)
+lookup         west  func setup SS   647 to 705 max  544.9 (+160.1)    520.3 (+184.7)    571.4 (+133.6)    651.2 (+53.8)
+fill           west  func setup SS   647 to 695 max  665.9 (+29.1)     599.6 (+95.4)     515.1 (+179.9)    577.9 (+117.1)
+configuration  west  func setup SS   647 max         375.2 (+271.8)    398.5 (+248.5)    408.9 (+238.1)    397.3 (+249.7)
+scan           west  func setup SS   647 max         560.7 (+86.3)     588.2 (+58.8)     584.5 (+62.5)     580.4 (+66.6)
+descriptor     east  func setup SS   665 max         435.0 (+230.0)    496.1 (+168.9)    546.1 (+118.9)    554.9 (+110.1)
+backend        east  func setup SS   647 max         558.7 (+88.3)     470.6 (+176.4)    427.8 (+219.2)    358.9 (+288.1)
+credits        east  func setup SS   647 max         301.6 (+345.4)    226.6 (+420.4)    282.8 (+364.2)    383.7 (+263.3)
+done           east  func setup SS   647 max         428.8 (+218.2)    408.5 (+238.5)    319.3 (+327.7)    313.7 (+333.3)
+reset          west  func hold SS    0 min           434.9 (+434.9)    345.0 (+345.0)    276.8 (+276.8)    280.7 (+280.7)
+lookup         west  func hold SS    -80 to 0 min    -39.9 (+40.1)     -9.0 (+71.0)      -14.0 (+66.0)     -30.2 (+49.8)
+fill           west  func hold SS    -80 to 0 min    -27.0 (+53.0)     -26.8 (+53.2)     -5.4 (+74.6)      -32.5 (+47.5)
+configuration  west  func hold SS    -95 to 0 min    88.5 (+88.5)      77.7 (+172.7)     84.9 (+179.9)     -53.0 (+42.0)
+scan           west  func hold SS    -40 to -30 min  -11.1 (+28.9)     -2.7 (+37.3)      -5.8 (+34.2)      -3.2 (+36.8)
+descriptor     east  func hold SS    -95 min         -58.6 (+36.4)     -53.6 (+41.4)     -55.0 (+40.0)     -20.6 (+74.4)
+backend        east  func hold SS    -95 min         42.9 (+137.9)     -11.3 (+83.7)     -44.9 (+50.1)     -50.0 (+45.0)
+credits        east  func hold SS    0 min           87.8 (+87.8)      139.1 (+139.1)    123.6 (+123.6)    85.1 (+85.1)
+done           east  func hold SS    0 min           286.8 (+286.8)    209.5 (+209.5)    114.0 (+114.0)    88.7 (+88.7)
+reset          west  func hold FF    0 min           256.8 (+256.8)    202.1 (+202.1)    157.4 (+157.4)    162.1 (+162.1)
+lookup         west  func hold FF    -80 to 0 min    -24.7 (+55.3)     63.5 (+63.5)      69.5 (+69.5)      57.4 (+57.4)
+fill           west  func hold FF    -80 to 0 min    -18.1 (+61.9)     -11.6 (+68.4)     44.7 (+44.7)      55.9 (+55.9)
+configuration  west  func hold FF    -95 to 0 min    41.4 (+41.4)      27.4 (+122.4)     33.8 (+128.8)     -21.5 (+73.5)
+scan           west  func hold FF    -40 to -30 min  -16.4 (+23.6)     4.6 (+34.6)       1.1 (+31.1)       -1.3 (+28.7)
+descriptor     east  func hold FF    -95 min         -40.2 (+54.8)     -34.0 (+61.0)     -35.6 (+59.4)     -20.4 (+74.6)
+backend        east  func hold FF    -95 min         22.3 (+117.3)     -6.0 (+89.0)      -28.8 (+66.2)     -30.1 (+64.9)
+credits        east  func hold FF    0 min           45.6 (+45.6)      64.7 (+64.7)      58.8 (+58.8)      38.6 (+38.6)
+done           east  func hold FF    0 min           155.4 (+155.4)    110.1 (+110.1)    54.2 (+54.2)      39.7 (+39.7)
+reset          west  shift setup SS  6000 max        535.1 (+5464.9)   407.9 (+5592.1)   342.4 (+5657.6)   348.1 (+5651.9)
+lookup         west  shift setup SS  6000 max        544.9 (+5455.1)   520.3 (+5479.7)   571.4 (+5428.6)   651.2 (+5348.8)
+fill           west  shift setup SS  6000 max        665.9 (+5334.1)   599.6 (+5400.4)   515.1 (+5484.9)   577.9 (+5422.1)
+configuration  west  shift setup SS  6000 max        375.2 (+5624.8)   398.5 (+5601.5)   408.9 (+5591.1)   397.3 (+5602.7)
+scan           west  shift setup SS  6000 max        4116.7 (+1883.3)  4144.2 (+1855.8)  4140.5 (+1859.5)  4136.4 (+1863.6)
+descriptor     east  shift setup SS  6000 max        435.0 (+5565.0)   496.1 (+5503.9)   546.1 (+5453.9)   554.9 (+5445.1)
+backend        east  shift setup SS  6000 max        558.7 (+5441.3)   470.6 (+5529.4)   427.8 (+5572.2)   358.9 (+5641.1)
+credits        east  shift setup SS  6000 max        301.6 (+5698.4)   226.6 (+5773.4)   282.8 (+5717.2)   383.7 (+5616.3)
+done           east  shift setup SS  6000 max        428.8 (+5571.2)   408.5 (+5591.5)   319.3 (+5680.7)   313.7 (+5686.3)
+reset          west  shift hold SS   0 min           434.9 (+434.9)    345.0 (+345.0)    276.8 (+276.8)    280.7 (+280.7)
+lookup         west  shift hold SS   -80 to 0 min    -39.9 (+40.1)     -9.0 (+71.0)      -14.0 (+66.0)     -30.2 (+49.8)
+fill           west  shift hold SS   -80 to 0 min    -27.0 (+53.0)     -26.8 (+53.2)     -5.4 (+74.6)      -32.5 (+47.5)
+configuration  west  shift hold SS   -95 to 0 min    88.5 (+88.5)      77.7 (+172.7)     84.9 (+179.9)     -53.0 (+42.0)
+scan           west  shift hold SS   -40 to -30 min  -11.1 (+28.9)     -2.7 (+37.3)      -5.8 (+34.2)      -3.2 (+36.8)
+descriptor     east  shift hold SS   -95 min         -58.6 (+36.4)     -53.6 (+41.4)     -55.0 (+40.0)     -20.6 (+74.4)
+backend        east  shift hold SS   -95 min         42.9 (+137.9)     -11.3 (+83.7)     -44.9 (+50.1)     -50.0 (+45.0)
+credits        east  shift hold SS   0 min           87.8 (+87.8)      139.1 (+139.1)    123.6 (+123.6)    85.1 (+85.1)
+done           east  shift hold SS   0 min           286.8 (+286.8)    209.5 (+209.5)    114.0 (+114.0)    88.7 (+88.7)
+reset          west  shift hold FF   0 min           256.8 (+256.8)    202.1 (+202.1)    157.4 (+157.4)    162.1 (+162.1)
+lookup         west  shift hold FF   -80 to 0 min    -24.7 (+55.3)     63.5 (+63.5)      69.5 (+69.5)      57.4 (+57.4)
+fill           west  shift hold FF   -80 to 0 min    -18.1 (+61.9)     -11.6 (+68.4)     44.7 (+44.7)      55.9 (+55.9)
+configuration  west  shift hold FF   -95 to 0 min    41.4 (+41.4)      27.4 (+122.4)     33.8 (+128.8)     -21.5 (+73.5)
+scan           west  shift hold FF   -40 to -30 min  -16.4 (+23.6)     4.6 (+34.6)       1.1 (+31.1)       -1.3 (+28.7)
+descriptor     east  shift hold FF   -95 min         -40.2 (+54.8)     -34.0 (+61.0)     -35.6 (+59.4)     -20.4 (+74.6)
+backend        east  shift hold FF   -95 min         22.3 (+117.3)     -6.0 (+89.0)      -28.8 (+66.2)     -30.1 (+64.9)
+credits        east  shift hold FF   0 min           45.6 (+45.6)      64.7 (+64.7)      58.8 (+58.8)      38.6 (+38.6)
+done           east  shift hold FF   0 min           155.4 (+155.4)    110.1 (+110.1)    54.2 (+54.2)      39.7 (+39.7)
 =============  ====  ==============  ==============  ================  ================  ================  ================
 
 The figures above include the reconvergence credit of each pin's worst path. The least and the most credit of
@@ -716,28 +716,28 @@ each group, in ps, over both modes and both checks of a corner:
 =============  ======  ===========  ===========  ============  ============
 Group          Corner  u_bank0      u_bank1      u_bank2       u_bank3
 =============  ======  ===========  ===========  ============  ============
-reset          SS      8.0          21.5         13.8          13.8
-lookup         SS      8.0          21.5         13.8          13.8
-fill           SS      8.0          21.5         13.8          13.8
-configuration  SS      8.0          8.0 to 13.8  13.8 to 20.7  13.8 to 20.7
-scan           SS      0.0 to 14.2  0.0 to 8.0   0.0 to 8.0    0.0 to 8.0
-descriptor     SS      14.2         8.0          8.0           8.0
-backend        SS      14.2         8.0          8.0           8.0
-credits        SS      14.2         8.0          8.0           8.0
-done           SS      14.2         8.0          8.0           8.0
-reset          FF      3.6          11.0         6.9           6.9
-lookup         FF      3.6          11.0         6.9           6.9
-fill           FF      3.6          11.0         6.9           6.9
-configuration  FF      3.6          3.6 to 6.9   6.9 to 11.2   6.9 to 11.2
-scan           FF      0.0 to 3.6   0.0 to 11.0  0.0 to 6.9    0.0 to 6.9
-descriptor     FF      6.9          3.6          3.6           3.6
-backend        FF      6.9          3.6          3.6           3.6
-credits        FF      6.9          3.6          3.6           3.6
-done           FF      6.9          3.6          3.6           3.6
+reset          SS      8.1          20.3         13.7          13.7
+lookup         SS      8.1          20.3         13.7          13.7
+fill           SS      8.1          20.3         13.7          13.7
+configuration  SS      8.1          8.1 to 13.7  13.7 to 21.5  13.7 to 21.5
+scan           SS      0.0 to 14.4  0.0 to 8.1   0.0 to 8.1    0.0 to 8.1
+descriptor     SS      14.4         8.1          8.1           8.1
+backend        SS      14.4         8.1          8.1           8.1
+credits        SS      14.4         8.1          8.1           8.1
+done           SS      14.4         8.1          8.1           8.1
+reset          FF      3.7          11.1         7.0           7.0
+lookup         FF      3.7          11.1         7.0           7.0
+fill           FF      3.7          11.1         7.0           7.0
+configuration  FF      3.7          3.7 to 7.0   7.0 to 11.9   7.0 to 11.9
+scan           FF      0.0 to 3.7   0.0 to 11.1  0.0 to 7.0    0.0 to 7.0
+descriptor     FF      7.2          3.7          3.7           3.7
+backend        FF      7.2          3.7          3.7           3.7
+credits        FF      7.2          3.7          3.7           3.7
+done           FF      7.2          3.7          3.7           3.7
 =============  ======  ===========  ===========  ============  ============
 
-Result: PASS; worst setup margin +9.5 ps at ``u_bank0/fill_data[3]`` (func SS); worst hold margin +19.7 ps at
-``u_bank3/cfg_out_data[40]`` (func SS).
+Result: PASS; worst setup margin +29.1 ps at ``u_bank0/fill_data[45]`` (func SS); worst hold margin +23.6 ps at
+``u_bank0/scan_out[0]`` (func FF).
 
 .. budgets end
 

@@ -1,6 +1,104 @@
 Strathspey-BCT release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 is built from the sources of commit ``a8ba85a``; the commits after it, up to the commit that the tag
+``v1.2`` marks, change documents only. ``make signoff`` from a clean checkout gives SIGNOFF PASS at both levels, the
+partition budgets and flat timing pass, and ``signoff run --release`` passes on each level (run record *Release
+1.2*). The bank layout is DEF ``8151aa584417``, as at release 1.1, and the top's ``d49290d96e7a``. The RTL is that of
+release 1.1.
+
+The project's main branch carries no tags. The releases are marked by these commits. The tag ``v1.2`` marks the
+commit that first carries this section, and the next commit names it here:
+
+=======  ===========  ===============
+Tag      Commit       Sources built
+=======  ===========  ===============
+v1.0     ``ea0e627``  ``b395098``
+v1.1     ``412abe0``  ``f8ed91c``
+v1.2     (see text)   ``a8ba85a``
+=======  ===========  ===============
+
+What changed
+~~~~~~~~~~~~
+
+* **Top's Liberty views.** The view writer measures every clock-to-output table again in its own one-corner session
+  with the constraints' derates (the 5% OCV and the 10% on the typical-only SRAMs), because the timer's model writer
+  leaves all derates out while it measures those arcs. The shift mode has views of its own. ``make model-vs-flat``
+  compares both modes at SS, TT and FF and passes: none of 21,648 arcs is more than 5 ps looser than flat timing,
+  against 3,606 at release 1.1 (integration notes, section Timing model against flat timing).
+* **Resets.** The specification (section Resets) states the requirement: the release of each reset is timed like a
+  port of its own clock, with recovery and removal at its synchronizer, 560 ps (``rst_n``) and 4.0 ns
+  (``ring_rst_n``) outside at the latest and 0 ps at the earliest. The SDC, the sign-off configuration and the views
+  state the same requirement. The hold repair after the tree now delays the path from each pin to its synchronizer
+  to meet removal.
+* **Top clock tree.** Each SRAM clock pin gets a buffer of its own beside the pin, fed from the nearest leaf's net
+  (or the net one level up) and sized so that the pin arrives with that leaf's registers. The volume table SRAMs
+  arrived 21 to 44 ps after their leaves' registers at release 1.1. The top's clock-tree check passes again, against
+  a bound that the specification now derives (section Skew between the levels). ``make clock-groups`` reports the
+  insertion delay of each group of sinks.
+* **Bench.** ``waiter_edges`` and ``write_queue_depth`` (in the ``full`` run) reach the edges of the waiter store's
+  free-entry search and the sixth entry of the tag write queue, and kill top 91 and 103 and bank 0 and 3.
+  ``ring_trip`` (in the ``reset_both,reset_release`` run) applies each reset kind at its minimum length in every
+  ``clk`` cycle of a configuration frame's trip, from a random start state, and closes review row R5-8. The twelve
+  runs carry twenty-two scenarios in 26.2 s at RTL.
+* **Proofs.** ``make formal`` and ``make formal-fill-queue`` prove that top mutants 5, 9, 97 and 99 and bank mutants
+  18 and 107 change nothing at the ports, each setup also refuted on a fault (verification notes, section Coverage
+  and mutants).
+
+Known limits
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Limit
+     - Figure
+     - Run
+   * - Top utilization
+     - 50.19% against 51 to 55%: the frozen bank shape, the four banks stacked and the 1.3:1 outline fix the strips,
+       and nothing was added to reach a size; the new tree needs fewer hold buffers than that of release 1.1
+     - ``make own-checks``
+   * - Gcells cut by the banks' edges
+     - all 1,664 bank pins lie in a gcell that a bank edge cuts; the router's gcell of 0.57 um is fixed by the track
+       pitches and the frozen bank width is 511 gcells and 0.06 um
+     - ``make check-bank-gcells``
+   * - Unshared clock path
+     - the top's tree branches to the banks' clock pins near its root; about 42 ps of derate at SS falls on every
+       crossing, carried by the budgets (negative minimum delays on the bank outputs)
+     - ``make boundary-report``
+   * - Insertion delay arcs of the top's views
+     - written without the derates, and not compared with flat timing
+     - integration notes, Hand-off views
+   * - Mutants
+     - sign-off counts top 28 of 30 and 18 of 20, bank 28 of 30 and 19 of 20. Of the survivors, top 5, 9, 97 and 99
+       and bank 18 and 107 are proved equivalent at the ports; bank 28 (a write RETRY that needs nine MSHR entries)
+       has neither a test nor a proof. Top 99 is proved by an invariant of the RTL, not by a miter, which did not
+       finish in 600 s
+     - sign-off mutants, ``make formal``
+   * - Resets in a frame's trip
+     - ``ring_trip`` places each reset at one phase of each ``clk`` cycle and writes only VOLUME frames; reads,
+       counter frames and other stations are not swept
+     - ``ring_trip``
+   * - Cell count against the estimate
+     - 134,701 placed cells against about 119,000 (+13.2%): 28,325 in each bank and 21,401 in the top
+     - runs/rtl-freeze.rst
+   * - Hit latency
+     - 11 cycles, equal to the bound; no stage can be added on the hit path
+     - ``latency``
+   * - Lookup rate with misses
+     - 0.898 and 0.907 lookups per cycle with 10% misses (no limit applies); one bank alone 0.694 lookups per cycle
+     - ``mixed``, ``queue_full``
+   * - DRC
+     - the deck samples part of each level's windows
+     - release runs
+   * - FLUSH_DONE
+     - names no FLUSH; the backend must accept no READ while one is owed (review row R3-1)
+     - ``flush_reset``
+
 Release 1.1
 -----------
 

@@ -795,12 +795,11 @@ bench of this commit. The table gives the runs that were made on each copy.
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The figures of release 1.1 come from the sign-off runs of both levels on the release 1.1 layouts (``signoff run
---record``, commit ``a6e7c68`` with the bench of ``9d69937``), with the twelve runs that carry all nineteen scenarios.
-The bank's configuration runs the same bench and judges ``dut.u_bank0``. After the cases for the survivors below, the
-bench, coverage and mutant checks were run again on commit ``fa08099``, with
-``signoff run signoff/bct_top.toml --only bench,coverage,mutants --out build/signoff/tb1_top -j 4`` and the same for
-``signoff/bct_bank.toml`` (``--out build/signoff/tb1_bank``). The figures of release 1.1 are in parentheses.
+The figures come from the whole sign-off runs of release 1.2 (``make signoff`` from a clean checkout of ``a8ba85a``,
+run record *Release 1.2*), whose twelve runs carry all twenty-two scenarios, and they equal those of the runs
+``signoff run --record`` on the same sources and of the runs ``--only bench,coverage,mutants`` on the bench of
+``fa08099``. The bank's configuration runs the same bench and judges ``dut.u_bank0``. The figures of release 1.1
+(sign-off runs at ``a6e7c68`` with the bench of ``9d69937``) are in parentheses.
 
 =========  ==============  ================  ==================  =======================
 Level      Lines           Branches          Mutants, all        Mutants, control logic
@@ -944,7 +943,18 @@ and ``fill_ready`` to the ingress's sweep, ``fill_ready``, west fill register an
 with the others. A cover run shows that a routed fill reaches every queue, and a fault run checks the same property
 on a copy of ``bct_bank_mshr.v`` whose ``fill_ready`` is one register late, where bank 0's queue stores an entry.
 
-=========  ================================================  ============================================  
+=========  ================================================  ============================================  =======
+Task       Engine                                            Result                                        Time
+=========  ================================================  ============================================  =======
+proof      smtbmc with Yices, k-induction, depth 4           pass                                          9 s
+pdr        ABC PDR                                           pass                                          11 s
+reach      smtbmc with Yices, cover, depth 270               a routed fill reaches each queue at step 260  250 s
+late       ABC PDR on the late copy                          fails at step 261, bank 0's count is nonzero  25 s
+=========  ================================================  ============================================  =======
+
+The figures are from ``make formal-fill-queue`` at commit ``883daa1``, with the four tasks in parallel on four
+threads (Yosys 0.69). The target fails unless each task ends with the result in the table.
+
 Formal proofs of surviving mutants
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

@@ -36,6 +36,9 @@ Run    Level  Stage (commit)                                WNS ps    TNS ps  Ho
 26     both   signoff --release, both PASS                  +9.6      0       +10.3    0           0      21.8k                  4,365            release-1.1.rst
 27     top    SRAM clock buffers at the pins (9c2e11f)      +51.7     0       +10.0    n/a         0      21.3k                  4,417            clock-tree-1.2.rst
 28     top    slack check, reset budgets (2d5eff8)          +9.6      0       +10.3    n/a         n/a    21.8k                  4,365            timing-model.rst
+29     both   signoff --record, both PASS (a8ba85a)         +81.5     0       +10.7    0           0      21.4k                  4,343            release-1.2.rst
+30     both   make signoff, clean (a8ba85a), PASS           +81.5     0       +10.7    0           0      21.4k                  4,343            release-1.2.rst
+31     both   signoff --release, both PASS                  +81.5     0       +10.7    0           0      21.4k                  4,343            release-1.2.rst
 =====  =====  ============================================  ========  ======  =======  ==========  =====  =====================  ===============  =======================
 
 Cells count placed standard cells without taps and fill; area is their area. Macros (5,706 um2 in a bank, 1,639 um2
