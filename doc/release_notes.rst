@@ -10,15 +10,14 @@ partition budgets and flat timing pass, and ``signoff run --release`` passes on 
 1.2*). The bank layout is DEF ``8151aa584417``, as at release 1.1, and the top's ``d49290d96e7a``. The RTL is that of
 release 1.1.
 
-The project's main branch carries no tags. The releases are marked by these commits. The tag ``v1.2`` marks the
-commit that first carries this section, and the next commit names it here:
+The project's main branch carries no tags. The releases are marked by these commits:
 
 =======  ===========  ===============
 Tag      Commit       Sources built
 =======  ===========  ===============
 v1.0     ``ea0e627``  ``b395098``
 v1.1     ``412abe0``  ``f8ed91c``
-v1.2     (see text)   ``a8ba85a``
+v1.2     ``b4552b8``  ``a8ba85a``
 =======  ===========  ===============
 
 What changed
