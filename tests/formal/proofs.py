@@ -64,11 +64,12 @@ PROOFS = {}
 
 
 def proof(name, top, mutant, sources, cuts, engine, depth, expect="PASS", timeout=600, multiclock=True, kind="miter",
-          registers=False, relaxed=None, helpers=(), assumptions=(), expose=(), asserts=(), free=(), attempt=False):
+          registers=False, relaxed=None, helpers=(), assumptions=(), expose=(), asserts=(), free=(), attempt=False,
+          defines=(), mode="prove"):
     PROOFS[name] = dict(top=top, mutant=mutant, sources=sources, cuts=cuts, engine=engine, depth=depth,
                         expect=expect, timeout=timeout, multiclock=multiclock, kind=kind, registers=registers,
                         relaxed=relaxed or {}, helpers=helpers, assumptions=assumptions, expose=expose,
-                        asserts=asserts, free=free, attempt=attempt)
+                        asserts=asserts, free=free, attempt=attempt, defines=defines, mode=mode)
 
 
 TOP_EGRESS_SOURCES = EGRESS_SOURCES[:-1] + ["rtl/bct_ingress.v", "rtl/bct_ingress_station.v", "rtl/bct_reset_sync.v",
@@ -139,6 +140,37 @@ proof("top99_site_fault", "egress_env", 0, EGRESS_SOURCES, {"bct_fifo_ram": "rtl
       kind="lemma", expose=("u_egress.flush_pending", "u_egress.fifo_count"), asserts=(FLUSH_EMPTY,), expect="FAIL")
 proof("top99_kind", "top_egress_env", 99, TOP_EGRESS_SOURCES, TOP_EGRESS_CUTS, "smtbmc yices", 2, registers=True,
       assumptions=(FLUSH_EMPTY,), attempt=True)
+# bank 28: the mutant differs only for a read or write at the MSHR stage that matches a busy entry, misses the tags,
+# is not write-around and finds no victim. The tag macros keep one freely chosen set exactly (the window, the same in
+# all eight ways) and give free data for every other set, and the lemma asserts that this never happens at that set.
+WINDOW_WAYS = tuple(f"u_tag_pipe.g_way?{way}?.u_ram.window" for way in range(8))
+WINDOW_SAME = tuple(f"gold_u_tag_pipe_g_way_{way}__u_ram_window == gold_u_tag_pipe_g_way_0__u_ram_window"
+                    for way in range(1, 8))
+STAGE_SIGNALS = ("u_mshr_stage.stage_valid", "u_mshr_stage.set", "u_mshr_stage.is_read", "u_mshr_stage.is_write",
+                 "u_mshr_stage.match_hit", "u_mshr_stage.hit", "u_mshr_stage.around", "u_mshr_stage.victim_none")
+BANK28_SITE = ("!(gold_u_mshr_stage_stage_valid && (gold_u_mshr_stage_set == gold_u_tag_pipe_g_way_0__u_ram_window)"
+               " && (gold_u_mshr_stage_is_read || gold_u_mshr_stage_is_write) && gold_u_mshr_stage_match_hit"
+               " && !gold_u_mshr_stage_hit && !gold_u_mshr_stage_around && gold_u_mshr_stage_victim_none)")
+WINDOW_CUTS = {"bct_waiter_ram": "rtl/bct_waiter_ram.v", "bct_bank_plru": "rtl/bct_bank_plru.v"}
+proof("bank28_site", "bct_bank_mutable", 0, BANK_SOURCES + ["tests/formal/tag_ram_window.v"], WINDOW_CUTS,
+      "abc pdr", 0, multiclock=False, kind="lemma", free=SWEEP, expose=WINDOW_WAYS + STAGE_SIGNALS,
+      assumptions=WINDOW_SAME, asserts=(BANK28_SITE,), attempt=True)
+proof("bank28_site_fault", "bct_bank_mutable", 0, BANK_SOURCES + ["tests/formal/tag_ram_window.v"], WINDOW_CUTS,
+      "abc pdr", 0, multiclock=False, kind="lemma", free=SWEEP, expose=WINDOW_WAYS + STAGE_SIGNALS,
+      assumptions=WINDOW_SAME, asserts=(BANK28_SITE,), defines=("WINDOW_FREE",), expect="FAIL", attempt=True)
+# A bounded run of the same lemma, which shows no more than the absence of a short counterexample
+proof("bank28_site_bmc", "bct_bank_mutable", 0, BANK_SOURCES + ["tests/formal/tag_ram_window.v"], WINDOW_CUTS,
+      "abc bmc3", 40, multiclock=False, kind="lemma", free=SWEEP, expose=WINDOW_WAYS + STAGE_SIGNALS,
+      assumptions=WINDOW_SAME, asserts=(BANK28_SITE,), attempt=True, mode="bmc")
+# Reach checks on the same setup: a lookup at the window that matches a busy entry, and one that finds no victim
+for check, condition in (("match", "gold_u_mshr_stage_match_hit && gold_u_mshr_stage_is_read"),
+                         ("full", "gold_u_mshr_stage_victim_none && !gold_u_mshr_stage_around"
+                                  " && (gold_u_mshr_stage_is_read || gold_u_mshr_stage_is_write)")):
+    proof(f"bank28_reach_{check}", "bct_bank_mutable", 0, BANK_SOURCES + ["tests/formal/tag_ram_window.v"],
+          WINDOW_CUTS, "abc pdr", 0, multiclock=False, kind="lemma", free=SWEEP, expose=WINDOW_WAYS + STAGE_SIGNALS,
+          assumptions=WINDOW_SAME, expect="FAIL", attempt=True,
+          asserts=(f"!(gold_u_mshr_stage_stage_valid && (gold_u_mshr_stage_set == gold_u_tag_pipe_g_way_0__u_ram_window)"
+                   f" && {condition})",))
 proof("top5", "egress_env", 5, EGRESS_SOURCES, {"bct_fifo_ram": "rtl/bct_fifo_ram.v"}, SCORR_PDR, 0)
 proof("top5_fault", "egress_env", 93, EGRESS_SOURCES, {"bct_fifo_ram": "rtl/bct_fifo_ram.v"}, SCORR_PDR, 0,
       expect="FAIL")
@@ -161,8 +193,9 @@ def plain(name):
 def build_copy(build, spec, work, role, mutant):
     script = work / f"{role}.ys"
     lines = []
+    defines = "".join(f" -D{name}" for name in spec["defines"])
     for entry in spec["sources"]:
-        lines.append(f"read_verilog -sv -formal {source_path(build, entry)}")
+        lines.append(f"read_verilog -sv -formal{defines} {source_path(build, entry)}")
     for module, path in spec["cuts"].items():
         lines.append(f"read_verilog -lib {ROOT / path}")
     lines += [
@@ -312,8 +345,8 @@ def write_lemma(spec, ports, work):
 
 
 def write_sby(name, spec, work):
-    mode = "prove"
-    options = ["mode prove"]
+    mode = spec["mode"]
+    options = [f"mode {mode}"]
     if spec["multiclock"]:
         options.append("multiclock on")
     if spec["depth"]:
