@@ -967,6 +967,9 @@ What was cut out, and why it keeps the proofs sound:
   behind it is kept, which holds the core in reset at the first edge from the start of zeros, as in the top.
 * The bank's sweep counter, in the write queue lemmas and the bank miters. Its value is a free input, so the sweep may end at any time after a
   reset, which includes the 256 cycles of the design.
+* The tag macros, in the lemmas of bank 28, by the window model ``tests/formal/tag_ram_window.v``. It stores the
+  word of one set fixed at the start and gives a free word for a read of any other set, with the macro's timing
+  (registered read data, held on a write).
 * The ring interface, in the proofs of top 99. The chain data that it sends into the ingress is a free input.
 * The four banks, in the proofs of top 99. Their outputs are free inputs, except that a bank's backend message
   valid is held low while the bank is quiet, which is exactly what the lemma ``bank_quiet`` proves of the bank.
@@ -1062,6 +1065,19 @@ from runs of the same setups while ``tests/formal/`` was written, before ``0250b
   passed, induction step time-out at 601.9 s (depth 4) and 601.8 s (depth 2).
 * ``bank_queue_reach7``, whether entry 6 of the tag write queue is reached, by PDR: time-out at 601.5 s.
 
+The bank 28 setups were run on ``528761b`` with ``python3 tests/formal/proofs.py --build build/formal NAME``, up
+to three single-threaded runs at once, so their times are not those of ``make formal-attempts``:
+
+* ``bank28_site``, the site lemma of bank 28 below, by PDR: time-out at 602.0 s in frame 8. Its fault
+  ``bank28_site_fault`` was refuted at step 9 in 9.1 s.
+* ``bank28_site_bmc``, the same lemma by bounded model checking (ABC ``bmc3``, depth 40): time-out at 601.8 s
+  with no counterexample in the first 19 steps. The shortest run that could break the lemma needs eight
+  allocations at one set and one more lookup, so this bound rules out little.
+* ``bank28_reach_match``, whether a read at the window set reaches the MSHR stage with a match, by PDR: reached at
+  step 8 in 8.7 s, which shows that the window model does not shut out the lookups that the lemma is about.
+* ``bank28_reach_full``, whether a read or write at the window set that is not write-around finds no victim, by
+  PDR: time-out at 601.3 s in frame 10.
+
 The results per mutant:
 
 * top 5, proved equivalent. The FLUSH flag is set only by an accepted message, and from every reset the first one
@@ -1107,9 +1123,25 @@ The results per mutant:
   cannot be given through the top as it stands. The bench's ``write_queue_depth`` reaches entry 5 through the top
   in another way and kills bank 3 in sign-off (section Cases for the survivors of release 1.1). Entry 6 was neither
   reached nor proved unreachable in 600 s.
-* bank 28, open. It needs an invariant between the MSHR entries and the tag SRAM contents (the way of every busy
-  entry holds its tag, marked filling), which a proof with the SRAMs cut free cannot state. A proof with the SRAM
-  models was not tried.
+* bank 28, open. The mutant sets ``write_retry`` for any read or write that misses the tags, is not write-around
+  and finds no victim, so it differs from the RTL only when such a lookup also matches a busy MSHR entry (a read
+  that misses the entries is a RETRY in both). It then turns a HIT or WRITE descriptor into one with no slot and
+  counts a retry. The lemma ``bank28_site`` asserts that in the RTL no lookup at the MSHR stage does all of that.
+  If it holds, the mutant takes the same step as the RTL from every reachable state, as for top 99. A proof with
+  the SRAMs cut free cannot state it, since the free read data give any hit and victim. The lemma therefore keeps
+  the tag macros exact at one set, the window, chosen freely at the start and the same in all eight ways. A read
+  at any other set gives free data, and the lemma asserts only at the window. A reachable run of the RTL is a run
+  of this model with the window at the lookup's set, so the lemma at the window covers every set. The waiter SRAM
+  and the pseudo-LRU store are cut as in the other bank proofs, and the sweep counter is free.
+
+  The lemma did not finish (``make formal-attempts``). PDR stopped at the 600 s limit in frame 8, and whether a
+  lookup ever finds every way of its set filling was not decided either. The same setup with the window's word
+  dropped (``bank28_site_fault``) fails at step 9. That fault is in the model, not in the design, because none
+  of the design faults that the testbench catches was known to reach the site. An inductive proof will need helper assertions that tie each
+  filling mark at the window, in the macros, the write queue and the last write of the MSHR stage, to a busy entry
+  of the same set and way, and that add up busy entries, lookups in the pipeline and ``mshr_count`` to eight. None
+  was written. The coverage exclusion in the bank's sign-off settings rests on the same argument, which has
+  therefore been neither proved nor refuted.
 
 Sequence file
 -------------
