@@ -75,7 +75,7 @@ Known limits
    * - Mutants
      - sign-off counts top 28 of 30 and 18 of 20, bank 28 of 30 and 19 of 20. Of the survivors, top 5, 9, 97 and 99
        and bank 18 and 107 are proved equivalent at the ports; bank 28 (a write RETRY that needs nine MSHR entries)
-       has neither a test nor a proof. Top 99 is proved by an invariant of the RTL, not by a miter, which did not
+       has neither a test nor a proof, and a proof with one set of the tag macros kept was undecided at 600 s. Top 99 is proved by an invariant of the RTL, not by a miter, which did not
        finish in 600 s
      - sign-off mutants, ``make formal``
    * - Resets in a frame's trip

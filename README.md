@@ -56,8 +56,9 @@ only.
     the budgets carry it as negative minimum delays on the bank outputs.
   - The insertion delay arcs of the top's Liberty views carry no derate and are not compared with flat timing
     (integration notes, Hand-off views).
-  - Bank mutant 28 (a write RETRY that needs nine MSHR entries) has neither a killing test nor a proof. Top 99 is
-    proved by an invariant of the RTL; its miter did not finish.
+  - Bank mutant 28 (a write RETRY that needs nine MSHR entries) has neither a killing test nor a proof; a proof with
+    one set of the tag macros kept was undecided at 600 s (`make formal-attempts`). Top 99 is proved by an invariant
+    of the RTL; its miter did not finish.
   - The design is 13.2% over the cell estimate. The hit latency equals its bound. With 10% misses the mixed runs give
     0.90 lookups per cycle (no limit applies). The backend must accept no READ while a FLUSH_DONE is owed (review row
     R3-1).
