@@ -14,7 +14,7 @@ and come back as fill completions on the west edge. The top `bct_top` places one
 Figures come from `make signoff` run from a clean checkout of commit `a8ba85a` (runs/release-1.2.rst), which
 rebuilt the bank layout `8151aa584417` and the top layout `d49290d96e7a` byte for byte as in the working build and
 gave SIGNOFF PASS at both levels; `signoff run --release` passes on each level. The commits after it change documents
-only.
+and add a proof attempt under `tests/formal`, which no step of the build reads.
 
 | Target (statement of work) | Limit | Bank | Top | Source |
 |---|---|---|---|---|
