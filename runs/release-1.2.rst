@@ -160,7 +160,8 @@ Top, ``signoff run signoff/bct_top.toml --release``::
 Other runs, and what was not run
 --------------------------------
 
-* CI (``bash .ci/run`` with an empty home folder) passed on a fresh clone of ``a8ba85a``: 15 passed, 0 failed.
+* CI (``bash .ci/run`` with an empty home folder) passed on fresh clones of ``a8ba85a`` and of ``885350f``, after the
+  release documents: 15 passed, 0 failed each time.
 * ``make formal`` and ``make formal-fill-queue`` were not run in the clean clone. Their figures come from clean
   checkouts of the commits that added them (verification notes, section Coverage and mutants).
 * The sign-off DRC deck samples part of each level's windows, as at release 1.1.
