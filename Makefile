@@ -19,6 +19,7 @@ include tools/tools.mk
 -include scripts/handoff.mk
 -include model/model.mk
 -include flow/views.mk
+-include eco/eco.mk
 
 -include flow/ci.mk
 
