@@ -1,16 +1,15 @@
-diff --git a/rtl/bct_egress.v b/rtl/bct_egress.v
-index a68d26b..ea4da87 100644
+diff -ru a/rtl/bct_egress.v b/rtl/bct_egress.v
 --- a/rtl/bct_egress.v
 +++ b/rtl/bct_egress.v
-@@ -3,6 +3,7 @@ module bct_egress (
+@@ -3,6 +3,7 @@
      input  wire         clk,
      input  wire         reset_n,
      input  wire         port_reset_n,     // synchronizer output, one edge ahead of reset_n
-+    input  wire         tag_reset_n,      // low only while both resets are asserted
++    input  wire         tag_reset_n,      // low once both resets have held four clk edges
      input  wire         scan_en,
  
      input  wire [3:0]   bank_hit_valid,
-@@ -23,6 +24,7 @@ module bct_egress (
+@@ -23,6 +24,7 @@
  
      input  wire         sweep_done,
      output reg          flush_sent,
@@ -18,7 +17,7 @@ index a68d26b..ea4da87 100644
  
      input  wire         cfg_in_valid,
      input  wire [49:0]  cfg_in_data,
-@@ -32,7 +34,6 @@ module bct_egress (
+@@ -32,7 +34,6 @@
  
      localparam HIT_CREDITS = 8;
      localparam MISS_CREDITS = 4;
@@ -26,7 +25,7 @@ index a68d26b..ea4da87 100644
  
      // PER-BANK QUEUES
      // Each queue holds exactly the credits of its stream, so a bank never sends into a full one. The queues have no
-@@ -245,7 +246,7 @@ module bct_egress (
+@@ -245,7 +246,7 @@
              else if (read_pending)
                  be_data <= fifo_read_data;
              else
@@ -35,7 +34,7 @@ index a68d26b..ea4da87 100644
          end
      end
  
-@@ -272,6 +273,16 @@ module bct_egress (
+@@ -272,6 +273,16 @@
          bank_miss_done_id <= be_data[12:8];
      end
  
@@ -52,11 +51,10 @@ index a68d26b..ea4da87 100644
      // CHAIN HOP
      // The chain leaves the last bank at the south end of the west strip, far from the station's neighbours, so it is
      // registered once beside that bank. The ring interface waits for each frame, so the cycle costs nothing else.
-diff --git a/rtl/bct_ingress.v b/rtl/bct_ingress.v
-index a0e5f2a..f376272 100644
+diff -ru a/rtl/bct_ingress.v b/rtl/bct_ingress.v
 --- a/rtl/bct_ingress.v
 +++ b/rtl/bct_ingress.v
-@@ -20,6 +20,7 @@ module bct_ingress (
+@@ -20,6 +20,7 @@
      output wire [239:0] bank_fill_data,
  
      input  wire         flush_sent,
@@ -64,7 +62,7 @@ index a0e5f2a..f376272 100644
      output wire         sweep_done,
      output reg          core_ready,
  
-@@ -168,7 +169,8 @@ module bct_ingress (
+@@ -168,7 +169,8 @@
      wire fill_is_read_done = (west_fill[63:62] == 2'b00);
      wire fill_is_flush_done = (west_fill[63:62] == 2'b01);
      wire fill_routed = west_fill_valid && fill_is_read_done && flush_done_seen;
@@ -74,17 +72,18 @@ index a0e5f2a..f376272 100644
      wire fill_dropped = west_fill_valid && !fill_routed && !flush_done_arrived;
      wire [59:0] routed_fill = {west_fill[12:8], west_fill[61:15], west_fill[7:0]};
  
-diff --git a/rtl/bct_top.v b/rtl/bct_top.v
-index 7cca119..0965e39 100644
+diff -ru a/rtl/bct_top.v b/rtl/bct_top.v
 --- a/rtl/bct_top.v
 +++ b/rtl/bct_top.v
-@@ -52,6 +52,19 @@ module bct_top #(
+@@ -52,6 +52,25 @@
          .reset_out_n (ring_reset_n)
      );
  
-+    // The ring reset is synchronized to clk as well, for the flush tag alone. The tag is cleared only while both
-+    // resets are asserted, at power-up, and each reset alone leaves it as it is.
++    // The ring reset has a second synchronizer on clk, for the flush tag alone. The tag is cleared once both
++    // synchronizers have been in reset at four clk edges in a row. Two resets given one after the other, with no
++    // overlap at the pins, overlap in the synchronizers for at most three edges and leave the tag as it is.
 +    wire ring_reset_clk_n;
++    reg  [3:0] both_reset_history;
 +    wire tag_reset_n;
 +
 +    bct_reset_sync u_tag_reset_sync (
@@ -93,12 +92,16 @@ index 7cca119..0965e39 100644
 +        .reset_out_n (ring_reset_clk_n)
 +    );
 +
-+    assign tag_reset_n = core_reset_sync_n || ring_reset_clk_n;
++    always @(posedge clk) begin
++        both_reset_history <= {both_reset_history[2:0], !core_reset_sync_n && !ring_reset_clk_n};
++    end
++
++    assign tag_reset_n = !(&both_reset_history);
 +
      // BANK BUSES
      wire [3:0]   bank_lk_valid;
      wire [3:0]   bank_lk_ready;
-@@ -77,6 +90,7 @@ module bct_top #(
+@@ -77,6 +96,7 @@
      wire sweep_done;
      wire core_ready;
      wire flush_sent;
@@ -106,7 +109,7 @@ index 7cca119..0965e39 100644
  
      // RING INTERFACE
      bct_ring_if #(
-@@ -116,6 +130,7 @@ module bct_top #(
+@@ -116,6 +136,7 @@
          .bank_fill_ready (bank_fill_ready),
          .bank_fill_data  (bank_fill_data),
          .flush_sent      (flush_sent),
@@ -114,7 +117,7 @@ index 7cca119..0965e39 100644
          .sweep_done      (sweep_done),
          .core_ready      (core_ready),
          .cfg_in_valid    (chain_valid[0]),
-@@ -234,6 +249,7 @@ module bct_top #(
+@@ -234,6 +255,7 @@
          .clk                  (clk),
          .reset_n              (core_reset_n),
          .port_reset_n         (core_reset_sync_n),
@@ -122,7 +125,7 @@ index 7cca119..0965e39 100644
          .scan_en              (scan_en),
          .bank_hit_valid       (bank_hit_valid),
          .bank_hit_data        (bank_hit_data),
-@@ -251,6 +267,7 @@ module bct_top #(
+@@ -251,6 +273,7 @@
          .be_data              (be_data),
          .sweep_done           (sweep_done),
          .flush_sent           (flush_sent),

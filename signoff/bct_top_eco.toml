@@ -9,11 +9,11 @@ gds = "build/bct_top_eco/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/bct_top.func.sdc"]
+sdc = ["build/eco/src/constraints/bct_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/bct_top.shift.sdc"]
+sdc = ["build/eco/src/constraints/bct_top.shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -111,12 +111,13 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.meta", "u_ring_reset_sync.stable"]
 reason = "the ring reset asserts at the pin and is released through its own two-flop synchronizer"
 
-# The flush tag is cleared only while both resets are asserted, so the ring reset has a second synchronizer on clk.
+# The flush tag is cleared only when both resets are asserted together, so the ring reset has a second synchronizer,
+# on clk.
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_tag_reset_sync.meta", "u_tag_reset_sync.stable"]
-reason = "the ring reset is also synchronized to clk, where it clears the flush tag together with the core reset"
+reason = "the ring reset asserts at the pin and is released through a two-flop synchronizer on clk, which clears the flush tag together with the core reset"
 
 [[crossing]]
 scheme = "reset"
