@@ -26,6 +26,10 @@ pnr_run = $(PNR) -exit -no_init -no_splash -threads $(3) -log $(2) $(1) > /dev/n
 # Repair of a routed layout on extracted wires, sourced by a level's ECO stage with ROUTED_REPAIR_HOLD_MARGIN set.
 ROUTED_REPAIR_TCL := tools/hooks/routed_repair.tcl
 
+# Functional ECO of a routed layout: takes a target netlist into the database and routes the changed nets (procedures
+# eco_begin, eco_take_netlist and eco_route_changes), sourced by the ECO's update stage.
+ECO_NETLIST_TCL := tools/hooks/eco_netlist.tcl
+
 # SIMULATION
 # $(call sim_run,FILELIST,TOP,SEED)
 sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3)
