@@ -54,3 +54,75 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth.stamp
 
 .PHONY: eco-synth
 eco-synth: $(ECO_NETLIST)
+
+# TARGET NETLIST
+# The patched RTL's netlist with the scan structure of the routed base: every register keeps its cell and scan
+# wiring, and the new scan flops join the chain with room nearest to the anchor register.
+ECO_BASE = $(TOP_BUILD)
+ECO_ANCHOR := u_egress.flush_sent$$_DFFE_PP_
+ECO_TARGET = $(ECO_BUILD)/target.v
+
+$(ECO_BUILD)/target.stamp: $(ECO_NETLIST) $(ECO_BASE)/6_final.v $(ECO_BASE)/6_final.def scripts/eco_target_netlist.py FORCE
+	$(call top_stamp,$(ECO_ANCHOR) $(TOP_SCAN_CHAINS))
+
+$(ECO_TARGET): $(ECO_BUILD)/target.stamp
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	python3 scripts/eco_target_netlist.py --base $(ECO_BASE)/6_final.v --base-def $(ECO_BASE)/6_final.def \
+		--new $(ECO_NETLIST) --chains '$(TOP_SCAN_CHAINS)' --anchor '$(ECO_ANCHOR)' --output $@.part \
+		--summary $(ECO_REPORTS)/target.json > $(ECO_LOGS)/target.log 2>&1 || { cat $(ECO_LOGS)/target.log; false; }
+	mv $@.part $@
+
+# LAYOUT STAGES
+# The base database is the routed 1.2 top. Its DEF stands for it in the stamps, since the database file itself holds
+# the time it was written.
+ECO_ENV = $(subst SDC=$(TOP_SDC),SDC=$(ECO_SDC),$(TOP_ENV)) CORNERS='$(TOP_LATE_CORNERS)'
+ECO_OVERFLOW_LIMIT := 10
+
+define eco_stage
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	$(ECO_ENV) $(2) $(call pnr_run,$(1),$(ECO_LOGS)/$(notdir $(basename $(1))).log,$(TOP_THREADS))
+endef
+
+$(ECO_BUILD)/update.stamp: $(ECO_TARGET) $(ECO_BASE)/6_final.def $(ECO_SRC)/sources.stamp eco/update.tcl $(ECO_NETLIST_TCL) \
+		$(TOP_FLOW)/setup.tcl $(TOP_FLOW)/report.tcl flow/lib/kit.tcl FORCE
+	$(call top_stamp,$(ECO_ENV) $(ECO_OVERFLOW_LIMIT))
+
+$(ECO_BUILD)/7_1_update.odb: $(ECO_BUILD)/update.stamp
+	$(call eco_stage,eco/update.tcl,INPUT_DB=$(ECO_BASE)/6_final.odb ECO_TARGET=$(ECO_TARGET) \
+		ECO_NETLIST_TCL=$(ECO_NETLIST_TCL) ECO_OVERFLOW_LIMIT=$(ECO_OVERFLOW_LIMIT) OUTPUT_DB=$@ \
+		OUTPUT_DEF=$(ECO_BUILD)/7_1_update.def)
+
+# The repair stage is the top's own, on extracted wires.
+$(ECO_BUILD)/repair.stamp: $(ECO_BUILD)/update.stamp $(TOP_FLOW)/eco.tcl $(ROUTED_REPAIR_TCL) FORCE
+	$(call top_stamp,$(TOP_ECO_HOLD_MARGIN))
+
+$(ECO_BUILD)/7_2_repair.odb: $(ECO_BUILD)/repair.stamp $(ECO_BUILD)/7_1_update.odb
+	$(call eco_stage,$(TOP_FLOW)/eco.tcl,INPUT_DB=$(ECO_BUILD)/7_1_update.odb OUTPUT_DB=$@ \
+		OUTPUT_DEF=$(ECO_BUILD)/7_2_repair.def ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) \
+		ROUTED_REPAIR_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
+
+# The fill goes back in the top's own final stage, which writes the netlist and parasitics.
+$(ECO_BUILD)/final.stamp: $(ECO_BUILD)/repair.stamp $(TOP_FLOW)/final.tcl FORCE
+	$(call top_stamp,)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/final.stamp $(ECO_BUILD)/7_2_repair.odb
+	$(call eco_stage,$(TOP_FLOW)/final.tcl,INPUT_DB=$(ECO_BUILD)/7_2_repair.odb OUTPUT_DB=$@ \
+		OUTPUT_DEF=$(ECO_BUILD)/6_final.def OUTPUT_NETLIST=$(ECO_BUILD)/6_final.v OUTPUT_SPEF=$(ECO_BUILD)/6_final.spef)
+
+$(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef: $(ECO_BUILD)/6_final.odb
+
+$(ECO_BUILD)/gds.stamp: $(ECO_BUILD)/final.stamp $(TOP_FLOW)/gds.py FORCE
+	$(call top_stamp,$(TOP_GDS_ENV))
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/gds.stamp $(ECO_BUILD)/6_final.def $(BANK_BUILD)/6_final.gds
+	@mkdir -p $(ECO_LOGS)
+	$(TOP_GDS_ENV) DEF=$(ECO_BUILD)/6_final.def GDS=$@.part $(LAYOUT_PYTHON) $(TOP_FLOW)/gds.py > $(ECO_LOGS)/gds.log 2>&1 \
+		|| { tail -n 20 $(ECO_LOGS)/gds.log; rm -f $@.part; false; }
+	mv $@.part $@
+
+.PHONY: eco-target eco-update eco-repair eco-final eco-gds
+eco-target: $(ECO_TARGET)
+eco-update: $(ECO_BUILD)/7_1_update.odb
+eco-repair: $(ECO_BUILD)/7_2_repair.odb
+eco-final: $(ECO_BUILD)/6_final.def
+eco-gds: $(ECO_BUILD)/6_final.gds
