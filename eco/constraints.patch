@@ -13,3 +13,18 @@ diff -ru a/constraints/bct_top.func.sdc b/constraints/bct_top.func.sdc
  # CLOCK CROSSINGS
  # The ring interface crosses between ring_clk and clk by a request and acknowledge handshake through two-flop
  # synchronizers, with the data held stable until the acknowledge returns. One clk period bounds every crossing path in
+diff -ru a/constraints/bct_top.shift.sdc b/constraints/bct_top.shift.sdc
+--- a/constraints/bct_top.shift.sdc
++++ b/constraints/bct_top.shift.sdc
+@@ -48,6 +48,11 @@
+ set_input_delay {*}$ring -max 4000 [get_ports ring_rst_n]
+ set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+ 
++# The ring reset's second synchronizer, on clk, is released asynchronously to clk as in the functional mode, where
++# removal there falls under the hold false path between the clocks. Its release edge on clk is not counted, so
++# removal is not checked here either, and recovery keeps the bound of the port's budget.
++set_false_path -hold -from [get_ports ring_rst_n] -to [get_cells {u_tag_reset_sync.meta* u_tag_reset_sync.stable*}]
++
+ # CLOCK CROSSINGS
+ # Shift holds every scan flop on its scan input, so the data inputs take no part in it. The functional paths
+ # between the two trees end on data inputs, and the functional mode bounds them as crossings, so their hold is not

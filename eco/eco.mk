@@ -126,3 +126,14 @@ eco-update: $(ECO_BUILD)/7_1_update.odb
 eco-repair: $(ECO_BUILD)/7_2_repair.odb
 eco-final: $(ECO_BUILD)/6_final.def
 eco-gds: $(ECO_BUILD)/6_final.gds
+
+# CHANGE LIST
+# Every cell added, removed or changed and every net connected differently, against the base's final netlist. The
+# committed list must equal the one just made.
+ECO_CHANGES := eco/changes.txt
+
+.PHONY: eco-changes
+eco-changes: $(ECO_BUILD)/6_final.v $(ECO_BASE)/6_final.v scripts/eco_change_list.py
+	python3 scripts/eco_change_list.py --base $(ECO_BASE)/6_final.v --eco $(ECO_BUILD)/6_final.v --output $(ECO_BUILD)/changes.txt
+	@cmp -s $(ECO_BUILD)/changes.txt $(ECO_CHANGES) && echo "pass eco-changes: $(ECO_CHANGES) is the list just made" || \
+		{ echo "FAIL eco-changes: $(ECO_CHANGES) differs from $(ECO_BUILD)/changes.txt"; diff $(ECO_CHANGES) $(ECO_BUILD)/changes.txt | head -n 20; false; }

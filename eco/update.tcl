@@ -6,12 +6,21 @@ set_propagated_clock [all_clocks]
 source $::env(ECO_NETLIST_TCL)
 
 # BASE LAYOUT
-# Places of every design cell, for the list of cells that move. Fill is taken out and put back in the final stage.
+# Places of every design cell, for the list of cells that move, and their placement status, which each legalization
+# below restores after it has locked them. Fill is taken out and put back in the final stage.
 set base_places [dict create]
+set base_status [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
         dict set base_places [$inst getName] [$inst getLocation]
+        dict set base_status [$inst getName] [$inst getPlacementStatus]
     }
+}
+proc base_status {inst} {
+    if {[dict exists $::base_status [$inst getName]]} {
+        return [dict get $::base_status [$inst getName]]
+    }
+    return PLACED
 }
 set fill_before [expr {[llength [$block getInsts]] - [dict size $base_places]}]
 remove_fillers
@@ -80,7 +89,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst [$block getInsts] {
     if {[dict exists $base_places [$inst getName]]} {
-        $inst setPlacementStatus PLACED
+        $inst setPlacementStatus [base_status $inst]
     }
 }
 check_placement -verbose
@@ -142,22 +151,20 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst [$block getInsts] {
     if {[lsearch -exact $channel_buffers $inst] < 0} {
-        $inst setPlacementStatus PLACED
+        $inst setPlacementStatus [base_status $inst]
     }
 }
 set new_insts [concat $new_insts $channel_buffers]
 
 # CLOCK
-# Each new register hangs on the leaf of the clk tree whose buffer is nearest, so that it is clocked like the
-# registers around it.
-set leaves {}
-foreach net [$block getNets] {
-    if {[string match clknet_leaf_*_clk [$net getName]] && ![string match *ring_clk [$net getName]]} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend leaves [list $net [$iterm getInst]]
-            }
-        }
+# Each new register hangs on the leaf of the clk tree that clocks the nearest register of the base, so that it is
+# clocked like the registers around it. A leaf chosen by the distance to its buffer alone can be an early one.
+set base_flops {}
+foreach inst [$block getInsts] {
+    if {![dict exists $base_places [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [string match clknet_leaf_*_clk [$net getName]] && ![string match *ring_clk [$net getName]]} {
+        lappend base_flops [list $inst $net]
     }
 }
 proc distance {first second} {
@@ -169,35 +176,21 @@ foreach inst $new_insts {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL"} continue
     set best {}
-    foreach leaf $leaves {
-        set length [distance $inst [lindex $leaf 1]]
+    foreach flop $base_flops {
+        set length [distance $inst [lindex $flop 0]]
         if {$best eq {} || $length < [lindex $best 0]} {
-            set best [list $length [lindex $leaf 0]]
+            set best [list $length [lindex $flop 1] [lindex $flop 0]]
         }
     }
-    set leaf_net [lindex $best 1]
+    lassign $best length leaf_net neighbour
     set old_net [$clock getNet]
     if {$old_net ne $leaf_net} {
         $clock disconnect
         $clock connect $leaf_net
-        puts "eco: [$inst getName] CLK moved from [$old_net getName] to [$leaf_net getName]"
     }
-    puts [format "eco: %s on %s, %.1f um from its buffer" [$inst getName] [$leaf_net getName] \
-        [expr {[lindex $best 0] / double($dbu)}]]
+    puts [format "eco: %s on %s, the leaf of %s, %.1f um away" [$inst getName] [$leaf_net getName] \
+        [$neighbour getName] [expr {$length / double($dbu)}]]
 }
-
-# MOVED CELLS
-set moved 0
-set channel [open $::env(OUTPUT_DB).moved.txt w]
-dict for {name place} $base_places {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getLocation] ne $place} {
-        puts $channel "$name [join $place ,] -> [join [$inst getLocation] ,]"
-        incr moved
-    }
-}
-close $channel
-puts "figure eco_cells_moved $moved"
 
 # ROUTING OF THE CHANGED NETS
 # Global routes first, whose overflow is reported, then the detailed route of the nets without wires.
@@ -247,7 +240,7 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst [$block getInsts] {
     if {[dict exists $base_places [$inst getName]]} {
-        $inst setPlacementStatus PLACED
+        $inst setPlacementStatus [base_status $inst]
         $inst setDoNotTouch 0
     }
 }
@@ -268,6 +261,19 @@ set channel [open $drc_report]
 puts "figure eco_route_violations [regexp -all -line {^violation type:} [read $channel]]"
 close $channel
 check_placement -verbose
+
+# MOVED CELLS
+set moved 0
+set channel [open $::env(OUTPUT_DB).moved.txt w]
+dict for {name place} $base_places {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getLocation] ne $place} {
+        puts $channel "$name [join $place ,] -> [join [$inst getLocation] ,]"
+        incr moved
+    }
+}
+close $channel
+puts "figure eco_cells_moved $moved"
 
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)

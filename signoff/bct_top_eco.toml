@@ -141,3 +141,29 @@ modes = ["func"]
 from = ["scan_lockup_*"]
 to = ["scan_out"]
 reason = "scan chain 16 ends on the ring_clk flops and a lockup latch, and its scan output carries data only in shift, where both clocks come from the tester"
+
+# ECO
+# The layout starts from the routed 1.2 top. Its ports, pins, outline, placed cells and clock tree stay; the netlist
+# and logic change by design.
+[frozen]
+start = "build/bct_top/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_23463_", "_23467_", "_23470_", "_23473_", "both_reset_history*", "u_egress.flush_tag*", "u_tag_reset_sync*"]
+reason = "four gates of the old flush logic are swept as dead; the ten new registers of the flush tag join leaves of the clock tree"
+
+# The ECO's own bounds on its size: new logic, channel and repair buffers, and the nets routed again.
+[[goal]]
+figure = "cells_added"
+max = 250
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
