@@ -280,17 +280,16 @@ this section, on the frozen RTL (``16c4bb0``, unchanged at ``2e893a2``). All eig
        READ_DONE follows it. A third reset makes this worse: READs sent after the early FLUSH_DONE can still be
        outstanding when the FLUSH_DONE owed for the second FLUSH is taken for the third, and their late completions
        then match new READs of the same id, block and sectors and are accepted as fills.
-     - The interface gives the take rule at exact edges (the first FLUSH_DONE transferred from the edge at which the
-       latest FLUSH is accepted) and two backend rules. Every READ before a FLUSH is completed or cancelled ahead
-       of its FLUSH_DONE, and no READ is accepted while a FLUSH_DONE is owed. The second rule closes the third-reset
-       case. The RTL is unchanged.
-     - ``flush_reset``, seeds 1 to 4, eight rounds each from random traffic. The old FLUSH_DONE arrives before, at
-       and after the edge of the new FLUSH, or the first FLUSH is never accepted; the old completions come late,
-       partly after the second reset. No old fill reaches a bank, and FILL_DROPS, STALE, the descriptor kinds and
-       the data agree with the model. Passes. The probe with ``+flush_rule=relaxed``, whose backend breaks the
-       second rule, fails as expected (*Strathspey-BCT verification*, section Probe of a third reset). The
-       specification and the integration notes give the backend the second rule. The design still cannot tell
-       FLUSH_DONEs apart, so a backend that breaks the rule can have an old fill accepted.
+     - Release 1.2 gave the take rule at exact edges and two backend rules: every READ before a FLUSH is completed or
+       cancelled ahead of its FLUSH_DONE, and no READ is accepted while a FLUSH_DONE is owed. The RTL was
+       unchanged. Release 1.3 withdraws the second rule and closes the case in the design. Each FLUSH carries a flush
+       tag that its FLUSH_DONE echoes, and the block takes only the FLUSH_DONE of its latest accepted FLUSH (EC-1,
+       EC-2).
+     - At release 1.2, ``flush_reset`` seeds 1 to 4 passed, and the probe with ``+flush_rule=relaxed`` failed as
+       expected (*Strathspey-BCT verification*, section Probe of a third reset). Reopened by release 1.3, which
+       withdraws the rule. The runs for release 1.3 are the ``flush_reset`` case ``third_reset`` of the release 1.3
+       bench, which must fail on the 1.2 RTL and pass on the 1.3 RTL, and the protocol model of release 1.3. The
+       change closes the row once both have run so, and it is open until then.
    * - R3-2
      - medium
      - The interface said that ring frames in the first two or three ``ring_clk`` cycles after ``ring_rst_n``
@@ -471,3 +470,105 @@ one-hot and duplicated selects, and the budget split.
        the release are checked in each of the 264 cases. Passes in ``make bench`` at ``81c436a`` and in the sign-off's
        bench and coverage checks (*Strathspey-BCT verification*, section Resets in each cycle of a ring trip).
        Closed.
+
+Release 1.3 change review
+-------------------------
+
+Release 1.3 gives each FLUSH a flush tag that its FLUSH_DONE echoes, so that the backend rule of R3-1 can be
+withdrawn, and builds the change as an ECO on the routed 1.2 top. The planned change and its ECO were reviewed
+against the released design for faults at limits, resets and mode changes, and each finding was checked against the
+interface, the RTL and the flow before the requirement for the change was fixed. The requirement also took in three
+lesser points of the review:
+
+* the reset that must follow scan shift, since the tag flops are on the chains,
+* whether FLUSH_DONEs may come out of order, with the bench's backend answering out of order where that is allowed,
+* an equivalence check against the 1.2 RTL, which must fail with its unproved points inside the flush logic alone.
+
+The ``flush_reset`` cases below are runs of the release 1.3 bench, the 1.2 bench with its patch in ``eco/``. A row
+is closed when its run exists and passes, and each stays open until then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - EC-1
+     - high
+     - Both resets together restart the tag, and nothing keeps a FLUSH_DONE from being owed across them. FLUSH 1
+       carries tag R and its FLUSH_DONE is held. After both resets again FLUSH 2 carries R as well and takes the
+       late FLUSH_DONE of FLUSH 1, and READ x is accepted, which the change allows. After a third pair of resets FLUSH 3 takes the FLUSH_DONE of FLUSH 2, and READ_DONE
+       x, which may follow it, is accepted as the fill of a new READ with the same id, block and sectors. A ring
+       reset alone that cleared the tag while a FLUSH_DONE is owed would leave the block waiting for ever.
+     - Neither reset alone restarts the tag. Only both together, the power-up reset, clear it, and the one rule on
+       the neighbours is that no FLUSH_DONE is owed across them (*Strathspey-BCT specification*, section Flush tag).
+       LF-7 below is a gap in this fix.
+     - ``flush_reset`` cases ``ring_owed`` (``ring_rst_n`` alone while a FLUSH_DONE is owed) and ``both_resets``
+       (both resets together, under the rule). Open.
+   * - EC-2
+     - high
+     - A 2-bit tag with at most three FLUSHes owed at once. The FLUSH_DONE of FLUSH 0 is held, FLUSHes 1 to 3 are
+       answered at once, and a READ follows. The next FLUSH wraps to tag 0 and takes the held FLUSH_DONE, so the
+       READ's late completion is accepted. A tag that advanced at each FLUSH offered would also spend tags on
+       FLUSHes withdrawn by a reset and wrap in the same way, even with a backend that answers in order.
+     - The tag advances only at an accepted FLUSH. The bound is the number of later FLUSHes that the backend may
+       accept before it transfers an earlier FLUSH's FLUSH_DONE, in any order of answers, and the width follows from
+       it (K = 15, 4 bits).
+     - ``flush_reset`` case ``wrap`` (15 later FLUSHes accepted, the oldest FLUSH's FLUSH_DONE last), and the bench's
+       backend, which answers FLUSHes out of order where the interface allows it. Open.
+   * - EC-3
+     - high
+     - The plan changed the top's RTL in the tree. A clean ``make signoff`` would synthesize the new logic and could
+       not rebuild the 1.2 base byte for byte, whereas the *Strathspey-BCT statement of work*, section Sign-off,
+       keeps the frozen design's RTL and scripts and puts the change in ``eco/`` as a patch.
+     - The 1.2 RTL, bench, scripts and sign-off configurations stay unchanged. The change is a patch that make
+       applies to a copy, and the ECO has its own sign-off configuration with the same limits, a ``[frozen]`` table
+       and its own targets.
+     - A clean ``make signoff``, with the base DEF byte-identical to that of 1.2 and then the ECO stages (release 1.3
+       ECO run record, ``runs/eco-1.3.rst``). Open.
+   * - EC-4
+     - medium
+     - The named base DEF is the final layout with fill. Every free site holds a filler or decap cell, so the new
+       cells and the repair's buffers have no legal place.
+     - The ECO removes the fill, places the new cells and fills again. Fill does not count as design cells moved or
+       removed, and the ``[frozen]`` table lists its exceptions with their reasons.
+     - Release 1.3 ECO run record (``runs/eco-1.3.rst``): cells added, moved and resized, and nets routed again.
+       Open.
+   * - EC-5
+     - medium
+     - The west scan chains hold 2,000 flops, the specification's limit. Tag flops stitched next to their logic at
+       the west fill port would take one of them over it, and the own scan check would fail.
+     - The new flops join chains that have room, within 2,000 a chain (22 free places in the 1.2 top). Flops moved
+       between chains, if any, are listed.
+     - The own scan check and the shift simulation on the ECO layout. Open.
+
+Found while writing the release 1.3 specification
+-------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - LF-7
+     - high
+     - The tag's clear acts at every ``clk`` edge at which both reset synchronizer outputs are low, and each output
+       is still low at ``clk`` edge 1 after its pin rises (edge 2 for a ``ring_rst_n`` release close to a ``clk``
+       edge). ``ring_rst_n`` alone is released, and ``rst_n`` alone falls one ``clk`` cycle later, so the pins never
+       overlap, yet the tag is cleared, or left at any value when the fall is close to that edge. In EC-1's
+       sequence with these two resets in place of both together (FLUSH 1 with tag 1 held, FLUSH 2 with tag 2
+       answered, READ x accepted), the next FLUSH carries tag 1 again and takes the FLUSH_DONE of FLUSH 1, and
+       READ_DONE x may follow it. ``ring_rst_n`` falling just after a ``rst_n`` release does the same.
+     - None in release 1.3. The interface counts such a pair as both resets together, so the rule on the neighbours
+       covers it, which is a rule on resets that are each alone at the pins. A clear that acts only after both
+       outputs have been low at four ``clk`` edges in a row would close it, since two resets alone give at most
+       three such edges and the power-up reset at least four.
+     - No run. Open.
+

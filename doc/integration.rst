@@ -852,13 +852,21 @@ for the neighbours. The testbench models them, and a neighbour that breaks one c
   of this design), and does not hold ``be_ready`` low while it waits for a fill answer or for ``fill_ready``.
 * The backend fetches, for each READ, remote data that includes every write whose descriptor was accepted on
   ``hit_*`` before the READ was accepted.
-* The backend answers each FLUSH with exactly one FLUSH_DONE, in order, after which it sends no READ_DONE for a READ
-  accepted before the FLUSH.
-* From accepting a FLUSH until it has sent that FLUSH's FLUSH_DONE, the backend accepts no READ (it holds
-  ``be_ready`` low while a READ is offered). No fill answer can wait in that window, so this never holds one back.
+* The backend answers each FLUSH that it accepts with exactly one FLUSH_DONE, which copies the FLUSH's tag from
+  ``be_data`` bits 3:0 into ``fill_data`` bits 3:0, and sends no other FLUSH_DONE. After it, the backend sends no
+  READ_DONE for a READ accepted before that FLUSH. It may answer the FLUSHes that it owes in any order.
+* After accepting a FLUSH, the backend accepts at most 15 later FLUSHes before it transfers that FLUSH's FLUSH_DONE.
+  The bound counts FLUSHes, not FLUSH_DONEs owed at once.
+* No FLUSH_DONE is owed across both resets together, so the backend is reset with them. The interface counts a
+  reset asserted within about three ``clk`` cycles after the other's release as both together as well.
 * The DMA engines write the sectors of each WRITE, and of each BYPASS write, to the remote volume as well.
 * Request tags in flight are distinct.
 * A valid, once raised, stays high with its data unchanged until the transfer.
+
+Release 1.3 withdraws the rule of release 1.2 that the backend accepts no READ while it owes a FLUSH_DONE. A backend
+may keep it, and must keep it to work with the 1.2 base, which ignores the tag. A backend that answers with bits 3:0
+of FLUSH_DONE at 0, as a 1.2 backend may, does not work with release 1.3. The first FLUSH after power-up carries tag
+1, so the block drops that FLUSH_DONE and ``lk_ready`` stays low.
 
 Clocks and resets
 -----------------
@@ -870,9 +878,11 @@ insertion delay comes with the Liberty views.
 ``rst_n`` and ``ring_rst_n`` are low active and may be asserted asynchronously. Each is released through a
 synchronizer inside the macro. Each must stay low for the minimum time that the interface note gives, in cycles of a
 running clock, so both clocks must run during reset. Either reset can be given alone or both together. Each must be
-released by a register on its own clock. Counted from the first rising edge with the pin high, ring frames are passed
-from edge 2 and taken from edge 3, and ``fill_*`` is taken from ``clk`` edge 260 (*Strathspey-BCT interface*,
-section Resets, gives every port).
+released by a register on its own clock. Both together are the power-up reset. Both pins must then be low together
+for at least 4 ``clk`` cycles, and the backend must be reset with them, because they restart the flush tag and no
+FLUSH_DONE may be owed across them. Give both together at power-up and after scan shift. Counted from the first
+rising edge with the pin high, ring frames are passed from edge 2 and taken from edge 3, and ``fill_*`` is taken
+from ``clk`` edge 260 (*Strathspey-BCT interface*, section Resets, gives every port).
 
 After ``rst_n`` the macro sweeps its tables for 256 cycles and then sends a FLUSH on ``be_*``. ``lk_ready`` stays low
 until the backend has answered with FLUSH_DONE, so the front end sees the block ready a little over 256 ``clk``
@@ -890,6 +900,10 @@ have 2,000, 2,000, 1,989 and 1,989 flops, 7,978 of the 8,000 places. Chain 16 en
 interface's own clock trees, and chain 18 passes between the two trees several times, with a lockup latch at every
 change of tree (12 in all); chains 18 and 19 invert (the own scan check flushes all 20). The order within each chain
 is not delivered, because it is redrawn by the clock-tree stage of each build.
+
+Release 1.3 adds the four flops of the flush tag to the top's chains with room (22 places in the counts above).
+The release 1.3 ECO run record (``runs/eco-1.3.rst``) gives the chain of each and any flop moved between chains.
+The tag flops hold shifted data after scan shift, so both resets must be given together before functional use.
 
 Power
 -----

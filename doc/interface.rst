@@ -4,7 +4,8 @@ Strathspey-BCT interface
 Strathspey-BCT looks up 4 KB cache blocks for a storage DPU. Lookups enter on the west edge and each one gets
 exactly one descriptor on the east edge. Misses leave as backend reads on the east edge and come back as fill
 completions on the west edge. This note gives every port, field and register, and what is seen at the ports when
-requests meet on one address or resource. It is the reference for the testbench.
+requests meet on one address or resource. It is the reference for the testbench. It describes release 1.3, in which
+each FLUSH carries a flush tag that its FLUSH_DONE echoes. Section Release 1.2 base gives what differs in the 1.2 base.
 
 All data ports use valid/ready on ``clk``: a transfer happens at a rising edge where both are high. A valid, once
 raised, stays high with its data unchanged until the transfer. Bit 0 is the least significant bit of every field.
@@ -94,25 +95,35 @@ Type       Name           Fields
 00         READ           61:15 address (volume 61:52, block 51:15), 14:8 id, 7:0 sectors to fetch
 01         FILL_ANSWER    27:15 slot, 14:8 id, 7:0 sectors to copy from the id's buffer to the slot;
                           61:28 are 0
-10         FLUSH          all other bits 0; sent once after each core reset
+10         FLUSH          3:0 flush tag; 61:4 are 0; sent once after each core reset
 =========  =============  =====================================================================
 
 The id is bank (14:13) and MSHR entry (12:8). A READ fetches the named sectors of the block into a backend buffer
 that the id names. A FILL_ANSWER copies the named sectors from that buffer into the slot and frees the buffer; it
 is sent for every fill completion that the block accepts. FLUSH asks the backend to complete or cancel every
-earlier READ and then to send one FLUSH_DONE completion. FLUSH_DONE carries no field that names its FLUSH.
+earlier READ and then to send one FLUSH_DONE completion, which echoes the FLUSH's tag.
+
+The flush tag counts the FLUSHes that the backend has accepted, modulo 16. A FLUSH is offered with the tag of the
+latest accepted FLUSH plus 1, and the count advances at the edge at which the FLUSH is transferred. A FLUSH that a
+reset withdraws before it is accepted uses no tag, so the next FLUSH carries the same one. Each reset alone keeps the
+count. Both resets together set it to 0, so the first FLUSH after power-up carries tag 1 (see Resets).
 
 Fill completion (``fill_data``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=======  ========  ================================================================
-Bits     Field     Meaning
-=======  ========  ================================================================
-63:62    type      00 READ_DONE, 01 FLUSH_DONE; other values are dropped and counted in FILL_DROPS
-61:15    address   echo of the READ's volume and block address
-14:8     id        echo of the READ's id
-7:0      sectors   echo of the READ's sector mask
-=======  ========  ================================================================
+=======  =========  ================================================================
+Bits     Field      Meaning
+=======  =========  ================================================================
+63:62    type       00 READ_DONE, 01 FLUSH_DONE; other values are dropped and counted in FILL_DROPS
+61:15    address    READ_DONE: echo of the READ's volume and block address
+14:8     id         READ_DONE: echo of the READ's id
+7:0      sectors    READ_DONE: echo of the READ's sector mask
+3:0      flush tag  FLUSH_DONE: echo of the tag of the FLUSH that it answers; bits 61:4 are ignored
+=======  =========  ================================================================
+
+The block takes a FLUSH_DONE only when its tag equals the tag of the latest FLUSH accepted on ``be_*``, and only
+from the edge at which that FLUSH was accepted (see Resets). Every other FLUSH_DONE is dropped and counted in
+FILL_DROPS.
 
 Rules for the neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -125,13 +136,16 @@ These rules bind the NVMe front end, the fabric and the DMA engines. The testben
 * The backend holds a buffer for every READ that can be outstanding (four times ``MSHR_ENTRIES``). It never holds
   ``be_ready`` low while it waits for a fill answer or for ``fill_ready``, so fill answers can never be blocked
   behind reads.
-* The backend answers every FLUSH that it accepts with exactly one FLUSH_DONE and sends no other FLUSH_DONE. It
-  sends the READ_DONE of every READ accepted before the FLUSH ahead of that FLUSH_DONE, or cancels the READ, so no
-  such READ_DONE ever follows it on ``fill_*``.
-* From the edge at which it accepts a FLUSH until its FLUSH_DONE has been transferred, the backend accepts no READ:
-  it holds ``be_ready`` low while a READ is offered. The block can take the FLUSH_DONE of an earlier FLUSH in place
-  of its own (see Resets), and this rule keeps every READ that it sends afterwards behind the FLUSH_DONE still
-  owed. No fill answer can be waiting in that time, so the hold never blocks one.
+* The backend answers every FLUSH that it accepts with exactly one FLUSH_DONE, which echoes the FLUSH's tag in
+  bits 3:0, and sends no other FLUSH_DONE. It sends the READ_DONE of every READ accepted before the FLUSH ahead of
+  that FLUSH_DONE, or cancels the READ, so no such READ_DONE ever follows it on ``fill_*``. It may answer the
+  FLUSHes that it owes in any order.
+* After it accepts a FLUSH, the backend accepts at most 15 later FLUSHes before it transfers that FLUSH's
+  FLUSH_DONE, whatever order it answers in. The bound counts FLUSHes, not FLUSH_DONEs owed at once, because one
+  FLUSH_DONE held while every later FLUSH is answered at once would meet its own tag again at the 16th later FLUSH.
+* The backend may accept READs while a FLUSH_DONE is owed. Release 1.2 did not allow this.
+* No FLUSH_DONE is owed across both resets together (see Resets). The backend is reset with them and forgets every
+  FLUSH that it accepted before, including one accepted at the edge at which they take effect.
 * Request tags that are in flight are distinct. The block does not check this.
 * Writes are written through: the DMA engine writes the sectors of a WRITE or BYPASS write to the remote volume as
   well. The block never holds data that the remote volume lacks, so an eviction needs no write-back.
@@ -365,8 +379,9 @@ Resets
 ====================  =====================  ====================================================================
 Reset                 Minimum low time       Effect
 ====================  =====================  ====================================================================
-``rst_n``             4 ``clk`` cycles       Clears every ``clk`` register. The tag macros and the volume table
-                                             are then swept to 0 in 256 cycles, and a FLUSH is sent on ``be_*``.
+``rst_n``             4 ``clk`` cycles       Clears every ``clk`` register except the flush tag, which it keeps.
+                                             The tag macros and the volume table are then swept to 0 in 256
+                                             cycles, and a FLUSH is sent on ``be_*``.
                                              ``lk_ready``, ``fill_ready``, ``hit_valid`` and ``be_valid`` fall
                                              at the first ``clk`` edge after ``rst_n`` falls. A transfer at that
                                              edge still takes place, and the reset then clears what it started
@@ -374,7 +389,10 @@ Reset                 Minimum low time       Effect
                                              are dropped and counted in FILL_DROPS.
 ``ring_rst_n``        4 ``ring_clk``         Clears the ring interface's ``ring_clk`` side. ``ring_out_valid`` is
                       cycles                 low in reset and frames that enter are lost. A response from the core
-                                             for a request opened before the reset is dropped.
+                                             for a request opened before the reset is dropped. It keeps the flush
+                                             tag.
+both together         4 ``clk`` cycles       As each alone, and the flush tag is set to 0. This is the power-up
+                      with both pins low     reset. No FLUSH_DONE may be owed across it.
 ====================  =====================  ====================================================================
 
 Both resets assert asynchronously at the pin and are released through a two-flop synchronizer in their own domain.
@@ -389,12 +407,14 @@ Reset           Port                             First transfer after the releas
 ==============  ===============================  ===================================================================
 ``rst_n``       ``fill_*``                       Edge 260. ``fill_ready`` is low at every earlier edge and high at
                                                  edge 260.
-``rst_n``       ``be_*``                         The FLUSH is offered from edge 260 and is the first message. It is
+``rst_n``       ``be_*``                         The FLUSH is offered from edge 260 and is the first message. It
+                                                 carries the tag of the latest accepted FLUSH plus 1. It is
                                                  accepted at the first edge from 260 at which ``be_ready`` is high
                                                  (edge A).
-``rst_n``       FLUSH_DONE on ``fill_*``         The first FLUSH_DONE transferred at edge A or later is taken
-                                                 (edge F). FLUSH_DONEs at earlier edges, and every later one, are
-                                                 dropped and counted in FILL_DROPS.
+``rst_n``       FLUSH_DONE on ``fill_*``         The first FLUSH_DONE transferred at edge A or later whose tag
+                                                 equals the tag of that FLUSH is taken (edge F). FLUSH_DONEs at
+                                                 earlier edges, those with another tag, and every one after edge F
+                                                 are dropped and counted in FILL_DROPS.
 ``rst_n``       ``lk_*``                         Edge F+3. ``lk_ready`` is low at every earlier edge and high at
                                                  edge F+3.
 ``rst_n``       ``hit_*``                        ``hit_valid`` stays low until the descriptor of the first lookup.
@@ -410,16 +430,49 @@ Reset           Port                             First transfer after the releas
                                                  edge 3.
 ==============  ===============================  ===================================================================
 
-The block cannot tell which FLUSH a FLUSH_DONE answers. After a second core reset between a FLUSH and its
-FLUSH_DONE, the FLUSH_DONE of the interrupted flush is therefore taken if it arrives at the new FLUSH's edge A or
-later, and the new FLUSH's own FLUSH_DONE is then dropped when it follows. This is safe because the block sends no
-READ between a core reset and the FLUSH_DONE that it takes, so every READ before the new FLUSH was also before the
-interrupted one and its completion came ahead of either FLUSH_DONE. READs that the block sends after taking the
-interrupted flush's FLUSH_DONE are newer than the new FLUSH. Should a third core reset follow while the new
-FLUSH's FLUSH_DONE is still owed, that FLUSH_DONE is taken for the third FLUSH, and the completions of those READs
-must not come after it. The backend rule that no READ is accepted while a FLUSH_DONE is owed ensures this. Without
-that rule an old completion that matches a new READ in id, address and sectors is accepted as its fill
-(*Strathspey-BCT design review*, R3-1).
+Each FLUSH_DONE names its FLUSH by the tag, and the block takes only the FLUSH_DONE of its latest accepted FLUSH.
+After a second core reset between a FLUSH and its FLUSH_DONE, the FLUSH_DONE of the interrupted flush carries an
+older tag and is dropped whenever it arrives, and the block waits for the FLUSH_DONE of the new FLUSH. Within the
+bound of 15 later FLUSHes no stale FLUSH_DONE carries the awaited tag (*Strathspey-BCT specification*, section Flush
+tag, gives the width and the argument). The block therefore never takes a FLUSH_DONE in place of its own, and every
+READ accepted before its latest FLUSH has been completed or cancelled when it takes one.
+
+The flush tag at each reset:
+
+==============================================  =================================================================
+Reset and when                                  Outcome
+==============================================  =================================================================
+``rst_n`` before a FLUSH is offered             The tag is kept. The FLUSH after the reset carries the tag of the
+                                                latest accepted FLUSH plus 1.
+``rst_n`` while a FLUSH is offered and not yet  The FLUSH is withdrawn and uses no tag. The FLUSH after the reset
+accepted                                        carries the same tag.
+``rst_n`` with the FLUSH transferred at the     The FLUSH was accepted, and the tag advances at that edge. The
+edge at which the reset takes effect            FLUSH after the reset carries the next tag, and the interrupted
+                                                FLUSH's FLUSH_DONE is dropped when it comes.
+``rst_n`` while a FLUSH_DONE is owed            The tag is kept. The owed FLUSH_DONE carries an older tag than the
+                                                FLUSH after the reset and is dropped whenever it comes.
+``rst_n`` with the awaited FLUSH_DONE           The transfer takes place and the reset clears its effect. The
+transferred at the edge at which the reset      block waits for the FLUSH_DONE of the FLUSH after the reset.
+takes effect
+``ring_rst_n``, at any time                     The tag is kept, and a FLUSH that is offered or a FLUSH_DONE that
+                                                is owed goes on as without the reset.
+both together, at any time                      The tag is set to 0, also when a FLUSH is transferred at the edge
+                                                at which they take effect. A FLUSH that is offered is withdrawn.
+                                                The FLUSH after the reset carries tag 1.
+==============================================  =================================================================
+
+Both resets are together when both pins are low at the same time. For the power-up reset both pins must be low
+together for at least 4 ``clk`` cycles, and each for its own minimum. A shorter overlap sets the tag to 0 as well.
+The tag's clear is formed in the ``clk`` domain from the synchronizers of both resets. Each of them still holds its
+reset at ``clk`` edge 1 after its pin rises (counted as above), or at edge 2 for a ``ring_rst_n`` release close to a
+``clk`` edge, because that release is timed to ``ring_clk``. A reset that is asserted before that edge of the
+other's release therefore counts as both together as well, although the pins never overlap, and it can leave the tag
+at any value when it comes close to that edge. The rule that no FLUSH_DONE is owed across both resets together
+applies to it. This is a known weakness of release 1.3, because it binds the neighbours for two resets that are each
+alone at the pins (*Strathspey-BCT design review*, LF-7).
+
+The flush tag is on the scan chains. After scan shift it holds shifted data, so both resets must be given together
+before functional use. Before the first power-up reset the tag is unknown (X in a four-state simulation).
 
 While the core is in reset or sweeping, or has not had FLUSH_DONE, the ring interface answers busy to every request
 for stations 1 to 6 and passes other frames on. STATUS and BUSY_COUNT live on the ``ring_clk`` side, are answered
@@ -427,3 +480,22 @@ at any time and are cleared by the ring reset. A request that was open when the 
 unless the ring side had already sampled its acknowledge while the core was ready, and then it gets the core's answer
 (specification, section Resets during a configuration frame). Either way it may have taken effect, and the core reset
 clears its effect. Each reset can be given alone, at any time, or both together.
+
+Release 1.2 base
+----------------
+
+The 1.2 base has the same ports, widths and registers. Only the flush differs:
+
+* Its FLUSH carries 0 in bits 61:0, and it ignores bits 61:0 of a FLUSH_DONE. It takes the first FLUSH_DONE
+  transferred at edge A or later, whichever FLUSH it answers, so after a second core reset during a flush it can
+  take the interrupted flush's FLUSH_DONE in place of its own.
+* Its backend must keep a rule that release 1.3 withdraws. From the edge at which it accepts a FLUSH until that
+  FLUSH's FLUSH_DONE has been transferred, it accepts no READ (it holds ``be_ready`` low while a READ is offered).
+  Without it, a third core reset can let an old READ_DONE be accepted as the fill of a new READ of the same id,
+  block and sectors (*Strathspey-BCT design review*, R3-1). The bound of 15 later FLUSHes and the rule on both
+  resets do not apply.
+* ``rst_n`` clears every ``clk`` register, and both resets together do what each does alone.
+
+A backend built for release 1.3 works with the 1.2 base if it also keeps the withdrawn rule. A backend that answers
+with bits 3:0 of FLUSH_DONE at 0, as a 1.2 backend may, does not work with release 1.3. The first FLUSH after
+power-up carries tag 1, so its FLUSH_DONE is dropped and ``lk_ready`` stays low.

@@ -10,7 +10,8 @@ Fill completions come back on the west edge and release the waiting reads.
 The design is built in ASAP7 at 900 MHz as a top level, ``bct_top``, that places one hardened partition, ``bct_bank``,
 four times. Ports, fields, registers and the outcomes where requests meet are given in the
 *Strathspey-BCT interface* note. This specification gives the design behind them, its clocking, floorplan and
-budgets, and the rules that verification and sign-off use.
+budgets, and the rules that verification and sign-off use. It describes release 1.3, and section `Flush tag`_ says
+what differs in the 1.2 base.
 
 ==========  ============  ============================  =================  ==============================
 Level       Module        Placed                        Cells (estimate)   SRAMs
@@ -80,14 +81,18 @@ derate instead. The tag macro's read (218 ps in its typical view) is therefore t
 timing figure that passes through an SRAM rests on that typical view and is marked as an estimate.
 
 The only crossing between the clocks is the request and acknowledge handshake of the ring interface. All paths
-across it are bounded to one ``clk`` period (1,111 ps) and has no hold check. The banks see ``clk`` only.
+across it are bounded to one ``clk`` period (1,111 ps) and has no hold check. The banks see ``clk`` only. In release
+1.3 ``ring_rst_n`` also reaches ``clk`` through a reset synchronizer of its own, which serves only the flush tag
+(see `Flush tag`_).
 
 Resets
 ------
 
-``rst_n`` resets the core (everything on ``clk``) and ``ring_rst_n`` resets the ring side of the ring interface. Each
-can be given alone, at any time, or both together. Each asserts asynchronously at its pin and is released through a
-two-flop synchronizer in its own domain. These two synchronizers are the only registers with an asynchronous reset.
+``rst_n`` resets the core (everything on ``clk`` except the flush tag) and ``ring_rst_n`` resets the ring side of the
+ring interface. Each can be given alone, at any time, or both together, and both together also clear the flush tag.
+Each asserts asynchronously at its pin and is released through a two-flop synchronizer in its own domain. The ring
+reset is also synchronized to ``clk`` by a second synchronizer, which serves only the flush tag. These three
+synchronizers are the only registers with an asynchronous reset.
 Every other register has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The top registers
 the synchronized core reset once and drives the ``rst_n`` input of each bank, which the bank registers once more.
 
@@ -129,11 +134,11 @@ hold repair after the tree delays the path from each pin to its synchronizer unt
 Core reset
 ~~~~~~~~~~
 
-The core reset clears all ``clk`` control registers. The data entries of the queues and the hop register of the
-chain are not cleared, because a cleared count or valid masks them. It does not clear the SRAMs, so the tag macros and the volume table are
-then swept to 0, one row per cycle in all macros at once, in 256 cycles. The egress then sends one FLUSH on ``be_*``.
-Fill completions that arrive before the backend answers with FLUSH_DONE are dropped and counted in FILL_DROPS. The
-block is ready once FLUSH_DONE has been taken.
+The core reset clears all ``clk`` control registers except the flush tag (see `Flush tag`_). The data entries of the
+queues and the hop register of the chain are not cleared, because a cleared count or valid masks them. It does not
+clear the SRAMs, so the tag macros and the volume table are then swept to 0, one row per cycle in all macros at
+once, in 256 cycles. The egress then sends one FLUSH on ``be_*``. Fill completions that arrive before the backend
+answers with FLUSH_DONE are dropped and counted in FILL_DROPS. The block is ready once FLUSH_DONE has been taken.
 
 ==================  ====================================================================================
 Port                Accepts after a core reset
@@ -155,17 +160,14 @@ the ring side has stopped taking requests for the core before the core can take 
 A core reset alone leaves backend reads outstanding. The FLUSH and the drop of all fill completions before FLUSH_DONE
 reject them. The fill checks of each bank (see `Fill completions and stale fills`_) stay as a second guard.
 
-The ingress takes a FLUSH_DONE only after the FLUSH of the latest core reset has been accepted on ``be_*``, and only
-once. A FLUSH_DONE that comes before that FLUSH, or a second one, is dropped and counted in FILL_DROPS like any other
-completion before FLUSH_DONE. Dropping it is safe, because no READ is sent between a core reset and the FLUSH_DONE
-that ends it (``lk_ready`` is low and every MSHR entry is free), so a stray FLUSH_DONE can never stand for a READ that
-is still outstanding. A second core reset during a flush sends a new FLUSH, and the first FLUSH_DONE that arrives
-after that FLUSH was accepted is taken, even when the backend sent it for the earlier FLUSH. A FLUSH_DONE carries no
-identity, so the core may then take lookups while the backend still owes the FLUSH_DONE of the later FLUSH. READs
-sent in that window could still be outstanding at a third reset, whose FLUSH the owed FLUSH_DONE would answer, and
-their late completions would match new READs of the same entry, block and sectors. The backend therefore accepts no
-READ from the time it accepts a FLUSH until it has sent that FLUSH's FLUSH_DONE. A FLUSH_DONE that echoed a sequence
-number of its FLUSH would make that rule unnecessary; it is not in this design.
+The ingress takes a FLUSH_DONE only after the FLUSH of the latest core reset has been accepted on ``be_*``, only when
+it carries that FLUSH's tag, and only once. Every other FLUSH_DONE is dropped and counted in FILL_DROPS like any other
+completion before FLUSH_DONE. A second core reset during a flush sends a new FLUSH with the next tag, so the
+FLUSH_DONE of the interrupted flush is dropped whenever it arrives, and the block waits for the new FLUSH's own. The
+core takes lookups only once the backend has answered its latest FLUSH, and by the backend's rule every READ accepted
+before that FLUSH has then been completed or cancelled. In release 1.2 a FLUSH_DONE named no FLUSH, so the block
+could take the interrupted flush's FLUSH_DONE, and the backend had to accept no READ while a FLUSH_DONE was owed.
+Section `Flush tag`_ gives the tag, its reset and why that rule is no longer needed.
 
 Ring reset
 ~~~~~~~~~~
@@ -182,7 +184,8 @@ to a new request. A response that the core forms for a request opened before the
 Both resets
 ~~~~~~~~~~~
 
-Both resets together behave as each alone. The order in which they are released is free.
+Both resets together behave as each alone, and they also set the flush tag to 0 (see `Flush tag`_). They are the
+power-up reset, and no FLUSH_DONE may be owed across them. The order in which they are released is free.
 
 Resets during a configuration frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,6 +239,200 @@ counters. The reasons for each row are these:
 The clocks are asynchronous. When the core-ready flag falls within a synchronizer's resolution window of edge A,
 either ``rst_n`` outcome can happen, and a signal that changes that close to a sampling edge moves the later steps
 of the trip by one edge of the sampling clock.
+
+Flush tag
+---------
+
+Release 1.3 gives every FLUSH a 4-bit flush tag in bits 3:0, and the backend echoes it in bits 3:0 of the FLUSH_DONE.
+The ingress takes only the FLUSH_DONE that carries the tag of the latest FLUSH accepted on ``be_*``, so it never takes
+the FLUSH_DONE of an interrupted flush in place of its own. The backend may therefore accept READs while a FLUSH_DONE
+is owed, which release 1.2 did not allow. The ports and their widths are those of release 1.2, and the change touches
+only the flush logic of the egress and the ingress, outside the lookup pipeline. The bank is unchanged.
+
+Width and bound
+~~~~~~~~~~~~~~~
+
+Let K be the number of later FLUSHes that the backend may accept before it transfers the FLUSH_DONE of an earlier
+FLUSH, whatever order it answers in. The tag counts accepted FLUSHes modulo 2^W. When ``flush_tag`` is the tag of the
+latest FLUSH, the FLUSH accepted j FLUSHes before it carries (``flush_tag`` - j) mod 2^W, which differs from
+``flush_tag`` for 1 <= j < 2^W. A stale FLUSH_DONE that is transferred after the latest FLUSH was accepted has
+1 <= j <= K, so it never carries the awaited tag when 2^W > K.
+
+The bound must count FLUSHes and not the FLUSH_DONEs owed at once. A backend that holds one FLUSH_DONE and answers
+every later FLUSH at once owes at most two at any time, and yet the held one meets its own tag again at the 2^W-th
+later FLUSH. The bound must also count accepted FLUSHes only, because the tag advances only at acceptance.
+
+We take K = 15, so W = 4. Each later FLUSH needs a core reset of its own, so 15 core resets while one FLUSH_DONE is
+held leaves a wide margin, and four flops are a small change to the routed top. The tag uses four of the FLUSH's 62
+bits that were 0.
+
+Tag register and its reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tag state is one register, ``u_egress.flush_tag`` (4 bits), which holds the tag of the latest FLUSH that the
+backend accepted. The egress loads a FLUSH into its port register with ``flush_tag`` + 1, and ``flush_tag`` advances
+by one at the edge at which a FLUSH is transferred on ``be_*``. The FLUSH is held unchanged until it is transferred,
+and ``flush_tag`` changes before then only by a clear that also withdraws the FLUSH, so the tag that the backend
+receives is always the one that the egress records. The ingress compares bits 3:0 of each FLUSH_DONE with
+``flush_tag``. The copy in the port register is data, masked by ``be_valid``, and carries no state of its own.
+
+``flush_tag`` has a synchronous clear on ``tag_reset_n``, which is low only while both resets are asserted:
+
+* ``u_core_reset_sync``, the synchronizer of ``rst_n`` on ``clk``, gives ``core_reset_sync_n``.
+* ``u_tag_reset_sync`` synchronizes ``ring_rst_n`` to ``clk`` in the same way (asynchronous assertion, release
+  through two ``clk`` flops) and gives ``ring_reset_clk_n``. It serves only the tag. The ring side keeps its own
+  synchronizer on ``ring_clk``.
+* ``tag_reset_n`` is ``core_reset_sync_n`` OR ``ring_reset_clk_n``.
+
+Both synchronizer outputs fall at once with their pins, so the tag is cleared at every ``clk`` edge at which both
+are low. The fall of ``tag_reset_n`` reaches the clear asynchronously to ``clk``, and the first edge after it may
+clear some bits only. A later edge then clears them all. With both pins low at once that edge always comes, because
+the synchronizer of the pin released first still holds its output low at ``clk`` edge 1 after its release (edge 0
+being the first edge with the pin high), and at edge 2 for a ``ring_rst_n`` release close to a ``clk`` edge. The
+power-up reset holds both pins low together for at least 4 ``clk`` cycles, the minimum of ``rst_n``, so the tag is
+cleared at several edges.
+
+``tag_reset_n`` rises when the first of the two synchronizers releases. If the core is released first, the tag
+leaves its clear one edge ahead of the core's reset register, and no FLUSH is offered before edge 260. If the ring
+is released first, the core is still in reset and no FLUSH can be transferred, so the tag stays 0. The release of
+``ring_rst_n`` is timed to ``ring_clk`` and reaches ``u_tag_reset_sync`` asynchronously, so it may be taken one
+``clk`` edge later. That changes nothing, for the same reason.
+
+The two flops of ``u_tag_reset_sync`` are cleared by ``ring_rst_n``. The tag is unknown before the first power-up
+reset (X in a four-state simulation) and is defined once both resets have been given together, which is why the
+power-up reset must be both together. The four-state check after reset gives both from the start.
+
+Neither reset alone touches ``flush_tag``. This departs from release 1.2, in which the core reset cleared every
+``clk`` register (*Strathspey-BCT interface*, section Resets). A FLUSH_DONE of an earlier FLUSH can still be owed
+across a core reset alone, and a tag cleared by it could meet that FLUSH_DONE's tag at the next FLUSH. A ring reset
+alone says nothing about the backend, and clearing the tag while the block waits for a FLUSH_DONE would leave it
+waiting for ever. Only both resets together, the power-up case, may restart the count, and the one rule that this
+puts on the neighbours is that no FLUSH_DONE is owed across them. The backend is reset with them.
+
+Each reset at any time
+~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ======================================  ======================================================
+Reset               When                                    Outcome
+==================  ======================================  ======================================================
+``rst_n``           before a FLUSH is offered (in the       tag kept; the FLUSH after the reset carries
+                    sweep, or with the block ready)         ``flush_tag`` + 1
+``rst_n``           FLUSH offered, not yet accepted         tag kept; ``be_valid`` falls at the first edge, the
+                                                            FLUSH is withdrawn and uses no tag, and the next
+                                                            FLUSH carries the same tag
+``rst_n``           FLUSH transferred at the edge at        tag advances at that edge, because the transfer takes
+                    which the reset takes effect            place; the next FLUSH carries the tag after it, and
+                                                            the interrupted FLUSH's FLUSH_DONE is stale
+``rst_n``           FLUSH_DONE owed, for the latest FLUSH   tag kept; the owed FLUSH_DONE carries an older tag
+                    or an earlier one                       than the next FLUSH and is dropped whenever it comes
+``rst_n``           awaited FLUSH_DONE transferred at the   tag kept; the transfer takes place and the reset
+                    edge at which the reset takes effect    clears its effect, and the block waits for the next
+                                                            FLUSH's own FLUSH_DONE
+``ring_rst_n``      any time, with a FLUSH offered or a     tag kept; ``u_tag_reset_sync`` is cleared, but
+                    FLUSH_DONE owed                         ``tag_reset_n`` stays high with the core out of reset,
+                                                            and the flush goes on as without the reset
+both together       any time                                tag cleared to 0; an offered FLUSH is withdrawn, a
+                                                            FLUSH transferred at the edge at which they take
+                                                            effect does not advance the tag (the clear wins), and
+                                                            the next FLUSH carries tag 1; no FLUSH_DONE may be
+                                                            owed across them
+==================  ======================================  ======================================================
+
+The clear acts at any ``clk`` edge at which both synchronizer outputs are low. That covers every overlap of the
+pins, however short, and also a reset that is asserted before the other's synchronizer has released after its pin
+rose, up to ``clk`` edge 1 of that release (edge 2 for a ``ring_rst_n`` release close to a ``clk`` edge). Two
+resets that are each alone at the pins, the second asserted less than about three ``clk`` cycles after the first
+is released, therefore clear the tag, and an assertion close to the last edge of that window can leave it at any
+value. Either is safe when no FLUSH_DONE is owed, so the interface counts such a pair as both together. That is a
+rule on resets that are each alone at the pins, against the aim that each reset alone works at any time with no
+rule on the neighbours, and it is an open fault of release 1.3 (*Strathspey-BCT design review*, LF-7). A clear that
+acts only after both outputs have been low at four ``clk`` edges in a row would close it, because two resets alone
+give at most three such edges and the power-up reset at least four.
+
+Order of FLUSH_DONEs
+~~~~~~~~~~~~~~~~~~~~
+
+The backend may answer the FLUSHes that it owes in any order, within the bound. The block awaits one FLUSH_DONE at a
+time and takes it by its tag, so the order of the others does not matter, and each of them is dropped. The backend
+still sends the READ_DONE of every READ accepted before a FLUSH, or cancels the READ, ahead of that FLUSH's
+FLUSH_DONE.
+
+No wait for ever and no stale FLUSH_DONE
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take any pattern of resets in which the backend keeps the bound and owes no FLUSH_DONE across both resets together.
+Number the FLUSHes accepted since the latest power-up reset from 1.
+
+#. ``flush_tag`` is n mod 16 once n FLUSHes have been accepted. It is 0 after the power-up reset. Each FLUSH is
+   offered with ``flush_tag`` + 1 and advances it at the edge at which it is transferred, the edge at which a core
+   reset takes effect included. A FLUSH withdrawn by a reset is never transferred and advances nothing, and neither
+   reset alone changes the tag. The FLUSH numbered n therefore carries n mod 16.
+#. Let L, numbered n, be the latest FLUSH accepted, and A the edge at which it was accepted. From A on, until the
+   next core reset, the ingress takes the first FLUSH_DONE that carries n mod 16.
+#. The backend sends exactly one FLUSH_DONE for L, at edge A or later, and it carries n mod 16. No FLUSH_DONE with
+   that tag can come first (step 4), so the block takes L's own FLUSH_DONE when it comes and does not wait for ever.
+   Only a further core reset can delay it, and that makes a new latest FLUSH, for which the same holds.
+#. Any other FLUSH_DONE transferred from A on answers an earlier FLUSH, numbered n - j. L is one of the j FLUSHes
+   that the backend accepted after that FLUSH and before it transferred the FLUSH_DONE, so 1 <= j <= 15, and the
+   FLUSH_DONE carries (n - j) mod 16, which is not n mod 16. It is dropped. FLUSH_DONEs of FLUSHes from before the
+   latest power-up reset are not sent, by the rule on both resets, and the backend sends no FLUSH_DONE for a FLUSH
+   that it did not accept. A FLUSH_DONE transferred before A is dropped whatever its tag.
+#. The FLUSH_DONE that the block takes is therefore L's own. Every READ accepted before L, which includes every READ
+   accepted before an earlier FLUSH, was completed or cancelled ahead of it. The block sends no READ between a core
+   reset and the FLUSH_DONE that it takes, because ``lk_ready`` is low and every MSHR entry is free, so every
+   READ_DONE that follows the take answers a READ that the block sent after the take.
+
+The third-reset case of release 1.2 no longer arises. After a second core reset the interrupted flush's FLUSH_DONE
+carries the older tag and is dropped, so the block waits for the second FLUSH's own, and READs sent after that are
+newer than the second FLUSH. At a third reset a FLUSH_DONE still owed for the second FLUSH carries its tag, not the
+third FLUSH's, and is dropped too. The READs sent before the third FLUSH are completed or cancelled ahead of that
+FLUSH's own FLUSH_DONE, so none of their completions follows the take. The backend rule of release 1.2 that no READ
+is accepted while a FLUSH_DONE is owed is therefore withdrawn.
+
+The argument rests on the rule on both resets for every clear of the tag, and so, for two resets alone in the window
+above, on a rule that the neighbours should not need (LF-7).
+
+Counters
+~~~~~~~~
+
+Every stale completion is dropped with ``fill_ready`` kept high and counted:
+
+================================================  ==================  ==================================
+Completion                                        Outcome             Counted in
+================================================  ==================  ==================================
+FLUSH_DONE transferred before edge A of the       dropped             FILL_DROPS
+latest FLUSH, whatever its tag
+FLUSH_DONE from edge A on with another tag        dropped             FILL_DROPS
+(that of an earlier FLUSH)
+FLUSH_DONE after the one taken, whatever its tag  dropped             FILL_DROPS
+READ_DONE before the FLUSH_DONE taken             dropped             FILL_DROPS
+READ_DONE after the FLUSH_DONE taken              to its bank         STALE of that bank, when the bank's
+                                                                      checks reject it
+completion of a reserved type                     dropped             FILL_DROPS
+================================================  ==================  ==================================
+
+``fill_ready`` is low during the core reset and the sweep, so no completion is transferred then. One that the backend
+holds over that time is counted as above once it is transferred. The core reset clears both counters, so they count
+from the latest core reset.
+
+Release 1.2 base
+~~~~~~~~~~~~~~~~
+
+The 1.2 base sends every FLUSH with bits 61:0 at 0 and ignores bits 61:0 of a FLUSH_DONE. It has neither
+``flush_tag`` nor ``u_tag_reset_sync``, its core reset clears every ``clk`` register, and both resets together do
+what each does alone. It takes the first FLUSH_DONE transferred at edge A or later, whichever FLUSH it answers, so its
+backend must accept no READ while a FLUSH_DONE is owed (*Strathspey-BCT design review*, R3-1). The bound of 15 later
+FLUSHes and the rule on both resets do not apply to it.
+
+Implementation as an ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is made as an ECO on the routed 1.2 top, as the *Strathspey-BCT statement of work*, section Sign-off,
+asks. The 1.2 RTL, bench, scripts and sign-off configurations stay as they are, so ``make`` still rebuilds and signs
+off the 1.2 base. The RTL change is a patch in ``eco/``, which make applies to a copy of the RTL, and the ECO has
+its own sign-off configuration with the same limits, a ``[frozen]`` table and its own targets. The ECO removes the
+fill from the routed 1.2 top, places the new cells, repairs and fills again. The cells added, moved and resized and
+the nets routed again are in the release 1.3 ECO run record (``runs/eco-1.3.rst``).
 
 Pipeline and hit latency
 ------------------------
@@ -499,7 +696,7 @@ budgets`_). A bank that stalls fills
 only its own queue, and once that queue is full ``lk_ready`` falls. Fill completions go to the bank that their id
 names through a queue for that bank (four entries). Each queue sends to its bank only while the registered copy of
 that bank's ready is high. Fill completions of another type, all completions before FLUSH_DONE and every FLUSH_DONE
-that is not awaited are dropped and counted.
+that is not awaited (before its FLUSH was accepted, with another tag, or after the one taken) are dropped and counted.
 
 The ingress passes the volume's enable and write-around bits to the bank with the lookup. The bank treats a write to a
 disabled volume as a write-around write.
@@ -518,7 +715,8 @@ banks is free.
 Backend messages enter a 64-entry FIFO (``fakeregfile_64x64``, one read and one write port), and the egress moves a
 message into it only when it has room. The FIFO therefore cannot overflow, whatever ``MSHR_ENTRIES`` is. The egress
 adds the bank bits to slots and ids. It sends ``miss_done`` to a bank when that bank's FILL_ANSWER is accepted on
-``be_*``. After the sweep that follows a core reset it sends one FLUSH as the first message.
+``be_*``. After the sweep that follows a core reset it sends one FLUSH as the first message, with the flush tag (see
+`Flush tag`_).
 
 Ring interface
 --------------
@@ -553,7 +751,7 @@ station. The hop register costs a cycle a frame, which the ring interface waits 
 Scan and clock gating
 ---------------------
 
-The design has full scan. Every flop except those of the two reset synchronizers is a scan flop.
+The design has full scan. Every flop except those of the reset synchronizers is a scan flop.
 Chains hold at most 2,000 flops and are stitched by location after a first global placement. Each bank has four
 chains, which pass through the top's scan ports (bits 4b+3 to 4b for bank b). These ports are on the top's west
 edge at the north end of their bank's slice, beside the bank's own scan pins. The top has four chains on bits 19 to
@@ -564,6 +762,13 @@ The first estimate was about 6,150 flops a bank and 3,080 at the top. At 8 MSHR 
 floorplan run, about 1,960 a chain, which is close to the limit of 2,000. A lockup latch is placed where a chain
 passes from the ``clk`` tree to the ``ring_clk`` tree. The chains that pass through a bank have no top flops, so they
 cross no tree at the bank boundary.
+
+Release 1.3 adds the four flops of ``u_egress.flush_tag`` as scan flops. The two flops of ``u_tag_reset_sync`` have
+an asynchronous clear and stay off the chains, like the other reset synchronizers. At release 1.2 the top's four
+chains held 7,978 flops of their 8,000 places (*Strathspey-BCT integration notes*, section Scan), so the four join
+chains among those 22 free places, within the limit of 2,000 flops a chain, and no limit changes. The ECO adds them
+on the routed 1.2 layout, and its run record gives the chain of each new flop and any flop moved between chains.
+After scan shift the tag holds shifted data, so both resets must be given together before functional use.
 
 Clock gates are instances of one ICG wrapper, whose test enable is ``scan_en``, so all gates are open in shift. The
 per-set gates of the pseudo-LRU are the main use.
