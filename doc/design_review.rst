@@ -505,7 +505,7 @@ is closed when its run exists and passes, and each stays open until then.
        reset alone that cleared the tag while a FLUSH_DONE is owed would leave the block waiting for ever.
      - Neither reset alone restarts the tag. Only both together, the power-up reset, clear it, and the one rule on
        the neighbours is that no FLUSH_DONE is owed across them (*Strathspey-BCT specification*, section Flush tag).
-       LF-7 below is a gap in this fix.
+       LF-7 below was a gap in the first form of this fix, which the four-edge filter of LF-7 removes.
      - ``flush_reset`` cases ``ring_owed`` (``ring_rst_n`` alone while a FLUSH_DONE is owed) and ``both_resets``
        (both resets together, under the rule). Open.
    * - EC-2
@@ -528,21 +528,21 @@ is closed when its run exists and passes, and each stays open until then.
        applies to a copy, and the ECO has its own sign-off configuration with the same limits, a ``[frozen]`` table
        and its own targets.
      - A clean ``make signoff``, with the base DEF byte-identical to that of 1.2 and then the ECO stages (release 1.3
-       ECO run record, ``runs/eco-1.3.rst``). Open.
+       ECO run record). Open.
    * - EC-4
      - medium
      - The named base DEF is the final layout with fill. Every free site holds a filler or decap cell, so the new
        cells and the repair's buffers have no legal place.
      - The ECO removes the fill, places the new cells and fills again. Fill does not count as design cells moved or
        removed, and the ``[frozen]`` table lists its exceptions with their reasons.
-     - Release 1.3 ECO run record (``runs/eco-1.3.rst``): cells added, moved and resized, and nets routed again.
-       Open.
+     - Release 1.3 ECO run record, with the cells added, moved and resized, and the nets routed again. Open.
    * - EC-5
      - medium
      - The west scan chains hold 2,000 flops, the specification's limit. Tag flops stitched next to their logic at
        the west fill port would take one of them over it, and the own scan check would fail.
-     - The new flops join chains that have room, within 2,000 a chain (22 free places in the 1.2 top). Flops moved
-       between chains, if any, are listed.
+     - The eight new flops, four of the tag and four of the reset history of LF-7, join chains that have room, within
+       2,000 a chain (22 free places in the 1.2 top, 11 on each of chains 18 and 19). Flops moved between chains, if
+       any, are listed.
      - The own scan check and the shift simulation on the ECO layout. Open.
 
 Found while writing the release 1.3 specification
@@ -559,16 +559,20 @@ Found while writing the release 1.3 specification
      - Covered by
    * - LF-7
      - high
-     - The tag's clear acts at every ``clk`` edge at which both reset synchronizer outputs are low, and each output
-       is still low at ``clk`` edge 1 after its pin rises (edge 2 for a ``ring_rst_n`` release close to a ``clk``
-       edge). ``ring_rst_n`` alone is released, and ``rst_n`` alone falls one ``clk`` cycle later, so the pins never
-       overlap, yet the tag is cleared, or left at any value when the fall is close to that edge. In EC-1's
-       sequence with these two resets in place of both together (FLUSH 1 with tag 1 held, FLUSH 2 with tag 2
-       answered, READ x accepted), the next FLUSH carries tag 1 again and takes the FLUSH_DONE of FLUSH 1, and
-       READ_DONE x may follow it. ``ring_rst_n`` falling just after a ``rst_n`` release does the same.
-     - None in release 1.3. The interface counts such a pair as both resets together, so the rule on the neighbours
-       covers it, which is a rule on resets that are each alone at the pins. A clear that acts only after both
-       outputs have been low at four ``clk`` edges in a row would close it, since two resets alone give at most
-       three such edges and the power-up reset at least four.
-     - No run. Open.
-
+     - In release 1.3 as first drawn, the tag's clear acted at every ``clk`` edge at which both reset synchronizer
+       outputs were low, and each output is still low at ``clk`` edge 1 after its pin rises (edge 2 for a
+       ``ring_rst_n`` release close to a ``clk`` edge). ``ring_rst_n`` alone is released, and ``rst_n`` alone falls
+       one ``clk`` cycle later, so the pins never overlap, yet the tag was cleared, or left at any value when the fall
+       came close to that edge. In EC-1's sequence with these two resets in place of both together (FLUSH 1 with tag
+       1 held, FLUSH 2 with tag 2 answered, READ x accepted), the next FLUSH carried tag 1 again and took the
+       FLUSH_DONE of FLUSH 1, and READ_DONE x could follow it. ``ring_rst_n`` falling just after a ``rst_n`` release
+       did the same.
+     - A four-bit shift register in the top, ``both_reset_history``, takes in at every ``clk`` edge whether both
+       synchronizers are in reset, and the tag is cleared only at the edge after four such edges in a row. Two
+       resets with no overlap at the pins give at most three, because each synchronizer output stays low for at most
+       two edges after its pin rises, three when the release misses recovery. The power-up reset needs both pins low
+       together for at least 8 ``clk`` cycles, and any overlap of the pins counts as both together for the rule on
+       the neighbours (*Strathspey-BCT specification*, section Flush tag). The history adds four scan flops (EC-5).
+     - ``flush_reset`` case ``ring_owed``, extended with a core reset right after the release of the ring reset,
+       which must keep the tag, and case ``both_resets``. Both are in the release 1.3 bench and neither has passed
+       yet. Open.

@@ -857,8 +857,9 @@ for the neighbours. The testbench models them, and a neighbour that breaks one c
   READ_DONE for a READ accepted before that FLUSH. It may answer the FLUSHes that it owes in any order.
 * After accepting a FLUSH, the backend accepts at most 15 later FLUSHes before it transfers that FLUSH's FLUSH_DONE.
   The bound counts FLUSHes, not FLUSH_DONEs owed at once.
-* No FLUSH_DONE is owed across both resets together, so the backend is reset with them. The interface counts a
-  reset asserted within about three ``clk`` cycles after the other's release as both together as well.
+* No FLUSH_DONE is owed across both resets together, so the backend is reset with them. Any overlap of the two
+  pins, however short, counts as both together. Each reset alone keeps the flush tag at any time, also when the other
+  follows right after its release.
 * The DMA engines write the sectors of each WRITE, and of each BYPASS write, to the remote volume as well.
 * Request tags in flight are distinct.
 * A valid, once raised, stays high with its data unchanged until the transfer.
@@ -879,10 +880,10 @@ insertion delay comes with the Liberty views.
 synchronizer inside the macro. Each must stay low for the minimum time that the interface note gives, in cycles of a
 running clock, so both clocks must run during reset. Either reset can be given alone or both together. Each must be
 released by a register on its own clock. Both together are the power-up reset. Both pins must then be low together
-for at least 4 ``clk`` cycles, and the backend must be reset with them, because they restart the flush tag and no
-FLUSH_DONE may be owed across them. Give both together at power-up and after scan shift. Counted from the first
-rising edge with the pin high, ring frames are passed from edge 2 and taken from edge 3, and ``fill_*`` is taken
-from ``clk`` edge 260 (*Strathspey-BCT interface*, section Resets, gives every port).
+for at least 8 ``clk`` cycles, and the backend must be reset with them, because they restart the flush tag and no
+FLUSH_DONE may be owed across them. Give both together in this way at power-up and after scan shift. Counted from
+the first rising edge with the pin high, ring frames are passed from edge 2 and taken from edge 3, and ``fill_*`` is
+taken from ``clk`` edge 260 (*Strathspey-BCT interface*, section Resets, gives every port).
 
 After ``rst_n`` the macro sweeps its tables for 256 cycles and then sends a FLUSH on ``be_*``. ``lk_ready`` stays low
 until the backend has answered with FLUSH_DONE, so the front end sees the block ready a little over 256 ``clk``
@@ -901,9 +902,11 @@ interface's own clock trees, and chain 18 passes between the two trees several t
 change of tree (12 in all); chains 18 and 19 invert (the own scan check flushes all 20). The order within each chain
 is not delivered, because it is redrawn by the clock-tree stage of each build.
 
-Release 1.3 adds the four flops of the flush tag to the top's chains with room (22 places in the counts above).
-The release 1.3 ECO run record (``runs/eco-1.3.rst``) gives the chain of each and any flop moved between chains.
-The tag flops hold shifted data after scan shift, so both resets must be given together before functional use.
+Release 1.3 adds eight flops to the top's chains, the four of the flush tag and the four that form its clear. They
+fit in the 22 free places of the counts above (11 on each of chains 18 and 19), so no chain passes 2,000. The release
+1.3 ECO run record gives the chain of each and any flop moved between chains. The new flops hold shifted data after
+scan shift, so both resets must be given together, with both pins low for at least 8 ``clk`` cycles, before
+functional use.
 
 Power
 -----

@@ -106,7 +106,8 @@ earlier READ and then to send one FLUSH_DONE completion, which echoes the FLUSH'
 The flush tag counts the FLUSHes that the backend has accepted, modulo 16. A FLUSH is offered with the tag of the
 latest accepted FLUSH plus 1, and the count advances at the edge at which the FLUSH is transferred. A FLUSH that a
 reset withdraws before it is accepted uses no tag, so the next FLUSH carries the same one. Each reset alone keeps the
-count. Both resets together set it to 0, so the first FLUSH after power-up carries tag 1 (see Resets).
+count, also when the other follows right after it. The power-up reset, both together for at least 8 ``clk`` cycles,
+sets it to 0, so the first FLUSH after power-up carries tag 1 (see Resets).
 
 Fill completion (``fill_data``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,8 +145,9 @@ These rules bind the NVMe front end, the fabric and the DMA engines. The testben
   FLUSH_DONE, whatever order it answers in. The bound counts FLUSHes, not FLUSH_DONEs owed at once, because one
   FLUSH_DONE held while every later FLUSH is answered at once would meet its own tag again at the 16th later FLUSH.
 * The backend may accept READs while a FLUSH_DONE is owed. Release 1.2 did not allow this.
-* No FLUSH_DONE is owed across both resets together (see Resets). The backend is reset with them and forgets every
-  FLUSH that it accepted before, including one accepted at the edge at which they take effect.
+* No FLUSH_DONE is owed across both resets together, which is any time at which both pins are low at once, for
+  however short a time (see Resets). The backend is reset with them and forgets every FLUSH that it accepted before,
+  including one accepted at the edge at which the core reset takes effect.
 * Request tags that are in flight are distinct. The block does not check this.
 * Writes are written through: the DMA engine writes the sectors of a WRITE or BYPASS write to the remote volume as
   well. The block never holds data that the remote volume lacks, so an eviction needs no write-back.
@@ -391,8 +393,9 @@ Reset                 Minimum low time       Effect
                       cycles                 low in reset and frames that enter are lost. A response from the core
                                              for a request opened before the reset is dropped. It keeps the flush
                                              tag.
-both together         4 ``clk`` cycles       As each alone, and the flush tag is set to 0. This is the power-up
-                      with both pins low     reset. No FLUSH_DONE may be owed across it.
+both together         8 ``clk`` cycles       As each alone, and the flush tag is set to 0. This is the power-up
+                      with both pins low     reset. No FLUSH_DONE may be owed across it, nor across any shorter
+                      together               overlap of the pins.
 ====================  =====================  ====================================================================
 
 Both resets assert asynchronously at the pin and are released through a two-flop synchronizer in their own domain.
@@ -456,23 +459,28 @@ transferred at the edge at which the reset      block waits for the FLUSH_DONE o
 takes effect
 ``ring_rst_n``, at any time                     The tag is kept, and a FLUSH that is offered or a FLUSH_DONE that
                                                 is owed goes on as without the reset.
-both together, at any time                      The tag is set to 0, also when a FLUSH is transferred at the edge
-                                                at which they take effect. A FLUSH that is offered is withdrawn.
-                                                The FLUSH after the reset carries tag 1.
+each alone, one right after the other, with no  The tag is kept, in either order and however soon the second
+overlap at the pins                             reset is asserted after the first is released.
+both together for at least 8 ``clk`` cycles,    The tag is set to 0, also when a FLUSH is transferred at the edge
+at any time                                     at which the core reset takes effect. A FLUSH that is offered is
+                                                withdrawn. The FLUSH after the reset carries tag 1.
+both together for less than 8 ``clk`` cycles    The tag is set to 0 or kept. Either is safe, because no FLUSH_DONE
+                                                is owed across the overlap.
 ==============================================  =================================================================
 
-Both resets are together when both pins are low at the same time. For the power-up reset both pins must be low
-together for at least 4 ``clk`` cycles, and each for its own minimum. A shorter overlap sets the tag to 0 as well.
-The tag's clear is formed in the ``clk`` domain from the synchronizers of both resets. Each of them still holds its
-reset at ``clk`` edge 1 after its pin rises (counted as above), or at edge 2 for a ``ring_rst_n`` release close to a
-``clk`` edge, because that release is timed to ``ring_clk``. A reset that is asserted before that edge of the
-other's release therefore counts as both together as well, although the pins never overlap, and it can leave the tag
-at any value when it comes close to that edge. The rule that no FLUSH_DONE is owed across both resets together
-applies to it. This is a known weakness of release 1.3, because it binds the neighbours for two resets that are each
-alone at the pins (*Strathspey-BCT design review*, LF-7).
+Both resets are together when both pins are low at the same time, for however short a time. Any such overlap
+counts as both resets together for the rule that no FLUSH_DONE is owed across them. For the power-up reset both pins
+must be low together for at least 8 ``clk`` cycles, and each for its own minimum. An overlap shorter than that may
+set the tag to 0 or leave it as it was, and either is safe under that rule, because the block then takes the
+FLUSH_DONE that echoes the tag of its next FLUSH, whatever that tag is.
 
-The flush tag is on the scan chains. After scan shift it holds shifted data, so both resets must be given together
-before functional use. Before the first power-up reset the tag is unknown (X in a four-state simulation).
+Each reset alone keeps the tag at any time. This includes two resets given one right after the other with no
+overlap at the pins, in either order. The tag is cleared only after both reset synchronizers have been in reset at
+four ``clk`` edges in a row, and such a pair gives at most three (*Strathspey-BCT specification*, section Flush tag).
+
+The flush tag and the four flops that form its clear are on the scan chains. After scan shift they hold shifted
+data, so both resets must be given together, with both pins low for at least 8 ``clk`` cycles, before functional
+use. Before the first power-up reset the tag is unknown (X in a four-state simulation).
 
 While the core is in reset or sweeping, or has not had FLUSH_DONE, the ring interface answers busy to every request
 for stations 1 to 6 and passes other frames on. STATUS and BUSY_COUNT live on the ``ring_clk`` side, are answered

@@ -93,8 +93,10 @@ ring interface. Each can be given alone, at any time, or both together, and both
 Each asserts asynchronously at its pin and is released through a two-flop synchronizer in its own domain. The ring
 reset is also synchronized to ``clk`` by a second synchronizer, which serves only the flush tag. These three
 synchronizers are the only registers with an asynchronous reset.
-Every other register has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The top registers
-the synchronized core reset once and drives the ``rst_n`` input of each bank, which the bank registers once more.
+Every other register has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The one exception is
+the four-bit history that forms the tag's clear, which has no reset and fills from its input (see `Flush tag`_). The
+top registers the synchronized core reset once and drives the ``rst_n`` input of each bank, which the bank registers
+once more.
 
 ==================  =====================  =================================================================
 Reset               Minimum low time       Derivation
@@ -105,6 +107,8 @@ Reset               Minimum low time       Derivation
 ``ring_rst_n``      4 ``ring_clk`` cycles  two synchronizer stages, one cycle for the ring side's registers to
                                            clear, and one in which the ``clk`` side sees the request fall and
                                            drops its acknowledge (three ``clk`` cycles)
+both together       8 ``clk`` cycles with  four ``clk`` edges with both synchronizers in reset before the
+                    both pins low          flush tag is cleared, and a margin of three edges (see `Flush tag`_)
 ==================  =====================  =================================================================
 
 The minimum times are counted in cycles of a running clock. Because the synchronizer holds its output low for two
@@ -131,14 +135,24 @@ mode. Both synchronizers are late sinks of their trees, so with the release 0 ps
 hold repair after the tree delays the path from each pin to its synchronizer until removal is met. Without that delay
 (release 1.1 layout, where the path was bounded from the pin alone) removal would miss by up to 87 ps at SS.
 
+The second synchronizer of the ring reset, ``u_tag_reset_sync``, is clocked by ``clk``. The release of ``ring_rst_n``
+is timed to ``ring_clk`` and so arrives asynchronously to ``clk``, and the two flops resolve it, as the handshake
+synchronizers of the ring interface do. The ECO's functional constraints add one exception for this path, a maximum
+delay of 5,111 ps without clock latency from ``ring_rst_n`` to the two flops. That is the 4,000 ps outside share of
+``ring_rst_n`` and one ``clk`` period (1,111 ps) inside, the bound of the other crossings. Removal is not checked on
+this path, because the hold check from ``ring_clk`` to ``clk`` is already a false path. A release close to a ``clk``
+edge can therefore be taken one edge later or one edge earlier than the count from the pin gives, and the tag's clear
+is built to accept either (see `Flush tag`_).
+
 Core reset
 ~~~~~~~~~~
 
-The core reset clears all ``clk`` control registers except the flush tag (see `Flush tag`_). The data entries of the
-queues and the hop register of the chain are not cleared, because a cleared count or valid masks them. It does not
-clear the SRAMs, so the tag macros and the volume table are then swept to 0, one row per cycle in all macros at
-once, in 256 cycles. The egress then sends one FLUSH on ``be_*``. Fill completions that arrive before the backend
-answers with FLUSH_DONE are dropped and counted in FILL_DROPS. The block is ready once FLUSH_DONE has been taken.
+The core reset clears all ``clk`` control registers except the flush tag and the history that forms its clear (see
+`Flush tag`_). The data entries of the queues and the hop register of the chain are not cleared, because a cleared
+count or valid masks them. It does not clear the SRAMs, so the tag macros and the volume table are then swept to 0,
+one row per cycle in all macros at once, in 256 cycles. The egress then sends one FLUSH on ``be_*``. Fill completions
+that arrive before the backend answers with FLUSH_DONE are dropped and counted in FILL_DROPS. The block is ready once
+FLUSH_DONE has been taken.
 
 ==================  ====================================================================================
 Port                Accepts after a core reset
@@ -184,8 +198,9 @@ to a new request. A response that the core forms for a request opened before the
 Both resets
 ~~~~~~~~~~~
 
-Both resets together behave as each alone, and they also set the flush tag to 0 (see `Flush tag`_). They are the
-power-up reset, and no FLUSH_DONE may be owed across them. The order in which they are released is free.
+Both resets together behave as each alone. With both pins low together for at least 8 ``clk`` cycles they also set
+the flush tag to 0 (see `Flush tag`_). They are the power-up reset, and no FLUSH_DONE may be owed across them, nor
+across any shorter overlap of the two pins. The order in which they are released is free.
 
 Resets during a configuration frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,7 +262,8 @@ Release 1.3 gives every FLUSH a 4-bit flush tag in bits 3:0, and the backend ech
 The ingress takes only the FLUSH_DONE that carries the tag of the latest FLUSH accepted on ``be_*``, so it never takes
 the FLUSH_DONE of an interrupted flush in place of its own. The backend may therefore accept READs while a FLUSH_DONE
 is owed, which release 1.2 did not allow. The ports and their widths are those of release 1.2, and the change touches
-only the flush logic of the egress and the ingress, outside the lookup pipeline. The bank is unchanged.
+only the flush logic of the egress and the ingress and the forming of the tag's clear in the top, all outside the
+lookup pipeline. The bank is unchanged.
 
 Width and bound
 ~~~~~~~~~~~~~~~
@@ -272,42 +288,70 @@ Tag register and its reset
 The tag state is one register, ``u_egress.flush_tag`` (4 bits), which holds the tag of the latest FLUSH that the
 backend accepted. The egress loads a FLUSH into its port register with ``flush_tag`` + 1, and ``flush_tag`` advances
 by one at the edge at which a FLUSH is transferred on ``be_*``. The FLUSH is held unchanged until it is transferred,
-and ``flush_tag`` changes before then only by a clear that also withdraws the FLUSH, so the tag that the backend
-receives is always the one that the egress records. The ingress compares bits 3:0 of each FLUSH_DONE with
-``flush_tag``. The copy in the port register is data, masked by ``be_valid``, and carries no state of its own.
+and ``flush_tag`` changes before then only by a clear, which comes only after the core reset has withdrawn the
+FLUSH. The tag that the backend receives is therefore always the one that the egress records. The
+ingress compares bits 3:0 of each FLUSH_DONE with ``flush_tag``. The copy in the port register is data, masked by
+``be_valid``, and carries no state of its own.
 
-``flush_tag`` has a synchronous clear on ``tag_reset_n``, which is low only while both resets are asserted:
+``flush_tag`` has a synchronous clear on ``tag_reset_n``, which the top forms in the ``clk`` domain from the
+synchronizers of both resets:
 
 * ``u_core_reset_sync``, the synchronizer of ``rst_n`` on ``clk``, gives ``core_reset_sync_n``.
 * ``u_tag_reset_sync`` synchronizes ``ring_rst_n`` to ``clk`` in the same way (asynchronous assertion, release
   through two ``clk`` flops) and gives ``ring_reset_clk_n``. It serves only the tag. The ring side keeps its own
   synchronizer on ``ring_clk``.
-* ``tag_reset_n`` is ``core_reset_sync_n`` OR ``ring_reset_clk_n``.
+* ``both_reset_history`` (4 bits) is a shift register that takes in, at every ``clk`` edge, whether both
+  synchronizer outputs are low.
+* ``tag_reset_n`` is low while all four bits of the history are 1.
 
-Both synchronizer outputs fall at once with their pins, so the tag is cleared at every ``clk`` edge at which both
-are low. The fall of ``tag_reset_n`` reaches the clear asynchronously to ``clk``, and the first edge after it may
-clear some bits only. A later edge then clears them all. With both pins low at once that edge always comes, because
-the synchronizer of the pin released first still holds its output low at ``clk`` edge 1 after its release (edge 0
-being the first edge with the pin high), and at edge 2 for a ``ring_rst_n`` release close to a ``clk`` edge. The
-power-up reset holds both pins low together for at least 4 ``clk`` cycles, the minimum of ``rst_n``, so the tag is
-cleared at several edges.
+The tag is therefore cleared at the ``clk`` edge after both synchronizers have been in reset at four edges in a row,
+and again at every further edge while they stay so. Counted as in the interface (edge 0 being the first ``clk`` edge
+with the pin high), a synchronizer output is still low at edges 0 and 1 after its pin rises, because the release
+passes two flops, and it is low at every edge while the pin is low. A release that misses the recovery time is taken
+one edge later, and the output is then low at edge 2 as well. Only the release of ``ring_rst_n`` at
+``u_tag_reset_sync`` can miss it, because that path is asynchronous to ``clk`` (see `Resets`_). A release taken one
+edge early, at a missed removal check, shortens the time instead.
 
-``tag_reset_n`` rises when the first of the two synchronizers releases. If the core is released first, the tag
-leaves its clear one edge ahead of the core's reset register, and no FLUSH is offered before edge 260. If the ring
-is released first, the core is still in reset and no FLUSH can be transferred, so the tag stays 0. The release of
-``ring_rst_n`` is timed to ``ring_clk`` and reaches ``u_tag_reset_sync`` asynchronously, so it may be taken one
-``clk`` edge later. That changes nothing, for the same reason.
+Two resets given one after the other, with no overlap at the pins, leave the tag as it is. The second reset's
+synchronizer output falls only after the first pin has risen, so the edges that see both outputs low are among those
+at which the first synchronizer still holds its reset after its pin rose. These are at most two edges, or three when
+the first release misses recovery. The second assertion is asynchronous to ``clk``, and an edge just before it may
+sample it. That adds the edge before edge 0 only when the first release came just after that edge, and such a
+release cannot then miss recovery at edge 0, a full cycle later. In every case at most three edges in a row see both
+synchronizers in reset, and the clear needs four. This holds whichever reset comes first and however soon the
+second follows. Release 1.3 as first drawn cleared the tag at any single edge with both outputs low, so two such
+resets could clear it (*Strathspey-BCT design review*, LF-7). The history closes that.
 
-The two flops of ``u_tag_reset_sync`` are cleared by ``ring_rst_n``. The tag is unknown before the first power-up
-reset (X in a four-state simulation) and is defined once both resets have been given together, which is why the
-power-up reset must be both together. The four-state check after reset gives both from the start.
+The power-up reset holds both pins low together for at least 8 ``clk`` cycles. Both outputs are low from the later
+assertion until after edge 0 of the earlier release, so at least eight edges see both low, and only the first of
+them can sample the assertion late. At least seven edges therefore count, three more than the clear needs, and the
+tag is cleared at four edges or more. An overlap shorter than 8 cycles may clear the tag or leave it as it was. Any
+overlap of the pins, however short, counts as both resets together for the rule that no FLUSH_DONE is owed across
+them. Either outcome is then safe, because the block takes the FLUSH_DONE that echoes the tag of its next FLUSH,
+whatever that tag is (see `No wait for ever and no stale FLUSH_DONE`_).
 
-Neither reset alone touches ``flush_tag``. This departs from release 1.2, in which the core reset cleared every
-``clk`` register (*Strathspey-BCT interface*, section Resets). A FLUSH_DONE of an earlier FLUSH can still be owed
-across a core reset alone, and a tag cleared by it could meet that FLUSH_DONE's tag at the next FLUSH. A ring reset
-alone says nothing about the backend, and clearing the tag while the block waits for a FLUSH_DONE would leave it
-waiting for ever. Only both resets together, the power-up case, may restart the count, and the one rule that this
-puts on the neighbours is that no FLUSH_DONE is owed across them. The backend is reset with them.
+``tag_reset_n`` rises one edge after the first synchronizer output rises. If the core is released first, the tag is
+cleared for the last time at edge 2 of that release, which is also the last edge at which the top's core reset
+register holds the rest of the core in reset, and no FLUSH is offered before edge 260. If the ring is released first,
+the core is still in reset and no FLUSH can be transferred, so the tag stays 0. A release of ``ring_rst_n`` taken one
+edge later or earlier at ``u_tag_reset_sync`` changes nothing, for the same reason.
+
+The two flops of ``u_tag_reset_sync`` are cleared by ``ring_rst_n``. ``both_reset_history`` has no reset and fills
+from its input, so at power-up and after scan shift it holds unknown or shifted data, and so may the tag. Once both
+pins are low, both synchronizer outputs are 0 whatever their flops held, the history takes in known ones at every
+edge, and it holds four of them after four edges. The tag is cleared at the next edge, and after the release the
+history takes in zeros. Both resets together therefore leave the history, ``tag_reset_n`` and the tag free of X in
+a four-state simulation. A reset alone would leave the tag unknown, because the clear never acts without the other,
+and this is why the power-up reset must be both together. Before it the tag and the history are X, and the four-state
+check after reset gives both resets from the start.
+
+Neither reset alone touches ``flush_tag``, nor do two resets one after the other. This departs from release 1.2, in
+which the core reset cleared every ``clk`` register (*Strathspey-BCT interface*, section Resets). A FLUSH_DONE of an
+earlier FLUSH can still be owed across a core reset alone, and a tag cleared by it could meet that FLUSH_DONE's tag at
+the next FLUSH. A ring reset alone says nothing about the backend, and clearing the tag while the block waits for a
+FLUSH_DONE would leave it waiting for ever. Only both resets together, the power-up case, may restart the count, and
+the one rule that this puts on the neighbours is that no FLUSH_DONE is owed across them. The backend is reset with
+them.
 
 Each reset at any time
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -328,26 +372,20 @@ Reset               When                                    Outcome
 ``rst_n``           awaited FLUSH_DONE transferred at the   tag kept; the transfer takes place and the reset
                     edge at which the reset takes effect    clears its effect, and the block waits for the next
                                                             FLUSH's own FLUSH_DONE
-``ring_rst_n``      any time, with a FLUSH offered or a     tag kept; ``u_tag_reset_sync`` is cleared, but
-                    FLUSH_DONE owed                         ``tag_reset_n`` stays high with the core out of reset,
-                                                            and the flush goes on as without the reset
-both together       any time                                tag cleared to 0; an offered FLUSH is withdrawn, a
-                                                            FLUSH transferred at the edge at which they take
-                                                            effect does not advance the tag (the clear wins), and
-                                                            the next FLUSH carries tag 1; no FLUSH_DONE may be
-                                                            owed across them
+``ring_rst_n``      any time, with a FLUSH offered or a     tag kept; ``u_tag_reset_sync`` is cleared, but with
+                    FLUSH_DONE owed                         the core out of reset no edge sees both synchronizers
+                                                            in reset, and the flush goes on as without the reset
+both, in turn       no overlap at the pins, in either       tag kept, because at most three edges see both
+                    order, the second asserted at or after  synchronizers in reset and the clear needs four
+                    the first's release, however soon
+both together       any time, both pins low together for    tag cleared to 0. An offered FLUSH is withdrawn. A
+                    at least 8 ``clk`` cycles               FLUSH transferred at the edge at which the core reset
+                                                            takes effect advances the tag, and the clear that
+                                                            follows sets it to 0. The next FLUSH carries tag 1,
+                                                            and no FLUSH_DONE may be owed across them.
+both together       pins low together for less than 8       tag cleared to 0 or left as it was, and either is safe
+                    ``clk`` cycles                          because no FLUSH_DONE may be owed across them
 ==================  ======================================  ======================================================
-
-The clear acts at any ``clk`` edge at which both synchronizer outputs are low. That covers every overlap of the
-pins, however short, and also a reset that is asserted before the other's synchronizer has released after its pin
-rose, up to ``clk`` edge 1 of that release (edge 2 for a ``ring_rst_n`` release close to a ``clk`` edge). Two
-resets that are each alone at the pins, the second asserted less than about three ``clk`` cycles after the first
-is released, therefore clear the tag, and an assertion close to the last edge of that window can leave it at any
-value. Either is safe when no FLUSH_DONE is owed, so the interface counts such a pair as both together. That is a
-rule on resets that are each alone at the pins, against the aim that each reset alone works at any time with no
-rule on the neighbours, and it is an open fault of release 1.3 (*Strathspey-BCT design review*, LF-7). A clear that
-acts only after both outputs have been low at four ``clk`` edges in a row would close it, because two resets alone
-give at most three such edges and the power-up reset at least four.
 
 Order of FLUSH_DONEs
 ~~~~~~~~~~~~~~~~~~~~
@@ -360,23 +398,25 @@ FLUSH_DONE.
 No wait for ever and no stale FLUSH_DONE
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Take any pattern of resets in which the backend keeps the bound and owes no FLUSH_DONE across both resets together.
-Number the FLUSHes accepted since the latest power-up reset from 1.
+Take any pattern of resets in which the backend keeps the bound and owes no FLUSH_DONE across both resets together,
+that is, across any overlap of the two pins. Number the FLUSHes accepted since the latest such overlap from 1, and
+let t be the tag that it left (0 after the power-up reset, possibly another value after a shorter overlap).
 
-#. ``flush_tag`` is n mod 16 once n FLUSHes have been accepted. It is 0 after the power-up reset. Each FLUSH is
-   offered with ``flush_tag`` + 1 and advances it at the edge at which it is transferred, the edge at which a core
-   reset takes effect included. A FLUSH withdrawn by a reset is never transferred and advances nothing, and neither
-   reset alone changes the tag. The FLUSH numbered n therefore carries n mod 16.
+#. ``flush_tag`` is (t + n) mod 16 once n FLUSHes have been accepted. Each FLUSH is offered with ``flush_tag`` + 1
+   and advances it at the edge at which it is transferred, the edge at which a core reset takes effect included. A
+   FLUSH withdrawn by a reset is never transferred and advances nothing. A reset alone never clears the tag, and
+   neither do two resets one after the other with no overlap at the pins. The FLUSH numbered n therefore carries
+   (t + n) mod 16.
 #. Let L, numbered n, be the latest FLUSH accepted, and A the edge at which it was accepted. From A on, until the
-   next core reset, the ingress takes the first FLUSH_DONE that carries n mod 16.
-#. The backend sends exactly one FLUSH_DONE for L, at edge A or later, and it carries n mod 16. No FLUSH_DONE with
-   that tag can come first (step 4), so the block takes L's own FLUSH_DONE when it comes and does not wait for ever.
-   Only a further core reset can delay it, and that makes a new latest FLUSH, for which the same holds.
+   next core reset, the ingress takes the first FLUSH_DONE that carries (t + n) mod 16.
+#. The backend sends exactly one FLUSH_DONE for L, at edge A or later, and it carries (t + n) mod 16. No FLUSH_DONE
+   with that tag can come first (step 4), so the block takes L's own FLUSH_DONE when it comes and does not wait for
+   ever. Only a further core reset can delay it, and that makes a new latest FLUSH, for which the same holds.
 #. Any other FLUSH_DONE transferred from A on answers an earlier FLUSH, numbered n - j. L is one of the j FLUSHes
    that the backend accepted after that FLUSH and before it transferred the FLUSH_DONE, so 1 <= j <= 15, and the
-   FLUSH_DONE carries (n - j) mod 16, which is not n mod 16. It is dropped. FLUSH_DONEs of FLUSHes from before the
-   latest power-up reset are not sent, by the rule on both resets, and the backend sends no FLUSH_DONE for a FLUSH
-   that it did not accept. A FLUSH_DONE transferred before A is dropped whatever its tag.
+   FLUSH_DONE carries (t + n - j) mod 16, which is not (t + n) mod 16. It is dropped. FLUSH_DONEs of FLUSHes from
+   before the overlap are not sent, by the rule on both resets, and the backend sends no FLUSH_DONE for a FLUSH that
+   it did not accept. A FLUSH_DONE transferred before A is dropped whatever its tag.
 #. The FLUSH_DONE that the block takes is therefore L's own. Every READ accepted before L, which includes every READ
    accepted before an earlier FLUSH, was completed or cancelled ahead of it. The block sends no READ between a core
    reset and the FLUSH_DONE that it takes, because ``lk_ready`` is low and every MSHR entry is free, so every
@@ -389,8 +429,9 @@ third FLUSH's, and is dropped too. The READs sent before the third FLUSH are com
 FLUSH's own FLUSH_DONE, so none of their completions follows the take. The backend rule of release 1.2 that no READ
 is accepted while a FLUSH_DONE is owed is therefore withdrawn.
 
-The argument rests on the rule on both resets for every clear of the tag, and so, for two resets alone in the window
-above, on a rule that the neighbours should not need (LF-7).
+The argument needs no rule on resets that are each alone at the pins. Every clear of the tag needs both
+synchronizers in reset at four edges in a row, which only an overlap of the pins gives, and the rule on both resets
+covers every overlap.
 
 Counters
 ~~~~~~~~
@@ -418,11 +459,11 @@ from the latest core reset.
 Release 1.2 base
 ~~~~~~~~~~~~~~~~
 
-The 1.2 base sends every FLUSH with bits 61:0 at 0 and ignores bits 61:0 of a FLUSH_DONE. It has neither
-``flush_tag`` nor ``u_tag_reset_sync``, its core reset clears every ``clk`` register, and both resets together do
-what each does alone. It takes the first FLUSH_DONE transferred at edge A or later, whichever FLUSH it answers, so its
-backend must accept no READ while a FLUSH_DONE is owed (*Strathspey-BCT design review*, R3-1). The bound of 15 later
-FLUSHes and the rule on both resets do not apply to it.
+The 1.2 base sends every FLUSH with bits 61:0 at 0 and ignores bits 61:0 of a FLUSH_DONE. It has none of
+``flush_tag``, ``u_tag_reset_sync`` and ``both_reset_history``, its core reset clears every ``clk`` register, and both
+resets together do what each does alone. It takes the first FLUSH_DONE transferred at edge A or later, whichever FLUSH
+it answers, so its backend must accept no READ while a FLUSH_DONE is owed (*Strathspey-BCT design review*, R3-1). The
+bound of 15 later FLUSHes and the rule on both resets do not apply to it.
 
 Implementation as an ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,9 +471,10 @@ Implementation as an ECO
 The change is made as an ECO on the routed 1.2 top, as the *Strathspey-BCT statement of work*, section Sign-off,
 asks. The 1.2 RTL, bench, scripts and sign-off configurations stay as they are, so ``make`` still rebuilds and signs
 off the 1.2 base. The RTL change is a patch in ``eco/``, which make applies to a copy of the RTL, and the ECO has
-its own sign-off configuration with the same limits, a ``[frozen]`` table and its own targets. The ECO removes the
-fill from the routed 1.2 top, places the new cells, repairs and fills again. The cells added, moved and resized and
-the nets routed again are in the release 1.3 ECO run record (``runs/eco-1.3.rst``).
+its own sign-off configuration with the same limits, a ``[frozen]`` table and its own targets. Its functional
+constraints are those of release 1.2 with one exception added, for the release of ``ring_rst_n`` at
+``u_tag_reset_sync`` (see `Resets`_). The ECO removes the fill from the routed 1.2 top, places the new cells, repairs
+and fills again. The cells added, moved and resized and the nets routed again are in the release 1.3 ECO run record.
 
 Pipeline and hit latency
 ------------------------
@@ -763,12 +805,14 @@ floorplan run, about 1,960 a chain, which is close to the limit of 2,000. A lock
 passes from the ``clk`` tree to the ``ring_clk`` tree. The chains that pass through a bank have no top flops, so they
 cross no tree at the bank boundary.
 
-Release 1.3 adds the four flops of ``u_egress.flush_tag`` as scan flops. The two flops of ``u_tag_reset_sync`` have
-an asynchronous clear and stay off the chains, like the other reset synchronizers. At release 1.2 the top's four
-chains held 7,978 flops of their 8,000 places (*Strathspey-BCT integration notes*, section Scan), so the four join
-chains among those 22 free places, within the limit of 2,000 flops a chain, and no limit changes. The ECO adds them
-on the routed 1.2 layout, and its run record gives the chain of each new flop and any flop moved between chains.
-After scan shift the tag holds shifted data, so both resets must be given together before functional use.
+Release 1.3 adds eight scan flops to the top, the four of ``u_egress.flush_tag`` and the four of
+``both_reset_history``. The history flops are plain scan flops with no reset. The two flops of ``u_tag_reset_sync``
+have an asynchronous clear and stay off the chains, like the other reset synchronizers. At release 1.2 the top's four
+chains held 7,978 flops of their 8,000 places (*Strathspey-BCT integration notes*, section Scan), with 11 free places
+on each of chains 18 and 19. The eight new flops fit in those 22 places, within the limit of 2,000 flops a chain, so
+no limit changes. The ECO adds them on the routed 1.2 layout, and its run record gives the chain of each new flop
+and any flop moved between chains. After scan shift the tag and the history hold shifted data, so both resets must
+be given together, with both pins low for at least 8 ``clk`` cycles, before functional use.
 
 Clock gates are instances of one ICG wrapper, whose test enable is ``scan_en``, so all gates are open in shift. The
 per-set gates of the pseudo-LRU are the main use.
