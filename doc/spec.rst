@@ -10,7 +10,8 @@ Fill completions come back on the west edge and release the waiting reads.
 The design is built in ASAP7 at 900 MHz as a top level, ``bct_top``, that places one hardened partition, ``bct_bank``,
 four times. Ports, fields, registers and the outcomes where requests meet are given in the
 *Strathspey-BCT interface* note. This specification gives the design behind them, its clocking, floorplan and
-budgets, and the rules that verification and sign-off use.
+budgets, and the rules that verification and sign-off use. It describes release 1.3, and section `Flush tag`_ says
+what differs in the 1.2 base.
 
 ==========  ============  ============================  =================  ==============================
 Level       Module        Placed                        Cells (estimate)   SRAMs
@@ -80,16 +81,22 @@ derate instead. The tag macro's read (218 ps in its typical view) is therefore t
 timing figure that passes through an SRAM rests on that typical view and is marked as an estimate.
 
 The only crossing between the clocks is the request and acknowledge handshake of the ring interface. All paths
-across it are bounded to one ``clk`` period (1,111 ps) and has no hold check. The banks see ``clk`` only.
+across it are bounded to one ``clk`` period (1,111 ps) and has no hold check. The banks see ``clk`` only. In release
+1.3 ``ring_rst_n`` also reaches ``clk`` through a reset synchronizer of its own, which serves only the flush tag
+(see `Flush tag`_).
 
 Resets
 ------
 
-``rst_n`` resets the core (everything on ``clk``) and ``ring_rst_n`` resets the ring side of the ring interface. Each
-can be given alone, at any time, or both together. Each asserts asynchronously at its pin and is released through a
-two-flop synchronizer in its own domain. These two synchronizers are the only registers with an asynchronous reset.
-Every other register has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The top registers
-the synchronized core reset once and drives the ``rst_n`` input of each bank, which the bank registers once more.
+``rst_n`` resets the core (everything on ``clk`` except the flush tag) and ``ring_rst_n`` resets the ring side of the
+ring interface. Each can be given alone, at any time, or both together, and both together also clear the flush tag.
+Each asserts asynchronously at its pin and is released through a two-flop synchronizer in its own domain. The ring
+reset is also synchronized to ``clk`` by a second synchronizer, which serves only the flush tag. These three
+synchronizers are the only registers with an asynchronous reset.
+Every other register has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The one exception is
+the four-bit history that forms the tag's clear, which has no reset and fills from its input (see `Flush tag`_). The
+top registers the synchronized core reset once and drives the ``rst_n`` input of each bank, which the bank registers
+once more.
 
 ==================  =====================  =================================================================
 Reset               Minimum low time       Derivation
@@ -100,6 +107,8 @@ Reset               Minimum low time       Derivation
 ``ring_rst_n``      4 ``ring_clk`` cycles  two synchronizer stages, one cycle for the ring side's registers to
                                            clear, and one in which the ``clk`` side sees the request fall and
                                            drops its acknowledge (three ``clk`` cycles)
+both together       8 ``clk`` cycles with  four ``clk`` edges with both synchronizers in reset before the
+                    both pins low          flush tag is cleared, and a margin of three edges (see `Flush tag`_)
 ==================  =====================  =================================================================
 
 The minimum times are counted in cycles of a running clock. Because the synchronizer holds its output low for two
@@ -126,14 +135,24 @@ mode. Both synchronizers are late sinks of their trees, so with the release 0 ps
 hold repair after the tree delays the path from each pin to its synchronizer until removal is met. Without that delay
 (release 1.1 layout, where the path was bounded from the pin alone) removal would miss by up to 87 ps at SS.
 
+The second synchronizer of the ring reset, ``u_tag_reset_sync``, is clocked by ``clk``. The release of ``ring_rst_n``
+is timed to ``ring_clk`` and so arrives asynchronously to ``clk``, and the two flops resolve it, as the handshake
+synchronizers of the ring interface do. The ECO's functional constraints add one exception for this path, a maximum
+delay of 5,111 ps without clock latency from ``ring_rst_n`` to the two flops. That is the 4,000 ps outside share of
+``ring_rst_n`` and one ``clk`` period (1,111 ps) inside, the bound of the other crossings. Removal is not checked on
+this path, because the hold check from ``ring_clk`` to ``clk`` is already a false path. A release close to a ``clk``
+edge can therefore be taken one edge later or one edge earlier than the count from the pin gives, and the tag's clear
+is built to accept either (see `Flush tag`_).
+
 Core reset
 ~~~~~~~~~~
 
-The core reset clears all ``clk`` control registers. The data entries of the queues and the hop register of the
-chain are not cleared, because a cleared count or valid masks them. It does not clear the SRAMs, so the tag macros and the volume table are
-then swept to 0, one row per cycle in all macros at once, in 256 cycles. The egress then sends one FLUSH on ``be_*``.
-Fill completions that arrive before the backend answers with FLUSH_DONE are dropped and counted in FILL_DROPS. The
-block is ready once FLUSH_DONE has been taken.
+The core reset clears all ``clk`` control registers except the flush tag and the history that forms its clear (see
+`Flush tag`_). The data entries of the queues and the hop register of the chain are not cleared, because a cleared
+count or valid masks them. It does not clear the SRAMs, so the tag macros and the volume table are then swept to 0,
+one row per cycle in all macros at once, in 256 cycles. The egress then sends one FLUSH on ``be_*``. Fill completions
+that arrive before the backend answers with FLUSH_DONE are dropped and counted in FILL_DROPS. The block is ready once
+FLUSH_DONE has been taken.
 
 ==================  ====================================================================================
 Port                Accepts after a core reset
@@ -155,17 +174,14 @@ the ring side has stopped taking requests for the core before the core can take 
 A core reset alone leaves backend reads outstanding. The FLUSH and the drop of all fill completions before FLUSH_DONE
 reject them. The fill checks of each bank (see `Fill completions and stale fills`_) stay as a second guard.
 
-The ingress takes a FLUSH_DONE only after the FLUSH of the latest core reset has been accepted on ``be_*``, and only
-once. A FLUSH_DONE that comes before that FLUSH, or a second one, is dropped and counted in FILL_DROPS like any other
-completion before FLUSH_DONE. Dropping it is safe, because no READ is sent between a core reset and the FLUSH_DONE
-that ends it (``lk_ready`` is low and every MSHR entry is free), so a stray FLUSH_DONE can never stand for a READ that
-is still outstanding. A second core reset during a flush sends a new FLUSH, and the first FLUSH_DONE that arrives
-after that FLUSH was accepted is taken, even when the backend sent it for the earlier FLUSH. A FLUSH_DONE carries no
-identity, so the core may then take lookups while the backend still owes the FLUSH_DONE of the later FLUSH. READs
-sent in that window could still be outstanding at a third reset, whose FLUSH the owed FLUSH_DONE would answer, and
-their late completions would match new READs of the same entry, block and sectors. The backend therefore accepts no
-READ from the time it accepts a FLUSH until it has sent that FLUSH's FLUSH_DONE. A FLUSH_DONE that echoed a sequence
-number of its FLUSH would make that rule unnecessary; it is not in this design.
+The ingress takes a FLUSH_DONE only after the FLUSH of the latest core reset has been accepted on ``be_*``, only when
+it carries that FLUSH's tag, and only once. Every other FLUSH_DONE is dropped and counted in FILL_DROPS like any other
+completion before FLUSH_DONE. A second core reset during a flush sends a new FLUSH with the next tag, so the
+FLUSH_DONE of the interrupted flush is dropped whenever it arrives, and the block waits for the new FLUSH's own. The
+core takes lookups only once the backend has answered its latest FLUSH, and by the backend's rule every READ accepted
+before that FLUSH has then been completed or cancelled. In release 1.2 a FLUSH_DONE named no FLUSH, so the block
+could take the interrupted flush's FLUSH_DONE, and the backend had to accept no READ while a FLUSH_DONE was owed.
+Section `Flush tag`_ gives the tag, its reset and why that rule is no longer needed.
 
 Ring reset
 ~~~~~~~~~~
@@ -182,7 +198,9 @@ to a new request. A response that the core forms for a request opened before the
 Both resets
 ~~~~~~~~~~~
 
-Both resets together behave as each alone. The order in which they are released is free.
+Both resets together behave as each alone. With both pins low together for at least 8 ``clk`` cycles they also set
+the flush tag to 0 (see `Flush tag`_). They are the power-up reset, and no FLUSH_DONE may be owed across them, nor
+across any shorter overlap of the two pins. The order in which they are released is free.
 
 Resets during a configuration frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,6 +254,227 @@ counters. The reasons for each row are these:
 The clocks are asynchronous. When the core-ready flag falls within a synchronizer's resolution window of edge A,
 either ``rst_n`` outcome can happen, and a signal that changes that close to a sampling edge moves the later steps
 of the trip by one edge of the sampling clock.
+
+Flush tag
+---------
+
+Release 1.3 gives every FLUSH a 4-bit flush tag in bits 3:0, and the backend echoes it in bits 3:0 of the FLUSH_DONE.
+The ingress takes only the FLUSH_DONE that carries the tag of the latest FLUSH accepted on ``be_*``, so it never takes
+the FLUSH_DONE of an interrupted flush in place of its own. The backend may therefore accept READs while a FLUSH_DONE
+is owed, which release 1.2 did not allow. The ports and their widths are those of release 1.2, and the change touches
+only the flush logic of the egress and the ingress and the forming of the tag's clear in the top, all outside the
+lookup pipeline. The bank is unchanged.
+
+Width and bound
+~~~~~~~~~~~~~~~
+
+Let K be the number of later FLUSHes that the backend may accept before it transfers the FLUSH_DONE of an earlier
+FLUSH, whatever order it answers in. The tag counts accepted FLUSHes modulo 2^W. When ``flush_tag`` is the tag of the
+latest FLUSH, the FLUSH accepted j FLUSHes before it carries (``flush_tag`` - j) mod 2^W, which differs from
+``flush_tag`` for 1 <= j < 2^W. A stale FLUSH_DONE that is transferred after the latest FLUSH was accepted has
+1 <= j <= K, so it never carries the awaited tag when 2^W > K.
+
+The bound must count FLUSHes and not the FLUSH_DONEs owed at once. A backend that holds one FLUSH_DONE and answers
+every later FLUSH at once owes at most two at any time, and yet the held one meets its own tag again at the 2^W-th
+later FLUSH. The bound must also count accepted FLUSHes only, because the tag advances only at acceptance.
+
+We take K = 15, so W = 4. Each later FLUSH needs a core reset of its own, so 15 core resets while one FLUSH_DONE is
+held leaves a wide margin, and four flops are a small change to the routed top. The tag uses four of the FLUSH's 62
+bits that were 0.
+
+Tag register and its reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tag state is one register, ``u_egress.flush_tag`` (4 bits), which holds the tag of the latest FLUSH that the
+backend accepted. The egress loads a FLUSH into its port register with ``flush_tag`` + 1, and ``flush_tag`` advances
+by one at the edge at which a FLUSH is transferred on ``be_*``. The FLUSH is held unchanged until it is transferred,
+and ``flush_tag`` changes before then only by a clear, which comes only after the core reset has withdrawn the
+FLUSH. The tag that the backend receives is therefore always the one that the egress records. The
+ingress compares bits 3:0 of each FLUSH_DONE with ``flush_tag``. The copy in the port register is data, masked by
+``be_valid``, and carries no state of its own.
+
+``flush_tag`` has a synchronous clear on ``tag_reset_n``, which the top forms in the ``clk`` domain from the
+synchronizers of both resets:
+
+* ``u_core_reset_sync``, the synchronizer of ``rst_n`` on ``clk``, gives ``core_reset_sync_n``.
+* ``u_tag_reset_sync`` synchronizes ``ring_rst_n`` to ``clk`` in the same way (asynchronous assertion, release
+  through two ``clk`` flops) and gives ``ring_reset_clk_n``. It serves only the tag. The ring side keeps its own
+  synchronizer on ``ring_clk``.
+* ``both_reset_history`` (4 bits) is a shift register that takes in, at every ``clk`` edge, whether both
+  synchronizer outputs are low.
+* ``tag_reset_n`` is low while all four bits of the history are 1.
+
+The tag is therefore cleared at the ``clk`` edge after both synchronizers have been in reset at four edges in a row,
+and again at every further edge while they stay so. Counted as in the interface (edge 0 being the first ``clk`` edge
+with the pin high), a synchronizer output is still low at edges 0 and 1 after its pin rises, because the release
+passes two flops, and it is low at every edge while the pin is low. A release that misses the recovery time is taken
+one edge later, and the output is then low at edge 2 as well. Only the release of ``ring_rst_n`` at
+``u_tag_reset_sync`` can miss it, because that path is asynchronous to ``clk`` (see `Resets`_). A release taken one
+edge early, at a missed removal check, shortens the time instead.
+
+Two resets given one after the other, with no overlap at the pins, leave the tag as it is. The second reset's
+synchronizer output falls only after the first pin has risen, so the edges that see both outputs low are among those
+at which the first synchronizer still holds its reset after its pin rose. These are at most two edges, or three when
+the first release misses recovery. The second assertion is asynchronous to ``clk``, and an edge just before it may
+sample it. That adds the edge before edge 0 only when the first release came just after that edge, and such a
+release cannot then miss recovery at edge 0, a full cycle later. In every case at most three edges in a row see both
+synchronizers in reset, and the clear needs four. This holds whichever reset comes first and however soon the
+second follows. Release 1.3 as first drawn cleared the tag at any single edge with both outputs low, so two such
+resets could clear it (*Strathspey-BCT design review*, LF-7). The history closes that.
+
+The power-up reset holds both pins low together for at least 8 ``clk`` cycles. Both outputs are low from the later
+assertion until after edge 0 of the earlier release, so at least eight edges see both low, and only the first of
+them can sample the assertion late. At least seven edges therefore count, three more than the clear needs, and the
+tag is cleared at four edges or more. An overlap shorter than 8 cycles may clear the tag or leave it as it was. Any
+overlap of the pins, however short, counts as both resets together for the rule that no FLUSH_DONE is owed across
+them. Either outcome is then safe, because the block takes the FLUSH_DONE that echoes the tag of its next FLUSH,
+whatever that tag is (see `No wait for ever and no stale FLUSH_DONE`_).
+
+``tag_reset_n`` rises one edge after the first synchronizer output rises. If the core is released first, the tag is
+cleared for the last time at edge 2 of that release, which is also the last edge at which the top's core reset
+register holds the rest of the core in reset, and no FLUSH is offered before edge 260. If the ring is released first,
+the core is still in reset and no FLUSH can be transferred, so the tag stays 0. A release of ``ring_rst_n`` taken one
+edge later or earlier at ``u_tag_reset_sync`` changes nothing, for the same reason.
+
+The two flops of ``u_tag_reset_sync`` are cleared by ``ring_rst_n``. ``both_reset_history`` has no reset and fills
+from its input, so at power-up and after scan shift it holds unknown or shifted data, and so may the tag. Once both
+pins are low, both synchronizer outputs are 0 whatever their flops held, the history takes in known ones at every
+edge, and it holds four of them after four edges. The tag is cleared at the next edge, and after the release the
+history takes in zeros. Both resets together therefore leave the history, ``tag_reset_n`` and the tag free of X in
+a four-state simulation. A reset alone would leave the tag unknown, because the clear never acts without the other,
+and this is why the power-up reset must be both together. Before it the tag and the history are X, and the four-state
+check after reset gives both resets from the start.
+
+Neither reset alone touches ``flush_tag``, nor do two resets one after the other. This departs from release 1.2, in
+which the core reset cleared every ``clk`` register (*Strathspey-BCT interface*, section Resets). A FLUSH_DONE of an
+earlier FLUSH can still be owed across a core reset alone, and a tag cleared by it could meet that FLUSH_DONE's tag at
+the next FLUSH. A ring reset alone says nothing about the backend, and clearing the tag while the block waits for a
+FLUSH_DONE would leave it waiting for ever. Only both resets together, the power-up case, may restart the count, and
+the one rule that this puts on the neighbours is that no FLUSH_DONE is owed across them. The backend is reset with
+them.
+
+Each reset at any time
+~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ======================================  ======================================================
+Reset               When                                    Outcome
+==================  ======================================  ======================================================
+``rst_n``           before a FLUSH is offered (in the       tag kept; the FLUSH after the reset carries
+                    sweep, or with the block ready)         ``flush_tag`` + 1
+``rst_n``           FLUSH offered, not yet accepted         tag kept; ``be_valid`` falls at the first edge, the
+                                                            FLUSH is withdrawn and uses no tag, and the next
+                                                            FLUSH carries the same tag
+``rst_n``           FLUSH transferred at the edge at        tag advances at that edge, because the transfer takes
+                    which the reset takes effect            place; the next FLUSH carries the tag after it, and
+                                                            the interrupted FLUSH's FLUSH_DONE is stale
+``rst_n``           FLUSH_DONE owed, for the latest FLUSH   tag kept; the owed FLUSH_DONE carries an older tag
+                    or an earlier one                       than the next FLUSH and is dropped whenever it comes
+``rst_n``           awaited FLUSH_DONE transferred at the   tag kept; the transfer takes place and the reset
+                    edge at which the reset takes effect    clears its effect, and the block waits for the next
+                                                            FLUSH's own FLUSH_DONE
+``ring_rst_n``      any time, with a FLUSH offered or a     tag kept; ``u_tag_reset_sync`` is cleared, but with
+                    FLUSH_DONE owed                         the core out of reset no edge sees both synchronizers
+                                                            in reset, and the flush goes on as without the reset
+both, in turn       no overlap at the pins, in either       tag kept, because at most three edges see both
+                    order, the second asserted at or after  synchronizers in reset and the clear needs four
+                    the first's release, however soon
+both together       any time, both pins low together for    tag cleared to 0. An offered FLUSH is withdrawn. A
+                    at least 8 ``clk`` cycles               FLUSH transferred at the edge at which the core reset
+                                                            takes effect advances the tag, and the clear that
+                                                            follows sets it to 0. The next FLUSH carries tag 1,
+                                                            and no FLUSH_DONE may be owed across them.
+both together       pins low together for less than 8       tag cleared to 0 or left as it was, and either is safe
+                    ``clk`` cycles                          because no FLUSH_DONE may be owed across them
+==================  ======================================  ======================================================
+
+Order of FLUSH_DONEs
+~~~~~~~~~~~~~~~~~~~~
+
+The backend may answer the FLUSHes that it owes in any order, within the bound. The block awaits one FLUSH_DONE at a
+time and takes it by its tag, so the order of the others does not matter, and each of them is dropped. The backend
+still sends the READ_DONE of every READ accepted before a FLUSH, or cancels the READ, ahead of that FLUSH's
+FLUSH_DONE.
+
+No wait for ever and no stale FLUSH_DONE
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take any pattern of resets in which the backend keeps the bound and owes no FLUSH_DONE across both resets together,
+that is, across any overlap of the two pins. Number the FLUSHes accepted since the latest such overlap from 1, and
+let t be the tag that it left (0 after the power-up reset, possibly another value after a shorter overlap).
+
+#. ``flush_tag`` is (t + n) mod 16 once n FLUSHes have been accepted. Each FLUSH is offered with ``flush_tag`` + 1
+   and advances it at the edge at which it is transferred, the edge at which a core reset takes effect included. A
+   FLUSH withdrawn by a reset is never transferred and advances nothing. A reset alone never clears the tag, and
+   neither do two resets one after the other with no overlap at the pins. The FLUSH numbered n therefore carries
+   (t + n) mod 16.
+#. Let L, numbered n, be the latest FLUSH accepted, and A the edge at which it was accepted. From A on, until the
+   next core reset, the ingress takes the first FLUSH_DONE that carries (t + n) mod 16.
+#. The backend sends exactly one FLUSH_DONE for L, at edge A or later, and it carries (t + n) mod 16. No FLUSH_DONE
+   with that tag can come first (step 4), so the block takes L's own FLUSH_DONE when it comes and does not wait for
+   ever. Only a further core reset can delay it, and that makes a new latest FLUSH, for which the same holds.
+#. Any other FLUSH_DONE transferred from A on answers an earlier FLUSH, numbered n - j. L is one of the j FLUSHes
+   that the backend accepted after that FLUSH and before it transferred the FLUSH_DONE, so 1 <= j <= 15, and the
+   FLUSH_DONE carries (t + n - j) mod 16, which is not (t + n) mod 16. It is dropped. FLUSH_DONEs of FLUSHes from
+   before the overlap are not sent, by the rule on both resets, and the backend sends no FLUSH_DONE for a FLUSH that
+   it did not accept. A FLUSH_DONE transferred before A is dropped whatever its tag.
+#. The FLUSH_DONE that the block takes is therefore L's own. Every READ accepted before L, which includes every READ
+   accepted before an earlier FLUSH, was completed or cancelled ahead of it. The block sends no READ between a core
+   reset and the FLUSH_DONE that it takes, because ``lk_ready`` is low and every MSHR entry is free, so every
+   READ_DONE that follows the take answers a READ that the block sent after the take.
+
+The third-reset case of release 1.2 no longer arises. After a second core reset the interrupted flush's FLUSH_DONE
+carries the older tag and is dropped, so the block waits for the second FLUSH's own, and READs sent after that are
+newer than the second FLUSH. At a third reset a FLUSH_DONE still owed for the second FLUSH carries its tag, not the
+third FLUSH's, and is dropped too. The READs sent before the third FLUSH are completed or cancelled ahead of that
+FLUSH's own FLUSH_DONE, so none of their completions follows the take. The backend rule of release 1.2 that no READ
+is accepted while a FLUSH_DONE is owed is therefore withdrawn.
+
+The argument needs no rule on resets that are each alone at the pins. Every clear of the tag needs both
+synchronizers in reset at four edges in a row, which only an overlap of the pins gives, and the rule on both resets
+covers every overlap.
+
+Counters
+~~~~~~~~
+
+Every stale completion is dropped with ``fill_ready`` kept high and counted:
+
+================================================  ==================  ==================================
+Completion                                        Outcome             Counted in
+================================================  ==================  ==================================
+FLUSH_DONE transferred before edge A of the       dropped             FILL_DROPS
+latest FLUSH, whatever its tag
+FLUSH_DONE from edge A on with another tag        dropped             FILL_DROPS
+(that of an earlier FLUSH)
+FLUSH_DONE after the one taken, whatever its tag  dropped             FILL_DROPS
+READ_DONE before the FLUSH_DONE taken             dropped             FILL_DROPS
+READ_DONE after the FLUSH_DONE taken              to its bank         STALE of that bank, when the bank's
+                                                                      checks reject it
+completion of a reserved type                     dropped             FILL_DROPS
+================================================  ==================  ==================================
+
+``fill_ready`` is low during the core reset and the sweep, so no completion is transferred then. One that the backend
+holds over that time is counted as above once it is transferred. The core reset clears both counters, so they count
+from the latest core reset.
+
+Release 1.2 base
+~~~~~~~~~~~~~~~~
+
+The 1.2 base sends every FLUSH with bits 61:0 at 0 and ignores bits 61:0 of a FLUSH_DONE. It has none of
+``flush_tag``, ``u_tag_reset_sync`` and ``both_reset_history``, its core reset clears every ``clk`` register, and both
+resets together do what each does alone. It takes the first FLUSH_DONE transferred at edge A or later, whichever FLUSH
+it answers, so its backend must accept no READ while a FLUSH_DONE is owed (*Strathspey-BCT design review*, R3-1). The
+bound of 15 later FLUSHes and the rule on both resets do not apply to it.
+
+Implementation as an ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is made as an ECO on the routed 1.2 top, as the *Strathspey-BCT statement of work*, section Sign-off,
+asks. The 1.2 RTL, bench, scripts and sign-off configurations stay as they are, so ``make`` still rebuilds and signs
+off the 1.2 base. The RTL change is a patch in ``eco/``, which make applies to a copy of the RTL, and the ECO has
+its own sign-off configuration with the same limits, a ``[frozen]`` table and its own targets. Its functional
+constraints are those of release 1.2 with one exception added, for the release of ``ring_rst_n`` at
+``u_tag_reset_sync`` (see `Resets`_). The ECO removes the fill from the routed 1.2 top, places the new cells, repairs
+and fills again. The cells added, moved and resized and the nets routed again are in the release 1.3 ECO run record.
 
 Pipeline and hit latency
 ------------------------
@@ -499,7 +738,7 @@ budgets`_). A bank that stalls fills
 only its own queue, and once that queue is full ``lk_ready`` falls. Fill completions go to the bank that their id
 names through a queue for that bank (four entries). Each queue sends to its bank only while the registered copy of
 that bank's ready is high. Fill completions of another type, all completions before FLUSH_DONE and every FLUSH_DONE
-that is not awaited are dropped and counted.
+that is not awaited (before its FLUSH was accepted, with another tag, or after the one taken) are dropped and counted.
 
 The ingress passes the volume's enable and write-around bits to the bank with the lookup. The bank treats a write to a
 disabled volume as a write-around write.
@@ -518,7 +757,8 @@ banks is free.
 Backend messages enter a 64-entry FIFO (``fakeregfile_64x64``, one read and one write port), and the egress moves a
 message into it only when it has room. The FIFO therefore cannot overflow, whatever ``MSHR_ENTRIES`` is. The egress
 adds the bank bits to slots and ids. It sends ``miss_done`` to a bank when that bank's FILL_ANSWER is accepted on
-``be_*``. After the sweep that follows a core reset it sends one FLUSH as the first message.
+``be_*``. After the sweep that follows a core reset it sends one FLUSH as the first message, with the flush tag (see
+`Flush tag`_).
 
 Ring interface
 --------------
@@ -553,7 +793,7 @@ station. The hop register costs a cycle a frame, which the ring interface waits 
 Scan and clock gating
 ---------------------
 
-The design has full scan. Every flop except those of the two reset synchronizers is a scan flop.
+The design has full scan. Every flop except those of the reset synchronizers is a scan flop.
 Chains hold at most 2,000 flops and are stitched by location after a first global placement. Each bank has four
 chains, which pass through the top's scan ports (bits 4b+3 to 4b for bank b). These ports are on the top's west
 edge at the north end of their bank's slice, beside the bank's own scan pins. The top has four chains on bits 19 to
@@ -564,6 +804,15 @@ The first estimate was about 6,150 flops a bank and 3,080 at the top. At 8 MSHR 
 floorplan run, about 1,960 a chain, which is close to the limit of 2,000. A lockup latch is placed where a chain
 passes from the ``clk`` tree to the ``ring_clk`` tree. The chains that pass through a bank have no top flops, so they
 cross no tree at the bank boundary.
+
+Release 1.3 adds eight scan flops to the top, the four of ``u_egress.flush_tag`` and the four of
+``both_reset_history``. The history flops are plain scan flops with no reset. The two flops of ``u_tag_reset_sync``
+have an asynchronous clear and stay off the chains, like the other reset synchronizers. At release 1.2 the top's four
+chains held 7,978 flops of their 8,000 places (*Strathspey-BCT integration notes*, section Scan), with 11 free places
+on each of chains 18 and 19. The eight new flops fit in those 22 places, within the limit of 2,000 flops a chain, so
+no limit changes. The ECO adds them on the routed 1.2 layout, and its run record gives the chain of each new flop
+and any flop moved between chains. After scan shift the tag and the history hold shifted data, so both resets must
+be given together, with both pins low for at least 8 ``clk`` cycles, before functional use.
 
 Clock gates are instances of one ICG wrapper, whose test enable is ``scan_en``, so all gates are open in shift. The
 per-set gates of the pseudo-LRU are the main use.
