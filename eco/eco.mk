@@ -137,3 +137,11 @@ eco-changes: $(ECO_BUILD)/6_final.v $(ECO_BASE)/6_final.v scripts/eco_change_lis
 	python3 scripts/eco_change_list.py --base $(ECO_BASE)/6_final.v --eco $(ECO_BUILD)/6_final.v --output $(ECO_BUILD)/changes.txt
 	@cmp -s $(ECO_BUILD)/changes.txt $(ECO_CHANGES) && echo "pass eco-changes: $(ECO_CHANGES) is the list just made" || \
 		{ echo "FAIL eco-changes: $(ECO_CHANGES) differs from $(ECO_BUILD)/changes.txt"; diff $(ECO_CHANGES) $(ECO_BUILD)/changes.txt | head -n 20; false; }
+
+# LAYOUT PICTURE
+# The ECO layout with the cells that the change list adds in red, for the documents. It reads the layout as it stands.
+.PHONY: eco-layout-image
+eco-layout-image:
+	$(LAYOUT_PICTURE_PYTHON) scripts/layout_pictures.py $(ECO_BUILD)/6_final.def doc/images/bct_top_eco.png \
+	  --partition bct_bank=$(CHECK_BANK_DEF) --highlight $(ECO_CHANGES) \
+	  $(foreach lef,$(LAYOUT_PICTURE_LEF) $(CHECK_TOP_LEF) $(CHECK_BANK_LEF),--lef $(lef))

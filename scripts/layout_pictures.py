@@ -17,6 +17,8 @@ parser.add_argument("--lef", action="append", default=[], help="LEF with the mas
 parser.add_argument("--partition", action="append", default=[], metavar="MASTER=DEF",
                     help="hardened partition, outlined and drawn from its own final DEF")
 parser.add_argument("--width", type=int, default=800)
+parser.add_argument("--highlight", metavar="LIST",
+                    help="change list whose added cells are drawn in red, each enlarged by a micron so that it shows")
 args = parser.parse_args()
 
 
@@ -82,6 +84,12 @@ def read_def(path):
 
 
 units, die_box, placements = read_def(args.def_file)
+highlighted = set()
+if args.highlight:
+    with open(args.highlight) as source:
+        highlighted = {line.split()[1].replace("\\", "") for line in source if line.startswith("added ")}
+    if not highlighted:
+        fail(f"{args.highlight} lists no added cell")
 partitions = {}
 for option in args.partition:
     master, _, path = option.partition("=")
@@ -105,6 +113,7 @@ partition_layer = layout.layer(3, 0)
 macro_layer = layout.layer(4, 0)
 backing_layer = layout.layer(5, 0)
 label_layer = layout.layer(6, 0)
+highlight_layer = layout.layer(7, 0)
 
 top.shapes(die_layer).insert(die_box)
 cells = db.Region()
@@ -124,9 +133,15 @@ def draw(placements, outer, inside):
                 labels.append((name, box, "macro"))
         elif not re.match(r"(FILLER|DECAP)", master):
             cells.insert(box)
+            if name in highlighted and not inside:
+                top.shapes(highlight_layer).insert(box.enlarged(units, units))
+                found.add(name)
 
 
+found = set()
 draw(placements, db.Trans(), False)
+if highlighted - found:
+    fail(f"{len(highlighted - found)} added cells of {args.highlight} are not in {args.def_file}")
 top.shapes(cell_layer).insert(cells.merged())
 
 # LABELS
@@ -182,6 +197,7 @@ styles = [
     (cell_layer, 0xdedede, 0xdedede, 0, 0),
     (macro_layer, 0xa9bfe6, 0x2a4f8f, 0, 1),
     (partition_layer, 0xffffff, 0x7a5c1e, 1, 2),
+    (highlight_layer, 0xd62728, 0xd62728, 0, 0),
     (die_layer, 0xffffff, 0x000000, 1, 2),
     (backing_layer, 0xffffff, 0xffffff, 0, 0),
     (label_layer, 0x202020, 0x202020, 0, 0),
