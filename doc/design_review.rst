@@ -515,8 +515,8 @@ is closed when its run exists and passes, and each stays open until then.
        READ's late completion is accepted. A tag that advanced at each FLUSH offered would also spend tags on
        FLUSHes withdrawn by a reset and wrap in the same way, even with a backend that answers in order.
      - The tag advances only at an accepted FLUSH. The bound is the number of later FLUSHes that the backend may
-       accept before it transfers an earlier FLUSH's FLUSH_DONE, in any order of answers, and the width follows from
-       it (K = 15, 4 bits).
+       accept up to and including the edge at which it transfers an earlier FLUSH's FLUSH_DONE (inclusive since
+       SR-1), in any order of answers, and the width follows from it (K = 15, 4 bits).
      - ``flush_reset`` case ``wrap`` (15 later FLUSHes accepted, the oldest FLUSH's FLUSH_DONE last), and the bench's
        backend, which answers FLUSHes out of order where the interface allows it. Open.
    * - EC-3
@@ -544,6 +544,79 @@ is closed when its run exists and passes, and each stays open until then.
        2,000 a chain (22 free places in the 1.2 top, 11 on each of chains 18 and 19). Flops moved between chains, if
        any, are listed.
      - The own scan check and the shift simulation on the ECO layout. Open.
+
+Review of the changed specification
+-----------------------------------
+
+The changed specification was reviewed before the RTL, looking for faults at resets and mode changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SR-1
+     - medium
+     - A stale FLUSH_DONE is taken at the exact limit of the bound. After both resets the tag is 0. F1 is accepted
+       with tag 1 and its FLUSH_DONE is held. Fifteen core resets follow, each with its FLUSH accepted and answered
+       at once, and the tag comes back to 0. After one more core reset F17 is offered with tag 1 at edge 260, and
+       F1's FLUSH_DONE is transferred at the edge at which F17 is accepted. ``flush_tag`` and ``flush_sent`` both
+       become 1 at that edge, and at the next edge the ingress compares tag 1 with ``flush_tag`` 1 and takes it.
+       F17's own FLUSH_DONE is then dropped, and READs accepted before F17 may complete after the take (R3-1
+       again). The interface allowed at most 15 later FLUSHes before the transfer, and the take rule includes edge
+       A, so a 16th later FLUSH could be accepted at the transfer edge.
+     - The bound is inclusive. The backend accepts at most 15 later FLUSHes up to and including the edge at which
+       it transfers an earlier FLUSH's FLUSH_DONE. The interface (Rules for the neighbours), the specification
+       (Width and bound, and the step of No wait for ever and no stale FLUSH_DONE that took the latest FLUSH as
+       accepted before the transfer) and the integration notes (Neighbours) say so.
+     - ``flush_reset`` case ``wrap``, with the oldest FLUSH_DONE at the edges around edge A of the 16th later
+       FLUSH, at each of which the backend keeps the inclusive bound. The case is in the release 1.3 bench. Open.
+   * - SR-2
+     - medium
+     - A ring reset given inside a core reset clears the tag. After the power-up reset F1 is accepted with tag 1 and
+       its FLUSH_DONE is owed. ``rst_n`` is held low for 60 cycles and ``ring_rst_n`` low for 40 ns inside it, so
+       the history fills and the tag is cleared. F2 then carries tag 1 again and takes F1's owed FLUSH_DONE. The
+       interface's row that ``ring_rst_n`` at any time keeps the tag was wrong for this case, where the
+       specification's own row said "with the core out of reset". Overlapping resets are both resets together,
+       which bind the neighbours to owe no FLUSH_DONE across them.
+     - The interface's row now covers ``ring_rst_n`` alone, with ``rst_n`` high, and says that a ring reset that
+       overlaps a core reset is both resets together. The specification's section Resets says that each reset can
+       be given alone at any time and that any overlap counts as both together. The integration notes (Clocks and
+       resets) state the interlock. ``ring_rst_n`` must not be asserted while ``rst_n`` is low unless no FLUSH_DONE
+       is owed, that is, unless the backend is reset with them.
+     - ``flush_reset`` case ``both_resets``, in which the bench gives an overlap of the pins only under the rule.
+       Open.
+   * - SR-3
+     - low
+     - The interface's Resets table said that ``rst_n`` clears every ``clk`` register except the flush tag. The
+       four flops of ``both_reset_history`` and the two of ``u_tag_reset_sync`` are ``clk`` registers that
+       ``rst_n`` does not clear. The row of ``ring_rst_n`` named only the ``ring_clk`` side, and ``ring_rst_n``
+       also clears ``u_tag_reset_sync``, which is on ``clk``.
+     - Both rows name all three registers, and the specification's sections Resets and Core reset say the same.
+     - The own four-state reset check (reset X) on the ECO layout. Open.
+   * - SR-4
+     - low
+     - The specification said that removal at ``u_tag_reset_sync`` is not checked because the hold check between
+       the clocks is a false path. That is true in the functional mode only. In shift the path was timed, and it
+       failed sign-off's removal check on the first ECO layout (-0.352 ns at SS).
+     - The shift constraints add a hold false path from ``ring_rst_n`` to the two flops, since the pin is static in
+       shift, so removal there is unchecked in both modes. The specification's section Resets says so.
+     - Sign-off's slack check on the ECO layout in both modes, in which removal in shift must pass. Open.
+   * - SR-5
+     - low
+     - Found by reasoning and not shown in a run. The limit of three edges for two resets with no overlap rests on
+       the release of ``ring_rst_n`` reaching ``u_tag_reset_sync`` within a ``clk`` cycle. The first form of the
+       ECO's exception allowed up to one ``clk`` period inside the block, so with enough clock skew at the history
+       flops a fourth edge was possible in principle, and with it a clear of the tag.
+     - The functional constraints bound the path to 4,500 ps without clock latency, 500 ps inside after the
+       4,000 ps outside. The specification's sections Resets and Flush tag give the bound and why the count needs
+       it.
+     - Sign-off's slack check on the ECO layout (the maximum delay path from ``ring_rst_n`` to the two flops of
+       ``u_tag_reset_sync``). Open.
 
 Found while writing the release 1.3 specification
 -------------------------------------------------

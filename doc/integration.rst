@@ -480,7 +480,9 @@ Ports                                           Clock         Direction         
 
 The minimum delay outside is 0 ps for every port, the releases of both resets included, whose recovery and removal
 are checked at their synchronizers (*Strathspey-BCT specification*, section Resets). In the shift mode every
-port, the resets included, has 4.0 ns outside.
+port, the resets included, has 4.0 ns outside. In release 1.3 the release of ``ring_rst_n`` also reaches
+``u_tag_reset_sync``, its second synchronizer, on ``clk``. That path is asynchronous to ``clk``, so the functional
+mode bounds it to 500 ps inside after the 4.0 ns outside, and removal there is checked in neither mode.
 
 Partition budgets in place
 --------------------------
@@ -855,8 +857,9 @@ for the neighbours. The testbench models them, and a neighbour that breaks one c
 * The backend answers each FLUSH that it accepts with exactly one FLUSH_DONE, which copies the FLUSH's tag from
   ``be_data`` bits 3:0 into ``fill_data`` bits 3:0, and sends no other FLUSH_DONE. After it, the backend sends no
   READ_DONE for a READ accepted before that FLUSH. It may answer the FLUSHes that it owes in any order.
-* After accepting a FLUSH, the backend accepts at most 15 later FLUSHes before it transfers that FLUSH's FLUSH_DONE.
-  The bound counts FLUSHes, not FLUSH_DONEs owed at once.
+* After accepting a FLUSH, the backend accepts at most 15 later FLUSHes up to and including the edge at which it
+  transfers that FLUSH's FLUSH_DONE. A FLUSH accepted at that very edge counts. The bound counts FLUSHes, not
+  FLUSH_DONEs owed at once.
 * No FLUSH_DONE is owed across both resets together, so the backend is reset with them. Any overlap of the two
   pins, however short, counts as both together. Each reset alone keeps the flush tag at any time, also when the other
   follows right after its release.
@@ -881,9 +884,12 @@ synchronizer inside the macro. Each must stay low for the minimum time that the 
 running clock, so both clocks must run during reset. Either reset can be given alone or both together. Each must be
 released by a register on its own clock. Both together are the power-up reset. Both pins must then be low together
 for at least 8 ``clk`` cycles, and the backend must be reset with them, because they restart the flush tag and no
-FLUSH_DONE may be owed across them. Give both together in this way at power-up and after scan shift. Counted from
-the first rising edge with the pin high, ring frames are passed from edge 2 and taken from edge 3, and ``fill_*`` is
-taken from ``clk`` edge 260 (*Strathspey-BCT interface*, section Resets, gives every port).
+FLUSH_DONE may be owed across them. Give both together in this way at power-up and after scan shift. Any overlap of
+the two pins, however short, is both resets together, so ``ring_rst_n`` must not be asserted while ``rst_n`` is low
+unless no FLUSH_DONE is owed, that is, unless the backend is reset with them. The same holds for ``rst_n`` asserted
+while ``ring_rst_n`` is low. A ring reset given alone, with ``rst_n`` high, keeps the flush tag at any time. Counted
+from the first rising edge with the pin high, ring frames are passed from edge 2 and taken from edge 3, and
+``fill_*`` is taken from ``clk`` edge 260 (*Strathspey-BCT interface*, section Resets, gives every port).
 
 After ``rst_n`` the macro sweeps its tables for 256 cycles and then sends a FLUSH on ``be_*``. ``lk_ready`` stays low
 until the backend has answered with FLUSH_DONE, so the front end sees the block ready a little over 256 ``clk``

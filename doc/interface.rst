@@ -141,9 +141,11 @@ These rules bind the NVMe front end, the fabric and the DMA engines. The testben
   bits 3:0, and sends no other FLUSH_DONE. It sends the READ_DONE of every READ accepted before the FLUSH ahead of
   that FLUSH_DONE, or cancels the READ, so no such READ_DONE ever follows it on ``fill_*``. It may answer the
   FLUSHes that it owes in any order.
-* After it accepts a FLUSH, the backend accepts at most 15 later FLUSHes before it transfers that FLUSH's
-  FLUSH_DONE, whatever order it answers in. The bound counts FLUSHes, not FLUSH_DONEs owed at once, because one
-  FLUSH_DONE held while every later FLUSH is answered at once would meet its own tag again at the 16th later FLUSH.
+* After it accepts a FLUSH, the backend accepts at most 15 later FLUSHes up to and including the edge at which it
+  transfers that FLUSH's FLUSH_DONE, whatever order it answers in. A FLUSH accepted at that very edge counts, because
+  the block compares a FLUSH_DONE transferred at the edge at which a FLUSH is accepted with that FLUSH's tag. The
+  bound counts FLUSHes, not FLUSH_DONEs owed at once, because one FLUSH_DONE held while every later FLUSH is answered
+  at once would meet its own tag again at the 16th later FLUSH.
 * The backend may accept READs while a FLUSH_DONE is owed. Release 1.2 did not allow this.
 * No FLUSH_DONE is owed across both resets together, which is any time at which both pins are low at once, for
   however short a time (see Resets). The backend is reset with them and forgets every FLUSH that it accepted before,
@@ -381,7 +383,11 @@ Resets
 ====================  =====================  ====================================================================
 Reset                 Minimum low time       Effect
 ====================  =====================  ====================================================================
-``rst_n``             4 ``clk`` cycles       Clears every ``clk`` register except the flush tag, which it keeps.
+``rst_n``             4 ``clk`` cycles       Clears every ``clk`` register except the flush tag and the six flops
+                                             that form its clear. It keeps the tag. The four flops of
+                                             ``both_reset_history`` have no reset and fill from their input. The
+                                             two flops of ``u_tag_reset_sync``, the ring reset's synchronizer on
+                                             ``clk``, are cleared by ``ring_rst_n`` only.
                                              The tag macros and the volume table are then swept to 0 in 256
                                              cycles, and a FLUSH is sent on ``be_*``.
                                              ``lk_ready``, ``fill_ready``, ``hit_valid`` and ``be_valid`` fall
@@ -389,10 +395,11 @@ Reset                 Minimum low time       Effect
                                              edge still takes place, and the reset then clears what it started
                                              in the block. Fill completions before the FLUSH_DONE that is taken
                                              are dropped and counted in FILL_DROPS.
-``ring_rst_n``        4 ``ring_clk``         Clears the ring interface's ``ring_clk`` side. ``ring_out_valid`` is
-                      cycles                 low in reset and frames that enter are lost. A response from the core
-                                             for a request opened before the reset is dropped. It keeps the flush
-                                             tag.
+``ring_rst_n``        4 ``ring_clk``         Clears the ring interface's ``ring_clk`` side and the two ``clk``
+                      cycles                 flops of ``u_tag_reset_sync``. ``ring_out_valid`` is low in reset
+                                             and frames that enter are lost. A response from the core for a
+                                             request opened before the reset is dropped. Alone, with ``rst_n``
+                                             high, it keeps the flush tag.
 both together         8 ``clk`` cycles       As each alone, and the flush tag is set to 0. This is the power-up
                       with both pins low     reset. No FLUSH_DONE may be owed across it, nor across any shorter
                       together               overlap of the pins.
@@ -457,8 +464,9 @@ edge at which the reset takes effect            FLUSH after the reset carries th
 ``rst_n`` with the awaited FLUSH_DONE           The transfer takes place and the reset clears its effect. The
 transferred at the edge at which the reset      block waits for the FLUSH_DONE of the FLUSH after the reset.
 takes effect
-``ring_rst_n``, at any time                     The tag is kept, and a FLUSH that is offered or a FLUSH_DONE that
-                                                is owed goes on as without the reset.
+``ring_rst_n`` alone, with ``rst_n`` high,      The tag is kept, and a FLUSH that is offered or a FLUSH_DONE that
+at any time                                     is owed goes on as without the reset. A ring reset that overlaps a
+                                                core reset is both resets together (rows below).
 each alone, one right after the other, with no  The tag is kept, in either order and however soon the second
 overlap at the pins                             reset is asserted after the first is released.
 both together for at least 8 ``clk`` cycles,    The tag is set to 0, also when a FLUSH is transferred at the edge
@@ -474,9 +482,11 @@ must be low together for at least 8 ``clk`` cycles, and each for its own minimum
 set the tag to 0 or leave it as it was, and either is safe under that rule, because the block then takes the
 FLUSH_DONE that echoes the tag of its next FLUSH, whatever that tag is.
 
-Each reset alone keeps the tag at any time. This includes two resets given one right after the other with no
-overlap at the pins, in either order. The tag is cleared only after both reset synchronizers have been in reset at
-four ``clk`` edges in a row, and such a pair gives at most three (*Strathspey-BCT specification*, section Flush tag).
+Each reset alone keeps the tag at any time, and so do two resets given one right after the other with no overlap at
+the pins, in either order. Alone means with the other pin high throughout, so a ring reset given while ``rst_n`` is
+low is both resets together, however short the overlap. The tag is cleared only after both reset synchronizers have
+been in reset at four ``clk`` edges in a row, and such a pair gives at most three (*Strathspey-BCT specification*,
+section Flush tag).
 
 The flush tag and the four flops that form its clear are on the scan chains. After scan shift they hold shifted
 data, so both resets must be given together, with both pins low for at least 8 ``clk`` cycles, before functional
@@ -487,7 +497,8 @@ for stations 1 to 6 and passes other frames on. STATUS and BUSY_COUNT live on th
 at any time and are cleared by the ring reset. A request that was open when the core reset began is answered busy,
 unless the ring side had already sampled its acknowledge while the core was ready, and then it gets the core's answer
 (specification, section Resets during a configuration frame). Either way it may have taken effect, and the core reset
-clears its effect. Each reset can be given alone, at any time, or both together.
+clears its effect. Each reset can be given alone at any time, or both together, and any overlap of the pins counts
+as both together.
 
 Release 1.2 base
 ----------------

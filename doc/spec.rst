@@ -88,8 +88,10 @@ across it are bounded to one ``clk`` period (1,111 ps) and has no hold check. Th
 Resets
 ------
 
-``rst_n`` resets the core (everything on ``clk`` except the flush tag) and ``ring_rst_n`` resets the ring side of the
-ring interface. Each can be given alone, at any time, or both together, and both together also clear the flush tag.
+``rst_n`` resets the core (everything on ``clk`` except the flush tag, the history that forms its clear and the
+second synchronizer of the ring reset) and ``ring_rst_n`` resets the ring side of the ring interface. Each can be
+given alone at any time, or both together, and both together also clear the flush tag. Any overlap of the two pins,
+however short, counts as both resets together.
 Each asserts asynchronously at its pin and is released through a two-flop synchronizer in its own domain. The ring
 reset is also synchronized to ``clk`` by a second synchronizer, which serves only the flush tag. These three
 synchronizers are the only registers with an asynchronous reset.
@@ -138,21 +140,24 @@ hold repair after the tree delays the path from each pin to its synchronizer unt
 The second synchronizer of the ring reset, ``u_tag_reset_sync``, is clocked by ``clk``. The release of ``ring_rst_n``
 is timed to ``ring_clk`` and so arrives asynchronously to ``clk``, and the two flops resolve it, as the handshake
 synchronizers of the ring interface do. The ECO's functional constraints add one exception for this path, a maximum
-delay of 5,111 ps without clock latency from ``ring_rst_n`` to the two flops. That is the 4,000 ps outside share of
-``ring_rst_n`` and one ``clk`` period (1,111 ps) inside, the bound of the other crossings. Removal is not checked on
-this path, because the hold check from ``ring_clk`` to ``clk`` is already a false path. A release close to a ``clk``
-edge can therefore be taken one edge later or one edge earlier than the count from the pin gives, and the tag's clear
-is built to accept either (see `Flush tag`_).
+delay of 4,500 ps without clock latency from ``ring_rst_n`` to the two flops. That is the 4,000 ps outside share of
+``ring_rst_n`` and 500 ps inside, so the release reaches both flops well within a ``clk`` cycle, which the count of
+the tag's clear relies on (see `Flush tag`_). Removal is not checked on this path in either mode. In the functional
+mode the hold check from ``ring_clk`` to ``clk`` is already a false path. The shift constraints add a hold false path
+from ``ring_rst_n`` to the two flops, because the pin is static in shift. Without it, removal there was timed in shift
+and failed on the first ECO layout (*Strathspey-BCT design review*, SR-4). A release close to a ``clk`` edge can
+therefore be taken one edge later or one edge earlier than the count from the pin gives, and the tag's clear is built
+to accept either (see `Flush tag`_).
 
 Core reset
 ~~~~~~~~~~
 
-The core reset clears all ``clk`` control registers except the flush tag and the history that forms its clear (see
-`Flush tag`_). The data entries of the queues and the hop register of the chain are not cleared, because a cleared
-count or valid masks them. It does not clear the SRAMs, so the tag macros and the volume table are then swept to 0,
-one row per cycle in all macros at once, in 256 cycles. The egress then sends one FLUSH on ``be_*``. Fill completions
-that arrive before the backend answers with FLUSH_DONE are dropped and counted in FILL_DROPS. The block is ready once
-FLUSH_DONE has been taken.
+The core reset clears all ``clk`` control registers except the flush tag, the history that forms its clear and the two
+flops of ``u_tag_reset_sync``, which the ring reset clears (see `Flush tag`_). The data entries of the queues and the
+hop register of the chain are not cleared, because a cleared count or valid masks them. It does not clear the SRAMs,
+so the tag macros and the volume table are then swept to 0, one row per cycle in all macros at once, in 256 cycles.
+The egress then sends one FLUSH on ``be_*``. Fill completions that arrive before the backend answers with FLUSH_DONE
+are dropped and counted in FILL_DROPS. The block is ready once FLUSH_DONE has been taken.
 
 ==================  ====================================================================================
 Port                Accepts after a core reset
@@ -268,11 +273,18 @@ lookup pipeline. The bank is unchanged.
 Width and bound
 ~~~~~~~~~~~~~~~
 
-Let K be the number of later FLUSHes that the backend may accept before it transfers the FLUSH_DONE of an earlier
-FLUSH, whatever order it answers in. The tag counts accepted FLUSHes modulo 2^W. When ``flush_tag`` is the tag of the
-latest FLUSH, the FLUSH accepted j FLUSHes before it carries (``flush_tag`` - j) mod 2^W, which differs from
-``flush_tag`` for 1 <= j < 2^W. A stale FLUSH_DONE that is transferred after the latest FLUSH was accepted has
-1 <= j <= K, so it never carries the awaited tag when 2^W > K.
+Let K be the number of later FLUSHes that the backend may accept up to and including the edge at which it transfers
+the FLUSH_DONE of an earlier FLUSH, whatever order it answers in. The tag counts accepted FLUSHes modulo 2^W. When
+``flush_tag`` is the tag of the latest FLUSH, the FLUSH accepted j FLUSHes before it carries (``flush_tag`` - j) mod
+2^W, which differs from ``flush_tag`` for 1 <= j < 2^W. A stale FLUSH_DONE that is transferred at or after the edge
+at which the latest FLUSH was accepted has 1 <= j <= K, so it never carries the awaited tag when 2^W > K.
+
+The bound is inclusive because the take rule is. ``flush_tag`` and ``flush_sent`` change at edge A, and the ingress
+compares a FLUSH_DONE transferred at that same edge with the new tag at the next edge, so that FLUSH_DONE counts as
+transferred from edge A on. A FLUSH accepted at the edge at which an earlier FLUSH's FLUSH_DONE is transferred must
+therefore count among the K. With K = 15, a bound on the FLUSHes accepted before the transfer alone would let a 16th
+later FLUSH, which carries the stale FLUSH_DONE's own tag, be accepted at that edge, and the block would take the
+stale FLUSH_DONE (*Strathspey-BCT design review*, SR-1).
 
 The bound must count FLUSHes and not the FLUSH_DONEs owed at once. A backend that holds one FLUSH_DONE and answers
 every later FLUSH at once owes at most two at any time, and yet the held one meets its own tag again at the 2^W-th
@@ -310,7 +322,11 @@ with the pin high), a synchronizer output is still low at edges 0 and 1 after it
 passes two flops, and it is low at every edge while the pin is low. A release that misses the recovery time is taken
 one edge later, and the output is then low at edge 2 as well. Only the release of ``ring_rst_n`` at
 ``u_tag_reset_sync`` can miss it, because that path is asynchronous to ``clk`` (see `Resets`_). A release taken one
-edge early, at a missed removal check, shortens the time instead.
+edge early, at a missed removal check, shortens the time instead. That the release is late by one edge at most rests
+on its reaching both flops of ``u_tag_reset_sync`` well within a ``clk`` cycle of the pin, which the ECO's constraints
+give by bounding the path to 500 ps inside the block. Under the bound of one ``clk`` period that the ECO first had,
+the release could arrive late enough that, with enough clock skew at the history flops, a fourth edge could in
+principle see both synchronizers in reset (*Strathspey-BCT design review*, SR-5).
 
 Two resets given one after the other, with no overlap at the pins, leave the tag as it is. The second reset's
 synchronizer output falls only after the first pin has risen, so the edges that see both outputs low are among those
@@ -372,9 +388,11 @@ Reset               When                                    Outcome
 ``rst_n``           awaited FLUSH_DONE transferred at the   tag kept; the transfer takes place and the reset
                     edge at which the reset takes effect    clears its effect, and the block waits for the next
                                                             FLUSH's own FLUSH_DONE
-``ring_rst_n``      any time, with a FLUSH offered or a     tag kept; ``u_tag_reset_sync`` is cleared, but with
-                    FLUSH_DONE owed                         the core out of reset no edge sees both synchronizers
-                                                            in reset, and the flush goes on as without the reset
+``ring_rst_n``      alone (``rst_n`` high), any time, with  tag kept; ``u_tag_reset_sync`` is cleared, but with
+                    a FLUSH offered or a FLUSH_DONE owed    the core out of reset no edge sees both synchronizers
+                                                            in reset, and the flush goes on as without the reset.
+                                                            A ring reset that overlaps a core reset is both
+                                                            resets together (rows below).
 both, in turn       no overlap at the pins, in either       tag kept, because at most three edges see both
                     order, the second asserted at or after  synchronizers in reset and the clear needs four
                     the first's release, however soon
@@ -412,11 +430,12 @@ let t be the tag that it left (0 after the power-up reset, possibly another valu
 #. The backend sends exactly one FLUSH_DONE for L, at edge A or later, and it carries (t + n) mod 16. No FLUSH_DONE
    with that tag can come first (step 4), so the block takes L's own FLUSH_DONE when it comes and does not wait for
    ever. Only a further core reset can delay it, and that makes a new latest FLUSH, for which the same holds.
-#. Any other FLUSH_DONE transferred from A on answers an earlier FLUSH, numbered n - j. L is one of the j FLUSHes
-   that the backend accepted after that FLUSH and before it transferred the FLUSH_DONE, so 1 <= j <= 15, and the
-   FLUSH_DONE carries (t + n - j) mod 16, which is not (t + n) mod 16. It is dropped. FLUSH_DONEs of FLUSHes from
-   before the overlap are not sent, by the rule on both resets, and the backend sends no FLUSH_DONE for a FLUSH that
-   it did not accept. A FLUSH_DONE transferred before A is dropped whatever its tag.
+#. Any other FLUSH_DONE transferred from A on answers an earlier FLUSH, numbered n - j. L is one of the j FLUSHes that
+   the backend accepted after that FLUSH and up to and including the edge at which it transferred the FLUSH_DONE,
+   because that edge is A or later. L may have been accepted at that very edge, and the inclusive bound counts it, so
+   1 <= j <= 15, and the FLUSH_DONE carries (t + n - j) mod 16, which is not (t + n) mod 16. It is dropped.
+   FLUSH_DONEs of FLUSHes from before the overlap are not sent, by the rule on both resets, and the backend sends no
+   FLUSH_DONE for a FLUSH that it did not accept. A FLUSH_DONE transferred before A is dropped whatever its tag.
 #. The FLUSH_DONE that the block takes is therefore L's own. Every READ accepted before L, which includes every READ
    accepted before an earlier FLUSH, was completed or cancelled ahead of it. The block sends no READ between a core
    reset and the FLUSH_DONE that it takes, because ``lk_ready`` is low and every MSHR entry is free, so every
@@ -468,13 +487,14 @@ bound of 15 later FLUSHes and the rule on both resets do not apply to it.
 Implementation as an ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The change is made as an ECO on the routed 1.2 top, as the *Strathspey-BCT statement of work*, section Sign-off,
-asks. The 1.2 RTL, bench, scripts and sign-off configurations stay as they are, so ``make`` still rebuilds and signs
-off the 1.2 base. The RTL change is a patch in ``eco/``, which make applies to a copy of the RTL, and the ECO has
-its own sign-off configuration with the same limits, a ``[frozen]`` table and its own targets. Its functional
-constraints are those of release 1.2 with one exception added, for the release of ``ring_rst_n`` at
-``u_tag_reset_sync`` (see `Resets`_). The ECO removes the fill from the routed 1.2 top, places the new cells, repairs
-and fills again. The cells added, moved and resized and the nets routed again are in the release 1.3 ECO run record.
+The change is made as an ECO on the routed 1.2 top, as the *Strathspey-BCT statement of work*, section Sign-off, asks.
+The 1.2 RTL, bench, scripts and sign-off configurations stay as they are, so ``make`` still rebuilds and signs off the
+1.2 base. The RTL change is a patch in ``eco/``, which make applies to a copy of the RTL, and the ECO has its own
+sign-off configuration with the same limits, a ``[frozen]`` table and its own targets. Its constraints are those of
+release 1.2 with one exception added in each mode for the release of ``ring_rst_n`` at ``u_tag_reset_sync``, a maximum
+delay in the functional mode and a hold false path in shift (see `Resets`_). The ECO removes the fill from the routed
+1.2 top, places the new cells, repairs and fills again. The cells added, moved and resized and the nets routed again
+are in the release 1.3 ECO run record.
 
 Pipeline and hit latency
 ------------------------
