@@ -12,6 +12,8 @@ ALLOWED = [
      "the new tag register, which exists on one side only"),
     (r"u_tag_reset_sync\.(meta|stable)",
      "the new synchronizer of ring_rst_n to clk, which exists on one side only"),
+    (r"both_reset_history\[[0-3]\]",
+     "the new history of both resets, whose four edges in a row clear the tag, which exists on one side only"),
     (r"u_egress\.be_data\[[0-3]\]",
      "a FLUSH now carries flush_tag + 1 in bits 3:0 of its message"),
     (r"u_ingress\.flush_done_seen",
