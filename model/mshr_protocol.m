@@ -10,6 +10,9 @@ const
   FILL_SLOTS: 2;          -- completions between the backend and the bank
   MAX_RESETS: 1;
 
+  -- true: the backend accepts no READ while a FLUSH_DONE is owed, from its FLUSH's acceptance to its transfer.
+  BACKEND_HOLDS_READS: true;
+
   -- false: a READ leaves only while no WRITE or BYPASS descriptor waits on the hit port.
   -- true: a READ waits only for the descriptors outstanding when its entry was allocated.
   READ_COUNTS_OLDER: true;
@@ -46,6 +49,7 @@ type
     kind: fill_kind_t;
     entry: entry_t;
     block: block_t;
+    stale: boolean;       -- READ_DONE of a READ accepted before a core reset (checking only)
   end;
 
   -- one sector of data: which block it came from and whether it is the latest value
@@ -105,6 +109,8 @@ var
     state: backend_state_t;
     block: block_t;
     flushed: boolean;
+    ahead: 0..MAX_RESETS;   -- FLUSH_DONEs that may still be sent before the READ is completed or cancelled
+    stale: boolean;         -- accepted before a core reset (checking only)
   end;
   buffer: array[entry_t] of array[sector_t] of boolean;  -- fetched sector still holds the latest value
   flushes: 0..MAX_RESETS;
@@ -162,6 +168,19 @@ end;
 function AnswerWaiting(): boolean;
 begin
   return exists e: entry_t do mshr[e].state = ANSWER end;
+end;
+
+-- While the core flushes, its FLUSH is the only backend message, so an empty queue means that it was accepted.
+function FlushAccepted(): boolean;
+begin
+  return core = FLUSHING & miss_queue.count = 0;
+end;
+
+function FlushDoneOwed(): boolean;
+begin
+  return flushes > 0 | exists i: 0..FILL_SLOTS-1 do
+    i < fill_queue.count & fill_queue.item[i].kind = FLUSH_DONE
+  end;
 end;
 
 function WriteWaiting(): boolean;
@@ -371,6 +390,19 @@ begin
   return true;
 end;
 
+-- Without the READ rule a READ can find its id's buffer still holding a flushed READ. The backend then holds it
+-- until that one is completed or cancelled.
+function BackendTakes(msg: miss_t): boolean;
+begin
+  if msg.kind != READ then
+    return true;
+  end;
+  if BACKEND_HOLDS_READS then
+    return !FlushDoneOwed();
+  end;
+  return !(backend[msg.entry].state = FETCHED & backend[msg.entry].flushed);
+end;
+
 -- START
 startstate
 begin
@@ -468,8 +500,8 @@ rule "fill completion"
 begin
   alias f: fill_queue.item[0] do
     if f.kind = FLUSH_DONE then
-      -- a FLUSH_DONE that no flush waits for is dropped
-      if core = FLUSHING then
+      -- a FLUSH_DONE before the edge that accepts the FLUSH, or when no flush waits, is dropped
+      if FlushAccepted() then
         core := READY;
       end;
     elsif core = FLUSHING then
@@ -477,12 +509,13 @@ begin
     else
       alias entry: mshr[f.entry] do
         if entry.state = READ_SENT & entry.block = f.block then
+          assert !f.stale "completion of a READ from before a core reset accepted as a fill";
           for s: sector_t do
             entry.copy[s] := entry.fetch[s] & !entry.skip[s];
           end;
           entry.state := ANSWER;
           entry.delay := 0;
-        else
+        elsif BACKEND_HOLDS_READS | !f.stale then
           error "completion dropped as stale in normal operation";
         end;
       end;
@@ -554,7 +587,7 @@ end;
 
 -- BACKEND
 rule "backend port accepts message"
-  miss_queue.count > 0
+  miss_queue.count > 0 & BackendTakes(miss_queue.item[0])
 ==>
 begin
   alias msg: miss_queue.item[0] do
@@ -563,6 +596,8 @@ begin
       backend[msg.entry].state := FETCHED;
       backend[msg.entry].block := msg.block;
       backend[msg.entry].flushed := false;
+      backend[msg.entry].ahead := flushes;
+      backend[msg.entry].stale := false;
       -- The fetch is taken at acceptance, the earliest time, because a later fetch can only see newer data.
       for s: sector_t do
         if msg.sectors[s] then
@@ -629,6 +664,7 @@ ruleset e: entry_t do
       f.kind := READ_DONE;
       f.entry := e;
       f.block := backend[e].block;
+      f.stale := backend[e].stale;
     end;
     fill_queue.count := fill_queue.count + 1;
     if backend[e].flushed then
@@ -650,9 +686,11 @@ ruleset e: entry_t do
   end;
 end;
 
+-- FLUSH_DONEs leave in the order of their FLUSHes. A READ holds back the first one sent after those that were owed
+-- when it was accepted.
 rule "backend sends FLUSH_DONE"
   flushes > 0 & fill_queue.count < FILL_SLOTS &
-  forall e: entry_t do !(backend[e].state = FETCHED & backend[e].flushed) end
+  forall e: entry_t do !(backend[e].state = FETCHED & backend[e].flushed & backend[e].ahead = 0) end
 ==>
 begin
   alias f: fill_queue.item[fill_queue.count] do
@@ -660,6 +698,13 @@ begin
   end;
   fill_queue.count := fill_queue.count + 1;
   flushes := flushes - 1;
+  for e: entry_t do
+    if backend[e].state != IDLE then
+      if backend[e].ahead > 0 then
+        backend[e].ahead := backend[e].ahead - 1;
+      end;
+    end;
+  end;
 end;
 
 -- RESET
@@ -669,6 +714,18 @@ rule "core reset"
 begin
   resets := resets + 1;
   core := SWEEP;
+  for e: entry_t do
+    if backend[e].state != IDLE then
+      backend[e].stale := true;
+    end;
+  end;
+  for i: 0..FILL_SLOTS-1 do
+    if i < fill_queue.count then
+      if fill_queue.item[i].kind = READ_DONE then
+        fill_queue.item[i].stale := true;
+      end;
+    end;
+  end;
   -- the sweep leaves no slot valid, so the old data is never read again
   undefine slot;
   undefine way;
