@@ -20,6 +20,7 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/views.mk
 -include eco/eco.mk
+-include eco/model.mk
 
 -include flow/ci.mk
 
