@@ -19,6 +19,8 @@ eco-model-source:
 eco-model: eco-model-source
 	@$(MODEL_CHECK) $(ECO_MODEL_SOURCE) $(MODEL_TIME_LIMIT)
 
+eco-model-bound-fault eco-model-reset-fault: MODEL_THREADS = 1
+
 eco-model-bound-fault: eco-model-source
 	sed 's/^  K: 3;/  K: 4;/' $(ECO_MODEL_SOURCE) > $(ECO_MODEL)/mshr_protocol_eco_bound.m
 	@changed=$$(diff $(ECO_MODEL_SOURCE) $(ECO_MODEL)/mshr_protocol_eco_bound.m | grep -c '^>'); \

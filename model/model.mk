@@ -45,19 +45,22 @@ $(addprefix model-,$(MODELS)): model-%: $(MODEL_BUILD)/%.bin
 
 # VARIANTS
 # A variant is a copy of a model with some constants changed, made in MODEL_BUILD. Its target names the result it
-# must give, and fails on any other.
+# must give, and fails on any other. A variant that must fail runs on one thread, so that its trace is the shortest
+# and the same on every run.
 MODEL_CHECK = RUMUR='$(RUMUR)' MODEL_THREADS='$(MODEL_THREADS)' MODEL_CC='$(MODEL_CC)' MODEL_CFLAGS='$(MODEL_CFLAGS)' \
 	bash model/check_model.sh
 
 # Three core resets and no READ rule at the backend, which is the third-reset case of review row R3-1. The copy must
-# find a stale completion taken as a fill.
+# find a stale completion taken as a fill. It has two blocks instead of three, because on the whole model the search
+# came close to the time limit before it found the fault.
 NORULE_MODEL = $(MODEL_BUILD)/norule/mshr_protocol_norule.m
 
 .PHONY: model-mshr-protocol-norule
+model-mshr-protocol-norule: MODEL_THREADS = 1
 model-mshr-protocol-norule:
 	@mkdir -p $(dir $(NORULE_MODEL))
 	sed -e 's/^  MAX_RESETS: 1;/  MAX_RESETS: 3;/' -e 's/^  BACKEND_HOLDS_READS: true;/  BACKEND_HOLDS_READS: false;/' \
-		model/mshr_protocol.m > $(NORULE_MODEL)
+		-e 's/^  BLOCKS: 3; /  BLOCKS: 2; /' model/mshr_protocol.m > $(NORULE_MODEL)
 	@changed=$$(diff model/mshr_protocol.m $(NORULE_MODEL) | grep -c '^>'); \
-	if [ $$changed -ne 2 ]; then echo "model mshr_protocol_norule: FAIL, $$changed of 2 constants changed"; exit 1; fi
+	if [ $$changed -ne 3 ]; then echo "model mshr_protocol_norule: FAIL, $$changed of 3 constants changed"; exit 1; fi
 	@$(MODEL_CHECK) $(NORULE_MODEL) $(MODEL_TIME_LIMIT) "completion of a READ from before a core reset accepted as a fill"
