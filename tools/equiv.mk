@@ -52,7 +52,7 @@ bank-equiv: $(BANK_EQUIV_DEF)
 		echo "coarse_cells: true"; \
 		echo "clock: ['clk']"; \
 		echo "constants: {scan_en: 0}"; \
-		echo "hints: ['in/st']"; \
+		echo "hints: [$$(cd $(3) && ls -d in/st* | sed "s/.*/'&'/" | paste -sd, -)]"; \
 		echo "threads: $(EQUIV_THREADS)"; \
 		echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 		echo "report_json: report.json"; \
@@ -89,6 +89,7 @@ bank-equiv-fault:
 TOP_EQUIV_NETLIST ?= $(BUILD)/bct_top/6_final.v
 TOP_EQUIV_RTL_DIR ?= rtl
 TOP_EQUIV_DIR ?= $(BUILD)/ci/equiv_bct_top
+# Folders of synthesis stages that guide the search, one or more.
 TOP_EQUIV_HINTS ?= $(TOP_REPORTS)/synth/stages
 TOP_EQUIV_LIBERTY = $(KIT_CELLS_SS) $(TOP_VIEWS)/bct_bank_SS.lib $(foreach macro,$(TOP_MACROS),$(KIT_LIB)/$(macro).lib)
 TOP_EQUIV_BUDGET_S ?= 1800
@@ -97,7 +98,7 @@ TOP_EQUIV_BUDGET_S ?= 1800
 define top_equiv_job
 	rm -rf $(3)
 	mkdir -p $(3)/in
-	for input in $(1) $(2)/bct_top.v $(TOP_VIEWS)/bct_bank_SS.lib $(TOP_EQUIV_HINTS)/ladder.txt; do \
+	for input in $(1) $(2)/bct_top.v $(TOP_VIEWS)/bct_bank_SS.lib $(addsuffix /ladder.txt,$(TOP_EQUIV_HINTS)); do \
 		test -e $$input || { echo "missing input $$input"; exit 1; }; \
 	done
 
@@ -107,7 +108,7 @@ define top_equiv_job
 	$(call synth_reference,bct_top,$(3)/in/ref.v,$(TOP_EQUIV_LIBERTY),$(2),\
 		--threads $(EQUIV_THREADS) --remove-port scan_out $(2)/bct_top.v) > $(3)/ref.log 2>&1 \
 		|| { cat $(3)/ref.log; exit 1; }
-	cp -r $(TOP_EQUIV_HINTS) $(3)/in/st
+	index=0; for hint in $(TOP_EQUIV_HINTS); do index=$$((index + 1)); cp -r $$hint $(3)/in/st$$index; done
 
 	{ \
 		echo "input_paths:"; \
@@ -123,7 +124,7 @@ define top_equiv_job
 		echo "clock: ['clk', 'ring_clk']"; \
 		echo "control_rule: off"; \
 		echo "constants: {scan_en: 0}"; \
-		echo "hints: ['in/st']"; \
+		echo "hints: [$$(cd $(3) && ls -d in/st* | sed "s/.*/'&'/" | paste -sd, -)]"; \
 		echo "threads: $(EQUIV_THREADS)"; \
 		echo "budget_wall_s: $(TOP_EQUIV_BUDGET_S)"; \
 		echo "report_json: report.json"; \
@@ -158,7 +159,7 @@ top-equiv-points:
 	$(call top_equiv_job,$(TOP_EQUIV_NETLIST),$(TOP_EQUIV_RTL_DIR),$(TOP_EQUIV_DIR))
 	test "$$(cat $(TOP_EQUIV_DIR)/exit)" = 1 || { echo "exit 1 (not equivalent) expected"; false; }
 
-	awk -F '\t' '$$2 == "removed" { print $$1 }' $(TOP_EQUIV_DIR)/in/st/ladder.txt > $(TOP_EQUIV_DIR)/absent.txt
+	cat $(TOP_EQUIV_DIR)/in/st*/ladder.txt | awk -F '\t' '$$2 == "removed" { print $$1 }' | sort -u > $(TOP_EQUIV_DIR)/absent.txt
 	$(CHECK_PYTHON) scripts/equiv_cut_points.py --job $(TOP_EQUIV_DIR) --work $(TOP_EQUIV_DIR)/points \
 		--run '$(TOP_EQUIV_POINT_RUN)' --points $(TOP_EQUIV_DIR)/points.txt --log $(TOP_EQUIV_DIR)/points.log \
 		$(TOP_EQUIV_CUT_CELLS) --ignore '$(TOP_EQUIV_IGNORE)' --absent-file $(TOP_EQUIV_DIR)/absent.txt
@@ -176,12 +177,15 @@ top-equiv-points-fault:
 
 # RELEASE 1.3
 # The ECO netlist has to be equal to the patched RTL and differ from the 1.2 RTL in the flush logic alone.
+# Most of the ECO netlist comes from the base's synthesis and the new logic from the patched RTL's, so both guide the
+# search. With the base's stages alone the job on the ECO netlist ended without an answer (exit 2) after 667 s.
 ECO_EQUIV_NETLIST = $(BUILD)/bct_top_eco/6_final.v
+ECO_EQUIV_HINTS = $(TOP_REPORTS)/synth/stages $(ECO_REPORTS)/synth/stages
 
 eco-equiv: eco-sources
 	$(MAKE) --no-print-directory top-equiv TOP_EQUIV_NETLIST=$(ECO_EQUIV_NETLIST) TOP_EQUIV_RTL_DIR=$(ECO_SRC)/rtl \
-		TOP_EQUIV_DIR=$(BUILD)/ci/equiv_bct_top_eco
+		TOP_EQUIV_DIR=$(BUILD)/ci/equiv_bct_top_eco TOP_EQUIV_HINTS='$(ECO_EQUIV_HINTS)'
 
 eco-equiv-base:
 	$(MAKE) --no-print-directory top-equiv-points TOP_EQUIV_NETLIST=$(ECO_EQUIV_NETLIST) TOP_EQUIV_RTL_DIR=rtl \
-		TOP_EQUIV_DIR=$(BUILD)/ci/equiv_bct_top_eco_base
+		TOP_EQUIV_DIR=$(BUILD)/ci/equiv_bct_top_eco_base TOP_EQUIV_HINTS='$(ECO_EQUIV_HINTS)'
