@@ -26,8 +26,10 @@ include tools/tools.mk
 # FULL SIGN-OFF
 # Every level from its RTL to GDS, the bank first, then a whole sign-off run of each level one after the other (the
 # top's levels check reads the bank's run), the flat timing across both levels, the partition budgets, the own checks
-# and the hand-off views, which are then checked against sign-off and against flat timing. Each later step runs even
-# after a failure, and the last line counts them.
+# and the hand-off views, which are then checked against sign-off and against flat timing. The ECO layout of release
+# 1.3 follows, made from the routed top, with the same steps on it (ECO_SIGNOFF_STEPS in eco/checks.mk). Each later
+# step runs even after a failure, and the last line counts them. Only the ECO's steps wait for its layout: when
+# eco-gds fails they are counted as failed without being run, because they would read an older layout.
 SIGNOFF_STEPS := signoff-run-bank signoff-run-top top-flat-timing budgets own-checks views check-views-sdc model-vs-flat
 
 .PHONY: signoff signoff-run-bank signoff-run-top
@@ -35,10 +37,16 @@ signoff:
 	$(MAKE) bank-gds bank-views
 	$(MAKE) top-gds
 	$(MAKE) bench
-	@passed=0; failed=0; summary=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	@passed=0; failed=0; summary=""; layout=made; \
+	for step in $(SIGNOFF_STEPS) eco-gds $(ECO_SIGNOFF_STEPS); do \
 		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then \
+		if [ $$layout = missing ]; then \
+			echo "not run: no ECO layout"; result=1; \
+		else \
+			$(MAKE) --no-print-directory $$step; result=$$?; \
+		fi; \
+		[ $$step != eco-gds ] || [ $$result -eq 0 ] || layout=missing; \
+		if [ $$result -eq 0 ]; then \
 			passed=$$((passed + 1)); summary="$$summary\n  pass $$step"; \
 		else \
 			failed=$$((failed + 1)); summary="$$summary\n  FAIL $$step"; \

@@ -101,7 +101,10 @@ $(ECO_BUILD)/7_2_repair.odb: $(ECO_BUILD)/repair.stamp $(ECO_BUILD)/7_1_update.o
 		OUTPUT_DEF=$(ECO_BUILD)/7_2_repair.def ROUTED_REPAIR_TCL=$(ROUTED_REPAIR_TCL) \
 		ROUTED_REPAIR_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN))
 
-# The fill goes back in the top's own final stage, which writes the netlist and parasitics.
+# The fill goes back in the top's own final stage, which writes the netlist and parasitics. A make that reads this
+# layout downstream, with TOP_FINAL set to it (eco/checks.mk), has no rule for the final files, so it can remake
+# neither them nor the stages under them.
+ifneq ($(abspath $(TOP_FINAL)),$(abspath $(ECO_BUILD)))
 $(ECO_BUILD)/final.stamp: $(ECO_BUILD)/repair.stamp $(TOP_FLOW)/final.tcl FORCE
 	$(call top_stamp,)
 
@@ -119,6 +122,7 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/gds.stamp $(ECO_BUILD)/6_final.def $(BANK
 	$(TOP_GDS_ENV) DEF=$(ECO_BUILD)/6_final.def GDS=$@.part $(LAYOUT_PYTHON) $(TOP_FLOW)/gds.py > $(ECO_LOGS)/gds.log 2>&1 \
 		|| { tail -n 20 $(ECO_LOGS)/gds.log; rm -f $@.part; false; }
 	mv $@.part $@
+endif
 
 .PHONY: eco-target eco-update eco-repair eco-final eco-gds
 eco-target: $(ECO_TARGET)
@@ -126,3 +130,5 @@ eco-update: $(ECO_BUILD)/7_1_update.odb
 eco-repair: $(ECO_BUILD)/7_2_repair.odb
 eco-final: $(ECO_BUILD)/6_final.def
 eco-gds: $(ECO_BUILD)/6_final.gds
+
+include eco/checks.mk

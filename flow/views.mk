@@ -2,19 +2,20 @@
 # Both levels in one folder, from their final layouts. The top's Liberty and LEF are written here, one corner a
 # session as for the bank, and so are the plain SDC files of both levels. The parasitics are those of each level's
 # sign-off run, and everything else is copied from the layouts and the bank's views.
-VIEWS = $(BUILD)/views
+VIEWS ?= $(BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 TOP_VIEW_THREADS := 4
 
-TOP_VIEW_ENV = PLATFORM_DIR=$(KIT) FLOW_THREADS=$(TOP_VIEW_THREADS) BANK_DIR=$(TOP_VIEWS) SDC=$(TOP_SDC) MODE=func \
-	INPUT_DB=$(TOP_BUILD)/6_final.odb SPEF=$(TOP_BUILD)/6_final.spef OUTPUT_DIR=$(VIEWS) WORK_DIR=$(VIEWS)/work \
+TOP_VIEW_ENV = PLATFORM_DIR=$(KIT) FLOW_THREADS=$(TOP_VIEW_THREADS) BANK_DIR=$(TOP_VIEWS) SDC=$(TOP_FINAL_SDC) MODE=func \
+	INPUT_DB=$(TOP_FINAL)/6_final.odb SPEF=$(TOP_FINAL)/6_final.spef OUTPUT_DIR=$(VIEWS) WORK_DIR=$(VIEWS)/work \
 	VIEW_PYTHON=$(VIEW_PYTHON)
 VIEW_PYTHON ?= python3
 VIEW_KIT = $(VIEWS)/work/kit
-TOP_SHIFT_SDC := constraints/bct_top.shift.sdc
 
 VIEW_SIGNOFF ?= $(BUILD)/signoff
+view_signoff = $(if $(filter bct_top,$(1)),$(TOP_SIGNOFF_DIR),$(VIEW_SIGNOFF)/$(1))
+view_constraints = $(if $(filter bct_top,$(1)),$(TOP_FINAL_CONSTRAINTS),constraints)/$(1).$(2).sdc
 VIEW_SDC_FILES = $(foreach level,bct_top bct_bank,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	$(VIEWS)/$(level).$(mode).$(corner).sdc)))
 
@@ -35,23 +36,23 @@ endef
 # One view a mode and corner. The shift mode reads the kit through the folder below, as its constraints sessions do.
 TOP_VIEW_SCRIPTS = flow/lib/kit.tcl flow/lib/view_tables.tcl scripts/view_tables.py $(TOP_FLOW)/abstract.tcl
 
-$(VIEWS)/bct_top_shift_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_VIEWS)/bct_bank_%.lib \
-		$(TOP_SHIFT_SDC) $(VIEW_KIT)/kit.stamp $(VIEW_KIT)/setRC.tcl $(TOP_VIEW_SCRIPTS)
+$(VIEWS)/bct_top_shift_%.lib: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.spef $(TOP_VIEWS)/bct_bank_%.lib \
+		$(TOP_FINAL_SHIFT_SDC) $(VIEW_KIT)/kit.stamp $(VIEW_KIT)/setRC.tcl $(TOP_VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)/logs
-	$(TOP_VIEW_ENV) PLATFORM_DIR=$(VIEW_KIT) SDC=$(TOP_SHIFT_SDC) MODE=shift CORNER=$* \
+	$(TOP_VIEW_ENV) PLATFORM_DIR=$(VIEW_KIT) SDC=$(TOP_FINAL_SHIFT_SDC) MODE=shift CORNER=$* \
 		$(call pnr_run,$(TOP_FLOW)/abstract.tcl,$(VIEWS)/logs/abstract_shift_$*.log,$(TOP_VIEW_THREADS))
 
-$(VIEWS)/bct_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_VIEWS)/bct_bank_%.lib $(TOP_SDC) \
+$(VIEWS)/bct_top_%.lib: $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.spef $(TOP_VIEWS)/bct_bank_%.lib $(TOP_FINAL_SDC) \
 		$(TOP_VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)/logs
 	$(TOP_VIEW_ENV) CORNER=$* $(call pnr_run,$(TOP_FLOW)/abstract.tcl,$(VIEWS)/logs/abstract_$*.log,$(TOP_VIEW_THREADS))
 
 $(VIEWS)/bct_top.lef: $(VIEWS)/bct_top_SS.lib
 
-$(VIEWS)/bct_top.gds: $(TOP_BUILD)/6_final.gds
+$(VIEWS)/bct_top.gds: $(TOP_FINAL)/6_final.gds
 	$(view_copy)
 
-$(VIEWS)/bct_top.v: $(TOP_BUILD)/6_final.v
+$(VIEWS)/bct_top.v: $(TOP_FINAL)/6_final.v
 	$(view_copy)
 
 # BANK
@@ -72,12 +73,12 @@ $(VIEWS)/bct_bank_%.lib: $(BANK_VIEWS)/bct_bank_%.lib
 # parasitics that sign-off timed. The run's report must list the level's final DEF, as it stands, among its inputs.
 define view_spef
 	@mkdir -p $(@D)
-	@grep -qs "6_final.def\": \"$$(sha256sum < $(word 2,$^) | cut -c1-64)\"" $(VIEW_SIGNOFF)/$(1)/report.json || \
-		{ echo "FAIL views: no finished sign-off run in $(VIEW_SIGNOFF)/$(1) of $(word 2,$^) as it stands"; false; }
+	@grep -qs "6_final.def\": \"$$(sha256sum < $(word 2,$^) | cut -c1-64)\"" $(call view_signoff,$(1))/report.json || \
+		{ echo "FAIL views: no finished sign-off run in $(call view_signoff,$(1)) of $(word 2,$^) as it stands"; false; }
 	cp $< $@
 endef
 
-$(VIEWS)/bct_top_%.spef: $(VIEW_SIGNOFF)/bct_top/parasitics/%.spef $(TOP_BUILD)/6_final.def
+$(VIEWS)/bct_top_%.spef: $(TOP_SIGNOFF_DIR)/parasitics/%.spef $(TOP_FINAL)/6_final.def
 	$(call view_spef,bct_top)
 
 $(VIEWS)/bct_bank_%.spef: $(VIEW_SIGNOFF)/bct_bank/parasitics/%.spef $(BANK_BUILD)/6_final.def
@@ -125,11 +126,11 @@ $(VIEW_KIT)/setRC.tcl: $(VIEW_KIT)/kit.stamp
 # alone, because sign-off picks the reference register at each corner in a session of its own.
 VIEW_SDC_OPENROAD ?= openroad
 VIEW_SDC_RUN = PLATFORM_DIR=$(VIEW_KIT) $(VIEW_SDC_OPENROAD) -exit -no_init -no_splash -threads 1
-view_def = $(if $(filter bct_top,$(1)),$(TOP_BUILD),$(BANK_BUILD))/6_final.def
+view_def = $(if $(filter bct_top,$(1)),$(TOP_FINAL),$(BANK_BUILD))/6_final.def
 
 # $(call view_sdc_rule,LEVEL,MODE,CORNER)
 define view_sdc_rule
-$(VIEWS)/$(1).$(2).$(3).sdc: constraints/$(1).$(2).sdc $(call view_def,$(1)) $(VIEWS)/$(1)_$(3).spef \
+$(VIEWS)/$(1).$(2).$(3).sdc: $(call view_constraints,$(1),$(2)) $(call view_def,$(1)) $(VIEWS)/$(1)_$(3).spef \
 		$(if $(filter bct_top,$(1)),$(VIEWS)/bct_bank.lef $(VIEWS)/bct_bank_$(3).lib) \
 		$(VIEW_KIT)/kit.stamp scripts/write_plain_sdc.tcl flow/lib/kit.tcl
 	@mkdir -p $(VIEWS)/logs
@@ -152,8 +153,8 @@ VIEW_SDC_TOLERANCE_PS := 1
 
 # $(call view_sdc_check,LEVEL,MODE,CORNER)
 view_sdc_check = PLATFORM_DIR=$(VIEW_KIT) LEVEL=$(1) MODE=$(2) CORNER=$(3) CHECKS='setup hold' NETLIST=$(VIEWS)/$(1).v \
-	SDC=$(VIEWS)/$(1).$(2).$(3).sdc SPEF=$(VIEWS)/$(1)_$(3).spef CONSTRAINTS=constraints/$(1).$(2).sdc \
-	SIGNOFF=$(VIEW_SIGNOFF)/$(1)/timing/$(2)/$(3)/sta.tsv TOLERANCE_PS=$(VIEW_SDC_TOLERANCE_PS) \
+	SDC=$(VIEWS)/$(1).$(2).$(3).sdc SPEF=$(VIEWS)/$(1)_$(3).spef CONSTRAINTS=$(call view_constraints,$(1),$(2)) \
+	SIGNOFF=$(call view_signoff,$(1))/timing/$(2)/$(3)/sta.tsv TOLERANCE_PS=$(VIEW_SDC_TOLERANCE_PS) \
 	$(if $(filter bct_top,$(1)),MACROS='$(TOP_MACROS)' BLOCK_LIB=$(VIEWS)/bct_bank_$(3).lib,MACROS='$(BANK_MACROS)') \
 	$(VIEW_SDC_STA) -no_splash -exit scripts/check_plain_sdc.tcl
 

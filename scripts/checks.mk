@@ -2,7 +2,7 @@
 # The targets of the specification that the sign-off command does not measure, on both levels. Each check writes
 # its log to CHECK_DIR and passes only when its script exits with 0 and prints its PASS line.
 BUILD ?= build
-CHECK_DIR := $(BUILD)/checks
+CHECK_DIR ?= $(BUILD)/checks
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 CHECK_OPENROAD ?= openroad
 CHECK_YOSYS ?= yosys
@@ -14,8 +14,12 @@ CHECK_BANK_VIEWS ?= $(BUILD)/bct_bank/views
 CHECK_BANK_LEF = $(CHECK_KIT)/lef/fakeram_256x64.lef $(CHECK_KIT)/lef/fakeram7_64x28.lef
 CHECK_TOP_LEF = $(CHECK_KIT)/lef/fakeram7_256x32.lef $(CHECK_KIT)/lef/fakeregfile_64x64.lef \
 	$(CHECK_BANK_VIEWS)/bct_bank.lef
+CHECK_TOP_SDC ?= constraints/bct_top.func.sdc
 CHECK_LATENCY_LOG ?= $(BUILD)/tb/latency.log
 CHECK_IR_LEVELS ?= $(BUILD)/signoff/bct_bank $(BUILD)/signoff/bct_top
+CHECK_PINS_DIR ?= $(BUILD)/pins
+CHECK_RTL ?= rtl
+CHECK_RESET_X_BENCH ?= tests/checks/reset_x_tb.v
 CHECK_TYPICAL_LIB = $(firstword $(sort $(wildcard $(CHECK_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_2*.lib*)))
 # Parasitics for the clock check, extracted from the same final layouts as the DEFs. Estimates from placement put the
 # top's latest register 185 ps late.
@@ -117,8 +121,8 @@ check-scan: $(CHECK_DIR)/cells.v
 # $(call reset_x,NAME,PLUSARGS)
 reset_x = $(call check_run,$(1),RESET X PASS,\
 	mkdir -p $(CHECK_DIR)/reset_x && \
-	printf '%s\n' --timescale 1ns/1ps $(sort $(wildcard rtl/*.v)) $(sort $(wildcard models/*.v)) \
-	  $(sort $(wildcard tb/cells/*.v)) tests/checks/reset_x_tb.v > $(CHECK_DIR)/reset_x/files.f && \
+	printf '%s\n' --timescale 1ns/1ps $(sort $(wildcard $(CHECK_RTL)/*.v)) $(sort $(wildcard models/*.v)) \
+	  $(sort $(wildcard tb/cells/*.v)) $(CHECK_RESET_X_BENCH) > $(CHECK_DIR)/reset_x/files.f && \
 	$(call sim_run,$(CHECK_DIR)/reset_x/files.f,reset_x_tb,1) $(2))
 
 check-reset-x:
@@ -132,16 +136,16 @@ check-hit-latency:
 # PIN ORDERS
 pin-orders:
 	@failed=0; \
-	{ $(call check_run,pins_bct_bank,PASS,LEVEL=bct_bank OUTPUT_DIR=$(BUILD)/pins DEF=$(CHECK_BANK_DEF) \
+	{ $(call check_run,pins_bct_bank,PASS,LEVEL=bct_bank OUTPUT_DIR=$(CHECK_PINS_DIR) DEF=$(CHECK_BANK_DEF) \
 	  EXTRA_LEF='$(CHECK_BANK_LEF)' $(CHECK_OPENROAD_RUN) scripts/write_pin_orders.tcl); } || failed=1; \
-	{ $(call check_run,pins_bct_top,PASS,LEVEL=bct_top OUTPUT_DIR=$(BUILD)/pins DEF=$(CHECK_TOP_DEF) \
+	{ $(call check_run,pins_bct_top,PASS,LEVEL=bct_top OUTPUT_DIR=$(CHECK_PINS_DIR) DEF=$(CHECK_TOP_DEF) \
 	  EXTRA_LEF='$(CHECK_TOP_LEF)' $(CHECK_OPENROAD_RUN) scripts/write_pin_orders.tcl); } || failed=1; \
 	[ $$failed -eq 0 ]
 
 # The committed copy for the neighbours. Each file's first line names its script and layout.
 pin-orders-doc: pin-orders
 	mkdir -p doc/pins
-	cp $(foreach level,bct_bank bct_top,$(foreach edge,west east,$(BUILD)/pins/$(level).$(edge).txt)) doc/pins/
+	cp $(foreach level,bct_bank bct_top,$(foreach edge,west east,$(CHECK_PINS_DIR)/$(level).$(edge).txt)) doc/pins/
 
 # IR DROP OF BOTH LEVELS
 # Reads the sign-off runs of both levels, so it follows them.
@@ -158,7 +162,7 @@ check-clock-tree:
 	  EXTRA_LEF='$(CHECK_BANK_LEF)' $(CHECK_OPENROAD_RUN) scripts/check_clock_tree.tcl); } || failed=1; \
 	{ $(call check_run,clock_bct_top,PASS,CLOCK=clk LIMIT_PS=$(CHECK_CLOCK_LIMIT_PS) CORNER=SS \
 	  MACROS='fakeram7_256x32 fakeregfile_64x64' HARD_BLOCK=bct_bank BLOCK_LIB=$(CHECK_BANK_VIEWS)/bct_bank_SS.lib \
-	  SDC=constraints/bct_top.func.sdc SPEF=$(CHECK_TOP_SPEF) DEF=$(CHECK_TOP_DEF) \
+	  SDC=$(CHECK_TOP_SDC) SPEF=$(CHECK_TOP_SPEF) DEF=$(CHECK_TOP_DEF) \
 	  EXTRA_LEF='$(CHECK_TOP_LEF)' $(CHECK_OPENROAD_RUN) scripts/check_clock_tree.tcl); } || failed=1; \
 	[ $$failed -eq 0 ]
 
@@ -167,7 +171,7 @@ check-clock-tree:
 # finds no clock pin fails the report.
 CHECK_CLOCK_GROUPS ?= volume_table=fakeram7_256x32 fifo=fakeregfile_64x64
 clock_groups = CLOCK=clk CORNER=SS MACROS='fakeram7_256x32 fakeregfile_64x64' HARD_BLOCK=bct_bank \
-	BLOCK_LIB=$(CHECK_BANK_VIEWS)/bct_bank_SS.lib MACRO_GROUPS='$(1)' SDC=constraints/bct_top.func.sdc \
+	BLOCK_LIB=$(CHECK_BANK_VIEWS)/bct_bank_SS.lib MACRO_GROUPS='$(1)' SDC=$(CHECK_TOP_SDC) \
 	SPEF=$(CHECK_TOP_SPEF) DEF=$(CHECK_TOP_DEF) EXTRA_LEF='$(CHECK_TOP_LEF)' \
 	$(CHECK_OPENROAD_RUN) scripts/report_clock_groups.tcl
 

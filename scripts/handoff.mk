@@ -2,9 +2,10 @@
 # Partition budgets in every position, and the drop of both levels on each rail, from the final layouts. They read
 # the layouts as they stand and never rebuild them: the layout files are tested in the recipes, not named as
 # prerequisites, because a prerequisite would start the flow's stages whenever a stamp has moved.
-HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_THREADS := 4
 HANDOFF_DOC := doc/integration.rst
+BUDGET_DOC ?= $(HANDOFF_DOC)
 HANDOFF_PYTHON ?= python3
 
 # PARTITION BUDGETS
@@ -16,11 +17,11 @@ BUDGET_TIGHTEN_PS ?=
 BUDGET_DIR = $(HANDOFF_DIR)/budgets
 BUDGET_ENV = PLATFORM_DIR=$(KIT) PARTITION=bct_bank CLOCK=clk TOP=bct_top \
 	PARTITION_NETLIST=$(BANK_VIEWS)/bct_bank.v PARTITION_MACROS='$(BANK_MACROS)' \
-	TOP_NETLIST=$(TOP_BUILD)/6_final.v TOP_SPEF=$(TOP_BUILD)/6_final.spef TOP_MACROS='$(TOP_MACROS)'
-BUDGET_LAYOUTS = $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(BANK_BUILD)/6_final.def \
+	TOP_NETLIST=$(TOP_FINAL)/6_final.v TOP_SPEF=$(TOP_FINAL)/6_final.spef TOP_MACROS='$(TOP_MACROS)'
+BUDGET_LAYOUTS = $(TOP_FINAL)/6_final.def $(TOP_FINAL)/6_final.spef $(BANK_BUILD)/6_final.def \
 	$(BANK_VIEWS)/bct_bank_SS.lib
 
-BUDGET_INPUTS = $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(BANK_VIEWS)/bct_bank.v \
+BUDGET_INPUTS = $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(BANK_VIEWS)/bct_bank.v \
 	$(foreach corner,SS FF,$(BANK_VIEWS)/bct_bank_$(corner).lib $(BANK_VIEWS)/bct_bank_$(corner).spef)
 
 # $(call handoff_inputs,FILES): fails, naming each one, when a file is missing.
@@ -38,14 +39,14 @@ budgets:
 			PARTITION_SPEF=$(BANK_VIEWS)/bct_bank_$$corner.spef OUTPUT=$(BUDGET_DIR)/partition.$$mode.$$corner.txt \
 			$(call pnr_run,scripts/check_budgets.tcl,$(BUDGET_DIR)/partition.$$mode.$$corner.log,$(HANDOFF_THREADS)) \
 			|| failed=1; \
-		$(BUDGET_ENV) SIDE=top MODE=$$mode CORNER=$$corner TOP_SDC=constraints/bct_top.$$mode.sdc \
+		$(BUDGET_ENV) SIDE=top MODE=$$mode CORNER=$$corner TOP_SDC=$(TOP_FINAL_CONSTRAINTS)/bct_top.$$mode.sdc \
 			PARTITION_LIB=$(BANK_VIEWS)/bct_bank_$$corner.lib OUTPUT=$(BUDGET_DIR)/top.$$mode.$$corner.txt \
 			$(call pnr_run,scripts/check_budgets.tcl,$(BUDGET_DIR)/top.$$mode.$$corner.log,$(HANDOFF_THREADS)) \
 			|| failed=1; \
 	done; \
 	grep -h "^FAIL" $(BUDGET_DIR)/*.log; \
 	$(HANDOFF_PYTHON) scripts/check_budgets.py $(BUDGET_DIR) --report $(BUDGET_DIR)/report.txt \
-		$(if $(BUDGET_TIGHTEN_PS),--tighten $(BUDGET_TIGHTEN_PS),--doc $(HANDOFF_DOC) --layouts $(BUDGET_LAYOUTS)) || failed=1; \
+		$(if $(BUDGET_TIGHTEN_PS),--tighten $(BUDGET_TIGHTEN_PS),$(if $(BUDGET_DOC),--doc $(BUDGET_DOC)) --layouts $(BUDGET_LAYOUTS)) || failed=1; \
 	exit $$failed
 
 # IR DROP OF BOTH LEVELS
@@ -87,13 +88,13 @@ flat-ir:
 BOUNDARY_DIR = $(HANDOFF_DIR)/boundary
 BOUNDARY_BANKS := u_bank0 u_bank1 u_bank2 u_bank3
 BOUNDARY_CORNERS := SS FF
-BOUNDARY_INPUTS = $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(BANK_VIEWS)/bct_bank.lef \
+BOUNDARY_INPUTS = $(TOP_FINAL)/6_final.def $(TOP_FINAL)/6_final.spef $(BANK_VIEWS)/bct_bank.lef \
 	$(BANK_VIEWS)/bct_bank.v $(foreach corner,$(BOUNDARY_CORNERS),$(BANK_VIEWS)/bct_bank_$(corner).lib \
 	$(BANK_VIEWS)/bct_bank_$(corner).spef)
 BOUNDARY_ENV = PLATFORM_DIR=$(KIT) PARTITION=bct_bank CLOCK=clk TOP=bct_top \
 	PARTITION_NETLIST=$(BANK_VIEWS)/bct_bank.v PARTITION_SDC=constraints/bct_bank.func.sdc \
 	PARTITION_MACROS='$(BANK_MACROS)' PARTITION_LEF=$(BANK_VIEWS)/bct_bank.lef \
-	TOP_DEF=$(TOP_BUILD)/6_final.def TOP_SPEF=$(TOP_BUILD)/6_final.spef TOP_SDC=constraints/bct_top.func.sdc \
+	TOP_DEF=$(TOP_FINAL)/6_final.def TOP_SPEF=$(TOP_FINAL)/6_final.spef TOP_SDC=$(TOP_FINAL_SDC) \
 	TOP_MACROS='$(TOP_MACROS)' PORT_GROUPS=$(BOUNDARY_DIR)/groups.txt
 
 # $(call boundary_session,SIDE,CORNER,FOLDER,BANKS)
@@ -161,26 +162,26 @@ model_flat_view = $(VIEWS)/bct_top_$(if $(filter func,$(1)),,$(1)_)$(2).lib
 MODEL_FLAT_MODELS = $(foreach run,$(MODEL_FLAT_RUNS),$(call model_flat_view,$(patsubst %/,%,$(dir $(run))),$(notdir $(run))))
 MODEL_FLAT_TABLES = $(foreach run,$(MODEL_FLAT_RUNS),$(MODEL_FLAT_DIR)/flat.$(subst /,.,$(run)).tsv)
 MODEL_FLAT_MODES = $(foreach run,$(MODEL_FLAT_RUNS),$(patsubst %/,%,$(dir $(run))))
-MODEL_FLAT_LAYOUTS = $(TOP_BUILD)/6_final.def $(BANK_BUILD)/6_final.def
-MODEL_FLAT_INPUTS = $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(BANK_VIEWS)/bct_bank.v \
+MODEL_FLAT_LAYOUTS = $(TOP_FINAL)/6_final.def $(BANK_BUILD)/6_final.def
+MODEL_FLAT_INPUTS = $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(BANK_VIEWS)/bct_bank.v \
 	$(BANK_VIEWS)/bct_bank_SS.spef $(VIEWS)/bct_top.v $(MODEL_FLAT_MODELS) $(VIEW_KIT)/kit.stamp
 
 # $(call model_flat_compare,MODELS,REPORT)
-model_flat_compare = $(HANDOFF_PYTHON) scripts/model_vs_flat.py --cell bct_top --sdc $(TOP_SDC) \
+model_flat_compare = $(HANDOFF_PYTHON) scripts/model_vs_flat.py --cell bct_top --sdc $(TOP_FINAL_SDC) \
 	--flat $(MODEL_FLAT_TABLES) --model $(1) --modes $(MODEL_FLAT_MODES) \
 	--tolerance $(MODEL_FLAT_TOLERANCE_PS) --report $(2) --layouts $(MODEL_FLAT_LAYOUTS)
 
 .PHONY: model-vs-flat model-vs-flat-fault
 model-vs-flat:
 	@$(call handoff_inputs,$(MODEL_FLAT_INPUTS) $(MODEL_FLAT_LAYOUTS))
-	@cmp -s $(VIEWS)/bct_top.v $(TOP_BUILD)/6_final.v || \
+	@cmp -s $(VIEWS)/bct_top.v $(TOP_FINAL)/6_final.v || \
 		{ echo "FAIL model vs flat: $(VIEWS) holds the views of another top layout"; exit 1; }
 	@mkdir -p $(MODEL_FLAT_DIR)
 	@rm -f $(MODEL_FLAT_DIR)/flat.*.tsv
 	@failed=0; for run in $(MODEL_FLAT_RUNS); do \
 		mode=$${run%/*}; corner=$${run#*/}; \
 		kit=$$([ $$mode = func ] && echo $(KIT) || echo $(VIEW_KIT)); \
-		$(TOP_FLAT_ENV) PLATFORM_DIR=$$kit CORNER=$$corner SDC=constraints/bct_top.$$mode.sdc \
+		$(TOP_FLAT_ENV) PLATFORM_DIR=$$kit CORNER=$$corner SDC=$(TOP_FINAL_CONSTRAINTS)/bct_top.$$mode.sdc \
 			POINTS='$(MODEL_FLAT_POINTS)' OUTPUT=$(MODEL_FLAT_DIR)/flat.$$mode.$$corner.tsv \
 			$(call pnr_run,scripts/model_vs_flat.tcl,$(MODEL_FLAT_DIR)/flat.$$mode.$$corner.log,$(HANDOFF_THREADS)) \
 			|| failed=1; \

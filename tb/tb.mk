@@ -1,14 +1,16 @@
 # TOP TESTBENCH
-BENCH_DIR       := $(BUILD)/tb
+BENCH_DIR       ?= $(BUILD)/tb
 BENCH_TOP       := bct_top_tb
 BENCH_PERIOD_NS := 1.111
 BENCH_THREADS   ?= 2
-BENCH_FILES     := $(sort $(wildcard rtl/*.v)) $(sort $(wildcard models/*.v)) $(sort $(wildcard tb/cells/*.v)) \
-                   tb/bct_top_tb.sv
+BENCH_RTL       ?= rtl
+BENCH_SOURCE    ?= tb/bct_top_tb.sv
+BENCH_FILES     := $(sort $(wildcard $(BENCH_RTL)/*.v)) $(sort $(wildcard models/*.v)) $(sort $(wildcard tb/cells/*.v)) \
+                   $(BENCH_SOURCE)
 
 # One entry a run, as it is given to +test=: the run's scenarios in order, separated by commas, each with its seed
 # after a colon where it takes one. These are the sign-off's runs in design.json.
-BENCH_RUNS := latency workload mixed:1 mixed:2 review,flush_reset:1 full,waiter_edges,write_queue_depth backpressure,queue_full,flush_reset:2 \
+BENCH_RUNS ?= latency workload mixed:1 mixed:2 review,flush_reset:1 full,waiter_edges,write_queue_depth backpressure,queue_full,flush_reset:2 \
               review2,flush_reset:3 reset_core,flush_reset:4 reset_ring,volume_disable reset_both,reset_release,ring_trip ring
 
 VERILATOR ?= verilator

@@ -159,23 +159,34 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.stamp $(TOP_BUILD)/6_final.def $(BANK
 		|| { tail -n 20 $(TOP_LOGS)/gds.log; rm -f $@.part; false; }
 	mv $@.part $@
 
+# FINAL LAYOUT OF THE DOWNSTREAM TARGETS
+# Flat timing, the budgets, the views and the own checks read the top's final layout and its constraints from here.
+# The defaults are this flow's own. The ECO of release 1.3 points them at its layout and its patched constraints.
+TOP_FINAL ?= $(TOP_BUILD)
+TOP_FINAL_CONSTRAINTS ?= constraints
+TOP_FINAL_SDC = $(TOP_FINAL_CONSTRAINTS)/bct_top.func.sdc
+TOP_FINAL_SHIFT_SDC = $(TOP_FINAL_CONSTRAINTS)/bct_top.shift.sdc
+TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/bct_top
+
 # FLAT TIMING
 # Both levels from their routed netlists and parasitics, one session for each mode and corner: setup at the slow
 # corner, hold at the slow and the fast one. The target fails on any negative slack.
 TOP_FLAT_RUNS := func/SS func/FF shift/SS shift/FF
+TOP_FLAT_REPORTS ?= $(TOP_REPORTS)/flat
+TOP_FLAT_LOGS ?= $(TOP_LOGS)
 TOP_FLAT_ENV = PLATFORM_DIR=$(KIT) TOP=bct_top PARTITION=bct_bank TOP_MACROS='$(TOP_MACROS)' PARTITION_MACROS='$(BANK_MACROS)' \
-	TOP_NETLIST=$(TOP_BUILD)/6_final.v TOP_SPEF=$(TOP_BUILD)/6_final.spef \
+	TOP_NETLIST=$(TOP_FINAL)/6_final.v TOP_SPEF=$(TOP_FINAL)/6_final.spef \
 	PARTITION_NETLIST=$(BANK_VIEWS)/bct_bank.v PARTITION_SPEF=$(BANK_VIEWS)/bct_bank_SS.spef
 
 .PHONY: top-flat-timing
-top-flat-timing: $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(BANK_VIEWS)/bct_bank.v $(BANK_VIEWS)/bct_bank_SS.lib
-	@mkdir -p $(TOP_REPORTS)/flat $(TOP_LOGS)
+top-flat-timing: $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(BANK_VIEWS)/bct_bank.v $(BANK_VIEWS)/bct_bank_SS.lib
+	@mkdir -p $(TOP_FLAT_REPORTS) $(TOP_FLAT_LOGS)
 	@failed=0; for run in $(TOP_FLAT_RUNS); do \
 		mode=$${run%/*}; corner=$${run#*/}; \
-		$(TOP_FLAT_ENV) MODE=$$mode CORNER=$$corner SDC=constraints/bct_top.$$mode.sdc \
-			REPORT=$(TOP_REPORTS)/flat/$$mode.$$corner.txt \
-			$(call pnr_run,scripts/flat_timing.tcl,$(TOP_LOGS)/flat_$$mode.$$corner.log,$(TOP_THREADS)) || failed=1; \
-		grep -h "^PASS\|^FAIL" $(TOP_LOGS)/flat_$$mode.$$corner.log || { echo "FAIL flat timing $$mode $$corner: no verdict"; failed=1; }; \
+		$(TOP_FLAT_ENV) MODE=$$mode CORNER=$$corner SDC=$(TOP_FINAL_CONSTRAINTS)/bct_top.$$mode.sdc \
+			REPORT=$(TOP_FLAT_REPORTS)/$$mode.$$corner.txt \
+			$(call pnr_run,scripts/flat_timing.tcl,$(TOP_FLAT_LOGS)/flat_$$mode.$$corner.log,$(TOP_THREADS)) || failed=1; \
+		grep -h "^PASS\|^FAIL" $(TOP_FLAT_LOGS)/flat_$$mode.$$corner.log || { echo "FAIL flat timing $$mode $$corner: no verdict"; failed=1; }; \
 	done; exit $$failed
 
 top-clean:

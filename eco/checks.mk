@@ -1,0 +1,60 @@
+# CHECKS AND VIEWS OF THE ECO LAYOUT
+# The release 1.2 targets, run again with their inputs pointed at the ECO's final layout, the patched sources and the
+# ECO's own sign-off run. Every output goes under ECO_BUILD or $(BUILD)/eco, never into the 1.2 folders. Because
+# TOP_FINAL names the ECO folder in these runs, eco.mk leaves out the rules of its final files there, so the targets
+# read the layout as it stands and can start none of the ECO's stages or the 1.2 stages under them.
+ECO_SIGNOFF_DIR = $(BUILD)/signoff/bct_top_eco
+ECO_VIEWS = $(BUILD)/eco/views
+ECO_CHECKS = $(BUILD)/eco/checks
+ECO_BENCH_DIR = $(BUILD)/eco/tb
+
+# The budget table in the integration document stays that of the 1.2 layout, so the ECO's budgets write their
+# report only.
+ECO_DOWNSTREAM = TOP_FINAL=$(ECO_BUILD) TOP_FINAL_CONSTRAINTS=$(ECO_SRC)/constraints TOP_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+	TOP_FLAT_REPORTS=$(ECO_REPORTS)/flat TOP_FLAT_LOGS=$(ECO_LOGS) \
+	VIEWS=$(ECO_VIEWS) HANDOFF_DIR=$(BUILD)/eco/handoff BUDGET_DOC= \
+	CHECK_DIR=$(ECO_CHECKS) CHECK_PINS_DIR=$(ECO_CHECKS)/pins CHECK_TOP_DEF=$(ECO_BUILD)/6_final.def \
+	CHECK_TOP_SPEF=$(ECO_BUILD)/6_final.spef CHECK_TOP_SDC=$(ECO_SDC) CHECK_RTL=$(ECO_SRC)/rtl \
+	CHECK_LATENCY_LOG=$(ECO_BENCH_DIR)/latency.log CHECK_IR_LEVELS='$(BUILD)/signoff/bct_bank $(ECO_SIGNOFF_DIR)'
+
+eco_downstream = $(MAKE) --no-print-directory $(1) $(ECO_DOWNSTREAM)
+
+.PHONY: signoff-run-eco eco-bench eco-flat-timing eco-budgets eco-own-checks eco-views eco-check-views-sdc \
+	eco-model-vs-flat eco-clock-groups
+
+signoff-run-eco:
+	$(SIGNOFF) run signoff/bct_top_eco.toml --out $(ECO_SIGNOFF_DIR)
+
+# TESTBENCH
+# The patched bench on the patched RTL, every run of the 1.2 list. The hit latency check reads its latency run.
+eco-bench: $(ECO_SRC)/patched
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BENCH_DIR) BENCH_RTL=$(ECO_SRC)/rtl \
+		BENCH_SOURCE=$(ECO_SRC)/tb/bct_top_tb.sv
+
+# TIMING, BUDGETS AND OWN CHECKS
+eco-flat-timing:
+	@$(call eco_downstream,top-flat-timing)
+
+eco-budgets:
+	@$(call eco_downstream,budgets)
+
+eco-own-checks:
+	@$(call eco_downstream,own-checks)
+
+eco-clock-groups:
+	@$(call eco_downstream,clock-groups)
+
+# HAND-OFF VIEWS
+eco-views:
+	@$(call eco_downstream,views)
+
+eco-check-views-sdc:
+	@$(call eco_downstream,check-views-sdc)
+
+eco-model-vs-flat:
+	@$(call eco_downstream,model-vs-flat)
+
+# SIGN-OFF STEPS OF THE ECO
+# Run by the full sign-off after the 1.2 steps and the ECO's layout, in this order.
+ECO_SIGNOFF_STEPS := signoff-run-eco eco-bench eco-flat-timing eco-budgets eco-own-checks eco-views eco-check-views-sdc \
+	eco-model-vs-flat
