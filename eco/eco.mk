@@ -26,3 +26,4 @@ $(ECO_SRC)/patched: $(ECO_SRC)/sources.stamp
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/patched
+-include eco/bench.mk
