@@ -27,11 +27,7 @@ eco_downstream = $(MAKE) --no-print-directory $(1) $(ECO_DOWNSTREAM)
 signoff-run-eco:
 	$(SIGNOFF) run signoff/bct_top_eco.toml --out $(ECO_SIGNOFF_DIR)
 
-# TESTBENCH
-# The patched bench on the patched RTL, every run of the 1.2 list. The hit latency check reads its latency run.
-eco-bench: $(ECO_SRC)/patched
-	@$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_BENCH_DIR) BENCH_RTL=$(ECO_SRC)/rtl \
-		BENCH_SOURCE=$(ECO_SRC)/tb/bct_top_tb.sv
+# The patched bench's own runs (eco-bench) are in eco/bench.mk. The hit latency check reads their latency run.
 
 # TIMING, BUDGETS AND OWN CHECKS
 eco-flat-timing:

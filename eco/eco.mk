@@ -151,3 +151,4 @@ eco-layout-image:
 	  $(foreach lef,$(LAYOUT_PICTURE_LEF) $(CHECK_TOP_LEF) $(CHECK_BANK_LEF),--lef $(lef))
 
 include eco/checks.mk
+-include eco/bench.mk
