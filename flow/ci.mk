@@ -9,7 +9,7 @@ CI_SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants
 
 include tools/equiv.mk
 
-.PHONY: ci signoff-light signoff-bank signoff-top early early-bank early-top check-placed check-placed-fault \
+.PHONY: ci signoff-light signoff-bank signoff-top signoff-eco early early-bank early-top check-placed check-placed-fault \
 	bank-check-fault
 
 # SIGN-OFF GROUPS
@@ -20,6 +20,12 @@ signoff-bank:
 
 signoff-top:
 	$(SIGNOFF) run signoff/bct_top.toml -j $(CI_THREADS) --only $(CI_SIGNOFF_GROUPS) --out $(BUILD)/signoff/ci_bct_top
+
+# The release 1.3 top: its patched RTL and bench, made by make from the patches. Its mutants run in make signoff.
+CI_ECO_GROUPS ?= lock,design,bench,coverage
+
+signoff-eco: eco-sources
+	$(SIGNOFF) run signoff/bct_top_eco.toml -j $(CI_THREADS) --only $(CI_ECO_GROUPS) --out $(BUILD)/signoff/ci_bct_top_eco
 
 # EARLY SIGN-OFF
 # The top is judged on its placed design once its flow exists, and on its synthesized netlist until then. The
@@ -97,7 +103,7 @@ bank-check-fault: $(BANK_BUILD)/3_place.def
 # ALL STEPS
 # Every step runs, also after a failure, each under a time limit, and the last line counts them. A step that the
 # flow does not have yet is skipped and listed.
-CI_STEPS := bench queue-unit queue-unit-fault signoff-bank signoff-top bank-place check-placed check-placed-fault \
+CI_STEPS := bench queue-unit queue-unit-fault signoff-bank signoff-top signoff-eco bank-place check-placed check-placed-fault \
 	bank-equiv bank-equiv-fault early-bank early-top bank-check bank-check-fault top-check
 
 ci:
