@@ -152,3 +152,4 @@ eco-layout-image:
 
 include eco/checks.mk
 -include eco/bench.mk
+-include eco/formal.mk

@@ -4,6 +4,10 @@ module egress_env #(
 ) (
     input  wire         clk,
     input  wire         core_reset_sync_n,
+`ifdef FLUSH_TAG
+    input  wire         tag_reset_n,
+    output wire [3:0]   flush_tag,
+`endif
     input  wire         scan_en,
     input  wire [3:0]   bank_hit_valid,
     input  wire [311:0] bank_hit_data,
@@ -42,6 +46,10 @@ module egress_env #(
         .clk                  (clk),
         .reset_n              (core_reset_n),
         .port_reset_n         (core_reset_sync_n),
+`ifdef FLUSH_TAG
+        .tag_reset_n          (tag_reset_n),
+        .flush_tag            (flush_tag),
+`endif
         .scan_en              (scan_en),
         .bank_hit_valid       (bank_hit_valid),
         .bank_hit_data        (bank_hit_data),

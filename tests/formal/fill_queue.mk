@@ -2,7 +2,9 @@
 # Proves on the whole top that no fill queue of the ingress ever holds an entry, by k-induction and again by PDR,
 # covers a routed fill into each queue, and reruns the property with every bank's fill_ready one register late,
 # where it must fail on a stored entry.
-FILL_QUEUE_DIR     := $(BUILD)/formal/fill_queue
+FILL_QUEUE_DIR     ?= $(BUILD)/formal/fill_queue
+FILL_QUEUE_RTL     ?= rtl
+FILL_QUEUE_CUTS    ?=
 FILL_QUEUE_SBY     := tests/formal/fill_queue/fill_queue.sby
 FILL_QUEUE_TIMEOUT ?= 900
 FILL_QUEUE_TASKS   := proof:PASS pdr:PASS reach:PASS late:FAIL
@@ -14,10 +16,12 @@ formal-fill-queue:
 	rm -rf $(FILL_QUEUE_DIR)
 	mkdir -p $(FILL_QUEUE_DIR)/late
 	perl -0pe 's/\n(  always \@\(posedge clk\) begin\n    if \(!rst_n\) begin\n      fill_ready <= 1.b0;)/\n  reg open_late;\n\n  always \@(posedge clk) begin\n    open_late <= open;\n  end\n\n$$1/; s/fill_ready <= open;/fill_ready <= open_late;/' \
-	  rtl/bct_bank_mshr.v > $(FILL_QUEUE_DIR)/late/bct_bank_mshr.v
+	  $(FILL_QUEUE_RTL)/bct_bank_mshr.v > $(FILL_QUEUE_DIR)/late/bct_bank_mshr.v
 	@[ "$$(grep -c 'open_late' $(FILL_QUEUE_DIR)/late/bct_bank_mshr.v)" = 3 ] \
 	  || { echo "FAIL formal-fill-queue: the late copy of bct_bank_mshr.v was not made"; exit 1; }
-	sed -e 's|@ROOT@|$(CURDIR)|g' -e 's|@LATE@|$(abspath $(FILL_QUEUE_DIR))/late/bct_bank_mshr.v|g' \
+	sed -e 's|@ROOT@|$(CURDIR)|g' -e 's|@RTL@|$(abspath $(FILL_QUEUE_RTL))|g' \
+	  -e 's|@CUTS@|$(if $(FILL_QUEUE_CUTS),cutpoint $(FILL_QUEUE_CUTS))|' \
+	  -e 's|@LATE@|$(abspath $(FILL_QUEUE_DIR))/late/bct_bank_mshr.v|g' \
 	  $(FILL_QUEUE_SBY) > $(FILL_QUEUE_DIR)/fill_queue.sby
 	@cd $(FILL_QUEUE_DIR) && start=$$(date +%s); \
 	timeout $(FILL_QUEUE_TIMEOUT) $(SBY) -j 4 -f fill_queue.sby $(foreach task,$(FILL_QUEUE_TASKS),$(word 1,$(subst :, ,$(task)))) \

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Build and run the mutant proofs: a miter of the RTL and one mutant, proved with SymbiYosys.
 
-    tests/formal/proofs.py --build build/formal [--list] [NAME ...]
+    tests/formal/proofs.py --build build/formal [--rtl DIR [--patched]] [--list] [NAME ...]
 
 Each proof reads the parameter-switched copies that tests/formal/mutants.py writes, builds the design twice (MUTANT
 = 0 as gold, the mutant as gate), flattens both, and cuts the listed instances out of each. A cut instance's outputs
@@ -176,10 +176,23 @@ proof("top5_fault", "egress_env", 93, EGRESS_SOURCES, {"bct_fifo_ram": "rtl/bct_
       expect="FAIL")
 
 
+# PATCHED RTL
+# With --rtl, every file named under rtl/ is read from that folder instead. With --patched as well, the folder holds
+# the top's RTL of release 1.3, whose egress and ingress carry the flush tag, and the environments connect it.
+PATCHED_PROOFS = ["top5", "top5_fault", "bank_quiet", "bank_quiet_fault", "top99_site", "top99_site_fault"]
+SETTINGS = {"rtl": None, "defines": ()}
+
+
+def rtl_path(entry):
+    if SETTINGS["rtl"] and entry.startswith("rtl/"):
+        return SETTINGS["rtl"] / entry[len("rtl/"):]
+    return ROOT / entry
+
+
 def source_path(build, entry):
     if entry.startswith("build:"):
         return build / "gen" / entry[len("build:"):]
-    return ROOT / entry
+    return rtl_path(entry)
 
 
 def escaped(name):
@@ -193,11 +206,11 @@ def plain(name):
 def build_copy(build, spec, work, role, mutant):
     script = work / f"{role}.ys"
     lines = []
-    defines = "".join(f" -D{name}" for name in spec["defines"])
+    defines = "".join(f" -D{name}" for name in tuple(spec["defines"]) + SETTINGS["defines"])
     for entry in spec["sources"]:
         lines.append(f"read_verilog -sv -formal{defines} {source_path(build, entry)}")
     for module, path in spec["cuts"].items():
-        lines.append(f"read_verilog -lib {ROOT / path}")
+        lines.append(f"read_verilog -lib {rtl_path(path)}")
     lines += [
         f"hierarchy -check -top {spec['top']} -chparam MUTANT {mutant}",
         "proc",
@@ -412,15 +425,29 @@ def main():
     parser.add_argument("--build", default="build/formal")
     parser.add_argument("--list", action="store_true")
     parser.add_argument("--attempts", action="store_true", help="run the setups that are known not to finish")
+    parser.add_argument("--rtl", help="folder read in place of rtl/")
+    parser.add_argument("--patched", action="store_true", help="the folder holds the patched RTL of release 1.3")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
-    chosen = args.names or [name for name, spec in PROOFS.items() if spec["attempt"] == args.attempts]
+    if args.patched and not args.rtl:
+        parser.error("--patched needs --rtl")
+    if args.rtl:
+        SETTINGS["rtl"] = pathlib.Path(args.rtl).resolve()
+    if args.patched:
+        SETTINGS["defines"] = ("FLUSH_TAG",)
+        chosen = args.names or PATCHED_PROOFS
+    else:
+        chosen = args.names or [name for name, spec in PROOFS.items() if spec["attempt"] == args.attempts]
     if args.list:
         print(" ".join(chosen))
         return
     build = pathlib.Path(args.build).resolve()
-    subprocess.run([sys.executable, str(ROOT / "tests/formal/mutants.py"), "--root", str(ROOT), "--out",
-                    str(build / "gen")] + GENERATED, check=True)
+    generate = [sys.executable, str(ROOT / "tests/formal/mutants.py"), "--root", str(ROOT), "--out", str(build / "gen")]
+    if args.rtl:
+        generate += ["--rtl", str(SETTINGS["rtl"])]
+    if args.patched:
+        generate.append("--patched")
+    subprocess.run(generate + GENERATED, check=True)
     failed = 0
     lines = []
     for name in chosen:

@@ -5,6 +5,9 @@ module top_egress_env #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+`ifdef FLUSH_TAG
+    input  wire         tag_reset_n,
+`endif
     input  wire         scan_en,
 
     input  wire         lk_valid,
@@ -85,6 +88,13 @@ module top_egress_env #(
     wire sweep_done;
     wire flush_sent;
 
+`ifdef FLUSH_TAG
+    // FLUSH TAG
+    // The tag reset is left free, in place of the ring reset's synchronizer and the history of both resets, so the
+    // tag may be cleared at any edge.
+    wire [3:0] flush_tag;
+`endif
+
     bct_ingress u_ingress (
         .clk             (clk),
         .reset_n         (core_reset_n),
@@ -103,6 +113,9 @@ module top_egress_env #(
         .bank_fill_ready (bank_fill_ready),
         .bank_fill_data  (bank_fill_data),
         .flush_sent      (flush_sent),
+`ifdef FLUSH_TAG
+        .flush_tag       (flush_tag),
+`endif
         .sweep_done      (sweep_done),
         .core_ready      (core_ready),
         .cfg_in_valid    (ring_cfg_valid),
@@ -117,6 +130,9 @@ module top_egress_env #(
         .clk                  (clk),
         .reset_n              (core_reset_n),
         .port_reset_n         (core_reset_sync_n),
+`ifdef FLUSH_TAG
+        .tag_reset_n          (tag_reset_n),
+`endif
         .scan_en              (scan_en),
         .bank_hit_valid       (bank_hit_valid),
         .bank_hit_data        (bank_hit_data),
@@ -134,6 +150,9 @@ module top_egress_env #(
         .be_data              (be_data),
         .sweep_done           (sweep_done),
         .flush_sent           (flush_sent),
+`ifdef FLUSH_TAG
+        .flush_tag            (flush_tag),
+`endif
         .cfg_in_valid         (bank_cfg_back_valid),
         .cfg_in_data          (bank_cfg_back_data),
         .cfg_out_valid        (chain_back_valid),

@@ -1,0 +1,16 @@
+# PROOFS ON THE PATCHED RTL
+# The proofs of the top's surviving mutants, run on the patched copy of the RTL with the flush tag connected in the
+# environments. Each proof and each fault must end as listed, as at release 1.2.
+ECO_FORMAL_DIR = $(BUILD)/eco/formal
+ECO_FORMAL_PROOFS ?=
+
+.PHONY: eco-formal eco-formal-fill-queue
+
+eco-formal: $(ECO_SRC)/patched
+	python3 tests/formal/proofs.py --build $(ECO_FORMAL_DIR) --rtl $(ECO_SRC)/rtl --patched $(ECO_FORMAL_PROOFS)
+
+# The ingress compares each FLUSH_DONE with the flush tag, which is cut free beside flush_sent, so a FLUSH_DONE may
+# carry any tag and arrive at any time.
+eco-formal-fill-queue: $(ECO_SRC)/patched
+	$(MAKE) --no-print-directory formal-fill-queue FILL_QUEUE_DIR=$(ECO_FORMAL_DIR)/fill_queue \
+	  FILL_QUEUE_RTL=$(ECO_SRC)/rtl FILL_QUEUE_CUTS=w:u_top.flush_tag
