@@ -17,7 +17,7 @@ ECO_DOWNSTREAM = TOP_FINAL=$(ECO_BUILD) TOP_FINAL_CONSTRAINTS=$(ECO_SRC)/constra
 	CHECK_DIR=$(ECO_CHECKS) CHECK_PINS_DIR=$(ECO_CHECKS)/pins CHECK_TOP_DEF=$(ECO_BUILD)/6_final.def \
 	CHECK_TOP_SPEF=$(ECO_BUILD)/6_final.spef CHECK_TOP_SDC=$(ECO_SDC) CHECK_RTL=$(ECO_SRC)/rtl \
 	CHECK_RESET_X_BENCH=$(ECO_RESET_X_BENCH) \
-	CHECK_LATENCY_LOG=$(ECO_BENCH_DIR)/latency.log CHECK_IR_LEVELS='$(BUILD)/signoff/bct_bank $(ECO_SIGNOFF_DIR)'
+	CHECK_LATENCY_LOG='$(ECO_SIGNOFF_DIR)/gatesim/final/run.test=latency.seed1.log' CHECK_IR_LEVELS='$(BUILD)/signoff/bct_bank $(ECO_SIGNOFF_DIR)'
 
 eco_downstream = $(MAKE) --no-print-directory $(1) $(ECO_DOWNSTREAM)
 
@@ -27,7 +27,8 @@ eco_downstream = $(MAKE) --no-print-directory $(1) $(ECO_DOWNSTREAM)
 signoff-run-eco:
 	$(SIGNOFF) run signoff/bct_top_eco.toml --out $(ECO_SIGNOFF_DIR)
 
-# The patched bench's own runs (eco-bench) are in eco/bench.mk. The hit latency check reads their latency run.
+# The patched bench's own runs (eco-bench) are in eco/bench.mk. The hit latency check reads the latency run of the
+# sign-off's simulation of the ECO's final netlist, so that the figure is the layout's.
 
 # TIMING, BUDGETS AND OWN CHECKS
 eco-flat-timing:
@@ -80,5 +81,5 @@ eco-model-vs-flat:
 
 # SIGN-OFF STEPS OF THE ECO
 # Run by the full sign-off after the 1.2 steps and the ECO's layout, in this order.
-ECO_SIGNOFF_STEPS := signoff-run-eco eco-bench eco-flat-timing eco-budgets eco-own-checks eco-views eco-check-views-sdc \
+ECO_SIGNOFF_STEPS := signoff-run-eco eco-flat-timing eco-budgets eco-own-checks eco-views eco-check-views-sdc \
 	eco-model-vs-flat
