@@ -56,3 +56,32 @@ bct_top,setup_slack_ns,0.08149
 bct_top,synth_cells,16752
 bct_top,timed_endpoints,34640
 bct_top,wire_length_um,257594
+bct_top_eco,bench_cycles,2048
+bct_top_eco,bench_hit_latency_bank0_cycles,11
+bct_top_eco,bench_hit_latency_bank1_cycles,11
+bct_top_eco,bench_hit_latency_bank2_cycles,11
+bct_top_eco,bench_hit_latency_bank3_cycles,11
+bct_top_eco,bench_hit_latency_cycles,11
+bct_top_eco,bench_lookups_per_cycle,1
+bct_top_eco,bench_mixed_lookups_per_cycle,0.898
+bct_top_eco,bench_queue_full_bank_lookups_per_cycle,0.694
+bct_top_eco,bench_queue_full_credit_bound_per_cycle,0.727
+bct_top_eco,bench_queue_full_hit_backlog,8
+bct_top_eco,bench_queue_full_hit_round_trip_cycles,11
+bct_top_eco,bench_queue_full_miss_burst,4
+bct_top_eco,bench_queue_full_miss_round_trip_cycles,5
+bct_top_eco,bench_workload_end_ns,3870
+bct_top_eco,bench_workload_start_ns,1593
+bct_top_eco,cell_area_um2,4372.75
+bct_top_eco,core_area_um2,84811.2
+bct_top_eco,die_area_um2,84811.2
+bct_top_eco,excepted_endpoints,395
+bct_top_eco,exceptions,10
+bct_top_eco,hold_slack_ns,0.010869
+bct_top_eco,max_delays_ns,5.211
+bct_top_eco,period_ns,1.111
+bct_top_eco,power_mw,241.425
+bct_top_eco,setup_slack_ns,0.022917
+bct_top_eco,synth_cells,16176
+bct_top_eco,timed_endpoints,34678
+bct_top_eco,wire_length_um,265977
