@@ -16,6 +16,12 @@ gate-level runs. The period of ``clk`` comes from
 their minimum lengths. A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` after the first 30 errors, at the end of
 the run or at the watchdog (60,000 ``clk`` cycles).
 
+Release 1.3 adds the flush tag to the top as an ECO, and its bench is this bench with the patch ``eco/tb.patch``,
+which make applies to a copy beside the patched RTL. ``make eco-bench`` runs its twelve runs. The bench in ``tb/``
+stays that of release 1.2 and still checks the 1.2 RTL. The release 1.3 bench follows the flush tag, its backend
+accepts READs while a FLUSH_DONE is owed, and ``flush_reset`` runs six cases of its own. Section Release 1.3 bench
+gives what differs and its results. Everything else in these notes holds for both benches unless it names one.
+
 Neighbour models
 ----------------
 
@@ -30,9 +36,10 @@ Neighbour models
 * **Backend.** It takes every READ and captures the remote data of the named sectors at that edge. It answers with
   READ_DONE after a random delay (4 to 30 cycles unless a run changes it), holds completions where a case asks it to,
   and answers FLUSH by completing or cancelling every earlier READ and then sending FLUSH_DONE. It does not see the
-  core reset, so a FLUSH_DONE that it owes is still sent after one. While it owes a FLUSH_DONE it holds
-  ``be_ready`` low whenever a READ is offered. A run can hold the answers to a FLUSH and offer them at chosen
-  edges. It keeps a buffer for every READ that can be outstanding and holds ``be_ready`` high whenever it waits for
+  core reset, so a FLUSH_DONE that it owes is still sent after one. In the 1.2 bench, while it owes a FLUSH_DONE
+  it holds ``be_ready`` low whenever a READ is offered. In the release 1.3 bench it accepts READs at any time,
+  echoes each FLUSH's tag in its FLUSH_DONE, and is reset with any overlap of the two reset pins. A run can hold the
+  answers to a FLUSH and offer them at chosen edges. It keeps a buffer for every READ that can be outstanding and holds ``be_ready`` high whenever it waits for
   a fill answer or for ``fill_ready``. Only the cases in which a fill answer is held break that rule, on purpose.
 * **Ring master.** On ``ring_clk`` it sends one request for device 1 at a time and frames for other devices at any
   time, and checks every frame that leaves.
@@ -205,8 +212,10 @@ Runs
        cycles later and before the FLUSH_DONE, then the old completions late, partly before the second reset; the
        old FLUSH_DONE arrives before the new FLUSH's edge, at it, or after it, or the first FLUSH is never accepted
        (the variant turns with the round and the seed); a lookup held through both resets; FILL_DROPS after each
-       round, then the old blocks read again under the same salts and random traffic, and all counters
-     - R3-1
+       round, then the old blocks read again under the same salts and random traffic, and all counters. In the
+       release 1.3 bench each seed runs six cases, the first of which extends these rounds (section Release 1.3
+       bench)
+     - R3-1; at 1.3 also EC-1, EC-2, SR-1, SR-2, LF-7
    * - ``reset_release``
      - four rounds: old completions waiting through the sweep and a lookup held through a core reset, which must go
        at edge 260 and at the third edge after the FLUSH_DONE; ring requests at the second and fourth
@@ -799,7 +808,8 @@ The figures come from the whole sign-off runs of release 1.2 (``make signoff`` f
 run record *Release 1.2*), whose twelve runs carry all twenty-two scenarios, and they equal those of the runs
 ``signoff run --record`` on the same sources and of the runs ``--only bench,coverage,mutants`` on the bench of
 ``fa08099``. The bank's configuration runs the same bench and judges ``dut.u_bank0``. The figures of release 1.1
-(sign-off runs at ``a6e7c68`` with the bench of ``9d69937``) are in parentheses.
+(sign-off runs at ``a6e7c68`` with the bench of ``9d69937``) are in parentheses. Those of release 1.3, on the
+patched top, are in section Release 1.3 bench.
 
 =========  ==============  ================  ==================  =======================
 Level      Lines           Branches          Mutants, all        Mutants, control logic
@@ -1153,6 +1163,193 @@ The results per mutant:
   was written. The coverage exclusion in the bank's sign-off settings rests on the same argument, which has
   therefore been neither proved nor refuted.
 
+Release 1.3 bench
+-----------------
+
+At release 1.3 a FLUSH carries a 4-bit flush tag in ``be_data`` bits 3:0, and the block takes only the FLUSH_DONE
+that echoes the tag of its latest accepted FLUSH (*Strathspey-BCT specification*, section Flush tag). The backend
+rule that no READ is accepted while a FLUSH_DONE is owed is withdrawn. The patched bench differs from the 1.2 bench
+in these points:
+
+* The tag of every FLUSH on ``be_*`` is predicted and checked at its transfer, with bits 61:4 zero. The model
+  follows both reset synchronizers on ``clk`` and the four-bit history of both being low, as the specification
+  gives them, and clears the tag at the edge after four such edges in a row. A FLUSH transferred at the edge at
+  which a core reset takes effect advances the tag, and a withdrawn FLUSH does not.
+* The backend echoes each FLUSH's tag in ``fill_data`` bits 3:0 of its FLUSH_DONE and fills bits 61:4 with a
+  pattern. It accepts READs while a FLUSH_DONE is owed, in every run, and answers FLUSHes out of order where a case
+  says so. A FLUSH_DONE transferred after more than 15 later FLUSHes, counting one accepted at the edge of the
+  transfer, fails the run as a bench fault.
+* Any overlap of ``rst_n`` and ``ring_rst_n`` at the pins is both resets together, and the backend is reset with
+  them. While both pins are low it forgets every FLUSH_DONE that it owes, the one offered on ``fill_*`` included.
+* The model takes the first FLUSH_DONE from edge A whose tag equals the tag of the latest FLUSH, and drops and
+  counts every other. A READ_DONE of a READ from before a core reset that reaches the block after the FLUSH_DONE
+  it took fails the run as an old fill accepted when it matches a new READ in id, block and sectors, and counts in
+  STALE otherwise. The 1.2 bench made that check only in its probe.
+* Every run starts with both resets low together for 8 ``clk`` cycles, the minimum of the power-up reset. The 1.2
+  bench holds ``rst_n`` for 4.
+* ``+flush_tag=none`` makes the model predict the 1.2 block, ``+flush_case=NAME`` runs one case of
+  ``flush_reset`` alone, and ``+flush_bound_fault`` makes the backend break the bound once.
+
+Flush and reset cases
+~~~~~~~~~~~~~~~~~~~~~
+
+``flush_reset`` runs six cases with each seed. The review rows are those of the *Strathspey-BCT design review*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 70 17
+
+   * - Case
+     - What it checks
+     - Rows
+   * - ``stale``
+     - Eight rounds. READs are outstanding at a core reset, and one to three FLUSHes are each cut by the next core
+       reset before their FLUSH_DONE. The stale FLUSH_DONEs come before edge A of the last FLUSH, the oldest at A
+       and the others between A and F, or after F, out of order. In two more variants the first FLUSH is withdrawn
+       and the next must carry its tag, or it is transferred at the edge at which the next core reset takes
+       effect, which uses a tag. Every stale FLUSH_DONE is dropped, the last FLUSH's own is taken, and the old
+       blocks are read again.
+     - R3-1, EC-2
+   * - ``third_reset``
+     - The sequence of R3-1 that the 1.2 probe ran. The second FLUSH is answered some edges after its edge A, the
+       cut FLUSH's FLUSH_DONE is held while READs are accepted, a third core reset follows, and the held FLUSH_DONE
+       comes after the third FLUSH, ahead of the completions of those READs. It is dropped, the completions are
+       dropped before F, and the third FLUSH's own FLUSH_DONE is taken.
+     - R3-1
+   * - ``ring_owed``
+     - ``ring_rst_n`` alone while a FLUSH_DONE is owed: between A and F, across F, before A while a cut FLUSH's
+       FLUSH_DONE is owed, between A and F with that FLUSH_DONE sent after the ring reset, and after F with it
+       still owed. The tag is kept, the owed FLUSH_DONE is taken and the stale one dropped.
+     - EC-1
+   * - ``both_resets``
+     - Both resets together for 8 ``clk`` cycles: after F, before A with the FLUSH withdrawn, in the sweep of a
+       core reset, and at the edge at which the FLUSH is transferred, where the clear wins and the backend forgets
+       that FLUSH's FLUSH_DONE. Variants 4 and 5 give a ring reset of 4 ``ring_clk`` cycles inside a core reset,
+       the first with nothing owed and the second with the FLUSH_DONE of the FLUSH that the core reset cut still
+       owed, which the backend forgets. The next FLUSH carries tag 1 in every variant.
+     - EC-1, SR-2
+   * - ``in_turn``
+     - A core reset and a ring reset one after the other with no overlap at the pins: the ring reset at the
+       instant of the core reset's release or 0.05 to 0.35 ``clk`` cycles after it, and the core reset at the
+       instant of the ring reset's release or at the next falling edge of ``clk``. The FLUSH cut by the core reset
+       has its FLUSH_DONE held across both resets. The next FLUSH must carry the tag after it, and the held
+       FLUSH_DONE, sent between its A and F, is dropped.
+     - LF-7
+   * - ``wrap``
+     - The FLUSH_DONE of one FLUSH is held while 15 later FLUSHes are accepted and answered, and then comes last,
+       at edge A of the 15th later FLUSH or between its A and F. In variants 3 and 4 a 16th later FLUSH follows,
+       which carries the held FLUSH_DONE's own tag. It waits with ``be_ready`` low, and the held FLUSH_DONE is
+       transferred 1 edge, or 2 to 4 edges, before the FLUSH is accepted, the latest that the inclusive bound
+       allows. The held FLUSH_DONE is dropped and counted in every variant.
+     - EC-2, SR-1
+
+The backend answers out of order in stale variant 4, ``third_reset``, ``ring_owed`` variant 4, ``in_turn`` and
+``wrap``. It forgets an owed FLUSH_DONE only in variants 3 and 5 of ``both_resets``. A copy of the bench that printed
+every overlap of the pins found 95 in ``reset_both,reset_release,ring_trip``, none with a FLUSH_DONE owed.
+
+The third reset on the 1.2 block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-third-reset-base`` builds the 1.3 bench against the 1.2 RTL in ``rtl/`` and runs
+``+test=flush_reset:1 +flush_case=third_reset +flush_tag=none``. The backend keeps every rule except the withdrawn
+one. The 1.2 block cannot tell FLUSH_DONEs apart, takes the held FLUSH_DONE for the third FLUSH, and accepts all 26
+completions of the READs outstanding at the third reset as fills, because each matches a new READ in id, block and
+sectors. The run fails, and the target passes on that failure:
+
+.. code-block:: text
+
+   BENCH FAIL test=flush_reset seed=1: 27 errors
+   pass: rtl accepts 26 old completions as fills, see build/eco/base_rtl/third_reset.log
+
+This failure stays in as a listed limit of release 1.2, whose block is safe only while the backend accepts no READ
+with a FLUSH_DONE owed. The target's own check was seen to fail on a bad input. Pointed at the patched RTL with the
+1.3 model, the case passes and the target fails with ``no old completion was accepted as a fill``.
+
+Results of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The runs are those of the run record *Release 1.3 testbench: the flush tag*, on commit ``2e1af86`` with the
+revised RTL. ``make eco-bench`` passes all twelve runs (37.3 s of simulation, one thread), with the figures of
+release 1.2: hit latency 11, 1.000 lookups per cycle, and 0.898 and 0.907 in the mixed runs. The sign-off's own bench,
+coverage and mutant checks were run on the patched sources (``signoff run signoff/bct_top_eco.toml --only
+bench,coverage,mutants``):
+
+=========  ======================  ========================================================================
+Check      Result                  Figures
+=========  ======================  ========================================================================
+bench      pass                    16 of 16 items
+coverage   pass                    lines 100% (994 of 994), branches 100% (495 of 495)
+mutants    pass                    all 28 of 30 (93.3%), control 18 of 20 (90%)
+=========  ======================  ========================================================================
+
+The line count is two higher than with the first RTL of the change, for the history of both resets. No mutant of
+the draw falls in the flush tag, its clear or the history. The four survivors are the mutations of survivors top 5,
+9, 97 and 99 of release 1.2. The patch moves ``bct_egress.v`` down by one line and leaves ``bct_ingress_queue.v``
+as it was. Each was proved again on the patched RTL (``make eco-formal`` and ``make eco-formal-fill-queue`` at
+commit ``be32bab``):
+
+=======  ============================  ================================  ==========================================
+Mutant   Line at 1.3 (1.2)             Proof                             Result on the patched RTL
+=======  ============================  ================================  ==========================================
+5        ``bct_egress.v:266`` (265)    ``top5``                          proved, 12.0 s; ``top5_fault`` refuted,
+                                                                         17.1 s
+9        ``bct_ingress_queue.v:98``    fill queue proof                  k-induction (depth 4) pass, 10 s; PDR
+                                                                         pass, 11 s
+97       ``bct_ingress_queue.v:124``   fill queue proof                  as for 9
+99       ``bct_egress.v:212`` (211)    ``top99_site`` on ``bank_quiet``  proved, 2.1 s and 10.3 s; faults refuted,
+                                                                         0.9 s and 6.5 s
+=======  ============================  ================================  ==========================================
+
+The fill queue cover run reaches all four queues at step 260 (237 s), and the late copy fails at step 261. In the
+egress miter ``tag_reset_n`` is a free input and ``flush_tag`` a compared output. In the fill queue proof
+``flush_tag`` is cut free beside ``flush_sent``, so a FLUSH_DONE may carry any tag and arrive at any time. The
+reasons of release 1.2 carry over. After a core reset the FLUSH is still the first message that the egress can
+offer, the tag compare only narrows which FLUSH_DONE sets ``flush_done_seen``, and the backend FIFO is still empty
+while the FLUSH is pending.
+
+Faults put in by hand
+~~~~~~~~~~~~~~~~~~~~~
+
+Each fault was put into a copy of the patched RTL, or into the backend by a switch, and run with
+``+test=flush_reset:1``:
+
+=====================================================  ================================================================
+Fault                                                  First error
+=====================================================  ================================================================
+``+flush_bound_fault`` (held FLUSH_DONE at edge A of   bench fault for 16 later FLUSHes, then "wrap variant 3: the
+the 16th later FLUSH)                                  FLUSH_DONE taken answers FLUSH 34, the latest FLUSH is 50"
+clear after one edge with both synchronizers low       ``in_turn`` variant 0: ``FLUSH carries tag 1, expected 4``
+clear after two edges                                  ``in_turn`` variant 0: ``FLUSH carries tag 1, expected 4``
+clear after three edges                                none, the run passes (see below)
+history sampling the ring synchronizer alone           ``ring_owed`` variant 0: ``lk_ready`` not high at the third edge
+                                                       after the FLUSH_DONE taken
+``tag_reset_n`` tied to 1                              ``both_resets`` variant 0: ``FLUSH carries tag 4, expected 1``
+no tag compare (``fill_tag_match`` tied to 1)          ``stale`` variant 1: ``lk_ready`` high before the FLUSH_DONE
+                                                       was taken
+=====================================================  ================================================================
+
+Limits of the release 1.3 checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A clear after three edges passes the bench. The simulation has no delays, so two resets in turn give at most two
+  edges with both synchronizers low, and a third needs a release of ``ring_rst_n`` that misses recovery at
+  ``u_tag_reset_sync``, which only the layout's timing can show. The margin of the fourth edge rests on the
+  specification's argument and on the ECO's bound on that path, not on the bench.
+* The model predicts one exact outcome for an overlap of the pins shorter than 8 ``clk`` cycles, the one that the
+  RTL gives in simulation, and not the specification's "cleared or kept". The cases that state an outcome use
+  8 cycles or more, or no overlap.
+* The backend answers out of order only in the cases named above. Outside ``flush_reset`` it answers in order and
+  owes at most one FLUSH_DONE at a time.
+* The bench keeps the rule that no FLUSH_DONE is owed across both resets. ``both_resets`` shows that the block is
+  correct under it, and only the protocol model shows what happens without it (MC-7).
+* Should ``ring_rst_n`` change at the same instant as a rising edge of ``clk``, simulators may order the two
+  differently, and the bench then prints a NOTE. No run printed one.
+* The four-state runs of the patched bench (``make bench-sim`` on the patched sources) were not run.
+* None of the four fault checks of the proofs on the patched RTL touches the tag logic, so they show that each
+  setup can fail, not that the tag's part in it matters.
+* The proof attempts that did not finish at release 1.2 and the bank's proofs were not run again. The bank is
+  unchanged by the ECO.
+
 Sequence file
 -------------
 
@@ -1228,6 +1425,11 @@ Case       Counterexample                          What is checked
                                                    is answered; the answer copies 0xFE
 =========  ======================================  =========================================================
 
+The counterexamples of the release 1.3 model (MC-5 to MC-7, *MSHR protocol and bank pipeline models*) have no
+case in this file. They need several resets and the flush tag, and they are run by the ``flush_reset`` cases of the
+release 1.3 bench instead: MC-5 by ``third_reset``, MC-6 by ``wrap`` at the inclusive bound, and MC-7 by
+``both_resets`` under the rule on the neighbours (section Release 1.3 bench).
+
 Every case passes on the RTL of this commit. In case 7 the fill answer left 7 acceptances after its READ_DONE, and
 in case 12 the READ left 2 acceptances after the read was accepted, in every bank (``review`` run, ``make bench``).
 The idle cycle of case 11 comes from a lookup for another bank, because a wait step cannot place a gap of exactly
@@ -1240,7 +1442,11 @@ the bank whose lookups were accepted before the first read of the block in fligh
 Probe of a third reset
 ----------------------
 
-``flush_reset`` takes ``+flush_rule=relaxed``, which no entry of the run list uses. Its backend then accepts READs
+This probe belongs to the 1.2 bench. In the release 1.3 bench the same sequence is the ``flush_reset`` case
+``third_reset``, which passes on the 1.3 RTL and fails on the 1.2 RTL, and that failure stays as a listed limit of
+release 1.2 (section The third reset on the 1.2 block). The 1.3 bench has no ``+flush_rule`` switch.
+
+In the 1.2 bench ``flush_reset`` takes ``+flush_rule=relaxed``, which no entry of the run list uses. Its backend then accepts READs
 while it owes a FLUSH_DONE, against the interface's rule, and each round of variant 1 or 2 goes on with a third
 reset. At that point the block has taken the interrupted flush's FLUSH_DONE for the second FLUSH, and the backend
 still owes the second FLUSH's own. The old blocks are read again with their completions held, the core is reset a
@@ -1296,9 +1502,10 @@ Known limits of the bench
 * A ring request at the third ``ring_clk`` edge after the core-ready flag rises may be answered busy or taken
   (interface note, Resets), so the bench sends none there. It sends one at the second edge, which must be busy,
   and one at the fourth, which must be taken.
-* The bench's backend always keeps the rule that no READ is accepted while a FLUSH_DONE is owed, except in the
-  probe below. Every run therefore shows that the design is safe under that rule, not that the rule is needed.
-  The probe shows that.
+* The 1.2 bench's backend always keeps the rule that no READ is accepted while a FLUSH_DONE is owed, except in the
+  probe above. Every 1.2 run therefore shows that the 1.2 design is safe under that rule, not that the rule is
+  needed. The probe shows that. The release 1.3 bench withdraws the rule in every run, and its own limits are
+  listed in section Release 1.3 bench.
 * The victim way of ``volume_disable`` is not predicted, and the blocks it uses sit in sets that no other block
   of the run touches, so eviction while a volume is disabled is not run.
 * ``scan_en`` is held low, so scan shift is not exercised by this bench.
