@@ -287,9 +287,11 @@ this section, on the frozen RTL (``16c4bb0``, unchanged at ``2e893a2``). All eig
        EC-2).
      - At release 1.2, ``flush_reset`` seeds 1 to 4 passed, and the probe with ``+flush_rule=relaxed`` failed as
        expected (*Strathspey-BCT verification*, section Probe of a third reset). Reopened by release 1.3, which
-       withdraws the rule. The runs for release 1.3 are the ``flush_reset`` case ``third_reset`` of the release 1.3
-       bench, which must fail on the 1.2 RTL and pass on the 1.3 RTL, and the protocol model of release 1.3. The
-       change closes the row once both have run so, and it is open until then.
+       withdraws the rule. The ``flush_reset`` case ``third_reset`` passes on the 1.3 RTL in ``make eco-bench`` and
+       in the sign-off's bench check of the ECO, and fails as required on the 1.2 RTL
+       (``make eco-third-reset-base``, 26 old completions accepted as fills), which stays as a listed limit of
+       release 1.2. The protocol model finds the fault without the rule (MC-5) and passes with the tag
+       (``make eco-model``). Closed.
    * - R3-2
      - medium
      - The interface said that ring frames in the first two or three ``ring_clk`` cycles after ``ring_rst_n``
@@ -484,8 +486,22 @@ lesser points of the review:
 * whether FLUSH_DONEs may come out of order, with the bench's backend answering out of order where that is allowed,
 * an equivalence check against the 1.2 RTL, which must fail with its unproved points inside the flush logic alone.
 
+The equivalence checks were run on the ECO. ``make eco-equiv`` proves the ECO netlist equal to the patched RTL with
+``scan_en`` at 0 (19 s), and ``make eco-equiv-base`` fails against the 1.2 RTL and leaves 47 unproved points, all in
+the flush logic.
+
 The ``flush_reset`` cases below are runs of the release 1.3 bench, the 1.2 bench with its patch in ``eco/``. A row
-is closed when its run exists and passes, and each stays open until then.
+is closed when its run exists and passes, and each stays open until then. The results of the rows below come from
+these runs:
+
+* ``make eco-bench``, all twelve runs passing, and the sign-off's bench, coverage and mutant checks of the ECO on
+  the patched sources, all passing, at commit ``2e1af86`` (run record *Release 1.3 testbench: the flush tag*),
+* ``make eco-third-reset-base`` on the 1.2 RTL, failing as required, at the same commit,
+* ``make model-mshr-protocol-norule``, ``make eco-model`` and its two fault targets (run record *Flush tag in the
+  protocol model*),
+* ``make eco-formal`` and ``make eco-formal-fill-queue`` at commit ``be32bab``,
+* the ECO's stages, ``make eco-equiv`` and ``make eco-equiv-base`` (run record *ECO of release 1.3: the flush tag
+  on the routed top*), and the sign-off's slack and own scan checks on the final ECO layout.
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +523,8 @@ is closed when its run exists and passes, and each stays open until then.
        the neighbours is that no FLUSH_DONE is owed across them (*Strathspey-BCT specification*, section Flush tag).
        LF-7 below was a gap in the first form of this fix, which the four-edge filter of LF-7 removes.
      - ``flush_reset`` cases ``ring_owed`` (``ring_rst_n`` alone while a FLUSH_DONE is owed) and ``both_resets``
-       (both resets together, under the rule). Open.
+       (both resets together, under the rule) pass. The bench keeps the rule, so the fault without it is shown by
+       ``make eco-model-reset-fault`` alone, which fails as it must (MC-7). Closed.
    * - EC-2
      - high
      - A 2-bit tag with at most three FLUSHes owed at once. The FLUSH_DONE of FLUSH 0 is held, FLUSHes 1 to 3 are
@@ -517,8 +534,10 @@ is closed when its run exists and passes, and each stays open until then.
      - The tag advances only at an accepted FLUSH. The bound is the number of later FLUSHes that the backend may
        accept up to and including the edge at which it transfers an earlier FLUSH's FLUSH_DONE (inclusive since
        SR-1), in any order of answers, and the width follows from it (K = 15, 4 bits).
-     - ``flush_reset`` case ``wrap`` (15 later FLUSHes accepted, the oldest FLUSH's FLUSH_DONE last), and the bench's
-       backend, which answers FLUSHes out of order where the interface allows it. Open.
+     - ``flush_reset`` case ``wrap`` (15 later FLUSHes accepted, the oldest FLUSH's FLUSH_DONE last) and the
+       withdrawn-FLUSH variants of ``stale`` pass, with the backend answering out of order in the cases that say
+       so. The protocol model passes with a 2-bit tag and K = 3, and fails with K + 1 (MC-6). The 4-bit tag with
+       K = 15 is not model-checked. Closed.
    * - EC-3
      - high
      - The plan changed the top's RTL in the tree. A clean ``make signoff`` would synthesize the new logic and could
@@ -527,15 +546,16 @@ is closed when its run exists and passes, and each stays open until then.
      - The 1.2 RTL, bench, scripts and sign-off configurations stay unchanged. The change is a patch that make
        applies to a copy, and the ECO has its own sign-off configuration with the same limits, a ``[frozen]`` table
        and its own targets.
-     - A clean ``make signoff``, with the base DEF byte-identical to that of 1.2 and then the ECO stages (release 1.3
-       ECO run record). Open.
+     - The clean make signoff of release 1.3 (*Strathspey-BCT release notes*, section 1.3), with the base DEF
+       byte-identical to that of 1.2 and then the ECO stages. Its result is not in yet. Open.
    * - EC-4
      - medium
      - The named base DEF is the final layout with fill. Every free site holds a filler or decap cell, so the new
        cells and the repair's buffers have no legal place.
      - The ECO removes the fill, places the new cells and fills again. Fill does not count as design cells moved or
        removed, and the ``[frozen]`` table lists its exceptions with their reasons.
-     - Release 1.3 ECO run record, with the cells added, moved and resized, and the nets routed again. Open.
+     - Run record *ECO of release 1.3: the flush tag on the routed top*: 175 cells added, 4 removed, 0 moved,
+       0 resized and 412 nets routed again, with the fill removed and placed again. Closed.
    * - EC-5
      - medium
      - The west scan chains hold 2,000 flops, the specification's limit. Tag flops stitched next to their logic at
@@ -543,7 +563,9 @@ is closed when its run exists and passes, and each stays open until then.
      - The eight new flops, four of the tag and four of the reset history of LF-7, join chains that have room, within
        2,000 a chain (22 free places in the 1.2 top, 11 on each of chains 18 and 19). Flops moved between chains, if
        any, are listed.
-     - The own scan check and the shift simulation on the ECO layout. Open.
+     - Run record *ECO of release 1.3: the flush tag on the routed top*: chain 19 grows from 1,989 to 1,997 flops,
+       and no flop moves between chains. The own scan check passes on the ECO layout. No shift simulation of the
+       ECO layout is recorded. Closed on the scan check.
 
 Review of the changed specification
 -----------------------------------
@@ -573,8 +595,9 @@ The changed specification was reviewed before the RTL, looking for faults at res
        it transfers an earlier FLUSH's FLUSH_DONE. The interface (Rules for the neighbours), the specification
        (Width and bound, and the step of No wait for ever and no stale FLUSH_DONE that took the latest FLUSH as
        accepted before the transfer) and the integration notes (Neighbours) say so.
-     - ``flush_reset`` case ``wrap``, with the oldest FLUSH_DONE at the edges around edge A of the 16th later
-       FLUSH, at each of which the backend keeps the inclusive bound. The case is in the release 1.3 bench. Open.
+     - ``flush_reset`` case ``wrap``, variants 3 and 4, with the oldest FLUSH_DONE 1 to 4 edges before the 16th
+       later FLUSH is accepted, passes. With ``+flush_bound_fault`` the bench's backend breaks the bound by one
+       FLUSH and the run fails. Closed.
    * - SR-2
      - medium
      - A ring reset given inside a core reset clears the tag. After the power-up reset F1 is accepted with tag 1 and
@@ -588,8 +611,9 @@ The changed specification was reviewed before the RTL, looking for faults at res
        be given alone at any time and that any overlap counts as both together. The integration notes (Clocks and
        resets) state the interlock. ``ring_rst_n`` must not be asserted while ``rst_n`` is low unless no FLUSH_DONE
        is owed, that is, unless the backend is reset with them.
-     - ``flush_reset`` case ``both_resets``, in which the bench gives an overlap of the pins only under the rule.
-       Open.
+     - ``flush_reset`` case ``both_resets``, variants 4 and 5 (a ring reset inside a core reset, with nothing owed
+       and with an owed FLUSH_DONE that the reset backend forgets), passes. The bench gives an overlap of the pins
+       only under the rule. Closed.
    * - SR-3
      - low
      - The interface's Resets table said that ``rst_n`` clears every ``clk`` register except the flush tag. The
@@ -597,7 +621,8 @@ The changed specification was reviewed before the RTL, looking for faults at res
        ``rst_n`` does not clear. The row of ``ring_rst_n`` named only the ``ring_clk`` side, and ``ring_rst_n``
        also clears ``u_tag_reset_sync``, which is on ``clk``.
      - Both rows name all three registers, and the specification's sections Resets and Core reset say the same.
-     - The own four-state reset check (reset X) on the ECO layout. Open.
+     - The own four-state reset check (reset X) on the ECO layout. No result of it is recorded yet, and the
+       four-state runs of the patched bench were not run either. Open.
    * - SR-4
      - low
      - The specification said that removal at ``u_tag_reset_sync`` is not checked because the hold check between
@@ -605,18 +630,20 @@ The changed specification was reviewed before the RTL, looking for faults at res
        failed sign-off's removal check on the first ECO layout (-0.352 ns at SS).
      - The shift constraints add a hold false path from ``ring_rst_n`` to the two flops, since the pin is static in
        shift, so removal there is unchecked in both modes. The specification's section Resets says so.
-     - Sign-off's slack check on the ECO layout in both modes, in which removal in shift must pass. Open.
+     - Sign-off's slack check on the final ECO layout passes in both modes, removal in shift included. Closed.
    * - SR-5
      - low
      - Found by reasoning and not shown in a run. The limit of three edges for two resets with no overlap rests on
        the release of ``ring_rst_n`` reaching ``u_tag_reset_sync`` within a ``clk`` cycle. The first form of the
        ECO's exception allowed up to one ``clk`` period inside the block, so with enough clock skew at the history
        flops a fourth edge was possible in principle, and with it a clear of the tag.
-     - The functional constraints bound the path to 4,500 ps without clock latency, 500 ps inside after the
-       4,000 ps outside. The specification's sections Resets and Flush tag give the bound and why the count needs
-       it.
-     - Sign-off's slack check on the ECO layout (the maximum delay path from ``ring_rst_n`` to the two flops of
-       ``u_tag_reset_sync``). Open.
+     - The functional constraints bound the path with ``set_max_delay 4100 -from [get_ports ring_rst_n] -to
+       [get_clocks clk]``, with the clock latencies kept, so that the block's timing views give the same arc as
+       flat timing. The shift constraints add ``set_false_path -hold`` on the same path (SR-4). The
+       specification's sections Resets and Flush tag give the bound and why the count needs it.
+     - Sign-off's slack check on the final ECO layout, which passes in both modes, the maximum delay path from
+       ``ring_rst_n`` to the two flops of ``u_tag_reset_sync`` included. The bench cannot show the margin, because
+       a clear after three edges passes it (*Strathspey-BCT verification*, section Release 1.3 bench). Closed.
 
 Found while writing the release 1.3 specification
 -------------------------------------------------
@@ -646,6 +673,7 @@ Found while writing the release 1.3 specification
        two edges after its pin rises, three when the release misses recovery. The power-up reset needs both pins low
        together for at least 8 ``clk`` cycles, and any overlap of the pins counts as both together for the rule on
        the neighbours (*Strathspey-BCT specification*, section Flush tag). The history adds four scan flops (EC-5).
-     - ``flush_reset`` case ``ring_owed``, extended with a core reset right after the release of the ring reset,
-       which must keep the tag, and case ``both_resets``. Both are in the release 1.3 bench and neither has passed
-       yet. Open.
+     - ``flush_reset`` case ``in_turn``: a core reset and a ring reset one after the other with no overlap at the
+       pins, in both orders, with a FLUSH_DONE held across both. It passes, and it fails on copies of the RTL that
+       clear the tag after one or two edges. A clear after three edges passes it, a listed weakness of the bench
+       (SR-5). Closed.
