@@ -481,8 +481,13 @@ Ports                                           Clock         Direction         
 The minimum delay outside is 0 ps for every port, the releases of both resets included, whose recovery and removal
 are checked at their synchronizers (*Strathspey-BCT specification*, section Resets). In the shift mode every
 port, the resets included, has 4.0 ns outside. In release 1.3 the release of ``ring_rst_n`` also reaches
-``u_tag_reset_sync``, its second synchronizer, on ``clk``. That path is asynchronous to ``clk``, so the functional
-mode bounds it to 500 ps inside after the 4.0 ns outside, and removal there is checked in neither mode.
+``u_tag_reset_sync``, its second synchronizer, on ``clk``. That path is asynchronous to ``clk``. The functional mode
+bounds it with ``set_max_delay 4100 -from [get_ports ring_rst_n] -to [get_clocks clk]`` with the clock latencies
+kept, so the timing views give the same arc as flat timing. Counted from the arrival of ``ring_clk`` at its registers
+to that of ``clk`` at the synchronizer, about 370 ps later at the slow corner, this leaves 100 ps plus that
+difference inside after the 4.0 ns outside. The shift mode adds
+``set_false_path -hold -from [get_ports ring_rst_n] -to [get_clocks clk]``, so removal there is checked in neither
+mode.
 
 Partition budgets in place
 --------------------------

@@ -139,12 +139,20 @@ hold repair after the tree delays the path from each pin to its synchronizer unt
 
 The second synchronizer of the ring reset, ``u_tag_reset_sync``, is clocked by ``clk``. The release of ``ring_rst_n``
 is timed to ``ring_clk`` and so arrives asynchronously to ``clk``, and the two flops resolve it, as the handshake
-synchronizers of the ring interface do. The ECO's functional constraints add one exception for this path, a maximum
-delay of 4,500 ps without clock latency from ``ring_rst_n`` to the two flops. That is the 4,000 ps outside share of
-``ring_rst_n`` and 500 ps inside, so the release reaches both flops well within a ``clk`` cycle, which the count of
-the tag's clear relies on (see `Flush tag`_). Removal is not checked on this path in either mode. In the functional
-mode the hold check from ``ring_clk`` to ``clk`` is already a false path. The shift constraints add a hold false path
-from ``ring_rst_n`` to the two flops, because the pin is static in shift. Without it, removal there was timed in shift
+synchronizers of the ring interface do. The ECO's functional constraints add one exception for this path:
+
+.. code-block:: tcl
+
+   set_max_delay 4100 -from [get_ports ring_rst_n] -to [get_clocks clk]
+
+The two flops are the only ``clk`` endpoints of ``ring_rst_n``. The clock latencies stay in the bound, so the
+block's timing views give the same arc as flat timing. The path is counted like any path between the clocks, from
+the arrival of ``ring_clk`` at its registers to that of ``clk`` at the synchronizer, which comes about 370 ps later
+at the slow corner. After the 4,000 ps outside share of ``ring_rst_n``, the release then has 100 ps plus that
+difference inside, and reaches both flops well within a ``clk`` cycle, which the count of the tag's clear relies on
+(see `Flush tag`_). Removal is not checked on this path in either mode. In the functional mode the hold check from
+``ring_clk`` to ``clk`` is already a false path. The shift constraints add
+``set_false_path -hold -from [get_ports ring_rst_n] -to [get_clocks clk]``, because the pin is static in shift. Without it, removal there was timed in shift
 and failed on the first ECO layout (*Strathspey-BCT design review*, SR-4). A release close to a ``clk`` edge can
 therefore be taken one edge later or one edge earlier than the count from the pin gives, and the tag's clear is built
 to accept either (see `Flush tag`_).
@@ -324,7 +332,8 @@ one edge later, and the output is then low at edge 2 as well. Only the release o
 ``u_tag_reset_sync`` can miss it, because that path is asynchronous to ``clk`` (see `Resets`_). A release taken one
 edge early, at a missed removal check, shortens the time instead. That the release is late by one edge at most rests
 on its reaching both flops of ``u_tag_reset_sync`` well within a ``clk`` cycle of the pin, which the ECO's constraints
-give by bounding the path to 500 ps inside the block. Under the bound of one ``clk`` period that the ECO first had,
+give by bounding the path to 4,100 ps from the pin with the clock latencies kept (see `Resets`_). Under the bound of
+one ``clk`` period that the ECO first had,
 the release could arrive late enough that, with enough clock skew at the history flops, a fourth edge could in
 principle see both synchronizers in reset (*Strathspey-BCT design review*, SR-5).
 
