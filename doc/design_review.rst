@@ -564,8 +564,9 @@ these runs:
        2,000 a chain (22 free places in the 1.2 top, 11 on each of chains 18 and 19). Flops moved between chains, if
        any, are listed.
      - Run record *ECO of release 1.3: the flush tag on the routed top*: chain 19 grows from 1,989 to 1,997 flops,
-       and no flop moves between chains. The own scan check passes on the ECO layout. No shift simulation of the
-       ECO layout is recorded. Closed on the scan check.
+       and no flop moves between chains. The own scan check, which traces every chain of the ECO layout and
+       shifts a pattern through each in a four-state simulation of its netlist, passes (``make eco-own-checks``).
+       Closed.
 
 Review of the changed specification
 -----------------------------------
@@ -621,8 +622,9 @@ The changed specification was reviewed before the RTL, looking for faults at res
        ``rst_n`` does not clear. The row of ``ring_rst_n`` named only the ``ring_clk`` side, and ``ring_rst_n``
        also clears ``u_tag_reset_sync``, which is on ``clk``.
      - Both rows name all three registers, and the specification's sections Resets and Core reset say the same.
-     - The own four-state reset check (reset X) on the ECO layout. No result of it is recorded yet, and the
-       four-state runs of the patched bench were not run either. Open.
+     - The own four-state reset check (reset X) of release 1.3 (``make eco-own-checks``), whose bench also requires
+       the FLUSH with a known tag after both resets, passes; it fails on a copy whose tag is never cleared
+       (``make eco-reset-x-bad``). The four-state runs of the patched bench were not run. Closed.
    * - SR-4
      - low
      - The specification said that removal at ``u_tag_reset_sync`` is not checked because the hold check between
