@@ -1,6 +1,99 @@
 Strathspey-BCT release notes
 ============================
 
+Release 1.3
+-----------
+
+Release 1.3 gives FLUSH_DONE a tag that names its FLUSH, so that the backend may accept READs while a FLUSH_DONE is
+owed (design review row R3-1). The change is a functional ECO of the routed top of release 1.2, with the bank
+untouched. The 1.2 sources stay in the tree and ``make`` still builds the 1.2 top byte for byte; the 1.3 top is made
+from patches in ``eco/`` applied to a copy, and from the routed 1.2 database by the stages in ``eco/eco.mk`` (run
+record *ECO of release 1.3*). Release 1.3 is built from the sources of commit ``2244ff8``; the commits after it, up to
+the commit that the tag ``v1.3`` marks, change documents only. ``make signoff`` from a clean checkout rebuilt the
+bank (DEF ``8151aa584417``) and the 1.2 top (DEF ``d49290d96e7a``) byte for byte and made the ECO top (DEF
+``443c1bbe36a9``), and gave SIGNOFF PASS on the bank, the 1.2 top and the ECO top; ``signoff run --release`` passes on
+the bank and the ECO top (run record *Release 1.3*).
+
+The tag ``v1.3`` marks the commit that adds these notes' final form; the table of release 1.2 below lists the
+earlier tags.
+
+What changed
+~~~~~~~~~~~~
+
+* **Flush tag.** A FLUSH carries a 4-bit tag in ``be_data`` bits 3:0, the tag of the latest FLUSH that the backend
+  accepted plus one, and a FLUSH_DONE must echo it in ``fill_data`` bits 3:0. From its FLUSH's edge A on, the block
+  takes the first FLUSH_DONE with the tag of its latest accepted FLUSH and drops and counts every other one in
+  FILL_DROPS. The tag advances only at an accepted FLUSH. The ports and their widths are unchanged
+  (specification, section Flush tag; interface, sections Backend message and Fill completion).
+* **Rules for the backend.** Withdrawn: no READ may be accepted while a FLUSH_DONE is owed. New: each FLUSH_DONE
+  echoes its FLUSH's tag; FLUSH_DONEs may come in any order, but the backend accepts at most 15 later FLUSHes up to
+  and including the edge at which it transfers an earlier FLUSH's FLUSH_DONE; and no FLUSH_DONE may be owed across
+  both resets together, that is, across any overlap of ``rst_n`` and ``ring_rst_n`` (integration notes, section
+  Neighbours).
+* **Resets.** Each reset alone, at any time and one right after the other, keeps the tag. The tag restarts only when
+  both resets are low together: ``ring_rst_n`` has a second two-flop synchronizer, on ``clk``, and the tag is cleared
+  after both synchronizers have been in reset at four ``clk`` edges in a row. The power-up reset, and the reset after
+  scan shift, must hold both pins low together for at least 8 ``clk`` cycles. The ECO's constraints bound the ring
+  reset's path to that synchronizer (``set_max_delay 4100`` from the pin to ``clk``) and leave removal there unchecked.
+* **ECO.** The patched RTL is synthesized, given the base's scan structure, and taken into the routed 1.2 database by
+  the router's netlist update; the new cells are placed beside their logic with no base cell moved, the new registers
+  hang on the leaves of their nearest registers, the eight new scan flops join chain 19 (1,989 to 1,997 flops), the
+  nets between the strips get buffers at the north channel, and only the changed nets are routed. The change list
+  (``eco/changes.txt``, generated) gives 175 cells added, 4 removed, none changed or moved, and 215 nets connected
+  differently; sign-off's ``[frozen]`` check counts 412 nets routed again. The equivalence checker proves the ECO
+  netlist equal to the patched RTL, and the same check against the 1.2 RTL fails with its 47 unproved points all in
+  the flush logic.
+* **Verification.** The patched bench's backend accepts READs while a FLUSH_DONE is owed, answers out of order and
+  echoes the tag. ``flush_reset`` gains the cases ``stale``, ``third_reset``, ``ring_owed``, ``both_resets``,
+  ``wrap`` and ``in_turn``. The third-reset case of row R3-1 fails on the 1.2 RTL (``make eco-third-reset-base``: 26
+  old completions accepted as fills) and passes on 1.3. The protocol model with the rule dropped finds that fault in
+  the 1.2 model and none in the 1.3 model (``make model-mshr-protocol-norule``, ``make eco-model``). Coverage stays
+  at 100% of lines and branches; mutants 28 of 30 and 18 of 20, and the four survivors, the mutations of 1.2, are
+  proved equivalent again on the patched RTL (``make eco-formal``, ``make eco-formal-fill-queue``).
+* **Reviews.** The requirement's review (rows EC-1 to EC-5) and a review of the changed specification (rows SR-1 to
+  SR-5), with LF-7 found while the specification was written; each has its covering run in the design review.
+
+Known limits
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Limit
+     - Figure
+     - Run
+   * - FLUSH_DONE in release 1.2
+     - the 1.2 block cannot tell FLUSH_DONEs apart; with the withdrawn rule broken it accepts old completions as
+       fills (26 in the third-reset case); release 1.2 keeps the rule
+     - ``make eco-third-reset-base``
+   * - Resets together
+     - any overlap of ``rst_n`` and ``ring_rst_n`` counts as both resets together, so no FLUSH_DONE may be owed
+       across it; an overlap under 8 ``clk`` cycles may clear the tag or keep it
+     - ``flush_reset`` ``both_resets``, ``in_turn``
+   * - Three edges against four
+     - a clear after three edges also passes the bench; the margin of the fourth edge rests on the specification's
+       argument and on the ring reset's bound in the constraints
+     - verification notes
+   * - Setup slack of the ECO top
+     - +22.9 ps at SS, against +81.5 ps at 1.2; the new path from the tag in the east strip to FILL_DROPS in the west
+       strip runs through the north channel
+     - ECO sign-off
+   * - Top utilization
+     - 50.43% after the ECO, 50.19% at 1.2, against 51 to 55%
+     - ``make eco-own-checks``
+   * - Spare cells
+     - the layout has none; a metal-only ECO of a later change would need spares that it lacks
+     - run record *ECO of release 1.3*
+   * - Four-state runs of the patched bench
+     - not run; the four-state reset check of 1.3 ran and passes
+     - verification notes
+   * - Limits carried from 1.2
+     - the gcells cut by the banks' edges, the unshared clock path (about 42 ps of derate), the views' insertion
+       delay arcs without derate, bank mutant 28 without a test or proof, the cell count (+13.2% in the 1.2 build),
+       the hit latency at its bound, the lookup rate with misses, and the sampled DRC, all as in release 1.2
+     - release 1.2
+
 Release 1.2
 -----------
 

@@ -39,7 +39,11 @@ Run    Level  Stage (commit)                                WNS ps    TNS ps  Ho
 29     both   signoff --record, both PASS (a8ba85a)         +81.5     0       +10.7    0           0      21.4k                  4,343            release-1.2.rst
 30     both   make signoff, clean (a8ba85a), PASS           +81.5     0       +10.7    0           0      21.4k                  4,343            release-1.2.rst
 31     both   signoff --release, both PASS                  +81.5     0       +10.7    0           0      21.4k                  4,343            release-1.2.rst
+32     top    ECO, first route (flush tag)                  -813      n/a     n/a      0           0      21.4k                  n/a              eco-1.3.rst
+33     top    ECO, final (443c1bbe36a9)                     +22.9     0       +10.9    0           0      21.6k                  4,373            eco-1.3.rst
+34     all    make signoff, clean (2244ff8), PASS x3        +22.9     0       +10.9    0           0      21.6k                  4,373            release-1.3.rst
+35     both   signoff --release, bank and ECO top PASS      +22.9     0       +10.9    0           0      21.6k                  4,373            release-1.3.rst
 =====  =====  ============================================  ========  ======  =======  ==========  =====  =====================  ===============  =======================
 
 Cells count placed standard cells without taps and fill; area is their area. Macros (5,706 um2 in a bank, 1,639 um2
-in the top) come on top. DRC is the router's count; the kit's deck ran clean in the sign-off runs 7 to 9 and 15 to 19. Rows 18 and 19 give the top's figures; the bank's are those of row 15. Row 27 was timed by sign-off's slack, electrical and clocks checks alone, on the bank of row 25, and row 28 by the slack check alone on the layout of release 1.1 with the reset budgets.
+in the top) come on top. DRC is the router's count; the kit's deck ran clean in the sign-off runs 7 to 9 and 15 to 19. Rows 18 and 19 give the top's figures; the bank's are those of row 15. Row 27 was timed by sign-off's slack, electrical and clocks checks alone, on the bank of row 25, and row 28 by the slack check alone on the layout of release 1.1 with the reset budgets. Rows 32 to 35 give the ECO top's figures (release 1.3); row 32 was timed by the router on extracted wires before any repair, and rows 34 and 35 also signed off the bank and, in row 34, the 1.2 top with the figures of rows 29 to 31.
