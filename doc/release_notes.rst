@@ -14,8 +14,16 @@ bank (DEF ``8151aa584417``) and the 1.2 top (DEF ``d49290d96e7a``) byte for byte
 ``443c1bbe36a9``), and gave SIGNOFF PASS on the bank, the 1.2 top and the ECO top; ``signoff run --release`` passes on
 the bank and the ECO top (run record *Release 1.3*).
 
-The tag ``v1.3`` marks the commit that adds these notes' final form; the table of release 1.2 below lists the
-earlier tags.
+The project's main branch carries no tags. The releases are marked by these commits:
+
+=======  ===========  ===============
+Tag      Commit       Sources built
+=======  ===========  ===============
+v1.0     ``ea0e627``  ``b395098``
+v1.1     ``412abe0``  ``f8ed91c``
+v1.2     ``b4552b8``  ``a8ba85a``
+v1.3     ``80e4e26``  ``2244ff8``
+=======  ===========  ===============
 
 What changed
 ~~~~~~~~~~~~
