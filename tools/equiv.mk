@@ -39,6 +39,7 @@ bank-equiv: $(BANK_EQUIV_DEF)
 	$(call synth_reference,bct_bank,$(BANK_EQUIV)/in/ref.v,$(BANK_EQUIV_LIBERTY),rtl,--remove-port scan_out $(BANK_RTL)) \
 		> $(BANK_EQUIV)/ref.log 2>&1 || { cat $(BANK_EQUIV)/ref.log; false; }
 	cp -r $(BANK_REPORTS)/synth/stages $(BANK_EQUIV)/in/st
+	test -f $(BANK_EQUIV)/in/st/ladder.txt || { echo "no synthesis stages in $(BANK_EQUIV)/in/st to guide the proof"; false; }
 
 	{ \
 		echo "input_paths:"; \
@@ -52,7 +53,7 @@ bank-equiv: $(BANK_EQUIV_DEF)
 		echo "coarse_cells: true"; \
 		echo "clock: ['clk']"; \
 		echo "constants: {scan_en: 0}"; \
-		echo "hints: [$$(cd $(3) && ls -d in/st* | sed "s/.*/'&'/" | paste -sd, -)]"; \
+		echo "hints: ['in/st']"; \
 		echo "threads: $(EQUIV_THREADS)"; \
 		echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 		echo "report_json: report.json"; \
@@ -109,6 +110,7 @@ define top_equiv_job
 		--threads $(EQUIV_THREADS) --remove-port scan_out $(2)/bct_top.v) > $(3)/ref.log 2>&1 \
 		|| { cat $(3)/ref.log; exit 1; }
 	index=0; for hint in $(TOP_EQUIV_HINTS); do index=$$((index + 1)); cp -r $$hint $(3)/in/st$$index; done
+	test -f $(3)/in/st1/ladder.txt || { echo "no synthesis stages in $(3)/in/st1 to guide the proof"; exit 1; }
 
 	{ \
 		echo "input_paths:"; \
