@@ -10,7 +10,7 @@ $(ECO_BENCH_DIR)/obj/bench: $(ECO_SRC)/patched $(ECO_MODEL_FILES)
 	  --top-module $(BENCH_TOP) --Mdir $(ECO_BENCH_DIR)/obj -o bench $(ECO_RTL_FILES) $(ECO_MODEL_FILES) \
 	  $(ECO_SRC)/tb/bct_top_tb.sv > $(ECO_BENCH_DIR)/build.log 2>&1
 
-.PHONY: eco-bench eco-bench-build eco-third-reset-base
+.PHONY: eco-bench eco-bench-build eco-bench-sim eco-third-reset-base
 
 eco-bench-build: $(ECO_BENCH_DIR)/obj/bench
 
@@ -31,6 +31,33 @@ eco-bench: $(ECO_BENCH_DIR)/obj/bench
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The same runs in the four-state simulator, on the patched RTL and bench. BENCH_RUNS may name a share of them.
+ECO_BENCH_SIM_DIR ?= $(BUILD)/eco/tb_sim
+
+eco-bench-sim: $(ECO_SRC)/patched
+	@$(MAKE) --no-print-directory bench-sim BENCH_RTL=$(ECO_SRC)/rtl BENCH_SOURCE=$(ECO_SRC)/tb/bct_top_tb.sv \
+	  BENCH_DIR=$(ECO_BENCH_SIM_DIR) BENCH_RUNS='$(BENCH_RUNS)'
+
+# A copy of the patched RTL whose flush tag is never cleared must fail there, with be_data unknown in a FLUSH.
+ECO_BENCH_SIM_BAD = $(BUILD)/eco/tb_sim_bad
+
+.PHONY: eco-bench-sim-bad
+
+eco-bench-sim-bad: $(ECO_SRC)/patched
+	@rm -rf $(ECO_BENCH_SIM_BAD) && mkdir -p $(ECO_BENCH_SIM_BAD)
+	@cp -r $(ECO_SRC)/rtl $(ECO_BENCH_SIM_BAD)/rtl
+	@sed -i 's/^\( *assign tag_reset_n = \).*;/\11'"'"'b1;/' $(ECO_BENCH_SIM_BAD)/rtl/bct_top.v
+	@! cmp -s $(ECO_SRC)/rtl/bct_top.v $(ECO_BENCH_SIM_BAD)/rtl/bct_top.v || \
+		{ echo "FAIL: tag_reset_n not found in $(ECO_SRC)/rtl/bct_top.v"; exit 1; }
+	@if $(MAKE) --no-print-directory bench-sim BENCH_RTL=$(ECO_BENCH_SIM_BAD)/rtl \
+	    BENCH_SOURCE=$(ECO_SRC)/tb/bct_top_tb.sv BENCH_DIR=$(ECO_BENCH_SIM_BAD) BENCH_RUNS=latency; then \
+	  echo "FAIL: the four-state run passed with a flush tag that no reset clears"; exit 1; \
+	elif grep -q 'be_data is unknown while be_valid is high' $(ECO_BENCH_SIM_BAD)/sim_latency.log; then \
+	  echo "pass: the four-state run fails with be_data unknown while be_valid is high"; \
+	else \
+	  echo "FAIL: the four-state run failed for another reason, see $(ECO_BENCH_SIM_BAD)/sim_latency.log"; exit 1; \
+	fi
 
 # THIRD RESET ON THE RELEASE 1.2 BLOCK
 # The patched bench with the 1.2 RTL runs the third_reset case of flush_reset, whose backend keeps every rule but
