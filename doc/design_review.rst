@@ -624,7 +624,8 @@ The changed specification was reviewed before the RTL, looking for faults at res
      - Both rows name all three registers, and the specification's sections Resets and Core reset say the same.
      - The own four-state reset check (reset X) of release 1.3 (``make eco-own-checks``), whose bench also requires
        the FLUSH with a known tag after both resets, passes; it fails on a copy whose tag is never cleared
-       (``make eco-reset-x-bad``). The four-state runs of the patched bench were not run. Closed.
+       (``make eco-reset-x-bad``). The twelve runs of the patched bench in the four-state simulator pass
+       (``make eco-bench-sim``); a copy whose tag is never cleared fails there (``make eco-bench-sim-bad``). Closed.
    * - SR-4
      - low
      - The specification said that removal at ``u_tag_reset_sync`` is not checked because the hold check between

@@ -94,7 +94,8 @@ Known limits
      - the layout has none; a metal-only ECO of a later change would need spares that it lacks
      - run record *ECO of release 1.3*
    * - Four-state runs of the patched bench
-     - not run; the four-state reset check of 1.3 ran and passes
+     - run after the clean sign-off (``make eco-bench-sim``): all twelve pass, and a copy whose tag is never cleared
+       fails (``make eco-bench-sim-bad``); not part of ``make signoff``
      - verification notes
    * - Limits carried from 1.2
      - the gcells cut by the banks' edges, the unshared clock path (about 42 ps of derate), the views' insertion

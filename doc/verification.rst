@@ -1344,7 +1344,11 @@ Limits of the release 1.3 checks
   correct under it, and only the protocol model shows what happens without it (MC-7).
 * Should ``ring_rst_n`` change at the same instant as a rising edge of ``clk``, simulators may order the two
   differently, and the bench then prints a NOTE. No run printed one.
-* The four-state runs of the patched bench (``make bench-sim`` on the patched sources) were not run.
+* The four-state runs of the patched bench were run after the release's clean sign-off, at the commit that adds
+  ``make eco-bench-sim``: all twelve sign-off runs pass in the four-state simulator on the patched RTL and bench
+  (13 s), with the bench's checks for unknown control outputs and for an unknown ``be_data`` while ``be_valid`` is
+  high. A copy whose flush tag no reset clears fails there on the first FLUSH with ``be_data`` unknown
+  (``make eco-bench-sim-bad``). They ran from the simulator's unknown start, not from a random start state.
 * None of the four fault checks of the proofs on the patched RTL touches the tag logic, so they show that each
   setup can fail, not that the tag's part in it matters.
 * The proof attempts that did not finish at release 1.2 and the bank's proofs were not run again. The bank is

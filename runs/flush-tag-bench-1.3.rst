@@ -258,7 +258,9 @@ the fourth edge therefore rests on the specification's argument and the ECO's co
 What was not run or is open
 ---------------------------
 
-* The proofs of survivors 5, 9, 97 and 99 were not run on the patched RTL.
+* The proofs of survivors 5, 9, 97 and 99 were not run on the patched RTL when this record was written. They were
+  run later and pass (``make eco-formal``, ``make eco-formal-fill-queue``; verification notes, section on the
+  release 1.3 mutants).
 * The bench cannot tell a clear after three edges from one after four (see Checks seen to fail).
 * The model predicts the tag exactly for every overlap, so an overlap shorter than 8 ``clk`` cycles is checked
   against the one outcome that the RTL gives in simulation, not against the specification's "cleared or kept".
@@ -269,6 +271,37 @@ What was not run or is open
 * The tag model follows the two synchronizers exactly. Should ``ring_rst_n`` change at the same instant as a rising
   edge of ``clk``, the simulators may order the two differently, and the bench then prints a NOTE. No run printed
   one.
-* The same runs in the four-state simulator (``make bench-sim`` for the patched sources) were not run.
+* The same runs in the four-state simulator were not run when this record was written. They were run after the
+  release's clean sign-off; see Four-state runs below.
 * The design review's row LF-7 names the case ``ring_owed`` for a core reset right after a ring reset's release.
   The bench runs it, and the other order, in the case ``in_turn``.
+
+Four-state runs
+---------------
+
+``make eco-bench-sim`` runs the twelve sign-off runs in the four-state simulator on the patched RTL and bench, from
+the simulator's unknown start. Its output, at the commit that adds the target:
+
+.. code-block:: text
+
+   pass latency
+   pass workload
+   pass mixed:1
+   pass mixed:2
+   pass review,flush_reset:1
+   pass full,waiter_edges,write_queue_depth
+   pass backpressure,queue_full,flush_reset:2
+   pass review2,flush_reset:3
+   pass reset_core,flush_reset:4
+   pass reset_ring,volume_disable
+   pass reset_both,reset_release,ring_trip
+   pass ring
+   12 passed, 0 failed
+
+The whole set took 13 s. Hit latency is 11 in every bank and ``workload`` gives 1.000 lookups per cycle, as in the
+two-state runs; the mixed runs give 0.901 and 0.908 (0.898 and 0.907 in the two-state runs), the same pair that the
+four-state simulator gave at 1.2, since the two simulators order same-time events of the random traffic differently. The bench fails a run on an unknown control output after the core reset and on an unknown
+``be_data`` while ``be_valid`` is high, which covers the tag bits of every FLUSH. ``make eco-bench-sim-bad`` runs
+``latency`` on a copy of the patched RTL whose flush tag no reset clears; the target passes only when that run fails
+with ``be_data is unknown while be_valid is high``, which it did at cycle 268. The runs are not part of
+``make signoff`` and were not run from a random start state.
