@@ -300,7 +300,7 @@ the simulator's unknown start. Its output, at the commit that adds the target:
 
 The whole set took 13 s. Hit latency is 11 in every bank and ``workload`` gives 1.000 lookups per cycle, as in the
 two-state runs; the mixed runs give 0.901 and 0.908 (0.898 and 0.907 in the two-state runs), the same pair that the
-four-state simulator gave at 1.2, since the two simulators order same-time events of the random traffic differently. The bench fails a run on an unknown control output after the core reset and on an unknown
+four-state simulator gave at 1.2. The cause of the small difference between the simulators was not looked into. The bench fails a run on an unknown control output after the core reset and on an unknown
 ``be_data`` while ``be_valid`` is high, which covers the tag bits of every FLUSH. ``make eco-bench-sim-bad`` runs
 ``latency`` on a copy of the patched RTL whose flush tag no reset clears; the target passes only when that run fails
 with ``be_data is unknown while be_valid is high``, which it did at cycle 268. The runs are not part of
