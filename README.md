@@ -75,7 +75,7 @@ the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: all bench runs, sign-off function groups at both levels, the bank through placement with its checks, equivalence of the placed netlist, early sign-off of both levels |
+| `make ci` | the test command: all bench runs, sign-off function groups at both levels and on the release 1.3 top, the patched bench in the four-state simulator with its bad copy, the bank through placement with its checks, equivalence of the placed netlist, early sign-off of both levels |
 | `make bench` | the twelve testbench runs (twenty-two scenarios) on the RTL |
 | `make queue-unit` | the ingress queue's unit bench against its reference model |
 | `make formal`, `make formal-fill-queue` | the proofs of surviving mutants and their lemmas, each also run on a fault it must refute (SymbiYosys) |
