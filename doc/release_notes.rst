@@ -9,7 +9,11 @@ owed (design review row R3-1). The change is a functional ECO of the routed top 
 untouched. The 1.2 sources stay in the tree and ``make`` still builds the 1.2 top byte for byte; the 1.3 top is made
 from patches in ``eco/`` applied to a copy, and from the routed 1.2 database by the stages in ``eco/eco.mk`` (run
 record *ECO of release 1.3*). Release 1.3 is built from the sources of commit ``2244ff8``; the commits after it, up to
-the commit that the tag ``v1.3`` marks, change documents only. ``make signoff`` from a clean checkout rebuilt the
+the commit that the tag ``v1.3`` marks, change documents, repair the CI's equivalence job of the placed bank (an edit
+made for 1.3 had left it without its synthesis stages, and the proof ended without an answer) and add the patched
+bench's four-state runs to CI. None of them changes a design source or an input of ``make signoff``. The tag first
+marked ``80e4e26``, on which that CI step failed; it now marks ``a662a03``, whose CI passes (18 steps, run from a
+clean clone with an empty home folder). ``make signoff`` from a clean checkout rebuilt the
 bank (DEF ``8151aa584417``) and the 1.2 top (DEF ``d49290d96e7a``) byte for byte and made the ECO top (DEF
 ``443c1bbe36a9``), and gave SIGNOFF PASS on the bank, the 1.2 top and the ECO top; ``signoff run --release`` passes on
 the bank and the ECO top (run record *Release 1.3*).
@@ -22,7 +26,7 @@ Tag      Commit       Sources built
 v1.0     ``ea0e627``  ``b395098``
 v1.1     ``412abe0``  ``f8ed91c``
 v1.2     ``b4552b8``  ``a8ba85a``
-v1.3     ``80e4e26``  ``2244ff8``
+v1.3     ``a662a03``  ``2244ff8``
 =======  ===========  ===============
 
 What changed

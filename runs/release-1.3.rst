@@ -5,7 +5,9 @@ The release was built from a clean clone of commit ``2e5ab39`` into an empty bui
 While the 1.2 steps ran, the clone was brought to commit ``2244ff8``, which adds the ECO's rows to
 ``runs/signoff.csv`` and changes no other file; the ECO's sign-off step read that record. ``signoff run --release``
 was run on the bank in the working checkout and on the ECO top in the working build of the ECO, on the same sources
-and the same layouts (DEFs below). The commits after ``2244ff8`` change documents and the tools' notes only.
+and the same layouts (DEFs below). The commits after ``2244ff8`` change documents and the tools' notes, repair the CI's equivalence job of the
+placed bank and add the patched bench's four-state runs (``make eco-bench-sim``); none of them is a design source or
+an input of ``make signoff``.
 
 Before the clean build the ECO top was run once with ``signoff run --record`` (SIGNOFF PASS, 29 checks), because the
 record had no figures of it.

@@ -18,7 +18,8 @@ the 1.2 top.
 Figures come from `make signoff` run from a clean checkout of commit `2244ff8` (runs/release-1.3.rst), which rebuilt
 the bank layout `8151aa584417` and the 1.2 top `d49290d96e7a` byte for byte, made the ECO top `443c1bbe36a9`, and
 gave SIGNOFF PASS on all three; `signoff run --release` passes on the bank and the ECO top. The commits after it
-change documents only.
+change documents, CI's equivalence job of the placed bank and the patched bench's four-state runs, none of them a
+design source or an input of `make signoff` (release notes, Release 1.3).
 
 | Target (statement of work) | Limit | Bank | Top 1.3 (ECO) | Source |
 |---|---|---|---|---|
@@ -61,8 +62,8 @@ change documents only.
   - Bank mutant 28 has neither a killing test nor a proof (an attempt was undecided at 600 s).
   - The ECO top's setup slack is +22.9 ps against +81.5 ps at 1.2: the tag is kept in the east strip and compared in
     the west strip, and the path crosses the north channel. The layout has no spare cells for a later metal-only ECO.
-  - A clear of the tag after three edges instead of four also passes the bench; the four-state runs of the patched
-    bench were not run.
+  - A clear of the tag after three edges instead of four also passes the bench. The patched bench's twelve runs pass
+    in the four-state simulator too (`make eco-bench-sim`, run after the clean sign-off, not part of it).
   - The design is 13.3% over the cell estimate. The hit latency equals its bound. With 10% misses the mixed runs give
     0.90 lookups per cycle (no limit applies).
   - Sign-off's DRC deck samples part of each level's windows.
