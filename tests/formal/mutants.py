@@ -12,7 +12,8 @@ import re
 import sys
 
 # MUTATIONS
-# (number, file, line, text on that line, replacement). The number is the sign-off mutant number at its level.
+# (number, file, line, text on that line, replacement). The number is the sign-off mutant number at its level, or
+# from 901 for a fault written for one proof.
 # The replacement keeps the original expression in the arm taken when MUTANT differs.
 MUTATIONS = [
     # top 5: a FLUSH flag set by any accepted message
@@ -51,6 +52,9 @@ MUTATIONS = [
     # bank 96 (caught): a push lands on an occupied entry
     (96, "rtl/bct_bank_write_queue.v", 50, "push & ~valid_shifted[index]",
      "push & ((MUTANT == 96) ? valid_shifted[index] : ~valid_shifted[index])"),
+    # bank 901, not a sign-off mutant: a lookup whose victim the lookup ahead took finds no victim
+    (901, "rtl/bct_bank_mshr_stage.v", 118, "(take_alternate ? stage_alternate_none",
+     "(take_alternate ? ((MUTANT == 901) | stage_alternate_none)"),
 ]
 
 # Lines that differ in the top's patched RTL of release 1.3 (eco/rtl.patch), numbered as in its own sign-off run.

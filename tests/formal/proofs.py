@@ -171,6 +171,80 @@ for check, condition in (("match", "gold_u_mshr_stage_match_hit && gold_u_mshr_s
           assumptions=WINDOW_SAME, expect="FAIL", attempt=True,
           asserts=(f"!(gold_u_mshr_stage_stage_valid && (gold_u_mshr_stage_set == gold_u_tag_pipe_g_way_0__u_ram_window)"
                    f" && {condition})",))
+
+# bank 28 by induction. A filling mark is a tag word with bit 45 set. The view of a way at the window is the newest
+# queued word for that set and way, else the word in the macro. Every mark in that view belongs to a busy MSHR entry
+# of the same set and way, and the busy entries, the free MSHR reservations and the lookups in the pipeline add up to
+# eight. A lookup at the MSHR stage that finds no victim saw eight marks at its compare, or seven and the way that
+# the lookup ahead of it took, so nine reservations would be out. The read and compare registers are tied to the
+# view, so one step of induction sees what the lookup saw.
+# The sweep counter is kept as in the RTL, because the marks of entries that a reset frees are cleared only by the
+# sweep passing the window.
+WINDOW = "gold_u_tag_pipe_g_way_0__u_ram_window"
+
+
+def window_mark(way):
+    view = f"gold_u_tag_pipe_g_way_{way}__u_ram_word[45]"
+    for entry in range(8):
+        view = (f"((gold_u_write_queue_valid[{entry}] && (gold_u_write_queue_set_{entry} == {WINDOW})"
+                f" && (gold_u_write_queue_way_{entry} == 3'd{way})) ? gold_u_write_queue_word_{entry}[45] : {view})")
+    return view
+
+
+def entry_at(way):
+    return " || ".join(f"(gold_u_mshr_busy[{entry}] && (gold_u_mshr_set_{entry} == {WINDOW})"
+                       f" && (gold_u_mshr_way_{entry} == 3'd{way}))" for entry in range(8))
+
+
+def compare_view(way):
+    last = (f"(gold_u_mshr_stage_last_push && (gold_u_mshr_stage_last_set == {WINDOW})"
+            f" && (gold_u_mshr_stage_last_way == 3'd{way}))")
+    return f"({last} ? gold_u_mshr_stage_last_word[45] : gold_u_tag_pipe_compare_words[{way * 46 + 45}])"
+
+
+MSHR_SUM = ("(({2'd0, gold_u_credits_mshr_count} + gold_u_mshr_busy[0] + gold_u_mshr_busy[1] + gold_u_mshr_busy[2]"
+            " + gold_u_mshr_busy[3] + gold_u_mshr_busy[4] + gold_u_mshr_busy[5] + gold_u_mshr_busy[6]"
+            " + gold_u_mshr_busy[7] + gold_u_input_stage_valid + gold_u_tag_pipe_read_valid"
+            " + gold_u_tag_pipe_compare_valid + gold_u_tag_pipe_out_valid) == 8'd8)"
+            " || (!gold_reset_n && (gold_u_credits_mshr_count == 6'd0) && (gold_u_mshr_busy == 8'd0)"
+            " && !gold_u_input_stage_valid && !gold_u_tag_pipe_read_valid && !gold_u_tag_pipe_compare_valid"
+            " && !gold_u_tag_pipe_out_valid)")
+SWEEP_CLEARED = (f"gold_u_tag_pipe_open || (gold_u_tag_pipe_sweep_set <= {WINDOW}) || (("
+                 + " || ".join(f"gold_u_tag_pipe_g_way_{way}__u_ram_word[45]" for way in range(8)) + ") == 1'b0)")
+READ_HELD = (f"!gold_u_tag_pipe_read_valid || (gold_u_tag_pipe_read_data[42:35] != {WINDOW}) || ("
+             + " && ".join(f"(gold_u_tag_pipe_g_way_{way}__u_ram_read_data[45]"
+                           f" == gold_u_tag_pipe_g_way_{way}__u_ram_word[45])" for way in range(8)) + ")")
+COMPARE_HELD = (f"!gold_u_tag_pipe_compare_valid || (gold_u_tag_pipe_compare_data[42:35] != {WINDOW}) || ("
+                + " && ".join(f"({compare_view(way)} == {window_mark(way)})" for way in range(8)) + ")")
+MARK_OWNED = tuple(f"!gold_u_tag_pipe_open || !{window_mark(way)} || {entry_at(way)}" for way in range(8))
+BANK28_SIGNALS = (WINDOW_WAYS + STAGE_SIGNALS + QUEUE_SIGNALS
+                  + tuple(f"u_tag_pipe.g_way?{way}?.u_ram.{name}" for way in range(8) for name in ("word", "read_data"))
+                  + tuple(f"u_write_queue.{name}?{entry}?" for entry in range(8) for name in ("set", "way", "word"))
+                  + tuple(f"u_mshr.{name}?{entry}?" for entry in range(8) for name in ("set", "way"))
+                  + ("u_mshr.busy", "u_mshr.releasing", "u_credits.mshr_count", "u_tag_pipe.sweep_set",
+                     "u_tag_pipe.read_data", "u_tag_pipe.compare_data", "u_tag_pipe.compare_words",
+                     "u_mshr_stage.last_push", "u_mshr_stage.last_set", "u_mshr_stage.last_way",
+                     "u_mshr_stage.last_word"))
+BANK28_INVARIANTS = (QUEUE_SUM, QUEUE_CLOSED, QUEUE_PACKED, "!gold_u_write_queue_valid[7]", RELEASING_BUSY, MSHR_SUM,
+                  SWEEP_CLEARED, READ_HELD, COMPARE_HELD)
+
+
+def bank28(name, mutant, asserts, assumptions, depth, **options):
+    proof(name, "bct_bank_mutable", mutant, BANK_SOURCES + ["tests/formal/tag_ram_window.v"], WINDOW_CUTS,
+          "smtbmc yices", depth, multiclock=False, kind="lemma", expose=BANK28_SIGNALS,
+          assumptions=WINDOW_SAME + assumptions, asserts=asserts, **options)
+
+
+# Each layer assumes only what an earlier layer proves. The marks are proved one way at a time, since each way's
+# assertion is inductive on its own and the eight together did not finish in 600 s.
+bank28("bank28_invariants", 0, BANK28_INVARIANTS, (), 3)
+bank28("bank28_invariants_fault", 6, BANK28_INVARIANTS, (), 3, expect="REFUTED")
+for way in range(8):
+    bank28(f"bank28_marks{way}", 0, (MARK_OWNED[way],), BANK28_INVARIANTS, 2)
+bank28("bank28_marks_fault", 96, (MARK_OWNED[0],), BANK28_INVARIANTS, 2, expect="REFUTED")
+bank28("bank28_site_kind", 0, (BANK28_SITE,), BANK28_INVARIANTS + MARK_OWNED, 2)
+bank28("bank28_site_kind_fault", 901, (BANK28_SITE,), BANK28_INVARIANTS + MARK_OWNED, 2, expect="REFUTED")
+bank28("bank28_joint", 0, BANK28_INVARIANTS + MARK_OWNED + (BANK28_SITE,), (), 2, attempt=True)
 proof("top5", "egress_env", 5, EGRESS_SOURCES, {"bct_fifo_ram": "rtl/bct_fifo_ram.v"}, SCORR_PDR, 0)
 proof("top5_fault", "egress_env", 93, EGRESS_SOURCES, {"bct_fifo_ram": "rtl/bct_fifo_ram.v"}, SCORR_PDR, 0,
       expect="FAIL")
