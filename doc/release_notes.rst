@@ -103,8 +103,10 @@ Known limits
      - verification notes
    * - Limits carried from 1.2
      - the gcells cut by the banks' edges, the unshared clock path (about 42 ps of derate), the views' insertion
-       delay arcs without derate, bank mutant 28 without a test or proof, the cell count (+13.2% in the 1.2 build),
-       the hit latency at its bound, the lookup rate with misses, and the sampled DRC, all as in release 1.2
+       delay arcs without derate, the cell count (+13.2% in the 1.2 build), the hit latency at its bound, the
+       lookup rate with misses, and the sampled DRC, all as in release 1.2. Bank mutant 28, which had neither a test
+       nor a proof at the release, was proved equivalent afterwards on the same RTL (verification notes, section
+       Formal proofs of surviving mutants)
      - release 1.2
 
 Release 1.2

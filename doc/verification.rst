@@ -912,8 +912,8 @@ The cases and the reasons why the others cannot be reached:
 
 With the new runs four mutants of the top survive (5, 9, 97 and 99) and three of the bank (18, 28 and 107). None of
 them can change the ports by the reasons above, so none has a test that kills it. Top 9 and 97 are proved equivalent
-at the top's ports (section Fill queues never hold an entry), and top 5, top 99, bank 18 and bank 107 in section
-Formal proofs of surviving mutants. Bank 28 stays open.
+at the top's ports (section Fill queues never hold an entry), and top 5, top 99, bank 18, bank 28 and bank 107 in
+section Formal proofs of surviving mutants.
 
 Fill queues never hold an entry
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -975,7 +975,8 @@ inputs, and asserts in every step that all outputs are equal and that every inst
 the same inputs wherever they take effect. A lemma holds one copy of the RTL and one assertion. Every register
 starts at zero, as in the sign-off's own proof. The target fails unless each proof ends as listed, and each setup
 is also run once on a fault that the testbench catches and must be refuted there (under k-induction a failed
-induction step counts, since the fault needs a long prefix).
+induction step counts, since the fault needs a long prefix). The site proof of bank 28 uses a fault written for it
+instead (fault 901), which was not run on the testbench.
 
 What was cut out, and why it keeps the proofs sound:
 
@@ -985,8 +986,9 @@ What was cut out, and why it keeps the proofs sound:
   two copies would hold the same contents and give the same data.
 * The core reset synchronizer output in the egress miter. It is a free input, and only the core reset register
   behind it is kept, which holds the core in reset at the first edge from the start of zeros, as in the top.
-* The bank's sweep counter, in the write queue lemmas and the bank miters. Its value is a free input, so the sweep may end at any time after a
-  reset, which includes the 256 cycles of the design.
+* The bank's sweep counter, in the write queue lemmas, the bank miters and the PDR attempts of bank 28. Its value is
+  a free input, so the sweep may end at any time after a reset, which includes the 256 cycles of the design. The
+  induction proofs of bank 28 keep the counter as in the RTL.
 * The tag macros, in the lemmas of bank 28, by the window model ``tests/formal/tag_ram_window.v``. It stores the
   word of one set fixed at the start and gives a free word for a read of any other set, with the macro's timing
   (registered read data, held on a write).
@@ -999,7 +1001,7 @@ What was cut out, and why it keeps the proofs sound:
 
 Nothing else is assumed, except where a proof names a lemma that is proved on its own.
 
-.. list-table:: ``make formal`` on a clean checkout of ``0250b8f``, one process at a time, 19.5 minutes in all
+.. list-table:: ``make formal`` on ``d5cad0c`` (clean tree), one process at a time, 05:16 to 05:46 UTC on 2026-12-25, 30.0 minutes
    :header-rows: 1
    :widths: 16 44 22 10 8
 
@@ -1012,69 +1014,124 @@ Nothing else is assumed, except where a proof names a lemma that is proved on it
      - top 5 equivalent: miter of the egress behind the core reset register, every other input free
      - ABC signal correspondence over 2 frames, then PDR
      - proved
-     - 8.4 s
+     - 13.1 s
    * - ``top5_fault``
      - the same miter on top 93 (east hit valid stuck at 0)
      - same
      - refuted, step 5
-     - 12.0 s
+     - 19.4 s
    * - ``bank_quiet``
      - a bank sends no backend message from the cycle after its reset register held it in reset until a lookup or
        fill is offered
      - PDR
      - proved
-     - 12.6 s
+     - 7.9 s
    * - ``bank_quiet_fault``
      - the same on top 94 (a READ picked from every entry not waiting)
      - PDR
      - refuted, step 2
-     - 6.8 s
+     - 9.8 s
    * - ``top99_site``
      - in the RTL of the top's core side (reset synchronizer and register, ingress, egress, banks as in
        ``bank_quiet``), the FIFO count is zero whenever the FLUSH is pending
      - PDR
      - proved
-     - 1.7 s
+     - 2.9 s
    * - ``top99_site_fault``
      - the same assertion on the egress alone, with the bank outputs free
      - PDR
      - refuted, step 5
-     - 0.8 s
+     - 1.3 s
    * - ``bank_queue_last``
      - entry 7 of the tag write queue is never valid
      - k-induction, depth 3
      - proved
-     - 4.7 s
+     - 4.6 s
    * - ``bank_queue_last_fault``
      - the same on bank 6 (a queue slot given back for a last waiter that was not released)
      - k-induction, depth 3
      - induction fails
-     - 5.9 s
+     - 5.8 s
    * - ``bank_queue_reach6``
      - entry 5 is reached (the assertion that it never is fails)
      - PDR
-     - refuted, step 15
-     - 92.8 s
+     - refuted, step 52
+     - 360.9 s
    * - ``bank107``
      - bank 107 equivalent: miter of the bank with every register compared
      - k-induction, depth 2
      - proved
-     - 228.4 s
+     - 236.1 s
    * - ``bank107_fault``
      - the same on bank 25 (the head update of a chained release ignores the last flag)
      - k-induction, depth 2
      - induction fails
-     - 403.0 s
+     - 487.7 s
    * - ``bank18``
      - bank 18 equivalent, with entry 7 never valid taken from ``bank_queue_last``
      - k-induction, depth 2
      - proved
-     - 360.6 s
+     - 428.2 s
    * - ``bank18_fault``
      - the same on bank 96 (a push lands on an occupied entry)
      - k-induction, depth 2
      - induction fails
-     - 23.6 s
+     - 43.4 s
+   * - ``bank28_invariants``
+     - the nine invariants of the bank 28 proof, in the bank with the window model and the sweep counter of the
+       RTL
+     - k-induction, depth 3
+     - proved
+     - 9.2 s
+   * - ``bank28_invariants_fault``
+     - the same on bank 6
+     - k-induction, depth 3
+     - induction fails
+     - 9.5 s
+   * - ``bank28_marks0`` to ``bank28_marks7``
+     - every filling mark of the way in the view at the window belongs to a busy MSHR entry of that set and way,
+       with the nine invariants assumed
+     - k-induction, depth 2
+     - proved, each
+     - 7.6 to 11.3 s
+   * - ``bank28_marks_fault``
+     - way 0 on bank 96
+     - k-induction, depth 2
+     - induction fails
+     - 8.6 s
+   * - ``bank28_site_kind``
+     - bank 28 equivalent: the site lemma, with the nine invariants and the eight mark lemmas assumed
+     - k-induction, depth 2
+     - proved
+     - 14.9 s
+   * - ``bank28_site_kind_fault``
+     - the same on fault 901 (a lookup whose victim the lookup ahead took finds no victim)
+     - k-induction, depth 2
+     - induction fails
+     - 7.9 s
+   * - ``bank28_reach_sweep``
+     - a read at the window that matches a busy entry reaches the MSHR stage in the same model (the assertion that
+       it never does fails), run on its own at ``16c0305`` from 05:48 UTC (``make formal
+       FORMAL_PROOFS=bank28_reach_sweep``)
+     - PDR
+     - refuted, step 263
+     - 129.0 s
+
+The bank 28 lines of that run, and the whole target ended with exit status 0::
+
+    bank28_invariants: PASS (expected PASS) ok, mutant 0, engine 'smtbmc yices', 9 assertions, 9.2 s
+    bank28_invariants_fault: REFUTED (expected REFUTED) ok, mutant 6, engine 'smtbmc yices', 9 assertions, 9.5 s
+    bank28_marks0: PASS (expected PASS) ok, mutant 0, engine 'smtbmc yices', 1 assertions, 8.9 s
+    bank28_marks1: PASS (expected PASS) ok, mutant 0, engine 'smtbmc yices', 1 assertions, 7.6 s
+    bank28_marks2: PASS (expected PASS) ok, mutant 0, engine 'smtbmc yices', 1 assertions, 11.3 s
+    bank28_marks3: PASS (expected PASS) ok, mutant 0, engine 'smtbmc yices', 1 assertions, 9.9 s
+    bank28_marks4: PASS (expected PASS) ok, mutant 0, engine 'smtbmc yices', 1 assertions, 10.0 s
+    bank28_marks5: PASS (expected PASS) ok, mutant 0, engine 'smtbmc yices', 1 assertions, 9.3 s
+    bank28_marks6: PASS (expected PASS) ok, mutant 0, engine 'smtbmc yices', 1 assertions, 10.8 s
+    bank28_marks7: PASS (expected PASS) ok, mutant 0, engine 'smtbmc yices', 1 assertions, 9.5 s
+    bank28_marks_fault: REFUTED (expected REFUTED) ok, mutant 96, engine 'smtbmc yices', 1 assertions, 8.6 s
+    bank28_site_kind: PASS (expected PASS) ok, mutant 0, engine 'smtbmc yices', 1 assertions, 14.9 s
+    bank28_site_kind_fault: REFUTED (expected REFUTED) ok, mutant 901, engine 'smtbmc yices', 1 assertions, 7.9 s
 
 Each proof was limited to 600 s. ``make formal-attempts`` keeps the setups that did not finish. Their figures come
 from runs of the same setups while ``tests/formal/`` was written, before ``0250b8f``, and were not repeated:
@@ -1097,6 +1154,11 @@ to three single-threaded runs at once, so their times are not those of ``make fo
   step 8 in 8.7 s, which shows that the window model does not shut out the lookups that the lemma is about.
 * ``bank28_reach_full``, whether a read or write at the window set that is not write-around finds no victim, by
   PDR: time-out at 601.3 s in frame 10.
+
+``bank28_joint`` holds all the assertions of the three bank 28 layers in one run, by k-induction at depth 2. Run on
+``d5cad0c`` alongside ``make formal`` (``python3 tests/formal/proofs.py --build build/formal/attempts
+bank28_joint``), its base case passed and its induction step stopped at the time-out, 601.3 s. The layers prove
+the same assertions in 101 s together.
 
 The results per mutant:
 
@@ -1143,25 +1205,48 @@ The results per mutant:
   cannot be given through the top as it stands. The bench's ``write_queue_depth`` reaches entry 5 through the top
   in another way and kills bank 3 in sign-off (section Cases for the survivors of release 1.1). Entry 6 was neither
   reached nor proved unreachable in 600 s.
-* bank 28, open. The mutant sets ``write_retry`` for any read or write that misses the tags, is not write-around
-  and finds no victim, so it differs from the RTL only when such a lookup also matches a busy MSHR entry (a read
-  that misses the entries is a RETRY in both). It then turns a HIT or WRITE descriptor into one with no slot and
-  counts a retry. The lemma ``bank28_site`` asserts that in the RTL no lookup at the MSHR stage does all of that.
-  If it holds, the mutant takes the same step as the RTL from every reachable state, as for top 99. A proof with
-  the SRAMs cut free cannot state it, since the free read data give any hit and victim. The lemma therefore keeps
-  the tag macros exact at one set, the window, chosen freely at the start and the same in all eight ways. A read
-  at any other set gives free data, and the lemma asserts only at the window. A reachable run of the RTL is a run
-  of this model with the window at the lookup's set, so the lemma at the window covers every set. The waiter SRAM
-  and the pseudo-LRU store are cut as in the other bank proofs, and the sweep counter is free.
+* bank 28, proved equivalent. The mutant sets ``write_retry`` for any read or write that misses the tags, is not
+  write-around and finds no victim, so it differs from the RTL only when such a lookup also matches a busy MSHR entry
+  (a read that misses the entries is a RETRY in both). It then turns a HIT or WRITE descriptor into one with no slot
+  and counts a retry. The site lemma asserts that in the RTL no lookup at the MSHR stage does all of that, so from
+  every reachable state the mutant takes the same step as the RTL, as for top 99. A proof with the SRAMs cut free
+  cannot state it, since the free read data give any hit and victim. The lemma therefore keeps the tag macros exact at
+  one set, the window, chosen freely at the start and the same in all eight ways. A read at any other set gives free
+  data, and the lemma asserts only at the window. A reachable run of the RTL is a run of this model with the window at
+  the lookup's set, so the lemma at the window covers every set. The waiter SRAM and the pseudo-LRU store are cut as
+  in the other bank proofs. The sweep counter is kept as in the RTL, because a reset frees the MSHR entries but leaves
+  their filling marks in the macros, and only the sweep clears them.
 
-  The lemma did not finish (``make formal-attempts``). PDR stopped at the 600 s limit in frame 8, and whether a
-  lookup ever finds every way of its set filling was not decided either. The same setup with the window's word
-  dropped (``bank28_site_fault``) fails at step 9. That fault is in the model, not in the design, because none
-  of the design faults that the testbench catches was known to reach the site. An inductive proof will need helper assertions that tie each
-  filling mark at the window, in the macros, the write queue and the last write of the MSHR stage, to a busy entry
-  of the same set and way, and that add up busy entries, lookups in the pipeline and ``mshr_count`` to eight. None
-  was written. The coverage exclusion in the bank's sign-off settings rests on the same argument, which has
-  therefore been neither proved nor refuted.
+  A way's filling mark is bit 45 of its tag word. The view of a way at the window is its newest valid word in the tag
+  write queue, or the macro's word when the queue holds none. The proof is an induction over one step in three
+  layers, and each layer assumes only what an earlier one proves:
+
+  * ``bank28_invariants`` proves nine invariants together. Four are those of ``bank_queue_last``. A releasing MSHR
+    entry is busy. The busy entries, the free MSHR reservations (``mshr_count``) and the lookups in the input
+    register and the three pipeline registers add up to eight. Once the sweep has passed the window, no mark is left
+    there. A lookup at the window in the read register still has the macro's word, and one in the compare register,
+    with the last tag write of the MSHR stage laid over it, holds the view of every way.
+  * ``bank28_marks0`` to ``bank28_marks7`` prove, one way each, that after the sweep every mark in the view belongs
+    to a busy MSHR entry of the window's set and that way. A mark is written only with the allocation of its entry,
+    and an entry is freed only by its last release, whose tag write replaces the mark, or by a reset, after which
+    the sweep clears the window. Each way's assertion is inductive on its
+    own, and the eight in one run did not finish in 600 s while the setups were written.
+  * ``bank28_site_kind`` proves the site lemma. A lookup finds no victim at the MSHR stage only if its compare saw
+    eight marks, or seven marks and the way that the lookup ahead took. Eight marks need eight busy entries and seven
+    need seven, while the lookup and the one ahead hold a reservation each, so nine would be out.
+
+  Each layer must refute a fault, and each fault fails the induction step. Bank 6, which the testbench catches,
+  breaks the queue count in ``bank28_invariants_fault``. Bank 96, also caught, lets a push overwrite a queued word in
+  ``bank28_marks_fault`` (way 0), so the view loses that word. Fault 901 was written for
+  ``bank28_site_kind_fault`` and is not a sign-off mutant, and it was not run on the testbench. It lets a lookup
+  whose victim the lookup ahead took find no victim. A failed induction step shows that the assertion can fail in
+  the setup, not that a run from reset reaches it. ``bank28_reach_sweep`` shows that the model with the sweep kept
+  still reaches the lookups that the lemma is about: a read at the window that matches a busy entry is at the MSHR
+  stage at step 263.
+
+  The coverage exclusion in the bank's sign-off settings needs a lookup whose compare saw every way of its set
+  filling. That follows from the same invariants by the same count, but it is not an assertion of its own, so the
+  exclusion still rests on the argument.
 
 Release 1.3 bench
 -----------------

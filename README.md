@@ -40,7 +40,7 @@ design source or an input of `make signoff` (release notes, Release 1.3).
 | Routing layers | M6 / M7 | M6 | M7 | sign-off routing |
 | SLVT share | <= 32% | 6.4% | 3.0% | own check |
 | Static IR drop (1% bank, 2% top, 3% summed) | per rail | 0.55% | sum 1.31% VDD, 1.34% VSS | sign-off ir, own check |
-| Mutants (sign-off draw) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off mutants; the top's four survivors proved equivalent on the 1.3 RTL (`make eco-formal`, `make eco-formal-fill-queue`) |
+| Mutants (sign-off draw) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off mutants; the top's four survivors proved equivalent on the 1.3 RTL (`make eco-formal`, `make eco-formal-fill-queue`), the bank's three by `make formal` |
 | Cells as placed | about 119,000 | 28,325 each | 21,572 own; 134,872 whole (+13.3%) | sign-off placement |
 
 ## Status
@@ -59,7 +59,6 @@ design source or an input of `make signoff` (release notes, Release 1.3).
   - The top's clock tree branches to the banks near its root, so about 42 ps of derate at SS falls on every crossing;
     the budgets carry it.
   - The insertion delay arcs of the top's Liberty views carry no derate and are not compared with flat timing.
-  - Bank mutant 28 has neither a killing test nor a proof (an attempt was undecided at 600 s).
   - The ECO top's setup slack is +22.9 ps against +81.5 ps at 1.2: the tag is kept in the east strip and compared in
     the west strip, and the path crosses the north channel. The layout has no spare cells for a later metal-only ECO.
   - A clear of the tag after three edges instead of four also passes the bench. The patched bench's twelve runs pass
