@@ -244,11 +244,11 @@ for way in range(8):
 bank28("bank28_marks_fault", 96, (MARK_OWNED[0],), BANK28_INVARIANTS, 2, expect="REFUTED")
 bank28("bank28_site_kind", 0, (BANK28_SITE,), BANK28_INVARIANTS + MARK_OWNED, 2)
 bank28("bank28_site_kind_fault", 901, (BANK28_SITE,), BANK28_INVARIANTS + MARK_OWNED, 2, expect="REFUTED")
-# A read at the window that matches a busy entry reaches the MSHR stage after the sweep, so the window and the kept
-# sweep counter do not shut out the lookups that the site lemma is about
+# A read at the window that matches a busy entry reaches the MSHR stage after the sweep, with everything assumed that
+# the site proof assumes, so neither the model nor those assumptions shut out the lookups that the lemma is about
 bank28("bank28_reach_sweep", 0, ("!(gold_u_mshr_stage_stage_valid && (gold_u_mshr_stage_set == " + WINDOW + ")"
-                                 " && gold_u_mshr_stage_match_hit && gold_u_mshr_stage_is_read)",), (), 0,
-       engine="abc pdr", expect="FAIL")
+                                 " && gold_u_mshr_stage_match_hit && gold_u_mshr_stage_is_read)",),
+       BANK28_INVARIANTS + MARK_OWNED, 0, engine="abc pdr", expect="FAIL")
 bank28("bank28_joint", 0, BANK28_INVARIANTS + MARK_OWNED + (BANK28_SITE,), (), 2, attempt=True)
 proof("top5", "egress_env", 5, EGRESS_SOURCES, {"bct_fifo_ram": "rtl/bct_fifo_ram.v"}, SCORR_PDR, 0)
 proof("top5_fault", "egress_env", 93, EGRESS_SOURCES, {"bct_fifo_ram": "rtl/bct_fifo_ram.v"}, SCORR_PDR, 0,
