@@ -1110,12 +1110,12 @@ Nothing else is assumed, except where a proof names a lemma that is proved on it
      - induction fails
      - 7.9 s
    * - ``bank28_reach_sweep``
-     - a read at the window that matches a busy entry reaches the MSHR stage in the same model (the assertion that
-       it never does fails), run on its own at ``16c0305`` from 05:48 UTC (``make formal
-       FORMAL_PROOFS=bank28_reach_sweep``)
+     - a read at the window that matches a busy entry reaches the MSHR stage in the same model, with the
+       assumptions of ``bank28_site_kind`` (the assertion that it never does fails), run on its own at ``fe140d4``
+       from 05:53 UTC (``make formal FORMAL_PROOFS=bank28_reach_sweep``)
      - PDR
      - refuted, step 263
-     - 129.0 s
+     - 176.3 s
 
 The bank 28 lines of that run, and the whole target ended with exit status 0::
 
@@ -1240,9 +1240,9 @@ The results per mutant:
   ``bank28_marks_fault`` (way 0), so the view loses that word. Fault 901 was written for
   ``bank28_site_kind_fault`` and is not a sign-off mutant, and it was not run on the testbench. It lets a lookup
   whose victim the lookup ahead took find no victim. A failed induction step shows that the assertion can fail in
-  the setup, not that a run from reset reaches it. ``bank28_reach_sweep`` shows that the model with the sweep kept
-  still reaches the lookups that the lemma is about: a read at the window that matches a busy entry is at the MSHR
-  stage at step 263.
+  the setup, not that a run from reset reaches it. ``bank28_reach_sweep`` shows that neither the model with the sweep
+  kept nor the assumptions of the site proof shut out the lookups that the lemma is about: a read at the window that
+  matches a busy entry is at the MSHR stage at step 263.
 
   The coverage exclusion in the bank's sign-off settings needs a lookup whose compare saw every way of its set
   filling. That follows from the same invariants by the same count, but it is not an assertion of its own, so the
