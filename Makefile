@@ -21,25 +21,56 @@ include tools/tools.mk
 -include flow/views.mk
 -include eco/eco.mk
 -include eco/model.mk
+-include spare/spare.mk
 
 -include flow/ci.mk
 
 # FULL SIGN-OFF
+# Release 1.4. The bases are built first, from the tree: the bank and the top of release 1.2 and the ECO top of
+# release 1.3, whose DEFs must equal the released ones. The spare stages then put the spares into the routed bank and
+# the routed ECO top, which holds the 1.4 bank and reads its views. The steps follow: a whole sign-off run of each 1.4
+# level, the bank first (the top's levels check reads the bank's run), the 1.4 top's downstream steps
+# (SPARE_SIGNOFF_STEPS in spare/checks.mk) and the DRC of the whole die of both levels and their bases. Each step runs
+# even after a failure, and the last line counts them. The 1.2 and 1.3 layouts are not signed off again here:
+# signoff-1.3 is the release 1.3 sign-off, which still runs.
+SIGNOFF_STEPS := bases-identical signoff-run-bank-spare signoff-run-top-spare $(SPARE_SIGNOFF_STEPS) drc-die
+
+.PHONY: signoff signoff-1.3 signoff-run-bank signoff-run-top
+signoff:
+	$(MAKE) bank-gds bank-views
+	$(MAKE) top-gds
+	$(MAKE) eco-gds
+	$(MAKE) spare-bank-gds spare-bank-views
+	$(MAKE) spare-top-gds
+	@passed=0; failed=0; summary=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "=== $$step"; \
+		$(MAKE) --no-print-directory $$step; result=$$?; \
+		if [ $$result -eq 0 ]; then \
+			passed=$$((passed + 1)); summary="$$summary\n  pass $$step"; \
+		else \
+			failed=$$((failed + 1)); summary="$$summary\n  FAIL $$step"; \
+		fi; \
+	done; \
+	echo -e "=== summary$$summary"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# RELEASE 1.3 SIGN-OFF
 # Every level from its RTL to GDS, the bank first, then a whole sign-off run of each level one after the other (the
 # top's levels check reads the bank's run), the flat timing across both levels, the partition budgets, the own checks
 # and the hand-off views, which are then checked against sign-off and against flat timing. The ECO layout of release
 # 1.3 follows, made from the routed top, with the same steps on it (ECO_SIGNOFF_STEPS in eco/checks.mk). Each later
 # step runs even after a failure, and the last line counts them. Only the ECO's steps wait for its layout: when
 # eco-gds fails they are counted as failed without being run, because they would read an older layout.
-SIGNOFF_STEPS := signoff-run-bank signoff-run-top top-flat-timing budgets own-checks views check-views-sdc model-vs-flat
+SIGNOFF_1_3_STEPS := signoff-run-bank signoff-run-top top-flat-timing budgets own-checks views check-views-sdc model-vs-flat
 
-.PHONY: signoff signoff-run-bank signoff-run-top
-signoff:
+signoff-1.3:
 	$(MAKE) bank-gds bank-views
 	$(MAKE) top-gds
 	$(MAKE) bench
 	@passed=0; failed=0; summary=""; layout=made; \
-	for step in $(SIGNOFF_STEPS) eco-gds $(ECO_SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_1_3_STEPS) eco-gds $(ECO_SIGNOFF_STEPS); do \
 		echo "=== $$step"; \
 		if [ $$layout = missing ]; then \
 			echo "not run: no ECO layout"; result=1; \

@@ -846,6 +846,131 @@ be given together, with both pins low for at least 8 ``clk`` cycles, before func
 Clock gates are instances of one ICG wrapper, whose test enable is ``scan_en``, so all gates are open in shift. The
 per-set gates of the pseudo-LRU are the main use.
 
+Spare cells
+-----------
+
+From release 1.4 both levels carry spare cells, so that a later fix can be made in metal alone. The spares are put
+into the signed layouts by a stage of their own (the bank's into the routed release 1.2 bank, the top's into the
+routed release 1.3 ECO top), and they change no function: every input is tied and every output is open.
+
+Kinds and counts
+~~~~~~~~~~~~~~~~
+
+The kinds follow the cells that the release 1.3 change used (its change list): scan flops for the flush tag and the
+reset history, asynchronous-reset flops for the tag-reset synchronizer, tie cells, and thirteen gates of the AND, OR,
+AND-OR and XOR families, with a few inverters. Its 150 or so repair and channel buffers were sized by the router and
+are not a pattern for a metal-only fix, which can use only the buffers that are already there. We size one group for
+a fix of up to twelve gates and two registers in one place, which any design cell finds within the bound below. A
+fix of the size of release 1.3 (ten registers and thirteen gates) takes the spares of four or more groups, so it is
+at the limit of what a metal-only ECO here can do.
+
+Every group holds the same gates, of the regular threshold voltage. Synthesis and repair keep away from the kit's
+``xp`` and ``x1p`` cells, so the spares are of the sizes that the design itself uses. There are no SLVT spares.
+
+==============================================  ============  ========================================================
+Cell                                            In a group    Use
+==============================================  ============  ========================================================
+``INVx1``                                       2             inversions, polarity of a select
+``NAND2x2``, ``NOR2x2``, ``AND2x2``, ``OR2x2``  1 each        two-input terms
+``AO22x1``, ``AO32x1``, ``OAI21x1``             1 each        select and enable terms (as the 1.3 tag logic)
+``XOR2x2``                                      1             compare and count terms
+``BUFx4``                                       2             a new load on a long net
+``SDFHx1``                                      2 (bank);     a register, joined to a scan chain when used
+                                                1 or 2 (top)
+``DFFASRHQNx1``                                 1 (top only)  a stage of a reset synchronizer
+``TIEHIx1``, ``TIELOx1``                        1 each        the group's ties, kept for the fix as well
+==============================================  ============  ========================================================
+
+==========  ======  ===============================  ==========  ==================  ==========
+Level       Groups  Cells                            Scan flops  Area                Bound
+==========  ======  ===============================  ==========  ==================  ==========
+bank        15      240 (16 a group)                 30          30.18 um2           45 um
+top         11      179 (15 a group and its flops)   14          23.39 um2           60 um
+==========  ======  ===============================  ==========  ==================  ==========
+
+The plans are ``spare/bct_bank.spares`` and ``spare/bct_top.spares``, which the spare stage and the spare distance
+check both read.
+
+Groups and places
+~~~~~~~~~~~~~~~~~
+
+The bank's groups lie where its logic is: one in each column between two tag macros (seven), one at the input
+stage on the west edge and one at the output stage on the east edge, all at the height of the macros' middle, and
+six in the rows below the macros, across the MSHR file, the waiter macro's neighbours and the control. The top's
+groups lie in the west strip (four, one for each bank's slice), the east strip (four) and the north channel (three).
+Each cell of a group is placed in the nearest room that the fill left to the group's place, with every design cell
+held, so the cells of a group end within a few microns of its place.
+
+The bound is on the distance, Manhattan between cell centres, from every design cell of the level to the nearest
+spare of each kind. It comes from the spacing of the groups: in the bank, about 34 um along the row of macros and
+50 um along the rows below, and in the top, 63 um along each strip and 90 um along the channel. The bounds leave some
+room over what the first spare stage runs gave (bank 39.0 um, top 49.8 um), for the legalizer's choice of room. The
+spare distance check measures it on each final layout.
+
+Ties, outputs and the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each group has its own ``TIEHIx1`` and ``TIELOx1``, named ``spare_<group>_tiehi`` and ``spare_<group>_tielo``, on nets
+``spare_<group>_hi`` and ``spare_<group>_lo``. The spare cells are ``spare_<group>_<n>``. Every data, select, clock,
+scan-in and scan-enable input is on the group's low net, and the active-low set and reset of ``DFFASRHQNx1`` are on
+its high net, so that no spare ever changes state and none draws switching power. Outputs are left open.
+
+The spares are marked do-not-touch in the database. The flow's repair and sweep do not size, move or remove them,
+and the netlist writer keeps them, because only fill, decap and tap cells are left out of the netlist. The spare
+stage's own repair round holds every base cell and every spare.
+
+Scan
+~~~~
+
+A spare scan flop that is used joins a chain in metal: its scan input takes the output of a flop of the chain, its
+output goes to that flop's former successor, and its scan enable goes on ``scan_en``. Each use adds one flop and one
+inversion (``SDFHx1`` has only an inverting output) to that chain, which the scan check and its shift bench count
+from the netlist.
+
+Chains hold at most 2,000 flops. The bank's four chains hold 1,246 or 1,247 flops, so each has over 750 free places,
+and the bank's 30 spare flops (two a group) are far below that. The top's chains 16 and 17 are full, chain 18 has
+11 free places and chain 19 has 3. The top therefore has exactly 14 spare scan flops. The eleven for chain 18 lie in
+the four west groups, the three channel groups and the two east groups of its northern half (``e3``, ``e4``), where
+chain 18's flops are, and the three for chain 19 in the east groups ``e1`` and ``e2``, beside chain 19's flops in the
+southern half of the east strip. A fix that needs more registers than this, at either level, is not a metal-only fix.
+
+The scan own check exempts a spare flop from the chains only while its D, SI, SE and clock inputs are all tied (for
+``DFFASRHQNx1``, D and clock tied and set and reset inactive). A spare that is used and left off a chain fails it.
+
+Clock of a spare flop
+~~~~~~~~~~~~~~~~~~~~~
+
+Spare flops have their clock tied low now. A flop hung on a leaf of the tree now would load that leaf, change the
+tree's delays and the frozen clock tree, and add clock power, for cells that may never be used. A later ECO that
+uses a spare flop must move its clock pin from the low net to the nearest leaf net of the ``clk`` tree that clocks
+the registers around it (as the 1.3 ECO chose leaves), and must then pass again:
+
+- the clock-tree own check at that level, and at the top the skew between the levels (33 ps, section `Skew between
+  the levels`_);
+- hold at the fast corner on the new flop's data and scan paths, and on the paths of the leaf's other flops;
+- at the bank, new views (the LEF is unchanged while no pin changes) and the budgets of all four positions.
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A metal-only ECO may change the wires and vias from V1 up, on the routing layers (M2 to M6 in the bank, M2 to M7 at
+the top). It keeps every cell and its place, fill included, and every shape below V1, which sign-off's frozen check
+holds as its base layers. It cannot serve:
+
+- more registers than the chains have room for (14 at the top), or a register of the bank with an asynchronous reset;
+- a new port or pin, or a change of a bank pin, which also changes the top;
+- a cell of a kind that is not spared (a clock gate, a latch, a larger or complex gate such as ``AO332``, a driver
+  stronger than ``BUFx4``) except as a combination of spared kinds;
+- more spares of a kind than the groups within reach hold, or a timing fix by sizing.
+
+Utilization
+~~~~~~~~~~~
+
+Spares count toward the upper bound of utilization at both levels. The bank was at 54.57% at release 1.2, which
+leaves 0.43 points (about 78 um2) under 55%, and its spares take 30.18 um2. Only the top's lower bound is judged on
+the design cells alone, so that spares cannot close its miss (50.43% at release 1.3 against 53 +- 2). The own check
+prints both figures at each level.
+
 Floorplan
 ---------
 
