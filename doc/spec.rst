@@ -911,9 +911,10 @@ Ties, outputs and the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each group has its own ``TIEHIx1`` and ``TIELOx1``, named ``spare_<group>_tiehi`` and ``spare_<group>_tielo``, on nets
-``spare_<group>_hi`` and ``spare_<group>_lo``. The spare cells are ``spare_<group>_<n>``. Every data, select, clock,
+``spare_<group>_hi`` and ``spare_<group>_lo``. The spare cells are ``spare_<group>_<n>``. Every data, select,
 scan-in and scan-enable input is on the group's low net, and the active-low set and reset of ``DFFASRHQNx1`` are on
-its high net, so that no spare ever changes state and none draws switching power. Outputs are left open.
+its high net, so that no spare ever changes state. The clock pins of the spare flops are on leaves of the ``clk``
+tree (see `Clock of a spare flop`_). Outputs are left open.
 
 The spares are marked do-not-touch in the database. The flow's repair and sweep do not size, move or remove them,
 and the netlist writer keeps them, because only fill, decap and tap cells are left out of the netlist. The spare
@@ -934,21 +935,32 @@ the four west groups, the three channel groups and the two east groups of its no
 chain 18's flops are, and the three for chain 19 in the east groups ``e1`` and ``e2``, beside chain 19's flops in the
 southern half of the east strip. A fix that needs more registers than this, at either level, is not a metal-only fix.
 
-The scan own check exempts a spare flop from the chains only while its D, SI, SE and clock inputs are all tied (for
-``DFFASRHQNx1``, D and clock tied and set and reset inactive). A spare that is used and left off a chain fails it.
+The scan own check exempts a spare flop from the chains only while its D, SI and SE inputs are tied (for
+``DFFASRHQNx1``, D tied and set and reset inactive) and its clock is on a ``clk`` leaf. A spare that is used and left
+off a chain fails it. The release's requirement asked for the clock to be tied as well; that rule holds only for
+the tied clock, which sign-off does not accept (next section).
 
 Clock of a spare flop
 ~~~~~~~~~~~~~~~~~~~~~
 
-Spare flops have their clock tied low now. A flop hung on a leaf of the tree now would load that leaf, change the
-tree's delays and the frozen clock tree, and add clock power, for cells that may never be used. A later ECO that
-uses a spare flop must move its clock pin from the low net to the nearest leaf net of the ``clk`` tree that clocks
-the registers around it (as the 1.3 ECO chose leaves), and must then pass again:
+Each spare flop hangs now on the ``clk`` leaf that clocks the nearest scan flop of the base, with ``ring_clk`` and the
+clock gates' leaves left out. We first tied the clock pins low with the other inputs. Sign-off's constrained check
+then failed on every spare flop, as a register clock pin with no clock, in both modes, and it has no setting that
+takes a register out. A flop on a leaf is clocked and constant, because its D, SI and SE are tied.
 
-- the clock-tree own check at that level, and at the top the skew between the levels (33 ps, section `Skew between
-  the levels`_);
-- hold at the fast corner on the new flop's data and scan paths, and on the paths of the leaf's other flops;
+On a leaf the spare adds its clock pin and a branch of up to about 22 um of wire to that leaf, so the clock tree at
+both levels is judged again with the spares on it (the clock-tree own check, sign-off's clock checks and the skew
+between the levels). A later ECO that uses a spare flop needs no clock change: it connects D, SI and SE, and the
+output. It must then pass again:
+
+- hold at the fast corner on the new flop's data and scan paths, and setup on them at the slow corner;
+- the scan own check and shift, with the flop on its chain;
+- the clock-tree own check and at the top the skew between the levels (33 ps, section `Skew between the levels`_),
+  if the ECO moves any clock wire;
 - at the bank, new views (the LEF is unchanged while no pin changes) and the budgets of all four positions.
+
+A spare flop clocked from a tied pin would have kept the tree as it was, but a later ECO would then have had to join
+the clock pin to a leaf, and check the tree and hold after it.
 
 Metal-only ECOs
 ~~~~~~~~~~~~~~~

@@ -106,4 +106,5 @@ Not run or not met
 
 * The top's utilization (own check) fails at 1.2 and at 1.3, as before.
 * The four-state runs of the patched bench were not run; the four-state reset check ran.
+* They were run later, at ``a662a03``: ``make eco-bench-sim`` passed all twelve runs in the four-state simulator.
 * The DRC deck samples its windows at every level.
