@@ -110,3 +110,21 @@ signoff-run-bank-spare:
 
 signoff-run-top-spare:
 	$(SIGNOFF) run signoff/bct_top_spare.toml --out $(BUILD)/signoff/bct_top_spare
+
+# LAYOUT PICTURES
+# Each 1.4 layout with its spares in red, for the documents. They read the layouts as they stand.
+SPARE_PICTURE_DIR = $(BUILD)/spare/pictures
+
+.PHONY: spare-layout-images
+spare-layout-images:
+	@mkdir -p $(SPARE_PICTURE_DIR)
+	@for level in bank top; do \
+	  def=$(BUILD)/bct_$${level}_spare/6_final.def; \
+	  awk '/^COMPONENTS/ {on = 1; next} /^END COMPONENTS/ {on = 0} on && $$2 ~ /^spare_/ {print "added", $$2, $$3}' $$def \
+	    > $(SPARE_PICTURE_DIR)/$$level.txt; \
+	done
+	$(LAYOUT_PICTURE_PYTHON) scripts/layout_pictures.py $(SPARE_BANK_BUILD)/6_final.def doc/images/bct_bank_spare.png \
+	  --highlight $(SPARE_PICTURE_DIR)/bank.txt $(foreach lef,$(LAYOUT_PICTURE_LEF) $(CHECK_BANK_LEF),--lef $(lef))
+	$(LAYOUT_PICTURE_PYTHON) scripts/layout_pictures.py $(SPARE_TOP_BUILD)/6_final.def doc/images/bct_top_spare.png \
+	  --partition bct_bank=$(SPARE_BANK_BUILD)/6_final.def --highlight $(SPARE_PICTURE_DIR)/top.txt \
+	  $(foreach lef,$(LAYOUT_PICTURE_LEF) $(CHECK_TOP_LEF) $(CHECK_BANK_LEF),--lef $(lef))
