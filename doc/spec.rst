@@ -884,8 +884,8 @@ Cell                                            In a group    Use
 ==========  ======  ===============================  ==========  ==================  ==========
 Level       Groups  Cells                            Scan flops  Area                Bound
 ==========  ======  ===============================  ==========  ==================  ==========
-bank        15      240 (16 a group)                 30          30.18 um2           45 um
-top         11      179 (15 a group and its flops)   14          23.39 um2           60 um
+bank        15      240 (16 a group)                 30          31.49 um2           45 um
+top         11      179 (15 a group and its flops)   14          24.35 um2           60 um
 ==========  ======  ===============================  ==========  ==================  ==========
 
 The plans are ``spare/bct_bank.spares`` and ``spare/bct_top.spares``, which the spare stage and the spare distance
@@ -904,8 +904,8 @@ held, so the cells of a group end within a few microns of its place.
 The bound is on the distance, Manhattan between cell centres, from every design cell of the level to the nearest
 spare of each kind. It comes from the spacing of the groups: in the bank, about 34 um along the row of macros and
 50 um along the rows below, and in the top, 63 um along each strip and 90 um along the channel. The bounds leave some
-room over what the first spare stage runs gave (bank 39.0 um, top 49.8 um), for the legalizer's choice of room. The
-spare distance check measures it on each final layout.
+room over what the spare distance check measures on the 1.4 layouts (bank 39.9 um, top 50.3 um, run record
+*Release 1.4*), for the legalizer's choice of room.
 
 Ties, outputs and the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -979,9 +979,9 @@ Utilization
 ~~~~~~~~~~~
 
 Spares count toward the upper bound of utilization at both levels. The bank was at 54.57% at release 1.2, which
-leaves 0.43 points (about 78 um2) under 55%, and its spares take 30.18 um2. Only the top's lower bound is judged on
-the design cells alone, so that spares cannot close its miss (50.43% at release 1.3 against 53 +- 2). The own check
-prints both figures at each level.
+leaves 0.43 points (about 78 um2) under 55%, and its spares take 31.49 um2, which gives 54.75%. Only the top's lower
+bound is judged on the design cells alone, so that spares cannot close its miss (50.43% at release 1.3 against
+53 +- 2). The own check prints both figures at each level.
 
 Floorplan
 ---------

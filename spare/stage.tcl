@@ -281,7 +281,8 @@ set design_area 0.0
 set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} continue
+    if {![string match CORE* [$master getType]] || [$master getType] in {CORE_SPACER CORE_WELLTAP}
+        || [string match TAPCELL* [$master getName]]} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[spare $inst]} {
         set spare_area [expr {$spare_area + $area}]
