@@ -47,7 +47,8 @@ fi
 endef
 
 .PHONY: own-checks own-checks-bad check-utilization check-slvt check-scan check-reset-x check-hit-latency \
-	pin-orders pin-orders-doc check-ir-sum check-clock-tree clock-groups check-bank-gcells
+	pin-orders pin-orders-doc check-ir-sum check-clock-tree clock-groups check-bank-gcells check-spares \
+	check-spares-bad
 
 OWN_CHECKS := check-utilization check-slvt check-scan check-reset-x check-hit-latency pin-orders check-ir-sum \
 	check-clock-tree
@@ -114,6 +115,26 @@ check-scan: $(CHECK_DIR)/cells.v
 	    --block bct_bank=$(CHECK_DIR)/bct_top/bank_netlist.v \
 	    --bench $(CHECK_DIR)/bct_top/scan_shift_tb.v --chains $(CHECK_DIR)/bct_top/chains.txt && \
 	  $(call scan_shift,$(CHECK_DIR)/bct_top,$(CHECK_DIR)/bct_top/netlist.v $(CHECK_DIR)/bct_top/bank_netlist.v)); } \
+	  || failed=1; \
+	[ $$failed -eq 0 ]
+
+# SPARE CELLS
+# Only the layouts from release 1.4 on have spares, so OWN_CHECKS leaves this check out. Their callers add it with
+# OWN_CHECKS='$(OWN_CHECKS) $(SPARE_OWN_CHECKS)'. The standard cells' LEF gives the sizes for the cell centres and the
+# pin directions for the tie-off.
+SPARE_OWN_CHECKS := check-spares
+CHECK_BANK_SPARES ?= spare/bct_bank.spares
+CHECK_TOP_SPARES ?= spare/bct_top.spares
+CHECK_CELL_LEF = $(foreach vt,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# $(call check_spares,DEF,PLAN,OPTIONS)
+check_spares = $(CHECK_PYTHON) scripts/check_spares.py $(1) --plan $(2) $(foreach lef,$(CHECK_CELL_LEF),--lef $(lef)) $(3)
+
+check-spares:
+	@failed=0; \
+	{ $(call check_run,spares_bct_bank,PASS,$(call check_spares,$(CHECK_BANK_DEF),$(CHECK_BANK_SPARES),)); } \
+	  || failed=1; \
+	{ $(call check_run,spares_bct_top,PASS,$(call check_spares,$(CHECK_TOP_DEF),$(CHECK_TOP_SPARES),--block bct_bank)); } \
 	  || failed=1; \
 	[ $$failed -eq 0 ]
 
@@ -319,6 +340,31 @@ own-checks-bad: $(CHECK_DIR)/cells.v $(CHECK_BAD_FILES)
 	  EXTRA_LEF='$(CHECK_BANK_LEF)' $(CHECK_OPENROAD_RUN) scripts/check_clock_tree.tcl); } || failed=1; \
 	{ $(call check_bad,clock_groups,$(call clock_groups,$(CHECK_CLOCK_GROUPS) absent=fakeram_256x64)); } || failed=1; \
 	[ $$failed -eq 0 ]
+
+# The spared bank without the first group of its plan must fail on that group. The copy drops the group's
+# components and their pins on the nets, and leaves the tie nets' routing in place.
+CHECK_SPARES_BAD_DEF = perl -ne 'BEGIN { $$prefix = "spare_" . shift(@ARGV) . "_" } \
+	if (/^COMPONENTS (\d+) ;/) { $$declared = $$1; $$inside = 1; next } \
+	if ($$inside) { \
+	  if (/^END COMPONENTS/) { \
+	    $$count or die "no component of $$prefix* in the layout\n"; \
+	    print "COMPONENTS ", $$declared - $$count, " ;\n", @kept, $$_; $$inside = 0; \
+	  } elsif (/^\s*- \Q$$prefix\E/) { $$count++ } else { push @kept, $$_ } \
+	  next; \
+	} \
+	s/\( \Q$$prefix\E\S+ \S+ \) ?//g if index($$_, $$prefix) >= 0; print'
+
+check-spares-bad:
+	@mkdir -p $(CHECK_BAD)
+	@group=$$(awk '$$1 == "group" { print $$2; exit }' $(CHECK_BANK_SPARES)); \
+	{ $(call check_bad,spares,[ -n "$$group" ] && \
+	  $(CHECK_SPARES_BAD_DEF) $$group $(CHECK_BANK_DEF) > $(CHECK_BAD)/spares.def && \
+	  $(call check_spares,$(CHECK_BAD)/spares.def,$(CHECK_BANK_SPARES),)); } && \
+	if grep -q "^group $$group: missing" $(CHECK_BAD)/spares.log; then \
+	  grep "^group $$group: missing" $(CHECK_BAD)/spares.log; \
+	else \
+	  echo "MISSED spares: no missing group $$group in $(CHECK_BAD)/spares.log"; false; \
+	fi
 
 # LAYOUT PICTURES
 # Floorplan pictures of both final layouts, drawn from the DEF with the masters' sizes from their LEF into doc/images/
