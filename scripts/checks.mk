@@ -66,12 +66,13 @@ own-checks:
 	[ $$failed -eq 0 ]
 
 # UTILIZATION
+# The top misses the lower bound on its own cells, and its spares must not hide that.
 check-utilization:
 	@failed=0; \
 	{ $(call check_run,utilization_bct_bank,PASS,DEF=$(CHECK_BANK_DEF) EXTRA_LEF='$(CHECK_BANK_LEF)' \
 	  $(CHECK_OPENROAD_RUN) scripts/check_utilization.tcl); } || failed=1; \
-	{ $(call check_run,utilization_bct_top,PASS,HARD_BLOCKS=bct_bank DEF=$(CHECK_TOP_DEF) EXTRA_LEF='$(CHECK_TOP_LEF)' \
-	  $(CHECK_OPENROAD_RUN) scripts/check_utilization.tcl); } || failed=1; \
+	{ $(call check_run,utilization_bct_top,PASS,HARD_BLOCKS=bct_bank LOW_BOUND_WITHOUT_SPARES=1 DEF=$(CHECK_TOP_DEF) \
+	  EXTRA_LEF='$(CHECK_TOP_LEF)' $(CHECK_OPENROAD_RUN) scripts/check_utilization.tcl); } || failed=1; \
 	[ $$failed -eq 0 ]
 
 # SLVT SHARE
@@ -244,6 +245,25 @@ END NETS
 END DESIGN
 endef
 
+# $(call check_bad_spared_def,DESIGN,SPARES): the rows of the crowded core (11.66 um2) with a flop for each number in
+# DESIGN and a spare flop for each number in SPARES. Every flop fills 3.125% of the core.
+define check_bad_spared_def
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN spared ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10800 1080 ) ;
+ROW ROW_0 asap7sc7p5t 0 0 FS DO 200 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 0 270 N DO 200 BY 1 STEP 54 0 ;
+ROW ROW_2 asap7sc7p5t 0 540 FS DO 200 BY 1 STEP 54 0 ;
+ROW ROW_3 asap7sc7p5t 0 810 N DO 200 BY 1 STEP 54 0 ;
+COMPONENTS $(words $(1) $(2)) ;
+$(foreach n,$(1),- u_flop_$(n) SDFHx1_ASAP7_75t_R + PLACED ( 0 0 ) FS ;) $(foreach n,$(2),- spare_g00_$(n) SDFHx1_ASAP7_75t_R + PLACED ( 0 270 ) N ;)
+END COMPONENTS
+END DESIGN
+endef
+
 define CHECK_BAD_LATENCY
 FIGURE hit_latency_bank0_cycles 10
 FIGURE hit_latency_bank1_cycles 10
@@ -282,7 +302,8 @@ CHECK_BAD_SCAN = sed "0,/\.SE([^)]*)/s//.SE(1'b0)/" $(CHECK_BAD)/scan/good.v > $
 CHECK_BAD_VIEW = perl -0pe 's/(max_clock_tree_path\s*;\s*cell_rise\s*\(\w+\)\s*\{\s*values\s*\(")[^"]*/$${1}0.0/' \
 	$(CHECK_BANK_VIEWS)/bct_bank_SS.lib > $(CHECK_BAD)/bct_bank_SS.lib
 
-CHECK_BAD_FILES := $(CHECK_BAD)/crowded.def $(CHECK_BAD)/latency.log $(CHECK_BAD)/bank/report.json \
+CHECK_BAD_FILES := $(CHECK_BAD)/crowded.def $(CHECK_BAD)/spared_high.def $(CHECK_BAD)/spared_low.def \
+	$(CHECK_BAD)/latency.log $(CHECK_BAD)/bank/report.json \
 	$(CHECK_BAD)/top/report.json \
 	$(foreach level,bank top,$(foreach rail,VDD VSS,$(CHECK_BAD)/$(level)/ir/$(rail).voltage.csv))
 
@@ -294,6 +315,14 @@ $(CHECK_BAD_FILES): scripts/checks.mk | $(CHECK_BAD)/folders
 
 $(CHECK_BAD)/crowded.def:
 	$(file >$@,$(CHECK_BAD_DEF))
+
+# 17 flops are 53.1% and pass, the spare lifts them to 56.3%.
+$(CHECK_BAD)/spared_high.def:
+	$(file >$@,$(call check_bad_spared_def,$(shell seq 1 17),0))
+
+# 16 flops are 50.0%, below the bound that the spare would close at 53.1%.
+$(CHECK_BAD)/spared_low.def:
+	$(file >$@,$(call check_bad_spared_def,$(shell seq 1 16),0))
 
 $(CHECK_BAD)/latency.log:
 	$(file >$@,$(CHECK_BAD_LATENCY))
@@ -316,6 +345,10 @@ $(CHECK_BAD)/top/ir/VSS.voltage.csv:
 own-checks-bad: $(CHECK_DIR)/cells.v $(CHECK_BAD_FILES)
 	@failed=0; \
 	{ $(call check_bad,utilization,DEF=$(CHECK_BAD)/crowded.def EXTRA_LEF= \
+	  $(CHECK_OPENROAD_RUN) scripts/check_utilization.tcl); } || failed=1; \
+	{ $(call check_bad,utilization_spares_high,DEF=$(CHECK_BAD)/spared_high.def EXTRA_LEF= \
+	  $(CHECK_OPENROAD_RUN) scripts/check_utilization.tcl); } || failed=1; \
+	{ $(call check_bad,utilization_spares_low,LOW_BOUND_WITHOUT_SPARES=1 DEF=$(CHECK_BAD)/spared_low.def EXTRA_LEF= \
 	  $(CHECK_OPENROAD_RUN) scripts/check_utilization.tcl); } || failed=1; \
 	{ $(call check_bad,slvt,DEF=$(CHECK_BAD)/crowded.def EXTRA_LEF= \
 	  $(CHECK_OPENROAD_RUN) scripts/check_slvt.tcl); } || failed=1; \
