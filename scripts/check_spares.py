@@ -8,6 +8,7 @@ from collections import Counter
 SPARE_NAME = re.compile(r"^spare_(.+)_(\d+|tiehi|tielo)$")
 NOT_DESIGN = re.compile(r"^(FILLER|DECAP|TAPCELL|fakeram|fakeregfile)")
 ACTIVE_LOW = ("SETN", "RESETN")
+CLOCK_BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 SWAPPED = ("E", "W", "FE", "FW")
 
 
@@ -88,7 +89,7 @@ class Master:
         self.size = None
         self.inputs = []
         self.outputs = []
-        self.clocked = False
+        self.clocks = []
 
 
 def read_lef(paths):
@@ -112,7 +113,7 @@ def read_lef(paths):
             elif fields[0] == "SIZE" and pin is None:
                 master.size = (float(fields[1]), float(fields[3]))
             elif fields[0] == "PIN":
-                pin = fields[1]
+                pin, direction = fields[1], None
             elif fields[0] == "DIRECTION" and pin is not None:
                 direction = fields[1]
             elif fields[0] == "USE" and pin is not None:
@@ -122,8 +123,8 @@ def read_lef(paths):
                     master.inputs.append(pin)
                 elif direction == "OUTPUT":
                     master.outputs.append(pin)
-                if fields[1] == "CLOCK":
-                    master.clocked = True
+                if fields[1] == "CLOCK" and direction == "INPUT":
+                    master.clocks.append(pin)
             elif fields[0] == "END" and len(fields) == 2:
                 if fields[1] == pin:
                     pin = None
@@ -298,7 +299,24 @@ def output_pins(layout, masters, instance):
     return master.outputs if master else []
 
 
-def check_ties(layout, masters, spares):
+def clock_source(layout, masters, net):
+    """The port that drives a net through buffers and inverters, or None."""
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        pins = layout.net_pins.get(net, [])
+        ports = [pin for instance, pin in pins if instance == "PIN"]
+        if ports:
+            return ports[0]
+        drivers = [instance for instance, pin in pins if pin in output_pins(layout, masters, instance)]
+        if len(drivers) != 1 or not CLOCK_BUFFER.match(layout.components[drivers[0]][0]):
+            return None
+        master = masters[layout.components[drivers[0]][0]]
+        net = layout.pin_nets.get((drivers[0], master.inputs[0])) if len(master.inputs) == 1 else None
+    return None
+
+
+def check_ties(layout, masters, spares, clock):
     problems, tied = [], 0
     for group, members in spares.items():
         nets = {"tiehi": f"spare_{group}_hi", "tielo": f"spare_{group}_lo"}
@@ -316,12 +334,13 @@ def check_ties(layout, masters, spares):
             faults = []
             for pin in master.inputs:
                 net = layout.pin_nets.get((name, pin))
-                if master.clocked:
-                    wanted = [nets["tiehi"] if pin in ACTIVE_LOW else nets["tielo"]]
-                else:
-                    wanted = list(nets.values())
-                if net not in wanted:
-                    faults.append(f"{pin} on {net or 'no net'}, not {' or '.join(wanted)}")
+                if pin in master.clocks:
+                    if clock_source(layout, masters, net) != clock:
+                        faults.append(f"{pin} on {net or 'no net'}, not on the {clock} tree")
+                    continue
+                wanted = nets["tiehi"] if pin in ACTIVE_LOW else nets["tielo"]
+                if net != wanted:
+                    faults.append(f"{pin} on {net or 'no net'}, not {wanted}")
             for pin in master.outputs:
                 net = layout.pin_nets.get((name, pin))
                 if net is not None and len(layout.net_pins[net]) > 1:
@@ -384,6 +403,7 @@ def main():
     parser.add_argument("--plan", required=True, help="spare plan of the level")
     parser.add_argument("--lef", action="append", default=[], help="LEF with the standard cells' sizes and pins")
     parser.add_argument("--block", action="append", default=[], help="master of a hardened block in the level")
+    parser.add_argument("--clock", default="clk", help="clock port whose tree the spare flops hang on")
     arguments = parser.parse_args()
 
     try:
@@ -399,9 +419,10 @@ def main():
         count = sum(len(members) for members in spares.values())
         print(f"layout {arguments.def_file}: {len(design)} design cells, {count} spares in {len(spares)} groups")
         problems += check_groups(plan, layout, spares)
-        tie_problems, tied = check_ties(layout, masters, spares)
+        tie_problems, tied = check_ties(layout, masters, spares, arguments.clock)
         problems += tie_problems
-        print(f"tie-off: {tied} spare cells tied to their group's tie nets with open outputs")
+        print(f"tie-off: {tied} spare cells tied to their group's tie nets, clocked from the {arguments.clock} tree "
+              f"and with open outputs")
         problems += check_distances(plan, layout, masters, design, spares)
         report_places(plan, layout, masters, spares)
     except Failure as failure:
