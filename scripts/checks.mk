@@ -48,7 +48,7 @@ endef
 
 .PHONY: own-checks own-checks-bad check-utilization check-slvt check-scan check-reset-x check-hit-latency \
 	pin-orders pin-orders-doc check-ir-sum check-clock-tree clock-groups check-bank-gcells check-spares \
-	check-spares-bad
+	check-spares-bad check-scan-spares-bad
 
 OWN_CHECKS := check-utilization check-slvt check-scan check-reset-x check-hit-latency pin-orders check-ir-sum \
 	check-clock-tree
@@ -129,7 +129,8 @@ CHECK_TOP_SPARES ?= spare/bct_top.spares
 CHECK_CELL_LEF = $(foreach vt,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # $(call check_spares,DEF,PLAN,OPTIONS)
-check_spares = $(CHECK_PYTHON) scripts/check_spares.py $(1) --plan $(2) $(foreach lef,$(CHECK_CELL_LEF),--lef $(lef)) $(3)
+check_spares = $(CHECK_PYTHON) scripts/check_spares.py $(1) --plan $(2) \
+	$(foreach lef,$(CHECK_CELL_LEF),--lef $(lef)) $(3)
 
 check-spares:
 	@failed=0; \
@@ -259,7 +260,8 @@ ROW ROW_1 asap7sc7p5t 0 270 N DO 200 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 0 540 FS DO 200 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 0 810 N DO 200 BY 1 STEP 54 0 ;
 COMPONENTS $(words $(1) $(2)) ;
-$(foreach n,$(1),- u_flop_$(n) SDFHx1_ASAP7_75t_R + PLACED ( 0 0 ) FS ;) $(foreach n,$(2),- spare_g00_$(n) SDFHx1_ASAP7_75t_R + PLACED ( 0 270 ) N ;)
+$(foreach n,$(1),- u_flop_$(n) SDFHx1_ASAP7_75t_R + PLACED ( 0 0 ) FS ;)
+$(foreach n,$(2),- spare_g00_$(n) SDFHx1_ASAP7_75t_R + PLACED ( 0 270 ) N ;)
 END COMPONENTS
 END DESIGN
 endef
@@ -295,8 +297,26 @@ else \
 fi
 endef
 
+# $(call check_bad_for,NAME,COMMAND,PATTERN): as check_bad, and the log must show PATTERN, the reason for the failure.
+define check_bad_for
+$(call check_bad,$(1),$(2)) && \
+if grep -q "$(3)" $(CHECK_BAD)/$(1).log; then echo "  for $$(grep -m 1 "$(3)" $(CHECK_BAD)/$(1).log)"; \
+else echo "MISSED $(1): no line with '$(3)'"; false; fi
+endef
+
 # A scan flop whose scan enable is tied low captures its functional input while the chain shifts.
 CHECK_BAD_SCAN = sed "0,/\.SE([^)]*)/s//.SE(1'b0)/" $(CHECK_BAD)/scan/good.v > $(CHECK_BAD)/scan/netlist.v
+
+# A spare scan flop of the small netlist in tests/checks with its D pin on a design net. The netlist as committed
+# must pass first, with both spares exempt, so that the failure comes from the used spare alone.
+CHECK_SCAN_SPARES := tests/checks/scan_spares.v
+CHECK_SCAN_SPARE_FAULT := on no chain and not tied off, first spare_g00_0 .*D on first_q
+CHECK_BAD_SCAN_SPARE = sed 's/\(spare_g00_0 (.CLK(clk_leaf), .D(\)spare_g00_lo/\1first_q/' $(CHECK_SCAN_SPARES) \
+	> $(CHECK_BAD)/scan/spare.v
+
+# $(call scan_spares_run,NETLIST,NAME)
+scan_spares_run = $(CHECK_PYTHON) scripts/scan_chains.py $(1) --top scan_spares \
+	--bench $(CHECK_BAD)/scan/$(2)_tb.v --chains $(CHECK_BAD)/scan/$(2)_chains.txt
 
 # A view of the bank with no clock insertion delay, as one made before the bank's tree.
 CHECK_BAD_VIEW = perl -0pe 's/(max_clock_tree_path\s*;\s*cell_rise\s*\(\w+\)\s*\{\s*values\s*\(")[^"]*/$${1}0.0/' \
@@ -367,6 +387,10 @@ own-checks-bad: $(CHECK_DIR)/cells.v $(CHECK_BAD_FILES)
 	  $(CHECK_PYTHON) scripts/scan_chains.py $(CHECK_BAD)/scan/netlist.v --top bct_bank \
 	    --bench $(CHECK_BAD)/scan/scan_shift_tb.v --chains $(CHECK_BAD)/scan/chains.txt && \
 	  $(call scan_shift,$(CHECK_BAD)/scan,$(CHECK_BAD)/scan/netlist.v)); } || failed=1; \
+	{ $(call check_bad_for,scan_spare,\
+	  $(call scan_spares_run,$(CHECK_SCAN_SPARES),spare_good) > $(CHECK_BAD)/scan/spare_good.log && \
+	  $(CHECK_BAD_SCAN_SPARE) && $(call scan_spares_run,$(CHECK_BAD)/scan/spare.v,spare),$(CHECK_SCAN_SPARE_FAULT)); } \
+	  || failed=1; \
 	{ $(call check_bad,clock_tree,$(CHECK_BAD_VIEW) && \
 	  CLOCK=clk LIMIT_PS=$(CHECK_CLOCK_LIMIT_PS) CORNER=SS MACROS='fakeram_256x64 fakeram7_64x28' \
 	  BLOCK_LIB=$(CHECK_BAD)/bct_bank_SS.lib SDC=$(CHECK_BANK_VIEWS)/bct_bank_SS.sdc SPEF= DEF=$(CHECK_BANK_DEF) \
@@ -390,14 +414,29 @@ CHECK_SPARES_BAD_DEF = perl -ne 'BEGIN { $$prefix = "spare_" . shift(@ARGV) . "_
 check-spares-bad:
 	@mkdir -p $(CHECK_BAD)
 	@group=$$(awk '$$1 == "group" { print $$2; exit }' $(CHECK_BANK_SPARES)); \
-	{ $(call check_bad,spares,[ -n "$$group" ] && \
+	$(call check_bad_for,spares,[ -n "$$group" ] && \
 	  $(CHECK_SPARES_BAD_DEF) $$group $(CHECK_BANK_DEF) > $(CHECK_BAD)/spares.def && \
-	  $(call check_spares,$(CHECK_BAD)/spares.def,$(CHECK_BANK_SPARES),)); } && \
-	if grep -q "^group $$group: missing" $(CHECK_BAD)/spares.log; then \
-	  grep "^group $$group: missing" $(CHECK_BAD)/spares.log; \
-	else \
-	  echo "MISSED spares: no missing group $$group in $(CHECK_BAD)/spares.log"; false; \
-	fi
+	  $(call check_spares,$(CHECK_BAD)/spares.def,$(CHECK_BANK_SPARES),),^group $$group: missing)
+
+# SPARE SCAN FLOP IN USE
+# The spared bank's netlist with the D pin of its first spare scan flop moved to the output net of a design flop (the
+# first QN connection, because spares leave theirs open) must fail the chain trace on that spare.
+CHECK_SCAN_SPARE_LAYOUT_FAULT := on no chain and not tied off, first spare_[^ ]* (SDF[^ ]*, D on
+CHECK_SCAN_SPARE_NET = grep -m 1 -o '\.QN([^)]*)' $(CHECK_BAD)/scan/spared.v | sed 's/^\.QN(//; s/)$$//'
+CHECK_SCAN_SPARE_USED = perl -pe 'BEGIN { $$net = shift(@ARGV) } \
+	$$inside = 1 if !$$done && /^\s*SDF\S* spare_\S+ \(/; \
+	($$inside, $$done) = (0, 1) if $$inside && s/\.D\([^)]*\)/.D($$net)/; \
+	END { $$done or die "no spare scan flop with a D pin\n" }'
+
+check-scan-spares-bad:
+	@mkdir -p $(CHECK_BAD)/scan
+	@$(call check_bad_for,scan_spare_layout,\
+	  $(call scan_netlist,$(CHECK_BANK_DEF),$(CHECK_BANK_LEF),$(CHECK_BAD)/scan/spared.v) && \
+	  net=$$($(CHECK_SCAN_SPARE_NET)) && [ -n "$$net" ] && \
+	  $(CHECK_SCAN_SPARE_USED) "$$net" $(CHECK_BAD)/scan/spared.v > $(CHECK_BAD)/scan/spared_used.v && \
+	  $(CHECK_PYTHON) scripts/scan_chains.py $(CHECK_BAD)/scan/spared_used.v --top bct_bank \
+	    --bench $(CHECK_BAD)/scan/spared_used_tb.v --chains $(CHECK_BAD)/scan/spared_used_chains.txt,\
+	  $(CHECK_SCAN_SPARE_LAYOUT_FAULT))
 
 # LAYOUT PICTURES
 # Floorplan pictures of both final layouts, drawn from the DEF with the masters' sizes from their LEF into doc/images/

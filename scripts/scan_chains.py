@@ -5,10 +5,15 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^SDFH")
+FLOP = re.compile(r"^(SDF|DFF)")
+TIE_CELLS = {"TIEHI": ("H", 1), "TIELO": ("L", 0)}
+CONSTANT = re.compile(r"^1'b([01])$")
+ACTIVE_LOW = ("SETN", "RESETN")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 LATCH = re.compile(r"^(DLL|DHL)")
 CLOCKS = ("clk", "ring_clk")
+SPARE_CLOCK = "clk"
 RESETS = ("rst_n", "ring_rst_n")
 
 
@@ -147,9 +152,19 @@ class Chains:
         self.find = find
         self.loads = {}
         self.flops = set()
+        self.spares = {}
+        self.ties = {}
+        self.buffered = {}
         for master, name, pins in module.instances:
             if SCAN_FLOP.match(master):
                 self.flops.add(name)
+            if FLOP.match(master) and name.startswith("spare_"):
+                self.spares[name] = (master, pins)
+            tie = TIE_CELLS.get(master[:5])
+            if tie and pins.get(tie[0]):
+                self.ties[find(pins[tie[0]][0])] = tie[1]
+            if (BUFFER.match(master) or INVERTER.match(master)) and pins.get("Y") and pins.get("A"):
+                self.buffered[find(pins["Y"][0])] = find(pins["A"][0])
             for pin, nets in pins.items():
                 for position, net in enumerate(nets):
                     self.loads.setdefault(find(net), []).append((master, name, pins, pin, position, len(nets)))
@@ -159,6 +174,38 @@ class Chains:
                 for bit in range(width) if width else [None]:
                     port = name if bit is None else f"{name}[{bit}]"
                     self.outputs.setdefault(find(port), []).append(port)
+
+    def tie_value(self, nets):
+        if len(nets) != 1:
+            return None
+        net = self.find(nets[0])
+        constant = CONSTANT.match(net)
+        return int(constant.group(1)) if constant else self.ties.get(net)
+
+    def on_clock_tree(self, nets):
+        """Whether a net is driven from the clk port through buffers and inverters alone."""
+        net = self.find(nets[0]) if len(nets) == 1 else None
+        seen = set()
+        while net is not None and net not in seen:
+            if net == self.find(SPARE_CLOCK):
+                return True
+            seen.add(net)
+            net = self.buffered.get(net)
+        return False
+
+    def loose_pins(self, master, pins):
+        """The pins that keep a spare flop from counting as tied off, with their nets. Its clock must be on the
+        clk tree, since sign-off takes no register clock pin without a clock."""
+        loose = []
+        if not self.on_clock_tree(pins.get("CLK", [])):
+            loose.append(f"CLK on {' '.join(pins.get('CLK', [])) or 'no net'}, not on the {SPARE_CLOCK} tree")
+        wanted = ["D"] + (["SI", "SE"] if SCAN_FLOP.match(master) else [])
+        wanted += list(ACTIVE_LOW) if "ASR" in master else []
+        for pin in wanted:
+            value = self.tie_value(pins.get(pin, []))
+            if value is None or (pin in ACTIVE_LOW and value != 1):
+                loose.append(f"{pin} on {' '.join(pins.get(pin, [])) or 'no net'}")
+        return loose
 
     def next_elements(self, net):
         """The chain elements that a net feeds, through buffers and inverters."""
@@ -174,7 +221,7 @@ class Chains:
                     found.append(("port", port, inversions, None))
             for master, name, pins, pin, position, width in self.loads.get(net, []):
                 if SCAN_FLOP.match(master) and pin == "SI":
-                    found.append(("flop", name, inversions, pins.get("QN", [None])[0]))
+                    found.append(("flop", name, inversions, (pins.get("QN") or [None])[0]))
                 elif LATCH.match(master) and pin == "D":
                     found.append(("latch", name, inversions, pins.get("Q", [None])[0]))
                 elif master in self.blocks and pin == "scan_in":
@@ -235,13 +282,29 @@ def scan_width(module):
 
 
 def trace_module(module, blocks):
+    """The chains of a module and the spare flops left off them because they are tied off."""
     chains = Chains(module, blocks)
     traced = [chains.trace(chain) for chain in range(scan_width(module))]
     on_chains = {name for chain in traced for name in chain["order"]}
-    missed = sorted(chains.flops - on_chains)
-    if missed:
-        raise Failure(f"{len(missed)} scan flops of {module.name} are on no chain, first {missed[0]}")
-    return traced
+    missed = sorted((chains.flops | set(chains.spares)) - on_chains)
+    exempt, used = [], []
+    for name in missed:
+        if name in chains.spares:
+            master, pins = chains.spares[name]
+            loose = chains.loose_pins(master, pins)
+            if loose:
+                used.append(f"{name} ({master}, {', '.join(loose)})")
+            else:
+                exempt.append(name)
+    design = [name for name in missed if name not in chains.spares]
+    faults = []
+    if design:
+        faults.append(f"{len(design)} scan flops of {module.name} are on no chain, first {design[0]}")
+    if used:
+        faults.append(f"{len(used)} spare flops of {module.name} are on no chain and not tied off, first {used[0]}")
+    if faults:
+        raise Failure("; ".join(faults))
+    return traced, exempt
 
 
 # TESTBENCH
@@ -366,14 +429,15 @@ def main():
             modules = read_netlist(path)
             if name not in modules:
                 raise Failure(f"no module {name} in {path}")
-            blocks[name] = trace_module(modules[name], {})
+            blocks[name], exempt = trace_module(modules[name], {})
             for index, chain in enumerate(blocks[name]):
                 print(f"block {name} chain {index}: {chain['length']} flops, {chain['latches']} lockup latches")
+            print(f"block {name}: {len(exempt)} spare flops tied off and exempt from the chains")
         modules = read_netlist(arguments.netlist)
         if arguments.top not in modules:
             raise Failure(f"no module {arguments.top} in {arguments.netlist}")
         module = modules[arguments.top]
-        traced = trace_module(module, blocks)
+        traced, exempt = trace_module(module, blocks)
         longest = max(range(len(traced)), key=lambda index: traced[index]["length"])
         if traced[longest]["length"] > arguments.max_length:
             raise Failure(f"chain {longest} has {traced[longest]['length']} flops, over {arguments.max_length}")
@@ -391,6 +455,7 @@ def main():
     for index, chain in enumerate(traced):
         print(f"chain {index}: {chain['length']} flops, {chain['latches']} lockup latches, "
               f"{'inverting' if chain['parity'] else 'not inverting'}")
+    print(f"{arguments.top}: {len(exempt)} spare flops tied off and exempt from the chains")
     print(f"scan chains: {len(traced)} chains, longest {max(chain['length'] for chain in traced)} flops, "
           f"bench shifts {cycles} cycles")
     return 0
