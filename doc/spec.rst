@@ -935,8 +935,9 @@ the four west groups, the three channel groups and the two east groups of its no
 chain 18's flops are, and the three for chain 19 in the east groups ``e1`` and ``e2``, beside chain 19's flops in the
 southern half of the east strip. A fix that needs more registers than this, at either level, is not a metal-only fix.
 
-The scan own check exempts a spare flop from the chains only while its D, SI and SE inputs are tied (for
-``DFFASRHQNx1``, D tied and set and reset inactive) and its clock is on a ``clk`` leaf. A spare that is used and left
+The scan own check exempts a spare scan flop from the chains only while its D, SI and SE inputs are tied and its
+clock is on a ``clk`` leaf. A spare ``DFFASRHQNx1`` stays off the chains, used or not, like the flops of the reset
+synchronizers; the spare distance check holds its ties while it is unused. A spare that is used and left
 off a chain fails it. The release's requirement asked for the clock to be tied as well; that rule holds only for
 the tied clock, which sign-off does not accept (next section).
 

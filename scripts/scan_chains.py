@@ -5,10 +5,8 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^SDFH")
-FLOP = re.compile(r"^(SDF|DFF)")
 TIE_CELLS = {"TIEHI": ("H", 1), "TIELO": ("L", 0)}
 CONSTANT = re.compile(r"^1'b([01])$")
-ACTIVE_LOW = ("SETN", "RESETN")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 LATCH = re.compile(r"^(DLL|DHL)")
@@ -158,7 +156,8 @@ class Chains:
         for master, name, pins in module.instances:
             if SCAN_FLOP.match(master):
                 self.flops.add(name)
-            if FLOP.match(master) and name.startswith("spare_"):
+            # A spare asynchronous-reset flop stays off the chains when used, as a stage of a reset synchronizer.
+            if SCAN_FLOP.match(master) and name.startswith("spare_"):
                 self.spares[name] = (master, pins)
             tie = TIE_CELLS.get(master[:5])
             if tie and pins.get(tie[0]):
@@ -199,11 +198,9 @@ class Chains:
         loose = []
         if not self.on_clock_tree(pins.get("CLK", [])):
             loose.append(f"CLK on {' '.join(pins.get('CLK', [])) or 'no net'}, not on the {SPARE_CLOCK} tree")
-        wanted = ["D"] + (["SI", "SE"] if SCAN_FLOP.match(master) else [])
-        wanted += list(ACTIVE_LOW) if "ASR" in master else []
-        for pin in wanted:
+        for pin in ("D", "SI", "SE"):
             value = self.tie_value(pins.get(pin, []))
-            if value is None or (pin in ACTIVE_LOW and value != 1):
+            if value is None:
                 loose.append(f"{pin} on {' '.join(pins.get(pin, [])) or 'no net'}")
         return loose
 
