@@ -680,3 +680,75 @@ Found while writing the release 1.3 specification
        pins, in both orders, with a FLUSH_DONE held across both. It passes, and it fails on copies of the RTL that
        clear the tag after one or two edges. A clear after three edges passes it, a listed weakness of the bench
        (SR-5). Closed.
+
+Release 1.4 change review
+-------------------------
+
+Release 1.4 puts spare cells into the signed layouts of both levels and runs the flow's DRC deck on the whole die.
+The requirement for the change was reviewed before it was fixed, and five faults were found and corrected in its
+text. Each row is covered by a run of the release (run record *Release 1.4*), made by ``make signoff`` from a clean
+checkout, and by the bad inputs of the own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SC-1
+     - high
+     - The first wording ran the ECO repair after the fill was back. The bank's flow ECO stage takes the fill out,
+       legalizes with no cell locked and leaves the fill to the final stage, so run in that order it writes a bank
+       without fill, which the kit's DRC needs in every row, and each repair buffer pushes design cells and spares
+       aside, which breaks ``cells_moved`` = 0.
+     - The spare stage (``spare/stage.tcl``) has its own repair round on extracted wires. Every base cell and every
+       spare is do-not-touch during the repair and locked around each legalization, and the fill goes back as the
+       stage's last edit. The bank's flow ECO stage is not reused.
+     - Sign-off's frozen check on each 1.4 level (``cells_moved`` 0, ``cells_resized`` 0, ``cells_removed`` 0) and
+       its DRC check, both passing; the stage's own count of moved base cells is 0 at both levels and its repair
+       adds no cell. Closed.
+   * - SC-2
+     - high
+     - The 1.2 top's stages hash the bank's Liberty and LEF, and the 1.3 configuration reads the bank's folder. A 1.4
+       bank written into that folder would rebuild the 1.2 top to a new DEF and sign 1.3 off against the 1.4 bank;
+       in a folder of its own, flat timing, the views and the clock-tree, scan and IR-sum checks would still read the
+       1.2 bank by default.
+     - The 1.4 bank, its views and its sign-off run have folders of their own (``bct_bank_spare``). The 1.4 top's
+       stage, sign-off configuration and every downstream step (``spare/checks.mk``) name the 1.4 bank's DEF,
+       netlist, SPEF, Liberty, LEF, GDS and sign-off run, and each step's log prints the files it read.
+     - ``make signoff`` from a clean checkout: ``bases-identical`` passes (the three base DEFs byte for byte), and
+       the logs of the 1.4 top's steps name the 1.4 bank's files. Closed.
+   * - SC-3
+     - high
+     - Spare scan flops were to stay off the chains for good. Full scan puts every flop but the reset synchronizers
+       on a chain, so a used spare flop would fail the scan check, or an exemption would hide it. The top's chains
+       have 14 free places (11 on chain 18, 3 on chain 19).
+     - A used spare scan flop joins a chain in metal. The specification (section Spare cells) names the room on each
+       level's chains and places exactly 14 spare scan flops at the top, beside chains 18 and 19. The scan check
+       exempts a spare scan flop only while its D, SI and SE are tied and its clock is on a ``clk`` leaf. The
+       requirement asked for a tied clock too, but sign-off's constrained check fails every register clock pin
+       without a clock, so the spare flops hang on leaves, and the exemption asks for that instead.
+     - Scan own check on the 1.4 layouts, passing, and ``make check-scan-spares-bad`` and the ``scan_spare`` case of
+       ``make own-checks-bad``, each failing on a spare whose D is on a design net but which is on no chain.
+       Closed, with the clock rule changed as stated.
+   * - SC-4
+     - high
+     - Sorting the whole-die markers by rule name alone would report every marker of the spare stage in a rule that
+       stock blocks break as stock, and never judge it. Fixing markers in the unsampled windows by editing the 1.2 or
+       1.3 scripts would break the byte-identical bases.
+     - The deck also runs on the rebuilt bases, and markers are compared by rule and place (``make drc-die``). A
+       marker that the base lacks is the spare stage's and fails the target. A base marker is listed with its rule,
+       count, places and cause. No 1.2 or 1.3 script changes.
+     - Whole-die DRC report of both levels and their bases (run record *Whole-die DRC of release 1.4*).
+   * - SC-5
+     - medium
+     - Judging utilization on the design cells alone would let the bank pass at 54.57% while its spares took it past
+       55%. The headroom is 0.43 points, about 78 um2, and the 1.3 change alone added 29.3 um2.
+     - Spares count toward the upper bound at both levels. Only the top's lower bound is judged without them, so
+       that spares cannot close its miss. The own check prints both figures.
+     - Utilization own check on the 1.4 layouts: bank 54.57% without and 54.75% with its 31.49 um2 of spares
+       (passes); top 50.43% without and 50.63% with (fails its lower bound, a listed miss). ``make own-checks-bad``
+       fails on a spare that lifts a core over 55% and on one that would lift a top from 50.0% to 53.1%. Closed.
