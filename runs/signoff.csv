@@ -27,6 +27,34 @@ bct_bank,setup_slack_ns,0.036683
 bct_bank,synth_cells,23333
 bct_bank,timed_endpoints,21820
 bct_bank,wire_length_um,239965
+bct_bank_spare,bench_cycles,2048
+bct_bank_spare,bench_hit_latency_bank0_cycles,11
+bct_bank_spare,bench_hit_latency_bank1_cycles,11
+bct_bank_spare,bench_hit_latency_bank2_cycles,11
+bct_bank_spare,bench_hit_latency_bank3_cycles,11
+bct_bank_spare,bench_hit_latency_cycles,11
+bct_bank_spare,bench_lookups_per_cycle,1
+bct_bank_spare,bench_mixed_lookups_per_cycle,0.898
+bct_bank_spare,bench_queue_full_bank_lookups_per_cycle,0.694
+bct_bank_spare,bench_queue_full_credit_bound_per_cycle,0.727
+bct_bank_spare,bench_queue_full_hit_backlog,8
+bct_bank_spare,bench_queue_full_hit_round_trip_cycles,11
+bct_bank_spare,bench_queue_full_miss_burst,4
+bct_bank_spare,bench_queue_full_miss_round_trip_cycles,5
+bct_bank_spare,bench_workload_end_ns,3870
+bct_bank_spare,bench_workload_start_ns,1593
+bct_bank_spare,cell_area_um2,4140.63
+bct_bank_spare,core_area_um2,18170.3
+bct_bank_spare,die_area_um2,18170.3
+bct_bank_spare,excepted_endpoints,0
+bct_bank_spare,exceptions,2
+bct_bank_spare,hold_slack_ns,0.011141
+bct_bank_spare,period_ns,1.111
+bct_bank_spare,power_mw,54.3922
+bct_bank_spare,setup_slack_ns,0.037547
+bct_bank_spare,synth_cells,23333
+bct_bank_spare,timed_endpoints,21820
+bct_bank_spare,wire_length_um,240172
 bct_top,bench_cycles,2048
 bct_top,bench_hit_latency_bank0_cycles,11
 bct_top,bench_hit_latency_bank1_cycles,11
@@ -85,3 +113,32 @@ bct_top_eco,setup_slack_ns,0.022917
 bct_top_eco,synth_cells,16176
 bct_top_eco,timed_endpoints,34678
 bct_top_eco,wire_length_um,265977
+bct_top_spare,bench_cycles,2048
+bct_top_spare,bench_hit_latency_bank0_cycles,11
+bct_top_spare,bench_hit_latency_bank1_cycles,11
+bct_top_spare,bench_hit_latency_bank2_cycles,11
+bct_top_spare,bench_hit_latency_bank3_cycles,11
+bct_top_spare,bench_hit_latency_cycles,11
+bct_top_spare,bench_lookups_per_cycle,1
+bct_top_spare,bench_mixed_lookups_per_cycle,0.898
+bct_top_spare,bench_queue_full_bank_lookups_per_cycle,0.694
+bct_top_spare,bench_queue_full_credit_bound_per_cycle,0.727
+bct_top_spare,bench_queue_full_hit_backlog,8
+bct_top_spare,bench_queue_full_hit_round_trip_cycles,11
+bct_top_spare,bench_queue_full_miss_burst,4
+bct_top_spare,bench_queue_full_miss_round_trip_cycles,5
+bct_top_spare,bench_workload_end_ns,3870
+bct_top_spare,bench_workload_start_ns,1593
+bct_top_spare,cell_area_um2,4397.09
+bct_top_spare,core_area_um2,84811.2
+bct_top_spare,die_area_um2,84811.2
+bct_top_spare,excepted_endpoints,395
+bct_top_spare,exceptions,10
+bct_top_spare,hold_slack_ns,0.010869
+bct_top_spare,max_delays_ns,5.211
+bct_top_spare,period_ns,1.111
+bct_top_spare,power_mw,241.636
+bct_top_spare,setup_slack_ns,0.022378
+bct_top_spare,synth_cells,16176
+bct_top_spare,timed_endpoints,34678
+bct_top_spare,wire_length_um,266223
