@@ -21,6 +21,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include eco/eco.mk
 -include eco/model.mk
+-include spare/checks.mk
 
 -include flow/ci.mk
 
