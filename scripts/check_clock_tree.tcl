@@ -33,6 +33,7 @@ puts [format "view insertion delay: %.1f ps (%s)" $insertion $::env(BLOCK_LIB)]
 # LAYOUT
 source scripts/read_layout.tcl
 read_sdc $::env(SDC)
+puts "read $::env(SDC)"
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The view's clock tree arcs are written without derates, so the arrivals here are taken without them too.

@@ -18,6 +18,7 @@ def main():
     except OSError as error:
         print(f"FAIL hit latency: cannot read {arguments.log}: {error.strerror}")
         return 1
+    print(f"read {arguments.log}")
 
     # RUN RESULT
     verdicts = [line for line in lines if re.match(r"^BENCH (PASS|FAIL)", line)]

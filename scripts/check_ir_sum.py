@@ -15,10 +15,16 @@ class Failure(Exception):
     pass
 
 
+def logged(path):
+    """Names an input in the log, on stderr, because flat-ir keeps this script's stdout as its report."""
+    print(f"read {path}", file=sys.stderr)
+    return path
+
+
 def nominal_volts(liberty):
     opener = gzip.open if liberty.endswith(".gz") else open
     try:
-        with opener(liberty, "rt") as stream:
+        with opener(logged(liberty), "rt") as stream:
             for line in stream:
                 match = re.search(r"\bnom_voltage\s*:\s*\"?([\d.]+)", line)
                 if match:
@@ -30,7 +36,7 @@ def nominal_volts(liberty):
 
 def read_voltages(path):
     try:
-        with open(path, newline="") as stream:
+        with open(logged(path), newline="") as stream:
             rows = [{key.strip(): (value or "").strip() for key, value in row.items() if key}
                     for row in csv.DictReader(stream)]
     except OSError as error:
@@ -65,7 +71,7 @@ def worst_drop(path, supply, prefixes=None):
 
 def read_json(path):
     try:
-        with open(path) as stream:
+        with open(logged(path)) as stream:
             return json.load(stream)
     except OSError as error:
         raise Failure(f"cannot read {path}: {error.strerror}")
@@ -96,7 +102,7 @@ def instance_powers(folder):
     """Instance, cell and watts of each row of a sign-off run's power table."""
     path = folder / "power" / "instances.tsv"
     try:
-        with open(path, newline="") as stream:
+        with open(logged(path), newline="") as stream:
             rows = list(csv.DictReader(stream, delimiter="\t"))
     except OSError as error:
         raise Failure(f"cannot read {path}: {error.strerror}")
@@ -132,7 +138,7 @@ def macro_milliwatts(files):
     found = {}
     for path in files:
         try:
-            with open(path, "rb") as stream:
+            with open(logged(path), "rb") as stream:
                 data = tomllib.load(stream)
         except OSError as error:
             raise Failure(f"cannot read {path}: {error.strerror}")
@@ -144,7 +150,7 @@ def macro_milliwatts(files):
 
 def file_hash(path):
     digest = hashlib.sha256()
-    with open(path, "rb") as stream:
+    with open(logged(path), "rb") as stream:
         for block in iter(lambda: stream.read(1 << 20), b""):
             digest.update(block)
     return digest.hexdigest()
@@ -154,7 +160,7 @@ def read_own_run(folder):
     """The summary that scripts/flat_ir.tcl writes beside its voltage files."""
     path = Path(folder) / "run.txt"
     try:
-        lines = path.read_text().splitlines()
+        lines = logged(path).read_text().splitlines()
     except OSError as error:
         raise Failure(f"cannot read {path}: {error.strerror}")
     run = {"nets": []}

@@ -20,6 +20,7 @@ foreach path [concat [list $::env(NETLIST) $::env(SPEF) $::env(SDC) $::env(CONST
     if {![file readable $path]} {
         fail "cannot read $path"
     }
+    puts "read $path"
 }
 if {![string is double -strict $tolerance] || $tolerance < 0} {
     fail "TOLERANCE_PS is no number of picoseconds: $tolerance"

@@ -123,6 +123,7 @@ reset_x = $(call check_run,$(1),RESET X PASS,\
 	mkdir -p $(CHECK_DIR)/reset_x && \
 	printf '%s\n' --timescale 1ns/1ps $(sort $(wildcard $(CHECK_RTL)/*.v)) $(sort $(wildcard models/*.v)) \
 	  $(sort $(wildcard tb/cells/*.v)) $(CHECK_RESET_X_BENCH) > $(CHECK_DIR)/reset_x/files.f && \
+	grep -E '\.s?v$$' $(CHECK_DIR)/reset_x/files.f | sed 's/^/read /' && \
 	$(call sim_run,$(CHECK_DIR)/reset_x/files.f,reset_x_tb,1) $(2))
 
 check-reset-x:

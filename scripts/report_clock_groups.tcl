@@ -16,12 +16,14 @@ if {![file readable $::env(BLOCK_LIB)]} {
     fail "cannot read $::env(BLOCK_LIB)"
 }
 read_liberty $::env(BLOCK_LIB)
+puts "read $::env(BLOCK_LIB)"
 set view_early [read_clock_view $::env(BLOCK_LIB) $clock_name min_clock_tree_path]
 set view_late [read_clock_view $::env(BLOCK_LIB) $clock_name max_clock_tree_path]
 
 # LAYOUT
 source scripts/read_layout.tcl
 read_sdc $::env(SDC)
+puts "read $::env(SDC)"
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Insertion delay is stated without derates, as the view's clock tree arcs are.
@@ -31,6 +33,7 @@ if {![file readable $::env(SPEF)]} {
     fail "cannot read $::env(SPEF)"
 }
 read_spef $::env(SPEF)
+puts "read $::env(SPEF)"
 if {[get_clocks -quiet $clock_name] eq ""} {
     fail "no clock $clock_name in $::env(SDC)"
 }

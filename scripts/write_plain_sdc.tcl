@@ -25,6 +25,7 @@ foreach path $inputs {
     if {![file readable $path]} {
         fail "cannot read $path"
     }
+    puts "read $path"
 }
 
 # LAYOUT, LIBRARIES AND PARASITICS
