@@ -73,7 +73,7 @@ SPARE_DOWNSTREAM = BANK_BUILD=$(SPARE_BANK_BUILD) BANK_VIEWS=$(SPARE_BANK_VIEWS)
 	CHECK_IR_LEVELS='$(SPARE_BANK_SIGNOFF_DIR) $(SPARE_TOP_SIGNOFF_DIR)'
 
 # With BANK_BUILD on the 1.4 bank, flow.mk holds the rules of the bank's stages for that folder too. The sub-makes
-# therefore take the 1.4 layouts as old files (make -o), so that they run no rule for one, whichever file writes it,
+# therefore take the 1.4 layouts as old files (make -o), so that they run no rule for one, whichever make file holds it,
 # and reach no stage of any release through them. Such a file never counts as newer than what is made from it, so
 # spare-views clears its own copies when a layout changes.
 SPARE_LAYOUTS = $(foreach folder,$(SPARE_BANK_BUILD) $(SPARE_TOP_BUILD),\
@@ -83,13 +83,15 @@ SPARE_LAYOUTS = $(foreach folder,$(SPARE_BANK_BUILD) $(SPARE_TOP_BUILD),\
 # folder of its own.
 SPARE_VIEW_SIGNOFF = $(SPARE_DIR)/signoff
 spare_signoff_link = mkdir -p $(SPARE_VIEW_SIGNOFF) && ln -sfn $(abspath $(SPARE_BANK_SIGNOFF_DIR)) \
-	$(SPARE_VIEW_SIGNOFF)/bct_bank && echo "$(SPARE_VIEW_SIGNOFF)/bct_bank is $(SPARE_BANK_SIGNOFF_DIR)"
+	$(SPARE_VIEW_SIGNOFF)/bct_bank && echo "$(SPARE_VIEW_SIGNOFF)/bct_bank links to $(SPARE_BANK_SIGNOFF_DIR)"
 
-# $(call spare_downstream,TARGET,SETTINGS): the 1.2 target on the 1.4 layouts. Its output is kept in SPARE_LOGS,
-# except in a dry run.
+# $(call spare_downstream,TARGET,SETTINGS,FIRST): the 1.2 target on the 1.4 layouts, after the commands FIRST, which
+# end with &&. The output, headed by the 1.4 inputs, is kept in SPARE_LOGS, except in a dry run.
+spare_header = echo "1.4 bank $(SPARE_BANK_BUILD), its views $(SPARE_BANK_VIEWS) and sign-off run \
+	$(SPARE_BANK_SIGNOFF_DIR); 1.4 top $(SPARE_TOP_BUILD) and sign-off run $(SPARE_TOP_SIGNOFF_DIR); sources $(ECO_SRC)"
 spare_dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
-spare_downstream = set -o pipefail; \
-	$(MAKE) --no-print-directory $(1) $(addprefix --assume-old=,$(SPARE_LAYOUTS)) $(SPARE_DOWNSTREAM) $(2) 2>&1 \
+spare_downstream = set -o pipefail; { $(spare_header) && $(3) \
+	$(MAKE) --no-print-directory $(1) $(addprefix --assume-old=,$(SPARE_LAYOUTS)) $(SPARE_DOWNSTREAM) $(2); } 2>&1 \
 	| tee $(if $(spare_dry_run),/dev/null,$(SPARE_LOGS)/$@.log)
 
 .PHONY: spare-flat-timing spare-budgets spare-own-checks spare-clock-groups spare-views spare-check-views-sdc \
@@ -139,15 +141,13 @@ spare-views: $(SPARE_BANK_VIEW_FILES)
 	@sha256sum $(SPARE_VIEW_LAYOUTS) > $(SPARE_VIEWS)/layouts.next
 	@cmp -s $(SPARE_VIEWS)/layouts.next $(SPARE_VIEWS)/layouts.sha256 || \
 		find $(SPARE_VIEWS) -maxdepth 1 -type f ! -name layouts.next -delete
-	@+$(spare_signoff_link)
-	@+$(call spare_downstream,views)
+	@+$(call spare_downstream,views,,$(spare_signoff_link) &&)
 	@mv $(SPARE_VIEWS)/layouts.next $(SPARE_VIEWS)/layouts.sha256
 
 spare-check-views-sdc: $(SPARE_BANK_VIEW_FILES)
 	@mkdir -p $(SPARE_LOGS)
 	@$(call spare_sources,$(ECO_SRC))
-	@+$(spare_signoff_link)
-	@+$(call spare_downstream,check-views-sdc)
+	@+$(call spare_downstream,check-views-sdc,,$(spare_signoff_link) &&)
 
 spare-model-vs-flat: $(SPARE_BANK_VIEW_FILES)
 	@mkdir -p $(SPARE_LOGS)
