@@ -12,7 +12,7 @@ SPARE_DIR = $(BUILD)/spare
 SPARE_CHECKS = $(SPARE_DIR)/checks
 SPARE_VIEWS = $(SPARE_DIR)/views
 SPARE_LOGS = $(SPARE_DIR)/logs
-SPARE_THREADS ?= 4
+SPARE_CHECK_THREADS ?= 4
 
 # $(call spare_inputs,FILES): fails, naming each one, when a file is missing.
 spare_inputs = missing=0; for file in $(1); do \
@@ -59,10 +59,11 @@ spare-bank-views: $(SPARE_BANK_VIEW_FILES)
 # SETTINGS OF THE 1.2 TARGETS
 # Every variable through which a target of the top reads the bank or the top. BANK_BUILD and BANK_VIEWS serve the
 # views, the budgets and flat timing, the CHECK_ variables the own checks, and the sign-off runs of both levels stand
-# in for those of 1.2. The budget table in the integration document stays that of the 1.2 layout.
-SPARE_DOWNSTREAM = BANK_BUILD=$(SPARE_BANK_BUILD) BANK_VIEWS=$(SPARE_BANK_VIEWS) TOP_FINAL=$(SPARE_TOP_BUILD) \
-	TOP_FINAL_CONSTRAINTS=$(ECO_SRC)/constraints TOP_SIGNOFF_DIR=$(SPARE_TOP_SIGNOFF_DIR) \
-	TOP_FLAT_REPORTS=$(SPARE_DIR)/flat TOP_FLAT_LOGS=$(SPARE_DIR)/flat TOP_THREADS=$(SPARE_THREADS) \
+# in for those of 1.2. SPARE_LAYOUT_READ_ONLY leaves the spare stages out of spare.mk. The budget table in the
+# integration document stays that of the 1.2 layout.
+SPARE_DOWNSTREAM = SPARE_LAYOUT_READ_ONLY=1 BANK_BUILD=$(SPARE_BANK_BUILD) BANK_VIEWS=$(SPARE_BANK_VIEWS) \
+	TOP_FINAL=$(SPARE_TOP_BUILD) TOP_FINAL_CONSTRAINTS=$(ECO_SRC)/constraints TOP_SIGNOFF_DIR=$(SPARE_TOP_SIGNOFF_DIR) \
+	TOP_FLAT_REPORTS=$(SPARE_DIR)/flat TOP_FLAT_LOGS=$(SPARE_DIR)/flat TOP_THREADS=$(SPARE_CHECK_THREADS) \
 	VIEWS=$(SPARE_VIEWS) VIEW_SIGNOFF=$(SPARE_VIEW_SIGNOFF) HANDOFF_DIR=$(SPARE_DIR)/handoff BUDGET_DOC= \
 	IR_LEVELS='$(SPARE_BANK_SIGNOFF_DIR) $(SPARE_TOP_SIGNOFF_DIR)' \
 	CHECK_DIR=$(SPARE_CHECKS) CHECK_PINS_DIR=$(SPARE_CHECKS)/pins CHECK_BANK_DEF=$(SPARE_BANK_BUILD)/6_final.def \
@@ -117,7 +118,7 @@ spare-budgets: $(SPARE_BANK_VIEW_FILES)
 	@$(call spare_sources,$(ECO_SRC))
 	@+$(call spare_downstream,budgets)
 
-# The check of the spare cells joins the own checks where the spare flow names it.
+# The spare cell check joins the own checks where SPARE_OWN_CHECKS names it.
 spare-own-checks: $(SPARE_BANK_VIEW_FILES) $(SPARE_RESET_X_BENCH)
 	@mkdir -p $(SPARE_LOGS)
 	@$(call spare_sources,$(ECO_SRC))
