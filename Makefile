@@ -30,10 +30,10 @@ include tools/tools.mk
 # release 1.3, whose DEFs must equal the released ones. The spare stages then put the spares into the routed bank and
 # the routed ECO top, which holds the 1.4 bank and reads its views. The steps follow: a whole sign-off run of each 1.4
 # level, the bank first (the top's levels check reads the bank's run), the 1.4 top's downstream steps
-# (SPARE_SIGNOFF_STEPS in spare/checks.mk) and the DRC of the whole die of both levels and their bases. Each step runs
-# even after a failure, and the last line counts them. The 1.2 and 1.3 layouts are not signed off again here:
-# signoff-1.3 is the release 1.3 sign-off, which still runs.
-SIGNOFF_STEPS := bases-identical signoff-run-bank-spare signoff-run-top-spare $(SPARE_SIGNOFF_STEPS) drc-die
+# (SPARE_SIGNOFF_STEPS in spare/checks.mk). Each step runs even after a failure, and the last line counts them. The
+# 1.2 and 1.3 layouts are not signed off again here: signoff-1.3 is the release 1.3 sign-off, which still runs. The
+# DRC of the whole die (make drc-die) takes hours on the top and runs apart, once the four GDS files exist.
+SIGNOFF_STEPS := bases-identical signoff-run-bank-spare signoff-run-top-spare $(SPARE_SIGNOFF_STEPS)
 
 .PHONY: signoff signoff-1.3 signoff-run-bank signoff-run-top
 signoff:
