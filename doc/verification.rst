@@ -1439,6 +1439,53 @@ Limits of the release 1.3 checks
 * The proof attempts that did not finish at release 1.2 and the bank's proofs were not run again. The bank is
   unchanged by the ECO.
 
+Release 1.4 checks
+------------------
+
+Release 1.4 changes no RTL, so the bench, coverage and mutants are the release 1.2 bank's and the release 1.3
+top's, run again by sign-off on the same sources. What is new are the checks of the spare cells and the runs of the
+existing checks on the 1.4 layouts (``make signoff``, run record *Release 1.4*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Check
+     - On the 1.4 layouts
+     - Bad input
+   * - spare distance (``check-spares``)
+     - every design cell within the plan's bound of a spare of each kind, each group's cells as planned, inputs on
+       the group's ties, flop clocks on the ``clk`` tree
+     - ``check-spares-bad``: the bank with group ``w0`` taken out
+   * - scan (``check-scan``)
+     - a spare scan flop is exempt from the chains only while D, SI and SE are tied and its clock is on a ``clk``
+       leaf; the shift bench on every chain
+     - ``check-scan-spares-bad`` and ``own-checks-bad`` (``scan_spare``): a spare with D on a design net, on no
+       chain
+   * - utilization
+     - figures without and with the spares; spares count toward the upper bound, the top's lower bound is judged
+       without them
+     - ``own-checks-bad``: ``utilization_spares_high`` and ``utilization_spares_low``
+   * - sign-off's gatesim
+     - the bench on each final netlist, with the spares in it
+     - as at release 1.3
+
+The scan check needed one change for the spares: it used to demand every scan flop on a chain, and now exempts a
+spare scan flop while it is tied off, as the specification states (section Spare cells). A spare asynchronous-reset
+flop is outside the chain rule, like the reset synchronizers' flops. The shift bench and its chains are otherwise as
+before; the spare flops are not on the chains, so the chain lengths are those of release 1.3.
+
+The four-state reset check reads the RTL, which this release does not change, so its run in the 1.4 own checks is
+not a run on the spares. The hit latency (11 cycles in every bank) and the throughput (1.000 lookups per cycle) are
+read from sign-off's simulation of the 1.4 top's final netlist.
+
+Limits of the release 1.4 checks:
+
+* The spare distance check does not count a group's scan flops against the room of the chain that the plan names;
+  those counts rest on the specification's table and the scan check's chain lengths.
+* No check uses a spare. The first metal-only ECO will be the first test that a spare can be joined to a net and to
+  a chain as the specification describes.
+
 Sequence file
 -------------
 
