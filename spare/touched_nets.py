@@ -77,7 +77,7 @@ def main():
         if not gained and not lost:
             continue
         nearest, distance = "", math.inf
-        for segment in gained | lost:
+        for segment in sorted(gained | lost):
             point = first_point(segment)
             if point is None:
                 continue
