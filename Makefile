@@ -17,6 +17,7 @@ include tools/tools.mk
 -include tests/formal/fill_queue.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
+-include scripts/drc_die.mk
 -include model/model.mk
 -include flow/views.mk
 -include eco/eco.mk
