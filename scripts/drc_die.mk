@@ -9,7 +9,8 @@ DRC_BANK_BASE_GDS ?= $(BUILD)/bct_bank/6_final.gds
 DRC_TOP_BASE_GDS ?= $(BUILD)/bct_top_eco/6_final.gds
 DRC_BANK_GDS ?= $(BUILD)/bct_bank_spare/6_final.gds
 DRC_TOP_GDS ?= $(BUILD)/bct_top_spare/6_final.gds
-DRC_DIE_TIMEOUT ?= 28800
+DRC_DIE_TIMEOUT ?= 57600
+DRC_DIE_MEMORY_GB ?= 36
 DRC_DIE_TOLERANCE_NM ?= 5
 DRC_DIE_KLAYOUT ?= klayout
 DRC_DIE_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -18,8 +19,10 @@ DRC_DIE_KIT := $(FLOW_HOME)/platforms/asap7
 DRC_DIE_DECK := $(DRC_DIE_KIT)/drc/asap7.lydrc
 DRC_DIE_CAUSES := scripts/drc_die_causes.toml
 DRC_DIE_SCRIPTS := scripts/drc_die_macros.py scripts/drc_die_deck.py scripts/drc_die_run.drc
-DRC_DIE_RUN = $(DRC_DIE_PYTHON) scripts/drc_die_deck.py --deck $(DRC_DIE_DECK) --runner scripts/drc_die_run.drc \
-	--klayout $(DRC_DIE_KLAYOUT) --timeout $(DRC_DIE_TIMEOUT)
+# The address space of a run is capped, so that a run that outgrows the machine fails by itself, not by the kernel
+# stopping whichever process holds the most memory. The top's flat run holds about 20 GB at its peak.
+DRC_DIE_RUN = prlimit --as=$$(($(DRC_DIE_MEMORY_GB) << 30)) $(DRC_DIE_PYTHON) scripts/drc_die_deck.py \
+	--deck $(DRC_DIE_DECK) --runner scripts/drc_die_run.drc --klayout $(DRC_DIE_KLAYOUT) --timeout $(DRC_DIE_TIMEOUT)
 
 .PHONY: drc-die drc-die-bank drc-die-top drc-die-bad drc-die-force
 
