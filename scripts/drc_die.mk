@@ -9,6 +9,8 @@ DRC_BANK_BASE_GDS ?= $(BUILD)/bct_bank/6_final.gds
 DRC_TOP_BASE_GDS ?= $(BUILD)/bct_top_eco/6_final.gds
 DRC_BANK_GDS ?= $(BUILD)/bct_bank_spare/6_final.gds
 DRC_TOP_GDS ?= $(BUILD)/bct_top_spare/6_final.gds
+DRC_BANK_BASE_LEF ?= $(BUILD)/bct_bank/views/bct_bank.lef
+DRC_BANK_LEF ?= $(BUILD)/bct_bank_spare/views/bct_bank.lef
 DRC_DIE_TIMEOUT ?= 57600
 DRC_DIE_MEMORY_GB ?= 36
 DRC_DIE_TOLERANCE_NM ?= 5
@@ -29,18 +31,21 @@ DRC_DIE_RUN = prlimit --as=$$(($(DRC_DIE_MEMORY_GB) << 30)) $(DRC_DIE_PYTHON) sc
 # RUN STAMPS
 # A run's folder is named by the hash of its GDS content, the deck, the scripts and the kit's macro views, so a run
 # redoes only when one of them changes, and a GDS of the same content reuses the earlier run wherever it lies.
-# $(call drc_die_stamp,GDS,PARTITIONS)
+# $(call drc_die_stamp,GDS,PARTITIONS[,ABSTRACT LEF])
 define drc_die_stamp
 	@test -f $(1) || { echo "FAIL drc-die: $(1) does not exist"; false; }
+	$(if $(3),@test -f $(3) || { echo "FAIL drc-die: $(3) does not exist"; false; })
 	@mkdir -p $(@D)
 	@{ sha256sum < $(1); sha256sum $(DRC_DIE_DECK) $(DRC_DIE_SCRIPTS) $(wildcard $(DRC_DIE_KIT)/lef/fake*.lef); \
-		echo '$(2)'; } | sha256sum | cut -c1-16 > $@.next
+		$(if $(3),sha256sum < $(3); sha256sum scripts/drc_die_abstract.py;) echo '$(2)'; } | sha256sum | cut -c1-16 > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
 # The kit's macros go in as drawn from their LEF, and their abstracts alone are checked too, so that the comparison
 # can set aside what an abstract breaks by itself. The run folder is linked under the run's name.
-# $(call drc_die_deck_run,GDS,PARTITIONS)
+# The banks of the top are drawn from their LEF abstract, because each bank's layout has its own whole-die run, and
+# the top's run with the banks' layouts in it did not end in the time that a release run has.
+# $(call drc_die_deck_run,GDS,PARTITIONS[,ABSTRACT LEF])
 define drc_die_deck_run
 	@key=$$(cat $<); run=$(DRC_DIE_DIR)/runs/$$key; name=$(basename $@); \
 	if [ "$$(cat $$run/die.run $$run/abstracts.run 2>/dev/null | grep -cx 'result: finished')" = 2 ]; then \
@@ -50,6 +55,8 @@ define drc_die_deck_run
 		echo "drc-die: $(notdir $(basename $@)), $(1) in $$run with $(DRC_DIE_THREADS) threads"; \
 		$(DRC_DIE_PYTHON) scripts/drc_die_macros.py $(1) --kit $(DRC_DIE_KIT) $(foreach part,$(2),--partition $(part)) \
 			--out $$run/die.gds --abstracts $$run/abstracts.gds --layout-json $$run/layout.json \
+		$(if $(3),&& $(DRC_DIE_PYTHON) scripts/drc_die_abstract.py $$run/die.gds --kit $(DRC_DIE_KIT) \
+			--partition $(2)=$(3) --layout-json $$run/layout.json) \
 		&& $(DRC_DIE_RUN) --gds $$run/abstracts.gds --report $$run/abstracts.lyrdb --threads 1 \
 		&& $(DRC_DIE_RUN) --gds $$run/die.gds --source $(1) --report $$run/die.lyrdb --threads $(DRC_DIE_THREADS) \
 		|| exit 1; \
@@ -63,9 +70,9 @@ $(DRC_DIE_DIR)/bank_base.done: $(DRC_DIE_DIR)/bank_base.stamp
 	$(call drc_die_deck_run,$(DRC_BANK_BASE_GDS),)
 
 $(DRC_DIE_DIR)/top_base.stamp: drc-die-force
-	$(call drc_die_stamp,$(DRC_TOP_BASE_GDS),bct_bank)
+	$(call drc_die_stamp,$(DRC_TOP_BASE_GDS),bct_bank,$(DRC_BANK_BASE_LEF))
 $(DRC_DIE_DIR)/top_base.done: $(DRC_DIE_DIR)/top_base.stamp
-	$(call drc_die_deck_run,$(DRC_TOP_BASE_GDS),bct_bank)
+	$(call drc_die_deck_run,$(DRC_TOP_BASE_GDS),bct_bank,$(DRC_BANK_BASE_LEF))
 
 $(DRC_DIE_DIR)/bank.stamp: drc-die-force
 	$(call drc_die_stamp,$(DRC_BANK_GDS),)
@@ -73,9 +80,9 @@ $(DRC_DIE_DIR)/bank.done: $(DRC_DIE_DIR)/bank.stamp
 	$(call drc_die_deck_run,$(DRC_BANK_GDS),)
 
 $(DRC_DIE_DIR)/top.stamp: drc-die-force
-	$(call drc_die_stamp,$(DRC_TOP_GDS),bct_bank)
+	$(call drc_die_stamp,$(DRC_TOP_GDS),bct_bank,$(DRC_BANK_LEF))
 $(DRC_DIE_DIR)/top.done: $(DRC_DIE_DIR)/top.stamp
-	$(call drc_die_deck_run,$(DRC_TOP_GDS),bct_bank)
+	$(call drc_die_deck_run,$(DRC_TOP_GDS),bct_bank,$(DRC_BANK_LEF))
 
 # COMPARISON
 # $(call drc_die_compare,LEVEL,RUN,BASE_RUN[,OPTIONS])
@@ -130,4 +137,45 @@ drc-die-bad: $(DRC_DIE_DIR)/bank_base.done $(DRC_DIE_DIR)/bank_bad.done
 	$(call drc_die_compare,bct_bank,bank_bad,bank_base,--expect-new-within $$(cat $(DRC_DIE_DIR)/bad/expected.box)) \
 		|| failed=1; \
 	if [ $$failed -eq 0 ]; then echo "PASS drc-die-bad"; else echo "FAIL drc-die-bad"; fi; \
+	exit $$failed
+
+# CHANGED WINDOWS
+# The deck on every window where a 1.4 layout differs from its base, in both, with the markers compared by rule and
+# place there. It ends in minutes where the whole-die runs take hours, and stands in for their comparison while those
+# have not ended. The windows come from the DEFs, which sign-off holds equal to the GDS.
+DRC_WINDOWS_DIR ?= $(DRC_DIE_DIR)/windows
+DRC_WINDOWS_JOBS ?= 6
+DRC_BANK_BASE_DEF ?= $(BUILD)/bct_bank/6_final.def
+DRC_TOP_BASE_DEF ?= $(BUILD)/bct_top_eco/6_final.def
+DRC_BANK_DEF ?= $(BUILD)/bct_bank_spare/6_final.def
+DRC_TOP_DEF ?= $(BUILD)/bct_top_spare/6_final.def
+DRC_CELL_LEF = $(foreach vt,R L SL,$(DRC_DIE_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# $(call drc_windows_die,GDS,OUT,PARTITIONS[,ABSTRACT LEF])
+drc_windows_die = $(DRC_DIE_PYTHON) scripts/drc_die_macros.py $(1) --kit $(DRC_DIE_KIT) \
+	$(foreach part,$(3),--partition $(part)) --out $(2).gds --abstracts $(2).abstracts.gds --layout-json $(2).json \
+	$(if $(4),&& $(DRC_DIE_PYTHON) scripts/drc_die_abstract.py $(2).gds --kit $(DRC_DIE_KIT) --partition $(3)=$(4) \
+		--layout-json $(2).json)
+
+# $(call drc_windows,LEVEL,BASE DEF,DEF,BASE DIE,DIE,LEFS)
+drc_windows = $(DRC_DIE_PYTHON) scripts/drc_die_windows.py --level $(1) --base-def $(2) --new-def $(3) \
+	--base-gds $(4).gds --new-gds $(5).gds $(foreach lef,$(DRC_CELL_LEF) $(6),--lef $(lef)) --deck $(DRC_DIE_DECK) \
+	--runner scripts/drc_die_run.drc --klayout $(DRC_DIE_KLAYOUT) --jobs $(DRC_WINDOWS_JOBS) \
+	--tolerance-nm $(DRC_DIE_TOLERANCE_NM) --out $(DRC_WINDOWS_DIR)/$(1)
+
+.PHONY: drc-die-windows
+drc-die-windows:
+	@for file in $(DRC_BANK_BASE_GDS) $(DRC_BANK_GDS) $(DRC_TOP_BASE_GDS) $(DRC_TOP_GDS) $(DRC_BANK_BASE_DEF) \
+		$(DRC_BANK_DEF) $(DRC_TOP_BASE_DEF) $(DRC_TOP_DEF) $(DRC_BANK_BASE_LEF) $(DRC_BANK_LEF); do \
+		test -f $$file || { echo "FAIL drc-die-windows: $$file does not exist"; exit 1; }; done
+	@rm -rf $(DRC_WINDOWS_DIR) && mkdir -p $(DRC_WINDOWS_DIR)
+	$(call drc_windows_die,$(DRC_BANK_BASE_GDS),$(DRC_WINDOWS_DIR)/bank_base,)
+	$(call drc_windows_die,$(DRC_BANK_GDS),$(DRC_WINDOWS_DIR)/bank,)
+	$(call drc_windows_die,$(DRC_TOP_BASE_GDS),$(DRC_WINDOWS_DIR)/top_base,bct_bank,$(DRC_BANK_BASE_LEF))
+	$(call drc_windows_die,$(DRC_TOP_GDS),$(DRC_WINDOWS_DIR)/top,bct_bank,$(DRC_BANK_LEF))
+	@failed=0; \
+	$(call drc_windows,bct_bank,$(DRC_BANK_BASE_DEF),$(DRC_BANK_DEF),$(DRC_WINDOWS_DIR)/bank_base,$(DRC_WINDOWS_DIR)/bank,\
+		$(DRC_DIE_KIT)/lef/fakeram_256x64.lef $(DRC_DIE_KIT)/lef/fakeram7_64x28.lef) || failed=1; \
+	$(call drc_windows,bct_top,$(DRC_TOP_BASE_DEF),$(DRC_TOP_DEF),$(DRC_WINDOWS_DIR)/top_base,$(DRC_WINDOWS_DIR)/top,\
+		$(DRC_DIE_KIT)/lef/fakeram7_256x32.lef $(DRC_DIE_KIT)/lef/fakeregfile_64x64.lef $(DRC_BANK_LEF)) || failed=1; \
 	exit $$failed
