@@ -179,3 +179,12 @@ drc-die-windows:
 	$(call drc_windows,bct_top,$(DRC_TOP_BASE_DEF),$(DRC_TOP_DEF),$(DRC_WINDOWS_DIR)/top_base,$(DRC_WINDOWS_DIR)/top,\
 		$(DRC_DIE_KIT)/lef/fakeram7_256x32.lef $(DRC_DIE_KIT)/lef/fakeregfile_64x64.lef $(DRC_BANK_LEF)) || failed=1; \
 	exit $$failed
+
+# SPARE MASTERS ALONE
+# The markers that each spare master's own layout carries, for the causes of the markers inside spare cells. A cell
+# alone has no tap, so the latch-up rule marks it too.
+.PHONY: drc-die-masters
+drc-die-masters:
+	$(DRC_DIE_PYTHON) scripts/drc_die_masters.py --kit $(DRC_DIE_KIT) --plan spare/bct_bank.spares \
+		--plan spare/bct_top.spares --deck $(DRC_DIE_DECK) --runner scripts/drc_die_run.drc --klayout $(DRC_DIE_KLAYOUT) \
+		--out $(DRC_DIE_DIR)/masters
