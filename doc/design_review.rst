@@ -742,7 +742,11 @@ checkout, and by the bad inputs of the own checks.
      - The deck also runs on the rebuilt bases, and markers are compared by rule and place (``make drc-die``). A
        marker that the base lacks is the spare stage's and fails the target. A base marker is listed with its rule,
        count, places and cause. No 1.2 or 1.3 script changes.
-     - Whole-die DRC report of both levels and their bases (run record *Whole-die DRC of release 1.4*).
+     - ``make drc-die-windows`` on every window that the spare stages changed, in both layouts: 225 markers in the
+       1.4 bank and 220 in the 1.4 top that the bases lack, 210 and 182 of them the kit's own layouts of the spare
+       masters (``make drc-die-masters``), 15 and 38 router patterns of rules that the bases break throughout. None
+       is fixed, and the whole-die runs (``make drc-die``) had not ended at the release, so the base markers of the
+       whole die are not listed with causes (run record *Release 1.4*, section Whole-die DRC). Open.
    * - SC-5
      - medium
      - Judging utilization on the design cells alone would let the bank pass at 54.57% while its spares took it past

@@ -1,6 +1,109 @@
 Strathspey-BCT release notes
 ============================
 
+Release 1.4
+-----------
+
+Release 1.4 puts spare cells into the signed layouts of both levels, so that a later change can be made in metal
+alone, and runs the flow's DRC deck on the whole die. It changes no RTL and no function. The 1.2 and 1.3 sources,
+scripts and sign-off configurations are unchanged; ``make signoff`` rebuilds the bases first (the bank and top of
+release 1.2 and the ECO top of release 1.3) and checks their DEFs byte for byte against the released ones, then makes
+and signs off the 1.4 layouts (``spare/``; run record *Release 1.4*). ``make signoff-1.3`` still runs the release 1.3
+sign-off. Release 1.4 is built from the sources of commit ``817c9f5``; the commits after it, up to the commit that the tag
+``v1.4`` marks, change documents, the whole-die DRC's scripts, which ``make signoff`` does not run, and the order in
+which the touched-net list breaks a tie; none of them is a design source or an input of a layout stage.
+
+The project's main branch carries no tags. The releases are marked by these commits:
+
+=======  ===========  ===============
+Tag      Commit       Sources built
+=======  ===========  ===============
+v1.0     ``ea0e627``  ``b395098``
+v1.1     ``412abe0``  ``f8ed91c``
+v1.2     ``b4552b8``  ``a8ba85a``
+v1.3     ``a662a03``  ``2244ff8``
+v1.4     ``@TAG@``    ``817c9f5``
+=======  ===========  ===============
+
+What changed
+~~~~~~~~~~~~
+
+* **Spare cells.** Every group holds two ``INVx1``, one each of ``NAND2x2``, ``NOR2x2``, ``AND2x2``, ``OR2x2``,
+  ``AO22x1``, ``AO32x1``, ``OAI21x1`` and ``XOR2x2``, two ``BUFx4``, scan flops (``SDFHx1``) and its own
+  ``TIEHIx1`` and ``TIELOx1``, all of the regular threshold voltage; the top's groups also hold one
+  ``DFFASRHQNx1``, the flop of its reset synchronizers (specification, section Spare cells).
+
+  =====  ======  =====  ==========  =========================================================  ==========  =====
+  Level  Groups  Cells  Scan flops  Places                                                     Area        Bound
+  =====  ======  =====  ==========  =========================================================  ==========  =====
+  bank   15      240    30          seven columns between the tag macros, the input and        31.49 um2   45 um
+                                    output stages, six in the rows below the macros
+  top    11      179    14          west strip (4), east strip (4), north channel (3)          24.35 um2   60 um
+  =====  ======  =====  ==========  =========================================================  ==========  =====
+
+  The top has exactly the 14 free places of its chains as spare scan flops: 11 beside chain 18 (west strip, channel
+  and the northern east strip) and 3 beside chain 19 (southern east strip). Inputs are tied to the group's tie cells,
+  outputs are open, and the spare flops hang on the ``clk`` leaf of their nearest scan flop, because sign-off's
+  constrained check refuses a register clock pin without a clock.
+* **Spare stage.** ``spare/stage.tcl`` works on the routed database: it takes the fill out, places each group in the
+  room that the fill left with every base cell locked, ties the inputs, hangs the flops on their leaves, routes the
+  new nets, runs a repair round on extracted wires with every base cell and spare held (it added no cell at either
+  level), fills again and writes the database, DEF, netlist, SPEF and then the GDS. No base cell moved. The router
+  touched the wires of 38 nets of the bank and 33 of the top, the ``clk`` leaves that gained a spare flop and
+  neighbours of the new pins (``touched_nets.txt`` of each level). The bank's LEF abstract is byte-identical to release 1.2.
+* **What a metal-only ECO may use.** Any spare within the bound, joined by wires and vias from V1 up; a used spare
+  scan flop joins a chain in metal (SI from a chain flop, its output to that flop's former successor, SE on
+  ``scan_en``). Every cell and its place, fill included, stay. It cannot add registers beyond the chains' room (14 at
+  the top), a port or pin, a cell of a kind that is not spared, or a timing fix by sizing.
+* **Own checks.** The spare distance check (``check-spares``) measures from every design cell to the nearest spare
+  of each kind and checks each group's cells and ties; it fails on a layout with one group taken out. The utilization
+  check prints the figures without and with the spares; spares count toward the upper bound at both levels, and
+  the top's lower bound is judged without them. The scan check exempts a spare scan flop only while its D, SI and SE
+  are tied and its clock is on a ``clk`` leaf, and fails on a used spare left off a chain.
+* **DRC with the flow's deck.** ``make drc-die`` runs the flow's KLayout deck on the whole GDS of both 1.4 levels
+  and their bases, the top with its banks drawn from their abstract, and compares the markers by rule and place;
+  ``make drc-die-windows`` does the same on every window that the spare stages changed, in minutes; ``make
+  drc-die-masters`` shows the markers that each spare master carries alone. Sign-off's own DRC check judged its
+  sampled windows and passes (run record *Release 1.4*, section Whole-die DRC).
+* **Reviews.** The requirement's review, rows SC-1 to SC-5, each with its covering run in the design review.
+
+Known limits
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Limit
+     - Figure
+     - Run
+   * - Top utilization
+     - 50.43% without the spares and 50.63% with them, against 51 to 55%; the lower bound is judged without them
+     - ``make spare-own-checks``
+   * - Size of a metal-only fix
+     - a group takes up to twelve gates and two registers (one or two at the top); a fix of the size of release 1.3
+       (ten registers, thirteen gates) needs four groups or more and is at the limit of a metal-only ECO
+     - specification, section Spare cells
+   * - DRC with the flow's deck
+     - on the changed windows, 225 markers in the 1.4 bank and 220 in the 1.4 top that the bases lack, none fixed:
+       210 and 182 are the kit's own layouts of the spare masters, 15 and 38 are router patterns of rules M4.S.5,
+       M5.S.5 and V5.M6.AUX.2 that the bases break throughout; the whole-die runs had not ended at the release
+     - ``make drc-die-windows``, ``make drc-die``
+   * - Spare flops on the clock tree
+     - the spare flops load their leaves now (branches of up to 22.4 um); the requirement asked for tied clocks,
+       which sign-off refuses
+     - spare stage log
+   * - Chain room
+     - the spare check does not count a group's scan flops against its chain's room; the specification's counts are
+       checked by hand against the scan check's chain lengths
+     - scan own check
+   * - Limits carried from 1.3
+     - the gcells cut by the banks' edges, the unshared clock path (about 42 ps of derate), the views' insertion
+       delay arcs without derate, the cell count, the hit latency at its bound, the lookup rate with misses, and
+       the setup margin of the ECO top, all as in release 1.3
+     - release 1.3
+
+
 Release 1.3
 -----------
 

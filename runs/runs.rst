@@ -43,7 +43,15 @@ Run    Level  Stage (commit)                                WNS ps    TNS ps  Ho
 33     top    ECO, final (443c1bbe36a9)                     +22.9     0       +10.9    0           0      21.6k                  4,373            eco-1.3.rst
 34     all    make signoff, clean (2244ff8), PASS x3        +22.9     0       +10.9    0           0      21.6k                  4,373            release-1.3.rst
 35     both   signoff --release, bank and ECO top PASS      +22.9     0       +10.9    0           0      21.6k                  4,373            release-1.3.rst
+36     bank   spare stage (577e1adc4402)                    +37.5     0       +11.1    n/a         0      28.6k                  4,141            release-1.4.rst
+37     top    spare stage (8a320975bd6e)                    +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.4.rst
+38     both   signoff --record, 1.4 bank and top PASS       +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.4.rst
+39     all    make signoff, clean (817c9f5), 1.4 PASS x2    +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.4.rst
+40     both   signoff --release, 1.4 bank and top PASS      +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.4.rst
 =====  =====  ============================================  ========  ======  =======  ==========  =====  =====================  ===============  =======================
 
 Cells count placed standard cells without taps and fill; area is their area. Macros (5,706 um2 in a bank, 1,639 um2
-in the top) come on top. DRC is the router's count; the kit's deck ran clean in the sign-off runs 7 to 9 and 15 to 19. Rows 18 and 19 give the top's figures; the bank's are those of row 15. Row 27 was timed by sign-off's slack, electrical and clocks checks alone, on the bank of row 25, and row 28 by the slack check alone on the layout of release 1.1 with the reset budgets. Rows 32 to 35 give the ECO top's figures (release 1.3); row 32 was timed by the router on extracted wires before any repair, and rows 34 and 35 also signed off the bank and, in row 34, the 1.2 top with the figures of rows 29 to 31.
+in the top) come on top. DRC is the router's count; the kit's deck ran clean in the sign-off runs 7 to 9 and 15 to 19. Rows 18 and 19 give the top's figures; the bank's are those of row 15. Row 27 was timed by sign-off's slack, electrical and clocks checks alone, on the bank of row 25, and row 28 by the slack check alone on the layout of release 1.1 with the reset budgets. Rows 32 to 35 give the ECO top's figures (release 1.3); row 32 was timed by the router on extracted wires before any repair, and rows 34 and 35 also signed off the bank and, in row 34, the 1.2 top with the figures of rows 29 to 31. Rows 36 to 40
+are release 1.4: each spare stage's figures are sign-off's on its layout, and rows 38 to 40 give the 1.4 top's,
+with the 1.4 bank's those of row 36. Their DRC column is the router's count; the flow's deck on the changed windows
+found markers that the bases lack (release-1.4.rst).

@@ -18,7 +18,7 @@ functional ECO of the routed 1.2 top (`eco/`); the 1.2 and 1.3 sources stay in t
 
 ## Targets and results
 
-Figures come from `make signoff` run from a clean checkout of commit `@SRC@` into an empty build folder
+Figures come from `make signoff` run from a clean checkout of commit `817c9f5` into an empty build folder
 (runs/release-1.4.rst). It rebuilt the three bases byte for byte (1.2 bank `8151aa584417`, 1.2 top `d49290d96e7a`,
 1.3 ECO top `443c1bbe36a9`), made the 1.4 bank `577e1adc4402` and the 1.4 top `8a320975bd6e`, and gave SIGNOFF PASS
 on both 1.4 levels; `signoff run --release` passes on both. Release 1.3's figures are in its record and the release
@@ -26,17 +26,17 @@ notes.
 
 | Target (statement of work) | Limit | Bank 1.4 | Top 1.4 | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | @BANKSO@ | @TOPSO@ | sign-off runs, and `--release` on both |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks (--release PASS) | PASS, 30 checks (--release PASS) | sign-off runs, and `--release` on both |
 | Core clock 900 MHz, setup at SS with 33 ps uncertainty and 5% OCV | slack >= 0 | +37.5 ps (1.2: +36.7) | +22.4 ps (1.3: +22.9) | sign-off slack |
 | Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.1 ps | +10.9 ps | sign-off slack |
 | Flat timing across both levels, both modes | slack >= 0 | | setup +33.5 ps, hold +31.0 ps at SS, +10.8 ps at FF | `make spare-flat-timing` |
 | Partition budgets, one set for all four positions | within budget | split by port group (spec, Bank port budgets) | all 9,936 pin checks pass; worst margins +28.5 ps setup, +23.2 ps hold | `make spare-budgets` |
 | Skew between the levels (spec, Skew between the levels) | <= 33 ps | | banks' latest registers 1.3 to 13.4 ps before the top's latest clock pin; bank pins within 16.2 ps | `make spare-own-checks` |
-| Top's Liberty views against flat timing, SS, TT and FF, both modes | no arc looser by > 5 ps | | @MVF@ | `make spare-model-vs-flat` |
+| Top's Liberty views against flat timing, SS, TT and FF, both modes | no arc looser by > 5 ps | | 21,672 arcs, none looser by more than 5 ps | `make spare-model-vs-flat` |
 | Spare cells (spec, Spare cells) | kinds, groups and bound of the specification | 240 cells in 15 groups, 30 scan flops, 31.49 um2 (0.77% of the design cells); every design cell within 39.9 um of each kind (bound 45) | 179 cells in 11 groups, 14 scan flops, 24.35 um2 (0.56%); within 50.3 um (bound 60) | spare stage, `check-spares` |
 | Spare stage (own bounds) | 0 moved; 300 / 250 added, 400 nets | 240 added, 0 removed, moved or resized, 53 nets routed again, wire +0.09% | 179 added, 0 removed, moved or resized, 55 nets, wire +0.09% | sign-off frozen |
 | Final netlists against the RTL | equal, scan at its constants | 1.2 bank RTL: proved | patched 1.3 RTL: proved | sign-off equiv and rtl |
-| Scan shift at 100 MHz | timed, chains flushed | 4 chains of 1,246 or 1,247 flops; 30 spares tied off | 20 chains, 4 own of at most 2,000 (chain 19: 1,997); 25 spares tied off | own check, sign-off shift mode |
+| Scan shift at 100 MHz | timed, chains flushed | 4 chains of 1,246 or 1,247 flops; 30 spare scan flops tied off | 20 chains, 4 own of at most 2,000 (chain 19: 1,997); 14 spare scan flops tied off | own check, sign-off shift mode |
 | Hit latency, west to east, every bank | <= 11 cycles | 11 in each bank | 11 in each bank on the final netlist | sign-off gatesim |
 | Throughput, hits spread across banks | 1 lookup per cycle | 1.000 | 1.000 | bench workload |
 | Outline 1.3 : 1 | frozen at RTL freeze | 291.33 x 62.37 um | 332.046 x 255.42 um | sign-off goals |
@@ -45,7 +45,7 @@ notes.
 | SLVT share | <= 32% | 6.3% | 3.0% | own check |
 | Static IR drop (1% bank, 2% top, 3% summed) | per rail | 0.55% | sum 1.31% VDD, 1.34% VSS | sign-off ir, own check |
 | DRC, sampled | no marker | 42 of 210 windows | 177 of 884 windows | sign-off drc |
-| DRC, whole die | no marker new against the base | @DRCBANK@ | @DRCTOP@ | `make drc-die` |
+| DRC, flow's deck beside sign-off | no marker new against the base | changed windows: 225 new (210 the kit's own cell layouts of the spares, 15 on routed wires); whole die not finished | changed windows: 220 new (182 and 38); whole die not finished | `make drc-die-windows`, `make drc-die` |
 | Mutants (sign-off draw) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off mutants; survivors proved equivalent (`make formal`, `make eco-formal`) |
 | Cells as placed | about 119,000 | 28,565 each with spares | 21,751 own with spares; 136,011 whole (+14.3%) | sign-off placement |
 
@@ -64,7 +64,12 @@ notes.
     it: the lower bound is judged without them.
   - The requirement asked for spare flops with tied clocks; sign-off's constrained check refuses a register clock
     pin without a clock, so they hang on `clk` leaves, and the scan check's exemption asks for that instead.
-  - @DRCOPEN@
+  - DRC with the flow's deck: on the windows that the spare stages changed, the 1.4 bank has 225 markers that its base
+    lacks and the top 220. Most are the kit's own layouts of the spare masters (TIEHIx1, TIELOx1, SDFHx1,
+    DFFASRHQNx1, the same markers that each carries when placed alone and that the design's own instances carry); 15
+    and 38 are on routed wires, of three rules that the router does not know and that the bases break throughout.
+    None is fixed. The whole-die runs, flat, take hours (the top's banks drawn from their abstract) and had not ended
+    at the release; the base markers of the whole die are not listed with causes.
   - Every bank pin lies in a gcell that a bank edge cuts (`make check-bank-gcells` fails).
   - The top's clock tree branches to the banks near its root, so about 42 ps of derate at SS falls on every crossing;
     the budgets carry it.
