@@ -80,8 +80,9 @@ notes.
     groups or more. The spare check does not count spare scan flops against their chain's room.
   - The design is 14.3% over the cell estimate with its spares (13.3% without). The hit latency equals its bound.
     With 10% misses the mixed runs give 0.90 lookups per cycle (no limit applies).
-  - Sign-off's DRC deck judged its sampled windows of each level (42 of 210 in the bank, 177 of 884 in the top);
-    `make drc-die` judged the whole die of both levels against their bases with the flow's deck.
+  - Sign-off's DRC check judged its sampled windows of each level (42 of 210 in the bank, 177 of 884 in the top) and
+    passes. The flow's deck judged every window that the spare stages changed (`make drc-die-windows`, with the
+    result above); its runs on the whole die (`make drc-die`) had not ended.
 
 ## Building
 
