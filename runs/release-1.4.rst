@@ -168,7 +168,18 @@ one core. The top's first run, with the banks' layouts in it, was estimated at t
 runs now draw each bank from its LEF abstract, since the bank has its own whole-die run. The four runs started at
 09:00 (1.4 bank) and 09:31 (the others):
 
-@WHOLEDIE@
+===========  ==============================  =========================================
+Run          GDS                             Deck line reached at 11:02 (of 561)
+===========  ==============================  =========================================
+1.2 bank     ``bct_bank/6_final.gds``        264 (started 09:31)
+1.4 bank     ``bct_bank_spare/6_final.gds``  281 (started 09:00)
+1.3 top      ``bct_top_eco/6_final.gds``     322 (started 09:31)
+1.4 top      ``bct_top_spare/6_final.gds``   322 (started 09:31)
+===========  ==============================  =========================================
+
+The front-end rules, which end near line 294, took most of the time so far (single statements up to 15 minutes on
+the bank). None of the runs had ended when this record was written, so the whole-die comparison (``make drc-die``)
+has no result, and the base markers of the whole die are not listed with their causes.
 
 **Changed windows** (``make drc-die-windows``). The deck ran on every window where a 1.4 layout differs from its base,
 in both layouts: every cell that differs in master, place or orientation (the spares and the fill around them) and
