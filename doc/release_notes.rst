@@ -11,7 +11,8 @@ release 1.2 and the ECO top of release 1.3) and checks their DEFs byte for byte 
 and signs off the 1.4 layouts (``spare/``; run record *Release 1.4*). ``make signoff-1.3`` still runs the release 1.3
 sign-off. Release 1.4 is built from the sources of commit ``817c9f5``; the commits after it, up to the commit that the tag
 ``v1.4`` marks, change documents, the whole-die DRC's scripts, which ``make signoff`` does not run, and the order in
-which the touched-net list breaks a tie; none of them is a design source or an input of a layout stage.
+which the touched-net list breaks a tie; none of them is a design source or an input of a layout stage. The tag
+``v1.4`` marks ``46456b0``, whose CI passes (18 steps, run from a clean clone with an empty home folder).
 
 The project's main branch carries no tags. The releases are marked by these commits:
 
@@ -22,7 +23,7 @@ v1.0     ``ea0e627``  ``b395098``
 v1.1     ``412abe0``  ``f8ed91c``
 v1.2     ``b4552b8``  ``a8ba85a``
 v1.3     ``a662a03``  ``2244ff8``
-v1.4     ``@TAG@``    ``817c9f5``
+v1.4     ``46456b0``  ``817c9f5``
 =======  ===========  ===============
 
 What changed
