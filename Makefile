@@ -22,6 +22,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include eco/eco.mk
 -include eco/model.mk
+-include eco/stall.mk
 -include spare/spare.mk
 
 -include flow/ci.mk

@@ -259,7 +259,8 @@ Station   Register       Name        Access  Meaning
 2-5       0x003          RETRIES     RW      RETRY descriptors
 2-5       0x004          STALE       RW      fill completions dropped for a free entry, another address or
                                              another state
-2-5       0x005          MSHR_BUSY   RO      MSHR entries in use
+2-5       0x005          MSHR_BUSY   RO      bits 4:0 MSHR entries in use, bit 8 MSHR stall since the last
+                                             core reset (from release 1.5)
 2-5       0x006          MSHR_SIZE   RO      ``MSHR_ENTRIES``
 6         0x000          READS       RW      READ messages accepted on ``be_*``
 6         0x001          ANSWERS     RW      FILL_ANSWER messages accepted on ``be_*``
@@ -279,6 +280,33 @@ as usual and releases the reads that wait for it. Every cached block therefore h
 volume is enabled again, and bit 12 keeps the salt unchanged across the disable. A read after the enable hits a
 block written while the volume was disabled, with the written sectors, and fetches a block that was absent from the
 remote volume, which holds the BYPASS writes.
+
+MSHR stall
+~~~~~~~~~~
+
+Bit 8 of each bank's MSHR_BUSY shows whether the bank's lookups were ever held back for want of an MSHR entry since
+the last core reset. The bank counts its free MSHR entries less those reserved by lookups in its pipeline, and
+admission stops while that count is 0. A full MSHR file stalls admission without a RETRY (section `Resources and
+back pressure`_), so RETRIES does not count it, and bits 4:0 show only the entries in use at the moment of the
+read. The flag is set at the ``clk`` edge after a cycle in which the count was 0, and it stays set until the core
+reset clears it. Bits 4:0 keep their meaning and bits 31:9 and 7:5 read 0. A write to MSHR_BUSY gives error code 1
+and changes nothing, the flag included.
+
+=============================================  =====================================================================
+When                                           Bit 8
+=============================================  =====================================================================
+after both resets together (power-up)          0
+at and after ``rst_n`` alone                   0 from the edge at which the reset reaches the bank, until the flag
+                                               is set again
+at and after ``ring_rst_n`` alone              kept, whether 0 or 1; the ring reset does not reach the banks
+the edge after a cycle with no free entry      1, and kept until a core reset
+a write to MSHR_BUSY                           kept; the answer has the error bit set and data 1
+=============================================  =====================================================================
+
+The flag is read like any other bank register, while the core is ready. A read during the sweep and flush after a
+core reset is answered busy by the ring interface (section `Resets`_), so the first value that a read can return
+after a core reset is that of the core-ready cycle or later. The flag is set by the count alone, whether or not a lookup
+was waiting in that cycle, and it does not show how often or how long the bank stalled.
 
 Behaviour at the ports
 ----------------------
