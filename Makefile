@@ -23,6 +23,7 @@ include tools/tools.mk
 -include eco/eco.mk
 -include eco/model.mk
 -include eco/stall.mk
+-include eco/metal.mk
 -include spare/spare.mk
 
 -include flow/ci.mk

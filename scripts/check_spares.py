@@ -316,7 +316,7 @@ def clock_source(layout, masters, net):
     return None
 
 
-def check_ties(layout, masters, spares, clock):
+def check_ties(layout, masters, spares, clock, used):
     problems, tied = [], 0
     for group, members in spares.items():
         nets = {"tiehi": f"spare_{group}_hi", "tielo": f"spare_{group}_lo"}
@@ -328,7 +328,7 @@ def check_ties(layout, masters, spares, clock):
                 names = ", ".join(f"{instance}/{pin}" for instance, pin in drivers) or "nothing"
                 problems.append(f"net {net}: driven by {names}, not by {tie} alone")
         for suffix, name in sorted(members.items()):
-            if not suffix.isdigit():
+            if not suffix.isdigit() or name in used:
                 continue
             master = masters[layout.components[name][0]]
             faults = []
@@ -357,12 +357,14 @@ def nearest(point, places):
     return min((abs(x - other_x) + abs(y - other_y), name) for name, (other_x, other_y) in places)
 
 
-def check_distances(plan, layout, masters, design, spares):
+def check_distances(plan, layout, masters, design, spares, used, used_bound):
     problems = []
+    used_kinds = {layout.components[name][0] for name in used}
     points = {name: centre(layout, masters, name) for name in design}
     for kind in plan.kinds():
         places = [(name, centre(layout, masters, name)) for members in spares.values()
-                  for suffix, name in members.items() if suffix.isdigit() and layout.components[name][0] == kind]
+                  for suffix, name in members.items()
+                  if suffix.isdigit() and layout.components[name][0] == kind and name not in used]
         if not places:
             problems.append(f"kind {kind}: no spare in the layout")
             continue
@@ -375,11 +377,44 @@ def check_distances(plan, layout, masters, design, spares):
             print(f"kind {kind}: {len(places)} spares, no design cell")
             continue
         x, y = points[cell]
-        print(f"kind {kind}: {len(places)} spares, worst {worst:.2f} um from {cell} "
-              f"({layout.components[cell][0]} at {x:.2f} {y:.2f}) to {spare}")
-        if worst > plan.bound:
-            problems.append(f"kind {kind}: {cell} is {worst:.2f} um from the nearest spare, over {plan.bound:g} um")
+        bound = plan.bound
+        if kind in used_kinds:
+            bound = used_bound
+        print(f"kind {kind}: {len(places)} spares{' left' if kind in used_kinds else ''}, worst {worst:.2f} um "
+              f"from {cell} ({layout.components[cell][0]} at {x:.2f} {y:.2f}) to {spare}, bound {bound:g} um")
+        if worst > bound:
+            problems.append(f"kind {kind}: {cell} is {worst:.2f} um from the nearest spare, over {bound:g} um")
     return problems
+
+
+def read_used(paths, layout):
+    used = set()
+    for path in paths:
+        try:
+            with open(path) as stream:
+                lines = stream.readlines()
+        except OSError as error:
+            raise Failure(f"cannot read change list {path}: {error.strerror}")
+        for number, line in enumerate(lines, 1):
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if len(fields) != 3:
+                raise Failure(f"unparsed line {number} of change list {path}: {line.strip()}")
+            if SPARE_NAME.match(fields[0]) and not fields[0].endswith(("tiehi", "tielo")):
+                if fields[0] not in layout.components:
+                    raise Failure(f"{fields[0]} of change list {path} is not in the layout")
+                used.add(fields[0])
+    return used
+
+
+def report_left(layout, spares, used):
+    for group, members in sorted(spares.items()):
+        left = Counter(layout.components[name][0].split("_")[0] for suffix, name in members.items()
+                       if suffix.isdigit() and name not in used)
+        taken = sorted(name for name in members.values() if name in used)
+        text = " ".join(f"{master} {count}" for master, count in sorted(left.items()))
+        print(f"group {group}: left {sum(left.values())} ({text}){'; used ' + ' '.join(taken) if taken else ''}")
 
 
 def report_places(plan, layout, masters, spares):
@@ -404,6 +439,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF with the standard cells' sizes and pins")
     parser.add_argument("--block", action="append", default=[], help="master of a hardened block in the level")
     parser.add_argument("--clock", default="clk", help="clock port whose tree the spare flops hang on")
+    parser.add_argument("--used", action="append", default=[], help="change list whose spares are in use")
+    parser.add_argument("--used-bound", type=float, help="bound of a kind that a change list has used")
     arguments = parser.parse_args()
 
     try:
@@ -419,12 +456,18 @@ def main():
         count = sum(len(members) for members in spares.values())
         print(f"layout {arguments.def_file}: {len(design)} design cells, {count} spares in {len(spares)} groups")
         problems += check_groups(plan, layout, spares)
-        tie_problems, tied = check_ties(layout, masters, spares, arguments.clock)
+        used = read_used(arguments.used, layout)
+        if arguments.used:
+            print(f"used: {len(used)} spares of {' '.join(arguments.used)}: {' '.join(sorted(used))}")
+        tie_problems, tied = check_ties(layout, masters, spares, arguments.clock, used)
         problems += tie_problems
         print(f"tie-off: {tied} spare cells tied to their group's tie nets, clocked from the {arguments.clock} tree "
               f"and with open outputs")
-        problems += check_distances(plan, layout, masters, design, spares)
+        if used and arguments.used_bound is None:
+            raise Failure("spares are in use, and no bound is given for the kinds used")
+        problems += check_distances(plan, layout, masters, design, spares, used, arguments.used_bound)
         report_places(plan, layout, masters, spares)
+        report_left(layout, spares, used)
     except Failure as failure:
         print(f"FAIL spares: {failure}")
         return 1
@@ -434,8 +477,10 @@ def main():
     if problems:
         print(f"FAIL spares: {len(problems)} problem{'s' if len(problems) > 1 else ''} in {arguments.def_file}")
         return 1
-    print(f"PASS spares: {len(plan.kinds())} kinds within {plan.bound:g} um of all {len(design)} design cells, "
-          f"{len(plan.groups)} groups as planned and tied off")
+    used_kinds = sorted({layout.components[name][0] for name in used})
+    reach = f" ({len(used_kinds)} used kinds within {arguments.used_bound:g} um)" if used else ""
+    print(f"PASS spares: {len(plan.kinds())} kinds within {plan.bound:g} um of all {len(design)} design cells{reach}, "
+          f"{len(plan.groups)} groups as planned, unused spares tied off")
     return 0
 
 

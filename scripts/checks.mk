@@ -126,6 +126,8 @@ check-scan: $(CHECK_DIR)/cells.v
 SPARE_OWN_CHECKS := check-spares
 CHECK_BANK_SPARES ?= spare/bct_bank.spares
 CHECK_TOP_SPARES ?= spare/bct_top.spares
+# Change lists whose spares are in use, with the bound of the kinds used (specification, section Spare cells).
+CHECK_BANK_SPARES_USED ?=
 CHECK_CELL_LEF = $(foreach vt,R L SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # $(call check_spares,DEF,PLAN,OPTIONS)
@@ -134,7 +136,7 @@ check_spares = $(CHECK_PYTHON) scripts/check_spares.py $(1) --plan $(2) \
 
 check-spares:
 	@failed=0; \
-	{ $(call check_run,spares_bct_bank,PASS,$(call check_spares,$(CHECK_BANK_DEF),$(CHECK_BANK_SPARES),)); } \
+	{ $(call check_run,spares_bct_bank,PASS,$(call check_spares,$(CHECK_BANK_DEF),$(CHECK_BANK_SPARES),$(CHECK_BANK_SPARES_USED))); } \
 	  || failed=1; \
 	{ $(call check_run,spares_bct_top,PASS,$(call check_spares,$(CHECK_TOP_DEF),$(CHECK_TOP_SPARES),--block bct_bank)); } \
 	  || failed=1; \

@@ -23,8 +23,10 @@ spare_inputs = missing=0; for file in $(1); do \
 # the 1.3 folders. The copy must hold the patches applied to the sources of this checkout, which eco.mk's stamp
 # records as one hash.
 # $(call spare_sources,FOLDER)
+SPARE_SRC = $(ECO_SRC)
+SPARE_SRC_FILES = $(ECO_SOURCES) $(ECO_RTL_PATCH) $(ECO_SDC_PATCH) $(wildcard $(ECO_TB_PATCH))
 spare_sources = [ -f $(1)/patched ] && [ ! $(1)/sources.stamp -nt $(1)/patched ] && \
-	sha256sum $(sort $(ECO_SOURCES) $(ECO_RTL_PATCH) $(ECO_SDC_PATCH) $(wildcard $(ECO_TB_PATCH))) | sha256sum | \
+	sha256sum $(sort $(SPARE_SRC_FILES)) | sha256sum | \
 	cmp -s - $(1)/sources.stamp || \
 	{ echo "FAIL spare inputs: $(1) does not hold the patched sources of this checkout (make eco-sources)"; false; }
 
@@ -62,14 +64,14 @@ spare-bank-views: $(SPARE_BANK_VIEW_FILES)
 # in for those of 1.2. SPARE_LAYOUT_READ_ONLY leaves the spare stages out of spare.mk. The budget table in the
 # integration document stays that of the 1.2 layout.
 SPARE_DOWNSTREAM = SPARE_LAYOUT_READ_ONLY=1 BANK_BUILD=$(SPARE_BANK_BUILD) BANK_VIEWS=$(SPARE_BANK_VIEWS) \
-	TOP_FINAL=$(SPARE_TOP_BUILD) TOP_FINAL_CONSTRAINTS=$(ECO_SRC)/constraints TOP_SIGNOFF_DIR=$(SPARE_TOP_SIGNOFF_DIR) \
+	TOP_FINAL=$(SPARE_TOP_BUILD) TOP_FINAL_CONSTRAINTS=$(SPARE_SRC)/constraints TOP_SIGNOFF_DIR=$(SPARE_TOP_SIGNOFF_DIR) \
 	TOP_FLAT_REPORTS=$(SPARE_DIR)/flat TOP_FLAT_LOGS=$(SPARE_DIR)/flat TOP_THREADS=$(SPARE_CHECK_THREADS) \
 	VIEWS=$(SPARE_VIEWS) VIEW_SIGNOFF=$(SPARE_VIEW_SIGNOFF) HANDOFF_DIR=$(SPARE_DIR)/handoff BUDGET_DOC= \
 	IR_LEVELS='$(SPARE_BANK_SIGNOFF_DIR) $(SPARE_TOP_SIGNOFF_DIR)' \
 	CHECK_DIR=$(SPARE_CHECKS) CHECK_PINS_DIR=$(SPARE_CHECKS)/pins CHECK_BANK_DEF=$(SPARE_BANK_BUILD)/6_final.def \
 	CHECK_TOP_DEF=$(SPARE_TOP_BUILD)/6_final.def CHECK_BANK_VIEWS=$(SPARE_BANK_VIEWS) \
 	CHECK_BANK_SPEF=$(SPARE_BANK_VIEWS)/bct_bank_SS.spef CHECK_TOP_SPEF=$(SPARE_TOP_BUILD)/6_final.spef \
-	CHECK_TOP_SDC=$(ECO_SDC) CHECK_RTL=$(ECO_SRC)/rtl CHECK_RESET_X_BENCH=$(SPARE_RESET_X_BENCH) \
+	CHECK_TOP_SDC=$(ECO_SDC) CHECK_RTL=$(SPARE_SRC)/rtl CHECK_RESET_X_BENCH=$(SPARE_RESET_X_BENCH) \
 	CHECK_LATENCY_LOG='$(SPARE_TOP_SIGNOFF_DIR)/gatesim/final/run.test=latency.seed1.log' \
 	CHECK_IR_LEVELS='$(SPARE_BANK_SIGNOFF_DIR) $(SPARE_TOP_SIGNOFF_DIR)'
 
@@ -88,8 +90,10 @@ spare_signoff_link = mkdir -p $(SPARE_VIEW_SIGNOFF) && ln -sfn $(abspath $(SPARE
 
 # $(call spare_downstream,TARGET,SETTINGS,FIRST): the 1.2 target on the 1.4 layouts, after the commands FIRST, which
 # end with &&. The output, headed by the 1.4 inputs, is kept in SPARE_LOGS, except in a dry run.
-spare_header = echo "1.4 bank $(SPARE_BANK_BUILD), its views $(SPARE_BANK_VIEWS) and sign-off run \
-	$(SPARE_BANK_SIGNOFF_DIR); 1.4 top $(SPARE_TOP_BUILD) and sign-off run $(SPARE_TOP_SIGNOFF_DIR); sources $(ECO_SRC)"
+SPARE_RELEASE = 1.4
+spare_header = echo "$(SPARE_RELEASE) bank $(SPARE_BANK_BUILD), its views $(SPARE_BANK_VIEWS) and sign-off run \
+	$(SPARE_BANK_SIGNOFF_DIR); $(SPARE_RELEASE) top $(SPARE_TOP_BUILD) and sign-off run $(SPARE_TOP_SIGNOFF_DIR); \
+	sources $(SPARE_SRC)"
 spare_dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
 spare_downstream = set -o pipefail; { $(spare_header) && $(3) \
 	$(MAKE) --no-print-directory $(1) $(addprefix --assume-old=,$(SPARE_LAYOUTS)) $(SPARE_DOWNSTREAM) $(2); } 2>&1 \
@@ -110,23 +114,23 @@ $(SPARE_RESET_X_BENCH): tests/checks/reset_x_tb.v $(ECO_RESET_X_PATCH) FORCE
 # TIMING, BUDGETS AND OWN CHECKS
 spare-flat-timing: $(SPARE_BANK_VIEW_FILES)
 	@mkdir -p $(SPARE_LOGS)
-	@$(call spare_sources,$(ECO_SRC))
+	@$(call spare_sources,$(SPARE_SRC))
 	@+$(call spare_downstream,top-flat-timing)
 
 spare-budgets: $(SPARE_BANK_VIEW_FILES)
 	@mkdir -p $(SPARE_LOGS)
-	@$(call spare_sources,$(ECO_SRC))
+	@$(call spare_sources,$(SPARE_SRC))
 	@+$(call spare_downstream,budgets)
 
 # The spare cell check joins the own checks where SPARE_OWN_CHECKS names it.
 spare-own-checks: $(SPARE_BANK_VIEW_FILES) $(SPARE_RESET_X_BENCH)
 	@mkdir -p $(SPARE_LOGS)
-	@$(call spare_sources,$(ECO_SRC))
+	@$(call spare_sources,$(SPARE_SRC))
 	@+$(call spare_downstream,own-checks,$(if $(SPARE_OWN_CHECKS),OWN_CHECKS='$(OWN_CHECKS) $(SPARE_OWN_CHECKS)'))
 
 spare-clock-groups: $(SPARE_BANK_VIEW_FILES)
 	@mkdir -p $(SPARE_LOGS)
-	@$(call spare_sources,$(ECO_SRC))
+	@$(call spare_sources,$(SPARE_SRC))
 	@+$(call spare_downstream,clock-groups)
 
 # HAND-OFF VIEWS
@@ -137,7 +141,7 @@ SPARE_VIEW_LAYOUTS = $(SPARE_BANK_BUILD)/6_final.def $(SPARE_BANK_BUILD)/6_final
 
 spare-views: $(SPARE_BANK_VIEW_FILES)
 	@mkdir -p $(SPARE_LOGS) $(SPARE_VIEWS)
-	@$(call spare_sources,$(ECO_SRC))
+	@$(call spare_sources,$(SPARE_SRC))
 	@$(call spare_inputs,$(SPARE_VIEW_LAYOUTS) $(SPARE_TOP_BUILD)/6_final.odb)
 	@sha256sum $(SPARE_VIEW_LAYOUTS) > $(SPARE_VIEWS)/layouts.next
 	@cmp -s $(SPARE_VIEWS)/layouts.next $(SPARE_VIEWS)/layouts.sha256 || \
@@ -147,12 +151,12 @@ spare-views: $(SPARE_BANK_VIEW_FILES)
 
 spare-check-views-sdc: $(SPARE_BANK_VIEW_FILES)
 	@mkdir -p $(SPARE_LOGS)
-	@$(call spare_sources,$(ECO_SRC))
+	@$(call spare_sources,$(SPARE_SRC))
 	@+$(call spare_downstream,check-views-sdc,,$(spare_signoff_link) &&)
 
 spare-model-vs-flat: $(SPARE_BANK_VIEW_FILES)
 	@mkdir -p $(SPARE_LOGS)
-	@$(call spare_sources,$(ECO_SRC))
+	@$(call spare_sources,$(SPARE_SRC))
 	@+$(call spare_downstream,model-vs-flat)
 
 # BAD INPUTS

@@ -1,0 +1,99 @@
+# CHECKS AND VIEWS OF THE RELEASE 1.5 LAYOUTS
+# The 1.5 top is the routed 1.4 top, unchanged, holding the 1.5 bank: its folder holds copies of the 1.4 top's final
+# files, which must equal them, and a GDS of its own. The release 1.4 targets of spare/checks.mk run again with every
+# setting that names a layout, a sign-off run or the sources pointed at release 1.5 (METAL_AS_SPARE), so that each
+# step's log names the 1.5 files. Outputs go under METAL_DIR and the 1.5 bank's views.
+METAL_TOP_BUILD = $(BUILD)/bct_top_metal
+METAL_DIR = $(BUILD)/metal
+METAL_BANK_SIGNOFF_DIR = $(BUILD)/signoff/bct_bank_metal
+METAL_TOP_SIGNOFF_DIR = $(BUILD)/signoff/bct_top_metal
+# Bound of a spare kind that a change has used (specification, section Spare cells).
+METAL_USED_BOUND := 80
+
+METAL_AS_SPARE = SPARE_LAYOUT_READ_ONLY=1 SPARE_RELEASE=1.5 SPARE_BANK_BUILD=$(METAL_BANK_BUILD) \
+	SPARE_TOP_BUILD=$(METAL_TOP_BUILD) SPARE_BANK_SIGNOFF_DIR=$(METAL_BANK_SIGNOFF_DIR) \
+	SPARE_TOP_SIGNOFF_DIR=$(METAL_TOP_SIGNOFF_DIR) SPARE_DIR=$(METAL_DIR) SPARE_SRC=$(STALL_SRC) \
+	SPARE_SRC_FILES='$(STALL_SOURCES)' \
+	CHECK_BANK_SPARES_USED='--used $(METAL_CHANGES) --used-bound $(METAL_USED_BOUND)'
+
+# BASES
+# The released DEFs of the five layouts that the release starts from.
+METAL_BASES := eco/bases.sha256
+
+.PHONY: metal-bases-identical
+metal-bases-identical:
+	@$(MAKE) --no-print-directory bases-identical SPARE_BASES=$(METAL_BASES)
+
+# TOP OF RELEASE 1.5
+METAL_TOP_COPIES = $(foreach suffix,odb def v spef,$(METAL_TOP_BUILD)/6_final.$(suffix))
+
+$(METAL_TOP_COPIES): $(METAL_TOP_BUILD)/6_final.%: $(BUILD)/bct_top_spare/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+METAL_TOP_GDS_ENV = $(subst $(TOP_VIEWS)/bct_bank.lef,$(METAL_BANK_BUILD)/views/bct_bank.lef,\
+	$(subst bct_bank=$(BANK_BUILD)/6_final.gds,bct_bank=$(METAL_BANK_BUILD)/6_final.gds,$(TOP_GDS_ENV)))
+
+$(METAL_TOP_BUILD)/gds.stamp: $(METAL_TOP_BUILD)/6_final.def $(METAL_BANK_BUILD)/6_final.gds \
+		$(METAL_BANK_BUILD)/views/bct_bank.lef $(TOP_FLOW)/gds.py FORCE
+	$(call bank_stamp,$(METAL_TOP_GDS_ENV))
+
+$(METAL_TOP_BUILD)/6_final.gds: $(METAL_TOP_BUILD)/gds.stamp
+	@mkdir -p $(METAL_TOP_BUILD)/logs
+	@echo "1.5 top GDS: $(METAL_TOP_GDS_ENV)"
+	$(METAL_TOP_GDS_ENV) DEF=$(METAL_TOP_BUILD)/6_final.def GDS=$@.part $(LAYOUT_PYTHON) $(TOP_FLOW)/gds.py \
+		> $(METAL_TOP_BUILD)/logs/gds.log 2>&1 || { tail -n 20 $(METAL_TOP_BUILD)/logs/gds.log; rm -f $@.part; false; }
+	mv $@.part $@
+
+# The top's own files and the bank's abstract must be those of release 1.4.
+.PHONY: metal-top-gds metal-unchanged
+metal-top-gds: $(METAL_TOP_BUILD)/6_final.gds $(METAL_TOP_COPIES)
+
+metal-unchanged: $(METAL_TOP_COPIES) $(METAL_BANK_BUILD)/views/bct_bank.lef
+	@failed=0; \
+	for pair in $(foreach suffix,def v spef,$(SPARE_TOP_BUILD)/6_final.$(suffix):$(METAL_TOP_BUILD)/6_final.$(suffix)) \
+		$(SPARE_BANK_BUILD)/views/bct_bank.lef:$(METAL_BANK_BUILD)/views/bct_bank.lef; do \
+		if cmp -s $${pair%%:*} $${pair##*:}; then echo "same $${pair##*:} $$(sha256sum < $${pair##*:} | cut -c1-12)"; \
+		else echo "DIFFERENT $${pair##*:} from $${pair%%:*}"; failed=1; fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "pass metal-unchanged"; else echo "FAIL metal-unchanged"; false; fi
+
+# VIEWS AND DOWNSTREAM STEPS
+metal_as_spare = $(MAKE) --no-print-directory $(1) $(METAL_AS_SPARE)
+
+.PHONY: metal-bank-views metal-flat-timing metal-budgets metal-own-checks metal-views metal-check-views-sdc \
+	metal-model-vs-flat metal-clock-groups metal-spares-bad signoff-run-bank-metal signoff-run-top-metal
+
+metal-bank-views:
+	@+$(call metal_as_spare,spare-bank-views)
+
+metal-flat-timing metal-budgets metal-own-checks metal-views metal-check-views-sdc metal-model-vs-flat \
+		metal-clock-groups:
+	@mkdir -p $(METAL_DIR)/logs
+	@+$(call metal_as_spare,$(patsubst metal-%,spare-%,$@))
+
+signoff-run-bank-metal:
+	$(SIGNOFF) run signoff/bct_bank_metal.toml --out $(METAL_BANK_SIGNOFF_DIR)
+
+signoff-run-top-metal:
+	$(SIGNOFF) run signoff/bct_top_metal.toml --out $(METAL_TOP_SIGNOFF_DIR)
+
+# The spare check on the 1.5 bank must fail when the change list is not given (the used spares are not tied) and
+# when the used kinds are held to the plain bound.
+metal-spares-bad:
+	@mkdir -p $(METAL_DIR)/bad
+	@failed=0; \
+	for case in no-list:'' plain-bound:'--used $(METAL_CHANGES) --used-bound 45'; do \
+		name=$${case%%:*}; options=$${case#*:}; \
+		if $(CHECK_PYTHON) scripts/check_spares.py $(METAL_BANK_BUILD)/6_final.def --plan spare/bct_bank.spares \
+			$(foreach lef,$(CHECK_CELL_LEF),--lef $(lef)) $$(eval echo $$options) > $(METAL_DIR)/bad/$$name.log 2>&1; then \
+			echo "MISSED $$name: the check passed, see $(METAL_DIR)/bad/$$name.log"; failed=1; \
+		else \
+			echo "caught $$name: $$(grep -m1 -E '^(kind|spare_|FAIL)' $(METAL_DIR)/bad/$$name.log)"; \
+		fi; \
+	done; \
+	exit $$failed
+
+# SIGN-OFF STEPS OF RELEASE 1.5
+METAL_SIGNOFF_STEPS := metal-unchanged metal-equiv-final metal-equiv-base metal-flat-timing metal-budgets \
+	metal-own-checks metal-views metal-check-views-sdc metal-model-vs-flat

@@ -1,0 +1,134 @@
+include = "signoff/bct_bank.limits.toml"
+design = "eco/bank_design.json"
+
+# Release 1.5: the routed 1.4 bank with the MSHR stall flag made on its spare cells, in metal alone. Its netlist is
+# compared with the patched RTL synthesized again.
+[files]
+synth = "build/bct_bank_metal/synth.v"
+def = "build/bct_bank_metal/6_final.def"
+gds = "build/bct_bank_metal/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bct_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bct_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.v"]
+
+# The top's own memories, for the top's testbench that tests the bank where it stands.
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after the floorplan and stitched by location after placement"
+
+# PORT BUDGETS
+# The specification's split by port group (section Bank port budgets): 647 ps outside and a minimum of 0 ps, except
+# where the top needs more outside time or the bank must hold its output longer.
+[[timing.port]]
+name = "lk_*"
+input_ns = [0.0, 0.705]
+output_ns = [-0.080, 0.647]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "fill_*"
+input_ns = [0.0, 0.695]
+output_ns = [-0.080, 0.647]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.647]
+output_ns = [-0.095, 0.647]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [-0.030, 0.647]
+output_ns = [-0.040, 0.647]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "hit_*"
+input_ns = [0.0, 0.647]
+output_ns = [-0.095, 0.665]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "miss_*"
+input_ns = [0.0, 0.647]
+output_ns = [-0.095, 0.647]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.647]
+output_ns = [0.0, 0.647]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# A lookup that holds a reserved MSHR entry can find all eight ways of its set filling only if nine entries
+# exist, one for each filling way and its own, and MSHR_ENTRIES is 8. That holds too when the way freed in the
+# cycle before still looks filling, because its entry was busy when the lookup was admitted.
+[[coverage.exclude]]
+module = "bct_bank_mshr_stage"
+text = ["victim = take_freed ? last_way", "victim_none = take_freed ? 1'b0"]
+reason = "a freed way is taken over only when every way of the set looked filling, which needs nine MSHR entries"
+
+# METAL-ONLY CHANGE
+# The change list of the MSHR stall flag moves pins between nets and nothing else: every cell keeps its master and
+# place, fill included, and every shape below V1 stays. The spare flop that holds the flag was on a clk leaf already.
+[frozen]
+start = "build/bct_bank_spare/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+reason = "the MSHR stall flag of release 1.5, made on the bank's spare cells by a metal-only change"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The nets of the change list, new and changed (specification, section MSHR stall flag).
+[[goal]]
+figure = "nets_rerouted"
+max = 19
