@@ -34,6 +34,10 @@ ECO_NETLIST_TCL := tools/hooks/eco_netlist.tcl
 # $(call sim_run,FILELIST,TOP,SEED)
 sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
+# A netlist with the kit's cell models, whose specify blocks are left out:
+# $(call sim_gates_run,FILELIST,TOP,SEED,THREADS)
+sim_gates_run = $(SIM) sim -nospecify --threads $(4) --build-threads $(4) -f $(1) --top $(2) --seed $(3)
+
 # EQUIVALENCE
 # $(call equiv_run,JOB): only exit code 0 is a proof.
 equiv_run = $(EQUIV) --config $(1)
