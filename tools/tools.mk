@@ -31,8 +31,8 @@ ROUTED_REPAIR_TCL := tools/hooks/routed_repair.tcl
 ECO_NETLIST_TCL := tools/hooks/eco_netlist.tcl
 
 # SIMULATION
-# $(call sim_run,FILELIST,TOP,SEED)
-sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+# $(call sim_run,FILELIST,TOP,SEED[,THREADS])
+sim_run = $(SIM) sim $(if $(4),--threads $(4) --build-threads $(4)) -f $(1) --top $(2) --seed $(3)
 
 # A netlist with the kit's cell models, whose specify blocks are left out:
 # $(call sim_gates_run,FILELIST,TOP,SEED,THREADS)
