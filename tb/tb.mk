@@ -43,7 +43,9 @@ bench: $(BENCH_DIR)/obj/bench
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The same runs in the four-state simulator.
+# The same runs in the four-state simulator. BENCH_SIM_THREADS, when set, pins its thread count.
+BENCH_SIM_THREADS ?=
+
 $(BENCH_DIR)/bench.f: $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
 	printf '%s\n' --timescale 1ns/1ps $(BENCH_FILES) > $@
@@ -52,7 +54,7 @@ bench-sim: $(BENCH_DIR)/bench.f
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  name=sim_$$(echo $$run | tr ':' '_'); \
-	  $(call sim_run,$(BENCH_DIR)/bench.f,$(BENCH_TOP),1) +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
+	  $(call sim_run,$(BENCH_DIR)/bench.f,$(BENCH_TOP),1,$(BENCH_SIM_THREADS)) +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
 	    > $(BENCH_DIR)/$$name.log 2>&1; \
 	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] && \
 	     ! grep -q 'BENCH ERROR' $(BENCH_DIR)/$$name.log; then \
