@@ -53,8 +53,18 @@ endef
 
 .PHONY: metal-equiv-edited metal-equiv-final metal-equiv-base metal-equiv-points-bad
 
-metal-equiv-edited: $(METAL_BANK_BUILD)/edited.v $(STALL_SRC)/patched
+# The edited netlist is proved before the changed nets are routed: the routing stage waits for this proof. Its stamp
+# holds the content of the netlist and of the 1.5 RTL, so the proof is made again only when one of them changes.
+$(METAL_BANK_BUILD)/equiv_edited.stamp: $(METAL_BANK_BUILD)/edited.v $(STALL_SRC)/patched FORCE
+	@{ sha256sum $(METAL_BANK_BUILD)/edited.v $(sort $(wildcard $(METAL_RTL_DIR)/bct_bank*.v)); \
+		echo '$(METAL_EQUIV_LIBERTY) $(METAL_EQUIV_BUDGET_S)'; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
+$(METAL_BANK_BUILD)/equiv_edited.pass: $(METAL_BANK_BUILD)/equiv_edited.stamp
 	$(call metal_equiv_rtl,$(METAL_BANK_BUILD)/edited.v,$(METAL_BANK_BUILD)/equiv_edited)
+	cp $(METAL_BANK_BUILD)/equiv_edited/run.log $@
+
+metal-equiv-edited: $(METAL_BANK_BUILD)/equiv_edited.pass
 
 metal-equiv-final: $(STALL_SRC)/patched
 	$(call metal_equiv_rtl,$(METAL_BANK_BUILD)/6_final.v,$(METAL_BANK_BUILD)/equiv_final)
