@@ -29,24 +29,23 @@ include tools/tools.mk
 -include flow/ci.mk
 
 # FULL SIGN-OFF
-# Release 1.4. The bases are built first, from the tree: the bank and the top of release 1.2 and the ECO top of
-# release 1.3, whose DEFs must equal the released ones. The spare stages then put the spares into the routed bank and
-# the routed ECO top, which holds the 1.4 bank and reads its views. The steps follow: a whole sign-off run of each 1.4
-# level, the bank first (the top's levels check reads the bank's run), the 1.4 top's downstream steps
-# (SPARE_SIGNOFF_STEPS in spare/checks.mk). Each step runs even after a failure, and the last line counts them. The
-# 1.2 and 1.3 layouts are not signed off again here: signoff-1.3 is the release 1.3 sign-off, which still runs. The
-# DRC of the whole die (make drc-die) takes hours on the top and runs apart, once the four GDS files exist.
-SIGNOFF_STEPS := bases-identical signoff-run-bank-spare signoff-run-top-spare $(SPARE_SIGNOFF_STEPS)
+# Release 1.5. The five bases are built first, from the tree: the bank and the top of release 1.2, the ECO top of
+# release 1.3 and the bank and top of release 1.4, whose DEFs must equal the released ones. The metal-only stage then
+# makes the 1.5 bank from the routed 1.4 bank, and the 1.5 top, the 1.4 top unchanged, takes its GDS and views. The
+# steps follow: a whole sign-off run of each 1.5 level, the bank first (the top's levels check reads the bank's run),
+# then the downstream steps of the 1.5 layouts (METAL_SIGNOFF_STEPS in eco/metal_checks.mk) and the MSHR stall run on
+# the final netlists. Each step runs even after a failure, and the last line counts them. signoff-1.4 and
+# signoff-1.3 are the earlier releases' sign-offs, which still run. The DRC of the whole die (make drc-die) runs apart,
+# once the GDS files exist.
+SIGNOFF_STEPS := metal-bases-identical signoff-run-bank-metal signoff-run-top-metal $(METAL_SIGNOFF_STEPS) \
+	stall-gates stall-gates-base
 
-.PHONY: signoff signoff-1.3 signoff-run-bank signoff-run-top
-signoff:
-	$(MAKE) bank-gds bank-views
-	$(MAKE) top-gds
-	$(MAKE) eco-gds
-	$(MAKE) spare-bank-gds spare-bank-views
-	$(MAKE) spare-top-gds
+.PHONY: signoff signoff-1.4 signoff-1.3 signoff-run-bank signoff-run-top
+
+# $(call signoff_steps,STEPS)
+define signoff_steps
 	@passed=0; failed=0; summary=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(1); do \
 		echo "=== $$step"; \
 		$(MAKE) --no-print-directory $$step; result=$$?; \
 		if [ $$result -eq 0 ]; then \
@@ -58,6 +57,28 @@ signoff:
 	echo -e "=== summary$$summary"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+signoff:
+	$(MAKE) bank-gds bank-views
+	$(MAKE) top-gds
+	$(MAKE) eco-gds
+	$(MAKE) spare-bank-gds spare-bank-views
+	$(MAKE) spare-top-gds
+	$(MAKE) metal-gds metal-bank-views
+	$(MAKE) metal-top-gds
+	$(call signoff_steps,$(SIGNOFF_STEPS))
+
+# RELEASE 1.4 SIGN-OFF
+SIGNOFF_1_4_STEPS := bases-identical signoff-run-bank-spare signoff-run-top-spare $(SPARE_SIGNOFF_STEPS)
+
+signoff-1.4:
+	$(MAKE) bank-gds bank-views
+	$(MAKE) top-gds
+	$(MAKE) eco-gds
+	$(MAKE) spare-bank-gds spare-bank-views
+	$(MAKE) spare-top-gds
+	$(call signoff_steps,$(SIGNOFF_1_4_STEPS))
 
 # RELEASE 1.3 SIGN-OFF
 # Every level from its RTL to GDS, the bank first, then a whole sign-off run of each level one after the other (the

@@ -10,8 +10,8 @@ Fill completions come back on the west edge and release the waiting reads.
 The design is built in ASAP7 at 900 MHz as a top level, ``bct_top``, that places one hardened partition, ``bct_bank``,
 four times. Ports, fields, registers and the outcomes where requests meet are given in the
 *Strathspey-BCT interface* note. This specification gives the design behind them, its clocking, floorplan and
-budgets, and the rules that verification and sign-off use. It describes release 1.3, and section `Flush tag`_ says
-what differs in the 1.2 base.
+budgets, and the rules that verification and sign-off use. It describes release 1.5, whose bank carries the MSHR
+stall flag of section `MSHR stall flag`_ on its spare cells. Section `Flush tag`_ says what differs in the 1.2 base.
 
 ==========  ============  ============================  =================  ==============================
 Level       Module        Placed                        Cells (estimate)   SRAMs
@@ -976,6 +976,18 @@ holds as its base layers. It cannot serve:
   stronger than ``BUFx4``) except as a combination of spared kinds;
 - more spares of a kind than the groups within reach hold, or a timing fix by sizing.
 
+Spares in use
+~~~~~~~~~~~~~
+
+A spare that a change list connects is in use from that release on. It is no longer tied, so the spare check takes
+it out of the tie rule and out of the distance bound, and prints the spares that each group has left. The bound then
+holds, unchanged, for every kind that no change has used. For a kind that a change has used, a design cell next to
+that group finds the same kind in the next group, one group spacing further on, so its bound is 80 um in the bank:
+the bound of 45 um plus the 34 um between the groups along the row of macros, rounded up. The rows below the macros
+are 50 um apart, and a used kind there keeps within 80 um as long as one group between two used ones is unused. A
+later change that uses a kind in two neighbouring groups must state a new bound here before it is made. A used spare
+scan flop counts as a flop of its chain.
+
 Utilization
 ~~~~~~~~~~~
 
@@ -983,6 +995,52 @@ Spares count toward the upper bound of utilization at both levels. The bank was 
 leaves 0.43 points (about 78 um2) under 55%, and its spares take 31.49 um2, which gives 54.75%. Only the top's lower
 bound is judged on the design cells alone, so that spares cannot close its miss (50.43% at release 1.3 against
 53 +- 2). The own check prints both figures at each level.
+
+MSHR stall flag
+---------------
+
+Release 1.5 adds bit 8 of MSHR_BUSY in each bank (*Strathspey-BCT interface*, section MSHR stall), made as a
+metal-only change of the routed 1.4 bank on its spare cells. The flag is a register in ``u_credits``,
+``mshr_stall``, set at the edge after a cycle in which the MSHR count ``mshr_count`` is 0 and cleared by the bank's
+reset register ``reset_n``. The count already holds the reservations of lookups in the pipeline, so the flag needs no
+new term from the admission path. It is set from registers alone, one edge late, because the admission decision and
+the top's flush compare are the long paths of the bank and the top, and a metal-only change can neither size nor add
+a cell to mend a setup miss there. The answer takes the flag into bit 8 of ``cfg_out_data`` when the configuration
+station reads MSHR_BUSY, where that bit was 0.
+
+The gates are taken from the groups next to the logic they join: ``c4`` beside the MSHR count (136 um east of the
+configuration station) and ``w0`` beside the station's answer register. The flag runs west on the group's buffer,
+because the flop's own output gave 433 ps of slew at SS over that distance in a first routing, against the limit of
+320 ps.
+
+=================  ==================  ====================================================================
+Spare              Cell                Function
+=================  ==================  ====================================================================
+``spare_c4_12``    ``SDFHx1``          the flag register: D ``mshr_stall_next``, output ``mshr_stall_n``
+                                       (inverted flag), clock on its ``clk`` leaf as placed
+``spare_c4_0``     ``INVx1``           ``mshr_stall`` = NOT ``mshr_stall_n``
+``spare_c4_7``     ``AO32x1``          ``mshr_stall_any`` = (count bits 5:2 zero AND bit 0 zero AND bit 1
+                                       zero) OR ``mshr_stall``, from the nets that the admission term already
+                                       has (``_15315_``, ``_04813_``, ``net4973``)
+``spare_c4_4``     ``AND2x2``          ``mshr_stall_next`` = ``mshr_stall_any`` AND ``reset_n`` (``net1836``)
+``spare_c4_10``    ``BUFx4``           ``mshr_stall_west_n``, the inverted flag driven to ``w0``
+``spare_w0_2``     ``NAND2x2``         ``mshr_stall_read_n`` = NOT (a read here, ``_06449_``, AND register
+                                       0x005, ``_06427_``)
+``spare_w0_3``     ``NOR2x2``          ``mshr_stall_read`` = the read of MSHR_BUSY AND the flag
+``spare_w0_5``     ``OR2x2``           ``mshr_stall_answer`` = the former data of answer bit 8 (``_06521_``)
+                                       OR ``mshr_stall_read``, into the D pin of ``cfg_out_data[8]``
+=================  ==================  ====================================================================
+
+Eight spares of the 240 are used, five of group ``c4`` and three of ``w0``. The change list (``eco/mshr_stall.changes``)
+names each pin and its net: 19 nets change, of which 8 are new, and no cell is added, removed, moved or resized. The
+answer bit is 0 before the change wherever the new term is 1, because a read of MSHR_BUSY without error gives bits
+31:5 as 0, so the OR changes nothing else.
+
+The flag register joins scan chain 3 in metal, after ``u_write_queue.set[6][7]`` and before
+``u_write_queue.set[7][7]``, both on the same ``clk`` leaf within 1 um of it. Its scan input takes the first flop's
+output and its output goes to the second flop's scan input, and its scan enable joins ``net145``, the ``scan_en``
+branch of its neighbours. Chain 3 grows from 1,247 to 1,248 flops, its 393rd place, and gains one inversion, so its
+scan output no longer inverts.
 
 Floorplan
 ---------

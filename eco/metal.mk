@@ -51,7 +51,8 @@ $(METAL_BANK_BUILD)/edited.v: $(METAL_BANK_BUILD)/edit.stamp
 $(METAL_BANK_BUILD)/patched.def $(METAL_BANK_BUILD)/changed_nets.txt: $(METAL_BANK_BUILD)/edited.v
 
 # ROUTING OF THE CHANGED NETS
-# In a scratch session from the patched DEF that holds every other net as special wiring. Only the changed nets'
+# Only after the edited netlist is proved equal to the 1.5 RTL (equiv_edited.pass, tools/metal_equiv.mk). In a
+# scratch session from the patched DEF that holds every other net as special wiring. Only the changed nets'
 # wiring is taken from it, into a copy of the patched DEF.
 METAL_ENV = PLATFORM_DIR=$(KIT) FLOW_THREADS=$(METAL_THREADS)
 
@@ -59,7 +60,8 @@ $(METAL_BANK_BUILD)/route.stamp: $(METAL_BANK_BUILD)/edit.stamp eco/metal_route.
 		flow/lib/kit.tcl FORCE
 	$(call bank_stamp,$(METAL_ENV))
 
-$(METAL_BANK_BUILD)/spliced.def: $(METAL_BANK_BUILD)/route.stamp $(METAL_BANK_BUILD)/edited.v
+$(METAL_BANK_BUILD)/spliced.def: $(METAL_BANK_BUILD)/route.stamp $(METAL_BANK_BUILD)/edited.v \
+		$(METAL_BANK_BUILD)/equiv_edited.pass
 	@mkdir -p $(METAL_LOGS) $(METAL_REPORTS)
 	$(METAL_ENV) PATCHED_DEF=$(METAL_BANK_BUILD)/patched.def CHANGED_NETS=$(METAL_BANK_BUILD)/changed_nets.txt \
 		OUTPUT_DIR=$(METAL_REPORTS) OUTPUT_DEF=$(METAL_BANK_BUILD)/scratch.def \
