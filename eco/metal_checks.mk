@@ -97,3 +97,12 @@ metal-spares-bad:
 # SIGN-OFF STEPS OF RELEASE 1.5
 METAL_SIGNOFF_STEPS := metal-unchanged metal-equiv-final metal-equiv-base metal-flat-timing metal-budgets \
 	metal-own-checks metal-views metal-check-views-sdc metal-model-vs-flat
+
+# LAYOUT PICTURE
+# The 1.5 bank with the spares that the change list uses in red. It reads the layout as it stands.
+.PHONY: metal-layout-image
+metal-layout-image:
+	@mkdir -p $(METAL_DIR)/pictures
+	awk '!/^#/ && $$1 ~ /^spare_/ {print "used", $$1}' $(METAL_CHANGES) | sort -u > $(METAL_DIR)/pictures/bank.txt
+	$(LAYOUT_PICTURE_PYTHON) scripts/layout_pictures.py $(METAL_BANK_BUILD)/6_final.def doc/images/bct_bank_metal.png \
+	  --highlight $(METAL_DIR)/pictures/bank.txt $(foreach lef,$(LAYOUT_PICTURE_LEF) $(CHECK_BANK_LEF),--lef $(lef))

@@ -18,7 +18,7 @@ parser.add_argument("--partition", action="append", default=[], metavar="MASTER=
                     help="hardened partition, outlined and drawn from its own final DEF")
 parser.add_argument("--width", type=int, default=800)
 parser.add_argument("--highlight", metavar="LIST",
-                    help="change list whose added cells are drawn in red, each enlarged by a micron so that it shows")
+                    help="list whose added or used cells are drawn in red, each enlarged by a micron so that it shows")
 args = parser.parse_args()
 
 
@@ -87,7 +87,7 @@ units, die_box, placements = read_def(args.def_file)
 highlighted = set()
 if args.highlight:
     with open(args.highlight) as source:
-        highlighted = {line.split()[1].replace("\\", "") for line in source if line.startswith("added ")}
+        highlighted = {line.split()[1].replace("\\", "") for line in source if line.startswith(("added ", "used "))}
     if not highlighted:
         fail(f"{args.highlight} lists no added cell")
 partitions = {}
