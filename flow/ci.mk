@@ -27,6 +27,10 @@ CI_ECO_GROUPS ?= lock,design,bench,coverage
 signoff-eco: eco-sources
 	$(SIGNOFF) run signoff/bct_top_eco.toml -j $(CI_THREADS) --only $(CI_ECO_GROUPS) --out $(BUILD)/signoff/ci_bct_top_eco
 
+# The release 1.5 bank: its patched RTL and bench, made by make from the patches.
+signoff-stall: stall-sources
+	$(SIGNOFF) run signoff/bct_bank_metal.toml -j $(CI_THREADS) --only $(CI_ECO_GROUPS) --out $(BUILD)/signoff/ci_bct_bank_metal
+
 # EARLY SIGN-OFF
 # The top is judged on its placed design once its flow exists, and on its synthesized netlist until then. The
 # placed top needs the bank's abstract, which the top's sign-off configuration takes from the bank's views.
@@ -104,6 +108,7 @@ bank-check-fault: $(BANK_BUILD)/3_place.def
 # Every step runs, also after a failure, each under a time limit, and the last line counts them. A step that the
 # flow does not have yet is skipped and listed.
 CI_STEPS := bench queue-unit queue-unit-fault signoff-bank signoff-top signoff-eco eco-bench-sim eco-bench-sim-bad \
+	signoff-stall stall-bench-base \
 	bank-place check-placed check-placed-fault \
 	bank-equiv bank-equiv-fault early-bank early-top bank-check bank-check-fault top-check
 
