@@ -17,6 +17,9 @@ METAL_SYNTH_ENV = $(subst SYNTH_FILES='$(BANK_RTL)' SYNTH_LIBRARY_DIRS=rtl,SYNTH
 	SYNTH_LIBRARY_DIRS=$(METAL_RTL_DIR),$(subst SYNTH_OUTPUT=$(BANK_NETLIST),SYNTH_OUTPUT=$(METAL_SYNTH),\
 	$(subst SYNTH_REPORTS=$(BANK_REPORTS)/synth,SYNTH_REPORTS=$(METAL_REPORTS)/synth,$(BANK_SYNTH_ENV))))
 
+# The stages run only in a make that may build layouts: the downstream targets of eco/metal_checks.mk call make with
+# SPARE_LAYOUT_READ_ONLY=1 and the 1.5 bank as BANK_BUILD, where flow.mk holds rules for the same files.
+ifeq ($(SPARE_LAYOUT_READ_ONLY),)
 $(METAL_BANK_BUILD)/synth.stamp: $(STALL_SRC)/patched $(BANK_SDC) tools/synth.tcl tools/tools.mk FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(STALL_SRC)/sources.stamp $(sort $(filter-out FORCE $(STALL_SRC)/patched,$^)); \
@@ -27,6 +30,8 @@ $(METAL_SYNTH): $(METAL_BANK_BUILD)/synth.stamp
 	@mkdir -p $(METAL_LOGS)
 	$(METAL_SYNTH_ENV) $(call synth_run,$(METAL_LOGS)/synth.log) || { tail -n 30 $(METAL_LOGS)/synth.log; false; }
 
+endif
+
 .PHONY: metal-synth
 metal-synth: $(METAL_SYNTH)
 
@@ -35,6 +40,7 @@ metal-synth: $(METAL_SYNTH)
 # but those of the changed nets, which it leaves unrouted.
 METAL_SCRIPTS := scripts/metal_eco.py scripts/metal_splice.py eco/metal_route.tcl eco/metal_final.tcl
 
+ifeq ($(SPARE_LAYOUT_READ_ONLY),)
 $(METAL_BANK_BUILD)/edit.stamp: $(METAL_CHANGES) scripts/metal_eco.py FORCE
 	@$(call spare_inputs,$(METAL_BASE)/6_final.v $(METAL_BASE)/6_final.def)
 	@mkdir -p $(@D)
@@ -101,6 +107,8 @@ $(METAL_BANK_BUILD)/6_final.gds: $(METAL_BANK_BUILD)/gds.stamp $(METAL_BANK_BUIL
 	$(BANK_GDS_ENV) DEF=$(METAL_BANK_BUILD)/6_final.def GDS=$@.part $(LAYOUT_PYTHON) $(BANK_FLOW)/gds.py \
 		> $(METAL_LOGS)/gds.log 2>&1 || { tail -n 20 $(METAL_LOGS)/gds.log; rm -f $@.part; false; }
 	mv $@.part $@
+
+endif
 
 .PHONY: metal-edit metal-route metal-final metal-gds
 metal-edit: $(METAL_BANK_BUILD)/edited.v
