@@ -58,6 +58,23 @@ metal-unchanged: $(METAL_TOP_COPIES) $(METAL_BANK_BUILD)/views/bct_bank.lef
 	done; \
 	if [ $$failed -eq 0 ]; then echo "pass metal-unchanged"; else echo "FAIL metal-unchanged"; false; fi
 
+# HELD WIRES
+# Every line of the 1.5 bank's DEF outside the changed nets must be the 1.4 bank's, and a copy with one held wire
+# lengthened must fail.
+.PHONY: metal-held metal-held-bad
+metal-held:
+	python3 scripts/check_metal_def.py $(METAL_BASE)/6_final.def $(METAL_BANK_BUILD)/6_final.def \
+		--nets $(METAL_BANK_BUILD)/changed_nets.txt
+
+metal-held-bad:
+	@mkdir -p $(METAL_DIR)/bad
+	sed '0,/^      + ROUTED M3 ( 14013 15273 ) ( \* 15435 )/s//      + ROUTED M3 ( 14013 15273 ) ( * 15471 )/' \
+		$(METAL_BANK_BUILD)/6_final.def > $(METAL_DIR)/bad/held.def
+	! cmp -s $(METAL_DIR)/bad/held.def $(METAL_BANK_BUILD)/6_final.def
+	! python3 scripts/check_metal_def.py $(METAL_BASE)/6_final.def $(METAL_DIR)/bad/held.def \
+		--nets $(METAL_BANK_BUILD)/changed_nets.txt
+	@echo "pass metal-held-bad: a held wire lengthened by 36 nm fails the check"
+
 # VIEWS AND DOWNSTREAM STEPS
 metal_as_spare = $(MAKE) --no-print-directory $(1) $(METAL_AS_SPARE)
 
@@ -83,20 +100,22 @@ signoff-run-top-metal:
 metal-spares-bad:
 	@mkdir -p $(METAL_DIR)/bad
 	@failed=0; \
-	for case in no-list:'' plain-bound:'--used $(METAL_CHANGES) --used-bound 45'; do \
-		name=$${case%%:*}; options=$${case#*:}; \
-		if $(CHECK_PYTHON) scripts/check_spares.py $(METAL_BANK_BUILD)/6_final.def --plan spare/bct_bank.spares \
-			$(foreach lef,$(CHECK_CELL_LEF),--lef $(lef)) $$(eval echo $$options) > $(METAL_DIR)/bad/$$name.log 2>&1; then \
-			echo "MISSED $$name: the check passed, see $(METAL_DIR)/bad/$$name.log"; failed=1; \
+	for case in 'no-list:not spare_c4_lo:' 'plain-bound:over 45 um:--used $(METAL_CHANGES) --used-bound 45'; do \
+		name=$${case%%:*}; rest=$${case#*:}; reason=$${rest%%:*}; options=$${rest#*:}; \
+		$(CHECK_PYTHON) scripts/check_spares.py $(METAL_BANK_BUILD)/6_final.def --plan spare/bct_bank.spares \
+			$(foreach lef,$(CHECK_CELL_LEF),--lef $(lef)) $$options > $(METAL_DIR)/bad/$$name.log 2>&1; status=$$?; \
+		if [ $$status -ne 0 ] && grep -q "$$reason" $(METAL_DIR)/bad/$$name.log; then \
+			echo "caught $$name: $$(grep -m1 "$$reason" $(METAL_DIR)/bad/$$name.log)"; \
 		else \
-			echo "caught $$name: $$(grep -m1 -E '^(kind|spare_|FAIL)' $(METAL_DIR)/bad/$$name.log)"; \
+			echo "MISSED $$name: exit $$status, see $(METAL_DIR)/bad/$$name.log"; failed=1; \
 		fi; \
 	done; \
 	exit $$failed
 
 # SIGN-OFF STEPS OF RELEASE 1.5
-METAL_SIGNOFF_STEPS := metal-unchanged metal-equiv-final metal-equiv-base metal-flat-timing metal-budgets \
-	metal-own-checks metal-views metal-check-views-sdc metal-model-vs-flat
+METAL_SIGNOFF_STEPS := metal-unchanged metal-held metal-held-bad metal-equiv-final metal-equiv-base \
+	metal-equiv-points-bad metal-flat-timing metal-budgets metal-own-checks metal-spares-bad metal-views \
+	metal-check-views-sdc metal-model-vs-flat
 
 # LAYOUT PICTURE
 # The 1.5 bank with the spares that the change list uses in red. It reads the layout as it stands.
