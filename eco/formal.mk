@@ -14,3 +14,15 @@ eco-formal: $(ECO_SRC)/patched
 eco-formal-fill-queue: $(ECO_SRC)/patched
 	$(MAKE) --no-print-directory formal-fill-queue FILL_QUEUE_DIR=$(ECO_FORMAL_DIR)/fill_queue \
 	  FILL_QUEUE_RTL=$(ECO_SRC)/rtl FILL_QUEUE_CUTS=w:u_top.flush_tag
+
+# PROOFS ON THE RELEASE 1.5 RTL
+# The bank's proofs (its surviving mutants 18, 28 and 107, the lemmas they rest on and the faults that show each
+# setup can fail), run on the bank of release 1.5, which sign-off's mutant draw on the 1.5 RTL leaves with the same
+# three survivors.
+STALL_FORMAL_DIR = $(BUILD)/stall/formal
+STALL_FORMAL_PROOFS = $(filter bank%,$(shell python3 tests/formal/proofs.py --list))
+
+.PHONY: stall-formal
+
+stall-formal: $(BUILD)/stall/src/patched
+	python3 tests/formal/proofs.py --build $(STALL_FORMAL_DIR) --rtl $(STALL_SRC)/rtl --patched --stall $(STALL_FORMAL_PROOFS)

@@ -5,7 +5,7 @@ design = "eco/top_design.json"
 # top, and its GDS and the bank's views are new.
 [files]
 synth = "build/bct_top_eco/synth.v"
-def = "build/bct_top_spare/6_final.def"
+def = "build/bct_top_metal/6_final.def"
 gds = "build/bct_top_metal/6_final.gds"
 
 [[mode]]

@@ -65,6 +65,11 @@ PATCHED_LINES = {
     93: 116,
 }
 
+# Lines that differ in the bank's RTL of release 1.5 (eco/mshr_stall.patch adds a wire above this one).
+STALL_LINES = {
+    6: 193,
+}
+
 # Copies that only pass the parameter down to a mutable child.
 CHILDREN = {
     "rtl/bct_bank.v": [
@@ -81,7 +86,7 @@ def source_file(root, rtl, path):
     return root / path
 
 
-def mutable_copy(root, path, rtl=None, patched=False):
+def mutable_copy(root, path, rtl=None, patched=False, stall=False):
     source = source_file(root, rtl, path)
     text = source.read_text()
     lines = text.split("\n")
@@ -90,6 +95,8 @@ def mutable_copy(root, path, rtl=None, patched=False):
             continue
         if patched:
             line = PATCHED_LINES.get(number, line)
+        if stall:
+            line = STALL_LINES.get(number, line)
         if lines[line - 1].count(old) != 1:
             sys.exit(f"{path}:{line}: expected '{old}' once for mutant {number}, found: {lines[line - 1].strip()}")
         lines[line - 1] = lines[line - 1].replace(old, new)
@@ -118,6 +125,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--rtl", help="folder read in place of rtl/")
     parser.add_argument("--patched", action="store_true", help="the folder holds the patched RTL of release 1.3")
+    parser.add_argument("--stall", action="store_true", help="the folder also holds the bank's RTL of release 1.5")
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
     root = pathlib.Path(args.root)
@@ -126,7 +134,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     for path in args.files:
         stem = pathlib.Path(path).stem
-        (out / f"{stem}_mutable.v").write_text(mutable_copy(root, path, rtl, args.patched))
+        (out / f"{stem}_mutable.v").write_text(mutable_copy(root, path, rtl, args.patched, args.stall))
 
 
 if __name__ == "__main__":

@@ -506,10 +506,13 @@ def main():
     parser.add_argument("--attempts", action="store_true", help="run the setups that are known not to finish")
     parser.add_argument("--rtl", help="folder read in place of rtl/")
     parser.add_argument("--patched", action="store_true", help="the folder holds the patched RTL of release 1.3")
+    parser.add_argument("--stall", action="store_true", help="the folder also holds the bank's RTL of release 1.5")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     if args.patched and not args.rtl:
         parser.error("--patched needs --rtl")
+    if args.stall and not args.patched:
+        parser.error("--stall needs --patched")
     if args.rtl:
         SETTINGS["rtl"] = pathlib.Path(args.rtl).resolve()
     if args.patched:
@@ -526,6 +529,8 @@ def main():
         generate += ["--rtl", str(SETTINGS["rtl"])]
     if args.patched:
         generate.append("--patched")
+    if args.stall:
+        generate.append("--stall")
     subprocess.run(generate + GENERATED, check=True)
     failed = 0
     lines = []
