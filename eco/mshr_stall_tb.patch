@@ -209,7 +209,7 @@
      end
      check_register(6, 0, reads_total, $sformatf("READS %s", when));
      check_register(6, 1, answers_total, $sformatf("ANSWERS %s", when));
-@@ -4673,6 +4817,139 @@
+@@ -4673,6 +4817,163 @@
      check_counters("after the write queue rounds");
    endtask
  
@@ -312,6 +312,30 @@
 +    stall_expect_all(stalled, 9'h100, 9'h000, "after the fills");
 +    check_counters("after the MSHR file was full");
 +
++    // OTHER RESOURCES FULL
++    // Admission in the second bank stalls for hit credits and then for waiter entries, with at most one MSHR entry in
++    // use, and its flag must stay clear.
++    begin
++      logic [36:0] block;
++      block = block_at(5, second, 90);
++      void'(offer(5, block, 8'hFF, 3'd0));
++      wait_idle(2000, "MSHR stall, warming a block");
++      hit_force_low = 1'b1;
++      for (int item = 0; item < 3 * HIT_CREDITS; item++) void'(offer(5, block, 8'hFF, 3'd0));
++      wait_cycles(100);
++      stall_expect(second, 9'h000, "with its hit credits spent");
++      hit_force_low = 1'b0;
++      wait_idle(2000, "MSHR stall, hit credits");
++      block = block_at(5, second, 91);
++      hold_block[{10'd5, block}] = 1'b1;
++      for (int item = 0; item < 80; item++) void'(offer(5, block, 8'hFF, 3'd0));
++      wait_cycles(300);
++      stall_expect(second, 9'h001, "with its waiter store full");
++      release_block({10'd5, block});
++      wait_idle(3000, "MSHR stall, waiter store");
++      stall_expect_all(stalled, 9'h100, 9'h000, "after the other resources were full");
++    end
++
 +    // RING RESET ALONE, WITH THE FILE FULL AGAIN
 +    stall_misses(stalled, mshr_entries, 80);
 +    ring_reset_pulse();
@@ -349,7 +373,7 @@
    // BENCH STATE
    // Every variable that a scenario reads or changes starts as at time 0, so that a scenario behaves the same
    // alone and after others.
-@@ -4804,6 +5081,11 @@
+@@ -4804,6 +5105,11 @@
      fill_drops_slack = 0;
      for (int kind = 0; kind < 6; kind++) kind_count[kind] = 0;
      mshr_entries = 0;
@@ -361,7 +385,7 @@
      window_open = 1'b0;
      window_first = 0;
      window_last = 0;
-@@ -4839,6 +5121,7 @@
+@@ -4839,6 +5145,7 @@
      block_serial = 1;
      label_serial = 1;
      pool.delete();
@@ -369,7 +393,7 @@
      traffic_on = 1'b0;
      traffic_fresh_percent = 5;
      traffic_write_percent = 35;
-@@ -4910,6 +5193,7 @@
+@@ -4910,6 +5217,7 @@
        "ring_trip": run_ring_trip();
        "waiter_edges": run_waiter_edges();
        "write_queue_depth": run_write_queue_depth();
@@ -377,7 +401,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
    endtask
-@@ -4953,6 +5237,7 @@
+@@ -4953,6 +5261,7 @@
        $display("NOTE %0d lookups: %0d HIT, %0d WRITE, %0d RELEASED, %0d RETRY, %0d BYPASS, %0d ERROR; %0d READs, %0d fill answers",
                 sequence_counter, kind_count[0], kind_count[1], kind_count[2], kind_count[3], kind_count[4], kind_count[5],
                 reads_total, answers_total);

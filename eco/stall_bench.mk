@@ -128,3 +128,81 @@ stall-gates: $(STALL_SRC)/patched $(STALL_CELL_DIR)/cells.stamp
 stall-gates-base: $(STALL_SRC)/patched $(STALL_CELL_DIR)/cells.stamp
 	$(call stall_gate_run,$(STALL_BASE_NETLIST),$(STALL_GATES_BASE_DIR))
 	$(call stall_expect_failure,$(STALL_GATES_BASE_DIR)/$(STALL_RUN).log,$(STALL_BASE_NETLIST))
+
+# COVERAGE OF THE PATCHED BANK MODULES
+# Line and branch coverage of the modules that the 1.5 patch changes, over stall-bench's runs on the 1.5 RTL, in
+# u_bank0 as sign-off judges the bank and over all four banks. A branch is an arm of an if or case. An excluded line
+# is given to the script with its reason and printed with it.
+STALL_COVERAGE_DIR = $(BUILD)/stall/coverage
+STALL_COVERAGE_MODULES := bct_bank_credits bct_bank_config bct_bank
+STALL_COVERAGE_EXCLUDE :=
+
+$(STALL_COVERAGE_DIR)/obj/bench: $(STALL_SRC)/patched $(ECO_MODEL_FILES)
+	$(call stall_verilate,--coverage-line $(STALL_RTL_FILES),$(STALL_COVERAGE_DIR))
+
+.PHONY: stall-coverage
+
+stall-coverage: $(STALL_COVERAGE_DIR)/obj/bench scripts/bench_coverage.py
+	@rm -f $(STALL_COVERAGE_DIR)/*.dat
+	@for run in $(BENCH_RUNS) $(STALL_RUN); do \
+	  name=$$(echo $$run | tr ':' '_'); \
+	  $(STALL_COVERAGE_DIR)/obj/bench +test=$$run +period_ns=$(BENCH_PERIOD_NS) \
+	    +verilator+coverage+file+$(STALL_COVERAGE_DIR)/$$name.dat > $(STALL_COVERAGE_DIR)/$$name.log 2>&1; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(STALL_COVERAGE_DIR)/$$name.log | tail -1)" != "BENCH PASS" ] || \
+	     [ ! -s $(STALL_COVERAGE_DIR)/$$name.dat ]; then \
+	    echo "FAIL $$run, see $(STALL_COVERAGE_DIR)/$$name.log"; exit 1; \
+	  fi; \
+	done
+	@verilator_coverage --write $(STALL_COVERAGE_DIR)/merged.dat $(STALL_COVERAGE_DIR)/*.dat
+	@echo "u_bank0:"
+	@python3 scripts/bench_coverage.py $(STALL_COVERAGE_DIR)/merged.dat $(addprefix --module ,$(STALL_COVERAGE_MODULES)) \
+	  --instance bct_top_tb.dut.u_bank0 $(addprefix --exclude ,$(STALL_COVERAGE_EXCLUDE))
+	@echo "all four banks:"
+	@python3 scripts/bench_coverage.py $(STALL_COVERAGE_DIR)/merged.dat $(addprefix --module ,$(STALL_COVERAGE_MODULES)) \
+	  $(addprefix --exclude ,$(STALL_COVERAGE_EXCLUDE))
+
+# FAULTS IN THE FLAG
+# Each fault is put into a copy of the 1.5 RTL, and the stall run in the four-state simulator must fail on it.
+STALL_FAULT_DIR = $(BUILD)/stall/faults
+STALL_FAULTS := never_set set_at_one set_on_any_stall no_clear not_sticky bit_moved write_taken
+STALL_FAULT_FILE_never_set := bct_bank_credits.v
+STALL_FAULT_EDIT_never_set := s/end else if (mshr_count == 6'd0) begin/end else if (1'b0) begin/
+STALL_FAULT_FILE_set_at_one := bct_bank_credits.v
+STALL_FAULT_EDIT_set_at_one := s/end else if (mshr_count == 6'd0) begin/end else if (mshr_count <= 6'd1) begin/
+STALL_FAULT_FILE_set_on_any_stall := bct_bank_credits.v
+STALL_FAULT_EDIT_set_on_any_stall := s/end else if (mshr_count == 6'd0) begin/end else if (!admit_room) begin/
+STALL_FAULT_FILE_no_clear := bct_bank_credits.v
+STALL_FAULT_EDIT_no_clear := s/^      mshr_stall <= 1'b0;/      mshr_stall <= mshr_stall;/
+STALL_FAULT_FILE_not_sticky := bct_bank_credits.v
+STALL_FAULT_EDIT_not_sticky := s/^      mshr_stall <= 1'b1;/      mshr_stall <= 1'b1;\n    end else begin\n      mshr_stall <= 1'b0;/
+STALL_FAULT_FILE_bit_moved := bct_bank_config.v
+STALL_FAULT_EDIT_bit_moved := s/{23'd0, mshr_stall, 3'd0, mshr_busy}/{24'd0, mshr_stall, 2'd0, mshr_busy}/
+STALL_FAULT_FILE_write_taken := bct_bank_config.v
+STALL_FAULT_EDIT_write_taken := /MSHR_BUSY: begin/,/end/ s/error = frame_write;/error = 1'b0;/
+
+# $(call stall_fault,NAME)
+define stall_fault
+	mkdir -p $(STALL_FAULT_DIR)/$(1) && rm -rf $(STALL_FAULT_DIR)/$(1)/rtl && cp -r $(STALL_SRC)/rtl $(STALL_FAULT_DIR)/$(1)/rtl; \
+	sed -i "$(STALL_FAULT_EDIT_$(1))" $(STALL_FAULT_DIR)/$(1)/rtl/$(STALL_FAULT_FILE_$(1)); \
+	if cmp -s $(STALL_SRC)/rtl/$(STALL_FAULT_FILE_$(1)) $(STALL_FAULT_DIR)/$(1)/rtl/$(STALL_FAULT_FILE_$(1)); then \
+	  echo "FAIL $(1): the edit changed nothing in $(STALL_FAULT_FILE_$(1))"; failed=$$((failed + 1)); \
+	else \
+	  printf '%s\n' --timescale 1ns/1ps $(patsubst $(STALL_SRC)/%,$(STALL_FAULT_DIR)/$(1)/%,$(STALL_RTL_FILES)) \
+	    $(ECO_MODEL_FILES) $(STALL_BENCH_SOURCE) > $(STALL_FAULT_DIR)/$(1)/bench.f; \
+	  $(call sim_run,$(STALL_FAULT_DIR)/$(1)/bench.f,$(BENCH_TOP),1,$(STALL_SIM_THREADS)) +test=$(STALL_RUN) \
+	    +period_ns=$(BENCH_PERIOD_NS) > $(STALL_FAULT_DIR)/$(1)/run.log 2>&1; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(STALL_FAULT_DIR)/$(1)/run.log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "FAIL $(1): the stall run passes, see $(STALL_FAULT_DIR)/$(1)/run.log"; failed=$$((failed + 1)); \
+	  else \
+	    echo "pass $(1): $$(grep -m 1 'BENCH ERROR' $(STALL_FAULT_DIR)/$(1)/run.log | sed 's/^BENCH ERROR at [0-9]* //')"; \
+	  fi; \
+	fi;
+endef
+
+.PHONY: stall-faults
+
+stall-faults: $(STALL_SRC)/patched
+	@failed=0; \
+	$(foreach fault,$(STALL_FAULTS),$(call stall_fault,$(fault))) \
+	echo "$(words $(STALL_FAULTS)) faults, $$failed not caught"; \
+	[ $$failed -eq 0 ]
