@@ -34,7 +34,7 @@
    endfunction
  
    function automatic void core_reset_settled();
-@@ -1093,6 +1113,112 @@
+@@ -1093,6 +1113,128 @@
      end
    endfunction
  
@@ -105,7 +105,7 @@
 +    bit          expect_clear;
 +    int unsigned last_edge;
 +    last_edge = clk_edges;
-+    name = busy_read_name != "" ? busy_read_name : $sformatf("bank %0d MSHR_BUSY", bank);
++    name = busy_read_label != "" ? busy_read_label : $sformatf("bank %0d MSHR_BUSY", bank);
 +    busy_reads++;
 +    if (value[31:9] != '0 || value[7:5] != '0) fail($sformatf("%s reads 0x%0h, with bits 31:9 or 7:5 set", name, value));
 +    if (busy_low > busy_high) begin
@@ -144,10 +144,26 @@
 +    end
 +  endfunction
 +
++  // The ring master hands each read to this process, which checks it in the same time step. Called from the ring
++  // access itself, the check would be copied into each of the several hundred places where Verilator inlines that
++  // task, which made the bench's C++ half as large again. A caller that looks at the check's outcome waits for it.
++  event        busy_read_done;
++  int unsigned busy_read_serial = 0;
++  int unsigned busy_check_serial = 0;
++  int          busy_read_bank = 0;
++  logic [31:0] busy_read_value = '0;
++  int unsigned busy_read_first = 0;
++  string       busy_read_label = "";
++
++  always @(busy_read_done) begin
++    check_mshr_busy(busy_read_bank, busy_read_value, busy_read_first);
++    busy_check_serial = busy_read_serial;
++  end
++
    // RESET SYNCHRONIZERS OF THE FLUSH TAG
    // Both resets reach the tag through two-flop synchronizers clocked by clk. A history of four edges
    // takes in whether both outputs are low, and the tag clears at the edge after four such edges.
-@@ -1271,6 +1397,7 @@
+@@ -1271,6 +1413,7 @@
          accept_lookup();
        end
      end
@@ -155,7 +171,7 @@
  
      // LOOKUP DRIVER
      if (!lk_valid || lk_ready === 1'b1) begin
-@@ -1453,6 +1580,8 @@
+@@ -1453,6 +1596,8 @@
    task automatic ring_request(input bit write, input logic [15:0] address, input logic [31:0] data, output int status,
                                output logic [31:0] read_data, input int unsigned at_edge = 0);
      int waited;
@@ -164,7 +180,7 @@
      waited = 0;
      while (ring_open) @(posedge ring_clk);
      if (at_edge == 0) @(negedge ring_clk);
-@@ -1463,6 +1592,12 @@
+@@ -1463,6 +1608,12 @@
        ring_busy_address = address;
        ring_busy_address_armed = 1'b1;
      end
@@ -177,16 +193,23 @@
      ring_in_valid = 1'b1;
      ring_in_data = {write ? 2'd1 : 2'd0, 6'd1, address, write ? data : 32'd0};
      ring_open = 1'b1;
-@@ -1485,6 +1620,8 @@
+@@ -1485,6 +1636,15 @@
      else if (ring_response[31:0] == 32'd1) status = RING_REFUSED;
      else if (ring_response[31:0] == 32'd2) status = RING_BUSY;
      else status = RING_OTHER;
-+    if (busy_request && status == RING_OK) check_mshr_busy(busy_window_bank, read_data, first_edge);
++    if (busy_request && status == RING_OK) begin
++      busy_read_bank = busy_window_bank;
++      busy_read_value = read_data;
++      busy_read_first = first_edge;
++      busy_read_label = busy_read_name;
++      busy_read_serial++;
++      -> busy_read_done;
++    end
 +    busy_window = 1'b0;
    endtask
  
    function automatic string status_name(int status);
-@@ -1681,6 +1818,13 @@
+@@ -1681,6 +1841,13 @@
      set_volume(9, 1'b1, 1'b0, 10'd0, RING_OK);
    endtask
  
@@ -200,7 +223,7 @@
    task automatic check_counters(input string when);
      check_register(1, 12'h400, lookups_total, $sformatf("LOOKUPS %s", when));
      check_register(1, 12'h401, fill_drops, $sformatf("FILL_DROPS %s", when));
-@@ -1690,7 +1834,7 @@
+@@ -1690,7 +1857,7 @@
        check_register(2 + bank, 2, bank_misses[bank], $sformatf("bank %0d MISSES %s", bank, when));
        check_register(2 + bank, 3, bank_retries[bank], $sformatf("bank %0d RETRIES %s", bank, when));
        check_register(2 + bank, 4, bank_stale[bank], $sformatf("bank %0d STALE %s", bank, when));
@@ -209,7 +232,7 @@
      end
      check_register(6, 0, reads_total, $sformatf("READS %s", when));
      check_register(6, 1, answers_total, $sformatf("ANSWERS %s", when));
-@@ -4673,6 +4817,163 @@
+@@ -4673,6 +4840,164 @@
      check_counters("after the write queue rounds");
    endtask
  
@@ -256,6 +279,7 @@
 +    either_before = busy_reads_either;
 +    busy_read_name = $sformatf("bank %0d MSHR_BUSY %s", bank, when);
 +    read_register(2 + bank, 5, value);
++    wait (busy_check_serial == busy_read_serial);
 +    busy_read_name = "";
 +    if (busy_reads_either != either_before)
 +      fail($sformatf("bank %0d MSHR_BUSY %s: the stall model allowed either value of bit 8 (bench fault)", bank, when));
@@ -373,7 +397,7 @@
    // BENCH STATE
    // Every variable that a scenario reads or changes starts as at time 0, so that a scenario behaves the same
    // alone and after others.
-@@ -4804,6 +5105,11 @@
+@@ -4804,6 +5129,11 @@
      fill_drops_slack = 0;
      for (int kind = 0; kind < 6; kind++) kind_count[kind] = 0;
      mshr_entries = 0;
@@ -385,7 +409,7 @@
      window_open = 1'b0;
      window_first = 0;
      window_last = 0;
-@@ -4839,6 +5145,7 @@
+@@ -4839,6 +5169,7 @@
      block_serial = 1;
      label_serial = 1;
      pool.delete();
@@ -393,7 +417,7 @@
      traffic_on = 1'b0;
      traffic_fresh_percent = 5;
      traffic_write_percent = 35;
-@@ -4910,6 +5217,7 @@
+@@ -4910,6 +5241,7 @@
        "ring_trip": run_ring_trip();
        "waiter_edges": run_waiter_edges();
        "write_queue_depth": run_write_queue_depth();
@@ -401,7 +425,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
    endtask
-@@ -4953,6 +5261,7 @@
+@@ -4953,6 +5285,7 @@
        $display("NOTE %0d lookups: %0d HIT, %0d WRITE, %0d RELEASED, %0d RETRY, %0d BYPASS, %0d ERROR; %0d READs, %0d fill answers",
                 sequence_counter, kind_count[0], kind_count[1], kind_count[2], kind_count[3], kind_count[4], kind_count[5],
                 reads_total, answers_total);
