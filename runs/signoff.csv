@@ -141,6 +141,35 @@ bct_top_eco,setup_slack_ns,0.022917
 bct_top_eco,synth_cells,16176
 bct_top_eco,timed_endpoints,34678
 bct_top_eco,wire_length_um,265977
+bct_top_metal,bench_cycles,2048
+bct_top_metal,bench_hit_latency_bank0_cycles,11
+bct_top_metal,bench_hit_latency_bank1_cycles,11
+bct_top_metal,bench_hit_latency_bank2_cycles,11
+bct_top_metal,bench_hit_latency_bank3_cycles,11
+bct_top_metal,bench_hit_latency_cycles,11
+bct_top_metal,bench_lookups_per_cycle,1
+bct_top_metal,bench_mixed_lookups_per_cycle,0.898
+bct_top_metal,bench_queue_full_bank_lookups_per_cycle,0.694
+bct_top_metal,bench_queue_full_credit_bound_per_cycle,0.727
+bct_top_metal,bench_queue_full_hit_backlog,8
+bct_top_metal,bench_queue_full_hit_round_trip_cycles,11
+bct_top_metal,bench_queue_full_miss_burst,4
+bct_top_metal,bench_queue_full_miss_round_trip_cycles,5
+bct_top_metal,bench_workload_end_ns,3870
+bct_top_metal,bench_workload_start_ns,1593
+bct_top_metal,cell_area_um2,4397.09
+bct_top_metal,core_area_um2,84811.2
+bct_top_metal,die_area_um2,84811.2
+bct_top_metal,excepted_endpoints,395
+bct_top_metal,exceptions,10
+bct_top_metal,hold_slack_ns,0.010869
+bct_top_metal,max_delays_ns,5.211
+bct_top_metal,period_ns,1.111
+bct_top_metal,power_mw,241.64
+bct_top_metal,setup_slack_ns,0.022378
+bct_top_metal,synth_cells,16176
+bct_top_metal,timed_endpoints,34678
+bct_top_metal,wire_length_um,266223
 bct_top_spare,bench_cycles,2048
 bct_top_spare,bench_hit_latency_bank0_cycles,11
 bct_top_spare,bench_hit_latency_bank1_cycles,11
