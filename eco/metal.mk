@@ -60,16 +60,20 @@ $(METAL_BANK_BUILD)/patched.def $(METAL_BANK_BUILD)/changed_nets.txt: $(METAL_BA
 # Only after the edited netlist is proved equal to the 1.5 RTL (equiv_edited.pass, tools/metal_equiv.mk). In a
 # scratch session from the patched DEF that holds every other net as special wiring. Only the changed nets'
 # wiring is taken from it, into a copy of the patched DEF.
+# The changed nets route up to M5. The flow's deck fails every V5 on a horizontal M6 (V5.M6.AUX.2, whose check takes M6
+# as vertical), and a first routing up to M6 added 36 such markers that the 1.4 bank lacks.
+METAL_ROUTE_LAYERS := M2-M5
 METAL_ENV = PLATFORM_DIR=$(KIT) FLOW_THREADS=$(METAL_THREADS)
 
 $(METAL_BANK_BUILD)/route.stamp: $(METAL_BANK_BUILD)/edit.stamp eco/metal_route.tcl scripts/metal_splice.py \
 		flow/lib/kit.tcl FORCE
-	$(call bank_stamp,$(METAL_ENV))
+	$(call bank_stamp,$(METAL_ENV) $(METAL_ROUTE_LAYERS))
 
 $(METAL_BANK_BUILD)/spliced.def: $(METAL_BANK_BUILD)/route.stamp $(METAL_BANK_BUILD)/edited.v \
 		$(METAL_BANK_BUILD)/equiv_edited.pass
 	@mkdir -p $(METAL_LOGS) $(METAL_REPORTS)
-	$(METAL_ENV) PATCHED_DEF=$(METAL_BANK_BUILD)/patched.def CHANGED_NETS=$(METAL_BANK_BUILD)/changed_nets.txt \
+	$(METAL_ENV) ROUTE_LAYERS=$(METAL_ROUTE_LAYERS) PATCHED_DEF=$(METAL_BANK_BUILD)/patched.def \
+		CHANGED_NETS=$(METAL_BANK_BUILD)/changed_nets.txt \
 		OUTPUT_DIR=$(METAL_REPORTS) OUTPUT_DEF=$(METAL_BANK_BUILD)/scratch.def \
 		$(call pnr_run,eco/metal_route.tcl,$(METAL_LOGS)/route.log,$(METAL_THREADS))
 	@grep -E '^\[INFO DRT-0199\]' $(METAL_LOGS)/route.log | head -n -1 | tail -n 1 | grep -q 'violations = 0\.' || \

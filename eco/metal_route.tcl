@@ -8,7 +8,7 @@ set_thread_count $::env(FLOW_THREADS)
 read_kit_lef {fakeram_256x64 fakeram7_64x28}
 read_def $::env(PATCHED_DEF)
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M6
+set_routing_layers -signal $::env(ROUTE_LAYERS)
 
 set channel [open $::env(CHANGED_NETS)]
 set changed [dict create]
