@@ -130,17 +130,20 @@ stall-gates-base: $(STALL_SRC)/patched $(STALL_CELL_DIR)/cells.stamp
 	$(call stall_expect_failure,$(STALL_GATES_BASE_DIR)/$(STALL_RUN).log,$(STALL_BASE_NETLIST))
 
 # COVERAGE OF THE PATCHED BANK MODULES
-# Line and branch coverage of the modules that the 1.5 patch changes, over stall-bench's runs on the 1.5 RTL, in
-# u_bank0 as sign-off judges the bank and over all four banks. A branch is an arm of an if or case. An excluded line
-# is given to the script with its reason and printed with it.
+# Line and branch coverage of the modules that the 1.5 patch changes, over stall-bench's runs on the 1.5 RTL. Verilator
+# counts a line point for each block of statements and a branch point for each arm of an if or case, the arm without
+# statements included, and merges the four banks. An excluded line is given to the script as MODULE:LINE:REASON and
+# printed with its reason.
 STALL_COVERAGE_DIR = $(BUILD)/stall/coverage
 STALL_COVERAGE_MODULES := bct_bank_credits bct_bank_config bct_bank
 STALL_COVERAGE_EXCLUDE :=
+STALL_COVERAGE_REPORT = python3 scripts/bench_coverage.py $(addprefix --module ,$(STALL_COVERAGE_MODULES)) \
+	$(addprefix --exclude ,$(STALL_COVERAGE_EXCLUDE))
 
 $(STALL_COVERAGE_DIR)/obj/bench: $(STALL_SRC)/patched $(ECO_MODEL_FILES)
 	$(call stall_verilate,--coverage-line $(STALL_RTL_FILES),$(STALL_COVERAGE_DIR))
 
-.PHONY: stall-coverage
+.PHONY: stall-coverage stall-coverage-bad
 
 stall-coverage: $(STALL_COVERAGE_DIR)/obj/bench scripts/bench_coverage.py
 	@rm -f $(STALL_COVERAGE_DIR)/*.dat
@@ -154,12 +157,18 @@ stall-coverage: $(STALL_COVERAGE_DIR)/obj/bench scripts/bench_coverage.py
 	  fi; \
 	done
 	@verilator_coverage --write $(STALL_COVERAGE_DIR)/merged.dat $(STALL_COVERAGE_DIR)/*.dat
-	@echo "u_bank0:"
-	@python3 scripts/bench_coverage.py $(STALL_COVERAGE_DIR)/merged.dat $(addprefix --module ,$(STALL_COVERAGE_MODULES)) \
-	  --instance bct_top_tb.dut.u_bank0 $(addprefix --exclude ,$(STALL_COVERAGE_EXCLUDE))
-	@echo "all four banks:"
-	@python3 scripts/bench_coverage.py $(STALL_COVERAGE_DIR)/merged.dat $(addprefix --module ,$(STALL_COVERAGE_MODULES)) \
-	  $(addprefix --exclude ,$(STALL_COVERAGE_EXCLUDE))
+	@echo "coverage of $(words $(BENCH_RUNS) $(STALL_RUN)) runs on the 1.5 RTL:"
+	@$(STALL_COVERAGE_REPORT) $(STALL_COVERAGE_DIR)/merged.dat
+
+# The latency run alone never fills an MSHR file, so the report must fail on it.
+stall-coverage-bad: $(STALL_COVERAGE_DIR)/obj/bench scripts/bench_coverage.py
+	@$(STALL_COVERAGE_DIR)/obj/bench +test=latency +period_ns=$(BENCH_PERIOD_NS) \
+	  +verilator+coverage+file+$(STALL_COVERAGE_DIR)/bad_latency.cov > $(STALL_COVERAGE_DIR)/bad_latency.log 2>&1
+	@if $(STALL_COVERAGE_REPORT) $(STALL_COVERAGE_DIR)/bad_latency.cov; then \
+	  echo "FAIL: the coverage report passes on the latency run alone"; exit 1; \
+	else \
+	  echo "pass: the coverage report fails on the latency run alone"; \
+	fi
 
 # FAULTS IN THE FLAG
 # Each fault is put into a copy of the 1.5 RTL, and the stall run in the four-state simulator must fail on it.
