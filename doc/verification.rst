@@ -1439,6 +1439,194 @@ Limits of the release 1.3 checks
 * The proof attempts that did not finish at release 1.2 and the bank's proofs were not run again. The bank is
   unchanged by the ECO.
 
+Release 1.5 checks
+------------------
+
+Release 1.5 adds the MSHR stall flag, bit 8 of MSHR_BUSY, to each bank (*Strathspey-BCT interface*, section MSHR
+stall). The RTL change is ``eco/mshr_stall.patch``, and the bench change is ``eco/mshr_stall_tb.patch``, which goes on
+top of ``eco/tb.patch``. Make applies both to a copy of the release 1.3 sources under ``$(BUILD)/stall/src``
+(``make stall-sources``). The bench in ``tb/`` and the 1.3 patches stay as they are.
+
+Model of MSHR_BUSY
+~~~~~~~~~~~~~~~~~~
+
+Every read of MSHR_BUSY in every run goes through the reference model, the idle reads of ``check_counters`` included.
+Before release 1.5 those reads expected 0. Now a bank whose file was full reads bit 8 as 1 until the next core reset.
+A read is sampled in the core at some edge between the ring request and its response, so the model takes what the
+ports allow over that time.
+
+The ports show when every entry of a bank is in use, but not when lookups in its pipeline hold the last free entries.
+We bound the count of entries in use and reserved from both sides:
+
+* An entry is in use at least from its READ until its fill answer is accepted, so the READs outstanding are a floor.
+* A busy entry keeps at least one waiter whose descriptor has not been accepted on ``hit_*``, and a reservation
+  belongs to a lookup between the bank input and the MSHR stage. Entries in use and reserved together are therefore
+  at most the bank's lookups in flight.
+* Entries in use are at most the distinct blocks that the bank's reads in flight may fill (reads whose allowed kinds
+  include RELEASED).
+* Reservations are at most 5, the lookups from the bank input register (t+3) to the MSHR stage (t+7) in the table of
+  the *Strathspey-BCT specification*, section Pipeline and hit latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Expected
+   * - bits 31:9, 7:5
+     - 0
+   * - bits 4:0
+     - from the fewest READs outstanding to the most entries that can be in use, both taken over the read's time
+   * - bit 8 is 1
+     - when the bank had ``MSHR_ENTRIES`` READs outstanding at one edge before the request, or an earlier read
+       returned 1, since the last core reset
+   * - bit 8 is 0
+     - when at no edge up to the response, since the last core reset or since the request of an earlier read that
+       returned 0, both the bank's lookups in flight and its fillable blocks plus 5 reached ``MSHR_ENTRIES``
+   * - either value
+     - otherwise, and the bench prints a NOTE with the cycles in which the file may have been full
+
+The scenario's own reads must all fall in the first two cases, and it fails when the model allows either value. A
+check in the model fails as a bench fault when more READs are outstanding than its upper bound allows.
+
+MSHR stall run
+~~~~~~~~~~~~~~
+
+``+test=mshr_stall`` runs one scenario of about 14,200 ``clk`` cycles. Its first bank is bank ``seed - 1`` modulo 4
+(bank 0 for the default seed), and its second one of the other three. Every step reads MSHR_BUSY of all four banks
+and states the value that each must give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
+
+   * - Row of the interface's table
+     - Step
+     - Values read
+   * - after both resets together (power-up)
+     - the run's own start
+     - 0x000 in every bank
+   * - the edge after a cycle with no free entry
+     - three misses held in each other bank, then seven in the first bank (no flag yet), then the eighth with no
+       lookup behind it, so that the count alone sets the flag, and a ninth read that must wait 100 cycles without an
+       answer
+     - 0x007, then 0x108, with 0x003 in the other banks
+   * - (bit 8 set only for want of an MSHR entry)
+     - the second bank's hit credits spent with ``hit_ready`` low, then its waiter store filled by 80 reads of one
+       held block
+     - 0x000, then 0x001
+   * - a write to MSHR_BUSY
+     - 0 written to the first bank and 0x1FF to the second, both answered with error code 1
+     - unchanged
+   * - kept after the fills
+     - the held fills let go, the run idle, the counters read
+     - 0x100 in the first bank
+   * - ``ring_rst_n`` alone
+     - the first bank's file full again, then a ring reset
+     - 0x108, the others 0x000
+   * - ``rst_n`` alone
+     - a core reset with that file still full, then the flag set again and the fills let go
+     - 0x000 everywhere, then 0x100
+   * - both resets together
+     - the second bank's file full, then both pins low for 8 ``clk`` cycles
+     - 0x108 before, 0x000 everywhere after
+
+``make stall-bench`` runs the sign-off's twelve runs and ``mshr_stall`` on the 1.5 RTL in Verilator with the pass
+rule of ``make bench``, and ``make stall-bench-sim`` the same thirteen in the four-state simulator.
+``make stall-bench-base`` runs ``mshr_stall`` on the 1.4 RTL (the 1.3 patched RTL) and passes only when the run fails
+on the flag. ``make stall-gates`` runs it with the top's 1.5 RTL and each bank from ``STALL_BANK_NETLIST``, and
+``make stall-gates-base`` with the 1.4 bank's final netlist, where it must fail on the flag. The gate-level runs use
+the four-state simulator with the kit's cell models and the macro models in ``models/``. The kit models only its
+regular threshold cells, so the build folder holds copies of them under the names of the low and super-low threshold
+cells.
+
+``make stall-faults`` puts seven faults into copies of the 1.5 RTL, and the stall run must fail on each:
+
+=====================  ========================================================  ====================================
+Fault                  Change                                                    First error
+=====================  ========================================================  ====================================
+``never_set``          the flag is never set                                     0x008 with every entry in use
+``set_at_one``         set while one entry is free                               0x107 with one entry free
+``set_on_any_stall``   set by any stall of admission                             0x100 with the hit credits spent
+``no_clear``           the reset does not clear it                               unknown ring data (four-state start)
+``not_sticky``         it follows the count                                      0x000 after the fills
+``bit_moved``          the flag read in bit 7                                    bits 7:5 not 0
+``write_taken``        a write to MSHR_BUSY is not refused                       status OK where error 1 is due
+=====================  ========================================================  ====================================
+
+Results of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+The runs below were made with the bench patch of commit ``25dbe6b`` and the 1.5 RTL of ``eco/mshr_stall.patch`` as
+at ``4230983``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Result
+   * - ``make stall-bench``
+     - 13 passed, 0 failed, in Verilator, with 38.8 s for the twelve sign-off runs and 0.67 s for ``mshr_stall`` on
+       one thread
+   * - ``make stall-bench-sim``
+     - 13 passed, 0 failed, in the four-state simulator
+   * - ``make stall-bench-base``
+     - the run fails with 10 errors on the 1.4 RTL, every one on the flag, so the target passes
+   * - ``make stall-faults``
+     - all seven faults caught
+   * - ``make stall-coverage``
+     - 100% of lines and branches in each of ``bct_bank_credits`` (7 and 10 points), ``bct_bank_config`` (22 and 20)
+       and ``bct_bank`` (2 and 2), with no exclusion, and ``stall-coverage-bad`` sees the report fail on the latency
+       run alone
+   * - ``make stall-gates-base``
+     - on ``bct_bank_spare/6_final.v`` the run fails with 10 errors, every one on the flag, so the target passes
+   * - ``make stall-gates``
+     - on ``bct_bank_metal/6_final.v`` of the layout with DEF ``ea4efd8de8ba`` (netlist SHA-256 beginning
+       ``3dbf27114a8b``) the run passes
+
+The first error of the 1.4 RTL, where the bank reads its entry count but no flag:
+
+.. code-block:: text
+
+   BENCH ERROR at 2496300 cycle 2247: bank 0 MSHR_BUSY with every entry in use reads 0x008: bit 8 (MSHR stall) reads 0, expected 1 since cycle 2127, when every entry was in use
+   pass: the 1.4 RTL fails the mshr_stall run on the flag, 10 reads, see build/stall/tb_base/mshr_stall.log
+
+Both base targets share one pass rule, and it was seen to fail on a bad input: ``stall-gates-base`` pointed at the 1.5
+netlist fails with ``did not fail the mshr_stall run on the flag``.
+
+Over the thirteen runs in Verilator the model checked 399 reads of MSHR_BUSY. Bit 8 was predicted in 135 of them, and
+either value was allowed in 264, which returned 1 in 185 and 0 in 79. All 55 reads of ``mshr_stall`` were predicted.
+The others come from the traffic of ``flush_reset`` (236), ``reset_release`` (13), ``waiter_edges`` and
+``write_queue_depth`` (7), ``review2`` (4) and ``ring`` (4), in which the banks can stall on reservations with fewer
+than eight entries in use. The four-state runs gave 265 of 399, because the two simulators order a few events
+differently. Both pass.
+
+The new scenario takes about 14,200 ``clk`` cycles. Sign-off allows twelve bench runs, and the list holds twelve
+already, so ``mshr_stall`` joins the last of them as ``+test=ring,mshr_stall`` (34,600 cycles, 1.59 s in Verilator) in
+the sign-off configurations of both 1.5 levels, on the RTL and on the final netlists. ``+test=latency,mshr_stall``
+passes too, in both simulators, and so do seeds 2 to 4 of ``mshr_stall``, which fill banks 1 to 3.
+
+Limits of the release 1.5 checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Bit 8 is not predicted where a bank may have stalled on reservations alone: 264 of the 399 reads in the thirteen
+  runs, all outside ``mshr_stall``. Those reads still check bits 31:9, 7:5 and 4:0. A flag that is set by such a
+  stall, or not set by it, passes there, so only the scenario's exact reads and the seven faults test the rule.
+* The reservation bound of 5 comes from the specification's pipeline table, not from the RTL. A bank that reserves
+  for longer would make the model demand 0 where 1 is right, and the bench would fail rather than pass. No run
+  failed in this way.
+* Bits 4:0 are checked against a range while lookups flow. The exact count is known only with the file idle or
+  held, as in the scenario.
+* A read whose time overlaps a core reset is not treated apart. No run makes one.
+* The gate-level runs are four-state runs of ``mshr_stall`` alone, without delays. The low and super-low threshold
+  cells are simulated with the kit's regular threshold models under their names. The 1.5 netlist is that of the
+  layout with DEF ``ea4efd8de8ba``. A later layout needs ``make stall-gates`` again.
+* The hand faults cover the new lines only. Sign-off's mutant draw on the 1.5 bank caught 28 of 30 and 19 of 20
+  (limits 85% and 70%), and on the 1.5 top 28 of 30 and 18 of 20. The survivors are those of release 1.4 (bank 18,
+  28 and 107, top 5, 9, 97 and 99), and ``make stall-formal`` and ``make stall-formal-fill-queue`` prove them
+  equivalent again on the 1.5 sources (run record *Release 1.5*).
+
 Release 1.4 checks
 ------------------
 
