@@ -44,7 +44,9 @@ define metal_equiv_rtl
 		--threads $(EQUIV_THREADS) --remove-port scan_out $(METAL_RTL_DIR)/bct_bank.v) > $(2)/ref.log 2>&1 \
 		|| { cat $(2)/ref.log; exit 1; }
 	cp $(2)/in/ref.v.boxes $(2)/in/boxes
-	index=0; for hint in $(METAL_EQUIV_HINTS); do index=$$((index + 1)); cp -r $$hint $(2)/in/st$$index; done
+	index=0; for hint in $(METAL_EQUIV_HINTS); do index=$$((index + 1)); \
+		test -f $$hint/ladder.txt || { echo "no synthesis stages in $$hint to guide the proof"; exit 1; }; \
+		cp -r $$hint $(2)/in/st$$index; done
 	$(call metal_equiv_job,$(2),['in/ref.v'$(comma) 'in/boxes'],$(1),\
 		echo "mode: replace"; echo "coarse_cells: true"; \
 		echo "hints: [$$(cd $(2) && ls -d in/st* | sed "s/.*/'&'/" | paste -sd, -)]";)
@@ -55,7 +57,7 @@ endef
 
 # The edited netlist is proved before the changed nets are routed: the routing stage waits for this proof. Its stamp
 # holds the content of the netlist and of the 1.5 RTL, so the proof is made again only when one of them changes.
-$(METAL_BANK_BUILD)/equiv_edited.stamp: $(METAL_BANK_BUILD)/edited.v $(STALL_SRC)/patched FORCE
+$(METAL_BANK_BUILD)/equiv_edited.stamp: $(METAL_BANK_BUILD)/edited.v $(METAL_SYNTH) $(STALL_SRC)/patched FORCE
 	@{ sha256sum $(METAL_BANK_BUILD)/edited.v $(sort $(wildcard $(METAL_RTL_DIR)/bct_bank*.v)); \
 		echo '$(METAL_EQUIV_LIBERTY) $(METAL_EQUIV_BUDGET_S)'; } | sha256sum > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
@@ -66,7 +68,7 @@ $(METAL_BANK_BUILD)/equiv_edited.pass: $(METAL_BANK_BUILD)/equiv_edited.stamp
 
 metal-equiv-edited: $(METAL_BANK_BUILD)/equiv_edited.pass
 
-metal-equiv-final: $(STALL_SRC)/patched
+metal-equiv-final: $(STALL_SRC)/patched $(METAL_SYNTH)
 	$(call metal_equiv_rtl,$(METAL_BANK_BUILD)/6_final.v,$(METAL_BANK_BUILD)/equiv_final)
 
 # The 1.4 netlist is the golden. The first run must fail; the points are then listed one run at a time (the hook
