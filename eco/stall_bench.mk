@@ -215,3 +215,13 @@ stall-faults: $(STALL_SRC)/patched
 	$(foreach fault,$(STALL_FAULTS),$(call stall_fault,$(fault))) \
 	echo "$(words $(STALL_FAULTS)) faults, $$failed not caught"; \
 	[ $$failed -eq 0 ]
+
+# The MSHR stall run on the 1.4 RTL in the four-state simulator, which needs no compile of its own; CI runs this one.
+STALL_BASE_SIM_DIR = $(BUILD)/stall/tb_sim_base
+
+.PHONY: stall-bench-sim-base
+
+stall-bench-sim-base: $(STALL_SRC)/patched $(ECO_SRC)/patched
+	-@$(MAKE) --no-print-directory bench-sim BENCH_RTL=$(ECO_SRC)/rtl BENCH_SOURCE=$(STALL_BENCH_SOURCE) \
+	  BENCH_DIR=$(STALL_BASE_SIM_DIR) BENCH_RUNS=$(STALL_RUN) BENCH_SIM_THREADS=$(STALL_SIM_THREADS)
+	$(call stall_expect_failure,$(STALL_BASE_SIM_DIR)/sim_$(STALL_RUN).log,the 1.4 RTL in the four-state simulator)

@@ -108,7 +108,7 @@ bank-check-fault: $(BANK_BUILD)/3_place.def
 # Every step runs, also after a failure, each under a time limit, and the last line counts them. A step that the
 # flow does not have yet is skipped and listed.
 CI_STEPS := bench queue-unit queue-unit-fault signoff-bank signoff-top signoff-eco eco-bench-sim eco-bench-sim-bad \
-	signoff-stall stall-bench-base \
+	signoff-stall stall-bench-sim-base \
 	bank-place check-placed check-placed-fault \
 	bank-equiv bank-equiv-fault early-bank early-top bank-check bank-check-fault top-check
 

@@ -50,11 +50,11 @@ bct_bank_metal,excepted_endpoints,0
 bct_bank_metal,exceptions,2
 bct_bank_metal,hold_slack_ns,0.011141
 bct_bank_metal,period_ns,1.111
-bct_bank_metal,power_mw,54.3929
-bct_bank_metal,setup_slack_ns,0.037521
+bct_bank_metal,power_mw,54.3928
+bct_bank_metal,setup_slack_ns,0.038517
 bct_bank_metal,synth_cells,23212
 bct_bank_metal,timed_endpoints,21824
-bct_bank_metal,wire_length_um,240508
+bct_bank_metal,wire_length_um,240559
 bct_bank_spare,bench_cycles,2048
 bct_bank_spare,bench_hit_latency_bank0_cycles,11
 bct_bank_spare,bench_hit_latency_bank1_cycles,11
