@@ -191,7 +191,7 @@ def load_run(folder):
         for rule, cell, _, box, die_box in alone:
             if cell == name:
                 own[name].add(Marker(rule, name, box, None, None))
-            elif cell == "kit_macros" and (to_alone * outline).enlarged(tolerance, tolerance).contains(box):
+            elif cell == "kit_macros" and box.inside((to_alone * outline).enlarged(tolerance, tolerance)):
                 own[name].add(Marker(rule, name, to_alone.inverted() * box, None, None))
         seen = set()
         for text in black_box["places"]:
@@ -199,7 +199,7 @@ def load_run(folder):
             places[arguments.level].append((name, to_die, to_die * outline))
             for partition, to_partition, partition_outline in partitions:
                 local = to_partition.inverted() * to_die
-                if (to_partition * partition_outline).contains(to_die * outline) and (partition, str(local)) not in seen:
+                if (to_die * outline).inside(to_partition * partition_outline) and (partition, str(local)) not in seen:
                     seen.add((partition, str(local)))
                     places[partition].append((name, local, local * outline))
 
@@ -207,7 +207,7 @@ def load_run(folder):
         if cell in layout["black_boxes"]:
             return own[cell].find(Marker(rule, cell, box, None, None)) is not None
         for name, to_cell, outline in places.get(cell, []):
-            if outline.enlarged(tolerance, tolerance).contains(box):
+            if box.inside(outline.enlarged(tolerance, tolerance)):
                 if own[name].find(Marker(rule, name, to_cell.inverted() * box, None, None)) is not None:
                     return True
         return False
@@ -221,7 +221,7 @@ def load_run(folder):
         domain, instance = qname, None
         if cell == arguments.level:
             for number, (name, to_die, outline) in enumerate(partitions):
-                if (to_die * outline).contains(box):
+                if box.inside(to_die * outline):
                     domain, cell, box, instance = name, name, to_die.inverted() * box, number
                     break
         if is_own(rule, cell, box):
@@ -392,7 +392,7 @@ lines += [f"  FAIL {fault}" for fault in faults]
 lines.append(f"{'FAIL' if faults else 'PASS'} drc-die {arguments.level}: {len(added)} new, {len(kept)} kept "
              f"({sum(1 for marker in kept if marker.rule not in causes)} without a cause), {len(gone)} gone")
 if expected is not None:
-    inside = [marker for marker in added if marker.domain == arguments.level and expected.contains(marker.box)]
+    inside = [marker for marker in added if marker.domain == arguments.level and marker.box.inside(expected)]
     others = len(faults) - len({marker.rule for marker in added}) + len(added) - len(inside)
     shows = bool(inside) and others == 0
     lines.append(f"{'PASS' if shows else 'FAIL'} bad input: {len(inside)} new markers within {box_text(expected)}, "
