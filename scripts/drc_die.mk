@@ -1,68 +1,95 @@
 # DRC OF THE WHOLE DIE
-# The flow's KLayout deck for ASAP7 on the whole GDS of both levels and of their bases, then a comparison of every
-# rule's markers by place with the base. It stands beside sign-off's DRC check, which samples windows of the die.
-# The GDS files are tested in the recipes, not named as prerequisites, so that no flow stage is started from here.
+# The flow's KLayout deck for ASAP7 on the whole GDS of each level, cut into tiles that run side by side, with the
+# rules that reach further than a tile's halo run on the whole die. The markers of the tiles are joined where they
+# meet at a tile edge. The GDS files are tested in the recipes, not named as prerequisites, so that no flow stage is
+# started from here.
 BUILD ?= build
 DRC_DIE_DIR ?= $(BUILD)/drc_die
-DRC_DIE_THREADS ?= 4
 DRC_BANK_BASE_GDS ?= $(BUILD)/bct_bank/6_final.gds
 DRC_TOP_BASE_GDS ?= $(BUILD)/bct_top_eco/6_final.gds
 DRC_BANK_GDS ?= $(BUILD)/bct_bank_spare/6_final.gds
 DRC_TOP_GDS ?= $(BUILD)/bct_top_spare/6_final.gds
+DRC_BANK_METAL_GDS ?= $(BUILD)/bct_bank_metal/6_final.gds
+DRC_TOP_METAL_GDS ?= $(BUILD)/bct_top_metal/6_final.gds
 DRC_BANK_BASE_LEF ?= $(BUILD)/bct_bank/views/bct_bank.lef
 DRC_BANK_LEF ?= $(BUILD)/bct_bank_spare/views/bct_bank.lef
-DRC_DIE_TIMEOUT ?= 57600
-DRC_DIE_MEMORY_GB ?= 36
+DRC_BANK_METAL_LEF ?= $(BUILD)/bct_bank_metal/views/bct_bank.lef
 DRC_DIE_TOLERANCE_NM ?= 5
 DRC_DIE_KLAYOUT ?= klayout
 DRC_DIE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# TILES AND THREADS
+# Every run holds one thread, and DRC_DIE_JOBS of them run at a time. The halo is the longest reach of the rules that
+# run in tiles, the two shrinks by 1 um of M8.W.5 and M9.W.5 (the runner fails a tile on any single operation that
+# reaches further). ACTIVE.LUP.1 sizes by 30 um and merges its regions across the die, GATE.AUX.2 sizes by 1 mm and
+# ACTIVE.AUX.3 looks for notches up to 1 mm, so these run on the whole die, the latch-up rule in a run of its own.
+DRC_DIE_JOBS ?= 6
+DRC_DIE_TILE_UM ?= 40
+DRC_DIE_HALO_UM ?= 2
+DRC_DIE_WHOLE ?= lup=ACTIVE.LUP.1 reach=GATE.AUX.2,ACTIVE.AUX.3
+DRC_DIE_TILE_TIMEOUT ?= 3600
+DRC_DIE_TILE_MEMORY_GB ?= 4
+DRC_DIE_WHOLE_MEMORY_GB ?= 8
+
 DRC_DIE_KIT := $(FLOW_HOME)/platforms/asap7
-DRC_DIE_DECK := $(DRC_DIE_KIT)/drc/asap7.lydrc
+DRC_DIE_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_DIE_CAUSES := scripts/drc_die_causes.toml
-DRC_DIE_SCRIPTS := scripts/drc_die_macros.py scripts/drc_die_deck.py scripts/drc_die_run.drc
-# The address space of a run is capped, so that a run that outgrows the machine fails by itself, not by the kernel
-# stopping whichever process holds the most memory. The top's flat run holds about 20 GB at its peak.
-DRC_DIE_RUN = prlimit --as=$$(($(DRC_DIE_MEMORY_GB) << 30)) $(DRC_DIE_PYTHON) scripts/drc_die_deck.py \
-	--deck $(DRC_DIE_DECK) --runner scripts/drc_die_run.drc --klayout $(DRC_DIE_KLAYOUT) --timeout $(DRC_DIE_TIMEOUT)
+DRC_DIE_SCRIPTS := scripts/drc_die_macros.py scripts/drc_die_abstract.py scripts/drc_die_deck.py scripts/drc_die_run.drc
+DRC_DIE_RUN = $(DRC_DIE_PYTHON) scripts/drc_die_deck.py --deck $(DRC_DIE_DECK) --runner scripts/drc_die_run.drc \
+	--klayout $(DRC_DIE_KLAYOUT) --timeout $(DRC_DIE_TILE_TIMEOUT)
+DRC_DIE_TILES = $(DRC_DIE_PYTHON) scripts/drc_die_tiles.py --deck $(DRC_DIE_DECK) --runner scripts/drc_die_run.drc \
+	--klayout $(DRC_DIE_KLAYOUT) --tile-um $(DRC_DIE_TILE_UM) --halo-um $(DRC_DIE_HALO_UM) --jobs $(DRC_DIE_JOBS) \
+	--memory-gb $(DRC_DIE_TILE_MEMORY_GB) --whole-memory-gb $(DRC_DIE_WHOLE_MEMORY_GB) \
+	--timeout $(DRC_DIE_TILE_TIMEOUT) $(foreach run,$(DRC_DIE_WHOLE),--whole $(run))
 
 .PHONY: drc-die drc-die-bank drc-die-top drc-die-bad drc-die-force
 
 # RUN STAMPS
-# A run's folder is named by the hash of its GDS content, the deck, the scripts and the kit's macro views, so a run
-# redoes only when one of them changes, and a GDS of the same content reuses the earlier run wherever it lies.
+# A run's folder is named by the hash of its GDS content, the deck, the scripts that make and run the die, the kit's
+# macro views and the tiling, so a run redoes only when one of them changes, and a GDS of the same content reuses the
+# earlier run wherever it lies. Each tile keeps its own key as well.
 # $(call drc_die_stamp,GDS,PARTITIONS[,ABSTRACT LEF])
 define drc_die_stamp
 	@test -f $(1) || { echo "FAIL drc-die: $(1) does not exist"; false; }
 	$(if $(3),@test -f $(3) || { echo "FAIL drc-die: $(3) does not exist"; false; })
 	@mkdir -p $(@D)
 	@{ sha256sum < $(1); sha256sum $(DRC_DIE_DECK) $(DRC_DIE_SCRIPTS) $(wildcard $(DRC_DIE_KIT)/lef/fake*.lef); \
-		$(if $(3),sha256sum < $(3); sha256sum scripts/drc_die_abstract.py;) echo '$(2)'; } | sha256sum | cut -c1-16 > $@.next
+		$(if $(3),sha256sum < $(3);) echo '$(2) $(DRC_DIE_TILE_UM) $(DRC_DIE_HALO_UM) $(DRC_DIE_WHOLE)'; } \
+		| sha256sum | cut -c1-16 > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
-# The kit's macros go in as drawn from their LEF, and their abstracts alone are checked too, so that the comparison
-# can set aside what an abstract breaks by itself. The run folder is linked under the run's name.
-# The banks of the top are drawn from their LEF abstract, because each bank's layout has its own whole-die run, and
-# the top's run with the banks' layouts in it did not end in the time that a release run has.
+# The kit's macros go in as drawn from their LEF, as sign-off takes them (black boxes whose metal is checked), and
+# their abstracts alone are checked too, so that the comparison can set aside what an abstract breaks by itself.
+# The banks of the top are drawn from their LEF abstract, because each bank's layout has its own whole-die run.
+# The run folder is linked under the run's name.
 # $(call drc_die_deck_run,GDS,PARTITIONS[,ABSTRACT LEF])
 define drc_die_deck_run
 	@key=$$(cat $<); run=$(DRC_DIE_DIR)/runs/$$key; name=$(basename $@); \
-	if [ "$$(cat $$run/die.run $$run/abstracts.run 2>/dev/null | grep -cx 'result: finished')" = 2 ]; then \
+	if [ -f $$run/tiles/tiles.json ] && [ "$$(grep -cx 'result: finished' $$run/abstracts.run 2>/dev/null)" = 1 ]; then \
 		echo "drc-die: $(notdir $(basename $@)) reuses $$run, run on the same content"; \
 	else \
-		rm -rf $$run; mkdir -p $$run; \
-		echo "drc-die: $(notdir $(basename $@)), $(1) in $$run with $(DRC_DIE_THREADS) threads"; \
+		mkdir -p $$run; \
+		echo "drc-die: $(notdir $(basename $@)), $(1) in $$run, $(DRC_DIE_JOBS) runs of one thread at a time"; \
 		$(DRC_DIE_PYTHON) scripts/drc_die_macros.py $(1) --kit $(DRC_DIE_KIT) $(foreach part,$(2),--partition $(part)) \
 			--out $$run/die.gds --abstracts $$run/abstracts.gds --layout-json $$run/layout.json \
 		$(if $(3),&& $(DRC_DIE_PYTHON) scripts/drc_die_abstract.py $$run/die.gds --kit $(DRC_DIE_KIT) \
 			--partition $(2)=$(3) --layout-json $$run/layout.json) \
 		&& $(DRC_DIE_RUN) --gds $$run/abstracts.gds --report $$run/abstracts.lyrdb --threads 1 \
-		&& $(DRC_DIE_RUN) --gds $$run/die.gds --source $(1) --report $$run/die.lyrdb --threads $(DRC_DIE_THREADS) \
+		&& $(DRC_DIE_TILES) --gds $$run/die.gds --source $(1) --out $$run/tiles \
 		|| exit 1; \
 	fi; \
 	ln -sfn runs/$$key $$name; cp $< $@
 endef
+
+# STITCH
+# The tiles' markers are cut to their tiles, joined where they meet at a tile edge, and written with the whole-die
+# runs' markers as the run's die.lyrdb.
+$(DRC_DIE_DIR)/%.stitched: $(DRC_DIE_DIR)/%.done scripts/drc_die_stitch.py
+	$(DRC_DIE_PYTHON) scripts/drc_die_stitch.py --tiles $(DRC_DIE_DIR)/$*/tiles/tiles.json \
+		--report $(DRC_DIE_DIR)/$*/die.lyrdb --record $(DRC_DIE_DIR)/$*/die.run --summary $(DRC_DIE_DIR)/$*/stitch.txt \
+		--pieces $(DRC_DIE_DIR)/$*/pieces.json
+	@cp $< $@
 
 $(DRC_DIE_DIR)/bank_base.stamp: drc-die-force
 	$(call drc_die_stamp,$(DRC_BANK_BASE_GDS),)
@@ -84,11 +111,17 @@ $(DRC_DIE_DIR)/top.stamp: drc-die-force
 $(DRC_DIE_DIR)/top.done: $(DRC_DIE_DIR)/top.stamp
 	$(call drc_die_deck_run,$(DRC_TOP_GDS),bct_bank,$(DRC_BANK_LEF))
 
+# The 1.5 bank, a metal-only change of the 1.4 bank.
+$(DRC_DIE_DIR)/bank_metal.stamp: drc-die-force
+	$(call drc_die_stamp,$(DRC_BANK_METAL_GDS),)
+$(DRC_DIE_DIR)/bank_metal.done: $(DRC_DIE_DIR)/bank_metal.stamp
+	$(call drc_die_deck_run,$(DRC_BANK_METAL_GDS),)
+
 # COMPARISON
-# $(call drc_die_compare,LEVEL,RUN,BASE_RUN[,OPTIONS])
+# $(call drc_die_compare,LEVEL,RUN,BASE_RUN,NAME[,OPTIONS])
 drc_die_compare = $(DRC_DIE_PYTHON) scripts/drc_die_compare.py --level $(1) --new $(DRC_DIE_DIR)/$(2) \
 	--base $(DRC_DIE_DIR)/$(3) --causes $(DRC_DIE_CAUSES) --tolerance-nm $(DRC_DIE_TOLERANCE_NM) \
-	--report $(DRC_DIE_DIR)/$(1)$(if $(4),_bad).txt --places $(DRC_DIE_DIR)/$(1)$(if $(4),_bad).places.txt $(4)
+	--report $(DRC_DIE_DIR)/$(4).txt --places $(DRC_DIE_DIR)/$(4).places.txt $(5)
 
 # The bank first, for its shorter run. The top's comparison runs even after the bank's failed.
 drc-die:
@@ -98,16 +131,16 @@ drc-die:
 	[ $$failed -eq 0 ]
 
 # Each level's pin shapes must lie on drawn metal, because the deck reads datatype 0 alone.
-drc-die-bank: $(DRC_DIE_DIR)/bank_base.done $(DRC_DIE_DIR)/bank.done
+drc-die-bank: $(DRC_DIE_DIR)/bank_base.stitched $(DRC_DIE_DIR)/bank.stitched
 	@failed=0; \
 	$(DRC_DIE_PYTHON) scripts/drc_die_pins.py $(DRC_BANK_BASE_GDS) $(DRC_BANK_GDS) || failed=1; \
-	$(call drc_die_compare,bct_bank,bank,bank_base) || failed=1; \
+	$(call drc_die_compare,bct_bank,bank,bank_base,bct_bank) || failed=1; \
 	exit $$failed
 
-drc-die-top: $(DRC_DIE_DIR)/top_base.done $(DRC_DIE_DIR)/top.done
+drc-die-top: $(DRC_DIE_DIR)/top_base.stitched $(DRC_DIE_DIR)/top.stitched
 	@failed=0; \
 	$(DRC_DIE_PYTHON) scripts/drc_die_pins.py $(DRC_TOP_BASE_GDS) $(DRC_TOP_GDS) || failed=1; \
-	$(call drc_die_compare,bct_top,top,top_base) || failed=1; \
+	$(call drc_die_compare,bct_top,top,top_base,bct_top) || failed=1; \
 	exit $$failed
 
 # BAD INPUT
@@ -125,7 +158,7 @@ $(DRC_DIE_DIR)/bank_bad.stamp: drc-die-force
 $(DRC_DIE_DIR)/bank_bad.done: $(DRC_DIE_DIR)/bank_bad.stamp
 	$(call drc_die_deck_run,$(DRC_DIE_BAD_GDS),)
 
-drc-die-bad: $(DRC_DIE_DIR)/bank_base.done $(DRC_DIE_DIR)/bank_bad.done
+drc-die-bad: $(DRC_DIE_DIR)/bank_base.stitched $(DRC_DIE_DIR)/bank_bad.stitched
 	@failed=0; \
 	if $(DRC_DIE_PYTHON) scripts/drc_die_pins.py $(DRC_DIE_BAD_GDS) > $(DRC_DIE_DIR)/bad/pins.log; then \
 		echo "FAIL drc-die-bad: the pin check passed a pin shape with no metal under it"; failed=1; \
@@ -134,7 +167,8 @@ drc-die-bad: $(DRC_DIE_DIR)/bank_base.done $(DRC_DIE_DIR)/bank_bad.done
 	else \
 		cat $(DRC_DIE_DIR)/bad/pins.log; echo "FAIL drc-die-bad: the pin check failed for another reason"; failed=1; \
 	fi; \
-	$(call drc_die_compare,bct_bank,bank_bad,bank_base,--expect-new-within $$(cat $(DRC_DIE_DIR)/bad/expected.box)) \
+	$(call drc_die_compare,bct_bank,bank_bad,bank_base,bct_bank_bad,\
+		--expect-new-within $$(cat $(DRC_DIE_DIR)/bad/expected.box)) \
 		|| failed=1; \
 	if [ $$failed -eq 0 ]; then echo "PASS drc-die-bad"; else echo "FAIL drc-die-bad"; fi; \
 	exit $$failed
@@ -180,11 +214,142 @@ drc-die-windows:
 		$(DRC_DIE_KIT)/lef/fakeram7_256x32.lef $(DRC_DIE_KIT)/lef/fakeregfile_64x64.lef $(DRC_BANK_LEF)) || failed=1; \
 	exit $$failed
 
-# SPARE MASTERS ALONE
-# The markers that each spare master's own layout carries, for the causes of the markers inside spare cells. A cell
-# alone has no tap, so the latch-up rule marks it too.
+# KIT MASTERS ALONE
+# Every row cell that the dies use, and every spare master, placed alone and run through the deck, for the markers
+# that the kit's own layouts carry. ACTIVE.LUP.1 is left out, since a cell alone has no tap.
+DRC_DIE_MASTERS_DIR = $(DRC_DIE_DIR)/masters
+DRC_DIE_MASTER_DIES = $(DRC_BANK_GDS) $(DRC_TOP_GDS) $(wildcard $(DRC_BANK_METAL_GDS))
+
 .PHONY: drc-die-masters
-drc-die-masters:
+drc-die-masters $(DRC_DIE_MASTERS_DIR)/masters.json:
 	$(DRC_DIE_PYTHON) scripts/drc_die_masters.py --kit $(DRC_DIE_KIT) --plan spare/bct_bank.spares \
-		--plan spare/bct_top.spares --deck $(DRC_DIE_DECK) --runner scripts/drc_die_run.drc --klayout $(DRC_DIE_KLAYOUT) \
-		--out $(DRC_DIE_DIR)/masters
+		--plan spare/bct_top.spares $(foreach die,$(DRC_DIE_MASTER_DIES),--die $(die)) --deck $(DRC_DIE_DECK) \
+		--runner scripts/drc_die_run.drc --klayout $(DRC_DIE_KLAYOUT) --skip ACTIVE.LUP.1 --out $(DRC_DIE_MASTERS_DIR)
+
+# MARKERS BY CLASS
+# The 1.4 bank and top and the 1.5 bank, each run whole, with every marker the library's (by master) or another (by
+# rule, with one place and its cause).
+drc_die_level = $(if $(findstring top,$(1)),bct_top,bct_bank)
+
+.PHONY: drc-die-levels
+drc-die-levels:
+	@failed=0; \
+	for run in bank top bank_metal; do $(MAKE) --no-print-directory drc-die-class-$$run || failed=1; done; \
+	if [ $$failed -eq 0 ]; then echo "PASS drc-die-levels"; else echo "FAIL drc-die-levels"; fi; \
+	[ $$failed -eq 0 ]
+
+drc-die-class-%: $(DRC_DIE_DIR)/%.stitched $(DRC_DIE_MASTERS_DIR)/masters.json
+	$(DRC_DIE_PYTHON) scripts/drc_die_classes.py --level $(call drc_die_level,$*) --run $(DRC_DIE_DIR)/$* \
+		--masters $(DRC_DIE_MASTERS_DIR)/masters.json --causes $(DRC_DIE_CAUSES) \
+		--tolerance-nm $(DRC_DIE_TOLERANCE_NM) --report $(DRC_DIE_DIR)/$*.classes.txt \
+		--places $(DRC_DIE_DIR)/$*.classes.places.txt
+
+# TILED AGAINST FLAT
+# Each level's stitched markers against flat runs of the deck on three windows across tile edges, one of them on a
+# marker that the stitch joined from pieces. The bad input is the bank's markers with the pieces left apart, on the
+# same windows, which the check must fail on the joined marker's rule in that window.
+DRC_DIE_WINDOW_JOBS ?= 3
+DRC_DIE_WINDOW_CHECK = $(DRC_DIE_PYTHON) scripts/drc_die_window_check.py --deck $(DRC_DIE_DECK) \
+	--runner scripts/drc_die_run.drc --klayout $(DRC_DIE_KLAYOUT) --jobs $(DRC_DIE_WINDOW_JOBS) \
+	--memory-gb $(DRC_DIE_TILE_MEMORY_GB)
+
+.PHONY: drc-die-tiles drc-die-tiles-bad
+drc-die-tiles:
+	@failed=0; \
+	for run in bank top bank_metal; do $(MAKE) --no-print-directory drc-die-tiles-$$run || failed=1; done; \
+	if [ $$failed -eq 0 ]; then echo "PASS drc-die-tiles"; else echo "FAIL drc-die-tiles"; fi; \
+	[ $$failed -eq 0 ]
+
+# DRC_DIE_FLAT_DIR may name the folder of earlier flat whole-die runs (one run folder for each run's name, as this
+# file made them before the tiles), which are then compared with the tiled run on the whole die too.
+DRC_DIE_FLAT_DIR ?=
+
+drc-die-tiles-%: $(DRC_DIE_DIR)/%.stitched
+	$(DRC_DIE_WINDOW_CHECK) --tiles $(DRC_DIE_DIR)/$*/tiles/tiles.json --stitched $(DRC_DIE_DIR)/$*/die.lyrdb \
+		--pieces $(DRC_DIE_DIR)/$*/pieces.json --out $(DRC_DIE_DIR)/$*.windows --label $* \
+		$(if $(DRC_DIE_FLAT_DIR),$(addprefix --flat-report ,$(wildcard $(DRC_DIE_FLAT_DIR)/$*/die.lyrdb)))
+
+drc-die-tiles-bad: $(DRC_DIE_DIR)/bank.stitched
+	@mkdir -p $(DRC_DIE_DIR)/bank.windows_bad
+	$(DRC_DIE_PYTHON) scripts/drc_die_stitch.py --tiles $(DRC_DIE_DIR)/bank/tiles/tiles.json --no-join \
+		--report $(DRC_DIE_DIR)/bank.windows_bad/unjoined.lyrdb --record $(DRC_DIE_DIR)/bank.windows_bad/unjoined.run \
+		--summary $(DRC_DIE_DIR)/bank.windows_bad/unjoined.txt
+	@cp $(DRC_DIE_DIR)/bank.windows/window*.lyrdb $(DRC_DIE_DIR)/bank.windows/window*.key $(DRC_DIE_DIR)/bank.windows_bad/ \
+		2>/dev/null || true
+	@rule=$$($(DRC_DIE_PYTHON) -c "import json,sys; print(sorted(json.load(open(sys.argv[1])), key=lambda m: \
+		(m['rule'], float(m['box'].strip('()').split(',')[0])))[0]['rule'])" $(DRC_DIE_DIR)/bank/pieces.json); \
+	if $(DRC_DIE_WINDOW_CHECK) --tiles $(DRC_DIE_DIR)/bank/tiles/tiles.json \
+		--stitched $(DRC_DIE_DIR)/bank.windows_bad/unjoined.lyrdb --pieces $(DRC_DIE_DIR)/bank/pieces.json \
+		--out $(DRC_DIE_DIR)/bank.windows_bad --label "bank, pieces left apart"; then \
+		echo "FAIL drc-die-tiles-bad: the check passed markers left in pieces at tile edges"; exit 1; \
+	elif grep -q "^  FAIL window 2: differs in .*$$rule" $(DRC_DIE_DIR)/bank.windows_bad/windows.txt; then \
+		echo "PASS drc-die-tiles-bad: the check fails on window 2, where $$rule is left in pieces"; \
+	else \
+		echo "FAIL drc-die-tiles-bad: the check failed for another reason"; exit 1; \
+	fi
+
+# 1.5 AGAINST 1.4
+# The 1.5 bank's markers against the 1.4 bank's by rule and place on the whole die. The 1.5 top's own shapes must be
+# those of the 1.4 top: with the banks drawn from their (unchanged) abstract, both dies hold the same shapes. The bad
+# input holds the 1.3 top against the 1.4 top.
+.PHONY: drc-die-metal drc-die-top-metal drc-die-top-metal-bad
+drc-die-metal: $(DRC_DIE_DIR)/bank.stitched $(DRC_DIE_DIR)/bank_metal.stitched
+	$(call drc_die_compare,bct_bank,bank_metal,bank,bct_bank_metal)
+
+# $(call drc_die_same_top,GDS,LEF,NAME)
+define drc_die_same_top
+	@test -f $(1) || { echo "FAIL drc-die-top-metal: $(1) does not exist"; false; }
+	@rm -rf $(DRC_DIE_DIR)/$(3) && mkdir -p $(DRC_DIE_DIR)/$(3)
+	$(DRC_DIE_PYTHON) scripts/drc_die_macros.py $(1) --kit $(DRC_DIE_KIT) --partition bct_bank \
+		--out $(DRC_DIE_DIR)/$(3)/die.gds --abstracts $(DRC_DIE_DIR)/$(3)/abstracts.gds \
+		--layout-json $(DRC_DIE_DIR)/$(3)/layout.json
+	$(DRC_DIE_PYTHON) scripts/drc_die_abstract.py $(DRC_DIE_DIR)/$(3)/die.gds --kit $(DRC_DIE_KIT) \
+		--partition bct_bank=$(2) --layout-json $(DRC_DIE_DIR)/$(3)/layout.json
+	$(DRC_DIE_PYTHON) scripts/drc_die_same.py $(DRC_DIE_DIR)/top/die.gds $(DRC_DIE_DIR)/$(3)/die.gds \
+		--lef $(DRC_BANK_LEF) --lef $(2) --report $(DRC_DIE_DIR)/$(3)/same.txt
+endef
+
+drc-die-top-metal: $(DRC_DIE_DIR)/top.done
+	$(call drc_die_same_top,$(DRC_TOP_METAL_GDS),$(DRC_BANK_METAL_LEF),top_metal)
+
+drc-die-top-metal-bad: $(DRC_DIE_DIR)/top.done
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) drc-die-top-metal \
+		DRC_TOP_METAL_GDS=$(DRC_TOP_BASE_GDS) DRC_BANK_METAL_LEF=$(DRC_BANK_BASE_LEF) > $(DRC_DIE_DIR)/top_metal_bad.log 2>&1; then \
+		echo "FAIL drc-die-top-metal-bad: the 1.3 top passed as the 1.4 top's shapes"; exit 1; \
+	elif grep -q "^FAIL drc-die-same: .* layers differ" $(DRC_DIE_DIR)/top_metal_bad.log; then \
+		grep "^FAIL" $(DRC_DIE_DIR)/top_metal_bad.log; echo "PASS drc-die-top-metal-bad"; \
+	else \
+		cat $(DRC_DIE_DIR)/top_metal_bad.log; echo "FAIL drc-die-top-metal-bad: failed for another reason"; exit 1; \
+	fi
+
+# 1.4 STAGE MARKERS
+# Each marker that a 1.4 layout has and its base lacks, found by rule and place on the whole die, with its class and
+# cause. The runs are those in DRC_DIE_STAGE_DIR, by default this file's own. The comparison fails by design where
+# there are new markers; this target fails where one has no class and no cause. Where drc-die-windows has run, its
+# new markers are sorted the same way, for a check of both lists.
+DRC_DIE_STAGE_DIR ?= $(DRC_DIE_DIR)
+
+.PHONY: drc-die-stage
+drc-die-stage: $(DRC_DIE_DIR)/bank.done $(DRC_DIE_DIR)/top.done $(DRC_DIE_MASTERS_DIR)/masters.json
+	@failed=0; \
+	for run in bank top; do \
+		level=$$(if [ $$run = top ]; then echo bct_top; else echo bct_bank; fi); \
+		$(DRC_DIE_PYTHON) scripts/drc_die_compare.py --level $$level --new $(DRC_DIE_STAGE_DIR)/$$run \
+			--base $(DRC_DIE_STAGE_DIR)/$${run}_base --causes $(DRC_DIE_CAUSES) --tolerance-nm $(DRC_DIE_TOLERANCE_NM) \
+			--report $(DRC_DIE_DIR)/$$run.stage.compare.txt --places $(DRC_DIE_DIR)/$$run.stage.compare.places.txt \
+			> /dev/null; \
+		grep -q "^[A-Z]* drc-die $$level: " $(DRC_DIE_DIR)/$$run.stage.compare.txt \
+			|| { echo "FAIL drc-die-stage: no comparison of $$run with its base"; failed=1; continue; }; \
+		grep "^[A-Z]* drc-die $$level: " $(DRC_DIE_DIR)/$$run.stage.compare.txt; \
+		$(DRC_DIE_PYTHON) scripts/drc_die_classes.py --level $$level --run $(DRC_DIE_DIR)/$$run \
+			--compare $(DRC_DIE_DIR)/$$run.stage.compare.places.txt --masters $(DRC_DIE_MASTERS_DIR)/masters.json \
+			--causes $(DRC_DIE_CAUSES) --tolerance-nm $(DRC_DIE_TOLERANCE_NM) --report $(DRC_DIE_DIR)/$$run.stage.txt \
+			--places $(DRC_DIE_DIR)/$$run.stage.places.txt || failed=1; \
+		if [ -f $(DRC_WINDOWS_DIR)/$$level/report.txt ]; then \
+			$(DRC_DIE_PYTHON) scripts/drc_die_classes.py --level $$level --run $(DRC_DIE_DIR)/$$run \
+				--windows $(DRC_WINDOWS_DIR)/$$level/report.txt --masters $(DRC_DIE_MASTERS_DIR)/masters.json \
+				--causes $(DRC_DIE_CAUSES) --tolerance-nm $(DRC_DIE_TOLERANCE_NM) \
+				--report $(DRC_DIE_DIR)/$$run.stage.windows.txt --places $(DRC_DIE_DIR)/$$run.stage.windows.places.txt \
+				|| failed=1; \
+		fi; \
+	done; exit $$failed

@@ -17,6 +17,8 @@ parser.add_argument("--threads", type=int, required=True)
 parser.add_argument("--klayout", default="klayout")
 parser.add_argument("--timeout", type=float, default=0, help="seconds, 0 for none")
 parser.add_argument("--source", help="the GDS that this one was derived from, for the record")
+parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                    help="a further variable for the runner: window, halo, only or skip")
 arguments = parser.parse_args()
 
 
@@ -45,8 +47,12 @@ command = [arguments.klayout, "-b",
            "-rd", f"deck={os.path.abspath(arguments.deck)}",
            "-rd", f"in_gds={os.path.abspath(arguments.gds)}",
            "-rd", f"report_file={os.path.abspath(partial)}",
-           "-rd", f"threads={arguments.threads}",
-           "-r", os.path.abspath(arguments.runner)]
+           "-rd", f"threads={arguments.threads}"]
+for definition in arguments.define:
+    if "=" not in definition:
+        sys.exit(f"deck: {definition!r} is not NAME=VALUE")
+    command += ["-rd", definition]
+command += ["-r", os.path.abspath(arguments.runner)]
 
 # RUN
 started = datetime.datetime.now().astimezone()
