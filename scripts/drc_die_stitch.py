@@ -95,30 +95,37 @@ def read_report(path):
 
 # PIECES
 # Polygons and edges are cut to the tile that found them. An edge pair belongs to the tile that holds the centre of
-# its box, left and bottom edges included, so that a pair that two tiles both see counts once.
-Piece = collections.namedtuple("Piece", "kind shape tile")
+# its box, left and bottom edges included, so that a pair that two tiles both see counts once. A piece keeps the shape
+# that it was cut from when that shape lies clear of the window's edge, so whole, because cutting a slanted edge
+# puts the cut point on the database grid, and the pieces joined again would differ from the flat marker there.
+Piece = collections.namedtuple("Piece", "kind shape tile whole")
 pieces = collections.defaultdict(list)
 texts = {}
 tile_counts = collections.Counter()
 for tile in plan["tiles"]:
     box = ownership(tile["column"], tile["row"])
+    window = db.DBox.from_s(tile["window"]).to_itype(dbu).enlarged(-1, -1)
     _, items = read_report(tile["report"])
     for (rule, name, description), value in items:
         texts.setdefault(rule, (name, description))
         tile_counts[rule] += 1
         key = (tile["column"], tile["row"])
         if value.is_polygon():
-            region = db.Region(value.polygon().to_itype(dbu)) & db.Region(box)
-            pieces[rule] += [Piece("polygon", polygon, key) for polygon in region.each()]
+            source = value.polygon().to_itype(dbu)
+            whole = source if source.bbox().inside(window) else None
+            region = db.Region(source) & db.Region(box)
+            pieces[rule] += [Piece("polygon", polygon, key, whole) for polygon in region.each()]
         elif value.is_edge():
-            clipped = value.edge().to_itype(dbu).clipped(box)
+            source = value.edge().to_itype(dbu)
+            whole = source if source.bbox().inside(window) else None
+            clipped = source.clipped(box)
             if clipped is not None:
-                pieces[rule].append(Piece("edge", clipped, key))
+                pieces[rule].append(Piece("edge", clipped, key, whole))
         elif value.is_edge_pair():
             pair = value.edge_pair().to_itype(dbu)
             centre = pair.bbox().center()
             if box.left <= centre.x < box.right and box.bottom <= centre.y < box.top:
-                pieces[rule].append(Piece("edge_pair", pair, key))
+                pieces[rule].append(Piece("edge_pair", pair, key, pair))
         else:
             sys.exit(f"stitch: FAIL {tile['report']}: a marker of {rule} is neither polygon, edge nor edge pair")
 
@@ -211,7 +218,10 @@ for rule, found in sorted(pieces.items()):
             members[sets.find(number)].append(group[number])
         for parts in members.values():
             tiles = sorted({piece.tile for piece in parts})
-            if kind == "polygon":
+            wholes = [piece.whole for piece in parts if piece.whole is not None]
+            if len(parts) > 1 and wholes:
+                shapes = [wholes[0]]
+            elif kind == "polygon":
                 shapes = list(db.Region([piece.shape for piece in parts]).merged().each())
             else:
                 points = sorted({(point.x, point.y) for piece in parts for point in (piece.shape.p1, piece.shape.p2)})
@@ -284,6 +294,9 @@ record = {
                + f"; each run as {first['command']}",
     "started": plan["started"],
     "elapsed_s": f"{plan['elapsed_s']:.1f}",
+    "calls": "; ".join(f"{call['started']} {call['elapsed_s']} s with {call['jobs']} at a time"
+                       + (f", {', '.join(call['failed'])} failed" if call["failed"] else "")
+                       for call in plan.get("invocations", [])) or "one",
     "cpu_sum_s": f"{sum(elapsed):.1f}",
     "longest_run_s": f"{max(elapsed):.1f}",
     "peak_memory_mib": f"{max(memory):.0f}",
@@ -299,7 +312,7 @@ lines = [f"Stitched DRC of {plan['top']} from {arguments.tiles}",
          f"die {plan['gds']} (sha256 {plan['gds_sha256'][:12]}), source {plan['source']} "
          f"(sha256 {plan['source_sha256'][:12]})",
          f"{plan['columns']} x {plan['rows']} tiles, halo {plan['halo_um']} um, {plan['jobs']} runs at a time, "
-         f"{plan['elapsed_s']:.0f} s from start to end, {sum(elapsed):.0f} s in all runs, longest run "
+         f"{plan['elapsed_s']:.0f} s from start to end of the last call, {sum(elapsed):.0f} s in all runs, longest run "
          f"{max(elapsed):.0f} s, largest run {max(memory):.0f} MiB",
          "joining " + ("left out (bad input)" if arguments.no_join else "on"), "",
          f"{'rule':<24} {'tiles':>8} {'pieces':>8} {'joined':>8} {'whole':>8} {'markers':>8}"]

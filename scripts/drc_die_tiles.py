@@ -132,14 +132,26 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
               f"{tile['peak_memory_mib']} MiB, {tile['result']}", flush=True)
 elapsed = time.monotonic() - clock
 
+# An earlier call on the same die, whose runs this one kept, stays in the record.
+invocations = []
+plan_path = os.path.join(arguments.out, "tiles.json")
+if os.path.isfile(plan_path):
+    with open(plan_path) as stream:
+        earlier = json.load(stream)
+    if earlier.get("gds_sha256") == gds_sha256:
+        invocations = earlier.get("invocations") or [{key: earlier[key] for key in ("started", "elapsed_s", "jobs",
+                                                                                     "failed")}]
+invocations.append({"started": started.isoformat(timespec="seconds"), "elapsed_s": round(elapsed, 1),
+                    "jobs": arguments.jobs, "failed": failed})
+
 plan = {"gds": arguments.gds, "gds_sha256": gds_sha256, "source": arguments.source,
         "source_sha256": sha256(arguments.source), "top": top.name, "dbu": dbu, "die": str(die.to_dtype(dbu)),
         "tile_um": arguments.tile_um, "halo_um": arguments.halo_um, "whole": whole, "columns": columns,
         "rows": rows, "cuts_x": [x * dbu for x in cuts_x], "cuts_y": [y * dbu for y in cuts_y],
         "jobs": arguments.jobs, "memory_gb": arguments.memory_gb, "whole_memory_gb": arguments.whole_memory_gb,
         "started": started.isoformat(timespec="seconds"), "elapsed_s": round(elapsed, 1), "failed": failed,
-        "tiles": tiles}
-with open(os.path.join(arguments.out, "tiles.json"), "w") as stream:
+        "invocations": invocations, "tiles": tiles}
+with open(plan_path, "w") as stream:
     json.dump(plan, stream, indent=1)
 if failed:
     sys.exit(f"tiles: FAIL {len(failed)} of {len(whole + tiles)} runs did not finish: {', '.join(failed)}")
