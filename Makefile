@@ -33,7 +33,7 @@ include tools/tools.mk
 # level, the bank first (the top's levels check reads the bank's run), the 1.4 top's downstream steps
 # (SPARE_SIGNOFF_STEPS in spare/checks.mk). Each step runs even after a failure, and the last line counts them. The
 # 1.2 and 1.3 layouts are not signed off again here: signoff-1.3 is the release 1.3 sign-off, which still runs. The
-# DRC of the whole die (make drc-die) takes hours on the top and runs apart, once the four GDS files exist.
+# DRC of the whole die (make drc-die-levels and the targets beside it) runs apart, in tiles, once the GDS files exist.
 SIGNOFF_STEPS := bases-identical signoff-run-bank-spare signoff-run-top-spare $(SPARE_SIGNOFF_STEPS)
 
 .PHONY: signoff signoff-1.3 signoff-run-bank signoff-run-top

@@ -66,7 +66,8 @@ endef
 # $(call drc_die_deck_run,GDS,PARTITIONS[,ABSTRACT LEF])
 define drc_die_deck_run
 	@key=$$(cat $<); run=$(DRC_DIE_DIR)/runs/$$key; name=$(basename $@); \
-	if [ -f $$run/tiles/tiles.json ] && [ "$$(grep -cx 'result: finished' $$run/abstracts.run 2>/dev/null)" = 1 ]; then \
+	if grep -qx ' "failed": \[\],' $$run/tiles/tiles.json 2>/dev/null \
+		&& [ "$$(grep -cx 'result: finished' $$run/abstracts.run 2>/dev/null)" = 1 ]; then \
 		echo "drc-die: $(notdir $(basename $@)) reuses $$run, run on the same content"; \
 	else \
 		mkdir -p $$run; \

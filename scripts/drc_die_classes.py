@@ -155,6 +155,7 @@ in_kit_cell = collections.Counter()
 listing = []
 for rule, box, where in found:
     owner = None
+    inside_kit_cell = False
     search = box.to_itype(dbu).enlarged(1, 1)
     for instance in top.each_overlapping_inst(search):
         name = instance.cell.name
@@ -163,14 +164,15 @@ for rule, box, where in found:
         outline = instance.dbbox()
         if not box.inside(outline.enlarged(tolerance, tolerance)):
             continue
-        in_kit_cell[rule] += 1
+        inside_kit_cell = True
         local = instance.dcplx_trans.inverted() * box
         if rule not in skipped and any(same_place(local, alone) for alone in own.get((name, rule), [])):
-            owner = f"{name} ({instance.cell_inst.trans})"
+            owner = f"{name} ({instance.dcplx_trans})"
             library[(name, rule)] += 1
             break
     if not owner:
         others[rule].append(box)
+        in_kit_cell[rule] += inside_kit_cell
     listing.append((rule, box, where, owner))
 
 # REPORT
@@ -194,7 +196,7 @@ lines += ["", "OTHER (by rule)"]
 for rule in sorted(others):
     boxes = sorted(others[rule], key=lambda box: (box.left, box.bottom))
     entry = causes.get(rule)
-    lines.append(f"  {rule}: {len(boxes)} markers ({in_kit_cell[rule]} of all this rule's inside a kit cell); "
+    lines.append(f"  {rule}: {len(boxes)} markers ({in_kit_cell[rule]} of them inside a placed kit cell); "
                  f"one at {box_text(boxes[0])}")
     if entry is None:
         lines.append("    cause: NONE GIVEN")
