@@ -310,12 +310,14 @@ define drc_die_same_top
 		--lef $(DRC_BANK_LEF) --lef $(2) --report $(DRC_DIE_DIR)/$(3)/same.txt
 endef
 
+DRC_DIE_TOP_METAL_NAME ?= top_metal
 drc-die-top-metal: $(DRC_DIE_DIR)/top.done
-	$(call drc_die_same_top,$(DRC_TOP_METAL_GDS),$(DRC_BANK_METAL_LEF),top_metal)
+	$(call drc_die_same_top,$(DRC_TOP_METAL_GDS),$(DRC_BANK_METAL_LEF),$(DRC_DIE_TOP_METAL_NAME))
 
 drc-die-top-metal-bad: $(DRC_DIE_DIR)/top.done
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) drc-die-top-metal \
-		DRC_TOP_METAL_GDS=$(DRC_TOP_BASE_GDS) DRC_BANK_METAL_LEF=$(DRC_BANK_BASE_LEF) > $(DRC_DIE_DIR)/top_metal_bad.log 2>&1; then \
+		DRC_TOP_METAL_GDS=$(DRC_TOP_BASE_GDS) DRC_BANK_METAL_LEF=$(DRC_BANK_BASE_LEF) \
+		DRC_DIE_TOP_METAL_NAME=top_metal_bad > $(DRC_DIE_DIR)/top_metal_bad.log 2>&1; then \
 		echo "FAIL drc-die-top-metal-bad: the 1.3 top passed as the 1.4 top's shapes"; exit 1; \
 	elif grep -q "^FAIL drc-die-same: .* layers differ" $(DRC_DIE_DIR)/top_metal_bad.log; then \
 		grep "^FAIL" $(DRC_DIE_DIR)/top_metal_bad.log; echo "PASS drc-die-top-metal-bad"; \
