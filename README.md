@@ -45,7 +45,7 @@ notes.
 | SLVT share | <= 32% | 6.3% | 3.0% | own check |
 | Static IR drop (1% bank, 2% top, 3% summed) | per rail | 0.55% | sum 1.31% VDD, 1.34% VSS | sign-off ir, own check |
 | DRC, sampled | no marker | 42 of 210 windows | 177 of 884 windows | sign-off drc |
-| DRC, flow's deck beside sign-off | no marker new against the base | changed windows: 225 new (210 the kit's own cell layouts of the spares, 15 on routed wires); whole die not finished | changed windows: 220 new (182 and 38); whole die not finished | `make drc-die-windows`, `make drc-die` |
+| DRC, flow's deck beside sign-off | no marker new against the base | whole die: 55,568 markers, 11,170 the kit's own layouts (by master), 44,398 of 9 rules with causes; 225 new against the base (210 the spare masters' own, 15 on routed wires) | whole die: 170,936 markers, 17,171 the kit's own, 153,765 of 13 rules with causes; 220 new (182 and 38) | `make drc-die-levels`, `make drc-die-stage` (runs/drc-die-1.5.rst) |
 | Mutants (sign-off draw) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off mutants; survivors proved equivalent (`make formal`, `make eco-formal`) |
 | Cells as placed | about 119,000 | 28,565 each with spares | 21,751 own with spares; 136,011 whole (+14.3%) | sign-off placement |
 
@@ -64,12 +64,14 @@ notes.
     it: the lower bound is judged without them.
   - The requirement asked for spare flops with tied clocks; sign-off's constrained check refuses a register clock
     pin without a clock, so they hang on `clk` leaves, and the scan check's exemption asks for that instead.
-  - DRC with the flow's deck: on the windows that the spare stages changed, the 1.4 bank has 225 markers that its base
-    lacks and the top 220. Most are the kit's own layouts of the spare masters (TIEHIx1, TIELOx1, SDFHx1,
+  - DRC with the flow's deck: the 1.4 bank has 225 markers that its base lacks and the top 220, on the whole die as
+    in the changed windows. 210 and 182 are the kit's own layouts of the spare masters (TIEHIx1, TIELOx1, SDFHx1,
     DFFASRHQNx1, the same markers that each carries when placed alone and that the design's own instances carry); 15
     and 38 are on routed wires, of three rules that the router does not know and that the bases break throughout.
-    None is fixed. The whole-die runs, flat, take hours (the top's banks drawn from their abstract) and had not ended
-    at the release; the base markers of the whole die are not listed with causes.
+    None is fixed. Every marker of the whole die is listed by class, the others by rule with a place and a cause
+    (runs/drc-die-1.5.rst).
+  - The 1.5 bank has 38 markers that the 1.4 bank lacks, all on the wires that its metal-only stage routed again
+    (2 M4.S.5 and 36 V5.M6.AUX.2, two rules that the router does not know); `make drc-die-metal` fails on them.
   - Every bank pin lies in a gcell that a bank edge cuts (`make check-bank-gcells` fails).
   - The top's clock tree branches to the banks near its root, so about 42 ps of derate at SS falls on every crossing;
     the budgets carry it.
@@ -81,8 +83,19 @@ notes.
   - The design is 14.3% over the cell estimate with its spares (13.3% without). The hit latency equals its bound.
     With 10% misses the mixed runs give 0.90 lookups per cycle (no limit applies).
   - Sign-off's DRC check judged its sampled windows of each level (42 of 210 in the bank, 177 of 884 in the top) and
-    passes. The flow's deck judged every window that the spare stages changed (`make drc-die-windows`, with the
-    result above); its runs on the whole die (`make drc-die`) had not ended.
+    passes. The flow's deck judged the whole die of each level (section DRC windows below).
+
+## DRC windows
+
+Each DRC check judges its own part of the die:
+
+| Check | Windows it judges | Record |
+|---|---|---|
+| sign-off's DRC (the machine's `signoff`) | sampled windows of 10 um: 42 of the bank's 210, 177 of the top's 884 | runs/release-1.4.rst |
+| the flow's deck in tiles (`make drc-die-levels`) | the whole die of the 1.4 bank, the 1.5 bank and the 1.4 top (the top with its banks from their abstract), in tiles of 40 um with a 2 um halo; ACTIVE.LUP.1, GATE.AUX.2 and ACTIVE.AUX.3 on the whole die | runs/drc-die-1.5.rst |
+| tiled against flat (`make drc-die-tiles`) | three windows of 12 um on each level, one on a marker joined across a tile edge; the whole die of both 1.4 levels against their flat runs | runs/drc-die-1.5.rst |
+| changed windows (`make drc-die-windows`) | every window where a 1.4 layout differs from its base: 13 in the bank, 11 in the top | runs/release-1.4.rst |
+| 1.4 stage markers (`make drc-die-stage`), 1.5 against 1.4 (`make drc-die-metal`) | the whole die, by rule and place | runs/drc-die-1.5.rst |
 
 ## Building
 
@@ -102,7 +115,10 @@ the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a 
 | `make signoff` | release 1.4: the three bases from a clean checkout, checked byte for byte against the released DEFs, the spare stages and the 1.4 bank's views, then sign-off of the 1.4 bank and top, flat timing, budgets, own checks, views, the views' SDC against sign-off and the Liberty views against flat timing on the 1.4 layouts; it ends with the own-check step failing on the top's utilization (see Status) |
 | `make signoff-1.3` | the release 1.3 sign-off: the 1.2 levels and the ECO top, each signed off with its downstream steps |
 | `make spare-bank-gds spare-bank-views spare-top-gds` | the spare stages on the routed 1.2 bank and the routed 1.3 ECO top, and the 1.4 bank's views |
-| `make drc-die`, `make drc-die-bad` | the flow's KLayout deck on the whole die of both 1.4 levels and their bases, markers compared by rule and place; and its bad input (hours on the top) |
+| `make drc-die-levels` | the flow's KLayout deck on the whole die of the 1.4 bank, the 1.5 bank and the 1.4 top, in tiles, six runs of one thread at a time (about 25 minutes a level), with every marker sorted into the kit's own (by master) and the others (by rule, with a place and a cause) |
+| `make drc-die-tiles`, `make drc-die-tiles-bad` | the tiled markers against flat runs on three windows a level, and its bad input (pieces left apart at tile edges) |
+| `make drc-die-stage`, `make drc-die-metal`, `make drc-die-top-metal` | the markers that the 1.4 stages added, with their causes; the 1.5 bank against the 1.4 bank; the 1.5 top's own shapes against the 1.4 top's (bad input `make drc-die-top-metal-bad`) |
+| `make drc-die`, `make drc-die-bad` | each 1.4 level against its base on the whole die, in tiles, and its bad input |
 | `make check-spares`, `make check-spares-bad`, `make check-scan-spares-bad` | the spare distance check and its bad inputs (with `CHECK_BANK_DEF` and `CHECK_TOP_DEF` on the 1.4 layouts, as `make spare-own-checks` sets them) |
 | `make spare-layout-images` | the layout pictures with the spares in red |
 | `make eco-gds`, `make eco-changes` | the ECO top of release 1.3 from the routed 1.2 top, and its change list against the base |
