@@ -27,6 +27,8 @@ DRC_DIE_JOBS ?= 6
 DRC_DIE_TILE_UM ?= 40
 DRC_DIE_HALO_UM ?= 2
 DRC_DIE_WHOLE ?= lup=ACTIVE.LUP.1 reach=GATE.AUX.2,ACTIVE.AUX.3
+DRC_DIE_WHOLE_RULES = $(subst $(eval) ,$(comma),$(foreach run,$(DRC_DIE_WHOLE),$(lastword $(subst =, ,$(run)))))
+comma := ,
 DRC_DIE_TILE_TIMEOUT ?= 3600
 # The address space of each run is capped, so that a run that outgrows the shared machine fails by itself. A tile
 # holds about 1.4 GB at most, the top's latch-up run 7.1 GB.
@@ -246,6 +248,39 @@ drc-die-class-%: $(DRC_DIE_DIR)/%.stitched $(DRC_DIE_MASTERS_DIR)/masters.json
 		--masters $(DRC_DIE_MASTERS_DIR)/masters.json --causes $(DRC_DIE_CAUSES) \
 		--tolerance-nm $(DRC_DIE_TOLERANCE_NM) --report $(DRC_DIE_DIR)/$*.classes.txt \
 		--places $(DRC_DIE_DIR)/$*.classes.places.txt
+
+# The classes' bad input: the bank's markers with a causes file that lacks GATE.S.1, which the check must fail on.
+.PHONY: drc-die-levels-bad
+drc-die-levels-bad: $(DRC_DIE_DIR)/bank.stitched $(DRC_DIE_MASTERS_DIR)/masters.json
+	@mkdir -p $(DRC_DIE_DIR)/levels_bad
+	@$(DRC_DIE_PYTHON) -c "import sys; blocks = open(sys.argv[1]).read().split('[[cause]]'); \
+		open(sys.argv[2], 'w').write('[[cause]]'.join(b for b in blocks if 'rule = \"GATE.S.1\"' not in b))" \
+		$(DRC_DIE_CAUSES) $(DRC_DIE_DIR)/levels_bad/causes.toml
+	@if $(DRC_DIE_PYTHON) scripts/drc_die_classes.py --level bct_bank --run $(DRC_DIE_DIR)/bank \
+		--masters $(DRC_DIE_MASTERS_DIR)/masters.json --causes $(DRC_DIE_DIR)/levels_bad/causes.toml \
+		--report $(DRC_DIE_DIR)/levels_bad/classes.txt --places $(DRC_DIE_DIR)/levels_bad/places.txt; then \
+		echo "FAIL drc-die-levels-bad: the classes passed a rule without a cause"; exit 1; \
+	elif [ "$$(grep -c '^  FAIL' $(DRC_DIE_DIR)/levels_bad/classes.txt)" = 1 ] \
+		&& grep -q '^  FAIL GATE.S.1 fires 66 times' $(DRC_DIE_DIR)/levels_bad/classes.txt; then \
+		echo "PASS drc-die-levels-bad: the classes fail on GATE.S.1 alone"; \
+	else \
+		echo "FAIL drc-die-levels-bad: the classes failed for another reason"; exit 1; \
+	fi
+
+# The runner's reach guard, on a tile of 5 um of the bank read with a halo of 0.5 um: the deck's width check of
+# 641 nm on M6 is the first operation beyond it, and the run must stop there.
+.PHONY: drc-die-halo-bad
+drc-die-halo-bad: $(DRC_DIE_DIR)/bank.done
+	@mkdir -p $(DRC_DIE_DIR)/halo_bad
+	@if $(DRC_DIE_RUN) --gds $(DRC_DIE_DIR)/bank/die.gds --report $(DRC_DIE_DIR)/halo_bad/tile.lyrdb --threads 1 \
+		--define "window=(100,20;105,25)" --define halo=0.5 --define skip=$(DRC_DIE_WHOLE_RULES) \
+		> $(DRC_DIE_DIR)/halo_bad/run.txt; then \
+		echo "FAIL drc-die-halo-bad: a run with a halo of 0.5 um ended"; exit 1; \
+	elif grep -q "reaches beyond the halo of 0.5 um" $(DRC_DIE_DIR)/halo_bad/tile.log; then \
+		grep -m1 "reaches beyond the halo" $(DRC_DIE_DIR)/halo_bad/tile.log; echo "PASS drc-die-halo-bad"; \
+	else \
+		cat $(DRC_DIE_DIR)/halo_bad/run.txt; echo "FAIL drc-die-halo-bad: the run failed for another reason"; exit 1; \
+	fi
 
 # TILED AGAINST FLAT
 # Each level's stitched markers against flat runs of the deck on three windows across tile edges, one of them on a
