@@ -8,8 +8,8 @@ own. The kit's memories are drawn from their LEF pins and obstructions as metal,
 pins and whose spacing to wires are checked, as sign-off treats them. The 1.5 top needs no run of its own: drawn the
 same way, its die is byte-identical to the 1.4 top's (section The 1.5 top).
 
-Each run cuts the die into tiles that run side by side, and runs the rules that reach further than a tile's halo on
-the whole die. The stitched markers equal those of the flat whole-die runs of 1.4 in every rule and place, on both
+We cut each die into tiles that run side by side, and run the rules that reach further than a tile's halo on the
+whole die. The stitched markers equal those of the flat whole-die runs of 1.4 in every rule and place, on both
 levels, and the bank now ends in 23 minutes where its flat run took 4.6 hours.
 
 Tiles
@@ -34,28 +34,28 @@ Tiles
 Runs
 ----
 
-Each level was run with ``make BUILD=/var/cache/bct-b14 DRC_DIE_DIR=<build>/drc_die`` and the target below, on the
-lead build's GDS files. Every run's command line, time and memory are in the ``.run`` file beside its report (for
+We ran each level with ``make BUILD=/var/cache/bct-b14 DRC_DIE_DIR=<build>/drc_die`` and the target below, on the
+GDS files of the release build (``/var/cache/bct-b14``), read only. Every run's command line, time and memory are in the ``.run`` file beside its report (for
 example ``klayout -b -rd deck=... -rd in_gds=.../die.gds -rd threads=1 -rd window=(-2,-2.023;38.41625,33.185)
 -rd halo=2.0 -rd skip=ACTIVE.LUP.1,GATE.AUX.2,ACTIVE.AUX.3 -r scripts/drc_die_run.drc`` for the bank's first tile,
 and ``-rd only=ACTIVE.LUP.1`` with no window for its latch-up run).
 
-=====================  ========================  ==================  ==================  ==================
-Figure                 1.4 bank                  1.4 top             1.5 bank
-=====================  ========================  ==================  ==================  ==================
-GDS (SHA-256)          ``2a61b8555ff2``          ``e7dca384d70f``    ``f16217ff73c4``
-die as run (SHA-256)   ``e9a454a93b70``          ``b6789f9d99ba``    ``82864dfba706``
-target                 ``bank.stitched``         ``top.stitched``    ``bank_metal.stitched``
-runs at a time         6                         5, then 1           4
-started                17:25                     17:44               17:58
-start to end           1,360 s                   983 s + 720 s       1,569 s
-tiles                  16, 158 to 512 s          63, 4 to 291 s      16, 142 to 469 s
-ACTIVE.LUP.1           1,360 s, 4,196 MiB        720 s, 7,125 MiB    1,243 s, 4,197 MiB
-GATE.AUX.2, AUX.3      58 s                      50 s                58 s
-sum of all runs        6,552 s                   4,618 s             6,028 s
-largest tile           1,167 MiB                 963 MiB             1,362 MiB
-markers                55,568 of 14 rules        170,936 of 19       55,599 of 14
-=====================  ========================  ==================  ==================  ==================
+=====================  ====================  ====================  ======================
+Figure                 1.4 bank              1.4 top               1.5 bank
+=====================  ====================  ====================  ======================
+GDS (SHA-256)          ``2a61b8555ff2``      ``e7dca384d70f``      ``f16217ff73c4``
+die as run (SHA-256)   ``e9a454a93b70``      ``b6789f9d99ba``      ``82864dfba706``
+target                 ``bank.stitched``     ``top.stitched``      ``bank_metal.stitched``
+runs at a time         6                     5, then 1             4
+started                17:25                 17:44                 17:58
+start to end           1,360 s               983 s + 720 s         1,569 s
+tiles                  16, 158 to 512 s      63, 4 to 291 s        16, 142 to 469 s
+ACTIVE.LUP.1           1,360 s, 4,196 MiB    720 s, 7,125 MiB      1,243 s, 4,197 MiB
+GATE.AUX.2, AUX.3      58 s                  50 s                  58 s
+sum of all runs        6,552 s               4,618 s               6,028 s
+largest tile           1,167 MiB             963 MiB               1,362 MiB
+markers                55,568 of 14 rules    170,936 of 19 rules   55,599 of 14 rules
+=====================  ====================  ====================  ======================
 
 The top took two calls. In the first (five at a time), its latch-up run stopped after 321 s on the 8 GB cap that a
 whole-die run then had (``std::bad_alloc`` in ``not_interacting``), while its tiles and its second whole-die run
@@ -69,8 +69,8 @@ Tiled against flat
 each read with 10 um around it: one on the corner of four tiles near the die's centre, one on the first marker that
 the stitch joined from two tiles, and one on the middle of a tile edge. Within a window, polygons and edges are
 compared as shapes and edge pairs by place, and each rule's count must agree. With ``DRC_DIE_FLAT_DIR`` it also
-compares the whole die with an earlier flat run made from the same die file; the lead build holds such runs of both
-1.4 levels (the bank's took 16,580 s and the top's 9,423 s, flat, each capped at 4 threads, started 09:01 and
+compares the whole die with an earlier flat run made from the same die file. The release build holds such runs of
+both 1.4 levels (the bank's took 16,580 s and the top's 9,423 s, flat, each capped at 4 threads, started 09:01 and
 09:31; they ended after the release 1.4 record was written).
 
 ==========  ====================================  ===========  ============  ===========
@@ -259,4 +259,4 @@ Not run or not met
 * The masters alone cannot show ACTIVE.LUP.1, which is therefore never the library's; it gives no marker anyway.
 * The deck's grid section (``OFFGRID = false`` in the deck) does not run, by the deck's own setting.
 * ``make drc-die`` and ``make drc-die-bad``, which compare each level with its base on the whole die, now use the
-  tiled runs too but were not run here: the 1.4 stage markers came from the flat runs of the lead build instead.
+  tiled runs too but were not run here: the 1.4 stage markers came from the flat runs of the release build instead.

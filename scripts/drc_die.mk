@@ -30,7 +30,7 @@ DRC_DIE_WHOLE ?= lup=ACTIVE.LUP.1 reach=GATE.AUX.2,ACTIVE.AUX.3
 DRC_DIE_WHOLE_RULES = $(subst $(eval) ,$(comma),$(foreach run,$(DRC_DIE_WHOLE),$(lastword $(subst =, ,$(run)))))
 comma := ,
 DRC_DIE_TILE_TIMEOUT ?= 3600
-# The address space of each run is capped, so that a run that outgrows the shared machine fails by itself. A tile
+# The address space of each run is capped, so that a run that outgrows the machine fails by itself. A tile
 # holds about 1.4 GB at most, the top's latch-up run 7.1 GB.
 DRC_DIE_TILE_MEMORY_GB ?= 4
 DRC_DIE_WHOLE_MEMORY_GB ?= 16
