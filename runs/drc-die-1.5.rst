@@ -178,8 +178,11 @@ The 1.4 stage markers
 This list closes SC-4 for release 1.4. The changed-window comparison of release 1.4 found 225 markers in the 1.4 bank
 and 220 in the 1.4 top that their bases lack. The flat whole-die runs of the two levels and their bases, compared by
 rule and place (``make drc-die-stage DRC_DIE_STAGE_DIR=/var/cache/bct-b14/drc_die``), give the same markers on the
-whole die: 225 new and 18 gone in the bank, 220 new and 8 gone in the top. ``make drc-die-stage`` names each with its
-class and cause (``bank.stage.txt`` and ``top.stage.txt`` in the build):
+whole die: 225 new and 18 gone in the bank, 220 new and 8 gone in the top. We ran the changed-window comparison again
+(``make drc-die-windows``, five at a time, 683 s on the bank and 369 s on the top). It judged the same 6,661 and
+14,710 base markers and found the same 225 and 220 new ones, and the two lists match marker for marker (rule, place
+within 5 nm, class and master). ``make drc-die-stage`` names each with its class and cause (``bank.stage.txt`` and
+``top.stage.txt`` in the build):
 
 =======================  ==============  ========  =======
 Class and cause          Rule            Bank      Top
