@@ -115,8 +115,8 @@ the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a 
 | `make signoff` | release 1.4: the three bases from a clean checkout, checked byte for byte against the released DEFs, the spare stages and the 1.4 bank's views, then sign-off of the 1.4 bank and top, flat timing, budgets, own checks, views, the views' SDC against sign-off and the Liberty views against flat timing on the 1.4 layouts; it ends with the own-check step failing on the top's utilization (see Status) |
 | `make signoff-1.3` | the release 1.3 sign-off: the 1.2 levels and the ECO top, each signed off with its downstream steps |
 | `make spare-bank-gds spare-bank-views spare-top-gds` | the spare stages on the routed 1.2 bank and the routed 1.3 ECO top, and the 1.4 bank's views |
-| `make drc-die-levels` | the flow's KLayout deck on the whole die of the 1.4 bank, the 1.5 bank and the 1.4 top, in tiles, six runs of one thread at a time (about 25 minutes a level), with every marker sorted into the kit's own (by master) and the others (by rule, with a place and a cause) |
-| `make drc-die-tiles`, `make drc-die-tiles-bad` | the tiled markers against flat runs on three windows a level, and its bad input (pieces left apart at tile edges) |
+| `make drc-die-levels`, `make drc-die-levels-bad` | the flow's KLayout deck on the whole die of the 1.4 bank, the 1.5 bank and the 1.4 top, in tiles, six runs of one thread at a time (about 25 minutes a level), with every marker sorted into the kit's own (by master) and the others (by rule, with a place and a cause); and its bad input (a rule without a cause) |
+| `make drc-die-tiles`, `make drc-die-tiles-bad`, `make drc-die-halo-bad` | the tiled markers against flat runs on three windows a level, and the bad inputs of the check (pieces left apart at tile edges) and of the tiles' reach guard (a halo of 0.5 um) |
 | `make drc-die-stage`, `make drc-die-metal`, `make drc-die-top-metal` | the markers that the 1.4 stages added, with their causes; the 1.5 bank against the 1.4 bank; the 1.5 top's own shapes against the 1.4 top's (bad input `make drc-die-top-metal-bad`) |
 | `make drc-die`, `make drc-die-bad` | each 1.4 level against its base on the whole die, in tiles, and its bad input |
 | `make check-spares`, `make check-spares-bad`, `make check-scan-spares-bad` | the spare distance check and its bad inputs (with `CHECK_BANK_DEF` and `CHECK_TOP_DEF` on the 1.4 layouts, as `make spare-own-checks` sets them) |
