@@ -149,8 +149,8 @@ drc-die-top: $(DRC_DIE_DIR)/top_base.stitched $(DRC_DIE_DIR)/top.stitched
 	exit $$failed
 
 # BAD INPUT
-# The bank's base with one M3 rectangle 10 nm from a wire, where no spare goes, and one M4 pin shape with no metal
-# under it. The target passes only when the pin check fails on that pin and the comparison fails on new markers at
+# The bank's base with one M3 rectangle 10 nm wide, where no spare goes, and one M4 pin shape with no metal under
+# it. The target passes only when the pin check fails on that pin and the comparison fails on new markers at
 # the rectangle, each for that reason alone.
 DRC_DIE_BAD_GDS = $(DRC_DIE_DIR)/bad/6_final.gds
 

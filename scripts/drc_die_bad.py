@@ -3,8 +3,7 @@ import sys
 
 import klayout.db as db
 
-parser = argparse.ArgumentParser(description="Copies a die GDS with one M3 rectangle too close to a wire and one bare "
-                                             "pin shape")
+parser = argparse.ArgumentParser(description="Copies a die GDS with one M3 rectangle too narrow and one bare pin shape")
 parser.add_argument("gds")
 parser.add_argument("--out", required=True)
 parser.add_argument("--box-out", required=True, help="where the new markers are expected, x1,y1,x2,y2 in um")
@@ -12,10 +11,12 @@ arguments = parser.parse_args()
 
 M3 = (30, 0)
 M4_PIN = (40, 251)
-GAP_NM = 10            # M3.S.1 asks for 18 nm
-WIDTH_NM = 18
+# The rectangle is 10 nm wide, where M3.W.1 asks for 18 nm. A rectangle of full width 10 nm from a wire, as first
+# planned, gives no marker: the deck's M3.S.1 drops every gap that touches a short edge, as this one's ends do.
+WIDTH_NM = 10
 LENGTH_NM = 200
-CLEAR_NM = 100         # no other M3 this close, so spacing to that one wire is the only fault
+GAP_NM = 100           # no other M3 this close, so the width is the only fault
+CLEAR_NM = 80
 
 layout = db.Layout()
 layout.read(arguments.gds)
@@ -29,7 +30,7 @@ metal.merge()
 
 # PLACE
 # The top cell's own M3 wires are tried from the middle of the die outwards, and the first with a clear stretch to
-# its right takes the rectangle there.
+# its right takes the rectangle there, 100 nm from it.
 centre = top.bbox().center()
 wires = sorted((shape.bbox() for shape in top.shapes(layer).each() if shape.bbox().height() > 4 * LENGTH_NM * nm),
                key=lambda box: (box.center() - centre).sq_length())
@@ -38,7 +39,7 @@ for wire in wires[:2000]:
     y = wire.center().y - round(LENGTH_NM * nm / 2)
     rectangle = db.Box(x, y, x + round(WIDTH_NM * nm), y + round(LENGTH_NM * nm))
     neighbours = metal.interacting(db.Region(rectangle.enlarged(round(CLEAR_NM * nm), round(CLEAR_NM * nm))))
-    if neighbours.count() == 1 and wire.inside(neighbours.bbox()):
+    if neighbours.is_empty():
         break
 else:
     sys.exit("bad: no M3 wire with a clear stretch beside it")
@@ -57,5 +58,5 @@ layout.write(arguments.out, save)
 expected = rectangle.enlarged(round(50 * nm), round(50 * nm)).to_dtype(layout.dbu)
 with open(arguments.box_out, "w") as stream:
     stream.write(f"{expected.left:.4f},{expected.bottom:.4f},{expected.right:.4f},{expected.top:.4f}\n")
-print(f"bad: {arguments.out}, M3 {rectangle.to_dtype(layout.dbu)} at {GAP_NM} nm from the wire "
+print(f"bad: {arguments.out}, M3 {rectangle.to_dtype(layout.dbu)}, {WIDTH_NM} nm wide, {GAP_NM} nm from the wire "
       f"{wire.to_dtype(layout.dbu)}, bare M4 pin {pin.to_dtype(layout.dbu)}")
