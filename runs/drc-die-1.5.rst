@@ -3,7 +3,8 @@ Whole-die DRC, release 1.5
 
 The flow's KLayout deck for ASAP7 (``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc``, read where it is installed,
 SHA-256 ``dc78ccd8b2b3``) ran to its end on the whole GDS of the 1.4 bank, the 1.5 bank and the 1.4 top, in KLayout
-0.30.8. The top is drawn with its banks from their LEF abstract, as at 1.4, since each bank layout has a run of its
+0.30.8. The 1.5 bank's GDS was written twice while we worked, at 17:24 and at 18:47; both were run, and the figures
+below are those of the second unless said otherwise. The top is drawn with its banks from their LEF abstract, as at 1.4, since each bank layout has a run of its
 own. The kit's memories are drawn from their LEF pins and obstructions as metal, so that they are black boxes whose
 pins and whose spacing to wires are checked, as sign-off treats them. The 1.5 top needs no run of its own: drawn the
 same way, its die is byte-identical to the 1.4 top's (section The 1.5 top).
@@ -43,19 +44,22 @@ and ``-rd only=ACTIVE.LUP.1`` with no window for its latch-up run).
 =====================  ====================  ====================  ======================
 Figure                 1.4 bank              1.4 top               1.5 bank
 =====================  ====================  ====================  ======================
-GDS (SHA-256)          ``2a61b8555ff2``      ``e7dca384d70f``      ``f16217ff73c4``
-die as run (SHA-256)   ``e9a454a93b70``      ``b6789f9d99ba``      ``82864dfba706``
+GDS (SHA-256)          ``2a61b8555ff2``      ``e7dca384d70f``      ``dc49b55e2d4d``
+die as run (SHA-256)   ``e9a454a93b70``      ``b6789f9d99ba``      ``3f1cce0faddb``
 target                 ``bank.stitched``     ``top.stitched``      ``bank_metal.stitched``
-runs at a time         6                     5, then 1             4
-started                17:25                 17:44                 17:58
-start to end           1,360 s               983 s + 720 s         1,569 s
-tiles                  16, 158 to 512 s      63, 4 to 291 s        16, 142 to 469 s
-ACTIVE.LUP.1           1,360 s, 4,196 MiB    720 s, 7,125 MiB      1,243 s, 4,197 MiB
-GATE.AUX.2, AUX.3      58 s                  50 s                  58 s
-sum of all runs        6,552 s               4,618 s               6,028 s
-largest tile           1,167 MiB             963 MiB               1,362 MiB
-markers                55,568 of 14 rules    170,936 of 19 rules   55,599 of 14 rules
+runs at a time         6                     5, then 1             6
+started                17:25                 17:44                 19:36
+start to end           1,360 s               983 s + 720 s         1,439 s
+tiles                  16, 158 to 512 s      63, 4 to 291 s        16, 143 to 631 s
+ACTIVE.LUP.1           1,360 s, 4,196 MiB    720 s, 7,125 MiB      1,439 s, 4,197 MiB
+GATE.AUX.2, AUX.3      58 s                  50 s                  87 s
+sum of all runs        6,552 s               4,618 s               7,073 s
+largest tile           1,167 MiB             963 MiB               1,205 MiB
+markers                55,568 of 14 rules    170,936 of 19 rules   55,564 of 14 rules
 =====================  ====================  ====================  ======================
+
+The first 1.5 bank GDS (``f16217ff73c4``, die ``82864dfba706``) ran from 17:58 for 1,569 s, four at a time, and gave
+55,599 markers.
 
 The top took two calls. In the first (five at a time), its latch-up run stopped after 321 s on the 8 GB cap that a
 whole-die run then had (``std::bad_alloc`` in ``not_interacting``), while its tiles and its second whole-die run
@@ -84,13 +88,14 @@ Level       Window                                Markers      Joined in it  Res
 1.4 top     joined M4.W.2 marker (-1.8, 25.2)     535          16            alike
 1.4 top     tile edge (289.2, 231.2)              115          3             alike
 1.4 top     whole die, against the flat run       170,936      330           alike
-1.5 bank    tile corner (139.7, 25.2)             612          0             alike
+1.5 bank    tile corner (139.7, 25.2)             604          0             alike
 1.5 bank    joined LIG.S.4-5 marker (103.2, 7.9)  790          3             alike
 1.5 bank    tile edge (248.9, 40.8)               333          1             alike
 ==========  ====================================  ===========  ============  ===========
 
 The windows are given by their lower left corner. The whole-die comparisons take in every rule, the latch-up run's
-included; the window comparisons take the rules that run in tiles. The 1.5 bank has no flat whole-die run.
+included; the window comparisons take the rules that run in tiles. The 1.5 bank has no flat whole-die run. The
+first 1.5 bank GDS passed the same three windows too (612, 790 and 333 markers).
 
 A first form of the stitch joined the cut pieces themselves. Counts agreed, but the joined LIG.S.4-5 and M1.S.2
 markers, whose edges slant, differed from the flat ones by 11 and 3 nm2 over the bank, because the cut point of a
@@ -150,7 +155,7 @@ M4.S.3          29        29        143       (2.801, 13.170)                  a
                                                                                tip, from a power via stack's M4 pad,
                                                                                which lies between the M4 tracks
 M4.S.4          17        17        65        (89.344, 17.538)                 the same line ends, by the notch form
-M4.S.5          1,584     1,584     2,380     (0.532, 13.608)                  wire ends on adjacent M4 tracks that
+M4.S.5          1,584     1,586     2,380     (0.532, 13.608)                  wire ends on adjacent M4 tracks that
                                                                                overlap by less than 44 nm
 M5.S.5          356       354       630       (0.648, 31.732)                  the same on M5
 M4.W.2          0         0         4         top (24.192, -0.023)             the M4 obstruction of a bank's
@@ -161,12 +166,12 @@ V2.M3.AUX.2     7,780     7,780     13,802    (2.691, -0.009)                  t
                                                                                M3 pads
 V4.M5.AUX.2     21,445    21,445    31,420    (2.659, -0.012)                  the power grid's 24 nm V4 under
                                                                                120 nm M5 straps
-V5.M6.AUX.2     11,055    11,088    17,213    (0.048, 15.552)                  the rule looks for a V5 flush with
+V5.M6.AUX.2     11,055    11,051    17,213    (0.048, 15.552)                  the rule looks for a V5 flush with
                                                                                vertical M6 edges, and the platform
                                                                                runs M6 horizontally
 V6.M7.AUX.2     0         0         84,280    top (1.750, 1.367)               the top grid's 32 nm V6 arrays under
                                                                                544 nm M7 straps
-all             44,398    44,429    153,765
+all             44,398    44,394    153,765
 ==============  ========  ========  ========  ===============================  ======================================
 
 The router's own check, with the platform's LEF rules, finds none of the wiring markers (its count is 0 at both 1.4
@@ -218,48 +223,71 @@ stage's new V5 cuts, bank at (30.528, 18.048), (45.024, 18.048), (45.744, 18.048
 -------------------------
 
 ``make drc-die-metal`` compares the 1.5 bank's markers with the 1.4 bank's by rule and place on the whole die, every
-side within 5 nm. It fails: the 1.5 bank has 38 markers that the 1.4 bank lacks, and 7 of the 1.4 bank's are gone
-(2 M4.S.5, 2 M5.S.5 and 3 V5.M6.AUX.2, near (44.6, 16.9) to (53.2, 17.0)). Every new marker lies on a wire of the
-nets that the metal-only stage routed again (``changed_nets.txt`` of the 1.5 bank), and the router's own check of
-the 1.5 bank (``reports/final_drc.rpt``) is empty.
+side within 5 nm. It fails on the GDS of 18:47: the 1.5 bank has 4 markers that the 1.4 bank lacks, and 8 of the 1.4
+bank's are gone (2 M4.S.5, 2 M5.S.5 and 4 V5.M6.AUX.2, between (44.6, 16.9) and (61.5, 17.0)). The 4 new markers are
+two pairs of M4.S.5 edges, so two places where line ends on adjacent M4 tracks run side by side for 1 nm, each at a
+via pad on a net that the metal-only stage routed again (``changed_nets.txt`` of the 1.5 bank):
 
-=============  ======  ================================================================================
-Rule           New     Places (um) and nets
-=============  ======  ================================================================================
-M4.S.5         2       one pair of line ends on adjacent M4 tracks, (154.405, 19.320) and
-                       (154.405, 19.344), 28 nm of parallel run, at a line end of ``_15315_``
-V5.M6.AUX.2    36      the stage's new V5 cuts on horizontal M6, each at a VIA56 of a net routed again:
-                       14 on ``_04813_``, 6 on ``mshr_stall_west_n``, 6 on ``net4973``, 5 on
-                       ``_15315_``, 3 on ``_06427_`` and 2 on ``net1836``; the first at (10.464, 39.808)
-=============  ======  ================================================================================
+=============  =====================  ====================================================================
+Rule           Place (um)             Wires
+=============  =====================  ====================================================================
+M4.S.5         (149.644, 21.048)      a wire of ``_15315_`` ends at x 149.645 on the track below one that
+                                      starts at 149.644
+M4.S.5         (150.400, 18.504)      a wire of ``_04813_`` ends at x 150.401 on the track below one that
+                                      starts at 150.400
+=============  =====================  ====================================================================
 
-These are the metal-only stage's to fix. The router does not know either rule. The platform's M4 rules (a spacing
-table by width, end-of-line and corner spacing) set no least parallel run between line ends on adjacent tracks, and
-no LEF rule asks a cut to be as wide as its metal. V5.M6.AUX.2 cannot be met by any V5 on a horizontal M6, so only a
-route that keeps the changed nets off M6 would avoid it. No fix was tried in this work, which only ran the checks; the full
-list with places is ``bct_bank_metal.places.txt`` in the build.
+The router's own check of the 1.5 bank (``reports/final_drc.rpt``) is empty, as it knows no such rule. The platform's
+M4 rules (a spacing table by width, end-of-line and corner spacing) set no least parallel run between line ends on
+adjacent tracks. These markers are the metal-only stage's to fix. No fix was tried in this work, which only ran the
+checks.
+
+The GDS of 17:24 had 38 markers that the 1.4 bank lacks, all on the same rerouted nets: 2 M4.S.5 (one place,
+(154.405, 19.320), 28 nm of parallel run on ``_15315_``) and 36 V5.M6.AUX.2, the stage's new V5 cuts on horizontal
+M6, each at a VIA56 of a rerouted net (14 on ``_04813_``, 6 on ``mshr_stall_west_n``, 6 on ``net4973``, 5 on
+``_15315_``, 3 on ``_06427_`` and 2 on ``net1836``). No V5 on a horizontal M6 can meet V5.M6.AUX.2, since the deck
+looks for vertical M6 edges flush with the cut. The GDS of 18:47 has none of these 38.
 
 The 1.5 top
 -----------
 
 The 1.5 top is the routed 1.4 top DEF unchanged (``8a320975bd6e``) holding the 1.5 bank, whose LEF abstract is
 byte-identical to the 1.4 bank's (``c3b46dfb9c85``). ``make drc-die-top-metal`` draws the 1.5 top's GDS
-(``b12041b6489a``) with its banks from that abstract and its memories from their LEF, as the 1.4 top's run did, and
-holds the die to the 1.4 top's: the two files are byte-identical (``b6789f9d99ba``), so the 1.4 top's markers are the
+(``4de076aa6837``, written at 18:49, and before it ``b12041b6489a`` of 17:25) with its banks from that abstract and its memories from their LEF, as the 1.4 top's run did, and
+holds the die to the 1.4 top's: for both GDS files the two dies are byte-identical (``b6789f9d99ba``), so the 1.4 top's markers are the
 1.5 top's. Its bad input (``make drc-die-top-metal-bad``) holds the 1.3 top against the 1.4 top and fails on 21
 layers that differ.
+
+Each level against its base
+---------------------------
+
+``make drc-die`` and ``make drc-die-bad`` keep their meaning and now read tiled runs. The bases ran in tiles beside
+the levels (1.2 bank ``03ec7d672d01``: 1,412 s, five at a time, from 18:52; 1.3 top ``765518b689ba``: 988 s, five
+at a time, from 19:17). ``make drc-die-bank`` and ``make drc-die-top`` give the same result as the flat whole-die
+runs: 225 new, 55,334 kept and 18 gone in the bank, 220 new, 118,399 kept and 8 gone in the top, every kept rule
+with a cause.
+
+The comparison's bad input did not fail as it should at first. Its M3 rectangle, 18 nm wide and 10 nm from a wire,
+gives no marker at all, flat or tiled: the deck's M3.S.1 drops every gap whose region touches a short edge, and the
+rectangle's ends are short edges. The rectangle is now 10 nm wide and 100 nm clear of other metal. On the bank base
+with it (run of 1,363 s, six at a time, from 20:02) the comparison finds one new marker, M3.W.1 at the rectangle,
+and nothing else, and the pin check fails on the bare pin alone, so ``make drc-die-bad`` passes.
 
 Not run or not met
 ------------------
 
-* The 1.5 bank has 38 markers that the 1.4 bank lacks (section 1.5 bank against 1.4 bank); ``make drc-die-metal``
-  fails on them, and none is fixed.
+* From 19:36 to 20:00 the 1.5 bank's run (six at a time) and the bank base's bad copy (five at a time) ran together,
+  up to 11 runs of one thread: a class target, started by hand, began the 1.5 bank's run anew because its GDS had
+  changed, beside a run already going. That broke the limit of six threads for those 24 minutes, and memory was not measured then; at
+  about 1.2 GB a tile and 4.2 GB a latch-up run, it may have passed 18 GB. Every other run kept to six threads.
+* The 1.5 bank has 4 markers that the 1.4 bank lacks, two M4.S.5 places (section 1.5 bank against 1.4 bank);
+  ``make drc-die-metal`` fails on them, and none is fixed.
 * The 445 markers that the 1.4 stages added are named with their causes, and none is fixed.
 * The causes are given per rule and were checked at one place of each rule on each level, not at every marker.
 * The window checks compare the rules that run in tiles. The whole-die rules (ACTIVE.LUP.1, GATE.AUX.2, ACTIVE.AUX.3)
   are compared only in the whole-die comparisons with the 1.4 flat runs; on the 1.5 bank they ran on the whole die
   and were not compared with another run.
 * The masters alone cannot show ACTIVE.LUP.1, which is therefore never the library's; it gives no marker anyway.
+* The masters' own check (no marker between two masters) has no bad input.
 * The deck's grid section (``OFFGRID = false`` in the deck) does not run, by the deck's own setting.
-* ``make drc-die`` and ``make drc-die-bad``, which compare each level with its base on the whole die, now use the
-  tiled runs too but were not run here: the 1.4 stage markers came from the flat runs of the release build instead.
+* The top's run record shows only the second of its two calls; the first is described under Runs.

@@ -70,8 +70,9 @@ notes.
     and 38 are on routed wires, of three rules that the router does not know and that the bases break throughout.
     None is fixed. Every marker of the whole die is listed by class, the others by rule with a place and a cause
     (runs/drc-die-1.5.rst).
-  - The 1.5 bank has 38 markers that the 1.4 bank lacks, all on the wires that its metal-only stage routed again
-    (2 M4.S.5 and 36 V5.M6.AUX.2, two rules that the router does not know); `make drc-die-metal` fails on them.
+  - The 1.5 bank (GDS `dc49b55e2d4d`) has 4 markers that the 1.4 bank lacks, two places of M4.S.5 (line ends on
+    adjacent M4 tracks that run side by side for 1 nm, a rule that the router does not know), both on nets that its
+    metal-only stage routed again; `make drc-die-metal` fails on them.
   - Every bank pin lies in a gcell that a bank edge cuts (`make check-bank-gcells` fails).
   - The top's clock tree branches to the banks near its root, so about 42 ps of derate at SS falls on every crossing;
     the budgets carry it.
