@@ -29,7 +29,7 @@ Tiles
 * Markers are cut to the tile that found them. A polygon or an edge whose pieces meet along a tile edge is joined
   into one marker before anything is counted or compared, and takes the whole shape that a tile saw clear of its
   window. An edge pair belongs to the tile that holds the centre of its box, so a pair that two tiles see counts once.
-* Six runs of one thread at a time at most, and the memory of each run is capped: 4 GB of address space for a tile,
+* A level's runs go at most six at a time (``DRC_DIE_JOBS``), and the memory of each run is capped: 4 GB of address space for a tile,
   16 GB for a whole-die run (8 GB in the bank runs, which the top's latch-up run outgrew, below).
 
 Runs
