@@ -35,8 +35,8 @@ include tools/tools.mk
 # steps follow: a whole sign-off run of each 1.5 level, the bank first (the top's levels check reads the bank's run),
 # then the downstream steps of the 1.5 layouts (METAL_SIGNOFF_STEPS in eco/metal_checks.mk) and the MSHR stall run on
 # the final netlists. Each step runs even after a failure, and the last line counts them. signoff-1.4 and
-# signoff-1.3 are the earlier releases' sign-offs, which still run. The DRC of the whole die (make drc-die) runs apart,
-# once the GDS files exist.
+# signoff-1.3 are the earlier releases' sign-offs, which still run. The DRC of the whole die (make drc-die-levels and
+# the targets beside it) runs apart, in tiles, once the GDS files exist.
 SIGNOFF_STEPS := metal-bases-identical signoff-run-bank-metal signoff-run-top-metal $(METAL_SIGNOFF_STEPS) \
 	stall-gates stall-gates-base
 
