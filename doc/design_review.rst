@@ -744,9 +744,12 @@ checkout, and by the bad inputs of the own checks.
        count, places and cause. No 1.2 or 1.3 script changes.
      - ``make drc-die-windows`` on every window that the spare stages changed, in both layouts: 225 markers in the
        1.4 bank and 220 in the 1.4 top that the bases lack, 210 and 182 of them the kit's own layouts of the spare
-       masters (``make drc-die-masters``), 15 and 38 router patterns of rules that the bases break throughout. None
-       is fixed, and the whole-die runs (``make drc-die``) had not ended at the release, so the base markers of the
-       whole die are not listed with causes (run record *Release 1.4*, section Whole-die DRC). Open.
+       masters (``make drc-die-masters``), 15 and 38 router patterns of rules that the bases break throughout. At
+       release 1.4 the whole-die runs had not ended (run record *Release 1.4*, section Whole-die DRC). At release
+       1.5 ``make drc-die-stage`` on the whole die of both 1.4 levels against their bases finds the same 225 and 220
+       markers, place for place, each named with its cause, and every marker of the whole die is listed by class,
+       the library's by master and the others by rule with count, place and cause (``make drc-die-levels``, run
+       record *Whole-die DRC, release 1.5*). None is fixed. Closed for release 1.4.
    * - SC-5
      - medium
      - Judging utilization on the design cells alone would let the bank pass at 54.57% while its spares took it past
@@ -756,3 +759,97 @@ checkout, and by the bad inputs of the own checks.
      - Utilization own check on the 1.4 layouts: bank 54.57% without and 54.75% with its 31.49 um2 of spares
        (passes); top 50.43% without and 50.63% with (fails its lower bound, a listed miss). ``make own-checks-bad``
        fails on a spare that lifts a core over 55% and on one that would lift a top from 50.0% to 53.1%. Closed.
+
+Release 1.5 change review
+-------------------------
+
+Release 1.5 makes the MSHR stall flag as a metal-only change of the routed 1.4 bank and runs the whole-die DRC to its
+end. The requirement was reviewed before it was fixed: its first wording put a read-only register of the flush
+handshake into the 1.4 top, and five faults were found and corrected in its text. Each row is covered by a run of
+the release (run record *Release 1.5*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - MC-1
+     - high
+     - A flush-handshake register in the top could not be read while the block waits for its FLUSH_DONE: the ring
+       side answers every remote request busy while the synchronized core-ready flag is low, so the owed bit would
+       always read 0 and a hang would stay hidden. Reading it earlier needs a new synchronizer on ``ring_clk``, and
+       every spare flop hangs on a ``clk`` leaf.
+     - The change is a flag read in normal operation, in the core clock domain: bit 8 of MSHR_BUSY in each bank
+       (interface, section MSHR stall).
+     - The ``mshr_stall`` run: it passes on the 1.5 RTL (``make stall-bench``, and sign-off's bench on the 1.5 bank,
+       where it joins the ``ring`` run), fails on the 1.4 RTL on the flag (``make stall-bench-base``), passes on the
+       1.5 final netlist (sign-off's gate-level runs of the 1.5 bank, ``make stall-gates``) and fails on the 1.4
+       one (``make stall-gates-base``); all pass as stated in the release run. Closed.
+   * - MC-2
+     - high
+     - The first wording's bit needed the flush tag compare, which lies on the top's worst path (+22.4 ps) and met
+       only after the 1.3 ECO sized and buffered it. A metal-only change can neither size nor add a cell, so a setup
+       miss at SS would have had no fix.
+     - The flag is set one edge late, from registers alone: the bank's MSHR count (which holds the reservations)
+       and its reset register. The answer takes it into a bit that was 0.
+     - The new paths of the metal-only stage: flag data +635.6 ps setup at SS and +53.4 ps hold at FF, answer bit
+       +337.4 and +95.6 ps, scan input +945.3 and +24.9 ps, the next flop's scan input +942.7 and +25.9 ps.
+       Sign-off timing of the 1.5 bank: setup +38.5 ps (1.4: +37.5 ps) and hold +11.1 ps, as on the 1.4 bank. Closed.
+   * - MC-3
+     - high
+     - Holding other wires "where the router allows" holds nothing: the router moves neighbours and clock trunks
+       whatever FIXED or do-not-touch say, and the frozen clock-tree item compares only cells, places and sinks. The
+       1.4 spare stage touched 33 other top nets.
+     - Every net outside the change list is held as special wiring in a scratch session read from the DEF; the 19
+       changed nets are routed there and only their wiring is spliced into the patched DEF, from which the database
+       is read again. ``nets_rerouted`` is bounded at 19.
+     - Sign-off's frozen check of the 1.5 bank: 0 cells added, removed, resized or moved, 19 nets rerouted, base
+       layers and clock tree unchanged. ``make metal-held``: 29,118 nets byte for byte the 1.4 DEF's and nothing
+       else changed outside the NETS section; a copy with one held wire lengthened fails it. Closed.
+   * - MC-4
+     - high
+     - A tile halo as long as the longest rule would be 30 um for ACTIVE.LUP.1, half the bank's height, so the tiles
+       would repeat most of the work; latch-up regions merge across the die, so no halo makes tiled latch-up results
+       match flat ones; and a marker on a tile line can count twice.
+     - The halo covers the rules that run in tiles, the far-reaching rules run on the whole die by themselves, and
+       pieces of one marker that meet at a tile edge are merged before counting.
+     - ``make drc-die-tiles``: three windows on each of the 1.4 bank, the 1.5 bank and the 1.4 top, one on a marker
+       joined across a tile edge, all alike with flat runs; the whole die of both 1.4 levels alike with their flat
+       runs (55,568 and 170,936 markers). ``make drc-die-tiles-bad`` (pieces left apart) fails on the joined window,
+       and ``make drc-die-halo-bad`` stops a tile read with a 0.5 um halo. Tiles of 40 um with a 2 um halo, the
+       longest reach of the rules that run in tiles (M8.W.5 and M9.W.5); ACTIVE.LUP.1 on the whole die in a run of
+       its own, GATE.AUX.2 and ACTIVE.AUX.3 (1 mm) on the whole die too. Closed.
+   * - MC-5
+     - medium
+     - "Only the new register's logic" as the unproved points against the 1.4 netlist: a changed register read also
+       changes the next state of existing answer registers, so the rule fails if read strictly and passes anything
+       if read loosely.
+     - The unproved points are exactly the new register and the answer bits that it feeds, listed by name
+       (``eco/mshr_stall.points``).
+     - ``make metal-equiv-base``: registers paired by name, the points listed one run at a time are exactly
+       ``spare_c4_12`` and ``u_config.cfg_out_data[8]$_DFFE_PP_``, and the third run proves every other register
+       equal; lists with a point left out or added fail (``make metal-equiv-points-bad``). Closed.
+
+Lesser points of the review, taken into the requirement:
+
+* Hold at FF on the joined flop's data and scan paths: in MC-2's row, with its scan input from a flop 0.8 um away.
+* The list of byte-identical bases grows to five DEFs (``eco/bases.sha256``, ``make metal-bases-identical``).
+* The top stays drawn with its banks from their abstract in the whole-die DRC, and each bank master has a run of its
+  own.
+
+Two points found while building the release are listed here too:
+
+* The requirement asks for a ``[frozen]`` table on the 1.5 top that starts from the 1.4 top. The 1.5 top is that
+  layout unchanged, and sign-off refuses a start that equals the final layout ("frozen.start is the final layout
+  itself"), so the frozen check and its figures are pending rows with a ``tool:`` reason. ``make metal-unchanged``
+  stands in: the 1.5 top's DEF, netlist and SPEF are the 1.4 top's byte for byte, and the bank's LEF abstract is
+  the 1.4 bank's. Open (tool).
+* Sign-off allows at most twelve bench runs, so the ``mshr_stall`` scenario runs after ``ring`` in the twelfth.
+* The whole-die DRC finds two places of M4.S.5 on nets that the metal-only stage routed again, which the 1.4 bank
+  lacks (run record *Release 1.5*, section Whole-die DRC). The router knows no such rule. Routing the changed nets
+  up to M5 instead of M6 removed the 36 markers of V5.M6.AUX.2 that the first routing gave; the two M4.S.5 places
+  are not fixed. Open.

@@ -1,6 +1,88 @@
 Strathspey-BCT release notes
 ============================
 
+Release 1.5
+-----------
+
+Release 1.5 adds the MSHR stall flag, bit 8 of MSHR_BUSY in each bank, as a metal-only change of the routed 1.4 bank on
+eight of its spare cells, and runs the flow's DRC deck on the whole die to its end. No cell of either level is added,
+removed, moved or resized, and every shape below V1, fill included, stays. The 1.2 RTL, the 1.3 patches and every
+earlier release's targets are unchanged: ``make signoff`` rebuilds the five bases (the 1.2 bank and top, the 1.3 ECO
+top, the 1.4 bank and top) and checks their DEFs byte for byte, then makes and signs off the 1.5 layouts (``eco/``;
+run record *Release 1.5*). ``make signoff-1.4`` and ``make signoff-1.3`` still run the earlier sign-offs. Release 1.5 is built from the sources of commit ``bac6f46``; the commits after it change
+documents, the whole-die DRC's scripts and records (which ``make signoff`` does not run), the sign-off records of the
+released layout and the CI steps; none of them is a design source or an input of a layout stage. The tag ``v1.5``
+marks the commit of these notes whose CI passes.
+
+What changed
+~~~~~~~~~~~~
+
+* **MSHR stall flag.** MSHR_BUSY bit 8 is set at the edge after a cycle in which the bank had no MSHR entry free for
+  admission, counting reservations, and is cleared by the core reset only; a ring reset keeps it. Bits 4:0 keep their
+  meaning, the other bits read 0, and a write still gives error code 1 and changes nothing (interface, section MSHR
+  stall). The flag is set from the bank's MSHR count and reset register alone, one edge late, so no gate follows a
+  long path.
+* **Spares used.** Five of group ``c4`` beside the MSHR count (``spare_c4_12``, the flag register, ``spare_c4_0``,
+  ``spare_c4_7``, ``spare_c4_4`` and the buffer ``spare_c4_10``) and three of group ``w0`` beside the configuration
+  station (``spare_w0_2``, ``spare_w0_3``, ``spare_w0_5``); 19 nets change, 8 of them new. The flag register joins
+  scan chain 3 at its 393rd place, which grows to 1,248 flops. The bank has 202 of its 210 spare gates and flops
+  left, 14 in each group but ``c4`` (9) and ``w0`` (11), with 29 spare scan flops, and every group keeps its two tie
+  cells (specification, section MSHR stall flag).
+* **Metal-only stage.** ``eco/metal.mk`` applies the change list to the 1.4 netlist and DEF, proves the edited netlist
+  equal to the 1.5 RTL, routes the changed nets with every other net held as special wiring, splices their wiring
+  into the patched DEF and reads the database from it again. The 1.5 bank's DEF is ``ea4efd8de8ba``, its LEF abstract
+  is byte-identical to 1.4 and its Liberty views are new. The 1.5 top is the routed 1.4 top, unchanged, holding the
+  1.5 bank.
+* **Spare bound once spares are used.** The bound holds for the unused spares; a kind used in a group has a bound of
+  80 um in the bank (specification, section Spares in use). The spare check prints the spares left in each group.
+* **Whole-die DRC.** The flow's deck ran to its end on the whole die of the 1.4 bank, the 1.5 bank and the 1.4
+  top, in tiles of 40 um with a 2 um halo and the far-reaching rules on the whole die, in about 25 minutes a level.
+  Every marker is classed, the kit's own by master and the others by rule with a cause, and the 1.4 stages' 225 and
+  220 markers are named with their causes, which closes SC-4 for release 1.4 (run record *Whole-die DRC, release
+  1.5*). The metal-only stage routes up to M5, which removed the 36 V5.M6.AUX.2 markers of its first routing; two
+  places of M4.S.5 remain (below).
+* **Reviews.** The requirement's review, rows MC-1 to MC-5, each with its covering run in the design review.
+
+Known limits
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Limit
+     - Figure
+     - Run
+   * - Sign-off of the 1.5 top
+     - SIGNOFF OPEN (28 checks pass) and ``--release`` fails: the requirement's ``[frozen]`` table starts from the 1.4
+       top, which the 1.5 top equals, and sign-off refuses a start equal to the final layout; the frozen check and
+       its figures are pending rows with a ``tool:`` reason, and ``make metal-unchanged`` stands in (DEF, netlist
+       and SPEF byte for byte the 1.4 top's)
+     - release run, ``signoff/pending``
+   * - DRC of the 1.5 bank against the 1.4 bank
+     - 4 new markers at two places of M4.S.5 (line ends on adjacent M4 tracks side by side for 1 nm) on nets that
+       the stage routed again; the router knows no such rule; not fixed
+     - ``make drc-die-metal``
+   * - DRC markers of the 1.4 stages
+     - 225 in the bank and 220 in the top that the bases lack, named with their causes, none fixed
+     - ``make drc-die-stage``
+   * - Top utilization
+     - 50.43% without the spares and 50.63% with them, against 51 to 55%
+     - ``make metal-own-checks``
+   * - Prediction of the flag
+     - the bench predicts bit 8 exactly in the ``mshr_stall`` run; in 264 of the 399 reads of the other runs a bank
+       may have stalled on reservations alone, and either value is allowed there
+     - verification notes, release 1.5 checks
+   * - Spares near the used groups
+     - a used kind reaches up to 66.6 um (bound 80 um for a used kind); two neighbouring groups used for one kind
+       would need a new bound in the specification
+     - ``check-spares``
+   * - Limits carried from 1.4
+     - spare flops on ``clk`` leaves instead of tied clocks, the chain room not counted by the spare check, the
+       gcells cut by the banks' edges, the unshared clock path (about 42 ps of derate), the views' insertion delay
+       arcs without derate, the cell count, the hit latency at its bound
+     - release 1.4
+
 Release 1.4
 -----------
 
@@ -24,6 +106,7 @@ v1.1     ``412abe0``  ``f8ed91c``
 v1.2     ``b4552b8``  ``a8ba85a``
 v1.3     ``a662a03``  ``2244ff8``
 v1.4     ``46456b0``  ``817c9f5``
+v1.5     this commit  ``bac6f46``
 =======  ===========  ===============
 
 What changed

@@ -967,7 +967,8 @@ Metal-only ECOs
 ~~~~~~~~~~~~~~~
 
 A metal-only ECO may change the wires and vias from V1 up, on the routing layers (M2 to M6 in the bank, M2 to M7 at
-the top). It keeps every cell and its place, fill included, and every shape below V1, which sign-off's frozen check
+the top). In the bank it routes its nets up to M5 only, because the flow's DRC deck fails every V5 on a horizontal
+M6 (rule V5.M6.AUX.2 takes M6 as vertical), which the bank's own routing carries throughout. It keeps every cell and its place, fill included, and every shape below V1, which sign-off's frozen check
 holds as its base layers. It cannot serve:
 
 - more registers than the chains have room for (14 at the top), or a register of the bank with an asynchronous reset;

@@ -239,8 +239,11 @@ M4.S.5         (150.400, 18.504)      a wire of ``_04813_`` ends at x 150.401 on
 
 The router's own check of the 1.5 bank (``reports/final_drc.rpt``) is empty, as it knows no such rule. The platform's
 M4 rules (a spacing table by width, end-of-line and corner spacing) set no least parallel run between line ends on
-adjacent tracks. These markers are the metal-only stage's to fix. No fix was tried in this work, which only ran the
-checks.
+adjacent tracks. These markers are the metal-only stage's to fix. What was tried: the stage first routed its nets up
+to M6, which gave the 38 markers of the GDS of 17:24 below, and now routes them up to M5, which removed the 36 of
+V5.M6.AUX.2 and left these two M4.S.5 places. Keeping the changed nets off M4 as well, or moving their line ends, was
+not tried: each try needs the stage, a whole-die run of about 25 minutes and a new release run of about an hour, which
+did not fit this release.
 
 The GDS of 17:24 had 38 markers that the 1.4 bank lacks, all on the same rerouted nets: 2 M4.S.5 (one place,
 (154.405, 19.320), 28 nm of parallel run on ``_15315_``) and 36 V5.M6.AUX.2, the stage's new V5 cuts on horizontal
@@ -281,7 +284,8 @@ Not run or not met
   changed, beside a run already going. That broke the limit of six threads for those 24 minutes, and memory was not measured then; at
   about 1.2 GB a tile and 4.2 GB a latch-up run, it may have passed 18 GB. Every other run kept to six threads.
 * The 1.5 bank has 4 markers that the 1.4 bank lacks, two M4.S.5 places (section 1.5 bank against 1.4 bank);
-  ``make drc-die-metal`` fails on them, and none is fixed.
+  ``make drc-die-metal`` fails on them, and none is fixed. The routing up to M5 removed the V5.M6.AUX.2 markers of
+  the first 1.5 layout; no other fix was tried.
 * The 445 markers that the 1.4 stages added are named with their causes, and none is fixed.
 * The causes are given per rule and were checked at one place of each rule on each level, not at every marker.
 * The window checks compare the rules that run in tiles. The whole-die rules (ACTIVE.LUP.1, GATE.AUX.2, ACTIVE.AUX.3)

@@ -48,10 +48,20 @@ Run    Level  Stage (commit)                                WNS ps    TNS ps  Ho
 38     both   signoff --record, 1.4 bank and top PASS       +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.4.rst
 39     all    make signoff, clean (817c9f5), 1.4 PASS x2    +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.4.rst
 40     both   signoff --release, 1.4 bank and top PASS      +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.4.rst
+41     bank   metal-only stage up to M6 (e5dda9eeb402)      +37.5     0       +11.1    n/a         0      28.6k                  4,141            release-1.5.rst
+42     bank   metal-only stage up to M5 (ea4efd8de8ba)      +38.5     0       +11.1    n/a         0      28.6k                  4,141            release-1.5.rst
+43     both   signoff --record, 1.5 bank PASS, top OPEN     +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.5.rst
+44     all    make signoff, clean (bac6f46), 1.5 bank PASS  +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.5.rst
+45     both   signoff --release, bank PASS, top FAIL        +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.5.rst
 =====  =====  ============================================  ========  ======  =======  ==========  =====  =====================  ===============  =======================
 
 Cells count placed standard cells without taps and fill; area is their area. Macros (5,706 um2 in a bank, 1,639 um2
 in the top) come on top. DRC is the router's count; the kit's deck ran clean in the sign-off runs 7 to 9 and 15 to 19. Rows 18 and 19 give the top's figures; the bank's are those of row 15. Row 27 was timed by sign-off's slack, electrical and clocks checks alone, on the bank of row 25, and row 28 by the slack check alone on the layout of release 1.1 with the reset budgets. Rows 32 to 35 give the ECO top's figures (release 1.3); row 32 was timed by the router on extracted wires before any repair, and rows 34 and 35 also signed off the bank and, in row 34, the 1.2 top with the figures of rows 29 to 31. Rows 36 to 40
 are release 1.4: each spare stage's figures are sign-off's on its layout, and rows 38 to 40 give the 1.4 top's,
 with the 1.4 bank's those of row 36. Their DRC column is the router's count; the flow's deck on the changed windows
-found markers that the bases lack (release-1.4.rst).
+found markers that the bases lack (release-1.4.rst). Rows 41
+to 45 are release 1.5: rows 41 and 42 give the 1.5 bank's own figures, the first routed before the flow's deck showed
+the markers of V5 on M6 and the second as released, and rows 43 to 45 the 1.5 top's (the 1.4 top's layout), with the
+bank's those of row 42. The 1.5 top is signed off OPEN: its frozen check is pending, because sign-off refuses a start
+equal to the final layout (release-1.5.rst). Row 41 was signed off by the working build's sign-off run; its
+layout is not released.

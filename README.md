@@ -7,84 +7,85 @@ edge. Misses are tracked in each bank's MSHR file, leave as backend reads on the
 and come back as fill completions on the west edge. The top `bct_top` places one hardened bank partition
 `bct_bank` four times; 41 SRAMs in all.
 
-Release 1.4 puts spare cells into the signed layouts of both levels, so that a later change can be made in metal alone,
-and runs the flow's DRC deck on the whole die (`spare/`). It changes no RTL. The spares go into the routed 1.2 bank and
-the routed 1.3 ECO top, which holds the 1.4 bank. Release 1.3 gave each FLUSH a tag that its FLUSH_DONE echoes, as a
-functional ECO of the routed 1.2 top (`eco/`); the 1.2 and 1.3 sources stay in the tree and still build their layouts.
+Release 1.5 adds the MSHR stall flag, bit 8 of MSHR_BUSY in each bank, as a metal-only change of the routed 1.4 bank on
+eight of its spare cells, and runs the flow's DRC deck on the whole die to its end (`eco/metal.mk`, `eco/metal_checks.mk`).
+The 1.5 top is the routed 1.4 top, unchanged, holding the 1.5 bank. Release 1.4 put spare cells into the signed layouts
+of both levels, and release 1.3 gave each FLUSH a tag as a functional ECO of the routed 1.2 top (`eco/`); the 1.2
+sources and the 1.3 patches stay in the tree and every earlier release still builds its layouts.
 
-![1.4 top layout: the four bank slices with their eight tag SRAMs each, the volume table SRAMs in the west strip and the backend FIFO in the east strip; the top's spare cells in red](doc/images/bct_top_spare.png)
+![1.5 bank layout: the eight tag SRAMs along the north edge, the waiter SRAM at the south edge; the eight spares that the MSHR stall flag uses in red, five in group c4 beside the MSHR count and three in group w0 beside the configuration station](doc/images/bct_bank_metal.png)
 
-![1.4 bank layout: the eight tag SRAMs along the north edge, the waiter SRAM at the south edge; the bank's fifteen spare groups in red](doc/images/bct_bank_spare.png)
+![1.4 top layout, which is also the 1.5 top: the four bank slices with their eight tag SRAMs each, the volume table SRAMs in the west strip and the backend FIFO in the east strip; the top's spare cells in red](doc/images/bct_top_spare.png)
 
 ## Targets and results
 
-Figures come from `make signoff` run from a clean checkout of commit `817c9f5` into an empty build folder
-(runs/release-1.4.rst). It rebuilt the three bases byte for byte (1.2 bank `8151aa584417`, 1.2 top `d49290d96e7a`,
-1.3 ECO top `443c1bbe36a9`), made the 1.4 bank `577e1adc4402` and the 1.4 top `8a320975bd6e`, and gave SIGNOFF PASS
-on both 1.4 levels; `signoff run --release` passes on both. Release 1.3's figures are in its record and the release
-notes.
+Figures come from `make signoff` run from a clean checkout of commit `bac6f46` into an empty build folder
+(runs/release-1.5.rst). It rebuilt the five bases byte for byte (1.2 bank `8151aa584417`, 1.2 top `d49290d96e7a`,
+1.3 ECO top `443c1bbe36a9`, 1.4 bank `577e1adc4402`, 1.4 top `8a320975bd6e`), made the 1.5 bank `ea4efd8de8ba` in
+metal alone and gave SIGNOFF PASS on the 1.5 bank. The 1.5 top, whose DEF is the 1.4 top's, gives SIGNOFF OPEN: every
+check passes but the frozen check, which sign-off refuses to run on a start equal to the final layout (see Status).
+Release 1.4's figures are in its record and the release notes.
 
-| Target (statement of work) | Limit | Bank 1.4 | Top 1.4 | Source |
+| Target (statement of work) | Limit | Bank 1.5 | Top 1.5 | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks (--release PASS) | PASS, 30 checks (--release PASS) | sign-off runs, and `--release` on both |
-| Core clock 900 MHz, setup at SS with 33 ps uncertainty and 5% OCV | slack >= 0 | +37.5 ps (1.2: +36.7) | +22.4 ps (1.3: +22.9) | sign-off slack |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks (--release: PASS) | OPEN: 28 checks pass; frozen and its figures pending, because sign-off refuses a start equal to the final layout (--release: FAIL on those two checks) | sign-off runs, and `--release` on both |
+| Core clock 900 MHz, setup at SS with 33 ps uncertainty and 5% OCV | slack >= 0 | +38.5 ps (1.4: +37.5) | +22.4 ps (1.4: +22.4) | sign-off slack |
 | Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.1 ps | +10.9 ps | sign-off slack |
-| Flat timing across both levels, both modes | slack >= 0 | | setup +33.5 ps, hold +31.0 ps at SS, +10.8 ps at FF | `make spare-flat-timing` |
-| Partition budgets, one set for all four positions | within budget | split by port group (spec, Bank port budgets) | all 9,936 pin checks pass; worst margins +28.5 ps setup, +23.2 ps hold | `make spare-budgets` |
-| Skew between the levels (spec, Skew between the levels) | <= 33 ps | | banks' latest registers 1.3 to 13.4 ps before the top's latest clock pin; bank pins within 16.2 ps | `make spare-own-checks` |
-| Top's Liberty views against flat timing, SS, TT and FF, both modes | no arc looser by > 5 ps | | 21,672 arcs, none looser by more than 5 ps | `make spare-model-vs-flat` |
-| Spare cells (spec, Spare cells) | kinds, groups and bound of the specification | 240 cells in 15 groups, 30 scan flops, 31.49 um2 (0.77% of the design cells); every design cell within 39.9 um of each kind (bound 45) | 179 cells in 11 groups, 14 scan flops, 24.35 um2 (0.56%); within 50.3 um (bound 60) | spare stage, `check-spares` |
-| Spare stage (own bounds) | 0 moved; 300 / 250 added, 400 nets | 240 added, 0 removed, moved or resized, 53 nets routed again, wire +0.09% | 179 added, 0 removed, moved or resized, 55 nets, wire +0.09% | sign-off frozen |
-| Final netlists against the RTL | equal, scan at its constants | 1.2 bank RTL: proved | patched 1.3 RTL: proved | sign-off equiv and rtl |
-| Scan shift at 100 MHz | timed, chains flushed | 4 chains of 1,246 or 1,247 flops; 30 spare scan flops tied off | 20 chains, 4 own of at most 2,000 (chain 19: 1,997); 14 spare scan flops tied off | own check, sign-off shift mode |
+| MSHR stall flag (interface, MSHR stall) | every row of its table | `mshr_stall` passes on the 1.5 RTL and final netlist and fails on the 1.4 ones on the flag | in sign-off's bench and gate-level runs of both levels | `make stall-bench`, `stall-bench-base`, `stall-gates`, `stall-gates-base`, sign-off bench and gatesim |
+| Metal-only change (requirement's bounds) | 0 cells added, removed, resized or moved; 19 nets | 0, 0, 0, 0; 19 nets; base layers and clock tree unchanged; 29,118 nets byte for byte | DEF, netlist and SPEF byte for byte the 1.4 top's; bank LEF byte for byte 1.4's | sign-off frozen (bank), `make metal-held`, `make metal-unchanged` |
+| New paths of the change | slack >= 0 at SS and FF | setup +337.4 to +945.3 ps at SS, hold +24.9 to +95.6 ps at FF | | metal-only stage |
+| Final netlists against the RTL | equal, scan at its constants | 1.5 RTL: proved; against 1.4: exactly `spare_c4_12` and `cfg_out_data[8]` differ | patched 1.3 RTL: proved | sign-off equiv and rtl, `make metal-equiv-final`, `metal-equiv-base` |
+| Flat timing across both levels, both modes | slack >= 0 | | setup +33.5 ps, hold +31.0 ps at SS, +10.8 ps at FF | `make metal-flat-timing` |
+| Partition budgets, one set for all four positions | within budget | split by port group (spec, Bank port budgets) | all 9,936 pin checks pass; worst margins +28.6 ps setup, +23.2 ps hold | `make metal-budgets` |
+| Skew between the levels (spec, Skew between the levels) | <= 33 ps | | banks' latest registers 1.2 to 13.4 ps before the top's latest clock pin; bank pins within 16.2 ps | `make metal-own-checks` |
+| Top's Liberty views against flat timing, SS, TT and FF, both modes | no arc looser by > 5 ps | | 21,672 arcs, none looser by more than 5 ps | `make metal-model-vs-flat` |
+| Spare cells (spec, Spare cells, Spares in use) | bound 45 um (bank), 60 um (top); 80 um for a used kind in the bank | 8 used, 202 of 210 left; unused kinds within 39.9 um, used kinds within 66.6 um | 179 cells, none used; within 50.3 um | `check-spares` |
+| Scan shift at 100 MHz | timed, chains flushed | 4 chains; chain 3 1,248 flops with the flag; 29 spare scan flops tied off | 20 chains, 4 own of at most 2,000; 14 spare scan flops tied off | own check, sign-off shift mode |
 | Hit latency, west to east, every bank | <= 11 cycles | 11 in each bank | 11 in each bank on the final netlist | sign-off gatesim |
 | Throughput, hits spread across banks | 1 lookup per cycle | 1.000 | 1.000 | bench workload |
 | Outline 1.3 : 1 | frozen at RTL freeze | 291.33 x 62.37 um | 332.046 x 255.42 um | sign-off goals |
 | Utilization, without and with spares | 53% +- 2 | 54.57%, 54.75% | 50.43% (miss), 50.63% | own check |
-| Routing layers | M6 / M7 | M6 | M7 | sign-off routing |
+| Routing layers | M6 / M7 | M6 (the change up to M5) | M7 | sign-off routing |
 | SLVT share | <= 32% | 6.3% | 3.0% | own check |
 | Static IR drop (1% bank, 2% top, 3% summed) | per rail | 0.55% | sum 1.31% VDD, 1.34% VSS | sign-off ir, own check |
-| DRC, sampled | no marker | 42 of 210 windows | 177 of 884 windows | sign-off drc |
-| DRC, flow's deck beside sign-off | no marker new against the base | whole die: 55,568 markers, 11,170 the kit's own layouts (by master), 44,398 of 9 rules with causes; 225 new against the base (210 the spare masters' own, 15 on routed wires) | whole die: 170,936 markers, 17,171 the kit's own, 153,765 of 13 rules with causes; 220 new (182 and 38) | `make drc-die-levels`, `make drc-die-stage` (runs/drc-die-1.5.rst) |
-| Mutants (sign-off draw) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off mutants; survivors proved equivalent (`make formal`, `make eco-formal`) |
+| DRC, sampled | no marker | passes | passes | sign-off drc |
+| DRC, flow's deck, whole die | no marker new against the base | 1.5 bank: 55,564 markers, 4 new against the 1.4 bank (two places of M4.S.5 on rerouted nets, not fixed) and 8 gone; 1.4 bank: 55,568 (11,170 the kit's own, 44,398 of 9 rules with causes), 225 new against its base (210 the spare masters' own, 15 on routed wires) | 170,936 markers (17,171 the kit's own, 153,765 of 13 rules with causes), 220 new against its base (182 and 38); the 1.5 top's die, banks from their abstract, byte for byte the 1.4 top's | `make drc-die` (runs/release-1.5.rst) |
+| Mutants (sign-off draw) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off mutants; survivors proved equivalent on the 1.5 sources (`make stall-formal`, `make stall-formal-fill-queue`) |
 | Cells as placed | about 119,000 | 28,565 each with spares | 21,751 own with spares; 136,011 whole (+14.3%) | sign-off placement |
 
 ## Status
 
-- **Closed:** the specification, interface and review table (every row covered, the release 1.4 change review
-  included); the Murphi models; the RTL of release 1.2 and the top's 1.3 patch; the testbench, coverage and the
-  proofs of the surviving mutants; the spare cells of both levels, in the specification first (kinds, counts, groups,
-  bound, ties, chains, clocking, what a metal-only ECO may change) and put into the routed layouts by a scripted stage
-  that moves no cell; the 1.4 bank and top signed off, with their frozen tables; flat timing, budgets, the skew
-  between the levels, the IR sum, the views and their checks on the 1.4 layouts; the spare distance check and the
-  changed utilization and scan checks, each with its bad input; CI; release 1.4 (doc/release_notes.rst).
+- **Closed:** the MSHR stall flag, in the interface and specification first (its table of values, its gates, the
+  spares that serve them and its place on chain 3), as an RTL patch with its bench, model, coverage and faults, and
+  as a metal-only change of the routed 1.4 bank: eight spares, 19 nets, no cell added, removed, moved or resized,
+  every other net held byte for byte; the edited and final netlists proved equal to the 1.5 RTL and, against the 1.4
+  netlist, differing at exactly the new register and the answer bit it feeds; the 1.5 bank signed off with its
+  frozen table; the 1.5 top's flat timing, budgets, views and their checks, own checks but utilization and the
+  spare check with used spares on the 1.5 layouts; the proofs of every surviving mutant run again on the 1.5
+  sources; the five bases rebuilt byte for byte; the review rows MC-1 to MC-5; release 1.5 (doc/release_notes.rst).
+  The earlier releases' items stay as recorded.
 - **Open:**
+  - The 1.5 top gives SIGNOFF OPEN, not PASS, and its `--release` run fails: the requirement's `[frozen]` table
+    starts from the 1.4 top, which the 1.5 top equals, and sign-off refuses a start equal to the final layout
+    ("frozen.start is the final layout itself"). The frozen check and its figures are pending rows whose reason starts
+    with `tool:`; `make metal-unchanged` stands in (DEF, netlist and SPEF byte for byte the 1.4 top's).
   - Own check: the top's utilization, 50.43% without its spares (50.63% with them), under its 53% +- 2 target,
-    because the frozen bank shape, the four banks stacked and the 1.3:1 outline fix the strips. Spares cannot close
-    it: the lower bound is judged without them.
-  - The requirement asked for spare flops with tied clocks; sign-off's constrained check refuses a register clock
-    pin without a clock, so they hang on `clk` leaves, and the scan check's exemption asks for that instead.
-  - DRC with the flow's deck: the 1.4 bank has 225 markers that its base lacks and the top 220, on the whole die as
-    in the changed windows. 210 and 182 are the kit's own layouts of the spare masters (TIEHIx1, TIELOx1, SDFHx1,
-    DFFASRHQNx1, the same markers that each carries when placed alone and that the design's own instances carry); 15
-    and 38 are on routed wires, of three rules that the router does not know and that the bases break throughout.
-    None is fixed. Every marker of the whole die is listed by class, the others by rule with a place and a cause
-    (runs/drc-die-1.5.rst).
-  - The 1.5 bank (GDS `dc49b55e2d4d`) has 4 markers that the 1.4 bank lacks, two places of M4.S.5 (line ends on
-    adjacent M4 tracks that run side by side for 1 nm, a rule that the router does not know), both on nets that its
-    metal-only stage routed again; `make drc-die-metal` fails on them.
-  - Every bank pin lies in a gcell that a bank edge cuts (`make check-bank-gcells` fails).
-  - The top's clock tree branches to the banks near its root, so about 42 ps of derate at SS falls on every crossing;
-    the budgets carry it.
-  - The insertion delay arcs of the top's Liberty views carry no derate and are not compared with flat timing.
-  - The top's setup slack is +22.4 ps (+81.5 ps at 1.2): the flush tag's path of release 1.3 crosses the north channel.
-  - A clear of the flush tag after three edges instead of four also passes the bench.
-  - A group of spares takes a fix of up to twelve gates and two registers; a fix of release 1.3's size needs four
-    groups or more. The spare check does not count spare scan flops against their chain's room.
-  - The design is 14.3% over the cell estimate with its spares (13.3% without). The hit latency equals its bound.
-    With 10% misses the mixed runs give 0.90 lookups per cycle (no limit applies).
-  - Sign-off's DRC check judged its sampled windows of each level (42 of 210 in the bank, 177 of 884 in the top) and
-    passes. The flow's deck judged the whole die of each level (section DRC windows below).
+    because the frozen bank shape, the four banks stacked and the 1.3:1 outline fix the strips.
+  - DRC with the flow's deck: the 1.5 bank has 4 markers that the 1.4 bank lacks, two places of M4.S.5 (line ends on
+    adjacent M4 tracks side by side for 1 nm, a rule that the router does not know) on nets that the metal-only stage
+    routed again; `make drc-die-metal` fails on them. Routing the changed nets up to M5 removed the 36 V5.M6.AUX.2
+    markers of the first routing; nothing else was tried. The 225 and 220 markers that the 1.4 stages added are
+    named with their causes and not fixed.
+  - The bench predicts bit 8 exactly in the `mshr_stall` run only; in 264 of the 399 reads of the other runs a bank
+    may have stalled on reservations alone, and either value is allowed there (doc/verification.rst, Limits of the
+    release 1.5 checks).
+  - The spare flops hang on `clk` leaves, not tied clocks, because sign-off's constrained check refuses a register
+    clock pin without a clock.
+  - Every bank pin lies in a gcell that a bank edge cuts (`make check-bank-gcells` fails); about 42 ps of clock
+    derate at SS falls on every crossing, which the budgets carry; the insertion delay arcs of the top's views carry
+    no derate.
+  - A clear of the flush tag after three edges instead of four also passes the bench. The design is 14.3% over the
+    cell estimate with its spares. The hit latency equals its bound.
 
 ## DRC windows
 
@@ -92,7 +93,7 @@ Each DRC check judges its own part of the die:
 
 | Check | Windows it judges | Record |
 |---|---|---|
-| sign-off's DRC (the machine's `signoff`) | sampled windows of 10 um: 42 of the bank's 210, 177 of the top's 884 | runs/release-1.4.rst |
+| sign-off's DRC (the machine's `signoff`) | sampled windows of 10 um: 42 of the bank's 210, 177 of the top's 884, on the 1.5 levels as on the 1.4 ones | runs/release-1.5.rst |
 | the flow's deck in tiles (`make drc-die-levels`) | the whole die of the 1.4 bank, the 1.5 bank and the 1.4 top (the top with its banks from their abstract), in tiles of 40 um with a 2 um halo; ACTIVE.LUP.1, GATE.AUX.2 and ACTIVE.AUX.3 on the whole die | runs/drc-die-1.5.rst |
 | tiled against flat (`make drc-die-tiles`) | three windows of 12 um on each level, one on a marker joined across a tile edge; the whole die of both 1.4 levels against their flat runs | runs/drc-die-1.5.rst |
 | changed windows (`make drc-die-windows`) | every window where a 1.4 layout differs from its base: 13 in the bank, 11 in the top | runs/release-1.4.rst |
@@ -106,14 +107,19 @@ the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: all bench runs, sign-off function groups at both levels and on the release 1.3 top, the patched bench in the four-state simulator with its bad copy, the bank through placement with its checks, equivalence of the placed netlist, early sign-off of both levels |
+| `make ci` | the test command: all bench runs, sign-off function groups at both levels, on the release 1.3 top and on the release 1.5 bank, the 1.3 patched bench in the four-state simulator with its bad copy, the MSHR stall run failing on the 1.4 RTL, the bank through placement with its checks, equivalence of the placed netlist, early sign-off of both levels |
 | `make bench` | the twelve testbench runs (twenty-two scenarios) on the RTL |
 | `make queue-unit` | the ingress queue's unit bench against its reference model |
 | `make formal`, `make formal-fill-queue` | the proofs of surviving mutants and their lemmas, each also run on a fault it must refute (SymbiYosys) |
 | `make model` | the two Murphi models (needs the Debian package rumur; outside CI) |
 | `make bank-gds bank-views` | the bank from RTL to GDS and its views for the top |
 | `make top-gds` | the top from RTL to the assembled GDS |
-| `make signoff` | release 1.4: the three bases from a clean checkout, checked byte for byte against the released DEFs, the spare stages and the 1.4 bank's views, then sign-off of the 1.4 bank and top, flat timing, budgets, own checks, views, the views' SDC against sign-off and the Liberty views against flat timing on the 1.4 layouts; it ends with the own-check step failing on the top's utilization (see Status) |
+| `make signoff` | release 1.5: the five bases from a clean checkout, checked byte for byte against the released DEFs, the metal-only stage and the 1.5 bank's views, then sign-off of the 1.5 bank and top, the byte-identity and held-wire checks, the equivalence checks, flat timing, budgets, own checks, views, the views' SDC against sign-off, the Liberty views against flat timing and the MSHR stall run on the final netlists; it ends with the own-check step failing on the top's utilization (see Status) |
+| `make signoff-1.4` | the release 1.4 sign-off: the spare stages and the 1.4 levels with their downstream steps |
+| `make metal-gds metal-bank-views metal-top-gds` | the metal-only stage of the 1.5 bank from the routed 1.4 bank, its views, and the 1.5 top's GDS |
+| `make stall-bench`, `make stall-bench-base`, `make stall-gates`, `make stall-gates-base` | the 1.5 bench's runs on the 1.5 RTL, the MSHR stall run on the 1.4 RTL (must fail), and the run on the 1.5 and 1.4 final netlists |
+| `make metal-equiv-final`, `make metal-equiv-base` | equivalence of the 1.5 bank's netlist with the 1.5 RTL, and the registers that differ from the 1.4 netlist |
+| `make stall-formal`, `make stall-formal-fill-queue` | the proofs of the surviving mutants on the release 1.5 sources |
 | `make signoff-1.3` | the release 1.3 sign-off: the 1.2 levels and the ECO top, each signed off with its downstream steps |
 | `make spare-bank-gds spare-bank-views spare-top-gds` | the spare stages on the routed 1.2 bank and the routed 1.3 ECO top, and the 1.4 bank's views |
 | `make drc-die-levels`, `make drc-die-levels-bad` | the flow's KLayout deck on the whole die of the 1.4 bank, the 1.5 bank and the 1.4 top, in tiles, six runs of one thread at a time (about 25 minutes a level), with every marker sorted into the kit's own (by master) and the others (by rule, with a place and a cause); and its bad input (a rule without a cause) |
@@ -137,5 +143,5 @@ the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a 
 - [doc/integration.rst](doc/integration.rst): hand-off views, budgets, flat timing and IR, integration notes
 - [doc/design_review.rst](doc/design_review.rst): review findings and the runs that cover them
 - [doc/verification.rst](doc/verification.rst) and [doc/model.rst](doc/model.rst): test plan and protocol models
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.4, 1.3, 1.2, 1.1 and 1.0
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
 - [runs/runs.rst](runs/runs.rst): the runs table and the records of runs that decided something
