@@ -12,7 +12,8 @@ top, the 1.4 bank and top) and checks their DEFs byte for byte, then makes and s
 run record *Release 1.5*). ``make signoff-1.4`` and ``make signoff-1.3`` still run the earlier sign-offs. Release 1.5 is built from the sources of commit ``bac6f46``; the commits after it change
 documents, the whole-die DRC's scripts and records (which ``make signoff`` does not run), the sign-off records of the
 released layout and the CI steps; none of them is a design source or an input of a layout stage. The tag ``v1.5``
-marks the commit of these notes whose CI passes.
+marks ``9b6d88e``, whose CI passes (20 steps, run from a clean clone with an empty home folder); the commit after it
+only names it here.
 
 What changed
 ~~~~~~~~~~~~
@@ -106,7 +107,7 @@ v1.1     ``412abe0``  ``f8ed91c``
 v1.2     ``b4552b8``  ``a8ba85a``
 v1.3     ``a662a03``  ``2244ff8``
 v1.4     ``46456b0``  ``817c9f5``
-v1.5     this commit  ``bac6f46``
+v1.5     ``9b6d88e``  ``bac6f46``
 =======  ===========  ===============
 
 What changed
