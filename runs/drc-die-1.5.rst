@@ -241,9 +241,11 @@ The router's own check of the 1.5 bank (``reports/final_drc.rpt``) is empty, as 
 M4 rules (a spacing table by width, end-of-line and corner spacing) set no least parallel run between line ends on
 adjacent tracks. These markers are the metal-only stage's to fix. What was tried: the stage first routed its nets up
 to M6, which gave the 38 markers of the GDS of 17:24 below, and now routes them up to M5, which removed the 36 of
-V5.M6.AUX.2 and left these two M4.S.5 places. Keeping the changed nets off M4 as well, or moving their line ends, was
-not tried: each try needs the stage, a whole-die run of about 25 minutes and a new release run of about an hour, which
-did not fit this release.
+V5.M6.AUX.2 and left these two M4.S.5 places. After the release, a routing of the changed nets in a working folder with M4's global-route
+capacity taken away (``set_global_routing_layer_adjustment M4 1.0``) still put 260 um of them on M4, since the
+router's pin access and its own passes use the layer, so it would not have kept them off M4; it was not checked with
+the deck and is not part of the release. Moving the two line ends by hand was not tried: each try needs the stage, a
+whole-die run of about 25 minutes and a new release run of about an hour, which did not fit this release.
 
 The GDS of 17:24 had 38 markers that the 1.4 bank lacks, all on the same rerouted nets: 2 M4.S.5 (one place,
 (154.405, 19.320), 28 nm of parallel run on ``_15315_``) and 36 V5.M6.AUX.2, the stage's new V5 cuts on horizontal

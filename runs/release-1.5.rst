@@ -281,7 +281,9 @@ others by rule, each with a count, a place and its cause.
   ``_04813_``, both nets that the stage routed again. The router knows no such rule, and its check of the layout is
   empty. The first routing, up to M6, had given 38 new markers (36 of them V5.M6.AUX.2, which every V5 on a
   horizontal M6 breaks); routing up to M5 removed those 36. The two M4.S.5 places are not fixed, and ``make
-  drc-die-metal`` fails on them.
+  drc-die-metal`` fails on them. A later routing in a working folder with M4's global-route capacity taken away
+  still used 260 um of M4, so that way would not have kept the nets off the layer (run record *Whole-die DRC,
+  release 1.5*).
 * **1.5 top.** Drawn with its banks from their abstract, its die is byte-identical to the 1.4 top's, so the 1.4 top's
   run stands for it.
 
