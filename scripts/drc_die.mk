@@ -24,6 +24,13 @@ DRC_DIE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # reaches further). ACTIVE.LUP.1 sizes by 30 um and merges its regions across the die, GATE.AUX.2 sizes by 1 mm and
 # ACTIVE.AUX.3 looks for notches up to 1 mm, so these run on the whole die, the latch-up rule in a run of its own.
 DRC_DIE_JOBS ?= 6
+
+# Beside that, every KLayout run of this file takes one slot for each of its threads from a pool of
+# DRC_MACHINE_SLOTS that all processes on the machine share, and waits while none is free. Every invocation on the
+# machine must give the same pool size and folder.
+DRC_MACHINE_SLOTS ?= 6
+DRC_MACHINE_SLOTS_DIR ?= /tmp/bct-drc-slots
+DRC_DIE_SLOTS = --slots $(DRC_MACHINE_SLOTS) --slots-dir $(DRC_MACHINE_SLOTS_DIR)
 DRC_DIE_TILE_UM ?= 40
 DRC_DIE_HALO_UM ?= 2
 DRC_DIE_WHOLE ?= lup=ACTIVE.LUP.1 reach=GATE.AUX.2,ACTIVE.AUX.3
@@ -40,11 +47,11 @@ DRC_DIE_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_DIE_CAUSES := scripts/drc_die_causes.toml
 DRC_DIE_SCRIPTS := scripts/drc_die_macros.py scripts/drc_die_abstract.py scripts/drc_die_deck.py scripts/drc_die_run.drc
 DRC_DIE_RUN = $(DRC_DIE_PYTHON) scripts/drc_die_deck.py --deck $(DRC_DIE_DECK) --runner scripts/drc_die_run.drc \
-	--klayout $(DRC_DIE_KLAYOUT) --timeout $(DRC_DIE_TILE_TIMEOUT)
+	--klayout $(DRC_DIE_KLAYOUT) --timeout $(DRC_DIE_TILE_TIMEOUT) $(DRC_DIE_SLOTS)
 DRC_DIE_TILES = $(DRC_DIE_PYTHON) scripts/drc_die_tiles.py --deck $(DRC_DIE_DECK) --runner scripts/drc_die_run.drc \
 	--klayout $(DRC_DIE_KLAYOUT) --tile-um $(DRC_DIE_TILE_UM) --halo-um $(DRC_DIE_HALO_UM) --jobs $(DRC_DIE_JOBS) \
 	--memory-gb $(DRC_DIE_TILE_MEMORY_GB) --whole-memory-gb $(DRC_DIE_WHOLE_MEMORY_GB) \
-	--timeout $(DRC_DIE_TILE_TIMEOUT) $(foreach run,$(DRC_DIE_WHOLE),--whole $(run))
+	--timeout $(DRC_DIE_TILE_TIMEOUT) $(foreach run,$(DRC_DIE_WHOLE),--whole $(run)) $(DRC_DIE_SLOTS)
 
 .PHONY: drc-die drc-die-bank drc-die-top drc-die-bad drc-die-force
 
@@ -200,7 +207,7 @@ drc_windows_die = $(DRC_DIE_PYTHON) scripts/drc_die_macros.py $(1) --kit $(DRC_D
 drc_windows = $(DRC_DIE_PYTHON) scripts/drc_die_windows.py --level $(1) --base-def $(2) --new-def $(3) \
 	--base-gds $(4).gds --new-gds $(5).gds $(foreach lef,$(DRC_CELL_LEF) $(6),--lef $(lef)) --deck $(DRC_DIE_DECK) \
 	--runner scripts/drc_die_run.drc --klayout $(DRC_DIE_KLAYOUT) --jobs $(DRC_WINDOWS_JOBS) \
-	--tolerance-nm $(DRC_DIE_TOLERANCE_NM) --out $(DRC_WINDOWS_DIR)/$(1)
+	--tolerance-nm $(DRC_DIE_TOLERANCE_NM) --out $(DRC_WINDOWS_DIR)/$(1) $(DRC_DIE_SLOTS)
 
 .PHONY: drc-die-windows
 drc-die-windows:
@@ -229,7 +236,8 @@ DRC_DIE_MASTER_DIES = $(DRC_BANK_GDS) $(DRC_TOP_GDS) $(wildcard $(DRC_BANK_METAL
 drc-die-masters $(DRC_DIE_MASTERS_DIR)/masters.json:
 	$(DRC_DIE_PYTHON) scripts/drc_die_masters.py --kit $(DRC_DIE_KIT) --plan spare/bct_bank.spares \
 		--plan spare/bct_top.spares $(foreach die,$(DRC_DIE_MASTER_DIES),--die $(die)) --deck $(DRC_DIE_DECK) \
-		--runner scripts/drc_die_run.drc --klayout $(DRC_DIE_KLAYOUT) --skip ACTIVE.LUP.1 --out $(DRC_DIE_MASTERS_DIR)
+		--runner scripts/drc_die_run.drc --klayout $(DRC_DIE_KLAYOUT) --skip ACTIVE.LUP.1 --out $(DRC_DIE_MASTERS_DIR) \
+		$(DRC_DIE_SLOTS)
 
 # MARKERS BY CLASS
 # The 1.4 bank and top and the 1.5 bank, each run whole, with every marker the library's (by master) or another (by
@@ -289,7 +297,7 @@ drc-die-halo-bad: $(DRC_DIE_DIR)/bank.done
 DRC_DIE_WINDOW_JOBS ?= 3
 DRC_DIE_WINDOW_CHECK = $(DRC_DIE_PYTHON) scripts/drc_die_window_check.py --deck $(DRC_DIE_DECK) \
 	--runner scripts/drc_die_run.drc --klayout $(DRC_DIE_KLAYOUT) --jobs $(DRC_DIE_WINDOW_JOBS) \
-	--memory-gb $(DRC_DIE_TILE_MEMORY_GB)
+	--memory-gb $(DRC_DIE_TILE_MEMORY_GB) $(DRC_DIE_SLOTS)
 
 .PHONY: drc-die-tiles drc-die-tiles-bad
 drc-die-tiles:

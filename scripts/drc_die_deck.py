@@ -8,6 +8,8 @@ import subprocess
 import sys
 import time
 
+import drc_die_slots
+
 parser = argparse.ArgumentParser(description="Runs the flow's KLayout DRC deck on one GDS and records the run")
 parser.add_argument("--gds", required=True)
 parser.add_argument("--report", required=True, help="lyrdb to write; it appears only when the run finished")
@@ -19,6 +21,7 @@ parser.add_argument("--timeout", type=float, default=0, help="seconds, 0 for non
 parser.add_argument("--source", help="the GDS that this one was derived from, for the record")
 parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
                     help="a further variable for the runner: window, halo, only or skip")
+drc_die_slots.add_arguments(parser)
 arguments = parser.parse_args()
 
 
@@ -33,8 +36,8 @@ def sha256(path):
 for path in (arguments.gds, arguments.deck, arguments.runner):
     if not os.path.isfile(path):
         sys.exit(f"deck: no file {path}")
-if arguments.threads < 1:
-    sys.exit(f"deck: {arguments.threads} threads")
+if not 1 <= arguments.threads <= arguments.slots:
+    sys.exit(f"deck: {arguments.threads} threads, with {arguments.slots} slots on the machine")
 
 log_path = os.path.splitext(arguments.report)[0] + ".log"
 record_path = os.path.splitext(arguments.report)[0] + ".run"
@@ -55,18 +58,20 @@ for definition in arguments.define:
 command += ["-r", os.path.abspath(arguments.runner)]
 
 # RUN
-started = datetime.datetime.now().astimezone()
-clock = time.monotonic()
+# The time-out counts from KLayout's start, not from the wait for slots.
 timed_out = False
-with open(log_path, "w") as log:
-    process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT)
-    try:
-        status = process.wait(timeout=arguments.timeout or None)
-    except subprocess.TimeoutExpired:
-        process.kill()
-        status = process.wait()
-        timed_out = True
-elapsed = time.monotonic() - clock
+with drc_die_slots.Slots(arguments.threads, arguments.slots, arguments.slots_dir) as slots:
+    started = datetime.datetime.now().astimezone()
+    clock = time.monotonic()
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, pass_fds=slots.descriptors)
+        try:
+            status = process.wait(timeout=arguments.timeout or None)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            status = process.wait()
+            timed_out = True
+    elapsed = time.monotonic() - clock
 peak_kib = resource.getrusage(resource.RUSAGE_CHILDREN).ru_maxrss
 
 with open(log_path, errors="replace") as log:
@@ -97,6 +102,8 @@ record = {
     "command": " ".join(shlex.quote(part) for part in command),
     "started": started.isoformat(timespec="seconds"),
     "elapsed_s": f"{elapsed:.1f}",
+    "slots": slots.describe(),
+    "slot_wait_s": f"{slots.wait_s:.1f}",
     "peak_memory_mib": f"{peak_kib / 1024:.0f}",
     "exit_status": status,
     "result": "finished" if not faults else "FAILED: " + "; ".join(faults),

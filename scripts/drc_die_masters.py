@@ -10,6 +10,8 @@ import sys
 import klayout.db as db
 import klayout.rdb as rdb
 
+import drc_die_slots
+
 parser = argparse.ArgumentParser(description="Runs the DRC deck on each kit master that the dies use, placed alone, "
                                              "for the markers that its own layout carries")
 parser.add_argument("--kit", required=True)
@@ -20,6 +22,7 @@ parser.add_argument("--runner", required=True)
 parser.add_argument("--skip", default="", help="rules left out, comma-separated")
 parser.add_argument("--klayout", default="klayout")
 parser.add_argument("--out", required=True)
+drc_die_slots.add_arguments(parser)
 arguments = parser.parse_args()
 os.makedirs(arguments.out, exist_ok=True)
 
@@ -74,7 +77,7 @@ save.gds2_write_timestamps = False
 layout.write(gds, save)
 command = [sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "drc_die_deck.py"),
            "--gds", gds, "--report", report, "--deck", arguments.deck, "--runner", arguments.runner,
-           "--klayout", arguments.klayout, "--threads", "1", "--timeout", "3600"]
+           "--klayout", arguments.klayout, "--threads", "1", "--timeout", "3600"] + drc_die_slots.forward(arguments)
 if arguments.skip:
     command += ["--define", f"skip={arguments.skip}"]
 result = subprocess.run(command, capture_output=True, text=True)

@@ -277,6 +277,7 @@ database.save(arguments.report)
 runs = plan["whole"] + plan["tiles"]
 elapsed = [float(run["elapsed_s"]) for run in runs if run["elapsed_s"] not in ("-", "")]
 memory = [float(run["peak_memory_mib"]) for run in runs if run["peak_memory_mib"] not in ("-", "")]
+waits = [float(run["slot_wait_s"]) for run in runs if run.get("slot_wait_s", "-") not in ("-", "")]
 first = read_record(os.path.splitext(plan["tiles"][0]["report"])[0] + ".run")
 record = {
     "gds": plan["gds"],
@@ -299,6 +300,7 @@ record = {
                        for call in plan.get("invocations", [])) or "one",
     "cpu_sum_s": f"{sum(elapsed):.1f}",
     "longest_run_s": f"{max(elapsed):.1f}",
+    "slot_wait_sum_s": f"{sum(waits):.1f}" if waits else "not recorded",
     "peak_memory_mib": f"{max(memory):.0f}",
     "exit_status": 0,
     "result": "finished",

@@ -11,6 +11,8 @@ import time
 
 import klayout.db as db
 
+import drc_die_slots
+
 parser = argparse.ArgumentParser(description="Runs the DRC deck on a die cut into tiles, each tile with its halo")
 parser.add_argument("--gds", required=True, help="the die as the deck reads it")
 parser.add_argument("--source", required=True, help="the GDS that the die was made from, for the record")
@@ -26,6 +28,7 @@ parser.add_argument("--deck", required=True)
 parser.add_argument("--runner", required=True)
 parser.add_argument("--klayout", default="klayout")
 parser.add_argument("--timeout", type=float, required=True, help="seconds for each tile")
+drc_die_slots.add_arguments(parser)
 arguments = parser.parse_args()
 
 
@@ -102,7 +105,7 @@ def run_tile(tile):
                os.path.join(os.path.dirname(os.path.abspath(__file__)), "drc_die_deck.py"),
                "--gds", arguments.gds, "--source", arguments.source, "--report", tile["report"],
                "--deck", arguments.deck, "--runner", arguments.runner, "--klayout", arguments.klayout,
-               "--threads", "1", "--timeout", str(arguments.timeout)]
+               "--threads", "1", "--timeout", str(arguments.timeout)] + drc_die_slots.forward(arguments)
     if "rules" in tile:
         command += ["--define", f"only={rules}"]
     else:
@@ -125,7 +128,8 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
     for tile, reused, status in pool.map(run_tile, whole + tiles):
         record = read_record(os.path.splitext(tile["report"])[0] + ".run")
         tile.update({"elapsed_s": record.get("elapsed_s", "-"), "peak_memory_mib": record.get("peak_memory_mib", "-"),
-                     "result": record.get("result", "no record"), "reused": reused})
+                     "slot_wait_s": record.get("slot_wait_s", "-"), "result": record.get("result", "no record"),
+                     "reused": reused})
         if status != 0 or record.get("result") != "finished":
             failed.append(tile["name"])
         print(f"tiles: {tile['name']} {'kept' if reused else 'ran'} in {tile['elapsed_s']} s, "

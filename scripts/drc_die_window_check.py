@@ -10,6 +10,8 @@ import sys
 import klayout.db as db
 import klayout.rdb as rdb
 
+import drc_die_slots
+
 parser = argparse.ArgumentParser(description="Holds the stitched markers of a tiled DRC run equal to a flat run of "
                                              "the deck, by rule and place, on windows across tile edges")
 parser.add_argument("--tiles", required=True, help="tiles.json of the tiled run")
@@ -26,6 +28,7 @@ parser.add_argument("--memory-gb", type=float, default=4.0)
 parser.add_argument("--timeout", type=float, default=3600)
 parser.add_argument("--flat-report", help="the deck's flat run on the whole die, to compare on the whole die too")
 parser.add_argument("--label", default="", help="name of the check in its verdict")
+drc_die_slots.add_arguments(parser)
 arguments = parser.parse_args()
 os.makedirs(arguments.out, exist_ok=True)
 
@@ -124,6 +127,7 @@ def flat_run(number, window):
                "--runner", arguments.runner, "--klayout", arguments.klayout, "--threads", "1",
                "--timeout", str(arguments.timeout), "--define", f"window={read}",
                "--define", f"halo={arguments.margin_um}", "--define", "skip=" + ",".join(sorted(whole_rules))]
+    command += drc_die_slots.forward(arguments)
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit(f"windows: FAIL the flat run of window {number} failed: {result.stdout[-2000:]}")

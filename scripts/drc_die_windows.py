@@ -10,6 +10,8 @@ import time
 import klayout.db as db
 import klayout.rdb as rdb
 
+import drc_die_slots
+
 parser = argparse.ArgumentParser(description="Runs the DRC deck on every window of a die that differs from its base, "
                                  "in both layouts, and compares the markers there by rule and place")
 parser.add_argument("--level", required=True)
@@ -26,6 +28,7 @@ parser.add_argument("--halo-um", type=float, default=3.0)
 parser.add_argument("--join-um", type=float, default=4.0)
 parser.add_argument("--tolerance-nm", type=float, default=5.0)
 parser.add_argument("--out", required=True)
+drc_die_slots.add_arguments(parser)
 arguments = parser.parse_args()
 started = time.time()
 os.makedirs(arguments.out, exist_ok=True)
@@ -166,8 +169,9 @@ def run_window(job):
     clip(source, gds, box)
     command = [arguments.klayout, "-b", "-rd", f"deck={arguments.deck}", "-rd", f"in_gds={gds}",
                "-rd", f"report_file={report}", "-rd", "threads=1", "-r", arguments.runner]
-    with open(os.path.join(folder, f"{side}.log"), "w") as log:
-        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+    with drc_die_slots.Slots(1, arguments.slots, arguments.slots_dir) as slots, \
+            open(os.path.join(folder, f"{side}.log"), "w") as log:
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, pass_fds=slots.descriptors)
     if result.returncode != 0 or not os.path.isfile(report):
         raise RuntimeError(f"window {index} ({side}): the deck ended with {result.returncode}, see {folder}/{side}.log")
     return index, side, report
