@@ -401,3 +401,29 @@ drc-die-stage: $(DRC_DIE_DIR)/bank.done $(DRC_DIE_DIR)/top.done $(DRC_DIE_MASTER
 				|| failed=1; \
 		fi; \
 	done; exit $$failed
+
+# MACHINE SLOTS
+# Two invocations of the tiles on a small die, each running as many tiles at a time as the pool holds, must never
+# have more KLayout runs alive at once than the pool, and must reach it. The check takes a pool of two of the machine's
+# slots, because its bad input gives each invocation a pool folder of its own and so runs twice that many threads
+# outside the machine's pool for about 15 s. There the check must count more than two runs at once.
+DRC_SLOTS_CHECK_DIR = $(DRC_DIE_DIR)/slots
+DRC_SLOTS_CHECK_SLOTS ?= 2
+DRC_SLOTS_CHECK = $(DRC_DIE_PYTHON) scripts/drc_die_slots_check.py --invocations 2 --slots $(DRC_SLOTS_CHECK_SLOTS) \
+	--slots-dir $(DRC_MACHINE_SLOTS_DIR) --deck $(DRC_DIE_DECK) --runner scripts/drc_die_run.drc \
+	--klayout $(DRC_DIE_KLAYOUT) $(foreach run,$(DRC_DIE_WHOLE),--whole $(run))
+
+.PHONY: drc-die-slots drc-die-slots-bad
+drc-die-slots:
+	$(DRC_SLOTS_CHECK) --out $(DRC_SLOTS_CHECK_DIR)/pool
+
+drc-die-slots-bad:
+	@mkdir -p $(DRC_SLOTS_CHECK_DIR)
+	@if $(DRC_SLOTS_CHECK) --out $(DRC_SLOTS_CHECK_DIR)/split --split-pool > $(DRC_SLOTS_CHECK_DIR)/split.log 2>&1; then \
+		cat $(DRC_SLOTS_CHECK_DIR)/split.log; echo "FAIL drc-die-slots-bad: the check passed runs with a pool each"; exit 1; \
+	elif most=$$(sed -n 's/^FAIL drc-die-slots: at most \([0-9]*\) KLayout runs at once.*/\1/p' $(DRC_SLOTS_CHECK_DIR)/split.log); \
+		[ -n "$$most" ] && [ $$most -gt $(DRC_SLOTS_CHECK_SLOTS) ]; then \
+		grep "^drc-die-slots\|^FAIL" $(DRC_SLOTS_CHECK_DIR)/split.log; echo "PASS drc-die-slots-bad"; \
+	else \
+		cat $(DRC_SLOTS_CHECK_DIR)/split.log; echo "FAIL drc-die-slots-bad: the check failed for another reason"; exit 1; \
+	fi
