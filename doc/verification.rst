@@ -1674,6 +1674,46 @@ Limits of the release 1.4 checks:
 * No check uses a spare. The first metal-only ECO will be the first test that a spare can be joined to a net and to
   a chain as the specification describes.
 
+Threads of the whole-die DRC
+----------------------------
+
+The whole-die DRC runs the flow's deck in one-thread KLayout runs side by side, at most ``DRC_DIE_JOBS`` (6) of them
+for one make invocation. Every run also takes one slot for each of its threads from a pool that all processes on the
+machine share, and waits while none is free, so the DRC runs of any number of make invocations and scripts hold at
+most ``DRC_MACHINE_SLOTS`` (6) threads together. The deck script, the tiles, the window check, the kit masters and
+the changed windows all take slots. A slot is a file lock in ``/tmp/bct-drc-slots``, which the kernel frees when
+both the run's KLayout and the script that started it have ended, also after a time-out, a crash or a kill. Each
+run record notes the slots that the run held and how long it waited for them (``slot_wait_s``), and the time-out
+counts from KLayout's start. Every invocation on the machine must use the same pool size and folder, because a pool
+in another folder does not see the first.
+
+``make drc-die-slots`` starts two invocations of the tiles at once on an 8 um die cut into four tiles, with the two
+whole-die runs, and each invocation runs as many tiles at a time as a pool of two slots holds. The check samples
+``/proc`` every 20 ms and passes only when the most KLayout runs alive at once equal the pool. It takes its two
+slots from the machine's pool. Its bad input, ``make drc-die-slots-bad``, gives each invocation a pool folder of its
+own, and the check must then count more than two runs at once. Both were run at commit ``ae3086c``.
+
+=====================  =======================================  ==============================================
+Target                 Pools                                    Result
+=====================  =======================================  ==============================================
+``drc-die-slots``      one, two slots, shared                   PASS, at most 2 of 12 runs at once, 18 s,
+                                                                26 s of waiting for slots in all
+``drc-die-slots-bad``  one of two slots for each invocation     the check fails at 4 runs at once, so the
+                                                                target passes
+=====================  =======================================  ==============================================
+
+Limits of the slot pool:
+
+* Only the KLayout DRC runs take slots. Synthesis, the router, the simulator and sign-off run beside them outside
+  the pool.
+* The check runs with a pool of two rather than six, because its bad input runs twice the pool's threads outside
+  the machine's pool. The locking does not depend on the pool's size.
+* Sampling every 20 ms can miss an excess shorter than that. The check also demands as many KLayout runs seen as
+  run records written.
+* The changed-window runs write no run record, so their wait is not noted. ``make drc-die-windows`` and every
+  other target that needs the layouts were not run with the pool, since the layouts were not built.
+* A run that asks for more threads than the pool holds fails at once instead of waiting.
+
 Sequence file
 -------------
 
