@@ -342,6 +342,27 @@ drc-die-tiles-bad: $(DRC_DIE_DIR)/bank.stitched
 drc-die-metal: $(DRC_DIE_DIR)/bank.stitched $(DRC_DIE_DIR)/bank_metal.stitched
 	$(call drc_die_compare,bct_bank,bank_metal,bank,bct_bank_metal)
 
+# The deck on every square of a 10 um grid that the changed wiring of the metal-only stage crosses, in the 1.5.1 bank
+# and in the 1.4 bank, with the markers compared by rule and place there. It judges a fix of the stage in minutes;
+# drc-die-metal stays the check.
+DRC_METAL_WINDOWS_TILE_UM ?= 10
+DRC_BANK_METAL_DEF ?= $(BUILD)/bct_bank_metal/6_final.def
+
+.PHONY: drc-windows-metal
+drc-windows-metal:
+	@for file in $(DRC_BANK_GDS) $(DRC_BANK_METAL_GDS) $(DRC_BANK_DEF) $(DRC_BANK_METAL_DEF); do \
+		test -f $$file || { echo "FAIL drc-windows-metal: $$file does not exist"; exit 1; }; done
+	@rm -rf $(DRC_WINDOWS_DIR)/metal && mkdir -p $(DRC_WINDOWS_DIR)/metal
+	$(call drc_windows_die,$(DRC_BANK_GDS),$(DRC_WINDOWS_DIR)/metal/bank,)
+	$(call drc_windows_die,$(DRC_BANK_METAL_GDS),$(DRC_WINDOWS_DIR)/metal/bank_metal,)
+	$(DRC_DIE_PYTHON) scripts/drc_die_windows.py --level bct_bank --base-def $(DRC_BANK_DEF) \
+		--new-def $(DRC_BANK_METAL_DEF) --base-gds $(DRC_WINDOWS_DIR)/metal/bank.gds \
+		--new-gds $(DRC_WINDOWS_DIR)/metal/bank_metal.gds $(foreach lef,$(DRC_CELL_LEF),--lef $(lef)) \
+		--lef $(DRC_DIE_KIT)/lef/fakeram_256x64.lef --lef $(DRC_DIE_KIT)/lef/fakeram7_64x28.lef \
+		--deck $(DRC_DIE_DECK) --runner scripts/drc_die_run.drc --klayout $(DRC_DIE_KLAYOUT) \
+		--jobs $(DRC_WINDOWS_JOBS) --tolerance-nm $(DRC_DIE_TOLERANCE_NM) --tile-um $(DRC_METAL_WINDOWS_TILE_UM) \
+		--halo-um 2 --out $(DRC_WINDOWS_DIR)/metal/bct_bank $(DRC_DIE_SLOTS)
+
 # $(call drc_die_same_top,GDS,LEF,NAME)
 define drc_die_same_top
 	@test -f $(1) || { echo "FAIL drc-die-top-metal: $(1) does not exist"; false; }

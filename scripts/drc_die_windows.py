@@ -26,6 +26,8 @@ parser.add_argument("--klayout", default="klayout")
 parser.add_argument("--jobs", type=int, default=4)
 parser.add_argument("--halo-um", type=float, default=3.0)
 parser.add_argument("--join-um", type=float, default=4.0)
+parser.add_argument("--tile-um", type=float, default=0.0,
+                    help="cut the changed places into windows of a grid of this pitch instead of joining them")
 parser.add_argument("--tolerance-nm", type=float, default=5.0)
 parser.add_argument("--out", required=True)
 drc_die_slots.add_arguments(parser)
@@ -139,6 +141,23 @@ for box in boxes:
         target["parts"].append(box)
     else:
         groups.append({"box": db.DBox(box), "parts": [box]})
+
+# A long net joins into one window that reaches over most of the die, which one flat run of the deck takes hours on.
+# With a tile pitch, every grid square that a changed place crosses is a window of its own, with the parts inside it.
+if arguments.tile_um > 0:
+    tiles = {}
+    pitch = arguments.tile_um
+    for box in boxes:
+        for column in range(int(box.left // pitch), int(box.right // pitch) + 1):
+            for row in range(int(box.bottom // pitch), int(box.top // pitch) + 1):
+                square = db.DBox(column * pitch, row * pitch, (column + 1) * pitch, (row + 1) * pitch)
+                part = box & square
+                if part.empty():
+                    continue
+                tile = tiles.setdefault((column, row), {"box": db.DBox(part), "parts": []})
+                tile["box"] += part
+                tile["parts"].append(part)
+    groups = list(tiles.values())
 windows = sorted(groups, key=lambda group: (group["box"].left, group["box"].bottom))
 print(f"windows: {cells_changed} cells and the wiring of {nets_changed} nets differ; {len(windows)} windows")
 
