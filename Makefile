@@ -29,15 +29,16 @@ include tools/tools.mk
 -include flow/ci.mk
 
 # FULL SIGN-OFF
-# Release 1.5. The five bases are built first, from the tree: the bank and the top of release 1.2, the ECO top of
+# Release 1.5.1. The five bases are built first, from the tree: the bank and the top of release 1.2, the ECO top of
 # release 1.3 and the bank and top of release 1.4, whose DEFs must equal the released ones. The metal-only stage then
-# makes the 1.5 bank from the routed 1.4 bank, and the 1.5 top, the 1.4 top unchanged, takes its GDS and views. The
-# steps follow: a whole sign-off run of each 1.5 level, the bank first (the top's levels check reads the bank's run),
-# then the downstream steps of the 1.5 layouts (METAL_SIGNOFF_STEPS in eco/metal_checks.mk) and the MSHR stall run on
-# the final netlists. Each step runs even after a failure, and the last line counts them. signoff-1.4 and
-# signoff-1.3 are the earlier releases' sign-offs, which still run. The DRC of the whole die (make drc-die-levels and
-# the targets beside it) runs apart, in tiles, once the GDS files exist.
-SIGNOFF_STEPS := metal-bases-identical signoff-run-bank-metal signoff-run-top-metal $(METAL_SIGNOFF_STEPS) \
+# makes the 1.5.1 bank from the routed 1.4 bank, and the 1.5.1 top, the 1.4 top unchanged, takes its GDS and views.
+# The steps follow: the 1.5 bank rebuilt in a folder of its own (its DEF must be the released one), a whole sign-off
+# run of each 1.5.1 level, the bank first (the top's levels check reads the bank's run), then the downstream steps of
+# the 1.5.1 layouts (METAL_SIGNOFF_STEPS in eco/metal_checks.mk) and the MSHR stall run on the final netlists. Each
+# step runs even after a failure, and the last line counts them. signoff-1.4 and signoff-1.3 are the earlier
+# releases' sign-offs, which still run. The DRC of the whole die (make drc-die-metal and the targets beside it) runs
+# apart, in tiles, once the GDS files exist.
+SIGNOFF_STEPS := metal-bases-identical metal-1.5 signoff-run-bank-metal signoff-run-top-metal $(METAL_SIGNOFF_STEPS) \
 	stall-gates stall-gates-base
 
 .PHONY: signoff signoff-1.4 signoff-1.3 signoff-run-bank signoff-run-top

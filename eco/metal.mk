@@ -65,14 +65,24 @@ $(METAL_BANK_BUILD)/patched.def $(METAL_BANK_BUILD)/changed_nets.txt: $(METAL_BA
 METAL_ROUTE_LAYERS := M2-M5
 METAL_ENV = PLATFORM_DIR=$(KIT) FLOW_THREADS=$(METAL_THREADS)
 
+# LINE ENDS
+# The router knows no minimum parallel run between line ends on adjacent tracks (M4.S.5 and M5.S.5 of the deck), and
+# the 1.5 routing left two such places. Release 1.5.1 keeps M4 clear of the changed nets where no extension of the
+# line end along its track can mend one (eco/mshr_stall.blockages), and then extends every line end that can be
+# mended (scripts/metal_line_ends.py), which fails the stage on any place left. METAL_FIX is empty for the 1.5 bank.
+METAL_FIX ?= 1
+METAL_BLOCKAGES = $(if $(METAL_FIX),eco/mshr_stall.blockages)
+METAL_ROUTED_DEF = $(METAL_BANK_BUILD)/$(if $(METAL_FIX),ends,spliced).def
+METAL_LINE_END_LEFS = $(foreach lef,$(KIT_CELL_LEF) $(foreach macro,$(BANK_MACROS),$(KIT_LEF)/$(macro).lef),--lef $(lef))
+
 $(METAL_BANK_BUILD)/route.stamp: $(METAL_BANK_BUILD)/edit.stamp eco/metal_route.tcl scripts/metal_splice.py \
-		flow/lib/kit.tcl FORCE
-	$(call bank_stamp,$(METAL_ENV) $(METAL_ROUTE_LAYERS))
+		flow/lib/kit.tcl $(METAL_BLOCKAGES) FORCE
+	$(call bank_stamp,$(METAL_ENV) $(METAL_ROUTE_LAYERS) blockages=$(METAL_BLOCKAGES))
 
 $(METAL_BANK_BUILD)/spliced.def: $(METAL_BANK_BUILD)/route.stamp $(METAL_BANK_BUILD)/edited.v \
 		$(METAL_BANK_BUILD)/equiv_edited.pass
 	@mkdir -p $(METAL_LOGS) $(METAL_REPORTS)
-	$(METAL_ENV) ROUTE_LAYERS=$(METAL_ROUTE_LAYERS) PATCHED_DEF=$(METAL_BANK_BUILD)/patched.def \
+	$(METAL_ENV) ROUTE_LAYERS=$(METAL_ROUTE_LAYERS) BLOCKAGES=$(METAL_BLOCKAGES) PATCHED_DEF=$(METAL_BANK_BUILD)/patched.def \
 		CHANGED_NETS=$(METAL_BANK_BUILD)/changed_nets.txt \
 		OUTPUT_DIR=$(METAL_REPORTS) OUTPUT_DEF=$(METAL_BANK_BUILD)/scratch.def \
 		$(call pnr_run,eco/metal_route.tcl,$(METAL_LOGS)/route.log,$(METAL_THREADS))
@@ -80,6 +90,17 @@ $(METAL_BANK_BUILD)/spliced.def: $(METAL_BANK_BUILD)/route.stamp $(METAL_BANK_BU
 		{ echo "FAIL metal route: the router's last pass on the changed nets left violations, see $(METAL_LOGS)/route.log"; false; }
 	python3 scripts/metal_splice.py --patched $(METAL_BANK_BUILD)/patched.def --routed $(METAL_BANK_BUILD)/scratch.def \
 		--nets $(METAL_BANK_BUILD)/changed_nets.txt --output $@.part
+	mv $@.part $@
+
+$(METAL_BANK_BUILD)/ends.stamp: $(METAL_BANK_BUILD)/route.stamp scripts/metal_line_ends.py FORCE
+	$(call bank_stamp,$(METAL_LINE_END_LEFS))
+
+$(METAL_BANK_BUILD)/ends.def: $(METAL_BANK_BUILD)/ends.stamp $(METAL_BANK_BUILD)/spliced.def
+	@mkdir -p $(METAL_LOGS) $(METAL_REPORTS)
+	$(LAYOUT_PYTHON) scripts/metal_line_ends.py --def $(METAL_BANK_BUILD)/spliced.def \
+		--nets $(METAL_BANK_BUILD)/changed_nets.txt $(METAL_LINE_END_LEFS) --output $@.part \
+		--report $(METAL_REPORTS)/line_ends.txt > $(METAL_LOGS)/line_ends.log 2>&1 || \
+		{ cat $(METAL_LOGS)/line_ends.log; echo "FAIL metal line ends: a place is left, see $(METAL_REPORTS)/line_ends.txt"; false; }
 	mv $@.part $@
 
 # FINAL FILES
@@ -90,9 +111,9 @@ $(METAL_BANK_BUILD)/final.stamp: $(METAL_BANK_BUILD)/route.stamp eco/metal_final
 		$(BANK_SDC) FORCE
 	$(call bank_stamp,$(METAL_ENV))
 
-$(METAL_BANK_BUILD)/6_final.odb: $(METAL_BANK_BUILD)/final.stamp $(METAL_BANK_BUILD)/spliced.def
+$(METAL_BANK_BUILD)/6_final.odb: $(METAL_BANK_BUILD)/final.stamp $(METAL_ROUTED_DEF)
 	@mkdir -p $(METAL_LOGS) $(METAL_REPORTS)
-	cp $(METAL_BANK_BUILD)/spliced.def $(METAL_BANK_BUILD)/6_final.def
+	cp $(METAL_ROUTED_DEF) $(METAL_BANK_BUILD)/6_final.def
 	python3 scripts/def_supply_pins_last.py $(METAL_BANK_BUILD)/6_final.def $(METAL_BANK_BUILD)/read.def
 	$(METAL_ENV) INPUT_DEF=$(METAL_BANK_BUILD)/read.def SDC=$(BANK_SDC) CHANGES=$(METAL_CHANGES) \
 		OUTPUT_DB=$@ OUTPUT_NETLIST=$(METAL_BANK_BUILD)/6_final.v OUTPUT_SPEF=$(METAL_BANK_BUILD)/6_final.spef \
@@ -114,11 +135,22 @@ $(METAL_BANK_BUILD)/6_final.gds: $(METAL_BANK_BUILD)/gds.stamp $(METAL_BANK_BUIL
 
 endif
 
-.PHONY: metal-edit metal-route metal-final metal-gds
+.PHONY: metal-edit metal-route metal-final metal-gds metal-1.5
 metal-edit: $(METAL_BANK_BUILD)/edited.v
-metal-route: $(METAL_BANK_BUILD)/spliced.def
+metal-route: $(METAL_ROUTED_DEF)
 metal-final: $(METAL_BANK_BUILD)/6_final.odb
 metal-gds: $(METAL_BANK_BUILD)/6_final.gds
+
+# RELEASE 1.5 BANK
+# The stage as release 1.5 ran it, without the line-end fix, in a folder of its own. Its DEF must be the released one.
+METAL_1_5_BUILD = $(BUILD)/bct_bank_metal_1.5
+METAL_1_5_DEF := ea4efd8de8ba
+
+metal-1.5:
+	$(MAKE) --no-print-directory METAL_FIX= METAL_BANK_BUILD=$(METAL_1_5_BUILD) metal-gds
+	@sum=$$(sha256sum < $(METAL_1_5_BUILD)/6_final.def | cut -c1-12); \
+	if [ "$$sum" = $(METAL_1_5_DEF) ]; then echo "PASS metal-1.5: DEF $$sum, the released 1.5 bank"; \
+	else echo "FAIL metal-1.5: DEF $$sum, where release 1.5 has $(METAL_1_5_DEF)"; false; fi
 
 include tools/metal_equiv.mk
 include eco/metal_checks.mk

@@ -75,6 +75,32 @@ metal-held-bad:
 		--nets $(METAL_BANK_BUILD)/changed_nets.txt
 	@echo "pass metal-held-bad: a held wire lengthened by 36 nm fails the check"
 
+# LINE ENDS
+# No line end of a changed net may run beside a wire on an adjacent M4 or M5 track for less than 44 nm, nor end
+# closer than the tip-to-tip spacing. The bad input is the 1.5 bank (make metal-1.5), which must fail on exactly its
+# two M4 places.
+METAL_LINE_ENDS_CHECK = $(LAYOUT_PYTHON) scripts/metal_line_ends.py --check $(METAL_LINE_END_LEFS)
+
+.PHONY: metal-line-ends metal-line-ends-bad
+metal-line-ends:
+	@mkdir -p $(METAL_DIR)
+	$(METAL_LINE_ENDS_CHECK) --def $(METAL_BANK_BUILD)/6_final.def --nets $(METAL_BANK_BUILD)/changed_nets.txt \
+		--output /dev/null --report $(METAL_DIR)/line_ends.txt
+
+metal-line-ends-bad:
+	@mkdir -p $(METAL_DIR)/bad
+	@test -f $(METAL_1_5_BUILD)/6_final.def || { echo "FAIL metal-line-ends-bad: no 1.5 bank, run make metal-1.5"; false; }
+	@if $(METAL_LINE_ENDS_CHECK) --def $(METAL_1_5_BUILD)/6_final.def --nets $(METAL_1_5_BUILD)/changed_nets.txt \
+		--output /dev/null --report $(METAL_DIR)/bad/line_ends.txt > $(METAL_DIR)/bad/line_ends.log; then \
+		echo "FAIL metal-line-ends-bad: the check passed the 1.5 bank"; false; \
+	elif [ "$$(grep -c '^\(UNFIXED\|extended\) M4' $(METAL_DIR)/bad/line_ends.txt)" = 2 ] \
+		&& grep -q '^UNFIXED M4 _04813_ bar (150.400 to ' $(METAL_DIR)/bad/line_ends.txt \
+		&& grep -q '^extended M4 _15315_ bar (149.644 to ' $(METAL_DIR)/bad/line_ends.txt; then \
+		cat $(METAL_DIR)/bad/line_ends.txt; echo "pass metal-line-ends-bad: the 1.5 bank fails on its two places"; \
+	else \
+		cat $(METAL_DIR)/bad/line_ends.txt; echo "FAIL metal-line-ends-bad: the check failed for another reason"; false; \
+	fi
+
 # VIEWS AND DOWNSTREAM STEPS
 metal_as_spare = $(MAKE) --no-print-directory $(1) $(METAL_AS_SPARE)
 
@@ -113,7 +139,7 @@ metal-spares-bad:
 	exit $$failed
 
 # SIGN-OFF STEPS OF RELEASE 1.5
-METAL_SIGNOFF_STEPS := metal-unchanged metal-held metal-held-bad metal-equiv-final metal-equiv-base \
+METAL_SIGNOFF_STEPS := metal-unchanged metal-held metal-held-bad metal-line-ends metal-line-ends-bad metal-equiv-final metal-equiv-base \
 	metal-equiv-points-bad metal-flat-timing metal-budgets metal-own-checks metal-spares-bad metal-views \
 	metal-check-views-sdc metal-model-vs-flat
 

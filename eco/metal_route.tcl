@@ -67,6 +67,22 @@ dict for {name seen} $changed {
 }
 puts "metal route: $held nets held as special wiring ($shapes shapes), [dict size $changed] nets to route"
 
+# BLOCKAGES
+# M4 boxes kept from the changed nets, one a line: layer, the corners in um, and a note.
+if {$::env(BLOCKAGES) ne ""} {
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set channel [open $::env(BLOCKAGES)]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*(#|$)} $line]} continue
+        lassign $line layer left bottom right top
+        odb::dbObstruction_create $block [$tech findLayer $layer] [expr {round($left * $dbu)}] \
+            [expr {round($bottom * $dbu)}] [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+        puts "metal route: $layer kept clear from ($left, $bottom) to ($right, $top)"
+    }
+    close $channel
+}
+
 # ROUTING OF THE CHANGED NETS
 global_route -congestion_report_file $::env(OUTPUT_DIR)/congestion.rpt
 detailed_route -output_drc $::env(OUTPUT_DIR)/route_drc.rpt
