@@ -853,3 +853,43 @@ Two points found while building the release are listed here too:
   lacks (run record *Release 1.5*, section Whole-die DRC). The router knows no such rule. Routing the changed nets
   up to M5 instead of M6 removed the 36 markers of V5.M6.AUX.2 that the first routing gave; the two M4.S.5 places
   are not fixed. Open.
+
+Release 1.5.1 and 1.6 change review
+-----------------------------------
+
+Release 1.5.1 signs the 1.5 top against the start of its last change and removes the markers that the metal-only
+stage added. Release 1.6 is a derivative with the bank widened so that both levels meet 53% utilization. Both
+requirements were reviewed before they were fixed, and five faults were corrected in their text. Each row names the
+run that covers it (run records *Release 1.5.1* and *Release 1.6*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - FP-1
+     - high
+     - Taking the 1.4 top's frozen table whole for the 1.5.1 top would drop the 1.5 top's own targets. That table
+       leaves out the netlist and the base layers, has no bound on resized cells, and allows 250 cells added and 400
+       nets routed again, so a 1.5.1 top with resized cells or rewired spares would still pass. The fault behind it
+       lay in the release 1.5 requirement, which gave the unchanged top a frozen start equal to its final layout:
+       sign-off refused that start, and the pending rows gave a tool limit as the reason where the requirement was
+       at fault.
+     - The frozen check starts from the routed 1.3 ECO top with the 1.4 top's keep list and exceptions, and each
+       figure is bounded at the 1.4 top's measured value exactly (179 cells added, 0 removed, 0 moved, 0 resized, 55
+       nets routed again). ``make metal-unchanged`` fails the release run on any byte of the top's DEF, netlist or
+       SPEF, or of the bank's LEF, that differs from 1.4.
+     - Frozen figures of the 1.5.1 top in sign-off, and ``metal-unchanged`` in ``make signoff``.
+   * - FP-4
+     - high
+     - For the two M4.S.5 places of the 1.5 bank, the first wording accepted a listed marker after two tries, below
+       the statement of work's three well-founded attempts, while the same text said that a change adding markers is
+       not done. Neither try in the 1.5 record had been judged by the deck on M4.S.5.
+     - Three different fixes, each judged by the deck. A place left after that stands in signoff/pending with its
+       figure, and the README says that the change adds markers to the masks.
+     - ``make drc-die-metal`` (whole die, 1.5.1 bank against 1.4 bank), with ``make drc-windows-metal`` and
+       ``make metal-line-ends`` judging each fix.

@@ -968,7 +968,11 @@ Metal-only ECOs
 
 A metal-only ECO may change the wires and vias from V1 up, on the routing layers (M2 to M6 in the bank, M2 to M7 at
 the top). In the bank it routes its nets up to M5 only, because the flow's DRC deck fails every V5 on a horizontal
-M6 (rule V5.M6.AUX.2 takes M6 as vertical), which the bank's own routing carries throughout. It keeps every cell and its place, fill included, and every shape below V1, which sign-off's frozen check
+M6 (rule V5.M6.AUX.2 takes M6 as vertical), which the bank's own routing carries throughout. The router knows no
+minimum parallel run between line ends on adjacent M4 and M5 tracks (44 nm, rules M4.S.5 and M5.S.5), so every
+line end of a rerouted net must either run beside its neighbour for 44 nm or stay 40 nm from its end. An end that
+misses is extended along its track; where the track is not free, the net is routed again with M4 kept clear at that
+place. It keeps every cell and its place, fill included, and every shape below V1, which sign-off's frozen check
 holds as its base layers. It cannot serve:
 
 - more registers than the chains have room for (14 at the top), or a register of the bank with an asynchronous reset;

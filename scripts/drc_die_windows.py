@@ -186,8 +186,10 @@ def run_window(job):
     gds = os.path.join(folder, f"{side}.gds")
     report = os.path.join(folder, f"{side}.lyrdb")
     clip(source, gds, box)
-    command = [arguments.klayout, "-b", "-rd", f"deck={arguments.deck}", "-rd", f"in_gds={gds}",
-               "-rd", f"report_file={report}", "-rd", "threads=1", "-r", arguments.runner]
+    # KLayout reads a relative report path from the GDS file's folder, so every path goes in whole.
+    command = [arguments.klayout, "-b", "-rd", f"deck={os.path.abspath(arguments.deck)}",
+               "-rd", f"in_gds={os.path.abspath(gds)}", "-rd", f"report_file={os.path.abspath(report)}",
+               "-rd", "threads=1", "-r", os.path.abspath(arguments.runner)]
     with drc_die_slots.Slots(1, arguments.slots, arguments.slots_dir) as slots, \
             open(os.path.join(folder, f"{side}.log"), "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, pass_fds=slots.descriptors)

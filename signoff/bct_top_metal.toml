@@ -1,7 +1,7 @@
 include = "signoff/bct_top.limits.toml"
 design = "eco/top_design.json"
 
-# Release 1.5: the routed 1.4 top, unchanged, holding the 1.5 bank. Its own netlist and layout are those of the 1.4
+# Release 1.5.1: the routed 1.4 top, unchanged, holding the 1.5.1 bank. Its own netlist and layout are those of the 1.4
 # top, and its GDS and the bank's views are new.
 [files]
 synth = "build/bct_top_eco/synth.v"
@@ -144,28 +144,37 @@ to = ["scan_out"]
 reason = "scan chain 16 ends on the ring_clk flops and a lockup latch, and its scan output carries data only in shift, where both clocks come from the tester"
 
 # UNCHANGED TOP
-# Release 1.5 changes only the bank, so the top's own cells, wires and logic are those of the 1.4 top.
+# The 1.5.1 top is the routed 1.4 top, which makes no change of its own. Its frozen check therefore starts from the
+# start of that last change, the routed 1.3 ECO top, with the keep list and exceptions of the 1.4 top. Each figure is
+# bounded at the 1.4 top's measured value (the 1.4 release record), so that any change beyond release 1.4 moves a
+# figure. make metal-unchanged compares the top's DEF, netlist and SPEF with the 1.4 top's byte for byte.
 [frozen]
-start = "build/bct_top_spare/6_final.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.5 is a metal-only change of the bank; the top is the routed 1.4 top"
+start = "build/bct_top_eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+except = ["spare_*"]
+reason = "the spare groups of the specification's section Spare cells: cells, tie cells and tie nets, none of them on a path of the design"
 
 [[goal]]
 figure = "cells_added"
-max = 0
+min = 179
+max = 179
 
 [[goal]]
 figure = "cells_removed"
+min = 0
 max = 0
 
 [[goal]]
 figure = "cells_moved"
+min = 0
 max = 0
 
 [[goal]]
 figure = "cells_resized"
+min = 0
 max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+min = 55
+max = 55
