@@ -847,12 +847,13 @@ Two points found while building the release are listed here too:
   layout unchanged, and sign-off refuses a start that equals the final layout ("frozen.start is the final layout
   itself"), so the frozen check and its figures are pending rows with a ``tool:`` reason. ``make metal-unchanged``
   stands in: the 1.5 top's DEF, netlist and SPEF are the 1.4 top's byte for byte, and the bank's LEF abstract is
-  the 1.4 bank's. Open (tool).
+  the 1.4 bank's. Open (tool) in 1.5. The fault lay in the requirement, not in the tool, and the reason given in the pending rows was therefore wrong;
+  release 1.5.1 starts the top's frozen check from the 1.3 ECO top (FP-1). Closed in 1.5.1.
 * Sign-off allows at most twelve bench runs, so the ``mshr_stall`` scenario runs after ``ring`` in the twelfth.
 * The whole-die DRC finds two places of M4.S.5 on nets that the metal-only stage routed again, which the 1.4 bank
   lacks (run record *Release 1.5*, section Whole-die DRC). The router knows no such rule. Routing the changed nets
   up to M5 instead of M6 removed the 36 markers of V5.M6.AUX.2 that the first routing gave; the two M4.S.5 places
-  are not fixed. Open.
+  are not fixed in 1.5. Closed in 1.5.1 (FP-4).
 
 Release 1.5.1 and 1.6 change review
 -----------------------------------

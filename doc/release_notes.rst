@@ -1,6 +1,69 @@
 Strathspey-BCT release notes
 ============================
 
+Release 1.5.1
+-------------
+
+Release 1.5.1 signs off the 1.5 top against the start of its last change and removes the markers that the
+metal-only stage added to the bank. It changes no RTL and no function: the MSHR stall flag, the spares it uses and
+the 19 nets of its change list are those of release 1.5. ``make signoff`` rebuilds the five bases and checks their
+DEFs byte for byte, rebuilds the 1.5 bank in a folder of its own (``make metal-1.5``, DEF ``ea4efd8de8ba``), then
+makes and signs off the 1.5.1 layouts (run record *Release 1.5.1*). ``make signoff-1.4`` and ``make signoff-1.3``
+still run the earlier sign-offs. Release 1.5.1 is built from the sources of commit ``b215867``. The commits after it change documents and
+records only.
+
+What changed
+~~~~~~~~~~~~
+
+* **Frozen check of the top.** The release 1.5 requirement gave the unchanged top a frozen start equal to its final
+  layout, which sign-off refuses; that fault lay in the requirement, not in the tool (design review, FP-1). The
+  1.5.1 top's frozen check starts from the routed 1.3 ECO top with the 1.4 top's keep list and exceptions, and each
+  figure is bounded at exactly the 1.4 top's measured value: 179 cells added, 0 removed, 0 moved, 0 resized and 55
+  nets routed again. ``make metal-unchanged`` stays in the release run and fails it on any byte of the top's DEF,
+  netlist and SPEF, or of the bank's LEF, that differs from 1.4. The three pending rows of release 1.5 are gone.
+* **Line ends of the metal-only stage.** The router knows no minimum parallel run between line ends on adjacent
+  tracks (M4.S.5), and the 1.5 routing left two such places (specification, section Metal-only ECOs). The stage now
+  routes the changed nets with M4 kept clear at three boxes (``eco/mshr_stall.blockages``) and then extends every
+  line end that can be mended along its track (``scripts/metal_line_ends.py``), failing on any place left; none was
+  left to extend. The 1.5.1 bank's DEF is ``95ddb4ac36de``; every other net is the 1.4 bank's byte for byte, the
+  router's check gives 0 violations, cells added, removed, moved and resized stay at 0 with 19 nets routed again, and
+  the LEF abstract is byte-identical to 1.4's.
+* **DRC.** The whole-die DRC of the 1.5.1 bank has no marker that the 1.4 bank lacks (55,560 markers, 0 new, 8 gone).
+* **DRC threads.** Every KLayout DRC run takes one slot a thread from a pool of six that every process on the
+  machine shares (``DRC_MACHINE_SLOTS``), so runs started by different make invocations stay within the limit.
+* **Reviews.** Rows FP-1 and FP-4 in the design review, each with its covering run.
+
+Known limits
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Limit
+     - Figure
+     - Run
+   * - Top utilization
+     - 50.43% without the spares and 50.63% with them, against 51 to 55%; listed in ``signoff/pending`` under
+       ``own-check-top-utilization``; release 1.6 takes it up
+     - ``make metal-own-checks``
+   * - DRC markers of the 1.4 stages
+     - 225 in the bank and 220 in the top that the bases lack, named with their causes, none fixed
+     - ``make drc-die-stage``
+   * - Prediction of the flag
+     - as at 1.5: the bench predicts bit 8 exactly in the ``mshr_stall`` run; elsewhere either value may be allowed
+     - verification notes, release 1.5 checks
+   * - Equivalence under load
+     - the release run's proof of the 1.5.1 bank's netlist against the 1.5 RTL ended INCONCLUSIVE after 799 s on a
+       machine at a load of 20, on inputs byte for byte those that release 1.5 proved in 21 s; run again in the
+       same clone it proved them in 25 s. The release run counts the step as failed
+     - release run, ``make metal-equiv-final``
+   * - Carried
+     - spare flops on ``clk`` leaves, bank gcells cut by the banks' edges, about 42 ps of unshared clock derate
+       carried by the budgets, the views' insertion-delay arcs without derate, hit latency at its bound, cells 14.3%
+       over the estimate
+     - earlier releases' records
+
 Release 1.5
 -----------
 

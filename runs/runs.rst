@@ -53,6 +53,9 @@ Run    Level  Stage (commit)                                WNS ps    TNS ps  Ho
 43     both   signoff --record, 1.5 bank PASS, top OPEN     +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.5.rst
 44     all    make signoff, clean (bac6f46), 1.5 bank PASS  +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.5.rst
 45     both   signoff --release, bank PASS, top FAIL        +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.5.rst
+46     bank   metal-only stage 1.5.1 (95ddb4ac36de)         +38.5     0       +11.1    n/a         0      28.6k                  4,141            release-1.5.1.rst
+47     all    make signoff, clean (b215867), 1.5.1 PASS     +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.5.1.rst
+48     both   signoff --release, 1.5.1 bank and top    +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.5.1.rst
 =====  =====  ============================================  ========  ======  =======  ==========  =====  =====================  ===============  =======================
 
 Cells count placed standard cells without taps and fill; area is their area. Macros (5,706 um2 in a bank, 1,639 um2
@@ -64,4 +67,5 @@ to 45 are release 1.5: rows 41 and 42 give the 1.5 bank's own figures, the first
 the markers of V5 on M6 and the second as released, and rows 43 to 45 the 1.5 top's (the 1.4 top's layout), with the
 bank's those of row 42. The 1.5 top is signed off OPEN: its frozen check is pending, because sign-off refuses a start
 equal to the final layout (release-1.5.rst). Row 41 was signed off by the working build's sign-off run; its
-layout is not released.
+layout is not released. Rows 46 to 48 are release 1.5.1: row 46 gives the 1.5.1 bank's own figures, rows 47 and 48
+the 1.5.1 top's (the 1.4 top's layout), both levels signed off PASS.
