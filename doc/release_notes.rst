@@ -9,8 +9,9 @@ metal-only stage added to the bank. It changes no RTL and no function: the MSHR 
 the 19 nets of its change list are those of release 1.5. ``make signoff`` rebuilds the five bases and checks their
 DEFs byte for byte, rebuilds the 1.5 bank in a folder of its own (``make metal-1.5``, DEF ``ea4efd8de8ba``), then
 makes and signs off the 1.5.1 layouts (run record *Release 1.5.1*). ``make signoff-1.4`` and ``make signoff-1.3``
-still run the earlier sign-offs. Release 1.5.1 is built from the sources of commit ``b215867``. The commits after it change documents and
-records only.
+still run the earlier sign-offs. Release 1.5.1 is built from the sources of commit ``b215867``. The tag ``v1.5.1`` marks ``97359b7``,
+whose CI passes (20 steps, from a clean clone with an empty home folder); the commits after it change documents and
+records only. ``signoff run --release`` passes on both 1.5.1 levels.
 
 What changed
 ~~~~~~~~~~~~

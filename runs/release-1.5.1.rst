@@ -63,7 +63,15 @@ The sign-off runs' verdicts:
    SIGNOFF PASS bct_bank_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
    SIGNOFF PASS bct_top_metal: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
-``signoff run --release`` in the same clone, after the release run, on each level (section Release bars below).
+``signoff run --release`` in the same clone, after the release run, each level into a folder of its own:
+
+.. code-block:: text
+
+   SIGNOFF PASS bct_bank_metal: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bct_top_metal: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+CI (``.ci/run``) from a clean clone of ``97359b7``, this record's first commit, with an empty home folder: 20
+passed, 0 failed, in 62 minutes on the loaded machine.
 
 The lock check is not applicable in a clone that has no locked limits beside it; it passed in the working build,
 where the 1.5.1 bank gave SIGNOFF PASS with 30 checks.

@@ -55,7 +55,7 @@ Run    Level  Stage (commit)                                WNS ps    TNS ps  Ho
 45     both   signoff --release, bank PASS, top FAIL        +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.5.rst
 46     bank   metal-only stage 1.5.1 (95ddb4ac36de)         +38.5     0       +11.1    n/a         0      28.6k                  4,141            release-1.5.1.rst
 47     all    make signoff, clean (b215867), 1.5.1 PASS     +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.5.1.rst
-48     both   signoff --release, 1.5.1 bank and top    +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.5.1.rst
+48     both   signoff --release, 1.5.1 bank, top PASS  +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.5.1.rst
 =====  =====  ============================================  ========  ======  =======  ==========  =====  =====================  ===============  =======================
 
 Cells count placed standard cells without taps and fill; area is their area. Macros (5,706 um2 in a bank, 1,639 um2

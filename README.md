@@ -30,7 +30,7 @@ equivalence proof ended INCONCLUSIVE on the loaded machine (it proved the same i
 
 | Target (statement of work) | Limit | Bank 1.5.1 | Top 1.5.1 | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks (--release: see runs/release-1.5.1.rst) | PASS, 30 checks (--release: see runs/release-1.5.1.rst) | sign-off runs, and `--release` on both |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks (--release: PASS) | PASS, 30 checks (--release: PASS) | sign-off runs, and `--release` on both |
 | Core clock 900 MHz, setup at SS with 33 ps uncertainty and 5% OCV | slack >= 0 | +38.5 ps (1.5: +38.5) | +22.4 ps (1.5: +22.4) | sign-off slack |
 | Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.1 ps | +10.9 ps | sign-off slack |
 | MSHR stall flag (interface, MSHR stall) | every row of its table | `mshr_stall` passes on the 1.5 RTL and the 1.5.1 final netlist and fails on the 1.4 ones on the flag | in sign-off's bench and gate-level runs of both levels | `make stall-bench`, `stall-bench-base`, `stall-gates`, `stall-gates-base`, sign-off bench and gatesim |
