@@ -20,7 +20,8 @@ KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFA
 
 BANK_MACROS := fakeram_256x64 fakeram7_64x28
 BANK_SDC := constraints/bct_bank.func.sdc
-BANK_RTL := rtl/bct_bank.v
+BANK_RTL_DIR := rtl
+BANK_RTL := $(BANK_RTL_DIR)/bct_bank.v
 BANK_NETLIST := $(BANK_BUILD)/synth.v
 BANK_ENV = PLATFORM_DIR=$(KIT) FLOW_THREADS=$(BANK_THREADS) NETLIST=$(BANK_NETLIST) SDC=$(BANK_SDC) \
 	DONT_USE='$(KIT_DONT_USE)' REPORT_DIR=$(BANK_REPORTS)
@@ -53,13 +54,13 @@ define bank_stage
 endef
 
 # SYNTHESIS
-BANK_SYNTH_ENV = SYNTH_TOP=bct_bank SYNTH_FILES='$(BANK_RTL)' SYNTH_LIBRARY_DIRS=rtl \
+BANK_SYNTH_ENV = SYNTH_TOP=bct_bank SYNTH_FILES='$(BANK_RTL)' SYNTH_LIBRARY_DIRS=$(BANK_RTL_DIR) \
 	SYNTH_LIBERTY='$(KIT_CELLS_SS) $(foreach macro,$(BANK_MACROS),$(KIT_LIB)/$(macro).lib)' \
 	SYNTH_LEF='$(KIT_CELL_LEF) $(foreach macro,$(BANK_MACROS),$(KIT_LEF)/$(macro).lef)' \
 	SYNTH_WIRE_RC=$(KIT)/setRC.tcl SYNTH_DONT_USE='$(KIT_DONT_USE)' SYNTH_SDC=$(BANK_SDC) SYNTH_SDC_DIRS=/opt/signoff \
 	SYNTH_EFFORT=medium SYNTH_THREADS=$(BANK_THREADS) SYNTH_OUTPUT=$(BANK_NETLIST) SYNTH_REPORTS=$(BANK_REPORTS)/synth
 
-$(BANK_BUILD)/synth.stamp: $(wildcard rtl/*.v) $(BANK_SDC) tools/synth.tcl tools/tools.mk FORCE
+$(BANK_BUILD)/synth.stamp: $(wildcard $(BANK_RTL_DIR)/*.v) $(BANK_SDC) tools/synth.tcl tools/tools.mk FORCE
 	$(call bank_stamp,$(BANK_SYNTH_ENV))
 
 $(BANK_NETLIST): $(BANK_BUILD)/synth.stamp
@@ -67,12 +68,15 @@ $(BANK_NETLIST): $(BANK_BUILD)/synth.stamp
 	$(BANK_SYNTH_ENV) $(call synth_run,$(BANK_LOGS)/synth.log) || { tail -n 30 $(BANK_LOGS)/synth.log; false; }
 
 # FLOORPLAN, WITH THE SCAN FLOPS
+# The width of RTL freeze (specification, section Floorplan). The second floorplan gives its own.
+BANK_WIDTH := 291.33
+
 $(BANK_BUILD)/floorplan.stamp: $(BANK_NETLIST) $(BANK_SDC) flow/lib/kit.tcl $(BANK_FLOW)/setup.tcl \
 		$(BANK_FLOW)/floorplan.tcl scripts/scan_swap.tcl FORCE
-	$(call bank_stamp,$(KIT_DONT_USE))
+	$(call bank_stamp,$(KIT_DONT_USE) $(BANK_WIDTH))
 
 $(BANK_BUILD)/1_floorplan.odb: $(BANK_BUILD)/floorplan.stamp
-	$(call bank_stage,floorplan,OUTPUT_DB=$@)
+	$(call bank_stage,floorplan,BANK_WIDTH=$(BANK_WIDTH) OUTPUT_DB=$@)
 
 # POWER GRID
 $(BANK_BUILD)/pdn.stamp: $(BANK_BUILD)/floorplan.stamp $(BANK_FLOW)/pdn.tcl FORCE

@@ -1,13 +1,15 @@
 source flow/bct_bank/setup.tcl
 
 # OUTLINE
-# The bank is a slice of 231 rows, 291.33 um wide. The width was set at RTL freeze for 53 % utilization on the placed
-# design (the derivation is in the specification) and is given here as a number, so that a netlist change cannot
-# move it.
+# The bank is a slice of 231 rows. Its width is given as a number, 291.33 um as set at RTL freeze or that of the
+# second floorplan (BANK_WIDTH), both derived in the specification, so that a netlist change cannot move it.
 set site_width 0.054
 set row_height 0.27
 set core_height [expr {231 * $row_height}]
 set core_width 291.33
+if {[info exists ::env(BANK_WIDTH)] && $::env(BANK_WIDTH) ne ""} {
+    set core_width $::env(BANK_WIDTH)
+}
 
 set cell_area 0.0
 set macro_area 0.0

@@ -45,14 +45,23 @@ set bank_gap $row_height
 # The outline was fixed at RTL freeze and is derived in the specification (section Floorplan): the die is 1.3 wide to
 # 1 tall and holds the four bank slices, the west and east strips beside them and the north channel above them. The
 # numbers are given here, so that no netlist change can move the die, the strips or the channel. The east strip is
-# wider than its share of the top's cells, because the egress had spread into the channel's east end.
+# wider than its share of the top's cells, because the egress had spread into the channel's east end. The second
+# floorplan keeps the die and gives its own bank width and west strip (BANK_WIDTH, WEST_STRIP).
 set die_width 332.046
 set die_height 255.42
-set west_strip 24.192
+set frozen_west_strip 24.192
+set west_strip $frozen_west_strip
+if {[info exists ::env(WEST_STRIP)] && $::env(WEST_STRIP) ne ""} {
+    set west_strip $::env(WEST_STRIP)
+}
+set expected_bank_width 291.33
+if {[info exists ::env(BANK_WIDTH)] && $::env(BANK_WIDTH) ne ""} {
+    set expected_bank_width $::env(BANK_WIDTH)
+}
 set east_strip [expr {$die_width - $west_strip - $bank_width}]
 set north_channel [expr {$die_height - 4 * $bank_height - 3 * $bank_gap}]
-if {abs($bank_width - 291.33) > 0.001 || abs($bank_height - 62.37) > 0.001} {
-    error "floorplan: the bank is [format %.3f $bank_width] x [format %.3f $bank_height] um, not the frozen 291.33 x 62.37 um"
+if {abs($bank_width - $expected_bank_width) > 0.001 || abs($bank_height - 62.37) > 0.001} {
+    error "floorplan: the bank is [format %.3f $bank_width] x [format %.3f $bank_height] um, not [format %.3f $expected_bank_width] x 62.37 um"
 }
 if {$north_channel > 12.0 || $east_strip < 12.0} {
     error "floorplan: north channel [format %.3f $north_channel] um, east strip [format %.3f $east_strip] um"
@@ -188,13 +197,14 @@ spread_pins [lreverse $backend] east 0 [expr {$middle_y - $fifo_height / 2 - $fi
 
 # North edge, west to east, over the west strip and the start of the north channel, where the clock root, the reset
 # synchronizers, the ring interface and the heads of the top's own scan chains are placed.
-# The bank chains' old places stay empty, so that the top's own chains keep theirs.
+# The bank chains' old places stay empty, so that the top's own chains keep theirs. The stretch ends 20 um past the
+# west strip of RTL freeze, whatever the strip, so that no north pin moves with it.
 set bank_chain_ports [lmap port [concat [bus scan_in*] [bus scan_out*]] {
     expr {[regexp {\[(\d+)\]$} $port -> chain] && $chain < 16 ? "-" : $port}
 }]
 set north [concat clk rst_n scan_en ring_clk ring_rst_n ring_in_valid [bus ring_in_data*] \
     ring_out_valid [bus ring_out_data*] $bank_chain_ports]
-spread_pins $north north 1.0 [expr {$west_strip + 20.0}]
+spread_pins $north north 1.0 [expr {$frozen_west_strip + 20.0}]
 
 # ROWS AND TAPS
 # Every macro keeps cells 2 um away at its pin edges and four rows away above and below, so that a 2 um north channel

@@ -8,6 +8,7 @@ TOP_THREADS := 8
 
 TOP_MACROS := fakeram7_256x32 fakeregfile_64x64
 TOP_SDC := constraints/bct_top.func.sdc
+TOP_RTL_DIR := rtl
 TOP_NETLIST = $(TOP_BUILD)/synth.v
 TOP_CORNERS := SS TT FF
 
@@ -60,13 +61,13 @@ endef
 
 # SYNTHESIS
 # The bank is a hardened block: its Liberty cell stands in place of its RTL, which synthesis then leaves alone.
-TOP_SYNTH_ENV = SYNTH_TOP=bct_top SYNTH_FILES=rtl/bct_top.v SYNTH_LIBRARY_DIRS=rtl \
+TOP_SYNTH_ENV = SYNTH_TOP=bct_top SYNTH_FILES=$(TOP_RTL_DIR)/bct_top.v SYNTH_LIBRARY_DIRS=$(TOP_RTL_DIR) \
 	SYNTH_LIBERTY='$(KIT_CELLS_SS) $(TOP_VIEWS)/bct_bank_SS.lib $(foreach macro,$(TOP_MACROS),$(KIT_LIB)/$(macro).lib)' \
 	SYNTH_LEF='$(KIT_CELL_LEF) $(TOP_VIEWS)/bct_bank.lef $(foreach macro,$(TOP_MACROS),$(KIT_LEF)/$(macro).lef)' \
 	SYNTH_WIRE_RC=$(KIT)/setRC.tcl SYNTH_DONT_USE='$(TOP_DONT_USE)' SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIRS=/opt/signoff \
 	SYNTH_EFFORT=medium SYNTH_THREADS=$(TOP_THREADS) SYNTH_OUTPUT=$(TOP_NETLIST) SYNTH_REPORTS=$(TOP_REPORTS)/synth
 
-$(TOP_BUILD)/synth.stamp: $(wildcard rtl/*.v) $(TOP_SDC) $(TOP_VIEWS)/bct_bank_SS.lib $(TOP_VIEWS)/bct_bank.lef \
+$(TOP_BUILD)/synth.stamp: $(wildcard $(TOP_RTL_DIR)/*.v) $(TOP_SDC) $(TOP_VIEWS)/bct_bank_SS.lib $(TOP_VIEWS)/bct_bank.lef \
 		tools/synth.tcl tools/tools.mk FORCE
 	$(call top_stamp,$(TOP_SYNTH_ENV))
 
@@ -76,13 +77,17 @@ $(TOP_NETLIST): $(TOP_BUILD)/synth.stamp
 
 # FLOORPLAN, WITH THE SCAN FLOPS
 # Every corner's view is made here, although the stages time the slow corner only, because the early sign-off run on
-# the placed design reads all three.
+# the placed design reads all three. The bank width and the west strip are those of RTL freeze unless the second
+# floorplan gives its own.
+TOP_BANK_WIDTH := 291.33
+TOP_WEST_STRIP := 24.192
+
 $(TOP_BUILD)/floorplan.stamp: $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEWS)/bct_bank.lef $(TOP_BANK_LIBS) flow/lib/kit.tcl \
 		$(TOP_FLOW)/setup.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_SCAN_SWAP) FORCE
-	$(call top_stamp,$(TOP_DONT_USE))
+	$(call top_stamp,$(TOP_DONT_USE) $(TOP_BANK_WIDTH) $(TOP_WEST_STRIP))
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
-	$(call top_stage,floorplan,OUTPUT_DB=$@)
+	$(call top_stage,floorplan,BANK_WIDTH=$(TOP_BANK_WIDTH) WEST_STRIP=$(TOP_WEST_STRIP) OUTPUT_DB=$@)
 
 # POWER GRID
 $(TOP_BUILD)/pdn.stamp: $(TOP_BUILD)/floorplan.stamp $(TOP_FLOW)/pdn.tcl FORCE
