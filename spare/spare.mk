@@ -10,6 +10,14 @@ SPARE_STAGE := spare/stage.tcl
 SPARE_TOUCHED := spare/touched_nets.py
 SPARE_ROUTE_ARGS_BANK :=
 SPARE_ROUTE_ARGS_TOP := -bottom_routing_layer M2 -top_routing_layer M7
+SPARE_BANK_PLAN := spare/bct_bank.spares
+SPARE_TOP_PLAN := spare/bct_top.spares
+
+# The routed top that takes the spares, with its constraints and sources: the 1.3 ECO top unless a later floorplan
+# names its own.
+SPARE_TOP_BASE = $(ECO_BUILD)
+SPARE_TOP_SDC = $(ECO_SDC)
+SPARE_TOP_SOURCES = $(ECO_SRC)/sources.stamp
 
 # BASES
 # The released DEFs of the three layouts that the release starts from, which a clean build must give byte for byte.
@@ -30,10 +38,10 @@ ifeq ($(SPARE_LAYOUT_READ_ONLY),)
 
 # BANK
 SPARE_BANK_ENV = PLATFORM_DIR=$(KIT) FLOW_THREADS=$(SPARE_THREADS) SDC=$(BANK_SDC) DONT_USE='$(KIT_DONT_USE)' \
-	CORNERS='$(BANK_LATE_CORNERS)' LEVEL_SETUP=$(BANK_FLOW)/setup.tcl SPARE_PLAN=spare/bct_bank.spares \
+	CORNERS='$(BANK_LATE_CORNERS)' LEVEL_SETUP=$(BANK_FLOW)/setup.tcl SPARE_PLAN=$(SPARE_BANK_PLAN) \
 	ROUTE_ARGS='$(SPARE_ROUTE_ARGS_BANK)'
 
-$(SPARE_BANK_BUILD)/stage.stamp: $(BANK_BUILD)/6_final.def spare/bct_bank.spares $(SPARE_STAGE) $(BANK_SDC) \
+$(SPARE_BANK_BUILD)/stage.stamp: $(BANK_BUILD)/6_final.def $(SPARE_BANK_PLAN) $(SPARE_STAGE) $(BANK_SDC) \
 		$(BANK_FLOW)/setup.tcl flow/lib/kit.tcl FORCE
 	$(call bank_stamp,$(SPARE_BANK_ENV))
 
@@ -58,24 +66,24 @@ $(SPARE_BANK_BUILD)/6_final.gds: $(SPARE_BANK_BUILD)/gds.stamp $(SPARE_BANK_BUIL
 
 # TOP
 # The top reads the 1.4 bank's views, and its constraints are the patched ones of release 1.3.
-SPARE_TOP_ENV = PLATFORM_DIR=$(KIT) FLOW_THREADS=$(SPARE_THREADS) BANK_DIR=$(SPARE_BANK_VIEWS) SDC=$(ECO_SDC) \
+SPARE_TOP_ENV = PLATFORM_DIR=$(KIT) FLOW_THREADS=$(SPARE_THREADS) BANK_DIR=$(SPARE_BANK_VIEWS) SDC=$(SPARE_TOP_SDC) \
 	DONT_USE='$(TOP_DONT_USE)' CORNERS='$(TOP_LATE_CORNERS)' LEVEL_SETUP=$(TOP_FLOW)/setup.tcl \
-	SPARE_PLAN=spare/bct_top.spares ROUTE_ARGS='$(SPARE_ROUTE_ARGS_TOP)'
+	SPARE_PLAN=$(SPARE_TOP_PLAN) ROUTE_ARGS='$(SPARE_ROUTE_ARGS_TOP)'
 SPARE_TOP_BANK_VIEWS = $(foreach corner,$(TOP_LATE_CORNERS),$(SPARE_BANK_VIEWS)/bct_bank_$(corner).lib) \
 	$(SPARE_BANK_VIEWS)/bct_bank.lef
 
-$(SPARE_TOP_BUILD)/stage.stamp: $(ECO_BUILD)/6_final.def $(SPARE_TOP_BANK_VIEWS) $(ECO_SRC)/sources.stamp \
-		spare/bct_top.spares $(SPARE_STAGE) $(TOP_FLOW)/setup.tcl flow/lib/kit.tcl FORCE
+$(SPARE_TOP_BUILD)/stage.stamp: $(SPARE_TOP_BASE)/6_final.def $(SPARE_TOP_BANK_VIEWS) $(SPARE_TOP_SOURCES) \
+		$(SPARE_TOP_PLAN) $(SPARE_STAGE) $(TOP_FLOW)/setup.tcl flow/lib/kit.tcl FORCE
 	$(call bank_stamp,$(SPARE_TOP_ENV))
 
 $(SPARE_TOP_BUILD)/6_final.odb: $(SPARE_TOP_BUILD)/stage.stamp
 	@mkdir -p $(SPARE_TOP_BUILD)/logs
 	@echo "spare top: bank views $(SPARE_TOP_BANK_VIEWS)"
-	$(SPARE_TOP_ENV) INPUT_DB=$(ECO_BUILD)/6_final.odb OUTPUT_DB=$@ OUTPUT_DEF=$(SPARE_TOP_BUILD)/6_final.def \
+	$(SPARE_TOP_ENV) INPUT_DB=$(SPARE_TOP_BASE)/6_final.odb OUTPUT_DB=$@ OUTPUT_DEF=$(SPARE_TOP_BUILD)/6_final.def \
 		OUTPUT_NETLIST=$(SPARE_TOP_BUILD)/6_final.v OUTPUT_SPEF=$(SPARE_TOP_BUILD)/6_final.spef \
 		OUTPUT_FIGURES=$(SPARE_TOP_BUILD)/figures.txt \
 		$(call pnr_run,$(SPARE_STAGE),$(SPARE_TOP_BUILD)/logs/spare.log,$(SPARE_THREADS))
-	python3 $(SPARE_TOUCHED) --base $(ECO_BUILD)/6_final.def --new $(SPARE_TOP_BUILD)/6_final.def \
+	python3 $(SPARE_TOUCHED) --base $(SPARE_TOP_BASE)/6_final.def --new $(SPARE_TOP_BUILD)/6_final.def \
 		--output $(SPARE_TOP_BUILD)/touched_nets.txt
 
 $(SPARE_TOP_BUILD)/6_final.def $(SPARE_TOP_BUILD)/6_final.v $(SPARE_TOP_BUILD)/6_final.spef: $(SPARE_TOP_BUILD)/6_final.odb
