@@ -25,6 +25,7 @@ include tools/tools.mk
 -include eco/stall.mk
 -include eco/metal.mk
 -include spare/spare.mk
+-include flow/fp2.mk
 
 -include flow/ci.mk
 
