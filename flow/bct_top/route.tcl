@@ -21,7 +21,8 @@ detailed_placement
 global_route -end_incremental
 
 # DETAILED ROUTE
-# A call that ends with violations left is followed by up to two more, each going on from the wires of the last.
+# A call that ends with violations left is followed by more, up to ROUTE_CALLS in all (three unless set), each going
+# on from the wires of the last.
 proc route_violations {report} {
     set channel [open $report]
     set count [regexp -all -line {^violation type:} [read $channel]]
@@ -30,7 +31,11 @@ proc route_violations {report} {
 }
 set drc_report $::env(OUTPUT_DB).drc.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report
-for {set call 2} {$call <= 3 && [route_violations $drc_report]} {incr call} {
+set route_calls 3
+if {[info exists ::env(ROUTE_CALLS)] && $::env(ROUTE_CALLS) ne ""} {
+    set route_calls $::env(ROUTE_CALLS)
+}
+for {set call 2} {$call <= $route_calls && [route_violations $drc_report]} {incr call} {
     puts "route: [route_violations $drc_report] violations left, routing again"
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report
 }

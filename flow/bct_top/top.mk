@@ -116,11 +116,14 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp $(TOP_BUILD)/3_place.odb
 	$(call top_stage,cts,CORNERS='$(TOP_LATE_CORNERS)' INPUT_DB=$(TOP_BUILD)/3_place.odb OUTPUT_DB=$@)
 
 # ROUTING
+# Detailed routing is called up to TOP_ROUTE_CALLS times while violations are left.
+TOP_ROUTE_CALLS := 3
+
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.stamp $(TOP_FLOW)/route.tcl FORCE
-	$(call top_stamp,$(TOP_LATE_CORNERS))
+	$(call top_stamp,$(TOP_LATE_CORNERS) $(TOP_ROUTE_CALLS))
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp $(TOP_BUILD)/4_cts.odb
-	$(call top_stage,route,CORNERS='$(TOP_LATE_CORNERS)' INPUT_DB=$(TOP_BUILD)/4_cts.odb OUTPUT_DB=$@ OUTPUT_DEF=$(TOP_BUILD)/5_route.def)
+	$(call top_stage,route,CORNERS='$(TOP_LATE_CORNERS)' ROUTE_CALLS=$(TOP_ROUTE_CALLS) INPUT_DB=$(TOP_BUILD)/4_cts.odb OUTPUT_DB=$@ OUTPUT_DEF=$(TOP_BUILD)/5_route.def)
 
 $(TOP_BUILD)/5_route.def: $(TOP_BUILD)/5_route.odb
 
