@@ -1141,6 +1141,91 @@ from the west strip, whose rows were 48% full, to the east strip. The hold buffe
 were part of the 20% growth, and with them gone the top's utilization came out under its target (run record *Top
 closure on the signed bank*, section Utilization).
 
+Second floorplan
+~~~~~~~~~~~~~~~~
+
+Release 1.6 lays the function of release 1.5.1 out again with a wider bank, so that both levels come nearer 53%
+utilization. The die stays as frozen at RTL freeze, 332.046 x 255.42 um (1.3:1), and the bank keeps 231 rows
+(62.37 um), so the north channel stays 5.13 um. The bank grows into the strips, and every um of bank width takes
+4 x 62.37 = 249.5 um2 from the top. The floorplan scripts take the width and the west strip as numbers
+(``BANK_WIDTH``, ``TOP_WEST_STRIP``), and ``make fp2`` builds both levels with them.
+
+The width W is bound by three rules:
+
+- The router forms its gcells 0.57 um square from the die's lower left corner (*Strathspey-BCT integration notes*,
+  section Gcells cut by the banks' edges). Both pin edges of every bank lie on gcell lines when W and the west strip
+  are whole numbers of gcells. The locked range of 292.3 to 295.1 um holds five such widths, 513 to 517 gcells.
+- The utilization equations, with the areas of the fp2 netlists. At the bank the cells, taps and macros count over
+  W x 62.37. At the top its own cells and macros count over the die less the four banks, 84,811.2 - 4 x 62.37 x W.
+  The design cells alone should be nearest 53% at both levels and never under 51%, and with the spares within 55%.
+- Neither strip may end fuller than the east strip was when the egress spilled into the channel, and both must route
+  without overflow at global route.
+
+Only 292.41 um (513 gcells) is on the site grid (0.054 um) as well, as 5,415 sites. The other widths leave the
+bank's rows up to 48 nm short of its east edge, which is allowed because the bank is a block with rows of its own.
+No gcell-legal west strip is on the top's site grid too, because the gcell and the site share a grid of only 5.13 um
+(20.52 or 25.65 um, which would take 3.67 um from one strip). The bank is therefore placed off the top's site grid.
+The top's rows are cut back 2 um from the bank's edges, so no top cell abuts it.
+
+Areas of the fp2 build at ``e2f2a8f`` (bank from its placement and final reports, top from its placement and global
+route reports):
+
+===========================  =============================================  ============
+Item                         Arithmetic                                     Area (um2)
+===========================  =============================================  ============
+bank, placed                 3,847.5 cells + 101.2 taps + 5,705.7 macros    9,654.4
+bank, final                  4,102.2 + 101.2 + 5,705.7                      9,909.1
+bank spares                  15 groups of 16 cells, 2 of them scan flops    31.5
+top, placed                  4,163.4 cells + 1,638.6 macros                 5,802.0
+top, after the clock tree    4,363.9 + 1,638.6                              6,002.5
+===========================  =============================================  ============
+
+================  =================  ==================  ==================  ==================
+W (gcells)        bank, placed       bank, final         top, placed         top, after tree
+================  =================  ==================  ==================  ==================
+292.41 (513)      52.94%             54.33% (54.51%)     48.92%              50.61%
+292.98 (514)      52.83%             54.23% (54.40%)     49.51%              51.22%
+293.55 (515)      52.73%             54.12% (54.29%)     50.12%              51.85%
+294.12 (516)      52.63%             54.02% (54.19%)     50.74%              52.50%
+294.69 (517)      52.53%             53.91% (54.08%)     51.38%              53.16%
+================  =================  ==================  ==================  ==================
+
+The figures in parentheses count the spares. The bank's cells grew 2.6% from placement to the final layout, and the
+top's 3.5% by the clock tree alone. Utilization alone would take 294.12 um, where the bank's final figure is 1.0 point
+over 53% and the top's after the tree 0.5 under it.
+
+The strips decide. We measured their fill on the 1.5.1 top (``make fp2-strips``, ``scripts/strip_fill.tcl``) as the
+east strip's 63% was measured (run record *Top closure on the signed bank*), the cells beside the banks over the
+strip's area less its macros. The west strip is 49.3% full and the east strip 52.5%, or 62.0% and 64.4% of the rows
+left after tap insertion. The east strip holds the FIFO macro, whose 8.36 um leave little beside it, and the west
+strip's north end holds the clock root, the ring interface and the heads of the top's chains under the north pins.
+Each split was laid out to global route by ``make fp2`` with its width and west strip, at six threads:
+
+==============  ============  ============  =================================================================
+W               West strip    East strip    Global route
+==============  ============  ============  =================================================================
+293.55          23.37         15.126        2 gcell edges over, beside the FIFO
+293.55          22.23         16.266        4,219 gcells over along the north channel
+293.55          22.80         15.696        2 gcell edges over, beside the FIFO
+292.98          22.80         16.266        94 gcells over at the channel's west end
+292.41          23.94         15.696        4 gcell edges over, beside the FIFO
+292.41          23.37         16.266        1 gcell edge over, 3 after the repair's incremental route, beside
+                                            the FIFO
+==============  ============  ============  =================================================================
+
+By fill no split is ruled out: at every one of them both strips stay well under 63% of their area. By routing every
+split is. The east strip cannot lose more than 0.258 um, and the west strip no more than 0.822 um, which leaves
+W = 292.41 um with the west strip at 23.37 um and the east strip at 16.266 um. That split still leaves one short
+after five detailed-route calls, at the north-west corner of ``u_bank0``, where the net to its ``cfg_in_valid`` pin
+crosses the channel's crowded west end. The second floorplan is therefore not closed, and the top has no final layout to
+check its utilization on. The bank's area at this width is 18,237.6 um2, within the locked 18,230 to 18,410 um2, and
+its final layout is at 54.33% (54.51% with its spares).
+
+The tag macro pairs, their channels and the waiter macro are spread over the wider bank by the bank's floorplan script
+as before, with the comparators between each pair. The spare groups keep their places relative to the width
+(``spare/bct_bank_fp2.spares``) and their bounds. Every top pin stays where the 1.5.1 top has it. The north pins are
+spread over 1.0 to 44.192 um, the stretch that ends 20 um past the west strip of RTL freeze, whatever the strip.
+
 Bank floorplan
 ~~~~~~~~~~~~~~
 
