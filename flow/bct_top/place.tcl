@@ -80,6 +80,9 @@ foreach bank [lsort -dictionary [lmap inst [$block getInsts] {
 # 60 % full, and a target of 72 % keeps each unit close to its pins with room for the repair buffers. At 65 % the
 # egress spread out of the east strip into the channel, whose east end then ran short of tracks.
 set density 0.72
+if {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne ""} {
+    set density $::env(PLACE_DENSITY)
+}
 global_placement -density $density
 
 # SCAN CHAINS

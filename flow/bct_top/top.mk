@@ -97,11 +97,14 @@ $(TOP_BUILD)/2_2_pdn.odb: $(TOP_BUILD)/pdn.stamp $(TOP_BUILD)/2_1_floorplan.odb
 	$(call top_stage,pdn,INPUT_DB=$(TOP_BUILD)/2_1_floorplan.odb OUTPUT_DB=$@)
 
 # PLACEMENT, WITH THE SCAN CHAINS
+# Target density of global placement (place.tcl), unless a later floorplan gives its own.
+TOP_PLACE_DENSITY := 0.72
+
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/pdn.stamp $(TOP_FLOW)/place.tcl $(TOP_SCAN_STITCH) FORCE
-	$(call top_stamp,$(TOP_SCAN_CHAINS) $(TOP_SCAN_STRIPS))
+	$(call top_stamp,$(TOP_SCAN_CHAINS) $(TOP_SCAN_STRIPS) $(TOP_PLACE_DENSITY))
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.stamp $(TOP_BUILD)/2_2_pdn.odb
-	$(call top_stage,place,INPUT_DB=$(TOP_BUILD)/2_2_pdn.odb OUTPUT_DB=$@ OUTPUT_DEF=$(TOP_BUILD)/3_place.def)
+	$(call top_stage,place,PLACE_DENSITY=$(TOP_PLACE_DENSITY) INPUT_DB=$(TOP_BUILD)/2_2_pdn.odb OUTPUT_DB=$@ OUTPUT_DEF=$(TOP_BUILD)/3_place.def)
 
 $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/3_place.odb
 
