@@ -12,12 +12,13 @@ FP2_TOP_SPARE_BUILD = $(BUILD)/bct_top_fp2_spare
 FP2_THREADS := 6
 
 # OUTLINE
-# 515 gcells of 0.57 um, with the west strip at 41 gcells, so that both pin edges of every bank lie on gcell lines.
+# 513 gcells of 0.57 um (and 5,415 sites), with the west strip at 41 gcells, so that both pin edges of every bank lie
+# on gcell lines. The east strip keeps 16.266 um of its 16.524, because the FIFO leaves little room beside it.
 FP2_BANK_WIDTH := 292.41
 FP2_WEST_STRIP := 23.37
 
-# The top's detailed routing closes the west end of the north channel, beside the narrower west strip, in more calls
-# than the three of the first floorplan.
+# Up to five detailed-route calls for the top. At 72% one short stayed after five calls at the channel's west end,
+# and at 80% the first call ends clean.
 FP2_TOP_ROUTE_CALLS := 5
 
 # The top's placement targets 80% in place of 72%, so that the ingress and the ring interface stay in the narrower
