@@ -1168,7 +1168,7 @@ No gcell-legal west strip is on the top's site grid too, because the gcell and t
 The top's rows are cut back 2 um from the bank's edges, so no top cell abuts it.
 
 Areas of the fp2 build at ``e2f2a8f`` (bank from its placement and final reports, top from its placement and global
-route reports):
+route reports, with the top placed at 72%):
 
 ===========================  =============================================  ============
 Item                         Arithmetic                                     Area (um2)
@@ -1199,7 +1199,8 @@ east strip's 63% was measured (run record *Top closure on the signed bank*), the
 strip's area less its macros. The west strip is 49.3% full and the east strip 52.5%, or 62.0% and 64.4% of the rows
 left after tap insertion. The east strip holds the FIFO macro, whose 8.36 um leave little beside it, and the west
 strip's north end holds the clock root, the ring interface and the heads of the top's chains under the north pins.
-Each split was laid out to global route by ``make fp2`` with its width and west strip, at six threads:
+Each split was laid out to global route by ``make fp2`` with its width and west strip, at six threads, with the
+top placed at the first floorplan's density of 72%:
 
 ==============  ============  ============  =================================================================
 W               West strip    East strip    Global route
@@ -1213,13 +1214,29 @@ W               West strip    East strip    Global route
                                             the FIFO
 ==============  ============  ============  =================================================================
 
-By fill no split is ruled out: at every one of them both strips stay well under 63% of their area. By routing every
-split is. The east strip cannot lose more than 0.258 um, and the west strip no more than 0.822 um, which leaves
-W = 292.41 um with the west strip at 23.37 um and the east strip at 16.266 um. That split still leaves one short
-after five detailed-route calls, at the north-west corner of ``u_bank0``, where the net to its ``cfg_in_valid`` pin
-crosses the channel's crowded west end. The second floorplan is therefore not closed, and the top has no final layout to
-check its utilization on. The bank's area at this width is 18,237.6 um2, within the locked 18,230 to 18,410 um2, and
-its final layout is at 54.33% (54.51% with its spares).
+By fill no split is ruled out, because both strips stay well under 63% of their area at every one of them. By routing
+each is. The east strip cannot lose more than 0.258 um and the west strip no more than 0.822 um, which leaves
+W = 292.41 um with the west strip at 23.37 um and the east strip at 16.266 um. At 72% that split still left one short
+after five detailed-route calls, at the north-west corner of ``u_bank0``, because the ingress and the ring interface
+had spread east along the channel (232 nets crossed it at x = 30 um, against 135 on the 1.5.1 top). The fp2 top is
+therefore placed at 80%, which keeps them in the west strip. It then routes without overflow at global route and
+without violations in the first detailed-route call. The other splits were not laid out again at 80%.
+
+==========================  ====================================  ===================================
+Figure                      Value                                 Run
+==========================  ====================================  ===================================
+bank outline                292.41 x 62.37 um, 18,237.6 um2       fp2 build at ``e2f2a8f``
+west strip, east strip      23.37 um, 16.266 um                   same
+bank utilization, final     54.33%, 54.51% with the spares        fp2 bank with spares, DEF
+                                                                  ``27d1e971bed3``
+top utilization, final      51.06%, 51.26% with the spares        fp2 top with spares
+strip fill, fp2 top         west 50.3%, east 51.2% (64.0% and     fp2 top, routed
+                            62.7% of rows) at 72%
+==========================  ====================================  ===================================
+
+Both levels are inside 53 +- 2, and neither strip is fuller than 63%. The top is 0.06 points over its lower bound, so
+a top that grows less in repair can miss it. Utilization alone would favour a wider bank, but no wider split routed
+at 72%.
 
 The tag macro pairs, their channels and the waiter macro are spread over the wider bank by the bank's floorplan script
 as before, with the comparators between each pair. The spare groups keep their places relative to the width
