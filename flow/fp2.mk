@@ -114,3 +114,5 @@ fp2-layout-images:
 	  --partition bct_bank=$(FP2_BANK_SPARE_BUILD)/6_final.def --highlight $(FP2_DIR)/pictures/top.txt \
 	  $(foreach lef,$(LAYOUT_PICTURE_LEF) $(CHECK_KIT)/lef/fakeram7_256x32.lef $(CHECK_KIT)/lef/fakeregfile_64x64.lef \
 	  $(FP2_BANK_SPARE_BUILD)/views/bct_bank.lef $(CHECK_BANK_LEF),--lef $(lef))
+
+include flow/fp2_checks.mk
