@@ -27,6 +27,34 @@ bct_bank,setup_slack_ns,0.036683
 bct_bank,synth_cells,23333
 bct_bank,timed_endpoints,21820
 bct_bank,wire_length_um,239965
+bct_bank_fp2,bench_cycles,2048
+bct_bank_fp2,bench_hit_latency_bank0_cycles,11
+bct_bank_fp2,bench_hit_latency_bank1_cycles,11
+bct_bank_fp2,bench_hit_latency_bank2_cycles,11
+bct_bank_fp2,bench_hit_latency_bank3_cycles,11
+bct_bank_fp2,bench_hit_latency_cycles,11
+bct_bank_fp2,bench_lookups_per_cycle,1
+bct_bank_fp2,bench_mixed_lookups_per_cycle,0.898
+bct_bank_fp2,bench_queue_full_bank_lookups_per_cycle,0.694
+bct_bank_fp2,bench_queue_full_credit_bound_per_cycle,0.727
+bct_bank_fp2,bench_queue_full_hit_backlog,8
+bct_bank_fp2,bench_queue_full_hit_round_trip_cycles,11
+bct_bank_fp2,bench_queue_full_miss_burst,4
+bct_bank_fp2,bench_queue_full_miss_round_trip_cycles,5
+bct_bank_fp2,bench_workload_end_ns,3870
+bct_bank_fp2,bench_workload_start_ns,1593
+bct_bank_fp2,cell_area_um2,4133.72
+bct_bank_fp2,core_area_um2,18237.6
+bct_bank_fp2,die_area_um2,18237.6
+bct_bank_fp2,excepted_endpoints,0
+bct_bank_fp2,exceptions,2
+bct_bank_fp2,hold_slack_ns,0.011803
+bct_bank_fp2,period_ns,1.111
+bct_bank_fp2,power_mw,54.3612
+bct_bank_fp2,setup_slack_ns,0.016772
+bct_bank_fp2,synth_cells,23212
+bct_bank_fp2,timed_endpoints,21824
+bct_bank_fp2,wire_length_um,248200
 bct_bank_metal,bench_cycles,2048
 bct_bank_metal,bench_hit_latency_bank0_cycles,11
 bct_bank_metal,bench_hit_latency_bank1_cycles,11
