@@ -47,3 +47,15 @@ fp2-stall-gates:
 # In this order, after the sign-off runs of both fp2 levels, the bank first.
 FP2_SIGNOFF_STEPS := signoff-run-bank-fp2 signoff-run-top-fp2 fp2-flat-timing fp2-budgets fp2-own-checks fp2-views \
 	fp2-check-views-sdc fp2-model-vs-flat fp2-stall-gates
+
+# WHOLE-DIE DRC
+# Both fp2 levels through the tiles of drc_die.mk, in a folder of their own, with every marker classed as for
+# release 1.5. The top's banks are drawn from the fp2 bank's abstract. The spare plans of the fp2 bank hold the same
+# masters as those of the first floorplan, which the masters' run reads.
+FP2_DRC_DIE = DRC_DIE_DIR=$(FP2_DIR)/drc_die DRC_BANK_GDS=$(FP2_BANK_SPARE_BUILD)/6_final.gds \
+	DRC_TOP_GDS=$(FP2_TOP_SPARE_BUILD)/6_final.gds DRC_BANK_LEF=$(FP2_BANK_SPARE_BUILD)/views/bct_bank.lef \
+	DRC_BANK_METAL_GDS= DRC_DIE_JOBS=$(FP2_CHECK_THREADS)
+
+.PHONY: fp2-drc-die-class-bank fp2-drc-die-class-top
+fp2-drc-die-class-bank fp2-drc-die-class-top:
+	@+$(MAKE) --no-print-directory $(patsubst fp2-%,%,$@) $(FP2_DRC_DIE)
