@@ -1714,6 +1714,37 @@ Limits of the slot pool:
   other target that needs the layouts were not run with the pool, since the layouts were not built.
 * A run that asks for more threads than the pool holds fails at once instead of waiting.
 
+Second floorplan checks
+-----------------------
+
+The release 1.6 layouts (specification, section Second floorplan) go through the hand-off steps of release 1.5 with
+no new check. ``flow/fp2_checks.mk`` runs the release 1.4 targets with every layout, sign-off run and source pointed
+at the fp2 bank and top with their spares and at the 1.5 sources, as the 1.5 steps do. Two checks join the own checks
+there: the spare distance check with the fp2 bank's plan (no spare used), and ``check-bank-gcells`` on the fp2 top's
+global route. Each session runs at ``FP2_CHECK_THREADS`` threads (2 by default), because the steps run beside a
+sign-off run.
+
+===========================  ==============================================================================
+Target                       What it runs
+===========================  ==============================================================================
+``fp2-flat-timing``          flat timing of the top with the four banks' netlists, both modes
+``fp2-budgets``              the port budgets in all four bank positions
+``fp2-own-checks``           the own checks, the spare check and the bank pins' gcells
+``fp2-views``                the views of both levels, one corner a session
+``fp2-check-views-sdc``      the plain SDC of the views against both sign-off runs
+``fp2-model-vs-flat``        the top's timing model against flat timing
+``fp2-stall-gates``          the MSHR stall run with the fp2 bank's final netlist in each bank
+``fp2-drc-die-class-bank``   the whole-die DRC of the fp2 bank in tiles, every marker classed
+===========================  ==============================================================================
+
+Limits of the second floorplan checks:
+
+* The stall run takes the bank's final netlist and the top's RTL, as ``stall-gates`` does. The top's final netlist
+  is simulated by sign-off's gatesim only.
+* The marker classes read the causes of ``scripts/drc_die_causes.toml``, whose places are those of the 1.4 bank.
+  On the wider bank a rule's marker lies elsewhere, so the class check fails on such a rule until its place is
+  taken from the fp2 layout.
+
 Sequence file
 -------------
 
