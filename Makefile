@@ -30,19 +30,26 @@ include tools/tools.mk
 -include flow/ci.mk
 
 # FULL SIGN-OFF
-# Release 1.5.1. The five bases are built first, from the tree: the bank and the top of release 1.2, the ECO top of
-# release 1.3 and the bank and top of release 1.4, whose DEFs must equal the released ones. The metal-only stage then
-# makes the 1.5.1 bank from the routed 1.4 bank, and the 1.5.1 top, the 1.4 top unchanged, takes its GDS and views.
-# The steps follow: the 1.5 bank rebuilt in a folder of its own (its DEF must be the released one), a whole sign-off
-# run of each 1.5.1 level, the bank first (the top's levels check reads the bank's run), then the downstream steps of
-# the 1.5.1 layouts (METAL_SIGNOFF_STEPS in eco/metal_checks.mk) and the MSHR stall run on the final netlists. Each
-# step runs even after a failure, and the last line counts them. signoff-1.4 and signoff-1.3 are the earlier
-# releases' sign-offs, which still run. The DRC of the whole die (make drc-die-metal and the targets beside it) runs
-# apart, in tiles, once the GDS files exist.
-SIGNOFF_STEPS := metal-bases-identical metal-1.5 signoff-run-bank-metal signoff-run-top-metal $(METAL_SIGNOFF_STEPS) \
-	stall-gates stall-gates-base
+# Release 1.6, the second floorplan. The 1.5.1 layouts are built first, as at release 1.5.1, because they are the
+# frozen starts of both fp2 levels. Both fp2 levels are then laid out from the 1.5 sources (make fp2). The steps
+# follow: the starts and the fp2 layouts equal to the released DEFs, a whole sign-off run of each fp2 level, the bank
+# first (the top's levels check reads the bank's run), and the hand-off steps of the fp2 layouts (FP2_SIGNOFF_STEPS in
+# flow/fp2_checks.mk). Each step runs even after a failure, and the last line counts them. signoff-1.5.1, signoff-1.4
+# and signoff-1.3 are the earlier releases' sign-offs, which still run. The DRC of the whole die runs apart, in tiles,
+# once the GDS files exist.
+SIGNOFF_STEPS := metal-bases-identical fp2-identical $(FP2_SIGNOFF_STEPS)
 
-.PHONY: signoff signoff-1.4 signoff-1.3 signoff-run-bank signoff-run-top
+.PHONY: signoff signoff-1.5.1 signoff-1.4 signoff-1.3 signoff-run-bank signoff-run-top signoff-starts
+
+# The 1.5.1 layouts and the five bases they come from.
+signoff-starts:
+	$(MAKE) bank-gds bank-views
+	$(MAKE) top-gds
+	$(MAKE) eco-gds
+	$(MAKE) spare-bank-gds spare-bank-views
+	$(MAKE) spare-top-gds
+	$(MAKE) metal-gds metal-bank-views
+	$(MAKE) metal-top-gds
 
 # $(call signoff_steps,STEPS)
 define signoff_steps
@@ -61,15 +68,20 @@ define signoff_steps
 	test $$failed -eq 0
 endef
 
-signoff:
-	$(MAKE) bank-gds bank-views
-	$(MAKE) top-gds
-	$(MAKE) eco-gds
-	$(MAKE) spare-bank-gds spare-bank-views
-	$(MAKE) spare-top-gds
-	$(MAKE) metal-gds metal-bank-views
-	$(MAKE) metal-top-gds
+signoff: signoff-starts
+	$(MAKE) fp2
 	$(call signoff_steps,$(SIGNOFF_STEPS))
+
+# RELEASE 1.5.1 SIGN-OFF
+# The five bases from the tree, the 1.5.1 bank made by the metal-only stage from the routed 1.4 bank, and the 1.5.1
+# top, the 1.4 top unchanged, with the 1.5.1 bank's GDS and views. The 1.5 bank is rebuilt in a folder of its own (its
+# DEF must be the released one), then a whole sign-off run of each 1.5.1 level, the bank first, the downstream steps
+# of the 1.5.1 layouts (METAL_SIGNOFF_STEPS in eco/metal_checks.mk) and the MSHR stall run on the final netlists.
+SIGNOFF_1_5_1_STEPS := metal-bases-identical metal-1.5 signoff-run-bank-metal signoff-run-top-metal \
+	$(METAL_SIGNOFF_STEPS) stall-gates stall-gates-base
+
+signoff-1.5.1: signoff-starts
+	$(call signoff_steps,$(SIGNOFF_1_5_1_STEPS))
 
 # RELEASE 1.4 SIGN-OFF
 SIGNOFF_1_4_STEPS := bases-identical signoff-run-bank-spare signoff-run-top-spare $(SPARE_SIGNOFF_STEPS)

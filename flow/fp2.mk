@@ -60,6 +60,15 @@ fp2-top-spare: fp2-top fp2-bank-spare
 
 fp2: fp2-bank-spare fp2-top-spare
 
+# RELEASED LAYOUTS
+# The frozen starts (the 1.5.1 bank and top) and the four fp2 layouts must equal the DEFs of the build that the
+# release record describes, in the form of bases-identical.
+FP2_RELEASED := flow/fp2.sha256
+
+.PHONY: fp2-identical
+fp2-identical:
+	@$(MAKE) --no-print-directory bases-identical SPARE_BASES=$(FP2_RELEASED)
+
 # CHECKS OF THE SECOND FLOORPLAN
 # The own checks that the floorplan is derived against, on the fp2 layouts with spares: utilization at both levels,
 # the bank pins' gcells on the top's global route, and the spares' distance bound.
