@@ -110,7 +110,7 @@ bank-check-fault: $(BANK_BUILD)/3_place.def
 CI_STEPS := bench queue-unit queue-unit-fault signoff-bank signoff-top signoff-eco eco-bench-sim eco-bench-sim-bad \
 	signoff-stall stall-bench-sim-base \
 	bank-place check-placed check-placed-fault \
-	bank-equiv bank-equiv-fault early-bank early-top bank-check bank-check-fault top-check
+	bank-equiv bank-equiv-fault early-bank early-top bank-check bank-check-fault top-check fp2-bank-check
 
 ci:
 	@mkdir -p $(CI_DIR)/logs

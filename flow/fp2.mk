@@ -69,6 +69,12 @@ FP2_RELEASED := flow/fp2.sha256
 fp2-identical:
 	@$(MAKE) --no-print-directory bases-identical SPARE_BASES=$(FP2_RELEASED)
 
+# FLOORPLAN CHECK
+# The placed fp2 bank through the bank's floorplan and scan check, for CI.
+.PHONY: fp2-bank-check
+fp2-bank-check: fp2-sources
+	$(MAKE) --no-print-directory $(FP2_BANK_VARS) bank-check
+
 # CHECKS OF THE SECOND FLOORPLAN
 # The own checks that the floorplan is derived against, on the fp2 layouts with spares: utilization at both levels,
 # the bank pins' gcells on the top's global route, and the spares' distance bound.
