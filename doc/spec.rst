@@ -1234,13 +1234,27 @@ west strip, east strip      23.37 um, 16.266 um                   same
 bank utilization, final     54.33%, 54.51% with the spares        fp2 bank with spares, DEF
                                                                   ``27d1e971bed3``
 top utilization, final      51.06%, 51.26% with the spares        fp2 top with spares
-strip fill, fp2 top         west 50.3%, east 51.2% (64.0% and     fp2 top, routed
-                            62.7% of rows) at 72%
+strip fill, fp2 top         west 51.0%, east 51.9% (64.9% and     fp2 top with spares, DEF
+                            63.6% of rows)                        ``d8142ad1f088``
 ==========================  ====================================  ===================================
 
-Both levels are inside 53 +- 2, and neither strip is fuller than 63%. The top is 0.06 points over its lower bound, so
-a top that grows less in repair can miss it. Utilization alone would favour a wider bank, but no wider split routed
-at 72%.
+Both levels are inside 53 +- 2, and neither strip is fuller than 63% by the measure of the top closure. The top is
+0.06 points over its lower bound, so a top that grows less in repair can miss it. Utilization alone would favour a
+wider bank, but no wider split routed at 72%.
+
+The north channel carries more of the top's nets at its west end than on the 1.5.1 top, because the ingress and the
+ring interface now sit under the north pins in a narrower strip and reach east along the channel to the banks.
+``make fp2-channel`` counts the nets that cross each cut of the channel (267 tracks):
+
+==============  =============  =============  =============  =============  =============  =============
+Cut (x, um)     30             60             100            150            250            310
+==============  =============  =============  =============  =============  =============  =============
+1.5.1 top       135 (51%)      99 (37%)       30 (11%)       23 (9%)        36 (13%)       48 (18%)
+fp2 top         213 (80%)      174 (65%)      116 (43%)      30 (11%)       17 (6%)        30 (11%)
+==============  =============  =============  =============  =============  =============  =============
+
+The fp2 top routes without overflow and without violations at that load, which is what the strips' rule asks where a
+strip or the channel fills.
 
 The tag macro pairs, their channels and the waiter macro are spread over the wider bank by the bank's floorplan script
 as before, with the comparators between each pair. The spare groups keep their places relative to the width
