@@ -23,10 +23,10 @@ fp2_as_spare = $(MAKE) --no-print-directory $(1) $(FP2_AS_SPARE)
 # SIGN-OFF RUNS
 .PHONY: signoff-run-bank-fp2 signoff-run-top-fp2
 signoff-run-bank-fp2:
-	$(SIGNOFF) run signoff/bct_bank_fp2.toml -j 4 --out $(FP2_BANK_SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/bct_bank_fp2.toml --out $(FP2_BANK_SIGNOFF_DIR)
 
 signoff-run-top-fp2:
-	$(SIGNOFF) run signoff/bct_top_fp2.toml -j 4 --out $(FP2_TOP_SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/bct_top_fp2.toml --out $(FP2_TOP_SIGNOFF_DIR)
 
 # TIMING, BUDGETS, OWN CHECKS AND VIEWS
 # The own checks add the spare check (no spare used) and the bank pins' gcells on the top's global route.
