@@ -21,12 +21,15 @@ FP2_AS_SPARE = SPARE_LAYOUT_READ_ONLY=1 SPARE_RELEASE=1.6 SPARE_BANK_BUILD=$(FP2
 fp2_as_spare = $(MAKE) --no-print-directory $(1) $(FP2_AS_SPARE)
 
 # SIGN-OFF RUNS
+# Whole runs with the release bars, so that one run of each level gives both its verdict and the release's.
+FP2_SIGNOFF_ARGS ?= --release
+
 .PHONY: signoff-run-bank-fp2 signoff-run-top-fp2
 signoff-run-bank-fp2:
-	$(SIGNOFF) run signoff/bct_bank_fp2.toml --out $(FP2_BANK_SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/bct_bank_fp2.toml $(FP2_SIGNOFF_ARGS) --out $(FP2_BANK_SIGNOFF_DIR)
 
 signoff-run-top-fp2:
-	$(SIGNOFF) run signoff/bct_top_fp2.toml --out $(FP2_TOP_SIGNOFF_DIR)
+	$(SIGNOFF) run signoff/bct_top_fp2.toml $(FP2_SIGNOFF_ARGS) --out $(FP2_TOP_SIGNOFF_DIR)
 
 # TIMING, BUDGETS, OWN CHECKS AND VIEWS
 # The own checks add the spare check (no spare used) and the bank pins' gcells on the top's global route.
