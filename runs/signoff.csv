@@ -169,6 +169,35 @@ bct_top_eco,setup_slack_ns,0.022917
 bct_top_eco,synth_cells,16176
 bct_top_eco,timed_endpoints,34678
 bct_top_eco,wire_length_um,265977
+bct_top_fp2,bench_cycles,2048
+bct_top_fp2,bench_hit_latency_bank0_cycles,11
+bct_top_fp2,bench_hit_latency_bank1_cycles,11
+bct_top_fp2,bench_hit_latency_bank2_cycles,11
+bct_top_fp2,bench_hit_latency_bank3_cycles,11
+bct_top_fp2,bench_hit_latency_cycles,11
+bct_top_fp2,bench_lookups_per_cycle,1
+bct_top_fp2,bench_mixed_lookups_per_cycle,0.898
+bct_top_fp2,bench_queue_full_bank_lookups_per_cycle,0.694
+bct_top_fp2,bench_queue_full_credit_bound_per_cycle,0.727
+bct_top_fp2,bench_queue_full_hit_backlog,8
+bct_top_fp2,bench_queue_full_hit_round_trip_cycles,11
+bct_top_fp2,bench_queue_full_miss_burst,4
+bct_top_fp2,bench_queue_full_miss_round_trip_cycles,5
+bct_top_fp2,bench_workload_end_ns,3870
+bct_top_fp2,bench_workload_start_ns,1593
+bct_top_fp2,cell_area_um2,4335.26
+bct_top_fp2,core_area_um2,84811.2
+bct_top_fp2,die_area_um2,84811.2
+bct_top_fp2,excepted_endpoints,443
+bct_top_fp2,exceptions,10
+bct_top_fp2,hold_slack_ns,0.009469
+bct_top_fp2,max_delays_ns,5.211
+bct_top_fp2,period_ns,1.111
+bct_top_fp2,power_mw,241.493
+bct_top_fp2,setup_slack_ns,0.012881
+bct_top_fp2,synth_cells,16160
+bct_top_fp2,timed_endpoints,34726
+bct_top_fp2,wire_length_um,268813
 bct_top_metal,bench_cycles,2048
 bct_top_metal,bench_hit_latency_bank0_cycles,11
 bct_top_metal,bench_hit_latency_bank1_cycles,11
