@@ -68,7 +68,10 @@ define signoff_steps
 	test $$failed -eq 0
 endef
 
-signoff: signoff-starts
+# The starts are built without the metal-only stage's own proof of the edited netlist, a check of release 1.5.1 that
+# make signoff-1.5.1 still runs; fp2-identical then checks every start's DEF against the released one.
+signoff:
+	$(MAKE) signoff-starts METAL_EDIT_PROOF=
 	$(MAKE) fp2
 	$(call signoff_steps,$(SIGNOFF_STEPS))
 

@@ -57,7 +57,9 @@ $(METAL_BANK_BUILD)/edited.v: $(METAL_BANK_BUILD)/edit.stamp
 $(METAL_BANK_BUILD)/patched.def $(METAL_BANK_BUILD)/changed_nets.txt: $(METAL_BANK_BUILD)/edited.v
 
 # ROUTING OF THE CHANGED NETS
-# Only after the edited netlist is proved equal to the 1.5 RTL (equiv_edited.pass, tools/metal_equiv.mk). In a
+# Only after the edited netlist is proved equal to the 1.5 RTL (equiv_edited.pass, tools/metal_equiv.mk), unless
+# METAL_EDIT_PROOF is empty. Release 1.6 builds the 1.5.1 bank as a frozen start without that proof, because the
+# proof ended INCONCLUSIVE in every try of its release run, and checks the start's DEF against the released one. In a
 # scratch session from the patched DEF that holds every other net as special wiring. Only the changed nets'
 # wiring is taken from it, into a copy of the patched DEF.
 # The changed nets route up to M5. The flow's deck fails every V5 on a horizontal M6 (V5.M6.AUX.2, whose check takes M6
@@ -71,6 +73,7 @@ METAL_ENV = PLATFORM_DIR=$(KIT) FLOW_THREADS=$(METAL_THREADS)
 # line end along its track can mend one (eco/mshr_stall.blockages), and then extends every line end that can be
 # mended (scripts/metal_line_ends.py), which fails the stage on any place left. METAL_FIX is empty for the 1.5 bank.
 METAL_FIX ?= 1
+METAL_EDIT_PROOF ?= 1
 METAL_BLOCKAGES = $(if $(METAL_FIX),eco/mshr_stall.blockages)
 METAL_ROUTED_DEF = $(METAL_BANK_BUILD)/$(if $(METAL_FIX),ends,spliced).def
 METAL_LINE_END_LEFS = $(foreach lef,$(KIT_CELL_LEF) $(foreach macro,$(BANK_MACROS),$(KIT_LEF)/$(macro).lef),--lef $(lef))
@@ -80,7 +83,7 @@ $(METAL_BANK_BUILD)/route.stamp: $(METAL_BANK_BUILD)/edit.stamp eco/metal_route.
 	$(call bank_stamp,$(METAL_ENV) $(METAL_ROUTE_LAYERS) blockages=$(METAL_BLOCKAGES))
 
 $(METAL_BANK_BUILD)/spliced.def: $(METAL_BANK_BUILD)/route.stamp $(METAL_BANK_BUILD)/edited.v \
-		$(METAL_BANK_BUILD)/equiv_edited.pass
+		$(if $(METAL_EDIT_PROOF),$(METAL_BANK_BUILD)/equiv_edited.pass)
 	@mkdir -p $(METAL_LOGS) $(METAL_REPORTS)
 	$(METAL_ENV) ROUTE_LAYERS=$(METAL_ROUTE_LAYERS) BLOCKAGES=$(METAL_BLOCKAGES) PATCHED_DEF=$(METAL_BANK_BUILD)/patched.def \
 		CHANGED_NETS=$(METAL_BANK_BUILD)/changed_nets.txt \
