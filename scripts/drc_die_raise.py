@@ -5,6 +5,7 @@ import shutil
 import sys
 import tomllib
 
+import klayout.db  # binds the shape types of the report's values
 import klayout.rdb as rdb
 
 parser = argparse.ArgumentParser(description="Bad input of the rule counts: a copy of a whole-die run in which one "
