@@ -1737,13 +1737,25 @@ Target                       What it runs
 ``fp2-drc-die-class-bank``   the whole-die DRC of the fp2 bank in tiles, every marker classed
 ===========================  ==============================================================================
 
+The fp2 levels' DRC markers are classed with ``scripts/drc_die_causes_fp2.toml``, which keeps the release 1.5
+causes and gives each rule a place in the fp2 bank and one in the fp2 top, read on the shapes there.
+``fp2-drc-die-base-bank`` and ``fp2-drc-die-base-top`` run the 1.5.1 levels whole in a folder of their own.
+``make fp2-drc-compare`` classes the four finished runs again and sets each fp2 level's count of every rule, library
+and other, beside the 1.5.1 level's. It fails on a missing or changed run, an unparsed line, a rule without a cause
+or without a place in the level, and a rule whose count outside the library class rises without a cause of that
+rise in the causes file, which names both counts. Its bad input, ``make fp2-drc-compare-bad``, copies the fp2
+bank's run with one more M4.AUX.3 marker (2,067 against 2,066 in the 1.5.1 bank), and the comparison fails on that
+rise alone, so the target passes. Both were run at commit ``5ca271a`` on the bank (run record *Release 1.6*,
+section Whole-die DRC).
+
 Limits of the second floorplan checks:
 
 * The stall run takes the bank's final netlist and the top's RTL, as ``stall-gates`` does. The top's final netlist
   is simulated by sign-off's gatesim only.
-* The marker classes read the causes of ``scripts/drc_die_causes.toml``, whose places are those of the 1.4 bank.
-  On the wider bank a rule's marker lies elsewhere, so the class check fails on such a rule until its place is
-  taken from the fp2 layout.
+* The 1.5.1 top's whole-die run had not ended at commit ``5ca271a``, so ``fp2-drc-compare`` has passed on
+  the bank only. The top's classes pass with the fp2 causes, but its rule counts have not been compared with 1.5.1.
+* The rise causes rest on counts of the markers and of the final DEFs' vias and wire segments. A cause was read on
+  the shapes at one place of each rule in each fp2 level, not at every marker.
 
 Sequence file
 -------------
