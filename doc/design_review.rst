@@ -894,3 +894,36 @@ run that covers it (run records *Release 1.5.1* and *Release 1.6*).
        figure, and the README says that the change adds markers to the masks.
      - ``make drc-die-metal`` (whole die, 1.5.1 bank against 1.4 bank), with ``make drc-windows-metal`` and
        ``make metal-line-ends`` judging each fix.
+   * - FP-2
+     - high
+     - The statement of work ends the work with the outline unchanged since RTL freeze. Widening the bank changes
+       its abstract and every east pin, yet the first wording said that the chip sees no change.
+     - Release 1.6 is a derivative. The die stays as it was at RTL freeze, and release 1.5.1 stays the design whose
+       outlines are those of RTL freeze. The bank's new width, east pins and budgets are changes of the hand-off, and
+       the new outline has a locked limits file of its own (``signoff/bct_bank_fp2.limits.toml``).
+     - The fp2 top's frozen check against the 1.5.1 top (ports, pins, pin order and outline, 0 changes each) in
+       the sign-off runs of the release run (run record *Release 1.6*), and the changes of the hand-off listed in
+       the release notes, section Release 1.6. Closed.
+   * - FP-3
+     - high
+     - The done-when list asked every own check to pass, while the sections allowed a listed utilization or gcell
+       miss, which left no defined end. The bank's headroom under 55% with its spares is about 0.7 points at
+       293.55 um, close to the swing in its cell area between past builds, so a width taken from the 1.5 areas could
+       fail on the rebuilt layout.
+     - The width comes from the fp2 netlists' own areas and is checked on the final layouts, inside the locked range
+       of 292.3 to 295.1 um. A miss that no width in that range avoids stands in signoff/pending with its figure.
+     - The floorplan arithmetic in the specification (section Second floorplan) from the fp2 build's areas, checked
+       against the final layouts in the run record *Release 1.6*, and the utilization own check on the final fp2
+       layouts in the release run (bank 54.33%, 54.51% with spares; top 51.06%, 51.26%). No miss needed the
+       exception. Closed.
+   * - FP-5
+     - medium
+     - The west strip would have been cut by a fill of 48%, measured on a wider strip before the scan reorder;
+       measured as the east strip's 63% was, it is about 52% full, and 61 to 64% at the grid-legal widths. The north
+       pins were spread from the west strip's edge, so they would have moved with it.
+     - Both strips' row fill measured on the 1.5.1 top, the cut shared so that neither strip ends fuller than the
+       east strip or shown to route without overflow, the north channel's crossings compared, and every top pin kept
+       where the 1.5.1 top has it.
+     - ``make fp2-strips`` and ``make fp2-channel`` on the 1.5.1 and final fp2 tops (run record *Release 1.6*),
+       the split table of the specification (section Second floorplan), and the fp2 top's frozen pins and pin order
+       in the release run's sign-off. Closed.

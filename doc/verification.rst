@@ -1752,16 +1752,18 @@ Limits of the second floorplan checks:
 
 * The stall run takes the bank's final netlist and the top's RTL, as ``stall-gates`` does. The top's final netlist
   is simulated by sign-off's gatesim only.
-* The 1.5.1 top's whole-die run had not ended at commit ``5ca271a``, so ``fp2-drc-compare`` has passed on
+* The 1.5.1 top's whole-die run stopped before its end (17 of 63 tiles), so ``fp2-drc-compare`` has passed on
   the bank only. The top's classes pass with the fp2 causes, and its rule counts were compared by hand with the
   1.4 top's recorded run, whose drawn die the 1.5.1 top shares (run record *Release 1.6*).
 * ``make signoff`` builds the 1.5.1 bank as a frozen start with ``METAL_EDIT_PROOF`` empty, so without the
   metal-only stage's proof of the edited netlist against the 1.5 RTL. That proof ended INCONCLUSIVE in every try of
   the 1.6 release run on inputs that the working build proved in 30 s, and a copy of its inputs behaved the same.
   The start's DEF is checked byte for byte against the released one, and ``make signoff-1.5.1`` keeps the proof.
-* The survivors of the sign-off mutant draws are those of release 1.5 on byte-identical sources. ``make
-  stall-formal`` was started again for 1.6 under a load of about 25 and stopped after three setups had timed out at
-  600 s (``bank107``, ``bank107_fault``, ``bank18``), so the proofs stand from release 1.5's run.
+* The survivors of the sign-off mutant draws are those of release 1.5 on byte-identical sources. The 27 setups of
+  ``make stall-formal`` were run again for 1.6 by hand in seven groups side by side: 26 ended as expected, and
+  ``bank18`` timed out at its 600 s limit, then again when run alone beside the release run's view checks. Its
+  proof stands from release 1.5's run (512 s alone). A first call of the target under a load of about 25 was
+  stopped after three setups had timed out.
 * The rise causes rest on counts of the markers and of the final DEFs' vias and wire segments. A cause was read on
   the shapes at one place of each rule in each fp2 level, not at every marker.
 
