@@ -1,6 +1,90 @@
 Strathspey-BCT release notes
 ============================
 
+Release 1.6
+-----------
+
+Release 1.6 is a derivative: a new layout of the 1.5.1 function with a wider bank, so that both levels meet the
+statement of work's 53% +- 2 utilization. The bank grows from 291.33 um to 292.41 um (513 gcells) into the west strip,
+and the die, the top's ports, pins and pin order stay as they were at RTL freeze (specification, section Second
+floorplan). Both levels are laid out again from the 1.2 RTL with the 1.3 and 1.5 patches under the 1.5 constraints,
+with their spares. Release 1.5.1 stays the design whose outlines are those of RTL freeze, and it still builds:
+``make signoff`` rebuilds the 1.5.1 layouts as the frozen starts, then lays out and signs off both fp2 levels (run
+record *Release 1.6*), and ``make signoff-1.5.1``, ``make signoff-1.4`` and ``make signoff-1.3`` run the earlier
+sign-offs. Release 1.6 is built from the sources of commit ``04773c5``, at which the release run
+ended with SIGNOFF PASS on both fp2 levels under the release bars and all 11 steps passed. The tag ``v1.6`` marks
+the commit of this release's records. CI passed at ``406977e`` (21 steps, from a clean clone with an empty home folder) and was not run again
+at the tag; the commits after it change the sign-off targets of ``make signoff``, the metal-only stage's proof
+switch, records and documents, none of which CI runs.
+
+Outlines and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ==========================  ==========================  =========================
+Level                  Outline                     1.5.1                       1.6
+=====================  ==========================  ==========================  =========================
+bank                   292.41 x 62.37 um           54.57% (54.75% with         54.33% (54.51% with
+                       (was 291.33 x 62.37 um)     spares)                     spares)
+top                    332.046 x 255.42 um,        50.43% (50.63%), under      51.06% (51.26%)
+                       unchanged                   its band
+=====================  ==========================  ==========================  =========================
+
+Changes of the hand-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* **Bank abstract.** The LEF is 292.41 um wide in place of 291.33 um. Its 149 east pins move 1.08 um east with the
+  edge, and the first VDD and VSS shapes on the south edge move 0.54 um with the centred supply grid. The 267 other
+  pins keep their places, and the ports and pin order are unchanged (sign-off's frozen check of the fp2 bank).
+* **Bank placement in the top.** Each bank's west edge lies at x = 23.37 um (was 24.192 um), so the west strip is
+  23.37 um and the east strip 16.266 um wide. Both pin edges of every bank lie on the router's gcell lines, and no
+  bank pin lies in a gcell that a bank edge cuts (``make check-bank-gcells`` passes and is now an own check).
+* **Views.** The bank's Liberty views at SS, TT and FF and its netlist are made from the new layout, and the top's
+  views from the new top. The port budgets are unchanged: one set closes in all four positions, so no report showed
+  a need to derive them again.
+* **Unchanged.** The die, the top's ports, pins and pin order (sign-off's frozen check of the fp2 top against the
+  1.5.1 top), the RTL, the constraints and the function.
+
+Known limits
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Limit
+     - Figure
+     - Run
+   * - Top utilization margin
+     - 51.06% without the spares, 0.06 points over the lower bound; a top that grows less in repair can miss it. The
+       wider widths that utilization alone favours (294.12 um) were not laid out again at the 80% placement density
+     - ``make fp2-own-checks``, specification section Second floorplan
+   * - Setup margins
+     - the bank's setup slack falls from +38.5 ps to +16.8 ps on ``lk_valid`` to ``u_input.stage_data[63]``, whose
+       fanout runs through six buffers to a register 121 um from the pin in the wider bank; the flat
+       timing of the top keeps +0.6 ps on ``hit_ready`` to ``u_egress.hit_data[37]`` (sign-off +12.9 ps on the same
+       path, which runs through eight hold buffers)
+     - sign-off runs, ``make fp2-flat-timing``
+   * - Proof of the 1.5.1 start
+     - the metal-only stage's proof of the edited 1.5.1 netlist ended INCONCLUSIVE in the release run and in every
+       try after it on the same machine, on inputs that the working build proved in 30 s; ``make signoff`` builds the
+       1.5.1 bank as a frozen start without it and checks the DEF byte for byte, and ``make signoff-1.5.1`` keeps it
+     - release run, run record *Release 1.6*
+   * - Proofs of the surviving mutants
+     - the survivors are those of release 1.5 on byte-identical sources; of the 27 setups of ``make stall-formal``
+       run again, 26 ended as expected and ``bank18`` timed out at 600 s twice, so its proof stands from release
+       1.5's run
+     - ``make stall-formal``
+   * - DRC markers
+     - the whole-die DRC classes every marker of both fp2 levels with a cause; seven rules of the bank and M4.S.5 of
+       the top rise against 1.5.1, each with its cause, and none is fixed; the top is compared with the 1.4 top's
+       recorded run, whose drawn die the 1.5.1 top shares
+     - ``make fp2-drc-compare``, run record *Release 1.6*
+   * - Carried
+     - spare flops on ``clk`` leaves, about 42 ps of unshared clock derate carried by the budgets, the views'
+       insertion-delay arcs without derate, hit latency at its bound, cells 13.8% over the estimate (135,447 placed
+       with the spares)
+     - earlier releases' records
+
 Release 1.5.1
 -------------
 

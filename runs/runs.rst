@@ -55,7 +55,10 @@ Run    Level  Stage (commit)                                WNS ps    TNS ps  Ho
 45     both   signoff --release, bank PASS, top FAIL        +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.5.rst
 46     bank   metal-only stage 1.5.1 (95ddb4ac36de)         +38.5     0       +11.1    n/a         0      28.6k                  4,141            release-1.5.1.rst
 47     all    make signoff, clean (b215867), 1.5.1 PASS     +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.5.1.rst
-48     both   signoff --release, 1.5.1 bank, top PASS  +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.5.1.rst
+48     both   signoff --release, 1.5.1 bank, top PASS       +22.4     0       +10.9    n/a         0      21.8k                  4,397            release-1.5.1.rst
+49     bank   fp2 layout with spares (27d1e971bed3)         +16.8     0       +11.8    0           0      28.6k                  4,134            release-1.6.rst
+50     top    fp2 layout with spares (d8142ad1f088)         +12.9     0       +9.5     0           0      21.0k                  4,335            release-1.6.rst
+51     all    make signoff, clean (04773c5), 1.6 PASS x2    +12.9     0       +9.5     0           0      21.0k                  4,335            release-1.6.rst
 =====  =====  ============================================  ========  ======  =======  ==========  =====  =====================  ===============  =======================
 
 Cells count placed standard cells without taps and fill; area is their area. Macros (5,706 um2 in a bank, 1,639 um2
@@ -68,4 +71,6 @@ the markers of V5 on M6 and the second as released, and rows 43 to 45 the 1.5 to
 bank's those of row 42. The 1.5 top is signed off OPEN: its frozen check is pending, because sign-off refuses a start
 equal to the final layout (release-1.5.rst). Row 41 was signed off by the working build's sign-off run; its
 layout is not released. Rows 46 to 48 are release 1.5.1: row 46 gives the 1.5.1 bank's own figures, rows 47 and 48
-the 1.5.1 top's (the 1.4 top's layout), both levels signed off PASS.
+the 1.5.1 top's (the 1.4 top's layout), both levels signed off PASS. Rows 49 to 51 are release 1.6, the second floorplan: rows 49 and 50 give
+each fp2 level's own figures from the working build's sign-off runs (the top's with ``--record``), and row 51 the
+fp2 top's in the release run, whose sign-off runs carry the release bars, with the bank's those of row 49.

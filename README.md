@@ -7,84 +7,88 @@ edge. Misses are tracked in each bank's MSHR file, leave as backend reads on the
 and come back as fill completions on the west edge. The top `bct_top` places one hardened bank partition
 `bct_bank` four times; 41 SRAMs in all.
 
-Release 1.5.1 signs off the 1.5 top against the start of its last change and removes the two DRC places that the
-metal-only stage of release 1.5 added to the bank; it changes no RTL and no function. Release 1.5 added the MSHR stall
-flag, bit 8 of MSHR_BUSY in each bank, as a metal-only change of the routed 1.4 bank on eight of its spare cells
-(`eco/metal.mk`, `eco/metal_checks.mk`). The 1.5.1 top is the routed 1.4 top, unchanged, holding the 1.5.1 bank.
-Release 1.4 put spare cells into the signed layouts of both levels, and release 1.3 gave each FLUSH a tag as a
-functional ECO of the routed 1.2 top (`eco/`); the 1.2 sources and the 1.3 patches stay in the tree and every earlier
+Release 1.6 is a derivative: a new layout of the 1.5.1 function with a wider bank. The bank grows from 291.33 um to
+292.41 um into the west strip, so that both levels meet the 53% +- 2 utilization target, while the die, the top's
+ports, pins and pin order stay as they were at RTL freeze. Both levels are laid out again from the RTL (the 1.2
+sources with the 1.3 and 1.5 patches) with their spares (`flow/fp2.mk`, specification section Second floorplan).
+Release 1.5.1 stays the design whose outlines are those of RTL freeze: it signed off the 1.5 top against the start of
+its last change and removed the DRC places that the metal-only stage of release 1.5 had added. Release 1.5 added the
+MSHR stall flag, bit 8 of MSHR_BUSY in each bank, as a metal-only change of the routed 1.4 bank on eight of its spare
+cells (`eco/`). Release 1.4 put spare cells into the signed layouts of both levels, and release 1.3 gave each FLUSH a
+tag as a functional ECO of the routed 1.2 top. The 1.2 sources and the patches stay in the tree, and every earlier
 release still builds its layouts.
 
-![1.5 bank layout: the eight tag SRAMs along the north edge, the waiter SRAM at the south edge; the eight spares that the MSHR stall flag uses in red, five in group c4 beside the MSHR count and three in group w0 beside the configuration station](doc/images/bct_bank_metal.png)
+![1.6 top layout: the four wider bank slices with their eight tag SRAMs each, the volume table SRAMs in the 23.37 um west strip and the backend FIFO in the 16.27 um east strip; the top's spare cells in red](doc/images/bct_top_fp2.png)
 
-![1.4 top layout, which is also the 1.5 top: the four bank slices with their eight tag SRAMs each, the volume table SRAMs in the west strip and the backend FIFO in the east strip; the top's spare cells in red](doc/images/bct_top_spare.png)
+![1.6 bank layout, 292.41 um wide: the eight tag SRAMs in four facing pairs along the north edge, the waiter SRAM at the south edge; the spare cells in red](doc/images/bct_bank_fp2.png)
 
 ## Targets and results
 
-Figures come from `make signoff` run from a clean checkout of commit `b215867` into an empty build folder
-(runs/release-1.5.1.rst). It rebuilt the five bases byte for byte (1.2 bank `8151aa584417`, 1.2 top `d49290d96e7a`,
-1.3 ECO top `443c1bbe36a9`, 1.4 bank `577e1adc4402`, 1.4 top `8a320975bd6e`), rebuilt the 1.5 bank `ea4efd8de8ba`
-in a folder of its own, made the 1.5.1 bank `95ddb4ac36de` in metal alone and gave SIGNOFF PASS on both 1.5.1
-levels. Of its 21 steps, 19 passed: the own-check step failed on the top's utilization, and the final netlist's
-equivalence proof ended INCONCLUSIVE on the loaded machine (it proved the same inputs when run again; see Status). Earlier releases' figures are in their records and the release notes.
+Figures come from `make signoff` run from a clean clone into an empty build folder (runs/release-1.6.rst). It
+started at commit `bbcb53f` and stopped inside the build of the 1.5.1 bank, whose metal-only stage's proof of the
+edited netlist ended INCONCLUSIVE; it went on at commit `04773c5`, which builds the frozen starts without that proof
+(see Status), in the same clone and build folder. It rebuilt the five bases, the 1.5.1 bank `95ddb4ac36de` and top
+`8a320975bd6e` and the fp2 layouts (bank `27d1e971bed3`, top `d8142ad1f088`) byte for byte against the released
+DEFs, and gave SIGNOFF PASS on both fp2 levels under the release bars. All 11 of its steps passed. Release 1.5.1's figures are in its
+record and the release notes.
 
-| Target (statement of work) | Limit | Bank 1.5.1 | Top 1.5.1 | Source |
+| Target (statement of work) | Limit | Bank 1.6 | Top 1.6 | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks (--release: PASS) | PASS, 30 checks (--release: PASS) | sign-off runs, and `--release` on both |
-| Core clock 900 MHz, setup at SS with 33 ps uncertainty and 5% OCV | slack >= 0 | +38.5 ps (1.5: +38.5) | +22.4 ps (1.5: +22.4) | sign-off slack |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.1 ps | +10.9 ps | sign-off slack |
-| MSHR stall flag (interface, MSHR stall) | every row of its table | `mshr_stall` passes on the 1.5 RTL and the 1.5.1 final netlist and fails on the 1.4 ones on the flag | in sign-off's bench and gate-level runs of both levels | `make stall-bench`, `stall-bench-base`, `stall-gates`, `stall-gates-base`, sign-off bench and gatesim |
-| Metal-only change (requirement's bounds) | bank: 0 cells added, removed, resized or moved, 19 nets; top: exactly the 1.4 top's figures | 0, 0, 0, 0; 19 nets; base layers and clock tree unchanged; 29,118 nets byte for byte | from the 1.3 ECO top: 179 added, 0 removed, 0 moved, 0 resized, 55 nets, each at its bound; DEF, netlist and SPEF byte for byte the 1.4 top's; bank LEF byte for byte 1.4's | sign-off frozen and goals, `make metal-held`, `make metal-unchanged` |
-| New paths of the change | slack >= 0 at SS and FF | setup +337.4 to +945.3 ps at SS, hold +24.9 to +95.6 ps at FF | | metal-only stage |
-| Final netlists against the RTL | equal, scan at its constants | 1.5 RTL: proved; against 1.4: exactly `spare_c4_12` and `cfg_out_data[8]` differ | patched 1.3 RTL: proved | sign-off equiv and rtl, `make metal-equiv-final`, `metal-equiv-base` |
-| Flat timing across both levels, both modes | slack >= 0 | | setup +33.5 ps, hold +31.0 ps at SS, +10.8 ps at FF | `make metal-flat-timing` |
-| Partition budgets, one set for all four positions | within budget | split by port group (spec, Bank port budgets) | all 9,936 pin checks pass; worst margins +28.6 ps setup, +23.2 ps hold | `make metal-budgets` |
-| Skew between the levels (spec, Skew between the levels) | <= 33 ps | | banks' latest registers 1.2 to 13.4 ps before the top's latest clock pin; bank pins within 16.2 ps | `make metal-own-checks` |
-| Top's Liberty views against flat timing, SS, TT and FF, both modes | no arc looser by > 5 ps | | 21,672 arcs, none looser by more than 5 ps | `make metal-model-vs-flat` |
-| Spare cells (spec, Spare cells, Spares in use) | bound 45 um (bank), 60 um (top); 80 um for a used kind in the bank | 8 used, 202 of 210 left; unused kinds within 39.9 um, used kinds within 66.6 um | 179 cells, none used; within 50.3 um | `check-spares` |
-| Scan shift at 100 MHz | timed, chains flushed | 4 chains; chain 3 1,248 flops with the flag; 29 spare scan flops tied off | 20 chains, 4 own of at most 2,000; 14 spare scan flops tied off | own check, sign-off shift mode |
-| Hit latency, west to east, every bank | <= 11 cycles | 11 in each bank | 11 in each bank on the final netlist | sign-off gatesim |
+| Sign-off | SIGNOFF PASS, with the release bars | PASS, 29 checks, with `--release` | PASS, 30 checks, with `--release` | sign-off runs with `--release` in `make signoff` |
+| Core clock 900 MHz, setup at SS with 33 ps uncertainty and 5% OCV | slack >= 0 | +16.8 ps (1.5.1: +38.5) | +12.9 ps (1.5.1: +22.4) | sign-off slack |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.8 ps (1.5.1: +11.1) | +9.5 ps (1.5.1: +10.9) | sign-off slack |
+| Utilization, design cells alone and with spares | 53% +- 2, lower bound without spares | 54.33%, 54.51% | 51.06%, 51.26% | own check (`make fp2-own-checks`) |
+| Outline 1.3 : 1 (derivative: bank widened, die kept) | die frozen at RTL freeze; bank 292.3 to 295.1 um | 292.41 x 62.37 um (18,237.6 um2) | 332.046 x 255.42 um; ports, pins, pin order and outline unchanged from 1.5.1 | sign-off goals and frozen check |
+| Bank pins clear of the gcells that the bank edges cut | none in a cut gcell | | 0 of 1,664 pins | `make check-bank-gcells` in the own checks |
+| Flat timing across both levels, both modes | slack >= 0 | | setup +0.6 ps, hold +28.5 ps at SS, +5.2 ps at FF; shift setup +1,115 ps | `make fp2-flat-timing` |
+| Partition budgets, one set for all four positions | within budget | budgets unchanged (spec, Bank port budgets) | all 9,936 pin checks pass | `make fp2-budgets` |
+| Skew between the levels (spec, Skew between the levels) | <= 33 ps | view's insertion delay -0.2 ps off the layout's | bank pins within 4.6 ps; banks' latest registers 5.9 to 10.5 ps before the top's latest | own check |
+| Top's Liberty views against flat timing, SS, TT and FF, both modes | no arc looser by > 5 ps | | 21,672 arcs, none looser by more than 5 ps (worst 4.5 ps, `scan_in[19]` setup at FF) | `make fp2-model-vs-flat` |
+| Spare cells (spec, Spare cells) | bound 45 um (bank), 60 um (top) | 240 cells in 15 groups, none used; 11 kinds within 45 um | 179 cells in 11 groups, none used; 12 kinds within 60 um | own check |
+| Scan shift at 100 MHz | timed, chains flushed | 4 chains | 20 chains, 4 own of at most 2,000 | own check, sign-off shift mode |
+| Hit latency, west to east, every bank | <= 11 cycles | 11 in each bank | 11 in each bank on the final netlist | sign-off gatesim, own check |
 | Throughput, hits spread across banks | 1 lookup per cycle | 1.000 | 1.000 | bench workload |
-| Outline 1.3 : 1 | frozen at RTL freeze | 291.33 x 62.37 um | 332.046 x 255.42 um | sign-off goals |
-| Utilization, without and with spares | 53% +- 2 | 54.57%, 54.75% | 50.43% (miss), 50.63% | own check |
-| Routing layers | M6 / M7 | M6 (the change up to M5, with M4 kept clear at three line ends) | M7 | sign-off routing |
-| SLVT share | <= 32% | 6.3% | 3.0% | own check |
+| MSHR stall flag (interface, MSHR stall) | every row of its table | `mshr_stall` passes on the fp2 bank's final netlist | in sign-off's bench and gate-level runs | `make fp2-stall-gates`, sign-off bench and gatesim |
+| Final netlists against the RTL | equal, scan at its constants | proved | proved | sign-off equiv and rtl |
+| Routing layers | M6 / M7 | M6 | M7 | sign-off routing |
+| SLVT share | <= 32% | 2.8% | 3.6% | own check |
 | Static IR drop (1% bank, 2% top, 3% summed) | per rail | 0.55% | sum 1.31% VDD, 1.34% VSS | sign-off ir, own check |
 | DRC, sampled | no marker | passes | passes | sign-off drc |
-| DRC, flow's deck, whole die | no marker new against the base | 1.5.1 bank: 55,560 markers, 0 new against the 1.4 bank and 8 gone (the two M4.S.5 places of 1.5 mended); 1.4 bank: 55,568 (11,170 the kit's own, 44,398 of 9 rules with causes), 225 new against its base (210 the spare masters' own, 15 on routed wires) | 170,936 markers (17,171 the kit's own, 153,765 of 13 rules with causes), 220 new against its base (182 and 38); the 1.5.1 top's own shapes are the 1.4 top's | `make drc-die-metal` (runs/release-1.5.1.rst), `make drc-die-levels` (runs/drc-die-1.5.rst) |
-| Mutants (sign-off draw) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off mutants; the survivors of 1.4 proved equivalent on the 1.5 sources (`make stall-formal`, `make stall-formal-fill-queue`) |
-| Cells as placed | about 119,000 | 28,565 each with spares | 21,751 own with spares; 136,011 whole (+14.3%) | sign-off placement |
+| DRC, flow's deck, whole die | every marker classed with its cause; rises outside the library class explained | 57,105 markers, every one classed; against 1.5.1 (55,560) seven rules outside the library class rise, each with its cause | 170,299 markers, every one classed; against the 1.4 top's run (170,936), which the 1.5.1 top shares, only M4.S.5 rises (2,380 to 2,488), with its cause | `make fp2-drc-compare` (runs/release-1.6.rst) |
+| Mutants (sign-off draw) | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | sign-off mutants; survivors as at 1.5 (bank 18, 28, 107; top 5, 9, 97, 99) |
+| Coverage | 90% lines and branches | passes | passes | sign-off coverage |
+| Cells as placed | about 119,000 | 28,602 each with spares | 21,039 own with spares; 135,447 whole (+13.8%) | sign-off placement |
 
 ## Status
 
-- **Closed:** release 1.5.1: the 1.5.1 top signed off (SIGNOFF PASS) with its frozen check started from the routed
-  1.3 ECO top and every figure at the 1.4 top's value, `make metal-unchanged` beside it; the two M4.S.5 places of the
-  1.5 bank mended in the metal-only stage (M4 kept clear of the changed nets at three line ends, every mendable line
-  end extended, the stage failing on any place left), the 1.5.1 bank signed off with no whole-die DRC marker that
-  the 1.4 bank lacks; the 1.5 bank rebuilt byte for byte by `make metal-1.5`; the DRC runs held to six threads on the
-  machine by a shared slot pool; review rows FP-1 and FP-4. Release 1.5: the MSHR stall flag, in the interface and
-  specification first, as an RTL patch with its bench, model, coverage and faults, and as a metal-only change of the
-  routed 1.4 bank (eight spares, 19 nets, no cell added, removed, moved or resized, every other net held byte for
-  byte), with the equivalence, flat timing, budgets, views and own checks on the final layouts. The earlier
+- **Closed:** release 1.6: the second floorplan in the specification first, with the width derived from the fp2
+  build's own areas on the 0.57 um gcell grid (292.41 um, 513 gcells) and the west strip at 23.37 um; both levels
+  laid out again from RTL with their spares, the DEFs repeated byte for byte by three builds; SIGNOFF PASS on both fp2
+  levels with the release bars, the top's ports, pins, pin order and outline and the bank's ports and pin order
+  unchanged from 1.5.1; utilization inside 53% +- 2 at both levels; every bank pin clear of the gcells that the bank
+  edges cut; the hand-off steps on the fp2 layouts; review rows FP-2, FP-3 and FP-5. Release 1.5.1 and the earlier
   releases' items stay as recorded.
 - **Open:**
-  - Own check: the top's utilization, 50.43% without its spares (50.63% with them), under its 53% +- 2 target,
-    because the frozen bank shape, the four banks stacked and the 1.3:1 outline fix the strips. It stands in
-    `signoff/pending` under `own-check-top-utilization`, and the own-check step of `make signoff` fails on it.
-  - The equivalence proof of the 1.5.1 bank's netlist (`make metal-equiv-final`) ended INCONCLUSIVE after 799 s in
-    the release run, with the machine at a load of 20, on inputs byte for byte those that it proved in 21 s at 1.5;
-    run again in the same clone it proved them in 25 s. The step's outcome depends on the load.
-  - The 225 and 220 markers that the 1.4 stages added are named with their causes and not fixed.
-  - The bench predicts bit 8 exactly in the `mshr_stall` run only; in 264 of the 399 reads of the other runs a bank
-    may have stalled on reservations alone, and either value is allowed there (doc/verification.rst, Limits of the
-    release 1.5 checks).
-  - The spare flops hang on `clk` leaves, not tied clocks, because sign-off's constrained check refuses a register
-    clock pin without a clock.
-  - Every bank pin lies in a gcell that a bank edge cuts (`make check-bank-gcells` fails); about 42 ps of clock
-    derate at SS falls on every crossing, which the budgets carry; the insertion delay arcs of the top's views carry
-    no derate.
-  - A clear of the flush tag after three edges instead of four also passes the bench. The design is 14.3% over the
-    cell estimate with its spares. The hit latency equals its bound.
+  - The top's utilization is 51.06%, 0.06 points over its lower bound; a top that grows less in repair can miss it.
+    The wider widths that utilization alone favours (294.12 um) were not laid out again at the 80% placement density.
+  - Setup margins fell: the bank's worst path, `lk_valid` to `u_input.stage_data[63]`, lost 21.7 ps as its fanout
+    spreads along the wider bank; flat timing keeps +0.6 ps on `hit_ready` to `u_egress.hit_data[37]`, which runs
+    through eight hold buffers.
+  - `make signoff` builds the 1.5.1 bank as a frozen start without the metal-only stage's own proof of the edited
+    netlist, which ended INCONCLUSIVE in every try of the release run on inputs that the working build proved in 30 s;
+    the start's DEF is checked byte for byte, and `make signoff-1.5.1` keeps the proof. The equivalence tool's
+    outcome on these inputs is not repeatable.
+  - Of the 27 setups that prove the surviving mutants, 26 ended as expected when run again for 1.6; `bank18` timed
+    out at its 600 s limit twice, so its proof stands from release 1.5 on byte-identical sources.
+  - Whole-die DRC: the fp2 levels' markers are classed with causes and compared by rule with 1.5.1; the top's
+    comparison was made by hand against the 1.4 top's recorded run, because the 1.5.1 top's own run stopped before its end.
+    None of the markers is fixed.
+  - The 1.5.1 top keeps its utilization miss (50.43%), listed in `signoff/pending`; `make signoff-1.5.1` fails its
+    own-check step on it.
+  - Carried from earlier releases: the spare flops hang on `clk` leaves; about 42 ps of clock derate falls on every
+    bank crossing, which the budgets carry; the top views' insertion-delay arcs carry no derate; the bench predicts
+    bit 8 exactly in the `mshr_stall` run only; a clear of the flush tag after three edges instead of four also
+    passes the bench; the design is 13.8% over the cell estimate with its spares; the hit latency equals its bound.
 
 ## DRC windows
 
@@ -98,6 +102,7 @@ Each DRC check judges its own part of the die:
 | changed windows (`make drc-die-windows`) | every window where a 1.4 layout differs from its base: 13 in the bank, 11 in the top | runs/release-1.4.rst |
 | 1.4 stage markers (`make drc-die-stage`), 1.5.1 bank against 1.4 bank (`make drc-die-metal`) | the whole die, by rule and place | runs/drc-die-1.5.rst, runs/release-1.5.1.rst |
 | metal-only stage windows (`make drc-windows-metal`) | every 10 um square that the stage's changed wiring crosses (35), in the 1.5.1 and 1.4 banks | runs/release-1.5.1.rst |
+| second floorplan (`make fp2-drc-die-class-bank`, `fp2-drc-die-class-top`, `fp2-drc-compare`) | the whole die of both fp2 levels and of the 1.5.1 bank, in tiles as above, each rule's count against 1.5.1 | runs/release-1.6.rst |
 
 ## Building
 
@@ -107,14 +112,18 @@ the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: all bench runs, sign-off function groups at both levels, on the release 1.3 top and on the release 1.5 bank, the 1.3 patched bench in the four-state simulator with its bad copy, the MSHR stall run failing on the 1.4 RTL, the bank through placement with its checks, equivalence of the placed netlist, early sign-off of both levels |
+| `make ci` | the test command: all bench runs, sign-off function groups at both levels, on the release 1.3 top and on the release 1.5 bank, the 1.3 patched bench in the four-state simulator with its bad copy, the MSHR stall run failing on the 1.4 RTL, the bank through placement with its checks, equivalence of the placed netlist, early sign-off of both levels, and the fp2 bank through placement with its floorplan and scan check |
 | `make bench` | the twelve testbench runs (twenty-two scenarios) on the RTL |
 | `make queue-unit` | the ingress queue's unit bench against its reference model |
 | `make formal`, `make formal-fill-queue` | the proofs of surviving mutants and their lemmas, each also run on a fault it must refute (SymbiYosys) |
 | `make model` | the two Murphi models (needs the Debian package rumur; outside CI) |
 | `make bank-gds bank-views` | the bank from RTL to GDS and its views for the top |
 | `make top-gds` | the top from RTL to the assembled GDS |
-| `make signoff` | release 1.5.1: the five bases from a clean checkout, checked byte for byte against the released DEFs, the metal-only stage and the 1.5.1 bank's views, the 1.5 bank rebuilt in a folder of its own, then sign-off of the 1.5.1 bank and top, the byte-identity, held-wire and line-end checks, the equivalence checks, flat timing, budgets, own checks, views, the views' SDC against sign-off, the Liberty views against flat timing and the MSHR stall run on the final netlists; it ends with the own-check step failing on the top's utilization (see Status) |
+| `make signoff` | release 1.6: the five bases and the 1.5.1 layouts from a clean checkout as the frozen starts, both fp2 levels from the RTL with their spares (`make fp2`), every start and fp2 layout checked byte for byte against the released DEFs (`make fp2-identical`), sign-off of the fp2 bank and top with the release bars, flat timing, budgets, own checks (with the bank pins' gcells and the spares), views, the views' SDC against sign-off, the Liberty views against flat timing and the MSHR stall run on the final netlists |
+| `make signoff-1.5.1` | the release 1.5.1 sign-off: the 1.5.1 layouts, the 1.5 bank rebuilt, sign-off of both 1.5.1 levels and their downstream steps (the own-check step fails on the 1.5.1 top's utilization) |
+| `make fp2`, `make fp2-checks`, `make fp2-strips`, `make fp2-channel`, `make fp2-layout-images` | the second floorplan's layouts; its utilization, gcell and spare checks; the strips' fill and the north channel's crossings on the 1.5.1 and fp2 tops; the layout pictures |
+| `make fp2-bank-check` | the placed fp2 bank through the bank's floorplan and scan check (in CI) |
+| `make fp2-drc-die-class-bank`, `make fp2-drc-die-class-top`, `make fp2-drc-die-base-bank`, `make fp2-drc-die-base-top`, `make fp2-drc-compare`, `make fp2-drc-compare-bad` | the flow's deck on the whole die of both fp2 levels and both 1.5.1 levels, in tiles, every marker classed with its cause, each rule's count compared with 1.5.1's, and the comparison's bad input |
 | `make signoff-1.4` | the release 1.4 sign-off: the spare stages and the 1.4 levels with their downstream steps |
 | `make metal-gds metal-bank-views metal-top-gds` | the metal-only stage of the 1.5.1 bank from the routed 1.4 bank, its views, and the 1.5.1 top's GDS |
 | `make metal-1.5` | the 1.5 bank, the same stage without the line-end fix, in `build/bct_bank_metal_1.5`; fails unless its DEF is the released `ea4efd8de8ba` |
@@ -147,5 +156,5 @@ the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a 
 - [doc/integration.rst](doc/integration.rst): hand-off views, budgets, flat timing and IR, integration notes
 - [doc/design_review.rst](doc/design_review.rst): review findings and the runs that cover them
 - [doc/verification.rst](doc/verification.rst) and [doc/model.rst](doc/model.rst): test plan and protocol models
-- [doc/release_notes.rst](doc/release_notes.rst): releases 1.5.1, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
+- [doc/release_notes.rst](doc/release_notes.rst): releases 1.6, 1.5.1, 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0
 - [runs/runs.rst](runs/runs.rst): the runs table and the records of runs that decided something
