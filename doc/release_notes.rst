@@ -13,7 +13,7 @@ with their spares. Release 1.5.1 stays the design whose outlines are those of RT
 record *Release 1.6*), and ``make signoff-1.5.1``, ``make signoff-1.4`` and ``make signoff-1.3`` run the earlier
 sign-offs. Release 1.6 is built from the sources of commit ``04773c5``, at which the release run
 ended with SIGNOFF PASS on both fp2 levels under the release bars and all 11 steps passed. The tag ``v1.6`` marks
-the commit of this release's records. CI passed at ``406977e`` (21 steps, from a clean clone with an empty home folder) and was not run again
+``50486ff``, the commit of this release's records; the commit after it only names it here. CI passed at ``406977e`` (21 steps, from a clean clone with an empty home folder) and was not run again
 at the tag; the commits after it change the sign-off targets of ``make signoff``, the metal-only stage's proof
 switch, records and documents, none of which CI runs.
 

@@ -29,7 +29,7 @@ started at commit `bbcb53f` and stopped inside the build of the 1.5.1 bank, whos
 edited netlist ended INCONCLUSIVE; it went on at commit `04773c5`, which builds the frozen starts without that proof
 (see Status), in the same clone and build folder. It rebuilt the five bases, the 1.5.1 bank `95ddb4ac36de` and top
 `8a320975bd6e` and the fp2 layouts (bank `27d1e971bed3`, top `d8142ad1f088`) byte for byte against the released
-DEFs, and gave SIGNOFF PASS on both fp2 levels under the release bars. All 11 of its steps passed. Release 1.5.1's figures are in its
+DEFs, and gave SIGNOFF PASS on both fp2 levels under the release bars. All 11 of its steps passed. The tag `v1.6` marks `50486ff`. Release 1.5.1's figures are in its
 record and the release notes.
 
 | Target (statement of work) | Limit | Bank 1.6 | Top 1.6 | Source |
