@@ -77,7 +77,7 @@
    "+test=reset_core,flush_reset:4",
    "+test=reset_ring,volume_disable",
    "+test=reset_both,reset_release,ring_trip",
-   "+test=ring"
+   "+test=ring,mshr_stall"
   ],
   "timescale": "1ns/1ps"
  },

@@ -48,6 +48,12 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$ring -max 4000 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 
+# The ring reset's second synchronizer, on clk, is released asynchronously to clk as in the functional mode, where
+# removal there falls under the hold false path between the clocks. Its release edge on clk is not counted, so
+# removal is not checked here either, and recovery keeps the bound of the port's budget. Those two flops are the
+# only clk endpoints of ring_rst_n.
+set_false_path -hold -from [get_ports ring_rst_n] -to [get_clocks clk]
+
 # CLOCK CROSSINGS
 # Shift holds every scan flop on its scan input, so the data inputs take no part in it. The functional paths
 # between the two trees end on data inputs, and the functional mode bounds them as crossings, so their hold is not

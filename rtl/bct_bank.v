@@ -158,6 +158,7 @@ module bct_bank #(
   wire        hit_load;
   wire        miss_send;
   wire        answer_waiting;
+  wire        mshr_stall;
 
   // INPUT AND ADMISSION
   bct_bank_input u_input (
@@ -198,6 +199,7 @@ module bct_bank #(
     .hit_credit    (hit_credit_held),
     .miss_send     (miss_send),
     .miss_credit   (miss_credit_held),
+    .mshr_stall    (mshr_stall),
     .admit_room    (admit_room),
     .release_room  (release_room),
     .hits_idle     (hits_idle),
@@ -437,7 +439,8 @@ module bct_bank #(
     .count_miss    (count_miss),
     .count_retry   (count_retry),
     .count_stale   (stale),
-    .mshr_busy     (busy_count)
+    .mshr_busy     (busy_count),
+    .mshr_stall    (mshr_stall)
   );
 
 endmodule

@@ -15,7 +15,8 @@ module bct_bank_config #(
   input  wire        count_miss,
   input  wire        count_retry,
   input  wire        count_stale,
-  input  wire [4:0]  mshr_busy
+  input  wire [4:0]  mshr_busy,
+  input  wire        mshr_stall
 );
 
   localparam LOOKUPS   = 12'h000;
@@ -110,7 +111,7 @@ module bct_bank_config #(
       RETRIES:   read_value = retries;
       STALE:     read_value = stale;
       MSHR_BUSY: begin
-        read_value = {27'd0, mshr_busy};
+        read_value = {23'd0, mshr_stall, 3'd0, mshr_busy};
         error = frame_write;
       end
       MSHR_SIZE: begin

@@ -29,7 +29,8 @@ module bct_bank_credits #(
   output wire       release_room,
   output wire       hits_idle,        // every descriptor sent has been accepted
   output reg  [4:0] write_wait_next,  // credits to come back before every write sent is accepted
-  output wire       miss_room
+  output wire       miss_room,
+  output reg        mshr_stall        // no MSHR entry was free for admission since the reset
 );
 
   localparam [5:0] MSHR_FREE     = MSHR_ENTRIES[5:0];
@@ -69,6 +70,17 @@ module bct_bank_credits #(
                    + {3'd0, queue_drain};
       hit_count <= hit_count - {4'd0, admit} + {4'd0, hit_return} - {4'd0, release_issue}
                  + {4'd0, hit_credit};
+    end
+  end
+
+  // MSHR STALL
+  // Set from the registered count alone, one edge after the cycle without a free entry, so that no gate is added
+  // behind the admission decision.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      mshr_stall <= 1'b0;
+    end else if (mshr_count == 6'd0) begin
+      mshr_stall <= 1'b1;
     end
   end
 

@@ -3,6 +3,7 @@ module bct_egress (
     input  wire         clk,
     input  wire         reset_n,
     input  wire         port_reset_n,     // synchronizer output, one edge ahead of reset_n
+    input  wire         tag_reset_n,      // low once both resets have held four clk edges
     input  wire         scan_en,
 
     input  wire [3:0]   bank_hit_valid,
@@ -23,6 +24,7 @@ module bct_egress (
 
     input  wire         sweep_done,
     output reg          flush_sent,
+    output reg  [3:0]   flush_tag,
 
     input  wire         cfg_in_valid,
     input  wire [49:0]  cfg_in_data,
@@ -32,7 +34,6 @@ module bct_egress (
 
     localparam HIT_CREDITS = 8;
     localparam MISS_CREDITS = 4;
-    localparam [63:0] FLUSH_MESSAGE = {2'b10, 62'd0};
 
     // PER-BANK QUEUES
     // Each queue holds exactly the credits of its stream, so a bank never sends into a full one. The queues have no
@@ -245,7 +246,7 @@ module bct_egress (
             else if (read_pending)
                 be_data <= fifo_read_data;
             else
-                be_data <= FLUSH_MESSAGE;
+                be_data <= {2'b10, 58'd0, flush_tag + 4'd1};
         end
     end
 
@@ -270,6 +271,16 @@ module bct_egress (
 
     always @(posedge clk) begin
         bank_miss_done_id <= be_data[12:8];
+    end
+
+    // FLUSH TAG
+    // The tag is the one of the latest FLUSH that the backend accepted. Neither reset alone clears it, because a
+    // FLUSH_DONE can still be owed for an earlier FLUSH across either one.
+    always @(posedge clk) begin
+        if (!tag_reset_n)
+            flush_tag <= 4'd0;
+        else if (be_accept && (be_data[63:62] == 2'b10))
+            flush_tag <= flush_tag + 4'd1;
     end
 
     // CHAIN HOP

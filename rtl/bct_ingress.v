@@ -20,6 +20,7 @@ module bct_ingress (
     output wire [239:0] bank_fill_data,
 
     input  wire         flush_sent,
+    input  wire [3:0]   flush_tag,
     output wire         sweep_done,
     output reg          core_ready,
 
@@ -168,7 +169,8 @@ module bct_ingress (
     wire fill_is_read_done = (west_fill[63:62] == 2'b00);
     wire fill_is_flush_done = (west_fill[63:62] == 2'b01);
     wire fill_routed = west_fill_valid && fill_is_read_done && flush_done_seen;
-    wire flush_done_arrived = west_fill_valid && fill_is_flush_done && flush_sent && !flush_done_seen;
+    wire fill_tag_match = (west_fill[3:0] == flush_tag);
+    wire flush_done_arrived = west_fill_valid && fill_is_flush_done && fill_tag_match && flush_sent && !flush_done_seen;
     wire fill_dropped = west_fill_valid && !fill_routed && !flush_done_arrived;
     wire [59:0] routed_fill = {west_fill[12:8], west_fill[61:15], west_fill[7:0]};
 

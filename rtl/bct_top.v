@@ -52,6 +52,25 @@ module bct_top #(
         .reset_out_n (ring_reset_n)
     );
 
+    // The ring reset has a second synchronizer on clk, for the flush tag alone. The tag is cleared once both
+    // synchronizers have been in reset at four clk edges in a row. Two resets given one after the other, with no
+    // overlap at the pins, overlap in the synchronizers for at most three edges and leave the tag as it is.
+    wire ring_reset_clk_n;
+    reg  [3:0] both_reset_history;
+    wire tag_reset_n;
+
+    bct_reset_sync u_tag_reset_sync (
+        .clk         (clk),
+        .reset_in_n  (ring_rst_n),
+        .reset_out_n (ring_reset_clk_n)
+    );
+
+    always @(posedge clk) begin
+        both_reset_history <= {both_reset_history[2:0], !core_reset_sync_n && !ring_reset_clk_n};
+    end
+
+    assign tag_reset_n = !(&both_reset_history);
+
     // BANK BUSES
     wire [3:0]   bank_lk_valid;
     wire [3:0]   bank_lk_ready;
@@ -77,6 +96,7 @@ module bct_top #(
     wire sweep_done;
     wire core_ready;
     wire flush_sent;
+    wire [3:0] flush_tag;
 
     // RING INTERFACE
     bct_ring_if #(
@@ -116,6 +136,7 @@ module bct_top #(
         .bank_fill_ready (bank_fill_ready),
         .bank_fill_data  (bank_fill_data),
         .flush_sent      (flush_sent),
+        .flush_tag       (flush_tag),
         .sweep_done      (sweep_done),
         .core_ready      (core_ready),
         .cfg_in_valid    (chain_valid[0]),
@@ -234,6 +255,7 @@ module bct_top #(
         .clk                  (clk),
         .reset_n              (core_reset_n),
         .port_reset_n         (core_reset_sync_n),
+        .tag_reset_n          (tag_reset_n),
         .scan_en              (scan_en),
         .bank_hit_valid       (bank_hit_valid),
         .bank_hit_data        (bank_hit_data),
@@ -251,6 +273,7 @@ module bct_top #(
         .be_data              (be_data),
         .sweep_done           (sweep_done),
         .flush_sent           (flush_sent),
+        .flush_tag            (flush_tag),
         .cfg_in_valid         (chain_valid[5]),
         .cfg_in_data          (chain_data[250 +: 50]),
         .cfg_out_valid        (chain_valid[6]),
