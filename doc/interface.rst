@@ -171,6 +171,8 @@ Bits     Field     Meaning
 31:0     data      write data, read data, or error code (1 refused or no such register, 2 busy)
 =======  ========  ================================================================
 
+The OK response to a write carries the register's value after the write (for VOLUME[v], the entry in bits 12:0).
+
 The ring is a chain of registers on ``ring_clk`` with no flow control. A frame that is not a request for device 1
 leaves on ``ring_out_*`` one ``ring_clk`` cycle after it entered. A request for device 1 is taken off the ring
 (``ring_out_valid`` low in its place) and crossed to ``clk``. Its response, with the request's device and address,
@@ -346,6 +348,9 @@ write, block absent, write-around           BYPASS
 any allocation, all 8 ways filling          RETRY
 ==========================================  ======================================================================
 
+Without contention, the MSHR stage of a lookup accepted on ``lk_*`` at edge t sees a READ_DONE transferred on
+``fill_*`` and a FILL_ANSWER accepted on ``be_*`` at edge t+4 or earlier, and neither at a later edge.
+
 A way counts as filling from its allocation until its MSHR entry is free, that is until the fill answer was accepted
 and every waiter was released. A filling way is never a victim, so a slot is never given to another block while a copy
 or a released read for its old block can still be waiting. A HIT for the old block can still wait on ``hit_*`` when
@@ -456,11 +461,11 @@ Reset           Port                             First transfer after the releas
 ``rst_n``       ``lk_*``                         Edge F+3. ``lk_ready`` is low at every earlier edge and high at
                                                  edge F+3.
 ``rst_n``       ``hit_*``                        ``hit_valid`` stays low until the descriptor of the first lookup.
-``rst_n``       ``ring_in``, stations 1 to 6     The core-ready flag rises with ``lk_ready`` (``clk`` edge F+2) and
+``rst_n``       ``ring_in``, stations 1 to 15    The core-ready flag rises with ``lk_ready`` (``clk`` edge F+2) and
                                                  crosses to ``ring_clk``. Counting ``ring_clk`` edges after that
-                                                 ``clk`` edge, a request up to edge 2 is answered busy and one
-                                                 from edge 4 on is taken. At edge 3 either can happen, because the
-                                                 two clocks are asynchronous.
+                                                 ``clk`` edge, the first being edge 1, a request up to edge 2 is
+                                                 answered busy and one from edge 4 on is taken. At edge 3 either can
+                                                 happen, because the two clocks are asynchronous.
 ``ring_rst_n``  ``ring_in``                      Frames that enter at edges 0 and 1 are lost. From edge 2 frames for
                                                  other devices are passed and requests for station 0 are answered. A
                                                  request for another station is answered busy in its own place at
@@ -521,7 +526,7 @@ data, so both resets must be given together, with both pins low for at least 8 `
 use. Before the first power-up reset the tag is unknown (X in a four-state simulation).
 
 While the core is in reset or sweeping, or has not had FLUSH_DONE, the ring interface answers busy to every request
-for stations 1 to 6 and passes other frames on. STATUS and BUSY_COUNT live on the ``ring_clk`` side, are answered
+for stations 1 to 15 and passes other frames on. STATUS and BUSY_COUNT live on the ``ring_clk`` side, are answered
 at any time and are cleared by the ring reset. A request that was open when the core reset began is answered busy,
 unless the ring side had already sampled its acknowledge while the core was ready, and then it gets the core's answer
 (specification, section Resets during a configuration frame). Either way it may have taken effect, and the core reset

@@ -175,14 +175,14 @@ Port                Accepts after a core reset
                     FLUSH_DONE are taken and dropped
 ``hit_*``           ``hit_valid`` low during the reset
 ``be_*``            ``be_valid`` low during the reset, and the FLUSH is the first message after it
-ring, device 1      requests for stations 1 to 6 answered busy until the core is ready; station 0 is
+ring, device 1      requests for stations 1 to 15 answered busy until the core is ready; station 0 is
                     answered at any time
 ==================  ====================================================================================
 
 A core-ready flag is cleared by the core reset and set when FLUSH_DONE has been taken. It is synchronized into
-``ring_clk``, where the ring side answers busy to each request for stations 1 to 6 while it is low and passes other
-frames on. The flag crosses in at most three ``ring_clk`` cycles (30 ns), well inside the 256-cycle sweep (284 ns), so
-the ring side has stopped taking requests for the core before the core can take one again.
+``ring_clk``, where the ring side answers busy to each request for stations 1 to 15 while it is low and passes
+other frames on. The flag crosses in at most three ``ring_clk`` cycles (30 ns), well inside the 256-cycle sweep
+(284 ns), so the ring side has stopped taking requests for the core before the core can take one again.
 
 A core reset alone leaves backend reads outstanding. The FLUSH and the drop of all fill completions before FLUSH_DONE
 reject them. The fill checks of each bank (see `Fill completions and stale fills`_) stay as a second guard.
@@ -798,7 +798,7 @@ acknowledge handshake through two-flop synchronizers. The request data is held s
 until the acknowledge has been seen. On the ``clk`` side the request becomes a frame on the configuration chain, and
 the returned frame becomes the response, which is held stable until the request falls. The response is put on the
 ring in the first cycle after it is ready in which ``ring_in_valid`` is low. One request is open at a time, and a
-request for stations 1 to 6 that arrives while one is open, or while the core is not ready, is answered busy in its
+request for stations 1 to 15 that arrives while one is open, or while the core is not ready, is answered busy in its
 place. Requests for station 0 (STATUS and BUSY_COUNT) are answered by the ring side in their own place at any time,
 also while the core is in reset. BUSY_COUNT is cleared only by the ring reset.
 
