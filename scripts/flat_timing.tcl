@@ -6,13 +6,13 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set top $::env(TOP)
 set partition $::env(PARTITION)
-foreach name {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF SDC REPORT} {
+foreach name {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF SDC PARTITION_SDC REPORT} {
     if {![info exists ::env($name)]} {
         puts "FAIL flat timing: $name is not set"
         exit 1
     }
 }
-foreach name {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF SDC} {
+foreach name {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF SDC PARTITION_SDC} {
     if {![file exists $::env($name)]} {
         puts "FAIL flat timing: $::env($name) does not exist"
         exit 1
@@ -45,6 +45,19 @@ foreach instance $instances {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# PARTITION MEMORIES
+# The top's constraints derate only the top's memories. Every memory of the partition must be in the list that
+# PARTITION_SDC derates, or its paths are timed with the plain derate.
+read_sdc $::env(PARTITION_SDC)
+set derated [expr {[info exists ::partition_typical_only] ? [lmap cell $::partition_typical_only { get_name $cell }] : {}}]
+foreach macro $::env(PARTITION_MACROS) {
+    if {[lsearch -exact $derated $macro] < 0} {
+        puts "FAIL flat timing: memory $macro of the partition is not derated by $::env(PARTITION_SDC)"
+        exit 1
+    }
+}
+puts "flat timing: partition memories derated by $::env(PARTITION_SDC): $derated"
 
 # CHECKS
 set setup [expr {$corner eq "SS" ? [sta::worst_slack -max] : ""}]

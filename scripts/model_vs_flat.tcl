@@ -1,13 +1,13 @@
 source flow/lib/kit.tcl
 
 # INPUTS
-foreach name {CORNER TOP PARTITION TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF SDC POINTS OUTPUT} {
+foreach name {CORNER TOP PARTITION TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF SDC PARTITION_SDC POINTS OUTPUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL model vs flat: $name is not set"
         exit 1
     }
 }
-foreach name {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF SDC} {
+foreach name {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF SDC PARTITION_SDC} {
     if {![file exists $::env($name)]} {
         puts "FAIL model vs flat: $::env($name) does not exist"
         exit 1
@@ -61,6 +61,20 @@ puts "model vs flat: [expr {[llength $lines] - [llength $kept]}] port lines left
 
 set ::clock_tree_built 1
 read_sdc $sdc
+
+# PARTITION MEMORIES
+# The top's constraints derate only the top's memories. Every memory of the partition must be in the list that
+# PARTITION_SDC derates, or its paths are timed with the plain derate.
+read_sdc $::env(PARTITION_SDC)
+set derated [expr {[info exists ::partition_typical_only] ? [lmap cell $::partition_typical_only { get_name $cell }] : {}}]
+foreach macro $::env(PARTITION_MACROS) {
+    if {[lsearch -exact $derated $macro] < 0} {
+        puts "FAIL model vs flat: memory $macro of the partition is not derated by $::env(PARTITION_SDC)"
+        exit 1
+    }
+}
+puts "model vs flat: partition memories derated by $::env(PARTITION_SDC): $derated"
+
 set_propagated_clock [all_clocks]
 
 # PORTS

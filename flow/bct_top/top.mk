@@ -187,7 +187,8 @@ TOP_FLAT_REPORTS ?= $(TOP_REPORTS)/flat
 TOP_FLAT_LOGS ?= $(TOP_LOGS)
 TOP_FLAT_ENV = PLATFORM_DIR=$(KIT) TOP=bct_top PARTITION=bct_bank TOP_MACROS='$(TOP_MACROS)' PARTITION_MACROS='$(BANK_MACROS)' \
 	TOP_NETLIST=$(TOP_FINAL)/6_final.v TOP_SPEF=$(TOP_FINAL)/6_final.spef \
-	PARTITION_NETLIST=$(BANK_VIEWS)/bct_bank.v PARTITION_SPEF=$(BANK_VIEWS)/bct_bank_SS.spef
+	PARTITION_NETLIST=$(BANK_VIEWS)/bct_bank.v PARTITION_SPEF=$(BANK_VIEWS)/bct_bank_SS.spef \
+	PARTITION_SDC=$(TOP_FINAL_CONSTRAINTS)/bct_top.flat.sdc
 
 .PHONY: top-flat-timing
 top-flat-timing: $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(BANK_VIEWS)/bct_bank.v $(BANK_VIEWS)/bct_bank_SS.lib
@@ -199,6 +200,24 @@ top-flat-timing: $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(BANK_VIEWS)/
 			$(call pnr_run,scripts/flat_timing.tcl,$(TOP_FLAT_LOGS)/flat_$$mode.$$corner.log,$(TOP_THREADS)) || failed=1; \
 		grep -h "^PASS\|^FAIL" $(TOP_FLAT_LOGS)/flat_$$mode.$$corner.log || { echo "FAIL flat timing $$mode $$corner: no verdict"; failed=1; }; \
 	done; exit $$failed
+
+# The same session on a copy of the partition's derate that leaves out the waiter memory must stop with a FAIL line
+# that names it.
+TOP_FLAT_BAD = $(TOP_FLAT_REPORTS)/bad
+
+.PHONY: top-flat-timing-bad
+top-flat-timing-bad: $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(BANK_VIEWS)/bct_bank.v $(BANK_VIEWS)/bct_bank_SS.lib
+	@mkdir -p $(TOP_FLAT_BAD)
+	@sed 's# \*/fakeram7_64x28##' $(TOP_FINAL_CONSTRAINTS)/bct_top.flat.sdc > $(TOP_FLAT_BAD)/bct_top.flat.sdc
+	@! cmp -s $(TOP_FINAL_CONSTRAINTS)/bct_top.flat.sdc $(TOP_FLAT_BAD)/bct_top.flat.sdc
+	@$(TOP_FLAT_ENV) PARTITION_SDC=$(TOP_FLAT_BAD)/bct_top.flat.sdc MODE=func CORNER=SS \
+		SDC=$(TOP_FINAL_CONSTRAINTS)/bct_top.func.sdc REPORT=$(TOP_FLAT_BAD)/func.SS.txt \
+		$(call pnr_run,scripts/flat_timing.tcl,$(TOP_FLAT_BAD)/flat.log,$(TOP_THREADS)); status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL flat timing: memory fakeram7_64x28 ' $(TOP_FLAT_BAD)/flat.log; then \
+		echo "PASS top-flat-timing-bad: $$(grep '^FAIL' $(TOP_FLAT_BAD)/flat.log)"; \
+	else \
+		echo "FAIL top-flat-timing-bad: exit $$status without the derate's FAIL line, see $(TOP_FLAT_BAD)/flat.log"; exit 1; \
+	fi
 
 top-clean:
 	rm -rf $(TOP_BUILD)
