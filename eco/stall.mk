@@ -1,13 +1,10 @@
-# RELEASE 1.5: MSHR STALL FLAG, AS A METAL-ONLY ECO OF THE 1.4 BANK
-# The bank's patch goes onto a copy of the release 1.3 sources, after their patches, in a folder of its own. The
-# 1.2 RTL and the 1.3 patches stay as they are.
+# SOURCES OF THE LAYOUTS
+# The tree holds the release 1.3 and 1.5 patches in its sources. The copy in STALL_SRC is the tree's RTL, bench and
+# constraints as they stand, which the hand-off steps and the gate-level stall run read, with one hash of them in its
+# stamp. The patches that made the 1.5 sources from the 1.2 ones stay in eco/ and are applied at release 1.6.
 STALL_SRC = $(BUILD)/stall/src
-STALL_RTL_PATCH := eco/mshr_stall.patch
-STALL_TB_PATCH := eco/mshr_stall_tb.patch
-STALL_SOURCES := $(ECO_SOURCES) $(ECO_RTL_PATCH) $(ECO_SDC_PATCH) $(wildcard $(ECO_TB_PATCH)) $(STALL_RTL_PATCH) \
-	$(wildcard $(STALL_TB_PATCH))
+STALL_SOURCES := $(sort $(wildcard rtl/*.v)) tb/bct_top_tb.sv $(sort $(wildcard constraints/bct_top.*.sdc))
 
-# PATCHED SOURCES
 $(STALL_SRC)/sources.stamp: $(STALL_SOURCES) FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(sort $(STALL_SOURCES)) | sha256sum > $@.next
@@ -18,12 +15,7 @@ $(STALL_SRC)/patched: $(STALL_SRC)/sources.stamp
 	mkdir -p $(STALL_SRC)/tb $(STALL_SRC)/constraints
 	cp -r rtl $(STALL_SRC)/rtl
 	cp tb/bct_top_tb.sv $(STALL_SRC)/tb/
-	cp constraints/bct_top.func.sdc constraints/bct_top.shift.sdc $(STALL_SRC)/constraints/
-	patch -s -d $(STALL_SRC) -p1 < $(ECO_RTL_PATCH)
-	patch -s -d $(STALL_SRC) -p1 < $(ECO_SDC_PATCH)
-	if [ -f $(ECO_TB_PATCH) ]; then patch -s -d $(STALL_SRC) -p1 < $(ECO_TB_PATCH); fi
-	patch -s -d $(STALL_SRC) -p1 < $(STALL_RTL_PATCH)
-	if [ -f $(STALL_TB_PATCH) ]; then patch -s -d $(STALL_SRC) -p1 < $(STALL_TB_PATCH); fi
+	cp $(filter constraints/%,$(STALL_SOURCES)) $(STALL_SRC)/constraints/
 	touch $@
 
 .PHONY: stall-sources

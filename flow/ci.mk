@@ -2,6 +2,7 @@
 # Included at the end of the Makefile, after the flow, whose variables the rules below read.
 CI_DIR = $(BUILD)/ci
 CI_THREADS ?= 8
+BENCH_SIM_THREADS := 4
 CI_STEP_TIMEOUT ?= 5400
 
 # Coverage is in from the RTL freeze on.
@@ -9,7 +10,7 @@ CI_SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants
 
 include tools/equiv.mk
 
-.PHONY: ci signoff-light signoff-bank signoff-top signoff-eco early early-bank early-top check-placed check-placed-fault \
+.PHONY: ci signoff-light signoff-bank signoff-top early early-bank early-top check-placed check-placed-fault \
 	bank-check-fault
 
 # SIGN-OFF GROUPS
@@ -21,15 +22,25 @@ signoff-bank:
 signoff-top:
 	$(SIGNOFF) run signoff/bct_top.toml -j $(CI_THREADS) --only $(CI_SIGNOFF_GROUPS) --out $(BUILD)/signoff/ci_bct_top
 
-# The release 1.3 top: its patched RTL and bench, made by make from the patches. Its mutants run in make signoff.
-CI_ECO_GROUPS ?= lock,design,bench,coverage
+# FOUR-STATE RUNS
+# The bench's runs in the four-state simulator (bench-sim), and a copy of the RTL whose flush tag no reset clears,
+# which must fail there with be_data unknown in a FLUSH.
+BENCH_SIM_BAD = $(CI_DIR)/bench_sim_bad
 
-signoff-eco: eco-sources
-	$(SIGNOFF) run signoff/bct_top_eco.toml -j $(CI_THREADS) --only $(CI_ECO_GROUPS) --out $(BUILD)/signoff/ci_bct_top_eco
-
-# The release 1.5 bank: its patched RTL and bench, made by make from the patches.
-signoff-stall: stall-sources
-	$(SIGNOFF) run signoff/bct_bank_metal.toml -j $(CI_THREADS) --only $(CI_ECO_GROUPS) --out $(BUILD)/signoff/ci_bct_bank_metal
+.PHONY: bench-sim-bad
+bench-sim-bad:
+	@rm -rf $(BENCH_SIM_BAD) && mkdir -p $(BENCH_SIM_BAD)
+	@cp -r rtl $(BENCH_SIM_BAD)/rtl
+	@sed -i 's/^\( *assign tag_reset_n = \).*;/\11'"'"'b1;/' $(BENCH_SIM_BAD)/rtl/bct_top.v
+	@! cmp -s rtl/bct_top.v $(BENCH_SIM_BAD)/rtl/bct_top.v || { echo "FAIL: tag_reset_n not found in rtl/bct_top.v"; exit 1; }
+	@if $(MAKE) --no-print-directory bench-sim BENCH_RTL=$(BENCH_SIM_BAD)/rtl BENCH_DIR=$(BENCH_SIM_BAD) \
+	    BENCH_RUNS=latency; then \
+	  echo "FAIL: the four-state run passed with a flush tag that no reset clears"; exit 1; \
+	elif grep -q 'be_data is unknown while be_valid is high' $(BENCH_SIM_BAD)/sim_latency.log; then \
+	  echo "pass: the four-state run fails with be_data unknown while be_valid is high"; \
+	else \
+	  echo "FAIL: the four-state run failed for another reason, see $(BENCH_SIM_BAD)/sim_latency.log"; exit 1; \
+	fi
 
 # EARLY SIGN-OFF
 # The top is judged on its placed design once its flow exists, and on its synthesized netlist until then. The
@@ -107,8 +118,7 @@ bank-check-fault: $(BANK_BUILD)/3_place.def
 # ALL STEPS
 # Every step runs, also after a failure, each under a time limit, and the last line counts them. A step that the
 # flow does not have yet is skipped and listed.
-CI_STEPS := bench queue-unit queue-unit-fault signoff-bank signoff-top signoff-eco eco-bench-sim eco-bench-sim-bad \
-	signoff-stall stall-bench-sim-base \
+CI_STEPS := bench queue-unit queue-unit-fault signoff-bank signoff-top bench-sim bench-sim-bad \
 	bank-place check-placed check-placed-fault \
 	bank-equiv bank-equiv-fault early-bank early-top bank-check bank-check-fault top-check fp2-bank-check
 

@@ -1,7 +1,7 @@
-# RELEASE 1.6: THE SECOND FLOORPLAN
-# Both levels are laid out again from the patched sources of release 1.5 (STALL_SRC), with the bank widened into the
-# west strip and the die unchanged (specification, section Second floorplan). Each stage is the flow's own rule, run in
-# a sub-make whose variables point it at the folders, sources and outline below. The spare stage then puts the spares
+# THE SECOND FLOORPLAN
+# Both levels are laid out from the tree's sources (STALL_SRC, a copy of them) with the bank widened into the west
+# strip and the die unchanged (specification, section Second floorplan). Each stage is the flow's own rule, run in a
+# sub-make whose variables point it at the folders, sources and outline below. The spare stage then puts the spares
 # into both routed layouts, as at release 1.4.
 FP2_BANK_BUILD = $(BUILD)/bct_bank_fp2
 FP2_TOP_BUILD = $(BUILD)/bct_top_fp2
@@ -61,13 +61,33 @@ fp2-top-spare: fp2-top fp2-bank-spare
 fp2: fp2-bank-spare fp2-top-spare
 
 # RELEASED LAYOUTS
-# The frozen starts (the 1.5.1 bank and top) and the four fp2 layouts must equal the DEFs of the build that the
-# release record describes, in the form of bases-identical.
+# The four fp2 layouts must equal the DEFs of the build that the release record describes, in the form of
+# bases-identical.
 FP2_RELEASED := flow/fp2.sha256
 
 .PHONY: fp2-identical
 fp2-identical:
 	@$(MAKE) --no-print-directory bases-identical SPARE_BASES=$(FP2_RELEASED)
+
+# FROZEN STARTS
+# The sign-off compares the ports, pins, pin order and outline of both levels with the release 1.6 layouts. Those are
+# built from the sources of the commit that release 1.6 marks (its 1.2 sources and patches), by that commit's own make
+# in a folder of its own, and must equal the released DEFs. The commit must be in the clone's history.
+FP2_START_COMMIT := 50486fff209b3dcba8283847f61338d3be50bad6
+FP2_START = $(BUILD)/start-1.6
+FP2_START_TREE = $(FP2_START)/tree
+FP2_START_RELEASED := flow/start-1.6.sha256
+
+.PHONY: fp2-start fp2-start-identical
+fp2-start:
+	@mkdir -p $(FP2_START_TREE)
+	@if [ "$$(cat $(FP2_START)/commit 2>/dev/null)" != $(FP2_START_COMMIT) ]; then \
+	  git archive $(FP2_START_COMMIT) | tar -x -C $(FP2_START_TREE) && echo $(FP2_START_COMMIT) > $(FP2_START)/commit; \
+	fi
+	+env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FP2_START_TREE) BUILD=build fp2
+
+fp2-start-identical:
+	@$(MAKE) --no-print-directory bases-identical SPARE_BASES=$(FP2_START_RELEASED) BUILD=$(FP2_START_TREE)/build
 
 # FLOORPLAN CHECK
 # The placed fp2 bank through the bank's floorplan and scan check, for CI.

@@ -1,8 +1,8 @@
 include = "signoff/bct_bank_fp2.limits.toml"
-design = "eco/bank_design.json"
+design = "designs/bct_bank.json"
 
-# Release 1.6: the bank laid out again from the patched sources of release 1.5 in the second floorplan, with its
-# spares. Its netlist is compared with the synthesis of the same sources.
+# The bank laid out from the tree's sources in the second floorplan, with its spares. Its netlist is compared with
+# the synthesis of the same sources.
 [files]
 synth = "build/bct_bank_fp2/synth.v"
 def = "build/bct_bank_fp2_spare/6_final.def"
@@ -104,10 +104,10 @@ module = "bct_bank_mshr_stage"
 text = ["victim = take_freed ? last_way", "victim_none = take_freed ? 1'b0"]
 reason = "a freed way is taken over only when every way of the set looked filling, which needs nine MSHR entries"
 
-# SECOND FLOORPLAN
-# The bank is wider, so its outline, its east pins and every cell change. Its ports and their order on each edge stay
-# those of the 1.5.1 bank, which the top and the neighbours' pin orders read.
+# FROZEN START
+# The mended RTL is laid out again in the same floorplan, so every cell changes, while the ports, pins, pin order and
+# outline stay those of the release 1.6 bank, which the top and the neighbours' pin orders read.
 [frozen]
-start = "build/bct_bank_metal/6_final.def"
-keep = ["ports", "pin_order"]
-reason = "release 1.6 lays the 1.5.1 function out again in the second floorplan: the bank's width and the x of its east pins change, its ports and pin order do not"
+start = "build/start-1.6/tree/build/bct_bank_fp2_spare/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.7 mends three faults of the RTL in a new layout of both levels in the second floorplan; the bank's ports, pins, pin order and outline stay those of release 1.6"

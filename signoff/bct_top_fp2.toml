@@ -1,8 +1,7 @@
 include = "signoff/bct_top.limits.toml"
-design = "eco/top_design.json"
+design = "design.json"
 
-# Release 1.6: the top laid out again from the patched sources of release 1.5 in the second floorplan, with its
-# spares, holding the wider bank of the same release.
+# The top laid out from the tree's sources in the second floorplan, with its spares, holding the fp2 bank.
 [files]
 synth = "build/bct_top_fp2/synth.v"
 def = "build/bct_top_fp2_spare/6_final.def"
@@ -10,11 +9,11 @@ gds = "build/bct_top_fp2_spare/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["build/stall/src/constraints/bct_top.func.sdc"]
+sdc = ["constraints/bct_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/stall/src/constraints/bct_top.shift.sdc"]
+sdc = ["constraints/bct_top.shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"
@@ -144,10 +143,10 @@ from = ["scan_lockup_*"]
 to = ["scan_out"]
 reason = "scan chain 16 ends on the ring_clk flops and a lockup latch, and its scan output carries data only in shift, where both clocks come from the tester"
 
-# SECOND FLOORPLAN
-# The die, the top's ports and every top pin stay where the 1.5.1 top has them. The banks, the strips and every cell
-# inside them are laid out again.
+# FROZEN START
+# The die, the top's ports and every top pin stay where the release 1.6 top has them. The banks, the strips and every
+# cell inside them are laid out again.
 [frozen]
-start = "build/bct_top_metal/6_final.def"
+start = "build/start-1.6/tree/build/bct_top_fp2_spare/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.6 lays the 1.5.1 function out again in the second floorplan, with the die and the top's pins of the 1.5.1 top and a wider bank"
+reason = "release 1.7 mends three faults of the RTL in a new layout of both levels in the second floorplan, with the die and the top's pins of release 1.6"

@@ -99,16 +99,18 @@ spare_downstream = set -o pipefail; { $(spare_header) && $(3) \
 	$(MAKE) --no-print-directory $(1) $(addprefix --assume-old=,$(SPARE_LAYOUTS)) $(SPARE_DOWNSTREAM) $(2); } 2>&1 \
 	| tee $(if $(spare_dry_run),/dev/null,$(SPARE_LOGS)/$@.log)
 
-.PHONY: spare-flat-timing spare-budgets spare-own-checks spare-clock-groups spare-views spare-check-views-sdc \
+.PHONY: spare-flat-timing spare-flat-timing-bad spare-budgets spare-own-checks spare-clock-groups spare-views spare-check-views-sdc \
 	spare-model-vs-flat spare-inputs-bad
 
 # FOUR-STATE RESET
 # The ECO's reset bench, patched into a copy of the 1.4 runs' own, which is replaced only when its content changes.
+# Where SPARE_RESET_X_PATCH is empty, the copy is the tree's bench as it stands.
 SPARE_RESET_X_BENCH = $(SPARE_DIR)/tests/reset_x_tb.v
+SPARE_RESET_X_PATCH = $(ECO_RESET_X_PATCH)
 
-$(SPARE_RESET_X_BENCH): tests/checks/reset_x_tb.v $(ECO_RESET_X_PATCH) FORCE
+$(SPARE_RESET_X_BENCH): tests/checks/reset_x_tb.v $(SPARE_RESET_X_PATCH) FORCE
 	@mkdir -p $(@D)
-	@cp tests/checks/reset_x_tb.v $@.next && patch -s $@.next < $(ECO_RESET_X_PATCH)
+	@cp tests/checks/reset_x_tb.v $@.next && { [ -z "$(SPARE_RESET_X_PATCH)" ] || patch -s $@.next < $(SPARE_RESET_X_PATCH); }
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
 # TIMING, BUDGETS AND OWN CHECKS
@@ -116,6 +118,11 @@ spare-flat-timing: $(SPARE_BANK_VIEW_FILES)
 	@mkdir -p $(SPARE_LOGS)
 	@$(call spare_sources,$(SPARE_SRC))
 	@+$(call spare_downstream,top-flat-timing)
+
+spare-flat-timing-bad: $(SPARE_BANK_VIEW_FILES)
+	@mkdir -p $(SPARE_LOGS)
+	@$(call spare_sources,$(SPARE_SRC))
+	@+$(call spare_downstream,top-flat-timing-bad)
 
 spare-budgets: $(SPARE_BANK_VIEW_FILES)
 	@mkdir -p $(SPARE_LOGS)
