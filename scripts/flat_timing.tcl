@@ -79,6 +79,25 @@ report_checks -path_delay min -group_path_count 10 -format end >> $::env(REPORT)
 report_checks -path_delay min -group_path_count 3 >> $::env(REPORT)
 report_clock_skew >> $::env(REPORT)
 
+# PATHS FROM THE PARTITION MEMORIES
+# The worst path launched by any memory of the partition, for each check, so that the memories' derate shows.
+set filter [join [lmap macro $::env(PARTITION_MACROS) { string cat "ref_name == " $macro }] " || "]
+set memory_clocks {}
+foreach cell [get_cells -hierarchical -filter $filter *] {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "clk"} { lappend memory_clocks $pin }
+    }
+}
+set channel [open $::env(REPORT) a]
+puts $channel "\npaths from [llength $memory_clocks] partition memories"
+foreach delay [expr {$corner eq "SS" ? {max min} : {min}}] {
+    foreach end [find_timing_paths -path_delay $delay -from $memory_clocks -group_path_count 1 -endpoint_path_count 1] {
+        puts $channel [format "%s worst_ps %.1f %s to %s" [expr {$delay eq "max" ? "setup" : "hold"}] \
+            [sta::time_sta_ui [$end slack]] [get_full_name [[[$end path] start_path] pin]] [get_full_name [$end pin]]]
+    }
+}
+close $channel
+
 # PATHS BY CLASS
 # Each class is its own search from the startpoints of one side to the endpoints of the other, so the worst path of a
 # class is found even where a path of another class is worse at the same endpoint. A class counts the endpoints that
