@@ -96,6 +96,7 @@ module bct_bank #(
   wire [7:0]  last_set;
   wire [2:0]  last_way;
   wire [45:0] last_word;
+  wire        last_allocate;
   wire        exclude_valid;
   wire [2:0]  exclude_way;
 
@@ -227,6 +228,7 @@ module bct_bank #(
     .last_set           (last_set),
     .last_way           (last_way),
     .last_word          (last_word),
+    .last_allocate      (last_allocate),
     .exclude_valid      (exclude_valid),
     .exclude_set        (stage_data[42:35]),
     .exclude_way        (exclude_way),
@@ -313,6 +315,7 @@ module bct_bank #(
     .last_set             (last_set),
     .last_way             (last_way),
     .last_word            (last_word),
+    .last_allocate        (last_allocate),
     .exclude_valid        (exclude_valid),
     .exclude_way          (exclude_way),
     .plru_update          (plru_update),

@@ -50,6 +50,7 @@ module bct_bank_mshr_stage (
   output reg  [7:0]  last_set,
   output reg  [2:0]  last_way,
   output reg  [45:0] last_word,
+  output reg         last_allocate,    // that tag write was a read allocation or a write-allocate
   output wire        exclude_valid,
   output wire [2:0]  exclude_way,
 
@@ -103,7 +104,6 @@ module bct_bank_mshr_stage (
 
   // PREVIOUS CYCLE'S TAG WRITE
   // The compare stage could not see the tag write made here one cycle ago, so it is applied now.
-  reg last_allocate;
   reg last_free;
 
   wire       last_here = last_push & (last_set == set);

@@ -22,6 +22,7 @@ module bct_bank_tag_pipe (
   input  wire [7:0]   last_set,
   input  wire [2:0]   last_way,
   input  wire [45:0]  last_word,
+  input  wire         last_allocate,   // that tag write allocated its way
 
   input  wire         exclude_valid,   // way that the MSHR stage may allocate in this cycle
   input  wire [7:0]   exclude_set,
@@ -94,11 +95,42 @@ module bct_bank_tag_pipe (
 
   assign forward_set = read_data[42:35];
 
+  // ALLOCATION WINDOW
+  // The tree read by a lookup lacks the marks of the lookups that entered the bank one to four cycles before it, so a
+  // way that one of them allocated is kept from its victim choice. The MSHR stage handles the lookup one cycle ahead.
+  // The sets of the others are compared here, a cycle before the compare. The allocations of the lookups three and
+  // four cycles ahead are known now, and that of the lookup two cycles ahead, now at the MSHR stage, is added at the
+  // compare.
+  reg       older_allocate;    // allocation made one cycle before last_allocate's
+  reg [7:0] older_set;
+  reg [2:0] older_way;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      older_allocate <= 1'b0;
+    end else begin
+      older_allocate <= last_allocate;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (last_allocate) begin
+      older_set <= last_set;
+      older_way <= last_way;
+    end
+  end
+
+  wire [7:0] read_recent = ((last_allocate && (last_set == forward_set)) ? (8'd1 << last_way) : 8'd0)
+                         | ((older_allocate && (older_set == forward_set)) ? (8'd1 << older_way) : 8'd0);
+  wire       read_ahead_here = (exclude_set == forward_set);
+
   // READ REGISTER
   // Queue entries still waiting when the macros were read replace the read word.
   reg          compare_valid;
   reg  [89:0]  compare_data;
   reg  [367:0] compare_words;
+  reg  [7:0]   compare_recent;       // ways allocated three and four cycles ahead
+  reg          compare_ahead_here;   // lookup two cycles ahead in the same set
   integer way;
 
   always @(posedge clk) begin
@@ -112,6 +144,8 @@ module bct_bank_tag_pipe (
   always @(posedge clk) begin
     if (read_valid) begin
       compare_data <= read_data;
+      compare_recent <= read_recent;
+      compare_ahead_here <= read_ahead_here;
       for (way = 0; way < 8; way = way + 1) begin
         compare_words[way*46 +: 46] <= forward_hit[way] ? forward_word[way*46 +: 46]
                                                         : read_words[way*64 +: 46];
@@ -125,6 +159,7 @@ module bct_bank_tag_pipe (
   wire [7:0]  lookup_set = compare_data[42:35];
   wire        last_here = last_push & (last_set == lookup_set);
   wire        last_match = (last_word[36:0] == lookup_tag) & ((last_word[44:37] != 8'd0) | last_word[45]);
+  wire [7:0]  recent = compare_recent | ((compare_ahead_here && last_allocate) ? (8'd1 << last_way) : 8'd0);
 
   reg [7:0]  hit;
   reg [7:0]  usable;
@@ -144,8 +179,8 @@ module bct_bank_tag_pipe (
       end else begin
         hit[way] = (word[36:0] == lookup_tag) & ((word[44:37] != 8'd0) | word[45]);
       end
-      usable[way] = ~word[45];
-      empty[way] = (word[44:37] == 8'd0) & ~word[45];
+      usable[way] = ~word[45] & ~recent[way];
+      empty[way] = (word[44:37] == 8'd0) & ~word[45] & ~recent[way];
       if (hit[way]) begin
         hit_way = way[2:0];
         hit_sectors = word[44:37];
