@@ -124,6 +124,8 @@ module bct_bank_smoke_tb #(
   int          match_count;
 
   logic [22:0] slot_owner [int];
+  logic [11:0] allocations[$];         // {allocated, set, way} of the last four MSHR stage cycles
+  int          freed_taken = 0;
   logic [22:0] entry_address [int];
 
   task automatic check_descriptor_slot(input logic [77:0] d);
@@ -159,6 +161,7 @@ module bct_bank_smoke_tb #(
     miss_pending = 0;
     hit_outstanding = 0;
     unaccepted_writes.delete();
+    allocations.delete();
     fill_valid = 1'b0;
     fill_taken = 1'b0;
     miss_done_valid = 1'b0;
@@ -188,6 +191,21 @@ module bct_bank_smoke_tb #(
       if (u_dut.stage_valid && u_dut.stage_data[0] && u_dut.match_hit
           && !(u_dut.u_mshr_stage.hit && u_dut.u_mshr_stage.hit_way == u_dut.match_way))
         fail("tag view disagrees with the MSHR file for a filling block");
+
+      // No victim is a way allocated by a lookup that entered the bank one to four cycles earlier.
+      if (u_dut.stage_valid && !u_dut.u_mshr_stage.hit
+          && (u_dut.u_mshr_stage.read_allocate || u_dut.u_mshr_stage.write_allocate)) begin
+        foreach (allocations[index]) begin
+          if (allocations[index] == {1'b1, u_dut.stage_data[42:35], u_dut.allocate_way})
+            fail($sformatf("victim way %0d of set %0d was allocated %0d cycles before", u_dut.allocate_way,
+                           u_dut.stage_data[42:35], allocations.size() - index));
+        end
+      end
+      if (u_dut.stage_valid && u_dut.u_mshr_stage.take_freed) freed_taken++;
+      allocations.push_back({u_dut.stage_valid && (u_dut.u_mshr_stage.read_allocate
+                                                   || u_dut.u_mshr_stage.write_allocate),
+                             u_dut.stage_data[42:35], u_dut.allocate_way});
+      if (allocations.size() > 4) void'(allocations.pop_front());
     end
 
     // DESCRIPTORS
@@ -594,6 +612,113 @@ module bct_bank_smoke_tb #(
     end
   endtask
 
+  // WAYS ALLOCATED JUST AHEAD
+  // Eight write-allocates fill ways 0 to 7 of a set and reads in way order point its tree at way 0. A write W of a
+  // new block then takes way 0, and a read miss M follows it by gap cycles. Until W's mark reaches the tree read,
+  // that is for gaps up to four, M must take way 1, the tree's choice with way 0 left out. From gap five on M reads
+  // the marked tree and takes way 4.
+  task automatic case_recent_allocation(input int gap);
+    logic [7:0] set;
+    int         written;
+    set = 8'(140 + gap);
+    for (int index = 0; index < 8; index++) begin
+      send(lookup(10'd14, 37'h9000 + (37'(index) << 10), set, 8'hff, OP_WRITE, 22'(900 + index)));
+      expect_descriptor(KIND_WRITE, 22'(900 + index), set, index, 8'hff, 8'hff, "recent: filling write");
+    end
+    for (int index = 0; index < 8; index++) begin
+      send(lookup(10'd14, 37'h9000 + (37'(index) << 10), set, 8'h01, OP_READ, 22'(910 + index)));
+      expect_descriptor(KIND_HIT, 22'(910 + index), set, index, 8'h01, 8'hff, "recent: marking read");
+    end
+    wait_cycles(5);
+    send(lookup(10'd14, 37'h9000 + (37'd8 << 10), set, 8'hff, OP_WRITE, 22'd920));
+    written = last_handshake;
+    wait_cycles(gap - 1);
+    send(lookup(10'd14, 37'h9000 + (37'd9 << 10), set, 8'hff, OP_READ, 22'd921));
+    check(last_handshake - written == gap, $sformatf("recent: read %0d cycles after the write, expected %0d",
+                                                     last_handshake - written, gap));
+    expect_descriptor(KIND_WRITE, 22'd920, set, 0, 8'hff, 8'hff, "recent: write-allocate");
+    next_read(read);
+    fill(read[59:55], read[54:8], read[7:0]);
+    next_answer(answer);
+    check(answer[15:13] == ((gap < 5) ? 3'd1 : 3'd4),
+          $sformatf("recent: read %0d cycles behind the write took way %0d, expected %0d", gap, answer[15:13],
+                    (gap < 5) ? 1 : 4));
+    done(answer[12:8]);
+    expect_descriptor(KIND_RELEASED, 22'd921, set, -1, 8'hff, 8'hff, "recent: released read");
+  endtask
+
+  // NO USABLE WAY
+  // Four reads hold ways 0 to 3 filling, and four write-allocates back to back take ways 4 to 7. A read miss right
+  // behind them finds every way filling or allocated in the four cycles before it and gets RETRY. A write-allocate
+  // one cycle later reads a tree that holds the first write's mark, so it takes way 4. The busy entries, the writes
+  // in flight and the read need nine MSHR entries.
+  task automatic case_retry_window();
+    logic [89:0] burst[$];
+    logic [59:0] pending[$];
+    for (int index = 0; index < 4; index++) begin
+      send(lookup(10'd15, 37'hA000 + (37'(index) << 10), 8'd150, 8'hff, OP_READ, 22'(930 + index)));
+      next_read(read);
+      pending.push_back(read);
+    end
+    for (int index = 4; index < 8; index++) begin
+      burst.push_back(lookup(10'd15, 37'hA000 + (37'(index) << 10), 8'd150, 8'hff, OP_WRITE, 22'(930 + index)));
+    end
+    burst.push_back(lookup(10'd15, 37'hA000 + (37'd8 << 10), 8'd150, 8'hff, OP_READ, 22'd938));
+    burst.push_back(lookup(10'd15, 37'hA000 + (37'd9 << 10), 8'd150, 8'h0f, OP_WRITE, 22'd939));
+    send_burst(burst);
+    for (int index = 4; index < 8; index++) begin
+      expect_descriptor(KIND_WRITE, 22'(930 + index), 8'd150, index, 8'hff, 8'hff, "window retry: write-allocate");
+    end
+    expect_descriptor(KIND_RETRY, 22'd938, 8'd150, 0, 8'hff, 8'h00, "window retry: read miss");
+    expect_descriptor(KIND_WRITE, 22'd939, 8'd150, 4, 8'h0f, 8'h0f, "window retry: write-allocate after the window");
+    foreach (pending[index]) begin
+      fill(pending[index][59:55], pending[index][54:8], pending[index][7:0]);
+      next_answer(answer);
+      done(answer[12:8]);
+      expect_descriptor(KIND_RELEASED, 22'(930 + index), 8'd150, index, 8'hff, 8'hff, "window retry: released");
+    end
+  endtask
+
+  // FREED WAY TAKEN OVER
+  // Five reads hold ways 0 to 4 filling and three write-allocates back to back take ways 5 to 7. The first read's
+  // miss_done arrives while the writes keep the MSHR stage busy, so its only waiter is released, and its entry freed,
+  // in the idle cycle after them. A write-allocate miss entering the bank in that cycle's compare finds no usable
+  // way and takes the freed way 0. Here too the lookups need nine MSHR entries.
+  task automatic case_freed_way();
+    logic [89:0] burst[$];
+    logic [59:0] pending[$];
+    int          taken_before;
+    taken_before = freed_taken;
+    for (int index = 0; index < 5; index++) begin
+      send(lookup(10'd16, 37'hB000 + (37'(index) << 10), 8'd160, 8'hff, OP_READ, 22'(940 + index)));
+      next_read(read);
+      pending.push_back(read);
+    end
+    fill(pending[0][59:55], pending[0][54:8], pending[0][7:0]);
+    next_answer(answer);
+    for (int index = 5; index < 8; index++) begin
+      burst.push_back(lookup(10'd16, 37'hB000 + (37'(index) << 10), 8'd160, 8'hff, OP_WRITE, 22'(940 + index)));
+    end
+    wait_cycles(5);
+    done_ids.push_back(answer[12:8]);
+    done_due.push_back(cycle + 3);
+    send_burst(burst);
+    wait_cycles(1);
+    send(lookup(10'd16, 37'hB000 + (37'd8 << 10), 8'd160, 8'h0f, OP_WRITE, 22'd948));
+    for (int index = 5; index < 8; index++) begin
+      expect_descriptor(KIND_WRITE, 22'(940 + index), 8'd160, index, 8'hff, 8'hff, "freed way: write-allocate");
+    end
+    expect_descriptor(KIND_RELEASED, 22'd940, 8'd160, 0, 8'hff, 8'hff, "freed way: released");
+    expect_descriptor(KIND_WRITE, 22'd948, 8'd160, 0, 8'h0f, 8'h0f, "freed way: write takes the freed way");
+    check(freed_taken == taken_before + 1, "freed way: the MSHR stage did not take over the freed way");
+    for (int index = 1; index < 5; index++) begin
+      fill(pending[index][59:55], pending[index][54:8], pending[index][7:0]);
+      next_answer(answer);
+      done(answer[12:8]);
+      expect_descriptor(KIND_RELEASED, 22'(940 + index), 8'd160, index, 8'hff, 8'hff, "freed way: released");
+    end
+  endtask
+
   task automatic case_chain();
     chain(1'b0, 3'd0, 12'h006, 32'd0, response);
     check(response[48] && !response[47] && response[31:0] == ENTRIES, "chain: MSHR_SIZE");
@@ -804,6 +929,18 @@ module bct_bank_smoke_tb #(
       case_all_ways_filling();
     end else begin
       $display("case all ways filling: skipped, it needs more than eight MSHR entries");
+    end
+    for (int gap = 1; gap <= 5; gap++) begin
+      $display("case read miss %0d cycles behind a write-allocate of its set", gap);
+      case_recent_allocation(gap);
+    end
+    if (ENTRIES > 8) begin
+      $display("case retry for ways filling or allocated just ahead");
+      case_retry_window();
+      $display("case freed way taken over");
+      case_freed_way();
+    end else begin
+      $display("case retry and freed way: skipped, they need more than eight MSHR entries");
     end
     $display("case configuration chain");
     case_chain();
