@@ -224,6 +224,7 @@ module bct_bank #(
     .forward_hit        (forward_hit),
     .forward_word       (forward_word),
     .plru_tree          (plru_tree),
+    .push_set           (push_set),
     .last_push          (last_push),
     .last_set           (last_set),
     .last_way           (last_way),

@@ -18,6 +18,7 @@ module bct_bank_tag_pipe (
   input  wire [367:0] forward_word,
   input  wire [6:0]   plru_tree,
 
+  input  wire [7:0]   push_set,        // set of the tag write made by the MSHR stage in this cycle
   input  wire         last_push,       // tag write made by the MSHR stage in the previous cycle
   input  wire [7:0]   last_set,
   input  wire [2:0]   last_way,
@@ -97,10 +98,9 @@ module bct_bank_tag_pipe (
 
   // ALLOCATION WINDOW
   // The tree read by a lookup lacks the marks of the lookups that entered the bank one to four cycles before it, so a
-  // way that one of them allocated is kept from its victim choice. The MSHR stage handles the lookup one cycle ahead.
-  // The sets of the others are compared here, a cycle before the compare. The allocations of the lookups three and
-  // four cycles ahead are known now, and that of the lookup two cycles ahead, now at the MSHR stage, is added at the
-  // compare.
+  // way that one of them allocated is kept from its victim choice. The MSHR stage handles the lookup one cycle ahead,
+  // and the compare the one two cycles ahead, whose tag write it lays over the read word. For the lookups three and
+  // four cycles ahead the sets are compared here, a cycle before the compare.
   reg       older_allocate;    // allocation made one cycle before last_allocate's
   reg [7:0] older_set;
   reg [2:0] older_way;
@@ -122,15 +122,14 @@ module bct_bank_tag_pipe (
 
   wire [7:0] read_recent = ((last_allocate && (last_set == forward_set)) ? (8'd1 << last_way) : 8'd0)
                          | ((older_allocate && (older_set == forward_set)) ? (8'd1 << older_way) : 8'd0);
-  wire       read_ahead_here = (exclude_set == forward_set);
 
   // READ REGISTER
   // Queue entries still waiting when the macros were read replace the read word.
   reg          compare_valid;
   reg  [89:0]  compare_data;
   reg  [367:0] compare_words;
-  reg  [7:0]   compare_recent;       // ways allocated three and four cycles ahead
-  reg          compare_ahead_here;   // lookup two cycles ahead in the same set
+  reg  [7:0]   compare_recent;   // ways allocated three and four cycles ahead
+  reg          compare_push_here;   // tag write of the read cycle in the same set
   integer way;
 
   always @(posedge clk) begin
@@ -145,7 +144,7 @@ module bct_bank_tag_pipe (
     if (read_valid) begin
       compare_data <= read_data;
       compare_recent <= read_recent;
-      compare_ahead_here <= read_ahead_here;
+      compare_push_here <= (push_set == forward_set);
       for (way = 0; way < 8; way = way + 1) begin
         compare_words[way*46 +: 46] <= forward_hit[way] ? forward_word[way*46 +: 46]
                                                         : read_words[way*64 +: 46];
@@ -154,17 +153,19 @@ module bct_bank_tag_pipe (
   end
 
   // EIGHT-WAY COMPARE
-  // The tag write of the previous MSHR stage cycle was not yet in the queue at the read.
+  // The tag write of the previous MSHR stage cycle was not yet in the queue at the read. Its set was compared with
+  // the lookup's in the read cycle, which keeps the compare off the path to the victim.
   wire [36:0] lookup_tag = compare_data[89:53];
   wire [7:0]  lookup_set = compare_data[42:35];
-  wire        last_here = last_push & (last_set == lookup_set);
+  wire        last_here = last_push & compare_push_here;
   wire        last_match = (last_word[36:0] == lookup_tag) & ((last_word[44:37] != 8'd0) | last_word[45]);
-  wire [7:0]  recent = compare_recent | ((compare_ahead_here && last_allocate) ? (8'd1 << last_way) : 8'd0);
+  wire        last_taken = last_word[45] | last_allocate;
 
   reg [7:0]  hit;
   reg [7:0]  usable;
   reg [7:0]  empty;
   reg [45:0] word;
+  reg        taken;
   reg [2:0]  hit_way;
   reg [7:0]  hit_sectors;
 
@@ -176,11 +177,13 @@ module bct_bank_tag_pipe (
       if (last_here && (last_way == way[2:0])) begin
         word = last_word;
         hit[way] = last_match;
+        taken = last_taken;
       end else begin
         hit[way] = (word[36:0] == lookup_tag) & ((word[44:37] != 8'd0) | word[45]);
+        taken = word[45];
       end
-      usable[way] = ~word[45] & ~recent[way];
-      empty[way] = (word[44:37] == 8'd0) & ~word[45] & ~recent[way];
+      usable[way] = ~taken & ~compare_recent[way];
+      empty[way] = (word[44:37] == 8'd0) & ~taken & ~compare_recent[way];
       if (hit[way]) begin
         hit_way = way[2:0];
         hit_sectors = word[44:37];
