@@ -55,6 +55,9 @@ MUTATIONS = [
     # bank 901, not a sign-off mutant: a lookup whose victim the lookup ahead took finds no victim
     (901, "rtl/bct_bank_mshr_stage.v", 118, "(take_alternate ? stage_alternate_none",
      "(take_alternate ? ((MUTANT == 901) | stage_alternate_none)"),
+    # bank 902, not a sign-off mutant: an allocation three cycles ahead is kept from the victim choice in every set
+    (902, "rtl/bct_bank_tag_pipe.v", 123, "(last_allocate && (last_set == forward_set))",
+     "(last_allocate && ((MUTANT == 902) || (last_set == forward_set)))"),
 ]
 
 # Lines that differ in the top's patched RTL of release 1.3 (eco/rtl.patch), numbered as in its own sign-off run.
@@ -65,9 +68,10 @@ PATCHED_LINES = {
     93: 116,
 }
 
-# Lines that differ in the bank's RTL of release 1.5 (eco/mshr_stall.patch adds a wire above this one).
+# Lines that differ in the bank's RTL since release 1.5 (eco/mshr_stall.patch adds a wire above this one, and the
+# allocation window of the victim choice one more).
 STALL_LINES = {
-    6: 193,
+    6: 194,
 }
 
 # Copies that only pass the parameter down to a mutable child.
@@ -76,6 +80,7 @@ CHILDREN = {
         ("bct_bank_mshr #(", "bct_bank_mshr_mutable #(\n    .MUTANT       (MUTANT),"),
         ("bct_bank_write_queue #(", "bct_bank_write_queue_mutable #(\n    .MUTANT (MUTANT),"),
         ("bct_bank_mshr_stage u_mshr_stage (", "bct_bank_mshr_stage_mutable #(\n    .MUTANT (MUTANT)\n  ) u_mshr_stage ("),
+        ("bct_bank_tag_pipe u_tag_pipe (", "bct_bank_tag_pipe_mutable #(\n    .MUTANT (MUTANT)\n  ) u_tag_pipe ("),
     ],
 }
 

@@ -24,7 +24,7 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 GENERATED = ["rtl/bct_egress.v", "rtl/bct_bank.v", "rtl/bct_bank_mshr.v", "rtl/bct_bank_mshr_stage.v",
-             "rtl/bct_bank_write_queue.v"]
+             "rtl/bct_bank_write_queue.v", "rtl/bct_bank_tag_pipe.v"]
 
 # CUT RULES
 # For each module that a proof cuts out: the inputs to compare and the condition (on the gold copy's inputs of the
@@ -48,7 +48,7 @@ EGRESS_SOURCES = ["build:bct_egress_mutable.v", "rtl/bct_egress_merge.v", "rtl/b
 
 BANK_SOURCES = ["build:bct_bank_mutable.v", "build:bct_bank_mshr_mutable.v", "build:bct_bank_mshr_stage_mutable.v",
                 "build:bct_bank_write_queue_mutable.v", "rtl/bct_bank_config.v", "rtl/bct_bank_credits.v",
-                "rtl/bct_bank_input.v", "rtl/bct_bank_output.v", "rtl/bct_bank_tag_pipe.v",
+                "rtl/bct_bank_input.v", "rtl/bct_bank_output.v", "build:bct_bank_tag_pipe_mutable.v",
                 "rtl/bct_bank_waiter.v"]
 BANK_CUTS = {"bct_tag_ram": "rtl/bct_tag_ram.v", "bct_waiter_ram": "rtl/bct_waiter_ram.v",
              "bct_bank_plru": "rtl/bct_bank_plru.v"}
@@ -147,7 +147,8 @@ WINDOW_WAYS = tuple(f"u_tag_pipe.g_way?{way}?.u_ram.window" for way in range(8))
 WINDOW_SAME = tuple(f"gold_u_tag_pipe_g_way_{way}__u_ram_window == gold_u_tag_pipe_g_way_0__u_ram_window"
                     for way in range(1, 8))
 STAGE_SIGNALS = ("u_mshr_stage.stage_valid", "u_mshr_stage.set", "u_mshr_stage.is_read", "u_mshr_stage.is_write",
-                 "u_mshr_stage.match_hit", "u_mshr_stage.hit", "u_mshr_stage.around", "u_mshr_stage.victim_none")
+                 "u_mshr_stage.match_hit", "u_mshr_stage.hit", "u_mshr_stage.around", "u_mshr_stage.victim_none",
+                 "u_mshr_stage.stage_victim_none")
 BANK28_SITE = ("!(gold_u_mshr_stage_stage_valid && (gold_u_mshr_stage_set == gold_u_tag_pipe_g_way_0__u_ram_window)"
                " && (gold_u_mshr_stage_is_read || gold_u_mshr_stage_is_write) && gold_u_mshr_stage_match_hit"
                " && !gold_u_mshr_stage_hit && !gold_u_mshr_stage_around && gold_u_mshr_stage_victim_none)")
@@ -224,9 +225,49 @@ BANK28_SIGNALS = (WINDOW_WAYS + STAGE_SIGNALS + QUEUE_SIGNALS
                   + ("u_mshr.busy", "u_mshr.releasing", "u_credits.mshr_count", "u_tag_pipe.sweep_set",
                      "u_tag_pipe.read_data", "u_tag_pipe.compare_data", "u_tag_pipe.compare_words",
                      "u_mshr_stage.last_push", "u_mshr_stage.last_set", "u_mshr_stage.last_way",
-                     "u_mshr_stage.last_word"))
+                     "u_mshr_stage.last_word", "u_mshr_stage.last_allocate", "u_input.stage_data",
+                     "u_tag_pipe.older_allocate", "u_tag_pipe.older_set", "u_tag_pipe.older_way",
+                     "u_tag_pipe.compare_recent", "u_tag_pipe.compare_push_here"))
+PUSH_HERE = ("!gold_u_tag_pipe_compare_valid || !gold_u_mshr_stage_last_push || (gold_u_tag_pipe_compare_push_here"
+             " == (gold_u_mshr_stage_last_set == gold_u_tag_pipe_compare_data[42:35]))")
 BANK28_INVARIANTS = (QUEUE_SUM, QUEUE_CLOSED, QUEUE_PACKED, "!gold_u_write_queue_valid[7]", RELEASING_BUSY, MSHR_SUM,
-                  SWEEP_CLEARED, READ_HELD, COMPARE_HELD)
+                  SWEEP_CLEARED, READ_HELD, COMPARE_HELD, PUSH_HERE)
+
+
+# Room for the allocation window. A way that a lookup of the last four cycles allocated and that shows no mark in the
+# view was write-allocated, or freed since, and either way its lookup's MSHR reservation came back. The lookup that
+# was admitted after it found a free reservation, so such ways of its set never outnumber the free reservations and
+# the lookups admitted behind it. With the marks owned by busy entries, a lookup at the compare then sees at most
+# seven ways of its set taken, or six while a lookup is at the MSHR stage.
+def unmarked(way):
+    return "(" + " || ".join(f"(({way}) == 3'd{index}) && !{window_mark(index)}" for index in range(8)) + ")"
+
+
+def taken(valid, set_bits, way):
+    return f"{{7'd0, ({valid} && ({set_bits} == {WINDOW}) && {unmarked(way)})}}"
+
+
+COUNT = "{2'd0, gold_u_credits_mshr_count}"
+LAST_TAKEN = taken("gold_u_mshr_stage_last_allocate", "gold_u_mshr_stage_last_set", "gold_u_mshr_stage_last_way")
+OLDER_TAKEN = taken("gold_u_tag_pipe_older_allocate", "gold_u_tag_pipe_older_set", "gold_u_tag_pipe_older_way")
+COMPARE_TAKEN = " + ".join(
+    f"{{7'd0, ((gold_u_tag_pipe_compare_recent[{way}] || (gold_u_mshr_stage_last_allocate"
+    f" && (gold_u_mshr_stage_last_set == {WINDOW}) && (gold_u_mshr_stage_last_way == 3'd{way})))"
+    f" && !{window_mark(way)})}}"
+    for way in range(8))
+ROOM_INPUT = (f"!gold_u_input_stage_valid || (gold_u_input_stage_data[42:35] != {WINDOW})"
+              f" || ({LAST_TAKEN} <= {COUNT})")
+ROOM_READ = (f"!gold_u_tag_pipe_read_valid || (gold_u_tag_pipe_read_data[42:35] != {WINDOW})"
+             f" || (({LAST_TAKEN} + {OLDER_TAKEN}) <= ({COUNT} + {{7'd0, gold_u_input_stage_valid}}))")
+ROOM_COMPARE = (f"!gold_u_tag_pipe_compare_valid || (gold_u_tag_pipe_compare_data[42:35] != {WINDOW})"
+                f" || (({COMPARE_TAKEN}) <= ({COUNT} + {{7'd0, gold_u_input_stage_valid}}"
+                f" + {{7'd0, gold_u_tag_pipe_read_valid}}))")
+WINDOW_ROOM = (ROOM_INPUT, ROOM_READ, ROOM_COMPARE)
+
+# No lookup at the window finds its set without a way to take, so neither RETRY for a full set nor the take-over of a
+# freed way is reached.
+FULL_SET = (f"!(gold_u_mshr_stage_stage_valid && (gold_u_mshr_stage_set == {WINDOW})"
+            " && (gold_u_mshr_stage_stage_victim_none || gold_u_mshr_stage_victim_none))")
 
 
 def bank28(name, mutant, asserts, assumptions, depth, engine="smtbmc yices", **options):
@@ -242,14 +283,19 @@ bank28("bank28_invariants_fault", 6, BANK28_INVARIANTS, (), 3, expect="REFUTED")
 for way in range(8):
     bank28(f"bank28_marks{way}", 0, (MARK_OWNED[way],), BANK28_INVARIANTS, 2)
 bank28("bank28_marks_fault", 96, (MARK_OWNED[0],), BANK28_INVARIANTS, 2, expect="REFUTED")
-bank28("bank28_site_kind", 0, (BANK28_SITE,), BANK28_INVARIANTS + MARK_OWNED, 2)
-bank28("bank28_site_kind_fault", 901, (BANK28_SITE,), BANK28_INVARIANTS + MARK_OWNED, 2, expect="REFUTED")
+bank28("bank28_room", 0, WINDOW_ROOM, BANK28_INVARIANTS + MARK_OWNED, 2)
+bank28("bank28_room_fault", 902, WINDOW_ROOM, BANK28_INVARIANTS + MARK_OWNED, 2, expect="REFUTED")
+bank28("bank28_site_kind", 0, (BANK28_SITE,), BANK28_INVARIANTS + MARK_OWNED + WINDOW_ROOM, 2)
+bank28("bank28_site_kind_fault", 901, (BANK28_SITE,), BANK28_INVARIANTS + MARK_OWNED + WINDOW_ROOM, 2,
+       expect="REFUTED")
+bank28("bank28_full_set", 0, (FULL_SET,), BANK28_INVARIANTS + MARK_OWNED + WINDOW_ROOM, 2)
+bank28("bank28_full_set_fault", 901, (FULL_SET,), BANK28_INVARIANTS + MARK_OWNED + WINDOW_ROOM, 2, expect="REFUTED")
 # A read at the window that matches a busy entry reaches the MSHR stage after the sweep, with everything assumed that
 # the site proof assumes, so neither the model nor those assumptions shut out the lookups that the lemma is about
 bank28("bank28_reach_sweep", 0, ("!(gold_u_mshr_stage_stage_valid && (gold_u_mshr_stage_set == " + WINDOW + ")"
                                  " && gold_u_mshr_stage_match_hit && gold_u_mshr_stage_is_read)",),
-       BANK28_INVARIANTS + MARK_OWNED, 0, engine="abc pdr", expect="FAIL")
-bank28("bank28_joint", 0, BANK28_INVARIANTS + MARK_OWNED + (BANK28_SITE,), (), 2, attempt=True)
+       BANK28_INVARIANTS + MARK_OWNED + WINDOW_ROOM, 0, engine="abc pdr", expect="FAIL")
+bank28("bank28_joint", 0, BANK28_INVARIANTS + MARK_OWNED + WINDOW_ROOM + (BANK28_SITE,), (), 2, attempt=True)
 proof("top5", "egress_env", 5, EGRESS_SOURCES, {"bct_fifo_ram": "rtl/bct_fifo_ram.v"}, SCORR_PDR, 0)
 proof("top5_fault", "egress_env", 93, EGRESS_SOURCES, {"bct_fifo_ram": "rtl/bct_fifo_ram.v"}, SCORR_PDR, 0,
       expect="FAIL")
