@@ -76,8 +76,8 @@ Kind   Name      Meaning
 0      HIT       read whose sectors are all valid in the slot; read them from the slot
 1      WRITE     write answered at once; write the sectors to the slot and to the remote volume
 2      RELEASED  read that waited for a fill; the fill answer for the slot was accepted before it
-3      RETRY     not served (all eight ways of the set filling, or a write to a block whose fill answer
-                 is not yet accepted); offer the lookup again
+3      RETRY     not served (no way of the set free to take, or a write to a block whose fill answer is
+                 not yet accepted); offer the lookup again
 4      BYPASS    no slot (volume disabled, or write miss on a write-around volume); use the remote volume
 5      ERROR     reserved opcode; nothing was changed
 =====  ========  ====================================================================================
@@ -328,9 +328,10 @@ write, volume disabled                      as on a write-around volume (WRITE i
                                             volume is disabled
 reserved opcode                             ERROR, nothing changes
 read, block valid with all its sectors      HIT; the set's pseudo-LRU marks the way
-read, block absent                          a victim way is taken (invalid first, else pseudo-LRU among ways that
-                                            are not filling), an MSHR entry is allocated, a READ for all 8 sectors
-                                            is sent, and the read waits as the first waiter; RELEASED later
+read, block absent                          a victim way is taken (invalid first, else pseudo-LRU, among ways that
+                                            are neither filling nor just allocated), an MSHR entry is allocated, a
+                                            READ for all 8 sectors is sent, and the read waits as the first
+                                            waiter; RELEASED later
 read, block present, some sectors missing   an MSHR entry is allocated to fetch every sector that is not valid; the
                                             read waits; RELEASED later
 read, block filling, answer not yet formed  the read is appended to the block's waiter list; RELEASED later
@@ -343,12 +344,14 @@ write, answer accepted, list releasing      WRITE at once (the copy was accepted
 write, block absent, write-allocate         a victim way is taken and the block is valid with the written sectors
                                             only; WRITE at once; no READ is sent
 write, block absent, write-around           BYPASS
-any allocation, all 8 ways filling          RETRY
+any allocation, no way free to take         RETRY (every way filling or just allocated)
 ==========================================  ======================================================================
 
 A way counts as filling from its allocation until its MSHR entry is free, that is until the fill answer was accepted
 and every waiter was released. A filling way is never a victim, so a slot is never given to another block while a copy
-or a released read for its old block can still be waiting. A HIT for the old block can still wait on ``hit_*`` when
+or a released read for its old block can still be waiting. Nor is a way allocated by a lookup that entered the bank
+up to four cycles before, because the set's pseudo-LRU does not yet show that allocation (*Strathspey-BCT
+specification*, section Pseudo-LRU and victims). A HIT for the old block can still wait on ``hit_*`` when
 its way is evicted; it is accepted before the new block's copy by the rule below. A bank sends a FILL_ANSWER only when
 every descriptor that it sent before has been accepted on ``hit_*`` (all its hit credits are back), and releases
 waiters only after ``miss_done`` for that entry. While a formed fill answer waits for its hit credits, the bank admits

@@ -728,21 +728,34 @@ that fills it, and an evicted block's older descriptors are accepted before the 
 Retry
 ~~~~~
 
-A lookup gets RETRY when it must allocate and all eight ways of its set are filling, or when it is a write to a block
-whose fill answer is formed but not yet accepted. A RETRY changes nothing in the bank.
+A lookup that needs a victim (a read miss, or a write miss on a write-allocate volume) gets RETRY when every way of
+its set is filling or was allocated by one of the older lookups that are at t+7 to t+10 when its victim is chosen
+(see `Pseudo-LRU and victims`_). When the tag write of the cycle before its MSHR stage freed a way of its set, it
+takes that way instead. A write to a block whose fill answer is formed but not yet accepted also gets RETRY. A RETRY
+changes nothing in the bank.
 
-With ``MSHR_ENTRIES`` at 8, eight filling ways of one set hold every entry of the bank, and admission stalls before a
-ninth lookup can reach the set. The RETRY for a set with all eight ways filling is therefore unreachable in this
-configuration, and so is the MSHR stage's take-over of a way freed in the previous cycle. The logic stays, because it
-is needed at nine entries or more.
+Each filling way holds an MSHR entry. A way allocated by one of those older lookups may hold none (a write-allocate),
+but that lookup was between the bank input register and the MSHR stage when the lookup was admitted, and it held a
+reservation then. A set with no way to take therefore needs eight entries beside the one that the lookup holds. With
+``MSHR_ENTRIES`` at 8 admission stalls first, so this RETRY is unreachable in this configuration, and so is the MSHR
+stage's take-over of a freed way. The logic stays, because it is needed at nine entries or more.
 
 Pseudo-LRU and victims
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each set has a 7-bit pseudo-LRU tree in flops (1,792 flops a bank), clock-gated per set. A HIT and an allocation
-mark their way. The victim is the lowest invalid way if there is one. Otherwise the tree is walked from the root, and
-at each node the side that the bit points to is taken unless all ways on that side are filling. The victim is chosen
-at t+6 with the ways allocated by the older lookups at t+7 and t+8 counted as filling.
+Each set has a 7-bit pseudo-LRU tree in flops (1,792 flops a bank), clock-gated per set. A HIT, a read allocation and
+a write-allocate mark their way, and no other lookup changes the tree. The victim is the lowest invalid way if there
+is one. Otherwise the tree is walked from the root, and at each node the side that the bit points to is taken unless
+all ways on that side are filling.
+
+A lookup marks the tree at t+8, and the tree is read in two cycles from the bank input register. A mark is seen by the
+victim choice of lookups that enter the bank five or more cycles after the marking lookup. The victim is chosen at t+6
+with the ways allocated by the older lookups at t+7 to t+10 counted as filling, so no lookup takes a way whose
+allocation its tree does not yet show. The way of the lookup at t+8 is that of the tag write which the compare stage
+lays over the read word, and a flag registered with that write marks an allocation as filling there. The sets of that
+write and of the lookups at t+9 and t+10 are compared with the lookup's own a cycle early and registered with the read
+data at t+5, so the first-choice victim needs no set compare in the compare stage. When the lookup at t+7 allocated
+the chosen way, the MSHR stage takes the second-choice victim (see `Write queue and forwarding`_).
 
 Sweep
 ~~~~~
@@ -1514,7 +1527,7 @@ out to reach the estimate. At 8 entries:
 
 * the backend holds up to 32 READs outstanding (four times ``MSHR_ENTRIES``),
 * eight lists with their first reads and empty tails take 16 of the 64 waiter entries,
-* the RETRY for a set with all eight ways filling cannot be reached, because admission stalls first (see `Retry`_).
+* the RETRY for a set with no way to take cannot be reached, because admission stalls first (see `Retry`_).
 
 The routed bank at 8 entries has 27,202 placed cells (bank sign-off run, commit ``1090f49``).
 

@@ -819,8 +819,9 @@ bank       100% (100%)     100% (100%)       28 of 30 (26)       19 of 20 (19)
 =========  ==============  ================  ==================  =======================
 
 Three coverage exclusions stand in the sign-off configurations, each with its reason. The first two are the
-arms of the MSHR stage that take over a way freed in the cycle before, when every way of the set looked filling.
-That needs eight filling ways beside the entry that the lookup holds, so nine MSHR entries, and
+arms of the MSHR stage that take over a way freed in the cycle before, when no way of the set could be taken. That
+needs eight ways that are filling or were allocated by one of the four lookups ahead, each holding an MSHR entry or,
+when the lookup was admitted, a reservation, beside the entry that the lookup holds, so nine MSHR entries, and
 ``MSHR_ENTRIES`` is 8. The third is a configuration frame that comes back without done, which cannot happen because
 the ring side answers requests for station 0 and for stations above 6 itself. An exclusion takes the whole line, so
 the arms of those lines that are reached are left out as well.
@@ -908,7 +909,7 @@ The cases and the reasons why the others cannot be reached:
 * **FLUSH flag and FIFO read (top 5 and 99).** The FLUSH is the first backend message after every core reset and
   the egress FIFO is empty until it leaves, so a FLUSH flag set by any message and a FIFO read while the FLUSH is
   pending change nothing at the ports.
-* **Write RETRY (bank 28).** A write RETRY for a set whose ways are all filling needs nine MSHR entries.
+* **Write RETRY (bank 28).** A write RETRY for a set with no way to take needs nine MSHR entries.
 
 With the new runs four mutants of the top survive (5, 9, 97 and 99) and three of the bank (18, 28 and 107). None of
 them can change the ports by the reasons above, so none has a test that kills it. Top 9 and 97 are proved equivalent
@@ -975,8 +976,8 @@ inputs, and asserts in every step that all outputs are equal and that every inst
 the same inputs wherever they take effect. A lemma holds one copy of the RTL and one assertion. Every register
 starts at zero, as in the sign-off's own proof. The target fails unless each proof ends as listed, and each setup
 is also run once on a fault that the testbench catches and must be refuted there (under k-induction a failed
-induction step counts, since the fault needs a long prefix). The site proof of bank 28 uses a fault written for it
-instead (fault 901), which was not run on the testbench.
+induction step counts, since the fault needs a long prefix). The site and room proofs of bank 28 use faults written
+for them instead (faults 901 and 902), which were not run on the testbench.
 
 What was cut out, and why it keeps the proofs sound:
 
@@ -1218,35 +1219,45 @@ The results per mutant:
   their filling marks in the macros, and only the sweep clears them.
 
   A way's filling mark is bit 45 of its tag word. The view of a way at the window is its newest valid word in the tag
-  write queue, or the macro's word when the queue holds none. The proof is an induction over one step in three
+  write queue, or the macro's word when the queue holds none. The proof is an induction over one step in four
   layers, and each layer assumes only what an earlier one proves:
 
-  * ``bank28_invariants`` proves nine invariants together. Four are those of ``bank_queue_last``. A releasing MSHR
+  * ``bank28_invariants`` proves ten invariants together. Four are those of ``bank_queue_last``. A releasing MSHR
     entry is busy. The busy entries, the free MSHR reservations (``mshr_count``) and the lookups in the input
     register and the three pipeline registers add up to eight. Once the sweep has passed the window, no mark is left
     there. A lookup at the window in the read register still has the macro's word, and one in the compare register,
-    with the last tag write of the MSHR stage laid over it, holds the view of every way.
+    with the last tag write of the MSHR stage laid over it, holds the view of every way. The compare register's flag
+    for that write's set, taken in the read cycle, is right.
   * ``bank28_marks0`` to ``bank28_marks7`` prove, one way each, that after the sweep every mark in the view belongs
     to a busy MSHR entry of the window's set and that way. A mark is written only with the allocation of its entry,
     and an entry is freed only by its last release, whose tag write replaces the mark, or by a reset, after which
     the sweep clears the window. Each way's assertion is inductive on its
     own, and the eight in one run did not finish in 600 s while the setups were written.
+  * ``bank28_room`` proves that the victim choice's allocation window leaves room. A way of the window's set that a
+    lookup allocated in the four cycles before another lookup, and that shows no mark in the view, was
+    write-allocated or has been freed since, so the allocating lookup's MSHR reservation came back. The later lookup
+    was admitted with a free reservation, so in its input, read and compare registers such ways never outnumber the
+    free reservations and the lookups admitted behind it.
   * ``bank28_site_kind`` proves the site lemma. A lookup finds no victim at the MSHR stage only if its compare saw
-    eight marks, or seven marks and the way that the lookup ahead took. Eight marks need eight busy entries and seven
-    need seven, while the lookup and the one ahead hold a reservation each, so nine would be out.
+    every way marked or allocated in the window, or all ways but the one that the lookup ahead took. Each mark needs
+    a busy entry and each other way a free reservation or a lookup behind, while the lookup and the one ahead hold a
+    reservation each, so nine would be out.
 
-  Each layer must refute a fault, and each fault fails the induction step. Bank 6, which the testbench catches,
-  breaks the queue count in ``bank28_invariants_fault``. Bank 96, also caught, lets a push overwrite a queued word in
-  ``bank28_marks_fault`` (way 0), so the view loses that word. Fault 901 was written for
-  ``bank28_site_kind_fault`` and is not a sign-off mutant, and it was not run on the testbench. It lets a lookup
-  whose victim the lookup ahead took find no victim. A failed induction step shows that the assertion can fail in
-  the setup, not that a run from reset reaches it. ``bank28_reach_sweep`` shows that neither the model with the sweep
-  kept nor the assumptions of the site proof shut out the lookups that the lemma is about: a read at the window that
-  matches a busy entry is at the MSHR stage at step 263.
+  Each layer must refute a fault, and each fault fails the induction step. Bank 6, which the testbench catches, breaks
+  the queue count in ``bank28_invariants_fault``. Bank 96, also caught, lets a push overwrite a queued word in
+  ``bank28_marks_fault`` (way 0), so the view loses that word. Fault 901 was written for ``bank28_site_kind_fault``
+  and is not a sign-off mutant, and it was not run on the testbench. It lets a lookup whose victim the lookup ahead
+  took find no victim. Fault 902, written for ``bank28_room_fault`` in the same way, keeps an allocation three cycles
+  ahead from the victim choice in every set, so a read allocation of another set takes a way of the window's set
+  without a reservation coming back. A failed induction step shows that the assertion can fail in the setup, not that
+  a run from reset reaches it. ``bank28_reach_sweep`` shows that neither the model with the sweep kept nor the
+  assumptions of the site proof shut out the lookups that the lemma is about: a read at the window that matches a busy
+  entry is at the MSHR stage at step 263.
 
   The coverage exclusion in the bank's sign-off settings needs a lookup whose compare saw every way of its set
-  filling. That follows from the same invariants by the same count, but it is not an assertion of its own, so the
-  exclusion still rests on the argument.
+  filling or allocated in the window. ``bank28_full_set`` asserts that no lookup at the window finds no way to take,
+  at the compare or at the MSHR stage, with the same assumptions as the site proof, so neither the RETRY for a full
+  set nor the take-over of a freed way is reached at eight MSHR entries. Its fault is 901 as well.
 
 Release 1.3 bench
 -----------------
