@@ -96,6 +96,7 @@ module bct_bank #(
   wire [7:0]  last_set;
   wire [2:0]  last_way;
   wire [45:0] last_word;
+  wire        last_allocate;
   wire        exclude_valid;
   wire [2:0]  exclude_way;
 
@@ -223,10 +224,12 @@ module bct_bank #(
     .forward_hit        (forward_hit),
     .forward_word       (forward_word),
     .plru_tree          (plru_tree),
+    .push_set           (push_set),
     .last_push          (last_push),
     .last_set           (last_set),
     .last_way           (last_way),
     .last_word          (last_word),
+    .last_allocate      (last_allocate),
     .exclude_valid      (exclude_valid),
     .exclude_set        (stage_data[42:35]),
     .exclude_way        (exclude_way),
@@ -313,6 +316,7 @@ module bct_bank #(
     .last_set             (last_set),
     .last_way             (last_way),
     .last_word            (last_word),
+    .last_allocate        (last_allocate),
     .exclude_valid        (exclude_valid),
     .exclude_way          (exclude_way),
     .plru_update          (plru_update),
