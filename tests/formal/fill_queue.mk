@@ -4,7 +4,7 @@
 # where it must fail on a stored entry.
 FILL_QUEUE_DIR     ?= $(BUILD)/formal/fill_queue
 FILL_QUEUE_RTL     ?= rtl
-FILL_QUEUE_CUTS    ?=
+FILL_QUEUE_CUTS    ?= w:u_top.flush_tag
 FILL_QUEUE_SBY     := tests/formal/fill_queue/fill_queue.sby
 FILL_QUEUE_TIMEOUT ?= 900
 FILL_QUEUE_TASKS   := proof:PASS pdr:PASS reach:PASS late:FAIL

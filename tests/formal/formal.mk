@@ -7,9 +7,10 @@ FORMAL_PROOFS ?=
 
 .PHONY: formal formal-attempts
 
+# The tree's sources hold the flush tag of release 1.3 and the bank's stall flag of release 1.5.
 formal:
-	python3 tests/formal/proofs.py --build $(FORMAL_DIR) $(FORMAL_PROOFS)
+	python3 tests/formal/proofs.py --build $(FORMAL_DIR) --patched --stall $(FORMAL_PROOFS)
 
 # Setups that did not finish inside their time limit; they stay runnable by name and are expected to fail.
 formal-attempts:
-	python3 tests/formal/proofs.py --build $(FORMAL_DIR)/attempts --attempts
+	python3 tests/formal/proofs.py --build $(FORMAL_DIR)/attempts --patched --stall --attempts
