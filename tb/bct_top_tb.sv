@@ -781,7 +781,9 @@ module bct_top_tb;
 
     // A READ leaves only after every write descriptor of its bank sent before the allocation was
     // accepted. Writes of the bank accepted before the first reader are marked, and fail if they
-    // still end as WRITE or BYPASS. One that ends as RETRY carried no write.
+    // still end as WRITE or BYPASS. One that ends as RETRY carried no write. Writes of the block
+    // itself are marked in whichever bank they were hashed to, because a salt change can move the
+    // block to another bank while its write descriptor waits.
     if (have_reader) begin
       int unsigned first_reader;
       first_reader = '1;
@@ -791,7 +793,7 @@ module bct_top_tb;
           first_reader = inflight[tag].sequence_number;
       end
       foreach (inflight[tag]) begin
-        if (inflight[tag].opcode == 3'd1 && inflight[tag].index[9:8] == index[9:8] &&
+        if (inflight[tag].opcode == 3'd1 && (inflight[tag].index[9:8] == index[9:8] || inflight[tag].address == address) &&
             inflight[tag].sequence_number < first_reader && !inflight[tag].overtaken) begin
           lookup_t older;
           older = inflight[tag];
