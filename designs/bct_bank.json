@@ -60,13 +60,13 @@
    "+test=mixed +seed=1",
    "+test=mixed +seed=2",
    "+test=review,flush_reset:1",
-   "+test=full,waiter_edges,write_queue_depth",
+   "+test=full,waiter_edges,write_queue_depth,victim_window",
    "+test=backpressure,queue_full,flush_reset:2",
    "+test=review2,flush_reset:3",
    "+test=reset_core,flush_reset:4",
-   "+test=reset_ring,volume_disable",
+   "+test=reset_ring,volume_disable,salt_change",
    "+test=reset_both,reset_release,ring_trip",
-   "+test=ring,mshr_stall"
+   "+test=ring,mshr_stall,lookups_count"
   ],
   "timescale": "1ns/1ps"
  },

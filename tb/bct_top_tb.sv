@@ -5000,6 +5000,292 @@ module bct_top_tb;
     check_counters("after both resets together");
   endtask
 
+  // SALT CHANGE WITH A WRITE DESCRIPTOR WAITING
+  // Volume 90 was never enabled, so its salt may change. The salt write moves block X from bank 0 to bank 1
+  // while X's BYPASS write waits on hit_*, and a read of X then misses in bank 1. The block may refuse the salt
+  // write, hold its answer until the write descriptor has left, or hold the READ, so the scenario follows
+  // whichever it does. If the answer does not come, hit_ready rises and the answer must follow.
+  localparam int unsigned SALT_ANSWER_CYCLES = 400;
+  localparam int unsigned SALT_FILL_CYCLES = 300;
+
+  bit          salt_ring_done = 1'b0;
+  int          salt_ring_status = 0;
+  logic [31:0] salt_ring_value = '0;
+
+  task automatic run_salt_change();
+    logic [36:0] block;
+    logic [31:0] entry;
+    int unsigned write_label;
+    int unsigned read_label;
+    int unsigned label;
+    int unsigned answers_before;
+    int unsigned waited;
+    bit          held;
+
+    // BYPASS WAITING ON HIT_*
+    block = block_at(90, 0, 77);
+    if (block[9:0] != 10'h04D) fail("salt change: block X is not in bank 0 set 77 under salt 0 (bench fault)");
+    hit_force_low = 1'b1;
+    write_label = offer(90, block, 8'hFF, 3'd1);
+    waited = 0;
+    while (hit_valid !== 1'b1 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (hit_valid !== 1'b1) fail("salt change: the descriptor of the write of X never stood on hit_*");
+
+    // SALT WRITE
+    entry = {19'd0, 1'b0, 10'h100, 1'b0, 1'b1};
+    salt_ring_done = 1'b0;
+    fork
+      begin
+        ring_request(1'b1, 16'h105A, entry, salt_ring_status, salt_ring_value);
+        salt_ring_done = 1'b1;
+      end
+    join_none
+    waited = 0;
+    while (!salt_ring_done && waited < SALT_ANSWER_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    held = !salt_ring_done;
+    if (held) begin
+      note($sformatf("salt change: no answer to the VOLUME[90] write %0d cycles after it was sent, hit_ready rises",
+                     SALT_ANSWER_CYCLES));
+      hit_force_low = 1'b0;
+      wait (salt_ring_done);
+    end
+    case (salt_ring_status)
+      RING_OK: begin
+        if (held) note("salt change: VOLUME[90] write answered OK after hit_ready rose");
+        else note("salt change: VOLUME[90] write answered OK");
+        volumes[90].enable = 1'b1;
+        volumes[90].write_around = 1'b0;
+        volumes[90].salt = 10'h100;
+        volumes[90].enabled_since = 1'b1;
+      end
+      RING_REFUSED: begin
+        note("salt change: VOLUME[90] write refused while the write descriptor waited");
+        check_register(1, 90, 32'd0, "VOLUME[90] after the refused salt write");
+      end
+      default: fail($sformatf("salt change: the VOLUME[90] write was answered %s, where only OK or error 1 (refused) is allowed",
+                              status_name(salt_ring_status)));
+    endcase
+
+    // READ OF X
+    // The backend answers and the fill answer goes out while hit_ready stays low, unless the block holds the READ.
+    answers_before = answers_total;
+    read_label = offer(90, block, 8'hFF, 3'd0);
+    waited = 0;
+    while (!held && answers_total == answers_before && waited < SALT_FILL_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    hit_force_low = 1'b0;
+    wait_idle(4000, "salt change");
+    expect_kind(write_label, BYPASS, "salt change, write of X before the salt write");
+    if (salt_ring_status == RING_REFUSED) begin
+      expect_kind(read_label, BYPASS, "salt change, read of X after the refused salt write");
+      set_volume(90, 1'b1, 1'b0, 10'h100, RING_OK);
+      read_label = offer(90, block, 8'hFF, 3'd0);
+      wait_idle(2000, "salt change, read of X after the salt write at idle");
+    end
+    expect_kind(read_label, RELEASED, "salt change, read of X in bank 1");
+    if (results.exists(read_label) && results[read_label].slot[12:3] != 10'h14D)
+      fail($sformatf("salt change: the read of X was answered in slot 0x%0h, not in bank 1 set 77", results[read_label].slot));
+
+    // LATER HITS
+    for (int item = 0; item < 2; item++) begin
+      label = offer(90, block, 8'hFF, 3'd0);
+      wait_idle(2000, "salt change, later read of X");
+      expect_kind(label, HIT, "salt change, later read of X");
+    end
+    check_counters("after the salt change");
+  endtask
+
+  // VICTIM WINDOW
+  // A write-allocate W and a read miss M of one set enter k edges apart. Every way of the set is valid and none
+  // fills, so W takes the way that the tree names. A mark reaches the victim choice of lookups that enter the bank
+  // five or more cycles after the marking lookup, and a way allocated inside that window counts as filling. For k
+  // from 1 to 4, M therefore takes the tree's way with W's way left out, or the way after W's mark, and never W's
+  // way. At k = 5 it sees the mark.
+  function automatic logic [2:0] tree_walk(int index, logic [7:0] filling);
+    logic [2:0] way;
+    way[2] = tree_side[index][0];
+    if (way[2] ? filling[7:4] == 4'hF : filling[3:0] == 4'hF) way[2] = ~way[2];
+    way[1] = tree_side[index][1 + way[2]];
+    if (filling[{way[2:1], 1'b0}] && filling[{way[2:1], 1'b1}]) way[1] = ~way[1];
+    way[0] = tree_side[index][3 + way[2:1]];
+    if (filling[way]) way[0] = ~way[0];
+    return way;
+  endfunction
+
+  task automatic victim_window_case(input int gap);
+    int          bank;
+    int          set;
+    int          index;
+    logic [36:0] owners [8];
+    logic [36:0] write_block;
+    logic [36:0] read_block;
+    int unsigned write_label;
+    int unsigned read_label;
+    int unsigned label;
+    int unsigned labels [8];
+    logic [2:0]  tree_way;
+    logic [2:0]  write_way;
+    logic [2:0]  read_way;
+    logic [2:0]  before_mark;
+    logic [2:0]  after_mark;
+    string       what;
+
+    bank = (gap - 1) % 4;
+    set = 20 + 30 * gap;
+    index = bank * 256 + set;
+    what = $sformatf("victim window, read %0d edges after the write", gap);
+
+    // WAYS 0 TO 7
+    for (int way = 0; way < 8; way++) begin
+      owners[way] = block_at(9, bank, set);
+      label = offer(9, owners[way], 8'hFF, 3'd1);
+      wait_idle(1000, what);
+      expect_kind(label, WRITE, $sformatf("%s, fill write %0d", what, way));
+      if (results.exists(label) && results[label].slot[2:0] != way)
+        fail($sformatf("%s: fill write %0d took way %0d, the lowest invalid way is %0d", what, way, results[label].slot[2:0], way));
+      tree_mark(index, way);
+    end
+
+    // TREE TO WAY 0
+    for (int way = 0; way < 8; way++) labels[way] = offer(9, owners[way], 8'h01, 3'd0);
+    wait_idle(1000, what);
+    for (int way = 0; way < 8; way++) begin
+      expect_kind(labels[way], HIT, $sformatf("%s, read of way %0d", what, way));
+      tree_mark(index, way);
+    end
+    tree_way = tree_victim(index);
+    if (tree_way != 3'd0) fail($sformatf("%s: the tree names way %0d after reads in way order (bench fault)", what, tree_way));
+
+    // W AT EDGE T, M AT EDGE T+GAP
+    // The front end is paused so that the driver takes W at one edge and M exactly gap edges later.
+    write_block = block_at(9, bank, set);
+    read_block = block_at(9, bank, set);
+    front_pause = 1'b1;
+    write_label = offer(9, write_block, 8'hFF, 3'd1);
+    read_label = offer(9, read_block, 8'hFF, 3'd0);
+    @(negedge clk);
+    front_pause = 1'b0;
+    @(negedge clk);
+    if (gap > 1) begin
+      front_pause = 1'b1;
+      repeat (gap - 1) @(negedge clk);
+      front_pause = 1'b0;
+    end
+    wait_idle(2000, what);
+    expect_kind(write_label, WRITE, $sformatf("%s, W", what));
+    expect_kind(read_label, RELEASED, $sformatf("%s, M", what));
+    if (!results.exists(write_label) || !results.exists(read_label)) return;
+    if (results[read_label].accept_cycle - results[write_label].accept_cycle != gap)
+      fail($sformatf("%s: W accepted at cycle %0d and M at cycle %0d (bench fault)", what, results[write_label].accept_cycle,
+                     results[read_label].accept_cycle));
+
+    // WAYS
+    write_way = results[write_label].slot[2:0];
+    read_way = results[read_label].slot[2:0];
+    if (write_way != tree_way) fail($sformatf("%s: W took way %0d, the tree names way %0d", what, write_way, tree_way));
+    before_mark = tree_walk(index, 8'h01 << write_way);
+    tree_mark(index, write_way);
+    after_mark = tree_victim(index);
+    note($sformatf("%s: W took way %0d, M took way %0d", what, write_way, read_way));
+    if (read_way == write_way)
+      fail($sformatf("%s: M took way %0d, which W write-allocated %0d cycles before", what, read_way, gap));
+    else if (gap < 5 && read_way != before_mark && read_way != after_mark)
+      fail($sformatf("%s: M took way %0d, where the tree gives way %0d before W's mark with W's way filling and way %0d after it",
+                     what, read_way, before_mark, after_mark));
+    else if (gap >= 5 && read_way != after_mark)
+      fail($sformatf("%s: M took way %0d, where the tree after W's mark gives way %0d", what, read_way, after_mark));
+    tree_mark(index, read_way);
+
+    // BOTH BLOCKS STILL CACHED
+    labels[0] = offer(9, write_block, 8'hFF, 3'd0);
+    labels[1] = offer(9, read_block, 8'hFF, 3'd0);
+    wait_idle(1000, what);
+    expect_kind(labels[0], HIT, $sformatf("%s, read of W's block", what));
+    expect_kind(labels[1], HIT, $sformatf("%s, read of M's block", what));
+  endtask
+
+  task automatic run_victim_window();
+    set_volume(9, 1'b1, 1'b0, 10'd0, RING_OK);
+    for (int gap = 1; gap <= 5; gap++) victim_window_case(gap);
+    check_counters("after the victim window cases");
+  endtask
+
+  // LOOKUPS COUNT
+  // 400 HITs at one a cycle, spread over the banks, with ring accesses to the volume table in the middle. Each
+  // access holds a lookup at the west port register for one or two cycles, and LOOKUPS must count it once. The
+  // VOLUME[81] write keeps the salt of the sweep, so that no rule for a salt change can refuse it.
+  localparam int unsigned COUNT_LOOKUPS = 400;
+
+  task automatic lookups_case(input bit write, input string what);
+    logic [31:0] total_before;
+    logic [31:0] total_after;
+    logic [31:0] bank_before [4];
+    logic [31:0] bank_after [4];
+    logic [31:0] bank_sum;
+    logic [31:0] value;
+    int unsigned ring_done_cycle;
+
+    read_register(1, 12'h400, total_before);
+    for (int bank = 0; bank < 4; bank++) read_register(2 + bank, 0, bank_before[bank]);
+    window_accepted = 0;
+    window_started = 1'b0;
+    window_open = 1'b1;
+    for (int item = 0; item < COUNT_LOOKUPS; item++) begin
+      logic [46:0] address;
+      address = pool[(item % 4) + 4 * ((item / 4 * 7) % 16)];
+      void'(offer(address[46:37], address[36:0], 8'h01 << (item % 8), 3'd0));
+    end
+    while (window_accepted < 60) @(posedge clk);
+    if (write) set_volume(81, 1'b1, 1'b0, 10'd0, RING_OK);
+    else for (int item = 0; item < 3; item++) begin
+      ring_expect(1'b0, 16'h1053, 32'd0, RING_OK, value);
+      if (value != 32'd0) fail($sformatf("%s: VOLUME[83] reads 0x%0h, never written", what, value));
+    end
+    ring_done_cycle = cycle;
+    while (offer_queue.size() != 0 || lk_valid) @(posedge clk);
+    window_open = 1'b0;
+    if (window_last <= ring_done_cycle)
+      fail($sformatf("%s: the stream ended at cycle %0d, before the ring accesses at cycle %0d (bench fault)", what,
+                     window_last, ring_done_cycle));
+    wait_idle(2000, what);
+    note($sformatf("%s: %0d lookups accepted in %0d cycles", what, window_accepted, window_last - window_first + 1));
+
+    read_register(1, 12'h400, total_after);
+    bank_sum = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      read_register(2 + bank, 0, bank_after[bank]);
+      bank_sum += bank_after[bank] - bank_before[bank];
+    end
+    if (total_after - total_before != COUNT_LOOKUPS)
+      fail($sformatf("%s: LOOKUPS rose by %0d over %0d lookups", what, total_after - total_before, COUNT_LOOKUPS));
+    if (bank_sum != COUNT_LOOKUPS)
+      fail($sformatf("%s: the banks' LOOKUPS rose by %0d together over %0d lookups", what, bank_sum, COUNT_LOOKUPS));
+  endtask
+
+  task automatic run_lookups_count();
+    set_volume(5, 1'b1, 1'b0, random32()[9:0], RING_OK);
+    for (int set = 0; set < 16; set++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        logic [36:0] block;
+        block = block_at(5, bank, set * 8 + 3);
+        pool.push_back({10'd5, block});
+        void'(offer(5, block, 8'hFF, 3'd0));
+      end
+    end
+    wait_idle(4000, "lookups count warm-up");
+    lookups_case(1'b1, "lookups count with a VOLUME[81] write");
+    lookups_case(1'b0, "lookups count with three VOLUME[83] reads");
+    check_counters("after the lookups count");
+  endtask
+
   // BENCH STATE
   // Every variable that a scenario reads or changes starts as at time 0, so that a scenario behaves the same
   // alone and after others.
@@ -5187,6 +5473,9 @@ module bct_top_tb;
     probe_bound = 1.0;
     probe_miss_burst = 0;
     probe_miss_round_trip = 0;
+    salt_ring_done = 1'b0;
+    salt_ring_status = 0;
+    salt_ring_value = '0;
   endfunction
 
   // SCENARIO LIST
@@ -5244,6 +5533,9 @@ module bct_top_tb;
       "waiter_edges": run_waiter_edges();
       "write_queue_depth": run_write_queue_depth();
       "mshr_stall": run_mshr_stall();
+      "salt_change": run_salt_change();
+      "victim_window": run_victim_window();
+      "lookups_count": run_lookups_count();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

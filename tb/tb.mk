@@ -10,8 +10,9 @@ BENCH_FILES     := $(sort $(wildcard $(BENCH_RTL)/*.v)) $(sort $(wildcard models
 
 # One entry a run, as it is given to +test=: the run's scenarios in order, separated by commas, each with its seed
 # after a colon where it takes one. These are the sign-off's runs in design.json.
-BENCH_RUNS ?= latency workload mixed:1 mixed:2 review,flush_reset:1 full,waiter_edges,write_queue_depth backpressure,queue_full,flush_reset:2 \
-              review2,flush_reset:3 reset_core,flush_reset:4 reset_ring,volume_disable reset_both,reset_release,ring_trip ring
+BENCH_RUNS ?= latency workload mixed:1 mixed:2 review,flush_reset:1 full,waiter_edges,write_queue_depth,victim_window \
+              backpressure,queue_full,flush_reset:2 review2,flush_reset:3 reset_core,flush_reset:4 \
+              reset_ring,volume_disable,salt_change reset_both,reset_release,ring_trip ring,mshr_stall,lookups_count
 
 VERILATOR ?= verilator
 
