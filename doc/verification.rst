@@ -85,7 +85,8 @@ every slot as the ports have shown them, every outstanding READ, and the counter
        ``MSHR_ENTRIES`` per bank, a read in flight for it
      - Backend message; READ waits in its entry
    * - No READ before the WRITE or BYPASS write of its bank whose lookup was accepted before the first read of
-       the block in flight (a write that ends as RETRY is exempt)
+       the block in flight, nor before such a write of its own block in another bank, where a salt change has
+       moved the block (a write that ends as RETRY is exempt)
      - Rules for the neighbours (a READ after the older write descriptors)
    * - READ of an absent block fetches all eight sectors, of a present block every sector not valid
      - Lookup table; DR-3
@@ -260,14 +261,27 @@ Runs
        and the first lookup and ring access after the release checked each time (section Resets in each cycle of a
        ring trip)
      - R5-8
+   * - ``salt_change``
+     - a BYPASS write of a block of a volume never enabled held on ``hit_*``, a VOLUME write that enables the
+       volume with a new salt, and a read of the block that misses in the other bank; the read and two HITs after
+       it must return the written data, and a refusal must be error code 1 with the entry unchanged
+     - section Release 1.7 checks
+   * - ``victim_window``
+     - a write-allocate and a read miss of one full set 1 to 5 edges apart; the read never takes the way just
+       written, and both blocks hit afterwards
+     - section Release 1.7 checks
+   * - ``lookups_count``
+     - 400 HITs at one a cycle with a VOLUME write, then three VOLUME reads, in the middle; LOOKUPS and the banks'
+       LOOKUPS each rise by exactly 400
+     - section Release 1.7 checks
 
 Every run also checks, throughout, everything in the table of checks above.
 
 Runs of several scenarios
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench has twenty-two scenarios, and the sign-off command takes at most twelve runs. A run therefore carries one
-scenario or several in sequence. ``+test=`` names them in order, separated by commas, and each may carry its own seed
+The twelve runs carry twenty-six scenarios, each seed of ``mixed`` and ``flush_reset`` counted as one, and the
+sign-off command takes at most twelve runs. A run therefore carries one scenario or several in sequence. ``+test=`` names them in order, separated by commas, and each may carry its own seed
 after a colon (``+test=review,flush_reset:1``). A scenario without a seed takes ``+seed=``, else 1, so the older form
 ``+test=mixed +seed=1`` still works. A list that cannot be read (an empty name, a seed that is not a number) ends the
 run with ``BENCH FAIL`` before anything is simulated, and an unknown name fails its own scenario.
@@ -315,27 +329,35 @@ the top, which ran the twelve runs of that time. One multiplies the RTL time by 
 time of any run (6.35, ``mixed`` seed 1). The other divides the simulated time by the slowest gate-level speed
 (3.06 us of simulated time a second). The table gives the larger.
 
-=========================================  ====================================  =========  =======  ==========
-Run (``+test=``)                           Scenarios                             Simulated  RTL      Gate level
-                                                                                 time       time     (estimate)
-=========================================  ====================================  =========  =======  ==========
-``latency``                                ``latency``                           2 us       0.13 s   0.8 s
-``workload``                               ``workload``                          4 us       0.25 s   1.6 s
-``mixed +seed=1``                          ``mixed`` seed 1                      10 us      0.51 s   3.3 s
-``mixed +seed=2``                          ``mixed`` seed 2                      11 us      0.51 s   3.6 s
-``review,flush_reset:1``                   ``review``, ``flush_reset`` seed 1    58 us      2.59 s   19 s
-``full,waiter_edges,write_queue_depth``    ``full``, ``waiter_edges``,           60 us      2.86 s   20 s
-                                           ``write_queue_depth``
-``backpressure,queue_full,flush_reset:2``  ``backpressure``, ``queue_full``,     62 us      2.77 s   20 s
+=========================================  ====================================  =========  =========  ==========
+Run (``+test=``)                           Scenarios                             Simulated  RTL        Gate level
+                                                                                 time       time       (estimate)
+=========================================  ====================================  =========  =========  ==========
+``latency``                                ``latency``                           2 us       0.13 s     0.8 s
+``workload``                               ``workload``                          4 us       0.25 s     1.6 s
+``mixed +seed=1``                          ``mixed`` seed 1                      10 us      0.51 s     3.3 s
+``mixed +seed=2``                          ``mixed`` seed 2                      11 us      0.51 s     3.6 s
+``review,flush_reset:1``                   ``review``, ``flush_reset`` seed 1    58 us      2.59 s     19 s
+``full,waiter_edges,write_queue_depth,``   ``full``, ``waiter_edges``,           66 us      5.10 s *   22 s
+``victim_window``                          ``write_queue_depth``,
+                                           ``victim_window``
+``backpressure,queue_full,flush_reset:2``  ``backpressure``, ``queue_full``,     62 us      2.77 s     20 s
                                            ``flush_reset`` seed 2
-``review2,flush_reset:3``                  ``review2``, ``flush_reset`` seed 3   58 us      2.57 s   19 s
-``reset_core,flush_reset:4``               ``reset_core``, ``flush_reset``       54 us      2.39 s   18 s
+``review2,flush_reset:3``                  ``review2``, ``flush_reset`` seed 3   58 us      2.57 s     19 s
+``reset_core,flush_reset:4``               ``reset_core``, ``flush_reset``       54 us      2.39 s     18 s
                                            seed 4
-``reset_ring,volume_disable``              ``reset_ring``, ``volume_disable``    29 us      1.44 s   9.5 s
-``reset_both,reset_release,ring_trip``     ``reset_both``, ``reset_release``,    210 us     9.40 s   69 s
+``reset_ring,volume_disable,salt_change``  ``reset_ring``, ``volume_disable``,   33 us      2.68 s *   11 s
+                                           ``salt_change``
+``reset_both,reset_release,ring_trip``     ``reset_both``, ``reset_release``,    210 us     9.40 s     69 s
                                            ``ring_trip``
-``ring``                                   ``ring``                              23 us      1.00 s   7.5 s
-=========================================  ====================================  =========  =======  ==========
+``ring,mshr_stall,lookups_count``          ``ring``, ``mshr_stall``,             46 us      3.40 s *   15 s
+                                           ``lookups_count``
+=========================================  ====================================  =========  =========  ==========
+
+The rows marked * are from ``make bench`` at ``488895a``, on a machine busy with other builds, where the same
+runs without their release 1.7 scenarios took 4.62 s, 2.19 s and 2.55 s (38 us for ``ring,mshr_stall``). Their
+gate-level estimates are from simulated time alone. The other rows are older. In that ``make bench`` the four runs
+with ``flush_reset`` simulated 140, 144, 140 and 136 us, where the table gives 54 to 62 us.
 
 The twelve runs took 18.0 s together at RTL in ``make bench`` before release 1.2. ``waiter_edges`` and
 ``write_queue_depth`` added about 0.6 s to the ``full`` run (``make bench`` at ``fa08099``; section Coverage and
@@ -1627,6 +1649,59 @@ Limits of the release 1.5 checks
   28 and 107, top 5, 9, 97 and 99), and ``make stall-formal`` and ``make stall-formal-fill-queue`` prove them
   equivalent again on the 1.5 sources (run record *Release 1.5*).
 
+Release 1.7 checks
+------------------
+
+Three faults of the 1.6 RTL each have a scenario of their own, written from the *Strathspey-BCT interface* note and
+the *Strathspey-BCT specification* at the top ports, with the bench's drivers, ring tasks and checkers. They join
+three of the twelve runs, so the sign-off still takes twelve. The run record *Release 1.7 testbench: three RTL
+faults* gives the lines that each printed on the 1.6 RTL.
+
+=================  ===================================================  ============================================
+Scenario           Drives                                               Checks
+=================  ===================================================  ============================================
+``salt_change``    ``hit_ready`` low; a write of block X of volume 90   the write BYPASS; a VOLUME answer of OK, or
+                   (never enabled, salt 0, so bank 0 set 77), whose     error code 1 with the entry read back as 0;
+                   BYPASS then waits on ``hit_*``; a ring write of      the read of X RELEASED in bank 1 set 77 with
+                   VOLUME[90] with enable and salt 0x100 (bank 1 set    the written data, and two later reads HIT
+                   77); a read of X after the answer; ``hit_ready``     with it; no READ of X on ``be_*`` ahead of
+                   high once the fill answer has gone out, or after     the BYPASS (the check of the READ order,
+                   300 cycles; after a refusal, the VOLUME write again  which spans the banks for the READ's own
+                   at idle and a read of X                              block); all counters
+``victim_window``  for 1 to 5 edges apart, in a fresh set: eight        the fills take ways 0 to 7 and the reads
+                   write-allocate misses, reads of sector 0 in way      HIT; W takes the tree's way (way 0); M never
+                   order, then a write W of a new block and a read M    W's way, and up to 4 edges apart the tree's
+                   of another, placed at exact edges by pausing the     way with W's way filling or the way after
+                   front end                                            W's mark (way 1 or 4), at 5 edges the way
+                                                                        after the mark (way 4); both blocks HIT
+                                                                        afterwards
+``lookups_count``  64 blocks warmed, then 400 HITs at one a cycle over  LOOKUPS (station 1, 0x400) and the sum of
+                   the banks with a VOLUME[81] write (salt kept at 0)   the banks' LOOKUPS each rise by exactly 400;
+                   started after the 60th, then again with three        the ring accesses end before the stream
+                   VOLUME[83] reads                                     does; all counters
+=================  ===================================================  ============================================
+
+The salt change may be mended by refusing the VOLUME write, by holding its answer until the waiting write
+descriptor has left, or by holding the READ. The scenario follows each: it waits 400 cycles for the answer with
+``hit_ready`` low and then raises ``hit_ready`` before it waits further. The victim window checks the rule of release
+1.7 that a mark is seen by the victim choice of lookups that enter the bank five or more cycles after the marking
+lookup, and that a way allocated inside that window counts as filling (*Strathspey-BCT specification*, section
+Pseudo-LRU and victims).
+
+Limits of the release 1.7 checks:
+
+* Each scenario runs one seed and one placement: ``salt_change`` one block, one pair of banks and a write of all
+  sectors, ``victim_window`` one tree state, ``lookups_count`` one stream shape. Only ``salt_change`` is built to
+  change the salt of a volume while a write of one of its blocks waits on ``hit_*``.
+* After a refused VOLUME write, ``salt_change`` demands that the same write be accepted at idle, as the interface's
+  refusal rule allows for a volume never enabled. A mend that refuses it there as well fails the scenario.
+* A hold of the VOLUME answer, or of the READ, that lasts beyond 400 or 300 cycles with ``hit_ready`` low is taken
+  as the block's choice, not checked against a bound.
+* Up to 4 edges apart, ``victim_window`` allows either way 1 or way 4 for M, because the specification does not fix
+  whether a mark is seen sooner than five cycles.
+* The scenarios were not run in the four-state simulator or at gate level, and coverage and mutants were not
+  measured with them.
+
 Release 1.4 checks
 ------------------
 
@@ -1901,7 +1976,8 @@ Known limits of the bench
 -------------------------
 
 * The victim way is predicted only in the victim-choice case of the ``full`` run, where no way of the set is
-  filling. Elsewhere the bench learns each slot's block from the ports and checks ownership and data.
+  filling, and in ``victim_window``. Elsewhere the bench learns each slot's block from the ports and checks
+  ownership and data.
 * HIT, RELEASED and WRITE are demanded only under the quiet conditions listed above. In busy sets the data and
   ownership checks carry the weight.
 * The release order of one waiter list is checked only in the DR-4 cases and in cases 9 and 11 of the sequence
