@@ -852,7 +852,9 @@ module bct_bank_smoke_tb #(
              kinds[KIND_WRITE], kinds[KIND_RELEASED], kinds[KIND_RETRY], read_count - reads_before);
     wait_cycles(50);
     read_register(12'h005, value);
-    check(value == 32'd0, $sformatf("random: %0d MSHR entries still busy", value));
+    // Bit 8 is the MSHR stall flag, which the random traffic may set
+    check(value[4:0] == 5'd0, $sformatf("random: %0d MSHR entries still busy", value[4:0]));
+    check(value[31:9] == 23'd0 && value[7:5] == 3'd0, $sformatf("random: MSHR_BUSY reads 0x%0h", value));
     auto_fill = 0;
     auto_done = 0;
     slot_checks = 0;
