@@ -96,13 +96,14 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# A lookup that holds a reserved MSHR entry can find all eight ways of its set filling only if nine entries
-# exist, one for each filling way and its own, and MSHR_ENTRIES is 8. That holds too when the way freed in the
+# A lookup that holds a reserved MSHR entry finds no way of its set to take only if nine entries exist. Each way
+# is then filling, which holds an entry, or allocated by one of the four lookups ahead, which held a reservation when
+# the lookup was admitted, and the lookup holds its own. MSHR_ENTRIES is 8. That holds too when the way freed in the
 # cycle before still looks filling, because its entry was busy when the lookup was admitted.
 [[coverage.exclude]]
 module = "bct_bank_mshr_stage"
 text = ["victim = take_freed ? last_way", "victim_none = take_freed ? 1'b0"]
-reason = "a freed way is taken over only when every way of the set looked filling, which needs nine MSHR entries"
+reason = "a freed way is taken over only when no way of the set could be taken (each filling or allocated by one of the four lookups ahead), which needs nine MSHR entries"
 
 # FROZEN START
 # The mended RTL is laid out again in the same floorplan, so every cell changes, while the ports, pins, pin order and

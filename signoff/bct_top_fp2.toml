@@ -75,13 +75,14 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# A lookup that holds a reserved MSHR entry can find all eight ways of its set filling only if nine entries
-# exist, one for each filling way and its own, and MSHR_ENTRIES is 8. That holds too when the way freed in the
+# A lookup that holds a reserved MSHR entry finds no way of its set to take only if nine entries exist. Each way
+# is then filling, which holds an entry, or allocated by one of the four lookups ahead, which held a reservation when
+# the lookup was admitted, and the lookup holds its own. MSHR_ENTRIES is 8. That holds too when the way freed in the
 # cycle before still looks filling, because its entry was busy when the lookup was admitted.
 [[coverage.exclude]]
 module = "bct_bank_mshr_stage"
 text = ["victim = take_freed ? last_way", "victim_none = take_freed ? 1'b0"]
-reason = "a freed way is taken over only when every way of the set looked filling, which needs nine MSHR entries"
+reason = "a freed way is taken over only when no way of the set could be taken (each filling or allocated by one of the four lookups ahead), which needs nine MSHR entries"
 
 # The ring side answers station 0 and stations above 6 itself, so every frame sent on the chain names a
 # station that takes it and sets done.
