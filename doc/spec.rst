@@ -787,6 +787,7 @@ disabled volume as a write-around write.
 
 The table macros are single-ported. A ring write to VOLUME[v] reads the entry and then writes it, and holds lookups at
 the west port register for those two cycles. A ring read takes one cycle. A lookup reads one whole entry, old or new.
+LOOKUPS counts a lookup as it leaves the west port register, so a lookup held there is counted once.
 
 Egress
 ------

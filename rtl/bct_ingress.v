@@ -130,6 +130,8 @@ module bct_ingress (
     endgenerate
 
     // LOOKUP STAGE 1
+    // A lookup reads the table as it leaves the west register, once, however long the station held it there
+    wire       lookup_issued = west_lookup_valid && !station_steal;
     reg        stage1_valid;
     reg [79:0] stage1_lookup;
 
@@ -137,7 +139,7 @@ module bct_ingress (
         if (!reset_n)
             stage1_valid <= 1'b0;
         else
-            stage1_valid <= west_lookup_valid && !station_steal;
+            stage1_valid <= lookup_issued;
     end
 
     always @(posedge clk) begin
@@ -290,7 +292,7 @@ module bct_ingress (
         .table_volume       (station_volume),
         .table_write_data   (station_write_data),
         .table_read_data    (table_entry),
-        .lookup_accepted    (west_lookup_valid),
+        .lookup_accepted    (lookup_issued),
         .fill_dropped       (fill_dropped)
     );
 
