@@ -270,9 +270,13 @@ Station   Register       Name        Access  Meaning
 
 A write to VOLUME[v] reads the entry first and then writes it, so it takes two cycles of the table port. When bit
 12 of the old entry is set and the new salt differs from the old one, the write is refused with error code 1 and
-the entry is unchanged, because blocks cached under the old salt would otherwise give false hits. Bit 12 is set by
-the first write that enables the volume and cleared only by the sweep. All entries are 0 after the sweep, so every
-volume starts disabled.
+the entry is unchanged, because blocks cached under the old salt would otherwise give false hits. A salt change that
+is accepted holds lookups at the west port register, with ``lk_ready`` low, until every write lookup (opcode 1, of
+any volume) that read the table before it has had its descriptor accepted on ``hit_*``, and ``lk_ready`` can be
+high again from the third edge after the last of them. The new salt can move a block to another bank, and the hold
+keeps the READ rule of section Rules for the neighbours true across the change. The ring response is not held. Bit
+12 is set by the first write that enables the volume and cleared only by the sweep. All entries are 0 after the
+sweep, so every volume starts disabled.
 
 Disabling a volume keeps its cached blocks. While the volume is disabled, reads and reserved opcodes get BYPASS and
 change nothing. Writes are looked up as on a write-around volume, so a write to a present block gets WRITE and
@@ -399,10 +403,10 @@ no hit credit (``hit_ready`` low)           As above, once the bank's hit credit
 no miss credit (backend FIFO full or        READs and fill answers wait in their MSHR entries. Lookups go on until
 ``be_ready`` low)                           the bank runs out of MSHR entries, then as above.
 ring write to VOLUME[v] while lookups flow  The write takes two cycles of the table port, and lookups are held at
-                                            the west port register for those cycles. Each lookup uses one whole
-                                            entry, old or new. A lookup accepted after the response has left on
-                                            ``ring_out_*`` uses the new entry. For earlier lookups the order is
-                                            free.
+                                            the west port register for those cycles, or longer after a salt change
+                                            (section `Registers`_). Each lookup uses one whole entry, old or new. A
+                                            lookup accepted after the response has left on ``ring_out_*`` uses the
+                                            new entry. For earlier lookups the order is free.
 ==========================================  ======================================================================
 
 Fill completions

@@ -789,6 +789,17 @@ The table macros are single-ported. A ring write to VOLUME[v] reads the entry an
 the west port register for those two cycles. A ring read takes one cycle. A lookup reads one whole entry, old or new.
 LOOKUPS counts a lookup as it leaves the west port register, so a lookup held there is counted once.
 
+A bank holds a READ only for the write descriptors of its own bank (section `MSHR file`_), and a new salt can move a
+block to another bank. The ingress therefore counts the write lookups (opcode 1) that have read the table and whose
+descriptor has not yet been accepted on ``hit_*``. Every write lookup gets exactly one descriptor (WRITE, BYPASS or
+RETRY), which carries its opcode, so the count rises as a write leaves the west port register and falls in the cycle
+after the egress sees such a descriptor accepted. After a salt change that is accepted while the count is not 0, the
+station keeps lookups in the west port register, and ``lk_ready`` low, until the count is 0. No write reads the table
+meanwhile, so every write that read the old entry has then been accepted. The writes already past the table read drain
+without any new lookup, so the hold cannot lock the block up. The count has 7 bits and reaches at most 66: one write in
+each of the two ingress stages, and for each bank six in its ingress queue, two in its skid buffer and eight holding its
+hit credits (a credit reaches the bank a cycle after the count has fallen).
+
 Egress
 ------
 

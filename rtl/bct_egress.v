@@ -18,6 +18,7 @@ module bct_egress (
     output reg          hit_valid,
     input  wire         hit_ready,
     output reg  [79:0]  hit_data,
+    output reg          write_accepted,   // a descriptor with the write opcode was accepted on hit_*
     output reg          be_valid,
     input  wire         be_ready,
     output reg  [63:0]  be_data,
@@ -123,10 +124,13 @@ module bct_egress (
     end
 
     always @(posedge clk) begin
-        if (!reset_n)
+        if (!reset_n) begin
             bank_hit_credit <= 4'b0000;
-        else
+            write_accepted <= 1'b0;
+        end else begin
             bank_hit_credit <= (hit_valid && hit_ready) ? (4'b0001 << hit_data[51:50]) : 4'b0000;
+            write_accepted <= hit_valid && hit_ready && (hit_data[76:74] == 3'd1);
+        end
     end
 
     // MISS MERGE

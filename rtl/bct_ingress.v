@@ -23,6 +23,7 @@ module bct_ingress (
     input  wire [3:0]   flush_tag,
     output wire         sweep_done,
     output reg          core_ready,
+    input  wire         write_accepted,   // a write's descriptor was accepted on hit_*, registered in the egress
 
     input  wire         cfg_in_valid,
     input  wire [49:0]  cfg_in_data,
@@ -34,7 +35,7 @@ module bct_ingress (
     localparam FILL_QUEUE_DEPTH = 4;
 
     // WEST PORT REGISTERS
-    // A lookup stays in the west register while the station has the table port
+    // A lookup stays in the west register while the station has the table port or holds lookups after a salt change
     wire       station_plan;
     wire       station_steal;
     reg        west_lookup_valid;
@@ -166,6 +167,22 @@ module bct_ingress (
         stage2_lookup <= {stage1_lookup[79:33], lookup_index[7:0], stage1_lookup[32:0], table_entry[1], table_entry[0]};
     end
 
+    // WRITES IN FLIGHT
+    // Write lookups past the table read whose descriptor (WRITE, BYPASS or RETRY) has not yet been accepted on hit_*.
+    // At most 66 can be counted: two in stages 1 and 2, and per bank six in its queue, two in its skid buffer and
+    // eight holding its hit credits, whose return reaches the bank after the decrement here.
+    wire      write_issued = lookup_issued && (west_lookup[24:22] == 3'd1);
+    reg [6:0] writes_in_flight;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            writes_in_flight <= 7'd0;
+        else if (write_issued && !write_accepted)
+            writes_in_flight <= writes_in_flight + 7'd1;
+        else if (write_accepted && !write_issued)
+            writes_in_flight <= writes_in_flight - 7'd1;
+    end
+
     // FILL ROUTING
     reg  flush_done_seen;
     wire fill_is_read_done = (west_fill[63:62] == 2'b00);
@@ -292,6 +309,7 @@ module bct_ingress (
         .table_volume       (station_volume),
         .table_write_data   (station_write_data),
         .table_read_data    (table_entry),
+        .writes_pending     (writes_in_flight != 7'd0),
         .lookup_accepted    (lookup_issued),
         .fill_dropped       (fill_dropped)
     );

@@ -15,6 +15,7 @@ module bct_ingress_station (
     output wire [9:0]  table_volume,
     output wire [12:0] table_write_data,
     input  wire [12:0] table_read_data,
+    input  wire        writes_pending,    // a write lookup past the table read owes its descriptor
 
     input  wire        lookup_accepted,
     input  wire        fill_dropped
@@ -81,8 +82,24 @@ module bct_ingress_station (
     wire        refused = table_read_data[12] && salt_changed;
     wire [12:0] merged_entry = {table_read_data[12] | frame_data[0], frame_data[11:0]};
 
-    assign table_plan = (state == STATE_PLAN) || (state == STATE_READ && frame_write);
-    assign table_steal = (state == STATE_READ) || (state == STATE_WRITE);
+    // SALT HOLD
+    // A new salt can move a block to another bank, whose READs wait only for the writes of their own
+    // bank. After a salt change, lookups therefore stay in the west register until every write
+    // that read the old entry has had its descriptor accepted. No write reads the table meanwhile,
+    // so the count only falls. The ring response is not held.
+    wire hold_start = (state == STATE_WRITE) && salt_changed && !refused && writes_pending;
+    reg  salt_hold;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            salt_hold <= 1'b0;
+        else
+            salt_hold <= hold_start || (salt_hold && writes_pending);
+    end
+
+    assign table_plan = (state == STATE_PLAN) || (state == STATE_READ && frame_write) || hold_start
+                      || (salt_hold && writes_pending);
+    assign table_steal = (state == STATE_READ) || (state == STATE_WRITE) || salt_hold;
     assign table_enable = (state == STATE_READ) || (state == STATE_WRITE && !refused);
     assign table_write = (state == STATE_WRITE);
     assign table_volume = frame_register[9:0];

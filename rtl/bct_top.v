@@ -97,6 +97,7 @@ module bct_top #(
     wire core_ready;
     wire flush_sent;
     wire [3:0] flush_tag;
+    wire write_accepted;
 
     // RING INTERFACE
     bct_ring_if #(
@@ -139,6 +140,7 @@ module bct_top #(
         .flush_tag       (flush_tag),
         .sweep_done      (sweep_done),
         .core_ready      (core_ready),
+        .write_accepted  (write_accepted),
         .cfg_in_valid    (chain_valid[0]),
         .cfg_in_data     (chain_data[0 +: 50]),
         .cfg_out_valid   (chain_valid[1]),
@@ -268,6 +270,7 @@ module bct_top #(
         .hit_valid            (hit_valid),
         .hit_ready            (hit_ready),
         .hit_data             (hit_data),
+        .write_accepted       (write_accepted),
         .be_valid             (be_valid),
         .be_ready             (be_ready),
         .be_data              (be_data),

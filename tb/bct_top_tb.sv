@@ -330,6 +330,8 @@ module bct_top_tb;
   bit          ever_ready = 1'b0;
   bit          lk_ready_last = 1'b0;
   int unsigned lk_ready_rise = 0;
+  int unsigned salt_hold_rise = 0;      // a rise of lk_ready at the third edge after a write descriptor
+  int unsigned last_write_descriptor_cycle = 0;   // latest acceptance of a descriptor with opcode 1
   int unsigned release_cycle = 0;
   logic [15:0] epoch = 16'd0;
   bit          flush_expected = 1'b0;
@@ -600,6 +602,7 @@ module bct_top_tb;
     end
     kind = data[79:77];
     opcode = data[76:74];
+    if (opcode == 3'd1) last_write_descriptor_cycle = cycle;
     tag = data[73:52];
     slot = data[51:39];
     sectors = data[38:31];
@@ -1355,6 +1358,7 @@ module bct_top_tb;
     end
 
     if (lk_ready === 1'b1 && !lk_ready_last) lk_ready_rise = cycle;
+    if (lk_ready === 1'b1 && !lk_ready_last && cycle == last_write_descriptor_cycle + 3) salt_hold_rise = cycle;
     lk_ready_last = lk_ready === 1'b1;
 
     // VALID HELD UNTIL THE TRANSFER
@@ -4613,10 +4617,17 @@ module bct_top_tb;
       read_register(1, volume, value);
       if (value != ((expected == TRIP_LOST) ? 32'd0 : {19'd0, 1'b1, entry[11:0]}))
         fail($sformatf("%s: VOLUME[%0d] reads 0x%0h after the release", what, volume, value));
+      // A salt change that took effect holds lookups until the writes that read the old entry have had their
+      // descriptors accepted, and lk_ready is high again at the third edge after the last of them. A lookup
+      // presented before the trip may then go first.
       wait_answered(label, 1000, what);
-      if (results.exists(label) && results[label].accept_cycle != trip_lookup_cycle)
+      if (results.exists(label) && results[label].accept_cycle != trip_lookup_cycle &&
+          !(expected != TRIP_LOST && entry[11:2] != 10'd0 && salt_hold_rise >= trip_lookup_cycle &&
+            results[label].accept_cycle >= salt_hold_rise && results[label].accept_cycle <= salt_hold_rise + 1))
         fail($sformatf("%s: the lookup was accepted at cycle %0d, the first clk edge after the release is %0d", what,
                        results[label].accept_cycle, trip_lookup_cycle));
+      if (results.exists(label) && results[label].accept_cycle != trip_lookup_cycle)
+        note($sformatf("%s: the lookup was held by the salt change until cycle %0d", what, results[label].accept_cycle));
       expect_kind(label, (expected == TRIP_LOST) ? BYPASS : RELEASED, what);
     end else begin
       if (kind == TRIP_BOTH) begin
