@@ -268,15 +268,15 @@ Station   Register       Name        Access  Meaning
 6         0x001          ANSWERS     RW      FILL_ANSWER messages accepted on ``be_*``
 ========  =============  ==========  ======  ============================================================
 
-A write to VOLUME[v] reads the entry first and then writes it, so it takes two cycles of the table port. When bit
-12 of the old entry is set and the new salt differs from the old one, the write is refused with error code 1 and
-the entry is unchanged, because blocks cached under the old salt would otherwise give false hits. A salt change that
-is accepted holds lookups at the west port register, with ``lk_ready`` low, until every write lookup (opcode 1, of
-any volume) that read the table before it has had its descriptor accepted on ``hit_*``, and ``lk_ready`` can be
-high again from the third edge after the last of them. The new salt can move a block to another bank, and the hold
-keeps the READ rule of section Rules for the neighbours true across the change. The ring response is not held. Bit
-12 is set by the first write that enables the volume and cleared only by the sweep. All entries are 0 after the
-sweep, so every volume starts disabled.
+A write to VOLUME[v] reads the entry first and then writes it, so it takes two cycles of the table port. A write
+ignores bits 31:12 of its data. When bit 12 of the old entry is set and the new salt differs from the old one, the
+write is refused with error code 1 and the entry is unchanged, because blocks cached under the old salt would
+otherwise give false hits. A salt change that is accepted holds lookups at the west port register, with ``lk_ready``
+low, until every write lookup (opcode 1, of any volume) that read the table before it has had its descriptor accepted
+on ``hit_*``, and ``lk_ready`` can be high again from the third edge after the last of them. The new salt can move a
+block to another bank, and the hold keeps the READ rule of section Rules for the neighbours true across the change.
+The ring response is not held. Bit 12 is set by the first write that enables the volume and cleared only by the
+sweep. All entries are 0 after the sweep, so every volume starts disabled.
 
 Disabling a volume keeps its cached blocks. While the volume is disabled, reads and reserved opcodes get BYPASS and
 change nothing. Writes are looked up as on a write-around volume, so a write to a present block gets WRITE and
