@@ -110,7 +110,7 @@ SPARE_RESET_X_PATCH = $(ECO_RESET_X_PATCH)
 
 $(SPARE_RESET_X_BENCH): tests/checks/reset_x_tb.v $(SPARE_RESET_X_PATCH) FORCE
 	@mkdir -p $(@D)
-	@cp tests/checks/reset_x_tb.v $@.next && { [ -z "$(SPARE_RESET_X_PATCH)" ] || patch -s $@.next < $(SPARE_RESET_X_PATCH); }
+	@cp tests/checks/reset_x_tb.v $@.next $(if $(SPARE_RESET_X_PATCH),&& patch -s $@.next < $(SPARE_RESET_X_PATCH))
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 
 # TIMING, BUDGETS AND OWN CHECKS
