@@ -188,13 +188,13 @@ bct_top_fp2,bench_workload_start_ns,1593
 bct_top_fp2,cell_area_um2,4335.26
 bct_top_fp2,core_area_um2,84811.2
 bct_top_fp2,die_area_um2,84811.2
-bct_top_fp2,excepted_endpoints,443
+bct_top_fp2,excepted_endpoints,435
 bct_top_fp2,exceptions,10
-bct_top_fp2,hold_slack_ns,0.009469
+bct_top_fp2,hold_slack_ns,0.011658
 bct_top_fp2,max_delays_ns,5.211
 bct_top_fp2,period_ns,1.111
 bct_top_fp2,power_mw,241.493
-bct_top_fp2,setup_slack_ns,0.012881
+bct_top_fp2,setup_slack_ns,0.047995
 bct_top_fp2,synth_cells,16160
 bct_top_fp2,timed_endpoints,34726
 bct_top_fp2,wire_length_um,268813
