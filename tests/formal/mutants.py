@@ -60,12 +60,13 @@ MUTATIONS = [
      "(last_allocate && ((MUTANT == 902) || (last_set == forward_set)))"),
 ]
 
-# Lines that differ in the top's patched RTL of release 1.3 (eco/rtl.patch), numbered as in its own sign-off run.
-# The text on each line is the same as above.
+# Lines that differ in the top's RTL since release 1.3 (eco/rtl.patch, and the write acceptance that the egress
+# gives the salt hold since release 1.7), numbered as in its own sign-off run. The text on each line is the same as
+# above.
 PATCHED_LINES = {
-    5: 266,
-    99: 212,
-    93: 116,
+    5: 270,
+    99: 216,
+    93: 117,
 }
 
 # Lines that differ in the bank's RTL since release 1.5 (eco/mshr_stall.patch adds a wire above this one, and the
