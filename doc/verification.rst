@@ -538,7 +538,10 @@ Checks of each case
 * After ``ring_rst_n`` alone: VOLUME[5] read at edge 3 after the release, the first edge at which a request for the
   core is taken; the written volume's entry (the write, or 0 when the request was lost on entry); and a lookup of a
   new block of that volume, sampled at the first ``clk`` edge after the release, which must be accepted at that
-  edge and be RELEASED (BYPASS when lost on entry).
+  edge and be RELEASED (BYPASS when lost on entry). When the salt change still holds lookups at that edge
+  (*Strathspey-BCT interface*, section Registers), the lookup must instead be accepted at the edge at which
+  ``lk_ready`` rises, the third after the last write descriptor, or at the next one when a lookup offered before the
+  reset goes first.
 * After ``rst_n`` or both: a lookup held through the reset, which must be accepted at edge F+3 and be BYPASS because
   the sweep cleared the volume; with both, STATUS read at edge 2 after the ring release, reading 0; and the write that
   enables volume 5 again, sent at the fourth ``ring_clk`` edge after the core-ready flag rises, which must be taken.
@@ -607,6 +610,11 @@ response through the ring reset                   ring side holds the answer whe
 bench copy whose boundary between busy and        fails at ``rst_n`` in cycle 17 alone, busy where OK was expected,
 completed lies one ``clk`` cycle later            and ``BUSY_COUNT`` one high
 ================================================  ==================================================================
+
+With the salt hold, one case in ``make bench`` is held: ``ring_rst_n`` in cycle 18, whose lookup waits three cycles
+behind the write descriptors that read the old entry, and the run prints a note for it. The check of the hold fails
+on an RTL copy whose station keeps ``lk_ready`` low one cycle longer after the last write descriptor, at that case
+alone (lookup accepted at cycle 36057, one edge late).
 
 Alone and after ``reset_both,reset_release``, with ``+trace`` and ``+ring_trace``, the scenario prints the same
 69,749 lines but one, a ``ring_out_data`` value left by the scenario before while ``ring_out_valid`` is low.
