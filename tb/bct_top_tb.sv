@@ -5223,9 +5223,95 @@ module bct_top_tb;
     expect_kind(labels[1], HIT, $sformatf("%s, read of M's block", what));
   endtask
 
+  // WRITE TO A VALID WAY AHEAD OF A MISS
+  // Way 0 holds sector 0 only and the tree names it. W writes all eight sectors of that block, a WRITE that adds
+  // sectors to the tag word but allocates nothing and marks no way, and a read miss M of a new block of the set
+  // follows k edges later. No way fills, so M must take way 0 at every k. At k = 2 the compare stage lays W's tag
+  // write over the read word, and a write with its filling bit clear must leave the way usable there.
+  task automatic victim_write_case(input int gap);
+    int          bank;
+    int          set;
+    int          index;
+    logic [36:0] owners [8];
+    logic [36:0] read_block;
+    int unsigned write_label;
+    int unsigned read_label;
+    int unsigned label;
+    int unsigned labels [8];
+    logic [2:0]  tree_way;
+    logic [2:0]  write_way;
+    logic [2:0]  read_way;
+    string       what;
+
+    bank = gap % 4;
+    set = 210 + 10 * gap;
+    index = bank * 256 + set;
+    what = $sformatf("victim window, read %0d edges after a write to a valid way", gap);
+
+    // WAYS 0 TO 7, WAY 0 WITH SECTOR 0 ONLY
+    for (int way = 0; way < 8; way++) begin
+      owners[way] = block_at(9, bank, set);
+      label = offer(9, owners[way], way == 0 ? 8'h01 : 8'hFF, 3'd1);
+      wait_idle(1000, what);
+      expect_kind(label, WRITE, $sformatf("%s, fill write %0d", what, way));
+      if (results.exists(label) && results[label].slot[2:0] != way)
+        fail($sformatf("%s: fill write %0d took way %0d, the lowest invalid way is %0d", what, way, results[label].slot[2:0], way));
+      tree_mark(index, way);
+    end
+
+    // TREE TO WAY 0
+    for (int way = 0; way < 8; way++) labels[way] = offer(9, owners[way], 8'h01, 3'd0);
+    wait_idle(1000, what);
+    for (int way = 0; way < 8; way++) begin
+      expect_kind(labels[way], HIT, $sformatf("%s, read of way %0d", what, way));
+      tree_mark(index, way);
+    end
+    tree_way = tree_victim(index);
+    if (tree_way != 3'd0) fail($sformatf("%s: the tree names way %0d after reads in way order (bench fault)", what, tree_way));
+
+    // W AT EDGE T, M AT EDGE T+GAP
+    read_block = block_at(9, bank, set);
+    front_pause = 1'b1;
+    write_label = offer(9, owners[0], 8'hFF, 3'd1);
+    read_label = offer(9, read_block, 8'hFF, 3'd0);
+    @(negedge clk);
+    front_pause = 1'b0;
+    @(negedge clk);
+    if (gap > 1) begin
+      front_pause = 1'b1;
+      repeat (gap - 1) @(negedge clk);
+      front_pause = 1'b0;
+    end
+    wait_idle(2000, what);
+    expect_kind(write_label, WRITE, $sformatf("%s, W", what));
+    expect_kind(read_label, RELEASED, $sformatf("%s, M", what));
+    if (!results.exists(write_label) || !results.exists(read_label)) return;
+    if (results[read_label].accept_cycle - results[write_label].accept_cycle != gap)
+      fail($sformatf("%s: W accepted at cycle %0d and M at cycle %0d (bench fault)", what, results[write_label].accept_cycle,
+                     results[read_label].accept_cycle));
+
+    // WAYS
+    // W neither marks the tree nor allocates, so the tree still names way 0 and no way counts as filling.
+    write_way = results[write_label].slot[2:0];
+    read_way = results[read_label].slot[2:0];
+    note($sformatf("%s: W wrote way %0d, M took way %0d", what, write_way, read_way));
+    if (write_way != 3'd0) fail($sformatf("%s: W was answered in way %0d, its block is in way 0", what, write_way));
+    if (read_way != tree_way)
+      fail($sformatf("%s: M took way %0d, where the tree names way %0d and no way is filling", what, read_way, tree_way));
+    tree_mark(index, read_way);
+
+    // M CACHED, WAY 1 KEPT
+    labels[0] = offer(9, read_block, 8'hFF, 3'd0);
+    labels[1] = offer(9, owners[1], 8'hFF, 3'd0);
+    wait_idle(1000, what);
+    expect_kind(labels[0], HIT, $sformatf("%s, read of M's block", what));
+    expect_kind(labels[1], HIT, $sformatf("%s, read of the block of way 1", what));
+  endtask
+
   task automatic run_victim_window();
     set_volume(9, 1'b1, 1'b0, 10'd0, RING_OK);
     for (int gap = 1; gap <= 5; gap++) victim_window_case(gap);
+    for (int gap = 1; gap <= 4; gap++) victim_write_case(gap);
     check_counters("after the victim window cases");
   endtask
 
