@@ -268,7 +268,8 @@ Runs
      - section Release 1.7 checks
    * - ``victim_window``
      - a write-allocate and a read miss of one full set 1 to 5 edges apart; the read never takes the way just
-       written, and both blocks hit afterwards
+       written, and both blocks hit afterwards; then a WRITE that adds sectors to the block of the tree's way and a
+       read miss 1 to 4 edges apart, where the read must take that way
      - section Release 1.7 checks
    * - ``lookups_count``
      - 400 HITs at one a cycle with a VOLUME write, then three VOLUME reads, in the middle; LOOKUPS and the banks'
@@ -1697,7 +1698,10 @@ descriptor has left, or by holding the READ. The scenario follows each: it waits
 ``hit_ready`` low and then raises ``hit_ready`` before it waits further. The victim window checks the rule of release
 1.7 that a mark is seen by the victim choice of lookups that enter the bank five or more cycles after the marking
 lookup, and that a way allocated inside that window counts as filling (*Strathspey-BCT specification*, section
-Pseudo-LRU and victims).
+Pseudo-LRU and victims). Four more cases of ``victim_window`` write all eight sectors of the block in way 0, which
+holds sector 0 only and is the tree's way, 1 to 4 edges before a read miss M of a new block of the set. That WRITE
+neither allocates nor marks, so no way fills and M must take way 0, which at 2 edges also checks that the compare
+stage does not count a tag write with its filling bit clear as filling.
 
 Limits of the release 1.7 checks:
 

@@ -125,6 +125,39 @@ salt to VOLUME[81], and the rough refusal refused it, so the write now keeps the
 READ were run with that earlier form, whose ``salt_change`` is the same but for the wording of one note, and the
 refusal again with the bench of ``488895a``.
 
+A case for bank mutant 25
+-------------------------
+
+The sign-off's mutant draw of the bank left mutant 25 alive. It inverts the filling bit of the MSHR stage's previous
+tag write where the compare stage decides whether that write's way is taken, so a tag write with its filling bit
+clear makes its way look filling to the lookup two cycles behind. No case had a non-allocating tag write in the
+cycle before a miss of the same set. The bench commit ``455cb69`` adds four cases to ``victim_window``, each in a
+fresh set. Way 0 is filled with sector 0 only and ways 1 to 7 with all sectors, and reads of sector 0 in way order
+leave the tree at way 0. A write W of all eight sectors of way 0's block, a WRITE that adds sectors but neither
+allocates nor marks, is followed 1 to 4 edges later by a read miss M of a new block. No way fills, so by section
+Pseudo-LRU and victims of the specification M must take way 0, and the block of way 1 must still HIT.
+
+We built the bench twice with ``make bench-build`` (two build threads each), once on the RTL at ``455cb69`` and
+once on a copy of ``rtl/`` outside the tree in which only that inversion was made. On the copy, the run
+``full,waiter_edges,write_queue_depth,victim_window`` failed only in ``victim_window`` and only at 2 edges, and the
+scenario alone printed the same lines:
+
+.. code-block:: text
+
+   NOTE cycle 2358: victim window, read 2 edges after a write to a valid way: W wrote way 0, M took way 1
+   BENCH ERROR at 63064812 cycle 2358: victim window, read 2 edges after a write to a valid way: M took way 1, where the tree names way 0 and no way is filling
+   BENCH ERROR at 63133694 cycle 2420: victim window, read 2 edges after a write to a valid way, read of the block of way 1: kind 2, expected 0
+   BENCH FAIL test=victim_window seed=1: 2 errors
+
+On the RTL M took way 0 at every gap, the scenario printed ``SCENARIO PASS`` alone and in its run, and
+``make bench`` passed all twelve runs. The run's simulated time went from 66 us to 67 us.
+
+Only the filling-clear side of the mutant can be reached. A tag write with its filling bit set that is not an
+allocation is never made, because the only such write is a read allocation and a write to a filling block writes no
+tag, so the case for a filling way that looks usable was not written. A freeing write two cycles before a miss
+would also show the mutant, but it was not driven. The sign-off's mutant run was not repeated, and the four-state
+simulator was not run with the new cases.
+
 Not run
 -------
 
