@@ -95,6 +95,11 @@ module top_egress_env #(
     wire [3:0] flush_tag;
 `endif
 
+    // WRITE ACCEPTANCE
+    // The ingress's count of writes in flight is fed a free acceptance in place of the egress's, so the hold after a
+    // salt change may end at any edge.
+    (* anyseq *) wire write_accepted;
+
     bct_ingress u_ingress (
         .clk             (clk),
         .reset_n         (core_reset_n),
@@ -118,6 +123,7 @@ module top_egress_env #(
 `endif
         .sweep_done      (sweep_done),
         .core_ready      (core_ready),
+        .write_accepted  (write_accepted),
         .cfg_in_valid    (ring_cfg_valid),
         .cfg_in_data     (ring_cfg_data),
         .cfg_out_valid   (bank_cfg_valid),
@@ -145,6 +151,7 @@ module top_egress_env #(
         .hit_valid            (hit_valid),
         .hit_ready            (hit_ready),
         .hit_data             (hit_data),
+        .write_accepted       (),
         .be_valid             (be_valid),
         .be_ready             (be_ready),
         .be_data              (be_data),
