@@ -318,7 +318,8 @@ Timing model against flat timing
 ``make model-vs-flat`` compares the top's Liberty views of both modes with flat timing of both levels, arc by arc,
 at SS, TT and FF, in six sessions. The flat side loads the routed netlists and parasitics as ``make
 top-flat-timing`` does and reads the SDC of the mode without its drivers and port delays, so that every exception
-of the SDC stays in force. The shift mode reads the kit through the same folder as its view session. Each port then
+of the SDC stays in force. Both then read ``constraints/bct_top.flat.sdc``, which gives the banks' memories the 10%
+derate of the top's own, because they are loaded here with their typical-only views. The shift mode reads the kit through the same folder as its view session. Each port then
 gets no delay outside against the clock of the arc, every input (the clock pins included) a fixed slew and every
 output a fixed load. Each flat figure is formed as the model defines its arc:
 

@@ -1,6 +1,72 @@
 Strathspey-BCT release notes
 ============================
 
+Release 1.7
+-----------
+
+Release 1.7 mends three faults of the 1.6 RTL and the derate that flat timing gave the banks' memories, in one layout
+round. Both levels are laid out again from the RTL in the second floorplan, with their spares, and signed off at both
+levels (run record *Release 1.7*). The die, the ports, pins, pin order and outlines of both levels are those of release
+1.6, which sign-off's frozen check compares with the release 1.6 layouts, built by the make of commit ``50486ff``.
+``make signoff`` from a clean clone ended with SIGNOFF PASS on both levels under the release bars and all 12 steps
+passed, at commit ``1b06b7d`` after a first call at ``42bf338`` whose top record was stale. The tag ``v1.7`` marks the
+commit of this release's records.
+
+What changed
+~~~~~~~~~~~~
+
+* **Salt change (interface, Registers).** After an accepted VOLUME write that changes the salt, lookups are held at
+  the west port register, with ``lk_ready`` low, until every write lookup that read the table before it has had its
+  descriptor accepted on ``hit_*``. A READ of a block that the new salt moves to another bank is then accepted on
+  ``be_*`` only after the earlier write descriptors, so the cached copy holds the written data. The ring response
+  is not held.
+* **Victim window (specification, Pseudo-LRU and victims).** A mark is seen by the victim choice of lookups that
+  enter the bank five or more cycles after the marking lookup, and the ways allocated by the four lookups ahead
+  count as filling. A read miss two to four cycles behind a write-allocate of its set no longer takes the way just
+  allocated. A HIT, a read allocation and a write-allocate mark their way, and no other lookup changes the tree. The
+  RETRY for a set with no way to take still needs nine MSHR entries (specification, Retry).
+* **LOOKUPS.** Each lookup is counted once, as it leaves the west port register.
+* **Flat timing.** The banks' memories carry the 10% derate of the specification's section Clocking in flat timing
+  and in the comparison of the top's views with it (``constraints/bct_top.flat.sdc``).
+* **Documents.** The interface note states the OK response's data, that a VOLUME write ignores bits 31:12, the
+  ``ring_clk`` edge count after core ready, when an MSHR stage sees a READ_DONE and a FILL_ANSWER, and busy answers
+  for stations 1 to 15 while the core is not ready.
+* **Sources.** The 1.3 and 1.5 patches are applied to the tree's sources. The ECO, spare and metal-only stages and
+  the sign-offs of releases 1.3 to 1.6 run at commit ``5d5195a`` (tag ``v1.6``).
+* **Hand-off.** The bank's LEF abstract is byte for byte that of release 1.6. Its Liberty views and netlist, and the
+  top's views, are made from the new layouts. The port budgets are unchanged.
+
+Known limits
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Limit
+     - Figure
+     - Run
+   * - Salt hold
+     - after an accepted salt change every lookup waits until the earlier write descriptors are accepted, so a DMA
+       engine that holds ``hit_ready`` low also holds the lookups of other volumes
+     - interface, section Registers
+   * - Spare scan flops
+     - the top's own chains have 5 free places after the salt hold's nine flops, so at most five of the 14 spare scan
+       flops can join a chain
+     - own scan check, specification section Spare cells
+   * - Whole-die DRC
+     - the flow's deck was not run on the 1.7 layouts; sign-off's sampled DRC passes at both levels
+     - run record *Release 1.7*
+   * - Proofs of the surviving mutants
+     - 29 of 31 setups ended as expected on a loaded machine; ``bank_queue_reach6`` and ``bank107`` timed out at
+       600 s. The proofs of top 5 and 99 feed the ingress a free write acceptance
+     - ``make formal``, run record *Release 1.7*
+   * - Carried
+     - top utilization 0.15 points over its lower bound, spare flops on ``clk`` leaves, about 42 ps of unshared clock
+       derate carried by the budgets, the views' insertion-delay arcs without derate, hit latency at its bound, cells
+       13.6% over the estimate (135,125 placed with the spares)
+     - earlier releases' records
+
 Release 1.6
 -----------
 

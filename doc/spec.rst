@@ -953,12 +953,13 @@ output goes to that flop's former successor, and its scan enable goes on ``scan_
 inversion (``SDFHx1`` has only an inverting output) to that chain, which the scan check and its shift bench count
 from the netlist.
 
-Chains hold at most 2,000 flops. The bank's four chains hold 1,246 or 1,247 flops, so each has over 750 free places,
-and the bank's 30 spare flops (two a group) are far below that. The top's chains 16 and 17 are full, chain 18 has
-11 free places and chain 19 has 3. The top therefore has exactly 14 spare scan flops. The eleven for chain 18 lie in
-the four west groups, the three channel groups and the two east groups of its northern half (``e3``, ``e4``), where
-chain 18's flops are, and the three for chain 19 in the east groups ``e1`` and ``e2``, beside chain 19's flops in the
-southern half of the east strip. A fix that needs more registers than this, at either level, is not a metal-only fix.
+Chains hold at most 2,000 flops. The bank's four chains hold 1,252 flops each, so each has over 740 free places,
+and the bank's 30 spare flops (two a group) are far below that. The top has 14 spare scan flops. Eleven lie in the
+four west groups, the three channel groups and the two east groups of the northern half (``e3``, ``e4``), where chain
+18's flops are, and three in the east groups ``e1`` and ``e2``, beside chain 19's flops in the southern half of the
+east strip. The top's chains 16 and 17 are full, chain 18 has 3 free places and chain 19 has 2, so at most five of
+the top's spare scan flops can join a chain: three of chain 18's and two of chain 19's. A fix that needs more
+registers than this, at either level, is not a metal-only fix.
 
 The scan own check exempts a spare scan flop from the chains only while its D, SI and SE inputs are tied and its
 clock is on a ``clk`` leaf. A spare ``DFFASRHQNx1`` stays off the chains, used or not, like the flops of the reset

@@ -947,6 +947,11 @@ them can change the ports by the reasons above, so none has a test that kills it
 at the top's ports (section Fill queues never hold an entry), and top 5, top 99, bank 18, bank 28 and bank 107 in
 section Formal proofs of surviving mutants.
 
+Sign-off's draw on the release 1.7 sources numbers the bank's survivors 18, 29 and 107, where 29 is the write RETRY
+above (bank 28 in release 1.1's draw), and the top's 5, 9, 97 and 99. It first also left bank 25, the filling bit of
+the MSHR stage's previous tag write inverted in the compare stage, which the case of ``victim_window`` with a WRITE to
+the tree's way two cycles ahead of a read miss now kills (run record *Release 1.7*).
+
 Fill queues never hold an entry
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

@@ -59,6 +59,9 @@ Run    Level  Stage (commit)                                WNS ps    TNS ps  Ho
 49     bank   fp2 layout with spares (27d1e971bed3)         +16.8     0       +11.8    0           0      28.6k                  4,134            release-1.6.rst
 50     top    fp2 layout with spares (d8142ad1f088)         +12.9     0       +9.5     0           0      21.0k                  4,335            release-1.6.rst
 51     all    make signoff, clean (04773c5), 1.6 PASS x2    +12.9     0       +9.5     0           0      21.0k                  4,335            release-1.6.rst
+52     top    first call, record stale (42bf338), FAIL      +48.0     0       +11.7    0           0      21.1k                  4,347            release-1.7.rst
+53     bank   1.7 layout with spares (f81c42672461)         +15.5     0       +12.0    0           0      28.5k                  4,144            release-1.7.rst
+54     all    make signoff, clean (1b06b7d), 1.7 PASS x2    +48.0     0       +11.7    0           0      21.1k                  4,347            release-1.7.rst
 =====  =====  ============================================  ========  ======  =======  ==========  =====  =====================  ===============  =======================
 
 Cells count placed standard cells without taps and fill; area is their area. Macros (5,706 um2 in a bank, 1,639 um2
@@ -73,4 +76,7 @@ equal to the final layout (release-1.5.rst). Row 41 was signed off by the workin
 layout is not released. Rows 46 to 48 are release 1.5.1: row 46 gives the 1.5.1 bank's own figures, rows 47 and 48
 the 1.5.1 top's (the 1.4 top's layout), both levels signed off PASS. Rows 49 to 51 are release 1.6, the second floorplan: rows 49 and 50 give
 each fp2 level's own figures from the working build's sign-off runs (the top's with ``--record``), and row 51 the
-fp2 top's in the release run, whose sign-off runs carry the release bars, with the bank's those of row 49.
+fp2 top's in the release run, whose sign-off runs carry the release bars, with the bank's those of row 49. Rows 52 to 54
+are release 1.7: row 52 is the top's sign-off in the release run's first call, which failed its record check alone
+because the top's figures had moved, row 53 the 1.7 bank's own figures (the same in both calls), and row 54 the 1.7
+top's in the continued call, with the bank's those of row 53.
