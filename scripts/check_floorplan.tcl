@@ -278,8 +278,9 @@ proc run_checks {} {
         "[llength [lsort -unique $above]] supply shapes or pins above $top_layer [lrange [lsort -unique $above] 0 3]"
 }
 
-# Follows a chain from a net through buffers, inverters and lockup latches to the scan input of the next flop, until
-# it reaches the named output port. Returns the length, the flops in order, and a fault or "".
+# Follows a chain from a net through buffers, inverters (clock inverters too, which repair may place on a scan
+# output) and lockup latches to the scan input of the next flop, until it reaches the named output port. Returns the
+# length, the flops in order, and a fault or "".
 proc trace_chain {block net output scan_flops} {
     set order {}
     set visited {}
@@ -305,7 +306,7 @@ proc trace_chain {block net output scan_flops} {
                 set pin [[$iterm getMTerm] getName]
                 if {[string match SDFH* $master] && $pin eq "SI"} {
                     lappend next $inst
-                } elseif {[regexp {^(BUF|INV|HB|DLL)} $master] && $pin in {A D}} {
+                } elseif {[regexp {^(BUF|INV|CKINV|HB|DLL)} $master] && $pin in {A D}} {
                     foreach out [$inst getITerms] {
                         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                             lappend frontier [$out getNet]
