@@ -176,6 +176,16 @@ so that the salt hold may end at any edge, which takes in every behaviour of the
 99's site lemma are proved with it (14.7 s and 3.2 s), and both faults are refuted. With the egress's own acceptance
 connected instead, the site lemma timed out at 600 s.
 
+CI steps run by hand
+--------------------
+
+On the 1.7 sources the CI step ``fp2-bank-check`` failed on the placed bank: the trace of chain 3 stopped after 445
+flops at ``u_tag_pipe.compare_valid``, whose scan output the placement's repair had given a ``CKINVDCx16``, a clock
+inverter that the trace did not follow. The final layout's own scan check, which reads the routed netlist, passed with
+four chains of 1,252 flops. The trace now follows clock inverters, and the placed bank passes (commit after
+``6b73752``). ``make bench-sim`` (12 of 12 in 18 s), ``make bench-sim-bad``, ``make fp2-bank-check``, ``make
+bank-check`` and ``make top-check`` passed by hand on the final sources.
+
 Not run
 -------
 
@@ -183,4 +193,4 @@ Not run
   Sign-off's sampled DRC passes at both levels (42 and 177 windows).
 * The release run's sign-off runs ran before the case that kills bank mutant 25; that case's sign-off run was the
   bench and mutant checks alone on the working build (same DEFs).
-* The four-state simulation of the bench (``make bench-sim``) ran only in CI.
+* No CI run passed at the release commits (README, Status).
