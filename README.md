@@ -79,9 +79,13 @@ release notes.
     so a DMA engine that holds `hit_ready` low also holds the lookups of other volumes.
   - The top's own chains have 5 free places, so at most five of its 14 spare scan flops can join a chain.
   - The top's utilization is 51.15%, 0.15 points over its lower bound.
-  - CI: a run from a clean clone with an empty home folder at `42bf338` passed its first step (the bench, 12 of 12)
-    and was then stopped by hand by mistake; a second run at `a97986b` had not ended when these records were written.
-    No CI run has passed at this release's commits.
+  - CI: no `.ci/run` has passed at this release's commits. A run from a clean clone with an empty home folder at
+    `42bf338` passed its first step (the bench, 12 of 12) and was then stopped by mistake, and a second run at
+    `a97986b` was stopped in its bench build after the placed bank's chain trace was found to fail. Every CI step was
+    then run by hand on the final sources, each passing: the bench (12 of 12), the four-state runs and their bad copy,
+    the queue unit bench and its fault, the sign-off function groups of both levels, the bank's placement with its
+    checks, faults and equivalence, early sign-off of both levels, and the floorplan checks of both levels and of the
+    fp2 bank.
   - Carried from earlier releases: the spare flops hang on `clk` leaves; about 42 ps of clock derate falls on every
     bank crossing, which the budgets carry; the top views' insertion-delay arcs carry no derate; the bench predicts
     bit 8 exactly in the `mshr_stall` run only; a clear of the flush tag after three edges instead of four also
